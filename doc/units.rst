@@ -185,9 +185,17 @@ lists them.
 Test vectors
 ------------
 
-The model writes each test case into ``tests/cases/<name>/``.
+``model/make_cases.py`` runs the buffer model on a scripted scenario and
+writes each test case into ``tests/cases/<name>/``. The scenarios are seeded,
+so every run writes the same files. ``make_cases.py --check`` exits non-zero
+when a committed case differs from what it would write, and ``--case NAME``
+writes or checks one case.
 
 ``stimulus.txt`` is read by the top-level testbench, one command per line.
+Each command starts when the previous one has finished, so ``clock_stop``
+returns with the clock running again. The pilot link carries IDLE groups
+whenever no block is being sent, and blocks on consecutive lines go back to
+back.
 
 ==================================  =============================================
 Command                             Action
@@ -197,15 +205,113 @@ Command                             Action
 ``idle N``                          N IDLE groups on the pilot link
 ``block`` + 260 words + ``end``     one pilot block, one hex word per line
 ``cut K``                           the next block stops after K groups
-``corrupt W``                       the next block has word W bit-flipped
+``corrupt W``                       the next block has bit 0 of word W inverted
 ``clock_stop NS``                   forwarded clock stops for NS nanoseconds
 ``frame_pulse``                     one frame pulse
-``reset DOMAIN NS``                 hold one domain in reset through ``CTRL``
+``reset DOMAIN NS``                 reset of ``rx``, ``core``, ``tx`` or ``reg``
 ``wait_us N``                       wait
-``expect_drain``                    wait until every expected block has been seen
+``expect_drain N``                  wait until the first N entries of
+                                    ``expected.txt`` have been seen
 ==================================  =============================================
 
+``reset rx``, ``reset core`` and ``reset tx`` set the domain's hold bit in
+``CTRL``, wait NS and clear it again. ``reset reg`` writes ``CTRL.REG_RESET``
+and waits NS. ``expect_drain`` without N waits for every entry of
+``expected.txt``. Every case starts with ``wait_us 100`` so that the pilot
+link can lock after power-up.
+
 ``expected.txt`` lists the output blocks in link order, 515 hex words each,
-one word per line, with a line ``block`` before each. A block line may carry
-``any`` when a reset makes its content undefined, in which case the testbench
-checks only the header's AL and sounding order.
+one word per line, with a line ``block`` before each. An entry is such a
+block, and the block line may carry flags.
+
+* ``or`` adds another allowed content to the entry before it. A reset or a
+  link loss can leave it open whether a block reached the core, and the entry
+  then lists each outcome, for example the committed block and the stale one.
+  The received block must equal one of them.
+* ``any`` marks a block whose content is open beyond what ``or`` lists. The
+  testbench checks only the sounding number and the AL in header bits 31:8.
+* ``optional`` marks a block that a core or transmit reset may have lost. The
+  words are exact if the block is sent.
+
+When a block arrives, the testbench skips the optional entries whose sounding
+number and AL differ from the block's header and compares the block with the
+first entry that matches. An entry without ``optional`` must match. The writer
+never lets a header repeat within a run of optional entries and the entry that
+follows it, so the match is unique. The alternatives of one entry share the
+sounding number and the AL. A block that the output link cuts short at a
+transmit reset is not counted. The run ends after the last command, and
+blocks after the last expected one are not checked. These are typically the
+stale ALs of a sounding whose ingest window expires during the final drain.
+
+Timing in the cases
+~~~~~~~~~~~~~~~~~~~
+
+The expected blocks must not depend on timing that the specification leaves
+free, except where a flag says so. The writer therefore tracks the time of
+every command between a lower and an upper bound. It takes an SPI frame as
+11.5 to 25 us, so the testbench must keep every frame within that range, a
+pilot block as 208 beats and an output block as 412 beats at 150 MHz. It also
+assumes that an AL's output block starts on the link within 8 us of the AL
+being resolved when the link is free. With these figures the writer:
+
+* refuses a scenario in which a block of the ingest sounding could meet the
+  end of the ingest window within 10 us;
+* refuses a block that could wait for the readout of the previous sounding
+  where the scenario does not plan the wait, because a full block FIFO would
+  drop blocks at a time the model cannot tell;
+* tracks both outcomes of a block that may or may not reach the core (one in
+  the block FIFO at a receive reset, or one that arrives while the link may
+  still be down), and lists every content of an output block that differs
+  between them with ``or``, or marks it ``any`` beyond three alternatives;
+* marks ``optional`` every block that may not have left the link at a core
+  reset, with a margin of 20 us, and at a transmit reset every block that may
+  have been buffered or written while the reset was held.
+
+Cases
+~~~~~
+
+==================================  ===========================================================
+Case                                Content
+==================================  ===========================================================
+``smoke``                           ALs 0 to 7 of one sounding, the rest stale by a 50 us
+                                    window, then ALs 0 to 3 of the next, with counter,
+                                    status and statistics reads
+``crc_error``                       AL 7 of the second sounding fails its CRC and goes stale
+                                    with its old state
+``cut_block``                       as ``crc_error`` with AL 7 cut after 20 groups
+``duplicate``                       a repeated AL and a late AL, discarded and counted
+``older``                           an older block in mid-sounding and a late block of the
+                                    previous sounding, discarded and counted
+``first_after_reset_equal_number``  sounding 0 at power-up, and again after a core reset,
+                                    where every AL restarts from its pilots
+``front_end_restart``               numbers restart at 0, without and then with the
+                                    first-block flag
+``calibration_commit``              load, commit and swap at a frame pulse, refused writes
+                                    while the commit is pending and while the old set is read
+``rx_reset_mid_update``             receive reset with the block FIFO full behind an
+                                    interlock stall, and a block in the first cycle after it
+``core_reset_mid_update``           core reset while the stalled updates of ALs 200 to 207
+                                    are released, then a sounding with AL 9 missing
+``tx_reset_wrapped``                transmit reset after about 40 output blocks
+``clock_stop``                      pilot clock stops for 2 us in AL 160, relock, and the
+                                    rest of the sounding commits
+``link_down_stale``                 pilot clock stops for 700 us in AL 160, so readout
+                                    declares ALs 160 to 255 stale, and late blocks are
+                                    discarded
+``link_down_in_flight``             paced blocks with readout waiting, pilot clock stops
+                                    right after AL 21, which must still commit
+``overlap_link_loss``               held-back readout of a sounding with ALs 10 to 255 lost,
+                                    and the next sounding loses its link after AL 7
+``reg_reset_config``                register reset while a sounding is open, which keeps the
+                                    configuration it latched
+``full_sounding``                   full-length: 256 blocks at the raw rate from the channel
+                                    generator at 20 dB, and 16 blocks of the next sounding
+                                    1 ms later
+``full_two_soundings``              full-length: two complete soundings 1 ms apart
+==================================  ===========================================================
+
+The pilots come from the channel generator with 300 ns delay spread and 50 Hz
+Doppler at 20 dB pilot SNR. The reset cases do not guarantee where in an
+update a reset lands, because the stimulus has no handle on the core's
+internal timing, so the testbench should report when a reset meets an update
+lane in mid-block.

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a concrete failing case worked through by hand. The plan was then fixed,
+and the specification carries every fix. A second reading of the plan against
+the requirements added the cases S1 to S3.
+
+The state column says where the covering test or run stands at the commit
+that the README names.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - The output link needs 12 true LVDS drivers. Bank 2 bonds only 9 A/B
+       pairs, so 3 transmit pairs had no driver.
+     - Serious
+     - The output link takes the 9 A/B pairs of bank 2 and 3 A/B pairs of
+       bank 3, both at 2.5 V, one ECLKSYNCB per bank from the same PLL
+       outputs. The transmit budget carries the skew between the two edge
+       clocks.
+     - Pin check with a bad-pin case, routed image
+     - open
+   * - R2
+     - The pilot clock stops for 2 us at 100 us into a sounding. Closing the
+       sounding at the loss of lock made 184 ALs stale where only the 8 on the
+       wire were cut.
+     - Serious
+     - A loss of lock does not close the sounding. Later intact blocks
+       commit, and only cut or skipped ALs go stale.
+     - Top-level test ``clock_stop`` (stale set and relock time)
+     - open
+   * - R3
+     - A repeated block of sounding n arrives after sounding n+1 started.
+       Opening a sounding on any different number produced false soundings
+       and 768 output blocks.
+     - Serious
+     - Serial-number comparison. Only a newer number, or the first-block
+       flag, opens a sounding. Older and duplicate blocks are discarded and
+       counted. After any reset the first good block opens a sounding.
+     - Top-level tests ``duplicate``, ``older``,
+       ``first_after_reset_equal_number``
+     - open
+   * - R4
+     - A core reset alone with the block FIFO wrapped cleared one pointer
+       only, and the core replayed eight consumed blocks.
+     - Serious
+     - A reset on either side raises a flush handshake. Both sides refuse
+       transfers until it completes and both pointers restart together.
+     - Top-level tests of each one-sided reset with a wrapped FIFO
+     - open
+   * - R5
+     - A core reset in the middle of an update left an AL with a mix of two
+       soundings, and its stale readout sent windows across the mix.
+     - Serious
+     - An AL with its valid bit clear is never read. Its block carries zero
+       words with the stale and no-estimate flags.
+     - Top-level test ``core_reset_mid_update``
+     - open
+   * - R6
+     - Stale resolutions of sounding n+1 landed on records still pending for
+       n during a held-back readout, so readout hung or sent 156 blocks.
+     - Serious
+     - Every resolution for n+1 waits behind the readout of that AL for n. A
+       third sounding opens only once the ingest sounding is fully resolved.
+     - Per-AL protocol model, top-level test of overlapping soundings with a
+       link loss
+     - open
+   * - R7
+     - 1 + 512 + 1 output words pad to 515, not 520.
+     - Minor
+     - Figures corrected: 412 beats per block, 703 us per sounding.
+     - Specification, Link format
+     - closed
+   * - R8
+     - Without prefetch each AL costs about 536 cycles and readout comes
+       within 3% of the link rate.
+     - Minor
+     - The next AL's window is fetched while the current AL drains. Each
+       lane stays at or under 521 cycles per AL.
+     - Full-length simulation
+     - open
+   * - R9
+     - Active and pending calibration sets per lane needed 8 EBR.
+     - Minor
+     - Both sets shared by both lanes in 4 EBR of 1K x 18, active set on
+       port A for lane 0 and port B for lane 1.
+     - Calibration store unit test
+     - open
+   * - R10
+     - Writes to the pending set after a commit request overwrote it before
+       the swap, so a mixed set went active.
+     - Minor
+     - Pending-set writes are refused, counted and flagged from the commit
+       request until the swap.
+     - Top-level test ``calibration_commit``
+     - open
+   * - R11
+     - A gray count modulo 12 changes three bits at the wrap.
+     - Minor
+     - The block FIFO counts blocks in 8 slots with a 4-bit gray pointer.
+     - Receive unit test with a wrapped FIFO
+     - open
+   * - R12
+     - The lower memory half has no multiplier row beside it.
+     - Minor
+     - The floorplan gives DSP rows 10 and 34 to half 0 and row 58 to half
+       1, and the interpolator adder trees are registered for an 80-column
+       span.
+     - Routed image
+     - open
+   * - R13
+     - Reset requests, flush handshakes and the relock controller outputs
+       were missing from the crossing list.
+     - Minor
+     - Added to the clock and reset plan with their delay bounds.
+     - Clock and reset plan
+     - open
+   * - S1
+     - The host resets rx alone while update lane 0 is half way through a
+       block. The flush discards the rest, and the AL keeps a valid mix of
+       two soundings.
+     - Serious
+     - The core acknowledges a block FIFO flush only after each update lane
+       has finished the block it started. The receive side writes nothing
+       during the flush, so the block stays intact.
+     - Per-AL protocol model, top-level test ``rx_reset_mid_update``
+     - open
+   * - S2
+     - The front end restarts and numbers its soundings from 0 while the
+       buffer is at 30,000. Every block is older and discarded for 30 s.
+     - Serious
+     - A good block with the first-block flag opens a new sounding whenever
+       its number differs from the ingest sounding.
+     - Top-level test ``front_end_restart``
+     - open
+   * - S3
+     - The link is reported down while a good block of the waiting AL is
+       still in an update lane. The AL is declared stale and read while its
+       update writes, so a window mixes two soundings.
+     - Serious
+     - Link-down stale is declared only with nothing in the FIFO, the
+       dispatcher or an update lane. A block for an AL already resolved in
+       its sounding is discarded.
+     - Per-AL protocol model, top-level test ``link_down_in_flight``
+     - open

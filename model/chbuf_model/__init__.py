@@ -1,0 +1,1 @@
+from . import fixed, link, tables  # noqa: F401

@@ -1,0 +1,736 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import sys
+import tempfile
+
+# Keep numpy single-threaded on the shared build machine.
+for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(_name, "1")
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from chbuf_model import buffer, channel, link  # noqa: E402
+from chbuf_model.buffer import Ambiguous  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+# REGISTERS
+REGISTERS = {
+    "CTRL": 0x0002,
+    "STATUS": 0x0003,
+    "DOPPLER_CLASS": 0x0010,
+    "INGEST_WINDOW": 0x0011,
+    "T_SNR": 0x0012,
+    "T_DS0": 0x0013,
+    "T_DS1": 0x0014,
+    "T_DS2": 0x0015,
+    "RHO_0": 0x0018,
+    "RHO_1": 0x0019,
+    "RHO_2": 0x001A,
+    "RHO_3": 0x001B,
+    "G_0": 0x001C,
+    "G_1": 0x001D,
+    "G_2": 0x001E,
+    "G_3": 0x001F,
+    "RX_GOOD": 0x0020,
+    "RX_CRC_ERR": 0x0021,
+    "RX_FRAME_ERR": 0x0022,
+    "RX_RELOCK": 0x0024,
+    "CORE_OPENED": 0x0028,
+    "CORE_COMMITTED": 0x0029,
+    "CORE_OLD": 0x002A,
+    "CORE_DUPLICATE": 0x002B,
+    "CORE_STALE": 0x002C,
+    "CAL_REFUSED": 0x0031,
+    "CAL_I": 0x1000,
+    "CAL_Q": 0x1400,
+    "AL_STATS": 0x2000,
+}
+CONFIG_REGISTERS = {
+    "DOPPLER_CLASS": "doppler_class",
+    "INGEST_WINDOW": "ingest_window",
+    "T_SNR": "t_snr",
+    "T_DS0": "t_ds0",
+    "T_DS1": "t_ds1",
+    "T_DS2": "t_ds2",
+}
+CTRL_CAL_COMMIT = 1 << 8
+STATUS_LINK_UP = 1 << 0
+STATUS_COMMIT_PENDING = 1 << 2
+STATUS_CAL_ACTIVE = 1 << 3
+STATUS_INGEST_VALID = 1 << 4
+
+# TIMING
+PILOT_BLOCK_US = 208 / 150.0
+OUTPUT_BLOCK_US = 412 / 150.0
+GROUP_US = 4 / 150.0
+SPI_US = (11.5, 25.0)                   # one 56-bit frame at 5 MHz, and a slow testbench
+FRAME_PULSE_US = (0.1, 1.0)
+READOUT_LATENCY_US = 8.0                # last state write to first group on the output link
+OUTPUT_BUFFER_BLOCKS = 8
+WINDOW_MARGIN_US = 10.0
+SETTLE_US = 100                         # link lock after power-up, and relock
+MAX_ALTERNATIVES = 3
+
+
+COEFFS = None
+
+
+def hex_word(value):
+    return "%08x" % (int(value) & 0xFFFFFFFF)
+
+
+# PILOTS
+class Pilots:
+    """Pilots from the channel generator, one batch of 32 ALs per generator so
+    that its tables stay small."""
+
+    BATCH = 32
+
+    def __init__(self, seed, delay_spread_ns=300.0, doppler_hz=50.0, snr_db=20.0):
+        self.channels = [channel.Channel(delay_spread_ns, doppler_hz, self.BATCH,
+                                         seed=seed * 1000 + batch, snr_db=snr_db,
+                                         subcarriers=np.arange(0))
+                         for batch in range(buffer.NUM_ALS // self.BATCH)]
+        self.cache = {}
+
+    def get(self, sounding, al):
+        batch = al // self.BATCH
+        key = (sounding, batch)
+        if key not in self.cache:
+            _, y_i, y_q = self.channels[batch].sounding(sounding)
+            self.cache[key] = (y_i, y_q)
+        y_i, y_q = self.cache[key]
+        index = al % self.BATCH
+        return (tuple(int(v) for v in y_i[index]), tuple(int(v) for v in y_q[index]))
+
+
+# CASE BUILDER
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.pilots = Pilots(seed)
+        self.model = buffer.ChannelBuffer(coeffs=COEFFS)
+        self.lines = []
+        self.now = 0.0
+        self.since_open = None          # (lo, hi) us since the ingest sounding opened
+        self.link_end = []              # estimated end of each output block on the link
+        self.wait_us(SETTLE_US)
+
+    # MODEL AND TIMING
+    def _elapse(self, lo, hi=None):
+        hi = lo if hi is None else hi
+        step = (lo + hi) / 2.0 if math.isfinite(hi) else lo
+        start, since = self.now, self.since_open
+        if self._window_state() == "open":
+            # Expire where the window certainly ends, so that the output
+            # estimate sees the stale ALs at that time.
+            remaining = (self.model.ingest.config["ingest_window"] + WINDOW_MARGIN_US
+                         - since[0])
+            if remaining < lo:
+                fraction = remaining / lo
+                self.now = start + fraction * step
+                self.since_open = (since[0] + remaining, since[1] + fraction * hi)
+                self._expire_if_certain()
+        self.now = start + step
+        if since is not None:
+            self.since_open = (since[0] + lo, since[1] + hi)
+        self._expire_if_certain()
+
+    def _window_state(self):
+        ingest = self.model.ingest
+        if ingest is None or ingest.in_al >= buffer.NUM_ALS or self.since_open is None:
+            return "closed"
+        window = ingest.config["ingest_window"]
+        if self.since_open[0] >= window + WINDOW_MARGIN_US:
+            return "expired"
+        if self.since_open[1] < window - WINDOW_MARGIN_US:
+            return "open"
+        return "unknown"
+
+    def _expire_if_certain(self):
+        if self._window_state() == "expired":
+            self._event(buffer.WindowExpired())
+
+    def _event(self, event):
+        """Apply an event to the model and return how long the dispatcher
+        may have to wait for the readout of the previous sounding."""
+        before = len(self.model.outputs)
+        readout = self.model.readout
+        self.model.apply(event)
+        stall = -math.inf
+        for index in range(before, len(self.model.outputs)):
+            stall = max(stall, self._schedule(index, readout))
+        return stall
+
+    def _schedule(self, index, readout):
+        block = self.model.outputs[index]
+        ready = self.now
+        stall = -math.inf
+        # A resolution for a new sounding waits until the previous one read the AL.
+        if readout is not None and block.number != readout.number:
+            for earlier in range(index - 1, -1, -1):
+                other = self.model.outputs[earlier]
+                if other.number == readout.number and other.al == block.al:
+                    stall = self.link_end[earlier] - self.now
+                    ready = max(ready, self.link_end[earlier]
+                                - OUTPUT_BUFFER_BLOCKS * OUTPUT_BLOCK_US)
+                    break
+        previous = self.link_end[-1] if self.link_end else 0.0
+        self.link_end.append(max(ready + READOUT_LATENCY_US, previous) + OUTPUT_BLOCK_US)
+        return stall
+
+    def _command(self, text):
+        self.lines.append(text)
+
+    # STIMULUS
+    def spi_write(self, register, value, offset=0):
+        self._command("spi_write %04x %s" % (REGISTERS[register] + offset, hex_word(value)))
+        self._elapse(*SPI_US)
+
+    def spi_read(self, register, value, mask=None, offset=0):
+        text = "spi_read %04x %s" % (REGISTERS[register] + offset, hex_word(value))
+        if mask is not None:
+            text += " " + hex_word(mask)
+        self._command(text)
+        self._elapse(*SPI_US)
+
+    def config(self, register, value):
+        self.spi_write(register, value)
+        name = CONFIG_REGISTERS.get(register)
+        if name is None and register.startswith(("RHO_", "G_")):
+            name = register.lower().replace("_", "")
+        self._event(buffer.ConfigWrite(name, value))
+
+    def counter(self, register, name):
+        # Leave time for the block in flight and the counter snapshot.
+        self.wait_us(5)
+        self.spi_read(register, self.model.counter(name))
+
+    def al_stats(self, al):
+        self.spi_read("AL_STATS", self.model.al_stats(al), offset=al)
+
+    def cal_write(self, q_not_i, antenna, group, value, busy=None):
+        register = "CAL_Q" if q_not_i else "CAL_I"
+        self.spi_write(register, value & 0x3FFFF, offset=antenna * 32 + group)
+        self._event(buffer.CalWrite(q_not_i, antenna, group, value, busy))
+
+    def cal_commit(self):
+        self.spi_write("CTRL", CTRL_CAL_COMMIT)
+        self._event(buffer.CalCommit())
+
+    def frame_pulse(self):
+        self._command("frame_pulse")
+        self._elapse(*FRAME_PULSE_US)
+        self._event(buffer.FramePulse())
+
+    def idle(self, groups):
+        self._command("idle %d" % groups)
+        self._elapse(groups * GROUP_US)
+
+    def wait_us(self, us):
+        self._command("wait_us %d" % us)
+        self._elapse(us)
+
+    def block(self, number, al, first=False, pilots=None, fate="good", corrupt=None,
+              cut=None, stall=False):
+        """Send one pilot block. fate says what reaches the core: good, lost or
+        uncertain. A block may wait behind the readout of the previous
+        sounding only where the scenario says so, because a full block FIFO
+        drops blocks at a time the model cannot tell."""
+        if pilots is None:
+            pilots = self.pilots.get(number, al)
+        words = link.pilot_block(number, al, first, pilots)
+        if corrupt is not None:
+            self._command("corrupt %d" % corrupt)
+            fate = "lost"
+        if cut is not None:
+            self._command("cut %d" % cut)
+            fate = "lost"
+        self._command("block")
+        self.lines.extend(hex_word(w) for w in words)
+        self._command("end")
+
+        groups = cut if cut is not None else link.PILOT_BLOCK_WORDS // link.WORDS_PER_GROUP
+        self._elapse(groups * GROUP_US)
+        if fate == "lost":
+            return
+        ingest = self.model.ingest
+        joins = ingest is not None and number == ingest.number and al >= ingest.in_al
+        if joins and self._window_state() == "unknown":
+            raise Ambiguous("%s: block %04x/%d arrives at the window edge"
+                            % (self.name, number, al))
+        opened = self.model.counters["opened"]
+        waits = self._event(buffer.Block(number, al, first, pilots,
+                                         uncertain=(fate == "uncertain")))
+        if self.model.counters["opened"] != opened:
+            self.since_open = (0.0, 0.0)
+        if waits > -WINDOW_MARGIN_US and not stall:
+            raise Ambiguous("%s: block %04x/%d may wait for the readout" % (self.name, number, al))
+
+    def sounding(self, number, als, first_al=None, gap_us=0):
+        als = list(als)
+        first_al = als[0] if first_al is None else first_al
+        for al in als:
+            self.block(number, al, first=(al == first_al))
+            if gap_us:
+                self.wait_us(gap_us)
+
+    def clock_stop(self, ns):
+        self._command("clock_stop %d" % ns)
+        self._elapse(ns / 1000.0)
+
+    def link_down_stale(self, first, last):
+        for al in range(first, last + 1):
+            self._event(buffer.LinkDownStale(al))
+
+    def reset(self, domain, ns):
+        """Hold a domain in reset through CTRL. The register domain takes one
+        write of REG_RESET and a wait."""
+        self._command("reset %s %d" % (domain, ns))
+        writes = 1 if domain == "reg" else 2
+        early = self.now + SPI_US[0]
+        late = self.now + SPI_US[1] * writes + ns / 1000.0
+        self._elapse(SPI_US[0] * writes + ns / 1000.0, SPI_US[1] * writes + ns / 1000.0)
+        lost = None
+        if domain == "core":
+            lost = (self._sent_before(early), None)
+            self.since_open = None
+        elif domain == "tx":
+            lost = (self._sent_before(early), self._started_after(late))
+        self._event(buffer.Reset(domain, lost))
+        if lost is not None:
+            self._reschedule(lost[0], lost[1], self.now)
+
+    def _sent_before(self, time):
+        """Outputs that have certainly left the link by the time given."""
+        margin = 20.0
+        return self.model.drained + sum(1 for end in self.link_end[self.model.drained:]
+                                        if end < time - margin)
+
+    def _started_after(self, time):
+        """First output whose readout certainly starts after the time given.
+        Readout runs ahead of the link by the output buffer and one block in
+        each lane."""
+        margin = 20.0
+        ahead = (OUTPUT_BUFFER_BLOCKS + 3) * OUTPUT_BLOCK_US
+        for index in range(self.model.drained, len(self.link_end)):
+            if self.link_end[index] - ahead > time + margin:
+                return index
+        return len(self.link_end)
+
+    def _reschedule(self, first, last, time):
+        """Lost blocks take no link time, and the link restarts after the reset."""
+        last = len(self.link_end) if last is None else last
+        previous = time
+        for index in range(first, len(self.link_end)):
+            if index < last:
+                self.link_end[index] = time
+                continue
+            previous = max(previous, self.link_end[index] - OUTPUT_BLOCK_US) + OUTPUT_BLOCK_US
+            self.link_end[index] = previous
+
+    def drain(self, final=False):
+        outputs = self.model.outputs
+        if outputs and outputs[-1].optional:
+            raise Ambiguous("%s: drain after an optional block" % self.name)
+        self._command("expect_drain %d" % len(outputs))
+        if final:
+            return
+        end = self.link_end[-1] if self.link_end else self.now
+        wait = max(0.0, end - self.now)
+        self._elapse(0.9 * wait, math.inf)
+        self.now = max(self.now, end)
+        self._event(buffer.Drained())
+
+    # OUTPUT
+    def finish(self):
+        if not self.lines or not self.lines[-1].startswith("expect_drain"):
+            self.drain(final=True)
+        stimulus = "\n".join(self.lines) + "\n"
+        expected = []
+        for block in self.model.outputs:
+            listed = len(block.alternatives) <= MAX_ALTERNATIVES
+            flags = ([] if listed else ["any"]) + (["optional"] if block.optional else [])
+            expected.append(" ".join(["block"] + flags))
+            expected.extend(hex_word(w) for w in block.words)
+            for words in block.alternatives if listed else []:
+                expected.append("block or")
+                expected.extend(hex_word(w) for w in words)
+        self.check_optional_runs()
+        return stimulus, "\n".join(expected) + "\n"
+
+    def check_optional_runs(self):
+        """The testbench matches optional blocks by header, so a run of them
+        and the block after it must not repeat a header."""
+        outputs = self.model.outputs
+        run = set()
+        for block in outputs:
+            key = (block.number, block.al)
+            if key in run:
+                raise Ambiguous("%s: header %04x/%d repeats across an optional run"
+                                % (self.name, block.number, block.al))
+            if block.optional:
+                run.add(key)
+            else:
+                run = set()
+
+
+# CASES
+def start(case, window=None, doppler_class=None):
+    if window is not None:
+        case.config("INGEST_WINDOW", window)
+    if doppler_class is not None:
+        case.config("DOPPLER_CLASS", doppler_class)
+
+
+def case_smoke(case):
+    start(case, window=50)
+    case.sounding(0x0001, range(8))
+    case.wait_us(60)
+    case.spi_read("STATUS", STATUS_LINK_UP | STATUS_INGEST_VALID,
+                  STATUS_LINK_UP | STATUS_INGEST_VALID | STATUS_COMMIT_PENDING)
+    case.counter("CORE_OPENED", "opened")
+    case.counter("CORE_COMMITTED", "committed")
+    case.counter("CORE_STALE", "stale")
+    case.spi_read("RX_GOOD", 8)
+    case.al_stats(0)
+    case.al_stats(7)
+    case.al_stats(8)
+    case.sounding(0x0002, range(4))
+
+
+def two_soundings_with(case, second, window=50):
+    """A first sounding of 16 ALs, closed by a 50 us window, then a second
+    sounding built by the function given."""
+    start(case, window=50)
+    case.sounding(0x0100, range(16))
+    case.wait_us(100)
+    start(case, window=window)
+    second()
+
+
+def case_crc_error(case):
+    def second():
+        for al in range(16):
+            case.block(0x0101, al, first=(al == 0), corrupt=(40 if al == 7 else None))
+            # A CRC error drops lock, so the link may need to realign.
+            if al == 7:
+                case.wait_us(SETTLE_US)
+        case.spi_read("RX_CRC_ERR", 1)
+        case.counter("CORE_STALE", "stale")
+    two_soundings_with(case, second, window=400)
+
+
+def case_cut_block(case):
+    def second():
+        for al in range(16):
+            case.block(0x0101, al, first=(al == 0), cut=(20 if al == 7 else None))
+            if al == 7:
+                case.wait_us(SETTLE_US)
+        case.spi_read("RX_FRAME_ERR", 1)
+        case.counter("CORE_STALE", "stale")
+    two_soundings_with(case, second, window=400)
+
+
+def case_duplicate(case):
+    start(case, window=50)
+    number = 0x0200
+    for al in range(10):
+        case.block(number, al, first=(al == 0))
+    case.block(number, 5, pilots=case.pilots.get(number + 7, 5))
+    for al in range(10, 16):
+        case.block(number, al)
+    case.block(number, 15, pilots=case.pilots.get(number + 7, 15))
+    case.counter("CORE_DUPLICATE", "duplicate")
+    case.wait_us(60)
+    case.sounding(number + 1, range(8))
+
+
+def case_older(case):
+    def second():
+        case.sounding(0x0101, range(8))
+        case.block(0x0100, 255, pilots=case.pilots.get(0x0177, 255))
+        case.block(0x00FF, 8, pilots=case.pilots.get(0x0177, 8))
+        for al in range(8, 16):
+            case.block(0x0101, al)
+        case.counter("CORE_OLD", "old")
+        case.counter("CORE_OPENED", "opened")
+    two_soundings_with(case, second)
+
+
+def case_first_after_reset_equal_number(case):
+    start(case, window=50)
+    case.sounding(0x0000, range(8))
+    case.wait_us(60)
+    case.drain()
+    case.reset("core", 2000)
+    case.wait_us(20)
+    case.sounding(0x0000, range(8))
+    case.counter("CORE_OPENED", "opened")
+    case.counter("CORE_DUPLICATE", "duplicate")
+
+
+def case_front_end_restart(case):
+    start(case, window=50)
+    case.sounding(30000, range(8))
+    case.wait_us(60)
+    case.block(0x0000, 0, first=False, pilots=case.pilots.get(0x0077, 0))
+    case.sounding(0x0000, range(8))
+    case.counter("CORE_OLD", "old")
+    case.counter("CORE_OPENED", "opened")
+
+
+def case_calibration_commit(case):
+    start(case, window=50)
+    loaded = [(False, 0, 0, 0x0C000), (True, 0, 0, 0x08000), (False, 0, 5, -0x10000),
+              (True, 1, 3, -0x04000), (False, 1, 31, 0x1FFFF), (False, 31, 31, 0x00000)]
+    for q_not_i, antenna, group, value in loaded:
+        case.cal_write(q_not_i, antenna, group, value)
+    case.counter("CAL_REFUSED", "cal_refused")
+
+    case.sounding(0x0300, range(16))
+    case.cal_commit()
+    case.spi_read("STATUS", STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE)
+    case.cal_write(False, 0, 0, 0x02000)
+    case.counter("CAL_REFUSED", "cal_refused")
+    case.wait_us(60)
+    case.frame_pulse()
+    case.spi_read("STATUS", STATUS_CAL_ACTIVE, STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE)
+
+    # Set 0 is pending now and still read out for the first sounding.
+    case.cal_write(False, 0, 1, 0x02000, busy=True)
+    case.counter("CAL_REFUSED", "cal_refused")
+    case.sounding(0x0301, range(16))
+
+
+def case_rx_reset_mid_update(case):
+    start(case, window=50)
+    case.sounding(0x0400, range(8))
+    case.wait_us(60)
+    start(case, window=600)
+
+    # AL 200 opens the next sounding, and its stale sweep of ALs 0 to 199
+    # waits for the readout, so the block FIFO fills behind it.
+    case.block(0x0401, 200, first=True, fate="uncertain", stall=True)
+    for al in range(201, 208):
+        case.block(0x0401, al, fate="lost")
+    case.reset("rx", 2000)
+    case.block(0x0401, 208, fate="uncertain", stall=True)
+    case.wait_us(SETTLE_US)
+    for al in range(209, 214):
+        case.block(0x0401, al, stall=True)
+    case.spi_read("STATUS", STATUS_LINK_UP, STATUS_LINK_UP)
+
+
+def case_core_reset_mid_update(case):
+    start(case, window=50)
+    case.sounding(0x0500, range(8))
+    case.wait_us(60)
+    start(case, window=600)
+
+    # The updates of ALs 200 to 207 wait until the readout of the first
+    # sounding passes them, about 580 us after it opened.
+    case.block(0x0501, 200, first=True, fate="uncertain", stall=True)
+    for al in range(201, 208):
+        case.block(0x0501, al, fate="uncertain", stall=True)
+    case.config("INGEST_WINDOW", 100)
+    case.wait_us(445)
+    case.reset("core", 2000)
+
+    # The first block after the reset may meet the block FIFO flush.
+    case.block(0x0502, 0, first=True, fate="uncertain")
+    case.wait_us(20)
+    for al in range(1, 16):
+        if al != 9:
+            case.block(0x0502, al)
+    case.spi_read("CORE_OPENED", 1)
+    case.wait_us(100)
+    case.al_stats(9)
+    case.al_stats(200)
+
+
+def case_tx_reset_wrapped(case):
+    start(case, window=100)
+    case.sounding(0x0600, range(64))
+    case.wait_us(30)
+    case.reset("tx", 2000)
+    case.wait_us(120)
+    case.sounding(0x0601, range(8))
+
+
+def case_clock_stop(case):
+    number = 0x0700
+    for al in range(160):
+        case.block(number, al, first=(al == 0))
+    case.block(number, 160, cut=20)
+    case.clock_stop(2000)
+    case.wait_us(SETTLE_US)
+    for al in range(161, 256):
+        case.block(number, al)
+    case.spi_read("RX_RELOCK", 1)
+    case.spi_read("STATUS", STATUS_LINK_UP, STATUS_LINK_UP)
+    case.counter("CORE_STALE", "stale")
+
+
+def case_link_down_stale(case):
+    start(case, window=2000)
+    number = 0x0800
+    for al in range(160):
+        case.block(number, al, first=(al == 0))
+    case.block(number, 160, cut=20)
+
+    # Readout reaches AL 160 about 450 us into the sounding and declares one
+    # AL stale per output block, so all are stale long before the clock returns.
+    case.clock_stop(700000)
+    case.link_down_stale(160, 255)
+    case.wait_us(SETTLE_US)
+    for al in range(161, 171):
+        case.block(number, al)
+    case.counter("CORE_DUPLICATE", "duplicate")
+    case.sounding(number + 1, range(16))
+
+
+def case_link_down_in_flight(case):
+    start(case, window=1000)
+    number = 0x0900
+    case.sounding(number, range(21), gap_us=2)
+
+    # The link goes down while AL 21 is still in the block FIFO or an update
+    # lane, with readout waiting for it.
+    case.block(number, 21)
+    case.clock_stop(50000)
+    case.wait_us(SETTLE_US)
+
+    # ALs from 22 on may have gone stale while the link was down.
+    for al in range(22, 256):
+        case.block(number, al, fate="uncertain" if al <= 100 else "good")
+
+
+def case_overlap_link_loss(case):
+    case.sounding(0x0A00, range(10))
+    case.wait_us(990)
+    for al in range(8):
+        case.block(0x0A01, al, first=(al == 0))
+    case.clock_stop(400000)
+    case.wait_us(SETTLE_US + 500)
+    case.sounding(0x0A02, range(8))
+
+
+def case_reg_reset_config(case):
+    start(case, window=200, doppler_class=0xFFFF)
+    case.config("T_SNR", 0x7FF)
+    case.sounding(0x0B00, range(8))
+    case.reset("reg", 2000)
+    case.spi_read("INGEST_WINDOW", buffer.INGEST_WINDOW_RESET)
+    case.spi_read("DOPPLER_CLASS", buffer.DOPPLER_CLASS_RESET)
+    for al in range(8, 16):
+        case.block(0x0B00, al)
+    case.wait_us(200)
+    case.config("INGEST_WINDOW", 50)
+    case.sounding(0x0B01, range(16))
+
+
+def case_full_sounding(case):
+    case.sounding(0x0C00, range(256))
+    case.wait_us(1000 - int(256 * PILOT_BLOCK_US))
+    case.sounding(0x0C01, range(16))
+
+
+def case_full_two_soundings(case):
+    case.sounding(0x0D00, range(256))
+    case.wait_us(1000 - int(256 * PILOT_BLOCK_US))
+    case.sounding(0x0D01, range(256))
+
+
+CASES = {
+    "smoke": (case_smoke, 1),
+    "crc_error": (case_crc_error, 2),
+    "cut_block": (case_cut_block, 3),
+    "duplicate": (case_duplicate, 4),
+    "older": (case_older, 5),
+    "first_after_reset_equal_number": (case_first_after_reset_equal_number, 6),
+    "front_end_restart": (case_front_end_restart, 7),
+    "calibration_commit": (case_calibration_commit, 8),
+    "rx_reset_mid_update": (case_rx_reset_mid_update, 9),
+    "core_reset_mid_update": (case_core_reset_mid_update, 10),
+    "tx_reset_wrapped": (case_tx_reset_wrapped, 11),
+    "clock_stop": (case_clock_stop, 12),
+    "link_down_stale": (case_link_down_stale, 13),
+    "link_down_in_flight": (case_link_down_in_flight, 14),
+    "overlap_link_loss": (case_overlap_link_loss, 15),
+    "reg_reset_config": (case_reg_reset_config, 16),
+    "full_sounding": (case_full_sounding, 17),
+    "full_two_soundings": (case_full_two_soundings, 18),
+}
+FULL_CASES = ("full_sounding", "full_two_soundings")
+
+
+def build(name):
+    global COEFFS
+    if COEFFS is None:
+        COEFFS = buffer.tables.interp_coeffs()
+    function, seed = CASES[name]
+    case = Case(name, seed)
+    function(case)
+    return case.finish()
+
+
+def write_case(name, directory):
+    stimulus, expected = build(name)
+    path = os.path.join(directory, name)
+    os.makedirs(path, exist_ok=True)
+    for filename, text in (("stimulus.txt", stimulus), ("expected.txt", expected)):
+        with open(os.path.join(path, filename), "w") as handle:
+            handle.write(text)
+
+
+def same_file(a, b):
+    if not os.path.isfile(a) or not os.path.isfile(b):
+        return False
+    with open(a, "rb") as first, open(b, "rb") as second:
+        return first.read() == second.read()
+
+
+def check(names):
+    failed = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names:
+            write_case(name, scratch)
+            for filename in ("stimulus.txt", "expected.txt"):
+                if not same_file(os.path.join(scratch, name, filename),
+                                 os.path.join(CASES_DIR, name, filename)):
+                    failed.append(os.path.join(name, filename))
+    for path in failed:
+        print("differs: tests/cases/%s" % path)
+    return not failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top-level test cases.")
+    parser.add_argument("--case", action="append", choices=sorted(CASES),
+                        help="write or check only this case")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the committed cases instead of writing")
+    parser.add_argument("--no-full", action="store_true",
+                        help="leave out the full-length cases")
+    args = parser.parse_args()
+
+    names = args.case or [n for n in CASES if not (args.no_full and n in FULL_CASES)]
+    if args.check:
+        if not check(names):
+            sys.exit(1)
+        print("%d cases match" % len(names))
+        return
+    for name in names:
+        write_case(name, CASES_DIR)
+        print("wrote tests/cases/%s" % name)
+
+
+if __name__ == "__main__":
+    main()

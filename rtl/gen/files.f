@@ -1,0 +1,1 @@
+rtl/gen/chbuf_defaults_pkg.sv
