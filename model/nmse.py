@@ -87,7 +87,7 @@ def main():
 
     print("%d ALs x %d soundings (first %d left out) x %d seeds per class, pilot SNR %.0f dB"
           % (links, soundings, args.settle, seeds, PILOT_SNR_DB))
-    print("%8s %8s %10s %10s %8s %14s  %s"
+    print("%8s %8s %10s %10s %9s %14s  %s"
           % ("spread", "Doppler", "reference", "fixed", "diff", "seed spread", "sets 0-7"))
 
     failed = []
@@ -107,11 +107,14 @@ def main():
             ref_db = decibels(totals[1] / totals[2])
             fixed_db = decibels(totals[0] / totals[2])
             diff = fixed_db - ref_db
-            spread = max(r for r, _ in per_seed) - min(r for r, _ in per_seed)
+            if seeds > 1:
+                spread = "%8.3f dB" % (max(r for r, _ in per_seed) - min(r for r, _ in per_seed))
+            else:
+                spread = "one seed"
             ok = math.isfinite(diff) and abs(diff) <= LIMIT_DB
             if not ok:
                 failed.append((delay_spread, doppler))
-            print("%5.0f ns %5.0f Hz %7.2f dB %7.2f dB %5.3f dB %11.3f dB  %s%s"
+            print("%5.0f ns %5.0f Hz %7.2f dB %7.2f dB %6.3f dB %14s  %s%s"
                   % (delay_spread, doppler, ref_db, fixed_db, diff, spread,
                      " ".join(str(c) for c in sets), "" if ok else "  MISS"))
             sys.stdout.flush()
