@@ -57,7 +57,7 @@ Signal                 Dir  Meaning
 ``bf_release``         in   releases the head slot
 ``bf_ready``           out  transfers allowed
 ``bf_flush_pending``   out  a flush is waiting, start no new block
-``bf_core_idle``       in   no update lane holds a started block
+``bf_core_idle``       in   no block taken by the dispatcher is still unwritten
 ``link_up``            out  aligned, CRC state good and pilot clock present
 =====================  ===  ==========================================================
 
