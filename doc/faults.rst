@@ -1,0 +1,204 @@
+Planted faults
+==============
+
+CI plants faults in copies of the design, the constraints and the flow
+settings, and fails unless the check named for each fault fails on its copy.
+The faults are drawn by ``flow/faults.py`` and kept in
+``tests/faults/table.tsv``, one row per fault. The table is committed before
+it is run, and rows are only ever added.
+
+Drawing
+-------
+
+``flow/faults.py draw --seed S --count N --kind KIND`` appends ``N`` rows of
+one kind. Every line of the eligible files to which at least one operator
+applies is a candidate. The seed fixes which line, which operator and which
+site on the line are picked, so a draw on the same tree always gives the same
+rows. Comments and the contents of strings are never mutated.
+
+===============  ==============================================  =========================================
+Kind             Eligible lines                                  Operators
+===============  ==============================================  =========================================
+``rtl``          files of ``rtl/common``, ``core``, ``dsp``,     ``invert_condition``, ``swap_equality``,
+                 ``host``, ``rx`` and ``tx`` that ``chbuf_top``  ``off_by_one``, ``swap_plus_minus``,
+                 reaches                                         ``and_to_or``, ``drop_reset_assignment``,
+                                                                 ``swap_comparison``, ``stuck_enable``
+``constraints``  ``constraints/*.lpf``                           ``move_locate``, ``change_io_type``,
+                                                                 ``drop_frequency``, ``halve_frequency``
+``flow``         nextpnr and report check lines of the           ``change_speed``, ``change_device``,
+                 Makefile                                        ``change_package``, ``drop_lpf``,
+                                                                 ``set_freq``, ``allow_fail``
+===============  ==============================================  =========================================
+
+Some operators need a word of explanation:
+
+* ``off_by_one`` adds one to a literal outside a bit select, or subtracts one
+  where the sum would not fit the literal's width. A 1-bit literal is
+  therefore inverted.
+* ``drop_reset_assignment`` replaces an assignment in the branch of a reset
+  condition (``if (rst)`` or ``if (!reset_n)``) by an empty statement.
+* ``stuck_enable`` ties a use of an enable (``*_en``, ``*_we``, ``*_ce``) to
+  ``1'b0`` or ``1'b1``.
+* ``move_locate`` moves a port to a free ball of the same bank, taken from
+  the Trellis database. This is the subtle case, because the side and the
+  bank stay right.
+* ``change_io_type`` swaps LVCMOS33 and LVCMOS25 and turns LVDS into LVDS25E.
+* ``set_freq`` and ``allow_fail`` add ``--freq 50`` or
+  ``--timing-allow-fail`` to a nextpnr command.
+
+Modules that the top level never instantiates are not drawn from, because no
+check can see a fault in them. The top level itself is left out, because only
+the top-level build reaches it. A draw skips any line that it could not find
+again on the same tree.
+
+Each row also names the check that is expected to catch the fault:
+
+* an RTL fault gets the first unit testbench that compiles the file and uses
+  what it defines (``tb/unit/dsp``, ``host``, ``core``, then ``rx``), and
+  otherwise ``tb/top/run smoke``;
+* a constraint fault gets ``make pins``;
+* a flow fault gets ``tests/faults/flow_settings.py``.
+
+Following a line
+----------------
+
+A row keeps the file, the line with its whitespace collapsed, the nearest
+code line above and below it, and the original and faulty fragments. The
+fragment is grown a token at a time until it occurs once on the line. To
+apply a row the harness looks for the line in this order:
+
+1. the same text in the recorded file, where several copies are told apart
+   by their neighbours;
+2. the same text in another eligible file of the kind, which follows a
+   renamed or moved file;
+3. the most similar line that still contains the original fragment, scored
+   0.6 on the line and 0.2 on each neighbour. The best score must reach 0.75
+   and lead the next by 0.05.
+
+A row whose line is not found, or whose fragment does not occur exactly once
+on the line found, is an error and fails the run. If the logic was deleted,
+the row is marked ``dropped`` with the reason. A row that does not compile is
+also marked ``dropped``. A dropped row stays in the file but is neither
+applied nor counted.
+
+Judging
+-------
+
+``flow/faults.py run --jobs J`` takes one snapshot of the files that git
+lists, tracked and untracked but not ignored, under ``build/mutation/``.
+Each row gets its own copy of the snapshot in ``build/mutation/<row>/``, where
+the fault is applied and the row's check runs with a time limit
+(``--timeout``, 600 s by default). Every distinct check also runs once on an
+unmodified copy. Copies are taken from the snapshot because other work may
+change the tree during a run, and a file edited between two copies would
+otherwise pass for a caught fault.
+
+An RTL row gets two more steps, because CI would stop such a fault before the
+testbench:
+
+* ``make lint`` runs on the copy. It counts only while it passes on the clean
+  copy.
+* A build probe elaborates ``chbuf_top`` in Verilator with warnings off and
+  reads it with Yosys ``read_slang``. Slang rejects some faults that Verilator
+  only warns about, such as a constant index past the end of a packed array.
+
+==============  ==============================================================
+Verdict         Condition
+==============  ==============================================================
+caught          the check, or lint, passes on the clean copy and fails on the
+                faulty one
+unbuildable     the build probe passes on the clean copy and fails on the
+                faulty one
+missed          the check passes on the faulty copy
+error           the row cannot be applied, the check fails on the clean copy,
+                or a run times out
+equivalent      marked by hand with the reason, not run
+dropped         marked by hand with the reason, not run
+==============  ==============================================================
+
+The run exits non-zero when any row is missed or in error, and when no row
+is caught at all. An unbuildable row counts as caught, because the build
+stops it, and is then marked ``dropped``.
+
+A fault that is shown to be equivalent is marked with
+``flow/faults.py mark ROW equivalent --reason TEXT`` and stays listed, and
+another row of the same kind is drawn with a new seed.
+``flow/faults.py show ROW`` applies one row to a copy and prints the diff.
+
+The harness tests (``pytest tests/faults``) plant faults in a small scratch
+tree. They show a check that always passes reported as missed, a check that
+fails on the clean copy, a time-out and a lost line each reported as errors,
+and the settings check failing on each bad Makefile.
+
+Settings check
+--------------
+
+``tests/faults/flow_settings.py`` runs ``make -n -B`` on the ``pnr``,
+``pack-check`` and ``pnr-release`` targets and reads the commands that make
+would run. It fails when:
+
+* a nextpnr command lacks ``--85k``, ``--package CABGA381``, ``--speed 8`` or
+  ``--lpf constraints/chbuf.lpf``;
+* a nextpnr command carries ``--timing-allow-fail``,
+  ``--lpf-allow-unconstrained``, ``--freq``, ``--ignore-loops`` or
+  ``--ignore-rel-clk``;
+* a report check runs without ``--lpf constraints/chbuf.lpf``, or without the
+  nextpnr log outside the seed comparison;
+* a target runs no nextpnr or no report check, or ``pnr-release`` places
+  fewer than four seeds;
+* make fails or a command line cannot be parsed.
+
+It needs no netlist and finishes in under a second. Constraint values in the
+LPF are left to the pin check.
+
+Current table
+-------------
+
+The first table was drawn with seed 1 (three RTL rows, one constraint row
+and one flow row) and written before any run. Later draws added rows with
+seeds 2 to 5 as rows were marked.
+
+====  ===========  =============================  ===============================  ================  ==========
+Row   Kind         File                           Fault                            Check             Outcome
+====  ===========  =============================  ===============================  ================  ==========
+F001  rtl          ``rtl/core/core_engine.sv``    ``pilot_seen_r`` resets to 1     ``tb/unit/core``  equivalent
+F002  rtl          ``rtl/common/pulse_sync.sv``   reset condition inverted         ``tb/top`` smoke  equivalent
+F003  rtl          ``rtl/host/host_port.sv``      ``cfg_loaded_sync`` resets to 1  ``tb/unit/host``  dropped
+F004  constraints  ``constraints/chbuf.lpf``      ``alarm_fault`` at LVCMOS25      ``make pins``     caught
+F005  flow         ``Makefile``                   pack check on CABGA756           settings check    caught
+F006  rtl          ``rtl/host/host_regs_pkg.sv``  ``ADDR_STATUS`` is 4, not 3      ``tb/unit/host``  caught
+F007  rtl          ``rtl/dsp/readout_dsp.sv``     reset of ``cur_pos`` dropped     ``tb/unit/dsp``   equivalent
+F008  rtl          ``rtl/rx/rx_link.sv``          frame error count steps by 2     ``tb/unit/rx``    caught
+F009  rtl          ``rtl/dsp/readout_dsp.sv``     tap store loop bound 9           ``tb/unit/dsp``   dropped
+F010  rtl          ``rtl/tx/tx_link.sv``          ``fetch_active`` set to 0        ``tb/unit/rx``    caught
+====  ===========  =============================  ===============================  ================  ==========
+
+The reasons for the marked rows are kept in the table:
+
+* F001 and F007 were run and reported missed. Both change the reset value of
+  a register that is reloaded in the same cycle in which it first becomes
+  visible, so we marked them equivalent. This was shown by reading the code,
+  not with a formal tool.
+* F002 lies in ``pulse_sync``, which nothing instantiates. The draw was then
+  restricted to modules that ``chbuf_top`` reaches.
+* The line of F003 was removed when ``cfg_loaded_sync`` became a
+  ``sync_bits`` instance, so its logic no longer exists.
+* F009 is rejected by slang and does not build.
+
+The last run of the five active rows took 290 s with three jobs on three
+cores, with ``make lint`` failing on the clean copy at the time, so lint did
+not count for any row. F006 was caught by the lint step inside the host
+testbench script. No active row uses ``tb/top/run smoke`` yet, so the harness
+has not run the top-level testbench.
+
+Known weaknesses:
+
+* The pin check compares sides, banks, pin functions and standards, but not
+  the frozen ball of each port. A ``move_locate`` fault that moves a pilot
+  lane to a free true pin of bank 7 (``pl_data[3]`` from D2 to A3) passes it.
+  No such row has been drawn yet.
+* Reset faults on registers that are reloaded before use are often
+  equivalent, and the testbenches start from zeroed registers, so a reset
+  fault on a live register shows only in the reset cases.
+* A check that hangs is reported as an error, not as caught, so every
+  testbench needs its own time-out.
