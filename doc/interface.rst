@@ -1,0 +1,456 @@
+Channel buffer interface
+========================
+
+The channel buffer has three interfaces: the pilot link from the front end,
+the output link to the precoder and a SPI host port with its frame pulse,
+reset and alarm pins. This note gives what is seen at those pins and in the
+registers behind the host port. Block contents, the sounding rules and the
+arithmetic are in the channel buffer specification, and the balls and banks
+are in the pin and bank plan.
+
+Top-level ports
+---------------
+
+==================  ====  ===========  ===============  ==========================================
+Port                Dir   Standard     Domain           Notes
+==================  ====  ===========  ===============  ==========================================
+``pl_clk``          in    LVDS 2.5 V   pilot link       forwarded 300 MHz clock, gives ``rx_clk``
+``pl_frame``        in    LVDS 2.5 V   ``pl_clk`` DDR   frame lane
+``pl_data[9:0]``    in    LVDS 2.5 V   ``pl_clk`` DDR   data lanes 0 to 9
+``ol_clk``          out   LVDS 2.5 V   output link      forwarded 300 MHz clock
+``ol_frame``        out   LVDS 2.5 V   ``ol_clk`` DDR   frame lane
+``ol_data[9:0]``    out   LVDS 2.5 V   ``ol_clk`` DDR   data lanes 0 to 9
+``ref_clk``         in    LVCMOS33     board reference  100 MHz, feeds the PLL
+``reset_n``         in    LVCMOS33     asynchronous     low resets every domain
+``frame_pulse``     in    LVCMOS33     asynchronous     rising edge is used, see below
+``spi_sck``         in    LVCMOS33     asynchronous     sampled in ``reg_clk``
+``spi_cs_n``        in    LVCMOS33     asynchronous     sampled in ``reg_clk``, pull-up
+``spi_mosi``        in    LVCMOS33     asynchronous     sampled in ``reg_clk``
+``spi_miso``        out   LVCMOS33     ``reg_clk``      high impedance while ``spi_cs_n`` is high
+``alarm_link``      out   LVCMOS33     ``reg_clk``      active high
+``alarm_deadline``  out   LVCMOS33     ``reg_clk``      active high
+``alarm_fault``     out   LVCMOS33     ``reg_clk``      active high
+==================  ====  ===========  ===============  ==========================================
+
+Every LVDS port is one differential pair. The pilot link is on the left side
+and the output link on the right side of the device, both in 2.5 V banks. The
+other ports are in 3.3 V banks on the top side.
+
+``reset_n`` must stay low for at least 1 us. ``frame_pulse`` must stay high
+for at least 20 ns and low for at least 20 ns. Its rising edge reaches the
+core as a one-cycle pulse 2 to 4 ``core_clk`` cycles later, and only the
+rising edge acts.
+
+Links at the pins
+-----------------
+
+Both links follow the Link format section of the channel buffer
+specification. At the pins each lane is a double data rate stream at
+600 Mb/s, and the forwarded clock toggles at 300 MHz with its edges at the
+centre of the data eyes.
+
+=================================  ==========  ============================================
+Parameter                          Value       Notes
+=================================  ==========  ============================================
+Clock frequency                    300 MHz     ``pl_clk`` from the front end, ``ol_clk`` from our PLL
+Unit interval                      1,667 ps    one bit per clock edge
+Clock edge to data transition      833 ps      nominal, quarter clock period
+Data and frame skew to clock       +-250 ps    assumed, at the receiver pins, both links
+Frequency offset, ``pl_clk``       +-100 ppm   assumed, against ``ref_clk``
+=================================  ==========  ============================================
+
+The assumed figures are the budget that the front end and the precoder must
+meet at our pins and that the pilot link receiver must accept. A beat may
+start on either clock edge, because the receiver finds bit and beat alignment
+from the frame lane. The pilot clock may stop at any time. The receiver
+relocks within 100 us of its return without host action, as the
+specification requires.
+
+Host port
+---------
+
+The host port is a SPI slave in mode 0 (SCK idles low, data is sampled on
+the rising edge and changes after it). Bits are sent MSB first and a frame is
+bounded by ``spi_cs_n``. The port samples all three input pins in
+``reg_clk`` at 50 MHz through two-flop synchronizers and finds the SCK edges
+from the samples, so SCK is never used as a clock.
+
+Every frame carries one access of 56 bits.
+
+==========  ===========  ====================================================
+Bits        Direction    Content
+==========  ===========  ====================================================
+0 to 15     MOSI         command: bit 15 is 1 for a write, bits 14:0 the word address
+16 to 23    none         turnaround, MISO drives 0
+24 to 55    MOSI / MISO  32 data bits, MOSI for a write, MISO for a read
+==========  ===========  ====================================================
+
+Bit numbers count SCK rising edges from the start of the frame. A read
+returns the value that the register holds when the 16th rising edge is seen,
+so the turnaround gives the port time to fetch a value from the core domain.
+A write takes effect when the 56th rising edge is seen. A frame that ends
+before the 56th edge performs no write, and edges after the 56th are ignored.
+MISO drives 0 outside the data bits of a read.
+
+Timing
+~~~~~~
+
+=================================================  =======  =======
+Parameter                                          Min      Max
+=================================================  =======  =======
+SCK frequency                                               5 MHz
+SCK high, SCK low                                  80 ns
+``spi_cs_n`` fall to first SCK rise                100 ns
+Last SCK fall to ``spi_cs_n`` rise                 100 ns
+``spi_cs_n`` high between frames                   200 ns
+MOSI setup to SCK rise                             20 ns
+MOSI hold after SCK rise                           40 ns
+MISO change after SCK rise                         40 ns    80 ns
+Wait after a write that sets ``CTRL.REG_RESET``    2 us
+=================================================  =======  =======
+
+MISO changes after the rising edge that ends the previous bit, so a master
+in mode 0 sees every MISO bit with at least 120 ns of setup at 5 MHz. The
+MISO figures include the pad delays. The same limits hold at any lower SCK
+frequency, and there is no lower limit.
+
+Register map
+------------
+
+Addresses are 32-bit word addresses. An address that the map does not list
+reads as 0 and ignores writes. A write to a read-only register is ignored.
+Reserved bits read as 0 and ignore writes.
+
+Access types are RO (read only), RW (read and write), W1C (write 1 to clear),
+W1P (write 1 to start an action, reads 0) and WO (write only, reads 0).
+
+==================  ==================  ======  ===================  =========================================
+Address             Name                Access  Reset                Content
+==================  ==================  ======  ===================  =========================================
+``0x0000``          ``ID``              RO      ``0x43484246``       product identifier, ASCII ``CHBF``
+``0x0001``          ``VERSION``         RO      ``0x00010000``       major version in bits 31:16, minor in 15:0
+``0x0002``          ``CTRL``            RW      ``0x00000000``       domain resets and calibration commit
+``0x0003``          ``STATUS``          RO      see below            link, calibration, sounding, reset state
+``0x0004``          ``ALARM``           W1C     ``0x00000000``       sticky alarms
+``0x0005``          ``ALARM_MASK``      RW      ``0x00000000``       1 keeps an alarm off its pin
+``0x0006``          ``SOUNDING``        RO      ``0x00000000``       current sounding numbers
+``0x0010``          ``DOPPLER_CLASS``   RW      ``0x00005555``       2 bits per layer, layer 0 in bits 1:0
+``0x0011``          ``INGEST_WINDOW``   RW      600                  ingest window in us, bits 15:0
+``0x0012``          ``T_SNR``           RW      ``T_SNR_RESET``      signed threshold, bits 10:0
+``0x0013``          ``T_DS0``           RW      ``T_DS0_RESET``      signed threshold, bits 10:0
+``0x0014``          ``T_DS1``           RW      ``T_DS1_RESET``      signed threshold, bits 10:0
+``0x0015``          ``T_DS2``           RW      ``T_DS2_RESET``      signed threshold, bits 10:0
+``0x0018``          ``RHO_0``           RW      ``RHO_RESET_0``      time gain, bits 16:0
+``0x0019``          ``RHO_1``           RW      ``RHO_RESET_1``      time gain, bits 16:0
+``0x001A``          ``RHO_2``           RW      ``RHO_RESET_2``      time gain, bits 16:0
+``0x001B``          ``RHO_3``           RW      ``RHO_RESET_3``      time gain, bits 16:0
+``0x001C``          ``G_0``             RW      ``G_RESET_0``        time gain, bits 16:0
+``0x001D``          ``G_1``             RW      ``G_RESET_1``        time gain, bits 16:0
+``0x001E``          ``G_2``             RW      ``G_RESET_2``        time gain, bits 16:0
+``0x001F``          ``G_3``             RW      ``G_RESET_3``        time gain, bits 16:0
+``0x0020``          ``RX_GOOD``         RO      0                    receive counter
+``0x0021``          ``RX_CRC_ERR``      RO      0                    receive counter
+``0x0022``          ``RX_FRAME_ERR``    RO      0                    receive counter
+``0x0023``          ``RX_DROP``         RO      0                    receive counter
+``0x0024``          ``RX_RELOCK``       RO      0                    receive counter
+``0x0028``          ``CORE_OPENED``     RO      0                    core counter
+``0x0029``          ``CORE_COMMITTED``  RO      0                    core counter
+``0x002A``          ``CORE_OLD``        RO      0                    core counter
+``0x002B``          ``CORE_DUPLICATE``  RO      0                    core counter
+``0x002C``          ``CORE_STALE``      RO      0                    core counter
+``0x002D``          ``CORE_LOST``       RO      0                    core counter
+``0x002E``          ``CORE_DEADLINE``   RO      0                    core counter
+``0x0030``          ``TX_SENT``         RO      0                    transmit counter
+``0x0031``          ``CAL_REFUSED``     RO      0                    refused calibration writes, bits 15:0
+``0x1000-0x13FF``   ``CAL_I``           WO      see below            pending calibration set, I
+``0x1400-0x17FF``   ``CAL_Q``           WO      see below            pending calibration set, Q
+``0x2000-0x20FF``   ``AL_STATS``        RO      see below            statistics of AL ``address - 0x2000``
+==================  ==================  ======  ===================  =========================================
+
+The reset values named in capitals are the localparams of the package
+``chbuf_defaults_pkg`` that ``model/gen_tables.py`` generates, so the
+registers, the model and the core copy share one source.
+
+CTRL
+~~~~
+
+=====  ==============  ======  =====================================================
+Bit    Name            Access  Meaning
+=====  ==============  ======  =====================================================
+0      ``RX_RESET``    RW      hold the receive domain in reset while 1
+1      ``CORE_RESET``  RW      hold the core domain in reset while 1
+2      ``TX_RESET``    RW      hold the transmit domain in reset while 1
+3      ``REG_RESET``   W1P     pulse a reset of the register domain
+8      ``CAL_COMMIT``  W1P     request a calibration commit
+=====  ==============  ======  =====================================================
+
+The hold bits drive the domain reset requests as levels. The domain enters
+reset within 0.2 us of the write and leaves it within 0.2 us of the write
+that clears the bit. The receive domain leaves reset only while the pilot
+clock runs. A write of 1 to ``REG_RESET`` resets the host port and every
+register, the hold bits included, so domains held in reset are released. A
+write of 1 to ``CAL_COMMIT`` sends one commit request to the core. It is
+refused, and sets the fault alarm, while ``CORE_RESET`` is set (by this write
+too) or while the core domain is in reset.
+
+STATUS
+~~~~~~
+
+=====  ====================  =====================================================
+Bit    Name                  Meaning
+=====  ====================  =====================================================
+0      ``LINK_UP``           pilot link aligned, CRC state good and clock present
+1      ``RX_LOCKED``         receive domain has frame alignment
+2      ``COMMIT_PENDING``    a calibration commit waits for the frame pulse
+3      ``CAL_ACTIVE``        active calibration set, 0 or 1
+4      ``INGEST_VALID``      an ingest sounding exists
+8      ``RX_IN_RESET``       receive domain reset is asserted
+9      ``CORE_IN_RESET``     core domain reset is asserted
+10     ``TX_IN_RESET``       transmit domain reset is asserted
+12     ``RX_OLD``            receive snapshot is old
+13     ``CORE_OLD``          core snapshot is old
+14     ``TX_OLD``            transmit snapshot is old
+=====  ====================  =====================================================
+
+Bits 0 and 2 to 4 come from the core snapshot and bit 1 from the receive
+snapshot. ``SOUNDING`` holds the ingest sounding number in bits 15:0 and the
+readout sounding number in bits 31:16, from the same core snapshot, and is
+valid while ``INGEST_VALID`` is 1. Bits 8 to 10 are sampled directly and
+follow the reset within 0.1 us. Until the first snapshot of a domain after a
+register reset, its bits read 0.
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration registers are ``DOPPLER_CLASS``, ``INGEST_WINDOW``,
+``T_SNR``, ``T_DS0`` to ``T_DS2``, ``RHO_0`` to ``RHO_3`` and ``G_0`` to
+``G_3``. A sounding latches them when it opens, as the specification
+describes.
+
+* ``DOPPLER_CLASS`` bits ``2l+1:2l`` give the Doppler class of layer ``l``.
+* ``INGEST_WINDOW`` is the ingest window in microseconds, bits 15:0.
+* The thresholds are signed 11-bit values in bits 10:0. A read returns bits
+  10:0 as written with bits 31:11 at 0, so -1 reads ``0x000007FF``.
+* ``RHO_d`` and ``G_d`` are Q0.17 fractions of Doppler class ``d``. Bit 17 is
+  stored cleared, so a write of ``0x3FFFF`` reads ``0x1FFFF``.
+
+Counters
+~~~~~~~~
+
+Every counter is 32 bits and wraps, except ``CAL_REFUSED``, which is 16 bits.
+A counter is cleared by the reset of the domain that counts it and not by a
+register reset.
+
+====================  =======  ===========================================================
+Register              Domain   Counts
+====================  =======  ===========================================================
+``RX_GOOD``           rx       blocks whose CRC passed and that entered the block FIFO
+``RX_CRC_ERR``        rx       blocks that failed the CRC check
+``RX_FRAME_ERR``      rx       invalid frame symbols while aligned, and cut blocks
+``RX_DROP``           rx       good blocks dropped at a full block FIFO
+``RX_RELOCK``         rx       times the frame alignment was regained after a loss
+``CORE_OPENED``       core     soundings opened
+``CORE_COMMITTED``    core     blocks committed by an update lane
+``CORE_OLD``          core     blocks discarded as old
+``CORE_DUPLICATE``    core     blocks discarded as duplicate or late
+``CORE_STALE``        core     ALs declared stale, for any reason
+``CORE_LOST``         core     output blocks lost at a transmit flush
+``CORE_DEADLINE``     core     soundings whose last output left later than 1 ms after the last pilot
+``TX_SENT``           tx       output blocks whose last group has left the pins
+``CAL_REFUSED``       core     calibration writes refused by the calibration store
+====================  =======  ===========================================================
+
+The counters and the core status reach the register domain as snapshots.
+Each domain copies all of its counters and status bits in one of its own
+cycles, and the host port takes a new copy about every 0.5 us. A read
+returns the latest complete copy, so it is never torn and the counters of one
+domain agree with each other. While a domain clock runs and its domain is out
+of reset, a read is at most 1 us old.
+
+When no copy from a domain has completed for 256 ``reg_clk`` cycles (5.12 us),
+because its clock has stopped or its domain is in reset, the last copy is
+kept and the domain's ``_OLD`` bit in ``STATUS`` is set. The bit clears at
+the next complete copy. This is how the receive counters read while the pilot
+clock is stopped.
+
+Calibration window
+~~~~~~~~~~~~~~~~~~
+
+A write to ``0x1000 + antenna*32 + group`` sets the I component, and a write
+to ``0x1400 + antenna*32 + group`` the Q component, of the pending set's
+coefficient for that antenna (0 to 31) and group (0 to 31). The value is
+signed Q2.16 in bits 17:0, and bits 31:18 are ignored. The window is write
+only and reads as 0.
+
+A write is refused when a commit is pending or a sounding in the core still
+uses the pending set, as the specification's Calibration sets section
+describes. The host port also refuses a write while the core domain is in
+reset or while ``CTRL.CORE_RESET`` is set, and while the previous calibration
+write, commit or statistics read is still in progress, which cannot happen
+within the SPI timing above. A refused write changes nothing and sets the
+fault alarm, and a refusal by the calibration store also counts in
+``CAL_REFUSED``. When the port itself refuses, the fault alarm is set within
+0.2 us of the frame's last bit. A write completes within 2 us of the frame's
+last bit.
+
+The host loads a new set by writing its 2,048 components, reading ``ALARM``
+to check that ``FAULT`` stayed clear, and setting ``CTRL.CAL_COMMIT``.
+``STATUS.CAL_ACTIVE`` changes at the next frame pulse and
+``STATUS.COMMIT_PENDING`` then clears.
+
+Statistics window
+~~~~~~~~~~~~~~~~~
+
+A read of ``0x2000 + al`` returns the statistics of the last measured block
+of AL ``al`` (0 to 255).
+
+=======  ================  ===================================================
+Bits     Name              Meaning
+=======  ================  ===================================================
+10:0     ``SNR_METRIC``    ``snr_metric``, signed
+21:11    ``DS_METRIC``     ``ds_metric``, signed
+26:24    ``SET``           selected coefficient set
+31       ``MEASURED``      a block of this AL was measured since the core reset
+=======  ================  ===================================================
+
+The other bits read 0. The word is fetched from the core domain during the
+turnaround. While the core domain is in reset the read returns 0.
+
+Alarms
+------
+
+``ALARM`` holds three sticky bits, and each drives its pin while its bit in
+``ALARM_MASK`` is 0. The mask acts on the pins only. A write of 1 clears a
+bit, and a bit whose cause persists is set again by the next snapshot that
+shows it.
+
+=====  ============  ==================  ================================================
+Bit    Name          Pin                 Set when
+=====  ============  ==================  ================================================
+0      ``LINK``      ``alarm_link``      a core snapshot shows ``LINK_UP`` at 0, or
+                                         ``RX_CRC_ERR``, ``RX_FRAME_ERR`` or ``RX_RELOCK``
+                                         has advanced
+1      ``DEADLINE``  ``alarm_deadline``  ``CORE_DEADLINE`` has advanced
+2      ``FAULT``     ``alarm_fault``     a calibration write or commit is refused, or
+                                         ``RX_DROP`` has advanced
+=====  ============  ==================  ================================================
+
+A counter has advanced when a new snapshot holds a value that differs from
+the previous snapshot and is not 0. The first snapshot after a register
+reset is only recorded. The link alarm is therefore set shortly after power
+up, until the link is up and the host clears it. The pins are registered in
+``reg_clk`` and low while the register domain is in reset.
+
+Resets seen from the host
+-------------------------
+
+The effects inside each domain are listed in the specification's Resets
+section. At the host port:
+
+* A reset of the register domain, by ``reset_n`` or ``CTRL.REG_RESET``,
+  returns every register to its reset value and ends any frame in progress.
+  The port then waits until it sees ``spi_cs_n`` high, so a frame that was cut
+  is never taken for a new one. A frame that starts in the first cycle after
+  the reset ends is served normally.
+* After a register reset the port sends the whole configuration to the core
+  again, so the core copy returns to the reset values. Soundings that are open
+  keep what they latched.
+* After a core reset the port sends the whole configuration again, so the
+  core copy matches the registers.
+* While the receive, core or transmit domain is held in reset, its counters
+  read the last snapshot with its ``_OLD`` bit set after 5.12 us, and its
+  ``_IN_RESET`` bit is set. After the reset they read from 0.
+
+Concurrent requests
+-------------------
+
+==============================================================  ================================================================
+Requests                                                        Outcome
+==============================================================  ================================================================
+Calibration write and a readout lane reading the same           No interaction. Writes go only to the pending set and lanes read
+coefficient                                                     the active set.
+Calibration write while a commit is pending                     Refused, counted, fault alarm.
+Calibration write to a set that a sounding in the core uses     Refused, counted, fault alarm.
+Commit request while a commit is pending                        No effect, the first request stands.
+Commit request and the frame pulse in the same core cycle       Order free. The swap happens at this pulse or the next one.
+Configuration write while a sounding is open                    The open sounding keeps what it latched. The new value reaches
+                                                                the core copy within 2 us of the frame's last bit and is used
+                                                                by soundings that open later. A sounding that opens within
+                                                                those 2 us takes the old or the new configuration, order free,
+                                                                but never a mix of the two.
+Several configuration writes in a row                           The core copy ends with the last values. Intermediate values
+                                                                may never reach it.
+Counter read while the counter counts                           Latest snapshot, never torn, at most 1 us old.
+Receive counter read while the pilot clock is stopped           Last snapshot, ``STATUS.RX_OLD`` set after 5.12 us.
+Statistics read while the AL's block is measured                Order free. The value before or after the block, never a mix.
+Read of a register written by the previous frame                The new value.
+Alarm set and write-1-to-clear in the same cycle                The bit stays set.
+``CTRL`` write that sets ``CAL_COMMIT`` and ``CORE_RESET``      The commit is refused and sets the fault alarm.
+Core reset while a calibration write is in progress             The write is performed or refused, order free. A refused one
+                                                                sets the fault alarm.
+Calibration write or statistics read while the core is in       Write refused with the fault alarm, read returns 0.
+reset
+Configuration write while the core is in reset                  Kept in the registers and sent when the core leaves reset.
+Receive or transmit reset while counters are read               Last snapshot, old flag as above, counters restart at 0.
+Register reset during a frame                                   The frame ends and nothing of it takes effect unless its
+                                                                write had completed. The next frame is served.
+==============================================================  ================================================================
+
+Host port implementation
+------------------------
+
+The SPI pins pass through two-flop synchronizers in ``reg_clk`` and the frame
+pulse through one in ``core_clk``. Every other crossing is a four-phase
+request and acknowledge channel. Its data word is held in a register of the
+sending side while the request is up, so the receiving side samples it only
+after it has been stable for at least one of its own cycles.
+
+=========================  ======================  ============  =====================================
+Crossing                   From                    To            Structure
+=========================  ======================  ============  =====================================
+SPI pins                   pins                    ``reg_clk``   two-flop synchronizers without reset
+Frame pulse                pin                     ``core_clk``  two-flop synchronizer, rising edge
+Configuration              ``reg_clk``             ``core_clk``  handshake, 212-bit word
+Commands                   ``reg_clk``             ``core_clk``  handshake, 31-bit request, 33-bit answer
+Core snapshot              ``core_clk``            ``reg_clk``   handshake, 276-bit word
+Receive snapshot           ``rx_clk``              ``reg_clk``   handshake, 161-bit word
+Transmit snapshot          ``tx_clk``              ``reg_clk``   handshake, 32-bit word
+Domain reset status        domain resets           ``reg_clk``   two-flop synchronizers
+Receive and transmit       ``rst_rx_async``,       ``rx_clk``,   reset synchronizers, asserted
+reset release              ``rst_tx_async``        ``tx_clk``    asynchronously
+=========================  ======================  ============  =====================================
+
+The commands are calibration writes, commit requests and statistics reads.
+They share one channel because the SPI frames already serialize them.
+
+The request and answer words have no reset, so a reset of one side never
+changes them while the other side may sample them. The far side answers only
+a request that it has seen rise after its own reset. A request without an
+answer for 64 ``reg_clk`` cycles is withdrawn and tried again, which is how
+the port keeps running while a far clock is stopped or its domain is in
+reset. The routed delay of every data bit of these crossings must stay below
+one period of the faster clock of its pair, which is the routed bound of the
+clock and reset plan.
+
+We placed and routed the host port alone, out of context, on the
+LFE5U-85F-8BG381 with Yosys 0.69, nextpnr-ecp5 0.11, the static placer,
+seed 1 and every clock a third faster than in the design
+(``tb/unit/host/timing``).
+
+==============  ========  ===========  ==========
+Clock           Design    Constraint   Achieved
+==============  ========  ===========  ==========
+``reg_clk``     50 MHz    66.7 MHz     132.1 MHz
+``core_clk``    100 MHz   133.3 MHz    248.2 MHz
+``rx_clk``      150 MHz   200 MHz      252.0 MHz
+``tx_clk``      150 MHz   200 MHz      279.2 MHz
+==============  ========  ===========  ==========
+
+The port uses 2,396 LUT4 (76 of them in carry chains) and 2,201 flip-flops,
+with no EBR and no multipliers, against the budget of 3,000 LUT and 2 EBR.
+Small edits of the RTL moved the LUT count between 2,058 and 2,396 in earlier
+runs, because the logic mapping changes with them. The longest routed
+crossing path was 2.56 ns (``reg_clk`` to ``core_clk``).
+This run has no pads, so it covers neither the SPI pin timing nor the
+placement next to the other units, and nextpnr only reports the crossing
+delays without constraining them.

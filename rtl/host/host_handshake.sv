@@ -1,0 +1,124 @@
+// Four-phase request and acknowledge channel from reg_clk to another clock domain.
+module host_handshake #(
+  parameter int REQ_WIDTH = 1,
+  parameter int RSP_WIDTH = 1,
+  parameter int TIMEOUT   = 64,    // reg_clk cycles before a request is dropped
+  parameter int GAP       = 8      // reg_clk cycles of idle acknowledge before the next request
+) (
+  // REGISTER SIDE
+  input  logic                 reg_clk,
+  input  logic                 rst_reg,
+  input  logic                 start,
+  input  logic [REQ_WIDTH-1:0] start_data,
+  output logic                 idle,
+  output logic                 done,
+  output logic                 timeout,
+  output logic [RSP_WIDTH-1:0] response,
+
+  // FAR SIDE
+  input  logic                 far_clk,
+  input  logic                 rst_far,
+  output logic                 far_valid,
+  output logic [REQ_WIDTH-1:0] far_request,
+  input  logic                 far_done,
+  input  logic [RSP_WIDTH-1:0] far_response
+);
+
+  localparam int TIMER_BITS = $clog2(TIMEOUT + 1);
+  localparam int GAP_BITS   = $clog2(GAP + 1);
+
+  logic                 req;
+  logic                 ack;
+  logic [REQ_WIDTH-1:0] req_hold;
+  logic [RSP_WIDTH-1:0] rsp_hold;
+
+  // REGISTER SIDE
+  logic                  ack_seen;
+  logic [TIMER_BITS-1:0] timer;
+  logic [GAP_BITS-1:0]   gap_count;
+
+  // The synchronizer resets to "acknowledged", so a register reset never
+  // launches a request before the far side is seen idle.
+  sync_bits #(.RESET_VALUE(1'b1)) u_ack_sync (.clk(reg_clk), .rst(rst_reg), .d(ack), .q(ack_seen));
+
+  assign idle = ~req & ~ack_seen & (gap_count == GAP_BITS'(GAP));
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) begin
+      req       <= 1'b0;
+      timer     <= '0;
+      gap_count <= '0;
+      done      <= 1'b0;
+      timeout   <= 1'b0;
+      response  <= '0;
+    end else begin
+      done    <= 1'b0;
+      timeout <= 1'b0;
+
+      if (req) begin
+        timer <= timer + 1'b1;
+        if (ack_seen) begin
+          req      <= 1'b0;
+          done     <= 1'b1;
+          response <= rsp_hold;
+        end else if (timer == TIMER_BITS'(TIMEOUT)) begin
+          req     <= 1'b0;
+          timeout <= 1'b1;
+        end
+        gap_count <= '0;
+      end else if (ack_seen) begin
+        gap_count <= '0;
+      end else if (start && idle) begin
+        req       <= 1'b1;
+        timer     <= '0;
+      end else if (gap_count != GAP_BITS'(GAP)) begin
+        gap_count <= gap_count + 1'b1;
+      end
+    end
+  end
+
+  // The request word has no reset, so a register reset never changes it
+  // while the far side may be sampling it.
+  always_ff @(posedge reg_clk) begin
+    if (start && idle) req_hold <= start_data;
+  end
+
+  assign far_request = req_hold;
+
+  // FAR SIDE
+  // The synchronizer and the edge flop reset to "requested", so the far side
+  // answers only a request that it has seen rise after its own reset.
+  logic req_far;
+  logic req_last;
+  logic pending;
+
+  sync_bits #(.RESET_VALUE(1'b1)) u_req_sync (.clk(far_clk), .rst(rst_far), .d(req), .q(req_far));
+
+  always_ff @(posedge far_clk or posedge rst_far) begin
+    if (rst_far) req_last <= 1'b1;
+    else         req_last <= req_far;
+  end
+
+  assign far_valid = req_far & ~req_last;
+
+  always_ff @(posedge far_clk or posedge rst_far) begin
+    if (rst_far) begin
+      pending <= 1'b0;
+      ack     <= 1'b0;
+    end else if (!req_far) begin
+      pending <= 1'b0;
+      ack     <= 1'b0;
+    end else if ((far_valid || pending) && far_done) begin
+      pending <= 1'b0;
+      ack     <= 1'b1;
+    end else if (far_valid) begin
+      pending <= 1'b1;
+    end
+  end
+
+  // The response word has no reset for the same reason as the request word.
+  always_ff @(posedge far_clk) begin
+    if (req_far && (far_valid || pending) && far_done) rsp_hold <= far_response;
+  end
+
+endmodule

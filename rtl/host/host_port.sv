@@ -1,0 +1,670 @@
+// Host port with its registers, alarms and clock-domain crossings.
+module host_port
+  import chbuf_defaults_pkg::*;
+  import host_regs_pkg::*;
+(
+  // CLOCKS AND RESETS
+  input  logic         reg_clk,
+  input  logic         rst_reg,
+  input  logic         core_clk,
+  input  logic         rst_core,
+  input  logic         rx_clk,
+  input  logic         rst_rx_async,
+  input  logic         tx_clk,
+  input  logic         rst_tx_async,
+
+  // PINS
+  input  logic         spi_sck,
+  input  logic         spi_cs_n,
+  input  logic         spi_mosi,
+  output logic         spi_miso,
+  output logic         spi_miso_oe,
+  input  logic         frame_pulse,
+  output logic         alarm_link,
+  output logic         alarm_deadline,
+  output logic         alarm_fault,
+
+  // RESET REQUESTS, REG_CLK
+  output logic         rst_rx_req,
+  output logic         rst_core_req,
+  output logic         rst_tx_req,
+  output logic         rst_reg_req,        // one-cycle pulse
+
+  // CONFIGURATION, CORE_CLK
+  output logic         cfg_valid,
+  output logic [15:0]  cfg_doppler_class,
+  output logic [71:0]  cfg_rho,            // entry d in bits 18d+17:18d
+  output logic [71:0]  cfg_g,
+  output logic [10:0]  cfg_t_snr,
+  output logic [32:0]  cfg_t_ds,           // entry i in bits 11i+10:11i
+  output logic [15:0]  cfg_window_us,
+  output logic         frame_pulse_core,
+
+  // CALIBRATION, CORE_CLK
+  output logic         cal_wr_valid,
+  output logic [10:0]  cal_wr_addr,
+  output logic [17:0]  cal_wr_data,
+  input  logic         cal_wr_done,
+  input  logic         cal_wr_refused,
+  output logic         cal_commit_req,
+
+  // STATISTICS READ, CORE_CLK
+  output logic [7:0]   st_rd_al,
+  input  logic [31:0]  st_rd_data,
+
+  // CORE STATUS AND COUNTERS, CORE_CLK
+  input  logic         link_up,
+  input  logic         cal_commit_pending,
+  input  logic         cal_active,
+  input  logic         ingest_valid,
+  input  logic [15:0]  ingest_num,
+  input  logic [15:0]  readout_num,
+  input  logic [31:0]  core_cnt_opened,
+  input  logic [31:0]  core_cnt_committed,
+  input  logic [31:0]  core_cnt_old,
+  input  logic [31:0]  core_cnt_duplicate,
+  input  logic [31:0]  core_cnt_stale,
+  input  logic [31:0]  core_cnt_lost,
+  input  logic [31:0]  core_cnt_deadline,
+  input  logic [15:0]  cal_refused_count,
+
+  // RECEIVE STATUS AND COUNTERS, RX_CLK
+  input  logic         rx_locked,
+  input  logic [31:0]  rx_cnt_good,
+  input  logic [31:0]  rx_cnt_crc_err,
+  input  logic [31:0]  rx_cnt_frame_err,
+  input  logic [31:0]  rx_cnt_drop,
+  input  logic [31:0]  rx_cnt_relock,
+
+  // TRANSMIT COUNTERS, TX_CLK
+  input  logic [31:0]  tx_cnt_sent
+);
+
+  localparam int CFG_WIDTH  = 16 + 16 + 11 + 33 + 68 + 68;
+  localparam int CORE_WIDTH = 4 + 32 + 16 + 7 * 32;
+  localparam int RX_WIDTH   = 1 + 5 * 32;
+  localparam int OLD_LIMIT  = 256;
+
+  localparam logic [1:0] OP_WRITE  = 2'd0;
+  localparam logic [1:0] OP_COMMIT = 2'd1;
+  localparam logic [1:0] OP_READ   = 2'd2;
+
+  // FAR-SIDE RESETS
+  // The receive and transmit requests arrive as asynchronous levels and are
+  // released here on their own clocks.
+  logic rst_rx;
+  logic rst_tx;
+
+  reset_sync #(.STAGES(2)) u_rx_reset (.clk(rx_clk), .rst_async(rst_rx_async), .rst(rst_rx));
+  reset_sync #(.STAGES(2)) u_tx_reset (.clk(tx_clk), .rst_async(rst_tx_async), .rst(rst_tx));
+
+  // DOMAIN RESET STATUS
+  logic rx_in_reset;
+  logic core_in_reset;
+  logic tx_in_reset;
+
+  sync_bits #(
+    .WIDTH       (3),
+    .RESET_VALUE (3'b111)
+  ) u_reset_status (
+    .clk (reg_clk),
+    .rst (rst_reg),
+    .d   ({rst_tx_async, rst_core, rst_rx_async}),
+    .q   ({tx_in_reset, core_in_reset, rx_in_reset})
+  );
+
+  // SPI
+  logic        cmd_valid;
+  logic        cmd_write;
+  logic [14:0] cmd_addr;
+  logic [31:0] read_word;
+  logic        wr_valid;
+  logic [31:0] wr_data;
+
+  host_spi u_spi (
+    .reg_clk     (reg_clk),
+    .rst_reg     (rst_reg),
+    .spi_sck     (spi_sck),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .spi_miso_oe (spi_miso_oe),
+    .cmd_valid   (cmd_valid),
+    .cmd_write   (cmd_write),
+    .cmd_addr    (cmd_addr),
+    .read_data   (read_word),
+    .wr_valid    (wr_valid),
+    .wr_data     (wr_data)
+  );
+
+  // ADDRESS DECODE
+  logic is_cal_window;
+  logic is_stats_window;
+
+  assign is_cal_window   = (cmd_addr >= ADDR_CAL_I) && (cmd_addr < ADDR_CAL_Q + 15'h0400);
+  assign is_stats_window = (cmd_addr[14:8] == ADDR_AL_STATS[14:8]);
+
+  // REGISTER FILE
+  logic [2:0]  ctrl_hold;
+  logic [2:0]  alarm;
+  logic [2:0]  alarm_mask;
+  logic [15:0] doppler_class;
+  logic [15:0] ingest_window;
+  logic [10:0] t_snr;
+  logic [10:0] t_ds0, t_ds1, t_ds2;
+  logic [16:0] rho0, rho1, rho2, rho3;     // bit 17 is always zero
+  logic [16:0] g0, g1, g2, g3;
+  logic        cfg_changed;
+  logic [10:0] wr_threshold;
+  logic [16:0] wr_gain;
+
+  assign wr_threshold = wr_data[10:0];
+  assign wr_gain      = wr_data[16:0];
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) begin
+      ctrl_hold     <= '0;
+      alarm_mask    <= '0;
+      doppler_class <= DOPPLER_CLASS_RESET;
+      ingest_window <= INGEST_WINDOW_US_RESET;
+      t_snr         <= T_SNR_RESET;
+      t_ds0         <= T_DS0_RESET;
+      t_ds1         <= T_DS1_RESET;
+      t_ds2         <= T_DS2_RESET;
+      rho0          <= RHO_RESET_0[16:0];
+      rho1          <= RHO_RESET_1[16:0];
+      rho2          <= RHO_RESET_2[16:0];
+      rho3          <= RHO_RESET_3[16:0];
+      g0            <= G_RESET_0[16:0];
+      g1            <= G_RESET_1[16:0];
+      g2            <= G_RESET_2[16:0];
+      g3            <= G_RESET_3[16:0];
+      cfg_changed   <= 1'b0;
+    end else begin
+      cfg_changed <= 1'b0;
+      if (wr_valid) begin
+        cfg_changed <= 1'b1;
+        case (cmd_addr)
+          ADDR_DOPPLER_CLASS: doppler_class <= wr_data[15:0];
+          ADDR_INGEST_WINDOW: ingest_window <= wr_data[15:0];
+          ADDR_T_SNR:         t_snr         <= wr_threshold;
+          ADDR_T_DS0:         t_ds0         <= wr_threshold;
+          ADDR_T_DS0 + 15'd1: t_ds1         <= wr_threshold;
+          ADDR_T_DS0 + 15'd2: t_ds2         <= wr_threshold;
+          ADDR_RHO_0:         rho0          <= wr_gain;
+          ADDR_RHO_0 + 15'd1: rho1          <= wr_gain;
+          ADDR_RHO_0 + 15'd2: rho2          <= wr_gain;
+          ADDR_RHO_0 + 15'd3: rho3          <= wr_gain;
+          ADDR_G_0:           g0            <= wr_gain;
+          ADDR_G_0 + 15'd1:   g1            <= wr_gain;
+          ADDR_G_0 + 15'd2:   g2            <= wr_gain;
+          ADDR_G_0 + 15'd3:   g3            <= wr_gain;
+          default:            cfg_changed   <= 1'b0;
+        endcase
+        if (cmd_addr == ADDR_CTRL)       ctrl_hold  <= wr_data[2:0];
+        if (cmd_addr == ADDR_ALARM_MASK) alarm_mask <= wr_data[2:0];
+      end
+    end
+  end
+
+  assign rst_rx_req   = ctrl_hold[CTRL_RX_RESET];
+  assign rst_core_req = ctrl_hold[CTRL_CORE_RESET];
+  assign rst_tx_req   = ctrl_hold[CTRL_TX_RESET];
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) rst_reg_req <= 1'b0;
+    else         rst_reg_req <= wr_valid && cmd_addr == ADDR_CTRL && wr_data[CTRL_REG_RESET];
+  end
+
+  // CONFIGURATION CROSSING
+  // The whole configuration goes over at once whenever it changes, after a
+  // register reset and whenever the core copy is not loaded, which covers a
+  // core reset.
+  logic [CFG_WIDTH-1:0] cfg_vector;
+  logic [CFG_WIDTH-1:0] cfg_far;
+  logic                 cfg_dirty;
+  logic                 cfg_idle;
+  logic                 cfg_timeout;
+  logic                 cfg_start;
+  logic                 cfg_far_valid;
+  logic                 cfg_loaded;
+
+  assign cfg_vector = {g3, g2, g1, g0, rho3, rho2, rho1, rho0, t_ds2, t_ds1, t_ds0,
+                       t_snr, ingest_window, doppler_class};
+  assign cfg_start  = cfg_idle & (cfg_dirty | ~cfg_loaded);
+
+  sync_bits u_cfg_loaded (.clk(reg_clk), .rst(rst_reg), .d(cfg_valid), .q(cfg_loaded));
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg)                         cfg_dirty <= 1'b1;
+    else if (cfg_changed || cfg_timeout) cfg_dirty <= 1'b1;
+    else if (cfg_start)                  cfg_dirty <= 1'b0;
+  end
+
+  // No answer is needed, so done and response stay open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  host_handshake #(
+    .REQ_WIDTH (CFG_WIDTH),
+    .RSP_WIDTH (1)
+  ) u_cfg_xfer (
+    .reg_clk      (reg_clk),
+    .rst_reg      (rst_reg),
+    .start        (cfg_start),
+    .start_data   (cfg_vector),
+    .idle         (cfg_idle),
+    .done         (),
+    .timeout      (cfg_timeout),
+    .response     (),
+    .far_clk      (core_clk),
+    .rst_far      (rst_core),
+    .far_valid    (cfg_far_valid),
+    .far_request  (cfg_far),
+    .far_done     (cfg_far_valid),
+    .far_response (1'b0)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Bit 17 of every gain is carried as zero.
+  function automatic logic [71:0] widen_gains(input logic [67:0] gains);
+    for (int d = 0; d < 4; d++) widen_gains[18*d +: 18] = {1'b0, gains[17*d +: 17]};
+  endfunction
+
+  always_ff @(posedge core_clk or posedge rst_core) begin
+    if (rst_core) begin
+      cfg_valid         <= 1'b0;
+      cfg_doppler_class <= DOPPLER_CLASS_RESET;
+      cfg_window_us     <= INGEST_WINDOW_US_RESET;
+      cfg_t_snr         <= T_SNR_RESET;
+      cfg_t_ds          <= {T_DS2_RESET, T_DS1_RESET, T_DS0_RESET};
+      cfg_rho           <= {RHO_RESET_3, RHO_RESET_2, RHO_RESET_1, RHO_RESET_0};
+      cfg_g             <= {G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
+    end else if (cfg_far_valid) begin
+      cfg_valid         <= 1'b1;
+      cfg_doppler_class <= cfg_far[15:0];
+      cfg_window_us     <= cfg_far[31:16];
+      cfg_t_snr         <= cfg_far[42:32];
+      cfg_t_ds          <= cfg_far[75:43];
+      cfg_rho           <= widen_gains(cfg_far[143:76]);
+      cfg_g             <= widen_gains(cfg_far[211:144]);
+    end
+  end
+
+  // FRAME PULSE
+  // The synchronizer has no reset so that an edge in the first cycle after a
+  // core reset is still seen.
+  logic [2:0] frame_sync;
+
+  always_ff @(posedge core_clk) begin
+    frame_sync <= {frame_sync[1:0], frame_pulse};
+  end
+
+  always_ff @(posedge core_clk or posedge rst_core) begin
+    if (rst_core) frame_pulse_core <= 1'b0;
+    else          frame_pulse_core <= frame_sync[1] & ~frame_sync[2];
+  end
+
+  // COMMAND CROSSING
+  // Calibration writes, commit requests and statistics reads share one
+  // channel to the core, because the SPI frames already serialize them.
+  logic        core_blocked;
+  logic        cmd_idle;
+  logic        cmd_start;
+  logic [30:0] cmd_start_word;
+  logic        cmd_done;
+  logic        cmd_timeout;
+  logic [32:0] cmd_response;
+  logic [1:0]  cmd_op;
+  logic        cmd_refuse;
+  logic        stats_read;
+  logic        cal_write;
+  logic        commit_write;
+
+  assign core_blocked = ctrl_hold[CTRL_CORE_RESET] | core_in_reset;
+  assign stats_read   = cmd_valid & ~cmd_write & is_stats_window;
+  assign cal_write    = wr_valid & is_cal_window;
+  assign commit_write = wr_valid & (cmd_addr == ADDR_CTRL) & wr_data[CTRL_CAL_COMMIT];
+
+  logic [30:0] stats_word;
+  logic [30:0] cal_word;
+  logic        commit_allowed;
+
+  assign stats_word     = {OP_READ, 3'b000, cmd_addr[7:0], 18'd0};
+  assign cal_word       = {OP_WRITE, cmd_addr[10:0], wr_data[17:0]};
+  assign commit_allowed = cmd_idle & ~core_blocked & ~wr_data[CTRL_CORE_RESET];
+
+  always_comb begin
+    cmd_start      = 1'b0;
+    cmd_refuse     = 1'b0;
+    cmd_start_word = stats_word;
+    if (stats_read) begin
+      cmd_start = cmd_idle & ~core_blocked;
+    end else if (cal_write) begin
+      cmd_start_word = cal_word;
+      cmd_start      = cmd_idle & ~core_blocked;
+      cmd_refuse     = ~cmd_start;
+    end else if (commit_write) begin
+      cmd_start_word = {OP_COMMIT, 29'd0};
+      cmd_start      = commit_allowed;
+      cmd_refuse     = ~commit_allowed;
+    end
+  end
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg)        cmd_op <= OP_READ;
+    else if (cmd_start) cmd_op <= cmd_start_word[30:29];
+  end
+
+  logic        cmd_far_valid;
+  logic [30:0] cmd_far;
+  logic        cmd_far_done;
+  logic [32:0] cmd_far_response;
+
+  host_handshake #(
+    .REQ_WIDTH (31),
+    .RSP_WIDTH (33)
+  ) u_cmd_xfer (
+    .reg_clk      (reg_clk),
+    .rst_reg      (rst_reg),
+    .start        (cmd_start),
+    .start_data   (cmd_start_word),
+    .idle         (cmd_idle),
+    .done         (cmd_done),
+    .timeout      (cmd_timeout),
+    .response     (cmd_response),
+    .far_clk      (core_clk),
+    .rst_far      (rst_core),
+    .far_valid    (cmd_far_valid),
+    .far_request  (cmd_far),
+    .far_done     (cmd_far_done),
+    .far_response (cmd_far_response)
+  );
+
+  // Core-side execution
+  typedef enum logic [1:0] {FAR_IDLE, FAR_WRITE, FAR_READ} far_state_t;
+
+  far_state_t far_state;
+  logic [1:0] read_delay;
+
+  always_ff @(posedge core_clk or posedge rst_core) begin
+    if (rst_core) begin
+      far_state        <= FAR_IDLE;
+      read_delay       <= '0;
+      cal_wr_valid     <= 1'b0;
+      cal_wr_addr      <= '0;
+      cal_wr_data      <= '0;
+      cal_commit_req   <= 1'b0;
+      st_rd_al         <= '0;
+      cmd_far_done     <= 1'b0;
+      cmd_far_response <= '0;
+    end else begin
+      cal_wr_valid   <= 1'b0;
+      cal_commit_req <= 1'b0;
+      cmd_far_done   <= 1'b0;
+
+      if (cmd_far_valid) begin
+        case (cmd_far[30:29])
+          OP_WRITE: begin
+            cal_wr_valid <= 1'b1;
+            cal_wr_addr  <= cmd_far[28:18];
+            cal_wr_data  <= cmd_far[17:0];
+            far_state    <= FAR_WRITE;
+          end
+          OP_COMMIT: begin
+            cal_commit_req   <= 1'b1;
+            cmd_far_done     <= 1'b1;
+            cmd_far_response <= '0;
+            far_state        <= FAR_IDLE;
+          end
+          default: begin
+            st_rd_al   <= cmd_far[25:18];
+            read_delay <= '0;
+            far_state  <= FAR_READ;
+          end
+        endcase
+      end else begin
+        case (far_state)
+          FAR_WRITE: begin
+            if (cal_wr_done) begin
+              cmd_far_done     <= 1'b1;
+              cmd_far_response <= {cal_wr_refused, 32'd0};
+              far_state        <= FAR_IDLE;
+            end
+          end
+          // The statistics word is taken four cycles after st_rd_al moves,
+          // which leaves room for a registered memory read and one more stage.
+          FAR_READ: begin
+            read_delay <= read_delay + 1'b1;
+            if (read_delay == 2'd3) begin
+              cmd_far_done     <= 1'b1;
+              cmd_far_response <= {1'b0, st_rd_data};
+              far_state        <= FAR_IDLE;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // SNAPSHOTS
+  logic [CORE_WIDTH-1:0] core_snap;
+  logic [RX_WIDTH-1:0]   rx_snap;
+  logic [31:0]           tx_snap;
+  logic                  core_fresh;
+  logic                  rx_fresh;
+  logic                  core_old;
+  logic                  rx_old;
+  logic                  tx_old;
+
+  host_snapshot #(
+    .WIDTH     (CORE_WIDTH),
+    .OLD_LIMIT (OLD_LIMIT)
+  ) u_core_snap (
+    .reg_clk  (reg_clk),
+    .rst_reg  (rst_reg),
+    .far_clk  (core_clk),
+    .rst_far  (rst_core),
+    .far_data ({link_up, cal_commit_pending, cal_active, ingest_valid,
+                readout_num, ingest_num, cal_refused_count,
+                core_cnt_deadline, core_cnt_lost, core_cnt_stale, core_cnt_duplicate,
+                core_cnt_old, core_cnt_committed, core_cnt_opened}),
+    .snapshot (core_snap),
+    .fresh    (core_fresh),
+    .old      (core_old)
+  );
+
+  host_snapshot #(
+    .WIDTH     (RX_WIDTH),
+    .OLD_LIMIT (OLD_LIMIT)
+  ) u_rx_snap (
+    .reg_clk  (reg_clk),
+    .rst_reg  (rst_reg),
+    .far_clk  (rx_clk),
+    .rst_far  (rst_rx),
+    .far_data ({rx_locked, rx_cnt_relock, rx_cnt_drop, rx_cnt_frame_err,
+                rx_cnt_crc_err, rx_cnt_good}),
+    .snapshot (rx_snap),
+    .fresh    (rx_fresh),
+    .old      (rx_old)
+  );
+
+  // Transmit counters raise no alarm, so fresh stays open.
+  /* verilator lint_off PINCONNECTEMPTY */
+  host_snapshot #(
+    .WIDTH     (32),
+    .OLD_LIMIT (OLD_LIMIT)
+  ) u_tx_snap (
+    .reg_clk  (reg_clk),
+    .rst_reg  (rst_reg),
+    .far_clk  (tx_clk),
+    .rst_far  (rst_tx),
+    .far_data (tx_cnt_sent),
+    .snapshot (tx_snap),
+    .fresh    (),
+    .old      (tx_old)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic [31:0] snap_opened;
+  logic [31:0] snap_committed;
+  logic [31:0] snap_old;
+  logic [31:0] snap_duplicate;
+  logic [31:0] snap_stale;
+  logic [31:0] snap_lost;
+  logic [31:0] snap_deadline;
+  logic [15:0] snap_refused;
+  logic [15:0] snap_ingest_num;
+  logic [15:0] snap_readout_num;
+  logic        snap_link_up;
+  logic        snap_commit_pending;
+  logic        snap_cal_active;
+  logic        snap_ingest_valid;
+  logic [31:0] snap_good;
+  logic [31:0] snap_crc_err;
+  logic [31:0] snap_frame_err;
+  logic [31:0] snap_drop;
+  logic [31:0] snap_relock;
+  logic        snap_rx_locked;
+
+  assign {snap_link_up, snap_commit_pending, snap_cal_active, snap_ingest_valid,
+          snap_readout_num, snap_ingest_num, snap_refused,
+          snap_deadline, snap_lost, snap_stale, snap_duplicate,
+          snap_old, snap_committed, snap_opened} = core_snap;
+  assign {snap_rx_locked, snap_relock, snap_drop, snap_frame_err,
+          snap_crc_err, snap_good} = rx_snap;
+
+  // READ MULTIPLEXER
+  logic [31:0] status_word;
+  logic [31:0] read_mux;
+
+  assign status_word = (32'(snap_link_up)        << STATUS_LINK_UP)        |
+                       (32'(snap_rx_locked)      << STATUS_RX_LOCKED)      |
+                       (32'(snap_commit_pending) << STATUS_COMMIT_PENDING) |
+                       (32'(snap_cal_active)     << STATUS_CAL_ACTIVE)     |
+                       (32'(snap_ingest_valid)   << STATUS_INGEST_VALID)   |
+                       (32'(rx_in_reset)         << STATUS_RX_IN_RESET)    |
+                       (32'(core_in_reset)       << STATUS_CORE_IN_RESET)  |
+                       (32'(tx_in_reset)         << STATUS_TX_IN_RESET)    |
+                       (32'(rx_old)              << STATUS_RX_OLD)         |
+                       (32'(core_old)            << STATUS_CORE_OLD)       |
+                       (32'(tx_old)              << STATUS_TX_OLD);
+
+  always_comb begin
+    case (cmd_addr)
+      ADDR_ID:             read_mux = ID_VALUE;
+      ADDR_VERSION:        read_mux = VERSION_VALUE;
+      ADDR_CTRL:           read_mux = {29'd0, ctrl_hold};
+      ADDR_STATUS:         read_mux = status_word;
+      ADDR_ALARM:          read_mux = {29'd0, alarm};
+      ADDR_ALARM_MASK:     read_mux = {29'd0, alarm_mask};
+      ADDR_SOUNDING:       read_mux = {snap_readout_num, snap_ingest_num};
+      ADDR_DOPPLER_CLASS:  read_mux = {16'd0, doppler_class};
+      ADDR_INGEST_WINDOW:  read_mux = {16'd0, ingest_window};
+      ADDR_T_SNR:          read_mux = {21'd0, t_snr};
+      ADDR_T_DS0:          read_mux = {21'd0, t_ds0};
+      ADDR_T_DS0 + 15'd1:  read_mux = {21'd0, t_ds1};
+      ADDR_T_DS0 + 15'd2:  read_mux = {21'd0, t_ds2};
+      ADDR_RHO_0:          read_mux = {15'd0, rho0};
+      ADDR_RHO_0 + 15'd1:  read_mux = {15'd0, rho1};
+      ADDR_RHO_0 + 15'd2:  read_mux = {15'd0, rho2};
+      ADDR_RHO_0 + 15'd3:  read_mux = {15'd0, rho3};
+      ADDR_G_0:            read_mux = {15'd0, g0};
+      ADDR_G_0 + 15'd1:    read_mux = {15'd0, g1};
+      ADDR_G_0 + 15'd2:    read_mux = {15'd0, g2};
+      ADDR_G_0 + 15'd3:    read_mux = {15'd0, g3};
+      ADDR_RX_GOOD:        read_mux = snap_good;
+      ADDR_RX_CRC_ERR:     read_mux = snap_crc_err;
+      ADDR_RX_FRAME_ERR:   read_mux = snap_frame_err;
+      ADDR_RX_DROP:        read_mux = snap_drop;
+      ADDR_RX_RELOCK:      read_mux = snap_relock;
+      ADDR_CORE_OPENED:    read_mux = snap_opened;
+      ADDR_CORE_COMMITTED: read_mux = snap_committed;
+      ADDR_CORE_OLD:       read_mux = snap_old;
+      ADDR_CORE_DUPLICATE: read_mux = snap_duplicate;
+      ADDR_CORE_STALE:     read_mux = snap_stale;
+      ADDR_CORE_LOST:      read_mux = snap_lost;
+      ADDR_CORE_DEADLINE:  read_mux = snap_deadline;
+      ADDR_TX_SENT:        read_mux = tx_snap;
+      ADDR_CAL_REFUSED:    read_mux = {16'd0, snap_refused};
+      default:             read_mux = '0;
+    endcase
+  end
+
+  // A statistics read starts at 0 and is filled in when the core answers,
+  // which happens during the turnaround bits.
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg)                                  read_word <= '0;
+    else if (cmd_valid && !cmd_write)             read_word <= is_stats_window ? 32'd0 : read_mux;
+    else if (cmd_done && cmd_op == OP_READ)       read_word <= cmd_response[31:0];
+  end
+
+  // ALARMS
+  logic        core_primed;
+  logic        rx_primed;
+  logic [31:0] last_deadline;
+  logic [31:0] last_crc_err;
+  logic [31:0] last_frame_err;
+  logic [31:0] last_relock;
+  logic [31:0] last_drop;
+  logic [2:0]  alarm_set;
+  logic [2:0]  alarm_clear;
+
+  function automatic logic advanced(input logic [31:0] current, input logic [31:0] last);
+    return (current != last) && (current != 32'd0);
+  endfunction
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) begin
+      core_primed    <= 1'b0;
+      rx_primed      <= 1'b0;
+      last_deadline  <= '0;
+      last_crc_err   <= '0;
+      last_frame_err <= '0;
+      last_relock    <= '0;
+      last_drop      <= '0;
+    end else begin
+      if (core_fresh) begin
+        core_primed   <= 1'b1;
+        last_deadline <= snap_deadline;
+      end
+      if (rx_fresh) begin
+        rx_primed      <= 1'b1;
+        last_crc_err   <= snap_crc_err;
+        last_frame_err <= snap_frame_err;
+        last_relock    <= snap_relock;
+        last_drop      <= snap_drop;
+      end
+    end
+  end
+
+  assign alarm_set[ALARM_LINK] =
+      (core_fresh & ~snap_link_up) |
+      (rx_fresh & rx_primed & (advanced(snap_crc_err, last_crc_err) |
+                               advanced(snap_frame_err, last_frame_err) |
+                               advanced(snap_relock, last_relock)));
+
+  assign alarm_set[ALARM_DEADLINE] = core_fresh & core_primed & advanced(snap_deadline, last_deadline);
+
+  assign alarm_set[ALARM_FAULT] =
+      cmd_refuse |
+      (cmd_done & (cmd_op != OP_READ) & cmd_response[32]) |
+      (cmd_timeout & (cmd_op != OP_READ)) |
+      (rx_fresh & rx_primed & advanced(snap_drop, last_drop));
+
+  assign alarm_clear = (wr_valid && cmd_addr == ADDR_ALARM) ? wr_data[2:0] : 3'b000;
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) begin
+      alarm          <= '0;
+      alarm_link     <= 1'b0;
+      alarm_deadline <= 1'b0;
+      alarm_fault    <= 1'b0;
+    end else begin
+      alarm          <= (alarm & ~alarm_clear) | alarm_set;
+      alarm_link     <= alarm[ALARM_LINK] & ~alarm_mask[ALARM_LINK];
+      alarm_deadline <= alarm[ALARM_DEADLINE] & ~alarm_mask[ALARM_DEADLINE];
+      alarm_fault    <= alarm[ALARM_FAULT] & ~alarm_mask[ALARM_FAULT];
+    end
+  end
+
+endmodule
