@@ -1,0 +1,369 @@
+DSP units
+=========
+
+The core domain has two readout lanes and two statistics units, one of each
+beside every update lane, and one calibration store that both readout lanes
+share. All three modules live in ``rtl/dsp`` and run on ``core_clk``. Their
+ports are those of the unit interfaces document, with the one addition noted
+under Calibration store.
+
+Readout lane
+------------
+
+``readout_dsp`` turns one AL's 256 states into one output block of 514 words
+(header, 512 outputs, CRC) and writes it straight into the output buffer. The
+``LANE`` parameter names the lane. It only feeds a simulation check that every
+descriptor carries an AL of the lane's parity.
+
+Token stream
+~~~~~~~~~~~~
+
+Every AL issues exactly 514 tokens, one per cycle at most. A token carries
+the word index it will be written to: 0 for the header, ``j + 1`` for output
+``j`` and 513 for the CRC. Only the issue stage can wait, and it waits for one
+thing, the state that must slide into the window. Every later stage moves on
+each cycle, and a cycle without a token is a bubble that flows down the
+pipeline, so there is no stall net across the DSP row. The issue decision
+still enables the 288 window registers, so the flags it needs (this token
+takes a state, this is the CRC token, the next AL is ready) are registered a
+cycle ahead and the decision needs no compare.
+
+=====  ==================================================================
+Stage  Content
+=====  ==================================================================
+0      issue: window shift, tap row, calibration read request
+1      tap store address, window for this token
+2      multiplier operand registers, one pair per multiplier
+3      32 products, 36 bits
+4      8 complex tap sums, 37 bits (``cI*hI - cQ*hQ`` and ``cI*hQ + cQ*hI``)
+5      4 sums per component, 38 bits
+6      2 sums per component, 39 bits
+7      ``acc``, 40 bits
+8      ``o = sat(rnd(acc, 15), 18)``
+9      calibration operand registers, one pair per multiplier
+10     4 calibration products, 36 bits
+11     ``p``, 37 bits
+12     ``z = sat(rnd(p, 18), 16)``, or the header, or zero for no-estimate
+13     ``ob_we``, ``ob_slot``, ``ob_word``, ``ob_wdata``, CRC register
+=====  ==================================================================
+
+A word is written 13 cycles after its token issues. The adder tree is
+registered at every level because the 32 multipliers of a lane spread over a
+DSP row and the tree must cross up to about 80 columns.
+
+Every multiplier has its own pair of operand registers, so that the placer
+can put each pair next to its DSP. The operands of ``cI*hQ`` and ``cQ*hI``
+(and of ``oI*kQ`` and ``oQ*kI``) load only when a token is present. That
+enable is the only difference from the other pair, and without it Yosys
+merges the copies back into one register with two DSP loads.
+
+Arithmetic
+~~~~~~~~~~
+
+The products are plain ``*`` on signed 18-bit registers, so Yosys maps each to
+one MULT18X18D. Sums are formed at their exact width, so nothing wraps before
+the two rounding points of the specification's Arithmetic section. Both
+saturations test the bits above the result field instead of comparing with
+the limits, which saves a second carry chain after the rounding adder.
+
+Window and band edges
+~~~~~~~~~~~~~~~~~~~~~
+
+The window holds eight states, ``window[i]`` being tone ``w + i``. Output
+``j`` uses tap row ``q`` of the AL's set.
+
+===============  ==================  =====================  ========================
+Outputs          Window start ``w``  Row ``q``              Window change at issue
+===============  ==================  =====================  ========================
+0 to 7           0                   ``j``                  loaded at the AL start
+8 to 503         ``j/2 - 3``         6 (even), 7 (odd)      shift in tone ``j/2 + 4``
+                                                            at every even ``j`` to 502
+504 to 511       248                 ``j - 496``            none
+===============  ==================  =====================  ========================
+
+The division rounds down. States 8 to 255 are therefore taken one per two
+outputs, state ``s`` at output ``2s - 8``.
+
+Prefetch
+~~~~~~~~
+
+The lane holds two ALs: the current one, which issues, and the next one,
+which is being prepared.
+
+* ``rd_desc_ready`` is high while the next slot is empty, so the next
+  descriptor is accepted as soon as the previous one has started to issue.
+* On acceptance the set's 128 taps are copied from the coefficient ROM, one
+  per cycle, into the half of the tap store that the current AL does not use.
+  The copy is complete 131 cycles after the descriptor.
+* The first 8 states of the next AL go into a prefetch register set. Later
+  states go into a 16-entry FIFO behind the current AL's states.
+* When the current AL issues its CRC token, and the next AL has had its taps
+  and its first 8 states since the cycle before, the prefetch registers are
+  copied into the window and the next AL issues its header in the following
+  cycle.
+
+The tap store is 8 LUT RAMs of 32 x 36 bits, one per tap, addressed by
+``{bank, row}``, so a token reads its 8 taps in one cycle. The bank toggles at
+every AL. The header fields, slot and flags of the two ALs in the pipeline
+sit in a two-entry table indexed by the same bank bit, which a token carries
+to the end of the pipeline.
+
+A no-estimate AL loads no taps and takes no states. It issues the same 514
+tokens, so its block of zeros leaves at the same pace.
+
+Pace
+~~~~
+
+The writer port takes one word per cycle, so a block costs at least 514
+cycles. The lane reaches exactly that in steady state: the next AL's header
+follows the current AL's CRC token in the next cycle. The specification
+allows 521 cycles per AL, so 7 cycles per AL are left for a reader that
+delivers late. The reader must supply 256 states per 514 cycles on average,
+and the first 8 states of the next AL and 131 cycles for its taps must fit
+into the current AL's 514 cycles, which they do with a wide margin when the
+descriptor is ready.
+
+Calibration read
+~~~~~~~~~~~~~~~~
+
+The coefficient changes every 16 outputs, so the issue stage requests one
+read with the first output of each group (``cal_rd_en``, address
+``{al[7:3], j[8:4]}``, set from the descriptor). The data returns two cycles
+after the request and is held as the next coefficient. It becomes the current
+coefficient when the group's first output enters stage 8. The next read comes
+at least 16 cycles later, so the held value is never overwritten too early. A
+lane reads 32 times per AL, and a no-estimate AL reads nothing.
+
+Output block and CRC
+~~~~~~~~~~~~~~~~~~~~
+
+The header is built from the descriptor as the specification's Link format
+gives it, with bits 1 and 0 at zero. The CRC register starts at
+``0xFFFFFFFF`` with the header and takes one 32-bit word per cycle, low byte
+first, so word 513 is the complement of the register after output 511. The
+32-step update is unrolled into one XOR network per bit. Pad word 514 is not
+written. ``rd_block_done`` pulses one cycle after the write of word 513.
+
+Coefficient ROM
+~~~~~~~~~~~~~~~
+
+The ROM is an inferred 1024 x 36 memory loaded with ``$readmemh`` from
+``rtl/gen/interp_coeffs.mem`` (parameter ``COEFF_FILE``, relative to the
+repository root). Yosys maps it to 2 DP16KD, one per 18-bit half. The EBR
+output is registered once more in the fabric, so a word arrives two cycles
+after its address. We chose inference over a generated case ROM because the
+file stays the single source that the model also reads, and the mapping
+needs no second generator. The unit testbench reads every word of the mapped
+netlist back.
+
+Statistics and selection
+------------------------
+
+``stats_select`` follows the update lane tone by tone. Each tone passes:
+
+* input registers, with the AL taken from ``st_start``;
+* the raw first and second differences against the two previous states;
+* saturation to 18 bits, with ``d1`` zeroed at tone 0 and ``d2`` at tones 0
+  and 1;
+* six squares (``yI``, ``yQ``, ``d1I``, ``d1Q``, ``d2I``, ``d2Q``), one
+  MULT18X18D each;
+* the sum of each pair of squares;
+* the accumulators, 40 bits for ``P`` and 44 bits for ``E1`` and ``E2``,
+  restarted by the tone-0 flag that travels with the data.
+
+Because the restart travels with the data, a block can start in the cycle
+after the previous block's tone 255. After tone 255 the unit forms ``N3`` and
+``D``, the three exponents, the three logarithms, the two metrics and the set,
+one step per cycle. ``sel_valid`` is asserted 11 cycles after the cycle that
+carries tone 255, against the limit of 40.
+
+The record memory (256 x 27 bits, 1 EBR) is written with ``sel_valid``'s data
+one cycle before the pulse. Its read port returns ``st_rd_data`` two cycles
+after ``st_rd_al``.
+
+=======  ===================================================================
+Bits     Content
+=======  ===================================================================
+10:0     ``snr_metric``, signed
+21:11    ``ds_metric``, signed
+26:24    selected set
+31       a block of this AL was measured since the core reset
+=======  ===================================================================
+
+The other bits are zero, so the low 32 bits are the ``AL_STATS`` register of
+the interface document. The measured flags are 256 registers because a core
+reset must clear them at once. A read of the AL that is written in the same
+cycle returns the old record and the old flag.
+
+Calibration store
+-----------------
+
+``cal_store`` holds both calibration sets in 4 EBR. Each component (I and Q)
+is one 2K x 18 true dual-port memory addressed by ``{set, antenna, group}``,
+which Yosys splits into two 2K x 9 EBR, and every entry starts at 1.0 + 0j.
+Port A serves lane 0 and the host write, port B serves lane 1. A lane's read
+returns the set that it names, two cycles after the address.
+
+We first built one 1K x 18 EBR per set and component, with a set multiplexer
+behind them. The two EBR of a component then had identical connections, and
+the static placer never separated them (its RAM overlap stayed at 50% with
+seeds 1 and 2). The split by bits has no multiplexer, uses fewer LUTs and
+places at once.
+
+=============================  ===  ===========================================
+Signal                         Dir  Meaning
+=============================  ===  ===========================================
+``cal_rd_en[1:0]``             in   lane ``p`` reads in this cycle
+``cal_rd_set[1:0]``            in   set read by lane ``p``
+``cal_rd_addr[19:0]``          in   lane ``p`` in bits ``10p+9:10p``
+``cal_rd_data[71:0]``          out  lane ``p`` in bits ``36p+35:36p``
+=============================  ===  ===========================================
+
+``cal_rd_en`` is not in the unit interfaces document. The store needs it to
+find the free cycles of port A, and the readout lane drives it.
+
+Writes and commits follow the specification's Calibration sets section.
+
+* ``cal_wr_valid`` is a one-cycle request. Another must not come before
+  ``cal_wr_done``.
+* A request is refused when a commit is pending or when ``cal_in_use`` marks
+  the pending set. The refusal is answered in the next cycle and counted in
+  ``cal_refused_count``, which stops at 65,535.
+* An accepted write goes to the set that was pending when it was accepted. It
+  waits while lane 0 reads and lands in the first free cycle of port A, so
+  ``cal_wr_done`` follows after 2 cycles, or later by the cycles that lane 0
+  reads. Lane 0 reads at most once in 16 cycles.
+* ``cal_commit_req`` sets ``cal_commit_pending``. The next frame pulse swaps
+  the sets and clears it. A request in the same cycle as a pulse waits for
+  the next pulse, and a repeated request has no further effect.
+* A pulse that finds an accepted write still waiting for port A is held, and
+  the swap happens in the cycle after the write has landed, so no write ever
+  reaches a set that is already active.
+* A core reset makes set 0 active and clears the pending commit and the
+  count. A write still waiting for port A is dropped without
+  ``cal_wr_done``, so the requester must count a core reset as a refusal.
+  The memory keeps its contents. No request is taken while the reset is
+  asserted.
+
+Because a write can only reach a set that no sounding uses, a lane never
+reads a row that is being written. The memories carry ``no_rw_check`` for
+that reason. Without it Yosys duplicates each EBR to give the other port the
+old data on a collision.
+
+Resources and timing
+--------------------
+
+Each unit was synthesized alone (``read_slang``, ``synth_ecp5``) and placed
+and routed out of context for the LFE5U-85F-8BG381 at 133 MHz, a third above
+the core clock because the full device will take margin back. The run is
+``tb/unit/dsp/fit``.
+
+=================  ==========  =====  =====  =====  ===  ======  ==========
+Unit               LUT budget  COMB   FF     RAMW   EBR  MULT18  fmax (MHz)
+=================  ==========  =====  =====  =====  ===  ======  ==========
+``stats_select``   2,500       2,160  1,642  0      1    6       164.1
+``readout_dsp``    6,500       3,623  4,906  153    2    36      145.1
+``cal_store``      shared      57     124    0      4    0       197.1
+=================  ==========  =====  =====  =====  ===  ======  ==========
+
+COMB counts LUT4 cells and carry halves as nextpnr reports them, including
+the LUT RAM of the tap store and the state FIFO. The readout budget is the
+sum of the interpolator row and the calibration and output format row of the
+specification's Device budget. Both lanes, both statistics units and the
+store together take 10 EBR and 84 multipliers. The readout lane also closes
+with seed 2 (143.2 MHz).
+
+The first runs missed 133 MHz, and each fix moved the long path somewhere
+else.
+
+==================  =================================================  ==============
+Unit                Long path and fix                                  fmax (MHz)
+==================  =================================================  ==============
+``stats_select``    ``d2`` sum and saturation in one cycle, split      125.9
+                    into a difference stage and a saturation stage
+``readout_dsp``     CRC written as a 32-step loop behind the word-0    117.1
+                    select, rewritten as parity rows of a constant
+                    matrix with the restart flag registered
+``readout_dsp``     operand register driving two DSPs, 3.0 ns route    122.1
+                    to the multiplier, one register pair per
+                    multiplier
+``readout_dsp``     CRC-word compare into the window enables (seed     134.3 (seed 2)
+                    2), issue flags registered a cycle ahead
+``readout_dsp``     EBR clock to output (4.1 ns) and a 3.1 ns route    138.6
+                    into the tap store, ROM output registered again
+``cal_store``       per-set EBR pairs, the static placer did not       no placement
+                    finish, width split
+==================  =================================================  ==============
+
+The worst readout path is now the state intake, from the next AL's state
+count through the steering of a state into the prefetch registers to their
+enables. In the statistics unit it is the 44-bit leading-one search. The runs
+are out of context, so no input or output path and no clock skew is timed.
+
+Verification
+------------
+
+``tb/unit/dsp/run`` generates vectors with ``tb/unit/dsp/gen_vectors.py``
+from the bit-exact model (``stats``, ``metrics``, ``select_set``,
+``log_metric``, ``window``, ``interpolate``, ``calibrate`` and
+``output_block``), builds the Verilator testbench ``tb/unit/dsp/tb_dsp.sv``
+and compares every result word for word. The generator stops with an error
+when its vectors miss a set, a tap row, a no-estimate AL or a saturation at
+either limit.
+
+* Statistics: 47 blocks of channels at three noise levels and four delay spreads,
+  full-scale noise and alternating limits (``d1`` and ``d2`` saturate at both
+  ends), all-zero and near-zero blocks (``L(0)`` and the short mantissa),
+  thresholds placed exactly on the metrics, and every set 0 to 7. Tones come
+  with and without gaps and blocks back to back. The record of every block is
+  read back at one address per cycle. A reset cuts a block, the first block
+  is then sent again from the first cycle after the reset, and the measured
+  flags of the other ALs must read clear.
+* Readout: 32 ALs per lane, every set, all 16 rows, calibration tables with
+  distinct values in every group and both output limits, interpolator
+  saturation at both limits, stale and no-estimate ALs, back-to-back
+  descriptors at full state rate (at most 514 cycles per AL), descriptor delays up
+  to 700 cycles and state gaps up to 35%, and a lane reset in the middle of a
+  block followed by a descriptor in the first cycle after the reset. Each
+  word must be written exactly once to the right slot.
+* Calibration store: contents after configuration, writes to the pending set
+  only, refusal for a set in use and during a pending commit, the swap at the
+  pulse, a request in the pulse's own cycle, a write delayed by lane 0, a
+  pulse held by a write in flight, the core reset, a request in the first
+  cycle after it, no request taken in reset, and the count saturating.
+
+The same script synthesizes the tap ROM alone, checks that it maps to 2
+DP16KD and reads all 1,024 words of the netlist through the block RAM model
+of ``sim/models``.
+
+``tb/unit/dsp/mutate`` plants 12 known bugs in copies of the three units and
+checks that the testbench fails on each. All 12 are caught, among them a
+one-cycle gap between ALs, which only the pace check sees.
+
+The current run reports:
+
+.. code-block:: text
+
+   lane 0: 32 blocks, 514 to 514 cycles per AL in steady state
+   lane 1: 32 blocks, 514 to 514 cycles per AL in steady state
+   statistics: 48 blocks, 48 records, sel_valid at most 11 cycles after tone 255
+   PASS tb_dsp
+   PASS tb_rom_netlist
+
+Open points
+-----------
+
+* The readout lane has no abort input. After a transmit flush it finishes
+  the block it is writing and the one it has prefetched, writes them to
+  their old slots and pulses ``rd_block_done`` for both. Output sequencing
+  must drop these blocks and must not give their slots to a new block before
+  their ``rd_block_done``, or two writers can interleave in one slot.
+* ``cal_wr_valid`` is a one-cycle request, and a second request before
+  ``cal_wr_done`` is ignored. The host port sends one write at a time.
+* The unit testbench resets one readout lane and the statistics unit in the
+  middle of a block, but not the calibration store while lanes read.
+* The tap ROM contents are checked on the synthesized netlist. The initial
+  1.0 + 0j of the calibration store is checked in RTL simulation only.
+* The state intake enables (``rd_state_valid`` to the prefetch registers and
+  the FIFO) are combinational from the port. Out of context this path is not
+  timed, so it must be checked in the full device.

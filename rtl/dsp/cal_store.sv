@@ -1,0 +1,148 @@
+// Active and pending calibration sets shared by both readout lanes.
+module cal_store (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [1:0]  cal_rd_en,
+  input  logic [1:0]  cal_rd_set,
+  input  logic [19:0] cal_rd_addr,        // lane p in bits 10p+9:10p
+  output logic [71:0] cal_rd_data,        // lane p in bits 36p+35:36p
+
+  input  logic [1:0]  cal_in_use,
+  input  logic        frame_pulse,
+  output logic        cal_active,
+
+  input  logic        cal_wr_valid,
+  input  logic [10:0] cal_wr_addr,
+  input  logic [17:0] cal_wr_data,
+  output logic        cal_wr_done,
+  output logic        cal_wr_refused,
+
+  input  logic        cal_commit_req,
+  output logic        cal_commit_pending,
+  output logic [15:0] cal_refused_count
+);
+
+  // HOST WRITES
+  logic        wr_busy;
+  logic        wr_set;
+  logic        wr_q;
+  logic [9:0]  wr_addr;
+  logic [17:0] wr_data;
+  logic        wr_go;
+  logic        refuse;
+  logic        swap;
+  logic        swap_wait;
+
+  // A write waits while lane 0 reads because it takes port A.
+  assign wr_go  = wr_busy && !cal_rd_en[0];
+  assign refuse = cal_commit_pending || cal_in_use[!cal_active];
+  assign swap   = (frame_pulse || swap_wait) && cal_commit_pending && !wr_busy;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      wr_busy           <= 1'b0;
+      wr_set            <= 1'b0;
+      wr_q              <= 1'b0;
+      wr_addr           <= '0;
+      wr_data           <= '0;
+      cal_wr_done       <= 1'b0;
+      cal_wr_refused    <= 1'b0;
+      cal_refused_count <= '0;
+    end else begin
+      cal_wr_done    <= 1'b0;
+      cal_wr_refused <= 1'b0;
+      if (cal_wr_valid && !wr_busy) begin
+        if (refuse) begin
+          cal_wr_done    <= 1'b1;
+          cal_wr_refused <= 1'b1;
+          if (cal_refused_count != 16'hFFFF)
+            cal_refused_count <= cal_refused_count + 16'd1;
+        end else begin
+          wr_busy <= 1'b1;
+          wr_set  <= !cal_active;
+          wr_q    <= cal_wr_addr[10];
+          wr_addr <= cal_wr_addr[9:0];
+          wr_data <= cal_wr_data;
+        end
+      end
+      if (wr_go) begin
+        wr_busy     <= 1'b0;
+        cal_wr_done <= 1'b1;
+      end
+    end
+  end
+
+  // COMMIT AT THE FRAME PULSE
+  // A pulse that finds a write still in flight is held until the write has
+  // landed, so the write never reaches a set that is already active.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cal_active         <= 1'b0;
+      cal_commit_pending <= 1'b0;
+      swap_wait          <= 1'b0;
+    end else begin
+      if (swap) begin
+        cal_active         <= !cal_active;
+        cal_commit_pending <= 1'b0;
+        swap_wait          <= 1'b0;
+      end else begin
+        if (cal_commit_req)
+          cal_commit_pending <= 1'b1;
+        if (frame_pulse && cal_commit_pending)
+          swap_wait <= 1'b1;
+      end
+    end
+  end
+
+  // COEFFICIENT MEMORIES
+  // One 2K x 18 memory per component, addressed by {set, antenna, group},
+  // which Yosys splits into two 2K x 9 EBR. Port A serves lane 0 and the host
+  // write, port B lane 1. Writes are refused for a set in use, so a lane never
+  // reads a row while it is written and the collision check is switched off.
+  // Without it Yosys duplicates every EBR.
+  logic [10:0] addr_a;
+  logic [10:0] addr_b;
+  logic [17:0] rd_i_a, rd_q_a;
+  logic [17:0] rd_i_b, rd_q_b;
+
+  (* no_rw_check *) logic [17:0] mem_i [0:2047];
+  (* no_rw_check *) logic [17:0] mem_q [0:2047];
+
+  assign addr_a = wr_go ? {wr_set, wr_addr} : {cal_rd_set[0], cal_rd_addr[9:0]};
+  assign addr_b = {cal_rd_set[1], cal_rd_addr[19:10]};
+
+  initial
+    for (int a = 0; a < 2048; a++) begin
+      mem_i[a] = 18'h10000;
+      mem_q[a] = 18'h00000;
+    end
+
+  always_ff @(posedge clk) begin
+    if (wr_go && !wr_q)
+      mem_i[addr_a] <= wr_data;
+    else if (cal_rd_en[0])
+      rd_i_a <= mem_i[addr_a];
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_go && wr_q)
+      mem_q[addr_a] <= wr_data;
+    else if (cal_rd_en[0])
+      rd_q_a <= mem_q[addr_a];
+  end
+
+  always_ff @(posedge clk) begin
+    if (cal_rd_en[1]) begin
+      rd_i_b <= mem_i[addr_b];
+      rd_q_b <= mem_q[addr_b];
+    end
+  end
+
+  // READ DATA
+  always_ff @(posedge clk) begin
+    cal_rd_data[35:0]  <= {rd_q_a, rd_i_a};
+    cal_rd_data[71:36] <= {rd_q_b, rd_i_b};
+  end
+
+endmodule

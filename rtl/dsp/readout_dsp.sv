@@ -1,0 +1,526 @@
+// Interpolator, calibration and output block writer of one readout lane.
+module readout_dsp #(
+  parameter int LANE       = 0,
+  parameter     COEFF_FILE = "rtl/gen/interp_coeffs.mem"
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        rd_desc_valid,
+  output logic        rd_desc_ready,
+  input  logic [7:0]  rd_desc_al,
+  input  logic [15:0] rd_desc_num,
+  input  logic        rd_desc_stale,
+  input  logic        rd_desc_noest,
+  input  logic [2:0]  rd_desc_set,
+  input  logic        rd_desc_calset,
+  input  logic [2:0]  rd_desc_slot,
+  input  logic        rd_state_valid,
+  output logic        rd_state_ready,
+  input  logic [35:0] rd_state,
+  output logic        rd_block_done,
+
+  output logic        cal_rd_en,
+  output logic        cal_rd_set,
+  output logic [9:0]  cal_rd_addr,
+  input  logic [35:0] cal_rd_data,
+
+  output logic        ob_we,
+  output logic [2:0]  ob_slot,
+  output logic [9:0]  ob_word,
+  output logic [31:0] ob_wdata
+);
+
+  localparam logic [9:0] POS_LAST = 10'd513;  // CRC word
+
+  // NEXT DESCRIPTOR
+  logic        nx_valid;
+  logic [7:0]  nx_al;
+  logic [15:0] nx_num;
+  logic        nx_stale;
+  logic        nx_noest;
+  logic [2:0]  nx_set;
+  logic        nx_calset;
+  logic [2:0]  nx_slot;
+  logic [8:0]  nx_count;                      // states taken, 0 to 256
+  logic        nx_loaded;
+  logic        nx_ready;                      // taps and first states in place
+  logic        desc_take;
+  logic        promote;
+
+  assign rd_desc_ready = !rst && !nx_valid;
+  assign desc_take     = rd_desc_valid && rd_desc_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      nx_valid <= 1'b0;
+      nx_ready <= 1'b0;
+    end else begin
+      if (desc_take)
+        nx_valid <= 1'b1;
+      else if (promote)
+        nx_valid <= 1'b0;
+      nx_ready <= nx_valid && !promote && (nx_noest || (nx_loaded && nx_count >= 9'd8));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_take) begin
+      nx_al     <= rd_desc_al;
+      nx_num    <= rd_desc_num;
+      nx_stale  <= rd_desc_stale;
+      nx_noest  <= rd_desc_noest;
+      nx_set    <= rd_desc_set;
+      nx_calset <= rd_desc_calset;
+      nx_slot   <= rd_desc_slot;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (desc_take && rd_desc_al[0] != 1'(LANE))
+      $error("readout lane %0d got AL %0d", LANE, rd_desc_al);
+`endif
+
+  // COEFFICIENT LOAD
+  // The 128 taps of the set are copied, one per cycle, into the half of the
+  // tap store that the current AL does not use. The ROM answers two cycles
+  // after its address.
+  logic        load_run;
+  logic [6:0]  load_index;
+  logic        load_read;
+  logic [6:0]  load_read_index;
+  logic        load_wr;
+  logic [6:0]  load_wr_index;
+  logic [35:0] rom_word;
+  logic        tag_next;                      // tap bank of the next AL
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_run      <= 1'b0;
+      load_index    <= '0;
+      load_read       <= 1'b0;
+      load_read_index <= '0;
+      load_wr         <= 1'b0;
+      load_wr_index   <= '0;
+      nx_loaded       <= 1'b0;
+    end else begin
+      if (desc_take) begin
+        load_run   <= !rd_desc_noest;
+        load_index <= '0;
+      end else if (load_run) begin
+        load_index <= load_index + 7'd1;
+        if (load_index == 7'd127)
+          load_run <= 1'b0;
+      end
+      load_read       <= load_run;
+      load_read_index <= load_index;
+      load_wr         <= load_read;
+      load_wr_index   <= load_read_index;
+      if (desc_take)
+        nx_loaded <= 1'b0;
+      else if (load_wr && load_wr_index == 7'd127)
+        nx_loaded <= 1'b1;
+    end
+  end
+
+  interp_coeff_rom #(
+    .COEFF_FILE (COEFF_FILE)
+  ) u_rom (
+    .clk  (clk),
+    .en   (load_run),
+    .addr ({nx_set, load_index}),
+    .data (rom_word)
+  );
+
+  // TAP STORE
+  logic [4:0]        tap_addr;
+  logic [7:0][35:0]  tap_row;
+
+  for (genvar k = 0; k < 8; k++) begin : g_store
+    logic [35:0] tap_mem [0:31];
+
+    always_ff @(posedge clk) begin
+      if (load_wr && load_wr_index[2:0] == 3'(k))
+        tap_mem[{tag_next, load_wr_index[6:3]}] <= rom_word;
+    end
+
+    assign tap_row[k] = tap_mem[tap_addr];
+  end
+
+  // CURRENT AL
+  logic        cur_active;
+  logic [9:0]  cur_pos;                       // word index of the next token
+  logic [9:0]  cur_pos_next;
+  logic        cur_need;                      // cur_pos takes a state
+  logic        cur_last;                      // cur_pos is the CRC word
+  logic        cur_noest;
+  logic        cur_tag;
+  logic [8:0]  cur_count;
+  logic [8:0]  cur_j;
+  logic [3:0]  cur_row;
+  logic        need_state;
+  logic        can_issue;
+  logic        issue_last;
+
+  logic [1:0][15:0] act_num;
+  logic [1:0][7:0]  act_al;
+  logic [1:0][4:0]  act_antenna;
+  logic [1:0]       act_stale;
+  logic [1:0]       act_noest;
+  logic [1:0][2:0]  act_set;
+  logic [1:0]       act_calset;
+  logic [1:0][2:0]  act_slot;
+
+  // STATE INTAKE
+  logic              in_cur;
+  logic              in_nx;
+  logic              to_prefetch;
+  logic              to_fifo;
+  logic              state_take;
+  logic [7:0][35:0]  prefetch;
+  logic [35:0]       fifo_mem [0:15];
+  logic [3:0]        fifo_wr;
+  logic [3:0]        fifo_rd;
+  logic [4:0]        fifo_count;
+  logic [35:0]       fifo_head;
+  logic              fifo_pop;
+
+  assign in_cur         = cur_active && !cur_noest && cur_count != 9'd256;
+  assign in_nx          = !in_cur && nx_valid && !nx_noest && nx_count != 9'd256;
+  assign to_prefetch    = in_nx && nx_count < 9'd8;
+  assign to_fifo        = in_cur || (in_nx && nx_count >= 9'd8);
+  assign rd_state_ready = to_prefetch || (to_fifo && fifo_count != 5'd16);
+  assign state_take     = rd_state_valid && rd_state_ready;
+  assign fifo_head      = fifo_mem[fifo_rd];
+
+  always_ff @(posedge clk) begin
+    if (state_take && to_fifo)
+      fifo_mem[fifo_wr] <= rd_state;
+    if (state_take && to_prefetch)
+      prefetch[nx_count[2:0]] <= rd_state;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      fifo_wr    <= '0;
+      fifo_rd    <= '0;
+      fifo_count <= '0;
+      nx_count   <= '0;
+    end else begin
+      if (state_take && to_fifo)
+        fifo_wr <= fifo_wr + 4'd1;
+      if (fifo_pop)
+        fifo_rd <= fifo_rd + 4'd1;
+      fifo_count <= fifo_count + 5'(state_take && to_fifo) - 5'(fifo_pop);
+      if (desc_take)
+        nx_count <= '0;
+      else if (state_take && in_nx)
+        nx_count <= nx_count + 9'd1;
+    end
+  end
+
+  // ISSUE
+  // Each AL issues 514 tokens, one for each of words 0 to 513. Only a token
+  // that needs a new state can wait, and the later stages never stall.
+  assign cur_j      = 9'(cur_pos - 10'd1);
+  assign cur_row    = (cur_pos <= 10'd8 || cur_pos >= 10'd505) ? cur_j[3:0] : {3'b011, cur_j[0]};
+  assign need_state = cur_need && !cur_noest;
+  assign can_issue  = cur_active && (!need_state || fifo_count != 5'd0);
+  assign issue_last = can_issue && cur_last;
+  assign fifo_pop   = can_issue && need_state;
+  assign promote    = nx_ready && (!cur_active || issue_last);
+
+  logic [7:0][35:0] window;                   // window[i] holds tone w+i
+
+  // Outputs 8 to 502 with even j take a state, which is odd word index 9 to
+  // 503. This flag, the last-word flag and nx_ready are prepared a cycle
+  // ahead because the issue decision enables all 288 window registers.
+  assign cur_pos_next = cur_pos + 10'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cur_active <= 1'b0;
+      cur_pos    <= '0;
+      cur_need   <= 1'b0;
+      cur_last   <= 1'b0;
+      cur_noest  <= 1'b0;
+      cur_tag    <= 1'b0;
+      tag_next   <= 1'b0;
+      cur_count  <= '0;
+    end else begin
+      if (promote) begin
+        cur_active <= 1'b1;
+        cur_pos    <= '0;
+        cur_need   <= 1'b0;
+        cur_last   <= 1'b0;
+        cur_noest  <= nx_noest;
+        cur_tag    <= tag_next;
+        tag_next   <= !tag_next;
+        cur_count  <= nx_count + 9'(state_take && in_nx);
+      end else begin
+        if (issue_last)
+          cur_active <= 1'b0;
+        else if (can_issue) begin
+          cur_pos  <= cur_pos_next;
+          cur_need <= cur_pos_next[0] && cur_pos_next >= 10'd9 && cur_pos_next <= 10'd503;
+          cur_last <= cur_pos_next == POS_LAST;
+        end
+        if (state_take && in_cur)
+          cur_count <= cur_count + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      act_num[tag_next]     <= nx_num;
+      act_al[tag_next]      <= nx_al;
+      act_antenna[tag_next] <= nx_al[7:3];
+      act_stale[tag_next]   <= nx_stale;
+      act_noest[tag_next]   <= nx_noest;
+      act_set[tag_next]     <= nx_set;
+      act_calset[tag_next]  <= nx_calset;
+      act_slot[tag_next]    <= nx_slot;
+      window                <= prefetch;
+    end else if (fifo_pop) begin
+      window <= {fifo_head, window[7:1]};
+    end
+  end
+
+  // TOKEN PIPELINE
+  logic [11:1]       tok_valid;
+  logic [11:1][9:0]  tok_pos;
+  logic [11:1]       tok_tag;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      tok_valid <= '0;
+    else
+      tok_valid <= {tok_valid[10:1], can_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    tok_pos  <= {tok_pos[10:1], cur_pos};
+    tok_tag  <= {tok_tag[10:1], cur_tag};
+    tap_addr <= {cur_tag, cur_row};
+  end
+
+  // CALIBRATION READ
+  // One read per group of 16 outputs, issued with the group's first output.
+  // The coefficient arrives in time for that output to reach stage 8.
+  logic              cal_wait;
+  logic              cal_arrive;
+  logic [35:0]       coef_next;
+  logic [35:0]       coef_cur;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cal_rd_en  <= 1'b0;
+      cal_wait   <= 1'b0;
+      cal_arrive <= 1'b0;
+    end else begin
+      cal_rd_en  <= can_issue && cur_pos >= 10'd1 && cur_pos <= 10'd512
+                    && cur_j[3:0] == 4'd0 && !cur_noest;
+      cal_wait   <= cal_rd_en;
+      cal_arrive <= cal_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cal_rd_set  <= act_calset[cur_tag];
+    cal_rd_addr <= {act_antenna[cur_tag], cur_j[8:4]};
+    if (cal_arrive)
+      coef_next <= cal_rd_data;
+    if (tok_valid[7] && tok_pos[7] >= 10'd1 && tok_pos[7] <= 10'd512 && tok_pos[7][3:0] == 4'd1)
+      coef_cur <= coef_next;
+  end
+
+  // INTERPOLATOR PRODUCTS
+  // Every multiplier has its own operand registers, so each can sit beside
+  // its DSP. The second copy loads only with a token, which keeps Yosys from
+  // merging it into the first.
+  logic [7:0][36:0] sum1_i;
+  logic [7:0][36:0] sum1_q;
+
+  for (genvar k = 0; k < 8; k++) begin : g_tap
+    logic signed [17:0] h_i_a, h_q_a, c_i_a, c_q_a;   // for cI*hI and cQ*hQ
+    logic signed [17:0] h_i_b, h_q_b, c_i_b, c_q_b;   // for cI*hQ and cQ*hI
+    logic signed [35:0] p_ii, p_qq, p_iq, p_qi;
+
+    always_ff @(posedge clk) begin
+      h_i_a <= window[k][17:0];
+      h_q_a <= window[k][35:18];
+      c_i_a <= tap_row[k][17:0];
+      c_q_a <= tap_row[k][35:18];
+      if (tok_valid[1]) begin
+        h_i_b <= window[k][17:0];
+        h_q_b <= window[k][35:18];
+        c_i_b <= tap_row[k][17:0];
+        c_q_b <= tap_row[k][35:18];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      p_ii      <= c_i_a * h_i_a;
+      p_qq      <= c_q_a * h_q_a;
+      p_iq      <= c_i_b * h_q_b;
+      p_qi      <= c_q_b * h_i_b;
+      sum1_i[k] <= 37'(p_ii) - 37'(p_qq);
+      sum1_q[k] <= 37'(p_iq) + 37'(p_qi);
+    end
+  end
+
+  // ADDER TREE
+  logic [3:0][37:0] sum2_i, sum2_q;
+  logic [1:0][38:0] sum3_i, sum3_q;
+  logic signed [39:0] acc_i, acc_q;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      sum2_i[m] <= 38'($signed(sum1_i[2*m])) + 38'($signed(sum1_i[2*m+1]));
+      sum2_q[m] <= 38'($signed(sum1_q[2*m])) + 38'($signed(sum1_q[2*m+1]));
+    end
+    for (int m = 0; m < 2; m++) begin
+      sum3_i[m] <= 39'($signed(sum2_i[2*m])) + 39'($signed(sum2_i[2*m+1]));
+      sum3_q[m] <= 39'($signed(sum2_q[2*m])) + 39'($signed(sum2_q[2*m+1]));
+    end
+    acc_i <= 40'($signed(sum3_i[0])) + 40'($signed(sum3_i[1]));
+    acc_q <= 40'($signed(sum3_q[0])) + 40'($signed(sum3_q[1]));
+  end
+
+  // INTERPOLATOR ROUNDING
+  function automatic logic signed [17:0] round_state(input logic signed [39:0] x);
+    logic signed [25:0] shifted;
+    shifted = 26'((41'(x) + 41'sd16384) >>> 15);
+    if (shifted[25:17] == '0 || shifted[25:17] == '1)
+      return shifted[17:0];
+    return shifted[25] ? -18'sd131072 : 18'sd131071;
+  endfunction
+
+  logic signed [17:0] o_i, o_q;
+
+  always_ff @(posedge clk) begin
+    o_i <= round_state(acc_i);
+    o_q <= round_state(acc_q);
+  end
+
+  // CALIBRATION MULTIPLY
+  logic signed [17:0] o_i_a, o_q_a, k_i_a, k_q_a;     // for oI*kI and oQ*kQ
+  logic signed [17:0] o_i_b, o_q_b, k_i_b, k_q_b;     // for oI*kQ and oQ*kI
+  logic signed [35:0] m_ii, m_qq, m_iq, m_qi;
+  logic signed [36:0] p_i, p_q;
+
+  always_ff @(posedge clk) begin
+    o_i_a <= o_i;
+    o_q_a <= o_q;
+    k_i_a <= coef_cur[17:0];
+    k_q_a <= coef_cur[35:18];
+    if (tok_valid[8]) begin
+      o_i_b <= o_i;
+      o_q_b <= o_q;
+      k_i_b <= coef_cur[17:0];
+      k_q_b <= coef_cur[35:18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m_ii <= o_i_a * k_i_a;
+    m_qq <= o_q_a * k_q_a;
+    m_iq <= o_i_b * k_q_b;
+    m_qi <= o_q_b * k_i_b;
+    p_i  <= 37'(m_ii) - 37'(m_qq);
+    p_q  <= 37'(m_iq) + 37'(m_qi);
+  end
+
+  // OUTPUT ROUNDING AND WORD
+  function automatic logic [15:0] round_output(input logic signed [36:0] x);
+    logic signed [19:0] shifted;
+    shifted = 20'((38'(x) + 38'sd131072) >>> 18);
+    if (shifted[19:15] == '0 || shifted[19:15] == '1)
+      return shifted[15:0];
+    return shifted[19] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
+  logic [31:0] header;
+  logic [31:0] word;
+  logic        word_valid;
+  logic        word_first;
+  logic        word_last;
+  logic [9:0]  word_pos;
+  logic [2:0]  word_slot;
+
+  assign header = {act_num[tok_tag[11]], act_al[tok_tag[11]], act_stale[tok_tag[11]],
+                   act_noest[tok_tag[11]], act_set[tok_tag[11]], act_calset[tok_tag[11]], 2'b00};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      word_valid <= 1'b0;
+    else
+      word_valid <= tok_valid[11];
+  end
+
+  always_ff @(posedge clk) begin
+    word_first <= tok_pos[11] == 10'd0;
+    word_last  <= tok_pos[11] == POS_LAST;
+    word_pos   <= tok_pos[11];
+    word_slot  <= act_slot[tok_tag[11]];
+    if (tok_pos[11] == 10'd0)
+      word <= header;
+    else if (act_noest[tok_tag[11]])
+      word <= '0;
+    else
+      word <= {round_output(p_q), round_output(p_i)};
+  end
+
+  // CRC AND WRITE
+  // The CRC of one 32-bit word is linear in crc ^ data, so each register bit
+  // is the parity of a constant selection of those 32 bits.
+  function automatic logic [31:0] crc_row(input logic [4:0] i);
+    logic [31:0] row;
+    logic [31:0] column;
+    row = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = 32'd1 << j;
+      for (int b = 0; b < 32; b++)
+        column = column[0] ? (column >> 1) ^ 32'hEDB88320 : column >> 1;
+      row[j] = column[i];
+    end
+    return row;
+  endfunction
+
+  logic [31:0] crc;
+  logic [31:0] crc_in;
+  logic [31:0] crc_next;
+
+  assign crc_in = (word_first ? 32'hFFFFFFFF : crc) ^ word;
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc
+    localparam logic [31:0] ROW = crc_row(5'(i));
+    assign crc_next[i] = ^(crc_in & ROW);
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && !word_last)
+      crc <= crc_next;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ob_we         <= 1'b0;
+      ob_word       <= '0;
+      ob_slot       <= '0;
+      rd_block_done <= 1'b0;
+    end else begin
+      ob_we         <= word_valid;
+      ob_word       <= word_pos;
+      ob_slot       <= word_slot;
+      rd_block_done <= ob_we && ob_word == POS_LAST;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ob_wdata <= word_last ? ~crc : word;
+  end
+
+endmodule

@@ -1,0 +1,379 @@
+// Block statistics and interpolator set selection beside one update lane.
+module stats_select (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               st_start,
+  input  logic [7:0]         st_al,
+  input  logic               st_valid,
+  input  logic [7:0]         st_tone,
+  input  logic [31:0]        st_y,
+  input  logic [35:0]        st_h,
+  input  logic signed [10:0] t_snr,
+  input  logic signed [10:0] t_ds0,
+  input  logic signed [10:0] t_ds1,
+  input  logic signed [10:0] t_ds2,
+
+  output logic               sel_valid,
+  output logic [2:0]         sel_set,
+  output logic [39:0]        sel_p,
+  output logic [43:0]        sel_e1,
+  output logic [43:0]        sel_e2,
+
+  input  logic [7:0]         st_rd_al,
+  output logic [35:0]        st_rd_data
+);
+
+  // INPUT REGISTERS
+  logic [7:0]         block_al;
+  logic               in_valid;
+  logic               in_first;
+  logic               in_second;
+  logic               in_last;
+  logic [7:0]         in_al;
+  logic signed [15:0] in_y_i;
+  logic signed [15:0] in_y_q;
+  logic signed [17:0] in_h_i;
+  logic signed [17:0] in_h_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      block_al <= '0;
+      in_valid <= 1'b0;
+    end else begin
+      if (st_start)
+        block_al <= st_al;
+      in_valid <= st_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (st_valid) begin
+      in_first  <= st_tone == 8'd0;
+      in_second <= st_tone == 8'd1;
+      in_last   <= st_tone == 8'd255;
+      in_al     <= st_start ? st_al : block_al;
+      in_y_i    <= st_y[15:0];
+      in_y_q    <= st_y[31:16];
+      in_h_i    <= st_h[17:0];
+      in_h_q    <= st_h[35:18];
+    end
+  end
+
+  // DIFFERENCES
+  logic signed [17:0] h1_i, h1_q;           // h'[t-1]
+  logic signed [17:0] h2_i, h2_q;           // h'[t-2]
+  logic               df_valid;
+  logic               df_first;
+  logic               df_second;
+  logic               df_last;
+  logic [7:0]         df_al;
+  logic signed [15:0] df_y_i, df_y_q;
+  logic signed [19:0] d1_full_i, d1_full_q;
+  logic signed [19:0] d2_full_i, d2_full_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      df_valid <= 1'b0;
+    else
+      df_valid <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      h1_i      <= in_h_i;
+      h1_q      <= in_h_q;
+      h2_i      <= h1_i;
+      h2_q      <= h1_q;
+      df_first  <= in_first;
+      df_second <= in_second;
+      df_last   <= in_last;
+      df_al     <= in_al;
+      df_y_i    <= in_y_i;
+      df_y_q    <= in_y_q;
+      d1_full_i <= 20'(in_h_i) - 20'(h1_i);
+      d1_full_q <= 20'(in_h_q) - 20'(h1_q);
+      d2_full_i <= 20'(in_h_i) + 20'(h2_i) - (20'(h1_i) <<< 1);
+      d2_full_q <= 20'(in_h_q) + 20'(h2_q) - (20'(h1_q) <<< 1);
+    end
+  end
+
+  // SATURATION
+  function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
+    if (x[19:17] == 3'b000 || x[19:17] == 3'b111)
+      return x[17:0];
+    return x[19] ? -18'sd131072 : 18'sd131071;
+  endfunction
+
+  logic               sd_valid;
+  logic               sd_first;
+  logic               sd_last;
+  logic [7:0]         sd_al;
+  logic signed [17:0] y_i, y_q;
+  logic signed [17:0] d1_i, d1_q;
+  logic signed [17:0] d2_i, d2_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      sd_valid <= 1'b0;
+    else
+      sd_valid <= df_valid;
+  end
+
+  // The first tone has no d1 and the first two have no d2, so those operands
+  // are zeroed and the products add nothing.
+  always_ff @(posedge clk) begin
+    if (df_valid) begin
+      sd_first <= df_first;
+      sd_last  <= df_last;
+      sd_al    <= df_al;
+      y_i      <= 18'(df_y_i);
+      y_q      <= 18'(df_y_q);
+      d1_i     <= df_first ? 18'sd0 : sat18(d1_full_i);
+      d1_q     <= df_first ? 18'sd0 : sat18(d1_full_q);
+      d2_i     <= (df_first || df_second) ? 18'sd0 : sat18(d2_full_i);
+      d2_q     <= (df_first || df_second) ? 18'sd0 : sat18(d2_full_q);
+    end
+  end
+
+  // SQUARES
+  logic               sq_valid;
+  logic               sq_first;
+  logic               sq_last;
+  logic [7:0]         sq_al;
+  logic signed [35:0] sq_y_i, sq_y_q;
+  logic signed [35:0] sq_d1_i, sq_d1_q;
+  logic signed [35:0] sq_d2_i, sq_d2_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      sq_valid <= 1'b0;
+    else
+      sq_valid <= sd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    sq_first <= sd_first;
+    sq_last  <= sd_last;
+    sq_al    <= sd_al;
+    sq_y_i   <= y_i * y_i;
+    sq_y_q   <= y_q * y_q;
+    sq_d1_i  <= d1_i * d1_i;
+    sq_d1_q  <= d1_q * d1_q;
+    sq_d2_i  <= d2_i * d2_i;
+    sq_d2_q  <= d2_q * d2_q;
+  end
+
+  // TONE SUMS
+  logic        ts_valid;
+  logic        ts_first;
+  logic        ts_last;
+  logic [7:0]  ts_al;
+  logic [31:0] ts_p;
+  logic [35:0] ts_e1;
+  logic [35:0] ts_e2;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      ts_valid <= 1'b0;
+    else
+      ts_valid <= sq_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    ts_first <= sq_first;
+    ts_last  <= sq_last;
+    ts_al    <= sq_al;
+    ts_p     <= 32'(sq_y_i + sq_y_q);
+    ts_e1    <= 36'(sq_d1_i + sq_d1_q);
+    ts_e2    <= 36'(sq_d2_i + sq_d2_q);
+  end
+
+  // BLOCK SUMS
+  logic [39:0] acc_p;
+  logic [43:0] acc_e1;
+  logic [43:0] acc_e2;
+  logic        acc_done;
+  logic [7:0]  acc_al;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      acc_done <= 1'b0;
+    else
+      acc_done <= ts_valid && ts_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ts_valid) begin
+      acc_p  <= (ts_first ? 40'd0 : acc_p) + 40'(ts_p);
+      acc_e1 <= (ts_first ? 44'd0 : acc_e1) + 44'(ts_e1);
+      acc_e2 <= (ts_first ? 44'd0 : acc_e2) + 44'(ts_e2);
+      acc_al <= ts_al;
+    end
+  end
+
+  // NOISE ESTIMATE
+  logic        n3_valid;
+  logic [39:0] blk_p;
+  logic [43:0] blk_e1;
+  logic [43:0] blk_e2;
+  logic [43:0] blk_n3;
+  logic [7:0]  blk_al;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      n3_valid <= 1'b0;
+    else
+      n3_valid <= acc_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_done) begin
+      blk_p  <= acc_p;
+      blk_e1 <= acc_e1;
+      blk_e2 <= acc_e2;
+      blk_n3 <= (acc_e2 >> 2) + (acc_e2 >> 4) + (acc_e2 >> 6);
+      blk_al <= acc_al;
+    end
+  end
+
+  // DELAY-SPREAD MEASURE
+  logic        ds_valid;
+  logic [44:0] e1_minus_n3;
+  logic [43:0] blk_d;
+
+  assign e1_minus_n3 = {1'b0, blk_e1} - {1'b0, blk_n3};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      ds_valid <= 1'b0;
+    else
+      ds_valid <= n3_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (n3_valid)
+      blk_d <= e1_minus_n3[44] ? 44'd0 : e1_minus_n3[43:0];
+  end
+
+  // LOGARITHMS
+  // The exponent and the mantissa bits are found in separate cycles to keep
+  // the 44-bit priority encoder off the mantissa select.
+  function automatic logic [5:0] lead_one(input logic [43:0] x);
+    logic [5:0] e;
+    e = '0;
+    for (int b = 1; b < 44; b++)
+      if (x[b])
+        e = 6'(b);
+    return e;
+  endfunction
+
+  function automatic logic [9:0] log_value(input logic [43:0] x, input logic [5:0] e);
+    logic [47:0] shifted;
+    shifted = {x, 4'b0000};
+    if (x == '0)
+      return 10'd0;
+    return {e, shifted[e +: 4]};
+  endfunction
+
+  logic       ex_valid;
+  logic [5:0] ex_q, ex_e2, ex_d;
+  logic       lg_valid;
+  logic [9:0] log_q, log_e2, log_d;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ex_valid <= 1'b0;
+      lg_valid <= 1'b0;
+    end else begin
+      ex_valid <= ds_valid;
+      lg_valid <= ex_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ds_valid) begin
+      ex_q  <= lead_one({blk_p, 4'b0000});
+      ex_e2 <= lead_one(blk_e2);
+      ex_d  <= lead_one(blk_d);
+    end
+    if (ex_valid) begin
+      log_q  <= log_value({blk_p, 4'b0000}, ex_q);
+      log_e2 <= log_value(blk_e2, ex_e2);
+      log_d  <= log_value(blk_d, ex_d);
+    end
+  end
+
+  // METRICS
+  logic               mt_valid;
+  logic signed [10:0] snr_metric;
+  logic signed [10:0] ds_metric;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      mt_valid <= 1'b0;
+    else
+      mt_valid <= lg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lg_valid) begin
+      snr_metric <= $signed({1'b0, log_q}) - $signed({1'b0, log_e2});
+      ds_metric  <= $signed({1'b0, log_d}) - $signed({1'b0, log_q});
+    end
+  end
+
+  // SET SELECTION
+  logic [2:0] set_sum;
+
+  assign set_sum = {snr_metric >= t_snr, 2'b00}
+                 + 3'(ds_metric >= t_ds0) + 3'(ds_metric >= t_ds1) + 3'(ds_metric >= t_ds2);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      sel_valid <= 1'b0;
+    else
+      sel_valid <= mt_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mt_valid) begin
+      sel_set <= set_sum;
+      sel_p   <= blk_p;
+      sel_e1  <= blk_e1;
+      sel_e2  <= blk_e2;
+    end
+  end
+
+  // RECORD MEMORY
+  // The low 32 bits follow the AL_STATS register, so the host port passes
+  // them on unchanged. The measured flags sit in registers because a core
+  // reset must clear them at once.
+  logic [26:0]  record_mem [0:255];
+  logic [26:0]  rd_word;
+  logic [255:0] measured;
+  logic         rd_measured;
+
+  initial
+    for (int a = 0; a < 256; a++)
+      record_mem[a] = '0;
+
+  always_ff @(posedge clk) begin
+    if (mt_valid)
+      record_mem[blk_al] <= {set_sum, 2'b00, ds_metric, snr_metric};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      measured <= '0;
+    else if (mt_valid)
+      measured[blk_al] <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    rd_word     <= record_mem[st_rd_al];
+    rd_measured <= measured[st_rd_al];
+    st_rd_data  <= {4'h0, rd_measured, 4'h0, rd_word};
+  end
+
+endmodule
