@@ -1,0 +1,448 @@
+Pilot and output links
+======================
+
+The two link units sit at the left and right edges of the die. ``rx_link``
+turns the pilot link into whole, CRC-checked blocks in an 8-slot block FIFO
+that the core reads at its own pace. ``tx_link`` takes output blocks from the
+two readout lanes into an 8-slot output buffer and sends them in sequence.
+Both cross between their own link clock and ``core_clk`` only through the
+FIFOs and the small set of synchronized signals listed under Crossings.
+
+The link format and the reset effects are those of the specification (Link
+format, Resets), and the ports are those of the unit interfaces document with
+the additions listed under Interface additions.
+
+Receive path
+------------
+
+Clocking and input stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forwarded clock ``pl_clk`` arrives on a PCLK pair of the left side and
+drives one ECLKSYNCB. Its output ``rx_eclk`` (300 MHz) clocks the eleven
+IDDRX2F of the frame and data lanes, and CLKDIVF divides it by 2 into
+``rx_clk`` (150 MHz). Each IDDRX2F delivers four bits per ``rx_clk`` cycle
+with Q0 first in time. We call one ``rx_clk`` cycle a beat.
+
+ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and the IDDRX2F resets are driven only by
+the relock controller in ``core_clk``. ``rst_rx_async`` is released on
+``rx_clk`` by a three-flop reset synchronizer inside the unit, and ``rx_clk``
+keeps running through an ``rx`` reset.
+
+Alignment
+~~~~~~~~~
+
+Each lane keeps its last two beats, so a nibble can be taken at any bit
+offset ``k`` from 0 to 3. For the frame lane all four offsets are kept over
+four beats, which gives four 16-bit windows per beat. A window is valid when
+it equals IDLE, SOB or DATA.
+
+All three symbols are a single run of ones starting at bit 0 followed by
+zeros. A window that starts inside a symbol other than at its bit 0 either
+starts with a zero or contains the start of the next symbol's run, so it is
+never valid, whatever symbols follow each other. The first valid window
+therefore fixes both the bit offset and the beat phase, which together are
+the 16 rotations.
+
+=========  ==========================================================
+State      Behaviour
+=========  ==========================================================
+HUNT       Takes the lowest offset with a valid window as candidate,
+           with the group ending on this beat.
+CHECK      Checks the candidate every 4 beats. 8 consecutive valid
+           symbols declare alignment, one invalid one returns to HUNT.
+ALIGNED    Counts consecutive invalid symbols. The 4th returns to HUNT.
+=========  ==========================================================
+
+The data lanes use the same offset as the frame lane. A captured group is the
+frame symbol and the 160 data bits of the same four beats, in step with each
+other.
+
+Block parser and CRC
+~~~~~~~~~~~~~~~~~~~~
+
+A group captured in ALIGNED is worked on during the four beats that follow.
+Its symbol is acted on in beat 0:
+
+* SOB starts a block. If the FIFO has a free slot and no flush is pending the
+  block is stored, otherwise it is dropped and counted.
+* DATA continues the current block. A DATA group outside a block is ignored.
+* IDLE, SOB or an invalid symbol inside a block cuts the block. So does a
+  missing group after a loss of alignment and the relock hold.
+
+Words leave the group at 2, 1, 1 and 1 per beat. Word 0 of group 0 is the
+header and goes to the header store. Words 1 to 256 are pilots, and the CRC
+word and the padding are not stored.
+
+The CRC advances 40 bits per beat from its own copy of the group, so the
+whole group including the two zero padding words passes through it. A good
+block leaves ``0x842A3990``, which is the residue ``0xDEBB20E3`` advanced over
+64 zero bits. Because the CRC step is linear, the data part of each step is
+computed one beat ahead and only the 32-bit state part stays in the loop. The
+register is loaded with the initial value at the end of every group whose
+first 12 symbol bits are ones, which only SOB has, so the loop holds no block
+start logic. The value at the end of each group is kept aside, and the check
+is made from it in beat 0 of the next group. A block that passes is
+committed in that beat. The FIFO write runs one beat behind the parser, so a
+block starting in the same beat sees the new count when its slot is chosen.
+For the free-slot test at SOB a block under check counts as stored, which can
+drop a block one slot early beside a block that then fails its CRC.
+
+Block FIFO
+~~~~~~~~~~
+
+The FIFO holds 8 slots of 256 pilots in 4 EBR (PDPW16KD, 512 x 36, no output
+register). Pilot ``p`` of slot ``s`` is in bank ``p[0]`` at row
+``{s[1:0], p[7:1]}``, and ``s[2]`` selects one of the two EBR of the bank
+through ``CSW`` and ``CSR``. Consecutive pilots are in different banks, so two
+words can be written per beat, and one read returns the pair
+``{pilot 2m+1, pilot 2m}``. The 8 headers are kept in LUT RAM written in
+``rx_clk``.
+
+================================  ===========================================
+Core-side access                  Timing
+================================  ===========================================
+``bf_rd_en``, slot, pair          EBR read at the next edge, registered 2:1
+                                  select, ``bf_rd_data`` two cycles later
+``bf_hdr_slot``                   registered, ``bf_hdr_word`` one cycle later
+``bf_release``                    releases the head when ``bf_count`` is not 0
+================================  ===========================================
+
+The committed-block count is a 4-bit binary counter in ``rx_clk`` with a
+registered gray copy, so every commit is one gray step, and the released-block
+count is the same in ``core_clk``. Each side reads the other's gray count
+through two flops. ``bf_count`` is the difference, 0 to 8, and a block may
+start only while fewer than 8 are committed and unreleased.
+
+Activity, watchdog and link status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_clk`` flips an activity toggle every 8 cycles. The core synchronizes it
+together with the alignment and CRC status bits. A CRC error clears the CRC
+status until the next good block, and a new alignment sets it again.
+``link_up`` is high while the relock controller runs, the receiver is aligned
+and the CRC status is good.
+
+Relock sequence
+~~~~~~~~~~~~~~~
+
+The relock controller runs in ``core_clk`` and needs no reset of any domain.
+
+============  ==============  ==================================================
+Step          Length          Action
+============  ==============  ==================================================
+RUNNING       until loss      64 cycles without a toggle edge declare the clock
+                              lost, 2,000 cycles without alignment retry the
+                              sequence
+WAIT_CLOCK    until return    holds the aligner, counts toggle edges, 4 edges
+                              without a 64-cycle gap show the clock is back
+STOPPING      16 cycles       ECLKSYNCB ``STOP`` high, the edge clock stops low
+RESETTING     16 cycles       CLKDIVF and IDDRX2F in reset
+RELEASING     16 cycles       resets released with the edge clock still stopped
+STARTING      16 cycles       ``STOP`` low, clocks run, aligner still held
+============  ==============  ==================================================
+
+The aligner hold crosses to ``rx_clk`` through two flops and lasts the whole
+STARTING step with the clock running, so the receive side always sees it and
+``link_up`` never rises on an alignment from before the loss.
+
+From the clock's return the sequence takes about 4 toggle periods (0.22 us),
+64 core cycles (0.64 us) and the alignment of up to 9 groups (0.24 us). The
+testbench measures 1.17 us from the clock's return to ``link_up``, against the
+100 us that the specification allows. A power-up or core reset runs the same
+sequence once the clock is seen.
+
+Counters
+~~~~~~~~
+
+All counters are 32-bit, wrap, clear on an ``rx`` reset and live in
+``rx_clk``.
+
+======================  ========================================================
+Port                    Counts
+======================  ========================================================
+``rx_cnt_good``         blocks whose CRC passed and that were committed
+``rx_cnt_crc``          stored blocks whose CRC failed
+``rx_cnt_frame``        invalid symbols while aligned, and blocks cut short,
+                        one count per beat
+``rx_cnt_drop``         blocks that found no free slot or a pending flush at SOB
+``rx_cnt_relock``       alignments after the first one since the ``rx`` reset
+``rx_cnt_locked``       level, aligned and CRC status good
+======================  ========================================================
+
+Transmit path
+-------------
+
+Write side
+~~~~~~~~~~
+
+The output buffer holds 8 slots of 512 outputs in 8 EBR. Output ``j`` of slot
+``s`` is in bank ``j[0]`` at row ``{s[0], j[8:1]}``, and ``s[2:1]`` selects one
+of the four EBR of the bank through ``CSW`` and ``CSR``. The header (word 0)
+and the CRC word (word 513) of each slot are core-domain registers.
+
+Each writer collects the two outputs of a pair ``(2m, 2m+1)``, in either
+order, into one queue entry. An entry is written to both banks in one cycle.
+The two writers share the write port through a round-robin arbiter, and an
+entry waits until its pair is complete, its writer has started another pair,
+or it is two cycles old. Each queue has 4 entries. A writer that writes its
+words in pairs produces at most one entry every two cycles, so the two
+writers together never exceed the one write per cycle of the port and no
+word is lost. A writer that scatters single words faster than that can fill
+its queue, and the overflow sets ``ob_overrun``.
+
+``ob_commit`` is counted, and a commit is passed to the transmit side only
+when no queued or in-flight write targets the slot of the next block in
+sequence. ``ob_free`` marks a slot busy from its block's ``ob_commit`` until
+the block has been sent.
+
+Read side and framing
+~~~~~~~~~~~~~~~~~~~~~
+
+The fetch engine reads a block group by group, two words a cycle in steps of
+2, 2 and 1 words, into a ring of four group buffers. Word sources are the
+header register, the EBR, the CRC register and zero for the padding. The read
+address is registered, the EBR output register is used and the words are
+registered once more on landing, so they reach the ring four cycles after the
+step.
+
+At every group boundary the framer takes a full group buffer if there is one,
+with SOB for group 0 and DATA after it, and sends IDLE with zero data
+otherwise. Fetching takes 3 cycles per group against 4 for sending, so once
+the first group of a block is full the rest arrive in time and a block's
+groups are always back to back. The next block's fetch starts right after the
+previous block's last step, so blocks may follow each other with no IDLE
+between. ``ob_sent`` and ``tx_cnt_blocks`` advance when the last group of a
+block has been sent.
+
+Output stage
+~~~~~~~~~~~~
+
+Each lane nibble is registered and fed to an ODDRX2F with D0 first. One
+ECLKSYNCB per bank is fed from ``pll_eclk``, and CLKDIVF on the bank 2 edge
+clock gives ``tx_clk``. The clock pair has its own ECLKSYNCB on
+``pll_eclk90`` and sends the constant pattern 1, 0, 1, 0, so its edges fall in
+the middle of every data bit. ``BANK3_LANES`` tells which lanes sit in bank 3
+and must use the bank 3 edge clock. The skew between the two banks' edge
+clocks belongs in the transmit timing budget.
+
+CLKDIVF is held in reset with the ``tx`` domain, so ``tx_clk`` stops and the
+pins rest low during a ``tx`` reset. The link sends IDLE as soon as the
+domain leaves reset.
+
+Flush handshakes
+----------------
+
+Both FIFOs flush with the same two cells. The core side runs
+``flush_master`` and the link side ``flush_slave``.
+
+#. A reset of the link side raises its ``want`` level. A reset of the core
+   side leaves the master frozen with ``flush`` high.
+#. On ``want`` the master stops new work. For the block FIFO it waits for
+   ``bf_core_idle`` with ``bf_flush_pending`` high, for the output buffer it
+   pulses ``ob_flush``. It then raises ``flush`` and refuses transfers.
+#. The slave, once it can (the transmitter first finishes the block it is
+   sending), clears its own pointer, waits 4 cycles, raises ``ack`` and drops
+   ``want``.
+#. The master clears its pointer, waits 4 cycles and drops ``flush``.
+#. The slave drops ``ack`` and resumes. The master resumes when it sees
+   ``ack`` low.
+
+The gray pointers have no reset. Each one changes only at a commit or release,
+or while the other side is frozen in the handshake and ignores it, so a reset
+on one side never moves a pointer under the other side's synchronizer. The
+4-cycle guards let the synchronized copies settle before the other side uses
+them again. After power-up the pointers are unknown in simulation until the
+first flush clears them, and every output that depends on them is gated by
+the ready state until then.
+
+=========  ================================================================
+Reset      Block FIFO and output buffer
+=========  ================================================================
+``rx``     Committed blocks stay readable until ``bf_core_idle``, then the
+           unread ones are dropped. Blocks arriving before the flush ends
+           are dropped and counted.
+``core``   Both FIFOs flush. The transmitter finishes its current block.
+``tx``     Committed and unsent blocks are lost, ``ob_flush`` pulses and the
+           core restarts its sequence at zero when ``ob_ready`` returns.
+=========  ================================================================
+
+Crossings
+---------
+
+Every crossing of the two units is in this table. The gray pointers and the
+handshake levels come straight from flops and need a routed delay below the
+period of the faster clock. The EBR data and the header and CRC registers are
+stable for at least two destination cycles before the pointer that
+publishes them can be seen, so their routed delay must stay below two
+destination periods.
+
+==========================  =================  ==========================================
+Signal                      From, to           Structure
+==========================  =================  ==========================================
+committed blocks            rx, core           4-bit gray, two flops
+released blocks             core, rx           4-bit gray, two flops
+pilot data, headers         rx, core           EBR and LUT RAM, ordered by the gray count
+``want``, ``ack``           rx, core           level, two flops
+``flush``                   core, rx           level, two flops
+activity, aligned, CRC      rx, core           toggle and levels, two flops
+aligner hold                core, rx           level, two flops
+``STOP``                    core, edge clock   synchronized inside ECLKSYNCB
+CLKDIVF and IDDRX2F reset   core, rx           asynchronous, changed only with the
+                                               edge clock stopped
+``rst_rx_async``            any, rx            reset synchronizer, three flops
+committed blocks            core, tx           4-bit gray, two flops
+sent blocks                 tx, core           4-bit gray, two flops
+output data, header, CRC    core, tx           EBR and registers, ordered by the gray count
+``want``, ``ack``           tx, core           level, two flops
+``flush``                   core, tx           level, two flops
+``rst_tx_async``            any, tx            reset synchronizer and CLKDIVF reset
+``rx_cnt_*``, ``tx_cnt_*``  rx, tx             plain vectors, for a snapshot crossing
+                                               in ``host_port``
+==========================  =================  ==========================================
+
+Interface additions
+-------------------
+
+=====================  ===  =========================================================
+Signal                 Dir  Meaning
+=====================  ===  =========================================================
+``rx_clk``, ``rst_rx``  out  receive clock and its released reset, for the counters
+``tx_clk``, ``rst_tx``  out  transmit clock and its released reset, for the counter
+``ob_overrun``         out  sticky in ``core_clk``, a write queue overflowed
+``BANK3_LANES``        par  lanes in bank 3, default data lanes 7 to 9
+``OUTPUTS``            par  outputs per block, 512, set to 256 for loopback tests
+=====================  ===  =========================================================
+
+Verification
+------------
+
+``tb/unit/rx/run`` drives the pilot link pins from a model front end whose
+UI is 180 ppm long and whose clock edges carry up to 0.12 ns of jitter. A
+core-side reader checks every pilot of every block it reads. The run covers:
+
+* alignment from each of the 16 rotations, by slipping the data one UI
+  against the clock 15 times;
+* ten blocks with 0 to 2 IDLE groups between them;
+* a block cut after 30 groups, and a block with one flipped bit;
+* a full FIFO, where 8 blocks are kept and 2 dropped;
+* a clock stop of 2 us inside a block, over an odd number of UIs so that the
+  data comes back one bit later against the clock, with relock timed and the
+  frame errors around it counted;
+* an ``rx`` reset with the FIFO wrapped and 4 blocks stored, the head block
+  half read, and the held read resumed in the first core cycle after the
+  reset ends;
+* a ``core`` reset with 3 blocks stored and a read and release in the first
+  cycle after it;
+* a loopback from ``tx_link`` (256 outputs per block, so the blocks have the
+  pilot layout) through the pins, with the transmit edge clock 250 ppm fast
+  and jittered, checking 12 blocks end to end and their CRC.
+
+``tb/unit/tx/run`` writes blocks from two writers at once in three word
+orders (in order, pairs reversed, header last), decodes the pins with a
+receiver of its own and compares every word. It checks ``ob_sent``,
+``ob_free`` and ``ob_overrun``, then a ``tx`` reset and a ``core`` reset, each
+in mid-traffic with the pointers wrapped, one block half sent and another
+committed behind it, and a write and commit in the first core cycle after the
+reset ends.
+
+``tb/unit/models/run`` checks the primitive models in Verilator and Icarus.
+
+Primitive models
+----------------
+
+The models in ``sim/models`` have the port lists and parameters of the Yosys
+ECP5 black boxes (DP16KD those of the Yosys simulation library, which has no
+black box for it) and model the settings that this design uses. A setting that
+is not modelled stops the simulation with an error.
+
+=============  ===============================================================
+Model          Behaviour
+=============  ===============================================================
+EHXPLLL        VCO = CLKI x CLKFB_DIV x (feedback divider) / CLKI_DIV. Output
+               phase in VCO cycles is CPHASE + FPHASE / 8 - (DIV - 1), so
+               CPHASE = DIV - 1 is zero phase. Outputs restart from every
+               CLKI_DIV-th reference edge and run once two equal reference
+               periods are seen. LOCK rises 5 us later (``EHXPLLL_LOCK_NS``)
+               and falls on RST or after 4 missing reference periods.
+ECLKSYNCB      STOP passes two flops on the falling edge, so the output stops
+               and restarts only while low, two edges after STOP changes.
+CLKDIVF        DIV "2.0". RST clears the output at once, and the first rising
+               edge after RST falls raises it. A rising ALIGNWD skips one edge.
+IDDRX2F        Bits are taken on both ECLK edges and handed over on SCLK, Q0
+               first in time. SCLK must rise with ECLK, as it does from CLKDIVF.
+ODDRX2F        D0 to D3 are loaded on SCLK and sent from the next ECLK rising
+               edge, D0 first.
+PDPW16KD       36-bit write with nine-bit byte enables, 36-bit read at
+               ADR[13:5], CSW and CSR compared with CSDECODE_W and _R, NOREG
+               one cycle and OUTREG two cycles. A read of the row written on
+               the same edge returns the old word.
+DP16KD         Widths 9 and 18 per port, AD1 and AD0 as byte enables at width
+               18, the three write modes, and the 36-bit form that Yosys emits
+               for a 512 x 36 memory.
+MULT18X18D     Signed or unsigned 18 x 18 by SIGNEDA and SIGNEDB, with the
+               input, pipeline and output registers selectable per parameter.
+=============  ===============================================================
+
+Lattice does not define a read of a row that the other port writes on the same
+edge, so no unit may rely on the old-word result of the models.
+
+The read halves of a 36-bit EBR are an open risk. nextpnr converts PDPW16KD
+with ``DO[35:18]`` on DOA, while Yosys maps its own 512 x 36 memories onto
+DP16KD with bits 17:0 on DOA. The two cannot both match the silicon, and the
+models follow the Lattice port names with ``DO[17:0]`` equal to ``DI[17:0]``.
+The link buffers use PDPW16KD through ``ebr_512x36``, so a board test must
+settle the order before the wrapper is trusted in hardware.
+
+Implementation
+--------------
+
+Each unit was synthesized alone with ``synth_ecp5`` and placed and routed
+with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``,
+with ``rx_clk`` and ``tx_clk`` constrained to 200 MHz and ``core_clk`` to
+100 MHz (``tb/unit/rx/timing``). nextpnr packs IDDRX2F and ODDRX2F only next
+to a pad, which an out-of-context run does not have, so the script cuts the
+gearboxes, ECLKSYNCB and CLKDIVF off the netlist and turns their outputs into
+ports. The edge clock paths into the gearboxes are therefore not timed here,
+and the 400 MHz edge clock constraint could not be applied.
+
+The placements below use the heap placer. The static placer did not converge
+on either unit. Its EBR overlap stayed at 50% while the logic overlap fell
+below 1%, and we stopped it after 28,000 iterations (34 minutes) on
+``rx_link`` and 4,600 iterations (8 minutes) on ``tx_link``.
+
+=========  ==========  ===========  ==========  =====  ======  ===
+Unit       Clock       Constraint   Achieved    LUT    FF      EBR
+=========  ==========  ===========  ==========  =====  ======  ===
+rx_link    rx_clk      200 MHz      178.9 MHz   1,348  1,050   4
+rx_link    core_clk    100 MHz      165.5 MHz
+tx_link    tx_clk      200 MHz      181.2 MHz   3,440  2,543   8
+tx_link    core_clk    100 MHz      147.9 MHz
+=========  ==========  ===========  ==========  =====  ======  ===
+
+The LUT figure is nextpnr's TRELLIS_COMB count and includes carry cells.
+``rx_link`` also uses 8 LUT RAM write slices for the headers. Both link clocks
+meet 150 MHz but miss the 200 MHz target, so the third of margin is not there
+yet. Neither unit uses a multiplier.
+
+The first ``rx_link`` run reached 85 MHz on ``rx_clk``. Synthesis had mapped
+the 40-bit CRC step into chains up to nine LUTs deep, with the block start
+select and the 4-way slice select inside the loop. We split the step into its
+data and state parts, built both as explicit two-level XOR trees, moved the
+initial value to the end of the preceding group and took the slice always from
+the same place in the beat history. The CRC compare then moved out of the slot
+choice by running the FIFO write one beat behind.
+
+=========================================  ================
+Change                                     rx_clk achieved
+=========================================  ================
+first version                              85.2 MHz
+word index as running multiple of 5        114.2 MHz
+data part of the CRC one beat ahead        128.9 MHz
+explicit XOR trees, slice without select   159.2 MHz
+write stage one beat behind                178.9 MHz
+=========================================  ================
+
+In ``tx_link`` registering the read address took ``tx_clk`` from 132.3 to
+168.0 MHz, and registering the landing word to 181.2 MHz. The remaining paths are the fetch
+step arithmetic (``tx_clk``) and the write queue merge logic (``core_clk``).

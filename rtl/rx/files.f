@@ -1,0 +1,1 @@
+rtl/rx/rx_link.sv

@@ -1,0 +1,1 @@
+rtl/tx/tx_link.sv

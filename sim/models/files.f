@@ -1,0 +1,8 @@
+sim/models/EHXPLLL.v
+sim/models/ECLKSYNCB.v
+sim/models/CLKDIVF.v
+sim/models/IDDRX2F.v
+sim/models/ODDRX2F.v
+sim/models/PDPW16KD.v
+sim/models/DP16KD.v
+sim/models/MULT18X18D.v
