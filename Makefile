@@ -1,0 +1,198 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+PYTHON ?= python3
+TRELLIS_DB ?= /usr/local/share/trellis/database
+SEED ?= 1
+RELEASE_SEEDS ?= 2 3 4
+PNR_THREADS ?= 1
+PNR_TIMEOUT ?= 10800
+EXTRA_RTL ?=
+
+OUT := build/top
+
+# SOURCES
+# Compile order: primitive models, generated package, shared code, units, top.
+MODEL_LIST ?= sim/models/files.f
+FILE_LISTS ?= rtl/gen/files.f $(wildcard rtl/common/files.f) rtl/rx/files.f rtl/tx/files.f \
+              rtl/core/files.f rtl/dsp/files.f rtl/host/files.f rtl/top/files.f
+SOURCES = $(shell find rtl sim/models -type f | LC_ALL=C sort) $(MODEL_LIST) $(EXTRA_RTL)
+
+# The hash of a stage's inputs is rewritten only when it changes, so a stage
+# reruns on new content and never on a new date alone.
+define update_hash
+@mkdir -p $(@D)
+@{ $(1); sha256sum $(2); } > $@.new 2>&1
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE all lint unit sim synth pnr pack pins model cases nmse test release \
+        model-test flow-test pack-check sim-full sim-x pnr-release clean
+FORCE:
+
+all: test
+
+# The simulation list carries the primitive models, and the synthesis list
+# carries black boxes with the parameters of the Yosys ECP5 cells.
+# A file named by two lists is compiled once, where it first appears.
+$(OUT)/rtl.f: FORCE
+	@mkdir -p $(@D)
+	@{ cat $(FILE_LISTS); for file in $(EXTRA_RTL); do echo $$file; done; } | awk 'NF && !seen[$$0]++' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/sim.f: $(OUT)/rtl.f FORCE
+	@cat $(MODEL_LIST) $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/ecp5_cells.sv: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/ecp5_cells.py $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/synth.f: $(OUT)/rtl.f $(OUT)/ecp5_cells.sv FORCE
+	@{ echo $(OUT)/ecp5_cells.sv; cat $<; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# LINT
+$(OUT)/lint/hash: FORCE $(OUT)/sim.f $(OUT)/synth.f
+	$(call update_hash,verilator --version; yosys -V,$(SOURCES) $(OUT)/sim.f $(OUT)/synth.f $(OUT)/ecp5_cells.sv flow/lint.vlt Makefile)
+
+$(OUT)/lint/done: $(OUT)/lint/hash
+	verilator --lint-only -Wall --top-module chbuf_top -f $(OUT)/sim.f flow/lint.vlt \
+	  2>&1 | tee $(@D)/verilator.log
+	yosys -q -l $(@D)/yosys.log -p "read_slang -f $(OUT)/synth.f --top chbuf_top; hierarchy -check -top chbuf_top"
+	iverilog -g2012 -s chbuf_top -o $(@D)/chbuf_top.vvp -c $(OUT)/sim.f > $(@D)/iverilog.log 2>&1 \
+	  || { grep -v "sorry: constant selects" $(@D)/iverilog.log | head -20; exit 1; }
+	touch $@
+
+lint: $(OUT)/lint/done
+
+# TESTBENCHES
+unit:
+	@status=0; count=0; \
+	for run in tb/unit/*/run; do \
+	  count=$$((count + 1)); \
+	  echo "== $$run"; \
+	  if ! $$run; then echo "FAILED: $$run"; status=1; fi; \
+	done; \
+	if [ $$count -eq 0 ]; then echo "no unit testbench found"; exit 1; fi; \
+	exit $$status
+
+sim:
+	tb/top/run
+
+sim-full:
+	tb/top/run --full
+
+sim-x:
+	tb/top/run_icarus
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model tests/spec
+
+flow-test:
+	$(PYTHON) -m pytest -q flow
+
+# PINS
+pins:
+	$(PYTHON) flow/pin_check.py constraints/chbuf.lpf --top rtl/top/chbuf_top.sv --database $(TRELLIS_DB)
+	@status=0; count=0; \
+	for lpf in tests/cases/pin_check/*.lpf; do \
+	  count=$$((count + 1)); \
+	  $(PYTHON) flow/pin_check.py $$lpf --expect $${lpf%.lpf}.expect --database $(TRELLIS_DB) || status=1; \
+	done; \
+	[ $$count -gt 0 ] || { echo "no bad constraint cases found"; status=1; }; \
+	exit $$status
+
+# SYNTHESIS
+SYNTH_JSON := $(OUT)/synth/chbuf_top.json
+
+$(OUT)/synth/hash: FORCE $(OUT)/synth.f
+	$(call update_hash,yosys -V,$(SOURCES) $(OUT)/synth.f $(OUT)/ecp5_cells.sv flow/synth.ys)
+
+$(SYNTH_JSON): $(OUT)/synth/hash
+	/usr/bin/time -f "synthesis time %e s, peak memory %M kB" -o $(@D)/time.txt \
+	  yosys -q -l $(@D)/yosys.log -s flow/synth.ys
+	cat $(@D)/time.txt
+	$(PYTHON) flow/synth_report.py $(@D)/utilization.json | tee $(@D)/summary.txt
+
+synth: $(SYNTH_JSON)
+
+# PLACE AND ROUTE
+# Each seed has its own folder. The summary is the target, so a failed
+# timing check leaves no target behind and reruns next time. router2 is used
+# because the default router did not converge on the whole design.
+$(OUT)/pnr/seed%/hash: FORCE | $(SYNTH_JSON)
+	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(SYNTH_JSON) constraints/chbuf.lpf flow/pnr_report.py)
+
+$(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(SYNTH_JSON) \
+	  --placer static --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
+	  --log $(@D)/nextpnr.log -q
+	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log $(@D)/report.json > $@.new
+	mv $@.new $@
+	cat $@
+
+pnr: $(OUT)/pnr/seed$(SEED)/summary.txt
+
+pnr-release:
+	$(MAKE) -j2 $(foreach seed,$(SEED) $(RELEASE_SEEDS),$(OUT)/pnr/seed$(seed)/summary.txt) -k || true
+	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --compare $(foreach seed,$(SEED) $(RELEASE_SEEDS),$(OUT)/pnr/seed$(seed)) \
+	  | tee $(OUT)/pnr/seeds.txt
+
+# Packing alone shows that the netlist fits the device and its pins.
+$(OUT)/pack_check/hash: FORCE | $(SYNTH_JSON)
+	$(call update_hash,nextpnr-ecp5 --version,$(SYNTH_JSON) constraints/chbuf.lpf flow/pnr_report.py)
+
+$(OUT)/pack_check/summary.txt: $(OUT)/pack_check/hash
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(SYNTH_JSON) \
+	  --pack-only --report $(@D)/report.json --log $(@D)/nextpnr.log -q
+	$(PYTHON) flow/pnr_report.py --pack-only --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log \
+	  $(@D)/report.json > $@.new
+	mv $@.new $@
+	cat $@
+
+pack-check: $(OUT)/pack_check/summary.txt
+
+# BITSTREAM
+$(OUT)/pack/hash: FORCE | $(OUT)/pnr/seed$(SEED)/summary.txt
+	$(call update_hash,ecppack --version,$(OUT)/pnr/seed$(SEED)/chbuf.config)
+
+$(OUT)/pack/chbuf.bit: $(OUT)/pack/hash
+	ecppack --compress --input $(OUT)/pnr/seed$(SEED)/chbuf.config --bit $@
+
+pack: $(OUT)/pack/chbuf.bit
+
+# MODEL
+# The protocol models bring their own rules for the target model.
+-include murphi/model.mk
+
+model:
+	@test -f murphi/model.mk || { echo "murphi/model.mk is missing"; exit 1; }
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+nmse:
+	$(PYTHON) model/nmse.py
+
+# SUITES
+TEST_STAGES := lint model-test flow-test pins sim synth pack-check
+
+test:
+	@passed=0; failed=0; \
+	for stage in $(TEST_STAGES); do \
+	  echo "== $$stage"; \
+	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$stage"; fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+release: sim-full sim-x pnr-release pack
+
+clean:
+	rm -rf $(OUT)

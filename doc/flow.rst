@@ -1,0 +1,116 @@
+Build flow
+==========
+
+The flow is a Makefile at the top of the repository. Every target runs from
+the repository root with the tools on ``PATH`` (Yosys with ``read_slang``,
+nextpnr-ecp5, ecppack, Verilator, Icarus Verilog, Python 3 with numpy and
+pytest) and writes only under ``build/``. ``make test`` is what CI runs, and
+``make release`` adds the full-size runs that a release needs.
+
+Sources
+-------
+
+Each unit keeps its file list in ``rtl/<unit>/files.f``. The flow joins them
+in compile order (generated package, shared code, ``rx``, ``tx``, ``core``,
+``dsp``, ``host``, ``top``) and compiles a file named by two lists once.
+
+* Simulation and Verilator lint add the primitive models of ``sim/models``.
+* Synthesis adds black boxes for the ECP5 primitives instead. They are
+  written at build time from the cell library that Yosys installs, because
+  ``read_slang`` sees the parameters of a primitive only when the module is
+  declared in SystemVerilog.
+
+Targets
+-------
+
+=================  ===========================================================================
+Target             What it does
+=================  ===========================================================================
+``lint``           Verilator ``--lint-only -Wall`` over ``chbuf_top``, Yosys ``read_slang``
+                   with a hierarchy check, and an Icarus ``-g2012`` compile
+``unit``           every ``tb/unit/*/run``, failing if any fails or none exists
+``sim``            the top-level testbench on the short cases (``tb/top/run``)
+``sim-full``       the top-level testbench on the full-length cases
+``sim-x``          the four-state Icarus run of ``chbuf_top`` after reset
+``model-test``     pytest on the bit-exact model and the specification tests
+``flow-test``      pytest on the flow scripts, each shown failing on bad input
+``pins``           the pin check on the constraint file and on each bad copy
+``synth``          ``synth_ecp5`` of ``chbuf_top``, netlist and utilization report
+``pack-check``     nextpnr ``--pack-only`` with the constraint file, checked against the device
+``pnr``            place and route on the committed seed, with the report check
+``pnr-release``    place and route on the committed seed and three others, side by side
+``pack``           ecppack of the committed seed to ``build/top/pack/chbuf.bit``
+``model``          the Murphi protocol models, passing runs and the variants that must fail
+``cases``          regenerates the test cases from the model
+``nmse``           the NMSE measurement on the model
+``test``           ``lint``, ``model-test``, ``flow-test``, ``pins``, ``sim``, ``synth`` and
+                   ``pack-check``, each run even when an earlier one fails
+``release``        ``sim-full``, ``sim-x``, ``pnr-release`` and ``pack``
+=================  ===========================================================================
+
+``make test`` ends with a line such as ``test: 7 passed, 0 failed`` and exits
+non-zero when any stage fails.
+
+Stages and hashes
+-----------------
+
+Lint, synthesis, packing and place and route are stages with a hash file.
+The hash covers the content of every input file, the tool version and the
+flow script of the stage, and it is rewritten only when it changes. A stage
+therefore reruns when its inputs change and never because a checkout gave
+the files new dates. Place and route hashes the netlist, so a synthesis run
+that gives the same netlist does not trigger it. The testbenches run every
+time.
+
+A failed stage leaves no target behind, so the next ``make`` retries it.
+
+Synthesis
+---------
+
+``flow/synth.ys`` runs ``synth_ecp5 -nowidelut``. In this Yosys version
+``synth_ecp5`` always maps with ABC9, so there is no ``-abc9`` choice left to
+make. The stage writes
+``build/top/synth/summary.txt`` with the cell counts against the device and
+the budget, and the run time and peak memory to ``time.txt``. It fails when
+any count exceeds the device.
+
+Place and route
+---------------
+
+nextpnr runs with ``--85k --package CABGA381 --speed 8``, the constraint file,
+``--placer static``, ``--router router2`` and the seed (``SEED``, default 1).
+The default router did not converge on the whole design. Neither
+``--timing-allow-fail`` nor ``--lpf-allow-unconstrained`` is used, so an
+unplaced port stops the run. The report check reads the JSON report and the
+log and fails when:
+
+* the report has no utilization or fmax section;
+* a clock misses its constraint, or one of ``core_clk``, ``reg_clk``,
+  ``rx_clk`` and ``tx_clk`` is missing from the report;
+* a clock has no constraint of its own, or a ``FREQUENCY`` line of the
+  constraint file was applied to no net;
+* a derived PLL frequency differs from the constraint file;
+* the PLL is placed outside the upper-right corner (nextpnr takes its site
+  from the dedicated reference input and ignores a ``LOCATE`` on it);
+* nextpnr reports an error or a hold violation;
+* the longest path between two clocks exceeds the bound of the clock and
+  reset plan;
+* a resource exceeds the device.
+
+``make pnr-release`` runs four seeds two at a time and prints one line per
+seed. It passes when the committed seed and at least one other meet every
+check.
+
+Variables
+---------
+
+=================  ======================================  ===========================================
+Variable           Default                                 Meaning
+=================  ======================================  ===========================================
+``SEED``           1                                       committed place and route seed
+``RELEASE_SEEDS``  2 3 4                                   the other seeds of a release
+``PNR_THREADS``    1                                       nextpnr threads per run
+``PNR_TIMEOUT``    10800                                   seconds before a place and route run fails
+``TRELLIS_DB``     ``/usr/local/share/trellis/database``   Trellis database for the pin check
+``PYTHON``         ``python3``                             interpreter for the flow scripts
+=================  ======================================  ===========================================

@@ -1,0 +1,190 @@
+import json
+import os
+import subprocess
+import sys
+
+import pytest
+
+FLOW = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(FLOW)
+LPF = os.path.join(ROOT, "constraints", "chbuf.lpf")
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B", "TRELLIS_IO",
+             "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA"]
+CLOCKS = {"ref_clk": 100, "pll_eclk": 300, "pll_eclk90": 300, "core_clk": 100, "reg_clk": 50, "pl_clk": 300,
+          "rx_clk": 150, "tx_clk": 150}
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, os.path.join(FLOW, script), *args], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+# PNR REPORT
+def crossing(source, target, delay):
+    return {"from": f"posedge $glbnet${source}", "to": f"posedge $glbnet${target}",
+            "path": [{"delay": delay, "type": "routing"}]}
+
+
+def good_run():
+    report = {
+        "utilization": {cell: {"used": 1, "available": 10} for cell in RESOURCES},
+        "fmax": {f"$glbnet${clock}": {"achieved": 2.0 * CLOCKS[clock], "constraint": CLOCKS[clock]}
+                 for clock in ["core_clk", "reg_clk", "rx_clk", "tx_clk"]},
+        "critical_paths": [crossing("rx_clk", "core_clk", 5.0), crossing("reg_clk", "core_clk", 3.0)],
+    }
+    log = "".join(f"Info: constraining clock net '{clock}' to {value:.2f} MHz\n" for clock, value in CLOCKS.items())
+    log += "Info: placed PLL 'u_clock_reset.u_pll' at bel 'X125/Y4/EHXPLL_UR'\n"
+    return report, log + "Info: Program finished normally.\n"
+
+
+def check_pnr(tmp_path, report, log, *extra):
+    report_path = tmp_path / "report.json"
+    log_path = tmp_path / "nextpnr.log"
+    report_path.write_text(json.dumps(report))
+    log_path.write_text(log)
+    return run("pnr_report.py", "--lpf", LPF, "--log", str(log_path), str(report_path), *extra)
+
+
+def test_pnr_report_passes_a_clean_run(tmp_path):
+    report, log = good_run()
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 0, output
+    assert "rx_clk -> core_clk" in output
+
+
+def test_pnr_report_fails_a_missed_clock(tmp_path):
+    report, log = good_run()
+    report["fmax"]["$glbnet$core_clk"]["achieved"] = 95.0
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+    assert "clock core_clk missed" in output
+
+
+def test_pnr_report_fails_a_missing_section(tmp_path):
+    report, log = good_run()
+    del report["fmax"]
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+    assert "no fmax section" in output
+
+
+def test_pnr_report_fails_a_missing_clock(tmp_path):
+    report, log = good_run()
+    del report["fmax"]["$glbnet$tx_clk"]
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+    assert "tx_clk is missing" in output
+
+
+def test_pnr_report_fails_a_long_crossing(tmp_path):
+    report, log = good_run()
+    report["critical_paths"].append(crossing("core_clk", "tx_clk", 7.0))
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+    assert "crossing core_clk -> tx_clk" in output
+
+
+def test_pnr_report_fails_a_dropped_constraint(tmp_path):
+    report, log = good_run()
+    log = log.replace("constraining clock net 'rx_clk'", "constraining clock net 'other'")
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+    assert "FREQUENCY on rx_clk was not applied" in output
+
+
+def test_pnr_report_fails_a_derived_mismatch(tmp_path):
+    report, log = good_run()
+    log += ("Warning:     Overriding derived constraint of 90.0 MHz on net core_clk with user-specified "
+            "constraint of 100.0 MHz.\n")
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+    assert "derived and constrained frequencies differ" in output
+
+
+def test_pnr_report_fails_a_pll_off_its_corner(tmp_path):
+    report, log = good_run()
+    log = log.replace("X125/Y4/EHXPLL_UR", "X1/Y4/EHXPLL_UL")
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+    assert "not in the upper-right corner" in output
+
+
+def test_pnr_report_fails_a_hold_violation(tmp_path):
+    report, log = good_run()
+    log += "Info: Hold/min time violation for path 'a' -> 'b'\n"
+    status, output = check_pnr(tmp_path, report, log)
+    assert status == 1
+
+
+def test_pnr_report_fails_an_overfull_device(tmp_path):
+    report, log = good_run()
+    report["utilization"]["DP16KD"] = {"used": 209, "available": 208}
+    status, output = check_pnr(tmp_path, report, log, "--pack-only")
+    assert status == 1
+    assert "EBR: 209 used" in output
+
+
+def test_pnr_report_fails_without_a_report(tmp_path):
+    status, output = run("pnr_report.py", "--lpf", LPF, "--log", str(tmp_path / "none.log"),
+                         str(tmp_path / "none.json"))
+    assert status != 0
+
+
+def test_seed_comparison_needs_the_committed_seed(tmp_path):
+    report, log = good_run()
+    for seed, achieved in [("1", 95.0), ("2", 150.0)]:
+        folder = tmp_path / f"seed{seed}"
+        folder.mkdir()
+        report["fmax"]["$glbnet$core_clk"]["achieved"] = achieved
+        (folder / "report.json").write_text(json.dumps(report))
+        (folder / "nextpnr.log").write_text(log)
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", str(tmp_path / "seed1"),
+                         str(tmp_path / "seed2"))
+    assert status == 1
+    assert "committed seed FAILED, 1 of 1 other seeds met" in output
+
+
+# SYNTHESIS REPORT
+def test_synth_report_fails_an_empty_netlist(tmp_path):
+    path = tmp_path / "utilization.json"
+    path.write_text(json.dumps({"design": {"num_cells_by_type": {}}}))
+    status, output = run("synth_report.py", str(path))
+    assert status == 1
+
+
+def test_synth_report_fails_too_many_multipliers(tmp_path):
+    path = tmp_path / "utilization.json"
+    path.write_text(json.dumps({"design": {"num_cells_by_type": {"LUT4": 10, "MULT18X18D": 157}}}))
+    status, output = run("synth_report.py", str(path))
+    assert status == 1
+    assert "MULT18 use 157" in output
+
+
+# PIN CHECK
+def test_pin_check_passes_the_constraint_file():
+    status, output = run("pin_check.py", LPF, "--top", os.path.join(ROOT, "rtl", "top", "chbuf_top.sv"))
+    assert status == 0, output
+
+
+def test_pin_check_fails_an_unparsed_line(tmp_path):
+    path = tmp_path / "bad.lpf"
+    path.write_text(open(LPF).read() + "LOCATE COMP spi_sck SITE A12;\n")
+    status, output = run("pin_check.py", str(path))
+    assert status == 1
+    assert "unparsed LOCATE" in output
+
+
+def test_pin_check_fails_a_missing_database(tmp_path):
+    status, output = run("pin_check.py", LPF, "--database", str(tmp_path))
+    assert status != 0
+
+
+@pytest.mark.parametrize("port", ["ol_data[3]", "pl_data[0]", "alarm_fault"])
+def test_pin_check_fails_an_unlocated_port(tmp_path, port):
+    path = tmp_path / "bad.lpf"
+    lines = [line for line in open(LPF) if not line.startswith(f'LOCATE COMP "{port}"')]
+    path.write_text("".join(lines))
+    status, output = run("pin_check.py", str(path))
+    assert status == 1
+    assert f"{port}: not located" in output
