@@ -1,0 +1,857 @@
+// Channel buffer core: soundings, per-AL table, update lanes, state memory and readout.
+module core_engine
+  import core_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // BLOCK FIFO
+  input  logic [3:0]  bf_count,
+  input  logic [2:0]  bf_head,
+  output logic [2:0]  bf_hdr_slot,
+  input  logic [31:0] bf_hdr_word,
+  output logic        bf_rd_en,
+  output logic [2:0]  bf_rd_slot,
+  output logic [6:0]  bf_rd_pair,
+  input  logic [63:0] bf_rd_data,
+  output logic        bf_release,
+  input  logic        bf_ready,
+  input  logic        bf_flush_pending,
+  output logic        bf_core_idle,
+  input  logic        link_up,
+
+  // OUTPUT BUFFER
+  input  logic [7:0]  ob_free,
+  output logic        ob_commit,
+  input  logic [3:0]  ob_sent,
+  input  logic        ob_ready,
+  input  logic        ob_flush,
+
+  // STATISTICS, LANE 0
+  output logic        st_start_0,
+  output logic [7:0]  st_al_0,
+  output logic        st_valid_0,
+  output logic [7:0]  st_tone_0,
+  output logic [31:0] st_y_0,
+  output logic [35:0] st_h_0,
+  input  logic        sel_valid_0,
+  input  logic [2:0]  sel_set_0,
+
+  // STATISTICS, LANE 1
+  output logic        st_start_1,
+  output logic [7:0]  st_al_1,
+  output logic        st_valid_1,
+  output logic [7:0]  st_tone_1,
+  output logic [31:0] st_y_1,
+  output logic [35:0] st_h_1,
+  input  logic        sel_valid_1,
+  input  logic [2:0]  sel_set_1,
+
+  // STATISTICS, BOTH LANES
+  output logic [10:0] st_t_snr,
+  output logic [32:0] st_t_ds,          // T_DS0 in bits 10:0
+
+  // READOUT, LANE 0
+  output logic        rd_desc_valid_0,
+  input  logic        rd_desc_ready_0,
+  output logic [7:0]  rd_desc_al_0,
+  output logic [15:0] rd_desc_num_0,
+  output logic        rd_desc_stale_0,
+  output logic        rd_desc_noest_0,
+  output logic [2:0]  rd_desc_set_0,
+  output logic        rd_desc_calset_0,
+  output logic [2:0]  rd_desc_slot_0,
+  output logic        rd_state_valid_0,
+  input  logic        rd_state_ready_0,
+  output logic [35:0] rd_state_0,
+  input  logic        rd_block_done_0,
+
+  // READOUT, LANE 1
+  output logic        rd_desc_valid_1,
+  input  logic        rd_desc_ready_1,
+  output logic [7:0]  rd_desc_al_1,
+  output logic [15:0] rd_desc_num_1,
+  output logic        rd_desc_stale_1,
+  output logic        rd_desc_noest_1,
+  output logic [2:0]  rd_desc_set_1,
+  output logic        rd_desc_calset_1,
+  output logic [2:0]  rd_desc_slot_1,
+  output logic        rd_state_valid_1,
+  input  logic        rd_state_ready_1,
+  output logic [35:0] rd_state_1,
+  input  logic        rd_block_done_1,
+
+  // CALIBRATION
+  output logic [1:0]  cal_in_use,
+  input  logic        cal_active,
+
+  // CONFIGURATION
+  input  logic [15:0] cfg_doppler_class,
+  input  logic [71:0] cfg_rho,          // class d in bits 18d+17:18d
+  input  logic [71:0] cfg_g,
+  input  logic [10:0] cfg_t_snr,
+  input  logic [32:0] cfg_t_ds,         // T_DS0 in bits 10:0
+  input  logic [15:0] cfg_window_us,
+
+  // STATUS AND COUNTERS
+  output logic        ing_valid,
+  output logic [15:0] ing_num,
+  output logic        ro_valid,
+  output logic [15:0] ro_num,
+  output logic [31:0] cnt_opened,
+  output logic [31:0] cnt_committed,
+  output logic [31:0] cnt_old,
+  output logic [31:0] cnt_duplicate,
+  output logic [31:0] cnt_stale,
+  output logic [31:0] cnt_sent,
+  output logic [31:0] cnt_lost,
+  output logic [31:0] cnt_deadline,
+  output logic        deadline_miss
+);
+
+  // TIME BASE
+  logic [6:0]  us_div;
+  logic        us_tick;
+  logic [31:0] now_us;
+  logic        phase;      // lane p fetches pilots when phase == p, readout reads when 0
+
+  assign us_tick = us_div == 7'd99;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      us_div <= '0;
+      now_us <= '0;
+      phase  <= 1'b0;
+    end else begin
+      us_div <= us_tick ? 7'd0 : us_div + 1'b1;
+      if (us_tick)
+        now_us <= now_us + 1'b1;
+      phase <= !phase;
+    end
+  end
+
+  // DECLARATIONS
+  typedef enum logic [3:0] {
+    D_IDLE,
+    D_HDR,
+    D_DECIDE,
+    D_SKIP,
+    D_CLOSE,
+    D_OPEN,
+    D_HAND,
+    D_WINDOW,
+    D_LINK
+  } dispatch_t;
+
+  dispatch_t   dispatch;
+
+  // Soundings. The readout sounding R is I itself while split is clear.
+  logic        split;
+  logic        gen_i;
+  logic        gen_r;
+  logic        calset_i;
+  logic        calset_r;
+  logic [15:0] num_r;
+  logic        pilot_seen_i;
+  logic        pilot_seen_r;
+  logic [31:0] pilot_us_i;
+  logic [31:0] pilot_us_r;
+  logic [8:0]  in_al;
+  logic [8:0]  ro_al;
+  logic [7:0]  finished [2];   // ALs of R whose reads have finished, per reader
+  logic        handover;       // R is read out, I becomes the readout sounding
+
+  logic        gen_r_now;
+  logic [15:0] num_r_now;
+  logic        calset_r_now;
+
+  assign gen_r_now    = split ? gen_r : gen_i;
+  assign num_r_now    = split ? num_r : ing_num;
+  assign calset_r_now = split ? calset_r : calset_i;
+  assign ro_valid     = ing_valid;
+  assign ro_num       = num_r_now;
+
+  // Configuration latched at open
+  logic [15:0] latched_class;
+  logic [71:0] latched_rho;
+  logic [71:0] latched_g;
+  logic [15:0] latched_window;
+
+  // Per-AL table
+  logic [255:0] table_valid;
+  logic [255:0] table_stale;
+  logic [255:0] table_gen;
+  logic [2:0]   table_set [256];
+
+  // Lanes and readers
+  logic        lane_push [2];
+  logic        lane_room [2];
+  logic        lane_head_valid [2];
+  logic [7:0]  lane_head_al [2];
+  logic        lane_go [2];
+  logic [17:0] lane_rho [2];
+  logic [17:0] lane_g [2];
+  logic        lane_state_valid [2];
+  logic        lane_bf_en [2];
+  logic [2:0]  lane_bf_slot [2];
+  logic [6:0]  lane_bf_pair [2];
+  logic        lane_fetch_done [2];
+  logic [2:0]  lane_fetch_slot [2];
+  logic        lane_busy [2];
+  logic        lane_allowed [2];
+  logic        lane_commit [2];
+  logic [7:0]  lane_commit_al [2];
+  logic [2:0]  lane_commit_set [2];
+
+  logic        hand_valid [2];
+  logic        hand_ready [2];
+  logic        reader_reading [2];
+  logic [7:0]  reader_al [2];
+  logic        reader_finished [2];
+
+  logic [1:0]  up_en, ro_en, wr_en, ro_valid_mem;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]  read_collision;   // watched by the testbench only
+  logic [6:0]  hdr_reserved;     // pilot header bits 7:1 carry zeros
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] up_bank, ro_bank, wr_bank;
+  logic [17:0] up_row, ro_row, wr_row;
+  logic [71:0] up_data, ro_data, wr_data;
+
+  // INTERLOCK
+  // Resolving AL k for I waits while R differs and reader k % 2 has not
+  // finished AL k of R. Finishes come in AL order per reader, so a count per
+  // reader is enough.
+  function automatic logic interlock_free(input logic [7:0] al);
+    return !split || {1'b0, al[7:1]} < finished[al[0]];
+  endfunction
+
+  // DISPATCHER
+  logic [3:0]  taken;        // blocks taken from the FIFO and not released
+  logic [7:0]  done_mask;    // taken slots that can be released
+  logic [2:0]  held_slot;
+  logic [15:0] held_num;
+  logic [7:0]  held_al;
+  logic [15:0] hdr_num;
+  logic [7:0]  hdr_al;
+  logic        hdr_first;
+  logic        stale_we;
+  logic [7:0]  stale_al;
+  logic        stale_step;
+  logic        stale_we_q;
+  logic [7:0]  stale_al_q;
+  logic        stale_gen_q;
+  logic        window_armed;
+  logic        window_req;
+  logic [15:0] window_count;
+  logic        flush_seen;
+  logic        ro_waiting;
+  logic        link_stale;
+  logic        open_now;
+  logic [15:0] open_num;
+  logic        take;
+  logic        release_go;
+
+  assign hdr_num   = bf_hdr_word[31:16];
+  assign hdr_al    = bf_hdr_word[15:8];
+  assign hdr_first = bf_hdr_word[0];
+  assign hdr_reserved = bf_hdr_word[7:1];
+
+  assign take = dispatch == D_IDLE && !window_req && !link_stale && bf_ready &&
+                !bf_flush_pending && bf_count > taken && !bf_release;
+
+  // One stale declaration per cycle, in AL order, each behind its interlock.
+  assign stale_step = ((dispatch == D_SKIP && in_al < {1'b0, held_al}) ||
+                       ((dispatch == D_CLOSE || dispatch == D_WINDOW) && !in_al[8])) &&
+                      interlock_free(in_al[7:0]);
+
+  assign stale_we = stale_step || dispatch == D_LINK;
+  assign stale_al = dispatch == D_LINK ? ro_al[7:0] : in_al[7:0];
+
+  assign open_now = (dispatch == D_DECIDE && !ing_valid) ||
+                    (dispatch == D_OPEN && !split && !lane_busy[0] && !lane_busy[1]);
+  assign open_num = dispatch == D_DECIDE ? hdr_num : held_num;
+
+  // Link-down stale needs nothing in flight, so the waiting AL is in_al.
+  assign link_stale = ro_waiting && !link_up && !split && bf_count == 4'd0 &&
+                      taken == 4'd0 && !lane_busy[0] && !lane_busy[1] &&
+                      in_al == ro_al;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      dispatch      <= D_IDLE;
+      bf_hdr_slot   <= '0;
+      held_slot     <= '0;
+      held_num      <= '0;
+      held_al       <= '0;
+      ing_valid     <= 1'b0;
+      ing_num       <= '0;
+      in_al         <= '0;
+      split         <= 1'b0;
+      gen_i         <= 1'b0;
+      gen_r         <= 1'b0;
+      calset_i      <= 1'b0;
+      calset_r      <= 1'b0;
+      num_r         <= '0;
+      pilot_seen_i  <= 1'b0;
+      pilot_seen_r  <= 1'b0;
+      pilot_us_i    <= '0;
+      pilot_us_r    <= '0;
+      latched_class     <= '0;
+      latched_rho       <= '0;
+      latched_g         <= '0;
+      latched_window    <= '0;
+      st_t_snr      <= '0;
+      st_t_ds       <= '0;
+      window_armed  <= 1'b0;
+      window_req    <= 1'b0;
+      window_count  <= '0;
+      lane_push[0]  <= 1'b0;
+      lane_push[1]  <= 1'b0;
+      cnt_opened    <= '0;
+      cnt_old       <= '0;
+      cnt_duplicate <= '0;
+      cnt_stale     <= '0;
+    end else begin
+      lane_push[0] <= 1'b0;
+      lane_push[1] <= 1'b0;
+
+      if (stale_we) begin
+        cnt_stale <= cnt_stale + 1'b1;
+        if (dispatch != D_LINK)
+          in_al <= in_al + 1'b1;
+      end
+
+      // Window timer
+      if (window_armed && us_tick && window_count != 16'hFFFF)
+        window_count <= window_count + 1'b1;
+      if (window_armed && window_count >= latched_window && !in_al[8]) begin
+        window_armed <= 1'b0;
+        window_req   <= 1'b1;
+      end
+
+      case (dispatch)
+        D_IDLE:
+          if (window_req) begin
+            window_req <= 1'b0;
+            dispatch   <= D_WINDOW;
+          end else if (link_stale) begin
+            dispatch <= D_LINK;
+          end else if (take) begin
+            bf_hdr_slot <= bf_head + taken[2:0];
+            held_slot   <= bf_head + taken[2:0];
+            dispatch    <= D_HDR;
+          end
+
+        D_HDR:
+          dispatch <= D_DECIDE;
+
+        D_DECIDE: begin
+          held_num   <= hdr_num;
+          held_al    <= hdr_al;
+          if (!ing_valid)
+            dispatch <= D_SKIP;
+          else if (hdr_num != ing_num && (hdr_first || is_newer(hdr_num, ing_num)))
+            dispatch <= D_CLOSE;
+          else if (hdr_num != ing_num) begin
+            cnt_old  <= cnt_old + 1'b1;
+            dispatch <= D_IDLE;
+          end else if ({1'b0, hdr_al} < in_al) begin
+            cnt_duplicate <= cnt_duplicate + 1'b1;
+            dispatch      <= D_IDLE;
+          end else
+            dispatch <= D_SKIP;
+        end
+
+        D_SKIP:
+          if (in_al == {1'b0, held_al})
+            dispatch <= D_HAND;
+
+        D_CLOSE:
+          if (in_al[8])
+            dispatch <= D_OPEN;
+
+        D_OPEN:
+          if (open_now)
+            dispatch <= D_SKIP;
+
+        D_HAND:
+          if (lane_room[held_al[0]]) begin
+            lane_push[held_al[0]] <= 1'b1;
+            in_al        <= {1'b0, held_al} + 1'b1;
+            pilot_seen_i <= 1'b1;
+            pilot_us_i   <= now_us;
+            dispatch     <= D_IDLE;
+          end
+
+        D_WINDOW:
+          if (in_al[8])
+            dispatch <= D_IDLE;
+
+        default: begin
+          if (in_al <= ro_al)
+            in_al <= ro_al + 1'b1;
+          dispatch <= D_IDLE;
+        end
+      endcase
+
+      // Open: I moves to R when one exists, and the configuration is latched.
+      if (open_now) begin
+        if (ing_valid) begin
+          split        <= 1'b1;
+          num_r        <= ing_num;
+          gen_r        <= gen_i;
+          calset_r     <= calset_i;
+          pilot_seen_r <= pilot_seen_i;
+          pilot_us_r   <= pilot_us_i;
+          gen_i        <= !gen_i;
+        end else begin
+          gen_i <= 1'b1;
+        end
+        ing_valid    <= 1'b1;
+        ing_num      <= open_num;
+        in_al        <= '0;
+        calset_i     <= cal_active;
+        pilot_seen_i <= 1'b0;
+        latched_class    <= cfg_doppler_class;
+        latched_rho      <= cfg_rho;
+        latched_g        <= cfg_g;
+        latched_window   <= cfg_window_us;
+        st_t_snr     <= cfg_t_snr;
+        st_t_ds      <= cfg_t_ds;
+        window_armed <= 1'b1;
+        window_req   <= 1'b0;
+        window_count <= '0;
+        cnt_opened   <= cnt_opened + 1'b1;
+      end
+
+      // Hand-over: R has read every AL, so I becomes the readout sounding.
+      if (handover)
+        split <= 1'b0;
+    end
+  end
+
+  // BLOCK RELEASE
+  // Slots are released in FIFO order once their block is discarded or fully
+  // read. bf_count and bf_head follow a release one cycle later, so nothing
+  // samples them while bf_release is high.
+  logic [7:0] done_set;
+
+  assign release_go = !bf_release && taken != 4'd0 && done_mask[bf_head] &&
+                      bf_ready && !bf_flush_pending;
+
+  always_comb begin
+    done_set = '0;
+    for (int p = 0; p < 2; p++)
+      if (lane_fetch_done[p])
+        done_set[lane_fetch_slot[p]] = 1'b1;
+    if (dispatch == D_DECIDE && ing_valid && hdr_num != ing_num && !hdr_first &&
+        !is_newer(hdr_num, ing_num))
+      done_set[held_slot] = 1'b1;
+    if (dispatch == D_DECIDE && ing_valid && hdr_num == ing_num && {1'b0, hdr_al} < in_al)
+      done_set[held_slot] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      taken      <= '0;
+      done_mask  <= '0;
+      bf_release <= 1'b0;
+      flush_seen <= 1'b0;
+    end else begin
+      flush_seen <= bf_flush_pending;
+      bf_release <= release_go;
+      if (bf_flush_pending && bf_core_idle) begin
+        taken     <= '0;
+        done_mask <= '0;
+      end else begin
+        taken <= taken + 4'(take) - 4'(release_go);
+        done_mask <= (done_mask | done_set) & ~(release_go ? 8'(1) << bf_head : 8'd0);
+      end
+    end
+  end
+
+  assign bf_core_idle = flush_seen && dispatch == D_IDLE && !lane_busy[0] && !lane_busy[1];
+
+  // PER-AL TABLE
+  // Stale declarations reach the table one cycle after the dispatcher makes
+  // them, to keep the interlock compare off the 256-entry write decode. The
+  // readout only sees the resolution a cycle later.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stale_we_q  <= 1'b0;
+      stale_al_q  <= '0;
+      stale_gen_q <= 1'b0;
+    end else begin
+      stale_we_q  <= stale_we;
+      stale_al_q  <= stale_al;
+      stale_gen_q <= gen_i;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      table_valid <= '0;
+      table_stale <= '0;
+      table_gen   <= '0;
+      for (int k = 0; k < 256; k++)
+        table_set[k] <= '0;
+      cnt_committed <= '0;
+    end else begin
+      for (int k = 0; k < 256; k++) begin
+        if (lane_commit[k % 2] && lane_commit_al[k % 2] == 8'(k)) begin
+          table_valid[k] <= 1'b1;
+          table_stale[k] <= 1'b0;
+          table_gen[k]   <= gen_i;
+          table_set[k]   <= lane_commit_set[k % 2];
+        end else if (stale_we_q && stale_al_q == 8'(k)) begin
+          table_stale[k] <= 1'b1;
+          table_gen[k]   <= stale_gen_q;
+        end
+      end
+      cnt_committed <= cnt_committed + 32'(lane_commit[0]) + 32'(lane_commit[1]);
+    end
+  end
+
+  // LANE PARAMETERS
+  // Registered from the head of each lane's queue. The lane looks at them
+  // from the second cycle after its head changes.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lane_go[0] <= 1'b0;
+      lane_go[1] <= 1'b0;
+    end else begin
+      for (int p = 0; p < 2; p++)
+        lane_go[p] <= lane_head_valid[p] && interlock_free(lane_head_al[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      lane_rho[p] <= latched_rho[18 * int'(latched_class[2*lane_head_al[p][2:0] +: 2]) +: 18];
+      lane_g[p]   <= latched_g[18 * int'(latched_class[2*lane_head_al[p][2:0] +: 2]) +: 18];
+      lane_state_valid[p]  <= table_valid[{lane_head_al[p][7:1], 1'(p)}];
+    end
+  end
+
+  // READ-PORT ARBITERS
+  // Readout reads only when phase is 0. While the update lane and the reader
+  // of a half sit on one bank, the update lane reads only when phase is 1.
+  // The bank comparison is registered, and neither requester reads in the
+  // cycle after its AL changes.
+  logic conflict_q_0;
+  logic conflict_q_1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      conflict_q_0 <= 1'b0;
+      conflict_q_1 <= 1'b0;
+    end else begin
+      conflict_q_0 <= reader_reading[0] && reader_al[0][6:1] == lane_head_al[0][6:1];
+      conflict_q_1 <= reader_reading[1] && reader_al[1][6:1] == lane_head_al[1][6:1];
+    end
+  end
+
+  assign lane_allowed[0] = !conflict_q_0 || phase;
+  assign lane_allowed[1] = !conflict_q_1 || phase;
+
+  // READOUT SEQUENCER
+  logic       look_gen;
+  logic       look_valid;
+  logic       look_stale;
+  logic [2:0] look_set;
+  logic       look_ok;
+  logic       ro_resolved;
+  logic       ro_offer;
+  logic       ro_fire;
+  logic       out_can_assign;
+  logic [2:0] out_slot;
+
+  // The record of ro_al is looked up in two registered steps, 16 entries
+  // each, because one 256:1 multiplexer did not fit the cycle.
+  logic [5:0] part_rec [16];   // {gen, valid, stale, set} of ALs 16g + ro_al[3:0]
+  logic [3:0] part_sel;
+  logic       part_ok;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++)
+      part_rec[g] <= {table_gen[16*g + int'(ro_al[3:0])], table_valid[16*g + int'(ro_al[3:0])],
+                      table_stale[16*g + int'(ro_al[3:0])], table_set[16*g + int'(ro_al[3:0])]};
+    part_sel <= ro_al[7:4];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      part_ok    <= 1'b0;
+      look_ok    <= 1'b0;
+      look_gen   <= 1'b0;
+      look_valid <= 1'b0;
+      look_stale <= 1'b0;
+      look_set   <= '0;
+    end else begin
+      part_ok <= !ro_al[8] && !ro_fire && !handover;
+      look_ok <= part_ok && !ro_fire && !handover;
+      {look_gen, look_valid, look_stale, look_set} <= part_rec[part_sel];
+    end
+  end
+
+  // ro_al moves only on a hand-out or the hand-over, so a lookup made over
+  // two cycles without either still belongs to ro_al.
+  assign ro_resolved = look_ok && look_gen == gen_r_now;
+  assign ro_waiting  = ing_valid && look_ok && look_gen != gen_r_now && hand_ready[ro_al[0]];
+
+  // The offer is registered, so the hand-out itself only combines registers
+  // of the sequencer, the output sequencer and the reader.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      ro_offer <= 1'b0;
+    else
+      ro_offer <= ing_valid && ro_resolved && !ro_fire && !handover;
+  end
+
+  assign hand_valid[0] = ro_offer && out_can_assign && !ro_al[0];
+  assign hand_valid[1] = ro_offer && out_can_assign && ro_al[0];
+  assign ro_fire       = ro_offer && out_can_assign && hand_ready[ro_al[0]];
+
+  assign handover = split && ro_al[8] && finished[0][7] && finished[1][7];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ro_al       <= '0;
+      finished[0] <= '0;
+      finished[1] <= '0;
+    end else begin
+      if (handover) begin
+        ro_al       <= '0;
+        finished[0] <= '0;
+        finished[1] <= '0;
+      end else begin
+        if (ro_fire)
+          ro_al <= ro_al + 1'b1;
+        for (int p = 0; p < 2; p++)
+          if (reader_finished[p])
+            finished[p] <= finished[p] + 1'b1;
+      end
+    end
+  end
+
+  // OUTPUT SEQUENCE
+  logic [1:0] set_busy;
+
+  core_out_seq u_out (
+    .clk,
+    .rst,
+    .can_assign      (out_can_assign),
+    .slot            (out_slot),
+    .assign_fire     (ro_fire),
+    .assign_lane     (ro_al[0]),
+    .assign_calset   (calset_r_now),
+    .assign_last     (ro_al[7:0] == 8'd255),
+    .assign_watch    (split ? pilot_seen_r : pilot_seen_i),
+    .assign_pilot_us (split ? pilot_us_r : pilot_us_i),
+    .block_done      ({rd_block_done_1, rd_block_done_0}),
+    .ob_free,
+    .ob_commit,
+    .ob_sent,
+    .ob_ready,
+    .ob_flush,
+    .now_us,
+    .set_busy,
+    .cnt_sent,
+    .cnt_lost,
+    .cnt_deadline,
+    .deadline_miss
+  );
+
+  always_comb begin
+    cal_in_use = set_busy;
+    if (ing_valid)
+      cal_in_use[calset_i] = 1'b1;
+    if (split)
+      cal_in_use[calset_r] = 1'b1;
+  end
+
+  // BLOCK FIFO PORT
+  assign bf_rd_en   = lane_bf_en[0] || lane_bf_en[1];
+  assign bf_rd_slot = lane_bf_en[1] ? lane_bf_slot[1] : lane_bf_slot[0];
+  assign bf_rd_pair = lane_bf_en[1] ? lane_bf_pair[1] : lane_bf_pair[0];
+
+  // UPDATE LANES
+  core_update_lane u_lane_0 (
+    .clk,
+    .rst,
+    .block_push         (lane_push[0]),
+    .block_al           (held_al),
+    .block_slot         (held_slot),
+    .block_room         (lane_room[0]),
+    .head_valid       (lane_head_valid[0]),
+    .head_al          (lane_head_al[0]),
+    .head_go          (lane_go[0]),
+    .head_rho         (lane_rho[0]),
+    .head_g           (lane_g[0]),
+    .head_state_valid (lane_state_valid[0]),
+    .fetch_turn       (!phase),
+    .bf_rd_en         (lane_bf_en[0]),
+    .bf_rd_slot       (lane_bf_slot[0]),
+    .bf_rd_pair       (lane_bf_pair[0]),
+    .bf_rd_data,
+    .fetch_done       (lane_fetch_done[0]),
+    .fetch_done_slot  (lane_fetch_slot[0]),
+    .busy             (lane_busy[0]),
+    .issue_allowed    (lane_allowed[0]),
+    .rd_en            (up_en[0]),
+    .rd_bank          (up_bank[5:0]),
+    .rd_row           (up_row[8:0]),
+    .rd_data          (up_data[35:0]),
+    .wr_en            (wr_en[0]),
+    .wr_bank          (wr_bank[5:0]),
+    .wr_row           (wr_row[8:0]),
+    .wr_data          (wr_data[35:0]),
+    .st_start         (st_start_0),
+    .st_al            (st_al_0),
+    .st_valid         (st_valid_0),
+    .st_tone          (st_tone_0),
+    .st_y             (st_y_0),
+    .st_h             (st_h_0),
+    .sel_valid        (sel_valid_0),
+    .sel_set          (sel_set_0),
+    .commit           (lane_commit[0]),
+    .commit_al        (lane_commit_al[0]),
+    .commit_set       (lane_commit_set[0])
+  );
+
+  core_update_lane u_lane_1 (
+    .clk,
+    .rst,
+    .block_push         (lane_push[1]),
+    .block_al           (held_al),
+    .block_slot         (held_slot),
+    .block_room         (lane_room[1]),
+    .head_valid       (lane_head_valid[1]),
+    .head_al          (lane_head_al[1]),
+    .head_go          (lane_go[1]),
+    .head_rho         (lane_rho[1]),
+    .head_g           (lane_g[1]),
+    .head_state_valid (lane_state_valid[1]),
+    .fetch_turn       (phase),
+    .bf_rd_en         (lane_bf_en[1]),
+    .bf_rd_slot       (lane_bf_slot[1]),
+    .bf_rd_pair       (lane_bf_pair[1]),
+    .bf_rd_data,
+    .fetch_done       (lane_fetch_done[1]),
+    .fetch_done_slot  (lane_fetch_slot[1]),
+    .busy             (lane_busy[1]),
+    .issue_allowed    (lane_allowed[1]),
+    .rd_en            (up_en[1]),
+    .rd_bank          (up_bank[11:6]),
+    .rd_row           (up_row[17:9]),
+    .rd_data          (up_data[71:36]),
+    .wr_en            (wr_en[1]),
+    .wr_bank          (wr_bank[11:6]),
+    .wr_row           (wr_row[17:9]),
+    .wr_data          (wr_data[71:36]),
+    .st_start         (st_start_1),
+    .st_al            (st_al_1),
+    .st_valid         (st_valid_1),
+    .st_tone          (st_tone_1),
+    .st_y             (st_y_1),
+    .st_h             (st_h_1),
+    .sel_valid        (sel_valid_1),
+    .sel_set          (sel_set_1),
+    .commit           (lane_commit[1]),
+    .commit_al        (lane_commit_al[1]),
+    .commit_set       (lane_commit_set[1])
+  );
+
+  // READOUT READERS
+  core_readout_reader u_reader_0 (
+    .clk,
+    .rst,
+    .hand_valid      (hand_valid[0]),
+    .hand_ready      (hand_ready[0]),
+    .hand_al         (ro_al[7:0]),
+    .hand_num        (num_r_now),
+    .hand_stale      (look_stale),
+    .hand_noest      (!look_valid),
+    .hand_set        (look_set),
+    .hand_calset     (calset_r_now),
+    .hand_slot       (out_slot),
+    .rd_desc_valid  (rd_desc_valid_0),
+    .rd_desc_ready  (rd_desc_ready_0),
+    .rd_desc_al     (rd_desc_al_0),
+    .rd_desc_num    (rd_desc_num_0),
+    .rd_desc_stale  (rd_desc_stale_0),
+    .rd_desc_noest  (rd_desc_noest_0),
+    .rd_desc_set    (rd_desc_set_0),
+    .rd_desc_calset (rd_desc_calset_0),
+    .rd_desc_slot   (rd_desc_slot_0),
+    .issue_phase    (!phase),
+    .reading        (reader_reading[0]),
+    .reading_al     (reader_al[0]),
+    .rd_en          (ro_en[0]),
+    .rd_bank        (ro_bank[5:0]),
+    .rd_row         (ro_row[8:0]),
+    .rd_valid       (ro_valid_mem[0]),
+    .rd_data        (ro_data[35:0]),
+    .rd_state_valid (rd_state_valid_0),
+    .rd_state_ready (rd_state_ready_0),
+    .rd_state       (rd_state_0),
+    .read_finished  (reader_finished[0])
+  );
+
+  core_readout_reader u_reader_1 (
+    .clk,
+    .rst,
+    .hand_valid      (hand_valid[1]),
+    .hand_ready      (hand_ready[1]),
+    .hand_al         (ro_al[7:0]),
+    .hand_num        (num_r_now),
+    .hand_stale      (look_stale),
+    .hand_noest      (!look_valid),
+    .hand_set        (look_set),
+    .hand_calset     (calset_r_now),
+    .hand_slot       (out_slot),
+    .rd_desc_valid  (rd_desc_valid_1),
+    .rd_desc_ready  (rd_desc_ready_1),
+    .rd_desc_al     (rd_desc_al_1),
+    .rd_desc_num    (rd_desc_num_1),
+    .rd_desc_stale  (rd_desc_stale_1),
+    .rd_desc_noest  (rd_desc_noest_1),
+    .rd_desc_set    (rd_desc_set_1),
+    .rd_desc_calset (rd_desc_calset_1),
+    .rd_desc_slot   (rd_desc_slot_1),
+    .issue_phase    (!phase),
+    .reading        (reader_reading[1]),
+    .reading_al     (reader_al[1]),
+    .rd_en          (ro_en[1]),
+    .rd_bank        (ro_bank[11:6]),
+    .rd_row         (ro_row[17:9]),
+    .rd_valid       (ro_valid_mem[1]),
+    .rd_data        (ro_data[71:36]),
+    .rd_state_valid (rd_state_valid_1),
+    .rd_state_ready (rd_state_ready_1),
+    .rd_state       (rd_state_1),
+    .read_finished  (reader_finished[1])
+  );
+
+  // STATE MEMORY
+  core_state_mem u_mem (
+    .clk,
+    .rst,
+    .up_en,
+    .up_bank,
+    .up_row,
+    .up_data,
+    .ro_en,
+    .ro_bank,
+    .ro_row,
+    .ro_valid       (ro_valid_mem),
+    .ro_data,
+    .wr_en,
+    .wr_bank,
+    .wr_row,
+    .wr_data,
+    .read_collision
+  );
+
+endmodule

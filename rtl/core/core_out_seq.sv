@@ -1,0 +1,185 @@
+// Output block sequence: slot assignment, in-order commit, transmit flush and deadline watch.
+module core_out_seq (
+  input  logic        clk,
+  input  logic        rst,
+
+  // ASSIGNMENT
+  output logic        can_assign,
+  output logic [2:0]  slot,
+  input  logic        assign_fire,
+  input  logic        assign_lane,
+  input  logic        assign_calset,
+  input  logic        assign_last,       // AL 255 of its sounding
+  input  logic        assign_watch,      // the sounding accepted a pilot block
+  input  logic [31:0] assign_pilot_us,   // time of its last accepted pilot block
+
+  // READOUT COMPLETION
+  input  logic [1:0]  block_done,
+
+  // OUTPUT BUFFER
+  input  logic [7:0]  ob_free,
+  output logic        ob_commit,
+  input  logic [3:0]  ob_sent,
+  input  logic        ob_ready,
+  input  logic        ob_flush,
+
+  input  logic [31:0] now_us,
+  output logic [1:0]  set_busy,
+  output logic [31:0] cnt_sent,
+  output logic [31:0] cnt_lost,
+  output logic [31:0] cnt_deadline,
+  output logic        deadline_miss
+);
+
+  localparam int QD = 16;
+
+  // SEQUENCE
+  logic [15:0] seq;
+  logic [15:0] sent_total;
+  logic [3:0]  sent_prev;
+  logic        sent_synced;
+  logic [3:0]  sent_delta;
+  logic [15:0] outstanding;
+  logic        flush_hold;     // waiting for the blocks assigned before a flush
+
+  assign slot        = seq[2:0];
+  assign sent_delta  = ob_sent - sent_prev;
+  assign outstanding = seq - sent_total;
+
+  // COMMIT QUEUE
+  // One entry per assigned block in sequence order. Blocks finish in order
+  // within a lane, so a count of done pulses per lane is enough.
+  logic [QD-1:0] queue_lane;
+  logic [QD-1:0] queue_calset;
+  logic [4:0]    queue_wr;
+  logic [4:0]    queue_rd;
+  logic [4:0]    done_pending [2];
+  logic          head_lane;
+  logic          pop;
+  logic          queue_empty;
+  logic [4:0]    set_count [2];
+
+  assign queue_empty = queue_wr == queue_rd;
+  assign head_lane   = queue_lane[queue_rd[3:0]];
+  assign pop         = !queue_empty && done_pending[head_lane] != '0;
+  // The slot and count check is registered and one cycle old. The sequencer
+  // never assigns in two consecutive cycles, so it never acts on a stale one.
+  logic room_q;
+
+  assign can_assign = room_q && ob_ready && !flush_hold && !ob_flush;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      room_q <= 1'b0;
+    else
+      room_q <= ob_free[seq[2:0]] && outstanding < 16'd8 && (queue_wr - queue_rd) != 5'(QD) &&
+                !assign_fire;
+  end
+
+  always_ff @(posedge clk) begin
+    if (assign_fire) begin
+      queue_lane[queue_wr[3:0]]   <= assign_lane;
+      queue_calset[queue_wr[3:0]] <= assign_calset;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      queue_wr        <= '0;
+      queue_rd        <= '0;
+      done_pending[0] <= '0;
+      done_pending[1] <= '0;
+      set_count[0]    <= '0;
+      set_count[1]    <= '0;
+      ob_commit       <= 1'b0;
+    end else begin
+      if (assign_fire)
+        queue_wr <= queue_wr + 1'b1;
+      if (pop)
+        queue_rd <= queue_rd + 1'b1;
+      for (int p = 0; p < 2; p++) begin
+        done_pending[p] <= done_pending[p] + 5'(block_done[p]) - 5'(pop && head_lane == 1'(p));
+        set_count[p]    <= set_count[p] + 5'(assign_fire && assign_calset == 1'(p)) -
+                           5'(pop && queue_calset[queue_rd[3:0]] == 1'(p));
+      end
+      ob_commit <= pop && !flush_hold && !ob_flush;
+    end
+  end
+
+  assign set_busy = {set_count[1] != '0, set_count[0] != '0};
+
+  // TRANSMIT FLUSH
+  // Blocks that were assigned before the flush still finish in the readout
+  // lanes, so the sequence restarts only after they have all drained.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      flush_hold <= 1'b0;
+      seq        <= '0;
+      sent_total <= '0;
+      sent_prev  <= '0;
+      sent_synced <= 1'b0;
+      cnt_sent   <= '0;
+      cnt_lost   <= '0;
+    end else begin
+      if (ob_flush) begin
+        flush_hold <= 1'b1;
+        cnt_lost   <= cnt_lost + 32'(outstanding);
+      end else if (flush_hold && ob_ready && queue_empty) begin
+        flush_hold <= 1'b0;
+        seq        <= '0;
+        sent_total <= '0;
+      end else if (assign_fire) begin
+        seq <= seq + 1'b1;
+      end
+
+      // ob_sent is only followed, not counted, in the first cycle after reset
+      // and while the output buffer refuses transfers, since its count may
+      // restart at zero then.
+      sent_prev   <= ob_sent;
+      sent_synced <= 1'b1;
+      if (sent_synced && ob_ready && !flush_hold && !ob_flush) begin
+        sent_total <= sent_total + 16'(sent_delta);
+        cnt_sent   <= cnt_sent + 32'(sent_delta);
+      end
+    end
+  end
+
+  // DEADLINE WATCH
+  logic        watch_valid;
+  logic [15:0] watch_seq;
+  logic [31:0] watch_us;
+  logic [15:0] watch_gap;
+  logic [31:0] watch_age;
+
+  assign watch_gap = sent_total - watch_seq - 16'd1;
+  assign watch_age = now_us - watch_us;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      watch_valid   <= 1'b0;
+      cnt_deadline  <= '0;
+      deadline_miss <= 1'b0;
+    end else begin
+      deadline_miss <= 1'b0;
+      if (ob_flush || flush_hold) begin
+        watch_valid <= 1'b0;
+      end else if (assign_fire && assign_last) begin
+        watch_valid <= assign_watch;
+      end else if (watch_valid && watch_gap < 16'h8000) begin
+        watch_valid <= 1'b0;
+        if (watch_age > 32'd1000) begin
+          deadline_miss <= 1'b1;
+          cnt_deadline  <= cnt_deadline + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assign_fire && assign_last) begin
+      watch_seq <= seq;
+      watch_us  <= assign_pilot_us;
+    end
+  end
+
+endmodule

@@ -1,0 +1,29 @@
+// Shared sizes and helpers of the core engine.
+package core_pkg;
+
+  // STATE MEMORY
+  localparam int READ_LATENCY = 7;   // request register to read-data register
+  localparam int WRITE_LATENCY = 3;  // write register to the EBR write edge
+
+  // UPDATE LANE
+  localparam int BLOCK_QUEUE_DEPTH = 4;
+  localparam int PILOT_FIFO_PAIRS = 8;
+
+  // READOUT
+  localparam int STATE_FIFO_DEPTH = 8;
+
+  // SOUNDING NUMBERS
+  function automatic logic is_newer(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] diff;
+    diff = a - b;
+    return diff != 16'd0 && diff < 16'h8000;
+  endfunction
+
+  // ARITHMETIC
+  function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
+    if (x > 20'sd131071) return 18'sd131071;
+    if (x < -20'sd131072) return -18'sd131072;
+    return x[17:0];
+  endfunction
+
+endpackage

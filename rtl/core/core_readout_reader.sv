@@ -1,0 +1,159 @@
+// Readout reader: descriptor and in-order state reads of one AL at a time.
+module core_readout_reader
+  import core_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // ASSIGNMENT FROM THE SEQUENCER
+  input  logic        hand_valid,
+  output logic        hand_ready,
+  input  logic [7:0]  hand_al,
+  input  logic [15:0] hand_num,
+  input  logic        hand_stale,
+  input  logic        hand_noest,
+  input  logic [2:0]  hand_set,
+  input  logic        hand_calset,
+  input  logic [2:0]  hand_slot,
+
+  // DESCRIPTOR
+  output logic        rd_desc_valid,
+  input  logic        rd_desc_ready,
+  output logic [7:0]  rd_desc_al,
+  output logic [15:0] rd_desc_num,
+  output logic        rd_desc_stale,
+  output logic        rd_desc_noest,
+  output logic [2:0]  rd_desc_set,
+  output logic        rd_desc_calset,
+  output logic [2:0]  rd_desc_slot,
+
+  // STATE READS
+  input  logic        issue_phase,
+  output logic        reading,
+  output logic [7:0]  reading_al,
+  output logic        rd_en,
+  output logic [5:0]  rd_bank,
+  output logic [8:0]  rd_row,
+  input  logic        rd_valid,
+  input  logic [35:0] rd_data,
+
+  // STATE STREAM
+  output logic        rd_state_valid,
+  input  logic        rd_state_ready,
+  output logic [35:0] rd_state,
+
+  output logic        read_finished
+);
+
+  localparam int FW = $clog2(STATE_FIFO_DEPTH);
+
+  // DESCRIPTOR
+  logic hand_take;
+
+  assign hand_ready = !rd_desc_valid && !reading;
+  assign hand_take  = hand_valid && hand_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      rd_desc_valid <= 1'b0;
+    else if (hand_take)
+      rd_desc_valid <= 1'b1;
+    else if (rd_desc_ready)
+      rd_desc_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand_take) begin
+      rd_desc_al     <= hand_al;
+      rd_desc_num    <= hand_num;
+      rd_desc_stale  <= hand_stale;
+      rd_desc_noest  <= hand_noest;
+      rd_desc_set    <= hand_set;
+      rd_desc_calset <= hand_calset;
+      rd_desc_slot   <= hand_slot;
+    end
+  end
+
+  // READ ISSUE
+  // The first read waits one cycle after the AL changes, so the arbiter's
+  // registered bank comparison sees the new bank before it is used.
+  logic          settle;
+  logic [7:0]    tone;
+  logic [FW:0]   reserved;     // FIFO entries held or on their way
+  logic          issue;
+  logic          state_pop;
+  logic [READ_LATENCY:0] finish_pipe;
+
+  assign issue = reading && !settle && issue_phase &&
+                 reserved != (FW+1)'(STATE_FIFO_DEPTH);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reading     <= 1'b0;
+      settle      <= 1'b0;
+      tone        <= '0;
+      reserved    <= '0;
+      rd_en       <= 1'b0;
+      finish_pipe <= '0;
+    end else begin
+      settle <= 1'b0;
+      if (hand_take && !hand_noest) begin
+        reading <= 1'b1;
+        settle  <= 1'b1;
+        tone    <= '0;
+      end else if (issue) begin
+        tone <= tone + 1'b1;
+        if (tone == 8'd255)
+          reading <= 1'b0;
+      end
+      rd_en    <= issue;
+      reserved <= reserved + (FW+1)'(issue) - (FW+1)'(state_pop);
+
+      // A marker follows the last read, or the assignment of an AL
+      // without states, so finishes are reported in AL order.
+      finish_pipe <= {finish_pipe[READ_LATENCY-1:0],
+                      (issue && tone == 8'd255) || (hand_take && hand_noest)};
+    end
+  end
+
+  assign read_finished = finish_pipe[READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (hand_take)
+      reading_al <= hand_al;
+    if (issue) begin
+      rd_bank <= reading_al[6:1];
+      rd_row  <= {reading_al[7], tone};
+    end
+  end
+
+  // STATE FIFO
+  logic [35:0]   state_mem [STATE_FIFO_DEPTH];
+  logic [FW-1:0] state_wr;
+  logic [FW-1:0] state_rd;
+  logic [FW:0]   state_count;
+
+  assign state_pop      = rd_state_valid && rd_state_ready;
+  assign rd_state_valid = state_count != '0;
+  assign rd_state       = state_mem[state_rd];
+
+  always_ff @(posedge clk) begin
+    if (rd_valid)
+      state_mem[state_wr] <= rd_data;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state_wr    <= '0;
+      state_rd    <= '0;
+      state_count <= '0;
+    end else begin
+      if (rd_valid)
+        state_wr <= state_wr + 1'b1;
+      if (state_pop)
+        state_rd <= state_rd + 1'b1;
+      state_count <= state_count + (FW+1)'(rd_valid) - (FW+1)'(state_pop);
+    end
+  end
+
+endmodule

@@ -1,0 +1,965 @@
+// Unit testbench of core_engine with behavioural stand-ins of its neighbours.
+`timescale 1ns / 1ps
+module tb_core_engine;
+  import chbuf_defaults_pkg::*;
+  import tb_core_ref_pkg::*;
+
+  logic clk;
+  logic rst;
+  initial clk = 1'b0;
+  always #5 clk = !clk;
+
+  int errors;
+
+  task automatic fail(input string text);
+    $display("ERROR %0t: %s", $time, text);
+    errors++;
+  endtask
+
+  // DUT PORTS
+  logic [3:0]  bf_count;
+  logic [2:0]  bf_head;
+  logic [2:0]  bf_hdr_slot;
+  logic [31:0] bf_hdr_word;
+  logic        bf_rd_en;
+  logic [2:0]  bf_rd_slot;
+  logic [6:0]  bf_rd_pair;
+  logic [63:0] bf_rd_data;
+  logic        bf_release;
+  logic        bf_ready;
+  logic        bf_flush_pending;
+  logic        bf_core_idle;
+  logic        link_up;
+
+  logic [7:0]  ob_free;
+  logic        ob_commit;
+  logic [3:0]  ob_sent;
+  logic        ob_ready;
+  logic        ob_flush;
+
+  logic        st_start [2];
+  logic [7:0]  st_al [2];
+  logic        st_valid [2];
+  logic [7:0]  st_tone [2];
+  logic [31:0] st_y [2];
+  logic [35:0] st_h [2];
+  logic [10:0] st_t_snr;
+  logic [32:0] st_t_ds;
+  logic        sel_valid [2];
+  logic [2:0]  sel_set [2];
+
+  logic        rd_desc_valid [2];
+  logic        rd_desc_ready [2];
+  logic [7:0]  rd_desc_al [2];
+  logic [15:0] rd_desc_num [2];
+  logic        rd_desc_stale [2];
+  logic        rd_desc_noest [2];
+  logic [2:0]  rd_desc_set [2];
+  logic        rd_desc_calset [2];
+  logic [2:0]  rd_desc_slot [2];
+  logic        rd_state_valid [2];
+  logic        rd_state_ready [2];
+  logic [35:0] rd_state [2];
+  logic        rd_block_done [2];
+
+  logic [1:0]  cal_in_use;
+  logic        cal_active;
+  logic [15:0] cfg_doppler_class;
+  logic [71:0] cfg_rho;
+  logic [71:0] cfg_g;
+  logic [10:0] cfg_t_snr;
+  logic [32:0] cfg_t_ds;
+  logic [15:0] cfg_window_us;
+
+  logic        ing_valid;
+  logic [15:0] ing_num;
+  logic        ro_valid;
+  logic [15:0] ro_num;
+  logic [31:0] cnt_opened, cnt_committed, cnt_old, cnt_duplicate, cnt_stale;
+  logic [31:0] cnt_sent, cnt_lost, cnt_deadline;
+  logic        deadline_miss;
+
+  core_engine u_dut (
+    .clk, .rst,
+    .bf_count, .bf_head, .bf_hdr_slot, .bf_hdr_word, .bf_rd_en, .bf_rd_slot, .bf_rd_pair,
+    .bf_rd_data, .bf_release, .bf_ready, .bf_flush_pending, .bf_core_idle, .link_up,
+    .ob_free, .ob_commit, .ob_sent, .ob_ready, .ob_flush,
+    .st_start_0 (st_start[0]), .st_al_0 (st_al[0]), .st_valid_0 (st_valid[0]),
+    .st_tone_0 (st_tone[0]), .st_y_0 (st_y[0]), .st_h_0 (st_h[0]),
+    .st_start_1 (st_start[1]), .st_al_1 (st_al[1]), .st_valid_1 (st_valid[1]),
+    .st_tone_1 (st_tone[1]), .st_y_1 (st_y[1]), .st_h_1 (st_h[1]),
+    .st_t_snr, .st_t_ds,
+    .sel_valid_0 (sel_valid[0]), .sel_set_0 (sel_set[0]),
+    .sel_valid_1 (sel_valid[1]), .sel_set_1 (sel_set[1]),
+    .rd_desc_valid_0 (rd_desc_valid[0]), .rd_desc_ready_0 (rd_desc_ready[0]),
+    .rd_desc_al_0 (rd_desc_al[0]), .rd_desc_num_0 (rd_desc_num[0]),
+    .rd_desc_stale_0 (rd_desc_stale[0]), .rd_desc_noest_0 (rd_desc_noest[0]),
+    .rd_desc_set_0 (rd_desc_set[0]), .rd_desc_calset_0 (rd_desc_calset[0]),
+    .rd_desc_slot_0 (rd_desc_slot[0]), .rd_state_valid_0 (rd_state_valid[0]),
+    .rd_state_ready_0 (rd_state_ready[0]), .rd_state_0 (rd_state[0]),
+    .rd_block_done_0 (rd_block_done[0]),
+    .rd_desc_valid_1 (rd_desc_valid[1]), .rd_desc_ready_1 (rd_desc_ready[1]),
+    .rd_desc_al_1 (rd_desc_al[1]), .rd_desc_num_1 (rd_desc_num[1]),
+    .rd_desc_stale_1 (rd_desc_stale[1]), .rd_desc_noest_1 (rd_desc_noest[1]),
+    .rd_desc_set_1 (rd_desc_set[1]), .rd_desc_calset_1 (rd_desc_calset[1]),
+    .rd_desc_slot_1 (rd_desc_slot[1]), .rd_state_valid_1 (rd_state_valid[1]),
+    .rd_state_ready_1 (rd_state_ready[1]), .rd_state_1 (rd_state[1]),
+    .rd_block_done_1 (rd_block_done[1]),
+    .cal_in_use, .cal_active,
+    .cfg_doppler_class, .cfg_rho, .cfg_g, .cfg_t_snr, .cfg_t_ds, .cfg_window_us,
+    .ing_valid, .ing_num, .ro_valid, .ro_num,
+    .cnt_opened, .cnt_committed, .cnt_old, .cnt_duplicate, .cnt_stale,
+    .cnt_sent, .cnt_lost, .cnt_deadline, .deadline_miss
+  );
+
+  // PILOTS
+  // Every pilot follows from its sounding, AL and tone, so no block is stored.
+  function automatic int pilot(input int num, input int al, input int tone, input int c);
+    int x;
+    x = (num * 7919 + al * 104729 + tone * 1299709 + c * 15485863) ^ (num << 9);
+    x = x ^ (x >>> 13);
+    x = x * 1103515245 + 12345;
+    if (num % 5 == 4 && tone % 3 == 0)
+      return (c == 0) ? 32767 : -32768;
+    return int'($signed(x[23:8]));
+  endfunction
+
+  function automatic logic [17:0] cfg_gain(input logic [71:0] table_bits, input int al);
+    return table_bits[18 * int'(cfg_doppler_class[2*(al % 8) +: 2]) +: 18];
+  endfunction
+
+  // BLOCK FIFO STAND-IN
+  logic [31:0] slot_hdr [8];
+  int          slot_num [8];
+  int          slot_al [8];
+  int          fifo_head;
+  int          fifo_count;
+  logic [63:0] rd_d1;
+
+  assign bf_count = 4'(fifo_count);
+  assign bf_head  = 3'(fifo_head);
+
+  always @(posedge clk) begin
+    bf_hdr_word <= slot_hdr[bf_hdr_slot];
+    rd_d1 <= {16'(pilot(slot_num[bf_rd_slot], slot_al[bf_rd_slot], 2*int'(bf_rd_pair) + 1, 1)),
+              16'(pilot(slot_num[bf_rd_slot], slot_al[bf_rd_slot], 2*int'(bf_rd_pair) + 1, 0)),
+              16'(pilot(slot_num[bf_rd_slot], slot_al[bf_rd_slot], 2*int'(bf_rd_pair), 1)),
+              16'(pilot(slot_num[bf_rd_slot], slot_al[bf_rd_slot], 2*int'(bf_rd_pair), 0))};
+    bf_rd_data <= rd_d1;
+    if (bf_release) begin
+      if (fifo_count == 0 || !bf_ready)
+        fail("release of an empty block FIFO or while transfers are refused");
+      fifo_head  = (fifo_head + 1) % 8;
+      fifo_count = fifo_count - 1;
+    end
+  end
+
+  task automatic push_block(input int num, input int al, input bit first);
+    int slot;
+    @(negedge clk);
+    while (fifo_count == 8 || bf_flush_pending) @(negedge clk);
+    slot = (fifo_head + fifo_count) % 8;
+    slot_hdr[slot] = {16'(num), 8'(al), 7'd0, first};
+    slot_num[slot] = num;
+    slot_al[slot]  = al;
+    fifo_count = fifo_count + 1;
+  endtask
+
+  task automatic rx_flush();
+    int cycles;
+    @(negedge clk);
+    bf_flush_pending = 1'b1;
+    bf_ready = 1'b0;
+    cycles = 0;
+    @(posedge clk);
+    while (!bf_core_idle) begin
+      @(posedge clk);
+      cycles++;
+    end
+    @(negedge clk);
+    fifo_count = 0;
+    fifo_head  = 0;
+    bf_flush_pending = 1'b0;
+    bf_ready = 1'b1;
+    $display("block FIFO flush acknowledged after %0d cycles", cycles);
+  endtask
+
+  // Nothing may keep bf_core_idle high while a lane holds a block.
+  always @(posedge clk)
+    if (bf_flush_pending && bf_core_idle &&
+        (u_dut.u_lane_0.busy || u_dut.u_lane_1.busy))
+      fail("bf_core_idle high while an update lane holds a block");
+
+  // REFERENCE STATE
+  int  ref_state [256][256][2];
+  bit  ref_valid [256];
+  int  ref_set [256];
+  bit  committed [int];       // key num * 256 + al
+  bit  handed_out [int];      // same key, the readout has taken the AL
+  int  commit_count [int];    // per sounding
+
+  // STATISTICS STAND-IN
+  int  st_expect [2];
+  int  st_block_al [2];
+  int  sel_delay [2][$];
+  int  sel_value [2][$];
+  int  sel_timer [2];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      sel_valid[p] <= 1'b0;
+      if (st_start[p]) begin
+        if (st_expect[p] != 0)
+          fail($sformatf("lane %0d: st_start inside a block", p));
+        if (st_valid[p])
+          fail($sformatf("lane %0d: st_start together with st_valid", p));
+        st_block_al[p] = int'(st_al[p]);
+        if (int'(st_al[p]) % 2 != p)
+          fail($sformatf("lane %0d: block of AL %0d", p, st_al[p]));
+      end
+      if (st_valid[p]) begin
+        automatic int al = st_block_al[p];
+        automatic int t = int'(st_tone[p]);
+        automatic int num = int'(ing_num);
+        automatic int rho = int'(cfg_gain(cfg_rho, al));
+        automatic int g = int'(cfg_gain(cfg_g, al));
+        for (int c = 0; c < 2; c++) begin
+          automatic int y = int'($signed(st_y[p][16*c +: 16]));
+          automatic int h = int'($signed(st_h[p][18*c +: 18]));
+          automatic int e = time_update(ref_state[al][t][c], pilot(num, al, t, c), rho, g,
+                                        ref_valid[al]);
+          if (y != pilot(num, al, t, c) || h != e)
+            fail($sformatf("lane %0d AL %0d tone %0d comp %0d: y %0d h' %0d expected %0d",
+                           p, al, t, c, y, h, e));
+        end
+        if (t != st_expect[p])
+          fail($sformatf("lane %0d: tone %0d out of order", p, t));
+        st_expect[p] = (t + 1) % 256;
+        if (t == 255) begin
+          sel_delay[p].push_back(1 + int'($urandom % 40));
+          sel_value[p].push_back(int'(st_y[p][2:0] ^ 3'(al)));
+        end
+      end
+      if (sel_timer[p] > 0) begin
+        sel_timer[p]--;
+        if (sel_timer[p] == 0) begin
+          sel_valid[p] <= 1'b1;
+          sel_set[p]   <= 3'(sel_value[p].pop_front());
+        end
+      end else if (sel_delay[p].size() > 0) begin
+        sel_timer[p] = sel_delay[p].pop_front();
+      end
+    end
+    if (ing_valid && (st_t_snr != cfg_t_snr || st_t_ds != cfg_t_ds))
+      fail("thresholds differ from the configuration");
+  end
+
+  // COMMIT MONITOR
+  // The reference follows each commit that the core makes, and the checks
+  // below make sure the commits are the right ones.
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic       c_pulse;
+      logic [7:0] c_al;
+      logic [2:0] c_set;
+      c_pulse = (p == 0) ? u_dut.u_lane_0.commit : u_dut.u_lane_1.commit;
+      c_al    = (p == 0) ? u_dut.u_lane_0.commit_al : u_dut.u_lane_1.commit_al;
+      c_set   = (p == 0) ? u_dut.u_lane_0.commit_set : u_dut.u_lane_1.commit_set;
+      if (c_pulse) begin
+        automatic int al = int'(c_al);
+        automatic int num = int'(ing_num);
+        automatic int rho = int'(cfg_gain(cfg_rho, al));
+        automatic int g = int'(cfg_gain(cfg_g, al));
+        if (committed.exists(num * 256 + al))
+          fail($sformatf("AL %0d committed twice in sounding %0d", al, num));
+        if (handed_out.exists(num * 256 + al))
+          fail($sformatf("AL %0d of sounding %0d committed after its readout began", al, num));
+        if (reading_now(al))
+          fail($sformatf("AL %0d committed while the readout reads it", al));
+        for (int t = 0; t < 256; t++)
+          for (int c = 0; c < 2; c++)
+            ref_state[al][t][c] = time_update(ref_state[al][t][c], pilot(num, al, t, c), rho, g,
+                                              ref_valid[al]);
+        ref_valid[al] = 1'b1;
+        ref_set[al] = int'(c_set);
+        committed[num * 256 + al] = 1'b1;
+        if (commit_count.exists(num))
+          commit_count[num]++;
+        else
+          commit_count[num] = 1;
+      end
+    end
+  end
+
+  function automatic bit reading_now(input int al);
+    if (al % 2 == 0)
+      return u_dut.u_reader_0.reading && int'(u_dut.u_reader_0.reading_al) == al;
+    return u_dut.u_reader_1.reading && int'(u_dut.u_reader_1.reading_al) == al;
+  endfunction
+
+  // READOUT SNAPSHOTS
+  // Taken when the sequencer hands an AL to its reader.
+  int  snap_state [2][4][256][2];
+  int  snap_num [2][4];
+  int  snap_al [2][4];
+  bit  snap_stale [2][4];
+  bit  snap_noest [2][4];
+  int  snap_set [2][4];
+  int  snap_wr [2];
+  int  snap_rd [2];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic take;
+      logic [7:0] al8;
+      take = (p == 0) ? u_dut.u_reader_0.hand_take : u_dut.u_reader_1.hand_take;
+      al8  = (p == 0) ? u_dut.u_reader_0.hand_al : u_dut.u_reader_1.hand_al;
+      if (take) begin
+        automatic int al = int'(al8);
+        automatic int e = snap_wr[p] % 4;
+        handed_out[int'(ro_num) * 256 + al] = 1'b1;
+        if (!u_dut.split && al >= int'(u_dut.in_al))
+          fail($sformatf("AL %0d of sounding %0d handed out before it was resolved", al,
+                         int'(ro_num)));
+        snap_num[p][e]   = int'(ro_num);
+        snap_al[p][e]    = al;
+        snap_stale[p][e] = !committed.exists(int'(ro_num) * 256 + al);
+        snap_noest[p][e] = !ref_valid[al];
+        snap_set[p][e]   = ref_set[al];
+        for (int t = 0; t < 256; t++)
+          for (int c = 0; c < 2; c++)
+            snap_state[p][e][t][c] = ref_state[al][t][c];
+        snap_wr[p]++;
+      end
+    end
+  end
+
+  // READOUT STAND-IN
+  bit  dsp_stall [2];
+  int  dsp_al [2][$];
+  int  dsp_entry [2][$];
+  int  dsp_states [2][$];
+  int  dsp_done_timer [2];
+  int  desc_count [int];      // per sounding
+  int  last_al [2];
+  int  last_num [2];
+  int  states_checked;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      rd_block_done[p] <= 1'b0;
+
+      if (rd_desc_valid[p] && rd_desc_ready[p]) begin
+        automatic int e = snap_rd[p] % 4;
+        automatic int al = int'(rd_desc_al[p]);
+        automatic int num = int'(rd_desc_num[p]);
+        if (snap_rd[p] == snap_wr[p])
+          fail($sformatf("lane %0d: descriptor without an assignment", p));
+        if (al != snap_al[p][e] || num != snap_num[p][e])
+          fail($sformatf("lane %0d: descriptor %0d/%0d, assigned %0d/%0d", p, num, al,
+                         snap_num[p][e], snap_al[p][e]));
+        if (rd_desc_stale[p] != snap_stale[p][e] || rd_desc_noest[p] != snap_noest[p][e])
+          fail($sformatf("lane %0d AL %0d sounding %0d: stale %0d noest %0d, expected %0d %0d",
+                         p, al, num, rd_desc_stale[p], rd_desc_noest[p],
+                         snap_stale[p][e], snap_noest[p][e]));
+        if (!rd_desc_noest[p] && int'(rd_desc_set[p]) != snap_set[p][e])
+          fail($sformatf("lane %0d AL %0d: set %0d, expected %0d", p, al, rd_desc_set[p],
+                         snap_set[p][e]));
+        if (rd_desc_calset[p] != 1'b0)
+          fail("calibration set differs from the active set");
+        if (al % 2 != p)
+          fail($sformatf("lane %0d: descriptor of AL %0d", p, al));
+        if (last_al[p] >= 0 && !(al == last_al[p] + 2 && num == last_num[p]) &&
+            !(al == p && last_al[p] + 2 >= 256))
+          fail($sformatf("lane %0d: AL %0d of %0d follows AL %0d of %0d", p, al, num,
+                         last_al[p], last_num[p]));
+        if (!ob_free[rd_desc_slot[p]])
+          fail($sformatf("lane %0d: slot %0d is not free", p, rd_desc_slot[p]));
+        last_al[p]  = al;
+        last_num[p] = num;
+        if (desc_count.exists(num))
+          desc_count[num]++;
+        else
+          desc_count[num] = 1;
+        dsp_al[p].push_back(al);
+        dsp_entry[p].push_back(e);
+        dsp_states[p].push_back(rd_desc_noest[p] ? 256 : 0);
+        tx_write(int'(rd_desc_slot[p]));
+        snap_rd[p]++;
+      end
+
+      if (rd_state_valid[p] && rd_state_ready[p]) begin
+        int k;
+        k = -1;
+        for (int i = 0; i < dsp_states[p].size(); i++)
+          if (k < 0 && dsp_states[p][i] < 256)
+            k = i;
+        if (k < 0) begin
+          fail($sformatf("lane %0d: state without a descriptor", p));
+        end else begin
+          automatic int t = dsp_states[p][k];
+          automatic int e = dsp_entry[p][k];
+          for (int c = 0; c < 2; c++)
+            if (int'($signed(rd_state[p][18*c +: 18])) != snap_state[p][e][t][c])
+              fail($sformatf("lane %0d AL %0d tone %0d: state %0d, expected %0d", p,
+                             dsp_al[p][k], t, $signed(rd_state[p][18*c +: 18]),
+                             snap_state[p][e][t][c]));
+          dsp_states[p][k] = t + 1;
+          states_checked++;
+        end
+      end
+
+      if (dsp_done_timer[p] > 0) begin
+        dsp_done_timer[p]--;
+        if (dsp_done_timer[p] == 0) begin
+          rd_block_done[p] <= 1'b1;
+          void'(dsp_al[p].pop_front());
+          void'(dsp_entry[p].pop_front());
+          void'(dsp_states[p].pop_front());
+        end
+      end else if (dsp_states[p].size() > 0 && dsp_states[p][0] == 256) begin
+        dsp_done_timer[p] = 12;
+      end
+
+    end
+  end
+
+  // Ready is decided at the falling edge from the queue as it stands, so a
+  // state is only ever taken for an accepted descriptor. In fast mode the
+  // stand-in takes every state it is offered.
+  always @(negedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      automatic bit wants_state = 1'b0;
+      for (int i = 0; i < dsp_states[p].size(); i++)
+        if (dsp_states[p][i] < 256)
+          wants_state = 1'b1;
+      rd_desc_ready[p]  = !dsp_stall[p] && dsp_al[p].size() < 2 && (dsp_fast || $urandom % 4 != 0);
+      rd_state_ready[p] = !dsp_stall[p] && wants_state && (dsp_fast || $urandom % 3 != 0);
+    end
+  end
+
+  // OUTPUT BUFFER STAND-IN
+  bit  tx_written [8];
+  bit  tx_done [8];
+  int  tx_commits;
+  int  tx_queue [$];
+  int  tx_timer;
+  int  tx_send_cycles;
+
+  task automatic tx_write(input int slot);
+    tx_written[slot] = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (ob_commit) begin
+      automatic int slot = tx_commits % 8;
+      if (!tx_written[slot] || !ob_free[slot])
+        fail($sformatf("commit of slot %0d that holds no block", slot));
+      ob_free[slot] = 1'b0;
+      tx_queue.push_back(slot);
+      tx_commits++;
+    end
+    if (tx_timer > 0) begin
+      tx_timer--;
+      if (tx_timer == 0) begin
+        automatic int slot = tx_queue.pop_front();
+        tx_written[slot] = 1'b0;
+        ob_free[slot] = 1'b1;
+        ob_sent <= ob_sent + 1'b1;
+      end
+    end else if (tx_queue.size() > 0) begin
+      tx_timer = tx_send_cycles;
+    end
+  end
+
+  task automatic tx_flush();
+    @(negedge clk);
+    ob_flush = 1'b1;
+    ob_ready = 1'b0;
+    @(negedge clk);
+    ob_flush = 1'b0;
+    repeat (20) @(negedge clk);
+    tx_queue.delete();
+    tx_timer = 0;
+    tx_commits = 0;
+    for (int s = 0; s < 8; s++) begin
+      tx_written[s] = 1'b0;
+      ob_free[s] = 1'b1;
+    end
+    ob_sent = '0;
+    repeat (20) @(negedge clk);
+    ob_ready = 1'b1;
+  endtask
+
+  // SCENARIO HELPERS
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_readout(input int num);
+    int guard;
+    guard = 0;
+    while (!(desc_count.exists(num) && desc_count[num] == 256 &&
+             dsp_al[0].size() == 0 && dsp_al[1].size() == 0) && guard < 400000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 400000)
+      fail($sformatf("readout of sounding %0d did not finish (%0d descriptors)", num,
+                     desc_count.exists(num) ? desc_count[num] : 0));
+  endtask
+
+  task automatic expect_commits(input int num, input int n);
+    automatic int got = commit_count.exists(num) ? commit_count[num] : 0;
+    if (got != n)
+      fail($sformatf("sounding %0d: %0d commits, expected %0d", num, got, n));
+  endtask
+
+  task automatic expect_committed(input int num, input int al, input bit yes);
+    if (committed.exists(num * 256 + al) != yes)
+      fail($sformatf("sounding %0d AL %0d: committed %0d, expected %0d", num, al,
+                     committed.exists(num * 256 + al), yes));
+  endtask
+
+  task automatic wait_reader(input int p, input int al);
+    int guard;
+    guard = 0;
+    while (!((p == 0) ? (u_dut.u_reader_0.reading && int'(u_dut.u_reader_0.reading_al) == al)
+                      : (u_dut.u_reader_1.reading && int'(u_dut.u_reader_1.reading_al) == al))
+           && guard < 400000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 400000)
+      fail($sformatf("reader %0d never reached AL %0d", p, al));
+  endtask
+
+  // Counts cycles in which an update read had to give way to the readout.
+  int conflict_cycles;
+  always @(posedge clk)
+    if (u_dut.conflict_q_0 && u_dut.u_lane_0.running)
+      conflict_cycles++;
+
+  // RATE MONITORS
+  bit  dsp_fast;
+  int  rate_commits;
+  int  rate_first_commit;
+  int  rate_last_commit;
+  int  rate_max_gap;
+  int  rate_last_take;
+  longint cycle;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (ing_num == 16'd117 && ((u_dut.u_lane_0.commit && u_dut.u_lane_0.commit_al < 8'd40) ||
+                               (u_dut.u_lane_1.commit && u_dut.u_lane_1.commit_al < 8'd40))) begin
+      if (rate_commits == 0)
+        rate_first_commit = int'(cycle);
+      rate_last_commit = int'(cycle);
+      rate_commits++;
+    end
+    if (ro_num == 16'd117 && u_dut.u_reader_0.hand_take) begin
+      if (int'(u_dut.u_reader_0.hand_al) >= 4 && int'(u_dut.u_reader_0.hand_al) < 40 &&
+          rate_last_take > 0 &&
+          int'(cycle) - rate_last_take > rate_max_gap)
+        rate_max_gap = int'(cycle) - rate_last_take;
+      rate_last_take = int'(cycle);
+    end
+  end
+
+  // ARBITER RATES
+  // The update lane never waits two cycles in a row for a read grant, and
+  // no bank port ever sees two reads in one cycle.
+  int wait_run [2];
+  int deadline_pulses;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic want;
+      logic allowed;
+      want    = (p == 0) ? (u_dut.u_lane_0.running && u_dut.u_lane_0.pilot_count != 0 &&
+                            u_dut.u_lane_0.state_valid_latched)
+                         : (u_dut.u_lane_1.running && u_dut.u_lane_1.pilot_count != 0 &&
+                            u_dut.u_lane_1.state_valid_latched);
+      allowed = (p == 0) ? u_dut.lane_allowed[0] : u_dut.lane_allowed[1];
+      if (want && !allowed) begin
+        wait_run[p]++;
+        if (wait_run[p] >= 2)
+          fail($sformatf("update lane %0d waited two cycles in a row for a read", p));
+      end else begin
+        wait_run[p] = 0;
+      end
+    end
+    if (u_dut.read_collision != 2'b00)
+      fail("two reads on one bank port in one cycle");
+    if (deadline_miss)
+      deadline_pulses++;
+  end
+
+  task automatic core_reset();
+    @(negedge clk);
+    rst = 1'b1;
+    repeat (3) @(negedge clk);
+    fifo_count = 0;
+    fifo_head = 0;
+    for (int p = 0; p < 2; p++) begin
+      st_expect[p] = 0;
+      sel_delay[p].delete();
+      sel_value[p].delete();
+      sel_timer[p] = 0;
+      snap_wr[p] = 0;
+      snap_rd[p] = 0;
+      dsp_al[p].delete();
+      dsp_entry[p].delete();
+      dsp_states[p].delete();
+      dsp_done_timer[p] = 0;
+      last_al[p] = -1;
+    end
+    tx_queue.delete();
+    tx_timer = 0;
+    tx_commits = 0;
+    ob_free = 8'hFF;
+    ob_sent = '0;
+    for (int s = 0; s < 8; s++)
+      tx_written[s] = 1'b0;
+    for (int k = 0; k < 256; k++)
+      ref_valid[k] = 1'b0;
+    @(negedge clk);
+    rst = 1'b0;
+  endtask
+
+  // SCENARIOS
+  int stale_before;
+  int dup_before;
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    dsp_fast = 1'b0;
+    rate_commits = 0;
+    rate_max_gap = 0;
+    rate_last_take = 0;
+    deadline_pulses = 0;
+    wait_run[0] = 0;
+    wait_run[1] = 0;
+    states_checked = 0;
+    conflict_cycles = 0;
+    rst = 1'b1;
+    fifo_head = 0;
+    fifo_count = 0;
+    bf_ready = 1'b1;
+    bf_flush_pending = 1'b0;
+    link_up = 1'b1;
+    ob_free = 8'hFF;
+    ob_sent = '0;
+    ob_ready = 1'b1;
+    ob_flush = 1'b0;
+    tx_commits = 0;
+    tx_timer = 0;
+    tx_send_cycles = 8;
+    cal_active = 1'b0;
+    cfg_doppler_class = 16'b00_01_10_11_11_10_01_00;
+    cfg_rho = {RHO_RESET_3, RHO_RESET_2, RHO_RESET_1, RHO_RESET_0};
+    cfg_g   = {G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
+    cfg_t_snr = T_SNR_RESET;
+    cfg_t_ds  = {T_DS2_RESET, T_DS1_RESET, T_DS0_RESET};
+    cfg_window_us = 16'd60;
+    for (int k = 0; k < 256; k++) begin
+      ref_valid[k] = 1'b0;
+      ref_set[k] = 0;
+      for (int t = 0; t < 256; t++) begin
+        ref_state[k][t][0] = 0;
+        ref_state[k][t][1] = 0;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      slot_hdr[s] = '0;
+      slot_num[s] = 0;
+      slot_al[s] = 0;
+      tx_written[s] = 1'b0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      st_expect[p] = 0;
+      sel_timer[p] = 0;
+      snap_wr[p] = 0;
+      snap_rd[p] = 0;
+      dsp_stall[p] = 1'b0;
+      dsp_done_timer[p] = 0;
+      last_al[p] = -1;
+      last_num[p] = -1;
+    end
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b0;
+
+    // A first sounding of a few ALs, the window declares the rest stale
+    $display("sounding 100: ALs 0 to 3 and 128 to 130, window stale");
+    foreach (ref_valid[k])
+      if (k < 4 || (k >= 128 && k <= 130))
+        push_block(100, k, k == 0);
+    wait_readout(100);
+    expect_commits(100, 7);
+    if (cnt_opened != 1 || cnt_stale != 249 || cnt_committed != 7)
+      fail($sformatf("after 100: opened %0d stale %0d committed %0d", cnt_opened, cnt_stale,
+                     cnt_committed));
+
+    // Newer number without the first flag, AL 1 skipped and kept
+    $display("sounding 101: AL 1 skipped, old state kept");
+    stale_before = int'(cnt_stale);
+    dsp_stall[0] = 1'b1;
+    push_block(101, 0, 0);
+    push_block(101, 2, 0);
+    push_block(101, 3, 0);
+    push_block(101, 128, 0);
+    push_block(101, 130, 0);
+    wait_cycles(12000);
+    expect_commits(101, 5);
+    expect_committed(101, 1, 0);
+
+    // Readout of 101 is held at AL 0, so the update of AL 0 for 102 must
+    // wait while AL 1 goes ahead.
+    $display("sounding 102: interlock holds AL 0 behind the readout of 101");
+    cfg_window_us = 16'd1000;
+    push_block(102, 0, 1);
+    push_block(102, 1, 0);
+    wait_cycles(3000);
+    expect_committed(102, 0, 0);
+    expect_committed(102, 1, 1);
+    if (u_dut.u_lane_0.running)
+      fail("update of AL 0 runs while the readout of 101 still reads it");
+    cfg_window_us = 16'd60;
+    dsp_stall[0] = 1'b0;
+    wait_cycles(2000);
+    expect_committed(102, 0, 1);
+
+    // Update of AL 2 for 102 while the readout of 101 reads AL 130 in the same bank
+    $display("sounding 102: AL 2 updated while AL 130 of 101 is read");
+    wait_reader(0, 130);
+    push_block(102, 2, 0);
+    wait_readout(101);
+    if (conflict_cycles < 64)
+      fail($sformatf("update and readout shared a bank for only %0d cycles", conflict_cycles));
+    wait_readout(102);
+    expect_commits(102, 3);
+
+    // Next sounding closes 103 after four ALs, and a late block is discarded
+    $display("sounding 103 and 104: next-sounding stale, old and duplicate blocks");
+    dup_before = int'(cnt_duplicate);
+    foreach (ref_valid[k])
+      if (k < 4)
+        push_block(103, k, k == 0);
+    push_block(103, 2, 0);
+    push_block(104, 0, 1);
+    push_block(103, 5, 0);
+    push_block(104, 1, 0);
+    wait_readout(103);
+    wait_readout(104);
+    expect_commits(103, 4);
+    expect_commits(104, 2);
+    if (int'(cnt_duplicate) != dup_before + 1 || cnt_old != 1)
+      fail($sformatf("duplicate %0d old %0d", cnt_duplicate, cnt_old));
+
+    // Link down with nothing in flight, the readout declares what it waits at
+    $display("sounding 105: link-down stale");
+    cfg_window_us = 16'd2000;
+    push_block(105, 0, 1);
+    push_block(105, 1, 0);
+    wait_cycles(3000);
+    link_up = 1'b0;
+    wait_readout(105);
+    link_up = 1'b1;
+    push_block(105, 40, 0);
+    wait_cycles(200);
+    expect_commits(105, 2);
+    if (int'(cnt_duplicate) != dup_before + 2)
+      fail("late block after a link-down stale was not discarded");
+
+    // Block FIFO flush while lane 0 updates
+    $display("sounding 106: block FIFO flush during an update");
+    cfg_window_us = 16'd100;
+    foreach (ref_valid[k])
+      if (k < 16 && k % 2 == 0)
+        push_block(106, k, k == 0);
+    while (!u_dut.u_lane_0.running) @(posedge clk);
+    wait_cycles(20);
+    rx_flush();
+    push_block(106, 20, 0);
+    wait_readout(106);
+    expect_committed(106, 0, 1);
+    expect_committed(106, 8, 1);
+    expect_committed(106, 10, 0);
+    expect_committed(106, 14, 0);
+    expect_committed(106, 20, 1);
+
+    // Output buffer flush during readout
+    $display("sounding 107: output buffer flush");
+    tx_send_cycles = 200;
+    foreach (ref_valid[k])
+      if (k < 6)
+        push_block(107, k, k == 0);
+    wait_reader(0, 4);
+    tx_flush();
+    tx_send_cycles = 8;
+    wait_readout(107);
+    if (cnt_lost == 0)
+      fail("no block counted lost at the transmit flush");
+
+    // open_lane_busy: the next sounding arrives while lane 0 still updates AL 0
+    $display("sounding 108 and 109: open waits for the lane");
+    cfg_window_us = 16'd2000;
+    push_block(108, 0, 1);
+    while (!u_dut.u_lane_0.running) @(posedge clk);
+    cfg_window_us = 16'd100;
+    push_block(109, 0, 1);
+    push_block(109, 1, 0);
+    push_block(109, 2, 0);
+    wait_readout(108);
+    wait_readout(109);
+    expect_commits(108, 1);
+    expect_commits(109, 3);
+
+    // linkdown_block_in_lane: link lost while lane 0 updates the AL the readout waits at
+    $display("sounding 110: link down with a block in the lane");
+    cfg_window_us = 16'd2000;
+    push_block(110, 0, 1);
+    while (!u_dut.u_lane_0.running) @(posedge clk);
+    link_up = 1'b0;
+    wait_readout(110);
+    link_up = 1'b1;
+    expect_commits(110, 1);
+
+    // linkdown_block_in_fifo: AL 1 lost, AL 2 queued behind lane 0 when the link drops
+    $display("sounding 111: link down with a block queued");
+    push_block(111, 0, 1);
+    push_block(111, 2, 0);
+    link_up = 1'b0;
+    wait_readout(111);
+    link_up = 1'b1;
+    expect_commits(111, 2);
+    expect_committed(111, 2, 1);
+
+    // restart_numbering and restart_first_lost
+    $display("soundings 1000, 0, 2000 and 1: front-end restarts");
+    foreach (ref_valid[k])
+      if (k <= 40)
+        push_block(1000, k, k == 0);
+    push_block(0, 0, 1);
+    push_block(0, 1, 0);
+    wait_readout(1000);
+    expect_commits(1000, 41);
+    cfg_window_us = 16'd100;
+    push_block(2000, 0, 1);
+    wait_readout(0);
+    expect_commits(0, 2);
+    push_block(0, 1, 0);
+    push_block(1, 0, 1);
+    push_block(1, 1, 0);
+    wait_readout(2000);
+    wait_readout(1);
+    expect_commits(1, 2);
+    if (cnt_old != 2)
+      fail($sformatf("old blocks %0d, expected 2", cnt_old));
+
+    // Deadline: readout held back for more than 1 ms after the last pilot
+    $display("sounding 114: deadline miss");
+    dsp_stall[0] = 1'b1;
+    dsp_stall[1] = 1'b1;
+    push_block(114, 0, 1);
+    push_block(114, 1, 0);
+    wait_cycles(110000);
+    dsp_stall[0] = 1'b0;
+    dsp_stall[1] = 1'b0;
+    wait_readout(114);
+    wait_cycles(3000);
+    if (cnt_deadline != 1 || deadline_pulses != 1)
+      fail($sformatf("deadline counter %0d, pulses %0d, expected 1", cnt_deadline,
+                     deadline_pulses));
+
+    // update_rate and readout_rate: blocks back to back, then full-rate readout
+    $display("sounding 117: update and readout rates");
+    cfg_window_us = 16'd400;
+    dsp_fast = 1'b1;
+    rate_commits = 0;
+    foreach (ref_valid[k])
+      if (k < 40 || (k >= 90 && k < 100) || k >= 250)
+        push_block(117, k, k == 0);
+    wait_readout(117);
+    dsp_fast = 1'b0;
+    expect_commits(117, 56);
+    $display("update: %0d cycles for %0d commits after the first, %0d per block and lane",
+             rate_last_commit - rate_first_commit, rate_commits - 1,
+             2 * (rate_last_commit - rate_first_commit) / (rate_commits - 1));
+    if (2 * (rate_last_commit - rate_first_commit) > 277 * (rate_commits - 1))
+      fail("update lanes slower than the pilot link at its raw rate");
+    $display("readout: longest hand-out interval %0d cycles per AL on lane 0", rate_max_gap);
+    if (rate_max_gap > 521)
+      fail("readout lane slower than 521 cycles per AL");
+
+    // core_reset_generation: core reset in the middle of an update
+    $display("sounding 115 and 116: core reset during an update");
+    push_block(115, 0, 1);
+    push_block(115, 1, 0);
+    while (!u_dut.u_lane_0.running) @(posedge clk);
+    wait_cycles(100);
+    core_reset();
+    if (cnt_opened != 0 || ing_valid)
+      fail("core reset left a sounding or a counter");
+    foreach (ref_valid[k])
+      if (k >= 10 && k < 14)
+        push_block(116, k, k == 10);
+    wait_readout(116);
+    expect_commits(116, 4);
+
+    // A second reset right after the first sounding after a reset, so every
+    // generation bit is 1 when the next sounding opens with generation 1.
+    core_reset();
+    foreach (ref_valid[k])
+      if (k >= 10 && k < 14)
+        push_block(119, k, k == 10);
+    wait_readout(119);
+    expect_commits(119, 4);
+
+    // A reader takes AL 130 while lane 0 updates AL 2 in the same bank. The
+    // descriptor of AL 128 (no estimate) is held, then released so that the
+    // reader's first read would fall on a readout cycle.
+    $display("soundings 120 and 121: reader joins a bank that the update lane uses");
+    cfg_window_us = 16'd100;
+    push_block(120, 2, 1);
+    push_block(120, 130, 0);
+    while (u_dut.ro_al != 9'd128 || ro_num != 16'd120) @(posedge clk);
+    dsp_fast = 1'b1;
+    dsp_stall[0] = 1'b1;
+    wait_cycles(600);
+    push_block(121, 2, 1);
+    while (!u_dut.u_lane_0.running) @(posedge clk);
+    wait_cycles(40);
+    do begin
+      @(posedge clk);
+      #1;
+    end while (u_dut.phase != 1'b0);
+    dsp_stall[0] = 1'b0;
+    wait_reader(0, 130);
+    wait_readout(120);
+    wait_readout(121);
+    dsp_fast = 1'b0;
+    expect_commits(121, 1);
+
+    wait_cycles(2000);
+    $display("states checked %0d, conflict cycles %0d, stale %0d, lost %0d, deadline %0d",
+             states_checked, conflict_cycles, cnt_stale, cnt_lost, cnt_deadline);
+    if (states_checked < 20 * 256)
+      fail("too few states checked");
+    if (errors == 0)
+      $display("PASS tb_core_engine");
+    else
+      $display("FAIL tb_core_engine: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200ms;
+    $display("FAIL tb_core_engine: time-out");
+    $finish;
+  end
+
+endmodule
