@@ -124,13 +124,14 @@ synth: $(SYNTH_JSON)
 # PLACE AND ROUTE
 # Each seed has its own folder. The summary is the target, so a failed
 # timing check leaves no target behind and reruns next time. router2 is used
-# because the default router did not converge on the whole design.
+# because the default router did not converge on the whole design, and the
+# heap placer because the static placer never legalized the block RAMs.
 $(OUT)/pnr/seed%/hash: FORCE | $(SYNTH_JSON)
-	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(SYNTH_JSON) constraints/chbuf.lpf flow/pnr_report.py)
+	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(SYNTH_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py)
 
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(SYNTH_JSON) \
-	  --placer static --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
+	  --placer heap --pre-place flow/floorplan.py --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
 	  --log $(@D)/nextpnr.log -q
 	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log $(@D)/report.json > $@.new
 	mv $@.new $@

@@ -2,7 +2,7 @@
 
 import re
 
-BANK_CELL = re.compile(r"u_core_engine\.u_mem\.g_bank\[(\d+)\]\.u_ebr$")
+BANK_CELL = re.compile(r"u_core_engine\.u_mem\.g_bank\[(\d+)\]\.u_ebr(\..+)?$")
 HALF_ROWS = {0: (22, 46), 1: (70, 82)}
 BANKS_PER_ROW = 32
 FIRST_SITE = 10  # leaves 10 sites at each end for the link buffers
@@ -22,7 +22,7 @@ for row in sites:
 placed = 0
 for name, cell in ctx.cells:
     match = BANK_CELL.match(name)
-    if not match:
+    if not match or cell.type != "DP16KD":
         continue
     bank = int(match.group(1))
     half, position = bank % 2, bank // 2

@@ -1,4 +1,4 @@
-// The 128 state banks, one PDPW16KD each, and the two half controllers.
+// The 128 state banks, one block RAM each, and the two half controllers.
 module core_state_mem
   import core_pkg::*;
 (
@@ -79,34 +79,20 @@ module core_state_mem
     assign cer = half_cer[b % 2][b / 2];
     assign half_do[b % 2][(b / 2)*36 +: 36] = dout;
 
-    PDPW16KD #(
-      .DATA_WIDTH_W (36),
-      .DATA_WIDTH_R (36),
-      .REGMODE      ("OUTREG"),
-      .RESETMODE    ("SYNC"),
-      .GSR          ("DISABLED"),
-      .CSDECODE_W   ("0b000"),
-      .CSDECODE_R   ("0b000")
+    ebr_512x36 #(
+      .OUTPUT_REGISTER (1'b1)
     ) u_ebr (
-      .DI35(di[35]), .DI34(di[34]), .DI33(di[33]), .DI32(di[32]), .DI31(di[31]), .DI30(di[30]),
-      .DI29(di[29]), .DI28(di[28]), .DI27(di[27]), .DI26(di[26]), .DI25(di[25]), .DI24(di[24]),
-      .DI23(di[23]), .DI22(di[22]), .DI21(di[21]), .DI20(di[20]), .DI19(di[19]), .DI18(di[18]),
-      .DI17(di[17]), .DI16(di[16]), .DI15(di[15]), .DI14(di[14]), .DI13(di[13]), .DI12(di[12]),
-      .DI11(di[11]), .DI10(di[10]), .DI9(di[9]), .DI8(di[8]), .DI7(di[7]), .DI6(di[6]),
-      .DI5(di[5]), .DI4(di[4]), .DI3(di[3]), .DI2(di[2]), .DI1(di[1]), .DI0(di[0]),
-      .ADW8(adw[8]), .ADW7(adw[7]), .ADW6(adw[6]), .ADW5(adw[5]), .ADW4(adw[4]), .ADW3(adw[3]), .ADW2(adw[2]), .ADW1(adw[1]), .ADW0(adw[0]),
-      .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-      .CEW(cew), .CLKW(clk), .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
-      .ADR13(adr[8]), .ADR12(adr[7]), .ADR11(adr[6]), .ADR10(adr[5]), .ADR9(adr[4]), .ADR8(adr[3]), .ADR7(adr[2]), .ADR6(adr[1]), .ADR5(adr[0]),
-      .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
-      .CER(cer), .OCER(1'b1), .CLKR(clk), .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0),
-      .RST(1'b0),
-      .DO35(dout[35]), .DO34(dout[34]), .DO33(dout[33]), .DO32(dout[32]), .DO31(dout[31]), .DO30(dout[30]),
-      .DO29(dout[29]), .DO28(dout[28]), .DO27(dout[27]), .DO26(dout[26]), .DO25(dout[25]), .DO24(dout[24]),
-      .DO23(dout[23]), .DO22(dout[22]), .DO21(dout[21]), .DO20(dout[20]), .DO19(dout[19]), .DO18(dout[18]),
-      .DO17(dout[17]), .DO16(dout[16]), .DO15(dout[15]), .DO14(dout[14]), .DO13(dout[13]), .DO12(dout[12]),
-      .DO11(dout[11]), .DO10(dout[10]), .DO9(dout[9]), .DO8(dout[8]), .DO7(dout[7]), .DO6(dout[6]),
-      .DO5(dout[5]), .DO4(dout[4]), .DO3(dout[3]), .DO2(dout[2]), .DO1(dout[1]), .DO0(dout[0])
+      .write_clk     (clk),
+      .write_en      (cew),
+      .write_cs      (3'b000),
+      .write_address (adw),
+      .write_enable  (4'hF),
+      .write_data    (di),
+      .read_clk      (clk),
+      .read_en       (cer),
+      .read_cs       (3'b000),
+      .read_address  (adr),
+      .read_data     (dout)
     );
   end
 
