@@ -13,12 +13,10 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/clock_reset.sv" -match "*REFCLK*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/clock_reset.sv" -match "*CLKINTFB*"
 
 // UNIT OUTPUTS WITHOUT A CONSUMER
-// The synchronized rx and tx resets serve the unit testbenches, cfg_valid is
-// used inside host_port, and P, E1, E2, ro_valid, cnt_sent and deadline_miss
-// have no register in the interface map.
+// The synchronized rx and tx resets serve the unit testbenches, and P, E1, E2,
+// ro_valid, cnt_sent and deadline_miss have no register in the interface map.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/chbuf_top.sv" -match "*: 'rst_rx'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/chbuf_top.sv" -match "*: 'rst_tx'"
-lint_off -rule PINCONNECTEMPTY -file "*rtl/top/chbuf_top.sv" -match "*: 'cfg_valid'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/chbuf_top.sv" -match "*: 'sel_p'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/chbuf_top.sv" -match "*: 'sel_e1'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/chbuf_top.sv" -match "*: 'sel_e2'"

@@ -92,6 +92,7 @@ module core_engine
   input  logic [10:0] cfg_t_snr,
   input  logic [32:0] cfg_t_ds,         // T_DS0 in bits 10:0
   input  logic [15:0] cfg_window_us,
+  input  logic        cfg_valid,        // core copy loaded since the last reset
 
   // STATUS AND COUNTERS
   output logic        ing_valid,
@@ -257,7 +258,9 @@ module core_engine
   assign hdr_first = bf_hdr_word[0];
   assign hdr_reserved = bf_hdr_word[7:1];
 
-  assign take = dispatch == D_IDLE && !window_req && !link_stale && bf_ready &&
+  // No block is taken before the configuration has reached the core after a
+  // reset, because the block may open a sounding that latches it.
+  assign take = dispatch == D_IDLE && !window_req && !link_stale && bf_ready && cfg_valid &&
                 !bf_flush_pending && bf_count > taken && !bf_release;
 
   // One stale declaration per cycle, in AL order, each behind its interlock.

@@ -139,6 +139,7 @@ module chbuf_top (
   logic [10:0] cfg_t_snr;
   logic [32:0] cfg_t_ds;
   logic [15:0] cfg_window_us;
+  logic        cfg_valid;
 
   // CORE
   logic [10:0] st_t_snr;
@@ -239,6 +240,7 @@ module chbuf_top (
     .cfg_t_snr         (cfg_t_snr),
     .cfg_t_ds          (cfg_t_ds),
     .cfg_window_us     (cfg_window_us),
+    .cfg_valid         (cfg_valid),
     .ing_valid         (ingest_valid),
     .ing_num           (ingest_num),
     .ro_valid          (),
@@ -387,7 +389,7 @@ module chbuf_top (
     .rst_core_req       (rst_core_req),
     .rst_tx_req         (rst_tx_req),
     .rst_reg_req        (rst_reg_req),
-    .cfg_valid          (),
+    .cfg_valid          (cfg_valid),
     .cfg_doppler_class  (cfg_doppler_class),
     .cfg_rho            (cfg_rho),
     .cfg_g              (cfg_g),

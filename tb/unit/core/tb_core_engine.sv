@@ -106,7 +106,7 @@ module tb_core_engine;
     .rd_state_ready_1 (rd_state_ready[1]), .rd_state_1 (rd_state[1]),
     .rd_block_done_1 (rd_block_done[1]),
     .cal_in_use, .cal_active,
-    .cfg_doppler_class, .cfg_rho, .cfg_g, .cfg_t_snr, .cfg_t_ds, .cfg_window_us,
+    .cfg_doppler_class, .cfg_rho, .cfg_g, .cfg_t_snr, .cfg_t_ds, .cfg_window_us, .cfg_valid (1'b1),
     .ing_valid, .ing_num, .ro_valid, .ro_num,
     .cnt_opened, .cnt_committed, .cnt_old, .cnt_duplicate, .cnt_stale,
     .cnt_sent, .cnt_lost, .cnt_deadline, .deadline_miss
