@@ -27,7 +27,10 @@ Module                      Directory              Content
 ==========================  =====================  ==========================================
 
 Primitive simulation models live in ``sim/models`` with the port lists of the
-Yosys ECP5 black boxes. Generated tables live in ``rtl/gen``.
+Yosys ECP5 black boxes. Per-lane and per-entry ports are flattened into packed vectors:
+lane ``p`` or table entry ``d`` of width ``n`` sits at bits ``n*p`` up (for
+example ``cfg_rho[71:0]`` holds class ``d`` in bits ``18d+17:18d``), and
+``core_engine`` names its per-lane ports with the suffixes ``_0`` and ``_1``. Generated tables live in ``rtl/gen``.
 
 Clocks and resets
 -----------------
@@ -142,6 +145,7 @@ Calibration store
 Signal                         Dir  Meaning
 =============================  ===  ===========================================
 ``cal_rd_set[p]``              in   set read by lane ``p``
+``cal_rd_en[p]``               in   read strobe of lane ``p``
 ``cal_rd_addr[p][9:0]``        in   ``{antenna[4:0], group[4:0]}``
 ``cal_rd_data[p][35:0]``       out  coefficient ``{Q, I}``, two cycles later
 ``cal_in_use[1:0]``            in   sets used by the ingest or readout sounding
@@ -165,7 +169,9 @@ Host port to core
 ``host_port`` holds the configuration in ``reg_clk`` and keeps a copy in the
 core domain through a request and acknowledge handshake that carries the whole
 configuration at once. The core copy is what a sounding latches when it
-opens.
+opens. The dispatcher takes no block while ``cfg_valid`` is low, so a
+sounding never latches the reset values that the core copy holds for a few
+microseconds after a core reset.
 
 ==============================  ===================================================
 Core-domain configuration       Meaning
@@ -176,6 +182,7 @@ Core-domain configuration       Meaning
 ``cfg_t_snr[10:0]``             selection threshold, signed
 ``cfg_t_ds[3][10:0]``           selection thresholds, signed
 ``cfg_window_us[15:0]``         ingest window
+``cfg_valid``                   the core copy has been loaded since the last reset
 ==============================  ===================================================
 
 Counters and status cross to ``reg_clk`` as snapshots. Each unit exports its
