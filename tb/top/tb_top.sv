@@ -1,0 +1,1319 @@
+// Self-checking testbench that runs one case of tests/cases on chbuf_top at its pins.
+`timescale 1ns / 1ps
+
+module tb_top;
+  import tb_top_pkg::*;
+
+  // PINS
+  logic       ref_clk = 1'b0;
+  logic       reset_n = 1'b0;
+  logic       frame_pulse = 1'b0;
+  logic       pl_clk = 1'b0;
+  logic       pl_frame;
+  logic [9:0] pl_data;
+  logic       ol_clk;
+  logic       ol_frame;
+  logic [9:0] ol_data;
+  logic       spi_sck = 1'b0;
+  logic       spi_cs_n = 1'b1;
+  logic       spi_mosi = 1'b0;
+  wire        spi_miso;
+  logic       alarm_link;
+  logic       alarm_deadline;
+  logic       alarm_fault;
+
+  chbuf_top dut (
+    .ref_clk        (ref_clk),
+    .reset_n        (reset_n),
+    .frame_pulse    (frame_pulse),
+    .pl_clk         (pl_clk),
+    .pl_frame       (pl_frame),
+    .pl_data        (pl_data),
+    .ol_clk         (ol_clk),
+    .ol_frame       (ol_frame),
+    .ol_data        (ol_data),
+    .spi_sck        (spi_sck),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .alarm_link     (alarm_link),
+    .alarm_deadline (alarm_deadline),
+    .alarm_fault    (alarm_fault)
+  );
+
+  // PROBES
+  // Only the domain resets and the update lane handshake of the unit
+  // interfaces are watched inside the design. The netlist keeps none of
+  // them, so there the resets are timed from the pins instead.
+`ifndef TB_NETLIST
+  wire        probe_core_clk = dut.core_clk;
+  wire        probe_reg_clk  = dut.reg_clk;
+  wire        probe_rst_core = dut.rst_core;
+  wire        probe_rst_reg  = dut.rst_reg;
+  wire        probe_rst_rx   = dut.u_rx_link.rst_rx;
+  wire        probe_rst_tx   = dut.u_tx_link.rst_tx;
+  wire [1:0]  probe_st_start = dut.st_start;
+  wire [1:0]  probe_st_valid = dut.st_valid;
+  wire [15:0] probe_st_al    = dut.st_al;
+  wire [15:0] probe_st_tone  = dut.st_tone;
+  wire [3:0]  probe_bf_count = dut.bf_count;
+  wire        probe_link_up  = dut.link_up;
+`else
+  logic       board_reset_done = 1'b0;
+  wire        probe_core_clk = ref_clk;
+  wire        probe_reg_clk  = ref_clk;
+  wire        probe_rst_core = !board_reset_done;
+  wire        probe_rst_reg  = !board_reset_done;
+  wire        probe_rst_rx   = !board_reset_done;
+  wire        probe_rst_tx   = !board_reset_done;
+  wire [1:0]  probe_st_start = '0;
+  wire [1:0]  probe_st_valid = '0;
+  wire [15:0] probe_st_al    = '0;
+  wire [15:0] probe_st_tone  = '0;
+  wire [3:0]  probe_bf_count = '0;
+  wire        probe_link_up  = 1'b1;
+
+  // The PLL model locks 5 us after its reference starts.
+  always @(posedge reset_n) begin
+    #10000.0;
+    board_reset_done = 1'b1;
+  end
+`endif
+
+  // RUN OPTIONS
+  string case_dir = "tests/cases/smoke";
+  string case_name = "smoke";
+  int    ppm = 0;
+  int    jitter_ps = 30;
+  int    skew_ps = 150;
+  int    seed = 1;
+  int    max_us = 20000;
+  int    report_limit = 20;
+  string plant = "";                     // fault planted to show that a check fires
+  real   latency_limit_ns = 1.0e6;
+  int    stop_idle_bits = -1;            // idle bits between a block and a clock stop
+  bit    started = 1'b0;
+
+  // MISSES
+  int misses = 0;
+
+  function automatic void miss(input string text);
+    misses++;
+    if (misses <= report_limit)
+      $display("MISS at %0.3f us: %s", $realtime / 1000.0, text);
+    else if (misses == report_limit + 1)
+      $display("MISS further misses are counted but not printed");
+  endfunction
+
+  function automatic void note(input string text);
+    $display("NOTE at %0.3f us: %s", $realtime / 1000.0, text);
+  endfunction
+
+  // REFERENCE CLOCK
+  always #5.0 ref_clk = ~ref_clk;
+
+  // ---------------------------------------------------------------------------
+  // PILOT LINK DRIVER
+  // ---------------------------------------------------------------------------
+
+  logic [159:0] group_queue[$];
+  logic [15:0]  symbol_queue[$];
+  int           tag_queue[$];            // sounding number on the last group of a block
+  int           pilot_pending = 0;       // groups queued and not yet started
+  bit           stop_request = 1'b0;
+  real          stop_ns = 0.0;
+  bit           abort_idle = 1'b0;
+  bit           hold_blocks = 1'b0;      // queued blocks wait for a reset to end
+  realtime      pilot_end[int];          // end of the last pilot block of each number
+  logic [255:0] pilot_complete[int];     // ALs sent whole and intact, by number
+  realtime      pilot_start[int];        // first block of the latest run of a number
+  int           pilot_window[int];       // INGEST_WINDOW at that block, in us
+  int           window_us = 600;
+  int           last_pilot_number = -1;
+  logic [31:0]  random_state = 32'h1;
+  real          edge_ideal = 0.0;
+  real          edge_time = 0.0;
+  real          lane_delay[11];
+  logic [10:0]  lane_bits = '0;
+  logic [10:0]  lane_pins = '0;
+
+  assign pl_data  = lane_pins[9:0];
+  assign pl_frame = lane_pins[10];
+
+  // Every lane follows its bit with its own fixed skew. The bits change
+  // 250 ps ahead of the half-way point so that the skew can go either way.
+  for (genvar lane = 0; lane < 11; lane++) begin : g_lane_skew
+    always @(lane_bits[lane])
+      lane_pins[lane] <= #(lane_delay[lane]) lane_bits[lane];
+  end
+
+  task automatic pilot_bit(input logic [10:0] pins);
+    real unit_interval = 1.0e3 / 600.0 / (1.0 + ppm * 1.0e-6);
+    real next_edge;
+    edge_ideal += unit_interval;
+    next_edge = edge_ideal + jitter_ps * 1.0e-3 * uniform(random_state);
+    #((edge_time + next_edge) / 2.0 - 0.25 - $realtime);
+    lane_bits = pins;
+    #(next_edge - $realtime);
+    pl_clk = ~pl_clk;
+    edge_time = next_edge;
+  endtask
+
+  initial begin : pilot_driver
+    logic [159:0] group;
+    logic [15:0]  symbol;
+    int           tag;
+    wait (started);
+    edge_ideal = $realtime;
+    edge_time = $realtime;
+    forever begin
+      // Clock stop
+      // The group in flight finishes first, then part of an idle group goes
+      // out so that the stop does not always fall on a group boundary.
+      if (stop_request) begin
+        int idle_bits;
+        idle_bits = (stop_idle_bits >= 0) ? stop_idle_bits : 2 * int'((uniform(random_state) + 1.0) * 4.0);
+        for (int bit_time = 0; bit_time < idle_bits; bit_time++)
+          pilot_bit(group_bits('0, SYMBOL_IDLE, bit_time % 16));
+        #(stop_ns);
+        edge_ideal = $realtime;
+        edge_time = $realtime;
+        stop_request = 1'b0;
+      end
+
+      if (pilot_pending != 0 && !hold_blocks) begin
+        group = group_queue.pop_front();
+        symbol = symbol_queue.pop_front();
+        tag = tag_queue.pop_front();
+        pilot_pending--;
+      end else begin
+        group = '0;
+        symbol = SYMBOL_IDLE;
+        tag = -1;
+      end
+
+      for (int bit_time = 0; bit_time < 16; bit_time++) begin
+        if (abort_idle && tag < 0 && symbol == SYMBOL_IDLE && pilot_pending != 0 && !hold_blocks) begin
+          abort_idle = 1'b0;
+          break;
+        end
+        pilot_bit(group_bits(group, symbol, bit_time));
+      end
+      if (tag >= 0)
+        pilot_end[tag] = $realtime;
+    end
+  end
+
+  // BLOCK SENDING
+  int cut_groups = -1;
+  int corrupt_word = -1;
+  int pilot_blocks = 0;
+
+  task automatic send_block(input logic [31:0] words[PILOT_WORDS]);
+    queue_block(words);
+
+    // The command ends when the last group has started, so that a block on
+    // the next line follows back to back.
+    wait (pilot_pending == 0);
+  endtask
+
+  task automatic queue_block(input logic [31:0] words[PILOT_WORDS]);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    int groups = (cut_groups >= 0 && cut_groups < PILOT_GROUPS) ? cut_groups : PILOT_GROUPS;
+
+    if (plant == "pilot_crc" && pilot_blocks == 2)
+      words[40][3] = ~words[40][3];
+    for (int index = 0; index < 258; index++)
+      crc = crc_word(crc, words[index]);
+    if (crc != CRC_RESIDUE)
+      miss($sformatf("stimulus block %0d (header %08x) has a bad CRC", pilot_blocks, words[0]));
+    if (int'(words[0][31:16]) != last_pilot_number) begin
+      pilot_start[int'(words[0][31:16])] = $realtime;
+      pilot_window[int'(words[0][31:16])] = window_us;
+      last_pilot_number = int'(words[0][31:16]);
+    end
+    if (corrupt_word >= 0)
+      words[corrupt_word][0] = ~words[corrupt_word][0];
+    else if (groups == PILOT_GROUPS && crc == CRC_RESIDUE) begin
+      if (!pilot_complete.exists(int'(words[0][31:16])))
+        pilot_complete[int'(words[0][31:16])] = '0;
+      pilot_complete[int'(words[0][31:16])][words[0][15:8]] = 1'b1;
+    end
+
+    for (int group_index = 0; group_index < groups; group_index++) begin
+      logic [159:0] group;
+      for (int slot = 0; slot < 5; slot++)
+        group[32 * slot +: 32] = words[5 * group_index + slot];
+      group_queue.push_back(group);
+      symbol_queue.push_back(group_index == 0 ? SYMBOL_SOB : SYMBOL_DATA);
+      tag_queue.push_back(group_index == groups - 1 ? int'(words[0][31:16]) : -1);
+      pilot_pending++;
+    end
+    cut_groups = -1;
+    corrupt_word = -1;
+    pilot_blocks++;
+  endtask
+
+  task automatic send_idle(input int groups);
+    for (int group_index = 0; group_index < groups; group_index++) begin
+      group_queue.push_back('0);
+      symbol_queue.push_back(SYMBOL_IDLE);
+      tag_queue.push_back(-1);
+      pilot_pending++;
+    end
+    wait (pilot_pending == 0);
+  endtask
+
+  // Relock
+  // The receiver must report the link up within 100 us of the clock
+  // returning. The stimulus goes on meanwhile.
+  real relock_limit_ns = 100.0e3;
+  real worst_relock = 0.0;
+
+  task automatic stop_clock(input int ns);
+    stop_ns = ns;
+    stop_request = 1'b1;
+    wait (!stop_request);
+    fork
+      watch_relock();
+    join_none
+  endtask
+
+  task automatic watch_relock();
+    realtime returned = $realtime;
+    while (!probe_link_up && $realtime - returned <= relock_limit_ns)
+      #10.0;
+    if (!probe_link_up)
+      miss($sformatf("link not up %0.1f us after the pilot clock returned", relock_limit_ns / 1000.0));
+    else begin
+      if ($realtime - returned > worst_relock)
+        worst_relock = $realtime - returned;
+      note($sformatf("link up %0.2f us after the pilot clock returned", ($realtime - returned) / 1000.0));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SPI MASTER
+  // ---------------------------------------------------------------------------
+
+  localparam real SCK_HALF_NS = 100.0;
+
+  realtime sck_rise_time = 0;
+  int      sck_rises = 0;
+  int      spi_frames = 0;
+
+  task automatic spi_frame(input bit write, input logic [14:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data);
+    logic [55:0] mosi_bits = {write, address, 8'h00, write ? data : 32'h0};
+    read_data = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = mosi_bits[55];
+    sck_rises = 0;
+    #150.0;
+    for (int bit_index = 0; bit_index < 56; bit_index++) begin
+      // The master samples MISO at the rising edge.
+      if (!write && bit_index >= 24)
+        read_data = {read_data[30:0], spi_miso};
+      else if (spi_miso !== 1'b0)
+        miss($sformatf("MISO is %b at bit %0d of the frame to %04x, expected 0", spi_miso, bit_index,
+                       address));
+      spi_sck = 1'b1;
+      sck_rise_time = $realtime;
+      sck_rises++;
+      #(SCK_HALF_NS);
+      spi_sck = 1'b0;
+      if (bit_index < 55)
+        spi_mosi = mosi_bits[54 - bit_index];
+      #(SCK_HALF_NS);
+    end
+    #50.0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #250.0;
+    spi_frames++;
+  endtask
+
+  task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    spi_frame(1'b1, address, data, unused);
+    if (address == 15'h0011)
+      window_us = int'(data[15:0]);
+  endtask
+
+  task automatic spi_check(input logic [14:0] address, input logic [31:0] data, input logic [31:0] mask);
+    logic [31:0] value;
+    spi_frame(1'b0, address, 32'h0, value);
+    if (plant == "spi" && spi_frames == 3)
+      value[0] = ~value[0];
+    if ((value & mask) !== (data & mask))
+      miss($sformatf("SPI read of %04x returned %08x, expected %08x under mask %08x",
+                     address, value, data, mask));
+  endtask
+
+  // MISO timing
+  // MISO may change only 40 to 80 ns after a SCK rising edge.
+  always @(spi_miso) begin
+    if (started && !spi_cs_n && sck_rises > 0) begin
+      realtime delay;
+      delay = $realtime - sck_rise_time;
+      if (plant == "miso")
+        delay += 40.0;
+      if (delay < 40.0 || delay > 80.0)
+        miss($sformatf("MISO changed %0.1f ns after the SCK rising edge", delay));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // RESETS
+  // ---------------------------------------------------------------------------
+
+  localparam logic [14:0] ADDRESS_ID     = 15'h0000;
+  localparam logic [14:0] ADDRESS_CTRL   = 15'h0002;
+  localparam logic [14:0] ADDRESS_STATUS = 15'h0003;
+  localparam logic [31:0] VALUE_ID       = 32'h43484246;
+
+  realtime readout_break_time = -1.0;    // last core or transmit reset edge
+  realtime tx_window_start = -1.0;
+  realtime tx_window_end = -1.0;
+  bit      tx_window_open = 1'b0;
+
+  task automatic domain_reset(input string domain, input int ns, input bit with_block,
+                              input logic [31:0] words[PILOT_WORDS]);
+    logic [31:0] hold_bit;
+    realtime     clear_time;
+
+    if (domain == "reg") begin
+      // The earliest legal frame after the register reset reads ID.
+      spi_write(ADDRESS_CTRL, 32'h8);
+      window_us = 600;
+      clear_time = $realtime;
+      if (probe_rst_reg)
+        wait (!probe_rst_reg);
+      spi_check(ADDRESS_ID, VALUE_ID, 32'hFFFFFFFF);
+      spi_check(ADDRESS_CTRL, 32'h0, 32'hFFFFFFFF);
+      if ($realtime < clear_time + ns)
+        #(clear_time + ns - $realtime);
+      return;
+    end
+
+    case (domain)
+      "rx":    hold_bit = 32'h1;
+      "core":  hold_bit = 32'h2;
+      "tx":    hold_bit = 32'h4;
+      default: begin
+        miss($sformatf("unknown reset domain %s", domain));
+        return;
+      end
+    endcase
+
+    if (domain == "tx") begin
+      tx_window_open = 1'b1;
+      tx_window_start = $realtime;
+    end
+    if (domain != "rx")
+      readout_break_time = $realtime;
+
+    spi_write(ADDRESS_CTRL, hold_bit);
+`ifndef TB_NETLIST
+    case (domain)
+      "rx":   if (!probe_rst_rx)   miss("receive reset not asserted after the CTRL write");
+      "core": if (!probe_rst_core) miss("core reset not asserted after the CTRL write");
+      "tx":   if (!probe_rst_tx)   miss("transmit reset not asserted after the CTRL write");
+      default: ;
+    endcase
+`endif
+    #(ns);
+
+    // A pilot block on the line after a receive reset is queued now and
+    // released onto the wire in the first cycle after the reset ends.
+    if (with_block) begin
+      hold_blocks = 1'b1;
+      queue_block(words);
+    end
+
+    // The domain must leave reset within 0.2 us of the write that clears the
+    // hold bit. The frame ends 0.4 us after its last rising edge.
+    sck_rises = 0;
+`ifndef TB_NETLIST
+    fork
+      spi_write(ADDRESS_CTRL, 32'h0);
+      first_access_after(domain);
+    join
+`else
+    spi_write(ADDRESS_CTRL, 32'h0);
+`endif
+    if (domain != "rx")
+      readout_break_time = $realtime;
+    if (domain == "tx")
+      tx_window_end = $realtime + 5000.0;
+
+    hold_blocks = 1'b0;
+    spi_check(ADDRESS_STATUS, 32'h0, 32'h00000700);
+    if (domain == "tx" && !(out_aligned && aligned_time > tx_window_start))
+      miss("output link not aligned again after the transmit reset");
+    wait (pilot_pending == 0);
+  endtask
+
+  // Access in the first cycle after the reset ends. The receive side starts
+  // the next pilot block there, and the core side sees a frame pulse edge.
+  task automatic first_access_after(input string domain);
+    realtime limit;
+    wait (sck_rises == 56);
+    limit = sck_rise_time + 200.0;
+    case (domain)
+      "rx": begin
+        wait (!probe_rst_rx);
+        hold_blocks = 1'b0;
+        abort_idle = pilot_pending != 0;
+        note("receive reset ended");
+      end
+      "core": begin
+        wait (!probe_rst_core);
+        @(posedge probe_core_clk);
+        frame_pulse = 1'b1;
+        #100.0;
+        frame_pulse = 1'b0;
+      end
+      "tx": wait (!probe_rst_tx);
+      default: ;
+    endcase
+    if ($realtime > limit + 100.0)
+      miss($sformatf("%s reset ended %0.0f ns after the clearing write", domain,
+                     $realtime - sck_rise_time));
+  endtask
+
+  // Update lanes at a reset
+  logic [1:0] lane_busy = '0;
+  logic [7:0] lane_al[2];
+  logic [7:0] lane_tone[2];
+
+  always @(posedge probe_core_clk or posedge probe_rst_core) begin
+    if (probe_rst_core) begin
+      lane_busy <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (probe_st_start[lane]) begin
+          lane_busy[lane] <= 1'b1;
+          lane_al[lane] <= probe_st_al[8 * lane +: 8];
+          lane_tone[lane] <= '0;
+        end
+        if (probe_st_valid[lane]) begin
+          lane_tone[lane] <= probe_st_tone[8 * lane +: 8];
+          if (probe_st_tone[8 * lane +: 8] == 8'd255)
+            lane_busy[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic report_lanes(input string domain);
+    for (int lane = 0; lane < 2; lane++)
+      if (lane_busy[lane])
+        note($sformatf("%s reset met update lane %0d in AL %0d after tone %0d", domain, lane,
+                       lane_al[lane], lane_tone[lane]));
+      else
+        note($sformatf("%s reset met update lane %0d idle", domain, lane));
+    note($sformatf("%s reset met %0d blocks in the block FIFO", domain, probe_bf_count));
+  endtask
+
+  // Trace for failure analysis
+  bit trace = 1'b0;
+
+  always @(probe_link_up)
+    if (trace && started)
+      note($sformatf("TRACE link_up %b", probe_link_up));
+
+  always @(probe_bf_count)
+    if (trace && started)
+      note($sformatf("TRACE block FIFO holds %0d", probe_bf_count));
+
+  always @(posedge probe_core_clk)
+    if (trace)
+      for (int lane = 0; lane < 2; lane++)
+        if (probe_st_start[lane])
+          note($sformatf("TRACE update lane %0d starts AL %0d", lane, probe_st_al[8 * lane +: 8]));
+
+  always @(posedge probe_rst_core) if (started && reset_n) report_lanes("core");
+  always @(posedge probe_rst_rx)   if (started && reset_n) report_lanes("receive");
+
+  // ---------------------------------------------------------------------------
+  // OUTPUT LINK RECEIVER
+  // ---------------------------------------------------------------------------
+
+  class output_block;
+    logic [31:0] word[OUTPUT_WORDS];
+    realtime     start_time;
+    realtime     end_time;
+  endclass
+
+  output_block received_queue[$];
+  int          received_pending = 0;
+
+  logic [15:0]  frame_shift = '0;
+  logic [15:0]  lane_shift[10];
+  longint       out_bits = 0;
+  bit           out_aligned = 1'b0;
+  longint       out_phase = 0;
+  longint       last_valid_bit = -100;
+  int           valid_run = 0;
+  int           invalid_run = 0;
+  int           out_groups = -1;         // groups of the block in progress, -1 outside a block
+  output_block  current;
+  int           link_errors = 0;
+  int           cut_blocks = 0;
+  int           realigns = 0;
+  realtime      aligned_time = -1.0;
+
+  function automatic bit in_tx_window();
+    return tx_window_open && $realtime >= tx_window_start &&
+           (tx_window_end < 0 || $realtime <= tx_window_end);
+  endfunction
+
+  function automatic void link_error(input string text);
+    if (in_tx_window())
+      return;
+    link_errors++;
+    miss($sformatf("output link: %s", text));
+  endfunction
+
+  function automatic void end_block_early(input string why);
+    if (out_groups < 0)
+      return;
+    cut_blocks++;
+    link_error($sformatf("block with header %08x cut after %0d groups by %s", current.word[0],
+                         out_groups, why));
+    out_groups = -1;
+  endfunction
+
+  function automatic void output_group();
+    logic [159:0] group;
+    logic [15:0]  symbol = frame_shift;
+    for (int bit_time = 0; bit_time < 16; bit_time++)
+      for (int lane = 0; lane < 10; lane++)
+        group[40 * (bit_time / 4) + 4 * lane + bit_time % 4] = lane_shift[lane][bit_time];
+
+    if (symbol == SYMBOL_IDLE) begin
+      invalid_run = 0;
+      end_block_early("an IDLE symbol");
+    end else if (symbol == SYMBOL_SOB) begin
+      invalid_run = 0;
+      end_block_early("a SOB symbol");
+      current = new();
+      current.start_time = $realtime;
+      for (int slot = 0; slot < 5; slot++)
+        current.word[slot] = group[32 * slot +: 32];
+      out_groups = 1;
+    end else if (symbol == SYMBOL_DATA) begin
+      invalid_run = 0;
+      if (out_groups < 0) begin
+        link_error("DATA symbol outside a block");
+      end else begin
+        for (int slot = 0; slot < 5; slot++)
+          current.word[5 * out_groups + slot] = group[32 * slot +: 32];
+        out_groups++;
+        if (out_groups == OUTPUT_GROUPS) begin
+          current.end_time = $realtime;
+          received_queue.push_back(current);
+          received_pending++;
+          out_groups = -1;
+        end
+      end
+    end else begin
+      invalid_run++;
+      link_error($sformatf("invalid frame symbol %04x", symbol));
+      end_block_early("an invalid symbol");
+      if (invalid_run >= 4) begin
+        out_aligned = 1'b0;
+        valid_run = 0;
+        link_error("alignment lost");
+      end
+    end
+  endfunction
+
+  // Both edges of the forwarded clock sample the lanes. The frame lane alone
+  // gives the group phase, after 8 valid symbols 16 bits apart.
+  always @(posedge ol_clk or negedge ol_clk) begin
+    if (started && reset_n) begin
+      frame_shift = {ol_frame ^ (plant == "symbol" && out_bits == 200000), frame_shift[15:1]};
+      for (int lane = 0; lane < 10; lane++)
+        lane_shift[lane] = {ol_data[lane], lane_shift[lane][15:1]};
+      out_bits++;
+
+      if (!out_aligned) begin
+        if (is_symbol(frame_shift)) begin
+          valid_run = (out_bits - last_valid_bit == 16) ? valid_run + 1 : 1;
+          last_valid_bit = out_bits;
+          if (valid_run >= 8) begin
+            out_aligned = 1'b1;
+            out_phase = out_bits % 16;
+            invalid_run = 0;
+            out_groups = -1;
+            if (aligned_time >= 0)
+              realigns++;
+            aligned_time = $realtime;
+          end
+        end
+      end else if (out_bits % 16 == out_phase) begin
+        output_group();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // EXPECTED BLOCKS
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] expected_words[$];        // 515 words per alternative
+  int          entry_first[$];           // first alternative of each entry
+  int          entry_count[$];           // alternatives of each entry
+  bit          entry_optional[$];
+  bit          entry_any[$];
+  int          entry_next = 0;           // next entry to match
+
+  function automatic string strip(input string text);
+    int first = 0;
+    int last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t"))
+      first++;
+    while (last >= first && (text[last] == "\n" || text[last] == "\r" || text[last] == " " ||
+                             text[last] == "\t"))
+      last--;
+    return (last < first) ? "" : text.substr(first, last);
+  endfunction
+
+  task automatic load_expected(input string path);
+    int    file = $fopen(path, "r");
+    string line;
+    int    line_number = 0;
+    int    words_left = 0;
+
+    if (file == 0)
+      $fatal(1, "cannot open %s", path);
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      line = strip(line);
+      if (line.len() == 0)
+        continue;
+      if (words_left > 0) begin
+        logic [31:0] word;
+        if (line.len() != 8 || $sscanf(line, "%h", word) != 1)
+          $fatal(1, "%s:%0d: expected a hex word, found '%s'", path, line_number, line);
+        expected_words.push_back(word);
+        words_left--;
+      end else if (line.substr(0, 4) == "block") begin
+        bit    is_or = 0;
+        bit    is_optional = 0;
+        bit    is_any = 0;
+        string flags = (line.len() > 5) ? line.substr(5, line.len() - 1) : "";
+        string token;
+        int    position = 0;
+        while (position < flags.len()) begin
+          token = "";
+          while (position < flags.len() && flags[position] == " ")
+            position++;
+          while (position < flags.len() && flags[position] != " ") begin
+            token = {token, string'(flags[position])};
+            position++;
+          end
+          if (token == "or") is_or = 1;
+          else if (token == "optional") is_optional = 1;
+          else if (token == "any") is_any = 1;
+          else if (token != "")
+            $fatal(1, "%s:%0d: unknown block flag '%s'", path, line_number, token);
+        end
+        if (is_or) begin
+          if (entry_first.size() == 0)
+            $fatal(1, "%s:%0d: 'or' without an entry before it", path, line_number);
+          entry_count[entry_count.size() - 1]++;
+        end else begin
+          entry_first.push_back(expected_words.size() / OUTPUT_WORDS);
+          entry_count.push_back(1);
+          entry_optional.push_back(is_optional);
+          entry_any.push_back(is_any);
+        end
+        words_left = OUTPUT_WORDS;
+      end else begin
+        $fatal(1, "%s:%0d: unparsed line '%s'", path, line_number, line);
+      end
+    end
+    $fclose(file);
+    if (words_left != 0)
+      $fatal(1, "%s: the last block is short by %0d words", path, words_left);
+    note($sformatf("%0d expected entries, %0d alternatives", entry_first.size(),
+                   expected_words.size() / OUTPUT_WORDS));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BLOCK CHECKS
+  // ---------------------------------------------------------------------------
+
+  int      blocks_received = 0;
+  int      blocks_matched = 0;
+  int      blocks_unchecked = 0;
+  int      word_reports = 0;
+  realtime last_block_time = 0;
+  bit      have_previous = 1'b0;
+  logic [15:0] previous_number;
+  logic [7:0]  previous_al;
+  bit          previous_calset;
+  realtime     previous_end;
+  int      soundings_complete = 0;
+  realtime worst_latency = 0;
+
+  function automatic int alternative_differences(input output_block block, input int alternative);
+    int count = 0;
+    for (int index = 0; index < OUTPUT_WORDS; index++)
+      if (block.word[index] !== expected_words[alternative * OUTPUT_WORDS + index])
+        count++;
+    return count;
+  endfunction
+
+  function automatic void report_words(input output_block block, input int entry, input int alternative);
+    int shown = 0;
+    for (int index = 0; index < OUTPUT_WORDS && shown < 6; index++) begin
+      logic [31:0] expected = expected_words[alternative * OUTPUT_WORDS + index];
+      if (block.word[index] !== expected) begin
+        $display("     block %0d (entry %0d), word %0d: expected %08x, got %08x", blocks_received - 1,
+                 entry, index, expected, block.word[index]);
+        shown++;
+      end
+    end
+  endfunction
+
+  function automatic void compare_block(input output_block block);
+    logic [23:0] key = block.word[0][31:8];
+    int entry = entry_next;
+
+    if (entry_next >= entry_first.size()) begin
+      blocks_unchecked++;
+      return;
+    end
+
+    // Skip the optional entries of other ALs.
+    while (entry < entry_first.size() && entry_optional[entry] &&
+           expected_words[entry_first[entry] * OUTPUT_WORDS][31:8] != key)
+      entry++;
+
+    if (entry >= entry_first.size() ||
+        expected_words[entry_first[entry] * OUTPUT_WORDS][31:8] != key) begin
+      int found = -1;
+      int expected_entry = (entry < entry_first.size()) ? entry : entry_next;
+      for (int later = entry; later < entry_first.size() && later < entry + 600; later++)
+        if (expected_words[entry_first[later] * OUTPUT_WORDS][31:8] == key) begin
+          found = later;
+          break;
+        end
+      miss($sformatf("block %0d has sounding %04x AL %0d, expected sounding %04x AL %0d (entry %0d)",
+                     blocks_received - 1, key[23:8], key[7:0],
+                     expected_words[entry_first[expected_entry] * OUTPUT_WORDS][31:16],
+                     expected_words[entry_first[expected_entry] * OUTPUT_WORDS][15:8],
+                     expected_entry));
+      if (found < 0)
+        return;
+      for (int skipped = entry; skipped < found; skipped++)
+        if (!entry_optional[skipped])
+          miss($sformatf("entry %0d (header %08x) never arrived", skipped,
+                         expected_words[entry_first[skipped] * OUTPUT_WORDS]));
+      entry = found;
+    end
+
+    entry_next = entry + 1;
+    if (entry_any[entry]) begin
+      blocks_matched++;
+      return;
+    end
+
+    begin
+      int best = entry_first[entry];
+      int best_count = OUTPUT_WORDS + 1;
+      for (int alternative = entry_first[entry];
+           alternative < entry_first[entry] + entry_count[entry]; alternative++) begin
+        int count = alternative_differences(block, alternative);
+        if (count < best_count) begin
+          best_count = count;
+          best = alternative;
+        end
+      end
+      if (best_count == 0) begin
+        blocks_matched++;
+      end else begin
+        string closest = "";
+        if (entry_count[entry] > 1)
+          closest = " of its closest alternative";
+        miss($sformatf("block %0d (sounding %04x AL %0d) differs from entry %0d in %0d words%s",
+                       blocks_received - 1, key[23:8], key[7:0], entry, best_count, closest));
+        if (word_reports < report_limit) begin
+          report_words(block, entry, best);
+          word_reports++;
+        end
+      end
+    end
+  endfunction
+
+  // Checks that need no expected content: CRC, padding, flags, order,
+  // calibration set and latency.
+  function automatic void check_block(input output_block block);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    logic [31:0] header = block.word[0];
+    logic [15:0] number = header[31:16];
+    logic [7:0]  al = header[15:8];
+    bit          stale = header[7];
+    bit          noest = header[6];
+    bit          calset = header[2];
+    string       name = $sformatf("block %0d (sounding %04x AL %0d)", blocks_received - 1, number, al);
+
+    for (int index = 0; index < 514; index++)
+      crc = crc_word(crc, block.word[index]);
+    if (crc != CRC_RESIDUE)
+      miss($sformatf("%s fails its CRC, residue %08x", name, crc));
+    if (block.word[514] != 0)
+      miss($sformatf("%s has padding %08x", name, block.word[514]));
+    if (header[1:0] != 2'b00)
+      miss($sformatf("%s has header bits 1:0 set: %08x", name, header));
+    if (noest && !stale)
+      miss($sformatf("%s is no-estimate without the stale flag", name));
+    if (noest)
+      for (int index = 1; index <= 512; index++)
+        if (block.word[index] != 0) begin
+          miss($sformatf("%s is no-estimate with output %0d = %08x", name, index - 1, block.word[index]));
+          break;
+        end
+
+    // Order
+    // Within a run of blocks that no core or transmit reset breaks, ALs go
+    // 0 to 255 and a sounding changes only after AL 255.
+    if (have_previous && readout_break_time < previous_end) begin
+      if (previous_al == 8'd255) begin
+        if (al != 0)
+          miss($sformatf("%s follows AL 255 of sounding %04x, expected AL 0", name, previous_number));
+        else if (number == previous_number)
+          miss($sformatf("%s repeats the number of the sounding before it", name));
+      end else begin
+        if (number != previous_number || al != previous_al + 8'd1)
+          miss($sformatf("%s follows sounding %04x AL %0d, expected AL %0d of that sounding", name,
+                         previous_number, previous_al, previous_al + 8'd1));
+        else if (calset != previous_calset)
+          miss($sformatf("%s changes the calibration set within its sounding", name));
+      end
+    end
+
+    // Latency
+    // The last output of a sounding must leave within 1 ms of the last pilot
+    // block with its number. A sounding that the front end did not deliver
+    // whole cannot resolve before its ingest window ends, so the 1 ms then
+    // run from the later of the two.
+    if (al == 8'd255 && pilot_end.exists(int'(number))) begin
+      realtime reference = pilot_end[int'(number)];
+      realtime latency;
+      bit      whole = pilot_complete.exists(int'(number)) && &pilot_complete[int'(number)];
+      if (!whole && pilot_start[int'(number)] + pilot_window[int'(number)] * 1000.0 > reference)
+        reference = pilot_start[int'(number)] + pilot_window[int'(number)] * 1000.0;
+      latency = block.end_time - reference;
+      soundings_complete++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (latency > latency_limit_ns) begin
+        string limit = "its last pilot block";
+        if (!whole)
+          limit = {limit, " or its window"};
+        miss($sformatf("sounding %04x ends %0.1f us after %s", number, latency / 1000.0, limit));
+      end
+    end
+
+    have_previous = 1'b1;
+    previous_number = number;
+    previous_al = al;
+    previous_calset = calset;
+    previous_end = block.end_time;
+  endfunction
+
+  // Planted faults change what the receiver saw, never the design.
+  function automatic void plant_block(input output_block block);
+    if (blocks_received == 4 && plant == "word")
+      block.word[100][5] = ~block.word[100][5];
+    if (blocks_received == 4 && plant == "crc")
+      block.word[513][31] = ~block.word[513][31];
+    if (blocks_received == 6 && plant == "header")
+      block.word[0][15:8] = block.word[0][15:8] + 8'd2;
+    if (blocks_received == 3 && plant == "noest")
+      block.word[0][6] = 1'b1;
+    if (blocks_received == 5 && plant == "padding")
+      block.word[514] = 32'h1;
+  endfunction
+
+  initial begin : block_checker
+    output_block block;
+    wait (started);
+    forever begin
+      wait (received_pending != 0);
+      block = received_queue.pop_front();
+      received_pending--;
+      blocks_received++;
+      last_block_time = $realtime;
+      if (plant == "drop" && blocks_received == 8)
+        continue;
+      plant_block(block);
+      check_block(block);
+      compare_block(block);
+    end
+  end
+
+  task automatic expect_drain(input int count);
+    realtime last_progress = $realtime;
+    int      last_entry = entry_next;
+    if (count > entry_first.size()) begin
+      miss($sformatf("expect_drain %0d beyond the %0d expected entries", count, entry_first.size()));
+      count = entry_first.size();
+    end
+    while (entry_next < count) begin
+      bit optional_left = 1'b1;
+      for (int entry = entry_next; entry < count; entry++)
+        if (!entry_optional[entry])
+          optional_left = 1'b0;
+      if (entry_next != last_entry) begin
+        last_entry = entry_next;
+        last_progress = $realtime;
+      end
+      // Optional entries that a reset lost never arrive.
+      if (optional_left && $realtime - last_progress > 100.0e3)
+        break;
+      if ($realtime - last_progress > 3.0e6) begin
+        miss($sformatf("expect_drain %0d: no progress for 3 ms at entry %0d", count, entry_next));
+        break;
+      end
+      #1000.0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STIMULUS
+  // ---------------------------------------------------------------------------
+
+  int stimulus_file;
+  int stimulus_line = 0;
+
+  string pushed_line = "";
+
+  function automatic string next_line();
+    string line;
+    if (pushed_line.len() != 0) begin
+      line = pushed_line;
+      pushed_line = "";
+      return line;
+    end
+    while ($fgets(line, stimulus_file) != 0) begin
+      stimulus_line++;
+      line = strip(line);
+      if (line.len() != 0)
+        return line;
+    end
+    return "";
+  endfunction
+
+  typedef string token_list[$];
+
+  function automatic token_list split(input string line);
+    token_list tokens;
+    string     token = "";
+    for (int index = 0; index <= line.len(); index++) begin
+      if (index == line.len() || line[index] == " " || line[index] == "\t") begin
+        if (token.len() != 0)
+          tokens.push_back(token);
+        token = "";
+      end else begin
+        token = {token, string'(line[index])};
+      end
+    end
+    return tokens;
+  endfunction
+
+  function automatic logic [31:0] hex_argument(input token_list tokens, input int index);
+    logic [31:0] value;
+    if (index >= tokens.size() || $sscanf(tokens[index], "%h", value) != 1)
+      $fatal(1, "stimulus line %0d: argument %0d of '%s' is missing or not hex", stimulus_line,
+             index, tokens[0]);
+    return value;
+  endfunction
+
+  function automatic int decimal_argument(input token_list tokens, input int index);
+    int value;
+    if (index >= tokens.size() || $sscanf(tokens[index], "%d", value) != 1)
+      $fatal(1, "stimulus line %0d: argument %0d of '%s' is missing or not decimal", stimulus_line,
+             index, tokens[0]);
+    return value;
+  endfunction
+
+  task automatic read_block(output logic [31:0] words[PILOT_WORDS]);
+    string word_line;
+    for (int index = 0; index < PILOT_WORDS; index++) begin
+      word_line = next_line();
+      if (word_line.len() != 8 || $sscanf(word_line, "%h", words[index]) != 1)
+        $fatal(1, "stimulus line %0d: expected a hex word, found '%s'", stimulus_line, word_line);
+    end
+    word_line = next_line();
+    if (word_line != "end")
+      $fatal(1, "stimulus line %0d: expected 'end', found '%s'", stimulus_line, word_line);
+  endtask
+
+  task automatic run_command(input string line);
+    token_list tokens = split(line);
+    string     command = tokens[0];
+    int        arguments = tokens.size() - 1;
+
+    logic [31:0] words[PILOT_WORDS];
+
+    if (command == "block") begin
+      read_block(words);
+      send_block(words);
+    end else if (command == "spi_write" && arguments == 2) begin
+      spi_write(hex_argument(tokens, 1), hex_argument(tokens, 2));
+    end else if (command == "spi_read" && (arguments == 2 || arguments == 3)) begin
+      spi_check(hex_argument(tokens, 1), hex_argument(tokens, 2),
+                arguments == 3 ? hex_argument(tokens, 3) : 32'hFFFFFFFF);
+    end else if (command == "idle" && arguments == 1) begin
+      send_idle(decimal_argument(tokens, 1));
+    end else if (command == "cut" && arguments == 1) begin
+      cut_groups = decimal_argument(tokens, 1);
+    end else if (command == "corrupt" && arguments == 1) begin
+      corrupt_word = decimal_argument(tokens, 1);
+    end else if (command == "clock_stop" && arguments == 1) begin
+      stop_clock(decimal_argument(tokens, 1));
+    end else if (command == "frame_pulse" && arguments == 0) begin
+      frame_pulse = 1'b1;
+      #100.0;
+      frame_pulse = 1'b0;
+      #100.0;
+    end else if (command == "reset" && arguments == 2) begin
+      bit with_block = 1'b0;
+      if (tokens[1] == "rx") begin
+        string following = next_line();
+        if (following == "block") begin
+          read_block(words);
+          with_block = 1'b1;
+        end else begin
+          pushed_line = following;
+        end
+      end
+      domain_reset(tokens[1], decimal_argument(tokens, 2), with_block, words);
+    end else if (command == "wait_us" && arguments == 1) begin
+      #(decimal_argument(tokens, 1) * 1000.0);
+    end else if (command == "expect_drain" && arguments <= 1) begin
+      expect_drain(arguments == 1 ? decimal_argument(tokens, 1) : entry_first.size());
+    end else begin
+      $fatal(1, "stimulus line %0d: unknown or malformed command '%s'", stimulus_line, line);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // REGISTER MAP
+  // ---------------------------------------------------------------------------
+
+  // RX_RELOCK is left out because the first alignment after power-up may or
+  // may not count as regained.
+  localparam logic [14:0] COUNTER_ADDRESSES[13] = '{15'h0020, 15'h0021, 15'h0022, 15'h0023,
+    15'h0028, 15'h0029, 15'h002A, 15'h002B, 15'h002C, 15'h002D, 15'h002E, 15'h0030, 15'h0031};
+
+  // Reset values, access types and masks of the register map, with the
+  // pilot link idle. Runs in place of a case.
+  task automatic register_checks();
+    logic [31:0] threshold_reset[4];
+    logic [31:0] gain_reset[8];
+
+    threshold_reset = '{32'(chbuf_defaults_pkg::T_SNR_RESET) & 32'h7FF,
+                        32'(chbuf_defaults_pkg::T_DS0_RESET) & 32'h7FF,
+                        32'(chbuf_defaults_pkg::T_DS1_RESET) & 32'h7FF,
+                        32'(chbuf_defaults_pkg::T_DS2_RESET) & 32'h7FF};
+    gain_reset = '{32'(chbuf_defaults_pkg::RHO_RESET_0), 32'(chbuf_defaults_pkg::RHO_RESET_1),
+                   32'(chbuf_defaults_pkg::RHO_RESET_2), 32'(chbuf_defaults_pkg::RHO_RESET_3),
+                   32'(chbuf_defaults_pkg::G_RESET_0), 32'(chbuf_defaults_pkg::G_RESET_1),
+                   32'(chbuf_defaults_pkg::G_RESET_2), 32'(chbuf_defaults_pkg::G_RESET_3)};
+
+    // Reset values
+    spi_check(15'h0001, 32'h00010000, 32'hFFFFFFFF);
+    spi_check(ADDRESS_CTRL, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0005, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0006, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0010, 32'h00005555, 32'hFFFFFFFF);
+    spi_check(15'h0011, 32'd600, 32'hFFFFFFFF);
+    for (int index = 0; index < 4; index++)
+      spi_check(15'h0012 + 15'(index), threshold_reset[index], 32'hFFFFFFFF);
+    for (int index = 0; index < 8; index++)
+      spi_check(15'h0018 + 15'(index), gain_reset[index], 32'hFFFFFFFF);
+    foreach (COUNTER_ADDRESSES[index])
+      spi_check(COUNTER_ADDRESSES[index], 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h2000, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h20FF, 32'h0, 32'hFFFFFFFF);
+
+    // Unlisted and write-only addresses read 0
+    spi_check(15'h0007, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0032, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h1000, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h17FF, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h3000, 32'h0, 32'hFFFFFFFF);
+
+    // Writes and their masks
+    spi_write(15'h0000, 32'h12345678);
+    spi_check(ADDRESS_ID, VALUE_ID, 32'hFFFFFFFF);
+    spi_write(15'h0020, 32'h12345678);
+    spi_check(15'h0020, 32'h0, 32'hFFFFFFFF);
+    spi_write(15'h0007, 32'hFFFFFFFF);
+    spi_check(15'h0007, 32'h0, 32'hFFFFFFFF);
+    spi_write(15'h0010, 32'hFFFFFFFF);
+    spi_check(15'h0010, 32'h0000FFFF, 32'hFFFFFFFF);
+    spi_write(15'h0011, 32'h12345678);
+    spi_check(15'h0011, 32'h00005678, 32'hFFFFFFFF);
+    spi_write(15'h0012, 32'hFFFFFFFF);
+    spi_check(15'h0012, 32'h000007FF, 32'hFFFFFFFF);
+    spi_write(15'h0015, 32'h00000400);
+    spi_check(15'h0015, 32'h00000400, 32'hFFFFFFFF);
+    spi_write(15'h0018, 32'h0003FFFF);
+    spi_check(15'h0018, 32'h0001FFFF, 32'hFFFFFFFF);
+    spi_write(15'h001F, 32'hFFFE0001);
+    spi_check(15'h001F, 32'h00000001, 32'hFFFFFFFF);
+    spi_write(15'h0005, 32'hFFFFFFFF);
+    spi_check(15'h0005, 32'h00000007, 32'hFFFFFFFF);
+
+    // Alarms
+    // The link alarm is set at power-up and clears on a write of 1 once the
+    // link is up. A masked alarm keeps its pin low.
+    spi_write(15'h0005, 32'h0);
+    spi_check(15'h0004, 32'h1, 32'h1);
+    if (plant == "alarm")
+      force alarm_link = 1'b0;
+    if (!alarm_link)
+      miss("alarm_link low while ALARM.LINK is set and unmasked");
+    spi_write(15'h0005, 32'h1);
+    #1000.0;
+    if (alarm_link)
+      miss("alarm_link high while ALARM.LINK is masked");
+    spi_write(15'h0004, 32'h1);
+    spi_check(15'h0004, 32'h0, 32'h1);
+    spi_write(15'h0005, 32'h0);
+    #1000.0;
+    if (alarm_link || alarm_deadline || alarm_fault)
+      miss("alarm pin high with every alarm clear");
+
+    // Calibration commit
+    // CTRL.CAL_COMMIT reads 0, the commit waits for the frame pulse, and a
+    // write to the pending set is refused meanwhile.
+    spi_write(ADDRESS_CTRL, 32'h100);
+    spi_check(ADDRESS_CTRL, 32'h0, 32'hFFFFFFFF);
+    spi_check(ADDRESS_STATUS, 32'h4, 32'hC);
+    spi_write(15'h1000, 32'h00008000);
+    #5000.0;
+    spi_check(15'h0031, 32'h1, 32'hFFFFFFFF);
+    spi_check(15'h0004, 32'h4, 32'h4);
+    frame_pulse = 1'b1;
+    #100.0;
+    frame_pulse = 1'b0;
+    #2000.0;
+    spi_check(ADDRESS_STATUS, 32'h8, 32'hC);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // MAIN
+  // ---------------------------------------------------------------------------
+
+  initial begin : main
+    string line;
+    int    commands = 0;
+
+    void'($value$plusargs("case=%s", case_dir));
+    void'($value$plusargs("ppm=%d", ppm));
+    void'($value$plusargs("jitter_ps=%d", jitter_ps));
+    void'($value$plusargs("skew_ps=%d", skew_ps));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_us=%d", max_us));
+    void'($value$plusargs("report=%d", report_limit));
+    void'($value$plusargs("plant=%s", plant));
+    void'($value$plusargs("stop_idle_bits=%d", stop_idle_bits));
+    trace = $test$plusargs("trace");
+    if (plant == "latency")
+      latency_limit_ns = 100.0e3;
+    if (plant == "relock")
+      relock_limit_ns = 100.0;
+    case_name = case_dir;
+    for (int index = case_dir.len() - 1; index >= 0; index--)
+      if (case_dir[index] == "/") begin
+        case_name = case_dir.substr(index + 1, case_dir.len() - 1);
+        break;
+      end
+    if (skew_ps > 250)
+      skew_ps = 250;
+    random_state = 32'h9E3779B9 ^ seed;
+    for (int lane = 0; lane < 11; lane++)
+      lane_delay[lane] = 0.25 + skew_ps * 1.0e-3 * uniform(random_state);
+    $display("RUN case %s, pilot clock %0d ppm, jitter %0d ps, skew %0d ps, seed %0d", case_name, ppm,
+             jitter_ps, skew_ps, seed);
+
+    if (!$test$plusargs("registers")) begin
+      load_expected({case_dir, "/expected.txt"});
+      stimulus_file = $fopen({case_dir, "/stimulus.txt"}, "r");
+      if (stimulus_file == 0)
+        $fatal(1, "cannot open %s/stimulus.txt", case_dir);
+    end
+
+    // Power-up
+    // The first frame starts in the first register cycle after the board
+    // reset ends.
+    started = 1'b1;
+    #2000.0;
+    reset_n = 1'b1;
+    wait (!probe_rst_reg);
+    spi_check(ADDRESS_ID, VALUE_ID, 32'hFFFFFFFF);
+
+    if ($test$plusargs("registers")) begin
+      case_name = "registers";
+      #20000.0;
+      register_checks();
+      finish_run(0);
+    end
+
+    forever begin
+      line = next_line();
+      if (line.len() == 0)
+        break;
+      commands++;
+      run_command(line);
+    end
+    $fclose(stimulus_file);
+
+    for (int entry = entry_next; entry < entry_first.size(); entry++)
+      if (!entry_optional[entry])
+        miss($sformatf("entry %0d (header %08x) never arrived", entry,
+                       expected_words[entry_first[entry] * OUTPUT_WORDS]));
+    finish_run(commands);
+  end
+
+  task automatic finish_run(input int commands);
+    $display("RESULT %s: %0d commands, %0d pilot blocks, %0d SPI frames", case_name, commands,
+             pilot_blocks, spi_frames);
+    $display("RESULT %s: %0d output blocks, %0d matched, %0d after the last entry, %0d cut, %0d realigns",
+             case_name, blocks_received, blocks_matched, blocks_unchecked, cut_blocks, realigns);
+    $display("RESULT %s: %0d soundings read out, worst latency %0.1f us, worst relock %0.2f us", case_name,
+             soundings_complete, worst_latency / 1000.0, worst_relock / 1000.0);
+    $display("RESULT %s: %0.1f us simulated", case_name, $realtime / 1000.0);
+    if (misses == 0) begin
+      $display("PASS tb_top %s", case_name);
+      $finish;
+    end else begin
+      $display("FAIL tb_top %s: %0d misses", case_name, misses);
+`ifdef TB_COVERAGE
+      // A fatal exit would not write the coverage file. The run script
+      // reads the verdict line instead.
+      $finish;
+`else
+      $fatal(1, "%0d misses", misses);
+`endif
+    end
+  endtask
+
+  // Time-out
+  initial begin : watchdog
+    wait (started);
+    #(max_us * 1000.0);
+    miss($sformatf("time-out after %0d us at stimulus line %0d", max_us, stimulus_line));
+    finish_run(-1);
+  end
+
+endmodule
