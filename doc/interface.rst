@@ -62,8 +62,9 @@ Frequency offset, ``pl_clk``       +-100 ppm   assumed, against ``ref_clk``
 The assumed figures are the budget that the front end and the precoder must
 meet at our pins and that the pilot link receiver must accept. A beat may
 start on either clock edge, because the receiver finds bit and beat alignment
-from the frame lane. The pilot clock may stop at any time. The receiver
-relocks within 100 us of its return without host action, as the
+from the frame lane. The pilot clock may stop at any time, but a block is
+stored only if at least 4 IDLE groups follow it before the stop. The receiver
+relocks within 100 us of the clock's return without host action, as the
 specification requires.
 
 Host port

@@ -55,8 +55,10 @@ module tx_link
     ECLKSYNCB edge_bank3 (.ECLKI(pll_eclk), .STOP(1'b0), .ECLKO(eclk_bank3));
     ECLKSYNCB edge_clock_lane (.ECLKI(pll_eclk90), .STOP(1'b0), .ECLKO(eclk_shifted));
 
-    // The divider stays in reset with the domain, so tx_clk stops and restarts with it.
-    CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk_bank2), .RST(rst_tx_async), .ALIGNWD(1'b0), .CDIVX(tx_clk));
+    // The divider runs through a tx reset, so the reset synchronizer and every tx flop see
+    // clock edges while the reset is held. One divider serves every lane, so no two
+    // dividers need a common phase.
+    CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk_bank2), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(tx_clk));
 
     reset_sync tx_reset (.clk(tx_clk), .rst_async(rst_tx_async), .rst(rst_tx));
 

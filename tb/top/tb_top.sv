@@ -168,11 +168,12 @@ module tb_top;
     edge_time = $realtime;
     forever begin
       // Clock stop
-      // The group in flight finishes first, then part of an idle group goes
-      // out so that the stop does not always fall on a group boundary.
+      // The group in flight finishes first, then the four idle groups that the
+      // link format requires before a stop, then part of one more so that the
+      // stop does not always fall on a group boundary.
       if (stop_request) begin
         int idle_bits;
-        idle_bits = (stop_idle_bits >= 0) ? stop_idle_bits : 2 * int'((uniform(random_state) + 1.0) * 4.0);
+        idle_bits = (stop_idle_bits >= 0) ? stop_idle_bits : 64 + 2 * int'((uniform(random_state) + 1.0) * 4.0);
         for (int bit_time = 0; bit_time < idle_bits; bit_time++)
           pilot_bit(group_bits('0, SYMBOL_IDLE, bit_time % 16));
         #(stop_ns);
