@@ -30,7 +30,8 @@ define update_hash
 endef
 
 .PHONY: FORCE all lint unit sim synth pnr pack pins model cases nmse test release \
-        model-test flow-test pack-check sim-full sim-x pnr-release clean
+        model-test flow-test pack-check sim-full sim-x pnr-release clean \
+        nmse-quick cases-check faults
 FORCE:
 
 all: test
@@ -94,7 +95,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model tests/spec
 
 flow-test:
-	$(PYTHON) -m pytest -q flow
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow tests/faults
 
 # PINS
 pins:
@@ -181,15 +182,36 @@ cases:
 nmse:
 	$(PYTHON) model/nmse.py
 
+nmse-quick:
+	$(PYTHON) model/nmse.py --quick
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+faults:
+	$(PYTHON) flow/faults.py run --jobs 3
+
 # SUITES
-TEST_STAGES := lint model-test flow-test pins sim synth pack-check
+# The stages are independent, so they run side by side, each into its own log.
+# Every stage runs even after another one fails, and the last line counts them.
+TEST_STAGES := lint model-test flow-test pins cases-check nmse-quick unit sim sim-x faults synth pack-check
+TEST_JOBS ?= 4
+
+$(OUT)/test/%.status: FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; then result=passed; else result=failed; fi; \
+	echo "$$result $$(( $$(date +%s) - start )) s" > $@; \
+	echo "== $*: $$result in $$(( $$(date +%s) - start )) s"
 
 test:
+	@rm -f $(OUT)/test/*.status
+	@$(MAKE) --no-print-directory -k -j$(TEST_JOBS) $(TEST_STAGES:%=$(OUT)/test/%.status) || true
 	@passed=0; failed=0; \
 	for stage in $(TEST_STAGES); do \
-	  echo "== $$stage"; \
-	  if $(MAKE) --no-print-directory $$stage; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$stage"; fi; \
+	  if grep -q '^passed' $(OUT)/test/$$stage.status 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$stage, last lines of its log:"; \
+	    tail -n 30 $(OUT)/test/$$stage.log 2>/dev/null || echo "no log"; fi; \
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
