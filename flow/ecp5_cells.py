@@ -42,6 +42,30 @@ def main():
         lines.append("endmodule")
         lines.append("")
 
+    # DP16KD has a simulation model in place of a black box, with an ANSI header.
+    simulation = f"{datdir}/lattice/cells_sim_ecp5.v"
+    with open(simulation) as handle:
+        match = re.search(r"^module\s+DP16KD\s*\((.*?)\);(.*?)^endmodule", handle.read(), re.S | re.M)
+    if not match:
+        print(f"ecp5_cells: no DP16KD found in {simulation}")
+        return 1
+    header, body = match.groups()
+    parameters = re.findall(r"^\s*parameter\s+(\w+)\s*=\s*([^;]+);", body, re.M)
+    ports = []
+    for direction, names in re.findall(r"(input|output)\s+([\w\s,]+?)(?=,\s*(?:input|output)\b|$)", header, re.S):
+        ports += [(direction, name) for name in re.findall(r"\w+", names)]
+    if not parameters or len(ports) < 100:
+        print(f"ecp5_cells: DP16KD header not read from {simulation}")
+        return 1
+    lines.append("(* blackbox *)")
+    lines.append("module DP16KD #(")
+    lines.append(",\n".join(f"  parameter {key} = {value.strip()}" for key, value in parameters))
+    lines.append(") (")
+    lines.append(",\n".join(f"  {direction} {port}" for direction, port in ports))
+    lines.append(");")
+    lines.append("endmodule")
+    lines.append("")
+
     with open(sys.argv[1], "w") as handle:
         handle.write("\n".join(lines))
     return 0
