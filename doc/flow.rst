@@ -43,13 +43,18 @@ Target             What it does
 ``model``          the Murphi protocol models, passing runs and the variants that must fail
 ``cases``          regenerates the test cases from the model
 ``nmse``           the NMSE measurement on the model
-``test``           ``lint``, ``model-test``, ``flow-test``, ``pins``, ``sim``, ``synth`` and
-                   ``pack-check``, each run even when an earlier one fails
+``cases-check``    regenerates every case in memory and compares it with the committed one
+``nmse-quick``     the short NMSE check, failing when a class misses by more than 0.3 dB
+``faults``         the planted-fault check of the fault table
+``test``           ``lint``, ``model-test``, ``flow-test``, ``pins``, ``cases-check``,
+                   ``nmse-quick``, ``unit``, ``sim``, ``sim-x``, ``faults``, ``synth`` and
+                   ``pack-check``, four at a time, each run even when another one fails
 ``release``        ``sim-full``, ``sim-x``, ``pnr-release`` and ``pack``
 =================  ===========================================================================
 
-``make test`` ends with a line such as ``test: 7 passed, 0 failed`` and exits
-non-zero when any stage fails.
+``make test`` ends with a line such as ``test: 12 passed, 0 failed`` and exits
+non-zero when any stage fails. Each stage writes its log to
+``build/top/test/<stage>.log``.
 
 Stages and hashes
 -----------------
@@ -78,8 +83,16 @@ Place and route
 ---------------
 
 nextpnr runs with ``--85k --package CABGA381 --speed 8``, the constraint file,
-``--placer static``, ``--router router2`` and the seed (``SEED``, default 1).
-The default router did not converge on the whole design. Neither
+``--placer heap``, ``--router router2`` and the seed (``SEED``, default 1).
+The default router did not converge on the whole design, and the static
+placer never legalized the block RAMs. ``flow/floorplan.py`` runs before
+placement and fixes the 128 state banks to EBR sites: the even banks to rows
+22 and 46 and the odd banks to rows 70 and 82, 32 banks a row in the middle
+32 of the 52 sites, in tree order so that each quadrant of a read-data tree
+covers 16 neighbouring sites. The other 22 block RAMs are left to the placer.
+After routing, ``flow/placement_dump.py`` lists every placed cell and
+``flow/placement_png.py`` draws the placement into ``placement.png`` beside
+the report. Neither
 ``--timing-allow-fail`` nor ``--lpf-allow-unconstrained`` is used, so an
 unplaced port stops the run. The report check reads the JSON report and the
 log and fails when:
