@@ -87,9 +87,11 @@ nextpnr runs with ``--85k --package CABGA381 --speed 8``, the constraint file,
 The default router did not converge on the whole design, and the static
 placer never legalized the block RAMs. ``flow/floorplan.py`` runs before
 placement and fixes the 128 state banks to EBR sites: the even banks to rows
-22 and 46 and the odd banks to rows 70 and 82, 32 banks a row in the middle
-32 of the 52 sites, in tree order so that each quadrant of a read-data tree
-covers 16 neighbouring sites. The other 22 block RAMs are left to the placer.
+22 and 46 and the odd banks to rows 70 and 82, 32 banks a row spread evenly
+over its 52 sites, in tree order so that each quadrant of a read-data tree
+covers a quarter of a row. Packing the banks into 32 neighbouring sites left
+the router with about 11,000 overused wires after nine passes, where the
+spread rows fell to about 1,200 by pass 29. The other 22 block RAMs are left to the placer.
 After routing, ``flow/placement_dump.py`` lists every placed cell and
 ``flow/placement_png.py`` draws the placement into ``placement.png`` beside
 the report. Neither

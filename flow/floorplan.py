@@ -5,7 +5,6 @@ import re
 BANK_CELL = re.compile(r"u_core_engine\.u_mem\.g_bank\[(\d+)\]\.u_ebr(\..+)?$")
 HALF_ROWS = {0: (22, 46), 1: (70, 82)}
 BANKS_PER_ROW = 32
-FIRST_SITE = 10  # leaves 10 sites at each end for the link buffers
 
 # EBR SITES BY ROW
 sites = {}
@@ -18,7 +17,9 @@ for row in sites:
 
 # STATE BANKS
 # Bank b sits in half b % 2 at position b // 2. Positions run left to right
-# so that each quadrant of the read-data tree covers 16 adjacent sites.
+# so that each quadrant of the read-data tree covers one quarter of a row.
+# The 32 banks of a row are spread over all 52 sites, because packing them
+# into 32 neighbouring sites left the router short of wires around them.
 placed = 0
 for name, cell in ctx.cells:
     match = BANK_CELL.match(name)
@@ -27,7 +28,8 @@ for name, cell in ctx.cells:
     bank = int(match.group(1))
     half, position = bank % 2, bank // 2
     row = HALF_ROWS[half][position // BANKS_PER_ROW]
-    x, bel = sites[row][FIRST_SITE + position % BANKS_PER_ROW]
+    index = position % BANKS_PER_ROW
+    x, bel = sites[row][round(index * (len(sites[row]) - 1) / (BANKS_PER_ROW - 1))]
     cell.setAttr("BEL", bel)
     placed += 1
 
