@@ -1,6 +1,6 @@
 # NMSE of the fixed-point model against the double-precision reference
 
-Commit: <to be filled by the lead>
+Commit: 212fa48 (model, tables and measurement script as committed there)
 
 We measured the NMSE of the bit-exact model and of the double-precision reference against the true channel at every output subcarrier, at 20 dB pilot SNR, for the nine channel classes. The reference uses the set that the fixed-point model selected for each AL and sounding, so the difference is due to the arithmetic alone. The method is described in the model notes (Model and numerics, NMSE method).
 
