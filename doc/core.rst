@@ -130,15 +130,23 @@ Read-port arbiter
 -----------------
 
 The core keeps a phase bit that toggles every cycle. Reader ``p`` issues only
-when the phase is 0. Update lane ``p`` compares its current bank with the
-bank of reader ``p`` in a register, and while the two are equal it issues only
-when the phase is 1. Otherwise it issues in every cycle. The readout is
-therefore never refused, and the update lane drops to half rate for as long
-as its AL and the reader's AL are 128 apart, waiting at most one cycle for a
-grant. Both requesters carry their bank down the fan-out with the request, so
-the per-bank multiplexer in cycle 2 sees at most one hit. A flag
-(``read_collision``) reports two hits on one bank and the testbenches check
-that it never rises.
+when the phase is 0. The bank of update lane ``p`` is compared with the bank
+of reader ``p`` in a register, and while the two are equal and the lane is
+running a block, the reader holds its reads. The update lane is never
+refused and issues in every cycle. Both requesters carry their bank down the
+fan-out with the request, so the per-bank multiplexer in cycle 2 sees at most
+one hit. A flag (``read_collision``) reports two hits on one bank and the
+testbenches check that it never rises.
+
+The lane has priority because it must keep pace with the pilot link, while
+the reader runs up to 8 blocks ahead of the output link. The reader loses at
+most one block of the lane, about 260 cycles, each time the two meet. In an
+earlier version the reader had priority and the lane dropped to half rate on
+a shared bank. At half rate the lane moved through the banks as fast as the
+reader, so the two stayed together for about five blocks per lane. In a full
+sounding at the raw pilot rate the readout trails the input by 128 ALs
+near AL 240, and the block FIFO overflowed there. The top-level case
+``full_two_soundings`` lost the block of AL 252 that way.
 
 The comparison is one cycle old. This is safe because the update lane spends
 at least three cycles between blocks before it reads and the reader does not
@@ -265,9 +273,17 @@ no AL is read until it has committed again.
 
 A block FIFO flush (``bf_flush_pending``) stops the dispatcher from taking
 blocks. Lanes go on reading the pairs of the blocks they hold. ``bf_core_idle``
-is high once the flush has been seen for a cycle, the dispatcher is idle and
-neither lane holds a block, and the taken count and release marks clear while
-it is high, because the flush drops every slot.
+is high once the flush has been seen for a cycle, the dispatcher is idle, no
+push to a lane is pending and neither lane holds a block. The taken count and
+release marks clear while it is high, because the flush drops every slot.
+
+A block that the dispatcher holds counts as started, so the flush also waits
+for a block whose stale sweep waits for the interlock. That can take most of
+a sounding's readout, and the receiver refuses blocks for as long, so every
+block that arrives meanwhile is lost. The push to a lane is registered, and
+``bf_core_idle`` must include it. Without it ``bf_core_idle`` rose for one
+cycle after the hand-off of such a block to an empty lane, and the lane then
+read the pilots of a flushed slot.
 
 A transmit flush is handled by the output sequencer as above. Readout goes on
 with the next AL.
@@ -324,9 +340,11 @@ The cycle checks of ``tb_core_engine`` are:
 
 * no AL is committed twice in one sounding, while a reader reads it, or after
   the readout has taken it;
-* ``bf_core_idle`` is never high while a lane holds a block;
-* the update lane never waits two cycles in a row for a read, and no bank
-  port sees two reads in one cycle;
+* ``bf_core_idle`` is never high while a lane holds a block or a block that
+  the dispatcher took is neither committed nor discarded;
+* no pilot pair is read from a slot after its release or a flush;
+* the update lane never waits for a read, a reader is refused for fewer than
+  160 readout cycles in a row, and no bank port sees two reads in one cycle;
 * descriptors come in AL order per lane, slots are free when used and commits
   name a written slot;
 * ``st_start`` never meets ``st_valid``, tones come in order and the
@@ -356,9 +374,14 @@ sounding 117                    56 blocks back to back in all quadrants and a fu
 soundings 115, 116              core reset during an update, no-estimate restart
 sounding 119                    second core reset with every generation bit at 1
 soundings 120, 121              a reader takes AL 130 while lane 0 updates AL 2
+soundings 122, 123              block FIFO flush while AL 200 waits in the dispatcher behind
+                                the readout, AL 200 committed before the acknowledge,
+                                the queued blocks dropped
 ==============================  ================================================================
 
-Sounding 117 measures 259 cycles per block and lane for the update, against
+The longest wait of a reader behind its update lane is 129 readout cycles
+(258 cycles), and the testbench fails if no reader ever waits.
+Sounding 117 measures 260 cycles per block and lane for the update, against
 the 277 that the pilot link allows at its raw rate, and at most 514 cycles
 per AL for a reader, against the 521 of the specification.
 
@@ -417,7 +440,14 @@ The last run, on the RTL as it stands, reports this path:
 
 Runs 3 and 4 show that the figure moves by about 20 MHz with the placement,
 so the margin over 133 MHz is smaller than the last figure suggests. Only one
-seed was run for each change.
+seed was run for each change. The lane priority in the read-port arbiter came
+after run 5 and has not been timed after routing. It adds an AND of two
+registers to the reader's issue enable. With the block RAMs instantiated as
+``DP16KD``, placement estimated 100.1 MHz for the engine with the lane
+priority and 121.0 MHz without it. Without it the engine routed at
+136.4 MHz, limited by the EBR output into the group multiplexer (4.10 ns
+clock to output). The routed figure with the lane priority is still to be
+taken, so the change may cost timing margin.
 
 The timing-critical structures are these.
 
@@ -441,14 +471,18 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Each check was seen to fail on a copy of the RTL with one planted fault. The
-runs were made by hand in ``build/core/mut``.
+runs were made by hand. The rows for the reader ignoring the arbiter and for
+``bf_core_idle`` were run after the update lane took priority in the arbiter.
+The other rows were run before that change and were not repeated.
 
 ============================================  ================  =============================================
 Fault                                         Testbench         Result
 ============================================  ================  =============================================
 interlock always free                         engine            fails, commit during the readout of the AL
 no rounding of ``rho * h``                    datapath          fails, ``h'`` off by one
-update lane ignores the arbiter               engine            fails, two reads on one bank port
+reader ignores the arbiter                    engine            fails, two reads on one bank port
+``bf_core_idle`` without the pending push     engine            fails, ``bf_core_idle`` high with a started
+                                                                block, wrong ``h'`` of AL 200 in sounding 123
 generation bits kept at core reset            engine            fails, AL handed out before it was resolved
 root tree select taken at request time        datapath          fails, wrong states across quadrants
 open without waiting for the lanes            engine            fails, a block of the old sounding is updated

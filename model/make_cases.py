@@ -273,6 +273,12 @@ class Case:
         if waits > -WINDOW_MARGIN_US and not stall:
             raise Ambiguous("%s: block %04x/%d may wait for the readout" % (self.name, number, al))
 
+    def wait_output(self, number, al):
+        """Wait until the estimated end of an output block on the link."""
+        index = max(i for i, block in enumerate(self.model.outputs)
+                    if (block.number, block.al) == (number, al))
+        self.wait_us(math.ceil(self.link_end[index] - self.now))
+
     def sounding(self, number, als, first_al=None, gap_us=0):
         als = list(als)
         first_al = als[0] if first_al is None else first_al
@@ -513,18 +519,28 @@ def case_rx_reset_mid_update(case):
     start(case, window=50)
     case.sounding(0x0400, range(8))
     case.wait_us(60)
-    start(case, window=600)
+    start(case, window=1000)
 
     # AL 200 opens the next sounding, and its stale sweep of ALs 0 to 199
     # waits for the readout, so the block FIFO fills behind it.
-    case.block(0x0401, 200, first=True, fate="uncertain", stall=True)
+    case.block(0x0401, 200, first=True, stall=True)
     for al in range(201, 208):
         case.block(0x0401, al, fate="lost")
     case.reset("rx", 2000)
-    case.block(0x0401, 208, fate="uncertain", stall=True)
-    case.wait_us(SETTLE_US)
+
+    # The dispatcher has taken AL 200, so the flush waits until it is
+    # committed, and the receiver refuses blocks until then. The flush is
+    # certainly over once the first sounding has left the output link.
+    case.block(0x0401, 208, fate="lost")
+    case.wait_output(0x0400, 255)
+
+    # The testbench cuts the idle group in flight short so that block 208
+    # starts in the first cycle after the reset. When the reset ends on the
+    # last bit of a group, the cut stays armed until the next group is queued,
+    # so idle groups go first and the link realigns on them.
+    case.idle(40)
     for al in range(209, 214):
-        case.block(0x0401, al, stall=True)
+        case.block(0x0401, al)
     case.spi_read("STATUS", STATUS_LINK_UP, STATUS_LINK_UP)
 
 

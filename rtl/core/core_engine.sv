@@ -200,6 +200,7 @@ module core_engine
   logic [2:0]  lane_fetch_slot [2];
   logic        lane_busy [2];
   logic        lane_allowed [2];
+  logic        lane_running [2];
   logic        lane_commit [2];
   logic [7:0]  lane_commit_al [2];
   logic [2:0]  lane_commit_set [2];
@@ -209,6 +210,7 @@ module core_engine
   logic        reader_reading [2];
   logic [7:0]  reader_al [2];
   logic        reader_finished [2];
+  logic        reader_phase [2];
 
   logic [1:0]  up_en, ro_en, wr_en, ro_valid_mem;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -474,7 +476,10 @@ module core_engine
     end
   end
 
-  assign bf_core_idle = flush_seen && dispatch == D_IDLE && !lane_busy[0] && !lane_busy[1];
+  // The push from D_HAND reaches the lane queue a cycle later, so it counts
+  // as a busy lane until then.
+  assign bf_core_idle = flush_seen && dispatch == D_IDLE && !lane_push[0] && !lane_push[1] &&
+                        !lane_busy[0] && !lane_busy[1];
 
   // PER-AL TABLE
   // Stale declarations reach the table one cycle after the dispatcher makes
@@ -538,10 +543,11 @@ module core_engine
   end
 
   // READ-PORT ARBITERS
-  // Readout reads only when phase is 0. While the update lane and the reader
-  // of a half sit on one bank, the update lane reads only when phase is 1.
-  // The bank comparison is registered, and neither requester reads in the
-  // cycle after its AL changes.
+  // Readout reads only when phase is 0. While the update lane of a half runs
+  // on its reader's bank, the reader waits, because a lane at half rate keeps
+  // pace with the reader for several blocks and the block FIFO overflows. The
+  // output buffer covers the reader's wait. The bank comparison is
+  // registered, and neither requester reads in the cycle after its AL changes.
   logic conflict_q_0;
   logic conflict_q_1;
 
@@ -555,8 +561,10 @@ module core_engine
     end
   end
 
-  assign lane_allowed[0] = !conflict_q_0 || phase;
-  assign lane_allowed[1] = !conflict_q_1 || phase;
+  assign lane_allowed[0] = 1'b1;
+  assign lane_allowed[1] = 1'b1;
+  assign reader_phase[0] = !phase && !(conflict_q_0 && lane_running[0]);
+  assign reader_phase[1] = !phase && !(conflict_q_1 && lane_running[1]);
 
   // READOUT SEQUENCER
   logic       look_gen;
@@ -702,6 +710,7 @@ module core_engine
     .fetch_done_slot  (lane_fetch_slot[0]),
     .busy             (lane_busy[0]),
     .issue_allowed    (lane_allowed[0]),
+    .running          (lane_running[0]),
     .rd_en            (up_en[0]),
     .rd_bank          (up_bank[5:0]),
     .rd_row           (up_row[8:0]),
@@ -745,6 +754,7 @@ module core_engine
     .fetch_done_slot  (lane_fetch_slot[1]),
     .busy             (lane_busy[1]),
     .issue_allowed    (lane_allowed[1]),
+    .running          (lane_running[1]),
     .rd_en            (up_en[1]),
     .rd_bank          (up_bank[11:6]),
     .rd_row           (up_row[17:9]),
@@ -788,7 +798,7 @@ module core_engine
     .rd_desc_set    (rd_desc_set_0),
     .rd_desc_calset (rd_desc_calset_0),
     .rd_desc_slot   (rd_desc_slot_0),
-    .issue_phase    (!phase),
+    .issue_phase    (reader_phase[0]),
     .reading        (reader_reading[0]),
     .reading_al     (reader_al[0]),
     .rd_en          (ro_en[0]),
@@ -823,7 +833,7 @@ module core_engine
     .rd_desc_set    (rd_desc_set_1),
     .rd_desc_calset (rd_desc_calset_1),
     .rd_desc_slot   (rd_desc_slot_1),
-    .issue_phase    (!phase),
+    .issue_phase    (reader_phase[1]),
     .reading        (reader_reading[1]),
     .reading_al     (reader_al[1]),
     .rd_en          (ro_en[1]),

@@ -31,6 +31,7 @@ module core_update_lane
 
   // STATE MEMORY
   input  logic        issue_allowed,
+  output logic        running,
   output logic        rd_en,
   output logic [5:0]  rd_bank,
   output logic [8:0]  rd_row,
@@ -197,8 +198,6 @@ module core_update_lane
   logic [17:0]  rho_set [2];
   logic [17:0]  g_set   [2];
   logic         state_valid_latched;
-
-  logic running;
 
   assign running   = issue_state == ISSUE_RUN;
   assign tone_take = running && pilot_count != '0 &&

@@ -132,6 +132,7 @@ module tb_core_engine;
   logic [31:0] slot_hdr [8];
   int          slot_num [8];
   int          slot_al [8];
+  bit          slot_live [8];    // stored and neither released nor flushed
   int          fifo_head;
   int          fifo_count;
   logic [63:0] rd_d1;
@@ -149,10 +150,16 @@ module tb_core_engine;
     if (bf_release) begin
       if (fifo_count == 0 || !bf_ready)
         fail("release of an empty block FIFO or while transfers are refused");
+      slot_live[fifo_head] = 1'b0;
       fifo_head  = (fifo_head + 1) % 8;
       fifo_count = fifo_count - 1;
     end
   end
+
+  always @(posedge clk)
+    if (bf_rd_en && !slot_live[bf_rd_slot])
+      fail($sformatf("pilot read from block FIFO slot %0d after its release or a flush",
+                     bf_rd_slot));
 
   task automatic push_block(input int num, input int al, input bit first);
     int slot;
@@ -162,6 +169,7 @@ module tb_core_engine;
     slot_hdr[slot] = {16'(num), 8'(al), 7'd0, first};
     slot_num[slot] = num;
     slot_al[slot]  = al;
+    slot_live[slot] = 1'b1;
     fifo_count = fifo_count + 1;
   endtask
 
@@ -179,6 +187,8 @@ module tb_core_engine;
     @(negedge clk);
     fifo_count = 0;
     fifo_head  = 0;
+    for (int s = 0; s < 8; s++)
+      slot_live[s] = 1'b0;
     bf_flush_pending = 1'b0;
     bf_ready = 1'b1;
     $display("block FIFO flush acknowledged after %0d cycles", cycles);
@@ -189,6 +199,25 @@ module tb_core_engine;
     if (bf_flush_pending && bf_core_idle &&
         (u_dut.u_lane_0.busy || u_dut.u_lane_1.busy))
       fail("bf_core_idle high while an update lane holds a block");
+
+  // Every block that the dispatcher took must be committed or discarded
+  // before bf_core_idle rises.
+  int started;
+  int discards_seen;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      started = 0;
+      discards_seen = 0;
+    end else begin
+      started -= int'(u_dut.u_lane_0.commit) + int'(u_dut.u_lane_1.commit);
+      started -= int'(cnt_old + cnt_duplicate) - discards_seen;
+      discards_seen = int'(cnt_old + cnt_duplicate);
+      if (bf_flush_pending && bf_core_idle && started != 0)
+        fail($sformatf("bf_core_idle high with %0d started blocks unfinished", started));
+      started += int'(u_dut.take);
+    end
+  end
 
   // REFERENCE STATE
   int  ref_state [256][256][2];
@@ -568,12 +597,33 @@ module tb_core_engine;
   end
 
   // ARBITER RATES
-  // The update lane never waits two cycles in a row for a read grant, and
-  // no bank port ever sees two reads in one cycle.
-  int wait_run [2];
+  // The update lane never waits for a read grant, a reader gives way for at
+  // most one block of its lane, and no bank port ever sees two reads in one
+  // cycle.
   int deadline_pulses;
+  int reader_wait [2];        // readout cycles refused in a row
+  int reader_wait_max;
 
   always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic ready_to_read;
+      logic refused;
+      ready_to_read = (p == 0)
+          ? (u_dut.u_reader_0.reading && !u_dut.u_reader_0.settle &&
+             u_dut.u_reader_0.reserved != 4'(core_pkg::STATE_FIFO_DEPTH))
+          : (u_dut.u_reader_1.reading && !u_dut.u_reader_1.settle &&
+             u_dut.u_reader_1.reserved != 4'(core_pkg::STATE_FIFO_DEPTH));
+      refused = ready_to_read && !u_dut.phase && !u_dut.reader_phase[p];
+      if (refused) begin
+        reader_wait[p]++;
+        if (reader_wait[p] > reader_wait_max)
+          reader_wait_max = reader_wait[p];
+        if (reader_wait[p] == 160)
+          fail($sformatf("reader %0d refused for 160 readout cycles in a row", p));
+      end else if (ready_to_read && !u_dut.phase) begin
+        reader_wait[p] = 0;
+      end
+    end
     for (int p = 0; p < 2; p++) begin
       logic want;
       logic allowed;
@@ -582,13 +632,8 @@ module tb_core_engine;
                          : (u_dut.u_lane_1.running && u_dut.u_lane_1.pilot_count != 0 &&
                             u_dut.u_lane_1.state_valid_latched);
       allowed = (p == 0) ? u_dut.lane_allowed[0] : u_dut.lane_allowed[1];
-      if (want && !allowed) begin
-        wait_run[p]++;
-        if (wait_run[p] >= 2)
-          fail($sformatf("update lane %0d waited two cycles in a row for a read", p));
-      end else begin
-        wait_run[p] = 0;
-      end
+      if (want && !allowed)
+        fail($sformatf("update lane %0d waited for a read", p));
     end
     if (u_dut.read_collision != 2'b00)
       fail("two reads on one bank port in one cycle");
@@ -602,6 +647,8 @@ module tb_core_engine;
     repeat (3) @(negedge clk);
     fifo_count = 0;
     fifo_head = 0;
+    for (int s = 0; s < 8; s++)
+      slot_live[s] = 1'b0;
     for (int p = 0; p < 2; p++) begin
       st_expect[p] = 0;
       sel_delay[p].delete();
@@ -640,8 +687,9 @@ module tb_core_engine;
     rate_max_gap = 0;
     rate_last_take = 0;
     deadline_pulses = 0;
-    wait_run[0] = 0;
-    wait_run[1] = 0;
+    reader_wait[0] = 0;
+    reader_wait[1] = 0;
+    reader_wait_max = 0;
     states_checked = 0;
     conflict_cycles = 0;
     rst = 1'b1;
@@ -676,6 +724,7 @@ module tb_core_engine;
       slot_hdr[s] = '0;
       slot_num[s] = 0;
       slot_al[s] = 0;
+      slot_live[s] = 1'b0;
       tx_written[s] = 1'b0;
     end
     for (int p = 0; p < 2; p++) begin
@@ -944,9 +993,47 @@ module tb_core_engine;
     dsp_fast = 1'b0;
     expect_commits(121, 1);
 
+    // rx_reset_stall: the receive domain resets while AL 200, the first
+    // block of 123, waits in the dispatcher for the readout of 122. The
+    // flush must wait until AL 200 is committed, and the blocks behind it
+    // are dropped.
+    $display("soundings 122 and 123: block FIFO flush during an interlock stall");
+    cfg_window_us = 16'd20;
+    dsp_stall[0] = 1'b1;
+    push_block(122, 0, 1);
+    push_block(122, 1, 0);
+    while (!u_dut.in_al[8] || ro_num != 16'd122) @(posedge clk);
+    cfg_window_us = 16'd1000;
+    for (int al = 200; al < 208; al++)
+      push_block(123, al, al == 200);
+    wait_cycles(200);
+    if (!u_dut.split || u_dut.in_al != 9'd0)
+      fail("the stale sweep of 123 does not wait for the readout of 122");
+    fork
+      rx_flush();
+    join_none
+    wait_cycles(3000);
+    if (!bf_flush_pending)
+      fail("block FIFO flush acknowledged while AL 200 waits for the interlock");
+    dsp_stall[0] = 1'b0;
+    wait_cycles(1);
+    while (bf_flush_pending) @(posedge clk);
+    expect_committed(123, 200, 1);
+    push_block(123, 209, 0);
+    push_block(123, 210, 0);
+    wait_readout(122);
+    wait_readout(123);
+    expect_commits(123, 3);
+    expect_committed(123, 201, 0);
+    expect_committed(123, 209, 1);
+    expect_committed(123, 210, 1);
+
     wait_cycles(2000);
     $display("states checked %0d, conflict cycles %0d, stale %0d, lost %0d, deadline %0d",
              states_checked, conflict_cycles, cnt_stale, cnt_lost, cnt_deadline);
+    $display("longest reader wait behind its update lane: %0d readout cycles", reader_wait_max);
+    if (reader_wait_max == 0)
+      fail("no reader ever gave way to its update lane");
     if (states_checked < 20 * 256)
       fail("too few states checked");
     if (errors == 0)
