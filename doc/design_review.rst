@@ -32,7 +32,7 @@ Findings
        outputs. The transmit budget carries the skew between the two edge
        clocks.
      - Pin check with a bad-pin case, routed image
-     - open
+     - pin check passes and rejects its bad copies; routed image open
    * - R2
      - The pilot clock stops for 2 us at 100 us into a sounding. Closing the
        sounding at the loss of lock made 184 ALs stale where only the 8 on the
@@ -41,7 +41,7 @@ Findings
      - A loss of lock does not close the sounding. Later intact blocks
        commit, and only cut or skipped ALs go stale.
      - Top-level test ``clock_stop`` (stale set and relock time)
-     - open
+     - closed, ``clock_stop`` passes with relock 1.2 us after the clock returns
    * - R3
      - A repeated block of sounding n arrives after sounding n+1 started.
        Opening a sounding on any different number produced false soundings
@@ -52,7 +52,7 @@ Findings
        counted. After any reset the first good block opens a sounding.
      - Top-level tests ``duplicate``, ``older``,
        ``first_after_reset_equal_number``
-     - open
+     - closed, all three tests pass
    * - R4
      - A core reset alone with the block FIFO wrapped cleared one pointer
        only, and the core replayed eight consumed blocks.
@@ -60,7 +60,7 @@ Findings
      - A reset on either side raises a flush handshake. Both sides refuse
        transfers until it completes and both pointers restart together.
      - Top-level tests of each one-sided reset with a wrapped FIFO
-     - open
+     - closed, the three one-sided reset tests and the link unit tests pass
    * - R5
      - A core reset in the middle of an update left an AL with a mix of two
        soundings, and its stale readout sent windows across the mix.
@@ -68,7 +68,7 @@ Findings
      - An AL with its valid bit clear is never read. Its block carries zero
        words with the stale and no-estimate flags.
      - Top-level test ``core_reset_mid_update``
-     - open
+     - passes, though the case cannot prove the reset lands inside an update
    * - R6
      - Stale resolutions of sounding n+1 landed on records still pending for
        n during a held-back readout, so readout hung or sent 156 blocks.
@@ -77,7 +77,7 @@ Findings
        third sounding opens only once the ingest sounding is fully resolved.
      - Per-AL protocol model, top-level test of overlapping soundings with a
        link loss
-     - open
+     - closed, model and ``overlap_link_loss`` pass
    * - R7
      - 1 + 512 + 1 output words pad to 515, not 520.
      - Minor
@@ -91,14 +91,14 @@ Findings
      - The next AL's window is fetched while the current AL drains. Each
        lane stays at or under 521 cycles per AL.
      - Full-length simulation
-     - open
+     - 514 cycles per AL in simulation, up to about 770 for the AL at which the readout meets its update lane
    * - R9
      - Active and pending calibration sets per lane needed 8 EBR.
      - Minor
      - Both sets shared by both lanes in 4 EBR of 1K x 18, active set on
        port A for lane 0 and port B for lane 1.
      - Calibration store unit test
-     - open
+     - closed, calibration store unit test passes
    * - R10
      - Writes to the pending set after a commit request overwrote it before
        the swap, so a mixed set went active.
@@ -106,13 +106,13 @@ Findings
      - Pending-set writes are refused, counted and flagged from the commit
        request until the swap.
      - Top-level test ``calibration_commit``
-     - open
+     - closed, ``calibration_commit`` passes
    * - R11
      - A gray count modulo 12 changes three bits at the wrap.
      - Minor
      - The block FIFO counts blocks in 8 slots with a 4-bit gray pointer.
      - Receive unit test with a wrapped FIFO
-     - open
+     - closed, receive unit test passes
    * - R12
      - The lower memory half has no multiplier row beside it.
      - Minor
@@ -120,14 +120,14 @@ Findings
        1, and the interpolator adder trees are registered for an 80-column
        span.
      - Routed image
-     - open
+     - open, floorplan places the interpolator multipliers in rows 10 and 58, not yet routed
    * - R13
      - Reset requests, flush handshakes and the relock controller outputs
        were missing from the crossing list.
      - Minor
      - Added to the clock and reset plan with their delay bounds.
      - Clock and reset plan
-     - open
+     - crossings listed; routed bounds open
    * - S1
      - The host resets rx alone while update lane 0 is half way through a
        block. The flush discards the rest, and the AL keeps a valid mix of
@@ -137,7 +137,7 @@ Findings
        has finished the block it started. The receive side writes nothing
        during the flush, so the block stays intact.
      - Per-AL protocol model, top-level test ``rx_reset_mid_update``
-     - open
+     - closed, ``rx_reset_mid_update`` passes after a hand-off fix
    * - S2
      - The front end restarts and numbers its soundings from 0 while the
        buffer is at 30,000. Every block is older and discarded for 30 s.
@@ -145,7 +145,7 @@ Findings
      - A good block with the first-block flag opens a new sounding whenever
        its number differs from the ingest sounding.
      - Top-level test ``front_end_restart``
-     - open
+     - closed, ``front_end_restart`` passes
    * - S3
      - The link is reported down while a good block of the waiting AL is
        still in an update lane. The AL is declared stale and read while its
@@ -155,4 +155,20 @@ Findings
        dispatcher or an update lane. A block for an AL already resolved in
        its sounding is discarded.
      - Per-AL protocol model, top-level test ``link_down_in_flight``
-     - open
+     - closed, ``link_down_in_flight`` passes
+
+Changes since the review
+------------------------
+
+Two changes to the plan came from the top-level testbench, and neither has
+yet had a review of its own.
+
+* The bank read port now gives the update lane priority, and the readout
+  lane waits out the block when the two meet (specification, State memory).
+  With the readout lane first, a full sounding at the raw rate filled the
+  block FIFO and lost a block. The pipeline model still checks the old
+  rule, so it must be redone for this one before the change counts as
+  checked.
+* The receiver needs the pilot clock for 4 IDLE groups after a block before
+  a stop (specification, Link format), because its pipeline stops with the
+  clock.
