@@ -133,7 +133,7 @@ $(OUT)/pnr/seed%/hash: FORCE | $(SYNTH_JSON)
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	PLACEMENT_CSV=$(@D)/placement.csv timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(SYNTH_JSON) \
 	  --placer heap --pre-place flow/floorplan.py --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
-	  --post-route flow/placement_dump.py --log $(@D)/nextpnr.log -q
+	  --pre-route flow/placement_dump.py --log $(@D)/nextpnr.log -q
 	$(PYTHON) flow/placement_png.py $(@D)/placement.csv $(@D)/placement.png
 	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log $(@D)/report.json > $@.new
 	mv $@.new $@

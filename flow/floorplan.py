@@ -5,15 +5,20 @@ import re
 BANK_CELL = re.compile(r"u_core_engine\.u_mem\.g_bank\[(\d+)\]\.u_ebr(\..+)?$")
 HALF_ROWS = {0: (22, 46), 1: (70, 82)}
 BANKS_PER_ROW = 32
+INTERPOLATOR_ROWS = {"g_lane[0].u_readout_dsp.": 10, "g_lane[1].u_readout_dsp.": 58}
 
-# EBR SITES BY ROW
+# EBR AND MULTIPLIER SITES BY ROW
 sites = {}
+multiplier_sites = {}
 for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "DP16KD":
+    kind = ctx.getBelType(bel)
+    if kind in ("DP16KD", "MULT18X18D"):
         location = ctx.getBelLocation(bel)
-        sites.setdefault(location.y, []).append((location.x, bel))
-for row in sites:
-    sites[row].sort()
+        table = sites if kind == "DP16KD" else multiplier_sites
+        table.setdefault(location.y, []).append((location.x, bel))
+for table in (sites, multiplier_sites):
+    for row in table:
+        table[row].sort()
 
 # STATE BANKS
 # Bank b sits in half b % 2 at position b // 2. Positions run left to right
@@ -35,4 +40,23 @@ for name, cell in ctx.cells:
 
 if placed != 128:
     raise RuntimeError("floorplan placed %d state banks, expected 128" % placed)
-print("floorplan: 128 state banks placed in EBR rows 22, 46, 70 and 82")
+
+# INTERPOLATOR MULTIPLIERS
+# Each lane's 36 multipliers take the middle of the DSP row beside its own
+# memory half, in name order so that neighbouring taps sit side by side.
+# Left to the placer, both lanes crowded DSP row 34, which became the most
+# congested part of the die.
+for prefix, row in INTERPOLATOR_ROWS.items():
+    names = []
+    for name, cell in ctx.cells:
+        if name.startswith(prefix) and cell.type == "MULT18X18D":
+            names.append(name)
+    names.sort()
+    if not 0 < len(names) <= len(multiplier_sites[row]):
+        raise RuntimeError("floorplan found %d multipliers under %s" % (len(names), prefix))
+    first = (len(multiplier_sites[row]) - len(names)) // 2
+    for index, name in enumerate(names):
+        ctx.cells[name].setAttr("BEL", multiplier_sites[row][first + index][1])
+
+print("floorplan: 128 state banks in EBR rows 22, 46, 70 and 82, "
+      "interpolator multipliers in DSP rows 10 and 58")

@@ -450,11 +450,11 @@ def test_smoke_case_is_consistent():
         assert link.block_crc_ok(words)
 
 
-def test_reset_case_alternatives_share_header():
+def test_reset_case_outcome_is_certain():
     import make_cases
     stimulus, expected = make_cases.build("rx_reset_mid_update")
     entries = parse_expected(expected)
-    assert [len(alternatives) for _, alternatives in entries].count(2) == 2
+    assert all(len(alternatives) == 1 for _, alternatives in entries)
     order = []
     for flags, alternatives in entries:
         assert flags == []
@@ -465,6 +465,16 @@ def test_reset_case_alternatives_share_header():
     assert order == ([(0x0400, al) for al in range(256)]
                      + [(0x0401, al) for al in range(214)])
     assert stimulus.splitlines()[-1] == "expect_drain 470"
+
+
+def test_reset_case_alternatives_share_header():
+    import make_cases
+    stimulus, expected = make_cases.build("core_reset_mid_update")
+    entries = parse_expected(expected)
+    assert [len(alternatives) for _, alternatives in entries].count(2) == 9
+    for _, alternatives in entries:
+        assert all(len(w) == 515 and link.block_crc_ok(w) for w in alternatives)
+        assert len({w[0] >> 8 for w in alternatives}) == 1
 
 
 def test_case_writer_refuses_window_edge():
