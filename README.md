@@ -3,66 +3,96 @@
 The channel buffer sits between the front-end FPGA and the precoder FPGA of a
 32-antenna TDD radio unit. It receives least-squares pilot estimates for 8
 uplink layers on 256 pilot tones of each antenna, keeps a time-filtered
-channel state per tone, interpolates it to every second subcarrier,
-applies the antenna's reciprocity calibration and sends the result to the
-precoder. The target is an LFE5U-85F-8BG381 (Lattice ECP5, speed grade 8,
-CABGA381) with a 100 MHz core clock, on a board whose pinout is frozen.
+channel state per tone in a 128-bank memory, interpolates it to every second
+subcarrier with an 8-tap Wiener interpolator, applies the antenna's
+reciprocity calibration and sends the result to the precoder. The target is
+an LFE5U-85F-8BG381 (Lattice ECP5, speed grade 8, CABGA381) with a 100 MHz
+core clock, on a board whose pinout is frozen.
+
+The design is described in the specification (`doc/specification.rst`), the
+unit interfaces (`doc/units.rst`) and the interface document
+(`doc/interface.rst`). The pin and bank plan, the clock and reset plan, the
+design review, the protocol models, the verification plan and the build flow
+each have a note of their own under `doc/`.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, unit interfaces, host interface, pin and bank plan, clock and reset plan, build flow |
-| `rtl/` | SystemVerilog RTL, one folder per unit, each with its `files.f` |
+| `doc/` | specification, unit interfaces, host interface, pin and bank plan, clock and reset plan, design review, unit notes, verification plan, build flow |
+| `rtl/` | SystemVerilog RTL, one folder per unit, each with its `files.f`; `rtl/gen` holds generated tables |
 | `constraints/` | the LPF with pins, I/O standards and clock constraints |
-| `flow/` | Yosys script, pin check, report checks |
+| `flow/` | Yosys script, floorplan, pin check, report checks, planted-fault check |
 | `model/` | bit-exact Python model, table generator, test case writer, NMSE measurement |
 | `murphi/` | protocol models |
-| `sim/models/` | simulation models of the ECP5 primitives |
+| `sim/models/` | our simulation models of the ECP5 primitives |
 | `tb/` | unit testbenches and the top-level testbench |
-| `tests/cases/` | test inputs that the project writes itself |
+| `tests/` | model and flow tests; `tests/cases/` holds the test inputs that the project writes itself |
 | `runs/` | tool figures and records of the runs that decided something |
 
 ## Running
 
 The flow needs Yosys with `read_slang`, nextpnr-ecp5 and ecppack with the
-Project Trellis database, Verilator, Icarus Verilog and Python 3 with numpy
-and pytest. Everything runs from the repository root and writes under
-`build/`.
+Project Trellis database, Verilator, Icarus Verilog, Rumur for the protocol
+models, and Python 3 with numpy and pytest. Everything runs from the
+repository root and writes under `build/`.
 
 ```
-make test       # what CI runs: lint, model and flow tests, pin check, short testbench, synthesis, pack check
+make test       # what CI runs (the test command)
+make model      # Murphi protocol models, about 6 minutes, outside CI
+make nmse       # full NMSE measurement, about 25 minutes
+make pnr        # place and route on the committed seed
 make release    # full-length simulations, four place-and-route seeds, bitstream
 ```
 
-`.ci/run` installs the Python packages and runs `make test`. The build flow
-document lists every target, and `make pnr SEED=N` places and routes one seed.
+`make test` runs lint, the model and flow tests, the pin check, the
+committed-case check, the quick NMSE check, every unit testbench, the
+top-level cases, the four-state run, the planted faults, synthesis and the
+pack check, four at a time, and ends with a line `test: N passed, N failed`.
+`.ci/run` installs what it uses and calls `make test`.
 
 ## Status
 
-The RTL of every unit is in. The whole design lints (Verilator, Yosys
-`read_slang`, Icarus), synthesizes in about 5 minutes on one core and packs
-for the device. The table gives the latest figures of `chbuf_top`.
+`make test` ran at commit `0115b83` in 17 minutes: 11 of its 12 stages
+passed, and the model tests, which failed on a test that still expected the
+old reset case, pass at `a94b74c` (287 tests). The netlist behind the place
+and route figures has the RTL content of `0115b83`.
 
-| Resource | Used | Device | Budget |
-|---|---|---|---|
-| LUT (nextpnr count after packing) | 33,380 | 83,640 | 43,500 |
-| Flip-flops | 31,043 | 83,640 | |
-| EBR | 150 | 208 | 154 |
-| MULT18X18D | 92 | 156 | 92 |
-| I/O | 34 ports on 58 balls | 205 balls | under 70 balls |
-
-The pin check passes and rejects each of its bad constraint files. The run
-record "First build of the whole design" gives the synthesis settings and the
-first place and route attempt.
+| Item | State | Figure and source |
+|---|---|---|
+| Specification, interface document, review table | written | `doc/` |
+| Bit-exact model, channel generator, reference | written | 287 model and specification tests |
+| Fixed-point NMSE within 0.3 dB of the reference | met | every class within 0.001 dB, run record "NMSE of the fixed-point model" (`runs/nmse`) |
+| Protocol models | pass | 5 per-AL and 2 pipeline configurations, 10 variants that must fail do, `make model` |
+| Whole design in RTL at full size | done | every unit, 128 banks, 2 lanes, 10-lane links |
+| Top-level testbench, word for word | 19 of 19 runs pass | `make sim`, including one complete sounding (65,536 pilots in, 131,072 outputs out) and two complete soundings 1 ms apart |
+| Latency, last output after last pilot | 417 us worst (limit 1 ms) | `full_two_soundings` |
+| Line coverage | 97.2 % (target 90 %) | `tb/top/run --coverage --ci`, before the last core fixes |
+| Four-state run after reset | passes | `make sim-x` |
+| Smoke test on the synthesized netlist | passes | `tb/top/run_netlist`, outside CI, before the last core fixes |
+| Planted faults | 5 caught, none missed | `make faults` |
+| Utilization after synthesis | 31,825 LUT (budget 43,500), 150 EBR (154), 92 MULT18 (96) | `make synth` |
+| Pins | 34 ports on 58 balls, checked against the Trellis database | `make pins` |
+| Place and route of the whole design | placed; routing down to 23 overused wires | run record "First place and route of the whole design" (`runs/pnr_first_route`) |
+| Timing closure | not met | see known issues |
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Place and route | not routed | the default router did not converge in 45 minutes, and router2 still had 9,388 overused wires after 33 minutes, gaining about 5% a pass |
-| Timing closure | not met | the first unconstrained placement estimates `core_clk` at 44 MHz and `rx_clk` at 62 MHz, and there is no floorplan yet |
-| Top-level testbench | 4 of the 18 cases of `make sim` fail | `full_two_soundings`, `link_down_in_flight`, `overlap_link_loss` and `rx_reset_mid_update`, cause not yet analysed |
-| Output buffer overrun | not reported | `tx_link` flags a lost output word on `ob_overrun`, but no register or alarm carries it |
-| Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none |
-| Routed bound of each crossing | partial | the report check bounds the longest path between each pair of clocks, not each crossing on its own |
+| Routing of the whole design | open | router2 reached 23 overused wires on the floorplanned placement and was still routing when these figures were taken. No run has finished routing, so no bitstream exists. |
+| Timing closure at 100 MHz core | not met | the placement estimates put `core_clk` at 75 to 88 MHz and the link clocks at 67 to 122 MHz. No routed figure exists, so hold and the routed crossing bounds have not been seen. |
+| Bank read-port arbiter | not reviewed | the update lane now has priority over the readout lane. The change fixed a lost block at the raw rate, but the pipeline model still checks the old rule and no independent review has seen it. |
+| Readout AL at a meeting | over the per-AL bound | the AL during which a readout lane meets its update lane can take about 770 cycles against the 521 that the specification allows. The output buffer absorbs it and the latency stays at 417 us, but no test checks the bound. |
+| Pilot driver in the testbench | workaround | an idle group can be cut long after an rx reset ends, which realigns the link. The rx-reset case sends 40 idle groups before its next block to avoid it. |
+| Out-of-context timing of the core | broken script | `tb/unit/core/timing` does not read the block RAM wrapper and its black box. |
+| Core engine LUT count | over its estimate | about 16,400 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
+| Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
+| Time-gain table | weak for slow channels | the Kalman gains designed for an AR(1) channel lag a Jakes channel. At 10 Hz the best single-pole gain would give about 2 dB lower NMSE. The host can load other gains, and the defaults are what the model and the cases use. |
+| Selection at wide delay spread | weak | at 300 ns and above the second difference is dominated by channel curvature, so those channels always select the 15 dB sets. Forcing the 30 dB set gained up to 0.7 dB in one class. |
+| Output buffer overrun flag | not reported | `tx_link` raises `ob_overrun` when a writer breaks the pair rule, but no register or alarm carries it. |
+| Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none. |
+| Routed bound of each crossing | partial | the report check bounds the longest path between each pair of clocks, not each crossing on its own. |
+| Planted faults | 5 caught, 3 equivalent, 2 dropped | the table in `tests/faults`. One row was dropped because its line was rewritten into another module, which the harness cannot follow. No row uses the top-level testbench yet. |
+| Unit ports not carried to registers | open | `sel_p`, `sel_e1` and `sel_e2` of the statistics units and the core's readout number have no register yet. |
+| Late duplicate of a first block | accepted | a repeated first block of an older sounding reopens that sounding, the price of following a front end that restarts its numbering. |
