@@ -32,7 +32,7 @@ Findings
        outputs. The transmit budget carries the skew between the two edge
        clocks.
      - Pin check with a bad-pin case, routed image
-     - pin check passes and rejects its bad copies; routed image open
+     - closed, pin check passes and rejects its bad copies, and the whole design routed on these pins
    * - R2
      - The pilot clock stops for 2 us at 100 us into a sounding. Closing the
        sounding at the loss of lock made 184 ALs stale where only the 8 on the
@@ -120,14 +120,14 @@ Findings
        1, and the interpolator adder trees are registered for an 80-column
        span.
      - Routed image
-     - open, floorplan places the interpolator multipliers in rows 10 and 58, not yet routed
+     - closed for routing, the floorplan places the interpolator multipliers in rows 10 and 58 and the design routed, timing open
    * - R13
      - Reset requests, flush handshakes and the relock controller outputs
        were missing from the crossing list.
      - Minor
      - Added to the clock and reset plan with their delay bounds.
      - Clock and reset plan
-     - crossings listed; routed bounds open
+     - routed crossings inside their bounds on seed 1
    * - S1
      - The host resets rx alone while update lane 0 is half way through a
        block. The flush discards the rest, and the AL keeps a valid mix of

@@ -73,15 +73,15 @@ and route figures has the RTL content of `0115b83`.
 | Planted faults | 5 caught, none missed | `make faults` |
 | Utilization after synthesis | 31,825 LUT (budget 43,500), 150 EBR (154), 92 MULT18 (96) | `make synth` |
 | Pins | 34 ports on 58 balls, checked against the Trellis database | `make pins` |
-| Place and route of the whole design | placed; routing down to 23 overused wires | run record "First place and route of the whole design" (`runs/pnr_first_route`) |
-| Timing closure | not met | see known issues |
+| Place and route of the whole design | routed on seed 1 with the floorplan, 33,510 LUT, 150 EBR, 92 MULT18, 34 I/O | run record "First place and route of the whole design" (`runs/pnr_first_route`) |
+| Timing closure | not met | routed: `core_clk` 88.3 MHz (100), `rx_clk` 102.5 MHz (150), `tx_clk` 95.7 MHz (150), `reg_clk` 75.4 MHz (50); no hold violation; every crossing inside its bound |
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Routing of the whole design | open | router2 reached 23 overused wires on the floorplanned placement and was still routing when these figures were taken. No run has finished routing, so no bitstream exists. |
-| Timing closure at 100 MHz core | not met | the placement estimates put `core_clk` at 75 to 88 MHz and the link clocks at 67 to 122 MHz. No routed figure exists, so hold and the routed crossing bounds have not been seen. |
+| Other seeds | not run | only seed 1 has routed. A release needs the committed seed and three others. |
+| Timing closure | not met | routed on seed 1, `core_clk` reaches 88.3 MHz, `rx_clk` 102.5 MHz and `tx_clk` 95.7 MHz. The longest paths are control paths (block release in the core, the output buffer landing multiplexer, the frame alignment). No bitstream is packed, because the flow packs only a run that meets every check. |
 | Bank read-port arbiter | not reviewed | the update lane now has priority over the readout lane. The change fixed a lost block at the raw rate, but the pipeline model still checks the old rule and no independent review has seen it. |
 | Readout AL at a meeting | over the per-AL bound | the AL during which a readout lane meets its update lane can take about 770 cycles against the 521 that the specification allows. The output buffer absorbs it and the latency stays at 417 us, but no test checks the bound. |
 | Pilot driver in the testbench | workaround | an idle group can be cut long after an rx reset ends, which realigns the link. The rx-reset case sends 40 idle groups before its next block to avoid it. |

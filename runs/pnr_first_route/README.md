@@ -14,7 +14,7 @@ that of commit `0115b83` (the hash of every RTL file matches). It uses
 | 1 | bank output register in the fabric | heap, banks packed into 32 neighbouring sites | 62.6, 105.5, 123.0 MHz | 13,933 overused wires at pass 12, stalled |
 | 2 | output register inside the EBR | heap, banks packed | 88.1, 121.6, 66.7 MHz | 11,077 at pass 10, stalled |
 | 3 | as 2 | heap, banks spread over their rows | 76.1, 96.2, 109.9 MHz | 1,160 at pass 30, then rose to 4,308 at pass 48 |
-| 4 | as 2 | heap, banks spread, interpolator multipliers in DSP rows 10 and 58, seed 1 | 80.3, 89.1, 93.9 MHz | 140 at pass 20, 23 at pass 80 |
+| 4 | as 2 | heap, banks spread, interpolator multipliers in DSP rows 10 and 58, seed 1 | 80.3, 89.1, 93.9 MHz | routed, 0 overused after about 100 passes |
 | 5 | as 2 | as 4, seed 2 | 74.8, 80.7, 101.6 MHz | started |
 
 Runs 1 and 2 also showed that the static placer never legalizes the block
@@ -43,16 +43,44 @@ The bank output register was also moved from the fabric into the EBR
 (`REGMODE_B = "OUTREG"`), which removed 4,608 flip-flops beside the EBR rows
 and raised the placement estimate of `core_clk` from 62.6 to 88.1 MHz.
 
-The picture shows the placement of run 5 (seed 2): core engine and memory in
-red and orange, interpolator lane 0 in blue and lane 1 in cyan, the pilot
-receiver in green, the transmitter in purple and the host port in yellow.
+Run 4 routed completely with the flow's floorplan and seed 1. The
+report check (`flow/pnr_report.py`) gives:
 
-![placement](placement_seed2.png)
+```
+LUT            33510      83640  40.1%
+EBR              150        208  72.1%
+MULT18            92        156  59.0%
+I/O               34        365   9.3%
+clock                      target  achieved  result
+core_clk                    100.0      88.3  MISSED
+reg_clk                      50.0      75.4  met
+rx_clk                      150.0     102.5  MISSED
+tx_clk                      150.0      95.7  MISSED
+core_clk -> tx_clk                          3.96    6.67  met
+reg_clk -> core_clk                         4.74   10.00  met
+```
+
+No hold violation was reported, and every routed crossing is inside the
+period of its faster clock. The longest paths are control paths, not the
+memory trees:
+
+* `core_clk`: 11 LUT levels from the output sequencer through the readout
+  reader and `link_up` to the block release (`release_go`), 11.3 ns.
+* `tx_clk`: an output buffer EBR read at 4.10 ns clock-to-output, then four
+  LUT levels of the word landing multiplexer, 10.4 ns. nextpnr times the
+  EBR output the same with or without the output register.
+* `rx_clk`: the frame-alignment offset logic into the relock counter enable,
+  7.9 ns of it routing, 9.8 ns.
+
+The picture shows the placement of run 4: core engine and memory in red and
+orange, interpolator lane 0 in blue and lane 1 in cyan, the pilot receiver
+in green, the transmitter in purple and the host port in yellow.
+
+![placement](placement_seed1.png)
 
 ## Not met, not checked
 
-No clock meets its constraint in any placement estimate except `reg_clk`.
-Timing closure is the next step: the estimates put `core_clk` at 75 to
-88 MHz against 100 MHz and the link clocks at 67 to 122 MHz against 150 MHz.
-Until a run has routed, the routed clock figures, hold, the crossing bounds
-and the bitstream have not been seen.
+`core_clk`, `rx_clk` and `tx_clk` miss their constraints. Closure is the next
+step, starting with the three control paths above. The bitstream was not
+packed, because the flow packs only a run that meets every check, and the
+other seeds of a release have not been run.
