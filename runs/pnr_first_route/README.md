@@ -43,8 +43,16 @@ The bank output register was also moved from the fabric into the EBR
 (`REGMODE_B = "OUTREG"`), which removed 4,608 flip-flops beside the EBR rows
 and raised the placement estimate of `core_clk` from 62.6 to 88.1 MHz.
 
-Run 4 routed completely with the flow's floorplan and seed 1. The
-report check (`flow/pnr_report.py`) gives:
+Run 4 routed completely with the flow's floorplan and seed 1, in about 18
+minutes of placement and 25 of routing:
+
+```
+nextpnr-ecp5 --threads 6 --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf \
+  --json chbuf_top.json --placer heap --pre-place flow/floorplan.py --router router2 --seed 1 \
+  --report report.json --textcfg chbuf.config
+```
+
+The report check (`flow/pnr_report.py`) gives:
 
 ```
 LUT            33510      83640  40.1%
