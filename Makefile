@@ -127,11 +127,15 @@ synth: $(SYNTH_JSON)
 # timing check leaves no target behind and reruns next time. router2 is used
 # because the default router did not converge on the whole design, and the
 # heap placer because the static placer never legalized the block RAMs.
-$(OUT)/pnr/seed%/hash: FORCE | $(SYNTH_JSON)
-	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(SYNTH_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py)
+PNR_JSON ?= $(SYNTH_JSON)
 
+$(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
+	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py)
+
+# The old report is removed first, so a run that dies is never judged by it.
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
-	PLACEMENT_CSV=$(@D)/placement.csv timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(SYNTH_JSON) \
+	rm -f $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv
+	PLACEMENT_CSV=$(@D)/placement.csv timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(PNR_JSON) \
 	  --placer heap --pre-place flow/floorplan.py --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
 	  --pre-route flow/placement_dump.py --log $(@D)/nextpnr.log -q
 	$(PYTHON) flow/placement_png.py $(@D)/placement.csv $(@D)/placement.png
@@ -141,8 +145,10 @@ $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 
 pnr: $(OUT)/pnr/seed$(SEED)/summary.txt
 
+# A seed that misses fails its own target but not the loop, because a release
+# needs the committed seed and only one of the others. The comparison decides.
 pnr-release:
-	$(MAKE) -j2 $(foreach seed,$(SEED) $(RELEASE_SEEDS),$(OUT)/pnr/seed$(seed)/summary.txt) -k || true
+	-$(MAKE) -j4 -k $(foreach seed,$(SEED) $(RELEASE_SEEDS),$(OUT)/pnr/seed$(seed)/summary.txt)
 	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --compare $(foreach seed,$(SEED) $(RELEASE_SEEDS),$(OUT)/pnr/seed$(seed)) \
 	  | tee $(OUT)/pnr/seeds.txt
 
@@ -216,7 +222,9 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-release: sim-full sim-x pnr-release pack
+RELEASE_SIMS ?= sim-full sim-x
+
+release: $(RELEASE_SIMS) pnr-release pack
 
 clean:
 	rm -rf $(OUT)

@@ -188,3 +188,53 @@ def test_pin_check_fails_an_unlocated_port(tmp_path, port):
     status, output = run("pin_check.py", str(path))
     assert status == 1
     assert f"{port}: not located" in output
+
+
+# RELEASE TARGETS
+STUB_NEXTPNR = r'''#!/usr/bin/env python3
+import json, os, sys
+args = sys.argv[1:]
+if "--version" in args:
+    print("nextpnr-ecp5 stub")
+    sys.exit(0)
+value = {args[i]: args[i + 1] for i in range(len(args) - 1) if args[i].startswith("--")}
+seed = value["--seed"]
+report = json.loads(os.environ["STUB_REPORT"])
+if seed in os.environ.get("STUB_MISSED_SEEDS", "").split():
+    report["fmax"]["$glbnet$core_clk"]["achieved"] = 95.0
+open(value["--report"], "w").write(json.dumps(report))
+open(value["--log"], "w").write(os.environ["STUB_LOG"])
+open(value["--textcfg"], "w").write(".device LFE5U-85F\n")
+open(os.environ["PLACEMENT_CSV"], "w").write("cell,type,x,y\na,TRELLIS_COMB,10,10\n")
+'''
+
+
+def make_release(tmp_path, target, missed):
+    report, log = good_run()
+    stubs = tmp_path / "bin"
+    stubs.mkdir()
+    for name, text in [("nextpnr-ecp5", STUB_NEXTPNR), ("ecppack", "#!/bin/sh\ntouch \"$5\"\n")]:
+        (stubs / name).write_text(text)
+        (stubs / name).chmod(0o755)
+    netlist = tmp_path / "netlist.json"
+    netlist.write_text("{}")
+    env = dict(os.environ, PATH=f"{stubs}:{os.environ['PATH']}", STUB_REPORT=json.dumps(report),
+               STUB_LOG=log, STUB_MISSED_SEEDS=" ".join(missed))
+    result = subprocess.run(["make", "--no-print-directory", "-C", ROOT, target, f"OUT={tmp_path / 'out'}",
+                             f"PNR_JSON={netlist}", "RELEASE_SIMS="],
+                            capture_output=True, text=True, env=env)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("target", ["pnr-release", "release"])
+@pytest.mark.parametrize("missed", [["1"], ["2", "3", "4"]])
+def test_release_fails_when_seeds_miss(tmp_path, target, missed):
+    status, output = make_release(tmp_path, target, missed)
+    assert status != 0, output
+    assert "FAILED" in output
+
+
+def test_release_passes_the_committed_seed_and_one_other(tmp_path):
+    status, output = make_release(tmp_path, "release", ["3", "4"])
+    assert status == 0, output
+    assert "committed seed met, 1 of 3 other seeds met" in output
