@@ -134,7 +134,7 @@ $(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
 
 # The old report is removed first, so a run that dies is never judged by it.
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
-	rm -f $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv
+	rm -f $@ $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv
 	PLACEMENT_CSV=$(@D)/placement.csv timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(PNR_JSON) \
 	  --placer heap --pre-place flow/floorplan.py --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
 	  --pre-route flow/placement_dump.py --log $(@D)/nextpnr.log -q

@@ -599,13 +599,38 @@ def check_for(root, kind, name, files):
     return TOP_CHECK
 
 
-def draw(root, table, seed, count, kind):
+# A section runs from its capitals comment to the next one.
+SECTION = re.compile(r"^\s*//\s*([A-Z][A-Z0-9 ]+?)\s*$")
+
+
+def section_lines(lines, titles):
+    chosen = set()
+    current = None
+    for index, (raw, _) in enumerate(lines):
+        match = SECTION.match(raw)
+        if match:
+            current = match.group(1)
+            continue
+        if current in titles:
+            chosen.add(index)
+    return chosen
+
+
+def draw(root, table, seed, count, kind, only_file=None, sections=None, top_cases=None):
     rows = read_table(table)
     files = repo_files(root)
     candidates = []
-    for name in eligible_files(root, kind, files):
+    names = eligible_files(root, kind, files)
+    if only_file:
+        if only_file not in names:
+            raise FaultError(f"{only_file} is not an eligible {kind} file")
+        names = [only_file]
+    for name in names:
         lines = read_lines(root, name)
-        for index in range(len(lines)):
+        allowed = section_lines(lines, set(sections)) if sections else set(range(len(lines)))
+        if sections and not allowed:
+            raise FaultError(f"{name} has none of the sections {', '.join(sections)}")
+        for index in sorted(allowed):
             if lines[index][1].strip() and sites_of(kind, lines, index):
                 candidates.append((name, index))
     if not candidates:
@@ -637,7 +662,8 @@ def draw(root, table, seed, count, kind):
         before, after = context_of(lines, index)
         row = dict(id=next_id(rows), kind=kind, seed=str(seed), file=name, line=line, before=before, after=after,
                    operator=operator, original=normalize(original), faulty=normalize(faulty),
-                   check=check_for(root, kind, name, files), status="active", note="")
+                   check=("tb/top/run " + " ".join(top_cases)) if top_cases else check_for(root, kind, name, files),
+                   status="active", note="")
 
         # A row that cannot be found again on the tree it was drawn from is skipped.
         try:
@@ -957,6 +983,9 @@ def main():
     draw_parser.add_argument("--seed", required=True)
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--kind", required=True, choices=sorted(OPERATORS))
+    draw_parser.add_argument("--file", help="draw from this file alone")
+    draw_parser.add_argument("--section", action="append", help="draw from this capitals section alone")
+    draw_parser.add_argument("--top-case", action="append", help="check with these top-level cases")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=3)
     run_parser.add_argument("--timeout", type=float, default=600.0)
@@ -975,7 +1004,7 @@ def main():
     table = args.table or os.path.join(root, TABLE)
     try:
         if args.command == "draw":
-            draw(root, table, args.seed, args.count, args.kind)
+            draw(root, table, args.seed, args.count, args.kind, args.file, args.section, args.top_case)
             return 0
         if args.command == "run":
             work = os.path.abspath(args.work or os.path.join(root, "build", "mutation"))

@@ -26,6 +26,7 @@ for table in (sites, multiplier_sites):
 # The 32 banks of a row are spread over all 52 sites, because packing them
 # into 32 neighbouring sites left the router short of wires around them.
 placed = 0
+taken = set()
 for name, cell in ctx.cells:
     match = BANK_CELL.match(name)
     if not match or cell.type != "DP16KD":
@@ -36,6 +37,7 @@ for name, cell in ctx.cells:
     index = position % BANKS_PER_ROW
     x, bel = sites[row][round(index * (len(sites[row]) - 1) / (BANKS_PER_ROW - 1))]
     cell.setAttr("BEL", bel)
+    taken.add(bel)
     placed += 1
 
 if placed != 128:
@@ -58,5 +60,26 @@ for prefix, row in INTERPOLATOR_ROWS.items():
     for index, name in enumerate(names):
         ctx.cells[name].setAttr("BEL", multiplier_sites[row][first + index][1])
 
+# LINK BUFFERS
+# The link buffers take the free sites at the ends of EBR rows 22 and 46
+# nearest their own pins, the receiver on the left edge and the transmitter
+# on the right. Left to the placer, the transmitter's buffer landed beside
+# banks 2 and 3 at the far side of the die from its pins.
+LINK_ROWS = (22, 46)
+free = sorted((x, row, bel) for row in LINK_ROWS for x, bel in sites[row] if bel not in taken)
+for prefix, from_right in (("u_tx_link.", True), ("u_rx_link.", False)):
+    names = []
+    for name, cell in ctx.cells:
+        if name.startswith(prefix) and cell.type == "DP16KD":
+            names.append(name)
+    names.sort()
+    if not names:
+        raise RuntimeError("floorplan found no block RAM under %s" % prefix)
+    order = sorted(free, key=lambda site: (-site[0] if from_right else site[0], site[1]))
+    chosen = order[:len(names)]
+    for name, (_, _, bel) in zip(names, chosen):
+        ctx.cells[name].setAttr("BEL", bel)
+    free = [site for site in free if site not in chosen]
+
 print("floorplan: 128 state banks in EBR rows 22, 46, 70 and 82, "
-      "interpolator multipliers in DSP rows 10 and 58")
+      "interpolator multipliers in DSP rows 10 and 58, link buffers at the ends of rows 22 and 46")

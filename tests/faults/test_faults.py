@@ -273,3 +273,22 @@ def test_committed_table_reads():
     assert {"rtl", "constraints", "flow"} <= kinds
     assert len([row for row in rows if row["status"] == "active"]) >= 3
     assert all(row["file"] and row["check"] and row["original"] for row in rows)
+
+
+SECTIONED = COUNTER.replace("  always_ff", "  // COUNT\n  always_ff").replace(
+    "endmodule", "  // FLAG\n  assign spare = value == 8'd7;\n\nendmodule")
+
+
+def test_draw_keeps_to_the_named_section(tmp_path):
+    root = tree(tmp_path, SECTIONED.replace("output logic       wrapped", "output logic       wrapped,\n  output logic spare"))
+    table = os.path.join(root, "table.tsv")
+    rows = faults.draw(root, table, 5, 4, "rtl", "rtl/core/counter.sv", ["COUNT"], ["smoke"])
+    assert len(rows) == 4
+    assert all("spare" not in row["line"] for row in rows)
+    assert all(row["check"] == "tb/top/run smoke" for row in rows)
+
+
+def test_draw_fails_on_a_missing_section(tmp_path):
+    root = tree(tmp_path, SECTIONED.replace("output logic       wrapped", "output logic       wrapped,\n  output logic spare"))
+    with pytest.raises(faults.FaultError):
+        faults.draw(root, os.path.join(root, "table.tsv"), 5, 1, "rtl", "rtl/core/counter.sv", ["ARBITER"])
