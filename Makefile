@@ -134,14 +134,16 @@ $(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
 
 # The old report is removed first, so a run that dies is never judged by it.
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
-	rm -f $@ $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv
+	rm -f $@ $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv $(@D)/placement.png
+	status=0; \
 	PLACEMENT_CSV=$(@D)/placement.csv timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(PNR_JSON) \
 	  --placer heap --pre-place flow/floorplan.py --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
-	  --pre-route flow/placement_dump.py --log $(@D)/nextpnr.log -q
-	$(PYTHON) flow/placement_png.py $(@D)/placement.csv $(@D)/placement.png
-	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log $(@D)/report.json > $@.new
-	mv $@.new $@
-	cat $@
+	  --pre-route flow/placement_dump.py --log $(@D)/nextpnr.log -q || status=$$?; \
+	if [ -f $(@D)/placement.csv ]; then $(PYTHON) flow/placement_png.py $(@D)/placement.csv $(@D)/placement.png; fi; \
+	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log $(@D)/report.json > $(@D)/check.txt || status=1; \
+	cat $(@D)/check.txt; \
+	if [ $$status -ne 0 ]; then echo "place and route of seed $* FAILED"; exit 1; fi; \
+	mv $(@D)/check.txt $@
 
 pnr: $(OUT)/pnr/seed$(SEED)/summary.txt
 
