@@ -90,8 +90,8 @@ Findings
      - Minor
      - The next AL's window is fetched while the current AL drains. Each
        lane stays at or under 521 cycles per AL.
-     - Full-length simulation
-     - 514 cycles per AL in simulation, up to about 770 for the AL at which the readout meets its update lane
+     - Readout bound monitor in the full-length cases
+     - open, the monitor measures 592 cycles per AL (see A1)
    * - R9
      - Active and pending calibration sets per lane needed 8 EBR.
      - Minor
@@ -160,15 +160,103 @@ Findings
 Changes since the review
 ------------------------
 
-Two changes to the plan came from the top-level testbench, and neither has
-yet had a review of its own.
+Two changes to the plan came from the top-level testbench.
 
 * The bank read port now gives the update lane priority, and the readout
   lane waits out the block when the two meet (specification, State memory).
   With the readout lane first, a full sounding at the raw rate filled the
-  block FIFO and lost a block. The pipeline model still checks the old
-  rule, so it must be redone for this one before the change counts as
-  checked.
+  block FIFO and lost a block. This change was read again against the
+  requirements and the plan, and the findings A1 to A6 below came from that
+  reading. Each was then settled by a test or a model run.
 * The receiver needs the pilot clock for 4 IDLE groups after a block before
   a stop (specification, Link format), because its pipeline stops with the
-  clock.
+  clock. It has not had a review of its own.
+
+The figures of A1, A2 and A4 are from the readout bound monitor in
+``full_sounding``, ``full_two_soundings`` and ``full_spread`` on the RTL of
+this commit. Readout cycles are counted per lane from one AL's completion to
+the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - A1
+     - Readout runs slower than the link. The reader takes its next AL only
+       after it has issued the last read of the current one, which is about
+       60 cycles before the interpolator finishes that AL, and the
+       interpolator then needs about 130 cycles to load the next coefficient
+       set. Every AL without a meeting takes 592 cycles against the 549.3 that
+       the link allows and the 521 of the specification, and a sounding takes
+       75,782 cycles on the link instead of 70,040.
+     - Serious
+     - A second descriptor register in the reader, so that the next AL is
+       taken while the current one is still read.
+     - Readout bound monitor, per-AL, per-sounding and transmit-time checks
+     - open, the three full-length cases fail these checks
+   * - A2
+     - No bound was checked where it matters. The only check of 521 cycles
+       covered ALs without a meeting. At the raw rate each lane meets its
+       update lane twice per sounding, the first AL held 256 to 258 cycles
+       takes 812 to 814 cycles, the second, held 142 to 144, takes 665 to 667,
+       and a meeting finds only 1 to 3 blocks ahead of it in the output
+       buffer.
+     - Serious
+     - The specification derives the readout bound per AL, per meeting and
+       per sounding, the hold, the meetings per lane and sounding and the
+       blocks a meeting needs in the output buffer (Rates and margins,
+       Readout bound).
+     - Readout bound monitor in ``full_sounding``, ``full_two_soundings`` and
+       ``full_spread``
+     - check in place, fails until A1 is fixed
+   * - A3
+     - The pipeline model checked the readout-first rule and required the
+       rule that the RTL uses to fail. Its lane took the next AL in the cycle
+       after its last request, so with the RTL's one-cycle-old bank compare
+       the lane could read bank 0 in the same cycle as the reader. The RTL was
+       safe only because IDLE, WAIT and CHECK keep three cycles before RUN
+       and the reader has a settle cycle, and nothing checked either.
+     - Serious
+     - The model follows the arbiter as built, readout-first is a failing
+       variant, and the three-cycle gap and the settle cycle are rules of the
+       specification (State memory). ``rmw_quick_lane`` and ``rmw_no_settle``
+       show that each is needed.
+     - ``make model``, core testbench faults ``reader_settle`` and
+       ``lane_block_gap``
+     - closed in the model, ``lane_block_gap`` pending
+   * - A4
+     - The hold ignores the latched valid bit. In the first sounding after
+       power-up no AL has a valid state, and each lane is held twice for 144
+       to 258 cycles behind update blocks that read nothing.
+     - Minor
+     - The valid bit in the hold term. The model checks the planned hold
+       (``rmw_hold``) and fails the hold as built (``rmw_hold_without_reads``).
+     - Monitor check of holds without reads in ``full_sounding`` and
+       ``full_two_soundings``
+     - open, 4 such holds in each case
+   * - A5
+     - The placement estimate of the engine fell from 121.0 to 100.1 MHz with
+       the lane-priority term.
+     - Minor
+     - The hold folded into one register. It must be loaded in the CHECK
+       cycle that starts a block, because loaded from RUN alone it is clear
+       in the block's first cycle (``rmw_hold_late_run``).
+     - ``make model`` (``rmw_hold``, ``rmw_hold_deep``), core testbench
+       ``hold_register_entry``, routed timing of the engine
+     - pending, the RTL change and its timing run
+   * - A6
+     - Stale text. The specification said that the readout lane needs the
+       port only every second cycle, so the update lane keeps its full rate,
+       and a comment in the core testbench says that the update read had to
+       give way.
+     - Minor
+     - Specification, State memory, rewritten for lane priority. The
+       testbench comment is to be reworded with the core testbench.
+     - Reading of the specification
+     - specification closed, testbench comment open

@@ -664,6 +664,15 @@ def case_full_two_soundings(case):
     case.sounding(0x0D01, range(256))
 
 
+def case_full_spread(case):
+    # 21 IDLE groups after each block spread a sounding over 498 us.
+    for number in (0x0E00, 0x0E01):
+        for al in range(256):
+            case.block(number, al, first=(al == 0))
+            case.idle(21)
+        case.wait_us(1000 - int(256 * (PILOT_BLOCK_US + 21 * GROUP_US)))
+
+
 CASES = {
     "smoke": (case_smoke, 1),
     "crc_error": (case_crc_error, 2),
@@ -683,8 +692,9 @@ CASES = {
     "reg_reset_config": (case_reg_reset_config, 16),
     "full_sounding": (case_full_sounding, 17),
     "full_two_soundings": (case_full_two_soundings, 18),
+    "full_spread": (case_full_spread, 19),
 }
-FULL_CASES = ("full_sounding", "full_two_soundings")
+FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread")
 
 
 def build(name):

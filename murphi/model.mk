@@ -17,8 +17,15 @@ AL_NUMBERING  := NFRONT=2,RESTART=1,NLOST=1,NDUP=1,NLOSS=0,NRXRST=0,NCORERST=0
 AL_LINK       := NFRONT=2,RESTART=0,NLOST=1,NDUP=0,NLOSS=1,NRXRST=0,NCORERST=0
 AL_RXRESET    := NFRONT=3,RESTART=0,NLOST=1,NDUP=0,NLOSS=0,NRXRST=1,NCORERST=0
 AL_CORERESET  := NFRONT=2,RESTART=0,NLOST=1,NDUP=0,NLOSS=0,NRXRST=0,NCORERST=1
-RMW_BASE      := NT=4,NSND=3,FAN=2,TREE=2
-RMW_DEEP      := NT=4,NSND=3,FAN=3,TREE=3
+RMW_BASE      := NT=4,NSND=3,FAN=2,TREE=2,HOLD_MODE=0,REFUSE_MAX=2
+RMW_DEEP      := NT=4,NSND=3,FAN=3,TREE=3,HOLD_MODE=0,REFUSE_MAX=2
+RMW_HOLD      := NT=4,NSND=3,FAN=2,TREE=2,HOLD_MODE=1,REFUSE_MAX=3,IDLE_HOLD_ERROR=1
+RMW_HOLD_DEEP := NT=4,NSND=3,FAN=3,TREE=3,HOLD_MODE=1,REFUSE_MAX=3,IDLE_HOLD_ERROR=1
+RMW_HOLD_TIGHT := NT=4,NSND=3,FAN=2,TREE=2,HOLD_MODE=1,REFUSE_MAX=2,IDLE_HOLD_ERROR=1
+
+# The refusal bound is lifted where a second refused block would stop the
+# search short of the data error that the variant is meant to show.
+RMW_UNBOUNDED := NT=4,NSND=3,FAN=2,TREE=2,HOLD_MODE=0,REFUSE_MAX=8
 
 MODEL_PASS := \
   al_base:al_protocol:$(AL_BASE) \
@@ -27,7 +34,9 @@ MODEL_PASS := \
   al_rxreset:al_protocol:$(AL_RXRESET) \
   al_corereset:al_protocol:$(AL_CORERESET) \
   rmw_base:rmw_pipeline:$(RMW_BASE) \
-  rmw_deep:rmw_pipeline:$(RMW_DEEP)
+  rmw_deep:rmw_pipeline:$(RMW_DEEP) \
+  rmw_hold:rmw_pipeline:$(RMW_HOLD) \
+  rmw_hold_deep:rmw_pipeline:$(RMW_HOLD_DEEP)
 
 # Variants that break one rule each, with the error that must stop them.
 MODEL_FAIL := \
@@ -37,10 +46,14 @@ MODEL_FAIL := \
   al_early_commit:al_protocol:$(AL_BASE):VARIANT=4:readout.read.a.state.of.another.sounding \
   al_keep_gen:al_protocol:$(AL_CORERESET):VARIANT=5:readout.of.an.AL.not.resolved \
   rmw_commit_at_last_read:rmw_pipeline:$(RMW_BASE):VARIANT=1:readout.read.of.a.row.being.written \
-  rmw_interlock_at_start:rmw_pipeline:$(RMW_BASE):VARIANT=2:readout.read.of.a.row.being.written \
-  rmw_update_priority:rmw_pipeline:$(RMW_BASE):VARIANT=3:readout.lane.refused.by.the.arbiter \
+  rmw_interlock_at_start:rmw_pipeline:$(RMW_UNBOUNDED):VARIANT=2:readout.read.of.a.row.being.written \
+  rmw_readout_priority:rmw_pipeline:$(RMW_BASE):VARIANT=3:update.lane.refused.by.the.arbiter \
   rmw_shared_select:rmw_pipeline:$(RMW_BASE):VARIANT=4:data.taken.from.the.wrong.bank \
-  rmw_readout_every_cycle:rmw_pipeline:$(RMW_BASE):VARIANT=5:update.lane.starved
+  rmw_no_settle:rmw_pipeline:$(RMW_BASE):VARIANT=5:two.reads.on.one.bank.read.port \
+  rmw_quick_lane:rmw_pipeline:$(RMW_UNBOUNDED):VARIANT=6:two.reads.on.one.bank.read.port \
+  rmw_hold_late_run:rmw_pipeline:$(RMW_HOLD):VARIANT=7:two.reads.on.one.bank.read.port \
+  rmw_hold_without_reads:rmw_pipeline:$(RMW_BASE):IDLE_HOLD_ERROR=1:held.by.an.update.block.that.reads.nothing \
+  rmw_refusal_bound:rmw_pipeline:$(RMW_HOLD_TIGHT):VARIANT=0:readout.lane.refused.too.often
 
 # BUILD ONE VERIFIER
 # $(1) run name, $(2) model, $(3) constants as NAME=VALUE,NAME=VALUE,
