@@ -162,7 +162,7 @@ seeds 2 to 5 as rows were marked.
 Row   Kind         File                           Fault                            Check             Outcome
 ====  ===========  =============================  ===============================  ================  ==========
 F001  rtl          ``rtl/core/core_engine.sv``    ``pilot_seen_r`` resets to 1     ``tb/unit/core``  equivalent
-F002  rtl          ``rtl/common/pulse_sync.sv``   reset condition inverted         ``tb/top`` smoke  equivalent
+F002  rtl          ``rtl/common/pulse_sync.sv``   reset condition inverted         ``tb/top`` smoke  dropped   
 F003  rtl          ``rtl/host/host_port.sv``      ``cfg_loaded_sync`` resets to 1  ``tb/unit/host``  dropped
 F004  constraints  ``constraints/chbuf.lpf``      ``alarm_fault`` at LVCMOS25      ``make pins``     caught
 F005  flow         ``Makefile``                   pack check on CABGA756           settings check    caught
@@ -179,8 +179,9 @@ The reasons for the marked rows are kept in the table:
   a register that is reloaded in the same cycle in which it first becomes
   visible, so we marked them equivalent. This was shown by reading the code,
   not with a formal tool.
-* F002 lies in ``pulse_sync``, which nothing instantiates. The draw was then
-  restricted to modules that ``chbuf_top`` reaches.
+* F002 lay in ``pulse_sync``, which nothing instantiated. The draw was then
+  restricted to modules that ``chbuf_top`` reaches, and the module was later
+  removed, so the row is dropped.
 * The line of F003 was removed when ``cfg_loaded_sync`` became a
   ``sync_bits`` instance, so its logic no longer exists.
 * F009 is rejected by slang and does not build.

@@ -163,6 +163,12 @@ Address             Name                Access  Reset                Content
 ``0x002E``          ``CORE_DEADLINE``   RO      0                    core counter
 ``0x0030``          ``TX_SENT``         RO      0                    transmit counter
 ``0x0031``          ``CAL_REFUSED``     RO      0                    refused calibration writes, bits 15:0
+``0x0040``          ``LANE0_BLOCK``     RO      0                    last block measured by lane 0, see below
+``0x0041-0x0046``   ``LANE0_P_LOW`` ..  RO      0                    sums of that block, see below
+                    ``LANE0_E2_HIGH``
+``0x0048``          ``LANE1_BLOCK``     RO      0                    last block measured by lane 1
+``0x0049-0x004E``   ``LANE1_P_LOW`` ..  RO      0                    sums of that block
+                    ``LANE1_E2_HIGH``
 ``0x1000-0x13FF``   ``CAL_I``           WO      see below            pending calibration set, I
 ``0x1400-0x17FF``   ``CAL_Q``           WO      see below            pending calibration set, Q
 ``0x2000-0x20FF``   ``AL_STATS``        RO      see below            statistics of AL ``address - 0x2000``
@@ -205,6 +211,7 @@ Bit    Name                  Meaning
 2      ``COMMIT_PENDING``    a calibration commit waits for the frame pulse
 3      ``CAL_ACTIVE``        active calibration set, 0 or 1
 4      ``INGEST_VALID``      an ingest sounding exists
+5      ``OB_OVERRUN``        a write queue of the output buffer overflowed since the core reset
 8      ``RX_IN_RESET``       receive domain reset is asserted
 9      ``CORE_IN_RESET``     core domain reset is asserted
 10     ``TX_IN_RESET``       transmit domain reset is asserted
@@ -213,10 +220,14 @@ Bit    Name                  Meaning
 14     ``TX_OLD``            transmit snapshot is old
 =====  ====================  =====================================================
 
-Bits 0 and 2 to 4 come from the core snapshot and bit 1 from the receive
+Bits 0 and 2 to 5 come from the core snapshot and bit 1 from the receive
 snapshot. ``SOUNDING`` holds the ingest sounding number in bits 15:0 and the
 readout sounding number in bits 31:16, from the same core snapshot, and is
-valid while ``INGEST_VALID`` is 1. Bits 8 to 10 are sampled directly and
+valid while ``INGEST_VALID`` is 1. The readout number equals the ingest
+number except while the previous sounding is still being read out.
+``OB_OVERRUN`` is sticky in the core domain and only a core reset clears it.
+The readout lanes write their outputs in pairs, which cannot overflow the
+write queues, so a 1 means a fault in the design. Bits 8 to 10 are sampled directly and
 follow the reset within 0.1 us. Until the first snapshot of a domain after a
 register reset, its bits read 0.
 
@@ -317,6 +328,41 @@ Bits     Name              Meaning
 The other bits read 0. The word is fetched from the core domain during the
 turnaround. While the core domain is in reset the read returns 0.
 
+Lane statistics
+~~~~~~~~~~~~~~~
+
+Each update lane ``p`` keeps the three block sums of the last block that its
+statistics unit measured, with the AL of that block. Lane 0 measures the even
+ALs and lane 1 the odd ones. The sums are the ``P``, ``E1`` and ``E2`` of the
+specification's Statistics and set selection section, unsigned.
+
+=========================  ======================  =========================================
+Address (lane ``p``)       Name                    Content
+=========================  ======================  =========================================
+``0x0040 + 8p``            ``LANEp_BLOCK``         AL in bits 7:0, ``MEASURED`` in bit 31
+``0x0041 + 8p``            ``LANEp_P_LOW``         ``P`` bits 31:0
+``0x0042 + 8p``            ``LANEp_P_HIGH``        ``P`` bits 39:32 in bits 7:0
+``0x0043 + 8p``            ``LANEp_E1_LOW``        ``E1`` bits 31:0
+``0x0044 + 8p``            ``LANEp_E1_HIGH``       ``E1`` bits 43:32 in bits 11:0
+``0x0045 + 8p``            ``LANEp_E2_LOW``        ``E2`` bits 31:0
+``0x0046 + 8p``            ``LANEp_E2_HIGH``       ``E2`` bits 43:32 in bits 11:0
+=========================  ======================  =========================================
+
+``MEASURED`` is 1 once the lane has measured a block since the core reset.
+``LANEp_BLOCK`` reads the latest core snapshot like the counters. The read
+also copies the lane's three sums from the same snapshot into a holding
+register, and the six sum registers return that copy. The host therefore
+reads ``LANEp_BLOCK`` first and the sum registers after it, and all seven
+words then describe one block even when the lane measures further blocks
+in between. The copy keeps its value until the next read of
+``LANEp_BLOCK``, and a register reset clears it. Unused bits and the
+addresses ``0x0047`` and ``0x004F`` read 0.
+
+A lane measures a block of an AL whose update it runs. A stale AL is not
+measured. At the full pilot rate a lane finishes a block about every
+2.8 us, so consecutive reads of ``LANEp_BLOCK`` will usually show different
+ALs.
+
 Alarms
 ------
 
@@ -332,15 +378,20 @@ Bit    Name          Pin                 Set when
                                          ``RX_CRC_ERR``, ``RX_FRAME_ERR`` or ``RX_RELOCK``
                                          has advanced
 1      ``DEADLINE``  ``alarm_deadline``  ``CORE_DEADLINE`` has advanced
-2      ``FAULT``     ``alarm_fault``     a calibration write or commit is refused, or
-                                         ``RX_DROP`` has advanced
+2      ``FAULT``     ``alarm_fault``     a calibration write or commit is refused,
+                                         ``RX_DROP`` has advanced, or a core snapshot
+                                         shows ``OB_OVERRUN`` at 1
 =====  ============  ==================  ================================================
 
 A counter has advanced when a new snapshot holds a value that differs from
 the previous snapshot and is not 0. The first snapshot after a register
 reset is only recorded. The link alarm is therefore set shortly after power
-up, until the link is up and the host clears it. The pins are registered in
-``reg_clk`` and low while the register domain is in reset.
+up, until the link is up and the host clears it. A core reset restarts the
+relock sequence of the pilot link, so the link alarm is also set shortly
+after a core reset ends. After a CRC error ``LINK_UP`` stays 0 until the next
+block passes its CRC. ``FAULT`` is set again by every core snapshot while
+``OB_OVERRUN`` stays 1. The pins are registered in ``reg_clk`` and low while
+the register domain is in reset.
 
 Resets seen from the host
 -------------------------
@@ -348,6 +399,10 @@ Resets seen from the host
 The effects inside each domain are listed in the specification's Resets
 section. At the host port:
 
+* The board reset (``reset_n`` low) resets all four domains at once. The
+  SPI port serves a frame that starts in the first ``reg_clk`` cycle after
+  ``rst_reg`` falls, and the pilot link receiver must align again before it
+  accepts a block.
 * A reset of the register domain, by ``reset_n`` or ``CTRL.REG_RESET``,
   returns every register to its reset value and ends any frame in progress.
   The port then waits until it sees ``spi_cs_n`` high, so a frame that was cut
@@ -357,7 +412,8 @@ section. At the host port:
   again, so the core copy returns to the reset values. Soundings that are open
   keep what they latched.
 * After a core reset the port sends the whole configuration again, so the
-  core copy matches the registers.
+  core copy matches the registers. ``LANEp_BLOCK`` and ``OB_OVERRUN`` read 0
+  from the first core snapshot after it, and the link alarm is set.
 * While the receive, core or transmit domain is held in reset, its counters
   read the last snapshot with its ``_OLD`` bit set after 5.12 us, and its
   ``_IN_RESET`` bit is set. After the reset they read from 0.
@@ -382,6 +438,11 @@ Configuration write while a sounding is open                    The open soundin
 Several configuration writes in a row                           The core copy ends with the last values. Intermediate values
                                                                 may never reach it.
 Counter read while the counter counts                           Latest snapshot, never torn, at most 1 us old.
+``STATUS``, ``SOUNDING`` or ``LANEp_BLOCK`` read while the      Latest snapshot, at most 1 us old. Every field that comes from
+core changes them                                               one domain comes from the same copy.
+``CTRL`` write that sets ``REG_RESET`` and hold bits            The hold bits are set for one ``reg_clk`` cycle until the
+                                                                register reset clears them, so those domains see a reset of
+                                                                that length.
 Receive counter read while the pilot clock is stopped           Last snapshot, ``STATUS.RX_OLD`` set after 5.12 us.
 Statistics read while the AL's block is measured                Order free. The value before or after the block, never a mix.
 Read of a register written by the previous frame                The new value.
@@ -395,6 +456,12 @@ Configuration write while the core is in reset                  Kept in the regi
 Receive or transmit reset while counters are read               Last snapshot, old flag as above, counters restart at 0.
 Register reset during a frame                                   The frame ends and nothing of it takes effect unless its
                                                                 write had completed. The next frame is served.
+Lane measures a block while ``LANEp_BLOCK`` is read             Order free. The read returns the AL before or after the block,
+                                                                with the sums of the same block.
+Lane measures a block between ``LANEp_BLOCK`` and a sum read    The sum read returns the copy taken with ``LANEp_BLOCK``.
+Sum register read without an earlier ``LANEp_BLOCK`` read       The copy of the last such read, or 0 after a register reset.
+Write to a lane register                                        Ignored.
+``OB_OVERRUN`` set and ``ALARM.FAULT`` cleared in one cycle     The bit stays set, and the next core snapshot sets it again.
 ==============================================================  ================================================================
 
 Host port implementation
@@ -413,7 +480,7 @@ SPI pins                   pins                    ``reg_clk``   two-flop synchr
 Frame pulse                pin                     ``core_clk``  two-flop synchronizer, rising edge
 Configuration              ``reg_clk``             ``core_clk``  handshake, 212-bit word
 Commands                   ``reg_clk``             ``core_clk``  handshake, 31-bit request, 33-bit answer
-Core snapshot              ``core_clk``            ``reg_clk``   handshake, 276-bit word
+Core snapshot              ``core_clk``            ``reg_clk``   handshake, 551-bit word
 Receive snapshot           ``rx_clk``              ``reg_clk``   handshake, 161-bit word
 Transmit snapshot          ``tx_clk``              ``reg_clk``   handshake, 32-bit word
 Domain reset status        domain resets           ``reg_clk``   two-flop synchronizers
@@ -441,17 +508,19 @@ seed 1 and every clock a third faster than in the design
 ==============  ========  ===========  ==========
 Clock           Design    Constraint   Achieved
 ==============  ========  ===========  ==========
-``reg_clk``     50 MHz    66.7 MHz     132.1 MHz
-``core_clk``    100 MHz   133.3 MHz    248.2 MHz
-``rx_clk``      150 MHz   200 MHz      252.0 MHz
-``tx_clk``      150 MHz   200 MHz      279.2 MHz
+``reg_clk``     50 MHz    66.7 MHz     127.7 MHz
+``core_clk``    100 MHz   133.3 MHz    260.9 MHz
+``rx_clk``      150 MHz   200 MHz      294.1 MHz
+``tx_clk``      150 MHz   200 MHz      313.6 MHz
 ==============  ========  ===========  ==========
 
-The port uses 2,396 LUT4 (76 of them in carry chains) and 2,201 flip-flops,
-with no EBR and no multipliers, against the budget of 3,000 LUT and 2 EBR.
-Small edits of the RTL moved the LUT count between 2,058 and 2,396 in earlier
-runs, because the logic mapping changes with them. The longest routed
-crossing path was 2.56 ns (``reg_clk`` to ``core_clk``).
+The port uses 3,048 LUT4 (76 of them in carry chains) and 3,317
+flip-flops, with no EBR and no multipliers, against the budget of 3,000 LUT
+and 2 EBR. The lane statistics registers and the wider core snapshot added
+about 650 LUT to the 2,396 of the run before them, so the port is now about
+50 LUT over its estimate. Small edits of the RTL moved the LUT count by a few
+hundred in earlier runs, because the logic mapping changes with them. The
+longest routed crossing path was 2.41 ns (``reg_clk`` to ``core_clk``).
 This run has no pads, so it covers neither the SPI pin timing nor the
 placement next to the other units, and nextpnr only reports the crossing
 delays without constraining them.

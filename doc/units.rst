@@ -215,7 +215,11 @@ Command                             Action
 ``corrupt W``                       the next block has bit 0 of word W inverted
 ``clock_stop NS``                   forwarded clock stops for NS nanoseconds
 ``frame_pulse``                     one frame pulse
-``reset DOMAIN NS``                 reset of ``rx``, ``core``, ``tx`` or ``reg``
+``reset DOMAIN NS``                 reset of ``rx``, ``core``, ``tx``, ``reg`` or ``board``
+``reset core NS update``            core reset whose write lands inside an update block
+``cut_idle K``                      the next IDLE group stops after K bits
+``alarm_pins VALUE``                pins ``{alarm_fault, alarm_deadline, alarm_link}``, hex
+``overrun``                         forced overflow of the output buffer write queues
 ``wait_us N``                       wait
 ``expect_drain N``                  wait until the first N entries of
                                     ``expected.txt`` have been seen
@@ -223,7 +227,9 @@ Command                             Action
 
 ``reset rx``, ``reset core`` and ``reset tx`` set the domain's hold bit in
 ``CTRL``, wait NS and clear it again. ``reset reg`` writes ``CTRL.REG_RESET``
-and waits NS. ``expect_drain`` without N waits for every entry of
+and waits NS. ``reset board`` holds ``reset_n`` low for NS, and a ``block``
+on the next line is sent in the first receive cycle after it, as after
+``reset rx``. ``expect_drain`` without N waits for every entry of
 ``expected.txt``. Every case starts with ``wait_us 100`` so that the pilot
 link can lock after power-up.
 
@@ -315,6 +321,17 @@ Case                                Content
                                     generator at 20 dB, and 16 blocks of the next sounding
                                     1 ms later
 ``full_two_soundings``              full-length: two complete soundings 1 ms apart
+``deadline_alarm``                  ALs 0 to 7 and a 500 us window, so AL 255 leaves late, with
+                                    lane, sounding and transmit counter reads
+``fault_alarms``                    every fault alarm condition: port and store refusals, a
+                                    refused commit, a block dropped at a full block FIFO and an
+                                    output buffer overrun cleared by a core reset
+``link_alarms``                     CRC error, cut block and clock stop, each seen on the link
+                                    alarm and its pin
+``rx_reset_idle_cut``               receive reset after a sounding's first blocks, then the
+                                    front end cuts an IDLE group and the rest commit
+``board_reset_mid_traffic``         board reset while 64 ALs are read out, a block in the first
+                                    receive cycle after it, then a new sounding
 ==================================  ===========================================================
 
 The pilots come from the channel generator with 300 ns delay spread and 50 Hz

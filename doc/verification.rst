@@ -38,6 +38,11 @@ half way between data transitions.
   +-150 ps by default. The interface budget is +-250 ps.
 * A ``clock_stop`` finishes the group in flight, sends 0 to 14 bits of an
   IDLE group, holds the clock low and restarts with a fresh group.
+* A block that waits for the end of a reset is released in the first
+  receive cycle after it. Only the IDLE group that is on the wire at that
+  moment is cut, and a release on a group boundary cuts nothing.
+* ``cut_idle K`` makes the front end itself stop the next IDLE group after
+  K bits, so the groups that follow arrive at another rotation.
 
 Every stimulus block is checked for a good CRC before it is sent, so a
 corrupted case is caught as such and not blamed on the design.
@@ -46,7 +51,11 @@ Host port and frame pulse
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SPI frames follow the interface document at 5 MHz. MOSI changes on the
-falling edge, and MISO is sampled just before each rising edge. A frame takes
+falling edge, and MISO is sampled just before each rising edge. For
+``reset core NS update`` the master holds SCK low before the 56th rising edge
+of the write that sets ``CTRL.CORE_RESET`` until an update lane starts a
+block, for at most 200 us, and then waits 300 ns more. The interface sets no
+lower SCK frequency, so the frame stays legal. A frame takes
 11.75 us, within the 11.5 to 25 us that the case writer assumes. The
 testbench checks that MISO changes only 40 to 80 ns after a rising edge and
 drives 0 outside the data bits of a read. A frame pulse is high for 100 ns.
@@ -86,6 +95,12 @@ Relock                                     ``link_up`` within 100 us of the pilo
 Output link framing                        No invalid symbol, no DATA outside a block and
                                            no cut block, except during a transmit reset
 SPI reads                                  Value under the mask of the case
+Alarm pins                                 ``alarm_fault``, ``alarm_deadline`` and
+                                           ``alarm_link`` equal to the value of an
+                                           ``alarm_pins`` command
+Core reset inside a block                  With ``reset core NS update``, an update lane
+                                           is between its first and last tone when
+                                           ``rst_core`` rises
 Time-out                                   20 ms of simulated time, and 3 ms without
                                            progress in an ``expect_drain``
 =========================================  ==================================================
@@ -114,13 +129,23 @@ the domain resets of the unit interfaces inside the design:
 * After a register reset, and after the board reset at power-up, an SPI
   read of ``ID`` starts in the first ``reg_clk`` cycle that the port can
   legally see. At power-up that is the cycle in which ``rst_reg`` falls.
+* After a board reset in mid-traffic (``reset board NS``) all three of the
+  above happen at once: an ``ID`` read as ``rst_reg`` falls, a frame pulse in
+  the first ``core_clk`` cycle and, when the case gives one, a pilot block in
+  the first ``rx_clk`` cycle.
+* The transmit domain has no input pin. Its first access is the core's first
+  output buffer write after ``ob_ready`` returns, which the stimulus cannot
+  place, so the transmit case checks only that the output link aligns again
+  and that no block is lost beyond what the case allows.
 * After a receive, core or transmit reset, ``STATUS`` bits 8 to 10 must
   read 0. After a transmit reset the output link must be aligned again.
 
 The domain must enter reset after the write that sets its bit and leave it
 within 0.2 us of the write that clears it. When a receive or core reset
 asserts, the testbench reports whether an update lane was in the middle of a
-block and how many blocks the block FIFO held.
+block and how many blocks the block FIFO held. ``core_reset_mid_update``
+holds the last SCK edge of its reset write until a lane starts a block, and
+the run fails unless a lane is inside that block when ``rst_core`` rises.
 
 Running
 ~~~~~~~
@@ -156,7 +181,41 @@ its own bits (``RHO_0`` written with ``0x3FFFF`` reads ``0x1FFFF``, ``T_SNR``
 written with all ones reads ``0x7FF``), that ``ALARM.LINK`` is set after
 power-up, reaches its pin unless masked and clears on a write of 1, and that
 a calibration commit waits for the frame pulse while a write to the pending
-set is refused and counted.
+set is refused and counted. It also reads ``STATUS.OB_OVERRUN`` and the 16
+lane statistics addresses at 0 and checks that a write to a lane register is
+ignored.
+
+Alarms
+~~~~~~
+
+Every condition that sets an alarm is raised once by a case. The case reads
+``ALARM`` and checks the three pins with ``alarm_pins``. Except in
+``rx_reset_idle_cut`` it then clears the bit and sees the bit and the pin
+return to 0.
+
+==================================================  ============  =====================
+Condition                                           Alarm         Case
+==================================================  ============  =====================
+``LINK_UP`` at 0 after power-up                     ``LINK``      ``registers``
+``RX_CRC_ERR`` advanced                             ``LINK``      ``link_alarms``
+``RX_FRAME_ERR`` advanced (cut block)               ``LINK``      ``link_alarms``
+``RX_RELOCK`` advanced, link down (clock stop)      ``LINK``      ``link_alarms``
+IDLE group cut by the front end                     ``LINK``      ``rx_reset_idle_cut``
+``CORE_DEADLINE`` advanced                          ``DEADLINE``  ``deadline_alarm``
+calibration write refused by the port               ``FAULT``     ``fault_alarms``
+commit refused with ``CTRL.CORE_RESET``             ``FAULT``     ``fault_alarms``
+calibration write refused by the calibration store  ``FAULT``     ``fault_alarms``
+``RX_DROP`` advanced                                ``FAULT``     ``fault_alarms``
+``OB_OVERRUN`` set                                  ``FAULT``     ``fault_alarms``
+==================================================  ============  =====================
+
+The overrun cannot happen while the readout lanes write in pairs, so
+``fault_alarms`` forces both writer ports of ``tx_link`` for 16 core cycles
+with single words of new pairs into the empty output buffer, and checks that
+``ob_overrun`` rises. This is the only place where the testbench drives a
+signal inside the design. A calibration write or commit that times out in the
+command crossing also sets ``FAULT``, but it needs a stopped core clock and is
+raised only by the host port unit testbench.
 
 Cases
 -----
@@ -211,7 +270,8 @@ finding that it covers.
      - Resets (rx)
      - S1, R4
    * - ``core_reset_mid_update``
-     - no-estimate blocks after the reset, frame pulse in the first cycle after it
+     - reset inside an update block, no-estimate blocks after the reset, frame pulse in
+       the first cycle after it
      - Resets (core)
      - R5, R4
    * - ``tx_reset_wrapped``
@@ -246,6 +306,31 @@ finding that it covers.
      - latency and order over two soundings
      - Rates and margins
      - R8
+   * - ``deadline_alarm``
+     - ``CORE_DEADLINE``, deadline alarm and pin, lane statistics, ``SOUNDING``,
+       ``TX_SENT``, ``CORE_LOST``
+     - Rates and margins, Statistics and set selection
+     -
+   * - ``fault_alarms``
+     - every fault alarm condition and its pin, ``RX_DROP``, ``CAL_REFUSED``,
+       ``STATUS.OB_OVERRUN`` until a core reset
+     - Calibration sets, Resets (core)
+     -
+   * - ``link_alarms``
+     - link alarm and pin after a CRC error, a cut block and a clock stop, lane
+       statistics
+     - Link loss and relock
+     - R2
+   * - ``rx_reset_idle_cut``
+     - IDLE group cut by the front end after a receive reset, ``RX_GOOD``,
+       ``STATUS.LINK_UP``
+     - Resets (rx), Link format
+     -
+   * - ``board_reset_mid_traffic``
+     - ``ID``, ``CTRL`` and ``STATUS`` after the board reset, a block and a frame pulse
+       in the first cycle after it, ``CORE_OPENED``, lane statistics
+     - Resets
+     -
 
 Every case also runs every check of the Checks table.
 
@@ -255,8 +340,9 @@ Planted faults
 Every check must be seen to fail. ``tb/top/run --self-check`` plants one
 fault per run into what the testbench sees, never into the design, and
 passes only when the case then fails with the expected kind of miss. Every
-fault runs on ``smoke`` except ``relock``, which runs on ``clock_stop``, and
-``alarm``, which runs on ``registers``.
+fault runs on ``smoke`` except ``relock`` (``clock_stop``), ``alarm``
+(``registers``), ``alarm_pin`` (``deadline_alarm``), ``mid_block``
+(``core_reset_mid_update``) and ``overrun`` (``fault_alarms``).
 
 ==============  ===============================================  =============================
 Fault           What is changed                                  Check that fires
@@ -274,6 +360,9 @@ Fault           What is changed                                  Check that fire
 ``miso``        measured MISO delay plus 40 ns                   MISO timing
 ``relock``      relock limit lowered to 100 ns                   relock
 ``alarm``       ``alarm_link`` forced low                        alarm pin
+``alarm_pin``   ``alarm_deadline`` forced low in ``alarm_pins``  alarm pins
+``mid_block``   core reset write not held for an update lane     core reset inside a block
+``overrun``     2 forced write cycles instead of 16              overrun flagged
 ==============  ===============================================  =============================
 
 Four-state run
@@ -361,143 +450,171 @@ commit, with the default clock offset, jitter and skew of each case.
      - Simulated (us)
    * - ``registers``
      - pass
-     - 13.2
-     - 873
+     - 18.5
+     - 1,106
+   * - ``board_reset_mid_traffic``
+     - pass
+     - 21.8
+     - 1,115
    * - ``calibration_commit``
      - pass
-     - 13.6
+     - 16.7
      - 977
    * - ``clock_stop``
      - pass
-     - 14.8
+     - 17.9
      - 884
    * - ``core_reset_mid_update``
      - pass
-     - 18.2
-     - 1,482
+     - 26.4
+     - 1,485
    * - ``crc_error``
      - pass
-     - 14.5
+     - 16.6
      - 891
    * - ``cut_block``
      - pass
-     - 11.7
+     - 18.0
      - 890
+   * - ``deadline_alarm``
+     - pass
+     - 37.5
+     - 2,178
    * - ``duplicate``
      - pass
-     - 13.7
+     - 15.7
      - 868
+   * - ``fault_alarms``
+     - pass
+     - 35.4
+     - 2,039
    * - ``first_after_reset_equal_number``
      - pass
-     - 14.2
+     - 18.3
      - 968
    * - ``front_end_restart``
      - pass
-     - 14.9
+     - 16.1
      - 888
    * - ``full_sounding``
      - pass
-     - 22.5
-     - 1,177
+     - 23.4
+     - 1,176
    * - ``full_two_soundings``
-     - fail
-     - 31.1
-     - 1,886
+     - pass
+     - 41.5
+     - 1,890
+   * - ``link_alarms``
+     - pass
+     - 16.6
+     - 890
    * - ``link_down_in_flight``
-     - fail
-     - 13.9
+     - pass
+     - 21.6
      - 1,020
    * - ``link_down_stale``
      - pass
-     - 13.7
-     - 1,239
+     - 22.8
+     - 1,240
    * - ``older``
      - pass
-     - 11.3
+     - 15.3
      - 890
    * - ``overlap_link_loss``
-     - fail
-     - 29.7
+     - pass
+     - 35.3
      - 2,297
    * - ``reg_reset_config``
      - pass
-     - 15.1
+     - 17.9
      - 1,062
+   * - ``rx_reset_idle_cut``
+     - pass
+     - 26.9
+     - 1,604
    * - ``rx_reset_mid_update``
-     - fail
-     - 20.6
+     - pass
+     - 21.7
      - 1,454
    * - ``smoke``
      - pass
-     - 11.2
+     - 16.1
      - 877
    * - ``tx_reset_wrapped``
      - pass
-     - 12.6
+     - 13.9
      - 891
 
-The build takes about 2 minutes on three cores and the 19 runs 310 s, so
-``tb/top/run --ci`` takes about 7 minutes. The full-length cases take under
+The build takes about 3 minutes on three cores and the 24 runs 532 s, so
+``tb/top/run --ci`` takes about 12 minutes. The full-length cases take about
 a minute together, so CI runs them as well.
 
-The four failures have three causes.
+Every case passes. Notes on the reset cases:
 
-* ``link_down_in_flight`` and ``overlap_link_loss`` stop the pilot clock
-  right after a block (AL 21, and AL 7 of the second sounding). The receiver
-  needs the clock for more than two IDLE groups after the last bit to pass
-  the block into the block FIFO, so the block never arrives and its AL goes
-  out stale. Both cases pass with ``+stop_idle_bits=48`` (three IDLE groups)
-  and ``link_down_in_flight`` still fails with 32. The case writer assumes
-  that a block sent before a clock stop reaches the core, and neither the
-  specification nor the interface document says how long the front end must
-  keep the clock running after a block.
-* ``rx_reset_mid_update`` resets the receive domain while 8 blocks wait
-  behind the interlock. The first of them (AL 200) has already been handed to
-  update lane 0, so the flush waits about 450 us for that lane, and the
-  blocks of ALs 208 to 213 that arrive meanwhile are lost. ALs 209 to 213 go
-  out stale instead of committed. Update lane 0 then starts AL 200 about 3 us
-  after the flush has emptied the block FIFO, and the block of AL 200
-  matches neither alternative in 35 words, so the lane read at least part of
-  a released slot.
-* In ``full_two_soundings`` update lane 0 starts AL 254 of the second
-  sounding where AL 252 is due, and AL 252 goes out stale with its old
-  state.
+* ``rx_reset_mid_update`` sends the blocks of ALs 209 to 213 straight after
+  the first sounding has left the output link, with no IDLE groups added, and
+  they commit. The driver used to leave the cut of a held block armed when
+  the receive reset ended on a group boundary, and cut an IDLE group long
+  after the reset, which made the link realign.
+* ``rx_reset_idle_cut`` keeps such a cut, now made on purpose by the front
+  end after a receive reset. The link alarm rises, the receiver realigns on
+  the 40 IDLE groups after the cut, and all 8 blocks of the next sounding
+  commit.
+* In ``core_reset_mid_update`` the reset write waited 2.99 us for update
+  lane 0 to start AL 200, and ``rst_core`` rose with the lane after tone 36
+  and 8 blocks in the block FIFO.
+* The board reset of ``board_reset_mid_traffic`` lands while the last group
+  of AL 63 is on the pilot link and the sounding is being read out. The
+  ``ID`` read, the frame pulse and the next pilot block each start in the
+  first cycle of their domain.
 
-Every planted fault of ``tb/top/run --self-check`` is caught. The link
-relocks 1.15 us after the pilot clock returns in ``clock_stop`` and
-``link_down_stale``. ``smoke`` at +300 ppm and ``clock_stop`` at -300 ppm,
-both with 100 ps of jitter and 250 ps of skew, pass as well.
+The link relocks 1.14 us and 1.17 us after the pilot clock returns in
+``clock_stop`` and ``link_down_stale``, and the worst latency is 416.8 us in
+both full-length cases. ``smoke`` and ``rx_reset_idle_cut`` at +300 ppm and
+``clock_stop`` and ``board_reset_mid_traffic`` at -300 ppm, all with 100 ps
+of jitter and 250 ps of skew, pass as well.
 
-Line coverage over the 19 runs is 97.2 % of 2,083 lines under ``rtl/``
-(95.0 % of 1,341 coverage points). The least covered files are
-``readout_dsp.sv`` (93.2 %), ``cal_store.sv`` (95.4 %), ``rx_link.sv``
-(95.5 %) and ``stats_select.sv`` (95.9 %). ``registers`` raises
-``host_port.sv`` from 84.7 % to 96.2 %. The lines missed in
+Every planted fault of ``tb/top/run --self-check`` is caught, the three new
+ones (``alarm_pin``, ``mid_block`` and ``overrun``) included.
+
+Line coverage over the 24 runs is 97.5 % of 2,127 lines under ``rtl/``. The
+least covered files are ``readout_dsp.sv`` (93.2 %), ``cal_store.sv``
+(95.4 %) and ``stats_select.sv`` (95.9 %). The lines missed in
 ``readout_dsp.sv`` lie inside its rounding and CRC table functions, where
 Verilator records no hit even for the path that every output takes, so the
 figure does not show whether the cases saturate a rounding step.
+``host_port.sv`` reaches 96.8 %. Its missed lines are the writes of
+``T_DS0``, ``T_DS1``, ``RHO_1`` to ``RHO_3`` and ``G_0`` to ``G_2``, which no
+case writes.
 
-The four-state run fails at power-up. ``rst_tx_async`` is high from time 0
-and holds the transmit divider in reset, so ``tx_clk`` does not run while the
-transmit reset is asserted and the reset flops of the transmit domain never
-see a reset event. The output link pins stay unknown after every domain has
-left reset. After a second board reset with a clean edge every check passes,
-the frame lane carries IDLE and no pin is unknown.
+The four-state run passes. No alarm pin is unknown from 100 ns on in 15,308
+checks, and the frame lane carries IDLE after power-up and after a second
+board reset.
 
-The smoke case passes on the netlist of ``make synth`` with all 260 blocks
-matched. Synthesis takes 318 s, the Verilator build of the netlist 1,105 s on
-three cores and the run 215 s, so the netlist test runs outside CI.
+The host port unit testbench passes with 472 checks, and
+``tb/unit/host/mutate`` catches its three mutants of the lane registers and
+the overrun alarm (``lane_overlap``, ``lane_copy_live`` and
+``overrun_no_alarm``). The other mutants of that script were not rerun.
 
-The 138 model specification tests pass and ``tests/spec/mutate.py`` catches
-all eleven planted faults.
+The 287 model and specification tests pass. ``tests/spec/mutate.py`` was not
+rerun. The smoke case last passed on the netlist of ``make synth`` before the
+lane statistics registers were added (synthesis 318 s, netlist build 1,105 s
+on three cores, run 215 s), and the netlist test runs outside CI.
 
 Not covered
 -----------
 
-* The alarm pins are checked only in ``registers`` and the four-state run.
-  ``SOUNDING``, ``TX_SENT``, ``CORE_LOST`` and ``CORE_DEADLINE`` are
-  checked at their reset value and where a case reads them. ``RX_RELOCK``
-  is checked only where a case reads it.
+* A calibration write or commit that times out in the command crossing
+  sets the fault alarm only in the host port unit testbench, because the
+  core clock never stops at the top level.
+* ``OB_OVERRUN`` is raised by forcing the writer ports of ``tx_link``, not by
+  a readout lane.
+* ``SOUNDING``, ``TX_SENT``, ``CORE_LOST`` and ``CORE_DEADLINE`` are checked
+  at their reset value and where a case reads them, and ``RX_RELOCK`` only
+  where a case reads it. The lane statistics are read where the model gives a
+  single state for the AL, never while a lane is busy.
+* The transmit reset has no access in its first cycle, because the transmit
+  domain has no input pin.
 * The SPI port runs at 5 MHz only, and no frame is cut or violates the
   timing of the interface document.
 * The pilot link never exceeds its skew budget, never stops inside a block

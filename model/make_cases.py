@@ -14,6 +14,7 @@ import numpy as np  # noqa: E402
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from chbuf_model import buffer, channel, link  # noqa: E402
+from chbuf_model import fixed  # noqa: E402
 from chbuf_model.buffer import Ambiguous  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -59,6 +60,23 @@ CONFIG_REGISTERS = {
     "T_DS1": "t_ds1",
     "T_DS2": "t_ds2",
 }
+REGISTERS.update({
+    "ALARM": 0x0004,
+    "SOUNDING": 0x0006,
+    "RX_DROP": 0x0023,
+    "CORE_LOST": 0x002D,
+    "CORE_DEADLINE": 0x002E,
+    "TX_SENT": 0x0030,
+    "LANE": 0x0040,
+})
+ALARM_LINK = 1 << 0
+ALARM_DEADLINE = 1 << 1
+ALARM_FAULT = 1 << 2
+ALARM_ALL = ALARM_LINK | ALARM_DEADLINE | ALARM_FAULT
+CTRL_CORE_RESET = 1 << 1
+STATUS_OB_OVERRUN = 1 << 5
+DEADLINE_US = 1000.0
+CORE_RESET_WAIT_US = 200                # longest hold of the last SCK edge for an update start
 CTRL_CAL_COMMIT = 1 << 8
 STATUS_LINK_UP = 1 << 0
 STATUS_COMMIT_PENDING = 1 << 2
@@ -354,6 +372,87 @@ class Case:
         self.now = max(self.now, end)
         self._event(buffer.Drained())
 
+    # HOST PORT AND ALARMS
+    def alarm_read(self, value, mask=ALARM_ALL):
+        self.spi_read("ALARM", value, mask)
+
+    def alarm_clear(self, bits=ALARM_ALL):
+        self.spi_write("ALARM", bits)
+
+    def alarm_pins(self, value):
+        self._command("alarm_pins %x" % value)
+
+    def alarm_raised(self, bits):
+        """Read ALARM and the pins with the bits given set, then clear them
+        and see both return to 0."""
+        self.wait_us(5)
+        self.alarm_read(bits)
+        self.alarm_pins(bits)
+        self.alarm_clear(bits)
+        self.alarm_read(0)
+        self.alarm_pins(0)
+
+    def sounding_read(self, ingest, readout):
+        self.spi_read("SOUNDING", (readout << 16) | ingest)
+
+    def lane_read(self, lane, number, al):
+        """LANEp registers after lane p measured the block of AL al. The
+        sums come from the pilots and the new states of that block."""
+        worlds = self.model.worlds[al]
+        if len(worlds) != 1 or not worlds[0].valid:
+            raise Ambiguous("%s: AL %d has no single state for its lane sums" % (self.name, al))
+        if al % 2 != lane:
+            raise buffer.ModelError("AL %d is not measured in lane %d" % (al, lane))
+        y_i, y_q = self.pilots.get(number, al)
+        p, e1, e2 = (int(v) for v in fixed.stats(y_i, y_q, worlds[0].h_i, worlds[0].h_q))
+        base = 8 * lane
+        self.wait_us(5)
+        self.spi_read("LANE", (1 << 31) | al, offset=base)
+        for offset, value in ((1, p & 0xFFFFFFFF), (2, p >> 32), (3, e1 & 0xFFFFFFFF),
+                              (4, e1 >> 32), (5, e2 & 0xFFFFFFFF), (6, e2 >> 32)):
+            self.spi_read("LANE", value, offset=base + offset)
+
+    def cut_idle(self, bits):
+        self._command("cut_idle %d" % bits)
+        self._elapse(GROUP_US, 2 * GROUP_US)
+
+    def overrun(self):
+        self._command("overrun")
+        self._elapse(0.2, 1.0)
+
+    def core_reset_in_update(self, ns):
+        """Core reset whose write takes effect just after an update lane
+        starts a block. The testbench holds the last SCK edge for it."""
+        self._command("reset core %d update" % ns)
+        early = self.now + SPI_US[0]
+        self._elapse(2 * SPI_US[0] + ns / 1000.0,
+                     2 * SPI_US[1] + ns / 1000.0 + CORE_RESET_WAIT_US)
+        lost = (self._sent_before(early), None)
+        self.since_open = None
+        self._event(buffer.Reset("core", lost))
+        self._reschedule(lost[0], None, self.now)
+
+    def board_reset(self, ns):
+        """reset_n low for the time given. Every domain resets, and the
+        testbench reads ID, CTRL and STATUS after it."""
+        self._command("reset board %d" % ns)
+        lost = (self._sent_before(self.now), None)
+        self._elapse(3 * SPI_US[0] + ns / 1000.0, 3 * SPI_US[1] + ns / 1000.0)
+        self.since_open = None
+        self._event(buffer.Reset("rx"))
+        self._event(buffer.Reset("reg"))
+        self._event(buffer.Reset("tx", (lost[0], len(self.model.outputs))))
+        self._event(buffer.Reset("core", lost))
+        self._reschedule(lost[0], None, self.now)
+
+    def hold_core_reset(self, ctrl):
+        """Raw CTRL write that sets CORE_RESET, with the link idle."""
+        if len(self.model.outputs) != self.model.drained:
+            raise Ambiguous("%s: core reset held with outputs in flight" % self.name)
+        self.spi_write("CTRL", ctrl)
+        self.since_open = None
+        self._event(buffer.Reset("core", (self.model.drained, None)))
+
     # OUTPUT
     def finish(self):
         if not self.lines or not self.lines[-1].startswith("expect_drain"):
@@ -534,11 +633,6 @@ def case_rx_reset_mid_update(case):
     case.block(0x0401, 208, fate="lost")
     case.wait_output(0x0400, 255)
 
-    # The testbench cuts the idle group in flight short so that block 208
-    # starts in the first cycle after the reset. When the reset ends on the
-    # last bit of a group, the cut stays armed until the next group is queued,
-    # so idle groups go first and the link realigns on them.
-    case.idle(40)
     for al in range(209, 214):
         case.block(0x0401, al)
     case.spi_read("STATUS", STATUS_LINK_UP, STATUS_LINK_UP)
@@ -557,7 +651,7 @@ def case_core_reset_mid_update(case):
         case.block(0x0501, al, fate="uncertain", stall=True)
     case.config("INGEST_WINDOW", 100)
     case.wait_us(445)
-    case.reset("core", 2000)
+    case.core_reset_in_update(2000)
 
     # The first block after the reset may meet the block FIFO flush.
     case.block(0x0502, 0, first=True, fate="uncertain")
@@ -664,6 +758,183 @@ def case_full_two_soundings(case):
     case.sounding(0x0D01, range(256))
 
 
+def settle_alarms(case):
+    """The link alarm is set at power-up. Clear every alarm once the link is up."""
+    case.alarm_clear()
+    case.alarm_read(0)
+    case.alarm_pins(0)
+
+
+def case_deadline_alarm(case):
+    start(case, window=500)
+    settle_alarms(case)
+    number = 0x0E00
+    case.sounding(number, range(8))
+    last_pilot = case.now
+    case.lane_read(0, number, 6)
+    case.lane_read(1, number, 7)
+    case.sounding_read(number, number)
+
+    # ALs 8 to 255 go stale when the window ends, so AL 255 leaves more than
+    # 1 ms after the last accepted block.
+    case.wait_us(500)
+    case.drain()
+    late = case.link_end[-1] - last_pilot - DEADLINE_US
+    if late < 50.0:
+        raise Ambiguous("%s: the deadline miss is not certain" % case.name)
+    case.spi_read("CORE_DEADLINE", 1)
+    case.alarm_raised(ALARM_DEADLINE)
+    case.spi_read("TX_SENT", buffer.NUM_ALS)
+    case.spi_read("CORE_LOST", 0)
+
+    start(case, window=50)
+    case.sounding(number + 1, range(4))
+    case.lane_read(0, number + 1, 2)
+    case.lane_read(1, number + 1, 3)
+    case.sounding_read(number + 1, number + 1)
+
+
+def case_fault_alarms(case):
+    start(case, window=50)
+    settle_alarms(case)
+
+    # Refused by the port while the core is held in reset, so not counted.
+    # A core reset restarts the relock of the pilot link, which sets the link
+    # alarm once the core is out of reset.
+    case.hold_core_reset(CTRL_CORE_RESET)
+    case.spi_write("CAL_I", 0x08000, offset=3)
+    case.alarm_raised(ALARM_FAULT)
+    case.spi_write("CTRL", 0)
+    case.wait_us(10)
+    case.spi_read("CAL_REFUSED", 0)
+    settle_alarms(case)
+
+    # Commit refused in the write that also sets CORE_RESET
+    case.hold_core_reset(CTRL_CORE_RESET | CTRL_CAL_COMMIT)
+    case.alarm_raised(ALARM_FAULT)
+    case.spi_write("CTRL", 0)
+    case.wait_us(10)
+    case.spi_read("STATUS", 0, STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE)
+    settle_alarms(case)
+
+    # Refused by the calibration store while a commit is pending
+    case.cal_commit()
+    case.cal_write(False, 2, 2, 0x04000)
+    case.counter("CAL_REFUSED", "cal_refused")
+    case.alarm_raised(ALARM_FAULT)
+    case.frame_pulse()
+
+    # AL 208 finds the block FIFO full behind the stale sweep of the next
+    # sounding and is dropped.
+    number = 0x0F00
+    case.sounding(number, range(8))
+    case.wait_us(60)
+    start(case, window=1000)
+    case.block(number + 1, 200, first=True, stall=True)
+    for al in range(201, 208):
+        case.block(number + 1, al, stall=True)
+    case.block(number + 1, 208, fate="lost")
+    case.spi_read("RX_DROP", 1)
+    case.alarm_raised(ALARM_FAULT)
+    case.wait_output(number, 255)
+    for al in range(209, 214):
+        case.block(number + 1, al)
+
+    # The overrun is forced with the output buffer empty, once the window
+    # has resolved the rest of the sounding and every block has left.
+    case.wait_us(math.ceil(1000 + WINDOW_MARGIN_US - case.since_open[0]))
+    case.drain()
+
+    # The overrun stays flagged until a core reset clears it.
+    case.overrun()
+    case.wait_us(5)
+    case.spi_read("STATUS", STATUS_OB_OVERRUN, STATUS_OB_OVERRUN)
+    case.alarm_read(ALARM_FAULT)
+    case.alarm_pins(ALARM_FAULT)
+    case.alarm_clear(ALARM_FAULT)
+    case.wait_us(5)
+    case.alarm_read(ALARM_FAULT)
+    case.reset("core", 2000)
+    case.wait_us(10)
+    case.spi_read("STATUS", 0, STATUS_OB_OVERRUN)
+    settle_alarms(case)
+
+
+def case_link_alarms(case):
+    # The first sounding keeps readout busy while the link goes down, so the
+    # link-down rule never finds readout waiting at an AL of the second.
+    start(case, window=50)
+    case.sounding(0x1000, range(16))
+    case.wait_us(100)
+    start(case, window=1000)
+    settle_alarms(case)
+    number = 0x1001
+    for al in range(16):
+        corrupt = 40 if al == 3 else None
+        cut = 20 if al == 8 else None
+        case.block(number, al, first=(al == 0), corrupt=corrupt, cut=cut)
+        # The CRC state stays bad until the next block passes.
+        if al == 4:
+            case.wait_us(30)
+            case.spi_read("RX_CRC_ERR", 1)
+            case.alarm_raised(ALARM_LINK)
+        if al == 8:
+            case.wait_us(30)
+            case.spi_read("RX_FRAME_ERR", 1)
+            case.alarm_raised(ALARM_LINK)
+        if al == 12:
+            case.clock_stop(2000)
+            case.wait_us(30)
+            case.alarm_raised(ALARM_LINK)
+    case.lane_read(1, number, 15)
+    case.lane_read(0, number, 14)
+
+
+def case_rx_reset_idle_cut(case):
+    start(case, window=50)
+    number = 0x1100
+    case.sounding(number, range(8))
+    case.wait_us(60)
+
+    # The window has resolved the sounding, so readout runs while the link
+    # is down and waits at no AL.
+    case.reset("rx", 2000)
+    case.wait_us(SETTLE_US)
+    settle_alarms(case)
+
+    # The front end cuts an IDLE group, so the receiver realigns on the
+    # groups that follow.
+    case.cut_idle(5)
+    case.idle(40)
+    case.alarm_read(ALARM_LINK)
+    case.alarm_pins(ALARM_LINK)
+    case.drain()
+    case.sounding(number + 1, range(8))
+    case.wait_us(5)
+    case.spi_read("RX_GOOD", 8)
+    case.spi_read("STATUS", STATUS_LINK_UP, STATUS_LINK_UP)
+    case.lane_read(1, number + 1, 7)
+
+
+def case_board_reset_mid_traffic(case):
+    start(case, window=100)
+    number = 0x1200
+    case.sounding(number, range(64))
+
+    # Readout is running and blocks keep arriving. The block after the reset
+    # starts in the first receive cycle, before the link has aligned.
+    case.board_reset(2000)
+    case.block(number, 64, fate="lost")
+    case.wait_us(SETTLE_US)
+    case.spi_read("CORE_OPENED", 0)
+    start(case, window=50)
+    case.sounding(number + 1, range(8))
+    case.counter("CORE_OPENED", "opened")
+    case.lane_read(0, number + 1, 6)
+    case.lane_read(1, number + 1, 7)
+    case.sounding_read(number + 1, number + 1)
+
+
 CASES = {
     "smoke": (case_smoke, 1),
     "crc_error": (case_crc_error, 2),
@@ -683,6 +954,11 @@ CASES = {
     "reg_reset_config": (case_reg_reset_config, 16),
     "full_sounding": (case_full_sounding, 17),
     "full_two_soundings": (case_full_two_soundings, 18),
+    "deadline_alarm": (case_deadline_alarm, 19),
+    "fault_alarms": (case_fault_alarms, 20),
+    "link_alarms": (case_link_alarms, 21),
+    "rx_reset_idle_cut": (case_rx_reset_idle_cut, 22),
+    "board_reset_mid_traffic": (case_board_reset_mid_traffic, 23),
 }
 FULL_CASES = ("full_sounding", "full_two_soundings")
 

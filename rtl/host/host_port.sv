@@ -67,6 +67,15 @@ module host_port
   input  logic [31:0]  core_cnt_lost,
   input  logic [31:0]  core_cnt_deadline,
   input  logic [15:0]  cal_refused_count,
+  input  logic         ob_overrun,
+
+  // LANE STATISTICS, CORE_CLK
+  input  logic [1:0]   st_start,
+  input  logic [15:0]  st_al,              // lane p in bits 8p+7:8p
+  input  logic [1:0]   sel_valid,
+  input  logic [79:0]  sel_p,              // lane p in bits 40p+39:40p
+  input  logic [87:0]  sel_e1,             // lane p in bits 44p+43:44p
+  input  logic [87:0]  sel_e2,
 
   // RECEIVE STATUS AND COUNTERS, RX_CLK
   input  logic         rx_locked,
@@ -81,7 +90,8 @@ module host_port
 );
 
   localparam int CFG_WIDTH  = 16 + 16 + 11 + 33 + 68 + 68;
-  localparam int CORE_WIDTH = 4 + 32 + 16 + 7 * 32;
+  localparam int LANE_WIDTH = 1 + 8 + 40 + 44 + 44;
+  localparam int CORE_WIDTH = 5 + 32 + 16 + 7 * 32 + 2 * LANE_WIDTH;
   localparam int RX_WIDTH   = 1 + 5 * 32;
   localparam int OLD_LIMIT  = 256;
 
@@ -446,6 +456,59 @@ module host_port
     end
   end
 
+  // LANE STATISTICS
+  // A lane can start its next block before the statistics of the one before
+  // come out, so the AL of every started block waits in a two-entry queue.
+  logic [2*LANE_WIDTH-1:0] lane_core;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [7:0]  queue_first;
+    logic [7:0]  queue_second;
+    logic [1:0]  queued;
+    logic [7:0]  new_al;
+    logic        measured;
+    logic [7:0]  block_al;
+    logic [39:0] block_p;
+    logic [43:0] block_e1;
+    logic [43:0] block_e2;
+
+    assign new_al = st_al[8*lane +: 8];
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+      if (rst_core) begin
+        queue_first  <= '0;
+        queue_second <= '0;
+        queued       <= '0;
+      end else begin
+        if (st_start[lane] && (queued == 2'd0 || (queued == 2'd1 && sel_valid[lane])))
+          queue_first <= new_al;
+        else if (sel_valid[lane])
+          queue_first <= queue_second;
+        if (st_start[lane])
+          queue_second <= new_al;
+        queued <= queued + 2'(st_start[lane]) - 2'(sel_valid[lane]);
+      end
+    end
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+      if (rst_core) begin
+        measured <= 1'b0;
+        block_al <= '0;
+        block_p  <= '0;
+        block_e1 <= '0;
+        block_e2 <= '0;
+      end else if (sel_valid[lane]) begin
+        measured <= 1'b1;
+        block_al <= queue_first;
+        block_p  <= sel_p[40*lane +: 40];
+        block_e1 <= sel_e1[44*lane +: 44];
+        block_e2 <= sel_e2[44*lane +: 44];
+      end
+    end
+
+    assign lane_core[LANE_WIDTH*lane +: LANE_WIDTH] = {measured, block_al, block_p, block_e1, block_e2};
+  end
+
   // SNAPSHOTS
   logic [CORE_WIDTH-1:0] core_snap;
   logic [RX_WIDTH-1:0]   rx_snap;
@@ -464,7 +527,8 @@ module host_port
     .rst_reg  (rst_reg),
     .far_clk  (core_clk),
     .rst_far  (rst_core),
-    .far_data ({link_up, cal_commit_pending, cal_active, ingest_valid,
+    .far_data ({lane_core, ob_overrun,
+                link_up, cal_commit_pending, cal_active, ingest_valid,
                 readout_num, ingest_num, cal_refused_count,
                 core_cnt_deadline, core_cnt_lost, core_cnt_stale, core_cnt_duplicate,
                 core_cnt_old, core_cnt_committed, core_cnt_opened}),
@@ -519,6 +583,8 @@ module host_port
   logic        snap_commit_pending;
   logic        snap_cal_active;
   logic        snap_ingest_valid;
+  logic        snap_ob_overrun;
+  logic [2*LANE_WIDTH-1:0] snap_lanes;
   logic [31:0] snap_good;
   logic [31:0] snap_crc_err;
   logic [31:0] snap_frame_err;
@@ -526,12 +592,62 @@ module host_port
   logic [31:0] snap_relock;
   logic        snap_rx_locked;
 
-  assign {snap_link_up, snap_commit_pending, snap_cal_active, snap_ingest_valid,
+  assign {snap_lanes, snap_ob_overrun,
+          snap_link_up, snap_commit_pending, snap_cal_active, snap_ingest_valid,
           snap_readout_num, snap_ingest_num, snap_refused,
           snap_deadline, snap_lost, snap_stale, snap_duplicate,
           snap_old, snap_committed, snap_opened} = core_snap;
   assign {snap_rx_locked, snap_relock, snap_drop, snap_frame_err,
           snap_crc_err, snap_good} = rx_snap;
+
+  // LANE COPIES
+  // A read of LANEp_BLOCK takes the lane's sums from the same snapshot as
+  // the AL it returns, so the six words that follow belong to that block.
+  localparam int SUMS_WIDTH = 40 + 44 + 44;
+
+  logic [SUMS_WIDTH-1:0] lane_copy [2];
+  logic [LANE_WIDTH-1:0] lane_snap [2];
+  logic                  lane_hit;
+  logic                  lane_select;
+  logic [2:0]            lane_word;
+
+  assign lane_snap[0] = snap_lanes[0 +: LANE_WIDTH];
+  assign lane_snap[1] = snap_lanes[LANE_WIDTH +: LANE_WIDTH];
+  assign lane_hit     = (cmd_addr[14:4] == ADDR_LANE[14:4]) && (cmd_addr[2:0] != 3'd7);
+  assign lane_select  = cmd_addr[3];
+  assign lane_word    = cmd_addr[2:0];
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) begin
+      lane_copy[0] <= '0;
+      lane_copy[1] <= '0;
+    end else if (cmd_valid && !cmd_write && lane_hit && lane_word == 3'(LANE_BLOCK)) begin
+      lane_copy[lane_select] <= lane_snap[lane_select][SUMS_WIDTH-1:0];
+    end
+  end
+
+  logic [39:0] copy_p;
+  logic [43:0] copy_e1;
+  logic [43:0] copy_e2;
+  logic        now_measured;
+  logic [7:0]  now_al;
+  logic [31:0] lane_mux;
+
+  assign {copy_p, copy_e1, copy_e2} = lane_copy[lane_select];
+  assign {now_measured, now_al}     = lane_snap[lane_select][LANE_WIDTH-1:SUMS_WIDTH];
+
+  always_comb begin
+    case (lane_word)
+      3'(LANE_BLOCK):   lane_mux = {now_measured, 23'd0, now_al};
+      3'(LANE_P_LOW):   lane_mux = copy_p[31:0];
+      3'(LANE_P_HIGH):  lane_mux = {24'd0, copy_p[39:32]};
+      3'(LANE_E1_LOW):  lane_mux = copy_e1[31:0];
+      3'(LANE_E1_HIGH): lane_mux = {20'd0, copy_e1[43:32]};
+      3'(LANE_E2_LOW):  lane_mux = copy_e2[31:0];
+      3'(LANE_E2_HIGH): lane_mux = {20'd0, copy_e2[43:32]};
+      default:          lane_mux = '0;
+    endcase
+  end
 
   // READ MULTIPLEXER
   logic [31:0] status_word;
@@ -542,6 +658,7 @@ module host_port
                        (32'(snap_commit_pending) << STATUS_COMMIT_PENDING) |
                        (32'(snap_cal_active)     << STATUS_CAL_ACTIVE)     |
                        (32'(snap_ingest_valid)   << STATUS_INGEST_VALID)   |
+                       (32'(snap_ob_overrun)     << STATUS_OB_OVERRUN)     |
                        (32'(rx_in_reset)         << STATUS_RX_IN_RESET)    |
                        (32'(core_in_reset)       << STATUS_CORE_IN_RESET)  |
                        (32'(tx_in_reset)         << STATUS_TX_IN_RESET)    |
@@ -586,7 +703,7 @@ module host_port
       ADDR_CORE_DEADLINE:  read_mux = snap_deadline;
       ADDR_TX_SENT:        read_mux = tx_snap;
       ADDR_CAL_REFUSED:    read_mux = {16'd0, snap_refused};
-      default:             read_mux = '0;
+      default:             read_mux = lane_hit ? lane_mux : 32'd0;
     endcase
   end
 
@@ -649,7 +766,8 @@ module host_port
       cmd_refuse |
       (cmd_done & (cmd_op != OP_READ) & cmd_response[32]) |
       (cmd_timeout & (cmd_op != OP_READ)) |
-      (rx_fresh & rx_primed & advanced(snap_drop, last_drop));
+      (rx_fresh & rx_primed & advanced(snap_drop, last_drop)) |
+      (core_fresh & snap_ob_overrun);
 
   assign alarm_clear = (wr_valid && cmd_addr == ADDR_ALARM) ? wr_data[2:0] : 3'b000;
 

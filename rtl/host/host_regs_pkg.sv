@@ -38,6 +38,17 @@ package host_regs_pkg;
   localparam logic [14:0] ADDR_TX_SENT        = 15'h0030;
   localparam logic [14:0] ADDR_CAL_REFUSED    = 15'h0031;
 
+  // LANE STATISTICS
+  // Lane p starts at ADDR_LANE + 8p.
+  localparam logic [14:0] ADDR_LANE       = 15'h0040;
+  localparam int          LANE_BLOCK      = 0;
+  localparam int          LANE_P_LOW      = 1;
+  localparam int          LANE_P_HIGH     = 2;
+  localparam int          LANE_E1_LOW     = 3;
+  localparam int          LANE_E1_HIGH    = 4;
+  localparam int          LANE_E2_LOW     = 5;
+  localparam int          LANE_E2_HIGH    = 6;
+
   // WINDOWS
   localparam logic [14:0] ADDR_CAL_I    = 15'h1000;
   localparam logic [14:0] ADDR_CAL_Q    = 15'h1400;
@@ -56,6 +67,7 @@ package host_regs_pkg;
   localparam int STATUS_COMMIT_PENDING = 2;
   localparam int STATUS_CAL_ACTIVE     = 3;
   localparam int STATUS_INGEST_VALID   = 4;
+  localparam int STATUS_OB_OVERRUN     = 5;
   localparam int STATUS_RX_IN_RESET    = 8;
   localparam int STATUS_CORE_IN_RESET  = 9;
   localparam int STATUS_TX_IN_RESET    = 10;

@@ -266,6 +266,8 @@ module chbuf_top (
   logic [63:0] lane_wdata;
   logic [7:0]  st_rd_al;
   logic [71:0] st_rd_lane;
+  logic [79:0] sel_p;
+  logic [87:0] sel_e1, sel_e2;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     stats_select u_stats_select (
@@ -283,9 +285,9 @@ module chbuf_top (
       .t_ds2      (st_t_ds[32:22]),
       .sel_valid  (sel_valid[lane]),
       .sel_set    (sel_set[3*lane +: 3]),
-      .sel_p      (),
-      .sel_e1     (),
-      .sel_e2     (),
+      .sel_p      (sel_p[40*lane +: 40]),
+      .sel_e1     (sel_e1[44*lane +: 44]),
+      .sel_e2     (sel_e2[44*lane +: 44]),
       .st_rd_al   (st_rd_al),
       .st_rd_data (st_rd_lane[36*lane +: 36])
     );
@@ -419,6 +421,13 @@ module chbuf_top (
     .core_cnt_lost      (core_cnt_lost),
     .core_cnt_deadline  (core_cnt_deadline),
     .cal_refused_count  (cal_refused_count),
+    .ob_overrun         (ob_overrun),
+    .st_start           (st_start),
+    .st_al              (st_al),
+    .sel_valid          (sel_valid),
+    .sel_p              (sel_p),
+    .sel_e1             (sel_e1),
+    .sel_e2             (sel_e2),
     .rx_locked          (rx_locked),
     .rx_cnt_good        (rx_cnt_good),
     .rx_cnt_crc_err     (rx_cnt_crc),

@@ -78,6 +78,9 @@ module tb_top;
     #10000.0;
     board_reset_done = 1'b1;
   end
+
+  always @(negedge reset_n)
+    board_reset_done = 1'b0;
 `endif
 
   // RUN OPTIONS
@@ -122,7 +125,10 @@ module tb_top;
   int           pilot_pending = 0;       // groups queued and not yet started
   bit           stop_request = 1'b0;
   real          stop_ns = 0.0;
-  bit           abort_idle = 1'b0;
+  int           group_serial = 0;        // groups started since the run began
+  bit           filler_in_flight = 1'b0; // the group on the wire is an IDLE filler
+  int           abort_group = -1;        // filler group to cut for a held block
+  int           cut_idle_bits = -1;      // the next IDLE group stops after this many bits
   bit           hold_blocks = 1'b0;      // queued blocks wait for a reset to end
   realtime      pilot_end[int];          // end of the last pilot block of each number
   logic [255:0] pilot_complete[int];     // ALs sent whole and intact, by number
@@ -187,15 +193,30 @@ module tb_top;
         symbol = symbol_queue.pop_front();
         tag = tag_queue.pop_front();
         pilot_pending--;
+        filler_in_flight = 1'b0;
       end else begin
         group = '0;
         symbol = SYMBOL_IDLE;
         tag = -1;
+        filler_in_flight = 1'b1;
+      end
+      group_serial++;
+
+      // Front-end cut of an IDLE group
+      // The receiver sees the following groups at another rotation, which
+      // a real front end can cause at any time.
+      if (symbol == SYMBOL_IDLE && cut_idle_bits >= 0) begin
+        for (int bit_time = 0; bit_time < cut_idle_bits; bit_time++)
+          pilot_bit(group_bits(group, symbol, bit_time));
+        cut_idle_bits = -1;
+        continue;
       end
 
+      // Only the filler group that is on the wire when a held block is
+      // released may be cut. A release on a group boundary cuts nothing.
       for (int bit_time = 0; bit_time < 16; bit_time++) begin
-        if (abort_idle && tag < 0 && symbol == SYMBOL_IDLE && pilot_pending != 0 && !hold_blocks) begin
-          abort_idle = 1'b0;
+        if (abort_group == group_serial) begin
+          abort_group = -1;
           break;
         end
         pilot_bit(group_bits(group, symbol, bit_time));
@@ -302,6 +323,8 @@ module tb_top;
   realtime sck_rise_time = 0;
   int      sck_rises = 0;
   int      spi_frames = 0;
+  bit      last_edge_on_update = 1'b0;  // hold the 56th SCK edge until an update lane starts
+  bit      last_edge_hold_off = 1'b0;   // planted fault, the hold is skipped
 
   task automatic spi_frame(input bit write, input logic [14:0] address, input logic [31:0] data,
                            output logic [31:0] read_data);
@@ -312,6 +335,9 @@ module tb_top;
     sck_rises = 0;
     #150.0;
     for (int bit_index = 0; bit_index < 56; bit_index++) begin
+      if (bit_index == 55 && last_edge_on_update && !last_edge_hold_off)
+        wait_for_update_start();
+
       // The master samples MISO at the rising edge.
       if (!write && bit_index >= 24)
         read_data = {read_data[30:0], spi_miso};
@@ -332,6 +358,24 @@ module tb_top;
     spi_mosi = 1'b0;
     #250.0;
     spi_frames++;
+  endtask
+
+  // The interface sets no lower SCK frequency, so SCK may stay low before the
+  // last edge. The write then takes effect a few hundred nanoseconds into a
+  // block of an update lane.
+  localparam real UPDATE_WAIT_NS = 200.0e3;
+
+  task automatic wait_for_update_start();
+    realtime began = $realtime;
+    while (probe_st_start == 2'b00 && $realtime - began < UPDATE_WAIT_NS)
+      @(posedge probe_core_clk);
+    if (probe_st_start == 2'b00)
+      miss($sformatf("no update lane started within %0.0f us of the core reset write",
+                     UPDATE_WAIT_NS / 1000.0));
+    else
+      note($sformatf("core reset write held %0.2f us for an update lane start",
+                     ($realtime - began) / 1000.0));
+    #300.0;
   endtask
 
   task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
@@ -378,10 +422,17 @@ module tb_top;
   realtime tx_window_end = -1.0;
   bit      tx_window_open = 1'b0;
 
+  bit expect_mid_block = 1'b0;           // the next core reset must meet a lane inside a block
+
   task automatic domain_reset(input string domain, input int ns, input bit with_block,
-                              input logic [31:0] words[PILOT_WORDS]);
+                              input logic [31:0] words[PILOT_WORDS], input bit in_update);
     logic [31:0] hold_bit;
     realtime     clear_time;
+
+    if (domain == "board") begin
+      board_reset(ns, with_block, words);
+      return;
+    end
 
     if (domain == "reg") begin
       // The earliest legal frame after the register reset reads ID.
@@ -414,7 +465,10 @@ module tb_top;
     if (domain != "rx")
       readout_break_time = $realtime;
 
+    last_edge_on_update = in_update;
+    expect_mid_block = in_update;
     spi_write(ADDRESS_CTRL, hold_bit);
+    last_edge_on_update = 1'b0;
 `ifndef TB_NETLIST
     case (domain)
       "rx":   if (!probe_rst_rx)   miss("receive reset not asserted after the CTRL write");
@@ -455,6 +509,60 @@ module tb_top;
     wait (pilot_pending == 0);
   endtask
 
+  // Board reset
+  // Every domain resets at once. The first accesses after it are an ID read
+  // in the first register cycle, a frame pulse in the first core cycle and,
+  // when the stimulus gives one, a pilot block in the first receive cycle.
+  task automatic board_reset(input int ns, input bit with_block, input logic [31:0] words[PILOT_WORDS]);
+    if (ns < 1000)
+      miss($sformatf("board reset of %0d ns is shorter than the 1 us that reset_n needs", ns));
+    tx_window_open = 1'b1;
+    tx_window_start = $realtime;
+    tx_window_end = -1.0;
+    readout_break_time = $realtime;
+    reset_n = 1'b0;
+    note("board reset asserted");
+    #(ns);
+    if (with_block) begin
+      hold_blocks = 1'b1;
+      queue_block(words);
+    end
+    window_us = 600;
+    reset_n = 1'b1;
+`ifndef TB_NETLIST
+    fork
+      begin
+        if (probe_rst_reg)
+          wait (!probe_rst_reg);
+        spi_check(ADDRESS_ID, VALUE_ID, 32'hFFFFFFFF);
+      end
+      begin
+        wait (!probe_rst_core);
+        @(posedge probe_core_clk);
+        frame_pulse = 1'b1;
+        #100.0;
+        frame_pulse = 1'b0;
+      end
+      begin
+        wait (!probe_rst_rx);
+        release_held_block();
+        note("receive reset ended after the board reset");
+      end
+    join
+`else
+    wait (board_reset_done);
+    hold_blocks = 1'b0;
+    spi_check(ADDRESS_ID, VALUE_ID, 32'hFFFFFFFF);
+`endif
+    readout_break_time = $realtime;
+    tx_window_end = $realtime + 5000.0;
+    spi_check(ADDRESS_CTRL, 32'h0, 32'hFFFFFFFF);
+    spi_check(ADDRESS_STATUS, 32'h0, 32'h00000700);
+    if (!(out_aligned && aligned_time > tx_window_start))
+      miss("output link not aligned again after the board reset");
+    wait (pilot_pending == 0);
+  endtask
+
   // Access in the first cycle after the reset ends. The receive side starts
   // the next pilot block there, and the core side sees a frame pulse edge.
   task automatic first_access_after(input string domain);
@@ -464,8 +572,7 @@ module tb_top;
     case (domain)
       "rx": begin
         wait (!probe_rst_rx);
-        hold_blocks = 1'b0;
-        abort_idle = pilot_pending != 0;
+        release_held_block();
         note("receive reset ended");
       end
       "core": begin
@@ -482,6 +589,14 @@ module tb_top;
       miss($sformatf("%s reset ended %0.0f ns after the clearing write", domain,
                      $realtime - sck_rise_time));
   endtask
+
+  // The held block goes on the wire at once, cutting the filler IDLE group
+  // in flight if there is one.
+  function automatic void release_held_block();
+    hold_blocks = 1'b0;
+    if (pilot_pending != 0 && filler_in_flight)
+      abort_group = group_serial;
+  endfunction
 
   // Update lanes at a reset
   logic [1:0] lane_busy = '0;
@@ -508,6 +623,11 @@ module tb_top;
   end
 
   task automatic report_lanes(input string domain);
+    if (domain == "core" && expect_mid_block) begin
+      expect_mid_block = 1'b0;
+      if (!((lane_busy[0] && lane_tone[0] != 0) || (lane_busy[1] && lane_tone[1] != 0)))
+        miss("core reset asserted with no update lane inside a block");
+    end
     for (int lane = 0; lane < 2; lane++)
       if (lane_busy[lane])
         note($sformatf("%s reset met update lane %0d in AL %0d after tone %0d", domain, lane,
@@ -987,6 +1107,56 @@ module tb_top;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ALARMS AND OVERRUN
+  // ---------------------------------------------------------------------------
+
+  // Pins as {alarm_fault, alarm_deadline, alarm_link}.
+  task automatic check_alarm_pins(input logic [31:0] expected);
+    logic [2:0] pins;
+    if (plant == "alarm_pin")
+      force alarm_deadline = 1'b0;
+    pins = {alarm_fault, alarm_deadline, alarm_link};
+    if (pins !== expected[2:0])
+      miss($sformatf("alarm pins fault, deadline, link are %b, expected %b", pins, expected[2:0]));
+    if (plant == "alarm_pin")
+      release alarm_deadline;
+  endtask
+
+  // A correct readout lane never overfills the write queues of the output
+  // buffer, so the overrun is forced here. Both writers are driven with a
+  // single word of a new pair in every core cycle, into the slot that the
+  // next block will use and rewrite in full, which is twice what the write
+  // port takes. The readout must be idle.
+  task automatic overrun_output_buffer();
+`ifndef TB_NETLIST
+    if (dut.ob_free != 8'hFF)
+      miss($sformatf("overrun forced with output buffer slots busy (free %02x)", dut.ob_free));
+    @(posedge probe_core_clk);
+    for (int cycle = 0; cycle < ((plant == "overrun") ? 2 : 16); cycle++) begin
+      force dut.u_tx_link.ob_we = 2'b11;
+      force dut.u_tx_link.ob_slot0 = 3'd0;
+      force dut.u_tx_link.ob_slot1 = 3'd1;
+      force dut.u_tx_link.ob_word0 = 10'(1 + 2 * cycle);
+      force dut.u_tx_link.ob_word1 = 10'(1 + 2 * cycle);
+      force dut.u_tx_link.ob_wdata0 = 32'h0;
+      force dut.u_tx_link.ob_wdata1 = 32'h0;
+      @(posedge probe_core_clk);
+    end
+    release dut.u_tx_link.ob_we;
+    release dut.u_tx_link.ob_slot0;
+    release dut.u_tx_link.ob_slot1;
+    release dut.u_tx_link.ob_word0;
+    release dut.u_tx_link.ob_word1;
+    release dut.u_tx_link.ob_wdata0;
+    release dut.u_tx_link.ob_wdata1;
+    if (dut.ob_overrun !== 1'b1)
+      miss("output buffer overrun not flagged after the forced writes");
+`else
+    miss("overrun cannot be forced on the netlist");
+`endif
+  endtask
+
+  // ---------------------------------------------------------------------------
   // STIMULUS
   // ---------------------------------------------------------------------------
 
@@ -1084,9 +1254,10 @@ module tb_top;
       #100.0;
       frame_pulse = 1'b0;
       #100.0;
-    end else if (command == "reset" && arguments == 2) begin
+    end else if (command == "reset" && (arguments == 2 ||
+                                        (arguments == 3 && tokens[1] == "core" && tokens[3] == "update"))) begin
       bit with_block = 1'b0;
-      if (tokens[1] == "rx") begin
+      if (tokens[1] == "rx" || tokens[1] == "board") begin
         string following = next_line();
         if (following == "block") begin
           read_block(words);
@@ -1095,7 +1266,16 @@ module tb_top;
           pushed_line = following;
         end
       end
-      domain_reset(tokens[1], decimal_argument(tokens, 2), with_block, words);
+      domain_reset(tokens[1], decimal_argument(tokens, 2), with_block, words, arguments == 3);
+    end else if (command == "cut_idle" && arguments == 1) begin
+      cut_idle_bits = decimal_argument(tokens, 1);
+      if (cut_idle_bits < 1 || cut_idle_bits > 15)
+        $fatal(1, "stimulus line %0d: cut_idle takes 1 to 15 bits", stimulus_line);
+      wait (cut_idle_bits < 0);
+    end else if (command == "alarm_pins" && arguments == 1) begin
+      check_alarm_pins(hex_argument(tokens, 1));
+    end else if (command == "overrun" && arguments == 0) begin
+      overrun_output_buffer();
     end else if (command == "wait_us" && arguments == 1) begin
       #(decimal_argument(tokens, 1) * 1000.0);
     end else if (command == "expect_drain" && arguments <= 1) begin
@@ -1144,6 +1324,9 @@ module tb_top;
       spi_check(COUNTER_ADDRESSES[index], 32'h0, 32'hFFFFFFFF);
     spi_check(15'h2000, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h20FF, 32'h0, 32'hFFFFFFFF);
+    spi_check(ADDRESS_STATUS, 32'h0, 32'h00000020);
+    for (int index = 0; index < 16; index++)
+      spi_check(15'h0040 + 15'(index), 32'h0, 32'hFFFFFFFF);
 
     // Unlisted and write-only addresses read 0
     spi_check(15'h0007, 32'h0, 32'hFFFFFFFF);
@@ -1157,6 +1340,9 @@ module tb_top;
     spi_check(ADDRESS_ID, VALUE_ID, 32'hFFFFFFFF);
     spi_write(15'h0020, 32'h12345678);
     spi_check(15'h0020, 32'h0, 32'hFFFFFFFF);
+    spi_write(15'h0049, 32'h12345678);
+    spi_check(15'h0048, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0049, 32'h0, 32'hFFFFFFFF);
     spi_write(15'h0007, 32'hFFFFFFFF);
     spi_check(15'h0007, 32'h0, 32'hFFFFFFFF);
     spi_write(15'h0010, 32'hFFFFFFFF);
@@ -1233,6 +1419,8 @@ module tb_top;
       latency_limit_ns = 100.0e3;
     if (plant == "relock")
       relock_limit_ns = 100.0;
+    if (plant == "mid_block")
+      last_edge_hold_off = 1'b1;
     case_name = case_dir;
     for (int index = case_dir.len() - 1; index >= 0; index--)
       if (case_dir[index] == "/") begin

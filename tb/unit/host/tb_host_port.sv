@@ -112,6 +112,45 @@ module tb_host_port;
   logic        ingest_valid  = 1'b1;
   logic [15:0] ingest_num    = 16'h1234;
   logic [15:0] readout_num   = 16'h1233;
+  logic        ob_overrun    = 1'b0;
+
+  // Lane statistics stub
+  // Each lane block carries sums derived from its AL, so a value taken from
+  // the wrong block or lane shows at once.
+  logic [1:0]  st_start  = '0;
+  logic [15:0] st_al     = '0;
+  logic [1:0]  sel_valid = '0;
+  logic [79:0] sel_p     = '0;
+  logic [87:0] sel_e1    = '0;
+  logic [87:0] sel_e2    = '0;
+
+  function automatic logic [39:0] lane_p_value(input logic [7:0] al);
+    return {al, 24'hA5A5A5, ~al};
+  endfunction
+
+  function automatic logic [43:0] lane_e_value(input logic [7:0] al, input logic [3:0] which);
+    return {which, al, 24'h5A5A5A, al};
+  endfunction
+
+  // Block start on lane, then the sums a delay later, on the core clock.
+  task automatic lane_block(input int lane, input logic [7:0] al, input int delay);
+    @(posedge core_clk);
+    st_start[lane] <= 1'b1;
+    st_al[8*lane +: 8] <= al;
+    @(posedge core_clk);
+    st_start[lane] <= 1'b0;
+    fork
+      begin
+        repeat (delay) @(posedge core_clk);
+        sel_valid[lane] <= 1'b1;
+        sel_p[40*lane +: 40]  <= lane_p_value(al);
+        sel_e1[44*lane +: 44] <= lane_e_value(al, 4'h1);
+        sel_e2[44*lane +: 44] <= lane_e_value(al, 4'h2);
+        @(posedge core_clk);
+        sel_valid[lane] <= 1'b0;
+      end
+    join_none
+  endtask
 
   always_ff @(posedge core_clk or posedge rst_core) begin
     if (rst_core) core_base <= '0;
@@ -262,6 +301,13 @@ module tb_host_port;
     .core_cnt_lost      (pattern(core_base, 5000)),
     .core_cnt_deadline  (core_deadline),
     .cal_refused_count  (cal_refused_count),
+    .ob_overrun         (ob_overrun),
+    .st_start           (st_start),
+    .st_al              (st_al),
+    .sel_valid          (sel_valid),
+    .sel_p              (sel_p),
+    .sel_e1             (sel_e1),
+    .sel_e2             (sel_e2),
     .rx_locked          (rx_locked),
     .rx_cnt_good        (pattern(rx_base, 0)),
     .rx_cnt_crc_err     (rx_crc_err),
@@ -698,6 +744,71 @@ module tb_host_port;
     expect_read(ADDR_RX_DROP, rx_drop);
   endtask
 
+  task automatic expect_lane(input int lane, input logic [7:0] al);
+    logic [14:0] base;
+    logic [39:0] p;
+    logic [43:0] e1;
+    logic [43:0] e2;
+    base = ADDR_LANE + 15'(8 * lane);
+    p  = lane_p_value(al);
+    e1 = lane_e_value(al, 4'h1);
+    e2 = lane_e_value(al, 4'h2);
+    expect_read(base + 15'(LANE_BLOCK), {1'b1, 23'd0, al});
+    expect_read(base + 15'(LANE_P_LOW), p[31:0]);
+    expect_read(base + 15'(LANE_P_HIGH), {24'd0, p[39:32]});
+    expect_read(base + 15'(LANE_E1_LOW), e1[31:0]);
+    expect_read(base + 15'(LANE_E1_HIGH), {20'd0, e1[43:32]});
+    expect_read(base + 15'(LANE_E2_LOW), e2[31:0]);
+    expect_read(base + 15'(LANE_E2_HIGH), {20'd0, e2[43:32]});
+  endtask
+
+  task automatic test_lanes();
+    // Nothing measured after the core reset
+    for (int word = 0; word < 8; word++) begin
+      expect_read(ADDR_LANE + 15'(word), 32'h0);
+      expect_read(ADDR_LANE + 15'(8 + word), 32'h0);
+    end
+
+    // The next block starts before the sums of the one before come out
+    lane_block(0, 8'd10, 60);
+    repeat (40) @(posedge core_clk);
+    lane_block(0, 8'd12, 40);
+    lane_block(1, 8'd11, 20);
+    #6000;
+    expect_lane(0, 8'd12);
+    expect_lane(1, 8'd11);
+
+    // A later block does not move the words already taken by LANE0_BLOCK
+    expect_read(ADDR_LANE + 15'(LANE_BLOCK), {1'b1, 23'd0, 8'd12});
+    lane_block(0, 8'd14, 40);
+    #3000;
+    expect_read(ADDR_LANE + 15'(LANE_P_LOW), lane_p_value(8'd12) & 32'hFFFF_FFFF);
+    expect_lane(0, 8'd14);
+    expect_read(ADDR_LANE + 15'd7, 32'h0);
+
+    // A block starts in the cycle in which the one before is measured
+    lane_block(1, 8'd21, 20);
+    repeat (19) @(posedge core_clk);
+    lane_block(1, 8'd23, 20);
+    #3000;
+    expect_lane(1, 8'd23);
+
+    // Output buffer overrun
+    expect_read(ADDR_STATUS, 32'h0, 32'h20);
+    ob_overrun = 1'b1;
+    #3000;
+    expect_read(ADDR_STATUS, 32'h20, 32'h20);
+    expect_read(ADDR_ALARM, 32'h4, 32'h4);
+    check(alarm_fault === 1'b1, "alarm_fault pin after an overrun");
+    spi_write(ADDR_ALARM, 32'h4);
+    expect_read(ADDR_ALARM, 32'h4, 32'h4);
+    ob_overrun = 1'b0;
+    #3000;
+    spi_write(ADDR_ALARM, 32'h4);
+    expect_read(ADDR_ALARM, 32'h0, 32'h4);
+    expect_read(ADDR_STATUS, 32'h0, 32'h20);
+  endtask
+
   task automatic test_rx_stopped();
     logic [15:0] frozen;
     logic [31:0] data;
@@ -923,6 +1034,8 @@ module tb_host_port;
 
     $display("alarms");
     test_alarms();
+    $display("lanes");
+    test_lanes();
     $display("rx stopped");
     test_rx_stopped();
     $display("core reset");
