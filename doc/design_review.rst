@@ -172,3 +172,76 @@ yet had a review of its own.
 * The receiver needs the pilot clock for 4 IDLE groups after a block before
   a stop (specification, Link format), because its pipeline stops with the
   clock.
+
+Review of the estimator change
+------------------------------
+
+The change of the time gains to a table indexed by Doppler class and spread
+bin, and of the third spread step to ``wide_metric``, was reviewed before its
+RTL by a reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - Q1
+     - A 30 ns channel in a deep fade at 10 dB pilot SNR reads ``ds_metric``
+       -97 and ``wide_metric`` -10, so an ungated third step gives bin 2
+       where ``ds_metric`` supports bin 1.
+     - Medium
+     - The wide step counts only when ``ds_metric >= T_ds1``.
+     - DSP unit testbench (gated blocks, mutant without the gate)
+     - closed, unit testbench passes and catches the mutant
+   * - Q2
+     - At 10 dB pilot SNR the noise in ``E1`` sends most 300 ns blocks to
+       the 1,000 ns set, up to 3.5 dB worse than the rule on ``ds_metric``.
+     - Medium
+     - None. No target is set below 20 dB, and the loss is written down as a
+       known limit.
+     - ``model/nmse.py --quick --snr 10`` and ``--snr 12``
+     - accepted
+   * - Q3
+     - ``T_ds2`` at the midpoint of the 300 ns and 1,000 ns metrics puts the
+       boundary near 500 ns, on the narrow side of the 446 ns break-even of
+       sets 2 and 3.
+     - Medium
+     - ``T_ds2`` is the ``wide_metric`` of the break-even spread, rounded
+       down (-37).
+     - Model test of the threshold, full NMSE run
+     - closed, every class within 0.12 dB
+   * - Q4
+     - Reading the AL's set at the lane head puts a 128:1 select in front of
+       the gain select, 8.5 ns in a module alone.
+     - Medium
+     - The bin is read at dispatch and carried with the block.
+     - Core RTL
+     - open, not built
+   * - Q5
+     - The NMSE script and the same-set reference applied one gain per
+       class, and the model took one gain per AL where an uncertain block
+       leaves two possible records.
+     - Low to medium
+     - Every model path takes the gain of each record's own set.
+     - Model test of the second update, full NMSE run
+     - closed
+   * - Q6
+     - ``T_DS2`` keeps its name and address but compares another metric,
+       which the host cannot read.
+     - Low
+     - Rename the register and report ``wide_metric``. The ``AL_STATS``
+       layout has no free 11-bit field.
+     - Register map
+     - open
+   * - Q7
+     - The plan's LUT, flip-flop and latency figures were wrong.
+     - Low
+     - Corrected. ``stats_select`` grows by 236 COMB and 27 FF out of
+       context, and ``sel_valid`` stays at 11 cycles.
+     - ``tb/unit/dsp/fit``
+     - closed

@@ -173,9 +173,38 @@ Statistics and selection
 
 Because the restart travels with the data, a block can start in the cycle
 after the previous block's tone 255. After tone 255 the unit forms ``N3`` and
-``D``, the three exponents, the three logarithms, the two metrics and the set,
+``D``, the four exponents, the four logarithms, the three metrics and the set,
 one step per cycle. ``sel_valid`` is asserted 11 cycles after the cycle that
 carries tone 255, against the limit of 40.
+
+The third spread step compares ``wide_metric = L(E1) - L(Q)`` with ``T_ds2``
+and counts only when ``ds_metric`` has passed ``T_ds1``. Without that gate a
+narrow channel in a deep fade (low ``Q``, unchanged noise in ``E1``) could
+jump from bin 1 to bin 2 although ``ds_metric`` supports bin 1.
+``wide_metric`` is not stored in the record, because the ``AL_STATS`` layout
+has no free 11-bit field.
+
+``wide_metric`` has no noise correction, so at low pilot SNR the noise in
+``E1`` lifts 300 ns blocks over ``T_ds2`` and they take the 1,000 ns set. No
+target is set below 20 dB, and we accept this. The table gives the quick NMSE
+run at 300 ns (``python3 model/nmse.py --quick --snr N``, one seed of 32 ALs)
+against the same run with the third step on ``ds_metric`` and ``T_ds2 = -48``
+(a modified copy of the model, not committed). The tables stay designed for
+20 dB in both.
+
+=========  ========  ==================  ===========  ===========
+Pilot SNR  Doppler   300 ns blocks in    NMSE         NMSE, step
+                     set 3               (this rule)  on ds_metric
+=========  ========  ==================  ===========  ===========
+10 dB      10 Hz     347 of 1,280        -16.53 dB    -17.53 dB
+10 dB      50 Hz     1,203 of 1,280      -11.89 dB    -15.03 dB
+10 dB      150 Hz    1,217 of 1,280      -11.33 dB    -14.81 dB
+12 dB      10 Hz     131 of 1,280        -19.05 dB    -19.41 dB
+12 dB      50 Hz     646 of 1,280        -15.00 dB    -16.97 dB
+12 dB      150 Hz    774 of 1,280        -14.26 dB    -16.77 dB
+=========  ========  ==================  ===========  ===========
+
+At 1,000 ns the two rules are within 0.05 dB of each other at 10 and 12 dB.
 
 The record memory (256 x 27 bits, 1 EBR) is written with ``sel_valid``'s data
 one cycle before the pulse. Its read port returns ``st_rd_data`` two cycles
@@ -261,7 +290,7 @@ the core clock because the full device will take margin back. The run is
 =================  ==========  =====  =====  =====  ===  ======  ==========
 Unit               LUT budget  COMB   FF     RAMW   EBR  MULT18  fmax (MHz)
 =================  ==========  =====  =====  =====  ===  ======  ==========
-``stats_select``   2,500       2,160  1,642  0      1    6       164.1
+``stats_select``   2,500       2,396  1,669  0      1    6       153.4
 ``readout_dsp``    6,500       3,623  4,906  153    2    36      145.1
 ``cal_store``      shared      57     124    0      4    0       197.1
 =================  ==========  =====  =====  =====  ===  ======  ==========
@@ -271,7 +300,9 @@ the LUT RAM of the tap store and the state FIFO. The readout budget is the
 sum of the interpolator row and the calibration and output format row of the
 specification's Device budget. Both lanes, both statistics units and the
 store together take 10 EBR and 84 multipliers. The readout lane also closes
-with seed 2 (143.2 MHz).
+with seed 2 (143.2 MHz). The ``stats_select`` row is from the run after the
+wide step was added (236 COMB and 27 FF more than before, 164.1 MHz before),
+and the other rows are from the earlier run.
 
 The first runs missed 133 MHz, and each fix moved the long path somewhere
 else.
@@ -308,13 +339,14 @@ from the bit-exact model (``stats``, ``metrics``, ``select_set``,
 ``log_metric``, ``window``, ``interpolate``, ``calibrate`` and
 ``output_block``), builds the Verilator testbench ``tb/unit/dsp/tb_dsp.sv``
 and compares every result word for word. The generator stops with an error
-when its vectors miss a set, a tap row, a no-estimate AL or a saturation at
-either limit.
+when its vectors miss a set, a tap row, a no-estimate AL, a saturation at
+either limit or a block whose wide step the gate holds back.
 
-* Statistics: 47 blocks of channels at three noise levels and four delay spreads,
+* Statistics: 49 blocks of channels at three noise levels and four delay spreads,
   full-scale noise and alternating limits (``d1`` and ``d2`` saturate at both
   ends), all-zero and near-zero blocks (``L(0)`` and the short mantissa),
-  thresholds placed exactly on the metrics, and every set 0 to 7. Tones come
+  thresholds placed exactly on the metrics, a ``wide_metric`` above ``T_ds2``
+  with ``ds_metric`` below and at ``T_ds1``, and every set 0 to 7. Tones come
   with and without gaps and blocks back to back. The record of every block is
   read back at one address per cycle. A reset cuts a block, the first block
   is then sent again from the first cycle after the reset, and the measured
@@ -336,9 +368,13 @@ The same script synthesizes the tap ROM alone, checks that it maps to 2
 DP16KD and reads all 1,024 words of the netlist through the block RAM model
 of ``sim/models``.
 
-``tb/unit/dsp/mutate`` plants 12 known bugs in copies of the three units and
-checks that the testbench fails on each. All 12 are caught, among them a
-one-cycle gap between ALs, which only the pace check sees.
+``tb/unit/dsp/mutate`` plants 14 known bugs in copies of the three units and
+checks that the testbench fails on each. The three mutants of the selection
+rule (``>`` for ``>=`` at ``T_ds1``, the wide step without its gate,
+``wide_metric`` formed from ``D``) were run alone with
+``tb/unit/dsp/mutate 2 3 4`` and are caught. The other 11 were caught in the
+run before the wide step was added and have not been run since, apart from
+mutant 0, which is caught.
 
 The current run reports:
 
@@ -346,7 +382,7 @@ The current run reports:
 
    lane 0: 32 blocks, 514 to 514 cycles per AL in steady state
    lane 1: 32 blocks, 514 to 514 cycles per AL in steady state
-   statistics: 48 blocks, 48 records, sel_valid at most 11 cycles after tone 255
+   statistics: 50 blocks, 50 records, sel_valid at most 11 cycles after tone 255
    PASS tb_dsp
    PASS tb_rom_netlist
 

@@ -4,7 +4,7 @@ Model and numerics
 The bit-exact model is a set of integer functions in ``model/chbuf_model``
 that follow the arithmetic of the specification step by step. The RTL must
 match it word for word. Around it sit a table generator, a channel generator,
-a double-precision reference of the same estimator and an NMSE measurement.
+two double-precision references and an NMSE measurement.
 The behavioural model of the whole buffer and the test-case writer are built
 on these functions.
 
@@ -23,6 +23,7 @@ Function                                            Step
 valid)``                                            ``valid`` is false
 ``fixed.stats(y_i, y_q, h_i, h_q)``                 block sums ``(P, E1, E2)``
 ``fixed.log_metric(x)``                             ``L(x)``
+``fixed.wide_metric(P, E1)``                        ``L(E1) - L(Q)``
 ``fixed.select_set(P, E1, E2, t_snr, t_ds0,         coefficient set 0 to 7
 t_ds1, t_ds2)``
 ``fixed.window(j)``                                 window start ``w`` and row ``q`` of output ``j``
@@ -58,24 +59,76 @@ The memory holds 1,024 words after two comment lines. Word
 ``set*128 + q*8 + i`` is the tap ``{Q[17:0], I[17:0]}`` as nine hex digits.
 It reads back unchanged with ``$readmemh`` in Icarus, Verilator and Yosys.
 
+Filtered state
+~~~~~~~~~~~~~~
+
+The time gains and the interpolator sets are designed together, because the
+interpolator sees the state that the time filter leaves. We write the filter
+in pilot units as ``s[n] = a*s[n-1] + (1 - a)*y[n]`` with the pole
+``a = rho*(1 - g)`` and ``y = H + w``. The channel has unit power and the
+noise ``w`` has variance ``sigma**2 = 0.01`` (20 dB pilot SNR). Every path of
+the channel has the same Jakes spectrum, so the correlation of the channel
+splits into ``rho_k = J0(2*pi*fD*k*T)`` in time and ``r(df)`` along
+frequency. The state of one tone then has
+
+* ``C = E[H s*] = (1 - a) * sum_k a**k * rho_k``, times ``r(df)`` between
+  tones,
+* the channel part of power
+  ``Sc = (1 - a)**2 / (1 - a**2) * (1 + 2*sum_{k>=1} a**k * rho_k)``,
+  correlated along frequency like the channel,
+* the noise part of power ``Sn = (1 - a)**2 * sigma**2 / (1 - a**2)``, white.
+
+The part of ``s`` that lags the channel is correlated along frequency like the
+channel itself, so no interpolator can remove it. For tap row ``q``, with
+``R[i][k] = r(4(i-k))`` and ``p[i] = r(2q - 4i)``, the Wiener taps and their
+error are
+
+.. code-block:: text
+
+   c = (C/Sc) * p (R + (Sn/Sc) I)**-1
+   e = 1 - (C**2/Sc) * p (R + (Sn/Sc) I)**-1 p^H
+
+These are the taps of a state that is the channel plus white noise at the
+state SNR ``Sc/Sn``, scaled by ``C/Sc``. The scale of the filter input cancels,
+so the pole is the only free parameter of the time filter. The error of a
+pole is the mean of ``e`` over the 512 outputs, in which rows 6 and 7 are used
+249 times each and every other row once (``tables.interp_mse``).
+``J0`` is evaluated from its integral with 1,024 points, because the power
+series loses all its digits beyond an argument of about 30 and the 150 Hz
+sums reach 376.
+
 Time gains
 ~~~~~~~~~~
 
-We model each tone as a unit-power first-order autoregressive process with
-``rho = J0(2*pi*fD*T)`` and ``T = 1 ms``, observed with white noise of
-variance 0.01 (20 dB pilot SNR). The steady-state prior error variance ``M``
-solves ``M**2 + (r - rho**2*r - a)*M - a*r = 0`` with ``a = 1 - rho**2`` and
-``r = 0.01``, and the gain on the prediction is ``g = M/(M + r)``. The codes
-are ``floor(x * 2**17 + 0.5)``.
+The best pole depends on the delay spread as much as on the Doppler. A narrow
+channel is averaged by the interpolator along frequency and needs little
+averaging in time, and a wide channel cannot be averaged along frequency. At
+10 Hz one pole for every spread would lose 0.30 dB at 30 ns and at 1,000 ns
+even with exact taps. The gain table is therefore indexed by the Doppler
+class and by the spread bin of the AL's last set, and each entry takes the
+best pole of its Doppler and design spread (30, 100, 300 and 1,000 ns,
+exponential profile). The pole is found by golden-section search and rounded
+to a multiple of 2**-10, far inside the flat optimum, so a last-bit
+difference in the search cannot move a code.
 
-=====  =======  ========  ========  =========  =========
-Entry  fD       rho       g         rho code   g code
-=====  =======  ========  ========  =========  =========
-0      10 Hz    0.999013  0.355822  130,943    46,638
-1      50 Hz    0.975478  0.849688  127,858    111,370
-2      150 Hz   0.789962  0.974492  103,542    127,729
-3      none     0         1         0          131,071
-=====  =======  ========  ========  =========  =========
+``rho`` is held at its largest code and ``g = 1 - a``, so the filter is a
+plain exponential average with unit gain at DC, which is what the unit-gain
+interpolator sets expect. The best scale ``C/Sc`` would need ``rho`` slightly
+above 1 (``C/Sc`` is 1.0003 to 1.0031). The format cannot hold that, and it is
+worth under 0.01 dB.
+
+======  ===================  ===================  ===================  ===================
+fD      30 ns                100 ns               300 ns               1,000 ns
+======  ===================  ===================  ===================  ===================
+10 Hz   0.2148, 102,912      0.2402, 99,584       0.3203, 89,088       0.4180, 76,288
+50 Hz   0.0234, 128,000      0.0273, 127,488      0.0518, 124,288      0.0967, 118,400
+150 Hz  0.0029, 130,688      0.0029, 130,688      0.0068, 130,176      0.0146, 129,152
+======  ===================  ===================  ===================  ===================
+
+Each entry is the pole and the ``g`` code. The ``rho`` codes are 131,071 for
+classes 0 to 2. Class 3 passes the pilots through with ``rho = 0`` and
+``g = 131,071`` in every bin. ``G_RESET_d`` of ``chbuf_defaults_pkg`` holds
+bin 0 and ``G_RESET_d_k`` bins 1 to 3.
 
 Interpolator sets
 ~~~~~~~~~~~~~~~~~
@@ -84,21 +137,32 @@ An exponential power-delay profile with rms delay spread ``tau``, starting at
 zero delay, has the frequency correlation
 ``r(df) = 1/(1 + j*2*pi*df*tau)`` for ``H(f) = sum a_l exp(-j*2*pi*f*tau_l)``.
 For row ``q`` the target lies ``2q`` subcarriers above the window start and
-tap ``i`` at ``4i``. With ``R[i][k] = r(4(i-k)) + sigma**2*delta[i][k]`` and
-``p[i] = r(2q - 4i)``, the taps are ``c = p R**-1``, so the estimate is
-``sum c[i]*h[w+i]``. ``sigma**2`` is the state noise of the set (15 dB or
-30 dB state SNR).
+tap ``i`` at ``4i``. The taps are ``c = p (R + n I)**-1``, so the estimate is
+``sum c[i]*h[w+i]``, with ``n`` the relative state noise of the set.
+
+The state SNR of set ``4*s + k`` is that of a gain entry in bin ``k``, the
+50 Hz entry for ``s = 0`` and the 10 Hz entry for ``s = 1``. At 300 ns and
+above every block reads the low SNR bin (see below), and the middle entry
+keeps the tap loss of the 10 Hz and 150 Hz channels there small.
+
+======  =========  =========  =========  =========
+Bit 2   30 ns      100 ns     300 ns     1,000 ns
+======  =========  =========  =========  =========
+0       20.20 dB   20.23 dB   20.44 dB   20.82 dB
+1       21.89 dB   22.12 dB   22.88 dB   23.86 dB
+======  =========  =========  =========  =========
 
 Taps are quantized to Q3.15 with rounding to nearest and saturation at 18
-bits. The largest tap magnitude is 1.33 (set 6, row 15), so nothing
-saturates. The noise gain ``sum |c|**2`` of the midpoint row runs from 0.12
-(set 0) to 0.88 (set 7), and the extrapolating row 15 of set 7 has 2.56.
+bits. The largest tap magnitude is 1.24 (set 7, row 15), so nothing
+saturates. The noise gain ``sum |c|**2`` of the midpoint row runs from 0.13
+(set 0) to 0.81 (set 7), and the extrapolating row 15 of set 7 has 2.22.
 
 Selection thresholds
 ~~~~~~~~~~~~~~~~~~~~
 
 For a design point we take the state as the channel plus white noise at the
-state SNR, with pilots at rms 4096 and 20 dB pilot SNR. The expected sums are
+set's state SNR, with pilots at rms 4096 and 20 dB pilot SNR. The expected
+sums are
 
 * ``P = 256 * 4096**2 * 1.01``
 * ``E1 = 255 * S * (2*n + 2 - 2*Re r(4))``
@@ -108,30 +172,43 @@ where ``S = 16 * 4096**2`` is the state power, ``n`` the relative state noise
 and ``C`` the curvature of the channel along the pilots. The metrics of these
 sums are computed with the exact ``L()`` of the specification.
 
-==============  =============  =============  ===========  ===========
-Delay spread    snr_metric     snr_metric     ds_metric    ds_metric
-                at 15 dB       at 30 dB       at 15 dB     at 30 dB
-==============  =============  =============  ===========  ===========
-30 ns           40             120            -142         -159
-100 ns          40             117            -103         -106
-300 ns          34             68             -59          -60
-1,000 ns        -10            -8             -35          -35
-==============  =============  =============  ===========  ===========
+==============  ==========  ==========  =========  =========  ===========  ===========
+Delay spread    snr_metric  snr_metric  ds_metric  ds_metric  wide_metric  wide_metric
+                s = 0       s = 1       s = 0      s = 1      s = 0        s = 1
+==============  ==========  ==========  =========  =========  ===========  ===========
+30 ns           67          77          -154       -156       -92          -100
+100 ns          67          77          -105       -105       -82          -88
+300 ns          54          60          -60        -60        -51          -53
+1,000 ns        -8          -8          -35        -35        -9           -9
+==============  ==========  ==========  =========  =========  ===========  ===========
 
-Each ``T_ds`` lies halfway between the ``ds_metric`` of neighbouring delay
-spreads, averaged over both SNR points. ``T_snr`` lies halfway between the
-SNR points, averaged over 30 ns and 100 ns only. At 300 ns and above the
-curvature ``C`` (0.050 at 300 ns) exceeds the noise term at 30 dB (0.006),
-so ``E2`` no longer measures noise and those points read as low SNR whatever
-the state noise.
+* ``T_snr`` lies halfway between the SNR points, averaged over 30 ns and
+  100 ns only. At 300 ns and above the curvature ``C`` (0.050 at 300 ns)
+  exceeds the noise term at the higher SNR (0.031), so ``E2`` no longer
+  measures noise and those points read as low SNR whatever the state noise.
+* ``T_ds0`` and ``T_ds1`` lie halfway between the ``ds_metric`` of
+  neighbouring spreads, averaged over both SNR points and rounded down,
+  towards the wider set.
+* ``T_ds2`` is the ``wide_metric`` of the spread at which sets 2 and 3 give
+  the same error (446 ns), averaged over both SNR points and rounded down. A
+  set that is too narrow costs far more than one that is too wide (set 2 on a
+  1,000 ns channel reaches -11.1 dB, set 3 on a 300 ns channel -21.7 dB), so
+  the boundary must not fall on the narrow side of the break-even spread. The
+  midpoint of the 300 ns and 1,000 ns metrics would put it near 500 ns.
+
+At 1,000 ns ``ds_metric`` is the difference of two large sums (``E1`` about
+0.74 and ``N3`` about 0.49 of the state power), and it carries the
+fluctuation of the channel itself. On the model it let about 0.1% of the
+1,000 ns blocks fall to set 2. ``wide_metric`` needs no noise correction
+there, because ``E1`` is dominated by the channel from 300 ns up.
 
 ================  =====
 Threshold         Value
 ================  =====
-``T_snr``         79
-``T_ds0``         -127
-``T_ds1``         -82
-``T_ds2``         -47
+``T_snr``         72
+``T_ds0``         -130
+``T_ds1``         -83
+``T_ds2``         -37
 ================  =====
 
 With these values the expected sums select set ``4*s + k`` at 30 ns and
@@ -167,37 +244,87 @@ the profile to 0.002 and the pilot noise power was 0.0100.
 NMSE method
 -----------
 
-``reference.Reference`` runs the same estimator in double precision: the
+The quality target compares the fixed-point model with the best estimator
+of the same structure for each class, at 20 dB pilot SNR. The model runs the
+product as specified, with the default tables, its own set selection from
+the measured sums and a calibration of 1.0.
+
+Wiener reference
+~~~~~~~~~~~~~~~~
+
+``reference.WienerReference`` is built for one class from its true
+statistics. It uses the single-pole filter of the Filtered state section with
+the pole that minimizes the mean output error for the true Jakes correlation
+at 1 ms and the true pilot noise (``tables.best_pole``), and for every row the
+taps ``(C/Sc) * p (R + (Sn/Sc) I)**-1`` for the profile of the channel
+generator. That profile is the exponential cut at 8 rms spreads,
+
+.. code-block:: text
+
+   r(df) = (1 - exp(-8*(1 + j*x))) / ((1 + j*x) * (1 - exp(-8))),  x = 2*pi*df*tau
+
+Nothing is quantized and nothing is selected. The filter starts from the
+first pilots like the model. The error that the derivation predicts is
+printed beside the measured figure as a check of the reference.
+
+===========  ===============  ===============  ===============
+Spread       10 Hz            50 Hz            150 Hz
+===========  ===============  ===============  ===============
+30 ns        0.215, -30.01    0.023, -28.94    0.003, -28.85
+300 ns       0.316, -26.32    0.050, -24.80    0.007, -24.61
+1,000 ns     0.418, -22.80    0.096, -20.90    0.015, -20.56
+===========  ===============  ===============  ===============
+
+Each entry is the pole and the predicted NMSE in dB. The pilot rounding to
+16 bits adds 1e-8 of noise power, which is left out.
+
+Same-set reference
+~~~~~~~~~~~~~~~~~~
+
+``reference.Reference`` runs the product estimator in double precision: the
 float ``rho`` and ``g`` before quantization, the same recursion from the same
-16-bit pilots, the unquantized taps and a calibration of exactly 1.0. It uses
-the set that the fixed-point model selected for the same AL and sounding, so
-the comparison measures the arithmetic alone.
+16-bit pilots, the unquantized taps and the set that the fixed-point model
+selected for the same AL and sounding. The difference to the model is the
+loss of the arithmetic alone.
+
+Measurement
+~~~~~~~~~~~
 
 ``model/nmse.py`` runs every one of the nine classes with its own Doppler
-entry and the default thresholds. The first 20 soundings are left out. The
-slowest filter has its pole at 0.64 (10 Hz), so by then the start-up error has
-decayed by more than 70 dB in power.
-The NMSE is the error energy over every output subcarrier ``2j`` of every AL
-and sounding, divided by the energy of the true channel there. Seeds are
-pooled, and the range of the per-seed reference figures is printed beside the
-result. A class fails when the fixed-point NMSE is more than 0.3 dB from the
-reference, and the script then exits with 1.
+class, each AL taking the gain of the spread bin of its previous set. The NMSE is the error energy over every output subcarrier ``2j`` of
+every AL and sounding, divided by the energy of the true channel there. The
+first 20 soundings are left out. The slowest filter has its pole at 0.42, so
+by then the start-up error has decayed by more than 150 dB in power. Seeds
+are pooled, and the range of the per-seed Wiener figures is printed beside
+the result.
 
-* ``python3 model/nmse.py`` runs 4 seeds of 64 ALs and 520 soundings per class.
+A class fails when the model is more than 0.3 dB from the Wiener reference,
+and the script then exits with 1. The same-set difference is printed as a
+second column and has no limit of its own.
+
+* ``python3 model/nmse.py`` runs 4 seeds of 64 ALs and 520 soundings per
+  class, in about 24 minutes on two threads.
 * ``python3 model/nmse.py --quick`` runs one seed of 32 ALs and 60 soundings
-  in under 30 s and applies the same limit.
+  in under a minute and applies the same limit.
+* ``--snr`` runs the channels and the Wiener reference at another pilot SNR
+  while the tables stay designed for 20 dB. The limit is then applied as
+  well, but the target holds at 20 dB only.
 
 Limits of the estimator
 -----------------------
 
-The first-order time filter lags a Jakes channel. A Jakes channel changes
-smoothly, so between soundings it drifts in a nearly constant direction, while
-the autoregressive model treats the change as fresh noise. At 10 Hz the
-resulting lag leaves the state error at about -20.7 dB, close to the raw
-pilot error of -20 dB, even though the white noise left in the state is
--26.7 dB. The best gain for this ``rho`` on a Jakes correlation is 0.56 and
-would reach -22.9 dB. The lag error is correlated across frequency, so the
-interpolator cannot remove it, and the 10 Hz classes end up with a higher
-NMSE than the 150 Hz classes. The target is relative to the reference, so it
-is not affected, but any gain in absolute NMSE needs a different time gain
-design or a higher-order filter.
+In the full run (run record "NMSE against the Wiener reference") every class
+is within 0.12 dB of the reference, and the arithmetic costs under 0.001 dB.
+The model is ahead of the RTL there, because the gain selection by spread bin
+is not yet built in the core.
+
+* The largest loss, 0.12 dB at 1,000 ns and 10 Hz, is the set SNR. Every
+  1,000 ns block reads the low SNR bin, whose set is designed for 20.82 dB,
+  while the 10 Hz filter leaves 23.86 dB in the state.
+* At 300 ns and above ``E2`` is dominated by curvature, so the SNR bin
+  carries no information there.
+* ``wide_metric`` has no noise correction. Below about 14 dB pilot SNR the
+  noise in ``E1`` lifts 300 ns blocks over ``T_ds2`` (see the DSP units note,
+  Statistics and selection).
+* The tables are designed at 20 dB pilot SNR and for the exponential profile
+  only.

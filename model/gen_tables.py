@@ -46,7 +46,11 @@ def package_text():
     for d in range(4):
         lines.append("  localparam logic [17:0] RHO_RESET_%d = 18'd%d;" % (d, rho[d]))
     for d in range(4):
-        lines.append("  localparam logic [17:0] G_RESET_%d = 18'd%d;" % (d, g[d]))
+        lines.append("  localparam logic [17:0] G_RESET_%d = 18'd%d;" % (d, g[d][0]))
+    lines += ["", "  // TIME GAINS OF SPREAD BINS 1 TO 3, Q0.17"]
+    for d in range(3):
+        for k in range(1, len(g[d])):
+            lines.append("  localparam logic [17:0] G_RESET_%d_%d = 18'd%d;" % (d, k, g[d][k]))
     lines += [
         "",
         "  // SELECTION THRESHOLDS",

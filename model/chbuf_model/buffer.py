@@ -16,8 +16,11 @@ MAX_WORLDS = 16
 DOPPLER_CLASS_RESET = 0x5555
 INGEST_WINDOW_RESET = 600
 
-CONFIG_FIELDS = ("doppler_class", "ingest_window", "t_snr", "t_ds0", "t_ds1", "t_ds2",
-                 "rho0", "rho1", "rho2", "rho3", "g0", "g1", "g2", "g3")
+SPREAD_BINS = 4
+
+CONFIG_FIELDS = (("doppler_class", "ingest_window", "t_snr", "t_ds0", "t_ds1", "t_ds2",
+                  "rho0", "rho1", "rho2", "rho3", "g0", "g1", "g2", "g3")
+                 + tuple("g%d_%d" % (d, k) for d in range(3) for k in range(1, SPREAD_BINS)))
 
 
 class ModelError(Exception):
@@ -129,7 +132,9 @@ def reset_config():
               "t_snr": t_snr, "t_ds0": t_ds0, "t_ds1": t_ds1, "t_ds2": t_ds2}
     for d in range(4):
         config["rho%d" % d] = rho[d]
-        config["g%d" % d] = g[d]
+        config["g%d" % d] = g[d][0]
+        for k in range(1, SPREAD_BINS):
+            config["g%d_%d" % (d, k)] = g[d][k]
     return config
 
 
@@ -151,9 +156,14 @@ class Sounding:
     last_output: int = -1
     opened_by: int = None
 
-    def gains(self, al):
+    def gains(self, al, set_index):
+        """Gains of the AL's Doppler class in the spread bin of its last set.
+        Class 3 has one gain for every bin."""
         d = (self.config["doppler_class"] >> (2 * (al % LAYERS))) & 3
-        return self.config["rho%d" % d], self.config["g%d" % d]
+        k = set_index & 3
+        if d == 3 or k == 0:
+            return self.config["rho%d" % d], self.config["g%d" % d]
+        return self.config["rho%d" % d], self.config["g%d_%d" % (d, k)]
 
     def thresholds(self):
         return tuple(self.config[k] for k in ("t_snr", "t_ds0", "t_ds1", "t_ds2"))
@@ -277,12 +287,12 @@ class ChannelBuffer:
         al = block.al
         y_i = np.asarray(block.pilots[0], dtype=np.int64)
         y_q = np.asarray(block.pilots[1], dtype=np.int64)
-        rho, g = ingest.gains(al)
         thresholds = ingest.thresholds()
 
         old_worlds = self.worlds[al]
         new_worlds = []
         for record in old_worlds:
+            rho, g = ingest.gains(al, record.set_index)
             h_i, h_q = fixed.time_update(record.h_i if record.valid else y_i,
                                          record.h_q if record.valid else y_q,
                                          y_i, y_q, rho, g, record.valid)

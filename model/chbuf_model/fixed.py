@@ -107,11 +107,18 @@ def metrics(p, e1, e2):
     return _scalar(snr_metric), _scalar(ds_metric)
 
 
+def wide_metric(p, e1):
+    """L(E1) - L(Q), the spread measure above 300 ns, where E1 is mostly channel."""
+    return _scalar(_int(log_metric(_int(e1))) - _int(log_metric(16 * _int(p))))
+
+
 def select_set(p, e1, e2, t_snr, t_ds0, t_ds1, t_ds2):
     snr_metric, ds_metric = metrics(p, e1, e2)
+    wide = _int(wide_metric(p, e1))
     snr_bin = _int(snr_metric) >= t_snr
-    ds_bin = ((_int(ds_metric) >= t_ds0).astype(np.int64)
-              + (_int(ds_metric) >= t_ds1) + (_int(ds_metric) >= t_ds2))
+    above_ds1 = _int(ds_metric) >= t_ds1
+    ds_bin = ((_int(ds_metric) >= t_ds0).astype(np.int64) + above_ds1
+              + (above_ds1 & (wide >= t_ds2)))
     return _scalar(4 * snr_bin.astype(np.int64) + ds_bin)
 
 

@@ -277,9 +277,9 @@ module stats_select (
   endfunction
 
   logic       ex_valid;
-  logic [5:0] ex_q, ex_e2, ex_d;
+  logic [5:0] ex_q, ex_e1, ex_e2, ex_d;
   logic       lg_valid;
-  logic [9:0] log_q, log_e2, log_d;
+  logic [9:0] log_q, log_e1, log_e2, log_d;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -294,11 +294,13 @@ module stats_select (
   always_ff @(posedge clk) begin
     if (ds_valid) begin
       ex_q  <= lead_one({blk_p, 4'b0000});
+      ex_e1 <= lead_one(blk_e1);
       ex_e2 <= lead_one(blk_e2);
       ex_d  <= lead_one(blk_d);
     end
     if (ex_valid) begin
       log_q  <= log_value({blk_p, 4'b0000}, ex_q);
+      log_e1 <= log_value(blk_e1, ex_e1);
       log_e2 <= log_value(blk_e2, ex_e2);
       log_d  <= log_value(blk_d, ex_d);
     end
@@ -308,6 +310,7 @@ module stats_select (
   logic               mt_valid;
   logic signed [10:0] snr_metric;
   logic signed [10:0] ds_metric;
+  logic signed [10:0] wide_metric;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -318,16 +321,22 @@ module stats_select (
 
   always_ff @(posedge clk) begin
     if (lg_valid) begin
-      snr_metric <= $signed({1'b0, log_q}) - $signed({1'b0, log_e2});
-      ds_metric  <= $signed({1'b0, log_d}) - $signed({1'b0, log_q});
+      snr_metric  <= $signed({1'b0, log_q}) - $signed({1'b0, log_e2});
+      ds_metric   <= $signed({1'b0, log_d}) - $signed({1'b0, log_q});
+      wide_metric <= $signed({1'b0, log_e1}) - $signed({1'b0, log_q});
     end
   end
 
   // SET SELECTION
+  // The third spread step compares wide_metric, and only above T_ds1, so the
+  // bin never passes the one that ds_metric supports. A faded narrow block
+  // has a low Q and can read a high wide_metric.
   logic [2:0] set_sum;
+  logic       above_ds1;
 
+  assign above_ds1 = ds_metric >= t_ds1;
   assign set_sum = {snr_metric >= t_snr, 2'b00}
-                 + 3'(ds_metric >= t_ds0) + 3'(ds_metric >= t_ds1) + 3'(ds_metric >= t_ds2);
+                 + 3'(ds_metric >= t_ds0) + 3'(above_ds1) + 3'(above_ds1 && wide_metric >= t_ds2);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)

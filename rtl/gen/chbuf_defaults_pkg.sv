@@ -2,20 +2,31 @@
 package chbuf_defaults_pkg;
 
   // TIME GAINS, Q0.17
-  localparam logic [17:0] RHO_RESET_0 = 18'd130943;
-  localparam logic [17:0] RHO_RESET_1 = 18'd127858;
-  localparam logic [17:0] RHO_RESET_2 = 18'd103542;
+  localparam logic [17:0] RHO_RESET_0 = 18'd131071;
+  localparam logic [17:0] RHO_RESET_1 = 18'd131071;
+  localparam logic [17:0] RHO_RESET_2 = 18'd131071;
   localparam logic [17:0] RHO_RESET_3 = 18'd0;
-  localparam logic [17:0] G_RESET_0 = 18'd46638;
-  localparam logic [17:0] G_RESET_1 = 18'd111370;
-  localparam logic [17:0] G_RESET_2 = 18'd127729;
+  localparam logic [17:0] G_RESET_0 = 18'd102912;
+  localparam logic [17:0] G_RESET_1 = 18'd128000;
+  localparam logic [17:0] G_RESET_2 = 18'd130688;
   localparam logic [17:0] G_RESET_3 = 18'd131071;
 
+  // TIME GAINS OF SPREAD BINS 1 TO 3, Q0.17
+  localparam logic [17:0] G_RESET_0_1 = 18'd99584;
+  localparam logic [17:0] G_RESET_0_2 = 18'd89088;
+  localparam logic [17:0] G_RESET_0_3 = 18'd76288;
+  localparam logic [17:0] G_RESET_1_1 = 18'd127488;
+  localparam logic [17:0] G_RESET_1_2 = 18'd124288;
+  localparam logic [17:0] G_RESET_1_3 = 18'd118400;
+  localparam logic [17:0] G_RESET_2_1 = 18'd130688;
+  localparam logic [17:0] G_RESET_2_2 = 18'd130176;
+  localparam logic [17:0] G_RESET_2_3 = 18'd129152;
+
   // SELECTION THRESHOLDS
-  localparam logic signed [10:0] T_SNR_RESET = 11'sd79;
-  localparam logic signed [10:0] T_DS0_RESET = -11'sd127;
-  localparam logic signed [10:0] T_DS1_RESET = -11'sd82;
-  localparam logic signed [10:0] T_DS2_RESET = -11'sd47;
+  localparam logic signed [10:0] T_SNR_RESET = 11'sd72;
+  localparam logic signed [10:0] T_DS0_RESET = -11'sd130;
+  localparam logic signed [10:0] T_DS1_RESET = -11'sd83;
+  localparam logic signed [10:0] T_DS2_RESET = -11'sd37;
 
   // CONFIGURATION
   localparam logic [15:0] DOPPLER_CLASS_RESET = 16'h5555;

@@ -55,7 +55,7 @@ def expected_words(number, al, y_pairs, calset=0, cal=None, rho_g=None, previous
         cal = (np.full(32, 65536), np.zeros(32, dtype=np.int64))
     z = fixed.calibrate(o_i, o_q, cal[0], cal[1])
     words = link.output_block(number, al, False, False, set_index, calset, z)
-    return words, (h_i, h_q)
+    return words, (h_i, h_q, int(set_index))
 
 
 # SERIAL NUMBERS
@@ -197,22 +197,28 @@ def test_commit_words_follow_arithmetic():
     first = block(3, 9, True)
     model = run([ConfigWrite("doppler_class", 0x0000), first])
     rho, g = tables.time_gain_codes()
-    words, _ = expected_words(3, 9, first.pilots, rho_g=(rho[0], g[0]))
+    words, _ = expected_words(3, 9, first.pilots, rho_g=(rho[0], g[0][0]))
     assert model.outputs[-1].words == words
 
 
 def test_time_filter_uses_previous_state():
     rho, g = tables.time_gain_codes()
     layer = 9 % 8
-    rho_g = (rho[1], g[1])
     first, second = block(3, 9, True), block(4, 9, True)
     model = run([first, second])
-    _, state = expected_words(3, 9, first.pilots, rho_g=rho_g)
+    _, state = expected_words(3, 9, first.pilots)
+    spread_bin = state[2] & 3
+    rho_g = (rho[1], g[1][spread_bin])
     words, _ = expected_words(4, 9, second.pilots, rho_g=rho_g, previous=state)
     assert buffer.DOPPLER_CLASS_RESET >> (2 * layer) & 3 == 1
     assert model.outputs[-1].words == words
     fresh, _ = expected_words(4, 9, second.pilots, rho_g=rho_g)
     assert fresh != words
+
+    # the gain follows the spread bin of the AL's previous set
+    assert spread_bin != 0
+    other, _ = expected_words(4, 9, second.pilots, rho_g=(rho[1], g[1][0]), previous=state)
+    assert other != words
 
 
 def test_configuration_latched_at_open():
@@ -263,7 +269,7 @@ def test_calibration_coefficient_applied_to_its_antenna_and_group():
     cal_i = np.full(32, 65536)
     cal_i[2] = value
     words, _ = expected_words(3, 8, first.pilots, calset=1,
-                              cal=(cal_i, np.zeros(32, dtype=np.int64)), rho_g=(rho[1], g[1]))
+                              cal=(cal_i, np.zeros(32, dtype=np.int64)), rho_g=(rho[1], g[1][0]))
     assert model.outputs[-1].words == words
 
 

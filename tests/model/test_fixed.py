@@ -257,19 +257,60 @@ def test_bessel_j0():
     assert abs(tables.bessel_j0(1.0) - 0.7651976865579666) < 1e-14
 
 
-def test_kalman_gain_is_steady_state():
-    for rho, g in tables.time_gains()[:3]:
-        noise = 0.01
-        prior = g * noise / (1.0 - g)
-        posterior = (1.0 - g) * prior
-        assert abs(rho * rho * posterior + 1.0 - rho * rho - prior) < 1e-12
+def test_j0_integral_matches_series():
+    for x in (0.0, 0.3, 1.0, 2.404825557695773, 7.5):
+        assert abs(tables.bessel_j0_integral(x) - tables.bessel_j0(x)) < 1e-13
+    assert abs(tables.bessel_j0_integral(100.0) - 0.019985850304223122) < 1e-13
+
+
+def test_filtered_state_without_averaging():
+    cross, power, noise = tables.filtered_state(0.0, 50.0)
+    assert cross == power == 1.0
+    assert abs(noise - 0.01) < 1e-15
+
+
+def test_filtered_state_static_channel():
+    # A channel that never changes keeps its full power behind a unit-gain filter
+    cross, power, noise = tables.filtered_state(0.5, 0.0)
+    assert abs(cross - 1.0) < 1e-12 and abs(power - 1.0) < 1e-12
+    assert abs(noise - 0.01 / 3.0) < 1e-15
+
+
+def test_best_pole_is_a_minimum():
+    for doppler, spread in ((10.0, 30.0), (50.0, 1000.0)):
+        pole = tables.best_pole(doppler, spread)
+        at_best = tables.interp_mse(pole, doppler, spread)
+        for step in (-0.01, 0.01):
+            assert at_best < tables.interp_mse(pole + step, doppler, spread)
+
+
+def test_design_pole_is_the_rounded_best_pole():
+    for doppler in tables.DOPPLER_HZ:
+        for spread in tables.DELAY_SPREAD_NS:
+            pole = tables.design_pole(doppler, spread)
+            assert abs(pole - tables.best_pole(doppler, spread)) <= 0.5 / tables.POLE_STEPS
+            assert pole * tables.POLE_STEPS == int(pole * tables.POLE_STEPS)
 
 
 def test_gain_codes():
     rho, g = tables.time_gain_codes()
-    assert rho[3] == 0 and g[3] == 131071
-    assert all(0 <= c < 1 << 17 for c in rho + g)
-    assert rho[0] > rho[1] > rho[2] and g[0] < g[1] < g[2]
+    assert rho == [131071, 131071, 131071, 0] and g[3] == [131071] * 4
+    for d, doppler in enumerate(tables.DOPPLER_HZ):
+        assert all(0 <= c < 1 << 17 for c in g[d])
+        for k, spread in enumerate(tables.DELAY_SPREAD_NS):
+            assert g[d][k] == tables.gain_code(1.0 - tables.design_pole(doppler, spread))
+
+        # wider channels average longer in time
+        assert g[d] == sorted(g[d], reverse=True)
+    for k in range(4):
+        assert g[0][k] < g[1][k] < g[2][k]
+
+
+def test_set_snr_follows_the_filters():
+    for k, spread in enumerate(tables.DELAY_SPREAD_NS):
+        assert tables.set_snr_db(k) == tables.state_snr_db(50.0, spread)
+        assert tables.set_snr_db(4 + k) == tables.state_snr_db(10.0, spread)
+        assert tables.set_snr_db(k) < tables.set_snr_db(4 + k)
 
 
 def test_wiener_row_reproduces_pilot_without_noise():
@@ -297,12 +338,25 @@ def test_thresholds_separate_design_points():
     for s in range(2):
         assert table[s][0][1] < t_ds0 <= table[s][1][1]
         assert table[s][1][1] < t_ds1 <= table[s][2][1]
-        assert table[s][2][1] < t_ds2 <= table[s][3][1]
+        assert table[s][2][2] < t_ds2 <= table[s][3][2]
     for s in range(2):
         for k in range(4):
-            p, e1, e2 = tables.expected_sums(tables.STATE_SNR_DB[s], tables.DELAY_SPREAD_NS[k])
+            p, e1, e2 = tables.expected_sums(tables.set_snr_db(4 * s + k),
+                                             tables.DELAY_SPREAD_NS[k])
             expected = 4 * s + k if k < 2 else k
             assert fixed.select_set(p, e1, e2, t_snr, t_ds0, t_ds1, t_ds2) == expected
+
+
+def test_wide_threshold_sits_at_the_break_even_spread():
+    spread = tables.break_even_spread(2)
+    assert 300.0 < spread < 1000.0
+    assert abs(tables.set_mse(2, spread) - tables.set_mse(3, spread)) < 1e-9
+    assert tables.set_mse(2, 300.0) < tables.set_mse(3, 300.0)
+    assert tables.set_mse(3, 1000.0) < tables.set_mse(2, 1000.0)
+    t_ds2 = tables.thresholds()[3]
+    for s in range(2):
+        p, e1, _ = tables.expected_sums(tables.set_snr_db(4 * s + 2), spread)
+        assert t_ds2 <= tables.wide_metric(p, e1) < t_ds2 + 2
 
 
 def test_generated_files_up_to_date():

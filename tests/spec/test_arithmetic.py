@@ -98,8 +98,8 @@ def test_time_update_components_are_separate():
 def test_reset_table_entry_three_passes_pilots():
     rho, g = tables.time_gain_codes()
     assert rho[3] == 0
-    assert g[3] == 131071
-    for code in list(rho) + list(g):
+    assert g[3] == [131071] * 4
+    for code in list(rho) + [code for entry in g for code in entry]:
         assert 0 <= code < (1 << 17)
 
 

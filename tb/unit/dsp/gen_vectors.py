@@ -94,21 +94,33 @@ def stats_blocks(rng):
         b = blocks[n]
         p, e1, e2 = fixed.stats(b["y_i"], b["y_q"], b["h_i"], b["h_q"])
         snr_metric, ds_metric = fixed.metrics(p, e1, e2)
+        wide = fixed.wide_metric(p, e1)
         if n % 2 == 0:
-            thresholds = (snr_metric, ds_metric - 20, ds_metric, ds_metric + 1)
+            thresholds = (snr_metric, ds_metric - 20, ds_metric, wide + 1)
         else:
-            thresholds = (snr_metric + 1, ds_metric - 1, ds_metric, ds_metric)
+            thresholds = (snr_metric + 1, ds_metric - 1, ds_metric, wide)
         thresholds = tuple(int(np.clip(t, -1024, 1023)) for t in thresholds)
         add("edge", b["y_i"], b["y_q"], b["h_i"], b["h_q"], thresholds, gap=n % 3, start=n % 2)
+
+    # the wide step counts only above T_ds1
+    for n in range(2):
+        b = blocks[4 * n + 1]
+        p, e1, e2 = fixed.stats(b["y_i"], b["y_q"], b["h_i"], b["h_q"])
+        snr_metric, ds_metric = fixed.metrics(p, e1, e2)
+        wide = fixed.wide_metric(p, e1)
+        thresholds = (snr_metric + 5, ds_metric - 5, ds_metric + 1 - n, wide - 5 + 10 * n)
+        add("gate", b["y_i"], b["y_q"], b["h_i"], b["h_q"], thresholds, gap=n, start=n)
 
     # every set from swept thresholds
     base = blocks[1]
     p, e1, e2 = fixed.stats(base["y_i"], base["y_q"], base["h_i"], base["h_q"])
     snr_metric, ds_metric = fixed.metrics(p, e1, e2)
+    wide = fixed.wide_metric(p, e1)
     for target in range(8):
         snr_bin, ds_bin = target >> 2, target & 3
         t_snr = snr_metric - 5 if snr_bin else snr_metric + 5
-        t_ds = [ds_metric - 5 if k < ds_bin else ds_metric + 5 for k in range(3)]
+        t_ds = [ds_metric - 5 if k < ds_bin else ds_metric + 5 for k in range(2)]
+        t_ds.append(wide - 5 if ds_bin == 3 else wide + 5)
         add("sweep", base["y_i"], base["y_q"], base["h_i"], base["h_q"],
             (t_snr, t_ds[0], t_ds[1], t_ds[2]), gap=target % 3, start=target % 2)
     return blocks
@@ -118,6 +130,7 @@ def write_stats(out, rng):
     blocks = stats_blocks(rng)
     sets_seen = set()
     sat = dict(d1_hi=0, d1_lo=0, d2_hi=0, d2_lo=0)
+    gated = 0
     with open(os.path.join(out, "stats_in.txt"), "w") as fin, \
          open(os.path.join(out, "stats_exp.txt"), "w") as fexp:
         fin.write("%d\n" % len(blocks))
@@ -127,6 +140,7 @@ def write_stats(out, rng):
             t_snr, t_ds0, t_ds1, t_ds2 = b["thresholds"]
             set_index = fixed.select_set(p, e1, e2, t_snr, t_ds0, t_ds1, t_ds2)
             snr_metric, ds_metric = fixed.metrics(p, e1, e2)
+            gated += ds_metric < t_ds1 and fixed.wide_metric(p, e1) >= t_ds2
             record = ((1 << 31) | (set_index << 24) | ((ds_metric & 0x7FF) << 11)
                       | (snr_metric & 0x7FF))
             sets_seen.add(set_index)
@@ -148,8 +162,9 @@ def write_stats(out, rng):
             fexp.write("%d %s %s %s %s\n" % (set_index, hex_word(p, 40), hex_word(e1, 44),
                                              hex_word(e2, 44), hex_word(record, 36)))
     missing = [s for s in range(8) if s not in sets_seen]
-    if missing or min(sat.values()) == 0:
-        raise SystemExit("statistics vectors miss sets %s or saturation %s" % (missing, sat))
+    if missing or min(sat.values()) == 0 or not gated:
+        raise SystemExit("statistics vectors miss sets %s, saturation %s or a gated wide step %d"
+                         % (missing, sat, gated))
     return len(blocks)
 
 

@@ -62,10 +62,10 @@ and route figures has the RTL content of `0115b83`.
 |---|---|---|
 | Specification, interface document, review table | written | `doc/` |
 | Bit-exact model, channel generator, reference | written | 287 model and specification tests |
-| Fixed-point NMSE within 0.3 dB of the reference | met | every class within 0.001 dB, run record "NMSE of the fixed-point model" (`runs/nmse`) |
+| Fixed-point NMSE within 0.3 dB of the Wiener reference | met on the model | every class within 0.12 dB, arithmetic under 0.001 dB, run record "NMSE against the Wiener reference" (`runs/nmse_wiener`). The core does not yet select the gain by spread bin. |
 | Protocol models | pass | 5 per-AL and 2 pipeline configurations, 10 variants that must fail do, `make model` |
 | Whole design in RTL at full size | done | every unit, 128 banks, 2 lanes, 10-lane links |
-| Top-level testbench, word for word | 19 of 19 runs pass | `make sim`, including one complete sounding (65,536 pilots in, 131,072 outputs out) and two complete soundings 1 ms apart |
+| Top-level testbench, word for word | 7 of 19 runs pass | `make sim`, including one complete sounding (65,536 pilots in, 131,072 outputs out) and two complete soundings 1 ms apart. The 12 others update an AL a second time, which needs the gain by spread bin in the core. Cases written without that gain pass 19 of 19. |
 | Latency, last output after last pilot | 417 us worst (limit 1 ms) | `full_two_soundings` |
 | Line coverage | 97.2 % (target 90 %) | `tb/top/run --coverage --ci`, before the last core fixes |
 | Four-state run after reset | passes | `make sim-x` |
@@ -88,8 +88,8 @@ and route figures has the RTL content of `0115b83`.
 | Out-of-context timing of the core | broken script | `tb/unit/core/timing` does not read the block RAM wrapper and its black box. |
 | Core engine LUT count | over its estimate | about 16,400 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
 | Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
-| Time-gain table | weak for slow channels | the Kalman gains designed for an AR(1) channel lag a Jakes channel. At 10 Hz the best single-pole gain would give about 2 dB lower NMSE. The host can load other gains, and the defaults are what the model and the cases use. |
-| Selection at wide delay spread | weak | at 300 ns and above the second difference is dominated by channel curvature, so those channels always select the 15 dB sets. Forcing the 30 dB set gained up to 0.7 dB in one class. |
+| Gain by spread bin | not built in RTL | the model takes the time gain from a table indexed by the Doppler class and the spread bin of the AL's last set. The core and the register map still use one gain per class, so the top-level cases in which an AL is updated again with a spread bin other than 0 fail on the present RTL. |
+| Spread metric at low pilot SNR | accepted | `wide_metric` has no noise correction, so below about 14 dB pilot SNR 300 ns blocks read as 1,000 ns. No target is set below 20 dB. The losses are in the DSP units note. |
 | Output buffer overrun flag | not reported | `tx_link` raises `ob_overrun` when a writer breaks the pair rule, but no register or alarm carries it. |
 | Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none. |
 | Routed bound of each crossing | partial | the report check bounds the longest path between each pair of clocks, not each crossing on its own. |
