@@ -23,39 +23,43 @@ the word index it will be written to: 0 for the header, ``j + 1`` for output
 ``j`` and 513 for the CRC. Only the issue stage can wait, and it waits for one
 thing, the state that must slide into the window. Every later stage moves on
 each cycle, and a cycle without a token is a bubble that flows down the
-pipeline, so there is no stall net across the DSP row. The issue decision
-still enables the 288 window registers, so the flags it needs (this token
-takes a state, this is the CRC token, the next AL is ready) are registered a
-cycle ahead and the decision needs no compare.
+pipeline, so there is no stall net across the DSP row. The issue decision is
+registered once before it enables the 288 window registers, and the flags it
+needs (this token takes a state, this is the CRC token, the next AL is ready,
+the state FIFO is not empty) are registered a cycle ahead, so the decision
+needs no compare.
 
 =====  ==================================================================
 Stage  Content
 =====  ==================================================================
-0      issue: window shift, tap row, calibration read request
-1      tap store address, window for this token
-2      multiplier operand registers, one pair per multiplier
-3      32 products, 36 bits
-4      8 complex tap sums, 37 bits (``cI*hI - cQ*hQ`` and ``cI*hQ + cQ*hI``)
-5      4 sums per component, 38 bits
-6      2 sums per component, 39 bits
-7      ``acc``, 40 bits
-8      ``o = sat(rnd(acc, 15), 18)``
-9      calibration operand registers, one pair per multiplier
-10     4 calibration products, 36 bits
-11     ``p``, 37 bits
-12     ``z = sat(rnd(p, 18), 16)``, or the header, or zero for no-estimate
-13     ``ob_we``, ``ob_slot``, ``ob_word``, ``ob_wdata``, CRC register
+0      issue: window shift decision, tap row, calibration read request
+1      registered window shift decision, tap store address
+2      window for this token, tap store read
+3      multiplier operand registers, one pair per multiplier
+4      32 products, 36 bits
+5      8 complex tap sums, 37 bits (``cI*hI - cQ*hQ`` and ``cI*hQ + cQ*hI``)
+6      4 sums per component, 38 bits
+7      2 sums per component, 39 bits
+8      ``acc``, 40 bits
+9      ``o = sat(rnd(acc, 15), 18)``
+10     calibration operand registers, one pair per multiplier
+11     4 calibration products, 36 bits
+12     ``p``, 37 bits
+13     ``z = sat(rnd(p, 18), 16)``, or the header, or zero for no-estimate
+14     ``ob_we``, ``ob_slot``, ``ob_word``, ``ob_wdata``, CRC register
 =====  ==================================================================
 
-A word is written 13 cycles after its token issues. The adder tree is
+A word is written 14 cycles after its token issues. The adder tree is
 registered at every level because the 32 multipliers of a lane spread over a
 DSP row and the tree must cross up to about 80 columns.
 
 Every multiplier has its own pair of operand registers, so that the placer
-can put each pair next to its DSP. The operands of ``cI*hQ`` and ``cQ*hI``
-(and of ``oI*kQ`` and ``oQ*kI``) load only when a token is present. That
-enable is the only difference from the other pair, and without it Yosys
-merges the copies back into one register with two DSP loads.
+can put each pair next to its DSP. The interpolator operand registers carry
+``keep``, and the operands of ``oI*kQ`` and ``oQ*kI`` load only when a token
+is present. Without one or the other Yosys merges the copies back into one
+register with two DSP loads. Each tap also has kept copies of the window
+shift decision and of the tap store address, so no enable or address net
+crosses the DSP row in the cycle that uses it.
 
 Arithmetic
 ~~~~~~~~~~
@@ -130,7 +134,7 @@ The coefficient changes every 16 outputs, so the issue stage requests one
 read with the first output of each group (``cal_rd_en``, address
 ``{al[7:3], j[8:4]}``, set from the descriptor). The data returns two cycles
 after the request and is held as the next coefficient. It becomes the current
-coefficient when the group's first output enters stage 8. The next read comes
+coefficient when the group's first output enters stage 9. The next read comes
 at least 16 cycles later, so the held value is never overwritten too early. A
 lane reads 32 times per AL, and a no-estimate AL reads nothing.
 

@@ -37,6 +37,9 @@ offset ``k`` from 0 to 3. For the frame lane all four offsets are kept over
 four beats, which gives four 16-bit windows per beat. A window is valid when
 it equals IDLE, SOB or DATA.
 
+Each window is decoded from its next value and the result is registered
+with it, so the offset choice and the alignment counters start from flops.
+
 All three symbols are a single run of ones starting at bit 0 followed by
 zeros. A window that starts inside a symbol other than at its bit 0 either
 starts with a zero or contains the start of the next symbol's run, so it is
@@ -72,21 +75,33 @@ Its symbol is acted on in beat 0:
 
 Words leave the group at 2, 1, 1 and 1 per beat. Word 0 of group 0 is the
 header and goes to the header store. Words 1 to 256 are pilots, and the CRC
-word and the padding are not stored.
+word and the padding are not stored. A block's words arrive without gaps, so
+the pilot index of the first word of a beat is a running count that restarts
+at SOB, and the write path holds no adder. The captured group shifts down by
+the words taken in each beat, so the first word of a beat is always at its
+bottom and the second one above it. The bank of the first word takes it and
+the other bank takes the second word, which exists only in beat 0.
 
-The CRC advances 40 bits per beat from its own copy of the group, so the
+The CRC takes in 40 bits per beat from its own copy of the group, so the
 whole group including the two zero padding words passes through it. A good
 block leaves ``0x842A3990``, which is the residue ``0xDEBB20E3`` advanced over
-64 zero bits. Because the CRC step is linear, the data part of each step is
-computed one beat ahead and only the 32-bit state part stays in the loop. The
-register is loaded with the initial value at the end of every group whose
-first 12 symbol bits are ones, which only SOB has, so the loop holds no block
-start logic. The value at the end of each group is kept aside, and the check
-is made from it in beat 0 of the next group. A block that passes is
-committed in that beat. The FIFO write runs one beat behind the parser, so a
+64 zero bits. Because the CRC step is linear, the data part of each beat is
+computed one beat ahead, outside the loop. The state advances two beats at a
+time, on beats 1 and 3: its partial parities over the 80-bit state matrix are
+registered on beats 0 and 2, and the data part of the even beat is carried
+over the odd beat through the 40-bit state matrix. Both halves of the loop are
+then single-cycle paths of one and two LUT levels. The register is loaded
+with the initial value at the end of every group whose first 12 symbol bits
+are ones, which only SOB has, so the loop holds no block start logic. At the
+end of each group the register is compared with the residue nibble by
+nibble, and the check is completed from the eight results in beat 0 of the
+next group. A block that passes is committed in that beat. The good and CRC
+counters and the CRC status follow one beat later. The FIFO write runs one beat behind the parser, so a
 block starting in the same beat sees the new count when its slot is chosen.
 For the free-slot test at SOB a block under check counts as stored, which can
-drop a block one slot early beside a block that then fails its CRC.
+drop a block one slot early beside a block that then fails its CRC. The test
+is made in beat 3 and registered, so a slot released in that cycle is seen
+one cycle later.
 
 Block FIFO
 ~~~~~~~~~~
@@ -148,7 +163,7 @@ STARTING step with the clock running, so the receive side always sees it and
 
 From the clock's return the sequence takes about 4 toggle periods (0.22 us),
 64 core cycles (0.64 us) and the alignment of up to 9 groups (0.24 us). The
-testbench measures 1.17 us from the clock's return to ``link_up``, against the
+testbench measures 1.14 us from the clock's return to ``link_up``, against the
 100 us that the specification allows. A power-up or core reset runs the same
 sequence once the clock is seen.
 
@@ -181,19 +196,30 @@ The output buffer holds 8 slots of 512 outputs in 8 EBR. Output ``j`` of slot
 of the four EBR of the bank through ``CSW`` and ``CSR``. The header (word 0)
 and the CRC word (word 513) of each slot are core-domain registers.
 
-Each writer collects the two outputs of a pair ``(2m, 2m+1)``, in either
-order, into one queue entry. An entry is written to both banks in one cycle.
+Every word is registered on entry, one core cycle, and the header and CRC
+registers are written from there. Each writer collects the two outputs of a
+pair ``(2m, 2m+1)``, in either order, into one queue entry. An entry is written to both banks in one cycle.
 The two writers share the write port through a round-robin arbiter, and an
 entry waits until its pair is complete, its writer has started another pair,
 or it is two cycles old. Each queue has 4 entries. A writer that writes its
 words in pairs produces at most one entry every two cycles, so the two
 writers together never exceed the one write per cycle of the port and no
 word is lost. A writer that scatters single words faster than that can fill
-its queue, and the overflow sets ``ob_overrun``.
+its queue. A word that finds its queue full is lost and sets ``ob_overrun``,
+even when the head entry leaves in the same cycle.
+
+The merge decision compares the word with a copy of the last entry's slot,
+pair and mask. The data flops are written before that decision and the
+arbiter's: a word lands in its half of the last entry when that half is
+empty, and in the tail entry when the queue is not full. A half whose mask
+bit stays clear is never written to the EBR, and a free entry is rewritten
+before use, so the merge compare and the grant stay out of the data enables.
 
 ``ob_commit`` is counted, and a commit is passed to the transmit side only
-when no queued or in-flight write targets the slot of the next block in
-sequence. ``ob_free`` marks a slot busy from its block's ``ob_commit`` until
+when no word in the entry registers, the queues or the write stage targets
+the slot of the next block in sequence. The test is registered: it is made
+a cycle ahead over the words at the port, in the entry registers and in the
+queues, against the commit count of the next cycle. ``ob_free`` marks a slot busy from its block's ``ob_commit`` until
 the block has been sent.
 
 Read side and framing
@@ -201,14 +227,26 @@ Read side and framing
 
 The fetch engine reads a block group by group, two words a cycle in steps of
 2, 2 and 1 words, into a ring of four group buffers. Word sources are the
-header register, the EBR, the CRC register and zero for the padding. The read
-address is registered, the EBR output register is used and the words are
-registered once more on landing, so they reach the ring four cycles after the
-step.
+header register, the EBR, the CRC register and zero for the padding. The kind
+of each word of the next step and the next row of each bank are kept in
+flops, so the read port is driven by the issue decision alone. The fetch of a
+block starts one cycle after its commit is seen, and it copies the block's
+header and CRC word at its start.
+
+The read address is registered and the EBR output register is used. The EBR
+words are then copied twice into fabric flops before any logic, because
+nextpnr times the EBR clock to output at 4.1 ns with or without the output
+register, and a first copy with a single load can sit beside its EBR. The
+next cycle selects the EBR of each bank and the one after that the bank or
+the constant, and the word is registered on landing. A word thus reaches the
+ring seven cycles after its step.
 
 At every group boundary the framer takes a full group buffer if there is one,
 with SOB for group 0 and DATA after it, and sends IDLE with zero data
-otherwise. Fetching takes 3 cycles per group against 4 for sending, so once
+otherwise. The decision is made on beat 2 from the next state of the full
+flags and registered. The outgoing group register is loaded in every beat 3
+and shifts down by one beat of 40 bits a cycle. The lane nibbles are taken
+from its bottom and forced to zero when no group is sent. Fetching takes 3 cycles per group against 4 for sending, so once
 the first group of a block is full the rest arrive in time and a block's
 groups are always back to back. The next block's fetch starts right after the
 previous block's last step, so blocks may follow each other with no IDLE
@@ -304,15 +342,15 @@ output data, header, CRC    core, tx           EBR and registers, ordered by the
 Interface additions
 -------------------
 
-=====================  ===  =========================================================
-Signal                 Dir  Meaning
-=====================  ===  =========================================================
+======================  ===  =========================================================
+Signal                  Dir  Meaning
+======================  ===  =========================================================
 ``rx_clk``, ``rst_rx``  out  receive clock and its released reset, for the counters
 ``tx_clk``, ``rst_tx``  out  transmit clock and its released reset, for the counter
-``ob_overrun``         out  sticky in ``core_clk``, a write queue overflowed
-``BANK3_LANES``        par  lanes in bank 3, default data lanes 7 to 9
-``OUTPUTS``            par  outputs per block, 512, set to 256 for loopback tests
-=====================  ===  =========================================================
+``ob_overrun``          out  sticky in ``core_clk``, a write queue overflowed
+``BANK3_LANES``         par  lanes in bank 3, default data lanes 7 to 9
+``OUTPUTS``             par  outputs per block, 512, set to 256 for loopback tests
+======================  ===  =========================================================
 
 Verification
 ------------
@@ -397,52 +435,117 @@ settle the order before the wrapper is trusted in hardware.
 Implementation
 --------------
 
-Each unit was synthesized alone with ``synth_ecp5`` and placed and routed
-with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``,
-with ``rx_clk`` and ``tx_clk`` constrained to 200 MHz and ``core_clk`` to
-100 MHz (``tb/unit/rx/timing``). nextpnr packs IDDRX2F and ODDRX2F only next
-to a pad, which an out-of-context run does not have, so the script cuts the
-gearboxes, ECLKSYNCB and CLKDIVF off the netlist and turns their outputs into
-ports. The edge clock paths into the gearboxes are therefore not timed here,
-and the 400 MHz edge clock constraint could not be applied.
+Each unit is timed alone with ``tb/unit/timing UNIT``. The script synthesizes
+the unit from the same file lists and block RAM black boxes as the whole
+design (``synth_ecp5 -nowidelut``) and places and routes it with
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context``, the heap
+placer, router2 and seed 1. Every clock is constrained a third above its
+design frequency, which leaves that much for the full device to take back:
 
-The placements below use the heap placer. The static placer did not converge
-on either unit. Its EBR overlap stayed at 50% while the logic overlap fell
-below 1%, and we stopped it after 28,000 iterations (34 minutes) on
-``rx_link`` and 4,600 iterations (8 minutes) on ``tx_link``.
+==============  ==========
+Clock           Constraint
+==============  ==========
+``rx_clk``      200 MHz
+``tx_clk``      200 MHz
+``core_clk``    133.3 MHz
+``reg_clk``     66.7 MHz
+==============  ==========
 
-=========  ==========  ===========  ==========  =====  ======  ===
-Unit       Clock       Constraint   Achieved    LUT    FF      EBR
-=========  ==========  ===========  ==========  =====  ======  ===
-rx_link    rx_clk      200 MHz      178.9 MHz   1,348  1,050   4
-rx_link    core_clk    100 MHz      165.5 MHz
-tx_link    tx_clk      200 MHz      181.2 MHz   3,440  2,543   8
-tx_link    core_clk    100 MHz      147.9 MHz
-=========  ==========  ===========  ==========  =====  ======  ===
+The script prints the achieved frequency, the worst path and the cell
+counts, and it fails when a tool fails, when a clock input of the unit has no
+figure in the report or when a clock misses its constraint. nextpnr places
+IDDRX2F and ODDRX2F only beside a pad, which an out-of-context run does not
+have, so the gearboxes, ECLKSYNCB and CLKDIVF are cut off the netlist and
+their outputs become ports. The edge clock paths into the gearboxes and the
+pin side are therefore not timed here. The check was seen to fail on a unit
+with no clock of the table (``ebr_512x36``), on a unit name that does not
+exist and on a report from which one clock figure had been removed.
 
-The LUT figure is nextpnr's TRELLIS_COMB count and includes carry cells.
-``rx_link`` also uses 8 LUT RAM write slices for the headers. Both link clocks
-meet 150 MHz but miss the 200 MHz target, so the third of margin is not there
-yet. Neither unit uses a multiplier.
+===========  ============  ==========  =========  =====  =====  ===
+Unit         Clock         Before      After      LUT    FF     EBR
+===========  ============  ==========  =========  =====  =====  ===
+``rx_link``  ``rx_clk``    150.4 MHz   211.6 MHz  1,624  1,189  4
+``rx_link``  ``core_clk``  171.4 MHz   175.6 MHz
+``tx_link``  ``tx_clk``    110.1 MHz   157.2 MHz  3,498  3,935  8
+``tx_link``  ``core_clk``  110.8 MHz   143.8 MHz
+===========  ============  ==========  =========  =====  =====  ===
 
-The first ``rx_link`` run reached 85 MHz on ``rx_clk``. Synthesis had mapped
-the 40-bit CRC step into chains up to nine LUTs deep, with the block start
-select and the 4-way slice select inside the loop. We split the step into its
-data and state parts, built both as explicit two-level XOR trees, moved the
-initial value to the end of the preceding group and took the slice always from
-the same place in the beat history. The CRC compare then moved out of the slot
-choice by running the FIFO write one beat behind.
+Before is the RTL on which this work started, timed with the same script,
+where the units had 1,354 and 3,176 LUT and 1,052 and 2,543 FF. The LUT
+figure is nextpnr's TRELLIS_COMB count and includes carry cells, and
+``rx_link`` also uses 8 LUT RAM write slices for the headers. ``rx_link``
+meets both targets. ``tx_link`` meets 133 MHz on ``core_clk`` and misses
+200 MHz on ``tx_clk``. Most of the 1,400 added flops of ``tx_link`` are the
+two fabric copies of the EBR output (512) and the longer tag pipeline.
 
-=========================================  ================
-Change                                     rx_clk achieved
-=========================================  ================
-first version                              85.2 MHz
-word index as running multiple of 5        114.2 MHz
-data part of the CRC one beat ahead        128.9 MHz
-explicit XOR trees, slice without select   159.2 MHz
-write stage one beat behind                178.9 MHz
-=========================================  ================
+The changes, in the order in which the runs asked for them:
 
-In ``tx_link`` registering the read address took ``tx_clk`` from 132.3 to
-168.0 MHz, and registering the landing word to 181.2 MHz. The remaining paths are the fetch
-step arithmetic (``tx_clk``) and the write queue merge logic (``core_clk``).
+* ``tx_clk``, EBR read into the landing multiplexer, 9.1 ns. The EBR words
+  are copied into fabric flops and the select is split over two cycles.
+* ``rx_clk``, frame window compares through the offset choice into the
+  relock counter enable, 6.7 ns. The symbol decode is registered beside the
+  window.
+* ``rx_clk``, the beat counter with a fanout of 60 into the FIFO write
+  steering, 6.0 ns. A one-hot copy of the beat drives the CRC and the write
+  port.
+* ``rx_clk``, CRC compare into the 64 counter enables, 5.8 ns. The counters
+  take the result a beat later.
+* ``rx_clk``, the one-beat CRC loop of four LUT levels, 5.9 ns. The state
+  advances two beats at a time with registered partial parities.
+* ``tx_clk``, step word arithmetic into the read address, 7.7 ns. The word
+  kinds and bank rows of the next step are kept in flops.
+* ``tx_clk``, gray decode and compare of the commit count into the fetch
+  start, 7.8 ns. The compare is registered.
+* ``tx_clk``, drain decision into the 180 flops of the outgoing group,
+  6.3 ns. It is taken on beat 2 and registered, and the group register is
+  loaded in every beat 3 and shifted.
+* ``core_clk``, write queue merge compare and arbiter into the 512 data
+  enables, 9.0 ns. Words are registered on entry, the last entry is kept as
+  a copy and the data flops are written ahead of both decisions.
+* ``rx_clk``, word index adder in the FIFO write path, 6.3 ns. The pilot
+  index is a running count.
+* ``rx_clk``, free-slot test at SOB into the FIFO write enables, 6.2 ns. The
+  test is made in beat 3 and registered.
+* ``core_clk``, queue scan of the commit check, 10.3 ns. The check is
+  registered and made a cycle ahead.
+* ``tx_clk``, landing index into the group buffer enables, 6.2 ns. The
+  target word is decoded before landing.
+* ``core_clk``, arbiter into the write stage, 7.6 ns. Both head entries are
+  copied every cycle and the grant picks one a cycle later.
+* ``rx_clk``, group word steering, 5.5 ns, and the residue compare into the
+  commit, 5.3 ns. The group shifts down by the words of each beat, and the
+  compare is made nibble by nibble at the end of the group.
+* ``tx_clk``, header and CRC select into the step constants, 6.9 ns. Both
+  words are selected over three cycles and copied at the block start.
+
+The worst paths left are:
+
+* ``rx_clk`` (4.73 ns): the CRC data part of a beat, four LUT levels.
+* ``tx_clk`` (6.36 ns): the EBR clock to output of 4.10 ns and a route of
+  2.26 ns to the first fabric copy. With the copy beside its EBR the path
+  would fit in 5 ns, but the heap placer did not put it there. Seeds 2 and 3
+  reach 158.3 and 158.6 MHz and end on routes of 5.2 and 5.6 ns out of the
+  fetch state and the framing flags, so what is left on ``tx_clk`` is
+  routing rather than logic depth.
+* ``core_clk`` of ``tx_link`` (6.95 ns): the head entry mask through the
+  write mask into the EBR write enable, seven LUT levels. Seed 2 meets
+  133 MHz (142.1 MHz), but seed 3 reaches only 113.1 MHz on the queue
+  control with 7.2 ns of routing, so this clock is not closed with margin.
+
+The added stages cost a few cycles of latency, which the top-level testbench
+does not see at its resolution (416.9 us from the last pilot to the last
+output of ``full_two_soundings``, as before):
+
+==================================================  =========================
+Path                                                Added
+==================================================  =========================
+output word at the port to the output buffer write  2 ``core_clk`` cycles
+output word at the port to the header or CRC word   1 ``core_clk`` cycle
+last word written to the commit passed on           up to 1 ``core_clk`` cycle
+commit seen in ``tx_clk`` to the first read         1 ``tx_clk`` cycle
+output buffer read step to the group buffer         3 ``tx_clk`` cycles
+CRC result to the good and CRC counters and status  1 ``rx_clk`` cycle
+==================================================  =========================
+
+Neither unit uses a multiplier.
+

@@ -134,16 +134,23 @@ module readout_dsp #(
   );
 
   // TAP STORE
-  logic [4:0]        tap_addr;
+  // Each store has its own copy of the read address beside it, so the address does not
+  // fan out along the DSP row in the cycle of the read. The copies are kept, or synthesis
+  // merges them.
+  logic [4:0]        tap_next;
   logic [7:0][35:0]  tap_row;
 
   for (genvar k = 0; k < 8; k++) begin : g_store
     logic [35:0] tap_mem [0:31];
+    logic [4:0]  tap_addr;
 
     always_ff @(posedge clk) begin
       if (load_wr && load_wr_index[2:0] == 3'(k))
         tap_mem[{tag_next, load_wr_index[6:3]}] <= rom_word;
     end
+
+    (* keep *) always_ff @(posedge clk)
+      tap_addr <= tap_next;
 
     assign tap_row[k] = tap_mem[tap_addr];
   end
@@ -183,16 +190,25 @@ module readout_dsp #(
   logic [3:0]        fifo_wr;
   logic [3:0]        fifo_rd;
   logic [4:0]        fifo_count;
+  logic [4:0]        fifo_count_next;
+  logic              fifo_any;                // fifo_count != 0, registered
+  logic              fifo_room;               // fifo_count != 16
+  logic              cur_open;                // cur_count != 256
+  logic              nx_open;                 // nx_count != 256
+  logic              nx_early;                // nx_count < 8
   logic [35:0]       fifo_head;
   logic              fifo_pop;
 
-  assign in_cur         = cur_active && !cur_noest && cur_count != 9'd256;
-  assign in_nx          = !in_cur && nx_valid && !nx_noest && nx_count != 9'd256;
-  assign to_prefetch    = in_nx && nx_count < 9'd8;
-  assign to_fifo        = in_cur || (in_nx && nx_count >= 9'd8);
-  assign rd_state_ready = to_prefetch || (to_fifo && fifo_count != 5'd16);
+  // The count compares are kept as flags, because the intake decision enables the 288
+  // prefetch flops.
+  assign in_cur         = cur_active && !cur_noest && cur_open;
+  assign in_nx          = !in_cur && nx_valid && !nx_noest && nx_open;
+  assign to_prefetch    = in_nx && nx_early;
+  assign to_fifo        = in_cur || (in_nx && !nx_early);
+  assign rd_state_ready = to_prefetch || (to_fifo && fifo_room);
   assign state_take     = rd_state_valid && rd_state_ready;
   assign fifo_head      = fifo_mem[fifo_rd];
+  assign fifo_count_next = fifo_count + 5'(state_take && to_fifo) - 5'(fifo_pop);
 
   always_ff @(posedge clk) begin
     if (state_take && to_fifo)
@@ -206,17 +222,28 @@ module readout_dsp #(
       fifo_wr    <= '0;
       fifo_rd    <= '0;
       fifo_count <= '0;
+      fifo_any   <= 1'b0;
+      fifo_room  <= 1'b1;
       nx_count   <= '0;
+      nx_open    <= 1'b1;
+      nx_early   <= 1'b1;
     end else begin
       if (state_take && to_fifo)
         fifo_wr <= fifo_wr + 4'd1;
       if (fifo_pop)
         fifo_rd <= fifo_rd + 4'd1;
-      fifo_count <= fifo_count + 5'(state_take && to_fifo) - 5'(fifo_pop);
-      if (desc_take)
+      fifo_count <= fifo_count_next;
+      fifo_any   <= fifo_count_next != 5'd0;
+      fifo_room  <= fifo_count_next != 5'd16;
+      if (desc_take) begin
         nx_count <= '0;
-      else if (state_take && in_nx)
+        nx_open  <= 1'b1;
+        nx_early <= 1'b1;
+      end else if (state_take && in_nx) begin
         nx_count <= nx_count + 9'd1;
+        nx_open  <= nx_count != 9'd255;
+        nx_early <= nx_count < 9'd7;
+      end
     end
   end
 
@@ -226,12 +253,13 @@ module readout_dsp #(
   assign cur_j      = 9'(cur_pos - 10'd1);
   assign cur_row    = (cur_pos <= 10'd8 || cur_pos >= 10'd505) ? cur_j[3:0] : {3'b011, cur_j[0]};
   assign need_state = cur_need && !cur_noest;
-  assign can_issue  = cur_active && (!need_state || fifo_count != 5'd0);
+  assign can_issue  = cur_active && (!need_state || fifo_any);
   assign issue_last = can_issue && cur_last;
   assign fifo_pop   = can_issue && need_state;
   assign promote    = nx_ready && (!cur_active || issue_last);
 
   logic [7:0][35:0] window;                   // window[i] holds tone w+i
+  logic [35:0]      window_in;
 
   // Outputs 8 to 502 with even j take a state, which is odd word index 9 to
   // 503. This flag, the last-word flag and nx_ready are prepared a cycle
@@ -248,6 +276,7 @@ module readout_dsp #(
       cur_tag    <= 1'b0;
       tag_next   <= 1'b0;
       cur_count  <= '0;
+      cur_open   <= 1'b1;
     end else begin
       if (promote) begin
         cur_active <= 1'b1;
@@ -258,6 +287,7 @@ module readout_dsp #(
         cur_tag    <= tag_next;
         tag_next   <= !tag_next;
         cur_count  <= nx_count + 9'(state_take && in_nx);
+        cur_open   <= (state_take && in_nx) ? nx_count != 9'd255 : nx_count != 9'd256;
       end else begin
         if (issue_last)
           cur_active <= 1'b0;
@@ -266,8 +296,10 @@ module readout_dsp #(
           cur_need <= cur_pos_next[0] && cur_pos_next >= 10'd9 && cur_pos_next <= 10'd503;
           cur_last <= cur_pos_next == POS_LAST;
         end
-        if (state_take && in_cur)
+        if (state_take && in_cur) begin
           cur_count <= cur_count + 9'd1;
+          cur_open  <= cur_count != 9'd255;
+        end
       end
     end
   end
@@ -282,33 +314,65 @@ module readout_dsp #(
       act_set[tag_next]     <= nx_set;
       act_calset[tag_next]  <= nx_calset;
       act_slot[tag_next]    <= nx_slot;
-      window                <= prefetch;
-    end else if (fifo_pop) begin
-      window <= {fifo_head, window[7:1]};
+    end
+  end
+
+  // The window follows the issue decision a cycle later, from a kept copy of the decision
+  // beside each tap, so its enables and selects come straight from nearby flops. The taps
+  // are read a cycle later to match.
+  always_ff @(posedge clk)
+    window_in <= fifo_head;
+
+  for (genvar k = 0; k < 8; k++) begin : g_window
+    logic        window_load;                 // promote, a cycle later
+    logic        window_shift;                // fifo_pop, a cycle later
+    logic [35:0] shift_in;
+
+    if (k == 7) begin : g_last
+      assign shift_in = window_in;
+    end else begin : g_inner
+      assign shift_in = window[k + 1];
+    end
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        window_load  <= 1'b0;
+        window_shift <= 1'b0;
+      end else begin
+        window_load  <= promote;
+        window_shift <= fifo_pop;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (window_load)
+        window[k] <= prefetch[k];
+      else if (window_shift)
+        window[k] <= shift_in;
     end
   end
 
   // TOKEN PIPELINE
-  logic [11:1]       tok_valid;
-  logic [11:1][9:0]  tok_pos;
-  logic [11:1]       tok_tag;
+  logic [12:1]       tok_valid;
+  logic [12:1][9:0]  tok_pos;
+  logic [12:1]       tok_tag;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       tok_valid <= '0;
     else
-      tok_valid <= {tok_valid[10:1], can_issue};
+      tok_valid <= {tok_valid[11:1], can_issue};
   end
 
   always_ff @(posedge clk) begin
-    tok_pos  <= {tok_pos[10:1], cur_pos};
-    tok_tag  <= {tok_tag[10:1], cur_tag};
-    tap_addr <= {cur_tag, cur_row};
+    tok_pos  <= {tok_pos[11:1], cur_pos};
+    tok_tag  <= {tok_tag[11:1], cur_tag};
+    tap_next <= {cur_tag, cur_row};
   end
 
   // CALIBRATION READ
   // One read per group of 16 outputs, issued with the group's first output.
-  // The coefficient arrives in time for that output to reach stage 8.
+  // The coefficient arrives in time for that output to reach stage 9.
   logic              cal_wait;
   logic              cal_arrive;
   logic [35:0]       coef_next;
@@ -332,14 +396,14 @@ module readout_dsp #(
     cal_rd_addr <= {act_antenna[cur_tag], cur_j[8:4]};
     if (cal_arrive)
       coef_next <= cal_rd_data;
-    if (tok_valid[7] && tok_pos[7] >= 10'd1 && tok_pos[7] <= 10'd512 && tok_pos[7][3:0] == 4'd1)
+    if (tok_valid[8] && tok_pos[8] >= 10'd1 && tok_pos[8] <= 10'd512 && tok_pos[8][3:0] == 4'd1)
       coef_cur <= coef_next;
   end
 
   // INTERPOLATOR PRODUCTS
   // Every multiplier has its own operand registers, so each can sit beside
-  // its DSP. The second copy loads only with a token, which keeps Yosys from
-  // merging it into the first.
+  // its DSP. Both copies are kept, or Yosys merges them into one register
+  // with two DSP loads.
   logic [7:0][36:0] sum1_i;
   logic [7:0][36:0] sum1_q;
 
@@ -348,17 +412,18 @@ module readout_dsp #(
     logic signed [17:0] h_i_b, h_q_b, c_i_b, c_q_b;   // for cI*hQ and cQ*hI
     logic signed [35:0] p_ii, p_qq, p_iq, p_qi;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       h_i_a <= window[k][17:0];
       h_q_a <= window[k][35:18];
       c_i_a <= tap_row[k][17:0];
       c_q_a <= tap_row[k][35:18];
-      if (tok_valid[1]) begin
-        h_i_b <= window[k][17:0];
-        h_q_b <= window[k][35:18];
-        c_i_b <= tap_row[k][17:0];
-        c_q_b <= tap_row[k][35:18];
-      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      h_i_b <= window[k][17:0];
+      h_q_b <= window[k][35:18];
+      c_i_b <= tap_row[k][17:0];
+      c_q_b <= tap_row[k][35:18];
     end
 
     always_ff @(posedge clk) begin
@@ -416,7 +481,7 @@ module readout_dsp #(
     o_q_a <= o_q;
     k_i_a <= coef_cur[17:0];
     k_q_a <= coef_cur[35:18];
-    if (tok_valid[8]) begin
+    if (tok_valid[9]) begin
       o_i_b <= o_i;
       o_q_b <= o_q;
       k_i_b <= coef_cur[17:0];
@@ -450,24 +515,24 @@ module readout_dsp #(
   logic [9:0]  word_pos;
   logic [2:0]  word_slot;
 
-  assign header = {act_num[tok_tag[11]], act_al[tok_tag[11]], act_stale[tok_tag[11]],
-                   act_noest[tok_tag[11]], act_set[tok_tag[11]], act_calset[tok_tag[11]], 2'b00};
+  assign header = {act_num[tok_tag[12]], act_al[tok_tag[12]], act_stale[tok_tag[12]],
+                   act_noest[tok_tag[12]], act_set[tok_tag[12]], act_calset[tok_tag[12]], 2'b00};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       word_valid <= 1'b0;
     else
-      word_valid <= tok_valid[11];
+      word_valid <= tok_valid[12];
   end
 
   always_ff @(posedge clk) begin
-    word_first <= tok_pos[11] == 10'd0;
-    word_last  <= tok_pos[11] == POS_LAST;
-    word_pos   <= tok_pos[11];
-    word_slot  <= act_slot[tok_tag[11]];
-    if (tok_pos[11] == 10'd0)
+    word_first <= tok_pos[12] == 10'd0;
+    word_last  <= tok_pos[12] == POS_LAST;
+    word_pos   <= tok_pos[12];
+    word_slot  <= act_slot[tok_tag[12]];
+    if (tok_pos[12] == 10'd0)
       word <= header;
-    else if (act_noest[tok_tag[11]])
+    else if (act_noest[tok_tag[12]])
       word <= '0;
     else
       word <= {round_output(p_q), round_output(p_i)};

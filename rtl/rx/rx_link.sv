@@ -99,9 +99,14 @@ module rx_link
 
     align_t      align_state;
     logic [15:0] frame_window [4];      // per bit offset, last four nibbles, oldest low
-    logic [3:0]  window_valid;
+    logic [15:0] window_next [4];
+    logic [3:0]  window_valid;          // decoded symbols of frame_window, registered with it
+    logic [3:0]  window_sob;
+    logic [3:0]  window_data;
+    logic [3:0]  window_lead;           // first 12 bits are ones, as only SOB starts
     logic [1:0]  offset;
     logic [1:0]  beat;                  // 3 on the last beat of a group
+    logic [3:0]  phase;                 // one-hot copy of beat for the CRC and the FIFO write
     logic [3:0]  good_groups;
     logic [2:0]  bad_groups;
     logic        realign;
@@ -114,19 +119,33 @@ module rx_link
         return value == SYMBOL_IDLE || value == SYMBOL_SOB || value == SYMBOL_DATA;
     endfunction
 
+    // The symbol decode works on the next window and is registered beside it, which keeps
+    // the 16-bit compares out of the offset choice and the alignment counters behind it.
+    always_comb begin
+        for (int k = 0; k < 4; k++)
+            window_next[k] = {4'(lane_window[10] >> k), frame_window[k][15:4]};
+    end
+
     always_ff @(posedge rx_clk or posedge rst_rx) begin
         if (rst_rx) begin
             for (int k = 0; k < 4; k++)
                 frame_window[k] <= 16'h0000;
+            window_valid <= 4'b0000;
+            window_sob <= 4'b0000;
+            window_data <= 4'b0000;
+            window_lead <= 4'b0000;
         end else begin
-            for (int k = 0; k < 4; k++)
-                frame_window[k] <= {4'(lane_window[10] >> k), frame_window[k][15:4]};
+            for (int k = 0; k < 4; k++) begin
+                frame_window[k] <= window_next[k];
+                window_valid[k] <= is_symbol(window_next[k]);
+                window_sob[k] <= window_next[k] == SYMBOL_SOB;
+                window_data[k] <= window_next[k] == SYMBOL_DATA;
+                window_lead[k] <= window_next[k][15:4] == 12'hFFF;
+            end
         end
     end
 
     always_comb begin
-        for (int k = 0; k < 4; k++)
-            window_valid[k] = is_symbol(frame_window[k]);
         first_offset = 2'd0;
         for (int k = 3; k >= 0; k--)
             if (window_valid[k])
@@ -142,12 +161,14 @@ module rx_link
             align_state <= HUNT;
             offset <= 2'd0;
             beat <= 2'd0;
+            phase <= 4'b0001;
             good_groups <= 4'd0;
             bad_groups <= 3'd0;
             ever_aligned <= 1'b0;
             rx_cnt_relock <= 32'd0;
         end else begin
             beat <= beat + 2'd1;
+            phase <= {phase[2:0], phase[3]};
             if (realign) begin
                 align_state <= HUNT;
             end else begin
@@ -157,6 +178,7 @@ module rx_link
                             align_state <= CHECK;
                             offset <= first_offset;
                             beat <= 2'd0;
+                            phase <= 4'b0001;
                             good_groups <= 4'd1;
                         end
                     end
@@ -195,7 +217,7 @@ module rx_link
 
     logic [159:0] beat_history;         // last four beats, in step with frame_window
     logic [39:0]  beat_bits;
-    logic [159:0] group_bits;
+    logic [159:0] group_bits;           // the word of the beat at the bottom, shifted each beat
     logic         group_seen;           // a group was captured while aligned
     logic         group_good;           // and its symbol is valid
     logic         group_sob;
@@ -218,10 +240,14 @@ module rx_link
             beat_history <= {beat_bits, beat_history[159:40]};
             group_seen <= group_end && align_state == ALIGNED && !realign;
             group_good <= symbol_valid;
+            if (phase[0])
+                group_bits <= group_bits >> 64;
+            else
+                group_bits <= group_bits >> 32;
             if (group_end) begin
                 group_bits <= beat_history;
-                group_sob <= frame_window[offset] == SYMBOL_SOB;
-                group_data <= frame_window[offset] == SYMBOL_DATA;
+                group_sob <= window_sob[offset];
+                group_data <= window_data[offset];
             end
         end
     end
@@ -229,6 +255,16 @@ module rx_link
     // ---------------------------------------------------------------------------------------
     // BLOCK PARSER AND CRC
     // ---------------------------------------------------------------------------------------
+
+    function automatic logic [31:0] crc_state_row_80(input logic [4:0] i);
+        logic [31:0] row;
+        for (int j = 0; j < 32; j++) begin
+            logic [31:0] column;
+            column = crc_update_40(crc_update_40(32'h1 << j, 40'd0), 40'd0);
+            row[j] = column[i];
+        end
+        return row;
+    endfunction
 
     // A captured group is worked on in the four beats after it. The CRC also takes in the two
     // zero padding words, and a block is checked and committed on beat 0 of the next group.
@@ -238,17 +274,21 @@ module rx_link
     logic [2:0]   block_slot;
     logic [39:0]  crc_slice;          // group bits two beats ahead of the CRC state
     logic [31:0]  crc_of_data;        // data part of the next CRC step
-    logic [31:0]  crc;
+    logic [31:0]  crc;                // state after the odd beats of a group
     logic [31:0]  crc_next;
-    logic [31:0]  crc_final;          // CRC after the last beat of a group
+    logic [31:0]  crc_of_even;        // data part of the even beat, carried over the odd beat
+    logic [7:0]   crc_match;          // nibbles of the CRC after a group that equal the residue
     logic         sob_ahead;          // the group ending now starts like SOB
     logic         checking;           // a stored block has passed through the CRC
     logic         passed;
+    logic         checked;            // checking and passed a beat later, for the counters
+    logic         checked_good;
     logic [3:0]   commit_bin;
     logic [3:0]   commit_next;
     logic [3:0]   commit_gray;
     logic [3:0]   release_view;
-    logic         slot_free;
+    logic         slot_free;          // registered on beat 3 for the start decision on beat 0
+    logic         checking_next;
     logic         rx_ready;
     logic         rx_clear;
     logic         start_block;
@@ -256,21 +296,33 @@ module rx_link
     logic         accept_block;
     logic         active_now;
 
-    assign passed = checking && crc_final == CRC_PADDED_RESIDUE;
+    assign passed = checking && crc_match == 8'hFF;
     // A block under check counts as stored, so a block starting beside a failing one may be
-    // dropped one slot early. This keeps the CRC compare out of the start decision.
-    assign slot_free = 4'(commit_bin + {3'd0, checking} - release_view) < 4'd8;
-    // CRC state part, as explicit two-level XOR trees. Left to itself, synthesis shares terms
-    // between the bits and chains them up to nine LUTs deep in this loop.
-    for (genvar i = 0; i < 32; i++) begin : g_crc
-        localparam logic [31:0] ROW = crc_state_row_40(5'(i));
-        (* keep *) logic [7:0] partial;
+    // dropped one slot early. This keeps the CRC compare out of the start decision. The test
+    // is made a beat early, which only sees a released slot a cycle later.
+    assign checking_next = storing && beat == 2'd3 && block_group == 6'(GROUPS - 1) && !realign && !rx_clear;
 
-        for (genvar g = 0; g < 8; g++) begin : g_part
-            assign partial[g] = ^(crc[4 * g +: 4] & ROW[4 * g +: 4]);
+    always_ff @(posedge rx_clk or posedge rst_rx) begin
+        if (rst_rx)
+            slot_free <= 1'b0;
+        else
+            slot_free <= 4'(commit_bin + {3'd0, checking_next} - release_view) < 4'd8;
+    end
+    // The state advances two beats at a time, on beats 1 and 3, which leaves a cycle for
+    // its partial parities to be registered. Both halves of the loop are then single-cycle
+    // paths of one and two LUT levels. A one-beat loop took four levels and missed 200 MHz.
+    for (genvar i = 0; i < 32; i++) begin : g_crc
+        localparam logic [31:0] ROW = crc_state_row_80(5'(i));
+        localparam logic [31:0] EVEN_ROW = crc_state_row_40(5'(i));
+        logic [7:0] partial;
+
+        always_ff @(posedge rx_clk) begin
+            for (int g = 0; g < 8; g++)
+                partial[g] <= ^(crc[4 * g +: 4] & ROW[4 * g +: 4]);
+            crc_of_even[i] <= ^(crc_of_data & EVEN_ROW);
         end
 
-        assign crc_next[i] = (^partial) ^ crc_of_data[i];
+        assign crc_next[i] = (^partial) ^ crc_of_even[i] ^ crc_of_data[i];
     end
     assign start_block = group_seen && group_sob;
     assign cut_block = in_block && ((group_seen && !group_data) || realign || (beat == 2'd0 && !group_seen));
@@ -291,14 +343,15 @@ module rx_link
 
     always_ff @(posedge rx_clk) begin
         crc_slice <= beat_history[79:40];
-        if (group_end && sob_ahead)
+        if (phase[3] && sob_ahead)
             crc <= CRC_INIT;
-        else
+        else if (phase[1] || phase[3])
             crc <= crc_next;
-        if (group_end)
-            crc_final <= crc_next;
-        if (beat == 2'd2)
-            sob_ahead <= frame_window[offset][15:4] == 12'hFFF;
+        if (phase[3])
+            for (int g = 0; g < 8; g++)
+                crc_match[g] <= crc_next[4 * g +: 4] == CRC_PADDED_RESIDUE[4 * g +: 4];
+        if (phase[2])
+            sob_ahead <= window_lead[offset];
     end
 
     always_ff @(posedge rx_clk or posedge rst_rx) begin
@@ -307,6 +360,8 @@ module rx_link
             storing <= 1'b0;
             block_group <= 6'd0;
             checking <= 1'b0;
+            checked <= 1'b0;
+            checked_good <= 1'b0;
             rx_cnt_good <= 32'd0;
             rx_cnt_crc <= 32'd0;
             rx_cnt_frame <= 32'd0;
@@ -314,12 +369,15 @@ module rx_link
         end else begin
             if (cut_block || (group_seen && !group_good))
                 rx_cnt_frame <= rx_cnt_frame + 32'd1;
-            if (passed)
+            // The CRC compare reaches the 64 counter enables a beat after the commit.
+            checked <= checking;
+            checked_good <= passed;
+            if (checked_good)
                 rx_cnt_good <= rx_cnt_good + 32'd1;
-            else if (checking)
+            else if (checked)
                 rx_cnt_crc <= rx_cnt_crc + 32'd1;
 
-            checking <= storing && beat == 2'd3 && block_group == 6'(GROUPS - 1) && !realign && !rx_clear;
+            checking <= checking_next;
 
             if (rx_clear || realign) begin
                 in_block <= 1'b0;
@@ -368,11 +426,11 @@ module rx_link
     logic [6:0]  write_row [2];
     logic [31:0] write_data [2];
 
-    // On beat 0 the block registers still describe the previous group. Word indices are kept
-    // as running multiples of 5, so no multiplier or range comparator sits in the write path.
-    logic [8:0] word_base;              // first word of the current group
-    logic [8:0] next_base;              // first word of the next group
-    logic [8:0] base_now;
+    // On beat 0 the block registers still describe the previous group. The words of a block
+    // arrive 2, 1, 1 and 1 per beat without gaps, so the pilot index of the first word of a
+    // beat is a running count, and no adder or comparator sits in the write path.
+    logic [8:0] pilot_first;            // pilot index of the first word of this beat
+    logic [8:0] pilot_second;           // and of the second, on beat 0
     logic       first_now;              // group 0, header in word 0
     logic       last_now;               // group 51, CRC and padding in words 2 to 4
     logic [8:0] pilot_index [2];        // word index - 1
@@ -382,27 +440,30 @@ module rx_link
 
     always_comb begin
         accept_block = rx_ready && slot_free;
-        if (beat != 2'd0) begin
+        if (!phase[0]) begin
             active_now = storing;
-            base_now = word_base;
             first_now = block_group == 6'd0;
             last_now = block_group == 6'(GROUPS - 1);
         end else if (start_block) begin
             active_now = accept_block && !rx_clear;
-            base_now = 9'd0;
             first_now = 1'b1;
             last_now = 1'b0;
         end else begin
             active_now = storing && group_seen && group_data && !rx_clear;
-            base_now = next_base;
             first_now = 1'b0;
             last_now = block_group == 6'(GROUPS - 2);
         end
-        word_in_group[0] = (beat == 2'd0) ? 3'd0 : 3'(beat + 2'd1);
+        word_in_group[0] = {phase[3], phase[2] | phase[1], phase[2]};
         word_in_group[1] = 3'd1;
-        word_valid = {beat == 2'd0, 1'b1};
+        word_valid = {phase[0], 1'b1};
+        if (phase[0] && start_block) begin
+            pilot_index[0] = 9'h1FF;
+            pilot_index[1] = 9'd0;
+        end else begin
+            pilot_index[0] = pilot_first;
+            pilot_index[1] = pilot_second;
+        end
         for (int k = 0; k < 2; k++) begin
-            pilot_index[k] = base_now + 9'(word_in_group[k]) - 9'd1;
             is_pilot[k] = word_valid[k] && !(first_now && word_in_group[k] == 3'd0)
                           && !(last_now && word_in_group[k] >= 3'd2);
         end
@@ -410,14 +471,11 @@ module rx_link
 
     always_ff @(posedge rx_clk or posedge rst_rx) begin
         if (rst_rx) begin
-            word_base <= 9'd0;
-            next_base <= 9'd5;
-        end else if (start_block) begin
-            word_base <= 9'd0;
-            next_base <= 9'd5;
-        end else if (group_seen && in_block) begin
-            word_base <= next_base;
-            next_base <= next_base + 9'd5;
+            pilot_first <= 9'd0;
+            pilot_second <= 9'd1;
+        end else begin
+            pilot_first <= pilot_index[0] + (phase[0] ? 9'd2 : 9'd1);
+            pilot_second <= pilot_index[0] + (phase[0] ? 9'd3 : 9'd2);
         end
     end
 
@@ -438,7 +496,7 @@ module rx_link
             for (int k = 0; k < 2; k++)
                 if (active_now && !realign && is_pilot[k])
                     write_en[pilot_index[k][0]] <= 1'b1;
-            write_start <= active_now && !realign && beat == 2'd0 && first_now;
+            write_start <= active_now && !realign && phase[0] && first_now;
             if (write_start)
                 block_slot <= commit_bin[2:0];
         end
@@ -448,15 +506,21 @@ module rx_link
     assign write_slot[0] = slot_now;
     assign write_slot[1] = slot_now;
 
+    // The bank of the first word of a beat takes it, and the other bank takes the second
+    // word, which exists only on beat 0. On the other beats that bank is not written, so its
+    // row and data need no hold. The header of a new block is word 0, in bank 1.
     always_ff @(posedge rx_clk) begin
-        for (int k = 0; k < 2; k++) begin
-            if (word_valid[k]) begin
-                write_row[pilot_index[k][0]] <= pilot_index[k][7:1];
-                write_data[pilot_index[k][0]] <= group_bits[32 * word_in_group[k] +: 32];
+        for (int b = 0; b < 2; b++) begin
+            if (pilot_index[0][0] == 1'(b)) begin
+                write_row[b] <= pilot_index[0][7:1];
+                write_data[b] <= group_bits[31:0];
+            end else begin
+                write_row[b] <= pilot_index[1][7:1];
+                write_data[b] <= group_bits[63:32];
             end
         end
         if (write_start)
-            header_word[slot_now] <= group_bits[31:0];
+            header_word[slot_now] <= write_data[1];
     end
 
     logic        read_en;
@@ -583,8 +647,8 @@ module rx_link
             aligned <= align_state == ALIGNED && !realign;
             if (align_state == CHECK)
                 crc_good <= 1'b1;
-            else if (checking)
-                crc_good <= passed;
+            else if (checked)
+                crc_good <= checked_good;
         end
     end
 

@@ -92,19 +92,13 @@ module tx_link
     // CORE SIDE, HEADER AND CRC REGISTERS
     // ---------------------------------------------------------------------------------------
 
-    // Written in core_clk and read in tx_clk only after the block's commit has crossed.
+    // Written in core_clk from the entry registers below and read in tx_clk only after the
+    // block's commit has crossed.
     logic [31:0] header_word [8];
     logic [31:0] crc_word [8];
 
     logic [1:0] accept;
     assign accept = ob_ready ? ob_we : 2'b00;
-
-    always_ff @(posedge core_clk) begin
-        if (accept[0] && ob_word0 == 10'd0)   header_word[ob_slot0] <= ob_wdata0;
-        if (accept[1] && ob_word1 == 10'd0)   header_word[ob_slot1] <= ob_wdata1;
-        if (accept[0] && ob_word0 == 10'(CRC_WORD)) crc_word[ob_slot0] <= ob_wdata0;
-        if (accept[1] && ob_word1 == 10'(CRC_WORD)) crc_word[ob_slot1] <= ob_wdata1;
-    end
 
     // ---------------------------------------------------------------------------------------
     // CORE SIDE, WRITE QUEUES
@@ -119,33 +113,90 @@ module tx_link
     logic [31:0] queue_even [2][QUEUE_DEPTH];
     logic [31:0] queue_odd  [2][QUEUE_DEPTH];
     logic [1:0]  queue_mask [2][QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0] queue_used [2];
     logic [1:0]  queue_head [2];
     logic [1:0]  queue_tail [2];
     logic [2:0]  queue_count [2];
     logic [1:0]  tail_age [2];
     logic [1:0]  head_ready;
     logic [1:0]  queue_last [2];
-    logic [1:0]  merging;
+    logic [2:0]  tail_slot [2];         // copy of the last entry, for the merge decision
+    logic [7:0]  tail_pair [2];
+    logic [1:0]  tail_mask [2];
+    logic [1:0]  mergeable;             // the word completes the last entry
+    logic [1:0]  merging;               // and that entry is not leaving in this cycle
     logic [1:0]  grant;
     logic        last_grant;
 
-    logic [2:0]  in_slot [2];
-    logic [9:0]  in_word [2];
-    logic [31:0] in_data [2];
-    logic [8:0]  in_output [2];
-    logic [1:0]  in_valid;
+    // Output words are registered on entry, so the merge compare starts from flops.
+    logic [2:0]  port_slot [2];
+    logic [9:0]  port_word [2];
+    logic [31:0] port_data [2];
+    logic [8:0]  port_output [2];
 
-    assign in_slot[0] = ob_slot0;
-    assign in_slot[1] = ob_slot1;
-    assign in_word[0] = ob_word0;
-    assign in_word[1] = ob_word1;
-    assign in_data[0] = ob_wdata0;
-    assign in_data[1] = ob_wdata1;
+    logic [1:0]  port_valid;
+    logic [1:0]  in_write;              // any accepted word
+    logic [1:0]  in_header;
+    logic [1:0]  in_crc;
+    logic [1:0]  in_valid;              // an output word
+    logic [2:0]  in_slot [2];
+    logic [7:0]  in_pair [2];
+    logic [1:0]  in_odd;
+    logic [31:0] in_data [2];
+
+    assign port_slot[0] = ob_slot0;
+    assign port_slot[1] = ob_slot1;
+    assign port_word[0] = ob_word0;
+    assign port_word[1] = ob_word1;
+    assign port_data[0] = ob_wdata0;
+    assign port_data[1] = ob_wdata1;
+
+    always_comb begin
+        for (int p = 0; p < 2; p++)
+            port_valid[p] = accept[p] && port_word[p] >= 10'd1 && port_word[p] <= 10'(OUTPUTS) && !core_clear;
+    end
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) begin
+            in_write <= 2'b00;
+            in_header <= 2'b00;
+            in_crc <= 2'b00;
+            in_valid <= 2'b00;
+        end else begin
+            in_write <= accept;
+            for (int p = 0; p < 2; p++) begin
+                in_header[p] <= accept[p] && port_word[p] == 10'd0;
+                in_crc[p] <= accept[p] && port_word[p] == 10'(CRC_WORD);
+            end
+            in_valid <= port_valid;
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < 2; p++)
+            port_output[p] = 9'(port_word[p] - 10'd1);
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int p = 0; p < 2; p++) begin
+            if (in_header[p])
+                header_word[in_slot[p]] <= in_data[p];
+            if (in_crc[p])
+                crc_word[in_slot[p]] <= in_data[p];
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int p = 0; p < 2; p++) begin
+            in_slot[p] <= port_slot[p];
+            in_pair[p] <= port_output[p][8:1];
+            in_odd[p] <= port_output[p][0];
+            in_data[p] <= port_data[p];
+        end
+    end
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            in_output[p] = 9'(in_word[p] - 10'd1);
-            in_valid[p] = accept[p] && in_word[p] >= 10'd1 && in_word[p] <= 10'(OUTPUTS);
             queue_last[p] = queue_tail[p] - 2'd1;
             head_ready[p] = queue_count[p] != 3'd0
                             && (queue_mask[p][queue_head[p]] == 2'b11 || queue_count[p] > 3'd1
@@ -156,12 +207,42 @@ module tx_link
             grant = 2'b01;
         else if (head_ready[1])
             grant = 2'b10;
-        for (int p = 0; p < 2; p++)
-            merging[p] = in_valid[p] && queue_count[p] != 3'd0
-                         && !(grant[p] && queue_count[p] == 3'd1)
-                         && queue_slot[p][queue_last[p]] == in_slot[p]
-                         && queue_pair[p][queue_last[p]] == in_output[p][8:1]
-                         && !queue_mask[p][queue_last[p]][in_output[p][0]];
+        for (int p = 0; p < 2; p++) begin
+            mergeable[p] = in_valid[p] && queue_count[p] != 3'd0
+                           && tail_slot[p] == in_slot[p] && tail_pair[p] == in_pair[p]
+                           && !tail_mask[p][in_odd[p]];
+            merging[p] = mergeable[p] && !(grant[p] && queue_count[p] == 3'd1);
+        end
+    end
+
+    // The data flops are written ahead of the merge and arbiter decisions. Every word lands
+    // in the matching half of the last entry when that half is empty, and in the tail entry
+    // when the queue is not full. A half whose mask bit stays clear is never written to the
+    // EBR, and an entry that leaves or stays free is rewritten before use, so both writes
+    // are harmless where the word goes elsewhere. A word that finds the queue full is lost
+    // even when the head leaves in that cycle, which only a writer that breaks the pair
+    // rule can see.
+    always_ff @(posedge core_clk) begin
+        for (int p = 0; p < 2; p++) begin
+            if (in_valid[p] && !tail_mask[p][in_odd[p]]) begin
+                if (in_odd[p])
+                    queue_odd[p][queue_last[p]] <= in_data[p];
+                else
+                    queue_even[p][queue_last[p]] <= in_data[p];
+            end
+            // A merge that is refused because its entry leaves opens an entry with the same
+            // slot and pair, so the tail copy of those needs no update then.
+            if (in_valid[p] && queue_count[p] != 3'(QUEUE_DEPTH) && !mergeable[p]) begin
+                tail_slot[p] <= in_slot[p];
+                tail_pair[p] <= in_pair[p];
+            end
+            if (in_valid[p] && queue_count[p] != 3'(QUEUE_DEPTH)) begin
+                queue_slot[p][queue_tail[p]] <= in_slot[p];
+                queue_pair[p][queue_tail[p]] <= in_pair[p];
+                queue_even[p][queue_tail[p]] <= in_data[p];
+                queue_odd[p][queue_tail[p]] <= in_data[p];
+            end
+        end
     end
 
     always_ff @(posedge core_clk or posedge rst_core) begin
@@ -171,6 +252,8 @@ module tx_link
                 queue_tail[p] <= '0;
                 queue_count[p] <= '0;
                 tail_age[p] <= '0;
+                tail_mask[p] <= 2'b00;
+                queue_used[p] <= '0;
                 for (int e = 0; e < QUEUE_DEPTH; e++)
                     queue_mask[p][e] <= 2'b00;
             end
@@ -181,40 +264,64 @@ module tx_link
                 queue_head[p] <= '0;
                 queue_tail[p] <= '0;
                 queue_count[p] <= '0;
+                queue_used[p] <= '0;
             end
         end else begin
             if (grant != 2'b00)
                 last_grant <= grant[1];
             for (int p = 0; p < 2; p++) begin
-                if (grant[p])
+                if (grant[p]) begin
                     queue_head[p] <= queue_head[p] + 2'd1;
+                    queue_used[p][queue_head[p]] <= 1'b0;
+                end
 
                 if (merging[p]) begin
-                    queue_mask[p][queue_last[p]][in_output[p][0]] <= 1'b1;
-                    if (in_output[p][0])
-                        queue_odd[p][queue_last[p]] <= in_data[p];
-                    else
-                        queue_even[p][queue_last[p]] <= in_data[p];
+                    queue_mask[p][queue_last[p]][in_odd[p]] <= 1'b1;
+                    tail_mask[p][in_odd[p]] <= 1'b1;
                     tail_age[p] <= '0;
-                end else if (in_valid[p] && queue_count[p] == 3'(QUEUE_DEPTH) && !grant[p]) begin
+                end else if (in_valid[p] && queue_count[p] == 3'(QUEUE_DEPTH)) begin
                     ob_overrun <= 1'b1;
                 end else if (in_valid[p]) begin
-                    queue_slot[p][queue_tail[p]] <= in_slot[p];
-                    queue_pair[p][queue_tail[p]] <= in_output[p][8:1];
-                    queue_even[p][queue_tail[p]] <= in_data[p];
-                    queue_odd[p][queue_tail[p]] <= in_data[p];
-                    queue_mask[p][queue_tail[p]] <= in_output[p][0] ? 2'b10 : 2'b01;
+                    queue_mask[p][queue_tail[p]] <= in_odd[p] ? 2'b10 : 2'b01;
+                    queue_used[p][queue_tail[p]] <= 1'b1;
+                    tail_mask[p] <= in_odd[p] ? 2'b10 : 2'b01;
                     queue_tail[p] <= queue_tail[p] + 2'd1;
                     tail_age[p] <= '0;
                 end else if (tail_age[p] != 2'd2) begin
                     tail_age[p] <= tail_age[p] + 2'd1;
                 end
 
-                if (in_valid[p] && !merging[p] && !(queue_count[p] == 3'(QUEUE_DEPTH) && !grant[p]))
+                if (in_valid[p] && !merging[p] && queue_count[p] != 3'(QUEUE_DEPTH))
                     queue_count[p] <= queue_count[p] + (grant[p] ? 3'd0 : 3'd1);
                 else if (grant[p])
                     queue_count[p] <= queue_count[p] - 3'd1;
             end
+        end
+    end
+
+    // Head stage. Both head entries are copied every cycle, and the grant picks one of them
+    // a cycle later, so the arbiter does not reach the 77 write stage flops.
+    logic [1:0]  granted;
+    logic [1:0]  head_mask [2];
+    logic [2:0]  head_slot [2];
+    logic [7:0]  head_pair [2];
+    logic [31:0] head_even [2];
+    logic [31:0] head_odd [2];
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            granted <= 2'b00;
+        else
+            granted <= core_clear ? 2'b00 : grant;
+    end
+
+    always_ff @(posedge core_clk) begin
+        for (int p = 0; p < 2; p++) begin
+            head_mask[p] <= queue_mask[p][queue_head[p]];
+            head_slot[p] <= queue_slot[p][queue_head[p]];
+            head_pair[p] <= queue_pair[p][queue_head[p]];
+            head_even[p] <= queue_even[p][queue_head[p]];
+            head_odd[p] <= queue_odd[p][queue_head[p]];
         end
     end
 
@@ -231,23 +338,16 @@ module tx_link
             write_valid <= 1'b0;
             write_mask <= 2'b00;
         end else begin
-            write_valid <= grant != 2'b00 && !core_clear;
-            write_mask <= grant[1] ? queue_mask[1][queue_head[1]] : queue_mask[0][queue_head[0]];
+            write_valid <= granted != 2'b00 && !core_clear;
+            write_mask <= granted[1] ? head_mask[1] : head_mask[0];
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (grant[1]) begin
-            write_slot <= queue_slot[1][queue_head[1]];
-            write_pair <= queue_pair[1][queue_head[1]];
-            write_even <= queue_even[1][queue_head[1]];
-            write_odd <= queue_odd[1][queue_head[1]];
-        end else begin
-            write_slot <= queue_slot[0][queue_head[0]];
-            write_pair <= queue_pair[0][queue_head[0]];
-            write_even <= queue_even[0][queue_head[0]];
-            write_odd <= queue_odd[0][queue_head[0]];
-        end
+        write_slot <= granted[1] ? head_slot[1] : head_slot[0];
+        write_pair <= granted[1] ? head_pair[1] : head_pair[0];
+        write_even <= granted[1] ? head_even[1] : head_even[0];
+        write_odd <= granted[1] ? head_odd[1] : head_odd[0];
     end
 
     // ---------------------------------------------------------------------------------------
@@ -263,23 +363,55 @@ module tx_link
     logic [3:0] sent_gray_sync;
     logic [3:0] sent_view;
     logic [3:0] occupied;
-    logic       slot_busy;
+    logic       slot_busy;          // a write to the slot of the next commit is still on its way
+    logic       busy_now;
+    logic       busy_after;
+    logic       commit_go;
 
+    // The test is registered. It is taken over the words at the port, in the entry registers,
+    // in the queues and in the head stage, which a cycle later are the words in the entry
+    // registers, the header and CRC registers, the queues, the head stage and the write
+    // stage. It is made against the commit count of the next cycle.
     always_comb begin
-        slot_busy = write_valid && write_slot == commit_count[2:0];
-        for (int p = 0; p < 2; p++)
-            for (int e = 0; e < QUEUE_DEPTH; e++)
-                if (3'(e) < queue_count[p] && queue_slot[p][2'(queue_head[p] + 2'(e))] == commit_count[2:0])
-                    slot_busy = 1'b1;
+        busy_now = 1'b0;
+        busy_after = 1'b0;
+        for (int p = 0; p < 2; p++) begin
+            if (accept[p] && port_slot[p] == commit_count[2:0])
+                busy_now = 1'b1;
+            if (accept[p] && port_slot[p] == commit_next[2:0])
+                busy_after = 1'b1;
+            if (in_write[p] && in_slot[p] == commit_count[2:0])
+                busy_now = 1'b1;
+            if (in_write[p] && in_slot[p] == commit_next[2:0])
+                busy_after = 1'b1;
+            if (granted[p] && head_slot[p] == commit_count[2:0])
+                busy_now = 1'b1;
+            if (granted[p] && head_slot[p] == commit_next[2:0])
+                busy_after = 1'b1;
+            for (int e = 0; e < QUEUE_DEPTH; e++) begin
+                if (queue_used[p][e] && queue_slot[p][e] == commit_count[2:0])
+                    busy_now = 1'b1;
+                if (queue_used[p][e] && queue_slot[p][e] == commit_next[2:0])
+                    busy_after = 1'b1;
+            end
+        end
     end
 
     assign commit_next = commit_count + 4'd1;
+    assign commit_go = commits_waiting != 4'd0 && !slot_busy && !core_pending;
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+            slot_busy <= 1'b0;
+        else
+            slot_busy <= commit_go ? busy_after : busy_now;
+    end
 
     always_ff @(posedge core_clk) begin
         if (core_clear) begin
             commit_count <= 4'd0;
             commit_gray <= 4'd0;
-        end else if (commits_waiting != 4'd0 && !slot_busy && !core_pending) begin
+        end else if (commit_go) begin
             commit_count <= commit_next;
             commit_gray <= 4'(bin_to_gray({28'd0, commit_next}));
         end
@@ -293,7 +425,7 @@ module tx_link
         else
             commits_waiting <= commits_waiting
                                + ((ob_commit && ob_ready) ? 4'd1 : 4'd0)
-                               - ((commits_waiting != 4'd0 && !slot_busy && !core_pending) ? 4'd1 : 4'd0);
+                               - (commit_go ? 4'd1 : 4'd0);
     end
 
     logic [3:0] sent_bin;
@@ -354,11 +486,30 @@ module tx_link
     logic [3:0] commit_gray_sync;
     logic [3:0] commit_view;
     logic [3:0] fetch_block;
+    logic       block_waiting;      // a committed block is not yet fetched, a cycle late
     logic       fetch_active;
     logic [2:0] fetch_slot;
     logic [6:0] fetch_group;
     logic [9:0] fetch_word;         // first word of the current step
+    logic [31:0] block_header;      // header and CRC word of the block, taken at its start
+    logic [31:0] block_crc;
+    logic [2:0]  header_select;     // fetch_block, a cycle later
+    logic [31:0] header_half [2];   // by header_select[1:0], then by header_select[2]
+    logic [31:0] crc_half [2];
+    logic [31:0] next_header;
+    logic [31:0] next_crc;
     logic [1:0] fetch_step;
+    logic       word_parity;        // bank of the first word of the step
+    logic [7:0] bank_row [2];       // row of the next word in each bank
+    logic       first_header;       // the first word of the step is the header
+    logic       first_ram;
+    logic       first_crc;
+    logic       second_ram;
+    logic       second_crc;
+    logic       next_first_ram;
+    logic       next_first_crc;
+    logic       next_second_ram;
+    logic       next_second_crc;
     logic [1:0] fill_index;
     logic [2:0] allocated;
     logic       issue;
@@ -371,28 +522,99 @@ module tx_link
     assign issue = fetch_active && (fetch_step != 2'd0 || allocated != 3'd4);
     assign group_done = issue && fetch_step == 2'd2;
 
+    // Word kinds of the following step, from compares of this step's first word with
+    // constants, so the read port is driven from flops and the issue decision alone.
+    always_comb begin
+        if (fetch_step == 2'd2) begin
+            next_first_ram = fetch_word <= 10'(OUTPUTS - 1);
+            next_second_ram = fetch_word <= 10'(OUTPUTS - 2);
+            next_first_crc = fetch_word == 10'(CRC_WORD - 1);
+            next_second_crc = fetch_word == 10'(CRC_WORD - 2);
+        end else begin
+            next_first_ram = fetch_word <= 10'(OUTPUTS - 2);
+            next_second_ram = fetch_word <= 10'(OUTPUTS - 3);
+            next_first_crc = fetch_word == 10'(CRC_WORD - 2);
+            next_second_crc = fetch_word == 10'(CRC_WORD - 3);
+        end
+    end
+
+    // The header and CRC word of the next block are selected over three cycles.
+    // fetch_block changes only at a block start, the two words are written before the
+    // commit is published, and a block starts no earlier than two cycles after its commit
+    // is seen.
+    always_ff @(posedge tx_clk) begin
+        header_select <= fetch_block[2:0];
+        for (int h = 0; h < 2; h++) begin
+            header_half[h] <= header_word[{1'(h), header_select[1:0]}];
+            crc_half[h] <= crc_word[{1'(h), header_select[1:0]}];
+        end
+        next_header <= header_half[header_select[2]];
+        next_crc <= crc_half[header_select[2]];
+    end
+
+    // The compare is registered because it takes a gray decode. It is a cycle late only
+    // while the fetch is active or the flush handshake holds tx_ready low.
+    always_ff @(posedge tx_clk or posedge rst_tx) begin
+        if (rst_tx)
+            block_waiting <= 1'b0;
+        else
+            block_waiting <= commit_view != fetch_block;
+    end
+
     always_ff @(posedge tx_clk or posedge rst_tx) begin
         if (rst_tx) begin
             fetch_block <= 4'd0;
             fetch_active <= 1'b0;
             fetch_slot <= 3'd0;
+            block_header <= 32'h0;
+            block_crc <= 32'h0;
             fetch_group <= 7'd0;
             fetch_word <= 10'd0;
             fetch_step <= 2'd0;
             fill_index <= 2'd0;
+            word_parity <= 1'b1;
+            bank_row[0] <= 8'd0;
+            bank_row[1] <= 8'hFF;
+            first_header <= 1'b1;
+            first_ram <= 1'b0;
+            first_crc <= 1'b0;
+            second_ram <= 1'b1;
+            second_crc <= 1'b0;
         end else if (tx_clear) begin
             fetch_block <= 4'd0;
         end else if (!fetch_active) begin
-            if (tx_ready && commit_view != fetch_block) begin
+            if (tx_ready && block_waiting) begin
                 fetch_active <= 1'b1;
                 fetch_slot <= fetch_block[2:0];
+                block_header <= next_header;
+                block_crc <= next_crc;
                 fetch_block <= fetch_block + 4'd1;
                 fetch_group <= 7'd0;
                 fetch_word <= 10'd0;
                 fetch_step <= 2'd0;
+                word_parity <= 1'b1;
+                bank_row[0] <= 8'd0;
+                bank_row[1] <= 8'hFF;
+                first_header <= 1'b1;
+                first_ram <= 1'b0;
+                first_crc <= 1'b0;
+                second_ram <= 1'b1;
+                second_crc <= 1'b0;
             end
         end else if (issue) begin
             fetch_word <= fetch_word + ((fetch_step == 2'd2) ? 10'd1 : 10'd2);
+            first_header <= 1'b0;
+            first_ram <= next_first_ram;
+            first_crc <= next_first_crc;
+            second_ram <= next_second_ram;
+            second_crc <= next_second_crc;
+            if (fetch_step == 2'd2) begin
+                word_parity <= !word_parity;
+                bank_row[word_parity] <= bank_row[word_parity] + 8'd1;
+            end else begin
+                bank_row[0] <= bank_row[0] + 8'd1;
+                bank_row[1] <= bank_row[1] + 8'd1;
+            end
             if (group_done) begin
                 fetch_step <= 2'd0;
                 fetch_group <= fetch_group + 7'd1;
@@ -405,87 +627,74 @@ module tx_link
         end
     end
 
-    // Word sources and read addresses of the step
-    logic [9:0]  step_word [2];
+    // Word sources and read addresses of the step. The first word is in bank word_parity
+    // and the second in the other bank.
     logic [1:0]  step_valid;
     logic [1:0]  step_ram;
     logic        step_bank [2];
     logic [31:0] step_constant [2];         // header, CRC or padding word
     logic        step_read_en [2];
-    logic [10:0] step_read_address [2];
 
     always_comb begin
-        step_word[0] = fetch_word;
-        step_word[1] = fetch_word + 10'd1;
         step_valid = {issue && fetch_step != 2'd2, issue};
-        step_read_en[0] = 1'b0;
-        step_read_en[1] = 1'b0;
-        step_read_address[0] = '0;
-        step_read_address[1] = '0;
-        for (int k = 0; k < 2; k++) begin
-            logic [8:0] output_index;
-            output_index = 9'(step_word[k] - 10'd1);
-            step_bank[k] = output_index[0];
-            step_ram[k] = step_word[k] != 10'd0 && step_word[k] < 10'(CRC_WORD);
-            if (step_word[k] == 10'd0)
-                step_constant[k] = header_word[fetch_slot];
-            else if (step_word[k] == 10'(CRC_WORD))
-                step_constant[k] = crc_word[fetch_slot];
-            else
-                step_constant[k] = 32'h0;
-            if (step_valid[k] && step_ram[k]) begin
-                step_read_en[output_index[0]] = 1'b1;
-                step_read_address[output_index[0]] = {fetch_slot, output_index[8:1]};
-            end
-        end
+        step_ram = {second_ram, first_ram};
+        step_bank[0] = word_parity;
+        step_bank[1] = !word_parity;
+        step_constant[0] = first_header ? block_header : first_crc ? block_crc : 32'h0;
+        step_constant[1] = second_crc ? block_crc : 32'h0;
+        for (int b = 0; b < 2; b++)
+            step_read_en[b] = (word_parity == 1'(b)) ? step_valid[0] && first_ram : step_valid[1] && second_ram;
     end
 
-    // Issue stage, then a tag pipeline matching the two-cycle read latency
-    logic [1:0]  tag_valid [3];
-    logic [2:0]  tag_index [3][2];
-    logic [1:0]  tag_ram [3];
-    logic        tag_bank [3][2];
-    logic [1:0]  tag_select [3][2];
-    logic [31:0] tag_constant [3][2];
-    logic [1:0]  tag_buffer [3];
-    logic        tag_first [3];
-    logic        tag_last [3];
+    // Issue stage, then a tag pipeline over the two-cycle read, the two fabric copies of the
+    // EBR output and the bank word stage
+    localparam int TAGS = 6;
+
+    logic [1:0]  tag_valid [TAGS];
+    logic [2:0]  tag_index [TAGS][2];
+    logic [1:0]  tag_ram [TAGS];
+    logic        tag_bank [TAGS][2];
+    logic [1:0]  tag_select [TAGS];     // EBR of the bank, the same for both words of a step
+    logic [31:0] tag_constant [TAGS][2];
+    logic [1:0]  tag_buffer [TAGS];
+    logic        tag_first [TAGS];
+    logic        tag_last [TAGS];
 
     always_ff @(posedge tx_clk or posedge rst_tx) begin
         if (rst_tx) begin
-            for (int t = 0; t < 3; t++)
+            for (int t = 0; t < TAGS; t++)
                 tag_valid[t] <= 2'b00;
             read_en[0] <= 1'b0;
             read_en[1] <= 1'b0;
         end else begin
             tag_valid[0] <= step_valid;
-            tag_valid[1] <= tag_valid[0];
-            tag_valid[2] <= tag_valid[1];
+            for (int t = 1; t < TAGS; t++)
+                tag_valid[t] <= tag_valid[t - 1];
             read_en[0] <= step_read_en[0];
             read_en[1] <= step_read_en[1];
         end
     end
 
     always_ff @(posedge tx_clk) begin
-        read_address[0] <= step_read_address[0];
-        read_address[1] <= step_read_address[1];
+        read_address[0] <= {fetch_slot, bank_row[0]};
+        read_address[1] <= {fetch_slot, bank_row[1]};
         for (int k = 0; k < 2; k++) begin
             tag_index[0][k] <= {fetch_step, 1'b0} + 3'(k);
             tag_bank[0][k] <= step_bank[k];
-            tag_select[0][k] <= fetch_slot[2:1];
             tag_constant[0][k] <= step_constant[k];
         end
+        tag_select[0] <= fetch_slot[2:1];
         tag_ram[0] <= step_ram;
         tag_buffer[0] <= fill_index;
         tag_first[0] <= fetch_group == 7'd0;
         tag_last[0] <= fetch_group == 7'(GROUPS - 1);
-        for (int t = 1; t < 3; t++) begin
+        for (int t = 1; t < TAGS; t++) begin
             for (int k = 0; k < 2; k++) begin
                 tag_index[t][k] <= tag_index[t - 1][k];
                 tag_bank[t][k] <= tag_bank[t - 1][k];
-                tag_select[t][k] <= tag_select[t - 1][k];
                 tag_constant[t][k] <= tag_constant[t - 1][k];
             end
+            tag_select[t] <= tag_select[t - 1];
             tag_ram[t] <= tag_ram[t - 1];
             tag_buffer[t] <= tag_buffer[t - 1];
             tag_first[t] <= tag_first[t - 1];
@@ -504,39 +713,67 @@ module tx_link
     logic [1:0]  drain_index;
     logic [31:0] landing_word [2];
 
-    // Words are registered once more on landing, which keeps the EBR output, the word
-    // select and the group buffer write in separate cycles.
-    logic [1:0]  landed_valid;
+    // The EBR output is registered in the fabric twice before any logic, because nextpnr
+    // times its clock to output at 4.1 ns whether or not the output register is used. The
+    // first copy has a single load, so it can sit beside its EBR. The select then takes two
+    // cycles, the EBR of each bank first and the bank or constant second.
+    logic [31:0] read_copy [8];
+    logic [31:0] read_hold [8];
+    logic [31:0] bank_word [2];
+
+    always_ff @(posedge tx_clk) begin
+        for (int i = 0; i < 8; i++) begin
+            read_copy[i] <= read_data[36 * i +: 32];
+            read_hold[i] <= read_copy[i];
+        end
+        for (int b = 0; b < 2; b++)
+            bank_word[b] <= read_hold[{1'(b), tag_select[TAGS - 2]}];
+    end
+
+    // Words are registered once more on landing, which keeps the word select and the group
+    // buffer write in separate cycles.
+    logic        landed_last_word;      // the last word of a group has landed
     logic [31:0] landed_word [2];
-    logic [2:0]  landed_index [2];
     logic [1:0]  landed_buffer;
     logic        landed_first;
     logic        landed_last;
+    logic [19:0] landed_target [2];     // one-hot group buffer word, 5 per buffer
 
     always_comb begin
         for (int k = 0; k < 2; k++)
-            landing_word[k] = tag_ram[2][k] ? read_data[36 * {tag_bank[2][k], tag_select[2][k]} +: 32]
-                                            : tag_constant[2][k];
+            landing_word[k] = tag_ram[TAGS - 1][k] ? bank_word[tag_bank[TAGS - 1][k]]
+                                                   : tag_constant[TAGS - 1][k];
     end
 
+    // The buffer word is decoded before landing, so each target bit enables only its own
+    // 32 flops.
     always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx)
-            landed_valid <= 2'b00;
-        else
-            landed_valid <= tag_valid[2];
+        if (rst_tx) begin
+            landed_last_word <= 1'b0;
+            landed_target[0] <= '0;
+            landed_target[1] <= '0;
+        end else begin
+            landed_last_word <= tag_valid[TAGS - 1][0] && tag_index[TAGS - 1][0] == 3'd4;
+            for (int k = 0; k < 2; k++)
+                for (int b = 0; b < 4; b++)
+                    for (int i = 0; i < 5; i++)
+                        landed_target[k][5 * b + i] <= tag_valid[TAGS - 1][k] && tag_buffer[TAGS - 1] == 2'(b)
+                                                       && tag_index[TAGS - 1][k] == 3'(i);
+        end
     end
 
     always_ff @(posedge tx_clk) begin
-        for (int k = 0; k < 2; k++) begin
-            landed_word[k] <= landing_word[k];
-            landed_index[k] <= tag_index[2][k];
-        end
-        landed_buffer <= tag_buffer[2];
-        landed_first <= tag_first[2];
-        landed_last <= tag_last[2];
         for (int k = 0; k < 2; k++)
-            if (landed_valid[k])
-                group_word[landed_buffer][landed_index[k]] <= landed_word[k];
+            landed_word[k] <= landing_word[k];
+        landed_buffer <= tag_buffer[TAGS - 1];
+        landed_first <= tag_first[TAGS - 1];
+        landed_last <= tag_last[TAGS - 1];
+        for (int b = 0; b < 4; b++)
+            for (int i = 0; i < 5; i++)
+                if (landed_target[1][5 * b + i])
+                    group_word[b][i] <= landed_word[1];
+                else if (landed_target[0][5 * b + i])
+                    group_word[b][i] <= landed_word[0];
     end
 
     always_ff @(posedge tx_clk or posedge rst_tx) begin
@@ -546,7 +783,7 @@ module tx_link
             group_last <= 4'b0000;
             allocated <= 3'd0;
         end else begin
-            if (landed_valid[0] && landed_index[0] == 3'd4) begin
+            if (landed_last_word) begin
                 group_full[landed_buffer] <= 1'b1;
                 group_first[landed_buffer] <= landed_first;
                 group_last[landed_buffer] <= landed_last;
@@ -562,12 +799,29 @@ module tx_link
     // ---------------------------------------------------------------------------------------
 
     logic [1:0]   beat;
-    logic [159:0] current_group;
+    logic         last_beat;            // beat 3, from a flop
+    logic         drain_ready;          // on beat 3, the group buffer at drain_index is full
+    logic [159:0] current_group;        // shifts 40 bits a beat, sent only with current_block
     logic [15:0]  current_symbol;
     logic         current_block;
     logic         current_last;
 
-    assign drain = beat == 2'd3 && group_full[drain_index];
+    // The drain decision is taken on beat 2 from the next state of the full flags and
+    // registered. The outgoing group is loaded on every beat 3 and zeroed at the output
+    // stage when no group is sent, so the decision drives only the framing flags.
+    assign drain = drain_ready;
+
+    always_ff @(posedge tx_clk or posedge rst_tx) begin
+        if (rst_tx) begin
+            last_beat <= 1'b0;
+            drain_ready <= 1'b0;
+        end else begin
+            last_beat <= beat == 2'd2;
+            drain_ready <= beat == 2'd2
+                           && (group_full[drain_index]
+                               || (landed_last_word && landed_buffer == drain_index));
+        end
+    end
 
     always_ff @(posedge tx_clk or posedge rst_tx) begin
         if (rst_tx) begin
@@ -580,19 +834,20 @@ module tx_link
             tx_cnt_blocks <= 32'd0;
         end else begin
             beat <= beat + 2'd1;
-            if (beat == 2'd3) begin
+            current_group <= current_group >> 40;
+            current_symbol <= current_symbol >> 4;
+            if (last_beat) begin
                 if (current_block && current_last)
                     tx_cnt_blocks <= tx_cnt_blocks + 32'd1;
+                current_group <= {group_word[drain_index][4], group_word[drain_index][3],
+                                  group_word[drain_index][2], group_word[drain_index][1],
+                                  group_word[drain_index][0]};
                 if (drain) begin
                     drain_index <= drain_index + 2'd1;
-                    current_group <= {group_word[drain_index][4], group_word[drain_index][3],
-                                      group_word[drain_index][2], group_word[drain_index][1],
-                                      group_word[drain_index][0]};
                     current_symbol <= group_first[drain_index] ? SYMBOL_SOB : SYMBOL_DATA;
                     current_block <= 1'b1;
                     current_last <= group_last[drain_index];
                 end else begin
-                    current_group <= '0;
                     current_symbol <= SYMBOL_IDLE;
                     current_block <= 1'b0;
                     current_last <= 1'b0;
@@ -628,8 +883,8 @@ module tx_link
                 lane_bits[lane] <= 4'b0000;
         end else begin
             for (int lane = 0; lane < 10; lane++)
-                lane_bits[lane] <= current_group[40 * beat + 4 * lane +: 4];
-            lane_bits[10] <= current_symbol[4 * beat +: 4];
+                lane_bits[lane] <= current_block ? current_group[4 * lane +: 4] : 4'b0000;
+            lane_bits[10] <= current_symbol[3:0];
             lane_bits[11] <= 4'b0101;
         end
     end
