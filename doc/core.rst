@@ -15,8 +15,11 @@ block FIFO port, the dispatcher and the per-AL table.
 State memory
 ------------
 
-The memory has 128 banks, each one ``PDPW16KD`` in 512 x 36 mode with its
-output register. AL ``al`` lives in bank ``al % 128`` at rows
+The memory has 128 banks, each one block RAM in 512 x 36 mode with its
+output register. The wrapper ``ebr_512x36`` instantiates it as ``DP16KD`` in
+the 36-bit form that Yosys itself uses, with port A writing and port B
+reading. Bits 17:0 of the read word leave on ``DOA`` through the port A
+output register, so both ``REGMODE_A`` and ``REGMODE_B`` are ``OUTREG``. AL ``al`` lives in bank ``al % 128`` at rows
 ``(al / 128)*256 + tone``. Inside half ``p`` the bank index is ``al[6:1]``
 and the row is ``{al[7], tone}``. The instances are named
 ``u_mem/g_bank[b].u_ebr`` so the floorplan can place them.
@@ -53,9 +56,10 @@ Cycle  Write path
 =====  ===============================================================
 
 The read latency is 7 cycles and a write has left the write port 3 cycles
-after its write register. The EBR output register is used because the
-clock-to-output time of the EBR without it is 4.25 ns in the speed 8 timing
-data, against 0.70 ns with it.
+after its write register. The EBR output register is used because nextpnr
+times the EBR output at 4.10 ns after the clock without it, against 0.74 ns
+with it. With ``REGMODE_A`` left at ``NOREG`` only bits 35:18 were
+registered, and nextpnr timed ``DOA`` at 4.10 ns.
 
 Each copy register loads only when its quadrant or group is addressed. This keeps synthesis from merging the copies back into
 one register with a fan-out of 64 banks, and the copies that are not
@@ -79,9 +83,9 @@ lane. Three pointers walk the queue: fetch, issue and commit.
 * Issue waits two cycles after the queue head changes. The lane registers
   the new head, and the core registers the interlock, the gains and the valid
   bit of that head before the lane looks at them. The lane then waits for the
-  interlock and issues one tone per cycle as long as pilots are available and
-  the arbiter allows a read. An AL without a valid
-  state is not read at all, and its tones need no grant.
+  interlock and issues one tone per cycle as long as pilots are available.
+  The arbiter never refuses it. An AL without a valid state is not read at
+  all.
 * Commit happens in block order once the last write of the block has passed
   the bank write edge and ``sel_valid`` has returned.
 
@@ -112,31 +116,121 @@ request register, and the write reaches the bank 3 cycles later.
 Readout reader
 --------------
 
-The sequencer hands reader ``p`` one AL at a time. The reader latches the
-descriptor and presents it on ``rd_desc_*``, and at the same time issues the
-256 state reads of the AL in tone order, at most one every second cycle on
-the phase reserved for readout. The states go into an eight-entry FIFO
-toward ``readout_dsp``, and a read is issued only while the FIFO has room for
-it counting the reads in flight. The reader takes the next AL once the
-descriptor is accepted and every read is issued, so the next window is
-fetched while ``readout_dsp`` still drains the current one.
+The sequencer hands reader ``p`` the ALs of its lane in AL order. The reader
+holds up to two of them, one in its descriptor register and one in its read
+stage, and an AL may sit in both at once.
+
+* The descriptor register presents the AL on ``rd_desc_*`` until
+  ``readout_dsp`` takes it. It frees in the cycle of the take, while the reads
+  of that AL go on.
+* The read stage issues the 256 state reads of one AL in tone order. An AL
+  that arrives while the reads of the one before are still being issued waits
+  in the next-read register and starts in the cycle after the last read of
+  the one before.
+* ``hand_ready`` is a register, computed one cycle ahead. It is high when
+  the descriptor register and the next-read register are both empty, and low
+  in the cycle after every hand-out.
+
+``readout_dsp`` takes a descriptor when the AL before it becomes its current
+AL, and then loads the 128 taps of the new AL, which takes about 130 cycles.
+With the descriptor register free as soon as the descriptor is taken, the
+next AL of the lane is handed out while the reader still reads the current
+one, so its taps are loaded long before they are needed. Its reads start
+about 60 cycles before the current AL takes its last state, and its first
+eight states are waiting when ``readout_dsp`` issues the last word of the
+current AL. A lane then takes 514 cycles per AL, the length of the output
+block (see Readout pace below).
+
+The earlier reader took a new AL only when its descriptor had been taken and
+every read had been issued. The descriptor then reached ``readout_dsp`` only
+about 60 cycles before the end of the current AL, the tap load ran past it
+and ``readout_dsp`` idled for about 76 cycles per AL. The engine testbench
+did not show this because its stand-in accepts descriptors at once.
+
+Reads go into an eight-entry FIFO toward ``readout_dsp``, and a read is issued
+only while the FIFO has room for it counting the reads in flight. After an
+AL starts, the reader waits one cycle (``settle``) before its first read, so
+the arbiter compare has seen the new bank. Reads are issued only on the
+cycles that the arbiter gives the reader, described below.
 
 A marker follows the 256th read through the read latency and raises
-``read finished`` for the interlock when the read data has arrived. For a
-no-estimate AL no state is read and the marker is sent at the assignment,
-so finishes are reported in AL order on each reader.
+``read_finished`` for the interlock when the read data has arrived. For a
+no-estimate AL no state is read, and the marker is sent when the AL starts,
+which is after the last read of the AL before, so finishes are reported in AL
+order on each reader.
 
 Read-port arbiter
 -----------------
 
-The core keeps a phase bit that toggles every cycle. Reader ``p`` issues only
-when the phase is 0. The bank of update lane ``p`` is compared with the bank
-of reader ``p`` in a register, and while the two are equal and the lane is
-running a block, the reader holds its reads. The update lane is never
-refused and issues in every cycle. Both requesters carry their bank down the
-fan-out with the request, so the per-bank multiplexer in cycle 2 sees at most
-one hit. A flag (``read_collision``) reports two hits on one bank and the
-testbenches check that it never rises.
+Each half has one read port per bank and two requesters, update lane ``p``
+and reader ``p``. The lane has priority and is never refused. The reader
+issues only on cycles with ``phase`` at 0 and waits while the lane reads the
+bank of the reader's AL. Both requesters carry their bank down the fan-out
+with the request, so the per-bank multiplexer in cycle 2 of the read path
+sees at most one hit. A flag (``read_collision``) reports two hits on one bank
+and the testbenches check that it never rises.
+
+The rule is stated here per cycle ``t``. ``phase`` toggles every cycle and is
+0 in the first cycle after a core reset.
+
+=====================  ==========================================================
+Term                   Value in cycle ``t``
+=====================  ==========================================================
+``head_al(t)``         the lane's current AL of cycle ``t-1`` (a register)
+``L(t)``               the lane is in RUN and its block has a valid state, so
+                       every tone it takes is read
+``hold(t)``            ``reading(t-1)`` and ``L(t)`` and
+                       ``reading_al(t-1)[6:1] == head_al(t-1)[6:1]``
+``reader_phase(t)``    ``!phase(t) && !hold(t)``, one register
+reader issue           ``reading(t) && !settle(t) && reader_phase(t)`` and room
+                       in the state FIFO
+lane issue             RUN and a pilot waiting, read only with ``L(t)``
+=====================  ==========================================================
+
+``reader_phase`` is loaded in cycle ``t-1`` from ``phase(t-1)``, the bank
+compare of cycle ``t-1`` and the lane's next-cycle read state
+(``reads_next``), so the reader's issue enable starts from one flop and no
+compare logic. The lane computes ``reads_next`` from its own registers: it is
+high in CHECK when ``head_go`` and the valid bit are both high, and in RUN
+while the block has a valid state and tone 255 is not being taken.
+
+A lane block runs through these cycles. ``s`` is the first cycle in IDLE with
+a block at the queue head.
+
+=====  =======  ================================================================
+Cycle  State    Effect on the reader
+=====  =======  ================================================================
+s      IDLE     none
+s+1    WAIT     ``head_al`` holds the new AL
+s+2    CHECK    ``lane_go`` and the valid bit of the new AL are registers; with
+                ``head_go``, ``reads_next`` is the valid bit
+s+3    RUN      first tone taken; ``hold`` is set if the reader reads the bank
+e      RUN      tone 255 taken, ``reads_next`` low
+e+1    IDLE     ``hold`` clear, the reader issues if ``phase`` is 0
+=====  =======  ================================================================
+
+CHECK repeats while the interlock keeps ``head_go`` low, and RUN stretches
+while no pilot is waiting. ``hold`` stays set for the whole block either way.
+A reader AL starts in cycle ``a``, spends cycle ``a+1`` in ``settle`` and
+issues its first read in cycle ``a+2`` at the earliest, where ``hold`` comes
+from the compare of cycle ``a+1`` on the new AL.
+
+The one-cycle-old compare is never acted on with a stale bank. The reader's
+AL has not changed since cycle ``t-1`` when it issues in ``t``, because of
+the settle cycle. The lane's AL is fixed from ``s`` until ``e``, so
+``head_al(t-1)`` is the lane's current AL throughout RUN. A lane read in
+cycle ``t`` therefore always has ``L(t)`` and the right compare behind it, and
+the reader cannot issue to that bank in the same cycle. The lane's last read
+request is registered in ``e+1`` and the reader's first one in ``e+2`` at the
+earliest.
+
+A block whose AL has no valid state reads nothing, so ``L`` is low for it and
+the reader is not held. The earlier rule held the reader on ``running``
+alone, and a no-estimate block, which is every block of the first sounding
+after a core reset, stopped its reader for about 257 cycles without any read
+to protect. The earlier rule also formed the hold as an AND of the compare
+register and the lane's RUN state in the issue enable. The rule above gives
+the same cycles for every block with a valid state.
 
 The lane has priority because it must keep pace with the pilot link, while
 the reader runs up to 8 blocks ahead of the output link. The reader loses at
@@ -144,14 +238,9 @@ most one block of the lane, about 260 cycles, each time the two meet. In an
 earlier version the reader had priority and the lane dropped to half rate on
 a shared bank. At half rate the lane moved through the banks as fast as the
 reader, so the two stayed together for about five blocks per lane. In a full
-sounding at the raw pilot rate the readout trails the input by 128 ALs
-near AL 240, and the block FIFO overflowed there. The top-level case
+sounding at the raw pilot rate the readout trails the input by 128 ALs near
+AL 240, and the block FIFO overflowed there. The top-level case
 ``full_two_soundings`` lost the block of AL 252 that way.
-
-The comparison is one cycle old. This is safe because the update lane spends
-at least three cycles between blocks before it reads and the reader does not
-issue in the cycle after it takes a new AL, so neither reads with a stale
-comparison.
 
 Soundings and the per-AL table
 ------------------------------
@@ -183,7 +272,8 @@ the latched configuration (Doppler classes, time gains, thresholds and
 window) and the time of its last accepted pilot block. The readout sounding
 ``R`` is ``I`` itself until a newer sounding opens. At the open, ``I``'s
 number, generation, calibration set and pilot time are copied to the ``R``
-registers and ``split`` is set. ``split`` clears when ``R`` has handed out
+registers and ``split`` is set. The window is latched at the open and the
+rest of the configuration one cycle later. ``split`` clears when ``R`` has handed out
 AL 255 and both readers have finished their last read, and the readout then
 starts at AL 0 of ``I``. The first sounding after a core reset takes
 generation 1 and every table entry starts at generation 0.
@@ -232,15 +322,15 @@ Readout sequencer
 
 The sequencer holds the readout pointer ``ro_al``. It looks up the record of
 ``ro_al`` in two registered steps of 16 entries and hands the AL to reader
-``ro_al % 2`` when the generation matches ``R``, the reader is free and the
-output sequencer has a slot. ``ro_al`` moves only on a hand-out or the
+``ro_al % 2`` when the generation matches ``R``, the reader shows
+``hand_ready`` and the output sequencer has a slot. ``ro_al`` moves only on a hand-out or the
 hand-over, so the lookup is valid after two cycles without either and no
 address compare is needed. The offer to the reader and the output
 sequencer's slot check are registered as well, so the hand-out combines only
-registers of the sequencer, the output sequencer and the reader. The descriptor carries the stale flag,
-``noest = !valid``, the set, the calibration set of ``R`` and the slot. A
-hand-out takes at least four cycles, far below the 512 cycles that an AL
-spends in the interpolator.
+registers of the sequencer, the output sequencer and the reader. The
+descriptor carries the stale flag, ``noest = !valid``, the set, the
+calibration set of ``R`` and the slot. A hand-out takes at least four
+cycles, far below the 514 cycles that an AL spends in the interpolator.
 
 Output sequencing
 ~~~~~~~~~~~~~~~~~
@@ -296,7 +386,8 @@ and readout units split into ``_0`` and ``_1`` copies. The engine adds these
 decisions.
 
 * ``st_t_snr`` and ``st_t_ds`` (``T_DS0`` in bits 10:0) are one set for both
-  statistics units, latched at the open.
+  statistics units, latched one cycle after the open with the gains and
+  Doppler classes.
 * ``cfg_rho`` and ``cfg_g`` carry class ``d`` in bits ``18d+17:18d``. Bit 17 of
   each gain must be zero, as the host stores it.
 * ``st_start`` comes one cycle before tone 0 and never with ``st_valid``. A
@@ -320,7 +411,7 @@ Verification
 ``tb/unit/core/run`` lints the unit with Verilator ``-Wall``, compiles it
 with Icarus, and runs three testbenches. It exits non-zero when a build fails,
 a testbench prints an error or the pass line is missing. The block RAM model
-is ``sim/models/PDPW16KD.v``.
+is ``sim/models/DP16KD.v`` behind ``ebr_512x36``.
 
 * ``tb_core_x`` (Icarus, four-state) holds the engine idle after reset and
   checks that no control output or counter is unknown.
@@ -334,7 +425,10 @@ is ``sim/models/PDPW16KD.v``.
   ``stats_select``, ``readout_dsp`` and the output buffer. A reference follows
   every commit of the engine. Each AL handed to a reader is compared with the
   reference at that moment (stale flag, no-estimate flag, set, all 256
-  states), and the checks below run in every cycle.
+  states), and the checks below run in every cycle. Its ``readout_dsp``
+  stand-in has a paced mode that takes descriptors and states as
+  ``readout_dsp`` does: one descriptor behind the current AL, 130 cycles of
+  tap load, eight states before an AL starts and 514 words per AL.
 
 The cycle checks of ``tb_core_engine`` are:
 
@@ -344,7 +438,10 @@ The cycle checks of ``tb_core_engine`` are:
   the dispatcher took is neither committed nor discarded;
 * no pilot pair is read from a slot after its release or a flush;
 * the update lane never waits for a read, a reader is refused for fewer than
-  160 readout cycles in a row, and no bank port sees two reads in one cycle;
+  160 readout cycles in a row and never while its lane block reads no state,
+  and no bank port sees two reads in one cycle;
+* ``reader_phase`` equals the arbitration rule of the read-port arbiter in
+  every cycle after a reset;
 * descriptors come in AL order per lane, slots are free when used and commits
   name a written slot;
 * ``st_start`` never meets ``st_valid``, tones come in order and the
@@ -369,7 +466,7 @@ sounding 111                    link down while a block waits in a lane queue
 soundings 1000, 0, 2000, 1      restart with the first-block flag, a restart whose flagged
                                 block is lost
 sounding 114                    readout held back 1.1 ms, one deadline miss
-sounding 117                    56 blocks back to back in all quadrants and a full-rate
+sounding 117                    56 blocks back to back in all quadrants and a paced
                                 readout, update time per block and readout time per AL
 soundings 115, 116              core reset during an update, no-estimate restart
 sounding 119                    second core reset with every generation bit at 1
@@ -377,13 +474,58 @@ soundings 120, 121              a reader takes AL 130 while lane 0 updates AL 2
 soundings 122, 123              block FIFO flush while AL 200 waits in the dispatcher behind
                                 the readout, AL 200 committed before the acknowledge,
                                 the queued blocks dropped
+soundings 118, 126              both readers meet their lanes near AL 128 in a paced
+                                readout, readout time per AL at a meeting
+soundings 124, 125              a no-estimate block of AL 6 while reader 0 reads AL 134
+                                in the same bank, no wait for the reader
 ==============================  ================================================================
 
 The longest wait of a reader behind its update lane is 129 readout cycles
-(258 cycles), and the testbench fails if no reader ever waits.
-Sounding 117 measures 260 cycles per block and lane for the update, against
-the 277 that the pilot link allows at its raw rate, and at most 514 cycles
-per AL for a reader, against the 521 of the specification.
+(258 cycles), and the testbench fails if no reader ever waits. Sounding 117
+measures 253 cycles per block and lane for the update, against the 277 that
+the pilot link allows at its raw rate. It fails when a paced AL takes more
+than 521 cycles, and soundings 118 and 126 fail when an AL at a meeting
+takes more than 770.
+
+Readout pace
+~~~~~~~~~~~~
+
+``tb/unit/core/pace`` builds the top-level testbench with a probe bound into
+``readout_dsp`` and the engine, runs ``full_sounding`` and
+``full_two_soundings`` with the offsets that ``tb/top/run`` uses, and
+measures each AL from its start in ``readout_dsp`` to the start of the next
+AL of its lane. An AL counts as met when its reader was held by the arbiter
+in it or in the AL before, and as limited by the link when the sequencer
+waited for an output slot during it. The script fails when a plain or met AL
+takes more than 521 cycles, or when a case fails. It runs outside CI and
+takes about 4 minutes.
+
+The figures below are cycles per AL, the largest over both lanes. The
+earlier reader is the RTL before the second descriptor register and the
+valid-bit term, measured with the same testbenches.
+
+==========================================  ==============  ===========
+Measurement                                 Earlier reader  As built
+==========================================  ==============  ===========
+``tb_core_engine``, sounding 117, paced     592             514
+``tb_core_engine``, meeting, paced          808             745
+``pace``, ``full_sounding``, plain AL       593             514
+``pace``, ``full_sounding``, met AL         889             none met
+``pace``, AL limited by the link            none            550
+==========================================  ==============  ===========
+
+The met ALs of the earlier reader in ``full_sounding`` were held by
+no-estimate blocks, which no longer hold a reader. No committed top-level
+case makes a reader meet a lane block with state reads, so the meeting is
+measured in the engine testbench only. There the AL at a meeting takes 745
+cycles, over the 521 of the specification. The reader is 24 to 32 states
+ahead of ``readout_dsp`` when it is held, which covers about 60 of the 258
+cycles that it waits, and the output buffer absorbs the rest.
+
+With the readout at 514 cycles per AL the output link sets the pace, and the
+worst latency from the last pilot to the last output fell from 416.8 us to
+359.4 us in both full-length cases (``tb/top/run --full`` and the same cases
+on the earlier reader).
 
 The scenarios cover the tests that the protocol models derive from their
 counterexamples, except the ones that need the pilot link (corrupted blocks
@@ -395,99 +537,126 @@ Timing and resources
 
 We time ``core_engine`` alone, out of context, at 133 MHz, a third above the
 100 MHz core clock, because the full device takes that margin back.
-``tb/unit/core/timing`` runs Yosys (``read_slang`` and ``synth_ecp5``) and
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static --freq 133``. The black-box file of the Yosys ECP5 library is read as
-a library so that ``read_slang`` knows the ``PDPW16KD`` parameters. The
-placement is unconstrained, so the EBRs go wherever the placer puts them.
-The runs below used the default seed, and a run takes 20 to 25 minutes, most
-of it in the router.
+``tb/unit/core/timing`` builds the same source list as the synthesis of the
+whole design: the ECP5 black boxes that ``flow/ecp5_cells.py`` writes (with
+the ``DP16KD`` parameters), then ``rtl/common`` and ``rtl/core``. It runs
+``read_slang``, ``hierarchy -check`` and ``synth_ecp5 -nowidelut``, and then
+``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --router
+router2 --freq 133``. The placer is ``heap`` unless ``PLACER`` names another,
+and ``SEED`` and ``PNR_THREADS`` set the seed and the threads. The script
+fails when a tool fails, when the cell counts or the frequency line are
+missing, and when the clock misses 133 MHz. It still prints the frequency
+line in that last case. It runs outside CI, and a run takes 13 to 15 minutes
+on one thread.
 
-====  ================================================  ======  ======  ======  ==================================================
-Run   Change                                            fmax    LUT4    FF      Critical path
-====  ================================================  ======  ======  ======  ==================================================
-1     first complete engine                             109.9   16,513  12,325  output sequencer count subtract, slot check, hand-out
-                                                                                to the reader, reader load enables
-2     slot check registered, stale write registered,    119.8   16,869  12,356  ``ro_al`` through the 256:1 record lookup
-      lane head registered
-3     record lookup in two steps of 16, no address      151.3   16,335  12,449  dispatcher stale step into ``in_al`` and the
-      compare on the lookup, parity-specific valid                              registered stale address
-      lookup
-4     ``ob_sent`` followed after reset, two threads     129.1   16,304  12,450  hand-out from the sequencer through the reader
-                                                                                and back into ``ro_al``
-5     offer to the reader registered                    161.1   16,365  12,451  hand-out into the deadline watch of the output
-                                                                                sequencer
-====  ================================================  ======  ======  ======  ==================================================
+The placement is unconstrained, so the EBRs go wherever the placer puts
+them. The static placer legalizes the 128 EBRs of the engine alone, and
+places them better than heap does, so the runs below use it.
 
-fmax is in MHz after routing. Runs 1 to 3 used one thread of the placer and
-router, runs 4 and 5 two, as ``tb/unit/core/timing`` does. Run 4 changed one
-register in the output sequencer against run 3 and still lost 22 MHz, so the
-figure moves by that much with the placement alone. Every run uses 128
-DP16KD (the packed ``PDPW16KD``), 8 MULT18X18D and 82 distributed-RAM slices
-(the pilot and state FIFOs). Before run 1 the state memory alone placed at 107 MHz without
-the EBR output register, limited by the EBR output to the group multiplexer,
-and routed at 134 MHz with it.
+=====  ==========================================  ===========  ======  ==================================================
+Run    Change                                      Placer,      fmax    Critical path
+                                                   seed
+=====  ==========================================  ===========  ======  ==================================================
+6      earlier reader and arbiter                  heap, 1      74.3    lane 1 ``wr_ptr`` to ``lane_busy``, ``open_now``
+                                                                        and the enables of the latched configuration,
+                                                                        12.16 ns of routing
+7      earlier reader and arbiter                  static, 1    111.0   EBR ``DOA`` (4.10 ns) into the group multiplexer
+8      second descriptor register, registered      static, 1    118.0   EBR ``DOA`` (4.10 ns) into the group multiplexer
+       ``hand_ready``, hold folded into
+       ``reader_phase``, configuration latched
+       after the open, ``take`` without the
+       link-down term
+9      ``REGMODE_A`` at ``OUTREG``                 static, 1    107.9   lane 1 ``t + u`` carry chain, the two range
+                                                                        compares of ``sat18`` and ``h_new``,
+                                                                        6.92 ns of routing
+10     ``sat18`` from the three top bits           static, 1    131.2   ``finished`` count through the interlock compare of
+                                                                        the stale sweep, ``stale_we`` and the next
+                                                                        ``in_al``, 2.21 ns logic and 5.41 ns routing
+11     same RTL as run 10                          static, 2    none    placement estimate 120.5 MHz, routing stopped
+                                                                        unfinished after 5 iterations of router2
+=====  ==========================================  ===========  ======  ==================================================
 
-The last run, on the RTL as it stands, reports this path:
+fmax is in MHz after routing. Run 9 used two threads of the placer and
+router, the others one. Run 11 was stopped because router2 needed about
+2.5 minutes per iteration on that placement with one thread. Every run uses 128 DP16KD, 8 MULT18X18D and 82
+distributed-RAM slices.
 
-.. code-block:: text
+==========  ======  =====  ============  ==========
+Runs        LUT4    CCU2C  TRELLIS_COMB  TRELLIS_FF
+==========  ======  =====  ============  ==========
+6 and 7     14,830  546    16,680        12,451
+8 and 9     14,870  556    16,744        12,486
+10 and 11   14,825  490    16,539        12,486
+==========  ======  =====  ============  ==========
 
-   Info: Max frequency for clock 'clk': 161.13 MHz (PASS at 133.00 MHz)
-   Info:   clk-to-q  0.40  0.40 Source ob_ready.Q
-   ...
-   Info:      setup  0.00  6.21 Source cnt_deadline.CE
-   Info: 1.49 ns logic, 4.72 ns routing
+LUT4 and CCU2C are the counts of Yosys, and ``TRELLIS_COMB`` and
+``TRELLIS_FF`` those of nextpnr after packing.
 
-Runs 3 and 4 show that the figure moves by about 20 MHz with the placement,
-so the margin over 133 MHz is smaller than the last figure suggests. Only one
-seed was run for each change. The lane priority in the read-port arbiter came
-after run 5 and has not been timed after routing. It adds an AND of two
-registers to the reader's issue enable. With the block RAMs instantiated as
-``DP16KD``, placement estimated 100.1 MHz for the engine with the lane
-priority and 121.0 MHz without it. Without it the engine routed at
-136.4 MHz, limited by the EBR output into the group multiplexer (4.10 ns
-clock to output). The routed figure with the lane priority is still to be
-taken, so the change may cost timing margin.
+Earlier runs, made with ``PDPW16KD`` in the netlist, showed that the figure
+moves by about 20 MHz with the placement alone, and runs 8 and 9 agree. Run 9
+removed the worst path of run 8 and lost 10 MHz on a path that run 8 did not
+report. Only the worst path of each run is known, so a change that removes
+it can still leave the figure where it was.
+
+The changes of runs 8 to 10 keep the output words and their order. The
+reader hands out ALs earlier, as described above, and the wide
+configuration is latched one cycle after the open. ``reader_phase`` takes
+the same values as the AND it replaces, apart from the valid-bit term, and
+``sat18`` is the same function, shown by a Yosys SAT proof of the two forms.
+``take`` lost a term that is never true when the rest of it is, because the
+link-down declaration needs an empty block FIFO.
 
 The timing-critical structures are these.
 
-* The EBR output. Without the output register the EBR alone takes 4.25 ns,
-  so the output register is used and the trees start from it.
+* The EBR output. Both halves of the read word leave through the EBR output
+  registers, and the trees start from them.
 * The read-data trees. They are registered after every 4:1 stage, and each
   select is carried with its request, so the trees never decode a select.
 * The per-AL table. It is 256 entries of registers, read by the sequencer in
   two registered steps and by each lane for the valid bit of its head only,
   and written by three writers whose decode starts from registers.
-* The hand-out from the sequencer to a reader. It loads about 70 registers in
-  the reader, so every term of its condition comes from a register.
+* The hand-out from the sequencer to a reader. It loads the descriptor and
+  read registers of the reader and the slot queue and deadline watch of the
+  output sequencer, so every term of its condition comes from a register,
+  ``hand_ready`` included.
+* The open of a sounding. It drives the enables of about 150 registers of the
+  sounding state. The wide configuration (Doppler classes, gains,
+  thresholds, about 200 bits) is latched from a register one cycle later. The
+  first lane looks at the gains at least four cycles after the open.
+* The update arithmetic. Each stage holds one multiply, one rounding add or
+  one add with saturation.
 
-The engine uses about 16,400 LUT4 against the 15,000 of the budget for two
-update lanes and the banked memory. The four read-data trees take about
-6,000 of them (four trees of 36 bits with 21 4:1 stages each) and the
-per-bank address multiplexers about 1,200. We record the overrun and do not
-trim logic for it.
+The engine uses about 16,700 LUT4 and carry cells against the 15,000 of the
+budget for two update lanes and the banked memory. The four read-data trees
+take about 6,000 of them (four trees of 36 bits with 21 4:1 stages each)
+and the per-bank address multiplexers about 1,200. We record the overrun and
+do not trim logic for it.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
 Each check was seen to fail on a copy of the RTL with one planted fault. The
-runs were made by hand. The rows for the reader ignoring the arbiter and for
-``bf_core_idle`` were run after the update lane took priority in the arbiter.
-The other rows were run before that change and were not repeated.
+runs were made by hand. The first four rows were run on the reader and
+arbiter as described above. The row for ``bf_core_idle`` was run after the
+update lane took priority in the arbiter, and the others before that change,
+and they were not repeated.
 
 ============================================  ================  =============================================
 Fault                                         Testbench         Result
 ============================================  ================  =============================================
+reader ignores the arbiter                    engine            fails, two reads on one bank port, wrong states
+reader issues in the cycle an AL starts       engine            fails, two reads on one bank port
+``reads_next`` without its CHECK term         engine            fails, reader turn differs from the rule
+earlier reader and hold                       engine            fails, 592 cycles per paced AL, 808 at a
+                                                                meeting, reader held by a block without reads
 interlock always free                         engine            fails, commit during the readout of the AL
 no rounding of ``rho * h``                    datapath          fails, ``h'`` off by one
-reader ignores the arbiter                    engine            fails, two reads on one bank port
 ``bf_core_idle`` without the pending push     engine            fails, ``bf_core_idle`` high with a started
                                                                 block, wrong ``h'`` of AL 200 in sounding 123
 generation bits kept at core reset            engine            fails, AL handed out before it was resolved
 root tree select taken at request time        datapath          fails, wrong states across quadrants
 open without waiting for the lanes            engine            fails, a block of the old sounding is updated
                                                                 under the new one
-reader issues in the cycle it takes an AL     engine            fails, two reads on one bank port
 link-down stale without the in-flight terms   engine            passes, see below
 commit before the last write has retired      engine            passes, see below
 ============================================  ================  =============================================
@@ -511,3 +680,11 @@ Open points
   the update lanes would then fall behind the pilot link at its raw rate.
 * The deadline watch covers one sounding at a time. A second watch would be
   needed only if the readout ran more than 248 blocks ahead of the link.
+* The engine alone does not reach 133 MHz out of context. Run 10 misses by
+  0.10 ns on the stale sweep of the dispatcher, and its interlock compare is
+  the next path to pipeline. A registered form must keep one declaration per
+  cycle in AL order, each behind its own interlock.
+* An AL at a meeting with a lane block that reads state takes 745 cycles in
+  the engine testbench, over the 521 of the specification. A deeper read-ahead
+  of about 100 more states would cover the 258-cycle wait.
+* The whole design has not been routed with these changes.

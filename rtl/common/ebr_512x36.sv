@@ -21,7 +21,9 @@ module ebr_512x36 #(
     // port A writes, with DIA carrying bits 17:0 and AD3 to AD0 enabling the nine-bit groups,
     // and port B reads, with DOA carrying bits 17:0. nextpnr lowers an instantiated PDPW16KD
     // with its read halves the other way round, so that primitive is not used. A deselected
-    // read keeps the previous word.
+    // read keeps the previous word. Bits 17:0 leave through the port A output register, so
+    // REGMODE_A and OCEA follow port B as in nextpnr's own lowering of PDPW16KD. With
+    // REGMODE_A at NOREG nextpnr times DOA as unregistered, 4.10 ns after the clock.
     localparam MODE = OUTPUT_REGISTER ? "OUTREG" : "NOREG";
 
     logic       write_on;
@@ -35,7 +37,7 @@ module ebr_512x36 #(
     DP16KD #(
         .DATA_WIDTH_A(36),
         .DATA_WIDTH_B(36),
-        .REGMODE_A("NOREG"),
+        .REGMODE_A(MODE),
         .REGMODE_B(MODE),
         .RESETMODE("SYNC"),
         .GSR("DISABLED")
@@ -58,7 +60,7 @@ module ebr_512x36 #(
         .ADB10(read_address[5]), .ADB9(read_address[4]), .ADB8(read_address[3]), .ADB7(read_address[2]),
         .ADB6(read_address[1]), .ADB5(read_address[0]), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0),
         .ADB1(1'b0), .ADB0(1'b0),
-        .CEA(1'b1), .OCEA(1'b0), .CLKA(write_clk), .WEA(1'b1), .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .CEA(1'b1), .OCEA(1'b1), .CLKA(write_clk), .WEA(1'b1), .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
         .RSTA(1'b0),
         .CEB(read_on), .OCEB(1'b1), .CLKB(read_clk), .WEB(1'b0), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
         .RSTB(1'b0),

@@ -200,7 +200,6 @@ module core_engine
   logic [2:0]  lane_fetch_slot [2];
   logic        lane_busy [2];
   logic        lane_allowed [2];
-  logic        lane_running [2];
   logic        lane_commit [2];
   logic [7:0]  lane_commit_al [2];
   logic [2:0]  lane_commit_set [2];
@@ -262,7 +261,9 @@ module core_engine
 
   // No block is taken before the configuration has reached the core after a
   // reset, because the block may open a sounding that latches it.
-  assign take = dispatch == D_IDLE && !window_req && !link_stale && bf_ready && cfg_valid &&
+  // A link-down declaration needs an empty block FIFO, so it never meets a
+  // take and is not a term here.
+  assign take = dispatch == D_IDLE && !window_req && bf_ready && cfg_valid &&
                 !bf_flush_pending && bf_count > taken && !bf_release;
 
   // One stale declaration per cycle, in AL order, each behind its interlock.
@@ -302,12 +303,7 @@ module core_engine
       pilot_seen_r  <= 1'b0;
       pilot_us_i    <= '0;
       pilot_us_r    <= '0;
-      latched_class     <= '0;
-      latched_rho       <= '0;
-      latched_g         <= '0;
       latched_window    <= '0;
-      st_t_snr      <= '0;
-      st_t_ds       <= '0;
       window_armed  <= 1'b0;
       window_req    <= 1'b0;
       window_count  <= '0;
@@ -418,12 +414,7 @@ module core_engine
         in_al        <= '0;
         calset_i     <= cal_active;
         pilot_seen_i <= 1'b0;
-        latched_class    <= cfg_doppler_class;
-        latched_rho      <= cfg_rho;
-        latched_g        <= cfg_g;
         latched_window   <= cfg_window_us;
-        st_t_snr     <= cfg_t_snr;
-        st_t_ds      <= cfg_t_ds;
         window_armed <= 1'b1;
         window_req   <= 1'b0;
         window_count <= '0;
@@ -433,6 +424,31 @@ module core_engine
       // Hand-over: R has read every AL, so I becomes the readout sounding.
       if (handover)
         split <= 1'b0;
+    end
+  end
+
+  // The wide configuration is latched one cycle after the open, to keep the
+  // open decision off the enables of about 200 registers. The first lane
+  // looks at the gains at least four cycles after the open.
+  logic open_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      open_q        <= 1'b0;
+      latched_class <= '0;
+      latched_rho   <= '0;
+      latched_g     <= '0;
+      st_t_snr      <= '0;
+      st_t_ds       <= '0;
+    end else begin
+      open_q <= open_now;
+      if (open_q) begin
+        latched_class <= cfg_doppler_class;
+        latched_rho   <= cfg_rho;
+        latched_g     <= cfg_g;
+        st_t_snr      <= cfg_t_snr;
+        st_t_ds       <= cfg_t_ds;
+      end
     end
   end
 
@@ -543,28 +559,29 @@ module core_engine
   end
 
   // READ-PORT ARBITERS
-  // Readout reads only when phase is 0. While the update lane of a half runs
-  // on its reader's bank, the reader waits, because a lane at half rate keeps
+  // Readout reads only when phase is 0. While the update lane of a half reads
+  // its reader's bank, the reader waits, because a lane at half rate keeps
   // pace with the reader for several blocks and the block FIFO overflows. The
-  // output buffer covers the reader's wait. The bank comparison is
-  // registered, and neither requester reads in the cycle after its AL changes.
-  logic conflict_q_0;
-  logic conflict_q_1;
+  // output buffer covers the reader's wait. The turn of each reader is one
+  // register, loaded from the bank compare of the cycle before and the lane's
+  // next-cycle read state, so the issue enable starts from a flop. Neither
+  // requester reads in the cycle after its AL changes, so the one-cycle-old
+  // compare is never acted on.
+  logic lane_reads_next [2];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      conflict_q_0 <= 1'b0;
-      conflict_q_1 <= 1'b0;
+      reader_phase[0] <= 1'b1;
+      reader_phase[1] <= 1'b1;
     end else begin
-      conflict_q_0 <= reader_reading[0] && reader_al[0][6:1] == lane_head_al[0][6:1];
-      conflict_q_1 <= reader_reading[1] && reader_al[1][6:1] == lane_head_al[1][6:1];
+      for (int p = 0; p < 2; p++)
+        reader_phase[p] <= phase && !(reader_reading[p] && lane_reads_next[p] &&
+                                      reader_al[p][6:1] == lane_head_al[p][6:1]);
     end
   end
 
   assign lane_allowed[0] = 1'b1;
   assign lane_allowed[1] = 1'b1;
-  assign reader_phase[0] = !phase && !(conflict_q_0 && lane_running[0]);
-  assign reader_phase[1] = !phase && !(conflict_q_1 && lane_running[1]);
 
   // READOUT SEQUENCER
   logic       look_gen;
@@ -710,7 +727,7 @@ module core_engine
     .fetch_done_slot  (lane_fetch_slot[0]),
     .busy             (lane_busy[0]),
     .issue_allowed    (lane_allowed[0]),
-    .running          (lane_running[0]),
+    .reads_next       (lane_reads_next[0]),
     .rd_en            (up_en[0]),
     .rd_bank          (up_bank[5:0]),
     .rd_row           (up_row[8:0]),
@@ -754,7 +771,7 @@ module core_engine
     .fetch_done_slot  (lane_fetch_slot[1]),
     .busy             (lane_busy[1]),
     .issue_allowed    (lane_allowed[1]),
-    .running          (lane_running[1]),
+    .reads_next       (lane_reads_next[1]),
     .rd_en            (up_en[1]),
     .rd_bank          (up_bank[11:6]),
     .rd_row           (up_row[17:9]),

@@ -20,10 +20,11 @@ package core_pkg;
   endfunction
 
   // ARITHMETIC
+  // The range test looks at the three top bits only, so synthesis does not
+  // build two more carry chains behind the adder that feeds it.
   function automatic logic signed [17:0] sat18(input logic signed [19:0] x);
-    if (x > 20'sd131071) return 18'sd131071;
-    if (x < -20'sd131072) return -18'sd131072;
-    return x[17:0];
+    if (x[19:17] == 3'b000 || x[19:17] == 3'b111) return x[17:0];
+    return x[19] ? -18'sd131072 : 18'sd131071;
   endfunction
 
 endpackage

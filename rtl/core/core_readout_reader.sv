@@ -48,18 +48,41 @@ module core_readout_reader
   localparam int FW = $clog2(STATE_FIFO_DEPTH);
 
   // DESCRIPTOR
-  logic hand_take;
+  // The descriptor register frees as soon as readout_dsp takes it, while the
+  // reads of that AL go on, so the next AL of the lane is presented early
+  // enough for its taps to load during the current AL. Its reads wait in the
+  // next-read register and start in AL order.
+  logic       hand_take;
+  logic       next_valid;      // AL waiting for the reads of the one before
+  logic [7:0] next_al;
+  logic       next_noest;
+  logic       direct_start;    // new AL starts at once, nothing in the read queue
+  logic       next_start;      // waiting AL starts after the last read
 
-  assign hand_ready = !rd_desc_valid && !reading;
-  assign hand_take  = hand_valid && hand_ready;
+  assign hand_take    = hand_valid && hand_ready;
+  assign direct_start = hand_take && !reading && !next_valid;
+  assign next_start   = next_valid && !reading;
 
+  // hand_ready is a register, so the hand-out in the sequencer does not wait
+  // on reader logic. It clears for a cycle after each hand-out.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+    if (rst) begin
+      hand_ready    <= 1'b0;
       rd_desc_valid <= 1'b0;
-    else if (hand_take)
-      rd_desc_valid <= 1'b1;
-    else if (rd_desc_ready)
-      rd_desc_valid <= 1'b0;
+      next_valid    <= 1'b0;
+    end else begin
+      hand_ready <= !hand_take && (!rd_desc_valid || rd_desc_ready) && (!next_valid || !reading);
+
+      if (hand_take)
+        rd_desc_valid <= 1'b1;
+      else if (rd_desc_ready)
+        rd_desc_valid <= 1'b0;
+
+      if (hand_take && !direct_start)
+        next_valid <= 1'b1;
+      else if (next_start)
+        next_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -72,17 +95,28 @@ module core_readout_reader
       rd_desc_calset <= hand_calset;
       rd_desc_slot   <= hand_slot;
     end
+    if (hand_take && !direct_start) begin
+      next_al    <= hand_al;
+      next_noest <= hand_noest;
+    end
   end
 
   // READ ISSUE
   // The first read waits one cycle after the AL changes, so the arbiter's
-  // registered bank comparison sees the new bank before it is used.
+  // registered hold decision sees the new bank before it is used.
+  logic          start;
+  logic          start_noest;
+  logic [7:0]    start_al;
   logic          settle;
   logic [7:0]    tone;
   logic [FW:0]   reserved;     // FIFO entries held or on their way
   logic          issue;
   logic          state_pop;
   logic [READ_LATENCY:0] finish_pipe;
+
+  assign start       = direct_start || next_start;
+  assign start_noest = next_start ? next_noest : hand_noest;
+  assign start_al    = next_start ? next_al : hand_al;
 
   assign issue = reading && !settle && issue_phase &&
                  reserved != (FW+1)'(STATE_FIFO_DEPTH);
@@ -97,7 +131,7 @@ module core_readout_reader
       finish_pipe <= '0;
     end else begin
       settle <= 1'b0;
-      if (hand_take && !hand_noest) begin
+      if (start && !start_noest) begin
         reading <= 1'b1;
         settle  <= 1'b1;
         tone    <= '0;
@@ -109,18 +143,18 @@ module core_readout_reader
       rd_en    <= issue;
       reserved <= reserved + (FW+1)'(issue) - (FW+1)'(state_pop);
 
-      // A marker follows the last read, or the assignment of an AL
-      // without states, so finishes are reported in AL order.
+      // A marker follows the last read, or the start of an AL without
+      // states, so finishes are reported in AL order.
       finish_pipe <= {finish_pipe[READ_LATENCY-1:0],
-                      (issue && tone == 8'd255) || (hand_take && hand_noest)};
+                      (issue && tone == 8'd255) || (start && start_noest)};
     end
   end
 
   assign read_finished = finish_pipe[READ_LATENCY];
 
   always_ff @(posedge clk) begin
-    if (hand_take)
-      reading_al <= hand_al;
+    if (start)
+      reading_al <= start_al;
     if (issue) begin
       rd_bank <= reading_al[6:1];
       rd_row  <= {reading_al[7], tone};

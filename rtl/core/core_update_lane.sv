@@ -31,7 +31,7 @@ module core_update_lane
 
   // STATE MEMORY
   input  logic        issue_allowed,
-  output logic        running,
+  output logic        reads_next,   // running with state reads in the next cycle
   output logic        rd_en,
   output logic [5:0]  rd_bank,
   output logic [8:0]  rd_row,
@@ -198,10 +198,16 @@ module core_update_lane
   logic [17:0]  rho_set [2];
   logic [17:0]  g_set   [2];
   logic         state_valid_latched;
+  logic         running;
 
   assign running   = issue_state == ISSUE_RUN;
   assign tone_take = running && pilot_count != '0 &&
                      (issue_allowed || !state_valid_latched);
+
+  // Next-cycle value of running && state_valid_latched, for the registered
+  // hold decision of the readout reader.
+  assign reads_next = (issue_state == ISSUE_CHECK && head_go && head_state_valid) ||
+                      (running && state_valid_latched && !(tone_take && tone == 8'd255));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -279,7 +279,8 @@ module tb_core_engine;
         sel_timer[p] = sel_delay[p].pop_front();
       end
     end
-    if (ing_valid && (st_t_snr != cfg_t_snr || st_t_ds != cfg_t_ds))
+    // The thresholds are latched in the cycle after the open.
+    if (ing_valid && !u_dut.open_q && (st_t_snr != cfg_t_snr || st_t_ds != cfg_t_ds))
       fail("thresholds differ from the configuration");
   end
 
@@ -453,17 +454,116 @@ module tb_core_engine;
     end
   end
 
+  // PACED STAND-IN
+  // With dsp_paced set, descriptors and states are taken at the pace of
+  // readout_dsp: one descriptor waits behind the current AL, its taps load
+  // for 130 cycles, eight states are in place before the AL starts, and the
+  // AL then issues 514 words and takes a state on every odd word from 9 to
+  // 503. pace_max records the longest AL, start to start.
+  bit     dsp_paced;
+  bit     pace_cur [2];
+  bit     pace_cur_noest [2];
+  int     pace_word [2];
+  int     pace_cur_states [2];
+  int     pace_fifo [2];
+  bit     pace_nx [2];
+  bit     pace_nx_noest [2];
+  int     pace_nx_load [2];
+  int     pace_nx_states [2];
+  int     pace_cur_al [2];
+  int     pace_nx_al [2];
+  longint pace_start [2];
+  longint pace_cycle;
+  int     pace_max [2];
+  int     pace_lo;               // ALs measured, from pace_lo to pace_hi
+  int     pace_hi;
+
+  always @(posedge clk) begin
+    pace_cycle++;
+    for (int p = 0; p < 2; p++) begin
+      automatic bit in_cur = pace_cur[p] && pace_cur_states[p] < 256;
+      automatic bit need = pace_cur[p] && !pace_cur_noest[p] && pace_word[p] % 2 == 1 &&
+                           pace_word[p] >= 9 && pace_word[p] <= 503;
+      automatic bit can_issue = pace_cur[p] && (!need || pace_fifo[p] > 0);
+      automatic bit last = can_issue && pace_word[p] == 513;
+      automatic bit nx_ready = pace_nx[p] &&
+                               (pace_nx_noest[p] || (pace_nx_load[p] >= 130 && pace_nx_states[p] >= 8));
+
+      if (rd_state_valid[p] && rd_state_ready[p]) begin
+        if (in_cur) begin
+          pace_cur_states[p]++;
+          pace_fifo[p]++;
+        end else begin
+          if (pace_nx_states[p] >= 8)
+            pace_fifo[p]++;
+          pace_nx_states[p]++;
+        end
+      end
+      if (can_issue) begin
+        if (need)
+          pace_fifo[p]--;
+        pace_word[p]++;
+      end
+      if (last)
+        pace_cur[p] = 1'b0;
+      if (pace_nx[p])
+        pace_nx_load[p]++;
+
+      if (nx_ready && !pace_cur[p]) begin
+        if (pace_start[p] > 0 && pace_cur_al[p] >= pace_lo && pace_nx_al[p] <= pace_hi &&
+            pace_nx_al[p] == pace_cur_al[p] + 2 && int'(pace_cycle - pace_start[p]) > pace_max[p])
+          pace_max[p] = int'(pace_cycle - pace_start[p]);
+        pace_start[p]      = pace_cycle;
+        pace_cur_al[p]     = pace_nx_al[p];
+        pace_cur[p]        = 1'b1;
+        pace_cur_noest[p]  = pace_nx_noest[p];
+        pace_cur_states[p] = pace_nx_noest[p] ? 256 : pace_nx_states[p];
+        pace_word[p]       = 0;
+        pace_nx[p]         = 1'b0;
+      end
+
+      if (rd_desc_valid[p] && rd_desc_ready[p]) begin
+        pace_nx[p]        = 1'b1;
+        pace_nx_al[p]     = int'(rd_desc_al[p]);
+        pace_nx_noest[p]  = rd_desc_noest[p];
+        pace_nx_load[p]   = 0;
+        pace_nx_states[p] = 0;
+      end
+    end
+  end
+
+  // Called with the readout idle, since the model runs free otherwise.
+  task automatic pace_restart(input int lo, input int hi);
+    pace_lo = lo;
+    pace_hi = hi;
+    for (int p = 0; p < 2; p++) begin
+      pace_cur[p] = 1'b0;
+      pace_nx[p] = 1'b0;
+      pace_fifo[p] = 0;
+      pace_start[p] = 0;
+      pace_max[p] = 0;
+    end
+  endtask
+
   // Ready is decided at the falling edge from the queue as it stands, so a
   // state is only ever taken for an accepted descriptor. In fast mode the
   // stand-in takes every state it is offered.
   always @(negedge clk) begin
     for (int p = 0; p < 2; p++) begin
       automatic bit wants_state = 1'b0;
+      automatic bit in_cur = pace_cur[p] && pace_cur_states[p] < 256;
+      automatic bit in_nx = !in_cur && pace_nx[p] && !pace_nx_noest[p] && pace_nx_states[p] < 256;
       for (int i = 0; i < dsp_states[p].size(); i++)
         if (dsp_states[p][i] < 256)
           wants_state = 1'b1;
-      rd_desc_ready[p]  = !dsp_stall[p] && dsp_al[p].size() < 2 && (dsp_fast || $urandom % 4 != 0);
-      rd_state_ready[p] = !dsp_stall[p] && wants_state && (dsp_fast || $urandom % 3 != 0);
+      if (dsp_paced) begin
+        rd_desc_ready[p]  = !dsp_stall[p] && !pace_nx[p];
+        rd_state_ready[p] = !dsp_stall[p] &&
+                            ((in_nx && pace_nx_states[p] < 8) || ((in_cur || in_nx) && pace_fifo[p] < 16));
+      end else begin
+        rd_desc_ready[p]  = !dsp_stall[p] && dsp_al[p].size() < 2 && (dsp_fast || $urandom % 4 != 0);
+        rd_state_ready[p] = !dsp_stall[p] && wants_state && (dsp_fast || $urandom % 3 != 0);
+      end
     end
   end
 
@@ -563,11 +663,42 @@ module tb_core_engine;
       fail($sformatf("reader %0d never reached AL %0d", p, al));
   endtask
 
-  // Counts cycles in which an update read had to give way to the readout.
+  // Counts cycles in which reader 0 and update lane 0 share a bank, and the
+  // cycles in which they share it while the lane block reads no state.
   int conflict_cycles;
-  always @(posedge clk)
-    if (u_dut.conflict_q_0 && u_dut.u_lane_0.running)
+  int noread_share_cycles;
+  always @(posedge clk) begin
+    if (u_dut.u_reader_0.reading && u_dut.u_lane_0.running &&
+        u_dut.reader_al[0][6:1] == u_dut.lane_head_al[0][6:1]) begin
       conflict_cycles++;
+      if (!u_dut.u_lane_0.state_valid_latched)
+        noread_share_cycles++;
+    end
+  end
+
+  // ARBITRATION RULE
+  // The reader's turn in cycle t must be !phase(t) && !hold(t), where hold(t)
+  // needs the reader reading in t-1 on the bank of the lane head of t-1 and
+  // the lane reading states in t.
+  bit   rule_armed;
+  bit   rule_reading [2];
+  bit   rule_same_bank [2];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      automatic bit reading = (p == 0) ? u_dut.u_reader_0.reading : u_dut.u_reader_1.reading;
+      automatic bit lane_reads = (p == 0)
+          ? (u_dut.u_lane_0.running && u_dut.u_lane_0.state_valid_latched)
+          : (u_dut.u_lane_1.running && u_dut.u_lane_1.state_valid_latched);
+      automatic bit turn = !u_dut.phase && !(rule_reading[p] && lane_reads && rule_same_bank[p]);
+      if (!rst && rule_armed && u_dut.reader_phase[p] != turn)
+        fail($sformatf("reader %0d turn %0d, the arbitration rule gives %0d", p,
+                       u_dut.reader_phase[p], turn));
+      rule_reading[p]   = reading;
+      rule_same_bank[p] = u_dut.reader_al[p][6:1] == u_dut.lane_head_al[p][6:1];
+    end
+    rule_armed = !rst;
+  end
 
   // RATE MONITORS
   bit  dsp_fast;
@@ -614,6 +745,9 @@ module tb_core_engine;
           : (u_dut.u_reader_1.reading && !u_dut.u_reader_1.settle &&
              u_dut.u_reader_1.reserved != 4'(core_pkg::STATE_FIFO_DEPTH));
       refused = ready_to_read && !u_dut.phase && !u_dut.reader_phase[p];
+      if (refused && !((p == 0) ? u_dut.u_lane_0.state_valid_latched
+                                : u_dut.u_lane_1.state_valid_latched))
+        fail($sformatf("reader %0d refused while its lane reads no state", p));
       if (refused) begin
         reader_wait[p]++;
         if (reader_wait[p] > reader_wait_max)
@@ -683,6 +817,8 @@ module tb_core_engine;
     errors = 0;
     cycle = 0;
     dsp_fast = 1'b0;
+    dsp_paced = 1'b0;
+    pace_cycle = 0;
     rate_commits = 0;
     rate_max_gap = 0;
     rate_last_take = 0;
@@ -692,6 +828,7 @@ module tb_core_engine;
     reader_wait_max = 0;
     states_checked = 0;
     conflict_cycles = 0;
+    noread_share_cycles = 0;
     rst = 1'b1;
     fifo_head = 0;
     fifo_count = 0;
@@ -925,15 +1062,17 @@ module tb_core_engine;
                      deadline_pulses));
 
     // update_rate and readout_rate: blocks back to back, then full-rate readout
+    // The readout stand-in runs at the pace of readout_dsp here.
     $display("sounding 117: update and readout rates");
     cfg_window_us = 16'd400;
-    dsp_fast = 1'b1;
+    pace_restart(4, 39);
+    dsp_paced = 1'b1;
     rate_commits = 0;
     foreach (ref_valid[k])
       if (k < 40 || (k >= 90 && k < 100) || k >= 250)
         push_block(117, k, k == 0);
     wait_readout(117);
-    dsp_fast = 1'b0;
+    wait_cycles(600);
     expect_commits(117, 56);
     $display("update: %0d cycles for %0d commits after the first, %0d per block and lane",
              rate_last_commit - rate_first_commit, rate_commits - 1,
@@ -943,6 +1082,34 @@ module tb_core_engine;
     $display("readout: longest hand-out interval %0d cycles per AL on lane 0", rate_max_gap);
     if (rate_max_gap > 521)
       fail("readout lane slower than 521 cycles per AL");
+    $display("readout: longest AL %0d and %0d cycles on lanes 0 and 1", pace_max[0], pace_max[1]);
+    if (pace_max[0] == 0 || pace_max[1] == 0)
+      fail("no AL measured at the readout pace");
+    if (pace_max[0] > 521 || pace_max[1] > 521)
+      fail("readout lane slower than 521 cycles per AL");
+
+    // Both readers meet their update lanes near AL 128 of sounding 118 while
+    // the lanes update ALs 0 to 39 of 126 with state reads.
+    $display("soundings 118 and 126: readout pace at a meeting");
+    pace_restart(100, 167);
+    foreach (ref_valid[k])
+      if (k < 40 || (k >= 100 && k < 168))
+        push_block(118, k, k == 0);
+    wait_reader(0, 128);
+    foreach (ref_valid[k])
+      if (k < 40)
+        push_block(126, k, k == 0);
+    wait_readout(118);
+    wait_cycles(600);
+    dsp_paced = 1'b0;
+    wait_readout(126);
+    expect_commits(126, 40);
+    $display("readout: longest AL at a meeting %0d and %0d cycles on lanes 0 and 1",
+             pace_max[0], pace_max[1]);
+    if (pace_max[0] <= 521 && pace_max[1] <= 521)
+      fail("no AL of sounding 118 was slowed by a meeting");
+    if (pace_max[0] > 770 || pace_max[1] > 770)
+      fail("readout AL at a meeting over 770 cycles");
 
     // core_reset_generation: core reset in the middle of an update
     $display("sounding 115 and 116: core reset during an update");
@@ -1028,9 +1195,27 @@ module tb_core_engine;
     expect_committed(123, 209, 1);
     expect_committed(123, 210, 1);
 
+    // A no-estimate block of AL 6 in lane 0 while reader 0 reads AL 134 of
+    // the sounding before, in the same bank. The lane reads nothing, so the
+    // reader must not wait for it.
+    $display("soundings 124 and 125: no-estimate update in the reader's bank");
+    cfg_window_us = 16'd100;
+    push_block(124, 134, 1);
+    wait_reader(0, 134);
+    dsp_fast = 1'b1;
+    push_block(125, 6, 1);
+    wait_readout(124);
+    wait_readout(125);
+    dsp_fast = 1'b0;
+    expect_committed(125, 6, 1);
+    if (noread_share_cycles < 64)
+      fail($sformatf("a no-estimate block shared the reader's bank for only %0d cycles",
+                     noread_share_cycles));
+
     wait_cycles(2000);
-    $display("states checked %0d, conflict cycles %0d, stale %0d, lost %0d, deadline %0d",
-             states_checked, conflict_cycles, cnt_stale, cnt_lost, cnt_deadline);
+    $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",
+             states_checked, conflict_cycles, noread_share_cycles, cnt_stale, cnt_lost,
+             cnt_deadline);
     $display("longest reader wait behind its update lane: %0d readout cycles", reader_wait_max);
     if (reader_wait_max == 0)
       fail("no reader ever gave way to its update lane");
