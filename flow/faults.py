@@ -600,7 +600,7 @@ def check_for(root, kind, name, files):
 
 
 # A section runs from its capitals comment to the next one.
-SECTION = re.compile(r"^\s*//\s*([A-Z][A-Z0-9 ]+?)\s*$")
+SECTION = re.compile(r"^\s*//\s*([A-Z][A-Z0-9 -]+?)\s*$")
 
 
 def section_lines(lines, titles):
