@@ -240,6 +240,7 @@ module core_engine
   logic        stale_we;
   logic [7:0]  stale_al;
   logic        stale_step;
+  logic        stale_ready;
   logic        stale_we_q;
   logic [7:0]  stale_al_q;
   logic        stale_gen_q;
@@ -266,10 +267,25 @@ module core_engine
   assign take = dispatch == D_IDLE && !window_req && bf_ready && cfg_valid &&
                 !bf_flush_pending && bf_count > taken && !bf_release;
 
-  // One stale declaration per cycle, in AL order, each behind its interlock.
-  assign stale_step = ((dispatch == D_SKIP && in_al < {1'b0, held_al}) ||
-                       ((dispatch == D_CLOSE || dispatch == D_WINDOW) && !in_al[8])) &&
-                      interlock_free(in_al[7:0]);
+  // Stale declarations go in AL order, each behind its interlock, at most one
+  // every second cycle. The condition is registered the cycle before a step
+  // to keep the interlock compare off the in_al increment. It cannot go stale
+  // in that cycle: in_al moves only by a step, the sweep states are left only
+  // after the last step, split cannot rise outside D_DECIDE and D_OPEN, and
+  // finished only counts up.
+  logic sweep_armed;
+
+  assign stale_ready = ((dispatch == D_SKIP && in_al < {1'b0, held_al}) ||
+                        ((dispatch == D_CLOSE || dispatch == D_WINDOW) && !in_al[8])) &&
+                       interlock_free(in_al[7:0]);
+  assign stale_step = sweep_armed && (dispatch == D_SKIP || dispatch == D_CLOSE || dispatch == D_WINDOW);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      sweep_armed <= 1'b0;
+    else
+      sweep_armed <= stale_ready && !stale_step;
+  end
 
   assign stale_we = stale_step || dispatch == D_LINK;
   assign stale_al = dispatch == D_LINK ? ro_al[7:0] : in_al[7:0];

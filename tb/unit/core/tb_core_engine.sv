@@ -194,6 +194,17 @@ module tb_core_engine;
     $display("block FIFO flush acknowledged after %0d cycles", cycles);
   endtask
 
+  // The registered stale condition must still hold when the step is taken.
+  int stale_steps = 0;
+
+  always @(posedge clk) begin
+    if (!rst && u_dut.stale_step) begin
+      stale_steps++;
+      if (!u_dut.stale_ready)
+        fail($sformatf("stale step for AL %0d without its condition", u_dut.in_al));
+    end
+  end
+
   // Nothing may keep bf_core_idle high while a lane holds a block.
   always @(posedge clk)
     if (bf_flush_pending && bf_core_idle &&
@@ -1221,6 +1232,8 @@ module tb_core_engine;
       fail("no reader ever gave way to its update lane");
     if (states_checked < 20 * 256)
       fail("too few states checked");
+    if (stale_steps == 0)
+      fail("no stale step was checked");
     if (errors == 0)
       $display("PASS tb_core_engine");
     else
