@@ -98,6 +98,8 @@ nibble, and the check is completed from the eight results in beat 0 of the
 next group. A block that passes is committed in that beat. The good and CRC
 counters and the CRC status follow one beat later. The FIFO write runs one beat behind the parser, so a
 block starting in the same beat sees the new count when its slot is chosen.
+The EBR port takes the write a cycle later again from its own registers, and
+the last pilots of a block are still written two cycles before its commit.
 For the free-slot test at SOB a block under check counts as stored, which can
 drop a block one slot early beside a block that then fails its CRC. The test
 is made in beat 3 and registered, so a slot released in that cycle is seen
@@ -171,7 +173,10 @@ Counters
 ~~~~~~~~
 
 All counters are 32-bit, wrap, clear on an ``rx`` reset and live in
-``rx_clk``.
+``rx_clk``. Each one counts a cycle after its event, from a flop. The
+counters are cleared by a kept copy of ``rst_rx`` that is asserted with it
+and released a cycle later, so their 160 flops are not loads of the
+synchronizer. No event can occur in the first cycle after a reset.
 
 ======================  ========================================================
 Port                    Counts
@@ -234,12 +239,13 @@ block starts one cycle after its commit is seen, and it copies the block's
 header and CRC word at its start.
 
 The read address is registered and the EBR output register is used. The EBR
-words are then copied twice into fabric flops before any logic, because
-nextpnr times the EBR clock to output at 4.1 ns with or without the output
-register, and a first copy with a single load can sit beside its EBR. The
-next cycle selects the EBR of each bank and the one after that the bank or
-the constant, and the word is registered on landing. A word thus reaches the
-ring seven cycles after its step.
+words are then copied twice into fabric flops before any logic. The copies
+were added while nextpnr timed the EBR clock to output at 4.1 ns. The block
+RAM wrapper now sets the output register on both ports, nextpnr times it at
+0.74 ns and no worst path starts at the EBR, so the second copy is no longer
+needed for timing. The next cycle selects the EBR of each bank and the one
+after that the bank or the constant, and the word is registered on landing.
+A word thus reaches the ring seven cycles after its step.
 
 At every group boundary the framer takes a full group buffer if there is one,
 with SOB for group 0 and DATA after it, and sends IDLE with zero data
@@ -264,9 +270,38 @@ the middle of every data bit. ``BANK3_LANES`` tells which lanes sit in bank 3
 and must use the bank 3 edge clock. The skew between the two banks' edge
 clocks belongs in the transmit timing budget.
 
-CLKDIVF is held in reset with the ``tx`` domain, so ``tx_clk`` stops and the
-pins rest low during a ``tx`` reset. The link sends IDLE as soon as the
-domain leaves reset.
+CLKDIVF is never reset, so ``tx_clk`` runs through a ``tx`` reset. The
+gearboxes are held in reset with the framing, so the pins rest low, and the
+link sends IDLE as soon as the domain leaves reset.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The transmit logic reaches from the output buffer EBR to the pins, so the
+synchronized ``rst_tx`` drives a single relay flop and nothing else. The
+relay feeds three kept copies, and each copy resets one region and can be
+placed beside it:
+
+==============  ==============================================================
+Copy            Loads
+==============  ==============================================================
+``rst_fetch``   fetch state, tag valid bits, read enables, commit pointer
+                synchronizer, flush handshake
+``rst_land``    landing targets, group buffer flags, group allocation count
+``rst_frame``   beat counter, drain decision, outgoing symbol and block flags,
+                ``tx_cnt_blocks``, the 12 ODDRX2F
+==============  ==============================================================
+
+The control flops therefore enter and leave reset two ``tx_clk`` cycles
+after ``rst_tx``, all on the same edge. Assertion is synchronous at the
+copies, which is safe because ``tx_clk`` runs through a ``tx`` reset. A loss
+of PLL lock stops the clock, and the copies then assert on its first edges
+after it returns, long before ``LOCK`` rises and releases the domain.
+
+Data flops have no reset: the outgoing group, the lane nibbles, the group
+buffers and the header and CRC word of the block being fetched. The lane
+nibbles take the reset values of ``current_block`` and ``current_symbol``
+within a cycle, and the pins stay low meanwhile.
 
 Flush handshakes
 ----------------
@@ -518,23 +553,86 @@ The changes, in the order in which the runs asked for them:
 * ``tx_clk``, header and CRC select into the step constants, 6.9 ns. Both
   words are selected over three cycles and copied at the block start.
 
+Paths of the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole design, placed and routed on seed 1 with the floorplan at the RTL
+before the changes below, reached 142.0 MHz on ``rx_clk`` and 129.7 MHz on
+``tx_clk``. Both worst paths were ones that the unit runs did not show:
+
+* ``tx_clk``, 7.71 ns. The synchronized reset fanned out from its
+  synchronizer at x=44 to the reset inputs of the lane nibbles at x=119,
+  with 7.03 ns of routing.
+* ``rx_clk``, 7.04 ns with 5.75 ns of routing. The receive logic spans rows
+  16 to 35 beside its pins, and a frame alignment flop reached the pilot
+  count adder through the block start decision and the FIFO write steering,
+  crossing that distance twice.
+
+The changes:
+
+* ``tx_clk``, reset. The control flops take the reset from a relay and three
+  kept copies (Reset distribution), and the data flops have no reset.
+* ``rx_clk``, block start and write steering. The block start is a flop of
+  its own, set with the captured symbol. The group count compares are kept
+  as flags beside the count. The pilot count adds constants to flops and the
+  block start selects afterwards, so no carry chain follows a decision. The
+  free-slot test takes the count difference from flops, and the block under
+  check only selects the limit.
+* ``rx_clk``, slot select into the EBR address, 5.66 ns alone. The write
+  port is registered once more, so it can be placed beside the EBR.
+* ``rx_clk``, shift select of the 160-bit captured group, 5.69 ns alone.
+  Four kept copies of the beat phase each steer 40 flops.
+* ``rx_clk``, the counters. Their events are registered, and they are reset
+  from their own copy, which takes 160 loads off the synchronizer. The lane
+  windows, the beat history and the captured group lost their reset, so
+  ``rst_rx`` now reaches 147 cell inputs of the unit instead of 680, and
+  ``rst_tx`` reaches only the relay instead of 430.
+* ``tx_clk``, landing target into the group buffer words, 5.47 ns alone.
+  Each target bit is kept twice, one per half word.
+* ``tx_clk``, load of the outgoing group on ``last_beat`` and
+  ``drain_index``, 160 multiplexers, 5.49 ns alone. Four kept copies of both
+  each steer 40 bits.
+* ``tx_clk``, bank select ahead of the row adder, 5.49 ns alone. Each bank
+  row is incremented under its own enable.
+
+The unit figures, before with the RTL on which this work started and the
+registered block RAM wrapper, after with all of the changes above, seed 1:
+
+===========  ============  ==========  =========  =====  =====
+Unit         Clock         Before      After      LUT    FF
+===========  ============  ==========  =========  =====  =====
+``rx_link``  ``rx_clk``    211.6 MHz   196.6 MHz  1,636  1,265
+``rx_link``  ``core_clk``  175.6 MHz   151.8 MHz
+``tx_link``  ``tx_clk``    160.0 MHz   183.5 MHz  3,437  3,969
+``tx_link``  ``core_clk``  135.4 MHz   131.8 MHz
+===========  ============  ==========  =========  =====  =====
+
+Before, the units had 1,624 and 3,498 LUT and 1,189 and 3,935 FF. Neither
+``core_clk`` side was changed, and both moved with the placement of a
+changed netlist. The worst ``core_clk`` path of ``rx_link`` is the
+unregistered block FIFO EBR into ``bf_rd_data``. The ``rx_clk`` figure of
+the unit fell although no path is deeper than before, because its longest
+paths are now routes of about 4 ns. The whole design has not been placed and
+routed again with these changes, so the routed figures of the two paths
+above are not yet known.
+
 The worst paths left are:
 
-* ``rx_clk`` (4.73 ns): the CRC data part of a beat, four LUT levels.
-* ``tx_clk`` (6.36 ns): the EBR clock to output of 4.10 ns and a route of
-  2.26 ns to the first fabric copy. With the copy beside its EBR the path
-  would fit in 5 ns, but the heap placer did not put it there. Seeds 2 and 3
-  reach 158.3 and 158.6 MHz and end on routes of 5.2 and 5.6 ns out of the
-  fetch state and the framing flags, so what is left on ``tx_clk`` is
-  routing rather than logic depth.
-* ``core_clk`` of ``tx_link`` (6.95 ns): the head entry mask through the
-  write mask into the EBR write enable, seven LUT levels. Seed 2 meets
-  133 MHz (142.1 MHz), but seed 3 reaches only 113.1 MHz on the queue
-  control with 7.2 ns of routing, so this clock is not closed with margin.
+* ``rx_clk`` (5.09 ns): the block start through the bank select into the
+  write row and data steering of 78 flops, two LUT levels and 4.15 ns of
+  routing.
+* ``tx_clk`` (5.45 ns): the fetch issue decision into the bank row enables,
+  4.33 ns of routing.
+* ``core_clk`` of ``tx_link`` (7.59 ns): the write queue control, from the
+  merge compare and the grant into the queue entries. It has up to seven LUT
+  levels and reached 131.8, 131.0 and 125.7 MHz on seed 1 with successive
+  netlists that left it unchanged. It misses 133.3 MHz and has not been
+  reworked.
 
 The added stages cost a few cycles of latency, which the top-level testbench
-does not see at its resolution (416.9 us from the last pilot to the last
-output of ``full_two_soundings``, as before):
+does not see at its resolution. ``tb/top/run --ci`` reports 359.5 us from
+the last pilot to the last output of ``full_two_soundings`` both with and
+without the last four rows:
 
 ==================================================  =========================
 Path                                                Added
@@ -545,6 +643,11 @@ last word written to the commit passed on           up to 1 ``core_clk`` cycle
 commit seen in ``tx_clk`` to the first read         1 ``tx_clk`` cycle
 output buffer read step to the group buffer         3 ``tx_clk`` cycles
 CRC result to the good and CRC counters and status  1 ``rx_clk`` cycle
+frame, drop and relock events to their counters     1 ``rx_clk`` cycle
+pilot write stage to the block FIFO EBR             1 ``rx_clk`` cycle
+``rst_tx`` to the transmit control flops            2 ``tx_clk`` cycles, both
+                                                    edges
+``rst_rx`` release to the receive counters          1 ``rx_clk`` cycle
 ==================================================  =========================
 
 Neither unit uses a multiplier.

@@ -61,6 +61,18 @@ module rx_link
 
     reset_sync rx_reset (.clk(rx_clk), .rst_async(rst_rx_async), .rst(rst_rx));
 
+    // The counters take a kept copy of the reset, asserted with rst_rx and released a cycle
+    // after it, so that their 160 flops are not loads of the synchronizer. No counter can
+    // count in the first cycle after a reset.
+    logic rst_count;
+
+    (* keep *) always_ff @(posedge rx_clk or posedge rst_rx) begin
+        if (rst_rx)
+            rst_count <= 1'b1;
+        else
+            rst_count <= 1'b0;
+    end
+
     // ---------------------------------------------------------------------------------------
     // INPUT STAGE
     // ---------------------------------------------------------------------------------------
@@ -81,14 +93,9 @@ module rx_link
     // the 4 bits starting at k.
     logic [7:0] lane_window [11];
 
-    always_ff @(posedge rx_clk or posedge rst_rx) begin
-        if (rst_rx) begin
-            for (int lane = 0; lane < 11; lane++)
-                lane_window[lane] <= 8'h00;
-        end else begin
-            for (int lane = 0; lane < 11; lane++)
-                lane_window[lane] <= {captured[lane], lane_window[lane][7:4]};
-        end
+    always_ff @(posedge rx_clk) begin
+        for (int lane = 0; lane < 11; lane++)
+            lane_window[lane] <= {captured[lane], lane_window[lane][7:4]};
     end
 
     // ---------------------------------------------------------------------------------------
@@ -107,6 +114,7 @@ module rx_link
     logic [1:0]  offset;
     logic [1:0]  beat;                  // 3 on the last beat of a group
     logic [3:0]  phase;                 // one-hot copy of beat for the CRC and the FIFO write
+    logic        phase_restart;
     logic [3:0]  good_groups;
     logic [2:0]  bad_groups;
     logic        realign;
@@ -114,6 +122,7 @@ module rx_link
     logic        group_end;
     logic        symbol_valid;
     logic [1:0]  first_offset;
+    logic        relocked;              // an alignment after the first one, for the counter
 
     function automatic logic is_symbol(input logic [15:0] value);
         return value == SYMBOL_IDLE || value == SYMBOL_SOB || value == SYMBOL_DATA;
@@ -152,6 +161,7 @@ module rx_link
                 first_offset = 2'(k);
         group_end = beat == 2'd3;
         symbol_valid = window_valid[offset];
+        phase_restart = !realign && align_state == HUNT && window_valid != 4'b0000;
     end
 
     // A window that straddles two symbols always starts inside a run and is never a symbol,
@@ -165,8 +175,9 @@ module rx_link
             good_groups <= 4'd0;
             bad_groups <= 3'd0;
             ever_aligned <= 1'b0;
-            rx_cnt_relock <= 32'd0;
+            relocked <= 1'b0;
         end else begin
+            relocked <= 1'b0;
             beat <= beat + 2'd1;
             phase <= {phase[2:0], phase[3]};
             if (realign) begin
@@ -191,8 +202,7 @@ module rx_link
                                 align_state <= ALIGNED;
                                 bad_groups <= 3'd0;
                                 ever_aligned <= 1'b1;
-                                if (ever_aligned)
-                                    rx_cnt_relock <= rx_cnt_relock + 32'd1;
+                                relocked <= ever_aligned;
                             end
                         end
                     end
@@ -220,33 +230,54 @@ module rx_link
     logic [159:0] group_bits;           // the word of the beat at the bottom, shifted each beat
     logic         group_seen;           // a group was captured while aligned
     logic         group_good;           // and its symbol is valid
-    logic         group_sob;
     logic         group_data;
+    logic         start_block;          // a captured group is SOB
 
     always_comb begin
         for (int lane = 0; lane < 10; lane++)
             beat_bits[4 * lane +: 4] = 4'(lane_window[lane] >> offset);
     end
 
+    always_ff @(posedge rx_clk)
+        beat_history <= {beat_bits, beat_history[159:40]};
+
+    // Each 40 bits of the captured group are steered by a kept copy of the beat phase, so
+    // no flop drives all 160 of their multiplexers.
+    for (genvar c = 0; c < 4; c++) begin : g_capture
+        logic [3:0] ring;
+
+        (* keep *) always_ff @(posedge rx_clk or posedge rst_rx) begin
+            if (rst_rx)
+                ring <= 4'b0001;
+            else if (phase_restart)
+                ring <= 4'b0001;
+            else
+                ring <= {ring[2:0], ring[3]};
+        end
+
+        always_ff @(posedge rx_clk) begin
+            if (ring[3])
+                group_bits[40 * c +: 40] <= beat_history[40 * c +: 40];
+            else if (ring[0])
+                group_bits[40 * c +: 40] <= 40'(group_bits >> (40 * c + 64));
+            else
+                group_bits[40 * c +: 40] <= 40'(group_bits >> (40 * c + 32));
+        end
+    end
+
+    // A block start is decided here from the symbol and kept in a flop of its own, because
+    // it steers the pilot count and the write port on the next beat.
     always_ff @(posedge rx_clk or posedge rst_rx) begin
         if (rst_rx) begin
-            beat_history <= '0;
-            group_bits <= '0;
             group_seen <= 1'b0;
             group_good <= 1'b0;
-            group_sob <= 1'b0;
             group_data <= 1'b0;
+            start_block <= 1'b0;
         end else begin
-            beat_history <= {beat_bits, beat_history[159:40]};
             group_seen <= group_end && align_state == ALIGNED && !realign;
             group_good <= symbol_valid;
-            if (phase[0])
-                group_bits <= group_bits >> 64;
-            else
-                group_bits <= group_bits >> 32;
+            start_block <= group_end && align_state == ALIGNED && !realign && window_sob[offset];
             if (group_end) begin
-                group_bits <= beat_history;
-                group_sob <= window_sob[offset];
                 group_data <= window_data[offset];
             end
         end
@@ -271,6 +302,9 @@ module rx_link
     logic         in_block;
     logic         storing;            // in a block that has a slot
     logic [5:0]   block_group;
+    logic         block_first;        // block_group is 0, GROUPS - 1 and GROUPS - 2
+    logic         block_last;
+    logic         block_penultimate;
     logic [2:0]   block_slot;
     logic [39:0]  crc_slice;          // group bits two beats ahead of the CRC state
     logic [31:0]  crc_of_data;        // data part of the next CRC step
@@ -283,15 +317,17 @@ module rx_link
     logic         passed;
     logic         checked;            // checking and passed a beat later, for the counters
     logic         checked_good;
+    logic         frame_error;        // counter events, a cycle late
+    logic         dropped;
     logic [3:0]   commit_bin;
     logic [3:0]   commit_next;
     logic [3:0]   commit_gray;
     logic [3:0]   release_view;
     logic         slot_free;          // registered on beat 3 for the start decision on beat 0
+    logic [3:0]   stored_blocks;      // committed and not released, as seen in rx_clk
     logic         checking_next;
     logic         rx_ready;
     logic         rx_clear;
-    logic         start_block;
     logic         cut_block;
     logic         accept_block;
     logic         active_now;
@@ -300,13 +336,16 @@ module rx_link
     // A block under check counts as stored, so a block starting beside a failing one may be
     // dropped one slot early. This keeps the CRC compare out of the start decision. The test
     // is made a beat early, which only sees a released slot a cycle later.
-    assign checking_next = storing && beat == 2'd3 && block_group == 6'(GROUPS - 1) && !realign && !rx_clear;
+    assign checking_next = storing && phase[3] && block_last && !realign && !rx_clear;
+    assign stored_blocks = commit_bin - release_view;
 
     always_ff @(posedge rx_clk or posedge rst_rx) begin
         if (rst_rx)
             slot_free <= 1'b0;
+        else if (checking_next)
+            slot_free <= stored_blocks < 4'd7;
         else
-            slot_free <= 4'(commit_bin + {3'd0, checking_next} - release_view) < 4'd8;
+            slot_free <= stored_blocks < 4'd8;
     end
     // The state advances two beats at a time, on beats 1 and 3, which leaves a cycle for
     // its partial parities to be registered. Both halves of the loop are then single-cycle
@@ -324,8 +363,7 @@ module rx_link
 
         assign crc_next[i] = (^partial) ^ crc_of_even[i] ^ crc_of_data[i];
     end
-    assign start_block = group_seen && group_sob;
-    assign cut_block = in_block && ((group_seen && !group_data) || realign || (beat == 2'd0 && !group_seen));
+    assign cut_block = in_block && ((group_seen && !group_data) || realign || (phase[0] && !group_seen));
 
     // CRC data part, a beat ahead. Two beats before the state uses a slice, it is always
     // bits 79:40 of the beat history. CRC_INIT is loaded after a group that starts like SOB,
@@ -359,25 +397,21 @@ module rx_link
             in_block <= 1'b0;
             storing <= 1'b0;
             block_group <= 6'd0;
+            block_first <= 1'b1;
+            block_last <= 1'b0;
+            block_penultimate <= 1'b0;
             checking <= 1'b0;
             checked <= 1'b0;
             checked_good <= 1'b0;
-            rx_cnt_good <= 32'd0;
-            rx_cnt_crc <= 32'd0;
-            rx_cnt_frame <= 32'd0;
-            rx_cnt_drop <= 32'd0;
+            frame_error <= 1'b0;
+            dropped <= 1'b0;
         end else begin
-            if (cut_block || (group_seen && !group_good))
-                rx_cnt_frame <= rx_cnt_frame + 32'd1;
             // The CRC compare reaches the 64 counter enables a beat after the commit.
             checked <= checking;
             checked_good <= passed;
-            if (checked_good)
-                rx_cnt_good <= rx_cnt_good + 32'd1;
-            else if (checked)
-                rx_cnt_crc <= rx_cnt_crc + 32'd1;
-
             checking <= checking_next;
+            frame_error <= cut_block || (group_seen && !group_good);
+            dropped <= 1'b0;
 
             if (rx_clear || realign) begin
                 in_block <= 1'b0;
@@ -386,17 +420,45 @@ module rx_link
                 in_block <= 1'b1;
                 storing <= accept_block;
                 block_group <= 6'd0;
-                if (!accept_block)
-                    rx_cnt_drop <= rx_cnt_drop + 32'd1;
+                block_first <= 1'b1;
+                block_last <= 1'b0;
+                block_penultimate <= 1'b0;
+                dropped <= !accept_block;
             end else if (cut_block) begin
                 in_block <= 1'b0;
                 storing <= 1'b0;
             end else if (group_seen && in_block) begin
                 block_group <= block_group + 6'd1;
-            end else if (in_block && beat == 2'd3 && block_group == 6'(GROUPS - 1)) begin
+                block_first <= 1'b0;
+                block_last <= block_penultimate;
+                block_penultimate <= block_group == 6'(GROUPS - 3);
+            end else if (in_block && phase[3] && block_last) begin
                 in_block <= 1'b0;
                 storing <= 1'b0;
             end
+        end
+    end
+
+    // COUNTERS
+    // Every count is taken a cycle after its event, from a flop.
+    always_ff @(posedge rx_clk or posedge rst_count) begin
+        if (rst_count) begin
+            rx_cnt_good <= 32'd0;
+            rx_cnt_crc <= 32'd0;
+            rx_cnt_frame <= 32'd0;
+            rx_cnt_drop <= 32'd0;
+            rx_cnt_relock <= 32'd0;
+        end else begin
+            if (checked_good)
+                rx_cnt_good <= rx_cnt_good + 32'd1;
+            else if (checked)
+                rx_cnt_crc <= rx_cnt_crc + 32'd1;
+            if (frame_error)
+                rx_cnt_frame <= rx_cnt_frame + 32'd1;
+            if (dropped)
+                rx_cnt_drop <= rx_cnt_drop + 32'd1;
+            if (relocked)
+                rx_cnt_relock <= rx_cnt_relock + 32'd1;
         end
     end
 
@@ -442,8 +504,8 @@ module rx_link
         accept_block = rx_ready && slot_free;
         if (!phase[0]) begin
             active_now = storing;
-            first_now = block_group == 6'd0;
-            last_now = block_group == 6'(GROUPS - 1);
+            first_now = block_first;
+            last_now = block_last;
         end else if (start_block) begin
             active_now = accept_block && !rx_clear;
             first_now = 1'b1;
@@ -451,7 +513,7 @@ module rx_link
         end else begin
             active_now = storing && group_seen && group_data && !rx_clear;
             first_now = 1'b0;
-            last_now = block_group == 6'(GROUPS - 2);
+            last_now = block_penultimate;
         end
         word_in_group[0] = {phase[3], phase[2] | phase[1], phase[2]};
         word_in_group[1] = 3'd1;
@@ -473,9 +535,15 @@ module rx_link
         if (rst_rx) begin
             pilot_first <= 9'd0;
             pilot_second <= 9'd1;
+        end else if (phase[0] && start_block) begin
+            pilot_first <= 9'd1;
+            pilot_second <= 9'd2;
+        end else if (phase[0]) begin
+            pilot_first <= pilot_first + 9'd2;
+            pilot_second <= pilot_first + 9'd3;
         end else begin
-            pilot_first <= pilot_index[0] + (phase[0] ? 9'd2 : 9'd1);
-            pilot_second <= pilot_index[0] + (phase[0] ? 9'd3 : 9'd2);
+            pilot_first <= pilot_first + 9'd1;
+            pilot_second <= pilot_first + 9'd2;
         end
     end
 
@@ -523,6 +591,31 @@ module rx_link
             header_word[slot_now] <= write_data[1];
     end
 
+    // EBR port registers. The write stage is copied once more so that the slot choice and
+    // the bank steering end in flops that can sit beside the EBR.
+    logic       port_en [2];
+    logic [2:0] port_slot [2];
+    logic [6:0] port_row [2];
+    logic [31:0] port_data [2];
+
+    always_ff @(posedge rx_clk or posedge rst_rx) begin
+        if (rst_rx) begin
+            port_en[0] <= 1'b0;
+            port_en[1] <= 1'b0;
+        end else begin
+            port_en[0] <= write_en[0];
+            port_en[1] <= write_en[1];
+        end
+    end
+
+    always_ff @(posedge rx_clk) begin
+        for (int b = 0; b < 2; b++) begin
+            port_slot[b] <= write_slot[b];
+            port_row[b] <= write_row[b];
+            port_data[b] <= write_data[b];
+        end
+    end
+
     logic        read_en;
     logic [2:0]  read_slot;
     logic [6:0]  read_pair;
@@ -536,11 +629,11 @@ module rx_link
                 .OUTPUT_REGISTER(1'b0)
             ) ram (
                 .write_clk(rx_clk),
-                .write_en(write_en[b]),
-                .write_cs({2'b00, write_slot[b][2]}),
-                .write_address({write_slot[b][1:0], write_row[b]}),
+                .write_en(port_en[b]),
+                .write_cs({2'b00, port_slot[b][2]}),
+                .write_address({port_slot[b][1:0], port_row[b]}),
                 .write_enable(4'hF),
-                .write_data({4'h0, write_data[b]}),
+                .write_data({4'h0, port_data[b]}),
                 .read_clk(core_clk),
                 .read_en(read_en),
                 .read_cs({2'b00, read_slot[2]}),

@@ -62,6 +62,20 @@ module tx_link
 
     reset_sync tx_reset (.clk(tx_clk), .rst_async(rst_tx_async), .rst(rst_tx));
 
+    // The synchronized reset reaches the control flops only through kept copies, one per
+    // region, so that no timed path runs from the synchronizer across the die. A relay flop
+    // splits the route. Every copy follows rst_tx two cycles late in both directions, which
+    // is safe because tx_clk runs through a tx reset.
+    logic reset_relay;
+    logic rst_fetch;                    // fetch, tag pipeline, commit view, flush handshake
+    logic rst_land;                     // landing stage and group buffer flags
+    logic rst_frame;                    // framing, block counter and output stage
+
+    (* keep *) always_ff @(posedge tx_clk) reset_relay <= rst_tx;
+    (* keep *) always_ff @(posedge tx_clk) rst_fetch <= reset_relay;
+    (* keep *) always_ff @(posedge tx_clk) rst_land <= reset_relay;
+    (* keep *) always_ff @(posedge tx_clk) rst_frame <= reset_relay;
+
     // ---------------------------------------------------------------------------------------
     // FLUSH HANDSHAKE
     // ---------------------------------------------------------------------------------------
@@ -82,7 +96,7 @@ module tx_link
     );
 
     flush_slave tx_side (
-        .clk(tx_clk), .rst(rst_tx), .flush_async(core_flush), .can_ack(tx_idle),
+        .clk(tx_clk), .rst(rst_fetch), .flush_async(core_flush), .can_ack(tx_idle),
         .want(tx_want), .ack(tx_ack), .clear(tx_clear), .ready(tx_ready)
     );
 
@@ -516,7 +530,7 @@ module tx_link
     logic       group_done;
     logic       drain;
 
-    sync_bits #(.WIDTH(4)) commit_sync (.clk(tx_clk), .rst(rst_tx), .d(commit_gray), .q(commit_gray_sync));
+    sync_bits #(.WIDTH(4)) commit_sync (.clk(tx_clk), .rst(rst_fetch), .d(commit_gray), .q(commit_gray_sync));
 
     assign commit_view = 4'(gray_to_bin(32'(commit_gray_sync)));
     assign issue = fetch_active && (fetch_step != 2'd0 || allocated != 3'd4);
@@ -554,20 +568,27 @@ module tx_link
 
     // The compare is registered because it takes a gray decode. It is a cycle late only
     // while the fetch is active or the flush handshake holds tx_ready low.
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx)
+    always_ff @(posedge tx_clk or posedge rst_fetch) begin
+        if (rst_fetch)
             block_waiting <= 1'b0;
         else
             block_waiting <= commit_view != fetch_block;
     end
 
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx) begin
+    // The block's header and CRC word follow the selected pair while no block is fetched,
+    // so they need no reset and hold the values of the block start.
+    always_ff @(posedge tx_clk) begin
+        if (!fetch_active) begin
+            block_header <= next_header;
+            block_crc <= next_crc;
+        end
+    end
+
+    always_ff @(posedge tx_clk or posedge rst_fetch) begin
+        if (rst_fetch) begin
             fetch_block <= 4'd0;
             fetch_active <= 1'b0;
             fetch_slot <= 3'd0;
-            block_header <= 32'h0;
-            block_crc <= 32'h0;
             fetch_group <= 7'd0;
             fetch_word <= 10'd0;
             fetch_step <= 2'd0;
@@ -586,8 +607,6 @@ module tx_link
             if (tx_ready && block_waiting) begin
                 fetch_active <= 1'b1;
                 fetch_slot <= fetch_block[2:0];
-                block_header <= next_header;
-                block_crc <= next_crc;
                 fetch_block <= fetch_block + 4'd1;
                 fetch_group <= 7'd0;
                 fetch_word <= 10'd0;
@@ -608,13 +627,13 @@ module tx_link
             first_crc <= next_first_crc;
             second_ram <= next_second_ram;
             second_crc <= next_second_crc;
-            if (fetch_step == 2'd2) begin
+            // The last step of a group reads one word, from bank word_parity. Each row is
+            // incremented under its own enable, so no bank select sits before the adder.
+            if (fetch_step == 2'd2)
                 word_parity <= !word_parity;
-                bank_row[word_parity] <= bank_row[word_parity] + 8'd1;
-            end else begin
-                bank_row[0] <= bank_row[0] + 8'd1;
-                bank_row[1] <= bank_row[1] + 8'd1;
-            end
+            for (int b = 0; b < 2; b++)
+                if (fetch_step != 2'd2 || word_parity == 1'(b))
+                    bank_row[b] <= bank_row[b] + 8'd1;
             if (group_done) begin
                 fetch_step <= 2'd0;
                 fetch_group <= fetch_group + 7'd1;
@@ -660,8 +679,8 @@ module tx_link
     logic        tag_first [TAGS];
     logic        tag_last [TAGS];
 
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx) begin
+    always_ff @(posedge tx_clk or posedge rst_fetch) begin
+        if (rst_fetch) begin
             for (int t = 0; t < TAGS; t++)
                 tag_valid[t] <= 2'b00;
             read_en[0] <= 1'b0;
@@ -737,7 +756,6 @@ module tx_link
     logic [1:0]  landed_buffer;
     logic        landed_first;
     logic        landed_last;
-    logic [19:0] landed_target [2];     // one-hot group buffer word, 5 per buffer
 
     always_comb begin
         for (int k = 0; k < 2; k++)
@@ -745,21 +763,13 @@ module tx_link
                                                    : tag_constant[TAGS - 1][k];
     end
 
-    // The buffer word is decoded before landing, so each target bit enables only its own
-    // 32 flops.
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx) begin
+    // The buffer word is decoded before landing and kept twice, so each target bit enables
+    // only 16 flops of its word.
+    always_ff @(posedge tx_clk or posedge rst_land) begin
+        if (rst_land)
             landed_last_word <= 1'b0;
-            landed_target[0] <= '0;
-            landed_target[1] <= '0;
-        end else begin
+        else
             landed_last_word <= tag_valid[TAGS - 1][0] && tag_index[TAGS - 1][0] == 3'd4;
-            for (int k = 0; k < 2; k++)
-                for (int b = 0; b < 4; b++)
-                    for (int i = 0; i < 5; i++)
-                        landed_target[k][5 * b + i] <= tag_valid[TAGS - 1][k] && tag_buffer[TAGS - 1] == 2'(b)
-                                                       && tag_index[TAGS - 1][k] == 3'(i);
-        end
     end
 
     always_ff @(posedge tx_clk) begin
@@ -768,16 +778,36 @@ module tx_link
         landed_buffer <= tag_buffer[TAGS - 1];
         landed_first <= tag_first[TAGS - 1];
         landed_last <= tag_last[TAGS - 1];
-        for (int b = 0; b < 4; b++)
-            for (int i = 0; i < 5; i++)
-                if (landed_target[1][5 * b + i])
-                    group_word[b][i] <= landed_word[1];
-                else if (landed_target[0][5 * b + i])
-                    group_word[b][i] <= landed_word[0];
     end
 
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx) begin
+    for (genvar h = 0; h < 2; h++) begin : g_half
+        logic [19:0] target [2];        // one-hot group buffer word of each landed word
+
+        (* keep *) always_ff @(posedge tx_clk or posedge rst_land) begin
+            if (rst_land) begin
+                target[0] <= '0;
+                target[1] <= '0;
+            end else begin
+                for (int k = 0; k < 2; k++)
+                    for (int b = 0; b < 4; b++)
+                        for (int i = 0; i < 5; i++)
+                            target[k][5 * b + i] <= tag_valid[TAGS - 1][k] && tag_buffer[TAGS - 1] == 2'(b)
+                                                    && tag_index[TAGS - 1][k] == 3'(i);
+            end
+        end
+
+        always_ff @(posedge tx_clk) begin
+            for (int b = 0; b < 4; b++)
+                for (int i = 0; i < 5; i++)
+                    if (target[1][5 * b + i])
+                        group_word[b][i][16 * h +: 16] <= landed_word[1][16 * h +: 16];
+                    else if (target[0][5 * b + i])
+                        group_word[b][i][16 * h +: 16] <= landed_word[0][16 * h +: 16];
+        end
+    end
+
+    always_ff @(posedge tx_clk or posedge rst_land) begin
+        if (rst_land) begin
             group_full <= 4'b0000;
             group_first <= 4'b0000;
             group_last <= 4'b0000;
@@ -811,8 +841,8 @@ module tx_link
     // stage when no group is sent, so the decision drives only the framing flags.
     assign drain = drain_ready;
 
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx) begin
+    always_ff @(posedge tx_clk or posedge rst_frame) begin
+        if (rst_frame) begin
             last_beat <= 1'b0;
             drain_ready <= 1'b0;
         end else begin
@@ -823,25 +853,51 @@ module tx_link
         end
     end
 
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx) begin
+    // The outgoing group is data and has no reset. Its lanes are forced to zero at the
+    // output stage while current_block is low. Each 40-bit beat of it takes its load and
+    // buffer select from kept copies of last_beat and drain_index, so no control flop
+    // drives all 160 of its multiplexers.
+    for (genvar c = 0; c < 4; c++) begin : g_load
+        logic         load;             // copy of last_beat
+        logic [1:0]   select;           // copy of drain_index
+        logic [39:0]  view;
+
+        (* keep *) always_ff @(posedge tx_clk or posedge rst_frame) begin
+            if (rst_frame) begin
+                load <= 1'b0;
+                select <= 2'd0;
+            end else begin
+                load <= beat == 2'd2;
+                if (last_beat && drain)
+                    select <= select + 2'd1;
+            end
+        end
+
+        assign view = 40'({group_word[select][4], group_word[select][3], group_word[select][2],
+                           group_word[select][1], group_word[select][0]} >> (40 * c));
+
+        always_ff @(posedge tx_clk) begin
+            if (load)
+                current_group[40 * c +: 40] <= view;
+            else
+                current_group[40 * c +: 40] <= 40'(current_group >> (40 * c + 40));
+        end
+    end
+
+    always_ff @(posedge tx_clk or posedge rst_frame) begin
+        if (rst_frame) begin
             beat <= 2'd0;
             drain_index <= 2'd0;
-            current_group <= '0;
             current_symbol <= SYMBOL_IDLE;
             current_block <= 1'b0;
             current_last <= 1'b0;
             tx_cnt_blocks <= 32'd0;
         end else begin
             beat <= beat + 2'd1;
-            current_group <= current_group >> 40;
             current_symbol <= current_symbol >> 4;
             if (last_beat) begin
                 if (current_block && current_last)
                     tx_cnt_blocks <= tx_cnt_blocks + 32'd1;
-                current_group <= {group_word[drain_index][4], group_word[drain_index][3],
-                                  group_word[drain_index][2], group_word[drain_index][1],
-                                  group_word[drain_index][0]};
                 if (drain) begin
                     drain_index <= drain_index + 2'd1;
                     current_symbol <= group_first[drain_index] ? SYMBOL_SOB : SYMBOL_DATA;
@@ -875,18 +931,16 @@ module tx_link
     // OUTPUT STAGE
     // ---------------------------------------------------------------------------------------
 
+    // The lane nibbles have no reset. The clock runs through a tx reset, so they take the
+    // reset values of current_block and current_symbol within a cycle, and the gearboxes
+    // hold the pins low meanwhile.
     logic [3:0] lane_bits [12];
 
-    always_ff @(posedge tx_clk or posedge rst_tx) begin
-        if (rst_tx) begin
-            for (int lane = 0; lane < 12; lane++)
-                lane_bits[lane] <= 4'b0000;
-        end else begin
-            for (int lane = 0; lane < 10; lane++)
-                lane_bits[lane] <= current_block ? current_group[4 * lane +: 4] : 4'b0000;
-            lane_bits[10] <= current_symbol[3:0];
-            lane_bits[11] <= 4'b0101;
-        end
+    always_ff @(posedge tx_clk) begin
+        for (int lane = 0; lane < 10; lane++)
+            lane_bits[lane] <= current_block ? current_group[4 * lane +: 4] : 4'b0000;
+        lane_bits[10] <= current_symbol[3:0];
+        lane_bits[11] <= 4'b0101;
     end
 
     logic [11:0] pins;
@@ -902,7 +956,7 @@ module tx_link
         end
 
         ODDRX2F gearbox (
-            .SCLK(tx_clk), .ECLK(edge_clock), .RST(rst_tx),
+            .SCLK(tx_clk), .ECLK(edge_clock), .RST(rst_frame),
             .D3(lane_bits[lane][3]), .D2(lane_bits[lane][2]), .D1(lane_bits[lane][1]),
             .D0(lane_bits[lane][0]), .Q(pins[lane])
         );
