@@ -95,6 +95,12 @@ transmit    ``rst_tx_async``    ``reset_n`` low, PLL unlocked, host request  ``t
   clear its own source and end after a few nanoseconds.
 * A register reset clears ``CTRL``, so it also ends any domain reset that
   the host was holding.
+* Inside the link units the synchronized reset feeds a few registered copies
+  placed beside their loads (Pilot and output links, Reset distribution), so the
+  control flops there enter reset one or two cycles of their own clock after
+  the synchronizer, and the data flops have no reset. This is safe because
+  ``rx_clk`` and ``tx_clk`` run through a domain reset, and after a loss of
+  PLL lock the copies are set long before lock releases the domain.
 * The receive domain leaves reset only while the pilot clock runs. A domain
   reset requested while the pilot clock is stopped takes effect at once and
   ends once the clock returns.
