@@ -34,16 +34,16 @@ Stage  Content
 =====  ==================================================================
 0      issue: window shift decision, tap row, calibration read request
 1      registered window shift decision, tap store address
-2      window for this token, tap store read
-3      multiplier operand registers, one pair per multiplier
-4      32 products, 36 bits
+2      window and tap row for this token
+3      multiplier input registers
+4      32 products, 36 bits, in the multiplier output registers
 5      8 complex tap sums, 37 bits (``cI*hI - cQ*hQ`` and ``cI*hQ + cQ*hI``)
 6      4 sums per component, 38 bits
 7      2 sums per component, 39 bits
 8      ``acc``, 40 bits
 9      ``o = sat(rnd(acc, 15), 18)``
-10     calibration operand registers, one pair per multiplier
-11     4 calibration products, 36 bits
+10     calibration multiplier input registers
+11     4 calibration products, 36 bits, in the multiplier output registers
 12     ``p``, 37 bits
 13     ``z = sat(rnd(p, 18), 16)``, or the header, or zero for no-estimate
 14     ``ob_we``, ``ob_slot``, ``ob_word``, ``ob_wdata``, CRC register
@@ -53,22 +53,39 @@ A word is written 14 cycles after its token issues. The adder tree is
 registered at every level because the 32 multipliers of a lane spread over a
 DSP row and the tree must cross up to about 80 columns.
 
-Every multiplier has its own pair of operand registers, so that the placer
-can put each pair next to its DSP. The interpolator operand registers carry
-``keep``, and the operands of ``oI*kQ`` and ``oQ*kI`` load only when a token
-is present. Without one or the other Yosys merges the copies back into one
-register with two DSP loads. Each tap also has kept copies of the window
-shift decision and of the tap store address, so no enable or address net
-crosses the DSP row in the cycle that uses it.
+The operand and product registers of every multiplier are the input and
+output registers of its own MULT18X18D, so the multiplier row has no fabric
+register between the window and the first adder. The window and the tap row
+each feed two multipliers per component.
+
+The tap store is read in stage 1 and its output is registered in the fabric in
+stage 2. A LUT RAM read straight into the DSP input registers missed 133 MHz,
+because the LUT RAM cannot be placed beside every multiplier that it feeds.
+Each store has a kept copy of the read address, and each tap a kept copy of
+the window shift decision, so no enable or address net crosses the DSP row in
+the cycle that uses it. While the read was combinational, all eight stores
+took their address from one of the copies in the synthesized netlist, and the
+other copies had no load. With the registered read each copy drives its own
+store.
 
 Arithmetic
 ~~~~~~~~~~
 
-The products are plain ``*`` on signed 18-bit registers, so Yosys maps each to
-one MULT18X18D. Sums are formed at their exact width, so nothing wraps before
-the two rounding points of the specification's Arithmetic section. Both
-saturations test the bits above the result field instead of comparing with
-the limits, which saves a second carry chain after the rounding adder.
+Every product is an instantiated MULT18X18D with ``SIGNEDA`` and ``SIGNEDB``
+high and its A, B and output registers on ``CLK0``. Yosys maps a plain ``*``
+to the same primitive but packs no fabric register into it for ECP5, so the
+register-to-register path ran through the fabric into the multiplier and back
+out. nextpnr checks setup at the DSP input registers, as the 8.23 ns path in
+the table under Resources and timing shows. The C input, the shift chains and
+the other clock, enable and reset choices are left open to avoid routing
+constant nets into the DSP row, and Slang warns about each open input. The
+simulation model in ``sim/models`` carries the registers, and the unit
+testbench compiles it.
+
+Sums are formed at their exact width, so nothing wraps before the two rounding
+points of the specification's Arithmetic section. Both saturations test the
+bits above the result field instead of comparing with the limits, which saves
+a second carry chain after the rounding adder.
 
 Window and band edges
 ~~~~~~~~~~~~~~~~~~~~~
@@ -177,9 +194,21 @@ Statistics and selection
 
 Because the restart travels with the data, a block can start in the cycle
 after the previous block's tone 255. After tone 255 the unit forms ``N3`` and
-``D``, the four exponents, the four logarithms, the three metrics and the set,
-one step per cycle. ``sel_valid`` is asserted 11 cycles after the cycle that
+``D``, the four logarithms in three steps, the three metrics and the set, one
+step per cycle. ``sel_valid`` is asserted 12 cycles after the cycle that
 carries tone 255, against the limit of 40.
+
+Each logarithm takes three registered steps, so no cycle holds a search over
+44 bits:
+
+* the highest nonzero byte of the input, one-hot over 6 bytes;
+* the byte index, and a 12-bit window of that byte and the 4 bits below it;
+* the leading one in the upper 8 bits of the window and the 4 bits below it.
+
+The exponent is the byte index followed by the position in the byte, so no
+adder is needed. A zero input leaves an empty window and gives ``L(0) = 0``.
+The block sums stay in their registers until the next block ends, so every
+step reads them directly.
 
 The third spread step compares ``wide_metric = L(E1) - L(Q)`` with ``T_ds2``
 and counts only when ``ds_metric`` has passed ``T_ds1``. Without that gate a
@@ -286,30 +315,38 @@ old data on a collision.
 Resources and timing
 --------------------
 
-Each unit was synthesized alone (``read_slang``, ``synth_ecp5``) and placed
-and routed out of context for the LFE5U-85F-8BG381 at 133 MHz, a third above
-the core clock because the full device will take margin back. The run is
-``tb/unit/dsp/fit``.
+Each unit is synthesized alone with the settings of the whole-design flow and
+placed and routed out of context for the LFE5U-85F-8BG381 by
+``tb/unit/timing UNIT SEED``, which fails when ``clk`` misses 133.33 MHz. The
+target is a third above the core clock because the full device takes about
+that much back.
 
-=================  ==========  =====  =====  =====  ===  ======  ==========
-Unit               LUT budget  COMB   FF     RAMW   EBR  MULT18  fmax (MHz)
-=================  ==========  =====  =====  =====  ===  ======  ==========
-``stats_select``   2,500       2,396  1,669  0      1    6       153.4
-``readout_dsp``    6,500       3,623  4,906  153    2    36      145.1
-``cal_store``      shared      57     124    0      4    0       197.1
-=================  ==========  =====  =====  =====  ===  ======  ==========
+=================  ==========  =====  =====  =====  ===  ======  ======  ======
+Unit               LUT budget  COMB   FF     RAMW   EBR  MULT18  Seed 1  Seed 2
+=================  ==========  =====  =====  =====  ===  ======  ======  ======
+``stats_select``   2,500       1,886  1,730  0      1    6       159.7   161.2
+``readout_dsp``    6,500       3,628  2,710  153    2    36      135.2   148.3
+``cal_store``      shared      55     124    0      4    0       188.8   not run
+=================  ==========  =====  =====  =====  ===  ======  ======  ======
 
-COMB counts LUT4 cells and carry halves as nextpnr reports them, including
-the LUT RAM of the tap store and the state FIFO. The readout budget is the
-sum of the interpolator row and the calibration and output format row of the
-specification's Device budget. Both lanes, both statistics units and the
-store together take 10 EBR and 84 multipliers. The readout lane also closes
-with seed 2 (143.2 MHz). The ``stats_select`` row is from the run after the
-wide step was added (236 COMB and 27 FF more than before, 164.1 MHz before),
-and the other rows are from the earlier run.
+The seed columns give fmax in MHz. COMB counts LUT4 cells and carry halves as
+nextpnr reports them, including the LUT RAM of the tap store and the state
+FIFO. The readout budget is the sum of the interpolator row and the
+calibration and output format row of the specification's Device budget. Both
+lanes, both statistics units and the store together take 10 EBR and 84
+multipliers.
+
+Before the last four changes in the table below, the same script gave 101.7
+MHz (seed 1) and 102.7 MHz (seed 2) with 2,210 COMB and 1,669 FF for
+``stats_select``, and 126.5 and 125.6 MHz with 3,637 COMB and 5,014 FF for
+``readout_dsp``. The 2,592 operand and product flip-flops of the readout lane
+moved into the DSPs, and 288 tap row flip-flops were added. The earlier
+figures of 153.4 and 145.1 MHz came from ``tb/unit/dsp/fit``, which uses the
+static placer and wide LUTs, so they cannot be compared.
 
 The first runs missed 133 MHz, and each fix moved the long path somewhere
-else.
+else. The first six rows are from ``tb/unit/dsp/fit`` and the last four from
+``tb/unit/timing`` on seed 1.
 
 ==================  =================================================  ==============
 Unit                Long path and fix                                  fmax (MHz)
@@ -328,12 +365,24 @@ Unit                Long path and fix                                  fmax (MHz
                     into the tap store, ROM output registered again
 ``cal_store``       per-set EBR pairs, the static placer did not       no placement
                     finish, width split
+``stats_select``    44-bit leading-one search in one cycle (9.83 ns,   159.7
+                    6.92 ns routing), three registered steps
+``readout_dsp``     multiplier between fabric operand and product      121.5
+                    registers (7.90 ns, 4.44 ns routing), MULT18X18D
+                    instantiated with its own registers
+``readout_dsp``     LUT RAM read into the DSP input registers (8.23    131.9
+                    ns, 7.43 ns routing), tap row registered
+``readout_dsp``     one tap address register for all eight stores      135.2
+                    (7.58 ns, 6.83 ns routing), a kept copy per store
 ==================  =================================================  ==============
 
-The worst readout path is now the state intake, from the next AL's state
-count through the steering of a state into the prefetch registers to their
-enables. In the statistics unit it is the 44-bit leading-one search. The runs
-are out of context, so no input or output path and no clock skew is timed.
+The worst readout path is now in the issue control, from the issue flags
+through ``fifo_pop`` and the state FIFO count to the FIFO flags (7.40 ns,
+5.63 ns of it routing, on seed 1), and
+on seed 2 it is the output rounding from ``p_q`` to the word register
+(6.74 ns). In the statistics unit it is the record memory read on seed 1 and
+the ``D`` subtraction on seed 2. The runs are out of context, so no input or
+output path and no clock skew is timed.
 
 Verification
 ------------
@@ -368,17 +417,18 @@ either limit or a block whose wide step the gate holds back.
   pulse held by a write in flight, the core reset, a request in the first
   cycle after it, no request taken in reset, and the count saturating.
 
-The same script synthesizes the tap ROM alone, checks that it maps to 2
-DP16KD and reads all 1,024 words of the netlist through the block RAM model
-of ``sim/models``.
+The same script proves the logarithm steps and checks the tap ROM.
+``tb/unit/dsp/prove_log.py`` takes the three step functions from
+``stats_select`` and proves with a Yosys SAT run that together they equal
+``L()`` as the specification defines it, for every 44-bit input. With the
+fraction taken one bit too high, the proof fails and prints a counterexample.
+The tap ROM is synthesized alone, must map to 2 DP16KD, and all 1,024 words
+of its netlist are read through the block RAM model of ``sim/models``.
 
-``tb/unit/dsp/mutate`` plants 14 known bugs in copies of the three units and
-checks that the testbench fails on each. The three mutants of the selection
-rule (``>`` for ``>=`` at ``T_ds1``, the wide step without its gate,
-``wide_metric`` formed from ``D``) were run alone with
-``tb/unit/dsp/mutate 2 3 4`` and are caught. The other 11 were caught in the
-run before the wide step was added and have not been run since, apart from
-mutant 0, which is caught.
+``tb/unit/dsp/mutate`` plants 16 known bugs in copies of the three units and
+checks that the testbench fails on each. Mutant 14 takes the logarithm's
+fraction one bit too high, and mutant 15 swaps the coefficient halves of the
+cross products ``oI*kQ`` and ``oQ*kI``. The last full run caught all 16.
 
 The current run reports:
 
@@ -386,8 +436,9 @@ The current run reports:
 
    lane 0: 32 blocks, 514 to 514 cycles per AL in steady state
    lane 1: 32 blocks, 514 to 514 cycles per AL in steady state
-   statistics: 50 blocks, 50 records, sel_valid at most 11 cycles after tone 255
+   statistics: 50 blocks, 50 records, sel_valid at most 12 cycles after tone 255
    PASS tb_dsp
+   PASS prove_log: three-step L() equals the reference for every 44-bit input
    PASS tb_rom_netlist
 
 Open points

@@ -133,28 +133,6 @@ module readout_dsp #(
     .data (rom_word)
   );
 
-  // TAP STORE
-  // Each store has its own copy of the read address beside it, so the address does not
-  // fan out along the DSP row in the cycle of the read. The copies are kept, or synthesis
-  // merges them.
-  logic [4:0]        tap_next;
-  logic [7:0][35:0]  tap_row;
-
-  for (genvar k = 0; k < 8; k++) begin : g_store
-    logic [35:0] tap_mem [0:31];
-    logic [4:0]  tap_addr;
-
-    always_ff @(posedge clk) begin
-      if (load_wr && load_wr_index[2:0] == 3'(k))
-        tap_mem[{tag_next, load_wr_index[6:3]}] <= rom_word;
-    end
-
-    (* keep *) always_ff @(posedge clk)
-      tap_addr <= tap_next;
-
-    assign tap_row[k] = tap_mem[tap_addr];
-  end
-
   // CURRENT AL
   logic        cur_active;
   logic [9:0]  cur_pos;                       // word index of the next token
@@ -165,7 +143,7 @@ module readout_dsp #(
   logic        cur_tag;
   logic [8:0]  cur_count;
   logic [8:0]  cur_j;
-  logic [3:0]  cur_row;
+  logic [3:0]  cur_row;                       // tap row of cur_pos
   logic        need_state;
   logic        can_issue;
   logic        issue_last;
@@ -251,7 +229,6 @@ module readout_dsp #(
   // Each AL issues 514 tokens, one for each of words 0 to 513. Only a token
   // that needs a new state can wait, and the later stages never stall.
   assign cur_j      = 9'(cur_pos - 10'd1);
-  assign cur_row    = (cur_pos <= 10'd8 || cur_pos >= 10'd505) ? cur_j[3:0] : {3'b011, cur_j[0]};
   assign need_state = cur_need && !cur_noest;
   assign can_issue  = cur_active && (!need_state || fifo_any);
   assign issue_last = can_issue && cur_last;
@@ -264,12 +241,19 @@ module readout_dsp #(
   // Outputs 8 to 502 with even j take a state, which is odd word index 9 to
   // 503. This flag, the last-word flag and nx_ready are prepared a cycle
   // ahead because the issue decision enables all 288 window registers.
+  function automatic logic [3:0] row_of(input logic [9:0] pos);
+    logic [3:0] j;
+    j = 4'(pos - 10'd1);
+    return (pos <= 10'd8 || pos >= 10'd505) ? j : {3'b011, j[0]};
+  endfunction
+
   assign cur_pos_next = cur_pos + 10'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cur_active <= 1'b0;
       cur_pos    <= '0;
+      cur_row    <= row_of(10'd0);
       cur_need   <= 1'b0;
       cur_last   <= 1'b0;
       cur_noest  <= 1'b0;
@@ -281,6 +265,7 @@ module readout_dsp #(
       if (promote) begin
         cur_active <= 1'b1;
         cur_pos    <= '0;
+        cur_row    <= row_of(10'd0);
         cur_need   <= 1'b0;
         cur_last   <= 1'b0;
         cur_noest  <= nx_noest;
@@ -293,6 +278,7 @@ module readout_dsp #(
           cur_active <= 1'b0;
         else if (can_issue) begin
           cur_pos  <= cur_pos_next;
+          cur_row  <= row_of(cur_pos_next);
           cur_need <= cur_pos_next[0] && cur_pos_next >= 10'd9 && cur_pos_next <= 10'd503;
           cur_last <= cur_pos_next == POS_LAST;
         end
@@ -318,8 +304,8 @@ module readout_dsp #(
   end
 
   // The window follows the issue decision a cycle later, from a kept copy of the decision
-  // beside each tap, so its enables and selects come straight from nearby flops. The taps
-  // are read a cycle later to match.
+  // beside each tap, so its enables and selects come straight from nearby flops. The tap
+  // rows are registered in the same cycle.
   always_ff @(posedge clk)
     window_in <= fifo_head;
 
@@ -352,6 +338,27 @@ module readout_dsp #(
     end
   end
 
+  // TAP STORE
+  // The stores are read a cycle after issue and their output is registered in the fabric,
+  // because the LUT RAM and the input registers of the DSP row cannot sit side by side.
+  // Each store has its own kept copy of the read address, so the address does not fan out
+  // along the DSP row in the cycle of the read.
+  logic [7:0][35:0]  tap_row;
+
+  for (genvar k = 0; k < 8; k++) begin : g_store
+    logic [35:0] tap_mem [0:31];
+    logic [4:0]  tap_addr;
+
+    (* keep *) always_ff @(posedge clk)
+      tap_addr <= {cur_tag, cur_row};
+
+    always_ff @(posedge clk) begin
+      if (load_wr && load_wr_index[2:0] == 3'(k))
+        tap_mem[{tag_next, load_wr_index[6:3]}] <= rom_word;
+      tap_row[k] <= tap_mem[tap_addr];
+    end
+  end
+
   // TOKEN PIPELINE
   logic [12:1]       tok_valid;
   logic [12:1][9:0]  tok_pos;
@@ -367,7 +374,6 @@ module readout_dsp #(
   always_ff @(posedge clk) begin
     tok_pos  <= {tok_pos[11:1], cur_pos};
     tok_tag  <= {tok_tag[11:1], cur_tag};
-    tap_next <= {cur_tag, cur_row};
   end
 
   // CALIBRATION READ
@@ -401,38 +407,56 @@ module readout_dsp #(
   end
 
   // INTERPOLATOR PRODUCTS
-  // Every multiplier has its own operand registers, so each can sit beside
-  // its DSP. Both copies are kept, or Yosys merges them into one register
-  // with two DSP loads.
+  // The operand and product registers are the input and output registers of the
+  // MULT18X18D, which is instantiated because Yosys packs no fabric register into an ECP5
+  // DSP. Product n of a tap is cI*hI, cQ*hQ, cI*hQ and cQ*hI for n = 0 to 3.
   logic [7:0][36:0] sum1_i;
   logic [7:0][36:0] sum1_q;
 
   for (genvar k = 0; k < 8; k++) begin : g_tap
-    logic signed [17:0] h_i_a, h_q_a, c_i_a, c_q_a;   // for cI*hI and cQ*hQ
-    logic signed [17:0] h_i_b, h_q_b, c_i_b, c_q_b;   // for cI*hQ and cQ*hI
-    logic signed [35:0] p_ii, p_qq, p_iq, p_qi;
+    logic [3:0][35:0] product;
 
-    (* keep *) always_ff @(posedge clk) begin
-      h_i_a <= window[k][17:0];
-      h_q_a <= window[k][35:18];
-      c_i_a <= tap_row[k][17:0];
-      c_q_a <= tap_row[k][35:18];
-    end
+    for (genvar n = 0; n < 4; n++) begin : g_product
+      logic [17:0] tap;
+      logic [17:0] state;
+      logic [35:0] result;
 
-    (* keep *) always_ff @(posedge clk) begin
-      h_i_b <= window[k][17:0];
-      h_q_b <= window[k][35:18];
-      c_i_b <= tap_row[k][17:0];
-      c_q_b <= tap_row[k][35:18];
+      assign tap   = (n == 1 || n == 3) ? tap_row[k][35:18] : tap_row[k][17:0];
+      assign state = (n == 1 || n == 2) ? window[k][35:18] : window[k][17:0];
+      assign product[n] = result;
+
+      /* verilator lint_off PINMISSING */
+      MULT18X18D #(
+        .REG_INPUTA_CLK ("CLK0"),
+        .REG_INPUTB_CLK ("CLK0"),
+        .REG_OUTPUT_CLK ("CLK0")
+      ) u_mult (
+        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+        .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+        .A17(tap[17]), .A16(tap[16]), .A15(tap[15]), .A14(tap[14]), .A13(tap[13]),
+        .A12(tap[12]), .A11(tap[11]), .A10(tap[10]), .A9(tap[9]), .A8(tap[8]), .A7(tap[7]),
+        .A6(tap[6]), .A5(tap[5]), .A4(tap[4]), .A3(tap[3]), .A2(tap[2]), .A1(tap[1]),
+        .A0(tap[0]),
+        .B17(state[17]), .B16(state[16]), .B15(state[15]), .B14(state[14]), .B13(state[13]),
+        .B12(state[12]), .B11(state[11]), .B10(state[10]), .B9(state[9]), .B8(state[8]),
+        .B7(state[7]), .B6(state[6]), .B5(state[5]), .B4(state[4]), .B3(state[3]),
+        .B2(state[2]), .B1(state[1]), .B0(state[0]),
+        .P35(result[35]), .P34(result[34]), .P33(result[33]), .P32(result[32]),
+        .P31(result[31]), .P30(result[30]), .P29(result[29]), .P28(result[28]),
+        .P27(result[27]), .P26(result[26]), .P25(result[25]), .P24(result[24]),
+        .P23(result[23]), .P22(result[22]), .P21(result[21]), .P20(result[20]),
+        .P19(result[19]), .P18(result[18]), .P17(result[17]), .P16(result[16]),
+        .P15(result[15]), .P14(result[14]), .P13(result[13]), .P12(result[12]),
+        .P11(result[11]), .P10(result[10]), .P9(result[9]), .P8(result[8]), .P7(result[7]),
+        .P6(result[6]), .P5(result[5]), .P4(result[4]), .P3(result[3]), .P2(result[2]),
+        .P1(result[1]), .P0(result[0])
+      );
+      /* verilator lint_on PINMISSING */
     end
 
     always_ff @(posedge clk) begin
-      p_ii      <= c_i_a * h_i_a;
-      p_qq      <= c_q_a * h_q_a;
-      p_iq      <= c_i_b * h_q_b;
-      p_qi      <= c_q_b * h_i_b;
-      sum1_i[k] <= 37'(p_ii) - 37'(p_qq);
-      sum1_q[k] <= 37'(p_iq) + 37'(p_qi);
+      sum1_i[k] <= 37'($signed(product[0])) - 37'($signed(product[1]));
+      sum1_q[k] <= 37'($signed(product[2])) + 37'($signed(product[3]));
     end
   end
 
@@ -471,31 +495,50 @@ module readout_dsp #(
   end
 
   // CALIBRATION MULTIPLY
-  logic signed [17:0] o_i_a, o_q_a, k_i_a, k_q_a;     // for oI*kI and oQ*kQ
-  logic signed [17:0] o_i_b, o_q_b, k_i_b, k_q_b;     // for oI*kQ and oQ*kI
-  logic signed [35:0] m_ii, m_qq, m_iq, m_qi;
+  // Product n is oI*kI, oQ*kQ, oI*kQ and oQ*kI for n = 0 to 3.
+  logic [3:0][35:0]   cal_product;
   logic signed [36:0] p_i, p_q;
 
-  always_ff @(posedge clk) begin
-    o_i_a <= o_i;
-    o_q_a <= o_q;
-    k_i_a <= coef_cur[17:0];
-    k_q_a <= coef_cur[35:18];
-    if (tok_valid[9]) begin
-      o_i_b <= o_i;
-      o_q_b <= o_q;
-      k_i_b <= coef_cur[17:0];
-      k_q_b <= coef_cur[35:18];
-    end
+  for (genvar n = 0; n < 4; n++) begin : g_cal
+    logic [17:0] sample;
+    logic [17:0] coef;
+    logic [35:0] result;
+
+    assign sample = (n == 1 || n == 3) ? o_q : o_i;
+    assign coef   = (n == 1 || n == 2) ? coef_cur[35:18] : coef_cur[17:0];
+    assign cal_product[n] = result;
+
+    /* verilator lint_off PINMISSING */
+    MULT18X18D #(
+      .REG_INPUTA_CLK ("CLK0"),
+      .REG_INPUTB_CLK ("CLK0"),
+      .REG_OUTPUT_CLK ("CLK0")
+    ) u_mult (
+      .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+      .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+      .A17(sample[17]), .A16(sample[16]), .A15(sample[15]), .A14(sample[14]), .A13(sample[13]),
+      .A12(sample[12]), .A11(sample[11]), .A10(sample[10]), .A9(sample[9]), .A8(sample[8]),
+      .A7(sample[7]), .A6(sample[6]), .A5(sample[5]), .A4(sample[4]), .A3(sample[3]),
+      .A2(sample[2]), .A1(sample[1]), .A0(sample[0]),
+      .B17(coef[17]), .B16(coef[16]), .B15(coef[15]), .B14(coef[14]), .B13(coef[13]),
+      .B12(coef[12]), .B11(coef[11]), .B10(coef[10]), .B9(coef[9]), .B8(coef[8]), .B7(coef[7]),
+      .B6(coef[6]), .B5(coef[5]), .B4(coef[4]), .B3(coef[3]), .B2(coef[2]), .B1(coef[1]),
+      .B0(coef[0]),
+      .P35(result[35]), .P34(result[34]), .P33(result[33]), .P32(result[32]), .P31(result[31]),
+      .P30(result[30]), .P29(result[29]), .P28(result[28]), .P27(result[27]), .P26(result[26]),
+      .P25(result[25]), .P24(result[24]), .P23(result[23]), .P22(result[22]), .P21(result[21]),
+      .P20(result[20]), .P19(result[19]), .P18(result[18]), .P17(result[17]), .P16(result[16]),
+      .P15(result[15]), .P14(result[14]), .P13(result[13]), .P12(result[12]), .P11(result[11]),
+      .P10(result[10]), .P9(result[9]), .P8(result[8]), .P7(result[7]), .P6(result[6]),
+      .P5(result[5]), .P4(result[4]), .P3(result[3]), .P2(result[2]), .P1(result[1]),
+      .P0(result[0])
+    );
+    /* verilator lint_on PINMISSING */
   end
 
   always_ff @(posedge clk) begin
-    m_ii <= o_i_a * k_i_a;
-    m_qq <= o_q_a * k_q_a;
-    m_iq <= o_i_b * k_q_b;
-    m_qi <= o_q_b * k_i_b;
-    p_i  <= 37'(m_ii) - 37'(m_qq);
-    p_q  <= 37'(m_iq) + 37'(m_qi);
+    p_i <= 37'($signed(cal_product[0])) - 37'($signed(cal_product[1]));
+    p_q <= 37'($signed(cal_product[2])) + 37'($signed(cal_product[3]));
   end
 
   // OUTPUT ROUNDING AND WORD

@@ -257,52 +257,101 @@ module stats_select (
   end
 
   // LOGARITHMS
-  // The exponent and the mantissa bits are found in separate cycles to keep
-  // the 44-bit priority encoder off the mantissa select.
-  function automatic logic [5:0] lead_one(input logic [43:0] x);
-    logic [5:0] e;
-    e = '0;
-    for (int b = 1; b < 44; b++)
-      if (x[b])
-        e = 6'(b);
-    return e;
+  // L() takes three registered steps so that no cycle holds a 44-bit search: the highest
+  // nonzero byte, a 12-bit window from that byte down, then the leading one and the four
+  // bits below it inside the window. The exponent is the byte index beside the position
+  // in the byte. A zero input leaves an empty window, which gives L = 0. The block sums
+  // hold until the next block ends, at least 256 cycles later, so every step reads them
+  // directly.
+  function automatic logic [5:0] top_byte(input logic [43:0] x);
+    logic [47:0] padded;
+    logic [5:0]  nonzero;
+    logic [5:0]  top;
+    padded = 48'(x);
+    for (int g = 0; g < 6; g++)
+      nonzero[g] = padded[8*g +: 8] != '0;
+    for (int g = 0; g < 6; g++)
+      top[g] = nonzero[g] && (nonzero >> (g + 1)) == '0;
+    return top;
   endfunction
 
-  function automatic logic [9:0] log_value(input logic [43:0] x, input logic [5:0] e);
-    logic [47:0] shifted;
-    shifted = {x, 4'b0000};
-    if (x == '0)
-      return 10'd0;
-    return {e, shifted[e +: 4]};
+  function automatic logic [2:0] byte_index(input logic [5:0] top);
+    logic [2:0] index;
+    index = '0;
+    for (int g = 0; g < 6; g++)
+      if (top[g])
+        index |= 3'(g);
+    return index;
   endfunction
 
-  logic       ex_valid;
-  logic [5:0] ex_q, ex_e1, ex_e2, ex_d;
-  logic       lg_valid;
-  logic [9:0] log_q, log_e1, log_e2, log_d;
+  function automatic logic [11:0] byte_window(input logic [43:0] x, input logic [5:0] top);
+    logic [51:0] padded;
+    logic [11:0] window;
+    padded = {4'b0000, x, 4'b0000};
+    window = '0;
+    for (int g = 0; g < 6; g++)
+      if (top[g])
+        window |= padded[8*g +: 12];
+    return window;
+  endfunction
+
+  function automatic logic [9:0] log_value(input logic [2:0] index, input logic [11:0] window);
+    logic [2:0] position;
+    logic [3:0] fraction;
+    position = '0;
+    fraction = '0;
+    for (int b = 0; b < 8; b++)
+      if (window[4 + b] && (window >> (5 + b)) == '0) begin
+        position |= 3'(b);
+        fraction |= window[b +: 4];
+      end
+    return {index, position, fraction};
+  endfunction
+
+  logic        by_valid;
+  logic [5:0]  top_q, top_e1, top_e2, top_d;   // one-hot highest nonzero byte
+  logic        wn_valid;
+  logic [2:0]  index_q, index_e1, index_e2, index_d;
+  logic [11:0] window_q, window_e1, window_e2, window_d;
+  logic        lg_valid;
+  logic [9:0]  log_q, log_e1, log_e2, log_d;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ex_valid <= 1'b0;
+      by_valid <= 1'b0;
+      wn_valid <= 1'b0;
       lg_valid <= 1'b0;
     end else begin
-      ex_valid <= ds_valid;
-      lg_valid <= ex_valid;
+      by_valid <= ds_valid;
+      wn_valid <= by_valid;
+      lg_valid <= wn_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ds_valid) begin
-      ex_q  <= lead_one({blk_p, 4'b0000});
-      ex_e1 <= lead_one(blk_e1);
-      ex_e2 <= lead_one(blk_e2);
-      ex_d  <= lead_one(blk_d);
+      top_q  <= top_byte({blk_p, 4'b0000});
+      top_e1 <= top_byte(blk_e1);
+      top_e2 <= top_byte(blk_e2);
+      top_d  <= top_byte(blk_d);
     end
-    if (ex_valid) begin
-      log_q  <= log_value({blk_p, 4'b0000}, ex_q);
-      log_e1 <= log_value(blk_e1, ex_e1);
-      log_e2 <= log_value(blk_e2, ex_e2);
-      log_d  <= log_value(blk_d, ex_d);
+
+    if (by_valid) begin
+      index_q   <= byte_index(top_q);
+      index_e1  <= byte_index(top_e1);
+      index_e2  <= byte_index(top_e2);
+      index_d   <= byte_index(top_d);
+      window_q  <= byte_window({blk_p, 4'b0000}, top_q);
+      window_e1 <= byte_window(blk_e1, top_e1);
+      window_e2 <= byte_window(blk_e2, top_e2);
+      window_d  <= byte_window(blk_d, top_d);
+    end
+
+    if (wn_valid) begin
+      log_q  <= log_value(index_q, window_q);
+      log_e1 <= log_value(index_e1, window_e1);
+      log_e2 <= log_value(index_e2, window_e2);
+      log_d  <= log_value(index_d, window_d);
     end
   end
 
