@@ -331,6 +331,6 @@ RTL by a reviewer who had only the requirements and the plan.
      - The plan's LUT, flip-flop and latency figures were wrong.
      - Low
      - Corrected. ``stats_select`` grows by 236 COMB and 27 FF out of
-       context, and ``sel_valid`` stays at 11 cycles.
+       context, and ``sel_valid`` moves to 12 cycles with the three-step logarithm.
      - ``tb/unit/dsp/fit``
      - closed
