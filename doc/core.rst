@@ -72,8 +72,8 @@ trees are the largest LUT consumer of the core.
 Update lane
 -----------
 
-The dispatcher pushes a block ``(al, slot)`` into a four-entry queue in the
-lane. Three pointers walk the queue: fetch, issue and commit.
+The dispatcher pushes a block ``(al, bin, slot)`` into a four-entry queue in
+the lane. Three pointers walk the queue: fetch, issue and commit.
 
 * Fetch reads the pilots of the block as 128 pairs from the block FIFO into
   an eight-pair pilot FIFO. Lane ``p`` uses the block FIFO port on the cycles
@@ -81,13 +81,20 @@ lane. Three pointers walk the queue: fetch, issue and commit.
   second cycle, which is one tone per cycle. When the last pair has arrived
   the block's slot is marked for release.
 * Issue waits two cycles after the queue head changes. The lane registers
-  the new head, and the core registers the interlock, the gains and the valid
-  bit of that head before the lane looks at them. The lane then waits for the
-  interlock and issues one tone per cycle as long as pilots are available.
-  The arbiter never refuses it. An AL without a valid state is not read at
-  all.
+  the new head and its bin, and the core registers the interlock, the gains
+  and the valid bit of that head before the lane looks at them. The lane
+  then waits for the interlock and issues one tone per cycle as long as
+  pilots are available. The arbiter never refuses it. An AL without a valid
+  state is not read at all.
 * Commit happens in block order once the last write of the block has passed
   the bank write edge and ``sel_valid`` has returned.
+
+The gains of a block are ``rho`` of its class and ``g`` of its class in its
+bin. The core forms, for each lane, the ``g`` of every class in the head's
+bin (``G_d`` for bin 0 and class 3, ``G_d_k`` otherwise) from ``head_bin``,
+next to the class lookup from ``head_al``, and registers the gain of the
+head's class in ``lane_g``. The bin therefore adds no logic level in front of
+``lane_g``.
 
 Up to two blocks are in the filter pipeline at once, so the lane keeps two
 gain sets and a token bit selects one per tone. Blocks are separated by at
@@ -297,6 +304,28 @@ blocks. The link-down declaration is served the same way, and only with
 ``bf_count``, the taken count and both lanes at zero, when the AL at which the
 readout waits is exactly ``in_al``.
 
+The spread bin of the block (bits 1:0 of the AL's stored set) is read while
+the dispatcher holds the block and goes into the lane queue with it. Every
+commit writes bits 1:0 of its set to a 128 x 2 distributed RAM of its lane as
+well as to the table, and ``held_bin`` is registered from the RAM of
+``held_al``. It is read from the first cycle of ``D_SKIP`` on, and the push
+comes two cycles later at the earliest. The set of the held AL cannot change
+in that time. It is only written when a block of that AL commits, the block
+of the sounding before committed before this sounding opened, and a second
+block of the AL in this sounding is discarded.
+
+The RAM is not cleared by a core reset, so after a reset it can hold a bin
+other than 0 for an AL whose set reads 0 in the table. That AL has no valid
+state, its first block takes ``h' = 4y`` whatever the gain, and its commit
+writes the RAM again. A lookup in the table itself, in two registered steps
+of 16 entries like the readout lookup, used about 400 LUT4 more (15,581
+against 15,195 after synthesis of the engine alone).
+
+The set is not read at the lane head, because a 128:1 select of the set in
+front of the gain select does not fit the one cycle from ``head_al`` to
+``lane_g``. The estimator change item Q4 of the design review measured
+8.5 ns for the two selects in a module alone.
+
 Slots are released in FIFO order. A slot becomes releasable when its block is
 discarded or when its lane has read the last pilot pair, so a block held up by
 the interlock keeps its slot. ``bf_count`` and ``bf_head`` are not sampled
@@ -388,8 +417,10 @@ decisions.
 * ``st_t_snr`` and ``st_t_ds`` (``T_DS0`` in bits 10:0) are one set for both
   statistics units, latched one cycle after the open with the gains and
   Doppler classes.
-* ``cfg_rho`` and ``cfg_g`` carry class ``d`` in bits ``18d+17:18d``. Bit 17 of
-  each gain must be zero, as the host stores it.
+* ``cfg_rho`` carries class ``d`` in bits ``18d+17:18d``. ``cfg_g`` carries 13
+  entries of 18 bits, entry ``e`` in bits ``18e+17:18e``: ``G_d`` in entry
+  ``d`` and ``G_d_k`` in entry ``3d + k + 3``. Bit 17 of each gain must be
+  zero, as the host stores it.
 * ``st_start`` comes one cycle before tone 0 and never with ``st_valid``. A
   new block may start while ``stats_select`` is still forming the result of
   the previous one, and ``sel_valid`` must return in block order.
@@ -418,15 +449,22 @@ is ``sim/models/DP16KD.v`` behind ``ebr_512x36``.
 * ``tb_core_datapath`` connects the state memory, both update lanes and both
   readers with a stub arbiter. It checks every ``h'`` on the statistics
   stream against the time update of the specification, every state read back,
-  and the commit sets. AL 130 is updated while AL 2 is read from the same
-  bank, and the ALs reach every quadrant of both halves, with back-to-back
-  blocks and reads across quadrants.
+  and the commit sets. Each block gets a bin other than that of the lane's
+  block before it, and the stub takes the gain from the ``head_bin`` that
+  the lane returns, so a bin that does not travel with its block shows in
+  ``h'``. AL 130 is updated while AL 2 is read from the same bank, and the
+  ALs reach every quadrant of both halves, with back-to-back blocks and
+  reads across quadrants.
 * ``tb_core_engine`` drives the whole engine with stand-ins of the block FIFO,
   ``stats_select``, ``readout_dsp`` and the output buffer. A reference follows
   every commit of the engine. Each AL handed to a reader is compared with the
   reference at that moment (stale flag, no-estimate flag, set, all 256
-  states), and the checks below run in every cycle. Its ``readout_dsp``
-  stand-in has a paced mode that takes descriptors and states as
+  states), and the checks below run in every cycle. The reference takes
+  ``g`` from the class of the AL and the bin of the set that the AL's last
+  commit carried, and the stand-in of ``stats_select`` returns sets that
+  vary from block to block. The testbench moves ``G_2_1`` off ``G_2``, the
+  one pair of equal reset gains, so all 13 ``g`` entries differ. Its
+  ``readout_dsp`` stand-in has a paced mode that takes descriptors and states as
   ``readout_dsp`` does: one descriptor behind the current AL, 130 cycles of
   tap load, eight states before an AL starts and 514 words per AL.
 
@@ -574,12 +612,21 @@ Run    Change                                      Placer,      fmax    Critical
                                                                         ``in_al``, 2.21 ns logic and 5.41 ns routing
 11     same RTL as run 10                          static, 2    none    placement estimate 120.5 MHz, routing stopped
                                                                         unfinished after 5 iterations of router2
+12     RTL before the spread bin                   static, 1    131.2   same path as run 10
+13     spread bin, set looked up in the table in   static, 1    none    placement estimate 104.9 MHz, stopped with 2,982
+       two registered steps                                             overused wires after 11 iterations of router2
+14     spread bin read from a distributed RAM      static, 1    120.5   one net of ``group_sel4`` in the read tree of
+       per lane                                                         half 0, 7.06 ns of routing for a 4-tile hop,
+                                                                        0.75 ns logic, placement estimate 131.4 MHz
+15     same RTL as run 14                          static, 2    none    placement estimate 126.2 MHz, routing stopped
+                                                                        with 7,695 overused wires after 7 iterations
 =====  ==========================================  ===========  ======  ==================================================
 
 fmax is in MHz after routing. Run 9 used two threads of the placer and
 router, the others one. Run 11 was stopped because router2 needed about
-2.5 minutes per iteration on that placement with one thread. Every run uses 128 DP16KD, 8 MULT18X18D and 82
-distributed-RAM slices.
+2.5 minutes per iteration on that placement with one thread. Every run uses
+128 DP16KD and 8 MULT18X18D. Runs 6 to 12 use 82 distributed-RAM slices,
+run 13 uses 84 and runs 14 and 15 use 100.
 
 ==========  ======  =====  ============  ==========
 Runs        LUT4    CCU2C  TRELLIS_COMB  TRELLIS_FF
@@ -587,6 +634,9 @@ Runs        LUT4    CCU2C  TRELLIS_COMB  TRELLIS_FF
 6 and 7     14,830  546    16,680        12,451
 8 and 9     14,870  556    16,744        12,486
 10 and 11   14,825  490    16,539        12,486
+12          14,825  490    16,539        12,486
+13          15,460  490    17,186        12,686
+14 and 15   15,195  490    17,017        12,654
 ==========  ======  =====  ============  ==========
 
 LUT4 and CCU2C are the counts of Yosys, and ``TRELLIS_COMB`` and
@@ -597,6 +647,19 @@ moves by about 20 MHz with the placement alone, and runs 8 and 9 agree. Run 9
 removed the worst path of run 8 and lost 10 MHz on a path that run 8 did not
 report. Only the worst path of each run is known, so a change that removes
 it can still leave the figure where it was.
+
+Runs 12 to 15 cover the time gain by spread bin. Run 12 is the RTL just
+before it and gives exactly the figure and path of run 10. In run 13 the
+dispatcher looked the set up in the table in two registered steps. Its
+placement estimate fell from 136.9 MHz (run 12) to 104.9 MHz and router2
+still had 2,982 overused wires after 11 iterations, where run 12 had 214, so
+we stopped it and moved the bin into a distributed RAM. Run 14 routes at
+120.5 MHz, 10.7 MHz below run 12. Its worst path is a read-tree select that
+the change does not touch, with one net routed 7.06 ns over four tiles,
+which points at congestion rather than logic depth. Run 15 was stopped
+because router2 needed about 2.5 minutes per iteration. No run shows a path
+through the bin RAM or the gain select, but only the worst path is reported,
+so their margin is not known.
 
 The changes of runs 8 to 10 keep the output words and their order. The
 reader hands out ALs earlier, as described above, and the wide
@@ -614,14 +677,15 @@ The timing-critical structures are these.
   select is carried with its request, so the trees never decode a select.
 * The per-AL table. It is 256 entries of registers, read by the sequencer in
   two registered steps and by each lane for the valid bit of its head only,
-  and written by three writers whose decode starts from registers.
+  and written by three writers whose decode starts from registers. The
+  dispatcher reads the bin from its own distributed RAM, not from the table.
 * The hand-out from the sequencer to a reader. It loads the descriptor and
   read registers of the reader and the slot queue and deadline watch of the
   output sequencer, so every term of its condition comes from a register,
   ``hand_ready`` included.
 * The open of a sounding. It drives the enables of about 150 registers of the
   sounding state. The wide configuration (Doppler classes, gains,
-  thresholds, about 200 bits) is latched from a register one cycle later. The
+  thresholds, 366 bits) is latched from a register one cycle later. The
   first lane looks at the gains at least four cycles after the open.
 * The update arithmetic. Each stage holds one multiply, one rounding add or
   one add with saturation.
@@ -657,6 +721,10 @@ generation bits kept at core reset            engine            fails, AL handed
 root tree select taken at request time        datapath          fails, wrong states across quadrants
 open without waiting for the lanes            engine            fails, a block of the old sounding is updated
                                                                 under the new one
+bin RAM of lane 0 written with set bits 2:1   engine            fails, wrong ``h'`` from the second block of
+                                                                AL 0 on
+``head_bin`` from the commit pointer          datapath          fails, wrong ``h'``
+``head_bin`` from the fetch pointer           engine, datapath  passes, see below
 link-down stale without the in-flight terms   engine            passes, see below
 commit before the last write has retired      engine            passes, see below
 ============================================  ================  =============================================
@@ -668,6 +736,11 @@ past it, so the removed terms are redundant. A commit that precedes the
 retirement of the last write by up to 3 cycles cannot be seen either,
 because the readout reads tone 0 first and tone 255 about 500 cycles later.
 Both terms stay in the RTL because the protocol models require them.
+
+The fetch pointer fault is equivalent. The pilot FIFO holds 8 pairs, so the
+fetch reaches the next block only in the last tones of the current one, and
+it points at the same entry as the issue pointer whenever the lane takes a
+new head.
 
 Open points
 -----------
@@ -683,7 +756,9 @@ Open points
 * The engine alone does not reach 133 MHz out of context. Run 10 misses by
   0.10 ns on the stale sweep of the dispatcher, and its interlock compare is
   the next path to pipeline. A registered form must keep one declaration per
-  cycle in AL order, each behind its own interlock.
+  cycle in AL order, each behind its own interlock. With the spread bin,
+  run 14 misses by 0.78 ns on a read-tree select whose routing detours, a
+  path that the change did not touch.
 * An AL at a meeting with a lane block that reads state takes 745 cycles in
   the engine testbench, over the 521 of the specification. A deeper read-ahead
   of about 100 more states would cover the 258-cycle wait.

@@ -140,15 +140,15 @@ Address             Name                Access  Reset                Content
 ``0x0012``          ``T_SNR``           RW      ``T_SNR_RESET``      signed threshold, bits 10:0
 ``0x0013``          ``T_DS0``           RW      ``T_DS0_RESET``      signed threshold, bits 10:0
 ``0x0014``          ``T_DS1``           RW      ``T_DS1_RESET``      signed threshold, bits 10:0
-``0x0015``          ``T_DS2``           RW      ``T_DS2_RESET``      signed threshold, bits 10:0
+``0x0015``          ``T_WIDE``          RW      ``T_DS2_RESET``      signed threshold of ``wide_metric``
 ``0x0018``          ``RHO_0``           RW      ``RHO_RESET_0``      time gain, bits 16:0
 ``0x0019``          ``RHO_1``           RW      ``RHO_RESET_1``      time gain, bits 16:0
 ``0x001A``          ``RHO_2``           RW      ``RHO_RESET_2``      time gain, bits 16:0
 ``0x001B``          ``RHO_3``           RW      ``RHO_RESET_3``      time gain, bits 16:0
-``0x001C``          ``G_0``             RW      ``G_RESET_0``        time gain, bits 16:0
-``0x001D``          ``G_1``             RW      ``G_RESET_1``        time gain, bits 16:0
-``0x001E``          ``G_2``             RW      ``G_RESET_2``        time gain, bits 16:0
-``0x001F``          ``G_3``             RW      ``G_RESET_3``        time gain, bits 16:0
+``0x001C``          ``G_0``             RW      ``G_RESET_0``        time gain of bin 0, bits 16:0
+``0x001D``          ``G_1``             RW      ``G_RESET_1``        time gain of bin 0, bits 16:0
+``0x001E``          ``G_2``             RW      ``G_RESET_2``        time gain of bin 0, bits 16:0
+``0x001F``          ``G_3``             RW      ``G_RESET_3``        time gain of every bin, bits 16:0
 ``0x0020``          ``RX_GOOD``         RO      0                    receive counter
 ``0x0021``          ``RX_CRC_ERR``      RO      0                    receive counter
 ``0x0022``          ``RX_FRAME_ERR``    RO      0                    receive counter
@@ -169,6 +169,12 @@ Address             Name                Access  Reset                Content
 ``0x0048``          ``LANE1_BLOCK``     RO      0                    last block measured by lane 1
 ``0x0049-0x004E``   ``LANE1_P_LOW`` ..  RO      0                    sums of that block
                     ``LANE1_E2_HIGH``
+``0x0051-0x0053``   ``G_0_1`` ..        RW      ``G_RESET_0_1`` ..   time gains of class 0, bins 1 to 3
+                    ``G_0_3``                   ``G_RESET_0_3``
+``0x0055-0x0057``   ``G_1_1`` ..        RW      ``G_RESET_1_1`` ..   time gains of class 1, bins 1 to 3
+                    ``G_1_3``                   ``G_RESET_1_3``
+``0x0059-0x005B``   ``G_2_1`` ..        RW      ``G_RESET_2_1`` ..   time gains of class 2, bins 1 to 3
+                    ``G_2_3``                   ``G_RESET_2_3``
 ``0x1000-0x13FF``   ``CAL_I``           WO      see below            pending calibration set, I
 ``0x1400-0x17FF``   ``CAL_Q``           WO      see below            pending calibration set, Q
 ``0x2000-0x20FF``   ``AL_STATS``        RO      see below            statistics of AL ``address - 0x2000``
@@ -235,16 +241,30 @@ Configuration
 ~~~~~~~~~~~~~
 
 The configuration registers are ``DOPPLER_CLASS``, ``INGEST_WINDOW``,
-``T_SNR``, ``T_DS0`` to ``T_DS2``, ``RHO_0`` to ``RHO_3`` and ``G_0`` to
-``G_3``. A sounding latches them when it opens, as the specification
-describes.
+``T_SNR``, ``T_DS0``, ``T_DS1``, ``T_WIDE``, ``RHO_0`` to ``RHO_3``, ``G_0``
+to ``G_3`` and the nine ``G_d_k``. A sounding latches them when it opens, as
+the specification describes.
 
 * ``DOPPLER_CLASS`` bits ``2l+1:2l`` give the Doppler class of layer ``l``.
 * ``INGEST_WINDOW`` is the ingest window in microseconds, bits 15:0.
 * The thresholds are signed 11-bit values in bits 10:0. A read returns bits
   10:0 as written with bits 31:11 at 0, so -1 reads ``0x000007FF``.
-* ``RHO_d`` and ``G_d`` are Q0.17 fractions of Doppler class ``d``. Bit 17 is
-  stored cleared, so a write of ``0x3FFFF`` reads ``0x1FFFF``.
+* ``T_SNR``, ``T_DS0``, ``T_DS1`` and ``T_WIDE`` hold the specification's
+  ``T_snr``, ``T_ds0``, ``T_ds1`` and ``T_ds2``. ``T_WIDE`` is compared with
+  ``wide_metric``, not with ``ds_metric``, so its scale differs from that of
+  ``T_DS0`` and ``T_DS1``.
+* ``RHO_d`` is the ``rho`` of Doppler class ``d``. ``G_d`` is the ``g`` of
+  class ``d`` in spread bin 0, and ``G_3`` serves class 3 in every bin.
+  ``G_d_k`` at ``0x0050 + 4d + k`` is the ``g`` of class ``d`` (0 to 2) in
+  bin ``k`` (1 to 3). The addresses ``0x0050``, ``0x0054``, ``0x0058`` and
+  ``0x005C`` to ``0x005F`` are not used.
+* The gains are Q0.17 fractions in bits 16:0. Bit 17 is stored cleared, so a
+  write of ``0x3FFFF`` reads ``0x1FFFF``.
+
+Each register is written by its own frame, so a sounding that opens while
+the host reloads the gain table can latch some old and some new entries.
+Every entry is then still a complete gain. A host that needs one table for
+every AL of a sounding writes the table between soundings.
 
 Counters
 ~~~~~~~~
@@ -478,7 +498,7 @@ Crossing                   From                    To            Structure
 =========================  ======================  ============  =====================================
 SPI pins                   pins                    ``reg_clk``   two-flop synchronizers without reset
 Frame pulse                pin                     ``core_clk``  two-flop synchronizer, rising edge
-Configuration              ``reg_clk``             ``core_clk``  handshake, 212-bit word
+Configuration              ``reg_clk``             ``core_clk``  handshake, 365-bit word
 Commands                   ``reg_clk``             ``core_clk``  handshake, 31-bit request, 33-bit answer
 Core snapshot              ``core_clk``            ``reg_clk``   handshake, 551-bit word
 Receive snapshot           ``rx_clk``              ``reg_clk``   handshake, 161-bit word
@@ -503,24 +523,25 @@ clock and reset plan.
 We placed and routed the host port alone, out of context, on the
 LFE5U-85F-8BG381 with Yosys 0.69, nextpnr-ecp5 0.11, the static placer,
 seed 1 and every clock a third faster than in the design
-(``tb/unit/host/timing``).
+(``tb/unit/host/timing``), after the gains of spread bins 1 to 3 were added.
 
 ==============  ========  ===========  ==========
 Clock           Design    Constraint   Achieved
 ==============  ========  ===========  ==========
-``reg_clk``     50 MHz    66.7 MHz     127.7 MHz
-``core_clk``    100 MHz   133.3 MHz    260.9 MHz
-``rx_clk``      150 MHz   200 MHz      294.1 MHz
-``tx_clk``      150 MHz   200 MHz      313.6 MHz
+``reg_clk``     50 MHz    66.7 MHz     122.0 MHz
+``core_clk``    100 MHz   133.3 MHz    193.3 MHz
+``rx_clk``      150 MHz   200 MHz      301.0 MHz
+``tx_clk``      150 MHz   200 MHz      340.3 MHz
 ==============  ========  ===========  ==========
 
-The port uses 3,048 LUT4 (76 of them in carry chains) and 3,317
+The port uses 2,941 LUT4 (38 of them in carry chains) and 3,776
 flip-flops, with no EBR and no multipliers, against the budget of 3,000 LUT
-and 2 EBR. The lane statistics registers and the wider core snapshot added
-about 650 LUT to the 2,396 of the run before them, so the port is now about
-50 LUT over its estimate. Small edits of the RTL moved the LUT count by a few
-hundred in earlier runs, because the logic mapping changes with them. The
-longest routed crossing path was 2.41 ns (``reg_clk`` to ``core_clk``).
-This run has no pads, so it covers neither the SPI pin timing nor the
-placement next to the other units, and nextpnr only reports the crossing
-delays without constraining them.
+and 2 EBR. The nine gain registers add 459 flip-flops, because each of their
+153 bits is held in the register, in the crossing's request word and in the
+core copy. The run before them used 3,048 LUT4 and 3,317 flip-flops. Small
+edits of the RTL have moved the LUT count by a few hundred between runs,
+because the logic mapping changes with them, so the lower LUT count is not a
+saving. The longest routed crossing path was 4.33 ns (``reg_clk`` to
+``core_clk``, the command word). This run has no pads, so it covers neither
+the SPI pin timing nor the placement next to the other units, and nextpnr
+only reports the crossing delays without constraining them.

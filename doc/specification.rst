@@ -80,7 +80,11 @@ Time update
 The layer's Doppler class ``d = class[al % 8]`` (0 to 3) and the spread bin
 ``k`` (bits 1:0 of the set that the AL's previous block selected, 0 after a
 core reset) select ``rho[d]`` and ``g[d][k]``. Class 3 has one ``g`` for every
-bin. For each tone:
+bin. The host holds them in the registers ``RHO_d``, ``G_d`` (bin 0, and class
+3 in every bin) and ``G_d_k`` (bins 1 to 3 of classes 0 to 2). The set of an
+AL is only written when its block commits, and a sounding opens only after
+every block of the sounding before has committed, so the bin of a block is
+fixed from its acceptance to its update. For each tone:
 
 .. code-block:: text
 
@@ -138,8 +142,9 @@ thresholds of the sounding's configuration:
    set     = 4*snr_bin + ds_bin
 
 ``T_ds2`` is compared with ``wide_metric``, which has no noise correction and
-separates 300 ns from 1,000 ns where ``D`` does not. The reset thresholds are
-generated with the coefficient sets.
+separates 300 ns from 1,000 ns where ``D`` does not. Its register is
+``T_WIDE``, and the other thresholds are ``T_SNR``, ``T_DS0`` and ``T_DS1``.
+The reset thresholds are generated with the coefficient sets.
 
 Frequency interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~

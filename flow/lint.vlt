@@ -31,8 +31,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chbuf_top.sv" -match "*'st_rd_lane'[
 // OUTPUT BUFFER OVERRUN
 // ob_overrun is a sticky diagnostic with no register in the interface map yet.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/chbuf_top.sv" -match "*'ob_overrun'*"
-
-// GAINS OF SPREAD BINS
-// The core still takes one gain per Doppler class, so the bin 1 to 3 resets
-// have no reader yet.
-lint_off -rule UNUSEDPARAM -file "*rtl/gen/chbuf_defaults_pkg.sv" -match "*'G_RESET_?_?'*"

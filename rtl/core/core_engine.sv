@@ -88,7 +88,7 @@ module core_engine
   // CONFIGURATION
   input  logic [15:0] cfg_doppler_class,
   input  logic [71:0] cfg_rho,          // class d in bits 18d+17:18d
-  input  logic [71:0] cfg_g,
+  input  logic [233:0] cfg_g,           // G_d in entry d, G_d_k in entry 3d + k + 3
   input  logic [10:0] cfg_t_snr,
   input  logic [32:0] cfg_t_ds,         // T_DS0 in bits 10:0
   input  logic [15:0] cfg_window_us,
@@ -175,7 +175,7 @@ module core_engine
   // Configuration latched at open
   logic [15:0] latched_class;
   logic [71:0] latched_rho;
-  logic [71:0] latched_g;
+  logic [233:0] latched_g;
   logic [15:0] latched_window;
 
   // Per-AL table
@@ -189,6 +189,7 @@ module core_engine
   logic        lane_room [2];
   logic        lane_head_valid [2];
   logic [7:0]  lane_head_al [2];
+  logic [1:0]  lane_head_bin [2];
   logic        lane_go [2];
   logic [17:0] lane_rho [2];
   logic [17:0] lane_g [2];
@@ -234,6 +235,7 @@ module core_engine
   logic [2:0]  held_slot;
   logic [15:0] held_num;
   logic [7:0]  held_al;
+  logic [1:0]  held_bin;     // spread bin of held_al, a cycle behind it
   logic [15:0] hdr_num;
   logic [7:0]  hdr_al;
   logic        hdr_first;
@@ -428,7 +430,7 @@ module core_engine
   end
 
   // The wide configuration is latched one cycle after the open, to keep the
-  // open decision off the enables of about 200 registers. The first lane
+  // open decision off the enables of about 370 registers. The first lane
   // looks at the gains at least four cycles after the open.
   logic open_q;
 
@@ -537,9 +539,45 @@ module core_engine
     end
   end
 
+  // SPREAD BIN AT DISPATCH
+  // Bits 1:0 of each committed set are also written to a distributed RAM
+  // per lane, which is read with held_al, and the bin goes into the lane
+  // queue with the block. A two-step lookup in table_set took about 400 more
+  // LUTs. The RAM is not cleared at a core reset, which is harmless because
+  // an AL without a valid bit ignores its gain. The set of a held AL cannot
+  // change before the push, because the block of the sounding before
+  // committed before this sounding opened.
+  logic [1:0] bin_even [128];
+  logic [1:0] bin_odd [128];
+
+  always_ff @(posedge clk) begin
+    if (lane_commit[0])
+      bin_even[lane_commit_al[0][7:1]] <= lane_commit_set[0][1:0];
+    if (lane_commit[1])
+      bin_odd[lane_commit_al[1][7:1]] <= lane_commit_set[1][1:0];
+    held_bin <= held_al[0] ? bin_odd[held_al[7:1]] : bin_even[held_al[7:1]];
+  end
+
   // LANE PARAMETERS
   // Registered from the head of each lane's queue. The lane looks at them
-  // from the second cycle after its head changes.
+  // from the second cycle after its head changes. The gain of every class in
+  // the head's bin is selected beside the class lookup, so the bin adds no
+  // logic level in front of lane_g.
+  logic [17:0] bin_gain [2][4];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int d = 0; d < 3; d++)
+        case (lane_head_bin[p])
+          2'd1:    bin_gain[p][d] = latched_g[18 * (3*d + 4) +: 18];
+          2'd2:    bin_gain[p][d] = latched_g[18 * (3*d + 5) +: 18];
+          2'd3:    bin_gain[p][d] = latched_g[18 * (3*d + 6) +: 18];
+          default: bin_gain[p][d] = latched_g[18*d +: 18];
+        endcase
+      bin_gain[p][3] = latched_g[18*3 +: 18];
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lane_go[0] <= 1'b0;
@@ -553,7 +591,7 @@ module core_engine
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       lane_rho[p] <= latched_rho[18 * int'(latched_class[2*lane_head_al[p][2:0] +: 2]) +: 18];
-      lane_g[p]   <= latched_g[18 * int'(latched_class[2*lane_head_al[p][2:0] +: 2]) +: 18];
+      lane_g[p]   <= bin_gain[p][latched_class[2*lane_head_al[p][2:0] +: 2]];
       lane_state_valid[p]  <= table_valid[{lane_head_al[p][7:1], 1'(p)}];
     end
   end
@@ -710,10 +748,12 @@ module core_engine
     .rst,
     .block_push         (lane_push[0]),
     .block_al           (held_al),
+    .block_bin          (held_bin),
     .block_slot         (held_slot),
     .block_room         (lane_room[0]),
     .head_valid       (lane_head_valid[0]),
     .head_al          (lane_head_al[0]),
+    .head_bin         (lane_head_bin[0]),
     .head_go          (lane_go[0]),
     .head_rho         (lane_rho[0]),
     .head_g           (lane_g[0]),
@@ -754,10 +794,12 @@ module core_engine
     .rst,
     .block_push         (lane_push[1]),
     .block_al           (held_al),
+    .block_bin          (held_bin),
     .block_slot         (held_slot),
     .block_room         (lane_room[1]),
     .head_valid       (lane_head_valid[1]),
     .head_al          (lane_head_al[1]),
+    .head_bin         (lane_head_bin[1]),
     .head_go          (lane_go[1]),
     .head_rho         (lane_rho[1]),
     .head_g           (lane_g[1]),

@@ -8,12 +8,14 @@ module core_update_lane
   // BLOCKS FROM THE DISPATCHER
   input  logic        block_push,
   input  logic [7:0]  block_al,
+  input  logic [1:0]  block_bin,    // spread bin of the AL's stored set
   input  logic [2:0]  block_slot,
   output logic        block_room,
 
   // ISSUE HEAD
   output logic        head_valid,
   output logic [7:0]  head_al,
+  output logic [1:0]  head_bin,
   input  logic        head_go,
   input  logic [17:0] head_rho,
   input  logic [17:0] head_g,
@@ -61,6 +63,7 @@ module core_update_lane
 
   // BLOCK QUEUE
   logic [7:0]  queue_al   [BLOCK_QUEUE_DEPTH];
+  logic [1:0]  queue_bin  [BLOCK_QUEUE_DEPTH];
   logic [2:0]  queue_slot [BLOCK_QUEUE_DEPTH];
   logic [QW:0] wr_ptr;
   logic [QW:0] fetch_ptr;
@@ -81,9 +84,11 @@ module core_update_lane
     if (rst) begin
       head_valid <= 1'b0;
       head_al    <= '0;
+      head_bin   <= '0;
     end else begin
       head_valid <= current_valid;
       head_al    <= current_al;
+      head_bin   <= queue_bin[issue_ptr[QW-1:0]];
     end
   end
 
@@ -97,6 +102,7 @@ module core_update_lane
   always_ff @(posedge clk) begin
     if (block_push) begin
       queue_al[wr_ptr[QW-1:0]]   <= block_al;
+      queue_bin[wr_ptr[QW-1:0]]  <= block_bin;
       queue_slot[wr_ptr[QW-1:0]] <= block_slot;
     end
   end

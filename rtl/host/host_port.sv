@@ -34,7 +34,7 @@ module host_port
   output logic         cfg_valid,
   output logic [15:0]  cfg_doppler_class,
   output logic [71:0]  cfg_rho,            // entry d in bits 18d+17:18d
-  output logic [71:0]  cfg_g,
+  output logic [233:0] cfg_g,              // G_d in entry d, G_d_k in entry 3d + k + 3
   output logic [10:0]  cfg_t_snr,
   output logic [32:0]  cfg_t_ds,           // entry i in bits 11i+10:11i
   output logic [15:0]  cfg_window_us,
@@ -89,7 +89,7 @@ module host_port
   input  logic [31:0]  tx_cnt_sent
 );
 
-  localparam int CFG_WIDTH  = 16 + 16 + 11 + 33 + 68 + 68;
+  localparam int CFG_WIDTH  = 16 + 16 + 11 + 33 + 68 + 68 + 153;
   localparam int LANE_WIDTH = 1 + 8 + 40 + 44 + 44;
   localparam int CORE_WIDTH = 5 + 32 + 16 + 7 * 32 + 2 * LANE_WIDTH;
   localparam int RX_WIDTH   = 1 + 5 * 32;
@@ -161,9 +161,10 @@ module host_port
   logic [15:0] doppler_class;
   logic [15:0] ingest_window;
   logic [10:0] t_snr;
-  logic [10:0] t_ds0, t_ds1, t_ds2;
+  logic [10:0] t_ds0, t_ds1, t_wide;
   logic [16:0] rho0, rho1, rho2, rho3;     // bit 17 is always zero
   logic [16:0] g0, g1, g2, g3;
+  logic [16:0] g_bin [3][1:3];             // G_d_k in g_bin[d][k]
   logic        cfg_changed;
   logic [10:0] wr_threshold;
   logic [16:0] wr_gain;
@@ -180,7 +181,7 @@ module host_port
       t_snr         <= T_SNR_RESET;
       t_ds0         <= T_DS0_RESET;
       t_ds1         <= T_DS1_RESET;
-      t_ds2         <= T_DS2_RESET;
+      t_wide        <= T_DS2_RESET;
       rho0          <= RHO_RESET_0[16:0];
       rho1          <= RHO_RESET_1[16:0];
       rho2          <= RHO_RESET_2[16:0];
@@ -189,6 +190,15 @@ module host_port
       g1            <= G_RESET_1[16:0];
       g2            <= G_RESET_2[16:0];
       g3            <= G_RESET_3[16:0];
+      g_bin[0][1]   <= G_RESET_0_1[16:0];
+      g_bin[0][2]   <= G_RESET_0_2[16:0];
+      g_bin[0][3]   <= G_RESET_0_3[16:0];
+      g_bin[1][1]   <= G_RESET_1_1[16:0];
+      g_bin[1][2]   <= G_RESET_1_2[16:0];
+      g_bin[1][3]   <= G_RESET_1_3[16:0];
+      g_bin[2][1]   <= G_RESET_2_1[16:0];
+      g_bin[2][2]   <= G_RESET_2_2[16:0];
+      g_bin[2][3]   <= G_RESET_2_3[16:0];
       cfg_changed   <= 1'b0;
     end else begin
       cfg_changed <= 1'b0;
@@ -200,7 +210,7 @@ module host_port
           ADDR_T_SNR:         t_snr         <= wr_threshold;
           ADDR_T_DS0:         t_ds0         <= wr_threshold;
           ADDR_T_DS0 + 15'd1: t_ds1         <= wr_threshold;
-          ADDR_T_DS0 + 15'd2: t_ds2         <= wr_threshold;
+          ADDR_T_WIDE:        t_wide        <= wr_threshold;
           ADDR_RHO_0:         rho0          <= wr_gain;
           ADDR_RHO_0 + 15'd1: rho1          <= wr_gain;
           ADDR_RHO_0 + 15'd2: rho2          <= wr_gain;
@@ -209,6 +219,15 @@ module host_port
           ADDR_G_0 + 15'd1:   g1            <= wr_gain;
           ADDR_G_0 + 15'd2:   g2            <= wr_gain;
           ADDR_G_0 + 15'd3:   g3            <= wr_gain;
+          ADDR_G_BIN + 15'h1: g_bin[0][1]   <= wr_gain;
+          ADDR_G_BIN + 15'h2: g_bin[0][2]   <= wr_gain;
+          ADDR_G_BIN + 15'h3: g_bin[0][3]   <= wr_gain;
+          ADDR_G_BIN + 15'h5: g_bin[1][1]   <= wr_gain;
+          ADDR_G_BIN + 15'h6: g_bin[1][2]   <= wr_gain;
+          ADDR_G_BIN + 15'h7: g_bin[1][3]   <= wr_gain;
+          ADDR_G_BIN + 15'h9: g_bin[2][1]   <= wr_gain;
+          ADDR_G_BIN + 15'hA: g_bin[2][2]   <= wr_gain;
+          ADDR_G_BIN + 15'hB: g_bin[2][3]   <= wr_gain;
           default:            cfg_changed   <= 1'b0;
         endcase
         if (cmd_addr == ADDR_CTRL)       ctrl_hold  <= wr_data[2:0];
@@ -239,7 +258,9 @@ module host_port
   logic                 cfg_far_valid;
   logic                 cfg_loaded;
 
-  assign cfg_vector = {g3, g2, g1, g0, rho3, rho2, rho1, rho0, t_ds2, t_ds1, t_ds0,
+  assign cfg_vector = {g_bin[2][3], g_bin[2][2], g_bin[2][1], g_bin[1][3], g_bin[1][2], g_bin[1][1],
+                       g_bin[0][3], g_bin[0][2], g_bin[0][1], g3, g2, g1, g0,
+                       rho3, rho2, rho1, rho0, t_wide, t_ds1, t_ds0,
                        t_snr, ingest_window, doppler_class};
   assign cfg_start  = cfg_idle & (cfg_dirty | ~cfg_loaded);
 
@@ -274,11 +295,6 @@ module host_port
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Bit 17 of every gain is carried as zero.
-  function automatic logic [71:0] widen_gains(input logic [67:0] gains);
-    for (int d = 0; d < 4; d++) widen_gains[18*d +: 18] = {1'b0, gains[17*d +: 17]};
-  endfunction
-
   always_ff @(posedge core_clk or posedge rst_core) begin
     if (rst_core) begin
       cfg_valid         <= 1'b0;
@@ -287,15 +303,21 @@ module host_port
       cfg_t_snr         <= T_SNR_RESET;
       cfg_t_ds          <= {T_DS2_RESET, T_DS1_RESET, T_DS0_RESET};
       cfg_rho           <= {RHO_RESET_3, RHO_RESET_2, RHO_RESET_1, RHO_RESET_0};
-      cfg_g             <= {G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
+      cfg_g             <= {G_RESET_2_3, G_RESET_2_2, G_RESET_2_1, G_RESET_1_3, G_RESET_1_2,
+                            G_RESET_1_1, G_RESET_0_3, G_RESET_0_2, G_RESET_0_1,
+                            G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
     end else if (cfg_far_valid) begin
       cfg_valid         <= 1'b1;
       cfg_doppler_class <= cfg_far[15:0];
       cfg_window_us     <= cfg_far[31:16];
       cfg_t_snr         <= cfg_far[42:32];
       cfg_t_ds          <= cfg_far[75:43];
-      cfg_rho           <= widen_gains(cfg_far[143:76]);
-      cfg_g             <= widen_gains(cfg_far[211:144]);
+
+      // Bit 17 of every gain is carried as zero.
+      for (int e = 0; e < 4; e++)
+        cfg_rho[18*e +: 18] <= {1'b0, cfg_far[76 + 17*e +: 17]};
+      for (int e = 0; e < 13; e++)
+        cfg_g[18*e +: 18] <= {1'b0, cfg_far[144 + 17*e +: 17]};
     end
   end
 
@@ -680,7 +702,7 @@ module host_port
       ADDR_T_SNR:          read_mux = {21'd0, t_snr};
       ADDR_T_DS0:          read_mux = {21'd0, t_ds0};
       ADDR_T_DS0 + 15'd1:  read_mux = {21'd0, t_ds1};
-      ADDR_T_DS0 + 15'd2:  read_mux = {21'd0, t_ds2};
+      ADDR_T_WIDE:         read_mux = {21'd0, t_wide};
       ADDR_RHO_0:          read_mux = {15'd0, rho0};
       ADDR_RHO_0 + 15'd1:  read_mux = {15'd0, rho1};
       ADDR_RHO_0 + 15'd2:  read_mux = {15'd0, rho2};
@@ -689,6 +711,15 @@ module host_port
       ADDR_G_0 + 15'd1:    read_mux = {15'd0, g1};
       ADDR_G_0 + 15'd2:    read_mux = {15'd0, g2};
       ADDR_G_0 + 15'd3:    read_mux = {15'd0, g3};
+      ADDR_G_BIN + 15'h1:  read_mux = {15'd0, g_bin[0][1]};
+      ADDR_G_BIN + 15'h2:  read_mux = {15'd0, g_bin[0][2]};
+      ADDR_G_BIN + 15'h3:  read_mux = {15'd0, g_bin[0][3]};
+      ADDR_G_BIN + 15'h5:  read_mux = {15'd0, g_bin[1][1]};
+      ADDR_G_BIN + 15'h6:  read_mux = {15'd0, g_bin[1][2]};
+      ADDR_G_BIN + 15'h7:  read_mux = {15'd0, g_bin[1][3]};
+      ADDR_G_BIN + 15'h9:  read_mux = {15'd0, g_bin[2][1]};
+      ADDR_G_BIN + 15'hA:  read_mux = {15'd0, g_bin[2][2]};
+      ADDR_G_BIN + 15'hB:  read_mux = {15'd0, g_bin[2][3]};
       ADDR_RX_GOOD:        read_mux = snap_good;
       ADDR_RX_CRC_ERR:     read_mux = snap_crc_err;
       ADDR_RX_FRAME_ERR:   read_mux = snap_frame_err;

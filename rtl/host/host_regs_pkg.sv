@@ -19,8 +19,13 @@ package host_regs_pkg;
   localparam logic [14:0] ADDR_INGEST_WINDOW = 15'h0011;
   localparam logic [14:0] ADDR_T_SNR         = 15'h0012;
   localparam logic [14:0] ADDR_T_DS0         = 15'h0013;
+  localparam logic [14:0] ADDR_T_WIDE        = 15'h0015;
   localparam logic [14:0] ADDR_RHO_0         = 15'h0018;
   localparam logic [14:0] ADDR_G_0           = 15'h001C;
+
+  // GAINS OF SPREAD BINS 1 TO 3
+  // G_d_k of class d and bin k is at ADDR_G_BIN + 4d + k.
+  localparam logic [14:0] ADDR_G_BIN         = 15'h0050;
 
   // COUNTERS
   localparam logic [14:0] ADDR_RX_GOOD        = 15'h0020;

@@ -135,7 +135,7 @@ module chbuf_top (
   // CONFIGURATION
   logic [15:0] cfg_doppler_class;
   logic [71:0] cfg_rho;
-  logic [71:0] cfg_g;
+  logic [233:0] cfg_g;
   logic [10:0] cfg_t_snr;
   logic [32:0] cfg_t_ds;
   logic [15:0] cfg_window_us;

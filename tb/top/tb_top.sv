@@ -1299,6 +1299,8 @@ module tb_top;
   task automatic register_checks();
     logic [31:0] threshold_reset[4];
     logic [31:0] gain_reset[8];
+    logic [31:0] bin_gain_reset[9];
+    logic [14:0] bin_gain_address[9];
 
     threshold_reset = '{32'(chbuf_defaults_pkg::T_SNR_RESET) & 32'h7FF,
                         32'(chbuf_defaults_pkg::T_DS0_RESET) & 32'h7FF,
@@ -1308,6 +1310,13 @@ module tb_top;
                    32'(chbuf_defaults_pkg::RHO_RESET_2), 32'(chbuf_defaults_pkg::RHO_RESET_3),
                    32'(chbuf_defaults_pkg::G_RESET_0), 32'(chbuf_defaults_pkg::G_RESET_1),
                    32'(chbuf_defaults_pkg::G_RESET_2), 32'(chbuf_defaults_pkg::G_RESET_3)};
+    bin_gain_reset = '{32'(chbuf_defaults_pkg::G_RESET_0_1), 32'(chbuf_defaults_pkg::G_RESET_0_2),
+                       32'(chbuf_defaults_pkg::G_RESET_0_3), 32'(chbuf_defaults_pkg::G_RESET_1_1),
+                       32'(chbuf_defaults_pkg::G_RESET_1_2), 32'(chbuf_defaults_pkg::G_RESET_1_3),
+                       32'(chbuf_defaults_pkg::G_RESET_2_1), 32'(chbuf_defaults_pkg::G_RESET_2_2),
+                       32'(chbuf_defaults_pkg::G_RESET_2_3)};
+    bin_gain_address = '{15'h0051, 15'h0052, 15'h0053, 15'h0055, 15'h0056, 15'h0057,
+                         15'h0059, 15'h005A, 15'h005B};
 
     // Reset values
     spi_check(15'h0001, 32'h00010000, 32'hFFFFFFFF);
@@ -1320,6 +1329,8 @@ module tb_top;
       spi_check(15'h0012 + 15'(index), threshold_reset[index], 32'hFFFFFFFF);
     for (int index = 0; index < 8; index++)
       spi_check(15'h0018 + 15'(index), gain_reset[index], 32'hFFFFFFFF);
+    foreach (bin_gain_address[index])
+      spi_check(bin_gain_address[index], bin_gain_reset[index], 32'hFFFFFFFF);
     foreach (COUNTER_ADDRESSES[index])
       spi_check(COUNTER_ADDRESSES[index], 32'h0, 32'hFFFFFFFF);
     spi_check(15'h2000, 32'h0, 32'hFFFFFFFF);
@@ -1331,6 +1342,9 @@ module tb_top;
     // Unlisted and write-only addresses read 0
     spi_check(15'h0007, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h0032, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0050, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0054, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h005C, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h1000, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h17FF, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h3000, 32'h0, 32'hFFFFFFFF);
@@ -1359,6 +1373,19 @@ module tb_top;
     spi_check(15'h001F, 32'h00000001, 32'hFFFFFFFF);
     spi_write(15'h0005, 32'hFFFFFFFF);
     spi_check(15'h0005, 32'h00000007, 32'hFFFFFFFF);
+
+    // Gains of spread bins 1 to 3
+    // Each register gets its own value, so a write that lands on a
+    // neighbour shows on the read back.
+    foreach (bin_gain_address[index])
+      spi_write(bin_gain_address[index], 32'hFFFE0000 | 32'(1000 * index + 7));
+    foreach (bin_gain_address[index])
+      spi_check(bin_gain_address[index], 32'(1000 * index + 7), 32'hFFFFFFFF);
+    spi_write(15'h0050, 32'h00001234);
+    spi_check(15'h0050, 32'h0, 32'hFFFFFFFF);
+    spi_write(15'h005A, 32'hFFFFFFFF);
+    spi_check(15'h005A, 32'h0001FFFF, 32'hFFFFFFFF);
+    spi_check(15'h001E, 32'(chbuf_defaults_pkg::G_RESET_2), 32'hFFFFFFFF);
 
     // Alarms
     // The link alarm is set at power-up and clears on a write of 1 once the

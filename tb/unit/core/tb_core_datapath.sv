@@ -21,10 +21,12 @@ module tb_core_datapath;
   // LANE SIGNALS
   logic [1:0]  block_push;
   logic [7:0]  block_al [2];
+  logic [1:0]  block_bin [2];
   logic [2:0]  block_slot [2];
   logic [1:0]  block_room;
   logic [1:0]  head_valid;
   logic [7:0]  head_al [2];
+  logic [1:0]  head_bin [2];
   logic [1:0]  head_running;
   logic [1:0]  head_go;
   logic [17:0] head_rho [2];
@@ -101,8 +103,9 @@ module tb_core_datapath;
 
     core_update_lane u_lane (
       .clk, .rst,
-      .block_push (block_push[p]), .block_al (block_al[p]), .block_slot (block_slot[p]), .block_room (block_room[p]),
-      .head_valid (head_valid[p]), .head_al (head_al[p]),
+      .block_push (block_push[p]), .block_al (block_al[p]), .block_bin (block_bin[p]),
+      .block_slot (block_slot[p]), .block_room (block_room[p]),
+      .head_valid (head_valid[p]), .head_al (head_al[p]), .head_bin (head_bin[p]),
       .head_go (head_go[p]), .head_rho (head_rho[p]), .head_g (head_g[p]), .head_state_valid (head_sv[p]),
       .fetch_turn (phase == 1'(p)),
       .bf_rd_en (lane_bf_en[p]), .bf_rd_slot (lane_bf_slot[p]), .bf_rd_pair (lane_bf_pair[p]),
@@ -159,13 +162,24 @@ module tb_core_datapath;
     endcase
   endfunction
 
-  function automatic logic [17:0] gain_g(input int al);
-    case (DOPPLER_CLASS_RESET[2*(al % 8) +: 2])
-      2'd0: return G_RESET_0;
-      2'd1: return G_RESET_1;
-      2'd2: return G_RESET_2;
-      default: return G_RESET_3;
-    endcase
+  function automatic logic [17:0] gain_g(input int al, input logic [1:0] bin);
+    logic [17:0] table_g [3][4];
+    logic [1:0]  doppler;
+    table_g = '{'{G_RESET_0, G_RESET_0_1, G_RESET_0_2, G_RESET_0_3},
+                '{G_RESET_1, G_RESET_1_1, G_RESET_1_2, G_RESET_1_3},
+                '{G_RESET_2, G_RESET_2_1, G_RESET_2_2, G_RESET_2_3}};
+    doppler = DOPPLER_CLASS_RESET[2*(al % 8) +: 2];
+    return doppler == 2'd3 ? G_RESET_3 : table_g[doppler][bin];
+  endfunction
+
+  // The bin that goes into the queue with a block. Consecutive blocks of a
+  // lane get different bins, and the head parameters take the bin back from
+  // the lane, so a bin that does not travel with its block changes h'.
+  logic [1:0] block_bin_of [256];
+  int         lane_blocks [2];
+
+  function automatic logic [1:0] spread_bin(input int al);
+    return block_bin_of[al];
   endfunction
 
   // HEAD PARAMETERS
@@ -174,7 +188,7 @@ module tb_core_datapath;
     for (int p = 0; p < 2; p++) begin
       head_go[p]  <= head_valid[p];
       head_rho[p] <= gain_rho(int'(head_al[p]));
-      head_g[p]   <= gain_g(int'(head_al[p]));
+      head_g[p]   <= gain_g(int'(head_al[p]), head_bin[p]);
       head_sv[p]  <= ref_valid[head_al[p]];
     end
   end
@@ -206,9 +220,9 @@ module tb_core_datapath;
         automatic int hi = int'($signed(st_h[p][17:0]));
         automatic int hq = int'($signed(st_h[p][35:18]));
         automatic int ei = time_update(ref_h[al][t][0], pilot[al][t][0], int'(gain_rho(al)),
-                                       int'(gain_g(al)), ref_valid[al]);
+                                       int'(gain_g(al, spread_bin(al))), ref_valid[al]);
         automatic int eq = time_update(ref_h[al][t][1], pilot[al][t][1], int'(gain_rho(al)),
-                                       int'(gain_g(al)), ref_valid[al]);
+                                       int'(gain_g(al, spread_bin(al))), ref_valid[al]);
         if (t != st_count[p] || yi != pilot[al][t][0] || yq != pilot[al][t][1] ||
             hi != ei || hq != eq) begin
           $display("ERROR lane %0d AL %0d tone %0d: h' (%0d,%0d) expected (%0d,%0d)",
@@ -240,7 +254,8 @@ module tb_core_datapath;
           for (int c = 0; c < 2; c++)
             ref_h[commit_al[p]][t][c] <= time_update(ref_h[commit_al[p]][t][c], pilot[commit_al[p]][t][c],
                                                      int'(gain_rho(int'(commit_al[p]))),
-                                                     int'(gain_g(int'(commit_al[p]))),
+                                                     int'(gain_g(int'(commit_al[p]),
+                                                                 spread_bin(int'(commit_al[p])))),
                                                      ref_valid[commit_al[p]]);
         ref_valid[commit_al[p]] <= 1'b1;
         commits++;
@@ -319,6 +334,9 @@ module tb_core_datapath;
     while (!block_room[al % 2]) @(negedge clk);
     block_push[al % 2] = 1'b1;
     block_al[al % 2]   = 8'(al);
+    block_bin_of[al]   = 2'(lane_blocks[al % 2] % 4);
+    lane_blocks[al % 2]++;
+    block_bin[al % 2]  = spread_bin(al);
     block_slot[al % 2] = 3'(slot);
     @(negedge clk);
     block_push[al % 2] = 1'b0;
@@ -381,6 +399,8 @@ module tb_core_datapath;
       read_count[p] = 0;
       reads_done[p] = 0;
       block_al[p]     = '0;
+      block_bin[p]    = '0;
+      lane_blocks[p]  = 0;
       block_slot[p]   = '0;
       hand_al[p]     = '0;
       hand_noest[p]  = 1'b0;

@@ -66,7 +66,7 @@ module tb_core_engine;
   logic        cal_active;
   logic [15:0] cfg_doppler_class;
   logic [71:0] cfg_rho;
-  logic [71:0] cfg_g;
+  logic [233:0] cfg_g;
   logic [10:0] cfg_t_snr;
   logic [32:0] cfg_t_ds;
   logic [15:0] cfg_window_us;
@@ -126,6 +126,17 @@ module tb_core_engine;
 
   function automatic logic [17:0] cfg_gain(input logic [71:0] table_bits, input int al);
     return table_bits[18 * int'(cfg_doppler_class[2*(al % 8) +: 2]) +: 18];
+  endfunction
+
+  // g of the AL's class in the spread bin of its stored set
+  function automatic logic [17:0] cfg_bin_gain(input int al, input int set_index);
+    int doppler;
+    int bin;
+    doppler = int'(cfg_doppler_class[2*(al % 8) +: 2]);
+    bin = set_index % 4;
+    if (doppler == 3 || bin == 0)
+      return cfg_g[18*doppler +: 18];
+    return cfg_g[18 * (3*doppler + 3 + bin) +: 18];
   endfunction
 
   // BLOCK FIFO STAND-IN
@@ -251,7 +262,7 @@ module tb_core_engine;
         automatic int t = int'(st_tone[p]);
         automatic int num = int'(ing_num);
         automatic int rho = int'(cfg_gain(cfg_rho, al));
-        automatic int g = int'(cfg_gain(cfg_g, al));
+        automatic int g = int'(cfg_bin_gain(al, ref_set[al]));
         for (int c = 0; c < 2; c++) begin
           automatic int y = int'($signed(st_y[p][16*c +: 16]));
           automatic int h = int'($signed(st_h[p][18*c +: 18]));
@@ -299,7 +310,7 @@ module tb_core_engine;
         automatic int al = int'(c_al);
         automatic int num = int'(ing_num);
         automatic int rho = int'(cfg_gain(cfg_rho, al));
-        automatic int g = int'(cfg_gain(cfg_g, al));
+        automatic int g = int'(cfg_bin_gain(al, ref_set[al]));
         if (committed.exists(num * 256 + al))
           fail($sformatf("AL %0d committed twice in sounding %0d", al, num));
         if (handed_out.exists(num * 256 + al))
@@ -803,8 +814,10 @@ module tb_core_engine;
     ob_sent = '0;
     for (int s = 0; s < 8; s++)
       tx_written[s] = 1'b0;
-    for (int k = 0; k < 256; k++)
+    for (int k = 0; k < 256; k++) begin
       ref_valid[k] = 1'b0;
+      ref_set[k] = 0;
+    end
     @(negedge clk);
     rst = 1'b0;
   endtask
@@ -845,7 +858,11 @@ module tb_core_engine;
     cal_active = 1'b0;
     cfg_doppler_class = 16'b00_01_10_11_11_10_01_00;
     cfg_rho = {RHO_RESET_3, RHO_RESET_2, RHO_RESET_1, RHO_RESET_0};
-    cfg_g   = {G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
+    // G_2_1 is moved off G_2, so that every entry differs and a gain from
+    // the wrong bin shows in h'.
+    cfg_g   = {G_RESET_2_3, G_RESET_2_2, G_RESET_2_1 - 18'd256, G_RESET_1_3, G_RESET_1_2,
+               G_RESET_1_1, G_RESET_0_3, G_RESET_0_2, G_RESET_0_1,
+               G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
     cfg_t_snr = T_SNR_RESET;
     cfg_t_ds  = {T_DS2_RESET, T_DS1_RESET, T_DS0_RESET};
     cfg_window_us = 16'd60;

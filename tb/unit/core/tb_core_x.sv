@@ -37,7 +37,7 @@ module tb_core_x;
     .rd_desc_slot_1 (), .rd_state_valid_1, .rd_state_ready_1 (1'b1), .rd_state_1 (),
     .rd_block_done_1 (1'b0),
     .cal_in_use, .cal_active (1'b0),
-    .cfg_doppler_class (16'h5555), .cfg_rho (72'd0), .cfg_g (72'd0), .cfg_t_snr (11'd0),
+    .cfg_doppler_class (16'h5555), .cfg_rho (72'd0), .cfg_g (234'd0), .cfg_t_snr (11'd0),
     .cfg_t_ds (33'd0), .cfg_window_us (16'd600), .cfg_valid (1'b1),
     .ing_valid, .ing_num (), .ro_valid, .ro_num (),
     .cnt_opened, .cnt_committed, .cnt_old, .cnt_duplicate, .cnt_stale,

@@ -244,7 +244,7 @@ module tb_host_port;
   logic        cfg_valid;
   logic [15:0] cfg_doppler_class;
   logic [71:0] cfg_rho;
-  logic [71:0] cfg_g;
+  logic [233:0] cfg_g;
   logic [10:0] cfg_t_snr;
   logic [32:0] cfg_t_ds;
   logic [15:0] cfg_window_us;
@@ -457,7 +457,7 @@ module tb_host_port;
   logic [10:0] exp_t_snr;
   logic [32:0] exp_t_ds;
   logic [71:0] exp_rho;
-  logic [71:0] exp_g;
+  logic [233:0] exp_g;
 
   task automatic expect_defaults();
     exp_doppler = DOPPLER_CLASS_RESET;
@@ -465,7 +465,8 @@ module tb_host_port;
     exp_t_snr   = T_SNR_RESET;
     exp_t_ds    = {T_DS2_RESET, T_DS1_RESET, T_DS0_RESET};
     exp_rho     = {RHO_RESET_3, RHO_RESET_2, RHO_RESET_1, RHO_RESET_0};
-    exp_g       = {G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
+    exp_g       = {G_RESET_2_3, G_RESET_2_2, G_RESET_2_1, G_RESET_1_3, G_RESET_1_2, G_RESET_1_1,
+                   G_RESET_0_3, G_RESET_0_2, G_RESET_0_1, G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
   endtask
 
   task automatic check_core_copy(input string when);
@@ -479,14 +480,19 @@ module tb_host_port;
 
   // The core copy must only ever move as a whole: every change is checked
   // against the images that the host has written.
-  logic [211:0] images[$];
-  logic [211:0] core_image;
-  logic [211:0] last_core_image;
-  int           torn_config = 0;
+  localparam int IMAGE_WIDTH = 16 + 16 + 11 + 33 + 72 + 234;
 
-  function automatic logic [211:0] pack_image(input logic [15:0] doppler, input logic [15:0] window,
-                                              input logic [10:0] t_snr, input logic [32:0] t_ds,
-                                              input logic [71:0] rho, input logic [71:0] g);
+  logic [IMAGE_WIDTH-1:0] images[$];
+  logic [IMAGE_WIDTH-1:0] core_image;
+  logic [IMAGE_WIDTH-1:0] last_core_image;
+  int                     torn_config = 0;
+
+  function automatic logic [IMAGE_WIDTH-1:0] pack_image(input logic [15:0] doppler,
+                                                        input logic [15:0] window,
+                                                        input logic [10:0] t_snr,
+                                                        input logic [32:0] t_ds,
+                                                        input logic [71:0] rho,
+                                                        input logic [233:0] g);
     return {g, rho, t_ds, t_snr, window, doppler};
   endfunction
 
@@ -510,6 +516,11 @@ module tb_host_port;
     images.push_back(pack_image(exp_doppler, exp_window, exp_t_snr, exp_t_ds, exp_rho, exp_g));
   endtask
 
+  // G_d_k is at ADDR_G_BIN + 4d + k for d = 0 to 2 and k = 1 to 3.
+  function automatic bit is_bin_gain(input logic [14:0] addr);
+    return addr[14:4] == ADDR_G_BIN[14:4] && addr[1:0] != 2'd0 && addr[3:2] != 2'd3;
+  endfunction
+
   task automatic write_config(input logic [14:0] addr, input logic [31:0] data);
     case (addr)
       ADDR_DOPPLER_CLASS: exp_doppler = data[15:0];
@@ -517,12 +528,14 @@ module tb_host_port;
       ADDR_T_SNR:         exp_t_snr   = data[10:0];
       ADDR_T_DS0:         exp_t_ds[10:0]  = data[10:0];
       ADDR_T_DS0 + 15'd1: exp_t_ds[21:11] = data[10:0];
-      ADDR_T_DS0 + 15'd2: exp_t_ds[32:22] = data[10:0];
+      ADDR_T_WIDE:        exp_t_ds[32:22] = data[10:0];
       default: begin
         if (addr >= ADDR_RHO_0 && addr < ADDR_RHO_0 + 15'd4)
           exp_rho[18*(addr-ADDR_RHO_0) +: 18] = {1'b0, data[16:0]};
         else if (addr >= ADDR_G_0 && addr < ADDR_G_0 + 15'd4)
           exp_g[18*(addr-ADDR_G_0) +: 18] = {1'b0, data[16:0]};
+        else if (is_bin_gain(addr))
+          exp_g[18 * (3*int'(addr[3:2]) + 3 + int'(addr[1:0])) +: 18] = {1'b0, data[16:0]};
       end
     endcase
     note_image();
@@ -551,7 +564,7 @@ module tb_host_port;
     regs.push_back('{ADDR_T_SNR,         32'(T_SNR_RESET & 11'h7FF),       32'h7FF,       RW});
     regs.push_back('{ADDR_T_DS0,         32'(T_DS0_RESET & 11'h7FF),       32'h7FF,       RW});
     regs.push_back('{ADDR_T_DS0 + 15'd1, 32'(T_DS1_RESET & 11'h7FF),       32'h7FF,       RW});
-    regs.push_back('{ADDR_T_DS0 + 15'd2, 32'(T_DS2_RESET & 11'h7FF),       32'h7FF,       RW});
+    regs.push_back('{ADDR_T_WIDE,        32'(T_DS2_RESET & 11'h7FF),       32'h7FF,       RW});
     regs.push_back('{ADDR_RHO_0,         32'(RHO_RESET_0),                 32'h1FFFF,     RW});
     regs.push_back('{ADDR_RHO_0 + 15'd1, 32'(RHO_RESET_1),                 32'h1FFFF,     RW});
     regs.push_back('{ADDR_RHO_0 + 15'd2, 32'(RHO_RESET_2),                 32'h1FFFF,     RW});
@@ -560,6 +573,15 @@ module tb_host_port;
     regs.push_back('{ADDR_G_0 + 15'd1,   32'(G_RESET_1),                   32'h1FFFF,     RW});
     regs.push_back('{ADDR_G_0 + 15'd2,   32'(G_RESET_2),                   32'h1FFFF,     RW});
     regs.push_back('{ADDR_G_0 + 15'd3,   32'(G_RESET_3),                   32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'h1, 32'(G_RESET_0_1),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'h2, 32'(G_RESET_0_2),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'h3, 32'(G_RESET_0_3),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'h5, 32'(G_RESET_1_1),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'h6, 32'(G_RESET_1_2),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'h7, 32'(G_RESET_1_3),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'h9, 32'(G_RESET_2_1),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'hA, 32'(G_RESET_2_2),                 32'h1FFFF,     RW});
+    regs.push_back('{ADDR_G_BIN + 15'hB, 32'(G_RESET_2_3),                 32'h1FFFF,     RW});
     regs.push_back('{ADDR_RX_CRC_ERR,    32'h0,                            32'hFFFF_FFFF, RO});
     regs.push_back('{ADDR_RX_FRAME_ERR,  32'h0,                            32'hFFFF_FFFF, RO});
     regs.push_back('{ADDR_RX_DROP,       32'h0,                            32'hFFFF_FFFF, RO});
@@ -569,6 +591,8 @@ module tb_host_port;
     regs.push_back('{ADDR_CAL_I,         32'h0,                            32'h0,         WO});
     regs.push_back('{ADDR_CAL_Q + 15'h3FF, 32'h0,                          32'h0,         WO});
     regs.push_back('{15'h0007,           32'h0,                            32'h0,         RO});
+    regs.push_back('{ADDR_G_BIN,         32'h0,                            32'h0,         RO});
+    regs.push_back('{ADDR_G_BIN + 15'hC, 32'h0,                            32'h0,         RO});
     regs.push_back('{15'h0100,           32'h0,                            32'h0,         RO});
     regs.push_back('{15'h7FFF,           32'h0,                            32'h0,         RO});
   endtask
@@ -655,6 +679,7 @@ module tb_host_port;
     write_config(ADDR_T_DS0 + 15'd1, 32'hFFFF_FC0F);
     write_config(ADDR_RHO_0 + 15'd2, 32'h0003_FFFF);
     write_config(ADDR_G_0, 32'h0001_2345);
+    write_config(ADDR_G_BIN + 15'h6, 32'h0003_4567);
     #2000;
     check_core_copy({"after single writes at ", rate});
 

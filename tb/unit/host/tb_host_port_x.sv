@@ -42,7 +42,7 @@ module tb_host_port_x;
   logic        cfg_valid;
   logic [15:0] cfg_doppler_class;
   logic [71:0] cfg_rho;
-  logic [71:0] cfg_g;
+  logic [233:0] cfg_g;
   logic [10:0] cfg_t_snr;
   logic [32:0] cfg_t_ds;
   logic [15:0] cfg_window_us;
@@ -119,7 +119,7 @@ module tb_host_port_x;
   );
 
   // UNKNOWN OUTPUTS
-  wire [269:0] outputs = {spi_miso, spi_miso_oe, alarm_link, alarm_deadline, alarm_fault,
+  wire [431:0] outputs = {spi_miso, spi_miso_oe, alarm_link, alarm_deadline, alarm_fault,
                           rst_rx_req, rst_core_req, rst_tx_req, rst_reg_req, cfg_valid,
                           cfg_doppler_class, cfg_rho, cfg_g, cfg_t_snr, cfg_t_ds,
                           cfg_window_us, frame_pulse_core, cal_wr_valid, cal_wr_addr,
