@@ -309,8 +309,9 @@ RTL by a reviewer who had only the requirements and the plan.
        the gain select, 8.5 ns in a module alone.
      - Medium
      - The bin is read at dispatch and carried with the block.
-     - Core RTL
-     - open, not built
+     - Core engine and update lane testbenches (bin written from the wrong
+       set bits, bin taken from the commit pointer), every top-level case
+     - closed, the bin is read from a per-lane RAM at dispatch
    * - Q5
      - The NMSE script and the same-set reference applied one gain per
        class, and the model took one gain per AL where an uncertain block
@@ -325,8 +326,9 @@ RTL by a reviewer who had only the requirements and the plan.
      - Low
      - Rename the register and report ``wide_metric``. The ``AL_STATS``
        layout has no free 11-bit field.
-     - Register map
-     - open
+     - Register map, top-level ``registers`` case
+     - partly closed, the register is ``T_WIDE`` at the old address, and
+       ``wide_metric`` is not readable because ``AL_STATS`` has no free field
    * - Q7
      - The plan's LUT, flip-flop and latency figures were wrong.
      - Low
