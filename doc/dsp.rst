@@ -240,7 +240,7 @@ Pilot SNR  Doppler   300 ns blocks in    NMSE         NMSE, step
 At 1,000 ns the two rules are within 0.05 dB of each other at 10 and 12 dB.
 
 The record memory (256 x 27 bits, 1 EBR) is written with ``sel_valid``'s data
-one cycle before the pulse. Its read port returns ``st_rd_data`` two cycles
+one cycle before the pulse. Its read port returns ``st_rd_data`` three cycles
 after ``st_rd_al``.
 
 =======  ===================================================================

@@ -428,9 +428,15 @@ module stats_select (
       measured[blk_al] <= 1'b1;
   end
 
+  // The AL comes from the host port across the die, so it is registered here
+  // before the 256-way flag select. The host port takes the word four cycles
+  // after it moves the AL, which this stage uses up exactly.
+  logic [7:0] rd_al;
+
   always_ff @(posedge clk) begin
-    rd_word     <= record_mem[st_rd_al];
-    rd_measured <= measured[st_rd_al];
+    rd_al       <= st_rd_al;
+    rd_word     <= record_mem[rd_al];
+    rd_measured <= measured[rd_al];
     st_rd_data  <= {4'h0, rd_measured, 4'h0, rd_word};
   end
 

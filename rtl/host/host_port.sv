@@ -462,8 +462,8 @@ module host_port
               far_state        <= FAR_IDLE;
             end
           end
-          // The statistics word is taken four cycles after st_rd_al moves,
-          // which leaves room for a registered memory read and one more stage.
+          // The statistics word is taken four cycles after st_rd_al moves:
+          // an input register, the memory read and the output register.
           FAR_READ: begin
             read_delay <= read_delay + 1'b1;
             if (read_delay == 2'd3) begin
@@ -494,7 +494,30 @@ module host_port
     logic [43:0] block_e1;
     logic [43:0] block_e2;
 
-    assign new_al = st_al[8*lane +: 8];
+    logic        start_q;
+    logic        valid_q;
+    logic [39:0] p_q;
+    logic [43:0] e1_q;
+    logic [43:0] e2_q;
+
+    // The statistics units sit beside their lanes, far from the port, so
+    // their outputs are registered here before any logic or enable.
+    always_ff @(posedge core_clk or posedge rst_core) begin
+      if (rst_core) begin
+        start_q <= 1'b0;
+        valid_q <= 1'b0;
+      end else begin
+        start_q <= st_start[lane];
+        valid_q <= sel_valid[lane];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      new_al <= st_al[8*lane +: 8];
+      p_q    <= sel_p[40*lane +: 40];
+      e1_q   <= sel_e1[44*lane +: 44];
+      e2_q   <= sel_e2[44*lane +: 44];
+    end
 
     always_ff @(posedge core_clk or posedge rst_core) begin
       if (rst_core) begin
@@ -502,13 +525,13 @@ module host_port
         queue_second <= '0;
         queued       <= '0;
       end else begin
-        if (st_start[lane] && (queued == 2'd0 || (queued == 2'd1 && sel_valid[lane])))
+        if (start_q && (queued == 2'd0 || (queued == 2'd1 && valid_q)))
           queue_first <= new_al;
-        else if (sel_valid[lane])
+        else if (valid_q)
           queue_first <= queue_second;
-        if (st_start[lane])
+        if (start_q)
           queue_second <= new_al;
-        queued <= queued + 2'(st_start[lane]) - 2'(sel_valid[lane]);
+        queued <= queued + 2'(start_q) - 2'(valid_q);
       end
     end
 
@@ -519,12 +542,12 @@ module host_port
         block_p  <= '0;
         block_e1 <= '0;
         block_e2 <= '0;
-      end else if (sel_valid[lane]) begin
+      end else if (valid_q) begin
         measured <= 1'b1;
         block_al <= queue_first;
-        block_p  <= sel_p[40*lane +: 40];
-        block_e1 <= sel_e1[44*lane +: 44];
-        block_e2 <= sel_e2[44*lane +: 44];
+        block_p  <= p_q;
+        block_e1 <= e1_q;
+        block_e2 <= e2_q;
       end
     end
 

@@ -196,19 +196,19 @@ module tb_dsp;
       repeat (2) @(negedge clk);
 
       st_rd_al = 8'd0;
-      repeat (2) @(negedge clk);
+      repeat (3) @(negedge clk);
       if (st_rd_data != {4'h0, st_exp_record[0]})
         fail($sformatf("record of AL 0 after reset: %h", st_rd_data));
       st_rd_al = 8'd2;
-      repeat (2) @(negedge clk);
+      repeat (3) @(negedge clk);
       if (st_rd_data != {5'h00, st_exp_record[2][30:0]})
         fail($sformatf("record of AL 2 after reset: %h", st_rd_data));
       st_rd_al = 8'd4;
-      repeat (2) @(negedge clk);
+      repeat (3) @(negedge clk);
       if (st_rd_data != {5'h00, st_exp_record[4][30:0]})
         fail($sformatf("record of AL 4 after its block was cut: %h", st_rd_data));
       st_rd_al = 8'd1;
-      repeat (2) @(negedge clk);
+      repeat (3) @(negedge clk);
       if (st_rd_data[31])
         fail("AL 1 reads as measured");
       st_done = 1;
@@ -240,24 +240,26 @@ module tb_dsp;
     end
   end
 
-  // record data is checked two cycles after its address
-  logic [7:0] rec_addr_1, rec_addr_2;
-  logic       rec_check_1 = 1'b0, rec_check_2 = 1'b0;
+  // record data is checked three cycles after its address
+  logic [7:0] rec_addr_1, rec_addr_2, rec_addr_3;
+  logic       rec_check_1 = 1'b0, rec_check_2 = 1'b0, rec_check_3 = 1'b0;
   int         rec_checked = 0;
 
   always @(posedge clk) begin
     rec_addr_1  <= st_rd_al;
     rec_addr_2  <= rec_addr_1;
+    rec_addr_3  <= rec_addr_2;
     rec_check_1 <= st_seen == st_count && st_count != 0;
     rec_check_2 <= rec_check_1;
+    rec_check_3 <= rec_check_2;
   end
 
   always @(negedge clk) begin
-    if (rec_check_2 && !rec_stop && st_exp_known[rec_addr_2]) begin
+    if (rec_check_3 && !rec_stop && st_exp_known[rec_addr_3]) begin
       rec_checked++;
-      if (st_rd_data != st_exp_record[rec_addr_2])
-        fail($sformatf("record of AL %0d: %h, expected %h", rec_addr_2, st_rd_data,
-                       st_exp_record[rec_addr_2]));
+      if (st_rd_data != st_exp_record[rec_addr_3])
+        fail($sformatf("record of AL %0d: %h, expected %h", rec_addr_3, st_rd_data,
+                       st_exp_record[rec_addr_3]));
     end
   end
 
