@@ -86,7 +86,8 @@ The CRC takes in 40 bits per beat from its own copy of the group, so the
 whole group including the two zero padding words passes through it. A good
 block leaves ``0x842A3990``, which is the residue ``0xDEBB20E3`` advanced over
 64 zero bits. Because the CRC step is linear, the data part of each beat is
-computed one beat ahead, outside the loop. The state advances two beats at a
+computed ahead, outside the loop, in two cycles with registered partial
+parities. The state advances two beats at a
 time, on beats 1 and 3: its partial parities over the 80-bit state matrix are
 registered on beats 0 and 2, and the data part of the even beat is carried
 over the odd beat through the 40-bit state matrix. Both halves of the loop are
@@ -206,7 +207,10 @@ registers are written from there. Each writer collects the two outputs of a
 pair ``(2m, 2m+1)``, in either order, into one queue entry. An entry is written to both banks in one cycle.
 The two writers share the write port through a round-robin arbiter, and an
 entry waits until its pair is complete, its writer has started another pair,
-or it is two cycles old. Each queue has 4 entries. A writer that writes its
+or it is two cycles old. An entry that is alone in its queue and two cycles
+old may be granted in any cycle, so it takes no more words, and a word for
+its other half opens a new entry with the same slot and pair. Both entries
+are then written with their own masks. Each queue has 4 entries. A writer that writes its
 words in pairs produces at most one entry every two cycles, so the two
 writers together never exceed the one write per cycle of the port and no
 word is lost. A writer that scatters single words faster than that can fill
@@ -214,11 +218,12 @@ its queue. A word that finds its queue full is lost and sets ``ob_overrun``,
 even when the head entry leaves in the same cycle.
 
 The merge decision compares the word with a copy of the last entry's slot,
-pair and mask. The data flops are written before that decision and the
-arbiter's: a word lands in its half of the last entry when that half is
-empty, and in the tail entry when the queue is not full. A half whose mask
-bit stays clear is never written to the EBR, and a free entry is rewritten
-before use, so the merge compare and the grant stay out of the data enables.
+pair and mask, and it does not depend on the grant. The data flops are
+written before that decision and the arbiter's, in every cycle and whether
+or not a word is valid. The entry register is copied into every free entry
+and into the empty half of the last entry. A half whose mask bit stays clear
+is never written to the EBR, and a free entry is rewritten in the cycle it
+is opened, so these writes are harmless where no word lands.
 
 ``ob_commit`` is counted, and a commit is passed to the transmit side only
 when no word in the entry registers, the queues or the write stage targets
@@ -238,14 +243,11 @@ flops, so the read port is driven by the issue decision alone. The fetch of a
 block starts one cycle after its commit is seen, and it copies the block's
 header and CRC word at its start.
 
-The read address is registered and the EBR output register is used. The EBR
-words are then copied twice into fabric flops before any logic. The copies
-were added while nextpnr timed the EBR clock to output at 4.1 ns. The block
-RAM wrapper now sets the output register on both ports, nextpnr times it at
-0.74 ns and no worst path starts at the EBR, so the second copy is no longer
-needed for timing. The next cycle selects the EBR of each bank and the one
-after that the bank or the constant, and the word is registered on landing.
-A word thus reaches the ring seven cycles after its step.
+The read address is registered and the EBR output register is used, and
+the EBR words are copied once into fabric flops. The next cycle selects the
+EBR of each bank and the one after that the bank or the constant, and the
+word is registered on landing. A word thus reaches the ring six cycles after
+its step.
 
 At every group boundary the framer takes a full group buffer if there is one,
 with SOB for group 0 and DATA after it, and sends IDLE with zero data
@@ -299,7 +301,9 @@ of PLL lock stops the clock, and the copies then assert on its first edges
 after it returns, long before ``LOCK`` rises and releases the domain.
 
 Data flops have no reset: the outgoing group, the lane nibbles, the group
-buffers and the header and CRC word of the block being fetched. The lane
+buffers, the bank rows and the header and CRC word of the block being
+fetched. The bank rows are loaded in every cycle in which no block is
+fetched. The lane
 nibbles take the reset values of ``current_block`` and ``current_symbol``
 within a cycle, and the pins stay low meanwhile.
 
@@ -616,7 +620,7 @@ paths are now routes of about 4 ns. The whole design has not been placed and
 routed again with these changes, so the routed figures of the two paths
 above are not yet known.
 
-The worst paths left are:
+The worst paths left after these changes were:
 
 * ``rx_clk`` (5.09 ns): the block start through the bank select into the
   write row and data steering of 78 flops, two LUT levels and 4.15 ns of
@@ -626,13 +630,100 @@ The worst paths left are:
 * ``core_clk`` of ``tx_link`` (7.59 ns): the write queue control, from the
   merge compare and the grant into the queue entries. It has up to seven LUT
   levels and reached 131.8, 131.0 and 125.7 MHz on seed 1 with successive
-  netlists that left it unchanged. It misses 133.3 MHz and has not been
-  reworked.
+  netlists that left it unchanged, and it missed 133.3 MHz.
+
+Margin for the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed design took back 30 to 40 percent of a link unit's speed alone
+(``rx_link`` went from 211.6 MHz alone to 142.0 MHz routed), which is more
+than the third that the script constraints leave. We therefore aim at about
+215 MHz on ``rx_clk``, 210 MHz on ``tx_clk`` and 140 MHz on the ``core_clk``
+of ``tx_link`` for the units alone. The script constraints are unchanged.
+The changes:
+
+* ``rx_clk``, block start into the write steering, 5.09 ns. Four kept copies
+  of the block start each steer the row or the data of one bank. A block
+  start always falls on beat 0, so the bank of the first word is the copy
+  or the parity of the pilot count. The same logic with each copy in a
+  generate block of its own gave 187.8 and 197.5 MHz, and with no copies
+  210.5 and 190.2 MHz, on seeds 1 and 2, which shows how far placement
+  alone moves this clock.
+* ``rx_clk``, CRC slice into the data part of the next step, 4.86 ns. The
+  partial parities are registered, and the slice is taken a cycle earlier
+  from bits 119:80 of the beat history, so the data part is ready in the
+  same cycle as before.
+* ``rx_clk``, flush clear through the block under check into ``slot_free``,
+  5.03 ns on seed 2. The limit is chosen without ``realign`` and
+  ``rx_clear``, because either one rules out a block start on the next beat.
+* ``tx_clk``, fetch issue into the bank row enables, 5.45 ns. The group
+  buffer count is compared a cycle ahead into a flop (``room``), so
+  ``issue`` is one LUT from flops.
+* ``tx_clk``, flush and start control into the bank rows, 5.20 ns on seed 2.
+  The rows lost their reset and are loaded in every cycle without a block,
+  so only ``fetch_active`` and ``issue`` reach their enables. A flush clear
+  never meets an active fetch, because the transmit side acknowledges a
+  flush only when it is idle.
+* ``tx_clk``, copies of ``last_beat`` and ``drain_index`` into the outgoing
+  group, 5.15 ns on seed 1. Eight kept copies each steer 20 bits.
+* ``tx_clk``, landing. The second fabric copy of the EBR output is removed,
+  which takes a cycle and 256 flops off the read path.
+* ``core_clk``, merge compare and grant into the queue entries, 7.59 ns. The
+  merge no longer depends on the grant (Write side), and the index of
+  the last entry is a register instead of ``queue_tail - 1``.
+* ``core_clk``, entry register into the queue data enables, 8.56 ns with
+  7.44 ns of routing on seed 1 after the previous change. Every free entry
+  and the empty half of the last entry take the entry register in every
+  cycle, so the data enables come from ``queue_used``, ``queue_last`` and
+  ``tail_mask`` through one LUT.
+
+Two of these changes rest on an invariant, and each is checked in its unit
+testbench. ``rx_tb`` fails when a block start is accepted in the cycle after
+``realign`` or ``rx_clear``, and ``tx_tb`` fails on a flush clear while a
+block is fetched. Both checks were seen to fail on a copy of the RTL with a
+planted fault (a block start raised by ``realign``, and ``tx_idle`` tied
+high).
+
+The unit figures, before with the RTL on which this round started and after
+with all of its changes, from ``tb/unit/timing UNIT SEED``. The seed 1 figures
+before are the after column of the previous table:
+
+===========  ============  =========  =========  =========  =========
+Unit         Clock         Before 1   Before 2   After 1    After 2
+===========  ============  =========  =========  =========  =========
+``rx_link``  ``rx_clk``    196.6 MHz  174.6 MHz  223.1 MHz  216.0 MHz
+``rx_link``  ``core_clk``  151.8 MHz  151.2 MHz  148.5 MHz  173.7 MHz
+``tx_link``  ``tx_clk``    183.5 MHz  173.0 MHz  199.2 MHz  198.1 MHz
+``tx_link``  ``core_clk``  131.8 MHz  147.6 MHz  142.1 MHz  156.0 MHz
+===========  ============  =========  =========  =========  =========
+
+After the changes ``rx_link`` has 1,612 LUT and 1,361 FF, against 1,636 and
+1,265 before, and ``tx_link`` has 3,439 LUT and 3,652 FF, against 3,437 and
+3,969. The registered CRC partial parities account for most of the added
+flops of ``rx_link``, and the removed EBR copy for the flops saved in
+``tx_link``.
+
+``rx_link`` reaches the 215 MHz aim on both seeds, and the ``core_clk`` of
+``tx_link`` reaches 140 MHz on both. ``tx_clk`` misses 210 MHz on both seeds
+by about 0.25 ns. Its worst paths are now single nets with no logic or one
+LUT, with 4.3 to 4.6 ns of routing: a landing target bit into the enables of
+its 16 group buffer flops, and a copy of ``drain_index`` into its 20 load
+multiplexers. The worst ``core_clk`` path of ``tx_link`` runs from the
+queue state through the arbiter into the queue pointers, five or six LUT
+levels with over 5 ns of routing. Keeping each landing target four times,
+one per byte, gave 188.8 and 205.5 MHz on ``tx_clk`` and 145.0 and
+138.2 MHz on ``core_clk`` on seeds 1 and 2, so it was not kept. The whole
+design has not been placed and routed with these changes.
 
 The added stages cost a few cycles of latency, which the top-level testbench
-does not see at its resolution. ``tb/top/run --ci`` reports 359.5 us from
+does not see at its resolution. ``tb/top/run --ci`` reported 359.5 us from
 the last pilot to the last output of ``full_two_soundings`` both with and
-without the last four rows:
+without the last four rows, and 359.5 us again with the changes of the previous
+section. With those changes every verdict, miss and word count of
+``tb/top/run --ci`` is the same as before, and the output blocks leave
+26 to 27 ns earlier, which is one group of four ``tx_clk`` cycles. The table
+gives the stages added to the original design, with the
+removed EBR copy taken off the read step:
 
 ==================================================  =========================
 Path                                                Added
@@ -641,7 +732,7 @@ output word at the port to the output buffer write  2 ``core_clk`` cycles
 output word at the port to the header or CRC word   1 ``core_clk`` cycle
 last word written to the commit passed on           up to 1 ``core_clk`` cycle
 commit seen in ``tx_clk`` to the first read         1 ``tx_clk`` cycle
-output buffer read step to the group buffer         3 ``tx_clk`` cycles
+output buffer read step to the group buffer         2 ``tx_clk`` cycles
 CRC result to the good and CRC counters and status  1 ``rx_clk`` cycle
 frame, drop and relock events to their counters     1 ``rx_clk`` cycle
 pilot write stage to the block FIFO EBR             1 ``rx_clk`` cycle

@@ -232,6 +232,7 @@ module rx_link
     logic         group_good;           // and its symbol is valid
     logic         group_data;
     logic         start_block;          // a captured group is SOB
+    logic [3:0]   start_steer;          // copies of start_block for the write steering
 
     always_comb begin
         for (int lane = 0; lane < 10; lane++)
@@ -283,6 +284,16 @@ module rx_link
         end
     end
 
+    // Block start copies
+    for (genvar c = 0; c < 4; c++) begin : g_start_copy
+        (* keep *) always_ff @(posedge rx_clk or posedge rst_rx) begin
+            if (rst_rx)
+                start_steer[c] <= 1'b0;
+            else
+                start_steer[c] <= group_end && align_state == ALIGNED && !realign && window_sob[offset];
+        end
+    end
+
     // ---------------------------------------------------------------------------------------
     // BLOCK PARSER AND CRC
     // ---------------------------------------------------------------------------------------
@@ -306,7 +317,7 @@ module rx_link
     logic         block_last;
     logic         block_penultimate;
     logic [2:0]   block_slot;
-    logic [39:0]  crc_slice;          // group bits two beats ahead of the CRC state
+    logic [39:0]  crc_slice;          // group bits three beats ahead of the CRC state
     logic [31:0]  crc_of_data;        // data part of the next CRC step
     logic [31:0]  crc;                // state after the odd beats of a group
     logic [31:0]  crc_next;
@@ -339,10 +350,12 @@ module rx_link
     assign checking_next = storing && phase[3] && block_last && !realign && !rx_clear;
     assign stored_blocks = commit_bin - release_view;
 
+    // The limit is chosen without realign and rx_clear. Either one rules out a block start
+    // on the next beat, so the value taken then is never used.
     always_ff @(posedge rx_clk or posedge rst_rx) begin
         if (rst_rx)
             slot_free <= 1'b0;
-        else if (checking_next)
+        else if (storing && phase[3] && block_last)
             slot_free <= stored_blocks < 4'd7;
         else
             slot_free <= stored_blocks < 4'd8;
@@ -366,21 +379,23 @@ module rx_link
     assign cut_block = in_block && ((group_seen && !group_data) || realign || (phase[0] && !group_seen));
 
     // CRC data part, a beat ahead. Two beats before the state uses a slice, it is always
-    // bits 79:40 of the beat history. CRC_INIT is loaded after a group that starts like SOB,
-    // through the flops' synchronous set, so the loop holds no block start logic.
+    // bits 79:40 of the beat history, and a cycle earlier bits 119:80. CRC_INIT is loaded
+    // after a group that starts like SOB, through the flops' synchronous set, so the loop
+    // holds no block start logic. The partial parities are registered because every slice
+    // bit feeds about half of them.
     for (genvar i = 0; i < 32; i++) begin : g_crc_data
         localparam logic [39:0] ROW = crc_data_row_40(5'(i));
-        (* keep *) logic [9:0] partial;
+        logic [9:0] partial;
 
-        for (genvar g = 0; g < 10; g++) begin : g_part
-            assign partial[g] = ^(crc_slice[4 * g +: 4] & ROW[4 * g +: 4]);
+        always_ff @(posedge rx_clk) begin
+            for (int g = 0; g < 10; g++)
+                partial[g] <= ^(crc_slice[4 * g +: 4] & ROW[4 * g +: 4]);
+            crc_of_data[i] <= ^partial;
         end
-
-        always_ff @(posedge rx_clk) crc_of_data[i] <= ^partial;
     end
 
     always_ff @(posedge rx_clk) begin
-        crc_slice <= beat_history[79:40];
+        crc_slice <= beat_history[119:80];
         if (phase[3] && sob_ahead)
             crc <= CRC_INIT;
         else if (phase[1] || phase[3])
@@ -576,17 +591,22 @@ module rx_link
 
     // The bank of the first word of a beat takes it, and the other bank takes the second
     // word, which exists only on beat 0. On the other beats that bank is not written, so its
-    // row and data need no hold. The header of a new block is word 0, in bank 1.
+    // row and data need no hold. The header of a new block is word 0, in bank 1. The row
+    // and the data of each bank are steered by their own copies of the block start, which
+    // always falls on beat 0, so no flop drives all 78 of them.
     always_ff @(posedge rx_clk) begin
         for (int b = 0; b < 2; b++) begin
-            if (pilot_index[0][0] == 1'(b)) begin
-                write_row[b] <= pilot_index[0][7:1];
+            if ((start_steer[2 * b] || pilot_first[0]) == 1'(b))
+                write_row[b] <= start_steer[2 * b] ? 7'h7F : pilot_first[7:1];
+            else
+                write_row[b] <= start_steer[2 * b] ? 7'h00 : pilot_second[7:1];
+
+            if ((start_steer[2 * b + 1] || pilot_first[0]) == 1'(b))
                 write_data[b] <= group_bits[31:0];
-            end else begin
-                write_row[b] <= pilot_index[1][7:1];
+            else
                 write_data[b] <= group_bits[63:32];
-            end
         end
+
         if (write_start)
             header_word[slot_now] <= write_data[1];
     end

@@ -133,7 +133,7 @@ module tx_link
     logic [2:0]  queue_count [2];
     logic [1:0]  tail_age [2];
     logic [1:0]  head_ready;
-    logic [1:0]  queue_last [2];
+    logic [1:0]  queue_last [2];        // queue_tail - 1
     logic [2:0]  tail_slot [2];         // copy of the last entry, for the merge decision
     logic [7:0]  tail_pair [2];
     logic [1:0]  tail_mask [2];
@@ -211,7 +211,6 @@ module tx_link
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            queue_last[p] = queue_tail[p] - 2'd1;
             head_ready[p] = queue_count[p] != 3'd0
                             && (queue_mask[p][queue_head[p]] == 2'b11 || queue_count[p] > 3'd1
                                 || tail_age[p] == 2'd2);
@@ -221,40 +220,42 @@ module tx_link
             grant = 2'b01;
         else if (head_ready[1])
             grant = 2'b10;
+        // An entry that is alone and two cycles old may be granted in this cycle, so it takes
+        // no more words. Testing its age rather than the grant keeps the arbiter out of the
+        // merge decision, and the word opens a new entry instead.
         for (int p = 0; p < 2; p++) begin
             mergeable[p] = in_valid[p] && queue_count[p] != 3'd0
                            && tail_slot[p] == in_slot[p] && tail_pair[p] == in_pair[p]
                            && !tail_mask[p][in_odd[p]];
-            merging[p] = mergeable[p] && !(grant[p] && queue_count[p] == 3'd1);
+            merging[p] = mergeable[p] && !(queue_count[p] == 3'd1 && tail_age[p] == 2'd2);
         end
     end
 
-    // The data flops are written ahead of the merge and arbiter decisions. Every word lands
-    // in the matching half of the last entry when that half is empty, and in the tail entry
-    // when the queue is not full. A half whose mask bit stays clear is never written to the
-    // EBR, and an entry that leaves or stays free is rewritten before use, so both writes
-    // are harmless where the word goes elsewhere. A word that finds the queue full is lost
-    // even when the head leaves in that cycle, which only a writer that breaks the pair
-    // rule can see.
+    // The data flops are written ahead of the merge and arbiter decisions, and whether or
+    // not a word is valid. The entry register is copied into every free entry and into the
+    // empty half of the last entry. A half whose mask bit stays clear is never written to
+    // the EBR, and a free entry is rewritten in the cycle it is opened, so these writes are
+    // harmless where no word lands. The enables then come from flops through one LUT. A
+    // word that finds the queue full is lost even when the head leaves in that cycle, which
+    // only a writer that breaks the pair rule can see.
     always_ff @(posedge core_clk) begin
         for (int p = 0; p < 2; p++) begin
-            if (in_valid[p] && !tail_mask[p][in_odd[p]]) begin
-                if (in_odd[p])
-                    queue_odd[p][queue_last[p]] <= in_data[p];
-                else
-                    queue_even[p][queue_last[p]] <= in_data[p];
+            for (int e = 0; e < QUEUE_DEPTH; e++) begin
+                if (!queue_used[p][e]) begin
+                    queue_slot[p][e] <= in_slot[p];
+                    queue_pair[p][e] <= in_pair[p];
+                end
+                if (!queue_used[p][e] || (queue_last[p] == 2'(e) && !tail_mask[p][0]))
+                    queue_even[p][e] <= in_data[p];
+                if (!queue_used[p][e] || (queue_last[p] == 2'(e) && !tail_mask[p][1]))
+                    queue_odd[p][e] <= in_data[p];
             end
-            // A merge that is refused because its entry leaves opens an entry with the same
-            // slot and pair, so the tail copy of those needs no update then.
+
+            // A refused merge opens an entry with the same slot and pair, so the tail copy of
+            // those needs no update then.
             if (in_valid[p] && queue_count[p] != 3'(QUEUE_DEPTH) && !mergeable[p]) begin
                 tail_slot[p] <= in_slot[p];
                 tail_pair[p] <= in_pair[p];
-            end
-            if (in_valid[p] && queue_count[p] != 3'(QUEUE_DEPTH)) begin
-                queue_slot[p][queue_tail[p]] <= in_slot[p];
-                queue_pair[p][queue_tail[p]] <= in_pair[p];
-                queue_even[p][queue_tail[p]] <= in_data[p];
-                queue_odd[p][queue_tail[p]] <= in_data[p];
             end
         end
     end
@@ -264,6 +265,7 @@ module tx_link
             for (int p = 0; p < 2; p++) begin
                 queue_head[p] <= '0;
                 queue_tail[p] <= '0;
+                queue_last[p] <= 2'd3;
                 queue_count[p] <= '0;
                 tail_age[p] <= '0;
                 tail_mask[p] <= 2'b00;
@@ -277,6 +279,7 @@ module tx_link
             for (int p = 0; p < 2; p++) begin
                 queue_head[p] <= '0;
                 queue_tail[p] <= '0;
+                queue_last[p] <= 2'd3;
                 queue_count[p] <= '0;
                 queue_used[p] <= '0;
             end
@@ -300,6 +303,7 @@ module tx_link
                     queue_used[p][queue_tail[p]] <= 1'b1;
                     tail_mask[p] <= in_odd[p] ? 2'b10 : 2'b01;
                     queue_tail[p] <= queue_tail[p] + 2'd1;
+                    queue_last[p] <= queue_tail[p];
                     tail_age[p] <= '0;
                 end else if (tail_age[p] != 2'd2) begin
                     tail_age[p] <= tail_age[p] + 2'd1;
@@ -526,6 +530,8 @@ module tx_link
     logic       next_second_crc;
     logic [1:0] fill_index;
     logic [2:0] allocated;
+    logic [2:0] allocated_next;
+    logic       room;               // allocated is below 4
     logic       issue;
     logic       group_done;
     logic       drain;
@@ -533,7 +539,8 @@ module tx_link
     sync_bits #(.WIDTH(4)) commit_sync (.clk(tx_clk), .rst(rst_fetch), .d(commit_gray), .q(commit_gray_sync));
 
     assign commit_view = 4'(gray_to_bin(32'(commit_gray_sync)));
-    assign issue = fetch_active && (fetch_step != 2'd0 || allocated != 3'd4);
+    // The group buffer count is compared a cycle ahead, so issue is one LUT from flops.
+    assign issue = fetch_active && (fetch_step != 2'd0 || room);
     assign group_done = issue && fetch_step == 2'd2;
 
     // Word kinds of the following step, from compares of this step's first word with
@@ -594,8 +601,6 @@ module tx_link
             fetch_step <= 2'd0;
             fill_index <= 2'd0;
             word_parity <= 1'b1;
-            bank_row[0] <= 8'd0;
-            bank_row[1] <= 8'hFF;
             first_header <= 1'b1;
             first_ram <= 1'b0;
             first_crc <= 1'b0;
@@ -612,8 +617,6 @@ module tx_link
                 fetch_word <= 10'd0;
                 fetch_step <= 2'd0;
                 word_parity <= 1'b1;
-                bank_row[0] <= 8'd0;
-                bank_row[1] <= 8'hFF;
                 first_header <= 1'b1;
                 first_ram <= 1'b0;
                 first_crc <= 1'b0;
@@ -627,13 +630,9 @@ module tx_link
             first_crc <= next_first_crc;
             second_ram <= next_second_ram;
             second_crc <= next_second_crc;
-            // The last step of a group reads one word, from bank word_parity. Each row is
-            // incremented under its own enable, so no bank select sits before the adder.
+            // The last step of a group reads one word, from bank word_parity.
             if (fetch_step == 2'd2)
                 word_parity <= !word_parity;
-            for (int b = 0; b < 2; b++)
-                if (fetch_step != 2'd2 || word_parity == 1'(b))
-                    bank_row[b] <= bank_row[b] + 8'd1;
             if (group_done) begin
                 fetch_step <= 2'd0;
                 fetch_group <= fetch_group + 7'd1;
@@ -643,6 +642,19 @@ module tx_link
             end else begin
                 fetch_step <= fetch_step + 2'd1;
             end
+        end
+    end
+
+    // The bank rows have no reset and are loaded in every cycle without a block, which
+    // covers each block start. A flush clear never meets an active fetch, so only
+    // fetch_active and issue reach their enables. Each row is incremented under its own
+    // enable, so no bank select sits before the adder.
+    always_ff @(posedge tx_clk) begin
+        for (int b = 0; b < 2; b++) begin
+            if (!fetch_active)
+                bank_row[b] <= (b == 0) ? 8'h00 : 8'hFF;
+            else if (issue && (fetch_step != 2'd2 || word_parity == 1'(b)))
+                bank_row[b] <= bank_row[b] + 8'd1;
         end
     end
 
@@ -665,9 +677,9 @@ module tx_link
             step_read_en[b] = (word_parity == 1'(b)) ? step_valid[0] && first_ram : step_valid[1] && second_ram;
     end
 
-    // Issue stage, then a tag pipeline over the two-cycle read, the two fabric copies of the
-    // EBR output and the bank word stage
-    localparam int TAGS = 6;
+    // Issue stage, then a tag pipeline over the two-cycle read, the fabric copy of the EBR
+    // output and the bank word stage
+    localparam int TAGS = 5;
 
     logic [1:0]  tag_valid [TAGS];
     logic [2:0]  tag_index [TAGS][2];
@@ -732,21 +744,16 @@ module tx_link
     logic [1:0]  drain_index;
     logic [31:0] landing_word [2];
 
-    // The EBR output is registered in the fabric twice before any logic, because nextpnr
-    // times its clock to output at 4.1 ns whether or not the output register is used. The
-    // first copy has a single load, so it can sit beside its EBR. The select then takes two
+    // The EBR output register is followed by one fabric copy, and the select then takes two
     // cycles, the EBR of each bank first and the bank or constant second.
     logic [31:0] read_copy [8];
-    logic [31:0] read_hold [8];
     logic [31:0] bank_word [2];
 
     always_ff @(posedge tx_clk) begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 8; i++)
             read_copy[i] <= read_data[36 * i +: 32];
-            read_hold[i] <= read_copy[i];
-        end
         for (int b = 0; b < 2; b++)
-            bank_word[b] <= read_hold[{1'(b), tag_select[TAGS - 2]}];
+            bank_word[b] <= read_copy[{1'(b), tag_select[TAGS - 2]}];
     end
 
     // Words are registered once more on landing, which keeps the word select and the group
@@ -806,12 +813,15 @@ module tx_link
         end
     end
 
+    assign allocated_next = allocated + ((issue && fetch_step == 2'd0) ? 3'd1 : 3'd0) - (drain ? 3'd1 : 3'd0);
+
     always_ff @(posedge tx_clk or posedge rst_land) begin
         if (rst_land) begin
             group_full <= 4'b0000;
             group_first <= 4'b0000;
             group_last <= 4'b0000;
             allocated <= 3'd0;
+            room <= 1'b1;
         end else begin
             if (landed_last_word) begin
                 group_full[landed_buffer] <= 1'b1;
@@ -820,7 +830,8 @@ module tx_link
             end
             if (drain)
                 group_full[drain_index] <= 1'b0;
-            allocated <= allocated + ((issue && fetch_step == 2'd0) ? 3'd1 : 3'd0) - (drain ? 3'd1 : 3'd0);
+            allocated <= allocated_next;
+            room <= allocated_next != 3'd4;
         end
     end
 
@@ -854,13 +865,13 @@ module tx_link
     end
 
     // The outgoing group is data and has no reset. Its lanes are forced to zero at the
-    // output stage while current_block is low. Each 40-bit beat of it takes its load and
+    // output stage while current_block is low. Each 20 bits of it take their load and
     // buffer select from kept copies of last_beat and drain_index, so no control flop
-    // drives all 160 of its multiplexers.
-    for (genvar c = 0; c < 4; c++) begin : g_load
+    // drives more than 20 of its multiplexers.
+    for (genvar c = 0; c < 8; c++) begin : g_load
         logic         load;             // copy of last_beat
         logic [1:0]   select;           // copy of drain_index
-        logic [39:0]  view;
+        logic [19:0]  view;
 
         (* keep *) always_ff @(posedge tx_clk or posedge rst_frame) begin
             if (rst_frame) begin
@@ -873,14 +884,14 @@ module tx_link
             end
         end
 
-        assign view = 40'({group_word[select][4], group_word[select][3], group_word[select][2],
-                           group_word[select][1], group_word[select][0]} >> (40 * c));
+        assign view = 20'({group_word[select][4], group_word[select][3], group_word[select][2],
+                           group_word[select][1], group_word[select][0]} >> (20 * c));
 
         always_ff @(posedge tx_clk) begin
             if (load)
-                current_group[40 * c +: 40] <= view;
+                current_group[20 * c +: 20] <= view;
             else
-                current_group[40 * c +: 40] <= 40'(current_group >> (40 * c + 40));
+                current_group[20 * c +: 20] <= 20'(current_group >> (20 * c + 40));
         end
     end
 

@@ -88,6 +88,22 @@ module rx_tb;
         .rx_cnt_drop(rx_cnt_drop), .rx_cnt_relock(rx_cnt_relock), .rx_cnt_locked(rx_cnt_locked)
     );
 
+    // The free-slot limit is chosen without realign and the flush clear, which is safe only
+    // if neither is ever followed by a block start that the FIFO accepts.
+    bit start_ruled_out = 1'b0;
+    int realigns_seen = 0;
+    int clears_seen = 0;
+
+    always @(posedge rx_clk) begin
+        if (start_ruled_out)
+            check(!(dut.start_block && dut.rx_ready), "block start accepted after realign or flush clear");
+        start_ruled_out <= dut.realign || dut.rx_clear;
+        if (dut.realign)
+            realigns_seen++;
+        if (dut.rx_clear)
+            clears_seen++;
+    end
+
     // ---------------------------------------------------------------------------------------
     // FRONT END MODEL
     // ---------------------------------------------------------------------------------------
@@ -679,6 +695,7 @@ module rx_tb;
         test_rx_reset();
         test_core_reset();
         test_loopback();
+        check(realigns_seen > 0 && clears_seen > 0, "no realign or no flush clear seen");
 
         $display("counters: good %0d crc %0d frame %0d drop %0d relock %0d",
                  rx_cnt_good, rx_cnt_crc, rx_cnt_frame, rx_cnt_drop, rx_cnt_relock);

@@ -85,6 +85,17 @@ module tx_tb;
         .tx_cnt_blocks(tx_cnt_blocks)
     );
 
+    // The fetch bank rows have no reset and rely on a flush clear never meeting an active
+    // fetch.
+    int clears_seen = 0;
+
+    always @(posedge tx_clk) begin
+        if (dut.tx_clear) begin
+            clears_seen++;
+            check(!dut.fetch_active, "flush clear during an active fetch");
+        end
+    end
+
     // ---------------------------------------------------------------------------------------
     // PIN MONITOR
     // ---------------------------------------------------------------------------------------
@@ -469,6 +480,7 @@ module tx_tb;
         test_stream(IN_ORDER, 18);
         test_name = "core reset";
         test_reset(1'b1);
+        check(clears_seen >= 2, "fewer than two flush clears on the transmit side");
 
         $display("blocks on the pins %0d, cut %0d, bad symbols %0d, tx_cnt_blocks %0d",
                  seen_blocks.size(), cut_blocks, bad_symbols, tx_cnt_blocks);
