@@ -506,13 +506,15 @@ def start(case, window=None, doppler_class=None):
 def case_smoke(case):
     start(case, window=50)
     case.sounding(0x0001, range(8))
+    case.block(0x0001, 3, pilots=case.pilots.get(0x0008, 3))
+    case.counter("CORE_DUPLICATE", "duplicate")
     case.wait_us(60)
     case.spi_read("STATUS", STATUS_LINK_UP | STATUS_INGEST_VALID,
                   STATUS_LINK_UP | STATUS_INGEST_VALID | STATUS_COMMIT_PENDING)
     case.counter("CORE_OPENED", "opened")
     case.counter("CORE_COMMITTED", "committed")
     case.counter("CORE_STALE", "stale")
-    case.spi_read("RX_GOOD", 8)
+    case.spi_read("RX_GOOD", 9)
     case.al_stats(0)
     case.al_stats(7)
     case.al_stats(8)
