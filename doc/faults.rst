@@ -171,6 +171,8 @@ F007  rtl          ``rtl/dsp/readout_dsp.sv``     reset of ``cur_pos`` dropped  
 F008  rtl          ``rtl/rx/rx_link.sv``          frame error count steps by 2     ``tb/unit/rx``    caught
 F009  rtl          ``rtl/dsp/readout_dsp.sv``     tap store loop bound 9           ``tb/unit/dsp``   dropped
 F010  rtl          ``rtl/tx/tx_link.sv``          ``fetch_active`` set to 0        ``tb/unit/rx``    caught
+F011  rtl          ``rtl/core/core_engine.sv``    duplicate slot never released    ``tb/top``        caught
+F012  rtl          ``rtl/core/core_engine.sv``    reader hold on lane OR bank      ``tb/top``        caught
 ====  ===========  =============================  ===============================  ================  ==========
 
 The reasons for the marked rows are kept in the table:
@@ -186,11 +188,17 @@ The reasons for the marked rows are kept in the table:
   ``sync_bits`` instance, so its logic no longer exists.
 * F009 is rejected by slang and does not build.
 
-The last run of the five active rows took 290 s with three jobs on three
-cores, with ``make lint`` failing on the clean copy at the time, so lint did
-not count for any row. F006 was caught by the lint step inside the host
-testbench script. No active row uses ``tb/top/run smoke`` yet, so the harness
-has not run the top-level testbench.
+F011 and F012 were drawn with seed 6 from the block release, interlock and
+read-port arbiter sections of the core engine alone (``--file``,
+``--section``), with the top-level cases ``smoke``, ``overlap_link_loss`` and
+``full_two_soundings`` as their check. F012 stalls the readout and is caught
+by the transmit drain check. F011 was missed on its first run, because none
+of the three cases sent a duplicate block, and the faulty line only runs for
+a duplicate. The ``smoke`` case now sends a duplicate of AL 3 in the middle of
+its first sounding and a second sounding of 8 blocks, so a slot that is never
+released stops the block FIFO, and F011 is caught (482 s, two jobs).
+
+F006 was caught by the lint step inside the host testbench script.
 
 Known weaknesses:
 

@@ -505,8 +505,10 @@ def start(case, window=None, doppler_class=None):
 
 def case_smoke(case):
     start(case, window=50)
-    case.sounding(0x0001, range(8))
+    case.sounding(0x0001, range(4))
     case.block(0x0001, 3, pilots=case.pilots.get(0x0008, 3))
+    for al in range(4, 8):
+        case.block(0x0001, al)
     case.counter("CORE_DUPLICATE", "duplicate")
     case.wait_us(60)
     case.spi_read("STATUS", STATUS_LINK_UP | STATUS_INGEST_VALID,
@@ -518,7 +520,7 @@ def case_smoke(case):
     case.al_stats(0)
     case.al_stats(7)
     case.al_stats(8)
-    case.sounding(0x0002, range(4))
+    case.sounding(0x0002, range(8))
 
 
 def two_soundings_with(case, second, window=50):

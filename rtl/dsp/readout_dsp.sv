@@ -290,16 +290,48 @@ module readout_dsp #(
     end
   end
 
+  // The descriptor lands in its entry a cycle after the promote, from flops,
+  // because the promote decision is too far from the entries to drive their
+  // enables. Nothing reads the entry before its AL's second token, which
+  // issues two cycles after the promote at the earliest.
+  logic        promote_q;
+  logic        tag_q;
+  logic [15:0] nx_num_q;
+  logic [7:0]  nx_al_q;
+  logic        nx_stale_q;
+  logic        nx_noest_q;
+  logic [2:0]  nx_set_q;
+  logic        nx_calset_q;
+  logic [2:0]  nx_slot_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      promote_q <= 1'b0;
+    else
+      promote_q <= promote;
+  end
+
   always_ff @(posedge clk) begin
-    if (promote) begin
-      act_num[tag_next]     <= nx_num;
-      act_al[tag_next]      <= nx_al;
-      act_antenna[tag_next] <= nx_al[7:3];
-      act_stale[tag_next]   <= nx_stale;
-      act_noest[tag_next]   <= nx_noest;
-      act_set[tag_next]     <= nx_set;
-      act_calset[tag_next]  <= nx_calset;
-      act_slot[tag_next]    <= nx_slot;
+    tag_q       <= tag_next;
+    nx_num_q    <= nx_num;
+    nx_al_q     <= nx_al;
+    nx_stale_q  <= nx_stale;
+    nx_noest_q  <= nx_noest;
+    nx_set_q    <= nx_set;
+    nx_calset_q <= nx_calset;
+    nx_slot_q   <= nx_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (promote_q) begin
+      act_num[tag_q]     <= nx_num_q;
+      act_al[tag_q]      <= nx_al_q;
+      act_antenna[tag_q] <= nx_al_q[7:3];
+      act_stale[tag_q]   <= nx_stale_q;
+      act_noest[tag_q]   <= nx_noest_q;
+      act_set[tag_q]     <= nx_set_q;
+      act_calset[tag_q]  <= nx_calset_q;
+      act_slot[tag_q]    <= nx_slot_q;
     end
   end
 
@@ -558,8 +590,22 @@ module readout_dsp #(
   logic [9:0]  word_pos;
   logic [2:0]  word_slot;
 
-  assign header = {act_num[tok_tag[12]], act_al[tok_tag[12]], act_stale[tok_tag[12]],
-                   act_noest[tok_tag[12]], act_set[tok_tag[12]], act_calset[tok_tag[12]], 2'b00};
+  // The word selects are decided a stage early from stage 11, so the word
+  // register, which sits beside the products, sees only flops.
+  logic        header_next;
+  logic        zero_next;
+  logic [31:0] header_q;
+  logic [2:0]  slot_q;
+
+  assign header = {act_num[tok_tag[11]], act_al[tok_tag[11]], act_stale[tok_tag[11]],
+                   act_noest[tok_tag[11]], act_set[tok_tag[11]], act_calset[tok_tag[11]], 2'b00};
+
+  always_ff @(posedge clk) begin
+    header_next <= tok_pos[11] == 10'd0;
+    zero_next   <= act_noest[tok_tag[11]];
+    header_q    <= header;
+    slot_q      <= act_slot[tok_tag[11]];
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -572,10 +618,10 @@ module readout_dsp #(
     word_first <= tok_pos[12] == 10'd0;
     word_last  <= tok_pos[12] == POS_LAST;
     word_pos   <= tok_pos[12];
-    word_slot  <= act_slot[tok_tag[12]];
-    if (tok_pos[12] == 10'd0)
-      word <= header;
-    else if (act_noest[tok_tag[12]])
+    word_slot  <= slot_q;
+    if (header_next)
+      word <= header_q;
+    else if (zero_next)
       word <= '0;
     else
       word <= {round_output(p_q), round_output(p_i)};
