@@ -91,10 +91,15 @@ placement and fixes the 128 state banks to EBR sites: the even banks to rows
 over its 52 sites, in tree order so that each quadrant of a read-data tree
 covers a quarter of a row. Packing the banks into 32 neighbouring sites left
 the router with about 11,000 overused wires after nine passes, where the
-spread rows fell to about 1,200 by pass 29. The other 22 block RAMs are left to the placer.
-After routing, ``flow/placement_dump.py`` lists every placed cell and
+spread rows fell to about 1,200 by pass 29. The two interpolators' 36
+multipliers each take the middle of DSP rows 10 and 58, beside their memory
+halves, and the 4 receiver and 8 transmitter block RAMs take the free sites
+at the ends of rows 22 and 46 nearest their pins (left and right edge).
+The other 10 block RAMs are left to the placer.
+Before routing, ``flow/placement_dump.py`` lists every placed cell and
 ``flow/placement_png.py`` draws the placement into ``placement.png`` beside
-the report. Neither
+the report, also when a clock is missed. The old report and log of a seed are
+removed before its run, so a run that dies is never judged by them. Neither
 ``--timing-allow-fail`` nor ``--lpf-allow-unconstrained`` is used, so an
 unplaced port stops the run. The report check reads the JSON report and the
 log and fails when:
@@ -112,9 +117,13 @@ log and fails when:
   reset plan;
 * a resource exceeds the device.
 
-``make pnr-release`` runs four seeds two at a time and prints one line per
-seed. It passes when the committed seed and at least one other meet every
-check.
+``make pnr-release`` runs the four seeds side by side and prints one line per
+seed. A seed that misses fails its own target but not the loop, and the
+comparison of the four fresh reports decides: it passes when the committed
+seed and at least one other meet every check. ``make release`` stops there
+when it fails. A flow test runs both targets with a stand-in for nextpnr and
+shows that they fail when the committed seed misses or when every other seed
+misses.
 
 Variables
 ---------

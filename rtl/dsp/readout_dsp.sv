@@ -394,7 +394,7 @@ module readout_dsp #(
   // TOKEN PIPELINE
   logic [12:1]       tok_valid;
   logic [12:1][9:0]  tok_pos;
-  logic [12:1]       tok_tag;
+  logic [11:1]       tok_tag;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -405,7 +405,7 @@ module readout_dsp #(
 
   always_ff @(posedge clk) begin
     tok_pos  <= {tok_pos[11:1], cur_pos};
-    tok_tag  <= {tok_tag[11:1], cur_tag};
+    tok_tag  <= {tok_tag[10:1], cur_tag};
   end
 
   // CALIBRATION READ

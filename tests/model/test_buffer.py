@@ -444,12 +444,12 @@ def test_smoke_case_is_consistent():
     assert all(len(words) == 515 and link.block_crc_ok(words) for _, words in blocks)
     order = [(link.parse_output_header(w[0]).num, link.parse_output_header(w[0]).al)
              for _, w in blocks]
-    assert order == [(1, al) for al in range(256)] + [(2, al) for al in range(4)]
-    assert stimulus.splitlines()[-1] == "expect_drain 260"
+    assert order == [(1, al) for al in range(256)] + [(2, al) for al in range(8)]
+    assert stimulus.splitlines()[-1] == "expect_drain 264"
 
     lines = stimulus.splitlines()
     starts = [i for i, line in enumerate(lines) if line == "block"]
-    assert len(starts) == 12
+    assert len(starts) == 17
     for i in starts:
         words = [int(w, 16) for w in lines[i + 1:i + 261]]
         assert lines[i + 261] == "end"

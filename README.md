@@ -39,8 +39,8 @@ repository root and writes under `build/`.
 
 ```
 make test       # what CI runs (the test command)
-make model      # Murphi protocol models, about 6 minutes, outside CI
-make nmse       # full NMSE measurement, about 25 minutes
+make model      # Murphi protocol models, about 7 minutes, outside CI
+make nmse       # full NMSE measurement, about 25 minutes, outside CI
 make pnr        # place and route on the committed seed
 make release    # full-length simulations, four place-and-route seeds, bitstream
 ```
