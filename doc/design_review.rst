@@ -91,7 +91,7 @@ Findings
      - The next AL's window is fetched while the current AL drains. Each
        lane stays at or under 521 cycles per AL.
      - Readout bound monitor in the full-length cases
-     - open, the monitor measures 592 cycles per AL (see A1)
+     - closed, the monitor measures 514 cycles per AL after the fix of A1
    * - R9
      - Active and pending calibration sets per lane needed 8 EBR.
      - Minor
@@ -199,7 +199,8 @@ the next.
      - A second descriptor register in the reader, so that the next AL is
        taken while the current one is still read.
      - Readout bound monitor, per-AL, per-sounding and transmit-time checks
-     - open, the three full-length cases fail these checks
+     - closed, 514 cycles per AL in the three full-length cases and the
+       engine testbench, 359.5 us worst latency
    * - A2
      - No bound was checked where it matters. The only check of 521 cycles
        covered ALs without a meeting. At the raw rate each lane meets its
@@ -214,7 +215,9 @@ the next.
        Readout bound).
      - Readout bound monitor in ``full_sounding``, ``full_two_soundings`` and
        ``full_spread``
-     - check in place, fails until A1 is fixed
+     - closed for ALs without a meeting. No committed top-level case has a
+       meeting after the fix of A1, so the meeting checks run empty, and the
+       engine testbench measures a meeting AL at 745 cycles
    * - A3
      - The pipeline model checked the readout-first rule and required the
        rule that the RTL uses to fail. Its lane took the next AL in the cycle
@@ -229,7 +232,8 @@ the next.
        show that each is needed.
      - ``make model``, core testbench faults ``reader_settle`` and
        ``lane_block_gap``
-     - closed in the model, ``lane_block_gap`` pending
+     - closed in the model, the core testbench rows ``lane_block_gap`` and
+       ``hold_register_entry`` pending
    * - A4
      - The hold ignores the latched valid bit. In the first sounding after
        power-up no AL has a valid state, and each lane is held twice for 144
@@ -239,7 +243,8 @@ the next.
        (``rmw_hold``) and fails the hold as built (``rmw_hold_without_reads``).
      - Monitor check of holds without reads in ``full_sounding`` and
        ``full_two_soundings``
-     - open, 4 such holds in each case
+     - closed, the hold has the valid-bit term and the monitor counts no such
+       hold
    * - A5
      - The placement estimate of the engine fell from 121.0 to 100.1 MHz with
        the lane-priority term.
@@ -249,7 +254,8 @@ the next.
        in the block's first cycle (``rmw_hold_late_run``).
      - ``make model`` (``rmw_hold``, ``rmw_hold_deep``), core testbench
        ``hold_register_entry``, routed timing of the engine
-     - pending, the RTL change and its timing run
+     - closed, the hold is one register (``reader_phase``), and the routed runs
+       of the timing run record show no arbiter path among the worst
    * - A6
      - Stale text. The specification said that the readout lane needs the
        port only every second cycle, so the update lane keeps its full rate,
@@ -259,7 +265,7 @@ the next.
      - Specification, State memory, rewritten for lane priority. The
        testbench comment is to be reworded with the core testbench.
      - Reading of the specification
-     - specification closed, testbench comment open
+     - closed
 
 
 Review of the estimator change
