@@ -437,8 +437,11 @@ time, and fails unless the tests catch each of them.
 Results
 -------
 
-The figures below are from one run of every script on the RTL of this
-commit, with the default clock offset, jitter and skew of each case.
+The figures below are from one run of every script on the RTL of commit
+``3fcfa19``, with the default clock offset, jitter and skew of each case.
+The latency and coverage figures were taken again at ``0a149a8``, after the
+readout reader, the gain by spread bin and the timing changes, when all 25
+runs passed again.
 
 .. list-table::
    :header-rows: 1
@@ -569,17 +572,19 @@ Every case passes. Notes on the reset cases:
   first cycle of their domain.
 
 The link relocks 1.14 us and 1.17 us after the pilot clock returns in
-``clock_stop`` and ``link_down_stale``, and the worst latency is 416.8 us in
-both full-length cases. ``smoke`` and ``rx_reset_idle_cut`` at +300 ppm and
+``clock_stop`` and ``link_down_stale``, and the worst latency is 359.5 us in
+both full-length cases (416.8 us before the second descriptor register of the
+readout reader). ``smoke`` and ``rx_reset_idle_cut`` at +300 ppm and
 ``clock_stop`` and ``board_reset_mid_traffic`` at -300 ppm, all with 100 ps
 of jitter and 250 ps of skew, pass as well.
 
 Every planted fault of ``tb/top/run --self-check`` is caught, the three new
 ones (``alarm_pin``, ``mid_block`` and ``overrun``) included.
 
-Line coverage over the 24 runs is 97.5 % of 2,127 lines under ``rtl/``. The
-least covered files are ``readout_dsp.sv`` (93.2 %), ``cal_store.sv``
-(95.4 %) and ``stats_select.sv`` (95.9 %). The lines missed in
+Line coverage over the 25 runs at ``0a149a8`` is 97.6 % of 2,510 lines under
+``rtl/`` (97.5 % of 2,127 at ``3fcfa19``, where the least covered files were
+``readout_dsp.sv`` at 93.2 %, ``cal_store.sv`` at 95.4 % and
+``stats_select.sv`` at 95.9 %). The lines missed in
 ``readout_dsp.sv`` lie inside its rounding and CRC table functions, where
 Verilator records no hit even for the path that every output takes, so the
 figure does not show whether the cases saturate a rounding step.
