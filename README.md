@@ -57,7 +57,7 @@ The figures below come from commit `3aaabd4` unless a row names another
 run. `make test` ran at `3aaabd4` and failed two stages, lint on a register
 bit that lost its reader and a model test that still expected the shorter
 smoke case; both are fixed at `0a149a8`, where `make lint` and `make model-test` pass, and which removes only a register bit that synthesis already dropped.
-`make test` took 16 min 56 s at `3aaabd4`, with place and route running beside it.
+`make test` took 16 min 56 s at `3aaabd4`, with place and route running beside it. From a clean clone of `a153ef8` it passed all 12 stages in 17 min 35 s.
 
 | Item | State | Figure and source |
 |---|---|---|
