@@ -130,18 +130,20 @@ synth: $(SYNTH_JSON)
 PNR_JSON ?= $(SYNTH_JSON)
 
 $(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
-	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py)
+	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py)
 
 # The old report is removed first, so a run that dies is never judged by it.
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
-	rm -f $@ $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv $(@D)/placement.png
+	rm -f $@ $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv $(@D)/placement.png $(@D)/timing_dump.tsv.gz $(@D)/census.txt
 	status=0; \
-	PLACEMENT_CSV=$(@D)/placement.csv timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(PNR_JSON) \
+	PLACEMENT_CSV=$(@D)/placement.csv TIMING_DUMP=$(@D)/timing_dump.tsv.gz timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(PNR_JSON) \
 	  --placer heap --pre-place flow/floorplan.py --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
-	  --pre-route flow/placement_dump.py --log $(@D)/nextpnr.log -q || status=$$?; \
+	  --pre-route flow/placement_dump.py --post-route flow/timing_dump.py --log $(@D)/nextpnr.log -q || status=$$?; \
 	if [ -f $(@D)/placement.csv ]; then $(PYTHON) flow/placement_png.py $(@D)/placement.csv $(@D)/placement.png; fi; \
 	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log $(@D)/report.json > $(@D)/check.txt || status=1; \
 	cat $(@D)/check.txt; \
+	$(PYTHON) flow/path_census.py $(@D)/timing_dump.tsv.gz --top 40 --paths 5 > $(@D)/census.txt || status=1; \
+	head -n 12 $(@D)/census.txt; \
 	if [ $$status -ne 0 ]; then echo "place and route of seed $* FAILED"; exit 1; fi; \
 	mv $(@D)/check.txt $@
 

@@ -190,9 +190,51 @@ def test_pin_check_fails_an_unlocated_port(tmp_path, port):
     assert f"{port}: not located" in output
 
 
+# PATH CENSUS
+CENSUS_CELLS = [("clock", "DCCA"), ("start", "TRELLIS_FF"), ("lut_a", "TRELLIS_COMB"), ("lut_b", "TRELLIS_COMB"),
+                ("end", "TRELLIS_FF"), ("near", "TRELLIS_FF")]
+CENSUS_NETS = [("$glbnet$core_clk", "clock", "CLKO", cell, "CLK", 0) for cell in ["start", "end", "near"]] + [
+    ("q", "start", "Q", "lut_a", "A", 3000), ("a", "lut_a", "F", "lut_b", "B", 4000),
+    ("b", "lut_b", "F", "end", "DI", 2000), ("q", "start", "Q", "near", "DI", 500)]
+
+
+def write_dump(path, cells, nets):
+    import gzip
+    with gzip.open(path, "wt") as dump:
+        for name, kind in cells:
+            dump.write(f"C\t{name}\t{kind}\t1\t1\n")
+        for net in nets:
+            dump.write("N\t" + "\t".join(str(field) for field in net) + "\n")
+
+
+def test_census_ranks_endpoints(tmp_path):
+    path = tmp_path / "dump.tsv.gz"
+    write_dump(path, CENSUS_CELLS, CENSUS_NETS)
+    status, output = run("path_census.py", str(path), "--paths", "1")
+    assert status == 0, output
+    assert "2 endpoints, 1 within 1.00 ns of the period, worst estimate 9.76 ns" in output
+    assert "path to end.DI, 9.76 ns" in output
+
+
+def test_census_fails_on_a_loop(tmp_path):
+    path = tmp_path / "dump.tsv.gz"
+    write_dump(path, CENSUS_CELLS, CENSUS_NETS + [("loop", "lut_b", "F", "lut_a", "B", 100)])
+    status, output = run("path_census.py", str(path))
+    assert status == 1
+    assert "never became ready" in output
+
+
+def test_census_fails_without_the_clock(tmp_path):
+    path = tmp_path / "dump.tsv.gz"
+    write_dump(path, CENSUS_CELLS, CENSUS_NETS)
+    status, output = run("path_census.py", str(path), "--clock", "tx_clk")
+    assert status == 1
+    assert "no sequential cell" in output
+
+
 # RELEASE TARGETS
 STUB_NEXTPNR = r'''#!/usr/bin/env python3
-import json, os, sys
+import gzip, json, os, sys
 args = sys.argv[1:]
 if "--version" in args:
     print("nextpnr-ecp5 stub")
@@ -206,6 +248,10 @@ open(value["--report"], "w").write(json.dumps(report))
 open(value["--log"], "w").write(os.environ["STUB_LOG"])
 open(value["--textcfg"], "w").write(".device LFE5U-85F\n")
 open(os.environ["PLACEMENT_CSV"], "w").write("cell,type,x,y\na,TRELLIS_COMB,10,10\n")
+with gzip.open(os.environ["TIMING_DUMP"], "wt") as dump:
+    dump.write("C\tclock\tDCCA\t1\t1\nC\ta\tTRELLIS_FF\t1\t1\nC\tb\tTRELLIS_FF\t1\t1\n")
+    dump.write("N\t$glbnet$core_clk\tclock\tCLKO\ta\tCLK\t0\nN\t$glbnet$core_clk\tclock\tCLKO\tb\tCLK\t0\n")
+    dump.write("N\tq\ta\tQ\tb\tDI\t500\n")
 '''
 
 

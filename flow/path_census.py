@@ -1,0 +1,186 @@
+import argparse
+import collections
+import gzip
+import re
+import sys
+
+# Cell delays in ps. LUT and flip-flop figures are the ones nextpnr prints for
+# the speed 8 part. Block RAM and multiplier outputs are an estimate.
+LUT_DELAY = 180
+CARRY_DELAY = 60
+FF_CLOCK_TO_Q = 400
+HARD_CLOCK_TO_Q = 1000
+CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "CLKI", "ECLK", "SCLK"}
+# A LUT used as distributed RAM is written on the clock, so its write ports
+# have no path to its outputs.
+WRITE_PORTS = {"WRE", "WCK", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
+REGISTERED = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "PDPW16KD", "IOLOGIC", "SIOLOGIC"}
+
+
+def load(path):
+    cells = {}
+    drivers = {}
+    fanin = collections.defaultdict(list)
+    fanout = collections.defaultdict(list)
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as dump:
+        for line in dump:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "C":
+                cells[fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
+            elif fields[0] == "N":
+                _, net, dcell, dport, ucell, uport, delay = fields
+                arc = (dcell, dport, ucell, uport, int(delay), net)
+                fanin[ucell].append(arc)
+                fanout[dcell].append(arc)
+                drivers[(ucell, uport)] = arc
+    return cells, fanin, fanout, drivers
+
+
+def clock_of(cell, fanin):
+    for arc in fanin[cell]:
+        if arc[3] in CLOCK_PORTS:
+            return arc[5]
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("dump")
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--period", type=float, default=10.0, help="ns")
+    parser.add_argument("--top", type=int, default=40)
+    parser.add_argument("--margin", type=float, default=1.0, help="ns of slack listed as near")
+    parser.add_argument("--paths", type=int, default=10, help="full paths to print")
+    parser.add_argument("--match", help="print the worst path to each endpoint matching this")
+    args = parser.parse_args()
+
+    cells, fanin, fanout, drivers = load(args.dump)
+    if not cells:
+        sys.exit("no cells in " + args.dump)
+
+    # Sequential cells of the clock are the start and end points
+    clocked = {}
+    for name, (kind, _, _) in cells.items():
+        if kind in REGISTERED:
+            net = clock_of(name, fanin)
+            if net and args.clock in net:
+                clocked[name] = kind
+    if not clocked:
+        sys.exit("no sequential cell on a clock net matching " + args.clock)
+
+    # Arrival at each combinational output, in topological order
+    arrival = {}
+    previous = {}
+    pending = {}
+    ready = collections.deque()
+    for name, (kind, _, _) in cells.items():
+        if kind == "TRELLIS_COMB":
+            pending[name] = sum(1 for arc in fanin[name] if arc[0] in cells and cells[arc[0]][0] == "TRELLIS_COMB")
+            if pending[name] == 0:
+                ready.append(name)
+
+    def source_time(arc):
+        kind = cells[arc[0]][0]
+        if arc[0] in clocked:
+            return FF_CLOCK_TO_Q if kind == "TRELLIS_FF" else HARD_CLOCK_TO_Q
+        if kind == "TRELLIS_COMB":
+            return arrival.get((arc[0], arc[1]))
+        return None
+
+    visited = 0
+    while ready:
+        name = ready.popleft()
+        visited += 1
+        best = {}
+        for arc in fanin[name]:
+            start = source_time(arc)
+            if start is None:
+                continue
+            port = arc[3]
+            if port in WRITE_PORTS:
+                continue
+            time = start + arc[4]
+            if port == "FCI":
+                outputs = ("FCO", "F0", "F1", "F")
+            else:
+                outputs = ("F", "F0", "F1", "OFX", "OFX0", "OFX1", "FCO")
+            for output in outputs:
+                step = CARRY_DELAY if (port == "FCI" and output == "FCO") else LUT_DELAY
+                if time + step > best.get(output, (-1,))[0]:
+                    best[output] = (time + step, arc)
+        for output, (time, arc) in best.items():
+            arrival[(name, output)] = time
+            previous[(name, output)] = arc
+        for arc in fanout[name]:
+            if arc[2] in pending and cells[arc[2]][0] == "TRELLIS_COMB":
+                pending[arc[2]] -= 1
+                if pending[arc[2]] == 0:
+                    ready.append(arc[2])
+    loops = sum(1 for name, count in pending.items() if count > 0)
+    if loops:
+        sys.exit("%d combinational cells never became ready: a loop or a parse error" % loops)
+
+    # Endpoints
+    endpoints = []
+    for name in clocked:
+        for arc in fanin[name]:
+            if arc[3] in CLOCK_PORTS:
+                continue
+            start = source_time(arc)
+            if start is None:
+                continue
+            endpoints.append((start + arc[4], name, arc[3], arc))
+    endpoints.sort(reverse=True)
+    period = args.period * 1000
+
+    def trace(arc):
+        steps = []
+        while True:
+            steps.append(arc)
+            key = (arc[0], arc[1])
+            if key not in previous:
+                return list(reversed(steps))
+            arc = previous[key]
+
+    def short(name):
+        return re.sub(r"(_TRELLIS_FF|_LUT4|_CCU2C|_TRELLIS_COMB|\$).*", "", name)
+
+    near = [e for e in endpoints if period - e[0] < args.margin * 1000]
+    print("clock %s, period %.2f ns: %d endpoints, %d within %.2f ns of the period, worst estimate %.2f ns"
+          % (args.clock, args.period, len(endpoints), len(near), args.margin, endpoints[0][0] / 1000))
+    print("cell delays: LUT %d ps, flip-flop clock to Q %d ps, block RAM and multiplier outputs %d ps (estimate)"
+          % (LUT_DELAY, FF_CLOCK_TO_Q, HARD_CLOCK_TO_Q))
+
+    # Group by start and end register names
+    groups = collections.OrderedDict()
+    for time, name, port, arc in endpoints[: max(args.top * 20, len(near))]:
+        path = trace(arc)
+        start = short(path[0][0])
+        key = (start, short(name))
+        if key not in groups:
+            groups[key] = (time, path, port, 0)
+        groups[key] = groups[key][:3] + (groups[key][3] + 1,)
+    print()
+    print("%8s %5s %5s %6s  %s -> %s" % ("arrival", "LUTs", "count", "route", "start", "end"))
+    for (start, end), (time, path, port, count) in list(groups.items())[: args.top]:
+        route = sum(step[4] for step in path) / 1000
+        luts = len(path) - 1
+        print("%8.2f %5d %5d %6.2f  %s (%d,%d) -> %s.%s (%d,%d)" % (
+            time / 1000, luts, count, route, start, cells[path[0][0]][1], cells[path[0][0]][2],
+            end, port, cells[path[-1][2]][1], cells[path[-1][2]][2]))
+
+    shown = endpoints[: args.paths]
+    if args.match:
+        shown = [e for e in endpoints if re.search(args.match, e[1])][: args.paths]
+    for time, name, port, arc in shown:
+        print()
+        print("path to %s.%s, %.2f ns" % (name, port, time / 1000))
+        for step in trace(arc):
+            print("  %6.2f  %s.%s (%d,%d) -> %s.%s (%d,%d)  %s" % (
+                step[4] / 1000, short(step[0]), step[1], cells[step[0]][1], cells[step[0]][2],
+                short(step[2]), step[3], cells[step[2]][1], cells[step[2]][2], step[5]))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,23 @@
+# Runs inside nextpnr-ecp5 as its --post-route script.
+
+import gzip
+import os
+
+path = os.environ.get("TIMING_DUMP", "timing_dump.tsv.gz")
+with gzip.open(path, "wt") as out:
+    for name, cell in ctx.cells:
+        x = y = -1
+        if cell.bel:
+            location = ctx.getBelLocation(cell.bel)
+            x, y = location.x, location.y
+        out.write("C\t%s\t%s\t%d\t%d\n" % (name, cell.type, x, y))
+
+    # Routed delay of every arc in picoseconds
+    for name, net in ctx.nets:
+        driver = net.driver
+        if driver.cell is None:
+            continue
+        for user in net.users:
+            delay = ctx.getNetinfoRouteDelay(net, user)
+            out.write("N\t%s\t%s\t%s\t%s\t%s\t%d\n" % (name, driver.cell.name, driver.port,
+                                                      user.cell.name, user.port, delay))
