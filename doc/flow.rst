@@ -84,8 +84,10 @@ Place and route
 
 nextpnr runs with ``--85k --package CABGA381 --speed 8``, the constraint file,
 ``--placer heap``, ``--router router2`` and the seed (``SEED``, default 1).
-The default router did not converge on the whole design, and the static
-placer never legalized the block RAMs. ``flow/floorplan.py`` runs before
+The default router did not converge on the whole design. The static placer
+legalized the current design but left router2 with about 1,900 overused
+wires after 34 passes and a placement estimate of 71 MHz for ``core_clk``,
+so the heap placer stays. ``flow/floorplan.py`` runs before
 placement and fixes the 128 state banks to EBR sites: the even banks to rows
 22 and 46 and the odd banks to rows 70 and 82, 32 banks a row spread evenly
 over its 52 sites, in tree order so that each quadrant of a read-data tree
@@ -116,6 +118,21 @@ log and fails when:
 * the longest path between two clocks exceeds the bound of the clock and
   reset plan;
 * a resource exceeds the device.
+
+nextpnr prints only the worst path of each clock. After routing,
+``flow/timing_dump.py`` writes the routed delay of every net arc and the
+register settings of every multiplier, and ``flow/path_census.py`` walks the
+netlist again with them into ``census.txt``: every endpoint of ``core_clk``
+ranked by its arrival time, grouped by start and end register, with the
+slowest paths in full. It uses the cell delays that nextpnr prints for the
+speed 8 part (LUT 0.18 ns, flip-flop clock to output 0.40 ns, a multiply
+without registers 3.07 ns) and an estimate of 1.0 ns for block RAM and
+multiplier register outputs. Its worst arrival was within 0.01 ns of
+nextpnr's figure on seeds 3 and 4 of run 6 and seed 2 of run 8 (run record
+"Timing closure of the whole design"). In run 7 it did not yet model a
+multiplier without registers and missed the worst path, which ran through
+one. A census that finds a loop, no cell or no flop of the clock fails the
+seed.
 
 ``make pnr-release`` runs the four seeds side by side and prints one line per
 seed. A seed that misses fails its own target but not the loop, and the

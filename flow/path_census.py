@@ -4,12 +4,14 @@ import gzip
 import re
 import sys
 
-# Cell delays in ps. LUT and flip-flop figures are the ones nextpnr prints for
-# the speed 8 part. Block RAM and multiplier outputs are an estimate.
+# Cell delays in ps. LUT, flip-flop and multiply figures are the ones nextpnr
+# prints for the speed 8 part. Block RAM and multiplier register outputs are
+# an estimate.
 LUT_DELAY = 180
 CARRY_DELAY = 60
 FF_CLOCK_TO_Q = 400
 HARD_CLOCK_TO_Q = 1000
+MULT_DELAY = 3070
 CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "CLKI", "ECLK", "SCLK"}
 # A LUT used as distributed RAM is written on the clock, so its write ports
 # have no path to its outputs.
@@ -19,6 +21,7 @@ REGISTERED = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "PDPW16KD", "IOLOG
 
 def load(path):
     cells = {}
+    multipliers = {}
     drivers = {}
     fanin = collections.defaultdict(list)
     fanout = collections.defaultdict(list)
@@ -28,13 +31,15 @@ def load(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "C":
                 cells[fields[1]] = (fields[2], int(fields[3]), int(fields[4]))
+            elif fields[0] == "P":
+                multipliers[fields[1]] = [value != "NONE" for value in fields[2:6]]
             elif fields[0] == "N":
                 _, net, dcell, dport, ucell, uport, delay = fields
                 arc = (dcell, dport, ucell, uport, int(delay), net)
                 fanin[ucell].append(arc)
                 fanout[dcell].append(arc)
                 drivers[(ucell, uport)] = arc
-    return cells, fanin, fanout, drivers
+    return cells, multipliers, fanin, fanout, drivers
 
 
 def clock_of(cell, fanin):
@@ -55,65 +60,97 @@ def main():
     parser.add_argument("--match", help="print the worst path to each endpoint matching this")
     args = parser.parse_args()
 
-    cells, fanin, fanout, drivers = load(args.dump)
+    cells, multipliers, fanin, fanout, drivers = load(args.dump)
     if not cells:
         sys.exit("no cells in " + args.dump)
 
-    # Sequential cells of the clock are the start and end points
+    # Sequential cells of the clock are the start and end points. A
+    # multiplier is sequential at its outputs only with an output or pipeline
+    # register, and at an input only with that input's register. Otherwise
+    # the product adds MULT_DELAY.
     clocked = {}
     for name, (kind, _, _) in cells.items():
         if kind in REGISTERED:
             net = clock_of(name, fanin)
             if net and args.clock in net:
                 clocked[name] = kind
+
+    def input_registered(name, port):
+        setting = multipliers.get(name)
+        if setting is None:
+            return True
+        return setting[0] if port.startswith("A") else setting[1] if port.startswith("B") else True
+
+    def output_registered(name):
+        setting = multipliers.get(name)
+        return setting is None or setting[2] or setting[3]
     if not clocked:
         sys.exit("no sequential cell on a clock net matching " + args.clock)
+
+    # A multiplier without an output or pipeline register is a combinational
+    # step of MULT_DELAY. An input with its own register starts at the clock.
+    def combinational(name):
+        kind = cells[name][0]
+        if kind == "TRELLIS_COMB":
+            return True
+        return kind == "MULT18X18D" and name in multipliers and not output_registered(name)
+
+    def source_time(arc):
+        kind = cells[arc[0]][0]
+        if kind == "TRELLIS_COMB" or (kind == "MULT18X18D" and combinational(arc[0])):
+            return arrival.get((arc[0], "P" if kind == "MULT18X18D" else arc[1]))
+        if arc[0] in clocked:
+            return FF_CLOCK_TO_Q if kind == "TRELLIS_FF" else HARD_CLOCK_TO_Q
+        return None
 
     # Arrival at each combinational output, in topological order
     arrival = {}
     previous = {}
     pending = {}
     ready = collections.deque()
-    for name, (kind, _, _) in cells.items():
-        if kind == "TRELLIS_COMB":
-            pending[name] = sum(1 for arc in fanin[name] if arc[0] in cells and cells[arc[0]][0] == "TRELLIS_COMB")
+    for name in cells:
+        if combinational(name):
+            pending[name] = sum(1 for arc in fanin[name] if arc[0] in cells and combinational(arc[0]))
             if pending[name] == 0:
                 ready.append(name)
 
-    def source_time(arc):
-        kind = cells[arc[0]][0]
-        if arc[0] in clocked:
-            return FF_CLOCK_TO_Q if kind == "TRELLIS_FF" else HARD_CLOCK_TO_Q
-        if kind == "TRELLIS_COMB":
-            return arrival.get((arc[0], arc[1]))
-        return None
-
-    visited = 0
     while ready:
         name = ready.popleft()
-        visited += 1
         best = {}
+        multiplier = cells[name][0] == "MULT18X18D"
+        if multiplier and name in clocked:
+            best["P"] = (HARD_CLOCK_TO_Q + MULT_DELAY, None)
         for arc in fanin[name]:
+            port = arc[3]
+            if port in WRITE_PORTS or port in CLOCK_PORTS:
+                continue
+            if multiplier and input_registered(name, port):
+                continue
             start = source_time(arc)
             if start is None:
                 continue
-            port = arc[3]
-            if port in WRITE_PORTS:
-                continue
             time = start + arc[4]
-            if port == "FCI":
+            if multiplier:
+                outputs = ("P",)
+            elif port == "FCI":
                 outputs = ("FCO", "F0", "F1", "F")
             else:
                 outputs = ("F", "F0", "F1", "OFX", "OFX0", "OFX1", "FCO")
             for output in outputs:
-                step = CARRY_DELAY if (port == "FCI" and output == "FCO") else LUT_DELAY
+                if multiplier:
+                    step = MULT_DELAY
+                elif port == "FCI" and output == "FCO":
+                    step = CARRY_DELAY
+                else:
+                    step = LUT_DELAY
                 if time + step > best.get(output, (-1,))[0]:
                     best[output] = (time + step, arc)
         for output, (time, arc) in best.items():
             arrival[(name, output)] = time
-            previous[(name, output)] = arc
+            if arc is not None:
+                previous[(name, output)] = arc
         for arc in fanout[name]:
-            if arc[2] in pending and cells[arc[2]][0] == "TRELLIS_COMB":
+            if arc[2] in pending:
                 pending[arc[2]] -= 1
                 if pending[arc[2]] == 0:
                     ready.append(arc[2])
@@ -121,16 +158,22 @@ def main():
     if loops:
         sys.exit("%d combinational cells never became ready: a loop or a parse error" % loops)
 
-    # Endpoints
+    # Endpoints. An unregistered multiplier input ends at the output
+    # register, MULT_DELAY later.
     endpoints = []
     for name in clocked:
         for arc in fanin[name]:
             if arc[3] in CLOCK_PORTS:
                 continue
+            extra = 0
+            if cells[name][0] == "MULT18X18D" and not input_registered(name, arc[3]):
+                if combinational(name):
+                    continue
+                extra = MULT_DELAY
             start = source_time(arc)
             if start is None:
                 continue
-            endpoints.append((start + arc[4], name, arc[3], arc))
+            endpoints.append((start + arc[4] + extra, name, arc[3], arc))
     endpoints.sort(reverse=True)
     period = args.period * 1000
 
@@ -138,7 +181,7 @@ def main():
         steps = []
         while True:
             steps.append(arc)
-            key = (arc[0], arc[1])
+            key = (arc[0], "P" if cells[arc[0]][0] == "MULT18X18D" else arc[1])
             if key not in previous:
                 return list(reversed(steps))
             arc = previous[key]
@@ -149,8 +192,8 @@ def main():
     near = [e for e in endpoints if period - e[0] < args.margin * 1000]
     print("clock %s, period %.2f ns: %d endpoints, %d within %.2f ns of the period, worst estimate %.2f ns"
           % (args.clock, args.period, len(endpoints), len(near), args.margin, endpoints[0][0] / 1000))
-    print("cell delays: LUT %d ps, flip-flop clock to Q %d ps, block RAM and multiplier outputs %d ps (estimate)"
-          % (LUT_DELAY, FF_CLOCK_TO_Q, HARD_CLOCK_TO_Q))
+    print("cell delays: LUT %d ps, flip-flop clock to Q %d ps, multiply %d ps, block RAM and multiplier "
+          "register outputs %d ps (estimate)" % (LUT_DELAY, FF_CLOCK_TO_Q, MULT_DELAY, HARD_CLOCK_TO_Q))
 
     # Group by start and end register names
     groups = collections.OrderedDict()

@@ -216,6 +216,20 @@ def test_census_ranks_endpoints(tmp_path):
     assert "path to end.DI, 9.76 ns" in output
 
 
+def test_census_times_a_multiplier_without_registers(tmp_path):
+    import gzip
+    path = tmp_path / "dump.tsv.gz"
+    cells = [("clock", "DCCA"), ("start", "TRELLIS_FF"), ("product", "MULT18X18D"), ("end", "TRELLIS_FF")]
+    nets = [("$glbnet$core_clk", "clock", "CLKO", cell, "CLK", 0) for cell in ["start", "end"]] + [
+        ("a", "start", "Q", "product", "A0", 1000), ("p", "product", "P0", "end", "DI", 1000)]
+    write_dump(path, cells, nets)
+    with gzip.open(path, "at") as dump:
+        dump.write("P\tproduct\tNONE\tNONE\tNONE\tNONE\n")
+    status, output = run("path_census.py", str(path), "--paths", "1")
+    assert status == 0, output
+    assert "1 endpoints, 0 within 1.00 ns of the period, worst estimate 5.47 ns" in output
+
+
 def test_census_fails_on_a_loop(tmp_path):
     path = tmp_path / "dump.tsv.gz"
     write_dump(path, CENSUS_CELLS, CENSUS_NETS + [("loop", "lut_b", "F", "lut_a", "B", 100)])
