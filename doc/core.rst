@@ -81,13 +81,17 @@ the lane. Three pointers walk the queue: fetch, issue and commit.
   second cycle, which is one tone per cycle. When the last pair has arrived
   the block's slot is marked for release.
 * Issue waits two cycles after the queue head changes. The lane registers
-  the new head and its bin, and the core registers the interlock, the gains
-  and the valid bit of that head before the lane looks at them. The lane
+  the new head and its bin in the same cycle as its issue pointer, and the
+  core registers the interlock, the gains and the valid bit of that head
+  before the lane looks at them. The valid bit takes both cycles: the core
+  copies the head AL first and then selects its bit of ``table_valid``. The lane
   then waits for the interlock and issues one tone per cycle as long as
   pilots are available. The arbiter never refuses it. An AL without a valid
   state is not read at all.
 * Commit happens in block order once the last write of the block has passed
-  the bank write edge and ``sel_valid`` has returned.
+  the bank write edge and ``sel_valid`` has returned. The lane registers
+  ``sel_valid`` and ``sel_set`` on arrival, and the busy and room flags that
+  it gives the dispatcher are flops loaded from the next pointer values.
 
 The gains of a block are ``rho`` of its class and ``g`` of its class in its
 bin. The core forms, for each lane, the ``g`` of every class in the head's
@@ -207,8 +211,8 @@ a block at the queue head.
 =====  =======  ================================================================
 Cycle  State    Effect on the reader
 =====  =======  ================================================================
-s      IDLE     none
-s+1    WAIT     ``head_al`` holds the new AL
+s      IDLE     ``head_al`` holds the new AL
+s+1    WAIT     the core's copy of ``head_al`` holds the new AL
 s+2    CHECK    ``lane_go`` and the valid bit of the new AL are registers; with
                 ``head_go``, ``reads_next`` is the valid bit
 s+3    RUN      first tone taken; ``hold`` is set if the reader reads the bank
@@ -266,13 +270,18 @@ Field        Bits  Meaning
 ===========  ====  ============================================================
 
 A commit writes all four fields, and a stale declaration writes ``stale`` and
-``gen`` and keeps ``valid`` and ``set``. A stale declaration reaches the table
-one cycle after the dispatcher makes it, which keeps the interlock compare
-out of the path to the 256 write enables. The readout sees such a resolution
-a cycle later, and the dispatcher opens a sounding no earlier than two
-cycles after its last declaration. The two lanes commit ALs of different
-parity, and a stale declaration never meets a commit of the same AL, so the
-three writers need no arbitration.
+``gen`` and keeps ``valid`` and ``set``. A commit reaches the table one cycle
+after the lane makes it and a stale declaration two cycles after the
+dispatcher makes it, each with the generation of the cycle in which it was
+made. The registers in between are placed beside the 256 write enables, so
+neither the interlock compare nor the route from the lanes shares a cycle
+with the write decode, and the two writers keep the order they had before
+these stages. The readout sees a resolution a cycle after the write. The two
+lanes commit ALs of different parity, and a stale declaration never meets a
+commit of the same AL, so the three writers need no arbitration. A lane
+never looks up the valid bit of an AL whose last commit is still in these
+registers, because its interlock holds it until the readout has read that
+AL, which needs the resolution first.
 
 The ingest sounding ``I`` has its number, generation bit, calibration set,
 the latched configuration (Doppler classes, time gains, thresholds and
@@ -380,7 +389,10 @@ The deadline watch records the sequence number of AL 255 of each sounding
 that accepted at least one pilot block, with the time of its last accepted
 block. When ``ob_sent`` shows that block sent more than 1,000 us later,
 ``deadline_miss`` pulses and the counter advances. A transmit flush cancels
-the watch.
+the watch. The watch is armed a cycle after the assignment and its decision
+is registered, so the pulse comes two cycles after the send is seen. A watch
+still pending when the next sounding's AL 255 is assigned is checked once
+more before the new one replaces it.
 
 Resets and flushes
 ------------------
@@ -429,6 +441,8 @@ decisions.
   ``bf_ready`` high and no flush pending.
 * ``rd_block_done`` must follow every accepted descriptor, also after
   ``ob_flush``, and ``ob_free`` must not depend on writes.
+* ``ob_ready`` is a flop of the transmitter and is low whenever ``ob_flush``
+  is high, so the assignment looks at ``ob_ready`` alone.
 * The counters are 32 bits and wrap. ``cnt_sent`` counts ``ob_sent`` steps
   while ``ob_ready`` is high and no transmit flush is being handled. In the
   first cycle after a core reset and while ``ob_ready`` is low, ``ob_sent`` is

@@ -6,3 +6,4 @@ rtl/common/handshake_bus.sv
 rtl/common/flush_master.sv
 rtl/common/flush_slave.sv
 rtl/common/ebr_512x36.sv
+rtl/common/mult18.sv

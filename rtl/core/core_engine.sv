@@ -516,19 +516,49 @@ module core_engine
                         !lane_busy[0] && !lane_busy[1];
 
   // PER-AL TABLE
-  // Stale declarations reach the table one cycle after the dispatcher makes
-  // them, to keep the interlock compare off the 256-entry write decode. The
-  // readout only sees the resolution a cycle later.
+  // Stale declarations reach the table two cycles after the dispatcher makes
+  // them and commits one cycle after the lane makes them, so both arrive
+  // from registers placed beside the 256-entry write decode and keep their
+  // order and their priority. A commit takes the generation of its own
+  // cycle. The readout and the lane lookups only see the resolution later,
+  // and the interlock keeps a lane from looking up an AL whose last commit
+  // is this recent.
+  logic       stale_we_d;
+  logic [7:0] stale_al_d;
+  logic       stale_gen_d;
+  logic       commit_q [2];
+  logic [7:0] commit_al_q [2];
+  logic [2:0] commit_set_q [2];
+  logic       commit_gen_q;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      stale_we_d  <= 1'b0;
+      stale_al_d  <= '0;
+      stale_gen_d <= 1'b0;
       stale_we_q  <= 1'b0;
       stale_al_q  <= '0;
       stale_gen_q <= 1'b0;
+      commit_q[0] <= 1'b0;
+      commit_q[1] <= 1'b0;
     end else begin
-      stale_we_q  <= stale_we;
-      stale_al_q  <= stale_al;
-      stale_gen_q <= gen_i;
+      stale_we_d  <= stale_we;
+      stale_al_d  <= stale_al;
+      stale_gen_d <= gen_i;
+      stale_we_q  <= stale_we_d;
+      stale_al_q  <= stale_al_d;
+      stale_gen_q <= stale_gen_d;
+      commit_q[0] <= lane_commit[0];
+      commit_q[1] <= lane_commit[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      commit_al_q[p]  <= lane_commit_al[p];
+      commit_set_q[p] <= lane_commit_set[p];
+    end
+    commit_gen_q <= gen_i;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -541,17 +571,17 @@ module core_engine
       cnt_committed <= '0;
     end else begin
       for (int k = 0; k < 256; k++) begin
-        if (lane_commit[k % 2] && lane_commit_al[k % 2] == 8'(k)) begin
+        if (commit_q[k % 2] && commit_al_q[k % 2] == 8'(k)) begin
           table_valid[k] <= 1'b1;
           table_stale[k] <= 1'b0;
-          table_gen[k]   <= gen_i;
-          table_set[k]   <= lane_commit_set[k % 2];
+          table_gen[k]   <= commit_gen_q;
+          table_set[k]   <= commit_set_q[k % 2];
         end else if (stale_we_q && stale_al_q == 8'(k)) begin
           table_stale[k] <= 1'b1;
           table_gen[k]   <= stale_gen_q;
         end
       end
-      cnt_committed <= cnt_committed + 32'(lane_commit[0]) + 32'(lane_commit[1]);
+      cnt_committed <= cnt_committed + 32'(commit_q[0]) + 32'(commit_q[1]);
     end
   end
 
@@ -567,24 +597,38 @@ module core_engine
   logic [1:0] bin_odd [128];
 
   always_ff @(posedge clk) begin
-    if (lane_commit[0])
-      bin_even[lane_commit_al[0][7:1]] <= lane_commit_set[0][1:0];
-    if (lane_commit[1])
-      bin_odd[lane_commit_al[1][7:1]] <= lane_commit_set[1][1:0];
+    if (commit_q[0])
+      bin_even[commit_al_q[0][7:1]] <= commit_set_q[0][1:0];
+    if (commit_q[1])
+      bin_odd[commit_al_q[1][7:1]] <= commit_set_q[1][1:0];
     held_bin <= held_al[0] ? bin_odd[held_al[7:1]] : bin_even[held_al[7:1]];
   end
 
   // LANE PARAMETERS
   // Registered from the head of each lane's queue. The lane looks at them
-  // from the second cycle after its head changes. The gain of every class in
-  // the head's bin is selected beside the class lookup, so the bin adds no
-  // logic level in front of lane_g.
+  // from the second cycle after its head changes, and loads its head in the
+  // IDLE cycle, so each lookup has two cycles. The first registers a copy of
+  // the head AL and bin and the Doppler class of the head, the second the
+  // valid bit from the 128-way select of table_valid and the gains of the
+  // class. The latched configuration does not change while a lane has a
+  // block at its head.
   logic [17:0] bin_gain [2][4];
+  logic [6:0]  valid_index [2];
+  logic [1:0]  head_class [2];
+  logic [1:0]  head_bin_q [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      valid_index[p] <= lane_head_al[p][7:1];
+      head_class[p]  <= latched_class[2*lane_head_al[p][2:0] +: 2];
+      head_bin_q[p]  <= lane_head_bin[p];
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int d = 0; d < 3; d++)
-        case (lane_head_bin[p])
+        case (head_bin_q[p])
           2'd1:    bin_gain[p][d] = latched_g[18 * (3*d + 4) +: 18];
           2'd2:    bin_gain[p][d] = latched_g[18 * (3*d + 5) +: 18];
           2'd3:    bin_gain[p][d] = latched_g[18 * (3*d + 6) +: 18];
@@ -606,9 +650,9 @@ module core_engine
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      lane_rho[p] <= latched_rho[18 * int'(latched_class[2*lane_head_al[p][2:0] +: 2]) +: 18];
-      lane_g[p]   <= bin_gain[p][latched_class[2*lane_head_al[p][2:0] +: 2]];
-      lane_state_valid[p]  <= table_valid[{lane_head_al[p][7:1], 1'(p)}];
+      lane_rho[p]         <= latched_rho[18 * int'(head_class[p]) +: 18];
+      lane_g[p]           <= bin_gain[p][head_class[p]];
+      lane_state_valid[p] <= table_valid[{valid_index[p], 1'(p)}];
     end
   end
 

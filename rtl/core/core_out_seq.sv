@@ -66,7 +66,15 @@ module core_out_seq (
   // never assigns in two consecutive cycles, so it never acts on a stale one.
   logic room_q;
 
-  assign can_assign = room_q && ob_ready && !flush_hold && !ob_flush;
+  // ob_flush is high only in a cycle where ob_ready is low, so ob_ready
+  // alone covers both.
+  assign can_assign = room_q && ob_ready && !flush_hold;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (ob_flush && ob_ready)
+      $error("ob_flush while ob_ready");
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -145,40 +153,58 @@ module core_out_seq (
   end
 
   // DEADLINE WATCH
+  // The watch runs a cycle behind the assignment from copies of its inputs
+  // taken every cycle, and its decision is registered before it acts, so
+  // neither the hand-out nor the wide compares reach the counter in one cycle. watch_due is never set in the cycle after
+  // it acted or after a new watch was armed, so it acts once per watch.
+  logic        arm;
+  logic        arm_watch;
+  logic [15:0] arm_seq;
+  logic [31:0] arm_us;
   logic        watch_valid;
   logic [15:0] watch_seq;
   logic [31:0] watch_us;
   logic [15:0] watch_gap;
   logic [31:0] watch_age;
+  logic        watch_due;
+  logic        watch_late;
 
   assign watch_gap = sent_total - watch_seq - 16'd1;
   assign watch_age = now_us - watch_us;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      arm           <= 1'b0;
       watch_valid   <= 1'b0;
+      watch_due     <= 1'b0;
       cnt_deadline  <= '0;
       deadline_miss <= 1'b0;
     end else begin
-      deadline_miss <= 1'b0;
-      if (ob_flush || flush_hold) begin
+      arm <= assign_fire && assign_last;
+      watch_due <= watch_valid && watch_gap < 16'h8000 && !watch_due && !arm &&
+                   !ob_flush && !flush_hold;
+
+      deadline_miss <= watch_due && watch_late;
+      if (watch_due && watch_late)
+        cnt_deadline <= cnt_deadline + 1'b1;
+
+      if (ob_flush || flush_hold)
         watch_valid <= 1'b0;
-      end else if (assign_fire && assign_last) begin
-        watch_valid <= assign_watch;
-      end else if (watch_valid && watch_gap < 16'h8000) begin
+      else if (arm)
+        watch_valid <= arm_watch;
+      else if (watch_due)
         watch_valid <= 1'b0;
-        if (watch_age > 32'd1000) begin
-          deadline_miss <= 1'b1;
-          cnt_deadline  <= cnt_deadline + 1'b1;
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (assign_fire && assign_last) begin
-      watch_seq <= seq;
-      watch_us  <= assign_pilot_us;
+    watch_late <= watch_age > 32'd1000;
+    arm_watch  <= assign_watch;
+    arm_seq    <= seq;
+    arm_us     <= assign_pilot_us;
+    if (arm) begin
+      watch_seq <= arm_seq;
+      watch_us  <= arm_us;
     end
   end
 

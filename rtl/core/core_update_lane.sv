@@ -70,16 +70,55 @@ module core_update_lane
   logic [QW:0] issue_ptr;
   logic [QW:0] commit_ptr;
 
-  logic       current_valid;
-  logic [7:0] current_al;
+  logic        current_valid;
+  logic [QW:0] issue_ptr_next;
+  logic        issue_step;
+  logic        head_bypass;
 
-  assign block_room  = (wr_ptr - commit_ptr) != (QW+1)'(BLOCK_QUEUE_DEPTH);
   assign current_valid = issue_ptr != wr_ptr;
-  assign current_al    = queue_al[issue_ptr[QW-1:0]];
-  assign busy      = commit_ptr != wr_ptr;
+
+  // The queue flags go to the dispatcher as flops, loaded from the next
+  // values of the pointers.
+  logic [QW:0] wr_ptr_next;
+  logic [QW:0] commit_ptr_next;
+  logic        commit_go;
+
+  assign wr_ptr_next     = wr_ptr + (QW+1)'(block_push);
+  assign commit_ptr_next = commit_ptr + (QW+1)'(commit_go);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      block_room <= 1'b1;
+      busy       <= 1'b0;
+    end else begin
+      block_room <= (wr_ptr_next - commit_ptr_next) != (QW+1)'(BLOCK_QUEUE_DEPTH);
+      busy       <= commit_ptr_next != wr_ptr_next;
+    end
+  end
 
   // The head goes out registered, so the core's table lookups start from a
-  // register. The issue side allows for that with its WAIT state.
+  // register. head_al and head_bin are loaded with the entry that issue_ptr
+  // will point at, so they hold the queue head in the same cycle as
+  // issue_ptr does. An entry pushed into that slot in the same cycle is taken
+  // from the push, which only happens while the queue is empty.
+  // Both candidates are selected from issue_ptr alone, so the late
+  // issue_step only picks one of them.
+  logic [QW-1:0] issue_index;
+  logic [QW-1:0] step_index;
+  logic [7:0]    stay_al;
+  logic [7:0]    step_al;
+  logic [1:0]    stay_bin;
+  logic [1:0]    step_bin;
+
+  assign issue_ptr_next = issue_ptr + (QW+1)'(issue_step);
+  assign head_bypass    = block_push && wr_ptr[QW-1:0] == issue_ptr_next[QW-1:0];
+  assign issue_index    = issue_ptr[QW-1:0];
+  assign step_index     = issue_index + 1'b1;
+  assign stay_al        = queue_al[issue_index];
+  assign step_al        = queue_al[step_index];
+  assign stay_bin       = queue_bin[issue_index];
+  assign step_bin       = queue_bin[step_index];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       head_valid <= 1'b0;
@@ -87,10 +126,21 @@ module core_update_lane
       head_bin   <= '0;
     end else begin
       head_valid <= current_valid;
-      head_al    <= current_al;
-      head_bin   <= queue_bin[issue_ptr[QW-1:0]];
+      if (head_bypass) begin
+        head_al  <= block_al;
+        head_bin <= block_bin;
+      end else begin
+        head_al  <= issue_step ? step_al : stay_al;
+        head_bin <= issue_step ? step_bin : stay_bin;
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (current_valid && head_al != queue_al[issue_ptr[QW-1:0]])
+      $error("update lane head %0d is not the queue head %0d", head_al, queue_al[issue_ptr[QW-1:0]]);
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -200,26 +250,29 @@ module core_update_lane
 
   issue_state_t issue_state;
   logic [7:0]   tone;
+  logic         tone_last;       // tone == 255, kept as a flop
   logic         block_tag;       // alternates per block, selects the gain set
   logic [17:0]  rho_set [2];
   logic [17:0]  g_set   [2];
   logic         state_valid_latched;
   logic         running;
 
-  assign running   = issue_state == ISSUE_RUN;
-  assign tone_take = running && pilot_count != '0 &&
-                     (issue_allowed || !state_valid_latched);
+  assign running    = issue_state == ISSUE_RUN;
+  assign tone_take  = running && pilot_count != '0 &&
+                      (issue_allowed || !state_valid_latched);
+  assign issue_step = tone_take && tone_last;
 
   // Next-cycle value of running && state_valid_latched, for the registered
   // hold decision of the readout reader.
   assign reads_next = (issue_state == ISSUE_CHECK && head_go && head_state_valid) ||
-                      (running && state_valid_latched && !(tone_take && tone == 8'd255));
+                      (running && state_valid_latched && !(tone_take && tone_last));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       issue_state   <= ISSUE_IDLE;
       issue_ptr     <= '0;
       tone          <= '0;
+      tone_last     <= 1'b0;
       block_tag     <= 1'b0;
       state_valid_latched <= 1'b0;
       rd_en         <= 1'b0;
@@ -239,10 +292,11 @@ module core_update_lane
           end
         default:
           if (tone_take) begin
-            tone <= tone + 1'b1;
-            if (tone == 8'd255) begin
+            tone      <= tone + 1'b1;
+            tone_last <= tone == 8'd254;
+            if (tone_last) begin
               issue_state <= ISSUE_IDLE;
-              issue_ptr   <= issue_ptr + 1'b1;
+              issue_ptr   <= issue_ptr_next;
             end
           end
       endcase
@@ -256,8 +310,8 @@ module core_update_lane
       g_set[!block_tag]   <= head_g;
     end
     if (tone_take) begin
-      rd_bank <= current_al[6:1];
-      rd_row  <= {current_al[7], tone};
+      rd_bank <= head_al[6:1];
+      rd_row  <= {head_al[7], tone};
     end
   end
 
@@ -289,7 +343,7 @@ module core_update_lane
     token_y[0]    <= pilot_y;
     token_state_valid[0]   <= state_valid_latched;
     token_tag[0]  <= block_tag;
-    token_al[0]   <= current_al;
+    token_al[0]   <= head_al;
     for (int s = 1; s < TD; s++) begin
       token_tone[s] <= token_tone[s-1];
       token_y[s]    <= token_y[s-1];
@@ -359,17 +413,11 @@ module core_update_lane
     mul_rho  <= rho_set[token_tag[TD-1]];
 
     for (int c = 0; c < 2; c++) begin
-      // x2: rho * h
-      prod_t[c] <= mul_rho * mul_h[c];
-
       // x3: t = rnd(rho * h, 17)
       t_val[3][c] <= prod_t[c][35:17] + 19'(prod_t[c][16]);
 
       // x4: e = sat(4y - t, 18)
       e_val[c] <= sat18(20'(y4[c]) - 20'(t_val[3][c]));
-
-      // x5: g * e
-      prod_u[c] <= mul_g * e_val[c];
 
       // x6: u = rnd(g * e, 17)
       u_val[c] <= prod_u[c][35:17] + 19'(prod_u[c][16]);
@@ -384,8 +432,26 @@ module core_update_lane
     mul_g <= g_set[x_tag[3]];
   end
 
+  // x2: rho * h and x5: g * e, each in a multiplier's own output register
+  for (genvar c = 0; c < 2; c++) begin : g_products
+    mult18 u_rho_h (.clk, .a(mul_rho), .b(mul_h[c]), .p(prod_t[c]));
+    mult18 u_g_e   (.clk, .a(mul_g),   .b(e_val[c]), .p(prod_u[c]));
+  end
+
   // WRITE-BACK AND STATISTICS
-  assign wr_en   = x_valid[7];
+  // The write enable has its own kept copy of x_valid[7], so the flop that
+  // feeds the statistics unit and the one that feeds the bank write port
+  // can each be placed beside their loads.
+  (* keep *) logic write_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      write_valid <= 1'b0;
+    else
+      write_valid <= x_valid[6];
+  end
+
+  assign wr_en   = write_valid;
   assign wr_bank = x_al[7][6:1];
   assign wr_row  = {x_al[7][7], x_tone[7]};
   assign wr_data = {h_new[1], h_new[0]};
@@ -416,9 +482,23 @@ module core_update_lane
   logic [2:0]               set_fifo [BLOCK_QUEUE_DEPTH];
   logic [QW-1:0]            set_wr;
   logic [QW-1:0]            set_rd;
-  logic                     commit_go;
 
   assign commit_go = retired_pending != '0 && sel_pending != '0;
+
+  // The statistics result comes from the far side of the die and is
+  // registered before it is counted.
+  logic       result_valid;
+  logic [2:0] result_set;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      result_valid <= 1'b0;
+    else
+      result_valid <= sel_valid;
+  end
+
+  always_ff @(posedge clk)
+    result_set <= sel_set;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -432,20 +512,19 @@ module core_update_lane
     end else begin
       retire_pipe     <= {retire_pipe[WRITE_LATENCY-2:0], x_valid[7] && x_tone[7] == 8'd255};
       retired_pending <= retired_pending + (QW+1)'(retire_pipe[WRITE_LATENCY-1]) - (QW+1)'(commit_go);
-      sel_pending     <= sel_pending + (QW+1)'(sel_valid) - (QW+1)'(commit_go);
-      if (sel_valid)
+      sel_pending     <= sel_pending + (QW+1)'(result_valid) - (QW+1)'(commit_go);
+      if (result_valid)
         set_wr <= set_wr + 1'b1;
       commit <= commit_go;
-      if (commit_go) begin
-        set_rd     <= set_rd + 1'b1;
-        commit_ptr <= commit_ptr + 1'b1;
-      end
+      commit_ptr <= commit_ptr_next;
+      if (commit_go)
+        set_rd <= set_rd + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sel_valid)
-      set_fifo[set_wr] <= sel_set;
+    if (result_valid)
+      set_fifo[set_wr] <= result_set;
     if (commit_go) begin
       commit_al  <= queue_al[commit_ptr[QW-1:0]];
       commit_set <= set_fifo[set_rd];
