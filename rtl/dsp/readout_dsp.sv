@@ -177,22 +177,71 @@ module readout_dsp #(
   logic [35:0]       fifo_head;
   logic              fifo_pop;
 
-  // The count compares are kept as flags, because the intake decision enables the 288
-  // prefetch flops.
+  // States from the reader land in a register with a second one beside it,
+  // so rd_state_ready is a flop and the intake decision, which enables the
+  // 288 prefetch flops, starts from local registers only. The count compares
+  // are kept as flags for the same reason.
+  logic        in_valid;
+  logic [35:0] in_state;
+  logic        skid_valid;
+  logic [35:0] skid_state;
+  logic        intake_ready;
+
+  assign rd_state_ready = !skid_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      in_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!in_valid || state_take) begin
+      in_valid   <= skid_valid || rd_state_valid;
+      skid_valid <= 1'b0;
+    end else if (rd_state_valid && !skid_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_valid || state_take)
+      in_state <= skid_valid ? skid_state : rd_state;
+    if (!skid_valid)
+      skid_state <= rd_state;
+  end
+
   assign in_cur         = cur_active && !cur_noest && cur_open;
   assign in_nx          = !in_cur && nx_valid && !nx_noest && nx_open;
   assign to_prefetch    = in_nx && nx_early;
   assign to_fifo        = in_cur || (in_nx && !nx_early);
-  assign rd_state_ready = to_prefetch || (to_fifo && fifo_room);
-  assign state_take     = rd_state_valid && rd_state_ready;
+  assign intake_ready   = to_prefetch || (to_fifo && fifo_room);
+  assign state_take     = in_valid && intake_ready;
   assign fifo_head      = fifo_mem[fifo_rd];
   assign fifo_count_next = fifo_count + 5'(state_take && to_fifo) - 5'(fifo_pop);
 
   always_ff @(posedge clk) begin
     if (state_take && to_fifo)
-      fifo_mem[fifo_wr] <= rd_state;
-    if (state_take && to_prefetch)
-      prefetch[nx_count[2:0]] <= rd_state;
+      fifo_mem[fifo_wr] <= in_state;
+  end
+
+  // A prefetch entry is written a cycle after its state is taken, from a
+  // kept copy of the decision beside each entry. The window copies the
+  // entries at the earliest two cycles after the last one is written,
+  // because nx_ready is registered from nx_count.
+  logic [35:0] prefetch_state;
+
+  always_ff @(posedge clk)
+    prefetch_state <= in_state;
+
+  for (genvar k = 0; k < 8; k++) begin : g_prefetch
+    logic prefetch_load;
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) prefetch_load <= 1'b0;
+      else     prefetch_load <= state_take && to_prefetch && nx_count[2:0] == 3'(k);
+    end
+
+    always_ff @(posedge clk) begin
+      if (prefetch_load) prefetch[k] <= prefetch_state;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -585,7 +634,6 @@ module readout_dsp #(
   logic [31:0] header;
   logic [31:0] word;
   logic        word_valid;
-  logic        word_first;
   logic        word_last;
   logic [9:0]  word_pos;
   logic [2:0]  word_slot;
@@ -615,7 +663,6 @@ module readout_dsp #(
   end
 
   always_ff @(posedge clk) begin
-    word_first <= tok_pos[12] == 10'd0;
     word_last  <= tok_pos[12] == POS_LAST;
     word_pos   <= tok_pos[12];
     word_slot  <= slot_q;
@@ -643,20 +690,25 @@ module readout_dsp #(
     return row;
   endfunction
 
+  // crc_base is the CRC register with the seed already applied. It is
+  // loaded with the seed when header_next says that the next word is a
+  // block's first, so no select sits between the parity trees and the flops.
   logic [31:0] crc;
-  logic [31:0] crc_in;
+  logic [31:0] crc_base;
   logic [31:0] crc_next;
-
-  assign crc_in = (word_first ? 32'hFFFFFFFF : crc) ^ word;
 
   for (genvar i = 0; i < 32; i++) begin : g_crc
     localparam logic [31:0] ROW = crc_row(5'(i));
-    assign crc_next[i] = ^(crc_in & ROW);
+    assign crc_next[i] = ^((crc_base ^ word) & ROW);
   end
 
   always_ff @(posedge clk) begin
     if (word_valid && !word_last)
       crc <= crc_next;
+    if (header_next)
+      crc_base <= 32'hFFFFFFFF;
+    else if (word_valid && !word_last)
+      crc_base <= crc_next;
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -156,13 +156,16 @@ module stats_select (
     sq_first <= sd_first;
     sq_last  <= sd_last;
     sq_al    <= sd_al;
-    sq_y_i   <= y_i * y_i;
-    sq_y_q   <= y_q * y_q;
-    sq_d1_i  <= d1_i * d1_i;
-    sq_d1_q  <= d1_q * d1_q;
-    sq_d2_i  <= d2_i * d2_i;
-    sq_d2_q  <= d2_q * d2_q;
   end
+
+  // The squares use the multipliers' own output registers, so the route
+  // from a multiplier to the sums gets its own cycle wherever it is placed.
+  mult18 u_sq_y_i  (.clk, .a(y_i),  .b(y_i),  .p(sq_y_i));
+  mult18 u_sq_y_q  (.clk, .a(y_q),  .b(y_q),  .p(sq_y_q));
+  mult18 u_sq_d1_i (.clk, .a(d1_i), .b(d1_i), .p(sq_d1_i));
+  mult18 u_sq_d1_q (.clk, .a(d1_q), .b(d1_q), .p(sq_d1_q));
+  mult18 u_sq_d2_i (.clk, .a(d2_i), .b(d2_i), .p(sq_d2_i));
+  mult18 u_sq_d2_q (.clk, .a(d2_q), .b(d2_q), .p(sq_d2_q));
 
   // TONE SUMS
   logic        ts_valid;
@@ -430,11 +433,14 @@ module stats_select (
 
   // The AL comes from the host port across the die, so it is registered here
   // before the 256-way flag select. The host port takes the word four cycles
-  // after it moves the AL, which this stage uses up exactly.
+  // after it moves the AL, which this stage uses up exactly. The register is
+  // kept, because synthesis would otherwise share one copy between the lanes.
   logic [7:0] rd_al;
 
+  (* keep *) always_ff @(posedge clk)
+    rd_al <= st_rd_al;
+
   always_ff @(posedge clk) begin
-    rd_al       <= st_rd_al;
     rd_word     <= record_mem[rd_al];
     rd_measured <= measured[rd_al];
     st_rd_data  <= {4'h0, rd_measured, 4'h0, rd_word};
