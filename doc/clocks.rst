@@ -101,6 +101,15 @@ transmit    ``rst_tx_async``    ``reset_n`` low, PLL unlocked, host request  ``t
   the synchronizer, and the data flops have no reset. This is safe because
   ``rx_clk`` and ``tx_clk`` run through a domain reset, and after a loss of
   PLL lock the copies are set long before lock releases the domain.
+* ``rst_core`` and ``rst_reg`` leave their synchronizers through a DCCA
+  onto a global network, which reaches the reset input of every slice
+  without fabric routing. The core reset alone has about 4,900 slice loads,
+  which took the largest share of the fabric routing before. nextpnr times
+  the route from the synchronizer to the DCCA and counts no delay on the
+  global network itself, the same as for the clocks. The release is
+  therefore checked by hand: the global network adds about the same insertion
+  delay as the clock network of the same domain, so the recovery margin is
+  the clock period less the timed route to the DCCA.
 * The receive domain leaves reset only while the pilot clock runs. A domain
   reset requested while the pilot clock is stopped takes effect at once and
   ends once the clock returns.

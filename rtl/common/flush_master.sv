@@ -11,7 +11,8 @@ module flush_master #(
     output logic start,         // one-cycle pulse as a requested flush begins
     output logic clear,         // one-cycle pulse, restart the local pointers at zero
     output logic ready,         // transfers allowed
-    output logic pending        // a flush is requested or running
+    output logic pending,       // a flush is requested or running
+    output logic running        // no flush requested or running, a flop
 );
 
     typedef enum logic [2:0] {RUN, WAIT_LOCAL, WAIT_ACK, GUARD, WAIT_RELEASE} state_t;
@@ -33,6 +34,7 @@ module flush_master #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= WAIT_ACK;
+            running <= 1'b0;
             flush <= 1'b1;
             start <= 1'b0;
             clear <= 1'b0;
@@ -44,6 +46,7 @@ module flush_master #(
                 RUN: begin
                     if (want_sync) begin
                         state <= WAIT_LOCAL;
+                        running <= 1'b0;
                         start <= 1'b1;
                     end
                 end
@@ -68,10 +71,15 @@ module flush_master #(
                     end
                 end
                 WAIT_RELEASE: begin
-                    if (!ack_sync)
+                    if (!ack_sync) begin
                         state <= RUN;
+                        running <= 1'b1;
+                    end
                 end
-                default: state <= WAIT_ACK;
+                default: begin
+                    state <= WAIT_ACK;
+                    running <= 1'b0;
+                end
             endcase
         end
     end

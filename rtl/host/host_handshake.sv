@@ -117,8 +117,31 @@ module host_handshake #(
   end
 
   // The response word has no reset for the same reason as the request word.
-  always_ff @(posedge far_clk) begin
-    if (req_far && (far_valid || pending) && far_done) rsp_hold <= far_response;
+  // It follows far_response while no acknowledge is out, so it holds the
+  // answered word from the cycle ack rises until the register side has
+  // taken it. A wide word is spread over the die, so each 32 bits take their
+  // enable from a kept copy of ack beside them. The copies hold through a far
+  // reset, because the register side may still take the word after it.
+  localparam int COPIES = (RSP_WIDTH + 31) / 32;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_hold
+    localparam int LOW  = 32 * c;
+    localparam int HIGH = (32 * c + 31 < RSP_WIDTH) ? 32 * c + 31 : RSP_WIDTH - 1;
+
+    logic acked;
+
+    (* keep *) always_ff @(posedge far_clk or posedge rst_far) begin
+      if (rst_far)
+        acked <= 1'b1;
+      else if (!req_far)
+        acked <= 1'b0;
+      else if ((far_valid || pending) && far_done)
+        acked <= 1'b1;
+    end
+
+    always_ff @(posedge far_clk) begin
+      if (!acked) rsp_hold[HIGH:LOW] <= far_response[HIGH:LOW];
+    end
   end
 
 endmodule

@@ -69,12 +69,14 @@ module tx_link
     logic reset_relay;
     logic rst_fetch;                    // fetch, tag pipeline, commit view, flush handshake
     logic rst_land;                     // landing stage and group buffer flags
-    logic rst_frame;                    // framing, block counter and output stage
+    logic rst_frame;                    // framing and block counter
+    logic rst_gearbox;                  // output gearboxes at the pins
 
     (* keep *) always_ff @(posedge tx_clk) reset_relay <= rst_tx;
     (* keep *) always_ff @(posedge tx_clk) rst_fetch <= reset_relay;
     (* keep *) always_ff @(posedge tx_clk) rst_land <= reset_relay;
     (* keep *) always_ff @(posedge tx_clk) rst_frame <= reset_relay;
+    (* keep *) always_ff @(posedge tx_clk) rst_gearbox <= reset_relay;
 
     // ---------------------------------------------------------------------------------------
     // FLUSH HANDSHAKE
@@ -83,24 +85,25 @@ module tx_link
     logic core_flush;
     logic core_clear;
     logic core_pending;
-    logic core_ready;
     logic tx_want;
     logic tx_ack;
     logic tx_clear;
     logic tx_ready;
     logic tx_idle;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     flush_master core_side (
         .clk(core_clk), .rst(rst_core), .want_async(tx_want), .ack_async(tx_ack), .can_flush(1'b1),
-        .flush(core_flush), .start(ob_flush), .clear(core_clear), .ready(core_ready), .pending(core_pending)
+        .flush(core_flush), .start(ob_flush), .clear(core_clear), .ready(), .pending(core_pending),
+        .running(ob_ready)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     flush_slave tx_side (
         .clk(tx_clk), .rst(rst_fetch), .flush_async(core_flush), .can_ack(tx_idle),
         .want(tx_want), .ack(tx_ack), .clear(tx_clear), .ready(tx_ready)
     );
 
-    assign ob_ready = core_ready && !core_pending;
 
     // ---------------------------------------------------------------------------------------
     // CORE SIDE, HEADER AND CRC REGISTERS
@@ -967,7 +970,7 @@ module tx_link
         end
 
         ODDRX2F gearbox (
-            .SCLK(tx_clk), .ECLK(edge_clock), .RST(rst_frame),
+            .SCLK(tx_clk), .ECLK(edge_clock), .RST(rst_gearbox),
             .D3(lane_bits[lane][3]), .D2(lane_bits[lane][2]), .D1(lane_bits[lane][1]),
             .D0(lane_bits[lane][0]), .Q(pins[lane])
         );

@@ -1,3 +1,4 @@
+sim/models/DCCA.v
 sim/models/EHXPLLL.v
 sim/models/ECLKSYNCB.v
 sim/models/CLKDIVF.v
