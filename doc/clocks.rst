@@ -109,7 +109,12 @@ transmit    ``rst_tx_async``    ``reset_n`` low, PLL unlocked, host request  ``t
   global network itself, the same as for the clocks. The release is
   therefore checked by hand: the global network adds about the same insertion
   delay as the clock network of the same domain, so the recovery margin is
-  the clock period less the timed route to the DCCA.
+  the clock period less the timed route to the DCCA. In run 9 of the run
+  record "Timing closure of the whole design" (seed 1) the flop and route to
+  the DCCA take 1.65 ns for the core reset and 1.92 ns for the register
+  reset, which leaves 8.35 of 10 ns and 18.08 of 20 ns for any difference
+  between the two networks. That difference is not modelled by any tool we
+  run.
 * The receive domain leaves reset only while the pilot clock runs. A domain
   reset requested while the pilot clock is stopped takes effect at once and
   ends once the clock returns.

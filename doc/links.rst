@@ -281,18 +281,19 @@ Reset distribution
 
 The transmit logic reaches from the output buffer EBR to the pins, so the
 synchronized ``rst_tx`` drives a single relay flop and nothing else. The
-relay feeds three kept copies, and each copy resets one region and can be
+relay feeds four kept copies, and each copy resets one region and can be
 placed beside it:
 
-==============  ==============================================================
-Copy            Loads
-==============  ==============================================================
-``rst_fetch``   fetch state, tag valid bits, read enables, commit pointer
-                synchronizer, flush handshake
-``rst_land``    landing targets, group buffer flags, group allocation count
-``rst_frame``   beat counter, drain decision, outgoing symbol and block flags,
-                ``tx_cnt_blocks``, the 12 ODDRX2F
-==============  ==============================================================
+================  ==============================================================
+Copy              Loads
+================  ==============================================================
+``rst_fetch``     fetch state, tag valid bits, read enables, commit pointer
+                  synchronizer, flush handshake
+``rst_land``      landing targets, group buffer flags, group allocation count
+``rst_frame``     beat counter, drain decision, outgoing symbol and block flags,
+                  ``tx_cnt_blocks``
+``rst_gearbox``   the 12 ODDRX2F at the pins
+================  ==============================================================
 
 The control flops therefore enter and leave reset two ``tx_clk`` cycles
 after ``rst_tx``, all on the same edge. Assertion is synchronous at the

@@ -19,13 +19,13 @@ dimensions, which the NMSE run uses.
 Function                                            Step
 ==================================================  ===============================================
 ``fixed.rnd(x, k)``, ``fixed.sat(x, n)``            rounding and saturation
-``fixed.time_update(h_i, h_q, y_i, y_q, rho, g,     time update of 256 tones, ``h' = 4y`` when
-valid)``                                            ``valid`` is false
+``fixed.time_update(h_i, h_q, y_i, y_q, ...)``      time update of 256 tones with ``rho``, ``g`` and
+                                                    ``valid``, ``h' = 4y`` when ``valid`` is false
 ``fixed.stats(y_i, y_q, h_i, h_q)``                 block sums ``(P, E1, E2)``
 ``fixed.log_metric(x)``                             ``L(x)``
 ``fixed.wide_metric(P, E1)``                        ``L(E1) - L(Q)``
-``fixed.select_set(P, E1, E2, t_snr, t_ds0,         coefficient set 0 to 7
-t_ds1, t_ds2)``
+``fixed.select_set(P, E1, E2, t_snr, ...)``         coefficient set 0 to 7, from the thresholds
+                                                    ``t_snr`` and ``t_ds0`` to ``t_ds2``
 ``fixed.window(j)``                                 window start ``w`` and row ``q`` of output ``j``
 ``fixed.interpolate(h_i, h_q, coeffs, set)``        512 interpolator outputs
 ``fixed.calibrate(o_i, o_q, cal_i, cal_q)``         calibration with the 32 group coefficients of
