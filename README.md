@@ -53,11 +53,10 @@ pack check, four at a time, and ends with a line `test: N passed, N failed`.
 
 ## Status
 
-The figures below come from commit `3aaabd4` unless a row names another
-run. `make test` ran at `3aaabd4` and failed two stages, lint on a register
-bit that lost its reader and a model test that still expected the shorter
-smoke case; both are fixed at `0a149a8`, where `make lint` and `make model-test` pass, and which removes only a register bit that synthesis already dropped.
-`make test` took 16 min 56 s at `3aaabd4`, with place and route running beside it. From a clean clone of `a153ef8` it passed all 12 stages in 17 min 35 s.
+The figures below come from commit `e6d725b` and run 9 of the run record
+"Timing closure of the whole design" (`runs/timing_closure`) unless a row
+names another run or commit. `make test` from a clean clone of `e6d725b`
+passed all 12 stages in 13 min 36 s.
 
 | Item | State | Figure and source |
 |---|---|---|
@@ -69,28 +68,29 @@ smoke case; both are fixed at `0a149a8`, where `make lint` and `make model-test`
 | Top-level testbench, word for word | 25 of 25 runs pass | `tb/top/run --ci`, including one complete sounding, two complete soundings 1 ms apart and two soundings spread over 0.5 ms each |
 | Latency, last output after last pilot | 359.5 us worst (limit 1 ms) | `full_sounding` and `full_two_soundings` |
 | Readout bound | met where exercised | every AL at 514 cycles (bound 521), output buffer peak 8 of 8, link span 70,040 cycles; no committed case makes a readout lane meet its update lane, see the known issues |
-| Line coverage | 97.6 % (target 90 %) | `tb/top/run --coverage --ci` at `0a149a8`, 2,450 of 2,510 lines, every case passing |
+| Line coverage | 97.6 % (target 90 %) | `tb/top/run --coverage --ci` at `e6d725b`, 2,532 of 2,594 lines, every case passing |
 | Four-state run after reset | passes | `make sim-x` |
-| Smoke test on the synthesized netlist | passes | `tb/top/run_netlist` at `0a149a8`, 264 of 264 blocks; that netlist has the same cells by name and type as the routed one of `3aaabd4` |
+| Smoke test on the synthesized netlist | passes | 264 of 264 blocks, `tb/top/run_netlist` of `716aa50` (which adds the DCCA model) on the netlist that run 9 placed |
 | Planted faults | 7 caught, none missed | `make faults`, 2 equivalent and 3 dropped rows as the table says, two rows in the core engine checked by the top-level testbench |
-| Utilization after synthesis | 33,207 LUT (budget 43,500), 150 EBR (154), 92 MULT18 (96) | `make synth` |
+| Utilization after synthesis | 33,335 LUT (budget 43,500), 150 EBR (154), 92 MULT18 (96) | `make synth` |
 | Pins | 34 ports on 58 balls, checked against the Trellis database | `make pins` |
-| Place and route | routed on seeds 2, 3 and 4, 34,928 LUT, 150 EBR, 92 MULT18, 34 I/O; seed 1 did not converge | run record "Timing closure of the whole design" (`runs/timing_closure`), run 5 |
-| `rx_clk` 150 MHz | met on every routed seed | 163.6 to 197.5 MHz |
-| `tx_clk` 150 MHz | met on seeds 2 and 4 | 181.3 and 169.8 MHz, seed 3 146.1 MHz |
-| `reg_clk` 50 MHz | met on every routed seed | 68.2 to 84.8 MHz |
-| `core_clk` 100 MHz | not met | best 99.0 MHz (seed 4), 92.1 and 97.7 on seeds 2 and 3 |
+| Place and route | committed seed 1 and seed 3 meet every check; seed 1 uses 35,052 LUT, 30,669 FF, 150 EBR, 92 MULT18, 34 I/O | run 9; seed 2 misses `core_clk`, seed 4 did not route |
+| `core_clk` 100 MHz | met on seeds 1 and 3 | 107.30 and 103.52 MHz, seed 2 92.63 MHz |
+| `rx_clk` 150 MHz | met on every routed seed | 160.9 to 210.2 MHz |
+| `tx_clk` 150 MHz | met on every routed seed | 175.8 to 206.9 MHz |
+| `reg_clk` 50 MHz | met on every routed seed | 69.8 to 85.7 MHz |
 | Hold, clock crossings | met | no hold violation, every crossing inside its bound on every routed seed |
-| Bitstream | not packed | the flow packs only a run that meets every check |
+| Release comparison of the four seeds | passes | committed seed met, 1 of 3 other seeds met (`flow/pnr_report.py --compare` on the reports of run 9) |
+| Bitstream | packs | `make pack` from seed 1 of run 9, 1,310,847 bytes compressed (not committed) |
 
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| `core_clk` timing | not met, best 99.0 MHz | run 5 of the timing run record. After five routed runs the worst path differs on every seed, each a long route across the die and three to five LUT levels (10.1 to 10.9 ns): the state-valid lookup of a lane head, the interpolator's CRC start, the deadline counter enable. The core units alone reach 131 to 160 MHz. Closing the clock needs a floorplan region for the core control or a pass over every inter-unit control signal of the core domain. |
-| Committed seed | did not route | in run 5 router2 on seed 1 reached 839 overused wires by pass 20 and then diverged to 3,969 by pass 43, where it was stopped. Seeds 2 to 4 of the same netlist routed. The committed seed is still 1. |
-| `tx_clk` on seed 3 | missed, 146.1 MHz | a kept reset copy of the transmitter drives the output gearboxes at the pins from 48 columns away. A second copy beside the pins would remove it. |
-| Bitstream and release | not packed | no run meets every clock, so `make pack` and `make release` fail, as they must. |
+| `core_clk` on seeds 2 and 4 | seed 2 missed, 92.63 MHz; seed 4 did not route | run 9. The committed seed and seed 3 meet every check, which is what a release needs. On seed 2 one path misses, the gain select of lane 0 (`head_bin_q` to `lane_g`, 10.80 ns), with 9.68 ns of routing between cells 14 columns apart, a router detour around a congested area. On seed 4 router2 came down to 27 overused wires and then diverged. The slowest path of seed 1 is the link-down stale decision (9.32 ns), which reads the readout sequencer, both lanes and the block FIFO in one cycle. These two are the next paths to pipeline. |
+| Reset globals | checked by hand | `rst_core` and `rst_reg` run on global networks, on which nextpnr counts no delay. The clock and reset plan gives the margin (8.35 of 10 ns for the core reset in run 9) that must cover the difference between the reset and clock networks, and no tool checks it. |
+| Release run from a clean checkout | not run | the release figures come from run 9 in the working checkout, with the seeds' hashes matching commit `e6d725b`. `make release` from a clean checkout, which also repeats the full-length simulations, was not run. |
+| Path census | estimates | `flow/path_census.py` uses nextpnr's LUT, flip-flop and multiply delays and an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr. It ranks `core_clk` only. |
 | Readout AL at a meeting | covered in the core testbench only | after the reader fix no committed top-level case makes a readout lane meet its update lane, so the monitor's meeting, hold and blocks-ahead checks run without a meeting. The engine testbench measures 745 cycles for a meeting AL, inside the specification's 521 plus a hold of at most 260. |
 | Readout bound and the front end | assumed | the per-sounding bound assumes that the front end sends the blocks of a sounding at an even pace. A front end that pauses inside a sounding can let a readout lane fall back and meet its update lane a second time, and the bound does not cover that. |
 | Pipeline model rows | pending | the core testbench rows `lane_block_gap` and `hold_register_entry` named by the protocol-model notes are not written. |

@@ -22,9 +22,22 @@ whose netlist had the RTL content of commit `0115b83`.
 | 5 | as above | 3 | 97.7 | 184.4 | 146.1 | 68.2 |
 | 5 | as above | 4 | 99.0 | 197.5 | 169.8 | 84.8 |
 | 5 | as above | 1 | not routed | not routed | not routed | not routed |
+| 6 | as 5, with the timing dump | 2, 3, 4 | 92.1, 97.7, 99.0 | as 5 | as 5 | as 5 |
+| 7 | lane head, table, CRC, deadline, intake and link changes (uncommitted, between `30bcd95` and `7bf3e95`) | 1 | 98.95 | 178.1 | 180.4 | 83.8 |
+| 7 | as above | 2, 3, 4 | not routed | not routed | not routed | not routed |
+| 8 | as 7, resets on globals, prefetch and snapshot enables (uncommitted) | 1 | **100.96** | 187.2 | 209.3 | 87.8 |
+| 8 | as above | 2 | 98.40 | 191.0 | 173.0 | 91.3 |
+| 8 | as above | 3 | **109.72** | 196.6 | 201.0 | 83.1 |
+| 8 | as above | 4 | **106.32** | 156.8 | 184.1 | 80.3 |
+| 9 | `e6d725b` | 1 | **107.30** | 210.2 | 175.8 | 85.7 |
+| 9 | as above | 2 | 92.63 | 160.9 | 206.9 | 80.7 |
+| 9 | as above | 3 | **103.52** | 189.6 | 204.5 | 69.8 |
+| 9 | as above | 4 | not routed | not routed | not routed | not routed |
 
 No run reported a hold violation, and every clock crossing stayed inside
-the period of its faster clock in every run.
+the period of its faster clock in every run. Figures in bold meet
+`core_clk`, and every seed with a bold figure met every check of the report
+(all four clocks, hold and crossings).
 
 ## Cause and fix
 
@@ -98,26 +111,129 @@ seed 2  ro_al through the table lookup and ro_fire into the deadline counter ena
 tx_clk, seed 3  kept reset copy rst_frame (78,29) to the output gearbox at the pin (126,50), 6.84 ns
 ```
 
-## Not met, not checked
+## Runs 6 to 9
 
-`core_clk` is not met on any seed. The best figure is 99.0 MHz (run 5,
-seed 4). What limits it is no longer one deep path but many control paths
-of the core domain whose ends the placer puts far apart: the engine, the
-two interpolators and the output sequencer each span a large part of the
-die, because their block RAMs and multipliers are fixed to rows and their
-control follows both. Each of the paths above can take one more register
-(a kept copy of `word_first` beside the CRC, the state-valid lookup a cycle
-earlier, the deadline compare registered, a second reset copy beside the
-output pins). Because every seed shows another path of about the same
-length, closing the clock most likely needs either a floorplan region for
-the core control or a pass over every inter-unit and high-fanout control
-signal of the core domain, not one more register. How many paths lie close
-to the worst is not known, because nextpnr reports only the worst path of
-each clock. That work is open.
+nextpnr prints only the worst path of each clock, so every seed of run 5
+showed one path and hid the rest. Run 6 routed the netlist of run 5 again
+with `flow/timing_dump.py` as the post-route script, which gave the same
+figures (seed 4 99.0 MHz, seed 3 97.7, seed 2 92.1), and
+`flow/path_census.py` ranked every `core_clk` endpoint. Its worst arrival
+was within 0.01 ns of nextpnr's on seeds 3 and 4, and it listed 128 and 217
+endpoints within 1.5 ns of the period. Most of them were a handful of
+control signals that cross between units, each a long route followed by a
+few LUTs:
 
-No bitstream was packed, because the flow packs only a run that meets every
-check. No run reported a hold violation, and every crossing stayed inside
-its bound.
+```
+lane head AL to the 128-way table_valid select             10.1 ns
+interpolator word_first to the CRC of its lane              10.2 ns
+ob_flush and the hand-out into the deadline counter enable  10.0 ns
+lane commit registers to the per-AL table                   9.0 to 9.5 ns
+reader state FIFO into the 288 prefetch enables             9.1 to 9.3 ns
+host AL register shared by both statistics units            9.7 to 9.8 ns
+calibration set in use into the calibration write accept   9.5 ns
+```
+
+Each was pipelined at its cause, in the commits listed in the table: the
+lane head is loaded with the issue pointer so the core has two cycles for
+its lookups, commits and stale declarations reach the table from registers
+beside its write decode in their old order, the deadline watch is armed and
+decided from flops, the interpolator lands the reader's states in a skid
+register and writes the prefetch a cycle later, the CRC has a seeded twin,
+and the host AL register is kept per lane. A registered copy of the
+calibration in-use flags was tried and dropped: it needed a refused cycle
+after each swap, and the DSP unit testbench, which accepts a write in that
+cycle, failed.
+
+Run 7 met every clock but `core_clk` on seed 1 (98.95 MHz), but router2 did
+not converge on seeds 2, 3 and 4 (102, 2,403 and 3,346 overused wires after
+259, 50 and 71 passes, where they were stopped). Its worst `core_clk` path
+ran through a statistics multiplier that the placer had put 30 rows from its
+flops:
+
+```
+clk-to-q  0.40  g_lane[1].u_stats_select.d2_q (102,65)
+routing   2.76  to the multiplier (105,34)
+logic     3.07  MULT18X18D B to P, no registers
+routing   3.89  back to the square register (105,63)    10.11 ns
+```
+
+The census had not modelled a multiplier without registers and missed it.
+The dump now records the multiplier register settings and the census times
+such a multiplier as a 3.07 ns step. The census of run 7 also showed the
+core reset, with 4,858 slice reset loads, as one fabric net reaching every
+corner of the die (8.4 ns), and the snapshot handshake's 153-bit enable as
+one net (10.0 ns). Both resets of `clock_reset` now leave through a DCCA onto
+a global network, and the snapshot takes its enables from a kept copy of
+its acknowledge per 32 bits.
+
+In run 8 every seed routed, and seeds 1, 3 and 4 met every check (100.96,
+109.72 and 106.32 MHz on `core_clk`). Its netlist was not kept: a first
+version of the snapshot change cleared the acknowledge copies on a core
+reset, and the `fault_alarms` case then read a link alarm from a word taken
+after the reset. The fix lets the copies hold through a far reset. The
+statistics squares and the update-lane products now use the multipliers'
+own output registers, and the lane keeps `tone == 255` as a flop; these
+were the slowest paths left in the census of run 8 seed 2 (98.40 MHz).
+Run 9 is the netlist of commit `e6d725b`.
+
+In run 9, on the netlist of commit `e6d725b`, the committed seed 1 met
+every check: `core_clk` 107.30 MHz, `rx_clk` 210.2, `tx_clk` 175.8,
+`reg_clk` 85.7, no hold violation and every crossing inside its bound
+(`core_clk -> reg_clk` 2.72 ns, `reg_clk -> core_clk` 6.36 ns, each link
+crossing 2.47 ns or less against 6.67). Seed 3 met every check as well
+(103.52 MHz). Seed 4 did not route: router2 came down to 27 overused wires by pass 140, rose again to 1,138 by pass 244 and was stopped there. The bitstream of seed 1 packs
+(`ecppack --compress`, 1,310,847 bytes). Seed 1 used 35,052 LUT, 30,669
+flip-flops, 150 EBR, 92 MULT18 and 6 DCCA.
+
+The comparison that ends `make pnr-release` (`flow/pnr_report.py
+--compare`) was run on the four fresh reports of run 9 and passes, because
+the committed seed and one other met. `make pnr-release` itself was not run
+again, because it would repeat the two failed seeds unchanged:
+
+```
+seed      core_clk       reg_clk        rx_clk        tx_clk  result
+1            107.3          85.7         210.2         175.8  met
+2             92.6          80.7         160.9         206.9  FAILED
+3            103.5          69.8         189.6         204.5  met
+4                -             -             -             -  FAILED
+committed seed met, 1 of 3 other seeds met
+```
+
+The worst `core_clk` path of seed 1, on which the census and nextpnr agree
+to the picosecond, is the link-down stale decision:
+
+```
+clk-to-q  0.40  ro_al[0] (21,33)
+routing   3.95  to the hand-out compare of reader 0 (51,33)
+logic     6 LUTs of ro_waiting, link_stale and the dispatcher's next state
+                                                   9.32 ns, 7.66 ns routing
+```
+
+The worst paths of the other clocks on seed 1, as nextpnr prints them:
+
+```
+rx_clk   u_rx_link.phase to write_en, 4.76 ns (1.12 ns logic, 3.64 ns routing) against 6.67
+tx_clk   u_tx_link.header_select to header_half[1], 5.69 ns (0.75 logic, 4.93 routing) against 6.67
+reg_clk  u_cmd_xfer.start_data through the read select to spi_miso, 11.67 ns (1.65 logic, 10.02 routing) against 20
+```
+
+Seed 2 missed `core_clk` at 92.63 MHz on a single path, the gain select of
+lane 0 (`head_bin_q` through four LUTs into `lane_g`, 10.80 ns), whose
+9.68 ns of routing run between cells at most 14 columns apart, a detour of
+the router around a congested area. The census of seed 2 lists only three
+endpoints within 1 ns of the period. These two paths are the next ones to
+pipeline.
+
+## Not checked
+
+* nextpnr counts no delay on the two reset globals. The clock and reset
+  plan gives the margin that covers the difference between the reset and
+  clock networks, and no tool checks it.
+* The census ranks `core_clk` only in `census.txt`. On seeds 1 and 3 of
+  run 9 the other clocks met with at least 0.98 ns to spare (`tx_clk` on
+  seed 1), and only their worst paths, as nextpnr prints them, were read.
+* The estimates of 1.0 ns for block RAM and multiplier register outputs in
+  the census were not compared with nextpnr's own figures.
 
 ## Units out of context
 
@@ -144,3 +260,8 @@ purple, host port yellow:
 
 ![run 1](placement_run1.png) ![run 2](placement_run2.png) ![run 3](placement_run3.png)
 ![run 5, seed 4](placement_run5_seed4.png)
+
+Seed 1 of runs 7, 8 and 9, the last one the released placement:
+
+![run 7, seed 1](placement_run7_seed1.png) ![run 8, seed 1](placement_run8_seed1.png)
+![run 9, seed 1](placement_run9_seed1.png)
