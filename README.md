@@ -82,6 +82,7 @@ passed all 12 stages in 13 min 36 s.
 | Hold, clock crossings | met | no hold violation, every crossing inside its bound on every routed seed |
 | Release comparison of the four seeds | passes | committed seed met, 1 of 3 other seeds met (`flow/pnr_report.py --compare` on the reports of run 9) |
 | Bitstream | packs | `make pack` from seed 1 of run 9, 1,310,847 bytes compressed (not committed) |
+| Release from a clean checkout | passes | `make release PNR_THREADS=3 PNR_TIMEOUT=3600` from a clean clone of `716aa50` in 35 min 35 s: full-length and four-state simulations pass, the netlist and every seed figure are identical to run 9, the comparison passes and the bitstream is bit for bit the same. Seed 4 was stopped by hand at pass 242 once it had diverged as in run 9, rather than at the time-out |
 
 ## Known issues
 
@@ -89,7 +90,6 @@ passed all 12 stages in 13 min 36 s.
 |---|---|---|
 | `core_clk` on seeds 2 and 4 | seed 2 missed, 92.63 MHz; seed 4 did not route | run 9. The committed seed and seed 3 meet every check, which is what a release needs. On seed 2 one path misses, the gain select of lane 0 (`head_bin_q` to `lane_g`, 10.80 ns), with 9.68 ns of routing between cells 14 columns apart, a router detour around a congested area. On seed 4 router2 came down to 27 overused wires and then diverged. The slowest path of seed 1 is the link-down stale decision (9.32 ns), which reads the readout sequencer, both lanes and the block FIFO in one cycle. These two are the next paths to pipeline. |
 | Reset globals | checked by hand | `rst_core` and `rst_reg` run on global networks, on which nextpnr counts no delay. The clock and reset plan gives the margin (8.35 of 10 ns for the core reset in run 9) that must cover the difference between the reset and clock networks, and no tool checks it. |
-| Release run from a clean checkout | not run | the release figures come from run 9 in the working checkout, with the seeds' hashes matching commit `e6d725b`. `make release` from a clean checkout, which also repeats the full-length simulations, was not run. |
 | Path census | estimates | `flow/path_census.py` uses nextpnr's LUT, flip-flop and multiply delays and an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr. It ranks `core_clk` only. |
 | Readout AL at a meeting | covered in the core testbench only | after the reader fix no committed top-level case makes a readout lane meet its update lane, so the monitor's meeting, hold and blocks-ahead checks run without a meeting. The engine testbench measures 745 cycles for a meeting AL, inside the specification's 521 plus a hold of at most 260. |
 | Readout bound and the front end | assumed | the per-sounding bound assumes that the front end sends the blocks of a sounding at an even pace. A front end that pauses inside a sounding can let a readout lane fall back and meet its update lane a second time, and the bound does not cover that. |

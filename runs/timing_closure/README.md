@@ -199,6 +199,13 @@ seed      core_clk       reg_clk        rx_clk        tx_clk  result
 committed seed met, 1 of 3 other seeds met
 ```
 
+`make release` from a clean clone of `716aa50` (the same RTL, with
+`PNR_THREADS=3 PNR_TIMEOUT=3600`) synthesized a netlist identical to that
+of run 9 and reproduced every seed figure above, and its bitstream is bit
+for bit the one of run 9. Seed 4 diverged at the same pass and was stopped
+by hand at pass 242 instead of at the time-out. The release passed in
+35 min 35 s.
+
 The worst `core_clk` path of seed 1, on which the census and nextpnr agree
 to the picosecond, is the link-down stale decision:
 
