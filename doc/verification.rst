@@ -601,6 +601,12 @@ The host port unit testbench passes with 472 checks, and
 the overrun alarm (``lane_overlap``, ``lane_copy_live`` and
 ``overrun_no_alarm``). The other mutants of that script were not rerun.
 
+``tb/unit/core/run`` ends with ``tb/unit/core/mutate``, which plants the
+pipeline model variants ``rmw_no_settle``, ``rmw_quick_lane`` and
+``rmw_hold_late_run`` in copies of the core RTL. Each was caught by its own
+row of the engine testbench with two reads on one bank port, and the script
+took 159 s of the 323 s of that run.
+
 The 287 model and specification tests pass. ``tests/spec/mutate.py`` was not
 rerun. The smoke case last passed on the netlist of ``make synth`` before the
 lane statistics registers were added (synthesis 318 s, netlist build 1,105 s

@@ -791,11 +791,88 @@ module tb_core_engine;
       if (want && !allowed)
         fail($sformatf("update lane %0d waited for a read", p));
     end
-    if (u_dut.read_collision != 2'b00)
+    if (u_dut.read_collision != 2'b00) begin
       fail("two reads on one bank port in one cycle");
+      collisions++;
+    end
     if (deadline_miss)
       deadline_pulses++;
   end
+
+  // PIPELINE MODEL ROWS
+  // A meeting is a cycle in which reader p could issue a read to the bank of
+  // its lane's head AL (phase 0, the reader reading that bank with room in
+  // its FIFO) at the moment named by a row. A row passes when its meeting
+  // was reached and no bank port saw two reads meanwhile.
+  int  collisions;
+  int  settle_meetings [2];   // first cycle of a reader AL, the lane reading that bank
+  int  gap_meetings [2];      // cycle after a lane block, the next one on the reader's bank
+  int  entry_meetings [2];    // first RUN cycle of a reading block on the reader's bank
+  bit  reader_before [2];
+  bit  running_before [2];
+  bit  lane_ended [2];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      automatic bit reading = (p == 0) ? u_dut.u_reader_0.reading : u_dut.u_reader_1.reading;
+      automatic bit settle = (p == 0) ? u_dut.u_reader_0.settle : u_dut.u_reader_1.settle;
+      automatic bit room = (p == 0)
+          ? u_dut.u_reader_0.reserved != 4'(core_pkg::STATE_FIFO_DEPTH)
+          : u_dut.u_reader_1.reserved != 4'(core_pkg::STATE_FIFO_DEPTH);
+      automatic bit running = (p == 0) ? u_dut.u_lane_0.running : u_dut.u_lane_1.running;
+      automatic bit lane_read = (p == 0)
+          ? u_dut.u_lane_0.tone_take && u_dut.u_lane_0.state_valid_latched
+          : u_dut.u_lane_1.tone_take && u_dut.u_lane_1.state_valid_latched;
+      automatic bit last = (p == 0) ? u_dut.u_lane_0.tone_last : u_dut.u_lane_1.tone_last;
+      automatic bit pilots = (p == 0) ? u_dut.u_lane_0.pilot_count != 0
+                                      : u_dut.u_lane_1.pilot_count != 0;
+      automatic bit queued = (p == 0) ? u_dut.u_lane_0.current_valid
+                                      : u_dut.u_lane_1.current_valid;
+      automatic bit meeting = !rst && !u_dut.phase && reading && room &&
+                              u_dut.reader_al[p][6:1] == u_dut.lane_head_al[p][6:1];
+
+      if (meeting && !reader_before[p] && lane_read)
+        settle_meetings[p]++;
+      if (meeting && !settle && lane_ended[p] && queued && pilots &&
+          ref_valid[int'(u_dut.lane_head_al[p])])
+        gap_meetings[p]++;
+      if (meeting && !settle && running && !running_before[p] && lane_read)
+        entry_meetings[p]++;
+
+      reader_before[p]  = reading;
+      running_before[p] = running;
+      lane_ended[p]     = lane_read && last;
+    end
+  end
+
+  // Lane p takes ALs p and p + 2 of sounding num + 1 back to back while
+  // reader p, held on AL 128 + p (no estimate) and let go 100 cycles into the
+  // first block, reads AL 130 + p in the bank of AL p + 2. A block on an idle
+  // lane takes its tones at the pace of the pilot fetch, which runs on phase
+  // p, so lane 0 meets its reader in the cycle after the block and lane 1 in
+  // the first cycle of the next.
+  task automatic blocks_in_reader_bank(input int p, input int num);
+    while (u_dut.ro_al != 9'(128 + p) || ro_num != 16'(num)) @(posedge clk);
+    dsp_stall[p] = 1'b1;
+    push_block(num + 1, p, 1);
+    push_block(num + 1, p + 2, 0);
+    while (!((p == 0) ? u_dut.u_lane_0.running : u_dut.u_lane_1.running)) @(posedge clk);
+    wait_cycles(100);
+    dsp_stall[p] = 1'b0;
+    wait_readout(num);
+  endtask
+
+  task automatic row_result(input string row, input int meetings, input int collisions_before);
+    if (meetings == 0) begin
+      fail($sformatf("%s: the reader and the lane never met in the cycle of the row", row));
+      $display("FAIL %s: no meeting", row);
+    end else if (collisions != collisions_before) begin
+      $display("FAIL %s: meeting cycles %0d, cycles with two reads on one bank port %0d", row,
+               meetings, collisions - collisions_before);
+    end else begin
+      $display("PASS %s: meeting cycles %0d", row, meetings);
+    end
+  endtask
 
   task automatic core_reset();
     @(negedge clk);
@@ -836,6 +913,8 @@ module tb_core_engine;
   // SCENARIOS
   int stale_before;
   int dup_before;
+  int row_collisions;
+  int row_meetings;
 
   initial begin
     errors = 0;
@@ -853,6 +932,7 @@ module tb_core_engine;
     states_checked = 0;
     conflict_cycles = 0;
     noread_share_cycles = 0;
+    collisions = 0;
     rst = 1'b1;
     fifo_head = 0;
     fifo_count = 0;
@@ -901,6 +981,9 @@ module tb_core_engine;
       dsp_done_timer[p] = 0;
       last_al[p] = -1;
       last_num[p] = -1;
+      settle_meetings[p] = 0;
+      gap_meetings[p] = 0;
+      entry_meetings[p] = 0;
     end
     repeat (5) @(posedge clk);
     @(negedge clk);
@@ -1163,10 +1246,12 @@ module tb_core_engine;
     wait_readout(119);
     expect_commits(119, 4);
 
-    // A reader takes AL 130 while lane 0 updates AL 2 in the same bank. The
-    // descriptor of AL 128 (no estimate) is held, then released so that the
-    // reader's first read would fall on a readout cycle.
+    // reader_settle: a reader takes AL 130 while lane 0 updates AL 2 in the
+    // same bank. The descriptor of AL 128 (no estimate) is held, then released
+    // so that the reader's first read would fall on a readout cycle.
     $display("soundings 120 and 121: reader joins a bank that the update lane uses");
+    row_collisions = collisions;
+    row_meetings = settle_meetings[0];
     cfg_window_us = 16'd100;
     push_block(120, 2, 1);
     push_block(120, 130, 0);
@@ -1187,6 +1272,7 @@ module tb_core_engine;
     wait_readout(121);
     dsp_fast = 1'b0;
     expect_commits(121, 1);
+    row_result("reader_settle", settle_meetings[0] - row_meetings, row_collisions);
 
     // rx_reset_stall: the receive domain resets while AL 200, the first
     // block of 123, waits in the dispatcher for the readout of 122. The
@@ -1239,6 +1325,33 @@ module tb_core_engine;
     if (noread_share_cycles < 64)
       fail($sformatf("a no-estimate block shared the reader's bank for only %0d cycles",
                      noread_share_cycles));
+
+    // lane_block_gap: lane 0 ends its block of AL 0 while reader 0 reads
+    // AL 130, and its next block, AL 2, is in that bank. The cycle after the
+    // last tone has phase 0, so the reader may read there.
+    $display("soundings 130 and 131: lane_block_gap, lane 0 ends a block beside reader 0");
+    core_reset();
+    cfg_window_us = 16'd100;
+    dsp_fast = 1'b1;
+    foreach (ref_valid[k])
+      if (k < 4 || k == 130 || k == 131)
+        push_block(130, k, k == 0);
+    row_collisions = collisions;
+    row_meetings = gap_meetings[0];
+    blocks_in_reader_bank(0, 130);
+    row_result("lane_block_gap", gap_meetings[0] - row_meetings, row_collisions);
+
+    // hold_register_entry: lane 1 goes from CHECK to RUN on its block of AL 3
+    // while reader 1 reads AL 131 in the same bank, in a cycle of phase 0.
+    $display("soundings 131 and 132: hold_register_entry, lane 1 starts a block beside reader 1");
+    row_collisions = collisions;
+    row_meetings = entry_meetings[1];
+    blocks_in_reader_bank(1, 131);
+    row_result("hold_register_entry", entry_meetings[1] - row_meetings, row_collisions);
+    wait_readout(132);
+    dsp_fast = 1'b0;
+    expect_commits(131, 2);
+    expect_commits(132, 2);
 
     wait_cycles(2000);
     $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",
