@@ -530,6 +530,9 @@ soundings 118, 126              both readers meet their lanes near AL 128 in a p
                                 readout, readout time per AL at a meeting
 soundings 124, 125              a no-estimate block of AL 6 while reader 0 reads AL 134
                                 in the same bank, no wait for the reader
+soundings 130 to 132            rows ``reader_settle``, ``lane_block_gap`` and
+                                ``hold_register_entry``: a reader and a lane meet on one
+                                bank in the cycle each row names
 ==============================  ================================================================
 
 The longest wait of a reader behind its update lane is 129 readout cycles
@@ -714,7 +717,10 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Each check was seen to fail on a copy of the RTL with one planted fault. The
-runs were made by hand. The first four rows were run on the reader and
+runs were made by hand, except the three arbiter variants that
+``tb/unit/core/mutate`` plants at the end of every ``tb/unit/core/run``
+(no settle cycle, no gap between blocks, ``reads_next`` without its CHECK
+term). The first four rows were run on the reader and
 arbiter as described above. The row for ``bf_core_idle`` was run after the
 update lane took priority in the arbiter, and the others before that change,
 and they were not repeated.
@@ -724,7 +730,9 @@ Fault                                         Testbench         Result
 ============================================  ================  =============================================
 reader ignores the arbiter                    engine            fails, two reads on one bank port, wrong states
 reader issues in the cycle an AL starts       engine            fails, two reads on one bank port
-``reads_next`` without its CHECK term         engine            fails, reader turn differs from the rule
+``reads_next`` without its CHECK term         engine            fails, reader turn differs from the rule,
+                                                                and two reads on one bank port in row
+                                                                ``hold_register_entry``
 earlier reader and hold                       engine            fails, 592 cycles per paced AL, 808 at a
                                                                 meeting, reader held by a block without reads
 interlock always free                         engine            fails, commit during the readout of the AL

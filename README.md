@@ -63,7 +63,7 @@ passed all 12 stages in 13 min 36 s.
 | Specification, interface document, review table | written | `doc/`, review table with the arbiter cases A1 to A6 and the estimator cases Q1 to Q7 |
 | Bit-exact model, channel generator, Wiener reference | written | 296 model and specification tests |
 | Fixed-point NMSE within 0.3 dB of a double-precision Wiener reference | met | worst loss 0.116 dB (1,000 ns, 10 Hz), arithmetic alone under 0.001 dB in every class, run record "NMSE against the Wiener reference" (`runs/nmse_wiener`, model of commit `10d5a17`, which the RTL matches word for word in every top-level case) |
-| Protocol models | pass | 9 configurations pass and 15 variants that must fail do, including readout-first, `make model` in 7 min 18 s at `3a283ce` |
+| Protocol models | pass | 9 configurations pass and 15 variants that must fail do, including readout-first, `make model` in 7 min 18 s at `3a283ce`; the engine testbench checks the arbiter rows `reader_settle`, `lane_block_gap` and `hold_register_entry`, and `tb/unit/core/mutate` shows each caught with its variant planted |
 | Whole design in RTL at full size | done | every unit, 128 banks, 2 lanes, 10-lane links, time gain by Doppler class and spread bin |
 | Top-level testbench, word for word | 25 of 25 runs pass | `tb/top/run --ci`, including one complete sounding, two complete soundings 1 ms apart and two soundings spread over 0.5 ms each |
 | Latency, last output after last pilot | 359.5 us worst (limit 1 ms) | `full_sounding` and `full_two_soundings` |
@@ -93,7 +93,6 @@ passed all 12 stages in 13 min 36 s.
 | Path census | estimates | `flow/path_census.py` uses nextpnr's LUT, flip-flop and multiply delays and an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr. It ranks `core_clk` only. |
 | Readout AL at a meeting | covered in the core testbench only | after the reader fix no committed top-level case makes a readout lane meet its update lane, so the monitor's meeting, hold and blocks-ahead checks run without a meeting. The engine testbench measures 745 cycles for a meeting AL, inside the specification's 521 plus a hold of at most 260. |
 | Readout bound and the front end | assumed | the per-sounding bound assumes that the front end sends the blocks of a sounding at an even pace. A front end that pauses inside a sounding can let a readout lane fall back and meet its update lane a second time, and the bound does not cover that. |
-| Pipeline model rows | pending | the core testbench rows `lane_block_gap` and `hold_register_entry` named by the protocol-model notes are not written. |
 | Core engine LUT count | over its estimate | about 15,200 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
 | Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
 | Spread metric at low pilot SNR | accepted | `wide_metric` has no noise correction, so below about 14 dB pilot SNR 300 ns blocks read as 1,000 ns, up to 3.5 dB worse at 10 dB. No target is set below 20 dB. |

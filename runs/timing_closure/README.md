@@ -244,20 +244,28 @@ pipeline.
 
 ## Units out of context
 
-| Unit | Clock (target) | Before | After |
-|---|---|---|---|
-| `rx_link` | `rx_clk` (200) | 150.4 | 196.6 |
-| `tx_link` | `tx_clk` (200) | 110.1 | 183.5 |
-| `tx_link` | `core_clk` (133) | 110.8 | 131.8 |
-| `core_engine` | `core_clk` (133) | 111.0 | 131.2 |
-| `readout_dsp` | `core_clk` (133) | 111.6 | 135.2 |
-| `stats_select` | `core_clk` (133) | 101.7 | 159.7 |
-| `cal_store` | `core_clk` (133) | 188.8 | 188.8 |
-| `host_port` | `reg_clk` (67) | 102.9 | 122.0 |
+| Unit | Clock (target) | Before | After | At `716aa50` |
+|---|---|---|---|---|
+| `rx_link` | `rx_clk` (200) | 150.4 | 196.6 | 218.8 |
+| `tx_link` | `tx_clk` (200) | 110.1 | 183.5 | 190.9 |
+| `tx_link` | `core_clk` (133) | 110.8 | 131.8 | 132.2 |
+| `core_engine` | `core_clk` (133) | 111.0 | 131.2 | not routed |
+| `readout_dsp` | `core_clk` (133) | 111.6 | 135.2 | 155.7 |
+| `stats_select` | `core_clk` (133) | 101.7 | 159.7 | 138.9 |
+| `cal_store` | `core_clk` (133) | 188.8 | 188.8 | 188.8 |
+| `host_port` | `reg_clk` (67) | 102.9 | 122.0 | 98.3 |
 
 Figures are from seed 1 of each script. A figure alone moves by 10 to 20 MHz
 with placement, and `core_engine` alone read 121.4 MHz after the stale-sweep
 change on the same seed, with an unfloorplanned bank read as its worst path.
+The last column was taken after run 9 on the same RTL. `tx_link` misses its
+out-of-context targets there by 1 to 9 MHz (a grant to landing path at
+7.57 ns on `core_clk`, a landing route of 5.24 ns on `tx_clk`) and still
+meets both clocks in the whole design. The worst path of `stats_select`
+alone is now the host AL into the 256-way flag select (7.20 ns).
+`core_engine` alone was run with `tb/unit/timing`, which has no bank
+floorplan, and router2 still had 4,168 overused wires at pass 15, where it
+was stopped; `tb/unit/core/timing`, which places the banks, was not rerun.
 
 ## Pictures
 
