@@ -56,7 +56,9 @@ pack check, four at a time, and ends with a line `test: N passed, N failed`.
 The figures below come from commit `e6d725b` and run 9 of the run record
 "Timing closure of the whole design" (`runs/timing_closure`) unless a row
 names another run or commit. `make test` from a clean clone of `e6d725b`
-passed all 12 stages in 13 min 36 s.
+passed all 12 stages in 13 min 36 s, and from a clean clone of `8f948ab`,
+which adds the arbiter rows and their planted variants to the core unit
+testbench, in 14 min 24 s.
 
 | Item | State | Figure and source |
 |---|---|---|

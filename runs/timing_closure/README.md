@@ -174,15 +174,15 @@ after the reset. The fix lets the copies hold through a far reset. The
 statistics squares and the update-lane products now use the multipliers'
 own output registers, and the lane keeps `tone == 255` as a flop; these
 were the slowest paths left in the census of run 8 seed 2 (98.40 MHz).
-Run 9 is the netlist of commit `e6d725b`.
 
 In run 9, on the netlist of commit `e6d725b`, the committed seed 1 met
 every check: `core_clk` 107.30 MHz, `rx_clk` 210.2, `tx_clk` 175.8,
 `reg_clk` 85.7, no hold violation and every crossing inside its bound
 (`core_clk -> reg_clk` 2.72 ns, `reg_clk -> core_clk` 6.36 ns, each link
 crossing 2.47 ns or less against 6.67). Seed 3 met every check as well
-(103.52 MHz). Seed 4 did not route: router2 came down to 27 overused wires by pass 140, rose again to 1,138 by pass 244 and was stopped there. The bitstream of seed 1 packs
-(`ecppack --compress`, 1,310,847 bytes). Seed 1 used 35,052 LUT, 30,669
+(103.52 MHz). Seed 4 did not route: router2 came down to 27 overused
+wires by pass 140, rose again to 1,138 by pass 244 and was stopped there.
+The bitstream of seed 1 packs (`ecppack --compress`, 1,310,847 bytes). Seed 1 used 35,052 LUT, 30,669
 flip-flops, 150 EBR, 92 MULT18 and 6 DCCA.
 
 The comparison that ends `make pnr-release` (`flow/pnr_report.py
@@ -207,7 +207,7 @@ by hand at pass 242 instead of at the time-out. The release passed in
 35 min 35 s.
 
 The worst `core_clk` path of seed 1, on which the census and nextpnr agree
-to the picosecond, is the link-down stale decision:
+to within 0.01 ns, is the link-down stale decision:
 
 ```
 clk-to-q  0.40  ro_al[0] (21,33)
