@@ -92,6 +92,14 @@ output pair, ``ol_clk`` included, rests low. When the reset ends, the clock
 and the data lanes restart on the same edge and the link sends IDLE until
 the next block.
 
+The output link carries two kinds of block. For every sounding it sends the
+256 output blocks in AL order and then the sounding's quality report. Bit 0
+of the header word tells them apart: 0 for an output block of 515 words, 1
+for a report of 260 words, whose layout, sums and floating code the
+specification's Link format and Quality report sections give. A report is
+framed like any block, with SOB on its first group, and takes 208 beats.
+Its last group leaves within 3 us of the last group of the sounding's AL 255.
+
 Host port
 ---------
 
@@ -372,11 +380,12 @@ Register              Domain   Counts
 ``CORE_OLD``          core     blocks discarded as old
 ``CORE_DUPLICATE``    core     blocks discarded as duplicate or late
 ``CORE_STALE``        core     ALs declared stale, for any reason
-``CORE_LOST``         core     output blocks assigned but not sent when the output buffer was
-                               flushed by a transmit reset
+``CORE_LOST``         core     output blocks and reports assigned but not sent when the output
+                               buffer was flushed by a transmit reset, and reports that such a
+                               flush dropped before they had a slot
 ``CORE_DEADLINE``     core     soundings whose last output block was sent more than 1,000 us
                                after the core took their last pilot block, see below
-``TX_SENT``           tx       output blocks whose last group has been sent
+``TX_SENT``           tx       output blocks and reports whose last group has been sent
 ``CAL_REFUSED``       core     calibration writes refused by the calibration store
 ====================  =======  ===========================================================
 
@@ -573,13 +582,17 @@ section. At the host port and the links:
   again, so the core copy returns to the reset values. Soundings that are open
   keep what they latched.
 * A core reset ends every sounding. Output restarts with the first sounding
-  that opens after it, and the blocks of the interrupted sounding that had
-  not been written to the output buffer are never sent. Set 0 becomes the
-  active calibration set and a pending commit is dropped. The port sends the
-  whole configuration again, and the core takes no pilot block before that
-  copy has arrived. The core counters, ``CAL_REFUSED``, ``SOUNDING``,
-  ``LANEp_BLOCK`` and ``OB_OVERRUN`` read 0 from the first core snapshot
-  after the reset, and the ``MEASURED`` bits of ``AL_STATS`` at once.
+  that opens after it, and the blocks of the interrupted sounding that had not
+  been written to the output buffer are never sent. The same holds for the
+  reports: only a block or report being sent when the reset comes is finished,
+  and a sounding whose readout the reset interrupted gets no report. A
+  sounding that reopens after the reset, with its old number or a new one,
+  reports only the blocks committed after the reset. Set 0 becomes the active
+  calibration set and a pending commit is dropped. The port sends the whole
+  configuration again, and the core takes no pilot block before that copy has
+  arrived. The core counters, ``CAL_REFUSED``, ``SOUNDING``, ``LANEp_BLOCK``
+  and ``OB_OVERRUN`` read 0 from the first core snapshot after the reset, and
+  the ``MEASURED`` bits of ``AL_STATS`` at once.
 * A core reset also restarts the relock sequence of the pilot link, so
   ``LINK_UP`` is 0 for a few microseconds after the reset ends,
   ``RX_RELOCK`` advances and the link alarm is set. A block on the wire when
@@ -592,8 +605,9 @@ section. At the host port and the links:
 * A transmit reset cuts the block on the wire, and ``ol_clk``, ``ol_frame``
   and ``ol_data`` stay low while it lasts. The blocks that were assigned to
   the output buffer and not yet sent are lost and counted in ``CORE_LOST``.
-  Readout continues with the next AL, and the link sends IDLE groups once the
-  domain is out of reset.
+  A report is lost in the same way, and also when it is due without a slot
+  yet. Readout continues with the next AL, and the link sends IDLE groups
+  once the domain is out of reset. The soundings after it report as usual.
 * While the receive, core or transmit domain is held in reset, its counters
   read the last snapshot with its ``_OLD`` bit set after 5.12 us. After the
   reset they read from 0.
@@ -645,6 +659,11 @@ core changes them                                               one domain comes
 Receive counter read while the pilot clock is stopped           Last snapshot, ``STATUS.RX_OLD`` set after 5.12 us.
 Receive or transmit reset while counters are read               Last snapshot, old flag as above, counters restart at 0.
 Statistics read while the AL's block is measured                Order free. The value before or after the block, never a mix.
+Statistics read while the lane adds a subband into a report     The adds go first and the read waits at most 4 core cycles,
+set, or while a report is read from the same unit               which the turnaround covers. The read returns the record as
+                                                                above and the report is not changed.
+Statistics read while the report sets are cleared after a core  Served as usual. The clearing uses only the write port and the
+reset                                                           rows of the report sets.
 Calibration write or statistics read while the core is in       Write refused with the fault alarm and not counted, read
 reset or ``CTRL.CORE_RESET`` is set                             returns 0.
 A frame whose write or read reaches the port while the command  Cannot happen within the SPI timing. A calibration write or
@@ -671,6 +690,13 @@ Receive and core resets overlapping, or transmit and core       Order free. The 
 resets                                                          both are out of reset.
 Output block being sent at a core reset                         Sent to its end. Later blocks of the output buffer are dropped.
 Output block being sent at a transmit reset                     Cut, and counted in ``CORE_LOST`` with the other unsent blocks.
+Report being sent at a core or transmit reset                   As an output block: sent to its end, or cut and counted.
+Report being written or due at a transmit reset                 Dropped and counted once in ``CORE_LOST``. The readout goes on
+                                                                with AL 0 of the next sounding, whose report the precoder
+                                                                receives as usual.
+Blocks of a sounding that commit while its report is read       Cannot happen. The report is read only after the readout has
+                                                                passed AL 255, when every block of the sounding has added its
+                                                                sums, so the precoder always receives final sums.
 ==============================================================  ================================================================
 
 Host port implementation

@@ -30,6 +30,10 @@ Function                                            Step
 ``fixed.interpolate(h_i, h_q, coeffs, set)``        512 interpolator outputs
 ``fixed.calibrate(o_i, o_q, cal_i, cal_q)``         calibration with the 32 group coefficients of
                                                     the antenna, rounding to 16 bits
+``fixed.subband_sums(y_i, y_q, h_i, h_q)``          ``P_sub`` and ``R_sub`` of the 16 subbands
+``fixed.report_increments(y_i, y_q, h_i, h_q)``     the same after the shifts by 5 and 12
+``link.float_code(x)``, ``link.float_value(F)``     floating code of a 36-bit entry and its value
+``link.report_block(num, P, R, counts)``            260-word report from the entries and counts
 ``link.pilot_block``, ``link.output_block``         260-word and 515-word blocks with header and CRC
 ``link.crc32_words``, ``link.crc_residue_ok``       CRC-32 over little-endian bytes, residue check
 ``link.groups_from_words``,                         four-beat groups (40 data bits and 4 frame bits
@@ -44,6 +48,71 @@ when the no-estimate flag is set, whatever the payload.
 The widest intermediate is the interpolator accumulator. Eight products of an
 18-bit tap and an 18-bit state, summed for I and Q, need 39 bits, so int64 is
 exact everywhere.
+
+Quality report
+--------------
+
+The buffer model emits a sounding's report right after the output block of
+its AL 255, in whichever event resolves that AL, so the report sits in link
+order between AL 255 and AL 0 of the next sounding. Every commit records
+what it adds to the report of its sounding: one increment for each state
+the AL may have, and none if the block may not have reached the core. An
+AL that was skipped or went stale records nothing. The report is then formed
+from every combination of those choices. Up to 16 combinations are listed as
+alternatives of the report entry, and beyond that the report is marked as
+open (``any`` in the expected file), as the case ``link_down_in_flight`` does
+with its 79 uncertain blocks.
+
+A sounding binds a report set in rotation when it opens, and a core reset
+starts the rotation again at set 0 with a fresh report, so a sounding that
+reopens reports only the blocks after the reset. The model has no notion of
+the time between a report's place in the sequence and its commit, so it
+cannot see an opening that waits for its set. The RTL asserts that this
+never happens.
+
+A core reset marks as optional the blocks and reports that may have been
+sent, and drops from the output list those that certainly had not started on
+the link when the reset was asserted, because the reset flushes the output
+buffer. The case writer gives that bound from its link estimate.
+
+Meaning of the report
+~~~~~~~~~~~~~~~~~~~~~
+
+``model/report_stats.py`` passes one layer of 32 generated antennas at
+50 Hz through the time filter and the set selection of the model, and forms
+the entries of soundings 20 to 29 for two seeds. It compares every reported
+``P`` with a double-precision sum of the same pilots and prints the mean
+ratio of the reported ``R`` to ``P``. The script exits with 1 when an error
+exceeds what the floors of the shift and the code's truncation allow.
+
+========  =======  ===========================  ==============  =========
+Spread    SNR      ``P`` error / allowed        ``P`` error     ``R/P``
+========  =======  ===========================  ==============  =========
+30 ns     20 dB    0.995                        0.033 %         -21.47 dB
+30 ns     10 dB    0.997                        0.027 %         -11.88 dB
+300 ns    20 dB    0.998                        0.030 %         -19.02 dB
+300 ns    10 dB    0.994                        0.025 %         -12.09 dB
+1,000 ns  20 dB    0.999                        0.026 %         -7.12 dB
+1,000 ns  10 dB    0.998                        0.025 %         -6.42 dB
+========  =======  ===========================  ==============  =========
+
+The error of ``P`` is the largest over every subband, soundings and seeds, as
+a fraction of the allowed ``32 + 16**e`` and of the exact sum. It comes
+close to the allowance because the truncation of the code reaches nearly
+``16**e`` over many subbands, while it stays far below the ``2**-9`` bound of
+the code, since most entries keep more than 10 bits.
+
+``R/P`` rises with the delay spread at 20 dB, by 2.5 dB from 30 ns to 300 ns
+and by a further 11.9 dB to 1,000 ns, where the curvature along the pilots
+dominates. It rises with the noise from 20 dB to 10 dB at every spread, by
+9.6 dB at 30 ns, 6.9 dB at 300 ns and 0.7 dB at 1,000 ns. At 10 dB the
+300 ns channel reads 0.2 dB below the 30 ns one. The residual is then mostly
+noise, and at that SNR most 300 ns blocks select spread bin 3 while the
+30 ns blocks select bins 0 and 1 (Limits of the estimator below), so the
+300 ns states are averaged with the 50 Hz pole of 0.097 instead of 0.023 or
+0.027 and keep less noise. The model tests check the rise with the spread at
+20 dB and the rise with the noise at every spread, and a copy of the model
+with the power shift set to 6 makes the script exit with 1.
 
 Generated tables
 ----------------

@@ -5,8 +5,10 @@ The channel buffer sits between the front-end FPGA and the precoder FPGA of a
 32-antenna TDD radio unit. It receives least-squares pilot estimates for 8
 uplink layers on 256 pilot tones of each of 32 antennas, keeps one filtered
 channel state per tone, and sends a calibrated channel estimate on every second
-of the 1,024 used subcarriers. The device is an LFE5U-85F-8BG381 with a 100 MHz
-core clock.
+of the 1,024 used subcarriers. After the estimates of each sounding it sends a
+quality report with the pilot power and the interpolation residual of every
+layer and subband. The device is an LFE5U-85F-8BG381 with a 100 MHz core
+clock.
 
 This document is the one source that the RTL, the bit-exact model and the
 testbenches follow. The register map, the pins and what the host sees are in
@@ -40,6 +42,9 @@ Every AL passes through four steps.
 4. Each output is multiplied by the antenna's reciprocity coefficient for its
    group, rounded to 16-bit I and Q and written to the output buffer. The
    output link transmitter sends one output block per AL, in AL order.
+
+The statistics units also add each committed block into the quality report of
+its sounding, which follows the output block of AL 255 on the link.
 
 Arithmetic
 ----------
@@ -146,6 +151,64 @@ separates 300 ns from 1,000 ns where ``D`` does not. Its register is
 ``T_WIDE``, and the other thresholds are ``T_SNR``, ``T_DS0`` and ``T_DS1``.
 The reset thresholds are generated with the coefficient sets.
 
+Quality report sums
+~~~~~~~~~~~~~~~~~~~
+
+Subband ``b`` (0 to 15) holds the pilot tones ``16b`` to ``16b + 15``, that is
+64 used subcarriers, 32 outputs and two calibration groups. For each subband
+the statistics unit sums the pilot power and the interpolation residual of the
+block, with the ``d2`` of the statistics above.
+
+.. code-block:: text
+
+   P_sub[b] = sum_{t=16b..16b+15} yI**2 + yQ**2
+   R_sub[b] = sum_{t=16b..16b+15, 1<=t<=254} d2I[t]**2 + d2Q[t]**2
+
+``d2[t]/2`` is the error of predicting the state of tone ``t`` by linear
+interpolation between its two neighbours, so ``R`` measures the noise and the
+channel structure finer than the pilot spacing that the interpolator has to
+deal with. Tones 0 and 255 have no ``d2``, so subbands 0 and 15 sum 15
+residual terms and the others 16. Note that ``d2[t]`` needs ``h'[t+1]``, so
+in tone order it is formed one tone late, and its term still belongs to the
+subband of tone ``t``.
+
+When a block commits, the unit adds its sums into the entries of its layer
+``l = al % 8`` in the report set of its sounding, and the layer's antenna
+count ``N[l]`` goes up by one.
+
+.. code-block:: text
+
+   P[l][b] += P_sub[b] >> 5
+   R[l][b] += R_sub[b] >> 12
+
+The shifts truncate. Entries are 36-bit unsigned, and 32 antennas at full
+scale cannot overflow them:
+
+================  ===============  =================  ====================
+Sum               One block        After the shift    32 antennas
+================  ===============  =================  ====================
+``P_sub[b]``      at most 2**35    at most 2**30      at most 2**35
+``R_sub[b]``      at most 2**39    at most 2**27      at most 2**32
+================  ===============  =================  ====================
+
+``P_sub`` reaches ``2**35`` when every pilot of the subband is ``-32768`` in I
+and Q. ``d2`` is saturated to 18 bits, so a residual term is at most
+``2 * 2**34``. Without the shifts a layer's sums would need 41 bits for ``P``
+and 45 bits for ``R``. A stale AL, an AL without an estimate and a block that
+did not commit add nothing.
+
+Each entry ``x`` is sent as a 16-bit floating code ``F(x) = {e[2:0], m[12:0]}``
+with the value ``m * 16**e``:
+
+.. code-block:: text
+
+   e = smallest integer 0..6 with x < 2**(13 + 4e)
+   m = x >> 4e
+
+``m`` is truncated. For ``e >= 1`` it is at least ``2**9``, so the code keeps
+at least 10 significant bits and its value lies below ``x`` by less than
+``16**e`` and by less than ``x * 2**-9``. The exponent 7 is not used.
+
 Frequency interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -221,27 +284,45 @@ rotation, and loses it after 4 consecutive invalid symbols.
 Blocks
 ~~~~~~
 
-=================  =====================================  =====================================
-Word               Pilot block (260 words, 52 groups)     Output block (515 words, 103 groups)
-=================  =====================================  =====================================
-0                  header                                 header
-1 to 256 / 512     pilot of tone ``w-1``                  output ``w-1``
-257 / 513          CRC-32 of words 0 to 256               CRC-32 of words 0 to 512
-258, 259 / 514     zero padding                           zero padding
-=================  =====================================  =====================================
+===============  ===========================  ===========================  ===========================
+Word             Pilot block                  Output block                 Report
+                 (260 words, 52 groups)       (515 words, 103 groups)      (260 words, 52 groups)
+===============  ===========================  ===========================  ===========================
+0                header                       header                       header
+1 to 256 / 512   pilot of tone ``w-1``        output ``w-1``               report word ``w-1``
+257 / 513        CRC-32 of words 0 to 256     CRC-32 of words 0 to 512     CRC-32 of words 0 to 256
+258, 259 / 514   zero padding                 zero padding                 zero padding
+===============  ===========================  ===========================  ===========================
 
-=======  ==============================  ==========================================
-Bits     Pilot header                    Output header
-=======  ==============================  ==========================================
-31:16    sounding number                 sounding number
-15:8     AL index                        AL index
-7        0                               stale
-6        0                               no-estimate
-5:3      0                               coefficient set
-2        0                               calibration set
-1        0                               0
-0        first-block flag                0 (block type, channel block)
-=======  ==============================  ==========================================
+=======  ====================  =====================================  =====================
+Bits     Pilot header          Output header                          Report header
+=======  ====================  =====================================  =====================
+31:16    sounding number       sounding number                        sounding number
+15:8     AL index              AL index                               0
+7        0                     stale                                  0
+6        0                     no-estimate                            0
+5:3      0                     coefficient set                        0
+2        0                     calibration set                        0
+1        0                     0                                      0
+0        first-block flag      0 (block type, output block)           1 (block type, report)
+=======  ====================  =====================================  =====================
+
+On the output link bit 0 of the header gives the block type, so the precoder
+knows from word 0 whether 515 or 260 words follow.
+
+Report word ``w`` (1 to 256) carries entry ``k`` (0 for ``P``, 1 for ``R``) of
+subband ``b`` of layer ``l``, with ``w - 1 = 32*l + 2*b + k``.
+
+=======  ==============================================================
+Bits     Report word
+=======  ==============================================================
+31:30    0
+29:27    layer ``l``
+26:23    subband ``b``
+22       ``k``
+21:16    antenna count ``N[l]`` of the layer, 0 to 32
+15:0     floating code ``F`` of the entry
+=======  ==============================================================
 
 The CRC is CRC-32 as used by Ethernet and zlib (polynomial ``0x04C11DB7``,
 reflected, initial value and final XOR ``0xFFFFFFFF``) over the bytes of each
@@ -342,9 +423,11 @@ Readout order
 ~~~~~~~~~~~~~
 
 Readout of ``R`` visits ALs 0 to 255 in order, AL ``k`` on readout lane
-``k % 2``, as soon as ``k`` is resolved. When ``R`` is finished and ``I``
-differs, ``I`` becomes the readout sounding. The output link therefore carries
-exactly 256 blocks per sounding, in AL order.
+``k % 2``, as soon as ``k`` is resolved. After AL 255 the report of ``R`` is
+handed out as one more block (Quality report). When ``R`` is finished and
+``I`` differs, ``I`` becomes the readout sounding. The output link therefore
+carries exactly 256 output blocks per sounding, in AL order, and then the
+sounding's report.
 
 Ordering details
 ~~~~~~~~~~~~~~~~
@@ -370,6 +453,13 @@ follows, and the RTL follows them.
   fan-out.
 * ``I`` becomes the readout sounding when the readout has passed AL 255 and
   both readout lanes have read their last state.
+* The next hand-out after AL 255 is the report, on the queue of readout lane
+  1. The report writer starts once the report has an output slot and lane 1
+  has finished every earlier block. From the hand-out of AL 255 until the
+  report's last word is written, no AL is handed out to either lane.
+* A block's statistics result, which gates its commit, comes after its last
+  subband write. Every block of ``R`` has therefore added into its report set
+  before the readout passes AL 255, and the report reads final sums.
 * A core reset clears every generation bit with the valid bits. Output
   restarts with the first sounding that opens after the reset, and blocks of
   the interrupted sounding that were not committed to the output buffer are
@@ -426,6 +516,111 @@ while any sounding in the core still uses a set, host writes to that set are
 refused, counted and flagged. A core reset makes set 0 active and clears a
 pending commit.
 
+Quality report
+--------------
+
+Every sounding whose readout passes AL 255 gets exactly one report on the
+output link, after the output block of its AL 255 and before AL 0 of the next
+sounding. The report covers the blocks of the sounding that committed after
+it opened and after the last core reset. A sounding closed with stale ALs
+still gets its report, with smaller counts, and a layer without a committed
+block reports a count of 0 and entries of 0. A sounding whose readout a core
+reset interrupts gets none.
+
+Report sets
+~~~~~~~~~~~
+
+Each statistics unit keeps three report sets in the rows of its block RAM
+that the per-AL records leave free. Lane ``p`` sees the four layers with
+``l % 2 == p`` and holds layer ``l`` at the local index ``j = l >> 1``, so a set
+takes 4 layers x 16 subbands x 2 entries, 128 rows, in each lane.
+
+===========================================  ==================================================
+Rows of the statistics block RAM (512 x 36)  Content
+===========================================  ==================================================
+0 to 127                                     record of AL ``2*row + p``
+``128 + 128*s + 32*j + 2*b + k``             entry ``k`` of subband ``b``, local layer ``j``,
+                                             set ``s``
+===========================================  ==================================================
+
+The four counts of a set are kept beside the block RAM.
+
+* A sounding binds the next set in rotation when it opens, so after a core
+  reset the first sounding binds set 0, then 1, 2, 0 and so on. Each block
+  carries its sounding's set to the statistics unit.
+* A set is freed when its report is committed to the output buffer, or when
+  a transmit flush drops the report, both when the report had a slot and was
+  not yet committed and when it was due and had no slot yet.
+* A set is cleared as it is freed. Its 128 rows in each lane are written to
+  zero on the write port and its counts are reset.
+* An opening whose set is still bound waits until the set is free.
+
+The wait never happens, and the RTL asserts so in simulation. Three soundings
+can hold a set at once: one whose report waits for a slot or is written, one
+in readout and one in ingest. Sounding ``n + 3`` opens only once ``n + 2`` is
+the readout sounding, so the readout has passed AL 255 of ``n + 1``. AL 0 of
+``n + 1`` was handed out only after the report of ``n`` had been written and
+committed, or dropped by a flush, so the set of ``n`` is free by then.
+
+Clearing at the free leaves the whole readout of ``n + 1`` between the 128
+clearing writes and the first add of ``n + 3``, so the clear never meets an
+add. A clear at the opening would instead race the adds of the opening
+block, whose first subbands are written within the first 40 cycles.
+
+After a core reset the unit clears all three sets, 384 rows per lane at one
+row per cycle, and signals ``clear_busy`` until it is done. The update lanes
+take no block during those 3.84 us, and the block FIFO holds the blocks that
+arrive meanwhile (under three at the raw rate).
+
+Statistics memory
+~~~~~~~~~~~~~~~~~
+
+The read-modify-write of the entries takes, per subband of a block, two reads
+and two writes, one pair for ``P`` and one for ``R``, so the adds use each
+port of the block RAM in at most 2 of every 16 tone cycles. The other
+requests share the ports in a fixed order.
+
+=========  ============================================================================
+Port       Order
+=========  ============================================================================
+Read       entry reads of the read-modify-write, then a host ``AL_STATS`` read, then the
+           report reads
+Write      entry writes of the read-modify-write, then the block-end record write, then
+           the clearing writes
+=========  ============================================================================
+
+A host read waits at most 4 core cycles behind the entry reads, and a report
+read or a clearing write waits for the requests ahead of it. Where two
+requests meet, the outcome is fixed as follows.
+
+=====================================  ====================================================================
+Requests                               Outcome
+=====================================  ====================================================================
+Entry read and host read               The entry read goes first. The host read returns the record within
+                                       a fixed delay that the host port's turnaround covers.
+Entry read and report read             The entry read goes first. They never address the same row, because
+                                       a report is read only after every block of its sounding has added,
+                                       and later blocks add into other sets.
+Host read and report read              The host read goes first. The rows differ (records and entries).
+Entry write and block-end record       The entry write goes first. The record of a block is written after
+write                                  its last subband, in row ``al >> 1``.
+Entry write and clearing write         The entry write goes first. They never address the same row: a set
+                                       is cleared when it is freed and bound again only after the clear,
+                                       and after a core reset the update lanes wait for the sweep.
+Record write and clearing write        The record write goes first. The rows differ.
+Host read and record write of the      Order free. The host sees the record before or after the block,
+same AL                                never a mix.
+Report read and clearing write of      Cannot meet while the report can still be sent. A report dropped by
+its set                                a flush may read cleared rows, and none of its words reaches the
+                                       link.
+Entry read and write of one entry      Cannot meet. The next add to the same entry comes from a later
+                                       block of the lane, at least 256 tone cycles later.
+=====================================  ====================================================================
+
+The precoder therefore always receives the final sums of the blocks that
+committed, and the host's ``AL_STATS`` reads are never refused or delayed
+beyond the turnaround by the report.
+
 Link loss and relock
 --------------------
 
@@ -456,17 +651,42 @@ Reset      Effect
 ``rx``     Alignment, CRC state and receive counters clear. The block FIFO
            flushes: the core first finishes every block that an update lane
            has started, then drops the unread blocks. The core side keeps its
-           sounding state.
+           sounding state and its report sets.
 ``core``   No current sounding. Every valid bit clears, so each AL restarts
            from its pilots. Readout stops, set 0 becomes active. Both FIFOs
            flush, and the block that the transmitter is sending is finished.
            The state memory contents are kept but never read while invalid.
+           Every report not yet sent is lost, all three report sets are
+           cleared and the set rotation restarts at 0.
 ``tx``     The output buffer flushes, so the unsent blocks and the blocks
-           being written are lost and counted. Readout continues with the
-           next AL. The link sends IDLE once out of reset.
+           being written are lost and counted. A report is lost like an
+           output block, and also when it is due without a slot. Readout
+           continues with the next AL. The link sends IDLE once out of reset.
 ``reg``    The SPI port and every register return to their reset values. The
            configuration that open soundings latched is kept.
 =========  ===================================================================
+
+A report can be in one of five states when a reset comes. The receive and
+register resets leave it alone in every state, and blocks that a receive
+reset drops go stale and add nothing.
+
+=========================  ========================================  ========================================
+Report state               Core reset                                Transmit reset
+=========================  ========================================  ========================================
+Filling (its sounding is   Sounding closed, set cleared. If the      Not affected.
+in ingest or readout)      sounding reopens, its report covers only
+                           the blocks after the reset.
+Due, no slot yet           Lost, set cleared.                        Dropped, counted in ``CORE_LOST``, set
+                                                                     freed and cleared.
+Being written              Lost, set cleared.                        Dropped, counted, set freed and cleared.
+Committed, not yet sent    Lost with the output buffer (its set was  Lost and counted like an output block.
+                           already freed).
+Being sent                 Sent to its end.                          Cut and counted.
+=========================  ========================================  ========================================
+
+A report is never sent twice. A sounding that opens after a core reset, also
+one that reopens with the number it had before, binds a freshly cleared set
+and reports only the blocks committed after the reset, which its counts show.
 
 A crossing FIFO flush is a request and acknowledge in both directions. While
 it is pending both sides refuse transfers. Both pointers then restart at zero,
@@ -481,28 +701,47 @@ Step                        Work                                      Time
 Receive at the raw rate     256 blocks x 208 beats at 150 MHz         355 us
 Update, two lanes           128 blocks x (256 + overhead) cycles      about 330 us
 Readout, two lanes          128 ALs x (512 + overhead) cycles         about 660 us
-Transmit at the raw rate    256 blocks x 412 beats at 150 MHz         703 us
+Report writer               260 words at one per cycle                under 3 us
+Transmit at the raw rate    256 blocks x 412 beats and a report of    704.5 us
+                            208 beats, at 150 MHz
 ==========================  ========================================  ===========
 
 The last output of a sounding must leave within 1 ms of the last pilot. When
 readout starts with the first resolved AL, output trails input and the last
 block leaves about 355 us plus pipeline after the last pilot. When readout is
-held back until the last pilot, the transmit time of 703 us leaves 297 us for
-framing, fill and meetings. Both cases meet the 1 ms only while the transmit
-link, not the readout, sets the pace, and the readout bound below keeps it so.
+held back until the last pilot, the 703 us of the output blocks leave 297 us
+for framing, fill and meetings. Both cases meet the 1 ms only while the
+transmit link, not the readout, sets the pace, and the readout bound below
+keeps it so.
+
+The report's last group must leave within 3 us of the last group of its
+sounding's AL 255. The writer starts when lane 1 has finished AL 255, which
+is when that block is committed, and needs under 3 us for its 260 words, so
+it is committed before or about when AL 255 has left the link, and its 208
+beats follow. At the raw rate the report therefore leaves about 361 us after
+the last pilot, and it is not counted against the 1 ms, which the
+requirements set for the outputs.
 
 Readout bound
 ~~~~~~~~~~~~~
 
 A block takes 412 beats on the transmit link, which is 274.7 core cycles, so
-the link needs 70,315 cycles for a sounding and each readout lane must
-deliver one AL per 549.3 cycles on average. We keep every lane 5% under that.
-The readout cycles of an AL are counted on its lane from the completion of the
+the link needs 70,315 cycles for the output blocks of a sounding and 138.7
+more for its report, 70,453 cycles in all. Each readout lane must deliver one
+AL per 549.3 cycles on average, and we keep every lane 5% under that. The
+readout cycles of an AL are counted on its lane from the completion of the
 lane's previous AL to its own completion. The first AL of each lane in a
 sounding includes the hand-over from the sounding before, and an AL that the
 lane had to wait for because it was not resolved includes pipeline fill, so
 neither is bounded. Cycles in which the lane waited for an output slot are
 added to the AL's bound.
+
+The report falls in the hand-over. No AL is handed out from the hand-out of
+AL 255 until the report's last word is written, which is at most 300 cycles
+after lane 1 has finished AL 255, and the link meanwhile sends the blocks
+that the output buffer holds. Per sounding the lanes need at most
+``128 * 521 + 300 = 66,988`` cycles against the link's 70,453, which leaves
+3,465 cycles, where the output blocks alone left 3,627.
 
 ==================================================  ==============  ==============
 Item                                                Bound           Derivation
@@ -516,13 +755,16 @@ Hold cycles per lane from one sounding's updates    8,320           32 x 260
 Meetings per lane from one sounding's updates       66              see below
 Blocks ahead of a held AL in the output buffer      at least 4      see below
 Transmit time of a sounding, first to last block    70,040 cycles   255 x 274.67
+Readout pause for the report                        300 cycles      see above
+Transmit time of a sounding with its report         70,453 cycles   256 x 274.67 + 138.67
 ==================================================  ==============  ==============
 
 The interpolator needs 514 cycles per AL, one for each of words 0 to 513, so
 the 521 can only be met if the next AL's window and coefficient set are
 fetched while the current AL drains. The measured figures below come from
 the readout bound monitor in the full-length cases of ``tb/top/run --ci``,
-each named with its case.
+each named with its case. They were taken before the report was added, which
+changes only the hand-over between soundings.
 
 Meetings
 ^^^^^^^^
@@ -562,10 +804,10 @@ Readout behind its own ingest
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A whole sounding finds the readout of the sounding before already finished.
-That readout ended at most about 360 us after its last pilot, which came at
-most 500 us after its first, and the next sounding starts 1 ms after that
-first pilot, so there is at least 140 us to spare. The readout then follows
-its own ingest and ``d`` starts at 0.
+That readout, with its report written, ended at most about 365 us after its
+last pilot, which came at most 500 us after its first, and the next sounding
+starts 1 ms after that first pilot, so there is at least 135 us to spare. The
+readout then follows its own ingest and ``d`` starts at 0.
 
 Before any meeting the readout lanes are never held, so each completes an AL
 in 514 cycles or waits for the output link. The distance grows only while
@@ -650,13 +892,15 @@ With the reset window the 1 ms holds at every pacing.
   idle time that the holds leave, which is at most the hold cycles of both
   lanes (16,640 cycles, 166 us). That is at most 880 us, and
   ``full_paced_locked`` measures 744.1 us.
-* The sounding after it starts its readout when the held-back readout ends.
-  Its last pilot comes at least 1,355 us after the first block of the
-  held-back sounding, and its readout ends at most ``W + 703 + 703`` us plus
-  fill and idle after that block, with ``W`` the window. That leaves
-  ``W + 61`` us plus the idle time, 827 us at the reset window of 600 us.
-  ``full_paced`` measures 493.4 us and ``full_paced_locked`` 549.8 us, because
-  a pacing that holds the readout also delays the last pilot.
+* The sounding after it starts its readout when the held-back readout ends
+  and its report has been written. Its last pilot comes at least 1,355 us
+  after the first block of the held-back sounding, and its readout ends at
+  most ``W + 704.5 + 703`` us plus fill and idle after that block, with ``W``
+  the window. That leaves ``W + 63`` us plus the idle time, 829 us at the
+  reset window of 600 us. ``full_paced`` measures 493.4 us and
+  ``full_paced_locked`` 549.8 us, because a pacing that holds the readout also
+  delays the last pilot. Both figures were measured before the report was
+  added.
 
 The held-back readout depends on the window. With ``W`` above about 770 us
 the last bullet no longer stays under 1 ms. With ``W`` above about 670 us the
@@ -686,3 +930,11 @@ uses 4 multipliers per lane and the statistics 6, where the product table of
 the requirements has 8 and 4, so the total stays at 92 of the 96 budgeted.
 The LUT and EBR counts are estimates, and we neither pad nor trim logic to
 meet them.
+
+The quality report needs no new block RAM and no new multiplier. Its entries
+fill the 384 rows of each statistics block RAM that the per-AL records leave
+free, and its squares are those of ``P`` and ``E2``. It may grow the
+statistics unit and the output framer (the output sequencer, the report
+writer, the block writer of readout lane 1 and the transmitter's framing) by
+under a tenth each in LUT and in flip-flops, measured out of context against
+release 1.0.

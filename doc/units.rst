@@ -229,15 +229,16 @@ Command                             Action
 
 ``reset rx``, ``reset core`` and ``reset tx`` set the domain's hold bit in
 ``CTRL``, wait NS and clear it again. ``reset reg`` writes ``CTRL.REG_RESET``
-and waits NS. ``reset board`` holds ``reset_n`` low for NS, and a ``block``
-on the next line is sent in the first receive cycle after it, as after
-``reset rx``. ``expect_drain`` without N waits for every entry of
-``expected.txt``. Every case starts with ``wait_us 100`` so that the pilot
-link can lock after power-up.
+and waits NS. ``reset board`` holds ``reset_n`` low for NS, and a ``block`` on
+the next line is sent in the first receive cycle after it, as after
+``reset rx`` and ``reset core``. ``expect_drain`` without N waits for every
+entry of ``expected.txt``. Every case starts with ``wait_us 100`` so that the
+pilot link can lock after power-up.
 
-``expected.txt`` lists the output blocks in link order, 515 hex words each,
-one word per line, with a line ``block`` before each. An entry is such a
-block, and the block line may carry flags.
+``expected.txt`` lists the blocks of the output link in link order, one hex
+word per line, with a line ``block`` before each. An output block has 515
+words and a report 260, and bit 0 of the first word tells which. An entry is
+such a block, and the block line may carry flags.
 
 * ``or`` adds another allowed content to the entry before it. A reset or a
   link loss can leave it open whether a block reached the core, and the entry
@@ -251,12 +252,14 @@ block, and the block line may carry flags.
 When a block arrives, the testbench skips the optional entries whose sounding
 number and AL differ from the block's header and compares the block with the
 first entry that matches. An entry without ``optional`` must match. The writer
-never lets a header repeat within a run of optional entries and the entry that
-follows it, so the match is unique. The alternatives of one entry share the
-sounding number and the AL. A block that the output link cuts short at a
-transmit reset is not counted. The run ends after the last command, and
-blocks after the last expected one are not checked. These are typically the
-stale ALs of a sounding whose ingest window expires during the final drain.
+never lets header bits 31:8 repeat within a run of optional entries and the
+entry that follows it, so the match is unique. A report has the bits 31:8 of
+AL 0 of its sounding, so the writer counts it as that header. The alternatives
+of one entry share the sounding number and the AL. A block that the output
+link cuts short at a transmit reset is not counted. The run ends after the
+last command, and blocks after the last expected one are not checked. These
+are typically the stale ALs of a sounding whose ingest window expires during
+the final drain.
 
 Timing in the cases
 ~~~~~~~~~~~~~~~~~~~
@@ -280,7 +283,14 @@ being resolved when the link is free. With these figures the writer:
   between them with ``or``, or marks it ``any`` beyond three alternatives;
 * marks ``optional`` every block that may not have left the link at a core
   reset, with a margin of 20 us, and at a transmit reset every block that may
-  have been buffered or written while the reset was held.
+  have been buffered or written while the reset was held;
+* leaves out every block that certainly had not started on the link when a
+  core reset was asserted, with the same margin, because the reset flushes
+  the output buffer;
+* takes a report as written 3 us after the readout of its AL 255, holds the
+  readout of the next AL until then, and lets an opening block wait until the
+  stale sweep of the sounding before and the readout of the one before that
+  have passed, which delays the start of its ingest window.
 
 Cases
 ~~~~~
@@ -343,7 +353,35 @@ Case                                Content
                                     front end cuts an IDLE group and the rest commit
 ``board_reset_mid_traffic``         board reset while 64 ALs are read out, a block in the first
                                     receive cycle after it, then a new sounding
+``report_three_sets``               two short soundings and a third that opens while the first's
+                                    report waits or is written, so three report sets are bound
+``report_core_reset``               as ``report_three_sets`` with a core reset while the first
+                                    report waits in the output buffer, then the third sounding
+                                    reopened by AL 24
+``report_tx_reset_writing``         transmit reset aimed at the report writer, then three short
+                                    soundings, the last binding the dropped report's set
+``report_tx_reset_waiting``         as ``report_tx_reset_writing`` with the reset aimed at the
+                                    report's wait for a slot, and the last sounding opened by
+                                    AL 1 after its AL 0 fails the CRC
+``report_reset_sweep``              core reset after a sounding's ingest and blocks right after
+                                    it, while the report sets are cleared
+``report_link_loss``                a layer without blocks, a clock stop that cuts AL 64 and a
+                                    window that ends the sounding after AL 127
+``report_full_scale``               full-scale pilots on layer 0 and rail-to-rail pilots on
+                                    layer 1 of all 32 antennas, the largest report sums
+``report_rx_reg_reset``             register reset while a report waits in the output buffer,
+                                    then a receive reset in mid-sounding with a block in the
+                                    first receive cycle after it
 ==================================  ===========================================================
+
+The reset in ``report_core_reset``, ``report_tx_reset_writing``,
+``report_tx_reset_waiting`` and ``report_rx_reg_reset`` is aimed from the
+writer's link estimate, with the SPI frame at its shortest (11.5 us). The
+stimulus has no handle on the report state, so each expected file allows
+every state that the timing bounds leave open, and the testbench should
+report which one it hit. Every report case runs in the short set, the longest
+(``report_tx_reset_writing`` and ``report_tx_reset_waiting``) with about
+3.1 ms of link time.
 
 The pilots come from the channel generator with 300 ns delay spread and 50 Hz
 Doppler at 20 dB pilot SNR. The reset cases do not guarantee where in an

@@ -568,10 +568,17 @@ Sounding rules             serial numbers, every acceptance rule, every stale re
                            stored register values
 Calibration sets           swap at the pulse, latch at opening, refusal while pending
                            and while in use, one swap per commit, core reset
+Quality report             floating code at its edges, report header and word layout,
+                           CRC, entries of a sounding from its pilots, report after
+                           AL 255, a closed sounding, a sounding reopened after a
+                           core reset
 =========================  ============================================================
 
-``tests/spec/mutate.py`` plants eleven faults in a copy of the model, one at a
-time, and fails unless the tests catch each of them.
+``tests/spec/mutate.py`` plants eighteen faults in a copy of the model, one at
+a time, and fails unless the tests catch each of them. Seven of them are in
+the quality report: the power shift, the tone of the residual, the header
+marker, the code mantissa, the count field, the place of the report and a
+skipped AL that is counted.
 
 Results
 -------

@@ -95,6 +95,8 @@ STATUS_INGEST_VALID = 1 << 4
 # TIMING
 PILOT_BLOCK_US = 208 / 150.0
 OUTPUT_BLOCK_US = 412 / 150.0
+REPORT_BLOCK_US = 208 / 150.0
+REPORT_WRITE_US = 3.0                   # readout of AL 255 finished to the report's last word
 GROUP_US = 4 / 150.0
 SPI_US = (11.5, 25.0)                   # one 56-bit frame at 5 MHz, and a slow testbench
 FRAME_PULSE_US = (0.1, 1.0)
@@ -147,6 +149,10 @@ class Case:
         self.now = 0.0
         self.since_open = None          # (lo, hi) us since the ingest sounding opened
         self.link_end = []              # estimated end of each output block on the link
+        self.last_ready = 0.0           # earliest readout start of the last output block
+        self.readout_resume = 0.0       # readout waits for the report writer until then
+        self.epoch = 0                  # first output after the last core reset
+        self.stalls = []                # (output, interlock wait) of the last event
         self.wait_us(SETTLE_US)
 
     # MODEL AND TIMING
@@ -188,29 +194,44 @@ class Case:
         """Apply an event to the model and return how long the dispatcher
         may have to wait for the readout of the previous sounding."""
         before = len(self.model.outputs)
-        readout = self.model.readout
         self.model.apply(event)
-        stall = -math.inf
-        for index in range(before, len(self.model.outputs)):
-            stall = max(stall, self._schedule(index, readout))
-        return stall
+        self.stalls = [(index, self._schedule(index))
+                       for index in range(before, len(self.model.outputs))]
+        return max((stall for _, stall in self.stalls), default=-math.inf)
 
-    def _schedule(self, index, readout):
+    def _schedule(self, index):
         block = self.model.outputs[index]
-        ready = self.now
-        stall = -math.inf
-        # A resolution for a new sounding waits until the previous one read the AL.
-        if readout is not None and block.number != readout.number:
-            for earlier in range(index - 1, -1, -1):
-                other = self.model.outputs[earlier]
-                if other.number == readout.number and other.al == block.al:
-                    stall = self.link_end[earlier] - self.now
-                    ready = max(ready, self.link_end[earlier]
-                                - OUTPUT_BUFFER_BLOCKS * OUTPUT_BLOCK_US)
-                    break
         previous = self.link_end[-1] if self.link_end else 0.0
+
+        # The report is written after the readout of AL 255, and no AL is
+        # handed out to either lane until its last word is in.
+        if block.report:
+            ready = max(self.now, self.last_ready)
+            self.readout_resume = ready + REPORT_WRITE_US
+            self.link_end.append(max(ready + READOUT_LATENCY_US + REPORT_WRITE_US, previous)
+                                 + REPORT_BLOCK_US)
+            return -math.inf
+
+        # A resolution waits until the sounding before has read the AL.
+        ready = max(self.now, self.readout_resume)
+        stall = -math.inf
+        for earlier in range(index - 1, self.epoch - 1, -1):
+            if self.model.outputs[earlier].al == block.al:
+                stall = self.link_end[earlier] - self.now
+                ready = max(ready, self.link_end[earlier]
+                            - OUTPUT_BUFFER_BLOCKS * OUTPUT_BLOCK_US)
+                break
+        self.last_ready = ready
         self.link_end.append(max(ready + READOUT_LATENCY_US, previous) + OUTPUT_BLOCK_US)
         return stall
+
+    def link_time(self, index):
+        return REPORT_BLOCK_US if self.model.outputs[index].report else OUTPUT_BLOCK_US
+
+    def report_index(self, number):
+        """Output index of the last report of a sounding."""
+        return max(i for i, block in enumerate(self.model.outputs)
+                   if block.report and block.number == number)
 
     def _command(self, text):
         self.lines.append(text)
@@ -293,12 +314,30 @@ class Case:
             raise Ambiguous("%s: block %04x/%d arrives at the window edge"
                             % (self.name, number, al))
         opened = self.model.counters["opened"]
+        readout = self.model.readout
         waits = self._event(buffer.Block(number, al, first, pilots,
                                          uncertain=(fate == "uncertain")))
         if self.model.counters["opened"] != opened:
-            self.since_open = (0.0, 0.0)
+            self.since_open = (-self._open_delay(number, readout), 0.0)
         if waits > -WINDOW_MARGIN_US and not stall:
             raise Ambiguous("%s: block %04x/%d may wait for the readout" % (self.name, number, al))
+
+    def _open_delay(self, number, readout):
+        """How long an opening block may wait before the core takes it, and
+        the window starts: until the stale sweep of the sounding before has
+        passed its interlocks, and until the readout of the one before that
+        has passed AL 255."""
+        delay = 0.0
+        for index, stall in self.stalls:
+            if self.model.outputs[index].number != number:
+                delay = max(delay, stall)
+        if readout is not None:
+            last = [i for i in range(self.epoch, len(self.model.outputs))
+                    if (self.model.outputs[i].number, self.model.outputs[i].al)
+                    == (readout.number, buffer.NUM_ALS - 1)]
+            if last:
+                delay = max(delay, self.link_end[last[-1]] - OUTPUT_BLOCK_US - self.now)
+        return delay
 
     def wait_output(self, number, al):
         """Wait until the estimated end of an output block on the link."""
@@ -331,17 +370,29 @@ class Case:
         self._command("reset %s %d" % (domain, ns))
         writes = 1 if domain == "reg" else 2
         early = self.now + SPI_US[0]
+        asserted = self.now + SPI_US[1]
         late = self.now + SPI_US[1] * writes + ns / 1000.0
         self._elapse(SPI_US[0] * writes + ns / 1000.0, SPI_US[1] * writes + ns / 1000.0)
-        lost = None
         if domain == "core":
-            lost = (self._sent_before(early), None)
-            self.since_open = None
-        elif domain == "tx":
+            self._core_reset(self._sent_before(early), asserted)
+            return
+        lost = None
+        if domain == "tx":
             lost = (self._sent_before(early), self._started_after(late))
         self._event(buffer.Reset(domain, lost))
         if lost is not None:
             self._reschedule(lost[0], lost[1], self.now)
+
+    def _core_reset(self, first, asserted):
+        """The reset flushes the output buffer and stops the readout, so a
+        block that had not started on the link when the reset was asserted
+        at the latest is never sent."""
+        last = self._link_start_after(asserted)
+        self.since_open = None
+        self._event(buffer.Reset("core", (first, last)))
+        del self.link_end[len(self.model.outputs):]
+        self.epoch = len(self.model.outputs)
+        self._reschedule(first, None, self.now)
 
     def _sent_before(self, time):
         """Outputs that have certainly left the link by the time given."""
@@ -360,6 +411,14 @@ class Case:
                 return index
         return len(self.link_end)
 
+    def _link_start_after(self, time):
+        """First output that certainly starts on the link after the time given."""
+        margin = 20.0
+        for index in range(self.model.drained, len(self.link_end)):
+            if self.link_end[index] - self.link_time(index) > time + margin:
+                return index
+        return len(self.link_end)
+
     def _reschedule(self, first, last, time):
         """Lost blocks take no link time, and the link restarts after the reset."""
         last = len(self.link_end) if last is None else last
@@ -368,7 +427,8 @@ class Case:
             if index < last:
                 self.link_end[index] = time
                 continue
-            previous = max(previous, self.link_end[index] - OUTPUT_BLOCK_US) + OUTPUT_BLOCK_US
+            duration = self.link_time(index)
+            previous = max(previous, self.link_end[index] - duration) + duration
             self.link_end[index] = previous
 
     def drain(self, final=False):
@@ -437,33 +497,30 @@ class Case:
         starts a block. The testbench holds the last SCK edge for it."""
         self._command("reset core %d update" % ns)
         early = self.now + SPI_US[0]
+        asserted = self.now + SPI_US[1] + CORE_RESET_WAIT_US
         self._elapse(2 * SPI_US[0] + ns / 1000.0,
                      2 * SPI_US[1] + ns / 1000.0 + CORE_RESET_WAIT_US)
-        lost = (self._sent_before(early), None)
-        self.since_open = None
-        self._event(buffer.Reset("core", lost))
-        self._reschedule(lost[0], None, self.now)
+        self._core_reset(self._sent_before(early), asserted)
 
     def board_reset(self, ns):
         """reset_n low for the time given. Every domain resets, and the
         testbench reads ID, CTRL and STATUS after it."""
         self._command("reset board %d" % ns)
-        lost = (self._sent_before(self.now), None)
+        first = self._sent_before(self.now)
+        asserted = self.now
         self._elapse(3 * SPI_US[0] + ns / 1000.0, 3 * SPI_US[1] + ns / 1000.0)
         self.since_open = None
         self._event(buffer.Reset("rx"))
         self._event(buffer.Reset("reg"))
-        self._event(buffer.Reset("tx", (lost[0], len(self.model.outputs))))
-        self._event(buffer.Reset("core", lost))
-        self._reschedule(lost[0], None, self.now)
+        self._event(buffer.Reset("tx", (first, len(self.model.outputs))))
+        self._core_reset(first, asserted)
 
     def hold_core_reset(self, ctrl):
         """Raw CTRL write that sets CORE_RESET, with the link idle."""
         if len(self.model.outputs) != self.model.drained:
             raise Ambiguous("%s: core reset held with outputs in flight" % self.name)
         self.spi_write("CTRL", ctrl)
-        self.since_open = None
-        self._event(buffer.Reset("core", (self.model.drained, None)))
+        self._core_reset(self.model.drained, self.now)
 
     # OUTPUT
     def finish(self):
@@ -472,7 +529,10 @@ class Case:
         stimulus = "\n".join(self.lines) + "\n"
         expected = []
         for block in self.model.outputs:
-            listed = len(block.alternatives) <= MAX_ALTERNATIVES
+            if block.report:
+                listed = not block.unlisted
+            else:
+                listed = len(block.alternatives) <= MAX_ALTERNATIVES
             flags = ([] if listed else ["any"]) + (["optional"] if block.optional else [])
             expected.append(" ".join(["block"] + flags))
             expected.extend(hex_word(w) for w in block.words)
@@ -483,15 +543,16 @@ class Case:
         return stimulus, "\n".join(expected) + "\n"
 
     def check_optional_runs(self):
-        """The testbench matches optional blocks by header, so a run of them
-        and the block after it must not repeat a header."""
+        """The testbench matches optional blocks by header bits 31:8, so a
+        run of them and the block after it must not repeat those bits. A
+        report has the bits of AL 0 of its sounding."""
         outputs = self.model.outputs
         run = set()
         for block in outputs:
-            key = (block.number, block.al)
+            key = block.words[0] >> 8
             if key in run:
                 raise Ambiguous("%s: header %04x/%d repeats across an optional run"
-                                % (self.name, block.number, block.al))
+                                % (self.name, key >> 8, key & 0xFF))
             if block.optional:
                 run.add(key)
             else:
@@ -852,12 +913,12 @@ def case_deadline_alarm(case):
     # 1 ms after the last accepted block.
     case.wait_us(500)
     case.drain()
-    late = case.link_end[-1] - last_pilot - DEADLINE_US
+    late = case.link_end[case.report_index(number) - 1] - last_pilot - DEADLINE_US
     if late < 50.0:
         raise Ambiguous("%s: the deadline miss is not certain" % case.name)
     case.spi_read("CORE_DEADLINE", 1)
     case.alarm_raised(ALARM_DEADLINE)
-    case.spi_read("TX_SENT", buffer.NUM_ALS)
+    case.spi_read("TX_SENT", len(case.model.outputs))
     case.spi_read("CORE_LOST", 0)
 
     start(case, window=50)
@@ -1019,6 +1080,166 @@ def case_tx_reset_block_waiting(case):
         case.block(number, al)
 
 
+# QUALITY REPORT CASES
+# With the output buffer full, AL 255 is handed out 8 blocks (22.0 us) before
+# the report starts on the link, the report has a slot 2.7 us later, is
+# written from about 16.5 us to 14 us before it starts and then waits in the
+# buffer. The stimulus has no handle on those states, so a reset is aimed at
+# one from the link estimate, and the expected blocks allow every outcome.
+REPORT_WAITS_US = 20.6                  # before the report starts on the link
+REPORT_WRITTEN_US = 15.2
+REPORT_COMMITTED_US = 7.0
+
+
+def report_start(case, number):
+    """Estimated start of a sounding's report on the output link."""
+    return case.link_end[case.report_index(number) - 1]
+
+
+def reset_at(case, domain, time):
+    """A reset whose asserting write ends at the time given when the SPI
+    frame takes its shortest time."""
+    case.wait_us(int(time - SPI_US[0] - case.now))
+    case.reset(domain, 2000)
+
+
+def overlapped_soundings(case, number):
+    """Two short soundings, the second taken in while the first is read out,
+    and the first 6 blocks of a third. The third opens when the readout of
+    the first passes AL 255, while its report waits or is written, so it
+    binds the third report set. Its blocks wait at the interlock until the
+    readout of the second passes them."""
+    start(case, window=50)
+    case.sounding(number, range(8))
+    case.wait_us(100)
+    case.sounding(number + 1, range(8))
+    start(case, window=200)
+    case.wait_us(int(report_start(case, number) - 40 - case.now))
+    for al in range(6):
+        case.block(number + 2, al, first=(al == 0), stall=True)
+
+
+def case_report_three_sets(case):
+    number = 0x1500
+    overlapped_soundings(case, number)
+    case.wait_output(number + 1, 16)
+    for al in range(6, 16):
+        case.block(number + 2, al)
+    case.wait_us(250)
+
+
+def case_report_core_reset(case):
+    # The core reset falls while the report of the first sounding waits in
+    # the output buffer and the second is read out. The blocks of the third
+    # that reached the core are lost with the second's readout, and the
+    # third reopens with AL 24 and reports only ALs 24 to 39.
+    number = 0x1600
+    overlapped_soundings(case, number)
+    reset_at(case, "core", report_start(case, number) - REPORT_COMMITTED_US)
+    case.wait_us(20)
+    for al in range(24, 40):
+        case.block(number + 2, al)
+    case.wait_us(250)
+
+
+def tx_reset_and_three_soundings(case, number, before_start, first_lost=False):
+    """A transmit reset aimed at a report state, then three short soundings,
+    the last of which binds the set that the dropped report held."""
+    start(case, window=50)
+    case.sounding(number, range(8))
+    case.wait_us(60)
+    reset_at(case, "tx", report_start(case, number) - before_start)
+    case.wait_us(60)
+    case.sounding(number + 1, range(8))
+    case.wait_us(100)
+    case.sounding(number + 2, range(8))
+    case.wait_us(60)
+    case.wait_output(number + 2, 12)
+    if first_lost:
+        # The first block fails its CRC, so AL 1 opens the sounding.
+        case.block(number + 3, 0, first=True, corrupt=40)
+        case.wait_us(SETTLE_US)
+        for al in range(1, 8):
+            case.block(number + 3, al)
+    else:
+        case.sounding(number + 3, range(8))
+    case.wait_us(60)
+
+
+def case_report_tx_reset_writing(case):
+    tx_reset_and_three_soundings(case, 0x1700, REPORT_WRITTEN_US)
+
+
+def case_report_tx_reset_waiting(case):
+    tx_reset_and_three_soundings(case, 0x1800, REPORT_WAITS_US, first_lost=True)
+
+
+def case_report_reset_sweep(case):
+    # The first sounding leaves sums in set 0. The blocks after the core
+    # reset reach the core while the sets are cleared, and the first two may
+    # be cut by the relock that the reset starts.
+    number = 0x1900
+    case.sounding(number, range(8))
+    start(case, window=50)
+    case.reset("core", 2000)
+    case.block(number + 1, 0, first=True, fate="uncertain")
+    case.block(number + 1, 1, fate="uncertain")
+    for al in range(2, 16):
+        case.block(number + 1, al)
+    case.wait_us(60)
+
+
+def case_report_link_loss(case):
+    # Layer 5 has no block, the clock stop cuts AL 64 and the window closes
+    # the sounding after AL 127.
+    number = 0x1A00
+    start(case, window=300)
+    for al in range(64):
+        if al % 8 != 5:
+            case.block(number, al, first=(al == 0))
+    case.block(number, 64, cut=20)
+    case.clock_stop(2000)
+    case.wait_us(SETTLE_US)
+    for al in range(65, 128):
+        if al % 8 != 5:
+            case.block(number, al)
+    case.wait_us(150)
+
+
+FULL_SCALE = tuple([-0x8000] * 256)
+ALTERNATING = tuple(0x7FFF if tone % 2 == 0 else -0x8000 for tone in range(256))
+
+
+def case_report_full_scale(case):
+    # Layer 0 reaches the largest pilot power exactly and layer 1, whose
+    # states alternate between the two rails, saturates every d2.
+    number = 0x1B00
+    start(case, window=200)
+    for antenna in range(32):
+        case.block(number, 8 * antenna, first=(antenna == 0), pilots=(FULL_SCALE, FULL_SCALE))
+        case.block(number, 8 * antenna + 1, pilots=(ALTERNATING, ALTERNATING))
+    case.wait_us(150)
+
+
+def case_report_rx_reg_reset(case):
+    # A register reset while the first report waits in the output buffer,
+    # then a receive reset in the middle of the second sounding with a block
+    # in the first receive cycle after it.
+    number = 0x1C00
+    start(case, window=50)
+    case.sounding(number, range(8))
+    case.wait_us(60)
+    reset_at(case, "reg", report_start(case, number) - REPORT_COMMITTED_US)
+    start(case, window=300)
+    case.sounding(number + 1, range(16))
+    case.reset("rx", 2000)
+    case.block(number + 1, 16, fate="lost")
+    case.wait_us(SETTLE_US)
+    for al in range(17, 24):
+        case.block(number + 1, al)
+    case.wait_us(200)
+
+
 CASES = {
     "smoke": (case_smoke, 1),
     "crc_error": (case_crc_error, 2),
@@ -1047,6 +1268,14 @@ CASES = {
     "tx_reset_block_waiting": (case_tx_reset_block_waiting, 25),
     "full_paced": (case_full_paced, 25),
     "full_paced_locked": (case_full_paced_locked, 26),
+    "report_three_sets": (case_report_three_sets, 27),
+    "report_core_reset": (case_report_core_reset, 28),
+    "report_tx_reset_writing": (case_report_tx_reset_writing, 29),
+    "report_tx_reset_waiting": (case_report_tx_reset_waiting, 30),
+    "report_reset_sweep": (case_report_reset_sweep, 31),
+    "report_link_loss": (case_report_link_loss, 32),
+    "report_full_scale": (case_report_full_scale, 33),
+    "report_rx_reg_reset": (case_report_rx_reg_reset, 34),
 }
 FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread", "full_paced", "full_paced_locked")
 

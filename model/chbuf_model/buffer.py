@@ -1,4 +1,5 @@
 import dataclasses
+import itertools
 
 import numpy as np
 
@@ -11,6 +12,8 @@ LAYERS = 8
 NUMBER_MASK = 0xFFFF
 CAL_ONE = 1 << 16
 MAX_WORLDS = 16
+REPORT_SETS = 3
+MAX_REPORT_WORLDS = 16
 
 # Register reset values that the interface document gives as plain numbers.
 DOPPLER_CLASS_RESET = 0x5555
@@ -93,8 +96,9 @@ class CalCommit:
 @dataclasses.dataclass(frozen=True)
 class Reset:
     """Domain reset. lost is the range [first, last) of output indices whose
-    blocks may be lost, by default every undrained one. A core reset loses
-    every block from first on."""
+    blocks may be lost, by default every undrained one. For a core reset the
+    blocks from last on are certainly lost and leave the output list, and
+    last = None keeps them as blocks that may be lost."""
     domain: str
     lost: tuple = None
 
@@ -106,9 +110,11 @@ class Drained:
 
 @dataclasses.dataclass
 class OutputBlock:
-    """An output block. alternatives holds the other contents it can have
-    where the events leave the timing open, and optional marks a block that
-    a reset may have lost."""
+    """A block on the output link, an AL's output block or a sounding's
+    report (al None). alternatives holds the other contents it can have
+    where the events leave the timing open, unlisted marks a report with more
+    contents than are worth listing, and optional a block that a reset may
+    have lost."""
     number: int
     al: int
     words: list
@@ -118,6 +124,8 @@ class OutputBlock:
     calset: int
     alternatives: list = dataclasses.field(default_factory=list)
     optional: bool = False
+    report: bool = False
+    unlisted: bool = False
 
     @property
     def any(self):
@@ -155,6 +163,8 @@ class Sounding:
     in_al: int = 0
     last_output: int = -1
     opened_by: int = None
+    report_set: int = 0
+    contributions: dict = dataclasses.field(default_factory=dict)
 
     def gains(self, al, set_index):
         """Gains of the AL's Doppler class in the spread bin of its last set.
@@ -210,6 +220,7 @@ class ChannelBuffer:
         self.worlds = [[Record()] for _ in range(NUM_ALS)]
         self.uncertain_resolved = set()
         self.uncertain_seen = False
+        self.next_report_set = 0
 
     def run(self, events):
         for event in events:
@@ -269,7 +280,9 @@ class ChannelBuffer:
 
     def _open(self, number, block):
         sounding = Sounding(number=number, config=dict(self.config), calset=self.cal_active,
-                            opened_by=block.al if block.uncertain else None)
+                            opened_by=block.al if block.uncertain else None,
+                            report_set=self.next_report_set)
+        self.next_report_set = (self.next_report_set + 1) % REPORT_SETS
         self.readout = self.ingest
         self.ingest = sounding
         self.uncertain_resolved = set()
@@ -302,6 +315,7 @@ class ChannelBuffer:
             new_worlds.append(Record(valid=True, set_index=set_index, h_i=np.asarray(h_i),
                                      h_q=np.asarray(h_q), stats=metrics))
         outcomes = [(record, False) for record in new_worlds]
+        self._contribute(al, y_i, y_q, new_worlds, block.uncertain)
         if block.uncertain:
             self.uncertain_seen = True
             self.uncertain_resolved.add(al)
@@ -310,6 +324,19 @@ class ChannelBuffer:
         self.worlds[al] = self._merge(new_worlds)
         self.counters["committed"] += 1
         self._emit(al, outcomes)
+
+    def _contribute(self, al, y_i, y_q, records, uncertain):
+        """Record what the block may add to the sounding's report: one
+        increment per possible state, and nothing if it may not have
+        committed."""
+        options = [None] if uncertain else []
+        for record in records:
+            increment = fixed.report_increments(y_i, y_q, record.h_i, record.h_q)
+            if not any(option is not None and all(np.array_equal(a, b)
+                                                  for a, b in zip(option, increment))
+                       for option in options):
+                options.append(increment)
+        self.ingest.contributions[al] = options
 
     def _stale(self, al):
         self.counters["stale"] += 1
@@ -332,6 +359,49 @@ class ChannelBuffer:
                 block.alternatives.append(other.words)
         self.outputs.append(block)
         self.ingest.last_output = len(self.outputs) - 1
+        if al == NUM_ALS - 1:
+            self._report()
+
+    # QUALITY REPORT
+    def _report(self):
+        """The report follows AL 255 of the sounding. Each AL whose commit is
+        uncertain multiplies the contents it can have."""
+        sounding = self.ingest
+        certain = []
+        varying = []
+        for al, options in sorted(sounding.contributions.items()):
+            (certain if len(options) == 1 else varying).append((al, options))
+
+        worlds = 1
+        for _, options in varying:
+            worlds *= len(options)
+        unlisted = worlds > MAX_REPORT_WORLDS
+        choices = itertools.product(*(options for _, options in varying))
+        if unlisted:
+            choices = [next(choices)]
+
+        contents = []
+        for choice in choices:
+            chosen = certain + [(al, [option]) for (al, _), option in zip(varying, choice)]
+            words = self._report_words(sounding.number, chosen)
+            if words not in contents:
+                contents.append(words)
+        self.outputs.append(OutputBlock(sounding.number, None, contents[0], False, False, None,
+                                        None, contents[1:], report=True, unlisted=unlisted))
+
+    @staticmethod
+    def _report_words(number, contributions):
+        power = np.zeros((LAYERS, fixed.SUBBANDS), dtype=np.int64)
+        residual = np.zeros((LAYERS, fixed.SUBBANDS), dtype=np.int64)
+        counts = [0] * LAYERS
+        for al, (option,) in contributions:
+            if option is None:
+                continue
+            layer = al % LAYERS
+            power[layer] += option[0]
+            residual[layer] += option[1]
+            counts[layer] += 1
+        return link.report_block(number, power.tolist(), residual.tolist(), counts)
 
     def _output(self, al, record, stale):
         sounding = self.ingest
@@ -400,7 +470,9 @@ class ChannelBuffer:
     # RESETS AND DRAIN
     def _reset(self, event):
         if event.domain == "core":
-            first = event.lost[0] if event.lost is not None else self.drained
+            first, last = event.lost if event.lost is not None else (self.drained, None)
+            if last is not None:
+                del self.outputs[max(last, self.drained):]
             self._mark_optional(max(first, self.drained), len(self.outputs))
             self._core_reset_state()
         elif event.domain == "tx":

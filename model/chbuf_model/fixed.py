@@ -11,6 +11,10 @@ TAP_FRAC_BITS = 15
 CAL_FRAC_BITS = 16
 OUTPUT_BITS = 16
 LOG_MAX_EXPONENT = 62
+SUBBANDS = 16
+SUBBAND_TONES = 16
+POWER_SHIFT = 5
+RESIDUAL_SHIFT = 12
 
 
 def _int(x):
@@ -94,6 +98,28 @@ def stats(y_i, y_q, h_i, h_q):
     d2_q = sat(h_q[..., 2:] - 2 * h_q[..., 1:-1] + h_q[..., :-2], DIFF_BITS)
     e2 = np.sum(d2_i * d2_i + d2_q * d2_q, axis=-1)
     return _scalar(p), _scalar(e1), _scalar(e2)
+
+
+def subband_sums(y_i, y_q, h_i, h_q):
+    """Pilot power and interpolation residual of the 16 subbands of a block.
+    The residual of a tone is the d2 of the statistics, so tones 0 and 255
+    have none."""
+    y_i, y_q, h_i, h_q = _int(y_i), _int(y_q), _int(h_i), _int(h_q)
+    power = y_i * y_i + y_q * y_q
+
+    d2_i = sat(h_i[..., 2:] - 2 * h_i[..., 1:-1] + h_i[..., :-2], DIFF_BITS)
+    d2_q = sat(h_q[..., 2:] - 2 * h_q[..., 1:-1] + h_q[..., :-2], DIFF_BITS)
+    residual = np.zeros(power.shape, dtype=np.int64)
+    residual[..., 1:-1] = d2_i * d2_i + d2_q * d2_q
+
+    shape = power.shape[:-1] + (SUBBANDS, SUBBAND_TONES)
+    return power.reshape(shape).sum(axis=-1), residual.reshape(shape).sum(axis=-1)
+
+
+def report_increments(y_i, y_q, h_i, h_q):
+    """What a committed block adds to the report entries of its layer."""
+    power, residual = subband_sums(y_i, y_q, h_i, h_q)
+    return power >> POWER_SHIFT, residual >> RESIDUAL_SHIFT
 
 
 def metrics(p, e1, e2):

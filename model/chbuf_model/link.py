@@ -18,8 +18,16 @@ BEAT_BITS = 40
 LANES = 10
 PILOT_BLOCK_WORDS = 260
 OUTPUT_BLOCK_WORDS = 515
+REPORT_BLOCK_WORDS = 260
 NUM_PILOTS = 256
 NUM_OUTPUTS = 512
+NUM_REPORT_WORDS = 256
+
+# QUALITY REPORT
+LAYERS = 8
+SUBBANDS = 16
+ENTRY_BITS = 36
+MANTISSA_BITS = 13
 
 CRC_RESIDUE = 0xDEBB20E3
 WORD_MASK = 0xFFFFFFFF
@@ -27,6 +35,7 @@ WORD_MASK = 0xFFFFFFFF
 PilotHeader = collections.namedtuple("PilotHeader", "num al first reserved")
 OutputHeader = collections.namedtuple("OutputHeader",
                                       "num al stale noest set calset block_type reserved")
+ReportWord = collections.namedtuple("ReportWord", "code count k subband layer reserved")
 
 
 # CRC
@@ -92,6 +101,58 @@ def output_block(num, al, stale, noest, set_index, calset, z):
     return _seal(words, OUTPUT_BLOCK_WORDS)
 
 
+def report_header(num):
+    return ((num & 0xFFFF) << 16) | 1
+
+
+def is_report(header):
+    return bool(header & 1)
+
+
+def float_code(x):
+    """{e[2:0], m[12:0]} with e the smallest exponent for which x < 2**(13 + 4e)
+    and m = x >> 4e, truncated."""
+    x = int(x)
+    if not 0 <= x < 1 << ENTRY_BITS:
+        raise ValueError("entry %d is not a 36-bit unsigned value" % x)
+    exponent = 0
+    while x >> (MANTISSA_BITS + 4 * exponent):
+        exponent += 1
+    return (exponent << MANTISSA_BITS) | (x >> (4 * exponent))
+
+
+def float_value(code):
+    return (code & ((1 << MANTISSA_BITS) - 1)) << (4 * (code >> MANTISSA_BITS))
+
+
+def report_index(layer, subband, k):
+    """Payload position of an entry, word 1 + index of the block."""
+    return 32 * layer + 2 * subband + k
+
+
+def report_word(layer, subband, k, entry, count):
+    if not 0 <= count <= 32:
+        raise ValueError("antenna count %d out of range" % count)
+    return (float_code(entry) | (count << 16) | (k << 22) | (subband << 23) | (layer << 27))
+
+
+def report_block(num, power, residual, counts):
+    """260 words. power and residual are the entries [layer][subband] and
+    counts the contributing antennas of each layer."""
+    payload = [0] * NUM_REPORT_WORDS
+    for layer in range(LAYERS):
+        for subband in range(SUBBANDS):
+            for k, entries in enumerate((power, residual)):
+                payload[report_index(layer, subband, k)] = report_word(
+                    layer, subband, k, entries[layer][subband], counts[layer])
+    return _seal([report_header(num)] + payload, REPORT_BLOCK_WORDS)
+
+
+def parse_report_word(word):
+    return ReportWord(code=word & 0xFFFF, count=(word >> 16) & 0x3F, k=(word >> 22) & 1,
+                      subband=(word >> 23) & 15, layer=(word >> 27) & 7, reserved=word >> 30)
+
+
 def parse_pilot_header(word):
     return PilotHeader(num=(word >> 16) & 0xFFFF, al=(word >> 8) & 0xFF,
                        first=word & 1, reserved=(word >> 1) & 0x7F)
@@ -104,8 +165,14 @@ def parse_output_header(word):
                         block_type=word & 1, reserved=(word >> 1) & 1)
 
 
+def output_link_words(header):
+    """Length of a block on the output link, from its header word."""
+    return REPORT_BLOCK_WORDS if is_report(header) else OUTPUT_BLOCK_WORDS
+
+
 def block_crc_ok(words):
-    """Residue check over header, payload and CRC word of a pilot or output block."""
+    """Residue check over header, payload and CRC word of a pilot, output or
+    report block. A report has the length of a pilot block."""
     if len(words) == PILOT_BLOCK_WORDS:
         return crc_residue_ok(words[:NUM_PILOTS + 2])
     if len(words) == OUTPUT_BLOCK_WORDS:

@@ -35,6 +35,8 @@ def run(events):
 
 
 def headers(model):
+    """Output blocks as (number, AL, stale, no-estimate), a report as
+    (number, None, False, False)."""
     return [(b.number, b.al, b.stale, b.noest) for b in model.outputs]
 
 
@@ -88,16 +90,17 @@ def test_rule2_newer_number_opens_and_stales_rest():
     assert model.ingest.number == 8
     assert model.readout.number == 7
     result = headers(model)
-    assert len(result) == 257
+    assert len(result) == 258
     assert result[:2] == [(7, 0, False, False), (7, 1, False, False)]
     assert all(h[:3] == (7, al, True) for h, al in zip(result[2:256], range(2, 256)))
-    assert result[256] == (8, 0, False, False)
+    assert result[256] == (7, None, False, False) and model.outputs[256].report
+    assert result[257] == (8, 0, False, False)
 
 
 def test_rule2_first_flag_opens_older_number():
     model = run([block(100, 0, True), block(50, 0, first=True)])
     assert model.ingest.number == 50
-    assert len(model.outputs) == 257
+    assert len(model.outputs) == 258
 
 
 def test_rule2_newer_without_first_flag_opens():
@@ -145,11 +148,12 @@ def test_stale_next_sounding():
 def test_stale_window_expiry():
     model = run([block(3, 0, True), block(3, 1), WindowExpired()])
     assert model.ingest.in_al == 256
-    assert len(model.outputs) == 256
-    assert all(b.stale and b.noest for b in model.outputs[2:])
+    assert len(model.outputs) == 257
+    assert all(b.stale and b.noest for b in model.outputs[2:256])
+    assert model.outputs[256].report
     model.apply(block(3, 2))
     assert model.counters["duplicate"] == 1
-    assert len(model.outputs) == 256
+    assert len(model.outputs) == 257
 
 
 def test_window_expiry_without_sounding_does_nothing():
@@ -175,7 +179,7 @@ def test_link_down_stale_only_at_in_al():
 def test_stale_al_keeps_state_and_set():
     first = block(3, 0, True)
     model = run([first, block(4, 1, True)])
-    committed, stale = model.outputs[0], model.outputs[256]
+    committed, stale = model.outputs[0], model.outputs[257]
     assert (stale.number, stale.al, stale.stale, stale.noest) == (4, 0, True, False)
     assert stale.set_index == committed.set_index
     assert stale.words[1:513] == committed.words[1:513]
@@ -425,27 +429,44 @@ def test_al_stats_word():
 
 # CASE WRITER
 def parse_expected(text):
-    """Entries as (flags, [words of each alternative])."""
+    """Entries as (flags, [words of each alternative]). The length of a
+    block follows from its header word."""
     entries = []
+    left = 0
     for line in text.splitlines():
-        if line == "block or":
-            entries[-1][1].append([])
-        elif line.startswith("block"):
-            entries.append((line.split()[1:], [[]]))
-        else:
-            entries[-1][1][-1].append(int(line, 16))
+        if line.startswith("block"):
+            assert left == 0
+            if line == "block or":
+                entries[-1][1].append([])
+            else:
+                entries.append((line.split()[1:], [[]]))
+            left = None
+            continue
+        word = int(line, 16)
+        if left is None:
+            left = link.output_link_words(word)
+        entries[-1][1][-1].append(word)
+        left -= 1
+    assert left == 0
     return entries
+
+
+def entry_key(words):
+    header = words[0]
+    if link.is_report(header):
+        return (header >> 16, "report")
+    return (link.parse_output_header(header).num, link.parse_output_header(header).al)
 
 
 def test_smoke_case_is_consistent():
     import make_cases
     stimulus, expected = make_cases.build("smoke")
     blocks = [(flags, alternatives[0]) for flags, alternatives in parse_expected(expected)]
-    assert all(len(words) == 515 and link.block_crc_ok(words) for _, words in blocks)
-    order = [(link.parse_output_header(w[0]).num, link.parse_output_header(w[0]).al)
-             for _, w in blocks]
-    assert order == [(1, al) for al in range(256)] + [(2, al) for al in range(8)]
-    assert stimulus.splitlines()[-1] == "expect_drain 264"
+    assert all(link.block_crc_ok(words) for _, words in blocks)
+    assert [len(words) for _, words in blocks] == [515] * 256 + [260] + [515] * 8
+    order = [entry_key(w) for _, w in blocks]
+    assert order == [(1, al) for al in range(256)] + [(1, "report")] + [(2, al) for al in range(8)]
+    assert stimulus.splitlines()[-1] == "expect_drain 265"
 
     lines = stimulus.splitlines()
     starts = [i for i, line in enumerate(lines) if line == "block"]
@@ -464,22 +485,26 @@ def test_reset_case_outcome_is_certain():
     order = []
     for flags, alternatives in entries:
         assert flags == []
-        assert all(len(w) == 515 and link.block_crc_ok(w) for w in alternatives)
+        assert all(link.block_crc_ok(w) for w in alternatives)
         assert len({w[0] >> 8 for w in alternatives}) == 1
-        header = link.parse_output_header(alternatives[0][0])
-        order.append((header.num, header.al))
-    assert order == ([(0x0400, al) for al in range(256)]
+        order.append(entry_key(alternatives[0]))
+    assert order == ([(0x0400, al) for al in range(256)] + [(0x0400, "report")]
                      + [(0x0401, al) for al in range(214)])
-    assert stimulus.splitlines()[-1] == "expect_drain 470"
+    assert stimulus.splitlines()[-1] == "expect_drain 471"
 
 
 def test_reset_case_alternatives_share_header():
     import make_cases
     stimulus, expected = make_cases.build("core_reset_mid_update")
     entries = parse_expected(expected)
-    assert [len(alternatives) for _, alternatives in entries].count(2) == 9
+
+    # The held updates of ALs 200 to 207 are certainly lost, and the first
+    # block after the reset leaves its output block and its report open.
+    open_entries = [entry_key(alternatives[0]) for _, alternatives in entries
+                    if len(alternatives) > 1]
+    assert open_entries == [(0x0502, 0), (0x0502, "report")]
     for _, alternatives in entries:
-        assert all(len(w) == 515 and link.block_crc_ok(w) for w in alternatives)
+        assert all(link.block_crc_ok(w) for w in alternatives)
         assert len({w[0] >> 8 for w in alternatives}) == 1
 
 

@@ -31,6 +31,18 @@ FAULTS = [
      "if self.set_in_use(pending, event.busy):", "write accepted while a commit is pending"),
     ("buffer.py", "            self.cal_active ^= 1\n            self.commit_pending = False",
      "            self.cal_active ^= 1", "pending commit never clears"),
+    ("fixed.py", "POWER_SHIFT = 5", "POWER_SHIFT = 4", "report power shifted by 4"),
+    ("fixed.py", "residual[..., 1:-1] = ", "residual[..., 2:] = ", "residual one tone late"),
+    ("link.py", "return ((num & 0xFFFF) << 16) | 1", "return (num & 0xFFFF) << 16",
+     "report header without its marker"),
+    ("link.py", "while x >> (MANTISSA_BITS + 4 * exponent):",
+     "while x >> (MANTISSA_BITS - 1 + 4 * exponent):", "code mantissa one bit short"),
+    ("link.py", "(count << 16)", "(count << 17)", "antenna count one bit high"),
+    ("buffer.py", "if al == NUM_ALS - 1:", "if al == NUM_ALS - 2:", "report before AL 255"),
+    ("buffer.py", "        self.ingest.contributions[al] = options\n",
+     "        self.ingest.contributions[al] = options\n"
+     "        self.ingest.contributions.setdefault(al - 1, options)\n",
+     "skipped AL counted in the report"),
 ]
 
 

@@ -58,9 +58,10 @@ def test_block_of_a_stale_al_is_discarded():
 def test_newer_number_opens_and_stales_the_rest():
     model = run([block(1, 0, True), block(1, 1), block(2, 0)])
     outputs = model.outputs
-    assert len(outputs) == 2 + 254 + 1
+    assert len(outputs) == 2 + 254 + 1 + 1
     assert [o.al for o in outputs[2:256]] == list(range(2, 256))
     assert all(o.stale and o.number == 1 for o in outputs[2:256])
+    assert outputs[256].report and outputs[256].number == 1
     assert headers(outputs[-1:]) == [(2, 0, False, False)]
     assert model.counters["opened"] == 2
 
@@ -94,8 +95,9 @@ def test_half_range_number_is_not_newer():
 # STALE REASONS
 def test_window_expiry_resolves_the_rest():
     model = run([block(1, 0, True), block(1, 1), WindowExpired()])
-    assert len(model.outputs) == 256
-    assert all(o.stale for o in model.outputs[2:])
+    assert len(model.outputs) == 257
+    assert all(o.stale for o in model.outputs[2:256])
+    assert model.outputs[256].report
     assert model.counters["stale"] == 254
 
 
@@ -107,7 +109,7 @@ def test_link_down_stale_resolves_one_al():
 def test_stale_al_keeps_its_old_state_and_set():
     model = run([block(1, 0, True), block(2, 1, True)])
     fresh = model.outputs[0]
-    stale = model.outputs[256]
+    stale = model.outputs[257]
     assert (stale.number, stale.al, stale.stale, stale.noest) == (2, 0, True, False)
     assert stale.set_index == fresh.set_index
     assert stale.words[1:513] == fresh.words[1:513]
