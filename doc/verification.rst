@@ -7,7 +7,9 @@ the pilot link, the host port, the frame pulse and the board reset of
 bit-exact model writes. The model itself is checked against examples worked
 by hand from the channel buffer specification, so the RTL and the model are
 never only compared with each other. Each unit also has its own testbench,
-which this note does not cover.
+which this note covers only for the statistics unit's quality report sums
+(Quality report below), because that testbench is written apart from the
+unit.
 
 The checks are written from the specification, the interface document and
 the Test vectors section of the unit interfaces document. The testbench
@@ -66,8 +68,11 @@ Output link
 The receiver samples ``ol_frame`` and ``ol_data`` on both edges of
 ``ol_clk``. It finds the group phase from the frame lane alone, after 8 valid
 symbols 16 bits apart, and loses it after 4 invalid ones. Each block is
-collected from its SOB group and the 102 DATA groups that follow, and its
-end time is the sampling edge of its last bit.
+collected from its SOB group and the DATA groups that follow, 102 for an
+output block and 51 for a quality report, which bit 0 of the header word
+marks. Its end time is the sampling edge of its last bit. The expected file
+lists a report like an output block, and its length is also taken from its
+header word.
 
 Checks
 ~~~~~~
@@ -77,19 +82,36 @@ Check                                      Rule
 =========================================  ==================================================
 Every word of every block                  Equal to the matching entry of ``expected.txt``
                                            or one of its ``or`` alternatives. ``any``
-                                           entries compare header bits 31:8 only.
-Matching                                   Optional entries of another AL are skipped. A
-                                           non-optional entry that never arrives is a miss.
+                                           entries compare header bits 31:8 and bit 0 only.
+Matching                                   Optional entries of another block are skipped,
+                                           a block being named by its sounding, AL and
+                                           header bit 0. A non-optional entry that never
+                                           arrives is a miss.
 CRC and padding                            Residue ``0xDEBB20E3`` over words 0 to 513, word
-                                           514 zero, for every block
+                                           514 zero, for every output block, and over words
+                                           0 to 257 with words 258 and 259 zero for every
+                                           report
 Header flags                               Bits 1:0 zero, no-estimate only with stale, and a
                                            no-estimate block carries 512 zero words
 AL order                                   Within a run that no core or transmit reset
                                            breaks, ALs follow 0 to 255 and the sounding
-                                           number changes only after AL 255
+                                           number changes only after AL 255. Where the case
+                                           expects reports, exactly one report of the same
+                                           sounding follows AL 255 and AL 0 of a newer
+                                           sounding follows the report.
+Report fields                              Header bits 15:1 zero. Payload word ``w`` has
+                                           bits 31:30 zero and layer, subband and quantity
+                                           of ``w - 1 = 32l + 2b + k``, a count of at most
+                                           32 that is the same in the 32 words of its
+                                           layer, an exponent of at most 6, a mantissa of
+                                           at least 2**9 when the exponent is not 0, and a
+                                           zero code where the count is 0
 Calibration set                            Constant over the blocks of one sounding
-Latency                                    Last output of a sounding within 1 ms of its
-                                           last pilot block, at the pins
+Latency                                    Last output of a sounding, and its report,
+                                           within 1 ms of its last pilot block, at the pins
+Design assertions                          A ``$error`` of the RTL stops the run and fails
+                                           the case. The run script also fails a case whose
+                                           log holds one, and so does the four-state run.
 Relock                                     ``link_up`` within 100 us of the pilot clock
                                            returning after a ``clock_stop``
 Output link framing                        No invalid symbol, no DATA outside a block and
@@ -193,9 +215,9 @@ Running
 Command                                     Action
 ==========================================  ====================================================
 ``tb/top/run CASE``                         Build once into ``build/tb_top/fast``, run one
-                                            case or ``registers``
-``tb/top/run --ci``                         ``registers`` and every case, the full-length
-                                            ones included
+                                            case, ``registers`` or ``loopback``
+``tb/top/run --ci``                         ``registers``, ``loopback`` and every case, the
+                                            full-length ones included
 ``tb/top/run --full``                       The full-length cases and the rates table
                                             (Rates below)
 ``tb/top/run --coverage --ci``              Line coverage build, run and report
@@ -399,41 +421,55 @@ fault per run into what the testbench sees, never into the design, and
 passes only when the case then fails with the expected kind of miss. Every
 fault runs on ``smoke`` except ``relock`` (``clock_stop``), ``alarm``
 (``registers``), ``alarm_pin`` (``deadline_alarm``), ``mid_block``
-(``core_reset_mid_update``), ``overrun`` (``fault_alarms``), and ``mix`` and
-``own_ingest`` (``full_paced``).
+(``core_reset_mid_update``), ``overrun`` (``fault_alarms``), ``mix`` and
+``own_ingest`` (``full_paced``), and the ``report_`` faults, which run on
+``loopback`` (Quality report below). ``rtl_error`` forces one input of the
+design instead, so that a ``$error`` of the RTL itself must fail the case.
 
-==============  ===============================================  =============================
-Fault           What is changed                                  Check that fires
-==============  ===============================================  =============================
-``word``        bit 5 of word 100 of block 3                     word compare
-``crc``         bit 31 of the CRC word of block 3                CRC
-``header``      AL of block 5 plus 2                             AL order
-``noest``       no-estimate flag set in block 2                  header flags
-``padding``     padding word of block 4                          padding
-``drop``        block 7 never reaches the checker                matching
-``symbol``      one frame lane bit at bit 200,000                output link framing
-``spi``         bit 0 of the third SPI read                      SPI reads
-``pilot_crc``   a pilot word of block 2 before it is sent        stimulus CRC
-``latency``     1 ms limit lowered to 100 us                     latency
-``miso``        measured MISO delay plus 40 ns                   MISO timing
-``relock``      relock limit lowered to 100 ns                   relock
-``alarm``       ``alarm_link`` forced low                        alarm pin
-``alarm_pin``   ``alarm_deadline`` forced low in ``alarm_pins``  alarm pins
-``mid_block``   core reset write not held for an update lane     core reset inside a block
-``overrun``     2 forced write cycles instead of 16              overrun flagged
-``tx_refuse``   port may take transfers one core edge less       transfer with ``rst_tx`` high
-``tx_late``     ``ob_ready`` seen 1,000 core cycles late         ``ob_free``, commit and RAM
-                                                                 write during the flush
-``tx_stretch``  ``rst_tx`` seen 300 core cycles longer           ``ob_ready`` back in reset
-``tx_noreset``  ``rst_tx`` never seen                            flush without the reset
-``tx_noclear``  flush pointer clear never seen                   return without a clear
-``tx_nofire``   first hand-out after the flush not seen          commit before a hand-out
-``tx_nowrite``  first write after the flush not seen             RAM write before a write
-``tx_order``    first AL after the flush plus 1                  first AL and first block
-``tx_nowait``   no AL seen waiting at the return                 block waiting
-``mix``         the row half of the snapshot compare inverted    snapshot, writes under readout
-``own_ingest``  no update block seen behind an older readout     meeting behind its own ingest
-==============  ===============================================  =============================
+====================  ===============================================  =============================
+Fault                 What is changed                                  Check that fires
+====================  ===============================================  =============================
+``word``              bit 5 of word 100 of block 3                     word compare
+``crc``               bit 31 of the CRC word of block 3                CRC
+``header``            AL of block 5 plus 2                             AL order
+``noest``             no-estimate flag set in block 2                  header flags
+``padding``           padding word of block 4                          padding
+``drop``              block 7 never reaches the checker                matching
+``symbol``            one frame lane bit at bit 200,000                output link framing
+``spi``               bit 0 of the third SPI read                      SPI reads
+``pilot_crc``         a pilot word of block 2 before it is sent        stimulus CRC
+``latency``           1 ms limit lowered to 100 us                     latency
+``miso``              measured MISO delay plus 40 ns                   MISO timing
+``relock``            relock limit lowered to 100 ns                   relock
+``alarm``             ``alarm_link`` forced low                        alarm pin
+``alarm_pin``         ``alarm_deadline`` forced low in ``alarm_pins``  alarm pins
+``mid_block``         core reset write not held for an update lane     core reset inside a block
+``overrun``           2 forced write cycles instead of 16              overrun flagged
+``tx_refuse``         port may take transfers one core edge less       transfer with ``rst_tx`` high
+``tx_late``           ``ob_ready`` seen 1,000 core cycles late         ``ob_free``, commit and RAM
+                                                                       write during the flush
+``tx_stretch``        ``rst_tx`` seen 300 core cycles longer           ``ob_ready`` back in reset
+``tx_noreset``        ``rst_tx`` never seen                            flush without the reset
+``tx_noclear``        flush pointer clear never seen                   return without a clear
+``tx_nofire``         first hand-out after the flush not seen          commit before a hand-out
+``tx_nowrite``        first write after the flush not seen             RAM write before a write
+``tx_order``          first AL after the flush plus 1                  first AL and first block
+``tx_nowait``         no AL seen waiting at the return                 block waiting
+``mix``               the row half of the snapshot compare inverted    snapshot, writes under readout
+``own_ingest``        no update block seen behind an older readout     meeting behind its own ingest
+``rtl_error``         ``ob_flush`` of the output sequencer forced      design assertion
+                      high for one cycle with ``ob_ready`` high
+``report_word``       bit 3 of word 100 of the report                  word compare
+``report_crc``        bit 31 of the report's CRC word                  CRC
+``report_padding``    report word 259 set to 1                         padding
+``report_field``      subband field of payload word 37 plus 1          report fields
+``report_count``      count of payload word 40 changed                 report fields
+``report_code``       exponent of payload word 41 set to 7             report fields
+``report_order``      AL 255 not sent before the report                order
+``report_missing``    report not sent                                  order
+``report_long``       report sent as 103 groups                        output link framing
+``report_latency``    1 ms limit lowered to 1 us                       report latency
+====================  ===============================================  =============================
 
 The transmit reset plants run on ``tx_reset_wrapped``, except ``tx_nowait``
 (``tx_reset_block_waiting``). The check that the output buffer accepts no
@@ -509,10 +545,19 @@ Figure                             Measured as
 ``readoutP_meetings``              ALs in which the update lane held the reader
 ``link_busy_us``                   start of AL 0 to the end of AL 255 at the pins
 ``latency_us``                     end of the last pilot block to the end of AL 255 at the pins
+``report_latency_us``              end of the last pilot block to the end of the sounding's
+                                   report at the pins
+``report_after_last_us``           end of AL 255 to the end of the report, 1.39 us when the
+                                   report follows back to back
 =================================  =============================================================
 
-The limits are the specification's. The busy fraction has no limit, and the
-ingest limit applies only to the two cases at the raw pilot rate.
+The limits are the specification's. The busy fraction and the report's
+distance from AL 255 have no limit, and the ingest limit applies only to the
+two cases at the raw pilot rate. A sounding without its report lacks the two
+report figures, so the table fails. The first AL of each lane in a sounding
+follows the hand-over and the report of the sounding before, so the monitor
+leaves AL 0 and AL 1 out of the readout figures, as the readout bound
+monitor does.
 
 =============================  ==================  ===================  =================  ==================  ======================================
 Figure                         ``full_sounding``   ``full_two_``        ``full_spread``    Limit               Specification
@@ -539,6 +584,119 @@ lanes are paced by the link, so in each sounding only 16 to 21 ALs per lane
 follow their previous AL without waiting for an output slot, and the
 readout figures rest on those ALs. No full-length case makes a readout lane
 meet its update lane.
+
+Quality report
+--------------
+
+Top level
+~~~~~~~~~
+
+A report block is compared word for word with its entry in
+``expected.txt`` like an output block, and the Checks table gives what is
+checked without expected content. The readout bound monitor accepts on lane
+1 one completion without a block of its own after AL 255, which is the
+report, and misses any AL that is handed out between AL 255 and that
+completion.
+
+The scenario ``loopback`` runs the receiver and these checks on blocks of
+known content before the design sends any. It switches the receiver from
+the output link pins to a transmitter of the testbench, which sends AL 254
+and AL 255 of one sounding, its report, and AL 0 and AL 1 of the next
+sounding at the link rate, with random CRC-sealed content. Layer 3 of the
+report has no antenna and layer 5 has 32. The scenario writes its expected
+list to a file in the log folder and reads it back with the parser of the
+cases. The list gives the report a wrong first ``or`` alternative, then an
+optional report of another sounding that never comes, and an optional report
+of the next sounding just before its AL 0, whose header has the same
+sounding and AL fields. The ``report_`` faults of the Planted faults table
+run on this scenario.
+
+Statistics unit
+~~~~~~~~~~~~~~~
+
+``tb/unit/stats/run`` builds ``tb/unit/stats/tb_stats.sv`` around
+``stats_select`` in Verilator and runs it once for each lane, with a seed of
+its own. The reference in the testbench is written from the Statistics and
+set selection and the Quality report sections of the specification, not from
+the RTL. For each block it forms ``P``, ``E1``, ``E2``, the metrics, the set
+and the ``AL_STATS`` record, and the subband sums ``P_sub`` and ``R_sub``.
+It keeps the entries and antenna counts of the three report sets and the
+recent versions of each record. The stimulus takes the place of an update
+lane, a report writer, the output sequencer and the host port:
+
+* blocks of the lane's ALs in tone order, ``st_start`` one cycle before
+  tone 0, at least three idle cycles between blocks and random gaps between
+  tones, with random, smooth, full-scale, zero, small and extreme pilots and
+  states;
+* soundings that bind the sets in rotation, from set 0 after each reset. A
+  sounding binds a set only once it has been freed and cleared and 770 cycles
+  have passed since its free, an AL readout and a block update;
+* reports read in payload order, a burst of 32 entries per layer with a
+  pause for the other lane's burst, then freed, and some dropped before or
+  during their reads as a transmit flush does;
+* a read of subband 15 of a block's set and layer in the cycle after its
+  ``sel_valid``;
+* host strobes at random ALs of both lanes, some aimed at the record that a
+  block is about to write;
+* core resets inside a block, during report reads, during a clear and during
+  the sweep of an earlier reset, each followed by a block as soon as the
+  sweep ends.
+
+==========================  ==============================================================
+Check                       Rule
+==========================  ==============================================================
+Block result                ``sel_set``, ``sel_p``, ``sel_e1`` and ``sel_e2`` in block
+                            order, at most 40 cycles after the cycle of tone 255
+Report entries              ``rp_data`` and ``rp_count`` equal to the reference for every
+                            read of a closed or cleared set and for the read after
+                            ``sel_valid``. A read still in flight at a free is not compared.
+Read latency                ``rp_valid`` the same number of cycles after ``rp_ack`` for
+                            every read
+Last subband write          At ``sel_valid`` both rows of subband 15 of the block's set and
+                            layer were written after its tone 255, seen at the write port
+                            of the unit's ``ebr_512x36``
+Host read                   ``st_rd_data`` in the 7th cycle after ``st_rd_req`` equal to a
+                            version of the record that held at some time from 8 cycles
+                            before the strobe. Without a measured block only bit 31 and
+                            the zero fields are compared.
+Clear after a free          ``clear_busy`` high within 4 cycles of ``free_valid`` and low
+                            again within 770 cycles
+Reset sweep                 ``clear_busy`` high in the first cycle after the reset and low
+                            within 416 cycles, three pilot blocks at the raw rate. It is
+                            never high without a free or a reset, and every set reads zero
+                            after the sweep.
+==========================  ==============================================================
+
+The run also fails unless it has bound three sets at once, freed a set while
+a block added into another, read back a full-scale ``P`` entry of 2**35 and a
+count of 32, saturated a second difference, read a report entry after a
+``sel_valid``, and met a subband end and a record write with host reads. The
+script then shows two checks failing. With ``+plant=stale_write`` every
+write is seen 300 cycles early, and the last subband check must fire. A copy
+of ``stats_select.sv`` that takes the ``R`` entry from bits 38:11 of the
+subband sum instead of 39:12 must fail on the report entries.
+
+On the ``stats_select`` that adds the report rows, both lanes pass and both
+planted faults are caught (the first errors: ``sel_valid before the write of
+row 222`` and an ``R`` entry of 251,656,320 against 125,828,160). Thirty
+further seeds of each lane also pass. A read 6 cycles after the strobe
+instead of 7 fails where the host read waits behind two subband reads.
+
+======================================  ==================  ==================
+Figure                                  Lane 0 (seed 11)    Lane 1 (seed 12)
+======================================  ==================  ==================
+Blocks, soundings, core resets          951, 14, 5          901, 14, 5
+Report reads checked, after sel_valid   2,490, 344          2,451, 310
+Host reads checked, at a record write   18,737, 336         17,613, 310
+Frees, during a block of another set    7, 4                6, 4
+Longest clear after a free              147 cycles          144 cycles
+Longest reset sweep                     384 cycles          384 cycles
+sel_valid after tone 255, worst         13 cycles           13 cycles
+sel_valid after the last subband write  at least 5 cycles   at least 5 cycles
+Report read latency                     3 cycles            3 cycles
+Largest ``P`` entry                     2**35               2**35
+Largest ``R`` entry                     4,294,934,528       4,294,934,528
+======================================  ==================  ==================
 
 Model specification tests
 -------------------------
@@ -581,6 +739,15 @@ On the RTL of release 1.0 (commit ``3127100``), ``tb/top/run --ci`` runs
 misses (``full_paced_locked`` and ``tx_reset_block_waiting``), and the line
 coverage over the 28 runs is 97.6 % of 2,659 lines under ``rtl/``, the least
 covered file ``flush_master.sv`` at 92.1 % (run record "Release 1.0").
+
+With the report checks in place and the RTL of commit ``dce377d``, which
+sends no report, ``tb/top/run --ci`` runs ``registers``, ``loopback`` and 27
+cases, and again 27 pass and the same two fail only with their listed misses.
+``tb/top/run --self-check`` catches 39 of its 40 faults. ``tx_refuse`` is
+missed because ``tx_reset_wrapped`` passes with it at seed 3, which the
+testbench of ``dce377d`` does as well. ``tb/top/run --full`` passes its five
+cases as before, and its rates table fails only on the two report figures of
+each of its five soundings.
 
 The figures below are from one run of every script on the RTL of commit
 ``3fcfa19``, with the default clock offset, jitter and skew of each case.
@@ -819,3 +986,6 @@ Not covered
   resets.
 * The review findings R1, R9, R11, R12 and R13 are left to the pin check,
   the unit testbenches, the floorplan and the clock and reset plan.
+* The statistics unit testbench never frees a set while another set is
+  still being cleared, because a set is freed at most once per sounding and
+  its clear takes about 150 cycles.

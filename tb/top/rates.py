@@ -40,6 +40,10 @@ FIGURES = [
      SPEC + ", Rates and margins (transmit at the raw rate, 256 x 412 beats at 150 MHz)"),
     ("latency_us", 1000.0, "max",
      SPEC + ", Rates and margins (1 ms)"),
+    ("report_latency_us", 1000.0, "max",
+     SPEC + ", Quality report (the report inherits the 1 ms of the last output)"),
+    ("report_after_last_us", None, None,
+     SPEC + ", Quality report (one 260-word block, 208 beats, after AL 255)"),
 ]
 
 LINE = re.compile(r"^RATE (\S+) ([0-9a-f]{4}) (\S+) (-?[0-9.]+)\s*(\S*)$")

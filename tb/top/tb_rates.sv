@@ -62,6 +62,7 @@ module tb_rates;
     int      meetings[2];
     realtime first_end;          // AL 0 at the pins
     realtime last_end;           // AL 255 at the pins
+    realtime report_end;         // its report at the pins
     int      sent;
   } sounding_t;
 
@@ -117,6 +118,7 @@ module tb_rates;
     end
     entry.first_end = -1.0;
     entry.last_end = -1.0;
+    entry.report_end = -1.0;
     entry.sent = 0;
     soundings[number] = entry;
     order.push_back(number);
@@ -159,7 +161,9 @@ module tb_rates;
         int p;
         p = int'(ro_al[0]);
         entry.number = int'(ro_num);
-        entry.held = env_seen[p] || !last_done_valid[p];
+        // The first AL of each lane in a sounding also waits for the
+        // hand-over from the sounding before, and its report.
+        entry.held = env_seen[p] || !last_done_valid[p] || ro_al[7:0] < 8'd2;
         entry.hold = 0;
         env_seen[p] = 1'b0;
         open_sounding(entry.number);
@@ -208,6 +212,16 @@ module tb_rates;
     end
   end
 
+  // check_report sets report_end last for every report at the pins.
+  always @(tb_top.report_end) begin
+    if (armed && tb_top.reports_received > 0) begin
+      int number;
+      number = int'(tb_top.report_number);
+      open_sounding(number);
+      soundings[number].report_end = tb_top.report_end;
+    end
+  end
+
   // REPORT
   // One line per figure, read by tb/top/rates.py. Only soundings that the
   // front end sent whole at the pins and that left whole are reported.
@@ -249,6 +263,11 @@ module tb_rates;
         end
         report("link_busy_us", number, (s.last_end - s.first_end + BLOCK_NS) / 1000.0, "us");
         report("latency_us", number, (s.last_end - tb_top.pilot_end[number]) / 1000.0, "us");
+        // A sounding without its report leaves these two out, which fails the table.
+        if (s.report_end >= 0) begin
+          report("report_latency_us", number, (s.report_end - tb_top.pilot_end[number]) / 1000.0, "us");
+          report("report_after_last_us", number, (s.report_end - s.last_end) / 1000.0, "us");
+        end
       end
       $display("RATE %s end %0d soundings", tb_top.case_name, reported);
     end

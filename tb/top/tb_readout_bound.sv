@@ -233,6 +233,8 @@ module tb_readout_bound;
   end
 
   // MONITOR
+  bit       report_due = 1'b0;       // AL 255 handed out, its report not yet done
+  int       last_al_done = -1;
   bit [1:0] lane_started = '0;
   bit [1:0] window_open = '0;
   int       window_al[2];
@@ -249,6 +251,7 @@ module tb_readout_bound;
         last_done_valid[p] = 1'b0;
       end
       window_open = '0;
+      report_due = 1'b0;
     end else if (armed) begin
       cycle++;
 
@@ -286,6 +289,10 @@ module tb_readout_bound;
         readout_t entry;
         int p;
         p = int'(ro_al[0]);
+        if (report_due)
+          bound_miss("report", $sformatf("sounding %04x AL %0d handed out before the report of the sounding before was done",
+                                ro_num, ro_al[7:0]));
+        report_due = tb_top.reports_expected && ro_al[7:0] == 8'd255;
         entry.al = int'(ro_al[7:0]);
         entry.number = int'(ro_num);
         entry.seq = int'(seq);
@@ -361,13 +368,18 @@ module tb_readout_bound;
       end
 
       // Completions
+      // Lane 1 writes the report after AL 255, and it is given no block
+      // from the hand-out of AL 255 until the report is done.
       for (int p = 0; p < 2; p++)
         if (done[p]) begin
           readout_t entry;
-          if (lane_queue[p].size() == 0) begin
+          if (lane_queue[p].size() == 0 && p == 1 && report_due && last_al_done == 255) begin
+            report_due = 1'b0;
+          end else if (lane_queue[p].size() == 0) begin
             bound_miss("records", $sformatf("lane %0d finished a block it was never given", p));
           end else begin
             entry = lane_queue[p].pop_front();
+            last_al_done = entry.al;
             finish_al(p, entry, last_done_valid[p] ? cycle - last_done[p] : -1);
           end
           last_done[p] = cycle;

@@ -665,8 +665,22 @@ module tb_top;
   // OUTPUT LINK RECEIVER
   // ---------------------------------------------------------------------------
 
+  // The receiver listens to the output link pins, or in the loopback
+  // scenario to the testbench's own transmitter below.
+  bit         loopback = 1'b0;
+  string      loopback_path;           // expected file that the scenario writes
+  logic       loop_clk = 1'b0;
+  logic       loop_frame = 1'b0;
+  logic [9:0] loop_data = '0;
+  wire        link_clk = loopback ? loop_clk : ol_clk;
+  wire        link_frame = loopback ? loop_frame : ol_frame;
+  wire [9:0]  link_data = loopback ? loop_data : ol_data;
+
+  // Header bit 0 marks a quality report, which is as long as a pilot block.
   class output_block;
     logic [31:0] word[OUTPUT_WORDS];
+    int          words;
+    bit          report;
     realtime     start_time;
     realtime     end_time;
   endclass
@@ -727,6 +741,8 @@ module tb_top;
       current.start_time = $realtime;
       for (int slot = 0; slot < 5; slot++)
         current.word[slot] = group[32 * slot +: 32];
+      current.report = current.word[0][0];
+      current.words = current.report ? REPORT_WORDS : OUTPUT_WORDS;
       out_groups = 1;
     end else if (symbol == SYMBOL_DATA) begin
       invalid_run = 0;
@@ -736,7 +752,7 @@ module tb_top;
         for (int slot = 0; slot < 5; slot++)
           current.word[5 * out_groups + slot] = group[32 * slot +: 32];
         out_groups++;
-        if (out_groups == OUTPUT_GROUPS) begin
+        if (out_groups == current.words / 5) begin
           current.end_time = $realtime;
           received_queue.push_back(current);
           received_pending++;
@@ -757,11 +773,11 @@ module tb_top;
 
   // Both edges of the forwarded clock sample the lanes. The frame lane alone
   // gives the group phase, after 8 valid symbols 16 bits apart.
-  always @(posedge ol_clk or negedge ol_clk) begin
+  always @(posedge link_clk or negedge link_clk) begin
     if (started && reset_n) begin
-      frame_shift = {ol_frame ^ (plant == "symbol" && out_bits == 200000), frame_shift[15:1]};
+      frame_shift = {link_frame ^ (plant == "symbol" && out_bits == 200000), frame_shift[15:1]};
       for (int lane = 0; lane < 10; lane++)
-        lane_shift[lane] = {ol_data[lane], lane_shift[lane][15:1]};
+        lane_shift[lane] = {link_data[lane], lane_shift[lane][15:1]};
       out_bits++;
 
       if (!out_aligned) begin
@@ -788,12 +804,31 @@ module tb_top;
   // EXPECTED BLOCKS
   // ---------------------------------------------------------------------------
 
-  logic [31:0] expected_words[$];        // 515 words per alternative
+  // Each alternative is 515 words, or 260 for a report, as its header says.
+  logic [31:0] expected_words[$];
+  int          alternative_start[$];     // first word of each alternative
+  int          alternative_words[$];
   int          entry_first[$];           // first alternative of each entry
   int          entry_count[$];           // alternatives of each entry
   bit          entry_optional[$];
   bit          entry_any[$];
   int          entry_next = 0;           // next entry to match
+  bit          reports_expected = 1'b0;  // the case expects quality reports
+
+  function automatic logic [31:0] entry_header(input int entry);
+    return expected_words[alternative_start[entry_first[entry]]];
+  endfunction
+
+  // Sounding, AL and block type, which tell the blocks of a case apart
+  function automatic logic [24:0] header_key(input logic [31:0] header);
+    return {header[31:8], header[0]};
+  endfunction
+
+  function automatic string block_name(input logic [31:0] header);
+    if (header[0])
+      return $sformatf("report of sounding %04x", header[31:16]);
+    return $sformatf("sounding %04x AL %0d", header[31:16], header[15:8]);
+  endfunction
 
   function automatic string strip(input string text);
     int first = 0;
@@ -806,11 +841,39 @@ module tb_top;
     return (last < first) ? "" : text.substr(first, last);
   endfunction
 
+  function automatic void add_alternative(input bit is_or, input bit is_optional, input bit is_any);
+    if (is_or) begin
+      entry_count[entry_count.size() - 1]++;
+    end else begin
+      entry_first.push_back(alternative_start.size());
+      entry_count.push_back(1);
+      entry_optional.push_back(is_optional);
+      entry_any.push_back(is_any);
+    end
+    alternative_start.push_back(expected_words.size());
+    alternative_words.push_back(0);
+  endfunction
+
+  // A block's length is known from its header word, so the file needs no
+  // length field.
+  function automatic int add_expected_word(input logic [31:0] word);
+    int last = alternative_words.size() - 1;
+    expected_words.push_back(word);
+    alternative_words[last]++;
+    if (alternative_words[last] == 1) begin
+      if (word[0])
+        reports_expected = 1'b1;
+      return (word[0] ? REPORT_WORDS : OUTPUT_WORDS) - 1;
+    end
+    return -1;
+  endfunction
+
   task automatic load_expected(input string path);
     int    file = $fopen(path, "r");
     string line;
     int    line_number = 0;
     int    words_left = 0;
+    bit    in_block = 0;
 
     if (file == 0)
       $fatal(1, "cannot open %s", path);
@@ -819,12 +882,17 @@ module tb_top;
       line = strip(line);
       if (line.len() == 0)
         continue;
-      if (words_left > 0) begin
+      if (in_block) begin
         logic [31:0] word;
+        int          length;
         if (line.len() != 8 || $sscanf(line, "%h", word) != 1)
           $fatal(1, "%s:%0d: expected a hex word, found '%s'", path, line_number, line);
-        expected_words.push_back(word);
-        words_left--;
+        length = add_expected_word(word);
+        if (length >= 0)
+          words_left = length;
+        else
+          words_left--;
+        in_block = words_left > 0;
       end else if (line.substr(0, 4) == "block") begin
         bit    is_or = 0;
         bit    is_optional = 0;
@@ -846,26 +914,19 @@ module tb_top;
           else if (token != "")
             $fatal(1, "%s:%0d: unknown block flag '%s'", path, line_number, token);
         end
-        if (is_or) begin
-          if (entry_first.size() == 0)
-            $fatal(1, "%s:%0d: 'or' without an entry before it", path, line_number);
-          entry_count[entry_count.size() - 1]++;
-        end else begin
-          entry_first.push_back(expected_words.size() / OUTPUT_WORDS);
-          entry_count.push_back(1);
-          entry_optional.push_back(is_optional);
-          entry_any.push_back(is_any);
-        end
-        words_left = OUTPUT_WORDS;
+        if (is_or && entry_first.size() == 0)
+          $fatal(1, "%s:%0d: 'or' without an entry before it", path, line_number);
+        add_alternative(is_or, is_optional, is_any);
+        in_block = 1;
       end else begin
         $fatal(1, "%s:%0d: unparsed line '%s'", path, line_number, line);
       end
     end
     $fclose(file);
-    if (words_left != 0)
-      $fatal(1, "%s: the last block is short by %0d words", path, words_left);
-    note($sformatf("%0d expected entries, %0d alternatives", entry_first.size(),
-                   expected_words.size() / OUTPUT_WORDS));
+    if (in_block)
+      $fatal(1, "%s: the last block ends early", path);
+    note($sformatf("%0d expected entries, %0d alternatives%s", entry_first.size(), alternative_start.size(),
+                   reports_expected ? ", quality reports expected" : ""));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -875,28 +936,42 @@ module tb_top;
   int      blocks_received = 0;
   int      blocks_matched = 0;
   int      blocks_unchecked = 0;
+  int      reports_received = 0;
   int      word_reports = 0;
   realtime last_block_time = 0;
   bit      have_previous = 1'b0;
+  // Last output block, which the bound monitors read
   logic [15:0] previous_number;
   logic [7:0]  previous_al;
   bit          previous_calset;
   realtime     previous_end;
+  // Last report, and whether it came after the last output block
+  bit          report_since_previous = 1'b0;
+  logic [15:0] report_number;
+  realtime     report_end;
   int      soundings_complete = 0;
   realtime worst_latency = 0;
+  realtime worst_report_latency = 0;
 
   function automatic int alternative_differences(input output_block block, input int alternative);
     int count = 0;
-    for (int index = 0; index < OUTPUT_WORDS; index++)
-      if (block.word[index] !== expected_words[alternative * OUTPUT_WORDS + index])
+    if (block.words != alternative_words[alternative])
+      return block.words > alternative_words[alternative] ? block.words : alternative_words[alternative];
+    for (int index = 0; index < block.words; index++)
+      if (block.word[index] !== expected_words[alternative_start[alternative] + index])
         count++;
     return count;
   endfunction
 
   function automatic void report_words(input output_block block, input int entry, input int alternative);
     int shown = 0;
-    for (int index = 0; index < OUTPUT_WORDS && shown < 6; index++) begin
-      logic [31:0] expected = expected_words[alternative * OUTPUT_WORDS + index];
+    if (block.words != alternative_words[alternative]) begin
+      $display("     block %0d (entry %0d) has %0d words, expected %0d", blocks_received - 1, entry, block.words,
+               alternative_words[alternative]);
+      return;
+    end
+    for (int index = 0; index < block.words && shown < 6; index++) begin
+      logic [31:0] expected = expected_words[alternative_start[alternative] + index];
       if (block.word[index] !== expected) begin
         $display("     block %0d (entry %0d), word %0d: expected %08x, got %08x", blocks_received - 1,
                  entry, index, expected, block.word[index]);
@@ -906,7 +981,7 @@ module tb_top;
   endfunction
 
   function automatic void compare_block(input output_block block);
-    logic [23:0] key = block.word[0][31:8];
+    logic [24:0] key = header_key(block.word[0]);
     int entry = entry_next;
 
     if (entry_next >= entry_first.size()) begin
@@ -914,31 +989,25 @@ module tb_top;
       return;
     end
 
-    // Skip the optional entries of other ALs.
-    while (entry < entry_first.size() && entry_optional[entry] &&
-           expected_words[entry_first[entry] * OUTPUT_WORDS][31:8] != key)
+    // Skip the optional entries of other blocks.
+    while (entry < entry_first.size() && entry_optional[entry] && header_key(entry_header(entry)) != key)
       entry++;
 
-    if (entry >= entry_first.size() ||
-        expected_words[entry_first[entry] * OUTPUT_WORDS][31:8] != key) begin
+    if (entry >= entry_first.size() || header_key(entry_header(entry)) != key) begin
       int found = -1;
       int expected_entry = (entry < entry_first.size()) ? entry : entry_next;
       for (int later = entry; later < entry_first.size() && later < entry + 600; later++)
-        if (expected_words[entry_first[later] * OUTPUT_WORDS][31:8] == key) begin
+        if (header_key(entry_header(later)) == key) begin
           found = later;
           break;
         end
-      miss($sformatf("block %0d has sounding %04x AL %0d, expected sounding %04x AL %0d (entry %0d)",
-                     blocks_received - 1, key[23:8], key[7:0],
-                     expected_words[entry_first[expected_entry] * OUTPUT_WORDS][31:16],
-                     expected_words[entry_first[expected_entry] * OUTPUT_WORDS][15:8],
-                     expected_entry));
+      miss($sformatf("block %0d is the %s, expected the %s (entry %0d)", blocks_received - 1,
+                     block_name(block.word[0]), block_name(entry_header(expected_entry)), expected_entry));
       if (found < 0)
         return;
       for (int skipped = entry; skipped < found; skipped++)
         if (!entry_optional[skipped])
-          miss($sformatf("entry %0d (header %08x) never arrived", skipped,
-                         expected_words[entry_first[skipped] * OUTPUT_WORDS]));
+          miss($sformatf("entry %0d (header %08x) never arrived", skipped, entry_header(skipped)));
       entry = found;
     end
 
@@ -965,8 +1034,8 @@ module tb_top;
         string closest = "";
         if (entry_count[entry] > 1)
           closest = " of its closest alternative";
-        miss($sformatf("block %0d (sounding %04x AL %0d) differs from entry %0d in %0d words%s",
-                       blocks_received - 1, key[23:8], key[7:0], entry, best_count, closest));
+        miss($sformatf("block %0d (%s) differs from entry %0d in %0d words%s", blocks_received - 1,
+                       block_name(block.word[0]), entry, best_count, closest));
         if (word_reports < report_limit) begin
           report_words(block, entry, best);
           word_reports++;
@@ -975,10 +1044,29 @@ module tb_top;
     end
   endfunction
 
+  // The 1 ms runs from the last pilot block of the number, or from the end
+  // of its window when the front end did not deliver it whole.
+  function automatic realtime latency_reference(input int number, output bit whole);
+    realtime reference = pilot_end[number];
+    whole = pilot_complete.exists(number) && &pilot_complete[number];
+    if (!whole && pilot_start[number] + pilot_window[number] * 1000.0 > reference)
+      reference = pilot_start[number] + pilot_window[number] * 1000.0;
+    return reference;
+  endfunction
+
+  // The CRC word is 513 of an output block and 257 of a report.
+  function automatic bit block_crc_good(input output_block block, output logic [31:0] residue);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    for (int index = 0; index <= (block.report ? 257 : 513); index++)
+      crc = crc_word(crc, block.word[index]);
+    residue = crc;
+    return crc == CRC_RESIDUE;
+  endfunction
+
   // Checks that need no expected content: CRC, padding, flags, order,
   // calibration set and latency.
   function automatic void check_block(input output_block block);
-    logic [31:0] crc = 32'hFFFFFFFF;
+    logic [31:0] residue;
     logic [31:0] header = block.word[0];
     logic [15:0] number = header[31:16];
     logic [7:0]  al = header[15:8];
@@ -987,10 +1075,12 @@ module tb_top;
     bit          calset = header[2];
     string       name = $sformatf("block %0d (sounding %04x AL %0d)", blocks_received - 1, number, al);
 
-    for (int index = 0; index < 514; index++)
-      crc = crc_word(crc, block.word[index]);
-    if (crc != CRC_RESIDUE)
-      miss($sformatf("%s fails its CRC, residue %08x", name, crc));
+    if (block.report) begin
+      check_report(block);
+      return;
+    end
+    if (!block_crc_good(block, residue))
+      miss($sformatf("%s fails its CRC, residue %08x", name, residue));
     if (block.word[514] != 0)
       miss($sformatf("%s has padding %08x", name, block.word[514]));
     if (header[1:0] != 2'b00)
@@ -1006,10 +1096,18 @@ module tb_top;
 
     // Order
     // Within a run of blocks that no core or transmit reset breaks, ALs go
-    // 0 to 255 and a sounding changes only after AL 255.
-    if (have_previous && readout_break_time < previous_end) begin
+    // 0 to 255, a sounding changes only after AL 255, and where the case
+    // expects reports, only after the report that follows AL 255.
+    if (report_since_previous && readout_break_time < report_end) begin
+      if (al != 0)
+        miss($sformatf("%s follows the report of sounding %04x, expected AL 0", name, report_number));
+      else if (number == report_number)
+        miss($sformatf("%s repeats the number of the report before it", name));
+    end else if (!report_since_previous && have_previous && readout_break_time < previous_end) begin
       if (previous_al == 8'd255) begin
-        if (al != 0)
+        if (reports_expected)
+          miss($sformatf("%s follows AL 255 of sounding %04x without its report", name, previous_number));
+        else if (al != 0)
           miss($sformatf("%s follows AL 255 of sounding %04x, expected AL 0", name, previous_number));
         else if (number == previous_number)
           miss($sformatf("%s repeats the number of the sounding before it", name));
@@ -1028,12 +1126,9 @@ module tb_top;
     // whole cannot resolve before its ingest window ends, so the 1 ms then
     // run from the later of the two.
     if (al == 8'd255 && pilot_end.exists(int'(number))) begin
-      realtime reference = pilot_end[int'(number)];
-      realtime latency;
-      bit      whole = pilot_complete.exists(int'(number)) && &pilot_complete[int'(number)];
-      if (!whole && pilot_start[int'(number)] + pilot_window[int'(number)] * 1000.0 > reference)
-        reference = pilot_start[int'(number)] + pilot_window[int'(number)] * 1000.0;
-      latency = block.end_time - reference;
+      bit      whole;
+      realtime reference = latency_reference(int'(number), whole);
+      realtime latency = block.end_time - reference;
       soundings_complete++;
       if (latency > worst_latency)
         worst_latency = latency;
@@ -1046,10 +1141,83 @@ module tb_top;
     end
 
     have_previous = 1'b1;
+    report_since_previous = 1'b0;
     previous_number = number;
     previous_al = al;
     previous_calset = calset;
     previous_end = block.end_time;
+  endfunction
+
+  // Report block
+  // Payload word w carries layer l, subband b and quantity k with
+  // w - 1 = 32l + 2b + k, the layer's antenna count and a floating code
+  // {e, m} with e at most 6 and m of at least 10 significant bits for e >= 1.
+  function automatic void check_report(input output_block block);
+    logic [31:0] residue;
+    logic [31:0] header = block.word[0];
+    logic [15:0] number = header[31:16];
+    string       name = $sformatf("block %0d (report of sounding %04x)", blocks_received - 1, number);
+    int          field_misses = 0;
+
+    reports_received++;
+    if (!block_crc_good(block, residue))
+      miss($sformatf("%s fails its CRC, residue %08x", name, residue));
+    if (block.word[258] != 0 || block.word[259] != 0)
+      miss($sformatf("%s has padding %08x %08x", name, block.word[258], block.word[259]));
+    if (header[15:1] != '0)
+      miss($sformatf("%s has header bits 15:1 set: %08x", name, header));
+
+    for (int position = 0; position < 256 && field_misses < 3; position++) begin
+      logic [31:0] word = block.word[position + 1];
+      logic [5:0]  count = word[21:16];
+      logic [2:0]  exponent = word[15:13];
+      logic [12:0] mantissa = word[12:0];
+      string       problem = "";
+      if (word[31:30] != 2'b00 || word[29:27] != 3'(position / 32) || word[26:23] != 4'((position % 32) / 2) ||
+          word[22] != 1'(position % 2))
+        problem = "layer, subband or quantity field";
+      else if (count > 6'd32)
+        problem = "antenna count above 32";
+      else if (count != block.word[32 * (position / 32) + 1][21:16])
+        problem = "antenna count differs within the layer";
+      else if (exponent > 3'd6 || (exponent != 0 && mantissa[12:9] == 4'd0))
+        problem = "floating code";
+      else if (count == 0 && word[15:0] != 16'd0)
+        problem = "sum of a layer without antennas";
+      if (problem != "") begin
+        miss($sformatf("%s, payload word %0d = %08x: %s", name, position + 1, word, problem));
+        field_misses++;
+      end
+    end
+
+    // Order
+    // The report follows AL 255 of its own sounding, once.
+    if (have_previous && readout_break_time < (report_since_previous ? report_end : previous_end)) begin
+      if (report_since_previous)
+        miss($sformatf("%s follows the report of sounding %04x", name, report_number));
+      else if (previous_al != 8'd255 || previous_number != number)
+        miss($sformatf("%s follows sounding %04x AL %0d, expected it after AL 255 of its sounding", name,
+                       previous_number, previous_al));
+    end
+
+    // Latency
+    // The report inherits the 1 ms of the last output of its sounding.
+    if (pilot_end.exists(int'(number))) begin
+      bit      whole;
+      realtime latency = block.end_time - latency_reference(int'(number), whole);
+      if (latency > worst_report_latency)
+        worst_report_latency = latency;
+      if (latency > latency_limit_ns) begin
+        string limit = "its last pilot block";
+        if (!whole)
+          limit = {limit, " or its window"};
+        miss($sformatf("the report of sounding %04x ends %0.1f us after %s", number, latency / 1000.0, limit));
+      end
+    end
+
+    report_since_previous = 1'b1;
+    report_number = number;
+    report_end = block.end_time;
   endfunction
 
   // Planted faults change what the receiver saw, never the design.
@@ -1064,6 +1232,17 @@ module tb_top;
       block.word[0][6] = 1'b1;
     if (blocks_received == 5 && plant == "padding")
       block.word[514] = 32'h1;
+    if (block.report && reports_received == 0) begin
+      case (plant)
+        "report_word":    block.word[100][3] = ~block.word[100][3];
+        "report_crc":     block.word[257][31] = ~block.word[257][31];
+        "report_padding": block.word[259] = 32'h1;
+        "report_field":   block.word[37][26:23] = block.word[37][26:23] + 4'd1;
+        "report_count":   block.word[40][21:16] = block.word[40][21:16] ^ 6'd1;
+        "report_code":    block.word[41][15:13] = 3'd7;
+        default: ;
+      endcase
+    end
   endfunction
 
   initial begin : block_checker
@@ -1291,6 +1470,167 @@ module tb_top;
     end
   endtask
 
+  // Planted design error
+  // One forced cycle of ob_flush with ob_ready high trips the output
+  // sequencer's own $error, which must fail the case.
+`ifndef TB_NETLIST
+  initial begin
+    wait (started);
+    if (plant == "rtl_error") begin
+      wait (blocks_received == 2);
+      @(posedge probe_core_clk);
+      wait (dut.ob_ready);
+      force dut.u_core_engine.u_out.ob_flush = 1'b1;
+      @(posedge probe_core_clk);
+      release dut.u_core_engine.u_out.ob_flush;
+    end
+  end
+`endif
+
+  // ---------------------------------------------------------------------------
+  // LOOPBACK
+  // ---------------------------------------------------------------------------
+
+  // The scenario loopback sends blocks that the testbench builds itself
+  // through its own transmitter into the receiver, so the framing, the
+  // parser and the checks of report blocks run on blocks of known content.
+
+  localparam real LOOP_BIT_NS = 1.0e3 / 600.0;
+  localparam int  LOOP_NUMBER = 16'h1234;
+
+  task automatic loop_group(input logic [159:0] group, input logic [15:0] symbol);
+    for (int bit_time = 0; bit_time < 16; bit_time++) begin
+      logic [10:0] pins = group_bits(group, symbol, bit_time);
+      loop_data = pins[9:0];
+      loop_frame = pins[10];
+      #(LOOP_BIT_NS / 2.0);
+      loop_clk = ~loop_clk;
+      #(LOOP_BIT_NS / 2.0);
+    end
+  endtask
+
+  task automatic loop_block(input logic [31:0] words[$], input int groups);
+    for (int group_index = 0; group_index < groups; group_index++) begin
+      logic [159:0] group = '0;
+      for (int slot = 0; slot < 5; slot++)
+        if (5 * group_index + slot < words.size())
+          group[32 * slot +: 32] = words[5 * group_index + slot];
+      loop_group(group, group_index == 0 ? SYMBOL_SOB : SYMBOL_DATA);
+    end
+    repeat (xorshift(random_state) % 3)
+      loop_group('0, SYMBOL_IDLE);
+  endtask
+
+  function automatic void seal_block(inout logic [31:0] words[$]);
+    logic [31:0] crc = 32'hFFFFFFFF;
+    foreach (words[index])
+      crc = crc_word(crc, words[index]);
+    words.push_back(~crc);
+    words.push_back(32'h0);
+    if (words[0][0])
+      words.push_back(32'h0);
+  endfunction
+
+  function automatic void loop_output(input int number, input int al, output logic [31:0] words[$]);
+    words.delete();
+    words.push_back({16'(number), 8'(al), 8'h00});
+    for (int index = 0; index < 512; index++)
+      words.push_back(xorshift(random_state));
+    seal_block(words);
+  endfunction
+
+  // {e, m} with e the smallest exponent that leaves m below 2**13
+  function automatic logic [15:0] float_code(input longint unsigned value);
+    int exponent = 0;
+    while (exponent < 6 && value >= (64'd1 << (13 + 4 * exponent)))
+      exponent++;
+    return {3'(exponent), 13'(value >> (4 * exponent))};
+  endfunction
+
+  // Layer 3 has no antenna and layer 5 all 32.
+  function automatic void loop_report(input int number, output logic [31:0] words[$]);
+    int counts[8];
+    words.delete();
+    words.push_back({16'(number), 16'h0001});
+    for (int layer = 0; layer < 8; layer++)
+      counts[layer] = layer == 3 ? 0 : (layer == 5 ? 32 : 1 + int'(xorshift(random_state) % 31));
+    for (int position = 0; position < 256; position++) begin
+      int              layer = position / 32;
+      longint unsigned sum = {xorshift(random_state), xorshift(random_state)};
+      sum = (sum >> 28) >> (xorshift(random_state) % 36);
+      if (counts[layer] == 0)
+        sum = 0;
+      words.push_back({2'b00, 3'(layer), 4'((position % 32) / 2), 1'(position % 2), 6'(counts[layer]),
+                       float_code(sum)});
+    end
+    seal_block(words);
+  endfunction
+
+  function automatic void write_entry(input int file, input string line, input logic [31:0] words[$]);
+    $fdisplay(file, "%s", line);
+    foreach (words[index])
+      $fdisplay(file, "%08x", words[index]);
+  endfunction
+
+  task automatic loopback_blocks(input string path);
+    int          file;
+    logic [31:0] last_but_one[$];
+    logic [31:0] last[$];
+    logic [31:0] report[$];
+    logic [31:0] wrong[$];
+    logic [31:0] other[$];
+    logic [31:0] first[$];
+    logic [31:0] second[$];
+
+    loop_output(LOOP_NUMBER, 254, last_but_one);
+    loop_output(LOOP_NUMBER, 255, last);
+    loop_report(LOOP_NUMBER, report);
+    wrong = report;
+    wrong[77] = wrong[77] ^ 32'h00000100;
+    loop_report(LOOP_NUMBER - 1, other);
+    loop_output(LOOP_NUMBER + 1, 0, first);
+    loop_output(LOOP_NUMBER + 1, 1, second);
+
+    // The expected file goes through the same parser as a case's. The
+    // report has a wrong first alternative, a report of another sounding is
+    // optional and never comes, and an optional report of the next sounding
+    // sits before its AL 0, which has the same sounding and AL fields.
+    file = $fopen(path, "w");
+    if (file == 0)
+      $fatal(1, "cannot write %s", path);
+    write_entry(file, "block", last_but_one);
+    write_entry(file, "block", last);
+    write_entry(file, "block", wrong);
+    write_entry(file, "block or", report);
+    write_entry(file, "block optional", other);
+    loop_report(LOOP_NUMBER + 1, other);
+    write_entry(file, "block optional", other);
+    write_entry(file, "block", first);
+    write_entry(file, "block", second);
+    $fclose(file);
+    load_expected(path);
+
+    // The latency checks run from the start of the scenario.
+    pilot_end[LOOP_NUMBER] = $realtime;
+    pilot_complete[LOOP_NUMBER] = '1;
+    if (plant == "report_latency")
+      latency_limit_ns = 1000.0;
+
+    repeat (12)
+      loop_group('0, SYMBOL_IDLE);
+    loop_block(last_but_one, OUTPUT_GROUPS);
+    if (plant != "report_order")
+      loop_block(last, OUTPUT_GROUPS);
+    if (plant != "report_missing")
+      loop_block(report, plant == "report_long" ? OUTPUT_GROUPS : REPORT_GROUPS);
+    loop_block(first, OUTPUT_GROUPS);
+    loop_block(second, OUTPUT_GROUPS);
+    repeat (8)
+      loop_group('0, SYMBOL_IDLE);
+    wait (received_pending == 0);
+    #100.0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // REGISTER MAP
   // ---------------------------------------------------------------------------
@@ -1468,7 +1808,8 @@ module tb_top;
     $display("RUN case %s, pilot clock %0d ppm, jitter %0d ps, skew %0d ps, seed %0d", case_name, ppm,
              jitter_ps, skew_ps, seed);
 
-    if (!$test$plusargs("registers")) begin
+    loopback = $value$plusargs("loopback=%s", loopback_path);
+    if (!$test$plusargs("registers") && !loopback) begin
       load_expected({case_dir, "/expected.txt"});
       stimulus_file = $fopen({case_dir, "/stimulus.txt"}, "r");
       if (stimulus_file == 0)
@@ -1491,6 +1832,13 @@ module tb_top;
       finish_run(0);
     end
 
+    if (loopback) begin
+      case_name = "loopback";
+      loopback_blocks(loopback_path);
+      check_arrivals();
+      finish_run(0);
+    end
+
     forever begin
       line = next_line();
       if (line.len() == 0)
@@ -1500,20 +1848,24 @@ module tb_top;
     end
     $fclose(stimulus_file);
 
-    for (int entry = entry_next; entry < entry_first.size(); entry++)
-      if (!entry_optional[entry])
-        miss($sformatf("entry %0d (header %08x) never arrived", entry,
-                       expected_words[entry_first[entry] * OUTPUT_WORDS]));
+    check_arrivals();
     finish_run(commands);
   end
+
+  function automatic void check_arrivals();
+    for (int entry = entry_next; entry < entry_first.size(); entry++)
+      if (!entry_optional[entry])
+        miss($sformatf("entry %0d (header %08x) never arrived", entry, entry_header(entry)));
+  endfunction
 
   task automatic finish_run(input int commands);
     $display("RESULT %s: %0d commands, %0d pilot blocks, %0d SPI frames", case_name, commands,
              pilot_blocks, spi_frames);
-    $display("RESULT %s: %0d output blocks, %0d matched, %0d after the last entry, %0d cut, %0d realigns",
-             case_name, blocks_received, blocks_matched, blocks_unchecked, cut_blocks, realigns);
-    $display("RESULT %s: %0d soundings read out, worst latency %0.1f us, worst relock %0.2f us", case_name,
-             soundings_complete, worst_latency / 1000.0, worst_relock / 1000.0);
+    $display("RESULT %s: %0d output blocks, %0d of them reports, %0d matched, %0d after the last entry, %0d cut, %0d realigns",
+             case_name, blocks_received, reports_received, blocks_matched, blocks_unchecked, cut_blocks, realigns);
+    $display("RESULT %s: %0d soundings read out, worst latency %0.1f us, of a report %0.1f us, worst relock %0.2f us",
+             case_name, soundings_complete, worst_latency / 1000.0, worst_report_latency / 1000.0,
+             worst_relock / 1000.0);
     $display("RESULT %s: %0.1f us simulated", case_name, $realtime / 1000.0);
     if (misses == 0) begin
       $display("PASS tb_top %s", case_name);

@@ -11,6 +11,8 @@ package tb_top_pkg;
   localparam int PILOT_GROUPS = 52;
   localparam int OUTPUT_WORDS  = 515;
   localparam int OUTPUT_GROUPS = 103;
+  localparam int REPORT_WORDS  = 260;   // header bit 0 set
+  localparam int REPORT_GROUPS = 52;
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 

@@ -21,6 +21,8 @@ GOOD = {
     "readout{p}_worst_meeting_cycles": 0.0,
     "link_busy_us": 703.147,
     "latency_us": 359.5,
+    "report_latency_us": 360.9,
+    "report_after_last_us": 1.387,
 }
 
 
@@ -62,14 +64,19 @@ def test_every_figure_has_a_source():
         assert kind in ("max", "min") or limit is None
 
 
-@pytest.mark.parametrize("bad", ["missing figure", "over limit", "under limit", "missing end",
-                                 "missing log", "unparsed line", "spread ingest only"])
+@pytest.mark.parametrize("bad", ["missing figure", "missing report", "over limit", "report over limit",
+                                 "under limit", "missing end", "missing log", "unparsed line",
+                                 "spread ingest only"])
 def test_bad_logs_fail(tmp_path, bad):
     def change(case, lines):
         if case != "full_sounding":
             return lines
         if bad == "missing figure":
             return [line for line in lines if " latency_us " not in line]
+        if bad == "missing report":
+            return [line for line in lines if " report_" not in line]
+        if bad == "report over limit":
+            return [line.replace("report_latency_us 360.900", "report_latency_us 1000.100") for line in lines]
         if bad == "over limit":
             return [line.replace("latency_us 359.500", "latency_us 1000.500") for line in lines]
         if bad == "under limit":
