@@ -207,8 +207,9 @@ asynchronous. The global clock networks add nothing on either side.
   and the request level change on the same ``reg_clk`` edge, and in the
   other direction the response word is loaded last on the far edge that
   raises the acknowledge. The capture side sees the level after its two
-  synchronizer flops and takes the word on the edge after that, so at least
-  two capture periods pass between the last change of the word and its
+  synchronizer flops and takes the word on the edge after that, or one edge
+  later for the answers, the snapshots and the configuration copy, so at
+  least two capture periods pass between the last change of the word and its
   capture. No source cycle is added because word and level change together.
   For the host words the faster period is the tighter bound and holds. The
   header and CRC registers of the output buffer and the header words of the

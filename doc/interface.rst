@@ -711,31 +711,78 @@ the fault alarm and a statistics read returns 0. The routed delay of every
 data bit of these crossings must stay below one period of the faster clock of
 its pair, which is the routed bound of the clock and reset plan.
 
+The register logic is registered at every step, because in the whole
+design it sits in the middle of the die and its decode and select cones were
+the last congested routes (run record "Timing closure of the whole design",
+run 11).
+
+* The command address is decoded into registered one-hot selects: one per
+  writable register, one per read group and one per window. A write uses
+  its select 40 SCK edges after the address.
+* A read has four groups (control and status, configuration, counters, lane
+  statistics). Each group's word is loaded from the low address bits in the
+  cycle after the command, so a read takes the register values at the same
+  moment as a single wide select would. The registered group select picks
+  one word a cycle later. The word is ready two ``reg_clk`` cycles after the
+  command, against the 8 turnaround bits (at least 1.6 us) before MISO needs
+  it.
+* A statistics read leaves for the core one cycle after the command, and the
+  register side takes every answer and snapshot one ``reg_clk`` cycle after
+  it sees the acknowledge. The core copy of the configuration lands one
+  ``core_clk`` cycle after the request is seen. Each 32 bits of these words
+  load from a kept copy of their enable beside them, so no enable net spans
+  the die. Both steps happen while the request is still up, so the far side
+  still holds the word that they take.
+
 We placed and routed the host port alone, out of context, on the
 LFE5U-85F-8BG381 with Yosys 0.69, nextpnr-ecp5 0.11, the static placer,
 seed 1 and every clock a third faster than in the design
-(``tb/unit/host/timing``), after the gains of spread bins 1 to 3 were added.
+(``tb/unit/host/timing``), before and after the register logic was
+registered.
 
-==============  ========  ===========  ==========
-Clock           Design    Constraint   Achieved
-==============  ========  ===========  ==========
-``reg_clk``     50 MHz    66.7 MHz     122.0 MHz
-``core_clk``    100 MHz   133.3 MHz    193.3 MHz
-``rx_clk``      150 MHz   200 MHz      301.0 MHz
-``tx_clk``      150 MHz   200 MHz      340.3 MHz
-==============  ========  ===========  ==========
+==============  ========  ===========  ==========  ==========
+Clock           Design    Constraint   Before      After
+==============  ========  ===========  ==========  ==========
+``reg_clk``     50 MHz    66.7 MHz     124.0 MHz   159.9 MHz
+``core_clk``    100 MHz   133.3 MHz    178.3 MHz   220.3 MHz
+``rx_clk``      150 MHz   200 MHz      475.1 MHz   528.8 MHz
+``tx_clk``      150 MHz   200 MHz      470.6 MHz   497.5 MHz
+==============  ========  ===========  ==========  ==========
 
-The port uses 2,941 LUT4 (38 of them in carry chains) and 3,776
-flip-flops, with no EBR and no multipliers, against the budget of 3,000 LUT
-and 2 EBR. The nine gain registers add 459 flip-flops, because each of their
+The port uses 1,808 LUT4 and 4,265 flip-flops, 3,210 and 4,079 before,
+with no EBR and no multipliers, against the budget of 3,000 LUT and 2 EBR.
+The 186 added flip-flops are the selects, the group words and the enable
+copies. Most of the LUT saving is the wide multiplexer of the old read
+select, which Yosys built from 1,033 PFUMX and 566 L6MUX21 cells (106 and 4
+after). The nine gain registers take 459 flip-flops, because each of their
 153 bits is held in the register, in the crossing's request word and in the
-core copy. The run before them used 3,048 LUT4 and 3,317 flip-flops. Small
-edits of the RTL have moved the LUT count by a few hundred between runs,
-because the logic mapping changes with them, so the lower LUT count is not a
-saving. The longest routed crossing path was 4.33 ns (``reg_clk`` to
-``core_clk``, the command word). This run has no pads, so it covers neither
-the SPI pin timing nor the placement next to the other units, and nextpnr
-only reports the crossing delays without constraining them.
+core copy. Small edits of the RTL have moved the LUT count by a few hundred
+between runs, because the logic mapping changes with them. The longest
+routed crossing path was 4.34 ns (``reg_clk`` to ``core_clk``, the command
+word into the far-side state), 5.76 ns before. This run has no pads, so it
+covers neither the SPI pin timing nor the placement next to the other units,
+and nextpnr only reports the crossing delays without constraining them.
+
+With the heap placer and router2 of ``tb/unit/timing`` the port reached the
+figures below. The worst ``reg_clk`` path is now the address into the
+configuration group word (9.78 ns on seed 1, 8.20 ns of it routing). Before,
+it ran from the command word through the read select (10.18 ns). On seed 2
+the worst ``core_clk`` path before was the configuration request into the
+core copy enable (5.61 ns). After the change both seeds end on the command
+answer into the far-side state, which the change leaves as it was.
+
+======  ===============  ===============  ===============  ===============
+Seed    ``reg_clk``      ``reg_clk``      ``core_clk``     ``core_clk``
+        before           after            before           after
+======  ===============  ===============  ===============  ===============
+1       98.3 MHz         102.2 MHz        154.3 MHz        169.1 MHz
+2       96.1 MHz         120.1 MHz        178.2 MHz        157.3 MHz
+======  ===============  ===============  ===============  ===============
+
+This script synthesizes with ``-nowidelut`` and counts 1,965 and 1,833 LUT4
+before and after. A figure of one seed moves by 10 to 20 MHz with placement,
+so the fall of ``core_clk`` on seed 2 is within that spread. The registered
+port has not yet been placed in the whole design.
 
 In the whole design (run 9, seed 1, of the run record "Timing closure of the
 whole design") ``reg_clk`` reached 85.7 MHz against 50 MHz, the longest

@@ -767,10 +767,12 @@ The four-state run passes. No alarm pin is unknown from 100 ns on in 15,308
 checks, and the frame lane carries IDLE after power-up and after a second
 board reset.
 
-The host port unit testbench passes with 472 checks, and
-``tb/unit/host/mutate`` catches its three mutants of the lane registers and
-the overrun alarm (``lane_overlap``, ``lane_copy_live`` and
-``overrun_no_alarm``). The other mutants of that script were not rerun.
+The host port unit testbench passes with 563 checks on the registered
+decode and read select, and ``tb/unit/host/mutate`` catches 23 of its 24
+mutants. Among them ``cfg_slice_late`` loads one 32-bit slice of the core
+copy a cycle after the others, and the testbench reports the mixed copy as a
+configuration that was never written. ``edge_after_reset`` survives, which
+the script marks as expected for that mutant.
 
 ``tb/unit/core/run`` ends with ``tb/unit/core/mutate``, which plants the
 pipeline model variants ``rmw_no_settle``, ``rmw_quick_lane`` and

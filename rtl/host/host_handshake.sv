@@ -34,6 +34,7 @@ module host_handshake #(
 
   // REGISTER SIDE
   logic                  ack_seen;
+  logic                  take;           // answer seen, word taken in this cycle
   logic [TIMER_BITS-1:0] timer;
   logic [GAP_BITS-1:0]   gap_count;
 
@@ -43,6 +44,13 @@ module host_handshake #(
 
   assign idle = ~req & ~ack_seen & (gap_count == GAP_BITS'(GAP));
 
+  // The answer is taken in the cycle after the acknowledge is seen, while the
+  // request is still up, so the far side keeps the response word held.
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) take <= 1'b0;
+    else         take <= req & ack_seen & ~take;
+  end
+
   always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) begin
       req       <= 1'b0;
@@ -50,18 +58,16 @@ module host_handshake #(
       gap_count <= '0;
       done      <= 1'b0;
       timeout   <= 1'b0;
-      response  <= '0;
     end else begin
       done    <= 1'b0;
       timeout <= 1'b0;
 
       if (req) begin
         timer <= timer + 1'b1;
-        if (ack_seen) begin
-          req      <= 1'b0;
-          done     <= 1'b1;
-          response <= rsp_hold;
-        end else if (timer == TIMER_BITS'(TIMEOUT)) begin
+        if (take) begin
+          req  <= 1'b0;
+          done <= 1'b1;
+        end else if (!ack_seen && timer == TIMER_BITS'(TIMEOUT)) begin
           req     <= 1'b0;
           timeout <= 1'b1;
         end
@@ -120,8 +126,9 @@ module host_handshake #(
   // It follows far_response while no acknowledge is out, so it holds the
   // answered word from the cycle ack rises until the register side has
   // taken it. A wide word is spread over the die, so each 32 bits take their
-  // enable from a kept copy of ack beside them. The copies hold through a far
-  // reset, because the register side may still take the word after it.
+  // enable from a kept copy of ack beside them, and on the register side from
+  // a kept copy of the take pulse. The ack copies hold through a far reset,
+  // because the register side may still take the word after it.
   localparam int COPIES = (RSP_WIDTH + 31) / 32;
 
   for (genvar c = 0; c < COPIES; c++) begin : g_hold
@@ -129,6 +136,17 @@ module host_handshake #(
     localparam int HIGH = (32 * c + 31 < RSP_WIDTH) ? 32 * c + 31 : RSP_WIDTH - 1;
 
     logic acked;
+    logic taking;
+
+    (* keep *) always_ff @(posedge reg_clk or posedge rst_reg) begin
+      if (rst_reg) taking <= 1'b0;
+      else         taking <= req & ack_seen & ~take;
+    end
+
+    always_ff @(posedge reg_clk or posedge rst_reg) begin
+      if (rst_reg)     response[HIGH:LOW] <= '0;
+      else if (taking) response[HIGH:LOW] <= rsp_hold[HIGH:LOW];
+    end
 
     (* keep *) always_ff @(posedge far_clk or posedge rst_far) begin
       if (rst_far)

@@ -148,11 +148,80 @@ module host_port
   );
 
   // ADDRESS DECODE
-  logic is_cal_window;
-  logic is_stats_window;
+  // The address is decoded into registered one-hot selects. A write comes
+  // 40 SCK edges after its address and a read acts one cycle after the
+  // command, so nothing waits on the decode.
+  localparam int REG_CTRL          = 0;
+  localparam int REG_ALARM         = 1;
+  localparam int REG_ALARM_MASK    = 2;
+  localparam int REG_DOPPLER_CLASS = 3;      // first configuration register
+  localparam int REG_INGEST_WINDOW = 4;
+  localparam int REG_T_SNR         = 5;
+  localparam int REG_T_DS0         = 6;
+  localparam int REG_T_DS1         = 7;
+  localparam int REG_T_WIDE        = 8;
+  localparam int REG_RHO_0         = 9;      // RHO_0 to RHO_3
+  localparam int REG_G_0           = 13;     // G_0 to G_3
+  localparam int REG_G_BIN         = 17;     // G_d_k at REG_G_BIN + 3d + k - 1
+  localparam int REG_COUNT         = 26;
 
-  assign is_cal_window   = (cmd_addr >= ADDR_CAL_I) && (cmd_addr < ADDR_CAL_Q + 15'h0400);
-  assign is_stats_window = (cmd_addr[14:8] == ADDR_AL_STATS[14:8]);
+  localparam int GROUP_CONTROL  = 0;
+  localparam int GROUP_CONFIG   = 1;
+  localparam int GROUP_COUNTERS = 2;
+  localparam int GROUP_LANES    = 3;
+
+  logic [REG_COUNT-1:0] write_select;
+  logic [3:0]           group_select;
+  logic                 cal_select;
+  logic                 stats_select;
+
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) begin
+      write_select <= '0;
+      group_select <= '0;
+      cal_select   <= 1'b0;
+      stats_select <= 1'b0;
+    end else begin
+      write_select <= '0;
+      case (cmd_addr)
+        ADDR_CTRL:          write_select[REG_CTRL]          <= 1'b1;
+        ADDR_ALARM:         write_select[REG_ALARM]         <= 1'b1;
+        ADDR_ALARM_MASK:    write_select[REG_ALARM_MASK]    <= 1'b1;
+        ADDR_DOPPLER_CLASS: write_select[REG_DOPPLER_CLASS] <= 1'b1;
+        ADDR_INGEST_WINDOW: write_select[REG_INGEST_WINDOW] <= 1'b1;
+        ADDR_T_SNR:         write_select[REG_T_SNR]         <= 1'b1;
+        ADDR_T_DS0:         write_select[REG_T_DS0]         <= 1'b1;
+        ADDR_T_DS0 + 15'd1: write_select[REG_T_DS1]         <= 1'b1;
+        ADDR_T_WIDE:        write_select[REG_T_WIDE]        <= 1'b1;
+        ADDR_RHO_0:         write_select[REG_RHO_0]         <= 1'b1;
+        ADDR_RHO_0 + 15'd1: write_select[REG_RHO_0 + 1]     <= 1'b1;
+        ADDR_RHO_0 + 15'd2: write_select[REG_RHO_0 + 2]     <= 1'b1;
+        ADDR_RHO_0 + 15'd3: write_select[REG_RHO_0 + 3]     <= 1'b1;
+        ADDR_G_0:           write_select[REG_G_0]           <= 1'b1;
+        ADDR_G_0 + 15'd1:   write_select[REG_G_0 + 1]       <= 1'b1;
+        ADDR_G_0 + 15'd2:   write_select[REG_G_0 + 2]       <= 1'b1;
+        ADDR_G_0 + 15'd3:   write_select[REG_G_0 + 3]       <= 1'b1;
+        ADDR_G_BIN + 15'h1: write_select[REG_G_BIN]         <= 1'b1;
+        ADDR_G_BIN + 15'h2: write_select[REG_G_BIN + 1]     <= 1'b1;
+        ADDR_G_BIN + 15'h3: write_select[REG_G_BIN + 2]     <= 1'b1;
+        ADDR_G_BIN + 15'h5: write_select[REG_G_BIN + 3]     <= 1'b1;
+        ADDR_G_BIN + 15'h6: write_select[REG_G_BIN + 4]     <= 1'b1;
+        ADDR_G_BIN + 15'h7: write_select[REG_G_BIN + 5]     <= 1'b1;
+        ADDR_G_BIN + 15'h9: write_select[REG_G_BIN + 6]     <= 1'b1;
+        ADDR_G_BIN + 15'hA: write_select[REG_G_BIN + 7]     <= 1'b1;
+        ADDR_G_BIN + 15'hB: write_select[REG_G_BIN + 8]     <= 1'b1;
+        default: ;
+      endcase
+
+      group_select[GROUP_CONTROL]  <= cmd_addr[14:3] == ADDR_ID[14:3];
+      group_select[GROUP_CONFIG]   <= cmd_addr[14:7] == ADDR_DOPPLER_CLASS[14:7] &&
+                                      cmd_addr[5:4] == ADDR_DOPPLER_CLASS[5:4];
+      group_select[GROUP_COUNTERS] <= cmd_addr[14:5] == ADDR_RX_GOOD[14:5];
+      group_select[GROUP_LANES]    <= cmd_addr[14:4] == ADDR_LANE[14:4];
+      cal_select                   <= (cmd_addr >= ADDR_CAL_I) && (cmd_addr < ADDR_CAL_Q + 15'h0400);
+      stats_select                 <= cmd_addr[14:8] == ADDR_AL_STATS[14:8];
+    end
+  end
 
   // REGISTER FILE
   logic [2:0]  ctrl_hold;
@@ -203,35 +272,32 @@ module host_port
     end else begin
       cfg_changed <= 1'b0;
       if (wr_valid) begin
-        cfg_changed <= 1'b1;
-        case (cmd_addr)
-          ADDR_DOPPLER_CLASS: doppler_class <= wr_data[15:0];
-          ADDR_INGEST_WINDOW: ingest_window <= wr_data[15:0];
-          ADDR_T_SNR:         t_snr         <= wr_threshold;
-          ADDR_T_DS0:         t_ds0         <= wr_threshold;
-          ADDR_T_DS0 + 15'd1: t_ds1         <= wr_threshold;
-          ADDR_T_WIDE:        t_wide        <= wr_threshold;
-          ADDR_RHO_0:         rho0          <= wr_gain;
-          ADDR_RHO_0 + 15'd1: rho1          <= wr_gain;
-          ADDR_RHO_0 + 15'd2: rho2          <= wr_gain;
-          ADDR_RHO_0 + 15'd3: rho3          <= wr_gain;
-          ADDR_G_0:           g0            <= wr_gain;
-          ADDR_G_0 + 15'd1:   g1            <= wr_gain;
-          ADDR_G_0 + 15'd2:   g2            <= wr_gain;
-          ADDR_G_0 + 15'd3:   g3            <= wr_gain;
-          ADDR_G_BIN + 15'h1: g_bin[0][1]   <= wr_gain;
-          ADDR_G_BIN + 15'h2: g_bin[0][2]   <= wr_gain;
-          ADDR_G_BIN + 15'h3: g_bin[0][3]   <= wr_gain;
-          ADDR_G_BIN + 15'h5: g_bin[1][1]   <= wr_gain;
-          ADDR_G_BIN + 15'h6: g_bin[1][2]   <= wr_gain;
-          ADDR_G_BIN + 15'h7: g_bin[1][3]   <= wr_gain;
-          ADDR_G_BIN + 15'h9: g_bin[2][1]   <= wr_gain;
-          ADDR_G_BIN + 15'hA: g_bin[2][2]   <= wr_gain;
-          ADDR_G_BIN + 15'hB: g_bin[2][3]   <= wr_gain;
-          default:            cfg_changed   <= 1'b0;
-        endcase
-        if (cmd_addr == ADDR_CTRL)       ctrl_hold  <= wr_data[2:0];
-        if (cmd_addr == ADDR_ALARM_MASK) alarm_mask <= wr_data[2:0];
+        cfg_changed <= |write_select[REG_COUNT-1:REG_DOPPLER_CLASS];
+        if (write_select[REG_DOPPLER_CLASS]) doppler_class <= wr_data[15:0];
+        if (write_select[REG_INGEST_WINDOW]) ingest_window <= wr_data[15:0];
+        if (write_select[REG_T_SNR])         t_snr         <= wr_threshold;
+        if (write_select[REG_T_DS0])         t_ds0         <= wr_threshold;
+        if (write_select[REG_T_DS1])         t_ds1         <= wr_threshold;
+        if (write_select[REG_T_WIDE])        t_wide        <= wr_threshold;
+        if (write_select[REG_RHO_0])         rho0          <= wr_gain;
+        if (write_select[REG_RHO_0 + 1])     rho1          <= wr_gain;
+        if (write_select[REG_RHO_0 + 2])     rho2          <= wr_gain;
+        if (write_select[REG_RHO_0 + 3])     rho3          <= wr_gain;
+        if (write_select[REG_G_0])           g0            <= wr_gain;
+        if (write_select[REG_G_0 + 1])       g1            <= wr_gain;
+        if (write_select[REG_G_0 + 2])       g2            <= wr_gain;
+        if (write_select[REG_G_0 + 3])       g3            <= wr_gain;
+        if (write_select[REG_G_BIN])         g_bin[0][1]   <= wr_gain;
+        if (write_select[REG_G_BIN + 1])     g_bin[0][2]   <= wr_gain;
+        if (write_select[REG_G_BIN + 2])     g_bin[0][3]   <= wr_gain;
+        if (write_select[REG_G_BIN + 3])     g_bin[1][1]   <= wr_gain;
+        if (write_select[REG_G_BIN + 4])     g_bin[1][2]   <= wr_gain;
+        if (write_select[REG_G_BIN + 5])     g_bin[1][3]   <= wr_gain;
+        if (write_select[REG_G_BIN + 6])     g_bin[2][1]   <= wr_gain;
+        if (write_select[REG_G_BIN + 7])     g_bin[2][2]   <= wr_gain;
+        if (write_select[REG_G_BIN + 8])     g_bin[2][3]   <= wr_gain;
+        if (write_select[REG_CTRL])          ctrl_hold     <= wr_data[2:0];
+        if (write_select[REG_ALARM_MASK])    alarm_mask    <= wr_data[2:0];
       end
     end
   end
@@ -242,7 +308,7 @@ module host_port
 
   always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) rst_reg_req <= 1'b0;
-    else         rst_reg_req <= wr_valid && cmd_addr == ADDR_CTRL && wr_data[CTRL_REG_RESET];
+    else         rst_reg_req <= wr_valid && write_select[REG_CTRL] && wr_data[CTRL_REG_RESET];
   end
 
   // CONFIGURATION CROSSING
@@ -295,30 +361,61 @@ module host_port
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // CORE COPY
+  // The copy lands one core cycle after the request is seen, each 32 bits
+  // loaded by a kept copy of the landing pulse beside them, so that no
+  // enable spans the whole word. The request word stays held until the
+  // acknowledge has crossed back, which is several cycles later.
+  localparam int CFG_SLICES = (CFG_WIDTH + 31) / 32;
+
+  localparam logic [CFG_WIDTH-1:0] CFG_RESET = {
+      G_RESET_2_3[16:0], G_RESET_2_2[16:0], G_RESET_2_1[16:0], G_RESET_1_3[16:0], G_RESET_1_2[16:0],
+      G_RESET_1_1[16:0], G_RESET_0_3[16:0], G_RESET_0_2[16:0], G_RESET_0_1[16:0],
+      G_RESET_3[16:0], G_RESET_2[16:0], G_RESET_1[16:0], G_RESET_0[16:0],
+      RHO_RESET_3[16:0], RHO_RESET_2[16:0], RHO_RESET_1[16:0], RHO_RESET_0[16:0],
+      T_DS2_RESET, T_DS1_RESET, T_DS0_RESET, T_SNR_RESET, INGEST_WINDOW_US_RESET, DOPPLER_CLASS_RESET};
+
+  logic [CFG_WIDTH-1:0] cfg_core;
+  logic                 cfg_landing;
+
   always_ff @(posedge core_clk or posedge rst_core) begin
     if (rst_core) begin
+      cfg_landing       <= 1'b0;
       cfg_valid         <= 1'b0;
-      cfg_doppler_class <= DOPPLER_CLASS_RESET;
-      cfg_window_us     <= INGEST_WINDOW_US_RESET;
-      cfg_t_snr         <= T_SNR_RESET;
-      cfg_t_ds          <= {T_DS2_RESET, T_DS1_RESET, T_DS0_RESET};
-      cfg_rho           <= {RHO_RESET_3, RHO_RESET_2, RHO_RESET_1, RHO_RESET_0};
-      cfg_g             <= {G_RESET_2_3, G_RESET_2_2, G_RESET_2_1, G_RESET_1_3, G_RESET_1_2,
-                            G_RESET_1_1, G_RESET_0_3, G_RESET_0_2, G_RESET_0_1,
-                            G_RESET_3, G_RESET_2, G_RESET_1, G_RESET_0};
-    end else if (cfg_far_valid) begin
-      cfg_valid         <= 1'b1;
-      cfg_doppler_class <= cfg_far[15:0];
-      cfg_window_us     <= cfg_far[31:16];
-      cfg_t_snr         <= cfg_far[42:32];
-      cfg_t_ds          <= cfg_far[75:43];
-
-      // Bit 17 of every gain is carried as zero.
-      for (int e = 0; e < 4; e++)
-        cfg_rho[18*e +: 18] <= {1'b0, cfg_far[76 + 17*e +: 17]};
-      for (int e = 0; e < 13; e++)
-        cfg_g[18*e +: 18] <= {1'b0, cfg_far[144 + 17*e +: 17]};
+    end else begin
+      cfg_landing <= cfg_far_valid;
+      if (cfg_landing) cfg_valid <= 1'b1;
     end
+  end
+
+  for (genvar slice = 0; slice < CFG_SLICES; slice++) begin : g_cfg_slice
+    localparam int LOW  = 32 * slice;
+    localparam int HIGH = (32 * slice + 31 < CFG_WIDTH) ? 32 * slice + 31 : CFG_WIDTH - 1;
+
+    logic load;
+
+    (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
+      if (rst_core) load <= 1'b0;
+      else          load <= cfg_far_valid;
+    end
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+      if (rst_core)  cfg_core[HIGH:LOW] <= CFG_RESET[HIGH:LOW];
+      else if (load) cfg_core[HIGH:LOW] <= cfg_far[HIGH:LOW];
+    end
+  end
+
+  assign cfg_doppler_class = cfg_core[15:0];
+  assign cfg_window_us     = cfg_core[31:16];
+  assign cfg_t_snr         = cfg_core[42:32];
+  assign cfg_t_ds          = cfg_core[75:43];
+
+  // Bit 17 of every gain is carried as zero.
+  for (genvar e = 0; e < 4; e++) begin : g_cfg_rho
+    assign cfg_rho[18*e +: 18] = {1'b0, cfg_core[76 + 17*e +: 17]};
+  end
+  for (genvar e = 0; e < 13; e++) begin : g_cfg_g
+    assign cfg_g[18*e +: 18] = {1'b0, cfg_core[144 + 17*e +: 17]};
   end
 
   // FRAME PULSE
@@ -347,14 +444,21 @@ module host_port
   logic [32:0] cmd_response;
   logic [1:0]  cmd_op;
   logic        cmd_refuse;
+  logic        read_go;
   logic        stats_read;
   logic        cal_write;
   logic        commit_write;
 
+  // A read acts one cycle after the command, once its selects are registered.
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) read_go <= 1'b0;
+    else         read_go <= cmd_valid & ~cmd_write;
+  end
+
   assign core_blocked = ctrl_hold[CTRL_CORE_RESET] | core_in_reset;
-  assign stats_read   = cmd_valid & ~cmd_write & is_stats_window;
-  assign cal_write    = wr_valid & is_cal_window;
-  assign commit_write = wr_valid & (cmd_addr == ADDR_CTRL) & wr_data[CTRL_CAL_COMMIT];
+  assign stats_read   = read_go & stats_select;
+  assign cal_write    = wr_valid & cal_select;
+  assign commit_write = wr_valid & write_select[REG_CTRL] & wr_data[CTRL_CAL_COMMIT];
 
   logic [30:0] stats_word;
   logic [30:0] cal_word;
@@ -364,20 +468,25 @@ module host_port
   assign cal_word       = {OP_WRITE, cmd_addr[10:0], wr_data[17:0]};
   assign commit_allowed = cmd_idle & ~core_blocked & ~wr_data[CTRL_CORE_RESET];
 
+  // The word is chosen from the frame's direction and the registered
+  // selects alone, so the start pulses do not fan out to its 31 bits.
   always_comb begin
-    cmd_start      = 1'b0;
-    cmd_refuse     = 1'b0;
-    cmd_start_word = stats_word;
+    if (!cmd_write)      cmd_start_word = stats_word;
+    else if (cal_select) cmd_start_word = cal_word;
+    else                 cmd_start_word = {OP_COMMIT, 29'd0};
+  end
+
+  always_comb begin
+    cmd_start  = 1'b0;
+    cmd_refuse = 1'b0;
     if (stats_read) begin
       cmd_start = cmd_idle & ~core_blocked;
     end else if (cal_write) begin
-      cmd_start_word = cal_word;
-      cmd_start      = cmd_idle & ~core_blocked;
-      cmd_refuse     = ~cmd_start;
+      cmd_start  = cmd_idle & ~core_blocked;
+      cmd_refuse = ~cmd_start;
     end else if (commit_write) begin
-      cmd_start_word = {OP_COMMIT, 29'd0};
-      cmd_start      = commit_allowed;
-      cmd_refuse     = ~commit_allowed;
+      cmd_start  = commit_allowed;
+      cmd_refuse = ~commit_allowed;
     end
   end
 
@@ -694,9 +803,16 @@ module host_port
     endcase
   end
 
-  // READ MULTIPLEXER
+  // READ SELECT
+  // Each group of registers has its own word, loaded in the cycle after the
+  // command from the low address bits, so a read still returns the value held
+  // when the 16th rising edge is seen. The registered group select then picks
+  // one word a cycle later, well inside the turnaround bits.
   logic [31:0] status_word;
-  logic [31:0] read_mux;
+  logic [31:0] control_word;
+  logic [31:0] config_word;
+  logic [31:0] counter_word;
+  logic [31:0] lane_group_word;
 
   assign status_word = (32'(snap_link_up)        << STATUS_LINK_UP)        |
                        (32'(snap_rx_locked)      << STATUS_RX_LOCKED)      |
@@ -711,62 +827,85 @@ module host_port
                        (32'(core_old)            << STATUS_CORE_OLD)       |
                        (32'(tx_old)              << STATUS_TX_OLD);
 
-  always_comb begin
-    case (cmd_addr)
-      ADDR_ID:             read_mux = ID_VALUE;
-      ADDR_VERSION:        read_mux = VERSION_VALUE;
-      ADDR_CTRL:           read_mux = {29'd0, ctrl_hold};
-      ADDR_STATUS:         read_mux = status_word;
-      ADDR_ALARM:          read_mux = {29'd0, alarm};
-      ADDR_ALARM_MASK:     read_mux = {29'd0, alarm_mask};
-      ADDR_SOUNDING:       read_mux = {snap_readout_num, snap_ingest_num};
-      ADDR_DOPPLER_CLASS:  read_mux = {16'd0, doppler_class};
-      ADDR_INGEST_WINDOW:  read_mux = {16'd0, ingest_window};
-      ADDR_T_SNR:          read_mux = {21'd0, t_snr};
-      ADDR_T_DS0:          read_mux = {21'd0, t_ds0};
-      ADDR_T_DS0 + 15'd1:  read_mux = {21'd0, t_ds1};
-      ADDR_T_WIDE:         read_mux = {21'd0, t_wide};
-      ADDR_RHO_0:          read_mux = {15'd0, rho0};
-      ADDR_RHO_0 + 15'd1:  read_mux = {15'd0, rho1};
-      ADDR_RHO_0 + 15'd2:  read_mux = {15'd0, rho2};
-      ADDR_RHO_0 + 15'd3:  read_mux = {15'd0, rho3};
-      ADDR_G_0:            read_mux = {15'd0, g0};
-      ADDR_G_0 + 15'd1:    read_mux = {15'd0, g1};
-      ADDR_G_0 + 15'd2:    read_mux = {15'd0, g2};
-      ADDR_G_0 + 15'd3:    read_mux = {15'd0, g3};
-      ADDR_G_BIN + 15'h1:  read_mux = {15'd0, g_bin[0][1]};
-      ADDR_G_BIN + 15'h2:  read_mux = {15'd0, g_bin[0][2]};
-      ADDR_G_BIN + 15'h3:  read_mux = {15'd0, g_bin[0][3]};
-      ADDR_G_BIN + 15'h5:  read_mux = {15'd0, g_bin[1][1]};
-      ADDR_G_BIN + 15'h6:  read_mux = {15'd0, g_bin[1][2]};
-      ADDR_G_BIN + 15'h7:  read_mux = {15'd0, g_bin[1][3]};
-      ADDR_G_BIN + 15'h9:  read_mux = {15'd0, g_bin[2][1]};
-      ADDR_G_BIN + 15'hA:  read_mux = {15'd0, g_bin[2][2]};
-      ADDR_G_BIN + 15'hB:  read_mux = {15'd0, g_bin[2][3]};
-      ADDR_RX_GOOD:        read_mux = snap_good;
-      ADDR_RX_CRC_ERR:     read_mux = snap_crc_err;
-      ADDR_RX_FRAME_ERR:   read_mux = snap_frame_err;
-      ADDR_RX_DROP:        read_mux = snap_drop;
-      ADDR_RX_RELOCK:      read_mux = snap_relock;
-      ADDR_CORE_OPENED:    read_mux = snap_opened;
-      ADDR_CORE_COMMITTED: read_mux = snap_committed;
-      ADDR_CORE_OLD:       read_mux = snap_old;
-      ADDR_CORE_DUPLICATE: read_mux = snap_duplicate;
-      ADDR_CORE_STALE:     read_mux = snap_stale;
-      ADDR_CORE_LOST:      read_mux = snap_lost;
-      ADDR_CORE_DEADLINE:  read_mux = snap_deadline;
-      ADDR_TX_SENT:        read_mux = tx_snap;
-      ADDR_CAL_REFUSED:    read_mux = {16'd0, snap_refused};
-      default:             read_mux = lane_hit ? lane_mux : 32'd0;
+  // The configuration group spans 0x0010 to 0x001F and 0x0050 to 0x005F.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [4:0] config_index(input logic [14:0] address);
+    return {address[6], address[3:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge reg_clk) begin
+    case (cmd_addr[2:0])
+      ADDR_ID[2:0]:         control_word <= ID_VALUE;
+      ADDR_VERSION[2:0]:    control_word <= VERSION_VALUE;
+      ADDR_CTRL[2:0]:       control_word <= {29'd0, ctrl_hold};
+      ADDR_STATUS[2:0]:     control_word <= status_word;
+      ADDR_ALARM[2:0]:      control_word <= {29'd0, alarm};
+      ADDR_ALARM_MASK[2:0]: control_word <= {29'd0, alarm_mask};
+      ADDR_SOUNDING[2:0]:   control_word <= {snap_readout_num, snap_ingest_num};
+      default:              control_word <= '0;
     endcase
+
+    case (config_index(cmd_addr))
+      config_index(ADDR_DOPPLER_CLASS):  config_word <= {16'd0, doppler_class};
+      config_index(ADDR_INGEST_WINDOW):  config_word <= {16'd0, ingest_window};
+      config_index(ADDR_T_SNR):          config_word <= {21'd0, t_snr};
+      config_index(ADDR_T_DS0):          config_word <= {21'd0, t_ds0};
+      config_index(ADDR_T_DS0 + 15'd1):  config_word <= {21'd0, t_ds1};
+      config_index(ADDR_T_WIDE):         config_word <= {21'd0, t_wide};
+      config_index(ADDR_RHO_0):          config_word <= {15'd0, rho0};
+      config_index(ADDR_RHO_0 + 15'd1):  config_word <= {15'd0, rho1};
+      config_index(ADDR_RHO_0 + 15'd2):  config_word <= {15'd0, rho2};
+      config_index(ADDR_RHO_0 + 15'd3):  config_word <= {15'd0, rho3};
+      config_index(ADDR_G_0):            config_word <= {15'd0, g0};
+      config_index(ADDR_G_0 + 15'd1):    config_word <= {15'd0, g1};
+      config_index(ADDR_G_0 + 15'd2):    config_word <= {15'd0, g2};
+      config_index(ADDR_G_0 + 15'd3):    config_word <= {15'd0, g3};
+      config_index(ADDR_G_BIN + 15'h1):  config_word <= {15'd0, g_bin[0][1]};
+      config_index(ADDR_G_BIN + 15'h2):  config_word <= {15'd0, g_bin[0][2]};
+      config_index(ADDR_G_BIN + 15'h3):  config_word <= {15'd0, g_bin[0][3]};
+      config_index(ADDR_G_BIN + 15'h5):  config_word <= {15'd0, g_bin[1][1]};
+      config_index(ADDR_G_BIN + 15'h6):  config_word <= {15'd0, g_bin[1][2]};
+      config_index(ADDR_G_BIN + 15'h7):  config_word <= {15'd0, g_bin[1][3]};
+      config_index(ADDR_G_BIN + 15'h9):  config_word <= {15'd0, g_bin[2][1]};
+      config_index(ADDR_G_BIN + 15'hA):  config_word <= {15'd0, g_bin[2][2]};
+      config_index(ADDR_G_BIN + 15'hB):  config_word <= {15'd0, g_bin[2][3]};
+      default:                           config_word <= '0;
+    endcase
+
+    case (cmd_addr[4:0])
+      ADDR_RX_GOOD[4:0]:        counter_word <= snap_good;
+      ADDR_RX_CRC_ERR[4:0]:     counter_word <= snap_crc_err;
+      ADDR_RX_FRAME_ERR[4:0]:   counter_word <= snap_frame_err;
+      ADDR_RX_DROP[4:0]:        counter_word <= snap_drop;
+      ADDR_RX_RELOCK[4:0]:      counter_word <= snap_relock;
+      ADDR_CORE_OPENED[4:0]:    counter_word <= snap_opened;
+      ADDR_CORE_COMMITTED[4:0]: counter_word <= snap_committed;
+      ADDR_CORE_OLD[4:0]:       counter_word <= snap_old;
+      ADDR_CORE_DUPLICATE[4:0]: counter_word <= snap_duplicate;
+      ADDR_CORE_STALE[4:0]:     counter_word <= snap_stale;
+      ADDR_CORE_LOST[4:0]:      counter_word <= snap_lost;
+      ADDR_CORE_DEADLINE[4:0]:  counter_word <= snap_deadline;
+      ADDR_TX_SENT[4:0]:        counter_word <= tx_snap;
+      ADDR_CAL_REFUSED[4:0]:    counter_word <= {16'd0, snap_refused};
+      default:                  counter_word <= '0;
+    endcase
+
+    lane_group_word <= lane_mux;
   end
 
-  // A statistics read starts at 0 and is filled in when the core answers,
-  // which happens during the turnaround bits.
+  // The windows belong to no group and read 0. A statistics read is filled in
+  // when the core answers, which happens during the turnaround bits.
   always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg)                                  read_word <= '0;
-    else if (cmd_valid && !cmd_write)             read_word <= is_stats_window ? 32'd0 : read_mux;
-    else if (cmd_done && cmd_op == OP_READ)       read_word <= cmd_response[31:0];
+    if (rst_reg)
+      read_word <= '0;
+    else if (read_go)
+      read_word <= ({32{group_select[GROUP_CONTROL]}}  & control_word) |
+                   ({32{group_select[GROUP_CONFIG]}}   & config_word)  |
+                   ({32{group_select[GROUP_COUNTERS]}} & counter_word) |
+                   ({32{group_select[GROUP_LANES]}}    & lane_group_word);
+    else if (cmd_done && cmd_op == OP_READ)
+      read_word <= cmd_response[31:0];
   end
 
   // ALARMS
@@ -823,7 +962,7 @@ module host_port
       (rx_fresh & rx_primed & advanced(snap_drop, last_drop)) |
       (core_fresh & snap_ob_overrun);
 
-  assign alarm_clear = (wr_valid && cmd_addr == ADDR_ALARM) ? wr_data[2:0] : 3'b000;
+  assign alarm_clear = (wr_valid && write_select[REG_ALARM]) ? wr_data[2:0] : 3'b000;
 
   always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) begin
