@@ -154,6 +154,7 @@ would run. It fails when:
   nextpnr log outside the seed comparison;
 * a target runs no nextpnr or no report check, or ``pnr-release`` places
   fewer than four seeds;
+* a placed seed runs without the crossing check or the input delay check;
 * make fails or a command line cannot be parsed.
 
 It needs no netlist and finishes in under a second. Constraint values in the

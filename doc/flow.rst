@@ -140,6 +140,20 @@ when a cross-clock endpoint matches no row of the crossings table, a row
 misses its bound, a row that expects paths has none, or a clock, cell type or
 dump line is unknown (clock and reset plan, Routed bound).
 
+``flow/delay_check.py`` reads the dump once more into ``delays.txt``. For
+each of the 11 pilot lanes (``pl_data[0]`` to ``pl_data[9]`` and
+``pl_frame``) it finds the I/O register whose ``PADDI`` comes from that
+lane's pad and fails the seed unless there is exactly one, in ``IDDRXN``
+mode, with the output delay off and the delay code of ``ECLK_CENTERED``.
+nextpnr does not carry the DELAYG mode into the routed design. It writes
+the code of the mode into the ``DELAY.DEL_VALUE`` of the I/O register, 11
+for ``ECLK_CENTERED`` in nextpnr-ecp5 0.11, and a numeric ``DEL_VALUE`` of
+the DELAYG replaces that code. The synthesis netlist always carries
+``DEL_VALUE``, so without ``DEL_VALUE("DELAY0")`` in the RTL every lane gets
+code 0, the delay of no mode at all. A lane that is missing, a code of any
+other value and a dump line or a setting that does not parse all fail the
+check.
+
 The constraint file has no ``BLOCK`` lines. The LPF parser of nextpnr-ecp5
 accepts ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS`` without a message and
 does nothing with them, and warns only on other ``BLOCK`` forms. The log of
@@ -159,7 +173,8 @@ without a second run.
 ``make pnr-release`` runs the four seeds side by side and prints one line per
 seed. A seed that misses fails its own target but not the loop, and the
 comparison of the four fresh reports decides: it passes when the committed
-seed and at least one other meet every check, the crossing check included. ``make release`` stops there
+seed and at least one other meet every check, the crossing and input delay
+checks included. ``make release`` stops there
 when it fails. A flow test runs both targets with a stand-in for nextpnr and
 shows that they fail when the committed seed misses or when every other seed
 misses.

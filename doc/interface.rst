@@ -167,7 +167,7 @@ Address             Name                Access  Reset             Content
 ``0x0005``          ``ALARM_MASK``      RW      ``0x00000000``    1 keeps an alarm off its pin
 ``0x0006``          ``SOUNDING``        RO      ``0x00000000``    current sounding numbers
 ``0x0010``          ``DOPPLER_CLASS``   RW      ``0x00005555``    2 bits per layer, layer 0 in bits 1:0
-``0x0011``          ``INGEST_WINDOW``   RW      ``0x00000258``    ingest window in us (600), bits 15:0
+``0x0011``          ``INGEST_WINDOW``   RW      ``0x00000258``    ingest window in us (600), 504 to 650
 ``0x0012``          ``T_SNR``           RW      ``0x00000048``    signed threshold (72), bits 10:0
 ``0x0013``          ``T_DS0``           RW      ``0x0000077E``    signed threshold (-130), bits 10:0
 ``0x0014``          ``T_DS1``           RW      ``0x000007AD``    signed threshold (-83), bits 10:0
@@ -194,6 +194,7 @@ Address             Name                Access  Reset             Content
 ``0x002E``          ``CORE_DEADLINE``   RO      0                 core counter
 ``0x0030``          ``TX_SENT``         RO      0                 transmit counter
 ``0x0031``          ``CAL_REFUSED``     RO      0                 refused calibration writes, bits 15:0
+``0x0032``          ``CFG_REFUSED``     RO      0                 refused configuration writes, bits 15:0
 ``0x0040``          ``LANE0_BLOCK``     RO      0                 last block measured by lane 0
 ``0x0041-0x0046``   ``LANE0_P_LOW`` ..  RO      0                 sums of that block
                     ``LANE0_E2_HIGH``
@@ -322,9 +323,13 @@ the specification describes.
 * ``INGEST_WINDOW`` is the ingest window in microseconds, bits 15:0. The
   core counts it in whole microseconds of ``core_clk`` from the moment it
   takes the sounding's first block from the block FIFO, so the window ends
-  between ``INGEST_WINDOW - 1`` and ``INGEST_WINDOW`` us after that. A value
-  of 0 ends the window at once, so every AL of a sounding except that of its
-  opening block goes stale.
+  between ``INGEST_WINDOW - 1`` and ``INGEST_WINDOW`` us after that. The
+  register takes values from 504 to 650 (``INGEST_WINDOW_US_MIN`` and
+  ``INGEST_WINDOW_US_MAX`` of ``chbuf_defaults_pkg``), whose ends the
+  specification derives in its Window range section. Bits 31:16 are
+  ignored. A write whose bits 15:0 lie outside the range is refused: the
+  register and the core copy keep their value, ``CFG_REFUSED`` counts the
+  write and ``ALARM.FAULT`` is set.
 * The thresholds are signed 11-bit values in bits 10:0. A read returns bits
   10:0 as written with bits 31:11 at 0, so -1 reads ``0x000007FF``.
 * ``T_SNR``, ``T_DS0``, ``T_DS1`` and ``T_WIDE`` hold the specification's
@@ -353,10 +358,11 @@ the old ingest window with the new values of everything else.
 Counters
 ~~~~~~~~
 
-Every counter is 32 bits and wraps, except ``CAL_REFUSED``, which is 16 bits
-and stops at 65,535. A counter is cleared by the reset of the domain that
-counts it. A register reset does not clear it, but the register reads 0
-until the first snapshot after the register reset.
+Every counter is 32 bits and wraps, except ``CAL_REFUSED`` and
+``CFG_REFUSED``, which are 16 bits and stop at 65,535. A counter is cleared
+by the reset of the domain that counts it. A register reset does not clear
+the counters of the other domains, but they read 0 until their first
+snapshot after the register reset.
 
 ====================  =======  ===========================================================
 Register              Domain   Counts
@@ -378,6 +384,8 @@ Register              Domain   Counts
                                after the core took their last pilot block, see below
 ``TX_SENT``           tx       output blocks whose last group has been sent
 ``CAL_REFUSED``       core     calibration writes refused by the calibration store
+``CFG_REFUSED``       reg      configuration writes refused for a value outside the range,
+                               counted as the write takes effect, with no snapshot
 ====================  =======  ===========================================================
 
 ``CORE_DEADLINE`` watches each sounding that accepted at least one pilot
@@ -526,8 +534,9 @@ Bit    Name          Pin                 Set when
                                          has advanced
 1      ``DEADLINE``  ``alarm_deadline``  ``CORE_DEADLINE`` has advanced
 2      ``FAULT``     ``alarm_fault``     a calibration write or commit is refused or not
-                                         answered, ``RX_DROP`` has advanced, or a core
-                                         snapshot shows ``OB_OVERRUN`` at 1
+                                         answered, a configuration write is refused,
+                                         ``RX_DROP`` has advanced, or a core snapshot
+                                         shows ``OB_OVERRUN`` at 1
 =====  ============  ==================  ================================================
 
 A counter has advanced when a new snapshot holds a value that differs from
@@ -547,9 +556,9 @@ Measured from the cause at the pins:
   clock watch in the core and at most about 1 us for the snapshot.
 * A block that fails its CRC, a cut block or an invalid frame symbol sets
   ``LINK`` within about 1 us of the group in which it is seen.
-* A port refusal sets ``FAULT`` within 0.2 us of the frame's last bit, a
-  refusal by the calibration store within 2 us and an unanswered write or
-  commit within 2 us.
+* A port refusal, a refused configuration write included, sets ``FAULT``
+  within 0.2 us of the frame's last bit, a refusal by the calibration store
+  within 2 us and an unanswered write or commit within 2 us.
 * A late sounding sets ``DEADLINE`` within about 1 us of the time its
   AL 255 has been sent.
 

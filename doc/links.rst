@@ -31,7 +31,13 @@ Each frame and data lane therefore passes a DELAYG with ``DEL_MODE``
 centred X2 receive in the ECP5 and ECP5-5G Family Data Sheet (External
 Switching Characteristics) are given for this delay setting, so the receive
 budget can use them. nextpnr packs each delay into the IOLOGIC of its pin and
-sets the fixed delay value of the mode.
+sets the fixed delay value of the mode, 11 for ``ECLK_CENTERED``. The DELAYG
+carries ``DEL_VALUE("DELAY0")``, because the synthesis netlist always holds
+``DEL_VALUE`` and nextpnr lets a numeric value replace the code of the mode,
+which left every lane at 0 in run 1 of the run record "Transmit edge clock
+bridge and input delays". ``flow/delay_check.py`` reads the code of every
+lane from the routed design of each seed and fails the seed on any other
+value (build flow, Place and route).
 
 ECLKSYNCB ``STOP``, CLKDIVF ``RST`` and the IDDRX2F resets are driven only by
 the relock controller in ``core_clk``. ``rst_rx_async`` is released on

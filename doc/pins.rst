@@ -109,7 +109,10 @@ I/O settings
   schematic.
 * Every pilot data and frame input passes a DELAYG in ``ECLK_CENTERED``
   mode before its IDDRX2F, which matches the data path to the insertion
-  delay of the forwarded clock (Interface timing budget).
+  delay of the forwarded clock (Interface timing budget). The DELAYG also
+  sets ``DEL_VALUE`` to ``DELAY0``, because nextpnr lets a numeric value
+  replace the delay of the mode. Every place and route seed checks the delay
+  code of all 11 lanes in the routed design (build flow, Place and route).
 * The output lanes of banks 2 and 3 run on one edge clock, which the right
   side's edge clock bridge carries into both banks (Clock and reset plan,
   Edge clocks). The clock lane on K16 runs on the second edge clock of

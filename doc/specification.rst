@@ -305,9 +305,9 @@ An AL of ``I`` is declared stale when:
 * a later AL of the same sounding is accepted first (its own block failed
   CRC, was cut, was dropped at a full FIFO or was lost);
 * the next sounding opens;
-* the ingest window (register ``INGEST_WINDOW``, reset value 600 us, counted
-  from the block that opened the sounding) expires, which resolves every AL
-  from ``in_al`` to 255;
+* the ingest window (register ``INGEST_WINDOW``, 504 to 650 us, reset value
+  600 us, counted from the block that opened the sounding) expires, which
+  resolves every AL from ``in_al`` to 255;
 * readout waits at it while the pilot link is reported down and no block is
   in the FIFO, the dispatcher or an update lane.
 
@@ -639,7 +639,7 @@ seventh meeting finds 3 blocks ahead and every later one 2, and the link
 needs 5,477 cycles (54.8 us) more for the held-back sounding than its
 blocks take. This breaks the rule above. The design review lists it.
 
-With the reset window the 1 ms holds at every pacing.
+With any window of the range below the 1 ms holds at every pacing.
 
 * A whole sounding whose readout follows its ingest has no meeting, and the
   link sets the pace. Its last output leaves at most
@@ -654,16 +654,70 @@ With the reset window the 1 ms holds at every pacing.
   Its last pilot comes at least 1,355 us after the first block of the
   held-back sounding, and its readout ends at most ``W + 703 + 703`` us plus
   fill and idle after that block, with ``W`` the window. That leaves
-  ``W + 61`` us plus the idle time, 827 us at the reset window of 600 us.
+  ``W + 61`` us plus the idle time, 827 us at the reset window of 600 us
+  and 877 us at the largest window of 650 us.
   ``full_paced`` measures 493.4 us and ``full_paced_locked`` 549.8 us, because
   a pacing that holds the readout also delays the last pilot.
 
-The held-back readout depends on the window. With ``W`` above about 770 us
-the last bullet no longer stays under 1 ms. With ``W`` above about 670 us the
-held-back readout is still below AL 128 when the next sounding starts, so at
-the raw rate ``d`` reaches 256, the update lanes wait at the interlock and
-the block FIFO fills. Neither is simulated, and the register does not limit
-the window.
+Window range
+^^^^^^^^^^^^
+
+The window must outlast every sounding that the front end delivers in time,
+and it must end early enough that a held-back readout neither blocks the
+next sounding's updates nor delays its last output past 1 ms.
+``INGEST_WINDOW`` therefore takes only values from 504 to 650 us. A write
+outside that range is refused and counted, raises the fault alarm and leaves
+the register as it was (interface document, Configuration).
+
+The lower end follows from the 0.5 ms in which the front end delivers a
+sounding, from its first pilot to its last.
+
+* The window runs from the moment the core takes the opening block, which
+  is at least one block (1.39 us) after the sounding's first pilot. We take
+  no credit for that.
+* The last block may wait for its update lane, which holds one block for at
+  most 257 cycles (2.57 us). The update lanes are never held at a meeting,
+  and inside the range they never wait at the interlock (below), so no
+  other wait applies.
+* The window counts whole microseconds and may end up to 1 us early.
+
+That gives ``500 + 2.57 + 1 = 503.6`` us, so the lower end is 504 us.
+
+The upper end follows from the held-back readout. The worst case is a
+sounding of which only the opening block arrives, so that ALs 1 to 255 are
+all read after its window ends.
+
+* From the window end the two readout lanes complete one AL per 257 cycles
+  between them while the output buffer has room. The link takes 274.67
+  cycles per block, so the readout gains 17.7 cycles per AL and fills the 8
+  output slots after about 124 ALs. With 1 us for the stale sweep and the
+  first window fill, AL 124 completes about ``W + 319.7`` us after the
+  opening block, and every later AL 2.747 us after the one before.
+* The next sounding's first block is taken at least 1 ms after the opening
+  block less one update block, at 997 us.
+* From then on ``d = 256 + a - x`` grows by at most 0.495 per pilot block,
+  126.3 over the 255 blocks after the first. The 2 meetings of a burst
+  boundary hold each lane for up to 516 cycles, 1.9 blocks of link time.
+  An update waits at the interlock once ``d`` reaches 256, so ``d`` must
+  start below ``256 - 126.3 - 1.9 = 127.8``. The readout must therefore
+  have completed AL 129 when the next sounding's first block is taken.
+* AL 129 completes at ``W + 319.7 + 5 * 2.747 = W + 333.4`` us, which must
+  not be later than 997 us, so ``W <= 663.6`` us.
+
+A pacing that first holds ``d`` at 128, with any number of meetings, leaves
+fewer blocks for the rise after it, so it does not reach 256 either.
+
+We set the upper end to 650 us, which leaves 13.6 us, five blocks of link
+time, for the pipeline fill and the hand-over that the count leaves out. The
+8 blocks of the block FIFO are a further margin before a block is dropped.
+The 1 ms of the sounding after a held-back one gives a weaker bound, 773 us
+(``1000 - 61 - 166``), and is met with 123 us to spare at 650 us. In
+``full_paced`` the window of 600 us leaves the held-back readout at about
+AL 155 when the next sounding starts, where the count above gives 153.
+``full_window_max`` runs the worst case at 650 us: a sounding of one block,
+then a whole sounding at the raw rate 1 ms later. Its updates reach a
+largest distance of 250 with 2 meetings per lane, where the count gives
+about 249, and its last output leaves 705.5 us after its last pilot.
 
 Device budget
 -------------

@@ -225,6 +225,9 @@ Command                             Action
                                     ``expected.txt`` have been seen
 ``expect_meetings N``               the readout bound monitor needs at least N
                                     meetings on each readout lane
+``window_override US``              SPI write of US to ``INGEST_WINDOW``, then the core
+                                    copy of the window forced to US for the rest of
+                                    the case
 ==================================  =============================================
 
 ``reset rx``, ``reset core`` and ``reset tx`` set the domain's hold bit in
@@ -234,6 +237,16 @@ on the next line is sent in the first receive cycle after it, as after
 ``reset rx``. ``expect_drain`` without N waits for every entry of
 ``expected.txt``. Every case starts with ``wait_us 100`` so that the pilot
 link can lock after power-up.
+
+Most cases end a short sounding with a window of 50 to 500 us, and some keep
+a sounding open through an outage with a window of 1 or 2 ms. The register
+refuses both, so these cases set the window with ``window_override``. It
+writes the value to ``INGEST_WINDOW`` like ``spi_write``, so a value outside
+the range is refused, counted and raises the fault alarm, and it then forces
+``cfg_window_us`` between the host port and the core to the value. The register and its range are covered through the host port by
+``window_range`` and the ``registers`` run. The override acts inside the
+design, so ``smoke``, which also runs on the synthesized netlist, does not
+use it.
 
 ``expected.txt`` lists the output blocks in link order, 515 hex words each,
 one word per line, with a line ``block`` before each. An entry is such a
@@ -288,9 +301,10 @@ Cases
 ==================================  ===========================================================
 Case                                Content
 ==================================  ===========================================================
-``smoke``                           ALs 0 to 7 of one sounding, the rest stale by a 50 us
-                                    window, then ALs 0 to 3 of the next, with counter,
-                                    status and statistics reads
+``smoke``                           ALs 0 to 7 of one sounding with a duplicate of AL 3,
+                                    then ALs 0 to 7 of the next, which makes the rest of
+                                    the first stale, with counter, status and statistics
+                                    reads
 ``crc_error``                       AL 7 of the second sounding fails its CRC and goes stale
                                     with its old state
 ``cut_block``                       as ``crc_error`` with AL 7 cut after 20 groups
@@ -320,7 +334,7 @@ Case                                Content
 ``overlap_link_loss``               held-back readout of a sounding with ALs 10 to 255 lost,
                                     and the next sounding loses its link after AL 7
 ``reg_reset_config``                register reset while a sounding is open, which keeps the
-                                    configuration it latched
+                                    configuration it latched, a window of 520 us among it
 ``full_sounding``                   full-length: 256 blocks at the raw rate from the channel
                                     generator at 20 dB, and 16 blocks of the next sounding
                                     1 ms later
@@ -332,6 +346,9 @@ Case                                Content
 ``full_paced_locked``               as ``full_paced`` with the second sounding paced
                                     at one block per 3.86 us from AL 60 to 117, so
                                     every block meets the held-back readout
+``full_window_max``                 full-length: a whole sounding, then one of a single
+                                    block under a 650 us window, then a whole sounding
+                                    at the raw rate 1 ms after it
 ``deadline_alarm``                  ALs 0 to 7 and a 500 us window, so AL 255 leaves late, with
                                     lane, sounding and transmit counter reads
 ``fault_alarms``                    every fault alarm condition: port and store refusals, a
@@ -343,6 +360,11 @@ Case                                Content
                                     front end cuts an IDLE group and the rest commit
 ``board_reset_mid_traffic``         board reset while 64 ALs are read out, a block in the first
                                     receive cycle after it, then a new sounding
+``window_range``                    ``INGEST_WINDOW`` written just inside and just outside each
+                                    end of its range, with the read back, ``CFG_REFUSED`` and
+                                    the fault alarm, and after each end a sounding of 8 ALs
+                                    whose ``CORE_STALE`` is read 40 us before and after the
+                                    window ends
 ==================================  ===========================================================
 
 The pilots come from the channel generator with 300 ns delay spread and 50 Hz

@@ -108,8 +108,9 @@ Time-out                                   20 ms of simulated time, and 3 ms wit
 A sounding that the front end did not deliver whole cannot resolve before its
 ingest window ends. For such a sounding the 1 ms run from the later of its
 last pilot block and the end of its window, counted from its first block
-with the ``INGEST_WINDOW`` value written last. A whole sounding uses the last
-pilot block alone.
+with the window that the core holds then, the last ``INGEST_WINDOW`` value
+that the register took or the value of ``window_override``. A whole sounding
+uses the last pilot block alone.
 
 The word match proves the snapshot rule for every exact block. For an
 ``any`` block only the order and the flags are checked.
@@ -223,7 +224,10 @@ its own bits (``RHO_0`` written with ``0x3FFFF`` reads ``0x1FFFF``, ``T_SNR``
 written with all ones reads ``0x7FF``), that ``ALARM.LINK`` is set after
 power-up, reaches its pin unless masked and clears on a write of 1, and that
 a calibration commit waits for the frame pulse while a write to the pending
-set is refused and counted. It also reads ``STATUS.OB_OVERRUN`` and the 16
+set is refused and counted. ``INGEST_WINDOW`` takes 520 with bits 31:16
+ignored and both ends of its range, and keeps its value when a write is one
+below or one above the range, each such write counted in ``CFG_REFUSED`` and
+raising ``ALARM.FAULT``. It also reads ``STATUS.OB_OVERRUN`` and the 16
 lane statistics addresses at 0 and checks that a write to a lane register is
 ignored.
 
@@ -247,6 +251,7 @@ IDLE group cut by the front end                     ``LINK``      ``rx_reset_idl
 calibration write refused by the port               ``FAULT``     ``fault_alarms``
 commit refused with ``CTRL.CORE_RESET``             ``FAULT``     ``fault_alarms``
 calibration write refused by the calibration store  ``FAULT``     ``fault_alarms``
+configuration write refused (window out of range)   ``FAULT``     ``window_range``
 ``RX_DROP`` advanced                                ``FAULT``     ``fault_alarms``
 ``OB_OVERRUN`` set                                  ``FAULT``     ``fault_alarms``
 ==================================================  ============  =====================
@@ -254,10 +259,12 @@ calibration write refused by the calibration store  ``FAULT``     ``fault_alarms
 The overrun cannot happen while the readout lanes write in pairs, so
 ``fault_alarms`` forces both writer ports of ``tx_link`` for 16 core cycles
 with single words of new pairs into the empty output buffer, and checks that
-``ob_overrun`` rises. This is the only place where the testbench drives a
-signal inside the design. A calibration write or commit that times out in the
-command crossing also sets ``FAULT``, but it needs a stopped core clock and is
-raised only by the host port unit testbench.
+``ob_overrun`` rises. Apart from this, the testbench drives a signal inside
+the design only for ``window_override`` (unit interfaces document, Cases),
+which forces the core copy of the ingest window. A calibration write or
+commit that times out in the command crossing also sets ``FAULT``, but it
+needs a stopped core clock and is raised only by the host port unit
+testbench.
 
 Cases
 -----
@@ -277,7 +284,7 @@ finding that it covers.
      - Review
    * - ``smoke``
      - counters, status and the statistics window
-     - Block acceptance, Stale reasons (window)
+     - Block acceptance, Stale reasons (next sounding)
      -
    * - ``crc_error``
      - ``RX_CRC_ERR``, ``CORE_STALE``
@@ -363,6 +370,12 @@ finding that it covers.
        and fails on the blocks ahead and the transmit time
      - Readout bound
      - C3
+   * - ``full_window_max``
+     - no block lost and the 1 ms held behind a readout held back by the
+       largest window. The readout bound monitor prints the largest distance
+       of the updates (250), which no check bounds
+     - Window range
+     -
    * - ``deadline_alarm``
      - ``CORE_DEADLINE``, deadline alarm and pin, lane statistics, ``SOUNDING``,
        ``TX_SENT``, ``CORE_LOST``
@@ -387,6 +400,12 @@ finding that it covers.
      - ``ID``, ``CTRL`` and ``STATUS`` after the board reset, a block and a frame pulse
        in the first cycle after it, ``CORE_OPENED``, lane statistics
      - Resets
+     -
+   * - ``window_range``
+     - ``INGEST_WINDOW`` read back, ``CFG_REFUSED``, fault alarm and pin, and
+       ``CORE_STALE`` 40 us before and after the end of a 504 us and a 650 us
+       window, each after a refused write
+     - Window range, Stale reasons (window)
      -
 
 Every case also runs every check of the Checks table.
@@ -581,6 +600,10 @@ On the RTL of release 1.0 (commit ``3127100``), ``tb/top/run --ci`` runs
 misses (``full_paced_locked`` and ``tx_reset_block_waiting``), and the line
 coverage over the 28 runs is 97.6 % of 2,659 lines under ``rtl/``, the least
 covered file ``flush_master.sv`` at 92.1 % (run record "Release 1.0").
+With the window range, ``TB_JOBS=2 tb/top/run --ci`` runs ``registers`` and
+29 cases, ``window_range`` and ``full_window_max`` among them. 28 pass and the
+same two fail only with their listed misses, in 8 min 11 s of wall time
+against 6 min 44 s before. Coverage was not measured again.
 
 The figures below are from one run of every script on the RTL of commit
 ``3fcfa19``, with the default clock offset, jitter and skew of each case.

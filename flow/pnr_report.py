@@ -158,14 +158,15 @@ def crossings(report, fmax):
     return lines, problems
 
 
-# The crossing check of each seed writes its table and verdict here.
-def crossing_result(path):
+# The crossing and input delay checks of each seed write their tables and
+# verdicts beside the report.
+def check_result(path, name):
     if not os.path.exists(path):
-        return [f"crossing check {path} is missing"]
+        return [f"{name.replace('_', ' ')} {path} is missing"]
     with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
-    if not lines or lines[-1] != "crossing_check: passed":
-        return [f"crossing check failed, {path}"]
+    if not lines or lines[-1] != f"{name}: passed":
+        return [f"{name.replace('_', ' ')} failed, {path}"]
     return []
 
 
@@ -178,7 +179,8 @@ def compare(folders, lpf):
         report_path = os.path.join(folder, "report.json")
         log = os.path.join(folder, "nextpnr.log")
         problems, _, results = summarize(report_path, lpf, log if os.path.exists(log) else None, False)
-        problems.extend(crossing_result(os.path.join(folder, "crossings.txt")))
+        problems.extend(check_result(os.path.join(folder, "crossings.txt"), "crossing_check"))
+        problems.extend(check_result(os.path.join(folder, "delays.txt"), "delay_check"))
         clocks.update(results)
         rows.append((seed, problems, results))
     clocks = sorted(clocks)

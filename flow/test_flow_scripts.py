@@ -141,6 +141,7 @@ def test_seed_comparison_needs_the_committed_seed(tmp_path):
         (folder / "report.json").write_text(json.dumps(report))
         (folder / "nextpnr.log").write_text(log)
         (folder / "crossings.txt").write_text("crossing_check: passed\n")
+        (folder / "delays.txt").write_text("delay_check: passed\n")
     status, output = run("pnr_report.py", "--lpf", LPF, "--compare", str(tmp_path / "seed1"),
                          str(tmp_path / "seed2"))
     assert status == 1
@@ -354,7 +355,7 @@ def make_release(tmp_path, target, missed):
     netlist = tmp_path / "netlist.json"
     netlist.write_text("{}")
     dump = tmp_path / "dump.tsv.gz"
-    write_crossing_dump(dump, *crossing_design())
+    write_crossing_dump(dump, *crossing_design(), extra=delay_lines(delay_design()))
     env = dict(os.environ, PATH=f"{stubs}:{os.environ['PATH']}", STUB_REPORT=json.dumps(report), STUB_DUMP=str(dump),
                STUB_LOG=log, STUB_MISSED_SEEDS=" ".join(missed))
     result = subprocess.run(["make", "--no-print-directory", "-C", ROOT, target, f"OUT={tmp_path / 'out'}",
@@ -411,6 +412,97 @@ def test_congestion_fails_without_a_heatmap(tmp_path):
     status, output = run("congestion.py", str(tmp_path / "router2"))
     assert status != 0
     assert "no heatmap" in output
+
+def test_seed_comparison_fails_a_seed_without_its_delay_check(tmp_path):
+    report, log = good_run()
+    for seed in ("1", "2"):
+        folder = tmp_path / f"seed{seed}"
+        folder.mkdir()
+        (folder / "report.json").write_text(json.dumps(report))
+        (folder / "nextpnr.log").write_text(log)
+        (folder / "crossings.txt").write_text("crossing_check: passed\n")
+    (tmp_path / "seed1" / "delays.txt").write_text("delay_check: passed\n")
+    (tmp_path / "seed2" / "delays.txt").write_text("delay_check: FAILED with 1 problems\n")
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", str(tmp_path / "seed1"),
+                         str(tmp_path / "seed2"))
+    assert status == 1
+    assert "delay check failed" in output
+    assert "committed seed met, 0 of 1 other seeds met" in output
+
+
+# INPUT DELAY CHECK
+# The 11 pilot lanes as nextpnr leaves them: the pad cell drives PADDI of the
+# I/O register, which holds the delay code as a 32-bit string.
+PILOT_LANES = [f"pl_data[{lane}]" for lane in range(10)] + ["pl_frame"]
+
+
+def delay_design():
+    return {lane: {"MODE": "IDDRXN", "DELAY.DEL_VALUE": format(11, "032b"), "DELAY.OUTDEL": "DISABLED"}
+            for lane in PILOT_LANES}
+
+
+def delay_lines(design):
+    lines = []
+    for lane, setting in design.items():
+        pad, register = f"{lane}$tr_io", f"{lane}$tr_io$IOL"
+        lines.append(f"C\t{pad}\tTRELLIS_IO\t0\t20\n")
+        lines.append(f"C\t{register}\tIOLOGIC\t0\t20\n")
+        lines.append(f"S\t{register}\t" + "\t".join(f"{key}={value}" for key, value in setting.items()) + "\n")
+        lines.append(f"N\tg_lane.delayed\t{pad}\tO\t{register}\tPADDI\t0\n")
+    return "".join(lines)
+
+
+def check_delays(tmp_path, design, extra=""):
+    import gzip
+    path = tmp_path / "delay_dump.tsv.gz"
+    with gzip.open(path, "wt") as dump:
+        dump.write("C\tu_core\tTRELLIS_FF\t10\t10\n" + delay_lines(design) + extra)
+    return run("delay_check.py", str(path))
+
+
+def test_delay_check_passes_centred_lanes(tmp_path):
+    status, output = check_delays(tmp_path, delay_design())
+    assert status == 0, output
+    assert output.splitlines()[-1] == "delay_check: passed"
+    assert output.count(" met") == 11
+
+
+@pytest.mark.parametrize("key, value, message", [
+    ("DELAY.DEL_VALUE", "0000000", "delay code 0, ECLK_CENTERED is 11"),
+    ("DELAY.DEL_VALUE", format(21, "032b"), "delay code 21, ECLK_CENTERED is 11"),
+    ("DELAY.DEL_VALUE", "11", "'11' is not a delay code"),
+    ("DELAY.DEL_VALUE", "NONE", "'NONE' is not a delay code"),
+    ("DELAY.OUTDEL", "ENABLED", "DELAY.OUTDEL is ENABLED, expected DISABLED"),
+    ("MODE", "IREG_OREG", "MODE is IREG_OREG, expected IDDRXN"),
+])
+def test_delay_check_fails_a_lane_off_its_setting(tmp_path, key, value, message):
+    design = delay_design()
+    design["pl_data[3]"][key] = value
+    status, output = check_delays(tmp_path, design)
+    assert status == 1
+    assert f"pl_data[3] (pl_data[3]$tr_io$IOL): " in output and message in output
+    assert output.splitlines()[-1] == "delay_check: FAILED with 1 problems"
+
+
+def test_delay_check_fails_a_missing_lane(tmp_path):
+    design = delay_design()
+    del design["pl_frame"]
+    status, output = check_delays(tmp_path, design)
+    assert status == 1
+    assert "pl_frame: 0 input cells found, expected 1" in output
+
+
+def test_delay_check_fails_an_unparsed_line(tmp_path):
+    status, output = check_delays(tmp_path, delay_design(), extra="X\tpl_data[0]\n")
+    assert status == 1
+    assert "line 46: X" in output
+
+
+def test_delay_check_fails_without_a_dump(tmp_path):
+    status, output = run("delay_check.py", str(tmp_path / "none.tsv.gz"))
+    assert status == 1
+    assert "cannot read" in output
+
 
 # CROSSING CHECK
 # A small design with one path for each crossing that the table expects, on
@@ -601,6 +693,7 @@ def test_seed_comparison_needs_the_crossing_check(tmp_path):
         (folder / "report.json").write_text(json.dumps(report))
         (folder / "nextpnr.log").write_text(log)
         (folder / "crossings.txt").write_text(verdict + "\n")
+        (folder / "delays.txt").write_text("delay_check: passed\n")
     status, output = run("pnr_report.py", "--lpf", LPF, "--compare", str(tmp_path / "seed1"),
                          str(tmp_path / "seed2"))
     assert status == 1

@@ -3,12 +3,13 @@
 import gzip
 import os
 
-# Settings that tell how a clocked cell samples its pins, NONE where unset
+# Settings that tell how a clocked cell samples its pins, and the input
+# delay of an I/O register, NONE where unset
 SETTINGS = {
     "TRELLIS_FF": ("SRMODE", "CLKMUX", "LSRMUX", "REGSET"),
     "DP16KD": ("DATA_WIDTH_A", "DATA_WIDTH_B"),
-    "IOLOGIC": ("MODE",),
-    "SIOLOGIC": ("MODE",),
+    "IOLOGIC": ("MODE", "DELAY.DEL_VALUE", "DELAY.OUTDEL"),
+    "SIOLOGIC": ("MODE", "DELAY.DEL_VALUE", "DELAY.OUTDEL"),
 }
 
 

@@ -13,6 +13,8 @@ PACKAGE_PATH = os.path.join("rtl", "gen", "chbuf_defaults_pkg.sv")
 
 DOPPLER_CLASS_RESET = 0x5555
 INGEST_WINDOW_US_RESET = 600
+INGEST_WINDOW_US_MIN = 504
+INGEST_WINDOW_US_MAX = 650
 
 
 def coeff_text():
@@ -62,6 +64,8 @@ def package_text():
         "  // CONFIGURATION",
         "  localparam logic [15:0] DOPPLER_CLASS_RESET = 16'h%04x;" % DOPPLER_CLASS_RESET,
         "  localparam logic [15:0] INGEST_WINDOW_US_RESET = 16'd%d;" % INGEST_WINDOW_US_RESET,
+        "  localparam logic [15:0] INGEST_WINDOW_US_MIN = 16'd%d;" % INGEST_WINDOW_US_MIN,
+        "  localparam logic [15:0] INGEST_WINDOW_US_MAX = 16'd%d;" % INGEST_WINDOW_US_MAX,
         "",
         "endpackage",
     ]

@@ -57,6 +57,7 @@ REGISTERS = {
     "CORE_DUPLICATE": 0x002B,
     "CORE_STALE": 0x002C,
     "CAL_REFUSED": 0x0031,
+    "CFG_REFUSED": 0x0032,
     "CAL_I": 0x1000,
     "CAL_Q": 0x1400,
     "AL_STATS": 0x2000,
@@ -101,6 +102,7 @@ FRAME_PULSE_US = (0.1, 1.0)
 READOUT_LATENCY_US = 8.0                # last state write to first group on the output link
 OUTPUT_BUFFER_BLOCKS = 8
 WINDOW_MARGIN_US = 10.0
+WINDOW_EDGE_US = 40                     # counter reads this far from a window end
 SETTLE_US = 100                         # link lock after power-up, and relock
 MAX_ALTERNATIVES = 3
 
@@ -233,6 +235,15 @@ class Case:
         if name is None and register.startswith(("RHO_", "G_")):
             name = register.lower().replace("_", "")
         self._event(buffer.ConfigWrite(name, value))
+
+    def window_override(self, us):
+        """The testbench writes the window to the register, which refuses a
+        value outside its range, and forces the core copy to it for the rest
+        of the case."""
+        self._command("window_override %d" % us)
+        self._elapse(*SPI_US)
+        self._event(buffer.ConfigWrite("ingest_window", us))
+        self._event(buffer.WindowOverride(us))
 
     def counter(self, register, name):
         # Leave time for the block in flight and the counter snapshot.
@@ -499,15 +510,19 @@ class Case:
 
 
 # CASES
+# The short cases end a sounding with a window of a few tens of microseconds,
+# and some keep one open through a long outage, so they set the window
+# through the testbench. The window_range case covers the register.
 def start(case, window=None, doppler_class=None):
     if window is not None:
-        case.config("INGEST_WINDOW", window)
+        case.window_override(window)
     if doppler_class is not None:
         case.config("DOPPLER_CLASS", doppler_class)
 
 
+# The smoke case also runs on the synthesized netlist, where the window cannot
+# be overridden, so its second sounding ends the first.
 def case_smoke(case):
-    start(case, window=50)
     case.sounding(0x0001, range(4))
     case.block(0x0001, 3, pilots=case.pilots.get(0x0008, 3))
     for al in range(4, 8):
@@ -524,6 +539,7 @@ def case_smoke(case):
     case.al_stats(7)
     case.al_stats(8)
     case.sounding(0x0002, range(8))
+    case.counter("CORE_STALE", "stale")
 
 
 def two_soundings_with(case, second, window=50):
@@ -665,7 +681,7 @@ def case_core_reset_mid_update(case):
     case.block(0x0501, 200, first=True, fate="uncertain", stall=True)
     for al in range(201, 208):
         case.block(0x0501, al, fate="uncertain", stall=True)
-    case.config("INGEST_WINDOW", 100)
+    case.window_override(100)
     case.wait_us(445)
     case.core_reset_in_update(2000)
 
@@ -749,7 +765,8 @@ def case_overlap_link_loss(case):
 
 
 def case_reg_reset_config(case):
-    start(case, window=200, doppler_class=0xFFFF)
+    case.config("INGEST_WINDOW", 520)
+    start(case, doppler_class=0xFFFF)
     case.config("T_SNR", 0x7FF)
     case.sounding(0x0B00, range(8))
     case.reset("reg", 2000)
@@ -758,8 +775,42 @@ def case_reg_reset_config(case):
     for al in range(8, 16):
         case.block(0x0B00, al)
     case.wait_us(200)
-    case.config("INGEST_WINDOW", 50)
+
+    # The next sounding closes the first one, whose window of 520 us runs on.
+    start(case, window=50)
     case.sounding(0x0B01, range(16))
+
+
+def case_window_range(case):
+    # Writes just inside and just outside each end of the window range. A
+    # refused write keeps the last value, and each sounding shows that the
+    # core uses that value: its ALs stay open until shortly before the
+    # window ends and are stale shortly after.
+    settle_alarms(case)
+    low, high = buffer.INGEST_WINDOW_MIN, buffer.INGEST_WINDOW_MAX
+    number = 0x1500
+    refused = 0
+    for accepted, outside in ((low, high + 1), (high, low - 1)):
+        case.config("INGEST_WINDOW", accepted)
+        case.spi_read("INGEST_WINDOW", accepted)
+        case.spi_read("ALARM", 0, ALARM_FAULT)
+        case.config("INGEST_WINDOW", outside)
+        refused += 1
+        case.spi_read("INGEST_WINDOW", accepted)
+        case.spi_read("CFG_REFUSED", refused)
+        case.alarm_raised(ALARM_FAULT)
+
+        case.sounding(number, range(8))
+        stale = case.model.counters["stale"]
+        case.wait_us(math.ceil(accepted - WINDOW_EDGE_US - case.since_open[1]))
+        case.counter("CORE_STALE", "stale")
+        case.wait_us(math.ceil(accepted + WINDOW_EDGE_US - case.since_open[0]))
+        case.counter("CORE_STALE", "stale")
+        if case.model.counters["stale"] != stale + buffer.NUM_ALS - 8:
+            raise buffer.ModelError("%s: the window of sounding %04x did not end"
+                                    % (case.name, number))
+        number += 1
+    case.spi_read("CFG_REFUSED", refused)
 
 
 def case_full_sounding(case):
@@ -829,6 +880,23 @@ def case_full_paced_locked(case):
         case.block(number + 2, al, first=(al == 0))
         if 60 <= al < 118:
             case.idle(93)
+
+
+def case_full_window_max(case):
+    # The largest window holds back the readout of a sounding that sends only
+    # its first block, and the next sounding follows 1 ms later at the raw
+    # rate. The writer takes the readout to end on the link, which is up to
+    # 8 blocks later than the interlock releases, so it cannot rule out a
+    # wait for the last blocks. A block dropped at a full block FIFO would
+    # break the word match.
+    case.config("INGEST_WINDOW", buffer.INGEST_WINDOW_MAX)
+    number = 0x1600
+    case.sounding(number, range(256))
+    case.wait_us(1000 - int(256 * PILOT_BLOCK_US))
+    case.block(number + 1, 0, first=True)
+    case.wait_us(1000 - int(PILOT_BLOCK_US))
+    for al in range(256):
+        case.block(number + 2, al, first=(al == 0), stall=True)
 
 
 def settle_alarms(case):
@@ -1045,10 +1113,13 @@ CASES = {
     "rx_reset_idle_cut": (case_rx_reset_idle_cut, 23),
     "board_reset_mid_traffic": (case_board_reset_mid_traffic, 24),
     "tx_reset_block_waiting": (case_tx_reset_block_waiting, 25),
+    "window_range": (case_window_range, 27),
     "full_paced": (case_full_paced, 25),
     "full_paced_locked": (case_full_paced_locked, 26),
+    "full_window_max": (case_full_window_max, 28),
 }
-FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread", "full_paced", "full_paced_locked")
+FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread", "full_paced", "full_paced_locked",
+              "full_window_max")
 
 
 def build(name):

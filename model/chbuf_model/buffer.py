@@ -15,6 +15,8 @@ MAX_WORLDS = 16
 # Register reset values that the interface document gives as plain numbers.
 DOPPLER_CLASS_RESET = 0x5555
 INGEST_WINDOW_RESET = 600
+INGEST_WINDOW_MIN = 504
+INGEST_WINDOW_MAX = 650
 
 SPREAD_BINS = 4
 
@@ -70,6 +72,14 @@ class FramePulse:
 @dataclasses.dataclass(frozen=True)
 class ConfigWrite:
     name: str
+    value: int
+
+
+@dataclasses.dataclass(frozen=True)
+class WindowOverride:
+    """The testbench forces the core copy of the ingest window, also to a
+    value that the register refuses. It holds until the case ends, and
+    register writes of the window no longer reach the core copy."""
     value: int
 
 
@@ -197,7 +207,8 @@ class ChannelBuffer:
         self.cal_q = np.zeros(shape, dtype=np.int64)
         self.outputs = []
         self.drained = 0
-        self.counters = {}
+        self.window_override = None
+        self.counters = {"cfg_refused": 0}
         self._core_reset_state()
 
     def _core_reset_state(self):
@@ -223,6 +234,7 @@ class ChannelBuffer:
             LinkDownStale: self._link_down_stale,
             FramePulse: self._frame_pulse,
             ConfigWrite: self._config_write,
+            WindowOverride: self._window_override,
             CalWrite: self._cal_write,
             CalCommit: self._cal_commit,
             Reset: self._reset,
@@ -395,7 +407,17 @@ class ChannelBuffer:
     def _config_write(self, event):
         if event.name not in CONFIG_FIELDS:
             raise ModelError("unknown configuration field %s" % event.name)
-        self.config[event.name] = stored_value(event.name, event.value)
+        value = stored_value(event.name, event.value)
+        if event.name == "ingest_window" and not INGEST_WINDOW_MIN <= value <= INGEST_WINDOW_MAX:
+            self.counters["cfg_refused"] = min(self.counters["cfg_refused"] + 1, 0xFFFF)
+            return
+        if event.name == "ingest_window" and self.window_override is not None:
+            return
+        self.config[event.name] = value
+
+    def _window_override(self, event):
+        self.window_override = event.value & 0xFFFF
+        self.config["ingest_window"] = self.window_override
 
     # RESETS AND DRAIN
     def _reset(self, event):
@@ -409,6 +431,9 @@ class ChannelBuffer:
             self._mark_optional(max(first, self.drained), min(last, len(self.outputs)))
         elif event.domain == "reg":
             self.config = reset_config()
+            self.counters["cfg_refused"] = 0
+            if self.window_override is not None:
+                self.config["ingest_window"] = self.window_override
         elif event.domain != "rx":
             raise ModelError("unknown reset domain %s" % event.domain)
 

@@ -31,5 +31,7 @@ package chbuf_defaults_pkg;
   // CONFIGURATION
   localparam logic [15:0] DOPPLER_CLASS_RESET = 16'h5555;
   localparam logic [15:0] INGEST_WINDOW_US_RESET = 16'd600;
+  localparam logic [15:0] INGEST_WINDOW_US_MIN = 16'd504;
+  localparam logic [15:0] INGEST_WINDOW_US_MAX = 16'd650;
 
 endpackage

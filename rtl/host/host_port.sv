@@ -168,9 +168,14 @@ module host_port
   logic        cfg_changed;
   logic [10:0] wr_threshold;
   logic [16:0] wr_gain;
+  logic        window_in_range;
+  logic        window_refused;
+  logic [15:0] cfg_refused;
 
-  assign wr_threshold = wr_data[10:0];
-  assign wr_gain      = wr_data[16:0];
+  assign wr_threshold    = wr_data[10:0];
+  assign wr_gain         = wr_data[16:0];
+  assign window_in_range = wr_data[15:0] >= INGEST_WINDOW_US_MIN && wr_data[15:0] <= INGEST_WINDOW_US_MAX;
+  assign window_refused  = wr_valid && cmd_addr == ADDR_INGEST_WINDOW && !window_in_range;
 
   always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) begin
@@ -206,7 +211,9 @@ module host_port
         cfg_changed <= 1'b1;
         case (cmd_addr)
           ADDR_DOPPLER_CLASS: doppler_class <= wr_data[15:0];
-          ADDR_INGEST_WINDOW: ingest_window <= wr_data[15:0];
+          ADDR_INGEST_WINDOW:
+            if (window_in_range) ingest_window <= wr_data[15:0];
+            else                 cfg_changed   <= 1'b0;
           ADDR_T_SNR:         t_snr         <= wr_threshold;
           ADDR_T_DS0:         t_ds0         <= wr_threshold;
           ADDR_T_DS0 + 15'd1: t_ds1         <= wr_threshold;
@@ -234,6 +241,12 @@ module host_port
         if (cmd_addr == ADDR_ALARM_MASK) alarm_mask <= wr_data[2:0];
       end
     end
+  end
+
+  // REFUSED CONFIGURATION WRITES
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg)                                   cfg_refused <= '0;
+    else if (window_refused && cfg_refused != '1)  cfg_refused <= cfg_refused + 1'b1;
   end
 
   assign rst_rx_req   = ctrl_hold[CTRL_RX_RESET];
@@ -757,6 +770,7 @@ module host_port
       ADDR_CORE_DEADLINE:  read_mux = snap_deadline;
       ADDR_TX_SENT:        read_mux = tx_snap;
       ADDR_CAL_REFUSED:    read_mux = {16'd0, snap_refused};
+      ADDR_CFG_REFUSED:    read_mux = {16'd0, cfg_refused};
       default:             read_mux = lane_hit ? lane_mux : 32'd0;
     endcase
   end
@@ -818,6 +832,7 @@ module host_port
 
   assign alarm_set[ALARM_FAULT] =
       cmd_refuse |
+      window_refused |
       (cmd_done & (cmd_op != OP_READ) & cmd_response[32]) |
       (cmd_timeout & (cmd_op != OP_READ)) |
       (rx_fresh & rx_primed & advanced(snap_drop, last_drop)) |

@@ -42,6 +42,7 @@ package host_regs_pkg;
   localparam logic [14:0] ADDR_CORE_DEADLINE  = 15'h002E;
   localparam logic [14:0] ADDR_TX_SENT        = 15'h0030;
   localparam logic [14:0] ADDR_CAL_REFUSED    = 15'h0031;
+  localparam logic [14:0] ADDR_CFG_REFUSED    = 15'h0032;
 
   // LANE STATISTICS
   // Lane p starts at ADDR_LANE + 8p.

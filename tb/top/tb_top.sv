@@ -136,6 +136,7 @@ module tb_top;
   realtime      pilot_start[int];        // first block of the latest run of a number
   int           pilot_window[int];       // INGEST_WINDOW at that block, in us
   int           window_us = 600;
+  bit           window_forced = 1'b0;    // window_override holds the core copy
   int           last_pilot_number = -1;
   logic [31:0]  random_state = 32'h1;
   real          edge_ideal = 0.0;
@@ -382,8 +383,23 @@ module tb_top;
   task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
     logic [31:0] unused;
     spi_frame(1'b1, address, data, unused);
-    if (address == 15'h0011)
+    if (address == 15'h0011 && !window_forced && data[15:0] >= chbuf_defaults_pkg::INGEST_WINDOW_US_MIN &&
+        data[15:0] <= chbuf_defaults_pkg::INGEST_WINDOW_US_MAX)
       window_us = int'(data[15:0]);
+  endtask
+
+  // The window is written to the register, which refuses a value outside its
+  // range, and the core copy is forced to it, so that short cases can end
+  // their soundings early.
+  task automatic window_override(input int us);
+    spi_write(15'h0011, 32'(us));
+`ifndef TB_NETLIST
+    force dut.cfg_window_us = 16'(us);
+    window_us = us;
+    window_forced = 1'b1;
+`else
+    miss("the ingest window cannot be overridden on the netlist");
+`endif
   endtask
 
   task automatic spi_check(input logic [14:0] address, input logic [31:0] data, input logic [31:0] mask);
@@ -438,7 +454,8 @@ module tb_top;
     if (domain == "reg") begin
       // The earliest legal frame after the register reset reads ID.
       spi_write(ADDRESS_CTRL, 32'h8);
-      window_us = 600;
+      if (!window_forced)
+        window_us = 600;
       clear_time = $realtime;
       if (probe_rst_reg)
         wait (!probe_rst_reg);
@@ -531,7 +548,8 @@ module tb_top;
       hold_blocks = 1'b1;
       queue_block(words);
     end
-    window_us = 600;
+    if (!window_forced)
+      window_us = 600;
     reset_n = 1'b1;
 `ifndef TB_NETLIST
     fork
@@ -1282,6 +1300,8 @@ module tb_top;
       overrun_output_buffer();
     end else if (command == "wait_us" && arguments == 1) begin
       #(decimal_argument(tokens, 1) * 1000.0);
+    end else if (command == "window_override" && arguments == 1) begin
+      window_override(decimal_argument(tokens, 1));
     end else if (command == "expect_meetings" && arguments == 1) begin
       meetings_expected = decimal_argument(tokens, 1);
     end else if (command == "expect_drain" && arguments <= 1) begin
@@ -1297,8 +1317,8 @@ module tb_top;
 
   // RX_RELOCK is left out because the first alignment after power-up may or
   // may not count as regained.
-  localparam logic [14:0] COUNTER_ADDRESSES[13] = '{15'h0020, 15'h0021, 15'h0022, 15'h0023,
-    15'h0028, 15'h0029, 15'h002A, 15'h002B, 15'h002C, 15'h002D, 15'h002E, 15'h0030, 15'h0031};
+  localparam logic [14:0] COUNTER_ADDRESSES[14] = '{15'h0020, 15'h0021, 15'h0022, 15'h0023,
+    15'h0028, 15'h0029, 15'h002A, 15'h002B, 15'h002C, 15'h002D, 15'h002E, 15'h0030, 15'h0031, 15'h0032};
 
   // Reset values, access types and masks of the register map, with the
   // pilot link idle. Runs in place of a case.
@@ -1347,7 +1367,7 @@ module tb_top;
 
     // Unlisted and write-only addresses read 0
     spi_check(15'h0007, 32'h0, 32'hFFFFFFFF);
-    spi_check(15'h0032, 32'h0, 32'hFFFFFFFF);
+    spi_check(15'h0033, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h0050, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h0054, 32'h0, 32'hFFFFFFFF);
     spi_check(15'h005C, 32'h0, 32'hFFFFFFFF);
@@ -1367,8 +1387,8 @@ module tb_top;
     spi_check(15'h0007, 32'h0, 32'hFFFFFFFF);
     spi_write(15'h0010, 32'hFFFFFFFF);
     spi_check(15'h0010, 32'h0000FFFF, 32'hFFFFFFFF);
-    spi_write(15'h0011, 32'h12345678);
-    spi_check(15'h0011, 32'h00005678, 32'hFFFFFFFF);
+    spi_write(15'h0011, 32'h12340208);
+    spi_check(15'h0011, 32'h00000208, 32'hFFFFFFFF);
     spi_write(15'h0012, 32'hFFFFFFFF);
     spi_check(15'h0012, 32'h000007FF, 32'hFFFFFFFF);
     spi_write(15'h0015, 32'h00000400);
@@ -1392,6 +1412,24 @@ module tb_top;
     spi_write(15'h005A, 32'hFFFFFFFF);
     spi_check(15'h005A, 32'h0001FFFF, 32'hFFFFFFFF);
     spi_check(15'h001E, 32'(chbuf_defaults_pkg::G_RESET_2), 32'hFFFFFFFF);
+
+    // Window range
+    // Each end is taken, a value just outside is refused, counted and raises
+    // the fault alarm, and the register keeps its last value.
+    spi_write(15'h0011, 32'(chbuf_defaults_pkg::INGEST_WINDOW_US_MIN) - 32'd1);
+    spi_check(15'h0011, 32'h00000208, 32'hFFFFFFFF);
+    spi_check(15'h0004, 32'h4, 32'h4);
+    spi_write(15'h0004, 32'h4);
+    spi_write(15'h0011, 32'(chbuf_defaults_pkg::INGEST_WINDOW_US_MIN));
+    spi_check(15'h0011, 32'(chbuf_defaults_pkg::INGEST_WINDOW_US_MIN), 32'hFFFFFFFF);
+    spi_write(15'h0011, 32'(chbuf_defaults_pkg::INGEST_WINDOW_US_MAX));
+    spi_check(15'h0011, 32'(chbuf_defaults_pkg::INGEST_WINDOW_US_MAX), 32'hFFFFFFFF);
+    spi_check(15'h0004, 32'h0, 32'h4);
+    spi_write(15'h0011, 32'(chbuf_defaults_pkg::INGEST_WINDOW_US_MAX) + 32'd1);
+    spi_check(15'h0011, 32'(chbuf_defaults_pkg::INGEST_WINDOW_US_MAX), 32'hFFFFFFFF);
+    spi_check(15'h0032, 32'h2, 32'hFFFFFFFF);
+    spi_check(15'h0004, 32'h4, 32'h4);
+    spi_write(15'h0004, 32'h4);
 
     // Alarms
     // The link alarm is set at power-up and clears on a write of 1 once the

@@ -110,6 +110,10 @@ def main():
                     and words[1].endswith("crossing_check.py")]
         if target != "pack-check" and len(crossing) < placed:
             problems.append(f"{target}: {len(crossing)} crossing checks for {placed} place and route runs")
+        delay = [words for words in found if len(words) > 1 and os.path.basename(words[0]).startswith("python")
+                 and words[1].endswith("delay_check.py")]
+        if target != "pack-check" and len(delay) < placed:
+            problems.append(f"{target}: {len(delay)} input delay checks for {placed} place and route runs")
         checked += len(runs) + len(reports)
 
     for problem in problems:

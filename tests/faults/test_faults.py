@@ -303,6 +303,7 @@ def test_flow_settings_pass_on_the_makefile():
     ("pnr_report.py --pack-only --lpf constraints/chbuf.lpf", "pnr_report.py --pack-only",
      "report check without --lpf"),
     ("$(PYTHON) flow/crossing_check.py", ": flow/crossing_check.py", "0 crossing checks for 1 place and route runs"),
+    ("$(PYTHON) flow/delay_check.py", ": flow/delay_check.py", "0 input delay checks for 1 place and route runs"),
 ])
 def test_flow_settings_fail_on_a_bad_makefile(tmp_path, old, new, message):
     with open(os.path.join(ROOT, "Makefile")) as handle:

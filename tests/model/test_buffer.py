@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from chbuf_model import buffer, fixed, link, tables  # noqa: E402
 from chbuf_model.buffer import (Ambiguous, Block, CalCommit, CalWrite, ConfigWrite,  # noqa: E402
                                 Drained, FramePulse, LinkDownStale, ModelError, Reset,
-                                WindowExpired)
+                                WindowExpired, WindowOverride)
 
 COEFFS = tables.interp_coeffs()
 ALL_CLASS_3 = 0xFFFF
@@ -223,22 +223,56 @@ def test_time_filter_uses_previous_state():
 
 def test_configuration_latched_at_open():
     model = run([block(3, 0, True), ConfigWrite("doppler_class", ALL_CLASS_3),
-                 ConfigWrite("ingest_window", 50), block(3, 1)])
+                 ConfigWrite("ingest_window", 520), block(3, 1)])
     assert model.ingest.config["doppler_class"] == buffer.DOPPLER_CLASS_RESET
     assert model.ingest.config["ingest_window"] == 600
     model.apply(block(4, 0, True))
     assert model.ingest.config["doppler_class"] == ALL_CLASS_3
-    assert model.ingest.config["ingest_window"] == 50
+    assert model.ingest.config["ingest_window"] == 520
 
 
 def test_configuration_register_formats():
     model = run([ConfigWrite("rho1", 0x3FFFF), ConfigWrite("t_snr", 0x7FF),
-                 ConfigWrite("ingest_window", 0x12345)])
+                 ConfigWrite("ingest_window", 0x10208)])
     assert model.config["rho1"] == 0x1FFFF
     assert model.config["t_snr"] == -1
-    assert model.config["ingest_window"] == 0x2345
+    assert model.config["ingest_window"] == 0x208
     with pytest.raises(ModelError):
         run([ConfigWrite("bogus", 1)])
+
+
+def test_window_range_refuses_and_counts():
+    low, high = buffer.INGEST_WINDOW_MIN, buffer.INGEST_WINDOW_MAX
+    model = run([ConfigWrite("ingest_window", low)])
+    assert model.config["ingest_window"] == low
+    for value in (low - 1, high + 1, 0, 0xFFFF):
+        model.apply(ConfigWrite("ingest_window", value))
+        assert model.config["ingest_window"] == low
+    model.apply(ConfigWrite("ingest_window", high))
+    assert model.config["ingest_window"] == high
+    assert model.counters["cfg_refused"] == 4
+    model.apply(Reset("core"))
+    assert model.counters["cfg_refused"] == 4
+    model.apply(Reset("reg"))
+    assert model.counters["cfg_refused"] == 0
+    assert model.config["ingest_window"] == 600
+
+
+def test_window_range_matches_the_generated_package():
+    import gen_tables
+    assert (buffer.INGEST_WINDOW_MIN, buffer.INGEST_WINDOW_RESET, buffer.INGEST_WINDOW_MAX) == (
+        gen_tables.INGEST_WINDOW_US_MIN, gen_tables.INGEST_WINDOW_US_RESET, gen_tables.INGEST_WINDOW_US_MAX)
+    assert buffer.INGEST_WINDOW_MIN <= buffer.INGEST_WINDOW_RESET <= buffer.INGEST_WINDOW_MAX
+
+
+def test_window_override_holds_through_a_register_reset():
+    model = run([WindowOverride(50), block(3, 0, True), Reset("reg")])
+    assert model.ingest.config["ingest_window"] == 50
+    assert model.config["ingest_window"] == 50
+    model.apply(ConfigWrite("ingest_window", 20))
+    assert model.counters["cfg_refused"] == 1
+    model.apply(ConfigWrite("ingest_window", 600))
+    assert model.config["ingest_window"] == 50
 
 
 # CALIBRATION SETS
@@ -357,9 +391,9 @@ def test_rx_reset_keeps_sounding():
 
 
 def test_reg_reset_restores_configuration():
-    model = run([ConfigWrite("ingest_window", 50), block(3, 0, True), Reset("reg")])
+    model = run([ConfigWrite("ingest_window", 520), block(3, 0, True), Reset("reg")])
     assert model.config["ingest_window"] == 600
-    assert model.ingest.config["ingest_window"] == 50
+    assert model.ingest.config["ingest_window"] == 520
 
 
 def test_unknown_reset_domain():

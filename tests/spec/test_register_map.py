@@ -70,7 +70,7 @@ def mismatches(doc, package, defaults):
     expected = {name: (address[name], 0) for name in (
         "RX_GOOD", "RX_CRC_ERR", "RX_FRAME_ERR", "RX_DROP", "RX_RELOCK", "CORE_OPENED",
         "CORE_COMMITTED", "CORE_OLD", "CORE_DUPLICATE", "CORE_STALE", "CORE_LOST",
-        "CORE_DEADLINE", "TX_SENT", "CAL_REFUSED")}
+        "CORE_DEADLINE", "TX_SENT", "CAL_REFUSED", "CFG_REFUSED")}
     expected.update({
         "ID": (address["ID"], int(re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)", package)
                                   .group(1).replace("_", ""), 16)),
@@ -109,6 +109,14 @@ def mismatches(doc, package, defaults):
         if want_reset is not None and int(got_reset, 0) != want_reset:
             found.append("%s resets to %s, RTL 0x%08X" % (name, got_reset, want_reset))
 
+    window = re.search(r"^``0x[0-9A-F]{4}``\s+``INGEST_WINDOW``.*?(\d+) to (\d+)\s*$",
+                       section(doc, "Register map"), re.M)
+    want = (reset["INGEST_WINDOW_US_MIN"], reset["INGEST_WINDOW_US_MAX"])
+    if window is None:
+        found.append("INGEST_WINDOW row gives no range")
+    elif (int(window.group(1)), int(window.group(2))) != want:
+        found.append("INGEST_WINDOW range %s to %s, RTL %d to %d" % (window.group(1), window.group(2), *want))
+
     gains = bin_gain_rows(doc)
     for d in range(3):
         for k in range(1, 4):
@@ -143,6 +151,9 @@ def test_register_map_matches_rtl(sources):
     ("9      ``CORE_IN_RESET``", "11     ``CORE_IN_RESET``"),
     ("8      ``CAL_COMMIT``", "4      ``CAL_COMMIT``"),
     ("``0x002E``          ``CORE_DEADLINE``", "``0x002F``          ``CORE_DEADLINE``"),
+    ("(600), 504 to 650", "(600), 500 to 650"),
+    ("(600), 504 to 650", "(600), 504 to 670"),
+    ("``0x0032``          ``CFG_REFUSED``", "``0x0033``          ``CFG_REFUSED``"),
 ])
 def test_planted_error_is_caught(sources, original, wrong):
     doc, package, defaults = sources

@@ -373,13 +373,20 @@ module tb_host_port;
     for (int i = 0; i < bits; i++) begin
       spi_sck = 1'b1;
       sampled = spi_miso;
+      // The port sees this edge up to three reg_clk cycles late through its
+      // synchronizer, so the newest value a read may return is taken then.
       if (i == 15) begin
-        core_at_command = core_base;
-        rx_at_command   = rx_base;
-        tx_at_command   = tx_base;
-        core_lower      = core_history[11];
-        rx_lower        = rx_history[11];
-        tx_lower        = tx_history[11];
+        core_lower = core_history[11];
+        rx_lower   = rx_history[11];
+        tx_lower   = tx_history[11];
+        fork
+          begin
+            #60;
+            core_at_command = core_base;
+            rx_at_command   = rx_base;
+            tx_at_command   = tx_base;
+          end
+        join_none
       end
       if (i >= 24 && i < 56) read_data[55-i] = sampled;
 
@@ -521,10 +528,18 @@ module tb_host_port;
     return addr[14:4] == ADDR_G_BIN[14:4] && addr[1:0] != 2'd0 && addr[3:2] != 2'd3;
   endfunction
 
+  function automatic bit window_in_range(input logic [31:0] data);
+    return data[15:0] >= INGEST_WINDOW_US_MIN && data[15:0] <= INGEST_WINDOW_US_MAX;
+  endfunction
+
+  int exp_cfg_refused = 0;
+
   task automatic write_config(input logic [14:0] addr, input logic [31:0] data);
     case (addr)
       ADDR_DOPPLER_CLASS: exp_doppler = data[15:0];
-      ADDR_INGEST_WINDOW: exp_window  = data[15:0];
+      ADDR_INGEST_WINDOW:
+        if (window_in_range(data)) exp_window = data[15:0];
+        else                       exp_cfg_refused++;
       ADDR_T_SNR:         exp_t_snr   = data[10:0];
       ADDR_T_DS0:         exp_t_ds[10:0]  = data[10:0];
       ADDR_T_DS0 + 15'd1: exp_t_ds[21:11] = data[10:0];
@@ -543,7 +558,7 @@ module tb_host_port;
   endtask
 
   // REGISTER TABLE
-  typedef enum {RO, RW, W1C, WO} access_t;
+  typedef enum {RO, RW, W1C, WO, RANGE} access_t;
 
   typedef struct {
     logic [14:0] addr;
@@ -560,7 +575,7 @@ module tb_host_port;
     regs.push_back('{ADDR_ALARM_MASK,    32'h0,                            32'h7,         RW});
     regs.push_back('{ADDR_SOUNDING,      {16'h1233, 16'h1234},             32'hFFFF_FFFF, RO});
     regs.push_back('{ADDR_DOPPLER_CLASS, 32'(DOPPLER_CLASS_RESET),         32'hFFFF,      RW});
-    regs.push_back('{ADDR_INGEST_WINDOW, 32'(INGEST_WINDOW_US_RESET),      32'hFFFF,      RW});
+    regs.push_back('{ADDR_INGEST_WINDOW, 32'(INGEST_WINDOW_US_RESET),      32'hFFFF,      RANGE});
     regs.push_back('{ADDR_T_SNR,         32'(T_SNR_RESET & 11'h7FF),       32'h7FF,       RW});
     regs.push_back('{ADDR_T_DS0,         32'(T_DS0_RESET & 11'h7FF),       32'h7FF,       RW});
     regs.push_back('{ADDR_T_DS0 + 15'd1, 32'(T_DS1_RESET & 11'h7FF),       32'h7FF,       RW});
@@ -619,6 +634,8 @@ module tb_host_port;
     expect_read(ADDR_CTRL, 32'h0);
     expect_read(ADDR_ALARM, 32'h0);
     expect_read(ADDR_STATUS, 32'h0000_0013);
+    expect_read(ADDR_CFG_REFUSED, 32'h0);
+    exp_cfg_refused = 0;
     check_counter(ADDR_CORE_OPENED, 0, 0);
     check_counter(ADDR_CORE_COMMITTED, 1000, 0);
     check_counter(ADDR_CORE_OLD, 2000, 0);
@@ -654,6 +671,7 @@ module tb_host_port;
           spi_write(regs[i].addr, 32'h0001_0000);
           expect_read(regs[i].addr, 32'h0);
         end
+        RANGE: test_window_range(regs[i].reset);
         default: ;
       endcase
     end
@@ -674,6 +692,32 @@ module tb_host_port;
     expect_read(ADDR_STATUS, 32'h0000_0013, 32'hFFFF_FFFF);
   endtask
 
+  // Both ends are taken with bits 31:16 ignored, and every value outside
+  // the range is refused, counted and raises the fault alarm.
+  task automatic test_window_range(input logic [31:0] reset_value);
+    logic [31:0] outside[4];
+    outside = '{32'(INGEST_WINDOW_US_MIN) - 1, 32'(INGEST_WINDOW_US_MAX) + 1, 32'h0, 32'h0001_FFFF};
+    write_config(ADDR_INGEST_WINDOW, 32'hFFFF_0000 | 32'(INGEST_WINDOW_US_MIN));
+    expect_read(ADDR_INGEST_WINDOW, 32'(INGEST_WINDOW_US_MIN));
+    expect_read(ADDR_ALARM, 32'h0, 32'h4);
+    write_config(ADDR_INGEST_WINDOW, 32'(INGEST_WINDOW_US_MAX));
+    expect_read(ADDR_INGEST_WINDOW, 32'(INGEST_WINDOW_US_MAX));
+    expect_read(ADDR_CFG_REFUSED, 32'(exp_cfg_refused));
+    foreach (outside[i]) begin
+      write_config(ADDR_INGEST_WINDOW, outside[i]);
+      expect_read(ADDR_INGEST_WINDOW, 32'(INGEST_WINDOW_US_MAX));
+      expect_read(ADDR_CFG_REFUSED, 32'(exp_cfg_refused));
+    end
+    check(exp_cfg_refused == 4, $sformatf("%0d window writes refused, 4 expected", exp_cfg_refused));
+    expect_read(ADDR_ALARM, 32'h4, 32'h4);
+    check(alarm_fault === 1'b1, "alarm_fault pin after a refused window");
+    spi_write(ADDR_ALARM, 32'h4);
+    expect_read(ADDR_ALARM, 32'h0, 32'h4);
+    #2000;
+    check_core_copy("after refused window writes");
+    write_config(ADDR_INGEST_WINDOW, reset_value);
+  endtask
+
   task automatic test_config(input string rate);
     write_config(ADDR_DOPPLER_CLASS, 32'h0000_1B6C);
     write_config(ADDR_T_DS0 + 15'd1, 32'hFFFF_FC0F);
@@ -684,7 +728,7 @@ module tb_host_port;
     check_core_copy({"after single writes at ", rate});
 
     // A burst of changes, then one more after the core copy settles
-    for (int i = 0; i < 6; i++) write_config(ADDR_INGEST_WINDOW, 32'(100 + i));
+    for (int i = 0; i < 6; i++) write_config(ADDR_INGEST_WINDOW, 32'(INGEST_WINDOW_US_MIN) + 32'(i));
     write_config(ADDR_T_SNR, 32'h0000_0400);
     #2000;
     check_core_copy({"after a burst at ", rate});
@@ -961,7 +1005,7 @@ module tb_host_port;
     check_core_copy("after CTRL.REG_RESET");
 
     // Reset in the middle of a write frame, the rest of the frame ignored
-    write_config(ADDR_INGEST_WINDOW, 32'd777);
+    write_config(ADDR_INGEST_WINDOW, 32'd555);
     fork
       spi_frame(1'b1, ADDR_DOPPLER_CLASS, 32'h0000_0F0F, unused);
       begin
