@@ -237,9 +237,14 @@ module host_port
   logic        cfg_changed;
   logic [10:0] wr_threshold;
   logic [16:0] wr_gain;
+  logic        window_in_range;
+  logic        window_refused;
+  logic [15:0] cfg_refused;
 
-  assign wr_threshold = wr_data[10:0];
-  assign wr_gain      = wr_data[16:0];
+  assign wr_threshold    = wr_data[10:0];
+  assign wr_gain         = wr_data[16:0];
+  assign window_in_range = wr_data[15:0] >= INGEST_WINDOW_US_MIN && wr_data[15:0] <= INGEST_WINDOW_US_MAX;
+  assign window_refused  = wr_valid && write_select[REG_INGEST_WINDOW] && !window_in_range;
 
   always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) begin
@@ -272,9 +277,10 @@ module host_port
     end else begin
       cfg_changed <= 1'b0;
       if (wr_valid) begin
-        cfg_changed <= |write_select[REG_COUNT-1:REG_DOPPLER_CLASS];
+        cfg_changed <= |write_select[REG_COUNT-1:REG_DOPPLER_CLASS] && !window_refused;
         if (write_select[REG_DOPPLER_CLASS]) doppler_class <= wr_data[15:0];
-        if (write_select[REG_INGEST_WINDOW]) ingest_window <= wr_data[15:0];
+        if (write_select[REG_INGEST_WINDOW] && window_in_range)
+                                             ingest_window <= wr_data[15:0];
         if (write_select[REG_T_SNR])         t_snr         <= wr_threshold;
         if (write_select[REG_T_DS0])         t_ds0         <= wr_threshold;
         if (write_select[REG_T_DS1])         t_ds1         <= wr_threshold;
@@ -300,6 +306,12 @@ module host_port
         if (write_select[REG_ALARM_MASK])    alarm_mask    <= wr_data[2:0];
       end
     end
+  end
+
+  // REFUSED CONFIGURATION WRITES
+  always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg)                                   cfg_refused <= '0;
+    else if (window_refused && cfg_refused != '1)  cfg_refused <= cfg_refused + 1'b1;
   end
 
   assign rst_rx_req   = ctrl_hold[CTRL_RX_RESET];
@@ -888,6 +900,7 @@ module host_port
       ADDR_CORE_DEADLINE[4:0]:  counter_word <= snap_deadline;
       ADDR_TX_SENT[4:0]:        counter_word <= tx_snap;
       ADDR_CAL_REFUSED[4:0]:    counter_word <= {16'd0, snap_refused};
+      ADDR_CFG_REFUSED[4:0]:    counter_word <= {16'd0, cfg_refused};
       default:                  counter_word <= '0;
     endcase
 
@@ -957,6 +970,7 @@ module host_port
 
   assign alarm_set[ALARM_FAULT] =
       cmd_refuse |
+      window_refused |
       (cmd_done & (cmd_op != OP_READ) & cmd_response[32]) |
       (cmd_timeout & (cmd_op != OP_READ)) |
       (rx_fresh & rx_primed & advanced(snap_drop, last_drop)) |
