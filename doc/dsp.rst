@@ -182,21 +182,23 @@ Statistics and selection
 
 ``stats_select`` follows the update lane tone by tone. Each tone passes:
 
-* input registers, with the AL taken from ``st_start``;
-* the raw first and second differences against the two previous states;
+* input registers;
+* the raw first and second differences against the two previous states, and
+  the subband flags decoded from the tone index;
 * saturation to 18 bits, with ``d1`` zeroed at tone 0 and ``d2`` at tones 0
   and 1;
 * six squares (``yI``, ``yQ``, ``d1I``, ``d1Q``, ``d2I``, ``d2Q``), one
   MULT18X18D each;
 * the sum of each pair of squares;
 * the accumulators, 40 bits for ``P`` and 44 bits for ``E1`` and ``E2``,
-  restarted by the tone-0 flag that travels with the data.
+  restarted by the tone-0 flag that travels with the data, and the two
+  subband sums of the quality report.
 
 Because the restart travels with the data, a block can start in the cycle
 after the previous block's tone 255. After tone 255 the unit forms ``N3`` and
 ``D``, the four logarithms in three steps, the three metrics and the set, one
-step per cycle. ``sel_valid`` is asserted 12 cycles after the cycle that
-carries tone 255, against the limit of 40.
+step per cycle. With tone 255 on the ``st_`` inputs in cycle ``k``,
+``sel_valid`` is asserted in cycle ``k + 13``, against the limit of 40.
 
 Each logarithm takes three registered steps, so no cycle holds a search over
 44 bits:
@@ -239,9 +241,70 @@ Pilot SNR  Doppler   300 ns blocks in    NMSE         NMSE, step
 
 At 1,000 ns the two rules are within 0.05 dB of each other at 10 and 12 dB.
 
-The record memory (256 x 27 bits, 1 EBR) is written with ``sel_valid``'s data
-one cycle before the pulse. Its read port returns ``st_rd_data`` three cycles
-after ``st_rd_al``.
+Block names
+~~~~~~~~~~~
+
+The unit takes the block's report set and AL with ``st_start`` and keeps them
+as one 9-bit name, the set plus one and ``al >> 1``, which are the top bits of
+the block's report rows and its record row. Bit 0 of the AL is the lane's own
+parity and is not stored. The update lane raises the next block's
+``st_start`` in the cycle of the current block's tone 255, so the name is
+copied again when tone 0 reaches the saturation stage. That copy holds until
+the next block's tone 0 gets there, which is after the last entry read of the
+block, and the record row is taken from it with tone 255. The AL therefore no
+longer travels down the pipeline with every tone.
+
+Quality report sums
+~~~~~~~~~~~~~~~~~~~
+
+Each unit adds the pilot power and the interpolation residual of every block
+that its lane processes into the entries of the block's report set, one pair
+of entries per local layer ``j = (al % 8) >> 1`` and subband ``b``. The sums
+reuse the tone sums that feed ``P`` and ``E2``, so no multiplier is added.
+
+* ``band_p`` (36 bits) sums ``yI**2 + yQ**2`` of tones ``16b`` to ``16b+15``
+  and restarts at tone ``16b``.
+* ``band_r`` (40 bits) sums ``d2I**2 + d2Q**2`` and restarts at tone
+  ``16b+1``. The ``d2`` that comes with tone ``t`` is centred on tone
+  ``t-1``, so the sum that ends with tone ``16b+16`` covers centres ``16b``
+  to ``16b+15``. The ``d2`` of tones 0 and 1 is zero, so subbands 0 and 15
+  have 15 terms, and subband 15 ends with tone 255.
+* At the end of a subband its P entry gains ``band_p >> 5`` and its R entry
+  ``band_r >> 12``, both rounded down, through one shared 36-bit adder.
+* Each block counts once in its layer's antenna count, a 6-bit word of a
+  16 x 6 LUT RAM indexed by the set plus one and ``j``.
+
+The P entry of subband ``b`` is read when tone ``16b+15`` is in the
+saturation stage, and its R entry when tone ``16b+16`` is. The sum is ready
+three cycles later, in the cycle after that tone has passed the tone-sum
+stage, and it stays in its register for at least that cycle. For subband 15
+both sums end with tone 255. ``band_r`` then holds one cycle longer, because
+tone 0 of a following block adds a zero ``d2``, so the R entry of subband 15
+is read one cycle after the P entry and the two entries never need the adder
+in the same cycle. With tone 255 on the ``st_`` inputs in cycle ``k``, the
+last entry of the block is written on the edge at the end of cycle ``k + 8``,
+five cycles before ``sel_valid``. The commit therefore follows every add of
+its block, and a report that starts after AL 255 is resolved reads final sums.
+The unit asserts this order in simulation.
+
+One antenna adds at most ``2**30`` to a P entry and ``2**27`` to an R entry,
+so 32 antennas reach at most ``2**35`` and ``2**32`` and the 36-bit entries
+cannot wrap. A layer's count reaches at most 32.
+
+Memory rows
+~~~~~~~~~~~
+
+The unit's EBR is one ``ebr_512x36`` with its output register, a read port
+and a write port.
+
+===========================================  ============================================
+Row                                          Content
+===========================================  ============================================
+``al >> 1`` (0 to 127)                       record of AL ``al`` of the lane's parity
+``128*(set+1) + 32*j + 2*b + k`` (128-511)   report entry of set 0 to 2, ``k = 0`` P, ``1`` R
+===========================================  ============================================
+
+The record keeps the layout of the ``AL_STATS`` register.
 
 =======  ===================================================================
 Bits     Content
@@ -252,10 +315,101 @@ Bits     Content
 31       a block of this AL was measured since the core reset
 =======  ===================================================================
 
-The other bits are zero, so the low 32 bits are the ``AL_STATS`` register of
-the interface document. The measured flags are 256 registers because a core
-reset must clear them at once. A read of the AL that is written in the same
-cycle returns the old record and the old flag.
+Bit 31 comes from a register, not from the row. The other bits are zero, so
+the low 32 bits of ``st_rd_data`` are the ``AL_STATS`` register of the
+interface document. The measured flags are 128 registers, one per row,
+because a core reset must clear them at once. Release 1.0 kept 256 flags,
+and the 128 of the other lane's parity were never set or read. Each flag is
+set on the edge that writes its record.
+
+Ports
+~~~~~
+
+These ports come in addition to those of the unit interfaces document.
+
+==========================  ===  ==================================================
+Signal                      Dir  Meaning
+==========================  ===  ==================================================
+``st_set[1:0]``             in   report set of the block, with ``st_start``
+``free_valid``              in   free and clear set ``free_set``
+``free_set[1:0]``           in   set to free
+``clear_busy``              out  a set is being cleared
+``st_rd_req``               in   one-cycle strobe, read the record of ``st_rd_al``
+``st_rd_al[7:0]``           in   AL to read, taken with ``st_rd_req``
+``st_rd_data[35:0]``        out  record, held from the seventh cycle after the strobe
+``rp_req``                  in   report read request, held until ``rp_ack``
+``rp_set[1:0]``             in   set of the report read
+``rp_index[6:0]``           in   entry ``{j[1:0], b[3:0], k}``
+``rp_ack``                  out  request taken in this cycle
+``rp_valid``                out  ``rp_data`` and ``rp_count`` valid, third cycle after ``rp_ack``
+``rp_data[35:0]``           out  entry
+``rp_count[5:0]``           out  antenna count of the entry's set and layer
+==========================  ===  ==================================================
+
+``st_rd_data`` changes only when a host read returns, and ``rp_data`` holds
+only in the ``rp_valid`` cycle. ``rp_ack`` is ``rp_req`` through one gate
+with a register that the unit sets a cycle ahead when the read port will be
+free, so the report writer's request and the acknowledge can cross the die
+in one cycle. The register is low while the unit is reset and in the first
+cycle after it, so a request in that cycle is taken one cycle later.
+
+Port schedule
+~~~~~~~~~~~~~
+
+Each port serves its requesters in a fixed order. A read is granted in cycle
+``c``, its row is registered, the block RAM reads it at the end of ``c + 1``
+and its output register holds the word in cycle ``c + 3``. The write port
+takes its row and word from registers, so a write granted in cycle ``w`` is
+made at the end of cycle ``w + 1``.
+
+=====  ================  ==========================================  ===============================
+Port   Requester         Served                                      Latency
+=====  ================  ==========================================  ===============================
+read   entry read        first, with tone ``16b+15`` (P) or          word in ``c + 3``
+                         ``16b+16`` (R) in the saturation stage,
+                         and R of subband 15 a cycle after tone 255
+read   host record read  second, from the cycle after                waits at most 2 cycles,
+                         ``st_rd_req``                               ``st_rd_data`` from ``c + 4``
+read   report read       third, in the cycles left over              ``rp_valid`` in ``c + 3``
+write  entry write       first, in cycle ``c + 3`` of its read       written at the end of ``c + 4``
+write  record            second, from the cycle of ``sel_valid``     see below
+write  clearing          third, in the cycles left over              see Clearing
+=====  ================  ==========================================  ===============================
+
+Entry reads come at most two cycles in a row, and at least 14 free cycles
+follow them, so a host read strobed in cycle ``h`` is granted by ``h + 3``
+and ``st_rd_data`` holds its record from ``h + 7``, or from ``h + 5`` when no
+entry read is in the way. The host port takes the word in cycle ``h + 7``.
+The record write waits behind an entry write. The block RAM leaves a read
+and a write of one row on the same edge undefined, and only a record write
+can meet a host read of its row, so the record write then waits a cycle. A
+report read of a set that is being cleared happens only after a transmit
+flush has dropped that report, and its words are discarded.
+
+Clearing
+~~~~~~~~
+
+A set is cleared by writing zero into its 128 rows and its four count words
+(with rows 0, 32, 64 and 96 of the set). A free marks the set, and the sweep
+takes the write port's free cycles, one row per cycle. The set to clear is
+chosen at its row 0 and held for its 128 rows, so a free that comes during a
+sweep waits for it. ``clear_busy`` is high while any set is marked.
+
+* A free of an idle unit keeps ``clear_busy`` high for 128 cycles. During a
+  block the entry writes take 2 of every 16 cycles.
+* A core reset marks all three sets, and the sweep takes 384 cycles (3.84 us)
+  from the first edge after the reset. The core engine holds the update lanes
+  until ``clear_busy`` falls.
+* The records and their rows are kept over a core reset, and only the
+  measured flags are cleared, as the interface document requires.
+* ``clear_busy`` falls when the last row is registered for writing, which is
+  one cycle before it is written. A read granted after the fall samples the
+  row after the write.
+
+The simulation checks of the unit flag a ``sel_valid`` before its block's
+last entry write, a block that starts in a set that waits for clearing
+outside the sweep after a reset, a free of a set that already waits, and set
+3 on any port.
 
 Calibration store
 -----------------
@@ -324,7 +478,7 @@ that much back.
 =================  ==========  =====  =====  =====  ===  ======  ======  ======
 Unit               LUT budget  COMB   FF     RAMW   EBR  MULT18  Seed 1  Seed 2
 =================  ==========  =====  =====  =====  ===  ======  ======  ======
-``stats_select``   2,500       1,886  1,730  0      1    6       159.7   161.2
+``stats_select``   2,500       1,964  1,511  2      1    6       160.6   165.1
 ``readout_dsp``    6,500       3,628  2,710  153    2    36      135.2   148.3
 ``cal_store``      shared      55     124    0      4    0       188.8   not run
 =================  ==========  =====  =====  =====  ===  ======  ======  ======
@@ -380,9 +534,31 @@ The worst readout path is now in the issue control, from the issue flags
 through ``fifo_pop`` and the state FIFO count to the FIFO flags (7.40 ns,
 5.63 ns of it routing, on seed 1), and
 on seed 2 it is the output rounding from ``p_q`` to the word register
-(6.74 ns). In the statistics unit it is the record memory read on seed 1 and
-the ``D`` subtraction on seed 2. The runs are out of context, so no input or
-output path and no clock skew is timed.
+(6.74 ns). In the statistics unit it is the ``D`` subtraction on seed 1
+(6.23 ns), the measured-flag select of a host read on seed 2 (6.06 ns, 4.58
+ns of it routing) and the last logarithm step of ``E1`` on seed 3 (6.32 ns).
+The runs are out of context, so no input or output path and no clock skew is
+timed.
+
+The quality report grew the statistics unit as the table shows, against the
+unit at release 1.0 on the same three seeds. The report's budget allows under
+a tenth more COMB and FF, with no new EBR and no new multiplier.
+
+==========================  =====  =====  ====  ===  ======  ===================
+``stats_select``            COMB   FF     RAMW  EBR  MULT18  fmax, seeds 1/2/3
+==========================  =====  =====  ====  ===  ======  ===================
+Release 1.0                 1,885  1,530  0     1    6       138.9 / 139.4 / 135.4
+With the quality report     1,964  1,511  2     1    6       160.6 / 165.1 / 158.3
+Change                      +4.2%  -1.2%  +2    0    0
+==========================  =====  =====  ====  ===  ======  ===================
+
+The report added the two subband sums (76 FF), the entry adder with its
+operand select, the write-data select, the row registers of both ports and
+their control. Two changes pay for most of it. The 128 measured flags of the
+other parity went away with half of the decode and select, and the AL no
+longer rides along five pipeline stages (40 FF). The counts sit in two
+DPR16X4 LUT RAMs (2 RAMW), which need no 12-way select as 72 flip-flops
+would.
 
 Verification
 ------------
@@ -401,9 +577,23 @@ either limit or a block whose wide step the gate holds back.
   thresholds placed exactly on the metrics, a ``wide_metric`` above ``T_ds2``
   with ``ds_metric`` below and at ``T_ds1``, and every set 0 to 7. Tones come
   with and without gaps and blocks back to back. The record of every block is
-  read back at one address per cycle. A reset cuts a block, the first block
-  is then sent again from the first cycle after the reset, and the measured
-  flags of the other ALs must read clear.
+  read back with ``st_rd_req``, one read at a time, in the seventh cycle
+  after the strobe. A reset cuts a block, the first block is then sent again
+  from the first cycle after the reset, and the measured flags of the other
+  ALs must read clear.
+* Report sums (``tb/unit/dsp/tb_subband_sums.sv``): random, smooth,
+  full-scale and zero blocks in all three sets, started with tone 0 or one
+  cycle ahead as the update lane does, back to back and with tone gaps. A
+  reference in the testbench forms every entry and count from the rules of
+  the report. Each set is read through the report port in payload order and
+  every word is compared with its count, exactly three cycles after its
+  ``rp_ack``. Host reads are strobed where they must wait two cycles behind
+  the entry reads and must match the same record read idle. The run also
+  covers report reads held off by entry and host reads, a free while idle
+  (128 cycles) and during blocks, layer 0 of all 32 antennas at full scale
+  (P entry ``2**35``, count 32), and a core reset in the middle of a block
+  with a host read and a report read in the first cycle after it (384 cycles
+  of clearing, every entry and count zero, no measured flag).
 * Readout: 32 ALs per lane, every set, all 16 rows, calibration tables with
   distinct values in every group and both output limits, interpolator
   saturation at both limits, stale and no-estimate ALs, back-to-back
@@ -428,7 +618,9 @@ of its netlist are read through the block RAM model of ``sim/models``.
 ``tb/unit/dsp/mutate`` plants 16 known bugs in copies of the three units and
 checks that the testbench fails on each. Mutant 14 takes the logarithm's
 fraction one bit too high, and mutant 15 swaps the coefficient halves of the
-cross products ``oI*kQ`` and ``oQ*kI``. The last full run caught all 16.
+cross products ``oI*kQ`` and ``oQ*kI``. The last full run caught 15. Mutant
+6 no longer finds its text, because the CRC seed of ``readout_dsp`` has moved
+to ``crc_base``.
 
 The current run reports:
 
@@ -436,10 +628,27 @@ The current run reports:
 
    lane 0: 32 blocks, 514 to 514 cycles per AL in steady state
    lane 1: 32 blocks, 514 to 514 cycles per AL in steady state
-   statistics: 50 blocks, 50 records, sel_valid at most 12 cycles after tone 255
+   statistics: 50 blocks, 49 records, sel_valid at most 12 cycles after tone 255
    PASS tb_dsp
+   sweep after the first reset: clear_busy for 384 cycles
+   host reads during traffic: 115, longest wait for the port 2 cycles
+   free of set 0: clear_busy for 128 cycles
+   free of set 1 during blocks: clear_busy for 145 cycles
+   sweep after a core reset: clear_busy for 384 cycles
+   report words checked: 1152, 20 cycles of a request waiting
+   PASS tb_subband_sums
    PASS prove_log: three-step L() equals the reference for every 44-bit input
    PASS tb_rom_netlist
+
+The report testbench was seen to fail on seven faults planted by hand in
+copies of ``stats_select``: the R shift one bit short, R added to the next
+subband, the block name copied a stage early (wrong set and layer for R of
+subband 15 when blocks come back to back), count words left out of the
+clearing, ``sel_valid`` five cycles early and the report grant decided
+without the host strobe (both stopped by the unit's own assertions), and a
+host read that does not wait for the entry reads. The last returns the right
+record because the read is repeated when the port frees, and only the
+testbench's wait check catches it.
 
 Open points
 -----------
@@ -458,3 +667,11 @@ Open points
 * The state intake enables (``rd_state_valid`` to the prefetch registers and
   the FIFO) are combinational from the port. Out of context this path is not
   timed, so it must be checked in the full device.
+* The report port's input paths (``rp_req`` to ``rp_ack``, ``rp_set`` and
+  ``rp_index`` to the row register) and the host strobe are not timed out of
+  context either.
+* No unit test reads a set while it is being cleared, which happens only
+  after a transmit flush has dropped its report.
+* The count LUT RAM has no reset. It reads unknown in a four-state
+  simulation until the sweep after the first reset has cleared it, and the
+  unit has not been run in Icarus.

@@ -1,10 +1,13 @@
-// Block statistics and interpolator set selection beside one update lane.
+// Block statistics, set selection and quality report sums beside one update lane.
 module stats_select (
   input  logic               clk,
   input  logic               rst,
 
   input  logic               st_start,
-  input  logic [7:0]         st_al,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]         st_al,         // bit 0 is the lane's parity
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]         st_set,
   input  logic               st_valid,
   input  logic [7:0]         st_tone,
   input  logic [31:0]        st_y,
@@ -20,17 +23,32 @@ module stats_select (
   output logic [43:0]        sel_e1,
   output logic [43:0]        sel_e2,
 
+  input  logic               free_valid,
+  input  logic [1:0]         free_set,
+  output logic               clear_busy,
+
+  input  logic               st_rd_req,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]         st_rd_al,
-  output logic [35:0]        st_rd_data
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [35:0]        st_rd_data,
+
+  input  logic               rp_req,
+  input  logic [1:0]         rp_set,
+  input  logic [6:0]         rp_index,
+  output logic               rp_ack,
+  output logic               rp_valid,
+  output logic [35:0]        rp_data,
+  output logic [5:0]         rp_count
 );
 
   // INPUT REGISTERS
-  logic [7:0]         block_al;
+  // A block is named by its report set plus one, which is also the top two
+  // bits of its report rows, and by al >> 1, its record row. Bit 0 of the AL
+  // is the lane's own parity.
+  logic [8:0]         block_id;
   logic               in_valid;
-  logic               in_first;
-  logic               in_second;
-  logic               in_last;
-  logic [7:0]         in_al;
+  logic [7:0]         in_tone;
   logic signed [15:0] in_y_i;
   logic signed [15:0] in_y_q;
   logic signed [17:0] in_h_i;
@@ -38,36 +56,39 @@ module stats_select (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      block_al <= '0;
+      block_id <= '0;
       in_valid <= 1'b0;
     end else begin
       if (st_start)
-        block_al <= st_al;
+        block_id <= {st_set + 2'd1, st_al[7:1]};
       in_valid <= st_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (st_valid) begin
-      in_first  <= st_tone == 8'd0;
-      in_second <= st_tone == 8'd1;
-      in_last   <= st_tone == 8'd255;
-      in_al     <= st_start ? st_al : block_al;
-      in_y_i    <= st_y[15:0];
-      in_y_q    <= st_y[31:16];
-      in_h_i    <= st_h[17:0];
-      in_h_q    <= st_h[35:18];
+      in_tone <= st_tone;
+      in_y_i  <= st_y[15:0];
+      in_y_q  <= st_y[31:16];
+      in_h_i  <= st_h[17:0];
+      in_h_q  <= st_h[35:18];
     end
   end
 
   // DIFFERENCES
+  // The subband flags are decoded here from the tone. A subband's P entry is
+  // read with its last tone, and its R entry with the tone after it, because
+  // the d2 that comes with tone t is centred on tone t-1.
   logic signed [17:0] h1_i, h1_q;           // h'[t-1]
   logic signed [17:0] h2_i, h2_q;           // h'[t-2]
   logic               df_valid;
   logic               df_first;
   logic               df_second;
   logic               df_last;
-  logic [7:0]         df_al;
+  logic               df_read;              // report entry read at this tone
+  logic               df_band_start;        // tone % 16 == 0, P restarts, R entry read
+  logic               df_r_start;           // tone % 16 == 1, R restarts
+  logic [3:0]         df_band;              // subband of the entry read
   logic signed [15:0] df_y_i, df_y_q;
   logic signed [19:0] d1_full_i, d1_full_q;
   logic signed [19:0] d2_full_i, d2_full_q;
@@ -81,20 +102,23 @@ module stats_select (
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      h1_i      <= in_h_i;
-      h1_q      <= in_h_q;
-      h2_i      <= h1_i;
-      h2_q      <= h1_q;
-      df_first  <= in_first;
-      df_second <= in_second;
-      df_last   <= in_last;
-      df_al     <= in_al;
-      df_y_i    <= in_y_i;
-      df_y_q    <= in_y_q;
-      d1_full_i <= 20'(in_h_i) - 20'(h1_i);
-      d1_full_q <= 20'(in_h_q) - 20'(h1_q);
-      d2_full_i <= 20'(in_h_i) + 20'(h2_i) - (20'(h1_i) <<< 1);
-      d2_full_q <= 20'(in_h_q) + 20'(h2_q) - (20'(h1_q) <<< 1);
+      h1_i          <= in_h_i;
+      h1_q          <= in_h_q;
+      h2_i          <= h1_i;
+      h2_q          <= h1_q;
+      df_first      <= in_tone == 8'd0;
+      df_second     <= in_tone == 8'd1;
+      df_last       <= in_tone == 8'd255;
+      df_read       <= in_tone[3:0] == 4'd15 || (in_tone[3:0] == 4'd0 && in_tone[7:4] != 4'd0);
+      df_band_start <= in_tone[3:0] == 4'd0;
+      df_r_start    <= in_tone[3:0] == 4'd1;
+      df_band       <= in_tone[7:4] - 4'(in_tone[3:0] == 4'd0);
+      df_y_i        <= in_y_i;
+      df_y_q        <= in_y_q;
+      d1_full_i     <= 20'(in_h_i) - 20'(h1_i);
+      d1_full_q     <= 20'(in_h_q) - 20'(h1_q);
+      d2_full_i     <= 20'(in_h_i) + 20'(h2_i) - (20'(h1_i) <<< 1);
+      d2_full_q     <= 20'(in_h_q) + 20'(h2_q) - (20'(h1_q) <<< 1);
     end
   end
 
@@ -108,7 +132,10 @@ module stats_select (
   logic               sd_valid;
   logic               sd_first;
   logic               sd_last;
-  logic [7:0]         sd_al;
+  logic               sd_read;
+  logic               sd_band_start;
+  logic               sd_r_start;
+  logic [3:0]         sd_band;
   logic signed [17:0] y_i, y_q;
   logic signed [17:0] d1_i, d1_q;
   logic signed [17:0] d2_i, d2_q;
@@ -124,15 +151,18 @@ module stats_select (
   // are zeroed and the products add nothing.
   always_ff @(posedge clk) begin
     if (df_valid) begin
-      sd_first <= df_first;
-      sd_last  <= df_last;
-      sd_al    <= df_al;
-      y_i      <= 18'(df_y_i);
-      y_q      <= 18'(df_y_q);
-      d1_i     <= df_first ? 18'sd0 : sat18(d1_full_i);
-      d1_q     <= df_first ? 18'sd0 : sat18(d1_full_q);
-      d2_i     <= (df_first || df_second) ? 18'sd0 : sat18(d2_full_i);
-      d2_q     <= (df_first || df_second) ? 18'sd0 : sat18(d2_full_q);
+      sd_first      <= df_first;
+      sd_last       <= df_last;
+      sd_read       <= df_read;
+      sd_band_start <= df_band_start;
+      sd_r_start    <= df_r_start;
+      sd_band       <= df_band;
+      y_i           <= 18'(df_y_i);
+      y_q           <= 18'(df_y_q);
+      d1_i          <= df_first ? 18'sd0 : sat18(d1_full_i);
+      d1_q          <= df_first ? 18'sd0 : sat18(d1_full_q);
+      d2_i          <= (df_first || df_second) ? 18'sd0 : sat18(d2_full_i);
+      d2_q          <= (df_first || df_second) ? 18'sd0 : sat18(d2_full_q);
     end
   end
 
@@ -140,7 +170,8 @@ module stats_select (
   logic               sq_valid;
   logic               sq_first;
   logic               sq_last;
-  logic [7:0]         sq_al;
+  logic               sq_band_start;
+  logic               sq_r_start;
   logic signed [35:0] sq_y_i, sq_y_q;
   logic signed [35:0] sq_d1_i, sq_d1_q;
   logic signed [35:0] sq_d2_i, sq_d2_q;
@@ -153,9 +184,10 @@ module stats_select (
   end
 
   always_ff @(posedge clk) begin
-    sq_first <= sd_first;
-    sq_last  <= sd_last;
-    sq_al    <= sd_al;
+    sq_first      <= sd_first;
+    sq_last       <= sd_last;
+    sq_band_start <= sd_band_start;
+    sq_r_start    <= sd_r_start;
   end
 
   // The squares use the multipliers' own output registers, so the route
@@ -171,7 +203,8 @@ module stats_select (
   logic        ts_valid;
   logic        ts_first;
   logic        ts_last;
-  logic [7:0]  ts_al;
+  logic        ts_band_start;
+  logic        ts_r_start;
   logic [31:0] ts_p;
   logic [35:0] ts_e1;
   logic [35:0] ts_e2;
@@ -184,12 +217,13 @@ module stats_select (
   end
 
   always_ff @(posedge clk) begin
-    ts_first <= sq_first;
-    ts_last  <= sq_last;
-    ts_al    <= sq_al;
-    ts_p     <= 32'(sq_y_i + sq_y_q);
-    ts_e1    <= 36'(sq_d1_i + sq_d1_q);
-    ts_e2    <= 36'(sq_d2_i + sq_d2_q);
+    ts_first      <= sq_first;
+    ts_last       <= sq_last;
+    ts_band_start <= sq_band_start;
+    ts_r_start    <= sq_r_start;
+    ts_p          <= 32'(sq_y_i + sq_y_q);
+    ts_e1         <= 36'(sq_d1_i + sq_d1_q);
+    ts_e2         <= 36'(sq_d2_i + sq_d2_q);
   end
 
   // BLOCK SUMS
@@ -197,7 +231,6 @@ module stats_select (
   logic [43:0] acc_e1;
   logic [43:0] acc_e2;
   logic        acc_done;
-  logic [7:0]  acc_al;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -211,7 +244,20 @@ module stats_select (
       acc_p  <= (ts_first ? 40'd0 : acc_p) + 40'(ts_p);
       acc_e1 <= (ts_first ? 44'd0 : acc_e1) + 44'(ts_e1);
       acc_e2 <= (ts_first ? 44'd0 : acc_e2) + 44'(ts_e2);
-      acc_al <= ts_al;
+    end
+  end
+
+  // SUBBAND SUMS
+  // R restarts at tone 16b+1. At tone 0 of the next block it adds a zero d2,
+  // so the R sum of subband 15 holds one cycle longer than the P sum, which
+  // lets the two entries share one adder.
+  logic [35:0] band_p;
+  logic [39:0] band_r;
+
+  always_ff @(posedge clk) begin
+    if (ts_valid) begin
+      band_p <= (ts_band_start ? 36'd0 : band_p) + 36'(ts_p);
+      band_r <= (ts_r_start ? 40'd0 : band_r) + 40'(ts_e2);
     end
   end
 
@@ -221,7 +267,6 @@ module stats_select (
   logic [43:0] blk_e1;
   logic [43:0] blk_e2;
   logic [43:0] blk_n3;
-  logic [7:0]  blk_al;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -236,7 +281,6 @@ module stats_select (
       blk_e1 <= acc_e1;
       blk_e2 <= acc_e2;
       blk_n3 <= (acc_e2 >> 2) + (acc_e2 >> 4) + (acc_e2 >> 6);
-      blk_al <= acc_al;
     end
   end
 
@@ -406,44 +450,274 @@ module stats_select (
     end
   end
 
-  // RECORD MEMORY
-  // The low 32 bits follow the AL_STATS register, so the host port passes
-  // them on unchanged. The measured flags sit in registers because a core
-  // reset must clear them at once.
-  logic [26:0]  record_mem [0:255];
-  logic [26:0]  rd_word;
-  logic [255:0] measured;
-  logic         rd_measured;
+  // BLOCK NAMES
+  // The name is taken again when tone 0 reaches the saturation stage. It then
+  // holds until the next block's tone 0 gets there, which is after the last
+  // entry read of this block, although the next st_start may come earlier.
+  logic [8:0] band_id;
+  logic [6:0] record_row;
+  logic       band_last;                    // R entry of subband 15 is read
 
-  initial
-    for (int a = 0; a < 256; a++)
-      record_mem[a] = '0;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      band_last <= 1'b0;
+    else
+      band_last <= sd_valid && sd_last;
+  end
 
   always_ff @(posedge clk) begin
-    if (mt_valid)
-      record_mem[blk_al] <= {set_sum, 2'b00, ds_metric, snr_metric};
+    if (sd_valid && sd_first)
+      band_id <= block_id;
+    if (sd_valid && sd_last)
+      record_row <= band_id[6:0];
   end
+
+  // READ PORT
+  // Entry reads have a fixed place in the tone pipeline and never wait. They
+  // come at most two cycles in a row, so a host read waits at most two cycles.
+  // Report reads take the cycles left over. Every read returns its word in the
+  // third cycle after its grant.
+  logic       entry_read;
+  logic [8:0] entry_row;
+  logic       host_wait;
+  logic       host_read;
+  logic [6:0] host_row;
+  logic       report_free;                  // no entry or host read in this cycle
+  logic [8:0] read_row1, read_row2, read_row3;
+  logic [2:0] read_entry;                   // bit n: the read granted n+1 cycles ago
+  logic [2:0] read_host;
+  logic [2:0] read_report;
+  logic [35:0] ram_q;
+
+  assign entry_read = (sd_valid && sd_read) || band_last;
+  assign entry_row  = {band_id[8:7], band_id[1:0], band_last ? 4'd15 : sd_band,
+                       band_last || sd_band_start};
+  assign host_read  = host_wait && !entry_read;
+
+  // The acknowledge is decided a cycle ahead, so rp_ack is rp_req through one
+  // gate and the report writer's request and acknowledge can cross the die in
+  // one cycle.
+  assign rp_ack = rp_req && report_free;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      report_free <= 1'b0;
+      host_wait   <= 1'b0;
+      read_entry  <= '0;
+      read_host   <= '0;
+      read_report <= '0;
+    end else begin
+      report_free <= !(df_valid && df_read) && !(sd_valid && sd_last) && !st_rd_req
+                     && !(host_wait && entry_read);
+      host_wait   <= st_rd_req || (host_wait && entry_read);
+      read_entry  <= {read_entry[1:0], entry_read};
+      read_host   <= {read_host[1:0], host_read};
+      read_report <= {read_report[1:0], rp_ack};
+    end
+  end
+
+  // The AL comes from the host port across the die, so it is registered here
+  // before the flag select. The register is kept, because synthesis would
+  // otherwise share one copy between the lanes.
+  (* keep *) always_ff @(posedge clk)
+    if (st_rd_req)
+      host_row <= st_rd_al[7:1];
+
+  always_ff @(posedge clk) begin
+    if (entry_read)
+      read_row1 <= entry_row;
+    else if (host_wait)
+      read_row1 <= {2'b00, host_row};
+    else
+      read_row1 <= {rp_set + 2'd1, rp_index};
+    read_row2 <= read_row1;
+    read_row3 <= read_row2;
+  end
+
+  // MEMORY
+  // Rows 0 to 127 hold the record of AL 2*row + lane, and row
+  // 128*(set+1) + 32*j + 2*b + k the report entry of local layer j, subband b
+  // and quantity k of a set.
+  logic        write_on;
+  logic [8:0]  write_row;
+  logic [35:0] write_data;
+
+  ebr_512x36 #(
+    .OUTPUT_REGISTER (1'b1)
+  ) u_ebr (
+    .write_clk     (clk),
+    .write_en      (write_on),
+    .write_cs      (3'b000),
+    .write_address (write_row),
+    .write_enable  (4'hF),
+    .write_data    (write_data),
+    .read_clk      (clk),
+    .read_en       (1'b1),
+    .read_cs       (3'b000),
+    .read_address  (read_row1),
+    .read_data     (ram_q)
+  );
+
+  // WRITE PORT
+  // Entry writes never wait, the block's record goes next and clearing takes
+  // the cycles left over. A record write waits one cycle when the host reads
+  // its row on the same edge, because the block RAM leaves that collision
+  // undefined.
+  logic [35:0] entry_sum;
+  logic        record_wait;
+  logic        record_go;
+  logic        record_written;
+  logic        clear_go;
+  logic        count_up;
+  logic [1:0]  clear_seth;
+  logic [6:0]  clear_ptr;
+
+  assign entry_sum = ram_q + (read_row3[0] ? 36'(band_r[39:12]) : 36'(band_p[35:5]));
+  assign record_go = record_wait && !read_entry[2] && !(host_read && host_row == record_row);
+  assign clear_go  = clear_busy && !read_entry[2] && !record_wait
+                     && !(count_up && clear_ptr[4:0] == 5'd0);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_on       <= 1'b0;
+      record_written <= 1'b0;
+      record_wait    <= 1'b0;
+    end else begin
+      write_on       <= read_entry[2] || record_go || clear_go;
+      record_written <= record_go;
+      record_wait    <= mt_valid || (record_wait && !record_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_entry[2]) begin
+      write_row  <= read_row3;
+      write_data <= entry_sum;
+    end else if (record_wait) begin
+      write_row  <= {2'b00, record_row};
+      write_data <= {9'd0, sel_set, 2'b00, ds_metric, snr_metric};
+    end else begin
+      write_row  <= {clear_seth, clear_ptr};
+      write_data <= 36'd0;
+    end
+  end
+
+  // MEASURED FLAGS
+  // A core reset must clear them at once, so they sit in registers. Each is
+  // set on the edge that writes its record.
+  logic [127:0] measured;
+  logic         host_flag;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       measured <= '0;
-    else if (mt_valid)
-      measured[blk_al] <= 1'b1;
+    else if (record_written)
+      measured[write_row[6:0]] <= 1'b1;
   end
-
-  // The AL comes from the host port across the die, so it is registered here
-  // before the 256-way flag select. The host port takes the word four cycles
-  // after it moves the AL, which this stage uses up exactly. The register is
-  // kept, because synthesis would otherwise share one copy between the lanes.
-  logic [7:0] rd_al;
-
-  (* keep *) always_ff @(posedge clk)
-    rd_al <= st_rd_al;
 
   always_ff @(posedge clk) begin
-    rd_word     <= record_mem[rd_al];
-    rd_measured <= measured[rd_al];
-    st_rd_data  <= {4'h0, rd_measured, 4'h0, rd_word};
+    if (read_host[0])
+      host_flag <= measured[host_row];
+    if (read_host[2])
+      st_rd_data <= {4'h0, host_flag, 4'h0, ram_q[26:0]};
   end
+
+  // ANTENNA COUNTS
+  // One LUT RAM word per set and layer, indexed like the top four bits of the
+  // report rows. A block is counted when its first entry read is two cycles
+  // old, and a report read takes its count in the same cycle.
+  logic [5:0] count_mem [0:15];
+  logic [3:0] count_index;
+  logic [5:0] count_now;
+  logic       count_write;
+  logic [3:0] count_write_index;
+
+  assign count_index       = read_row2[8:5];
+  assign count_now         = count_mem[count_index];
+  assign count_up          = read_entry[1] && read_row2[4:0] == 5'd0;
+  assign count_write       = count_up || (clear_go && clear_ptr[4:0] == 5'd0);
+  assign count_write_index = count_up ? count_index : {clear_seth, clear_ptr[6:5]};
+
+  always_ff @(posedge clk) begin
+    if (count_write)
+      count_mem[count_write_index] <= count_up ? count_now + 6'd1 : 6'd0;
+    if (read_report[1])
+      rp_count <= count_now;
+  end
+
+  // REPORT READ
+  assign rp_valid = read_report[2];
+  assign rp_data  = ram_q;
+
+  // CLEARING
+  // The set to clear is chosen at row 0 and held for its 128 rows, so a free
+  // that arrives during a sweep never cuts it short.
+  logic [2:0] clear_wait;                   // sets still to be cleared
+  logic [1:0] clear_held;
+  logic [2:0] clear_done;
+  logic [2:0] free_mask;
+
+  assign clear_busy = clear_wait != 3'b000;
+  assign clear_seth = clear_ptr != 7'd0 ? clear_held
+                    : clear_wait[0] ? 2'd1 : clear_wait[1] ? 2'd2 : 2'd3;
+  assign clear_done = (clear_go && clear_ptr == 7'd127) ? 3'b001 << (clear_seth - 2'd1) : 3'b000;
+  assign free_mask  = free_valid ? 3'(4'b0001 << free_set) : 3'b000;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clear_wait <= 3'b111;
+      clear_held <= 2'd1;
+      clear_ptr  <= '0;
+    end else begin
+      clear_wait <= (clear_wait & ~clear_done) | free_mask;
+      if (clear_go) begin
+        clear_held <= clear_seth;
+        clear_ptr  <= clear_ptr + 7'd1;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // SIMULATION CHECKS
+  logic entry_written;
+  logic last_write_due;
+  logic reset_sweep;
+  logic port_open;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      entry_written  <= 1'b0;
+      last_write_due <= 1'b0;
+      reset_sweep    <= 1'b1;
+      port_open      <= 1'b0;
+    end else begin
+      entry_written <= read_entry[2];
+      port_open     <= 1'b1;
+      if (band_last)
+        last_write_due <= 1'b1;
+      else if (entry_written && write_row[4:0] == 5'b11111)
+        last_write_due <= 1'b0;
+      if (!clear_busy)
+        reset_sweep <= 1'b0;
+    end
+  end
+
+  // checks from the second cycle after a reset
+  always @(posedge clk)
+    if (port_open) begin
+      if (report_free != (!entry_read && !host_wait))
+        $error("stats_select: report grant decided wrongly a cycle ahead");
+      if (sel_valid && last_write_due)
+        $error("stats_select: sel_valid before the last subband write of its block");
+      if (st_start && (clear_wait & 3'(4'b0001 << st_set)) != 3'b000 && !reset_sweep)
+        $error("stats_select: block of set %0d starts while the set is cleared", st_set);
+      if (st_start && st_set == 2'd3)
+        $error("stats_select: block names set 3");
+      if (free_valid && (free_set == 2'd3 || (clear_wait & free_mask) != 3'b000))
+        $error("stats_select: set %0d freed while it waits to be cleared", free_set);
+      if (rp_req && rp_set == 2'd3)
+        $error("stats_select: report read of set 3");
+    end
+`endif
 
 endmodule

@@ -49,6 +49,7 @@ module host_port
   output logic         cal_commit_req,
 
   // STATISTICS READ, CORE_CLK
+  output logic         st_rd_req,          // one-cycle strobe with st_rd_al
   output logic [7:0]   st_rd_al,
   input  logic [31:0]  st_rd_data,
 
@@ -415,7 +416,7 @@ module host_port
   typedef enum logic [1:0] {FAR_IDLE, FAR_WRITE, FAR_READ} far_state_t;
 
   far_state_t far_state;
-  logic [1:0] read_delay;
+  logic [2:0] read_delay;
 
   always_ff @(posedge core_clk or posedge rst_core) begin
     if (rst_core) begin
@@ -425,12 +426,14 @@ module host_port
       cal_wr_addr      <= '0;
       cal_wr_data      <= '0;
       cal_commit_req   <= 1'b0;
+      st_rd_req        <= 1'b0;
       st_rd_al         <= '0;
       cmd_far_done     <= 1'b0;
       cmd_far_response <= '0;
     end else begin
       cal_wr_valid   <= 1'b0;
       cal_commit_req <= 1'b0;
+      st_rd_req      <= 1'b0;
       cmd_far_done   <= 1'b0;
 
       if (cmd_far_valid) begin
@@ -448,6 +451,7 @@ module host_port
             far_state        <= FAR_IDLE;
           end
           default: begin
+            st_rd_req  <= 1'b1;
             st_rd_al   <= cmd_far[25:18];
             read_delay <= '0;
             far_state  <= FAR_READ;
@@ -462,11 +466,13 @@ module host_port
               far_state        <= FAR_IDLE;
             end
           end
-          // The statistics word is taken four cycles after st_rd_al moves:
-          // an input register, the memory read and the output register.
+          // The statistics unit holds the record from the seventh cycle
+          // after st_rd_req: an input register, up to two cycles behind its
+          // report entry reads, the row register, the block RAM with its
+          // output register and the word register.
           FAR_READ: begin
             read_delay <= read_delay + 1'b1;
-            if (read_delay == 2'd3) begin
+            if (read_delay == 3'd7) begin
               cmd_far_done     <= 1'b1;
               cmd_far_response <= {1'b0, st_rd_data};
               far_state        <= FAR_IDLE;

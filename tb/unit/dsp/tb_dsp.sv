@@ -36,16 +36,35 @@ module tb_dsp;
   logic [2:0]         sel_set;
   logic [39:0]        sel_p;
   logic [43:0]        sel_e1, sel_e2;
+  logic               st_rd_req = 1'b0;
   logic [7:0]         st_rd_al = '0;
   logic [35:0]        st_rd_data;
+  logic               clear_busy;
+  logic               rp_ack, rp_valid;
+  logic [35:0]        rp_data;
+  logic [5:0]         rp_count;
 
   stats_select u_stats (
     .clk(clk), .rst(st_rst),
-    .st_start(st_start), .st_al(st_al), .st_valid(st_valid), .st_tone(st_tone),
+    .st_start(st_start), .st_al(st_al), .st_set(2'd0), .st_valid(st_valid), .st_tone(st_tone),
     .st_y(st_y), .st_h(st_h), .t_snr(t_snr), .t_ds0(t_ds0), .t_ds1(t_ds1), .t_ds2(t_ds2),
     .sel_valid(sel_valid), .sel_set(sel_set), .sel_p(sel_p), .sel_e1(sel_e1), .sel_e2(sel_e2),
-    .st_rd_al(st_rd_al), .st_rd_data(st_rd_data)
+    .free_valid(1'b0), .free_set(2'd0), .clear_busy(clear_busy),
+    .st_rd_req(st_rd_req), .st_rd_al(st_rd_al), .st_rd_data(st_rd_data),
+    .rp_req(1'b0), .rp_set(2'd0), .rp_index(7'd0), .rp_ack(rp_ack), .rp_valid(rp_valid),
+    .rp_data(rp_data), .rp_count(rp_count)
   );
+
+  // The record is read with a strobe and taken at the unit's fixed bound.
+  localparam int ST_READ_DELAY = 7;
+
+  task automatic stats_read(input logic [7:0] al);
+    st_rd_al = al;
+    st_rd_req = 1'b1;
+    @(negedge clk);
+    st_rd_req = 1'b0;
+    repeat (ST_READ_DELAY - 1) @(negedge clk);
+  endtask
 
   // STATISTICS STIMULUS
   int          st_count = 0;
@@ -59,7 +78,7 @@ module tb_dsp;
   logic        st_exp_known[256];
   int          st_max_latency = 0;
   int          st_extra = 0;
-  logic        rec_stop = 1'b0;
+  int          rec_checked = 0;
 
   initial begin : stats_drive
     int fd, fe, b, t, al, gap, start, status, pending;
@@ -148,16 +167,18 @@ module tb_dsp;
       while (st_seen < st_count)
         @(negedge clk);
 
-      // record memory, one address per cycle
+      // record memory, one read at a time
       for (int a = 0; a < 256; a += 2) begin
-        st_rd_al = 8'(a);
-        @(negedge clk);
+        stats_read(8'(a));
+        if (st_exp_known[a]) begin
+          rec_checked++;
+          if (st_rd_data != st_exp_record[a])
+            fail($sformatf("record of AL %0d: %h, expected %h", a, st_rd_data, st_exp_record[a]));
+        end
       end
-      repeat (3) @(negedge clk);
 
       // reset in the middle of a block, then block 0 of AL 0 again from the
       // first cycle after the reset; the reset clears the measured flags
-      rec_stop = 1'b1;
       {t_snr, t_ds0, t_ds1, t_ds2} = first_thresholds;
       for (t = 0; t < 120; t++) begin
         st_valid = 1'b1;
@@ -195,22 +216,18 @@ module tb_dsp;
         @(negedge clk);
       repeat (2) @(negedge clk);
 
-      st_rd_al = 8'd0;
-      repeat (3) @(negedge clk);
+      stats_read(8'd0);
       if (st_rd_data != {4'h0, st_exp_record[0]})
         fail($sformatf("record of AL 0 after reset: %h", st_rd_data));
-      st_rd_al = 8'd2;
-      repeat (3) @(negedge clk);
+      stats_read(8'd2);
       if (st_rd_data != {5'h00, st_exp_record[2][30:0]})
         fail($sformatf("record of AL 2 after reset: %h", st_rd_data));
-      st_rd_al = 8'd4;
-      repeat (3) @(negedge clk);
+      stats_read(8'd4);
       if (st_rd_data != {5'h00, st_exp_record[4][30:0]})
         fail($sformatf("record of AL 4 after its block was cut: %h", st_rd_data));
-      st_rd_al = 8'd1;
-      repeat (3) @(negedge clk);
+      stats_read(8'd254);
       if (st_rd_data[31])
-        fail("AL 1 reads as measured");
+        fail("AL 254 reads as measured");
       st_done = 1;
     end
   end
@@ -237,29 +254,6 @@ module tb_dsp;
         void'(st_last_tone.pop_front());
         st_seen++;
       end
-    end
-  end
-
-  // record data is checked three cycles after its address
-  logic [7:0] rec_addr_1, rec_addr_2, rec_addr_3;
-  logic       rec_check_1 = 1'b0, rec_check_2 = 1'b0, rec_check_3 = 1'b0;
-  int         rec_checked = 0;
-
-  always @(posedge clk) begin
-    rec_addr_1  <= st_rd_al;
-    rec_addr_2  <= rec_addr_1;
-    rec_addr_3  <= rec_addr_2;
-    rec_check_1 <= st_seen == st_count && st_count != 0;
-    rec_check_2 <= rec_check_1;
-    rec_check_3 <= rec_check_2;
-  end
-
-  always @(negedge clk) begin
-    if (rec_check_3 && !rec_stop && st_exp_known[rec_addr_3]) begin
-      rec_checked++;
-      if (st_rd_data != st_exp_record[rec_addr_3])
-        fail($sformatf("record of AL %0d: %h, expected %h", rec_addr_3, st_rd_data,
-                       st_exp_record[rec_addr_3]));
     end
   end
 
