@@ -306,6 +306,30 @@ AL 255 and both readers have finished their last read, and the readout then
 starts at AL 0 of ``I``. The first sounding after a core reset takes
 generation 1 and every table entry starts at generation 0.
 
+Report sets
+~~~~~~~~~~~
+
+Each sounding binds one of the three report sets of the statistics units when
+it opens, in rotation from set 0 after a core reset. ``I`` and ``R`` each keep
+their set, and ``R`` takes ``I``'s at the open like the other fields. Every
+block that a lane updates belongs to ``I``, because a sounding opens only with
+both lanes idle, so ``st_set`` is ``I``'s set for both lanes. The output
+sequencer takes ``R``'s set and number with the assignment of AL 255.
+
+A set is busy from its binding until the output sequencer frees it, and the
+opening waits while the next set is busy. A simulation check reports an
+opening that finds its set busy, which the sequence of soundings rules out:
+the fourth sounding opens only after the third's updates, which waited for
+the readout of the second, whose blocks follow the first sounding's report.
+The readiness of the next set is registered, so an opening uses a flag one
+cycle old. No opening comes within a cycle of another opening or of a free.
+
+After a core reset the statistics units clear all three sets, which takes
+384 cycles, and ``clear_busy`` is high meanwhile. ``take`` waits for a
+registered copy of it, so the update lanes receive no block until the sweep
+is done. The engine ignores ``clear_busy`` after that, because a set freed in
+normal operation is cleared long before it is bound again.
+
 Dispatcher
 ~~~~~~~~~~
 
@@ -441,6 +465,38 @@ Blocks that the readers had handed out before the flush still finish in
 zero when ``ob_ready`` is high and those blocks have drained, so that no late
 write of a dropped block can land in a slot of the new sequence.
 
+The quality report is block 257 of each sounding whose readout passes
+AL 255. The assignment of AL 255 makes it due and latches the sounding's
+number and report set, and from the next cycle ``can_assign`` is low for
+every AL until the report is written. The report takes the next slot under
+the same slot and count check as an AL, and its queue entry is on lane 1 with
+no calibration set. A count of the lane 1 blocks that are assigned and not
+done starts ``report_start`` once it reaches zero, so the writer follows
+lane 1's ``rd_block_done`` of AL 255. The next ``rd_block_done`` of lane 1
+is the report's own. It ends the hold, and the report then commits in
+sequence like any block. ``free_valid`` frees its set in the cycle of its
+``ob_commit``.
+
+===============================================  ======================================
+Event                                            Cycle
+===============================================  ======================================
+assignment of AL 255                             ``A``
+report due, ``can_assign`` low                   ``A + 1``
+report takes its slot                            ``A + 2``, or later while the slot
+                                                 is not free
+lane 1 ``rd_block_done`` of AL 255               ``D``
+``report_start`` (``S``)                         ``D + 2``, at the earliest ``A + 4``
+first report word at the output buffer port      ``S + 7``
+lane 1 ``rd_block_done`` of the report           ``S + 267 + L`` with free statistics
+                                                 ports, ``L`` the read latency
+``can_assign`` high again                        the cycle after
+===============================================  ======================================
+
+The writer reads one entry a cycle while the statistics ports are free. A
+read that a port refuses costs two cycles, so ports that refuse 35 % of the
+cycles stretch the report to 520 to 555 cycles (unit testbench of the report
+path, latencies 2 and 5).
+
 The deadline watch records the sequence number of AL 255 of each sounding
 that accepted at least one pilot block, with the time of its last accepted
 block. When ``ob_sent`` shows that block sent more than 1,000 us later,
@@ -475,6 +531,14 @@ read the pilots of a flushed slot.
 A transmit flush is handled by the output sequencer as above. Readout goes on
 with the next AL.
 
+A transmit flush drops the report that is due or assigned and not yet
+committed, frees its set in the cycle after ``ob_flush`` and ends the hold
+of a report that had no slot yet. A due report without a slot is counted
+lost with the assigned blocks. A report that already has a slot still runs
+through the writer and lane 1, as an AL handed out before the flush does,
+because its queue entry drains on its ``rd_block_done``. A core reset drops
+every report that is not committed, and the statistics units clear all sets.
+
 Interfaces
 ----------
 
@@ -504,7 +568,14 @@ decisions.
   first cycle after a core reset and while ``ob_ready`` is low, ``ob_sent`` is
   followed without counting, because its count restarts at zero then.
 * ``cal_in_use`` marks the set of ``I``, the set of ``R`` and the set of every
-  assigned block that has not completed in ``readout_dsp``.
+  assigned block that has not completed in ``readout_dsp``. The report has no
+  calibration set.
+* ``report_start``, ``report_slot``, ``report_num`` and ``report_set`` go to
+  ``report_writer``. ``report_num`` and ``report_set`` are registers loaded at
+  the assignment of AL 255 and ``report_slot`` one loaded when the report
+  takes its slot, and each holds until the next report.
+* ``free_valid`` and ``free_set`` go to both statistics units, and
+  ``clear_busy_0`` and ``clear_busy_1`` come from them.
 
 Verification
 ------------
@@ -553,7 +624,23 @@ The cycle checks of ``tb_core_engine`` are:
 * descriptors come in AL order per lane, slots are free when used and commits
   name a written slot;
 * ``st_start`` never meets ``st_valid``, tones come in order and the
-  thresholds match the configuration.
+  thresholds match the configuration;
+* every block carries the report set of its sounding, and the sets are bound
+  in rotation from set 0 after each core reset;
+* the report starts only after AL 255 of its sounding is handed out and lane 1
+  has finished its blocks, with the number and set of that sounding and a free
+  slot, no AL is handed out until its ``rd_block_done``, and every set is
+  freed once, in report order (the hold is not checked after a transmit
+  flush);
+* no block is taken while ``clear_busy`` is high after a core reset.
+
+The report writer stand-in writes the report's slot and pulses lane 1's
+``rd_block_done`` 270 cycles after ``report_start``. The run writes 33
+reports, and the engine's own check that no opening finds its set busy never
+fires. Each report check was seen to fail once on a variant planted by hand:
+the hold left out of ``can_assign``, ``st_set_1`` taken from the next set,
+``take`` without the sweep hold, no drop of a due report at a flush and no
+free at a flush.
 
 ==============================  ================================================================
 Scenario                        What is checked
@@ -587,6 +674,10 @@ soundings 118, 126              both readers meet their lanes near AL 128 in a p
                                 readout, readout time per AL at a meeting
 soundings 124, 125              a no-estimate block of AL 6 while reader 0 reads AL 134
                                 in the same bank, no wait for the reader
+soundings 140 to 144            a transmit flush while the report of 140 waits for a slot
+                                and one while the report of 141 is written, each set freed
+                                once and no report of 140 written, then three soundings with
+                                their reports
 soundings 130 to 132            rows ``reader_settle``, ``lane_block_gap`` and
                                 ``hold_register_entry``: a reader and a lane meet on one
                                 bank in the cycle each row names

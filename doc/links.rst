@@ -252,6 +252,16 @@ flops, so the read port is driven by the issue decision alone. The fetch of a
 block starts one cycle after its commit is seen, and it copies the block's
 header and CRC word at its start.
 
+A block whose header has bit 0 set is a quality report, which has the pilot
+block layout: the header, outputs 0 to 255 of its slot, the CRC register at
+word 257 and zero padding at words 258 and 259, 52 groups in all. The fetch
+takes the kind from the header that it selects for the block, in the cycle
+of its start, into ``fetch_report``. That flag picks the constants of the
+word kind compares and the last group, so the rest of the fetch and the
+framing are those of an output block. The write side needs no change,
+because the report's words arrive at the output block positions with the CRC
+word at 513. With ``OUTPUTS`` at 256 both layouts are the same.
+
 The read address is registered and the EBR output register is used, and
 the EBR words are copied once into fabric flops. The next cycle selects the
 EBR of each bank and the one after that the bank or the constant, and the
@@ -486,6 +496,24 @@ and that only power-up and the ``tx`` reset run the start sequence. The run
 then builds a planted variant in which the bank 3 lanes (7 to 9) take a second
 ECLKSYNCB whose ``STOP`` is released one edge later, and fails unless the
 lane phase check reports lane 7 two UI late.
+
+``tb/unit/report/run`` checks the report path from the statistics ports to
+the pins: ``report_writer`` with two stand-ins of the statistics report port,
+``readout_dsp`` lane 1 and ``tx_link``. A writer on port 0 sends output
+blocks between and beside the reports. ``gen_report.py`` draws the entries
+and counts of three sets per lane, with every exponent boundary of the
+floating code among them, and writes the expected report blocks from the
+definitions of the specification, with the CRC from the model's link module.
+The receiver on the pins assembles blocks of any length, from SOB to the next
+SOB or IDLE, and compares every word and the group count. Each report must
+write positions 0 to 256 and 513 of its slot exactly once. The run covers a
+free statistics port, a port that refuses 35 % of the cycles at random, and a
+writer and lane reset halfway through a report that is then started again,
+each at a read latency of 2 and of 5 cycles. It then builds four planted
+variants, each of which must fail with its own message: every answer kept
+(a report position written twice), bit 33 left out of the exponent (a payload
+word differs), a report fetched as an output block (103 groups) and the
+report CRC not seeded (word 257 differs).
 
 ``tb/unit/models/run`` checks the primitive models in Verilator and Icarus.
 

@@ -22,6 +22,8 @@ Module                      Directory              Content
 ``stats_select``            ``rtl/dsp``            statistics and set selection, one per lane
 ``readout_dsp``             ``rtl/dsp``            interpolator, calibration multiply,
                                                    block format and CRC, one per lane
+``report_writer``           ``rtl/dsp``            quality report words from the report
+                                                   entries of both statistics units
 ``cal_store``               ``rtl/dsp``            two calibration sets, commit and refusal
 ``host_port``               ``rtl/host``           SPI slave, registers, crossings, alarms
 ==========================  =====================  ==========================================
@@ -77,7 +79,8 @@ Signal                   Dir  Meaning
 ``ob_free[7:0]``         out  slot ``s`` may be written
 ``ob_we[1:0]``           in   write strobe of writer 0 and 1
 ``ob_slot0/1[2:0]``      in   slot of the write
-``ob_word0/1[9:0]``      in   word index: 0 header, 1 to 512 outputs, 513 CRC
+``ob_word0/1[9:0]``      in   word index: 0 header, 1 to 512 outputs (1 to 256 in a
+                             report), 513 CRC
 ``ob_wdata0/1[31:0]``    in   word
 ``ob_commit``            in   the next block in sequence is complete
 ``ob_sent[3:0]``         out  blocks fully sent, modulo 16
@@ -130,13 +133,83 @@ Signal                      Dir  Meaning
 ``rd_state_valid``          in   one state
 ``rd_state_ready``          out  state accepted
 ``rd_state[35:0]``          in   state ``{Q, I}``, 256 per descriptor in tone order
-``rd_block_done``           out  pulse, all 514 words of the block written
+``rd_block_done``           out  pulse, all 514 words of the block written, or
+                                 on lane 1 the CRC word of a report
 ==========================  ===  =============================================
 
 ``readout_dsp`` may accept the next descriptor and its first states while the
 current AL drains, which is how the window is prefetched. It writes the output
 buffer directly through its writer port and reads calibration coefficients
 from ``cal_store``.
+
+Quality report
+--------------
+
+The report of a sounding is built from the report entries that each
+statistics unit keeps in its own EBR. The engine binds a report set to every
+sounding at its open and passes it with each block. After the hand-out of
+AL 255 the output sequencer assigns the report the next slot, and once readout
+lane 1 has finished its earlier blocks it starts ``report_writer``. The writer
+reads the 256 entries in payload order, forms the words, and feeds them to the
+block writer of ``readout_dsp`` lane 1, which adds the CRC and writes the
+slot as it does for an output block. Its ``rd_block_done`` ends the report.
+
+==========================  ===  ==============================================
+Engine and statistics unit  Dir  Meaning (direction seen from ``stats_select``)
+==========================  ===  ==============================================
+``st_set[1:0]``             in   report set of the block, with ``st_start``
+``free_valid``              in   pulse, free and clear ``free_set``
+``free_set[1:0]``           in   set of ``free_valid``
+``clear_busy``              out  a clearing sweep runs, high from the first
+                                 cycle after a core reset until the 384 rows
+                                 are clear
+``st_rd_req``               in   host read strobe for ``st_rd_al``
+==========================  ===  ==============================================
+
+The engine takes no block from the block FIFO while ``clear_busy`` of either
+unit is high after a core reset. It ignores ``clear_busy`` at any other time.
+
+==========================  ===  ==============================================
+Report read port            Dir  Meaning (direction seen from ``stats_select``)
+==========================  ===  ==============================================
+``rp_req``                  in   entry request
+``rp_set[1:0]``             in   set of the request
+``rp_index[6:0]``           in   ``{j[1:0], b[3:0], k}``, local layer ``j``,
+                                 subband ``b``, ``k`` 0 for ``P`` and 1 for ``R``
+``rp_ack``                  out  the request is taken in this cycle
+``rp_valid``                out  entry of a taken request
+``rp_data[35:0]``           out  the entry
+``rp_count[5:0]``           out  antenna count of layer ``j`` in the set
+==========================  ===  ==============================================
+
+A request is taken in a cycle in which ``rp_req`` and ``rp_ack`` are both
+high. Answers come in request order, a fixed number of cycles (at least one)
+after the take, from a register of the statistics unit. The writer sees
+``rp_ack`` a cycle late, so it asks for the next entry before it knows that
+the last one was taken. A refused entry is asked for again two cycles later,
+and the answer of an entry that was taken out of order meanwhile is dropped.
+The writer keeps the order of up to 16 takes and asks for no more while 15
+may be in flight, which any latency up to 12 cycles keeps at one entry per
+cycle.
+
+==========================  ===  ==============================================
+Writer ports                Dir  Meaning (direction seen from the writer)
+==========================  ===  ==============================================
+``start``                   in   pulse from the output sequencer
+``start_slot[2:0]``         in   slot of the report
+``start_num[15:0]``         in   sounding number
+``start_set[1:0]``          in   report set of the sounding
+``rw_valid``                out  a report word for readout lane 1
+``rw_pos[9:0]``             out  position: 0 header, 1 to 256 payload, 513 CRC
+``rw_word[31:0]``           out  the word, ignored at position 513
+``rw_slot[2:0]``            out  slot of the report
+==========================  ===  ==============================================
+
+Every signal between the statistics units, the writer and ``readout_dsp`` is
+registered where it leaves one unit and where it enters the next, because the
+units sit in different parts of the die. ``readout_dsp`` merges the report
+words into its pipeline in front of the word stage, where its own tokens never
+are while a report is written.
 
 Calibration store
 -----------------

@@ -36,6 +36,8 @@ module core_engine
   output logic [35:0] st_h_0,
   input  logic        sel_valid_0,
   input  logic [2:0]  sel_set_0,
+  output logic [1:0]  st_set_0,         // report set, with st_start_0
+  input  logic        clear_busy_0,
 
   // STATISTICS, LANE 1
   output logic        st_start_1,
@@ -46,10 +48,20 @@ module core_engine
   output logic [35:0] st_h_1,
   input  logic        sel_valid_1,
   input  logic [2:0]  sel_set_1,
+  output logic [1:0]  st_set_1,
+  input  logic        clear_busy_1,
 
   // STATISTICS, BOTH LANES
   output logic [10:0] st_t_snr,
   output logic [32:0] st_t_ds,          // T_DS0 in bits 10:0
+  output logic        free_valid,       // free and clear a report set
+  output logic [1:0]  free_set,
+
+  // QUALITY REPORT WRITER
+  output logic        report_start,
+  output logic [2:0]  report_slot,
+  output logic [15:0] report_num,
+  output logic [1:0]  report_set,
 
   // READOUT, LANE 0
   output logic        rd_desc_valid_0,
@@ -221,6 +233,14 @@ module core_engine
   logic [17:0] up_row, ro_row, wr_row;
   logic [71:0] up_data, ro_data, wr_data;
 
+  // Report sets, bound in rotation when a sounding opens
+  logic [1:0]  report_set_i;
+  logic [1:0]  report_set_r;
+  logic [1:0]  next_report_set;
+  logic [2:0]  report_set_busy;
+  logic        next_set_ready;   // next_report_set is free, a cycle old
+  logic        sweep_hold;       // the sets are cleared after a core reset
+
   // INTERLOCK
   // Resolving AL k for I waits while R differs and reader k % 2 has not
   // finished AL k of R. Finishes come in AL order per reader, so a count per
@@ -266,7 +286,7 @@ module core_engine
   // reset, because the block may open a sounding that latches it.
   // A link-down declaration needs an empty block FIFO, so it never meets a
   // take and is not a term here.
-  assign take = dispatch == D_IDLE && !window_req && bf_ready && cfg_valid &&
+  assign take = dispatch == D_IDLE && !window_req && bf_ready && cfg_valid && !sweep_hold &&
                 !bf_flush_pending && bf_count > taken && !bf_release;
 
   // Stale declarations go in AL order, each behind its interlock, at most one
@@ -292,8 +312,8 @@ module core_engine
   assign stale_we = stale_step || dispatch == D_LINK;
   assign stale_al = dispatch == D_LINK ? ro_al[7:0] : in_al[7:0];
 
-  assign open_now = (dispatch == D_DECIDE && !ing_valid) ||
-                    (dispatch == D_OPEN && !split && !lane_busy[0] && !lane_busy[1]);
+  assign open_now = ((dispatch == D_DECIDE && !ing_valid) ||
+                     (dispatch == D_OPEN && !split && !lane_busy[0] && !lane_busy[1])) && next_set_ready;
   assign open_num = dispatch == D_DECIDE ? hdr_num : held_num;
 
   // Link-down stale needs nothing in flight, so the waiting AL is in_al.
@@ -383,9 +403,10 @@ module core_engine
         D_DECIDE: begin
           held_num   <= hdr_num;
           held_al    <= hdr_al;
-          if (!ing_valid)
-            dispatch <= D_SKIP;
-          else if (hdr_num != ing_num && (hdr_first || is_newer(hdr_num, ing_num)))
+          if (!ing_valid) begin
+            if (next_set_ready)
+              dispatch <= D_SKIP;
+          end else if (hdr_num != ing_num && (hdr_first || is_newer(hdr_num, ing_num)))
             dispatch <= D_CLOSE;
           else if (hdr_num != ing_num) begin
             cnt_old  <= cnt_old + 1'b1;
@@ -483,6 +504,60 @@ module core_engine
         st_t_snr      <= cfg_t_snr;
         st_t_ds       <= cfg_t_ds;
       end
+    end
+  end
+
+  // REPORT SETS
+  // A sounding binds the next set when it opens and the output sequencer
+  // frees it when the report is committed or dropped. The readiness of the
+  // next set is registered. That is safe because no opening follows another
+  // within a cycle, and after a free the opening only waits a cycle longer.
+  assign st_set_0 = report_set_i;
+  assign st_set_1 = report_set_i;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      report_set_i    <= '0;
+      report_set_r    <= '0;
+      next_report_set <= '0;
+      report_set_busy <= '0;
+      next_set_ready  <= 1'b1;
+    end else begin
+      if (open_now) begin
+        if (ing_valid)
+          report_set_r <= report_set_i;
+        report_set_i    <= next_report_set;
+        next_report_set <= (next_report_set == 2'd2) ? 2'd0 : next_report_set + 2'd1;
+      end
+      for (int s = 0; s < 3; s++)
+        report_set_busy[s] <= (report_set_busy[s] && !(free_valid && free_set == 2'(s))) ||
+                              (open_now && next_report_set == 2'(s));
+      next_set_ready <= !report_set_busy[next_report_set];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (report_set_busy[next_report_set] &&
+        ((dispatch == D_DECIDE && !ing_valid) ||
+         (dispatch == D_OPEN && !split && !lane_busy[0] && !lane_busy[1])))
+      $error("sounding %0d opens while report set %0d is still bound",
+             dispatch == D_DECIDE ? hdr_num : held_num, next_report_set);
+`endif
+
+  // The statistics units clear all three sets after a core reset, and no
+  // block is taken until they are done. clear_busy is high from the first
+  // cycle after the reset.
+  logic clear_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clear_seen <= 1'b1;
+      sweep_hold <= 1'b1;
+    end else begin
+      clear_seen <= clear_busy_0 || clear_busy_1;
+      if (!clear_seen)
+        sweep_hold <= 1'b0;
     end
   end
 
@@ -831,7 +906,15 @@ module core_engine
     .assign_last     (ro_al[7:0] == 8'd255),
     .assign_watch    (split ? pilot_seen_r : pilot_seen_i),
     .assign_pilot_us (split ? pilot_us_r : pilot_us_i),
+    .assign_num      (num_r_now),
+    .assign_report_set (split ? report_set_r : report_set_i),
     .block_done      ({rd_block_done_1, rd_block_done_0}),
+    .report_start,
+    .report_slot,
+    .report_num,
+    .report_set,
+    .free_valid,
+    .free_set,
     .ob_free,
     .ob_commit,
     .ob_sent,

@@ -1,4 +1,4 @@
-// Output block sequence: slot assignment, in-order commit, transmit flush and deadline watch.
+// Output block sequence: slot assignment, in-order commit, quality report, transmit flush and deadline watch.
 module core_out_seq (
   input  logic        clk,
   input  logic        rst,
@@ -12,9 +12,19 @@ module core_out_seq (
   input  logic        assign_last,       // AL 255 of its sounding
   input  logic        assign_watch,      // the sounding accepted a pilot block
   input  logic [31:0] assign_pilot_us,   // time of its last accepted pilot block
+  input  logic [15:0] assign_num,        // with assign_last, sounding of the report
+  input  logic [1:0]  assign_report_set,
 
   // READOUT COMPLETION
   input  logic [1:0]  block_done,
+
+  // QUALITY REPORT
+  output logic        report_start,
+  output logic [2:0]  report_slot,
+  output logic [15:0] report_num,
+  output logic [1:0]  report_set,
+  output logic        free_valid,
+  output logic [1:0]  free_set,
 
   // OUTPUT BUFFER
   input  logic [7:0]  ob_free,
@@ -46,11 +56,29 @@ module core_out_seq (
   assign sent_delta  = ob_sent - sent_prev;
   assign outstanding = seq - sent_total;
 
+  // QUALITY REPORT STATE
+  // The report is block 257 of its sounding. It becomes due with the
+  // assignment of AL 255, takes the next slot on lane 1, and holds every
+  // further assignment until lane 1 reports it done.
+  logic        report_due;       // AL 255 assigned, no slot yet
+  logic        report_waiting;   // slot assigned, writer not started
+  logic        report_writing;
+  logic        report_hold;      // from AL 255's assignment to the report's block_done
+  logic        report_live;      // its set is bound
+  logic        report_fire;
+  logic [4:0]  lane1_open;       // lane 1 blocks assigned and not done, the report excluded
+  logic        fire;             // an AL or the report takes the next slot
+
+  assign fire = assign_fire || report_fire;
+
   // COMMIT QUEUE
   // One entry per assigned block in sequence order. Blocks finish in order
   // within a lane, so a count of done pulses per lane is enough.
   logic [QD-1:0] queue_lane;
   logic [QD-1:0] queue_calset;
+  logic          report_in_queue;
+  logic [3:0]    report_entry;
+  logic          head_report;
   logic [4:0]    queue_wr;
   logic [4:0]    queue_rd;
   logic [4:0]    done_pending [2];
@@ -60,6 +88,7 @@ module core_out_seq (
   logic [4:0]    set_count [2];
 
   assign queue_empty = queue_wr == queue_rd;
+  assign head_report = report_in_queue && queue_rd[3:0] == report_entry;
   assign head_lane   = queue_lane[queue_rd[3:0]];
   assign pop         = !queue_empty && done_pending[head_lane] != '0;
   // The slot and count check is registered and one cycle old. The sequencer
@@ -68,7 +97,8 @@ module core_out_seq (
 
   // ob_flush is high only in a cycle where ob_ready is low, so ob_ready
   // alone covers both.
-  assign can_assign = room_q && ob_ready && !flush_hold;
+  assign can_assign  = room_q && ob_ready && !flush_hold && !report_hold;
+  assign report_fire = room_q && ob_ready && !flush_hold && report_due;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -81,12 +111,12 @@ module core_out_seq (
       room_q <= 1'b0;
     else
       room_q <= ob_free[seq[2:0]] && outstanding < 16'd8 && (queue_wr - queue_rd) != 5'(QD) &&
-                !assign_fire;
+                !fire;
   end
 
   always_ff @(posedge clk) begin
-    if (assign_fire) begin
-      queue_lane[queue_wr[3:0]]   <= assign_lane;
+    if (fire) begin
+      queue_lane[queue_wr[3:0]]   <= assign_lane || report_fire;
       queue_calset[queue_wr[3:0]] <= assign_calset;
     end
   end
@@ -101,14 +131,14 @@ module core_out_seq (
       set_count[1]    <= '0;
       ob_commit       <= 1'b0;
     end else begin
-      if (assign_fire)
+      if (fire)
         queue_wr <= queue_wr + 1'b1;
       if (pop)
         queue_rd <= queue_rd + 1'b1;
       for (int p = 0; p < 2; p++) begin
         done_pending[p] <= done_pending[p] + 5'(block_done[p]) - 5'(pop && head_lane == 1'(p));
         set_count[p]    <= set_count[p] + 5'(assign_fire && assign_calset == 1'(p)) -
-                           5'(pop && queue_calset[queue_rd[3:0]] == 1'(p));
+                           5'(pop && !head_report && queue_calset[queue_rd[3:0]] == 1'(p));
       end
       ob_commit <= pop && !flush_hold && !ob_flush;
     end
@@ -131,12 +161,12 @@ module core_out_seq (
     end else begin
       if (ob_flush) begin
         flush_hold <= 1'b1;
-        cnt_lost   <= cnt_lost + 32'(outstanding);
+        cnt_lost   <= cnt_lost + 32'(outstanding) + 32'(report_due);
       end else if (flush_hold && ob_ready && queue_empty) begin
         flush_hold <= 1'b0;
         seq        <= '0;
         sent_total <= '0;
-      end else if (assign_fire) begin
+      end else if (fire) begin
         seq <= seq + 1'b1;
       end
 
@@ -151,6 +181,80 @@ module core_out_seq (
       end
     end
   end
+
+  // REPORT SEQUENCE
+  // A transmit flush drops a report that is due or not yet committed and
+  // frees its set at once. A report that already has a slot still runs
+  // through the writer, as an AL handed out before the flush does, because
+  // its queue entry drains on its block_done.
+  logic report_commit;
+
+  assign report_commit = pop && head_report && !flush_hold && !ob_flush;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      report_due      <= 1'b0;
+      report_in_queue <= 1'b0;
+      report_entry    <= '0;
+      report_waiting  <= 1'b0;
+      report_writing  <= 1'b0;
+      report_hold     <= 1'b0;
+      report_live     <= 1'b0;
+      report_start    <= 1'b0;
+      lane1_open      <= '0;
+      free_valid      <= 1'b0;
+      free_set        <= '0;
+      report_slot     <= '0;
+      report_num      <= '0;
+      report_set      <= '0;
+    end else begin
+      lane1_open <= lane1_open + 5'(assign_fire && assign_lane) -
+                    5'(block_done[1] && !report_writing);
+
+      if (assign_fire && assign_last) begin
+        report_due  <= 1'b1;
+        report_hold <= 1'b1;
+        report_live <= 1'b1;
+        report_num  <= assign_num;
+        report_set  <= assign_report_set;
+      end else if (ob_flush && report_due) begin
+        report_due  <= 1'b0;
+        report_hold <= 1'b0;
+      end else if (report_fire) begin
+        report_due     <= 1'b0;
+        report_waiting <= 1'b1;
+        report_slot    <= seq[2:0];
+      end
+
+      if (report_fire) begin
+        report_in_queue <= 1'b1;
+        report_entry    <= queue_wr[3:0];
+      end else if (pop && head_report) begin
+        report_in_queue <= 1'b0;
+      end
+
+      report_start <= report_waiting && lane1_open == '0;
+      if (report_waiting && lane1_open == '0) begin
+        report_waiting <= 1'b0;
+        report_writing <= 1'b1;
+      end else if (report_writing && block_done[1]) begin
+        report_writing <= 1'b0;
+        report_hold    <= 1'b0;
+      end
+
+      free_valid <= report_live && (ob_flush || report_commit);
+      if (report_live && (ob_flush || report_commit)) begin
+        report_live <= 1'b0;
+        free_set    <= report_set;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (assign_fire && assign_last && report_live)
+      $error("AL 255 assigned while the report before still holds its set");
+`endif
 
   // DEADLINE WATCH
   // The watch runs a cycle behind the assignment from copies of its inputs

@@ -25,6 +25,11 @@ module readout_dsp #(
   output logic [9:0]  cal_rd_addr,
   input  logic [35:0] cal_rd_data,
 
+  input  logic        rw_valid,
+  input  logic [9:0]  rw_pos,
+  input  logic [31:0] rw_word,
+  input  logic [2:0]  rw_slot,
+
   output logic        ob_we,
   output logic [2:0]  ob_slot,
   output logic [9:0]  ob_word,
@@ -445,15 +450,43 @@ module readout_dsp #(
   logic [12:1][9:0]  tok_pos;
   logic [11:1]       tok_tag;
 
+  // REPORT WORDS
+  // Report words come from across the die and are registered on entry. They
+  // join the token pipeline at stage 12, which the sequencer keeps free of
+  // tokens while a report is written.
+  logic        report_valid;
+  logic [9:0]  report_pos;
+  logic [31:0] report_word;
+  logic [2:0]  report_slot;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      report_valid <= 1'b0;
+    else
+      report_valid <= rw_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    report_pos  <= rw_pos;
+    report_word <= rw_word;
+    report_slot <= rw_slot;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (report_valid && tok_valid[11])
+      $error("report word meets an output word in readout lane %0d", LANE);
+`endif
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       tok_valid <= '0;
     else
-      tok_valid <= {tok_valid[11:1], can_issue};
+      tok_valid <= {tok_valid[11:1] | {report_valid, 10'd0}, can_issue};
   end
 
   always_ff @(posedge clk) begin
-    tok_pos  <= {tok_pos[11:1], cur_pos};
+    tok_pos  <= {report_valid ? report_pos : tok_pos[11], tok_pos[10:1], cur_pos};
     tok_tag  <= {tok_tag[10:1], cur_tag};
   end
 
@@ -639,8 +672,11 @@ module readout_dsp #(
   logic [2:0]  word_slot;
 
   // The word selects are decided a stage early from stage 11, so the word
-  // register, which sits beside the products, sees only flops.
+  // register, which sits beside the products, sees only flops. A report word
+  // takes the header path. The CRC seed needs a valid token, because report
+  // words can come with gaps in which an idle lane's token position reads 0.
   logic        header_next;
+  logic        seed_next;
   logic        zero_next;
   logic [31:0] header_q;
   logic [2:0]  slot_q;
@@ -649,10 +685,11 @@ module readout_dsp #(
                    act_noest[tok_tag[11]], act_set[tok_tag[11]], act_calset[tok_tag[11]], 2'b00};
 
   always_ff @(posedge clk) begin
-    header_next <= tok_pos[11] == 10'd0;
+    header_next <= report_valid || tok_pos[11] == 10'd0;
+    seed_next   <= report_valid ? report_pos == 10'd0 : tok_valid[11] && tok_pos[11] == 10'd0;
     zero_next   <= act_noest[tok_tag[11]];
-    header_q    <= header;
-    slot_q      <= act_slot[tok_tag[11]];
+    header_q    <= report_valid ? report_word : header;
+    slot_q      <= report_valid ? report_slot : act_slot[tok_tag[11]];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -691,7 +728,7 @@ module readout_dsp #(
   endfunction
 
   // crc_base is the CRC register with the seed already applied. It is
-  // loaded with the seed when header_next says that the next word is a
+  // loaded with the seed when seed_next says that the next word is a
   // block's first, so no select sits between the parity trees and the flops.
   logic [31:0] crc;
   logic [31:0] crc_base;
@@ -705,7 +742,7 @@ module readout_dsp #(
   always_ff @(posedge clk) begin
     if (word_valid && !word_last)
       crc <= crc_next;
-    if (header_next)
+    if (seed_next)
       crc_base <= 32'hFFFFFFFF;
     else if (word_valid && !word_last)
       crc_base <= crc_next;

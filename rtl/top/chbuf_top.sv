@@ -150,6 +150,14 @@ module chbuf_top (
   logic [71:0] st_h;
   logic [1:0]  sel_valid;
   logic [5:0]  sel_set;
+  logic [3:0]  st_set;
+  logic [1:0]  clear_busy;
+  logic        free_valid;
+  logic [1:0]  free_set;
+  logic        report_start;
+  logic [2:0]  report_slot;
+  logic [15:0] report_num;
+  logic [1:0]  report_set;
 
   logic [1:0]  rd_desc_valid, rd_desc_ready;
   logic [15:0] rd_desc_al;
@@ -196,6 +204,8 @@ module chbuf_top (
     .st_h_0            (st_h[35:0]),
     .sel_valid_0       (sel_valid[0]),
     .sel_set_0         (sel_set[2:0]),
+    .st_set_0          (st_set[1:0]),
+    .clear_busy_0      (clear_busy[0]),
     .st_start_1        (st_start[1]),
     .st_al_1           (st_al[15:8]),
     .st_valid_1        (st_valid[1]),
@@ -204,8 +214,16 @@ module chbuf_top (
     .st_h_1            (st_h[71:36]),
     .sel_valid_1       (sel_valid[1]),
     .sel_set_1         (sel_set[5:3]),
+    .st_set_1          (st_set[3:2]),
+    .clear_busy_1      (clear_busy[1]),
     .st_t_snr          (st_t_snr),
     .st_t_ds           (st_t_ds),
+    .free_valid        (free_valid),
+    .free_set          (free_set),
+    .report_start      (report_start),
+    .report_slot       (report_slot),
+    .report_num        (report_num),
+    .report_set        (report_set),
     .rd_desc_valid_0   (rd_desc_valid[0]),
     .rd_desc_ready_0   (rd_desc_ready[0]),
     .rd_desc_al_0      (rd_desc_al[7:0]),
@@ -265,9 +283,20 @@ module chbuf_top (
   logic [19:0] lane_word;
   logic [63:0] lane_wdata;
   logic [7:0]  st_rd_al;
+  logic        st_rd_req;
   logic [71:0] st_rd_lane;
   logic [79:0] sel_p;
   logic [87:0] sel_e1, sel_e2;
+  logic [1:0]  rp_req, rp_ack, rp_valid;
+  logic [3:0]  rp_set;
+  logic [13:0] rp_index;
+  logic [71:0] rp_data;
+  logic [11:0] rp_count;
+  logic        rw_valid;
+  logic [1:0]  lane_rw_valid;    // report words go to lane 1 only
+  logic [9:0]  rw_pos;
+  logic [31:0] rw_word;
+  logic [2:0]  rw_slot;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     stats_select u_stats_select (
@@ -288,8 +317,20 @@ module chbuf_top (
       .sel_p      (sel_p[40*lane +: 40]),
       .sel_e1     (sel_e1[44*lane +: 44]),
       .sel_e2     (sel_e2[44*lane +: 44]),
+      .st_set     (st_set[2*lane +: 2]),
+      .free_valid (free_valid),
+      .free_set   (free_set),
+      .clear_busy (clear_busy[lane]),
+      .st_rd_req  (st_rd_req),
       .st_rd_al   (st_rd_al),
-      .st_rd_data (st_rd_lane[36*lane +: 36])
+      .st_rd_data (st_rd_lane[36*lane +: 36]),
+      .rp_req     (rp_req[lane]),
+      .rp_set     (rp_set[2*lane +: 2]),
+      .rp_index   (rp_index[7*lane +: 7]),
+      .rp_ack     (rp_ack[lane]),
+      .rp_valid   (rp_valid[lane]),
+      .rp_data    (rp_data[36*lane +: 36]),
+      .rp_count   (rp_count[6*lane +: 6])
     );
 
     readout_dsp #(
@@ -314,12 +355,41 @@ module chbuf_top (
       .cal_rd_set     (cal_rd_set[lane]),
       .cal_rd_addr    (cal_rd_addr[10*lane +: 10]),
       .cal_rd_data    (cal_rd_data[36*lane +: 36]),
+      .rw_valid       (lane_rw_valid[lane]),
+      .rw_pos         (rw_pos),
+      .rw_word        (rw_word),
+      .rw_slot        (rw_slot),
       .ob_we          (ob_we[lane]),
       .ob_slot        (lane_slot[3*lane +: 3]),
       .ob_word        (lane_word[10*lane +: 10]),
       .ob_wdata       (lane_wdata[32*lane +: 32])
     );
   end
+
+  // QUALITY REPORT
+  // The report takes readout lane 1's block writer, so its words share the
+  // lane's CRC and output buffer port.
+  assign lane_rw_valid = {rw_valid, 1'b0};
+
+  report_writer u_report_writer (
+    .clk        (core_clk),
+    .rst        (rst_core),
+    .start      (report_start),
+    .start_slot (report_slot),
+    .start_num  (report_num),
+    .start_set  (report_set),
+    .rp_req     (rp_req),
+    .rp_set     (rp_set),
+    .rp_index   (rp_index),
+    .rp_ack     (rp_ack),
+    .rp_valid   (rp_valid),
+    .rp_data    (rp_data),
+    .rp_count   (rp_count),
+    .rw_valid   (rw_valid),
+    .rw_pos     (rw_pos),
+    .rw_word    (rw_word),
+    .rw_slot    (rw_slot)
+  );
 
   assign ob_slot0  = lane_slot[2:0];
   assign ob_slot1  = lane_slot[5:3];
@@ -406,6 +476,7 @@ module chbuf_top (
     .cal_wr_refused     (cal_wr_refused),
     .cal_commit_req     (cal_commit_req),
     .st_rd_al           (st_rd_al),
+    .st_rd_req          (st_rd_req),
     .st_rd_data         (st_rd_data),
     .link_up            (link_up),
     .cal_commit_pending (cal_commit_pending),

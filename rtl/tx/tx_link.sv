@@ -42,6 +42,12 @@ module tx_link
     localparam int CRC_WORD = OUTPUTS + 1;
     localparam int GROUPS = (OUTPUTS + 2 + 4) / 5;
 
+    // A quality report (header bit 0 set) has the pilot block layout. Its words are written
+    // at the output block positions, 0 to 256 and the CRC word at CRC_WORD.
+    localparam int REPORT_OUTPUTS = 256;
+    localparam int REPORT_CRC_WORD = REPORT_OUTPUTS + 1;
+    localparam int REPORT_GROUPS = (REPORT_OUTPUTS + 2 + 4) / 5;
+
     // ---------------------------------------------------------------------------------------
     // CLOCKS AND RESET
     // ---------------------------------------------------------------------------------------
@@ -586,6 +592,8 @@ module tx_link
     logic [2:0] fetch_slot;
     logic [6:0] fetch_group;
     logic [9:0] fetch_word;         // first word of the current step
+    logic       fetch_report;       // the block is a quality report
+    logic [6:0] fetch_last_group;
     logic [31:0] block_header;      // header and CRC word of the block, taken at its start
     logic [31:0] block_crc;
     logic [2:0]  header_select;     // fetch_block, a cycle later
@@ -622,19 +630,24 @@ module tx_link
 
     // Word kinds of the following step, from compares of this step's first word with
     // constants, so the read port is driven from flops and the issue decision alone.
+    function automatic logic [3:0] next_kinds(input logic [9:0] word, input logic last_step,
+                                              input int outputs, input int crc_position);
+        int ahead;
+        ahead = last_step ? 1 : 2;
+        return {word <= 10'(outputs - ahead), word <= 10'(outputs - ahead - 1),
+                word == 10'(crc_position - ahead), word == 10'(crc_position - ahead - 1)};
+    endfunction
+
     always_comb begin
-        if (fetch_step == 2'd2) begin
-            next_first_ram = fetch_word <= 10'(OUTPUTS - 1);
-            next_second_ram = fetch_word <= 10'(OUTPUTS - 2);
-            next_first_crc = fetch_word == 10'(CRC_WORD - 1);
-            next_second_crc = fetch_word == 10'(CRC_WORD - 2);
-        end else begin
-            next_first_ram = fetch_word <= 10'(OUTPUTS - 2);
-            next_second_ram = fetch_word <= 10'(OUTPUTS - 3);
-            next_first_crc = fetch_word == 10'(CRC_WORD - 2);
-            next_second_crc = fetch_word == 10'(CRC_WORD - 3);
-        end
+        if (fetch_report)
+            {next_first_ram, next_second_ram, next_first_crc, next_second_crc}
+                = next_kinds(fetch_word, fetch_step == 2'd2, REPORT_OUTPUTS, REPORT_CRC_WORD);
+        else
+            {next_first_ram, next_second_ram, next_first_crc, next_second_crc}
+                = next_kinds(fetch_word, fetch_step == 2'd2, OUTPUTS, CRC_WORD);
     end
+
+    assign fetch_last_group = fetch_report ? 7'(REPORT_GROUPS - 1) : 7'(GROUPS - 1);
 
     // The header and CRC word of the next block are selected over three cycles.
     // fetch_block changes only at a block start, the two words are written before the
@@ -673,6 +686,7 @@ module tx_link
             fetch_block <= 4'd0;
             fetch_active <= 1'b0;
             fetch_slot <= 3'd0;
+            fetch_report <= 1'b0;
             fetch_group <= 7'd0;
             fetch_word <= 10'd0;
             fetch_step <= 2'd0;
@@ -689,6 +703,8 @@ module tx_link
             if (tx_ready && block_waiting) begin
                 fetch_active <= 1'b1;
                 fetch_slot <= fetch_block[2:0];
+                // block_header still holds the block before in this cycle
+                fetch_report <= next_header[0];
                 fetch_block <= fetch_block + 4'd1;
                 fetch_group <= 7'd0;
                 fetch_word <= 10'd0;
@@ -714,7 +730,7 @@ module tx_link
                 fetch_step <= 2'd0;
                 fetch_group <= fetch_group + 7'd1;
                 fill_index <= fill_index + 2'd1;
-                if (fetch_group == 7'(GROUPS - 1))
+                if (fetch_group == fetch_last_group)
                     fetch_active <= 1'b0;
             end else begin
                 fetch_step <= fetch_step + 2'd1;
@@ -795,7 +811,7 @@ module tx_link
         tag_ram[0] <= step_ram;
         tag_buffer[0] <= fill_index;
         tag_first[0] <= fetch_group == 7'd0;
-        tag_last[0] <= fetch_group == 7'(GROUPS - 1);
+        tag_last[0] <= fetch_group == fetch_last_group;
         for (int t = 1; t < TAGS; t++) begin
             for (int k = 0; k < 2; k++) begin
                 tag_index[t][k] <= tag_index[t - 1][k];

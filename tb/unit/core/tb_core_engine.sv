@@ -47,6 +47,14 @@ module tb_core_engine;
   logic [32:0] st_t_ds;
   logic        sel_valid [2];
   logic [2:0]  sel_set [2];
+  logic [1:0]  st_set [2];
+  logic        clear_busy;
+  logic        free_valid;
+  logic [1:0]  free_set;
+  logic        report_start;
+  logic [2:0]  report_slot;
+  logic [15:0] report_num;
+  logic [1:0]  report_set;
 
   logic        rd_desc_valid [2];
   logic        rd_desc_ready [2];
@@ -91,6 +99,9 @@ module tb_core_engine;
     .st_t_snr, .st_t_ds,
     .sel_valid_0 (sel_valid[0]), .sel_set_0 (sel_set[0]),
     .sel_valid_1 (sel_valid[1]), .sel_set_1 (sel_set[1]),
+    .st_set_0 (st_set[0]), .clear_busy_0 (clear_busy), .st_set_1 (st_set[1]),
+    .clear_busy_1 (clear_busy), .free_valid, .free_set,
+    .report_start, .report_slot, .report_num, .report_set,
     .rd_desc_valid_0 (rd_desc_valid[0]), .rd_desc_ready_0 (rd_desc_ready[0]),
     .rd_desc_al_0 (rd_desc_al[0]), .rd_desc_num_0 (rd_desc_num[0]),
     .rd_desc_stale_0 (rd_desc_stale[0]), .rd_desc_noest_0 (rd_desc_noest[0]),
@@ -386,6 +397,75 @@ module tb_core_engine;
     end
   end
 
+  // QUALITY REPORT MONITOR
+  // Every sounding binds the next report set in rotation when it opens, and its
+  // blocks carry that set. The report follows the hand-out of AL 255, nothing is
+  // handed out until it is written, and its set is freed once.
+  int  report_timer;
+  bit  report_pending;           // AL 255 handed out, report not yet written
+  int  report_due_num;
+  bit  hold_unchecked;           // a transmit flush may have dropped the pending report
+  int  reports_started;
+  int  set_of_sounding [int];    // set bound by each sounding, by number
+  int  set_expected;
+  int  sets_bound [$];           // sets of the reports not yet freed
+  int  opened_seen;
+  int  sweep_cycles;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      set_expected = 0;
+      opened_seen = 0;
+      sets_bound.delete();
+      report_pending = 1'b0;
+      hold_unchecked = 1'b0;
+      sweep_cycles = 0;
+    end else begin
+      if (int'(cnt_opened) != opened_seen) begin
+        opened_seen = int'(cnt_opened);
+        set_of_sounding[int'(ing_num)] = set_expected;
+        set_expected = (set_expected + 1) % 3;
+      end
+      for (int p = 0; p < 2; p++)
+        if (st_start[p] && (!set_of_sounding.exists(int'(ing_num)) ||
+                            int'(st_set[p]) != set_of_sounding[int'(ing_num)]))
+          fail($sformatf("lane %0d block of %0d carries set %0d", p, ing_num, st_set[p]));
+      for (int p = 0; p < 2; p++) begin
+        logic take;
+        logic [7:0] al8;
+        take = (p == 0) ? u_dut.u_reader_0.hand_take : u_dut.u_reader_1.hand_take;
+        al8  = (p == 0) ? u_dut.u_reader_0.hand_al : u_dut.u_reader_1.hand_al;
+        if (take && report_pending && !hold_unchecked)
+          fail($sformatf("AL %0d handed out while the report of %0d is written", al8,
+                         report_due_num));
+        if (take && al8 == 8'd255) begin
+          if (report_pending && !hold_unchecked)
+            fail($sformatf("AL 255 of %0d handed out before the report of %0d", ro_num,
+                           report_due_num));
+          report_pending = 1'b1;
+          hold_unchecked = 1'b0;
+          report_due_num = int'(ro_num);
+          sets_bound.push_back(set_of_sounding.exists(int'(ro_num)) ?
+                               set_of_sounding[int'(ro_num)] : -1);
+        end
+      end
+      if (ob_flush)
+        hold_unchecked = 1'b1;
+      if (free_valid) begin
+        if (sets_bound.size() == 0 || int'(free_set) != sets_bound[0])
+          fail($sformatf("set %0d freed, the reports hold %p", free_set, sets_bound));
+        else
+          void'(sets_bound.pop_front());
+      end
+      if (clear_busy && u_dut.take)
+        fail("block taken while the report sets are cleared after a core reset");
+      sweep_cycles++;
+    end
+  end
+
+  // The statistics units clear the three sets for 384 cycles after a core reset.
+  assign clear_busy = !rst && sweep_cycles < 384;
+
   // READOUT STAND-IN
   bit  dsp_stall [2];
   int  dsp_al [2][$];
@@ -473,6 +553,33 @@ module tb_core_engine;
         dsp_done_timer[p] = 12;
       end
 
+    end
+
+    // The report writer stand-in takes lane 1's block writer for 270 cycles,
+    // as long as the writer takes with a free statistics port.
+    if (report_timer > 0) begin
+      report_timer--;
+      if (report_timer == 0) begin
+        rd_block_done[1] <= 1'b1;
+        report_pending = 1'b0;
+      end
+    end
+    if (report_start) begin
+      automatic int num = int'(report_num);
+      if (dsp_al[1].size() != 0 || dsp_done_timer[1] != 0)
+        fail($sformatf("report of %0d started while lane 1 has %0d blocks", num, dsp_al[1].size()));
+      if (!report_pending || num != report_due_num)
+        fail($sformatf("report of %0d started, AL 255 of %0d handed out", num, report_due_num));
+      if (!set_of_sounding.exists(num) || int'(report_set) != set_of_sounding[num])
+        fail($sformatf("report of %0d reads set %0d, bound %0d", num, report_set,
+                       set_of_sounding.exists(num) ? set_of_sounding[num] : -1));
+      if (!ob_free[report_slot])
+        fail($sformatf("report of %0d in slot %0d, which is not free", num, report_slot));
+      if (report_timer != 0)
+        fail("report started while another is written");
+      reports_started++;
+      tx_write(int'(report_slot));
+      report_timer = 270;
     end
   end
 
@@ -898,6 +1005,7 @@ module tb_core_engine;
     tx_queue.delete();
     tx_timer = 0;
     tx_commits = 0;
+    report_timer = 0;
     ob_free = 8'hFF;
     ob_sent = '0;
     for (int s = 0; s < 8; s++)
@@ -913,6 +1021,7 @@ module tb_core_engine;
   // SCENARIOS
   int stale_before;
   int dup_before;
+  int reports_before;
   int row_collisions;
   int row_meetings;
 
@@ -945,6 +1054,8 @@ module tb_core_engine;
     ob_flush = 1'b0;
     tx_commits = 0;
     tx_timer = 0;
+    report_timer = 0;
+    reports_started = 0;
     tx_send_cycles = 8;
     cal_active = 1'b0;
     cfg_doppler_class = 16'b00_01_10_11_11_10_01_00;
@@ -1361,6 +1472,50 @@ module tb_core_engine;
     expect_commits(131, 2);
     expect_commits(132, 2);
 
+    // Transmit flushes drop a report that waits for a slot and one that is
+    // being written. Each frees its set once, and three more soundings follow.
+    $display("soundings 140 to 144: transmit flushes drop a waiting and a written report");
+    cfg_window_us = 16'd100;
+    wait_cycles(2000);
+    reports_before = reports_started;
+    foreach (ref_valid[k])
+      if (k < 4)
+        push_block(140, k, k == 0);
+    while (u_dut.ro_al < 9'd250 || ro_num != 16'd140) @(posedge clk);
+    tx_send_cycles = 3000;
+    while (!u_dut.u_out.report_due) @(posedge clk);
+    wait_cycles(20);
+    if (!u_dut.u_out.report_due)
+      fail("the report of 140 found a slot at once");
+    tx_flush();
+    tx_send_cycles = 8;
+    wait_readout(140);
+    wait_cycles(2000);
+    if (reports_started != reports_before)
+      fail("a report dropped before it had a slot was written");
+    if (sets_bound.size() != 0)
+      fail("the report dropped before it had a slot kept its set");
+    foreach (ref_valid[k])
+      if (k < 4)
+        push_block(141, k, k == 0);
+    while (reports_started == reports_before) @(posedge clk);
+    wait_cycles(100);
+    tx_flush();
+    wait_readout(141);
+    wait_cycles(2000);
+    if (sets_bound.size() != 0)
+      fail("the report dropped while it was written kept its set");
+    for (int n = 142; n < 145; n++) begin
+      foreach (ref_valid[k])
+        if (k < 4)
+          push_block(n, k, k == 0);
+      wait_readout(n);
+    end
+    wait_cycles(2000);
+    if (reports_started != reports_before + 4 || sets_bound.size() != 0)
+      fail($sformatf("after the flushes %0d reports written, expected 4, %0d sets bound",
+                     reports_started - reports_before, sets_bound.size()));
+
     wait_cycles(2000);
     $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",
              states_checked, conflict_cycles, noread_share_cycles, cnt_stale, cnt_lost,
@@ -1372,6 +1527,10 @@ module tb_core_engine;
       fail("too few states checked");
     if (stale_steps == 0)
       fail("no stale step was checked");
+    $display("quality reports written %0d, report sets still bound %0d", reports_started,
+             sets_bound.size());
+    if (reports_started < 20)
+      fail("too few quality reports checked");
     if (errors == 0)
       $display("PASS tb_core_engine");
     else

@@ -12,6 +12,7 @@ module tb_core_x;
   logic        st_start_0, st_valid_0, st_start_1, st_valid_1;
   logic        rd_desc_valid_0, rd_state_valid_0, rd_desc_valid_1, rd_state_valid_1;
   logic [1:0]  cal_in_use;
+  logic        free_valid, report_start;
   logic        ing_valid, ro_valid, deadline_miss;
   logic [31:0] cnt_opened, cnt_committed, cnt_old, cnt_duplicate, cnt_stale;
   logic [31:0] cnt_sent, cnt_lost, cnt_deadline;
@@ -24,10 +25,11 @@ module tb_core_x;
     .bf_flush_pending (1'b0), .bf_core_idle, .link_up (1'b1),
     .ob_free (8'hFF), .ob_commit, .ob_sent (4'd0), .ob_ready (1'b1), .ob_flush (1'b0),
     .st_start_0, .st_al_0 (), .st_valid_0, .st_tone_0 (), .st_y_0 (), .st_h_0 (),
-    .sel_valid_0 (1'b0), .sel_set_0 (3'd0),
+    .sel_valid_0 (1'b0), .sel_set_0 (3'd0), .st_set_0 (), .clear_busy_0 (1'b0),
     .st_start_1, .st_al_1 (), .st_valid_1, .st_tone_1 (), .st_y_1 (), .st_h_1 (),
-    .sel_valid_1 (1'b0), .sel_set_1 (3'd0),
-    .st_t_snr (), .st_t_ds (),
+    .sel_valid_1 (1'b0), .sel_set_1 (3'd0), .st_set_1 (), .clear_busy_1 (1'b0),
+    .st_t_snr (), .st_t_ds (), .free_valid, .free_set (),
+    .report_start, .report_slot (), .report_num (), .report_set (),
     .rd_desc_valid_0, .rd_desc_ready_0 (1'b1), .rd_desc_al_0 (), .rd_desc_num_0 (),
     .rd_desc_stale_0 (), .rd_desc_noest_0 (), .rd_desc_set_0 (), .rd_desc_calset_0 (),
     .rd_desc_slot_0 (), .rd_state_valid_0, .rd_state_ready_0 (1'b1), .rd_state_0 (),
@@ -48,7 +50,7 @@ module tb_core_x;
   assign control = {bf_hdr_slot, bf_rd_en, bf_rd_slot, bf_rd_pair, bf_release, bf_core_idle,
                     ob_commit, st_start_0, st_valid_0, st_start_1, st_valid_1,
                     rd_desc_valid_0, rd_state_valid_0, rd_desc_valid_1, rd_state_valid_1,
-                    cal_in_use, ing_valid, ro_valid, deadline_miss};
+                    cal_in_use, ing_valid, ro_valid, deadline_miss, free_valid, report_start};
 
   // Reset rises after time 0, so the asynchronous reset takes effect at once.
   initial begin

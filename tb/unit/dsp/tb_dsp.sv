@@ -390,6 +390,7 @@ module tb_dsp;
       .rd_block_done(block_done),
       .cal_rd_en(cal_rd_en[p]), .cal_rd_set(cal_rd_set[p]), .cal_rd_addr(cal_rd_addr[10*p +: 10]),
       .cal_rd_data(cal_rd_data[36*p +: 36]),
+      .rw_valid(1'b0), .rw_pos(10'd0), .rw_word(32'd0), .rw_slot(3'd0),
       .ob_we(ob_we), .ob_slot(ob_slot), .ob_word(ob_word), .ob_wdata(ob_wdata)
     );
 
