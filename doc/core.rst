@@ -438,8 +438,30 @@ reported ``rd_block_done``, which arrives in order per lane.
 ``ob_flush`` counts every assigned block that has not been sent as lost.
 Blocks that the readers had handed out before the flush still finish in
 ``readout_dsp`` and their completions are dropped. The sequence restarts at
-zero when ``ob_ready`` is high and those blocks have drained, so that no late
-write of a dropped block can land in a slot of the new sequence.
+zero once those blocks have drained, and assignments resume when ``ob_ready``
+is high, so that no late write of a dropped block can land in a slot of the
+new sequence.
+
+The first block of the new sequence is started before ``ob_ready`` returns,
+so that its header is at the port in the first cycle of ``ob_ready``.
+
+* Once the assigned blocks have drained, the output sequencer restarts its
+  sequence at zero and raises ``can_start`` (a register, gated by
+  ``ob_ready`` low).
+* The readout sequencer then hands ``ro_al`` to its reader as usual but
+  does not assign it, and sets ``ro_early``. ``rd_hold`` of that lane is
+  ``ro_early`` with ``ob_ready`` low.
+* ``readout_dsp`` loads the taps and the first states, issues the header
+  and keeps it at the port with ``ob_we`` high.
+* In the first cycle of ``ob_ready`` the early AL is assigned slot 0 without
+  a second hand-out, and the output buffer takes the header. The assignment
+  and the end of the hold fall in the same cycle, so a later flush finds the
+  block assigned and counts it lost like any other.
+
+The first write is in the first cycle of ``ob_ready`` only when this
+hand-out comes early enough for the lane to bring the header to the port,
+as the specification's section Resets gives it. Otherwise the header is taken
+when it arrives, which is still earlier than a hand-out after the flush.
 
 The deadline watch records the sequence number of AL 255 of each sounding
 that accepted at least one pilot block, with the time of its last accepted
@@ -473,7 +495,8 @@ cycle after the hand-off of such a block to an empty lane, and the lane then
 read the pilots of a flushed slot.
 
 A transmit flush is handled by the output sequencer as above. Readout goes on
-with the next AL.
+with the AL after the last one handed out, which is started while the flush
+runs.
 
 Interfaces
 ----------
@@ -499,6 +522,9 @@ decisions.
   ``ob_flush``, and ``ob_free`` must not depend on writes.
 * ``ob_ready`` is a flop of the transmitter and is low whenever ``ob_flush``
   is high, so the assignment looks at ``ob_ready`` alone.
+* ``rd_hold_0`` and ``rd_hold_1`` are combinational from ``ro_early``,
+  ``ro_lane`` and ``ob_ready``. ``readout_dsp`` uses them only in the next
+  state of its issue enable and of ``ob_we``.
 * The counters are 32 bits and wrap. ``cnt_sent`` counts ``ob_sent`` steps
   while ``ob_ready`` is high and no transmit flush is being handled. In the
   first cycle after a core reset and while ``ob_ready`` is low, ``ob_sent`` is
@@ -552,6 +578,8 @@ The cycle checks of ``tb_core_engine`` are:
   every cycle after a reset;
 * descriptors come in AL order per lane, slots are free when used and commits
   name a written slot;
+* ``rd_hold`` comes only to a lane that holds no earlier block, and the
+  stand-in finishes no block while it is high;
 * ``st_start`` never meets ``st_valid``, tones come in order and the
   thresholds match the configuration.
 
@@ -590,6 +618,10 @@ soundings 124, 125              a no-estimate block of AL 6 while reader 0 reads
 soundings 130 to 132            rows ``reader_settle``, ``lane_block_gap`` and
                                 ``hold_register_entry``: a reader and a lane meet on one
                                 bank in the cycle each row names
+sounding 133                    output buffer flush of 5,000 cycles: the AL after the last
+                                one handed out goes to its reader with slot 0 while
+                                ``ob_ready`` is low, its lane is held until ``ob_ready``
+                                returns, and it is assigned in that first cycle
 ==============================  ================================================================
 
 The longest wait of a reader behind its update lane is 129 readout cycles

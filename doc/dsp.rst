@@ -132,6 +132,25 @@ to the end of the pipeline.
 A no-estimate AL loads no taps and takes no states. It issues the same 514
 tokens, so its block of zeros leaves at the same pace.
 
+Held header
+~~~~~~~~~~~
+
+After a transmit flush the engine hands the first AL of the new sequence to
+the lane before the output buffer takes writes again, and raises ``hold``
+until it does. The AL is prepared as usual and issues its header token. The
+issue enable (``cur_go``) then stays low until ``hold`` falls, and the port
+keeps the header with ``ob_we`` high. ``ob_word``, ``ob_slot`` and
+``ob_wdata`` load only with a new word, so the held word does not change.
+The output buffer takes the header in the cycle in which ``hold`` falls,
+output 0 issues in the next cycle and reaches the port 14 cycles later. The
+CRC register sees the header once, so the block is the same as without the
+hold.
+
+``hold`` comes only to a lane that has written every earlier block, so the
+header is the only token in the pipeline while it is high. The flag enters
+only the next state of ``cur_go`` and of ``ob_we``, not the issue decision
+itself, which keeps the issue path as it was.
+
 Pace
 ~~~~
 
@@ -336,6 +355,13 @@ calibration and output format row of the specification's Device budget. Both
 lanes, both statistics units and the store together take 10 EBR and 84
 multipliers.
 
+With the held header of the transmit flush, ``readout_dsp`` takes 3,669
+COMB, 2,927 FF and 153 RAMW and reaches 149.0 MHz on seed 1 and 151.1 MHz on
+seed 2. The RTL just before that change gave 3,670 COMB, 2,926 FF, 155.7 and
+160.2 MHz with the same script. The worst path of each of these four runs
+is in a rounding stage (``acc`` to ``o``, or ``p_i`` to the word register),
+which the change does not touch.
+
 Before the last four changes in the table below, the same script gave 101.7
 MHz (seed 1) and 102.7 MHz (seed 2) with 2,210 COMB and 1,669 FF for
 ``stats_select``, and 126.5 and 125.6 MHz with 3,637 COMB and 5,014 FF for
@@ -409,8 +435,11 @@ either limit or a block whose wide step the gate holds back.
   saturation at both limits, stale and no-estimate ALs, back-to-back
   descriptors at full state rate (at most 514 cycles per AL), descriptor delays up
   to 700 cycles and state gaps up to 35%, and a lane reset in the middle of a
-  block followed by a descriptor in the first cycle after the reset. Each
-  word must be written exactly once to the right slot.
+  block followed by a descriptor in the first cycle after the reset. Blocks
+  12 and 21 of each lane are held at their header for 40 cycles, during
+  which the header must stay at the port and no other word may appear. Each
+  word must be written exactly once to the right slot, a held word counting
+  as written when ``hold`` falls.
 * Calibration store: contents after configuration, writes to the pending set
   only, refusal for a set in use and during a pending commit, the swap at the
   pulse, a request in the pulse's own cycle, a write delayed by lane 0, a
@@ -434,8 +463,8 @@ The current run reports:
 
 .. code-block:: text
 
-   lane 0: 32 blocks, 514 to 514 cycles per AL in steady state
-   lane 1: 32 blocks, 514 to 514 cycles per AL in steady state
+   lane 0: 32 blocks, 514 to 514 cycles per AL in steady state, 2 held
+   lane 1: 32 blocks, 514 to 514 cycles per AL in steady state, 2 held
    statistics: 50 blocks, 50 records, sel_valid at most 12 cycles after tone 255
    PASS tb_dsp
    PASS prove_log: three-step L() equals the reference for every 44-bit input

@@ -592,8 +592,11 @@ section. At the host port and the links:
 * A transmit reset cuts the block on the wire, and ``ol_clk``, ``ol_frame``
   and ``ol_data`` stay low while it lasts. The blocks that were assigned to
   the output buffer and not yet sent are lost and counted in ``CORE_LOST``.
-  Readout continues with the next AL, and the link sends IDLE groups once the
-  domain is out of reset.
+  The link sends IDLE groups once the domain is out of reset. The first
+  block after the reset is that of the AL after the last one handed out
+  before it. Its header is written in the first core cycle in which the
+  output buffer takes writes again, under the condition that the
+  specification gives in its section Resets.
 * While the receive, core or transmit domain is held in reset, its counters
   read the last snapshot with its ``_OLD`` bit set after 5.12 us. After the
   reset they read from 0.

@@ -462,8 +462,10 @@ Reset      Effect
            flush, and the block that the transmitter is sending is finished.
            The state memory contents are kept but never read while invalid.
 ``tx``     The output buffer flushes, so the unsent blocks and the blocks
-           being written are lost and counted. Readout continues with the
-           next AL. The link sends IDLE once out of reset.
+           being written are lost and counted. Readout goes on with the AL
+           after the last one handed out before the flush, whose block is
+           the first on the link after the reset. The link sends IDLE once
+           out of reset.
 ``reg``    The SPI port and every register return to their reset values. The
            configuration that open soundings latched is kept.
 =========  ===================================================================
@@ -471,6 +473,18 @@ Reset      Effect
 A crossing FIFO flush is a request and acknowledge in both directions. While
 it is pending both sides refuse transfers. Both pointers then restart at zero,
 and no gray pointer changes while the other side may sample a clear.
+
+The first block after a transmit flush is prepared while the flush runs.
+Once both readout lanes have finished the blocks that the flush lost, the
+next AL, when it is resolved, is handed to its reader for slot 0, and its
+lane keeps the block's header at the output buffer port. The AL is assigned
+slot 0 in the first core cycle of ``ob_ready``, and the output buffer takes
+the header in that cycle. From the hand-out the lane needs 148 core cycles to
+bring the header to the port (131 of them for the tap load), more if a
+meeting with its update lane delays the first 8 states. The header is
+therefore taken in the first cycle of ``ob_ready`` whenever the hand-out
+takes place at least 148 cycles before ``ob_ready`` returns. Otherwise it is
+taken as soon as it reaches the port.
 
 Rates and margins
 -----------------

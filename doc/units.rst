@@ -86,9 +86,13 @@ Signal                   Dir  Meaning
 =======================  ===  ==========================================================
 
 Block ``s`` of the core's sequence uses slot ``s % 8`` and blocks commit in
-sequence order. Each writer writes each word of its block once, at most one
-word per cycle. After ``ob_flush`` the core drops every block that is not
-committed and restarts its sequence at zero when ``ob_ready`` returns.
+sequence order. A word is written in a cycle in which ``ob_we`` and
+``ob_ready`` are both high. Each writer writes each word of its block once,
+at most one word per cycle. After ``ob_flush`` the core drops every block that
+is not committed and restarts its sequence at zero when ``ob_ready`` returns.
+During the flush a writer may keep the header of the first block of the new
+sequence at the port with ``ob_we`` high, and the output buffer then takes it
+in the first cycle of ``ob_ready``.
 
 Update lane to statistics (``core_engine`` to ``stats_select``)
 ---------------------------------------------------------------
@@ -131,6 +135,8 @@ Signal                      Dir  Meaning
 ``rd_state_ready``          out  state accepted
 ``rd_state[35:0]``          in   state ``{Q, I}``, 256 per descriptor in tone order
 ``rd_block_done``           out  pulse, all 514 words of the block written
+``hold``                    in   keep the next block's header at the port and issue no
+                                 later word, raised only after every earlier block is written
 ==========================  ===  =============================================
 
 ``readout_dsp`` may accept the next descriptor and its first states while the

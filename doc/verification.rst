@@ -439,8 +439,11 @@ The transmit reset plants run on ``tx_reset_wrapped``, except ``tx_nowait``
 (``tx_reset_block_waiting``). The check that the output buffer accepts no
 word while it refuses transfers was also seen to fail on a copy of
 ``tx_link.sv`` whose buffer accepted writes whatever ``ob_ready``, which is
-not kept. The first-cycle write of ``tx_reset_block_waiting`` needs no plant,
-because it fails on the RTL (see Results).
+not kept. ``tx_nofire`` hides every hand-out from the return of ``ob_ready``
+on, one in its first cycle included. The first-cycle write of
+``tx_reset_block_waiting`` has no plant. It failed on the RTL before the
+early hand-out (see Results), and the held header that now serves it is
+checked in the ``readout_dsp`` and ``core_engine`` unit testbenches.
 
 Four-state run
 --------------
@@ -580,7 +583,10 @@ On the RTL of release 1.0 (commit ``3127100``), ``tb/top/run --ci`` runs
 ``registers`` and 27 cases. 26 pass and two fail only with their listed
 misses (``full_paced_locked`` and ``tx_reset_block_waiting``), and the line
 coverage over the 28 runs is 97.6 % of 2,659 lines under ``rtl/``, the least
-covered file ``flush_master.sv`` at 92.1 % (run record "Release 1.0").
+covered file ``flush_master.sv`` at 92.1 % (run record "Release 1.0"). With
+the early hand-out after a transmit flush, 27 runs pass and
+``full_paced_locked`` fails only with its listed miss. The coverage was not
+measured again.
 
 The figures below are from one run of every script on the RTL of commit
 ``3fcfa19``, with the default clock offset, jitter and skew of each case.
@@ -751,6 +757,13 @@ The output receiver kept its alignment through this reset, because the link
 restarted on the same group phase. The earlier check, which required a new
 alignment after every transmit reset, failed on that and was changed to
 require only that the link is aligned.
+
+The case passes since the first AL after a transmit flush is handed to its
+reader while the flush runs (specification, section Resets). ``ob_ready``
+returns 180 ns after ``rst_tx`` falls, AL 56 is assigned and its header
+written in the first core cycle of ``ob_ready``, and its block, the first on
+the link after the reset, ends at 283.08 us instead of 284.44 us. The
+``tx_reset_wrapped`` reset is served the same way.
 
 Line coverage over the 25 runs at ``0a149a8`` is 97.6 % of 2,510 lines under
 ``rtl/`` (97.5 % of 2,127 at ``3fcfa19``, where the least covered files were

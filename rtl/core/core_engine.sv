@@ -65,6 +65,7 @@ module core_engine
   input  logic        rd_state_ready_0,
   output logic [35:0] rd_state_0,
   input  logic        rd_block_done_0,
+  output logic        rd_hold_0,        // keep the first word of the next block at the port
 
   // READOUT, LANE 1
   output logic        rd_desc_valid_1,
@@ -80,6 +81,7 @@ module core_engine
   input  logic        rd_state_ready_1,
   output logic [35:0] rd_state_1,
   input  logic        rd_block_done_1,
+  output logic        rd_hold_1,
 
   // CALIBRATION
   output logic [1:0]  cal_in_use,
@@ -705,7 +707,9 @@ module core_engine
   logic       ro_offer;
   logic       ro_fire;
   logic       out_can_assign;
+  logic       out_can_start;
   logic [2:0] out_slot;
+  logic       ro_early;       // ro_al is with its reader and waits for its slot
 
   // The record of ro_al is looked up in two registered steps, 16 entries
   // each, because one 256:1 multiplexer did not fit the cycle.
@@ -791,9 +795,26 @@ module core_engine
       $error("hand-out copies %0d, %h are not ro_al %0d", ro_lane, look_select, ro_al);
 `endif
 
-  assign hand_valid[0] = ro_offer && out_can_assign && !ro_lane;
-  assign hand_valid[1] = ro_offer && out_can_assign && ro_lane;
-  assign ro_fire       = ro_offer && out_can_assign && hand_ready[ro_lane];
+  assign hand_valid[0] = ro_offer && !ro_early && (out_can_assign || out_can_start) && !ro_lane;
+  assign hand_valid[1] = ro_offer && !ro_early && (out_can_assign || out_can_start) && ro_lane;
+  assign ro_fire       = (ro_offer && out_can_assign && hand_ready[ro_lane]) || (ro_early && ob_ready);
+
+  // EARLY HAND-OUT
+  // During a transmit flush the first AL of the restarted sequence goes to
+  // its reader as soon as the lanes have drained. Its lane holds the block's
+  // header at the port, and the AL is assigned slot 0 in the first cycle of
+  // ob_ready, when the port takes that header.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      ro_early <= 1'b0;
+    else if (ro_fire)
+      ro_early <= 1'b0;
+    else if (ro_offer && out_can_start && hand_ready[ro_lane])
+      ro_early <= 1'b1;
+  end
+
+  assign rd_hold_0 = ro_early && !ro_lane && !ob_ready;
+  assign rd_hold_1 = ro_early && ro_lane && !ob_ready;
 
   assign handover = split && ro_al[8] && finished[0][7] && finished[1][7];
 
@@ -824,6 +845,7 @@ module core_engine
     .clk,
     .rst,
     .can_assign      (out_can_assign),
+    .can_start       (out_can_start),
     .slot            (out_slot),
     .assign_fire     (ro_fire),
     .assign_lane     (ro_lane),

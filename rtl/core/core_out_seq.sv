@@ -5,6 +5,7 @@ module core_out_seq (
 
   // ASSIGNMENT
   output logic        can_assign,
+  output logic        can_start,         // a reader may take the first AL of the restarted sequence
   output logic [2:0]  slot,
   input  logic        assign_fire,
   input  logic        assign_lane,
@@ -70,10 +71,29 @@ module core_out_seq (
   // alone covers both.
   assign can_assign = room_q && ob_ready && !flush_hold;
 
+  // RESTART
+  // Once the blocks assigned before a flush have drained, the first AL of the
+  // new sequence may go to its reader while ob_ready is still low. Its
+  // assignment then comes in the first cycle of ob_ready, when the hold ends,
+  // so its first word can be taken in that cycle.
+  logic restart_q;
+
+  assign can_start = restart_q && !ob_ready;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      restart_q <= 1'b0;
+    else
+      restart_q <= flush_hold && queue_empty && !ob_ready;
+  end
+
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (ob_flush && ob_ready)
       $error("ob_flush while ob_ready");
+    if (assign_fire && !can_assign && !(flush_hold && ob_ready && queue_empty))
+      $error("assignment outside a free slot and the restart cycle");
+  end
 `endif
 
   always_ff @(posedge clk or posedge rst) begin
@@ -118,7 +138,8 @@ module core_out_seq (
 
   // TRANSMIT FLUSH
   // Blocks that were assigned before the flush still finish in the readout
-  // lanes, so the sequence restarts only after they have all drained.
+  // lanes, so the sequence restarts at zero only after they have all
+  // drained. The hold itself ends with ob_ready.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       flush_hold <= 1'b0;
@@ -132,9 +153,9 @@ module core_out_seq (
       if (ob_flush) begin
         flush_hold <= 1'b1;
         cnt_lost   <= cnt_lost + 32'(outstanding);
-      end else if (flush_hold && ob_ready && queue_empty) begin
-        flush_hold <= 1'b0;
-        seq        <= '0;
+      end else if (flush_hold && queue_empty) begin
+        flush_hold <= !ob_ready;
+        seq        <= 16'(assign_fire);
         sent_total <= '0;
       end else if (assign_fire) begin
         seq <= seq + 1'b1;

@@ -19,6 +19,7 @@ module readout_dsp #(
   output logic        rd_state_ready,
   input  logic [35:0] rd_state,
   output logic        rd_block_done,
+  input  logic        hold,                   // keep the next block's header at the port
 
   output logic        cal_rd_en,
   output logic        cal_rd_set,
@@ -135,6 +136,7 @@ module readout_dsp #(
 
   // CURRENT AL
   logic        cur_active;
+  logic        cur_go;                        // cur_active, except while a header is held
   logic [9:0]  cur_pos;                       // word index of the next token
   logic [9:0]  cur_pos_next;
   logic        cur_need;                      // cur_pos takes a state
@@ -277,9 +279,12 @@ module readout_dsp #(
   // ISSUE
   // Each AL issues 514 tokens, one for each of words 0 to 513. Only a token
   // that needs a new state can wait, and the later stages never stall.
+  // hold is raised only once every earlier block of the lane has been
+  // written, so while it is high the only token to issue is the header of
+  // the next block, and issue stops after it until hold falls.
   assign cur_j      = 9'(cur_pos - 10'd1);
   assign need_state = cur_need && !cur_noest;
-  assign can_issue  = cur_active && (!need_state || fifo_any);
+  assign can_issue  = cur_go && (!need_state || fifo_any);
   assign issue_last = can_issue && cur_last;
   assign fifo_pop   = can_issue && need_state;
   assign promote    = nx_ready && (!cur_active || issue_last);
@@ -297,6 +302,19 @@ module readout_dsp #(
   endfunction
 
   assign cur_pos_next = cur_pos + 10'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      cur_go <= 1'b0;
+    else if (promote)
+      cur_go <= 1'b1;
+    else if (issue_last)
+      cur_go <= 1'b0;
+    else if (hold)
+      cur_go <= cur_go && !can_issue;
+    else
+      cur_go <= cur_active;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -711,6 +729,8 @@ module readout_dsp #(
       crc_base <= crc_next;
   end
 
+  // A held header stays at the port with ob_we high until hold falls, which
+  // is the cycle in which the output buffer takes it.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ob_we         <= 1'b0;
@@ -718,15 +738,18 @@ module readout_dsp #(
       ob_slot       <= '0;
       rd_block_done <= 1'b0;
     end else begin
-      ob_we         <= word_valid;
-      ob_word       <= word_pos;
-      ob_slot       <= word_slot;
+      ob_we         <= word_valid || (ob_we && hold);
       rd_block_done <= ob_we && ob_word == POS_LAST;
+      if (word_valid) begin
+        ob_word <= word_pos;
+        ob_slot <= word_slot;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    ob_wdata <= word_last ? ~crc : word;
+    if (word_valid)
+      ob_wdata <= word_last ? ~crc : word;
   end
 
 endmodule

@@ -159,6 +159,7 @@ module chbuf_top (
   logic [1:0]  rd_state_valid, rd_state_ready;
   logic [71:0] rd_state;
   logic [1:0]  rd_block_done;
+  logic [1:0]  rd_hold;
 
   logic [1:0]  cal_in_use;
   logic        cal_active;
@@ -219,6 +220,7 @@ module chbuf_top (
     .rd_state_ready_0  (rd_state_ready[0]),
     .rd_state_0        (rd_state[35:0]),
     .rd_block_done_0   (rd_block_done[0]),
+    .rd_hold_0         (rd_hold[0]),
     .rd_desc_valid_1   (rd_desc_valid[1]),
     .rd_desc_ready_1   (rd_desc_ready[1]),
     .rd_desc_al_1      (rd_desc_al[15:8]),
@@ -232,6 +234,7 @@ module chbuf_top (
     .rd_state_ready_1  (rd_state_ready[1]),
     .rd_state_1        (rd_state[71:36]),
     .rd_block_done_1   (rd_block_done[1]),
+    .rd_hold_1         (rd_hold[1]),
     .cal_in_use        (cal_in_use),
     .cal_active        (cal_active),
     .cfg_doppler_class (cfg_doppler_class),
@@ -310,6 +313,7 @@ module chbuf_top (
       .rd_state_ready (rd_state_ready[lane]),
       .rd_state       (rd_state[36*lane +: 36]),
       .rd_block_done  (rd_block_done[lane]),
+      .hold           (rd_hold[lane]),
       .cal_rd_en      (cal_rd_en[lane]),
       .cal_rd_set     (cal_rd_set[lane]),
       .cal_rd_addr    (cal_rd_addr[10*lane +: 10]),

@@ -124,7 +124,6 @@ module tb_tx_reset;
       transfer = (taken != 2'b00 || ob_commit) && ob_ready;
       ready = ob_ready && late_edges == 0;
       clear = core_clear && plant != "tx_noclear";
-      handed = fire && !(plant == "tx_nofire" && first_pending);
 
       // Transfers while the transmit side is in reset
       if (reset_now && !refusing)
@@ -195,6 +194,9 @@ module tb_tx_reset;
       end
 
       // Hand-outs
+      // The plant is applied here, after the return of ob_ready, so that it
+      // also hides a hand-out in the first cycle of ob_ready.
+      handed = fire && !(plant == "tx_nofire" && first_pending);
       if (handed) begin
         if (first_pending) begin
           first_pending = 1'b0;

@@ -61,6 +61,7 @@ module tb_core_engine;
   logic        rd_state_ready [2];
   logic [35:0] rd_state [2];
   logic        rd_block_done [2];
+  logic        rd_hold [2];
 
   logic [1:0]  cal_in_use;
   logic        cal_active;
@@ -97,14 +98,14 @@ module tb_core_engine;
     .rd_desc_set_0 (rd_desc_set[0]), .rd_desc_calset_0 (rd_desc_calset[0]),
     .rd_desc_slot_0 (rd_desc_slot[0]), .rd_state_valid_0 (rd_state_valid[0]),
     .rd_state_ready_0 (rd_state_ready[0]), .rd_state_0 (rd_state[0]),
-    .rd_block_done_0 (rd_block_done[0]),
+    .rd_block_done_0 (rd_block_done[0]), .rd_hold_0 (rd_hold[0]),
     .rd_desc_valid_1 (rd_desc_valid[1]), .rd_desc_ready_1 (rd_desc_ready[1]),
     .rd_desc_al_1 (rd_desc_al[1]), .rd_desc_num_1 (rd_desc_num[1]),
     .rd_desc_stale_1 (rd_desc_stale[1]), .rd_desc_noest_1 (rd_desc_noest[1]),
     .rd_desc_set_1 (rd_desc_set[1]), .rd_desc_calset_1 (rd_desc_calset[1]),
     .rd_desc_slot_1 (rd_desc_slot[1]), .rd_state_valid_1 (rd_state_valid[1]),
     .rd_state_ready_1 (rd_state_ready[1]), .rd_state_1 (rd_state[1]),
-    .rd_block_done_1 (rd_block_done[1]),
+    .rd_block_done_1 (rd_block_done[1]), .rd_hold_1 (rd_hold[1]),
     .cal_in_use, .cal_active,
     .cfg_doppler_class, .cfg_rho, .cfg_g, .cfg_t_snr, .cfg_t_ds, .cfg_window_us, .cfg_valid (1'b1),
     .ing_valid, .ing_num, .ro_valid, .ro_num,
@@ -461,7 +462,11 @@ module tb_core_engine;
         end
       end
 
-      if (dsp_done_timer[p] > 0) begin
+      // A held block cannot finish, and hold may only come to a lane that
+      // has finished every earlier block.
+      if (rd_hold[p] && dsp_al[p].size() > 1)
+        fail($sformatf("lane %0d: hold with %0d blocks in the lane", p, dsp_al[p].size()));
+      if (dsp_done_timer[p] > 0 && !rd_hold[p]) begin
         dsp_done_timer[p]--;
         if (dsp_done_timer[p] == 0) begin
           rd_block_done[p] <= 1'b1;
@@ -623,7 +628,7 @@ module tb_core_engine;
     end
   end
 
-  task automatic tx_flush();
+  task automatic tx_flush(input int cycles = 20);
     @(negedge clk);
     ob_flush = 1'b1;
     ob_ready = 1'b0;
@@ -638,9 +643,59 @@ module tb_core_engine;
       ob_free[s] = 1'b1;
     end
     ob_sent = '0;
-    repeat (20) @(negedge clk);
+    repeat (cycles) @(negedge clk);
     ob_ready = 1'b1;
   endtask
+
+  // EARLY HAND-OUT WATCH
+  // In a flush long enough for the lanes to drain, the AL after the last one
+  // handed out goes to its reader with slot 0 while ob_ready is low, its lane
+  // is held until ob_ready returns, and it is assigned in that first cycle.
+  bit early_watch;
+  int early_takes;
+  int early_al;
+  int early_lane;
+  int early_hold_cycles;
+  int early_last_al;
+  bit early_fired;
+  bit early_ready_q;
+
+  always @(posedge clk) begin
+    if (early_watch) begin
+      if (!ob_ready && early_takes > 0 && !early_fired) begin
+        if (rd_hold[early_lane])
+          early_hold_cycles++;
+        else
+          fail("lane of the early AL not held before ob_ready");
+      end
+      for (int p = 0; p < 2; p++) begin
+        automatic bit take = (p == 0) ? u_dut.u_reader_0.hand_take : u_dut.u_reader_1.hand_take;
+        automatic int al = (p == 0) ? int'(u_dut.u_reader_0.hand_al) : int'(u_dut.u_reader_1.hand_al);
+        automatic int slot = (p == 0) ? int'(u_dut.u_reader_0.hand_slot) : int'(u_dut.u_reader_1.hand_slot);
+        if (take && ob_ready)
+          early_last_al = al;
+        if (take && !ob_ready) begin
+          early_takes++;
+          early_al = al;
+          early_lane = p;
+          if (slot != 0)
+            fail($sformatf("AL %0d handed out in the flush with slot %0d", al, slot));
+          if (al != early_last_al + 1)
+            fail($sformatf("AL %0d handed out in the flush after AL %0d", al, early_last_al));
+        end
+        if (rd_hold[p] && ob_ready)
+          fail($sformatf("lane %0d held while ob_ready is high", p));
+      end
+      if (ob_ready && !early_ready_q && early_takes > 0) begin
+        if (!u_dut.ro_fire)
+          fail("early AL not assigned in the first cycle of ob_ready");
+        early_fired = 1'b1;
+      end
+      if (ob_commit && early_takes > 0 && !early_fired)
+        fail("commit before the early AL was assigned");
+    end
+    early_ready_q = ob_ready;
+  end
 
   // SCENARIO HELPERS
   task automatic wait_cycles(input int n);
@@ -912,6 +967,7 @@ module tb_core_engine;
 
   // SCENARIOS
   int stale_before;
+  int lost_before;
   int dup_before;
   int row_collisions;
   int row_meetings;
@@ -1360,6 +1416,28 @@ module tb_core_engine;
     dsp_fast = 1'b0;
     expect_commits(131, 2);
     expect_commits(132, 2);
+
+    // Output buffer flush of 5,000 cycles, long enough for the lanes to drain
+    $display("sounding 133: early hand-out in a long output buffer flush");
+    tx_send_cycles = 200;
+    early_last_al = -1;
+    foreach (ref_valid[k])
+      if (k < 8)
+        push_block(133, k, k == 0);
+    wait_reader(0, 4);
+    lost_before = int'(cnt_lost);
+    early_watch = 1'b1;
+    tx_flush(5000);
+    tx_send_cycles = 8;
+    wait_readout(133);
+    early_watch = 1'b0;
+    $display("early hand-out of AL %0d on lane %0d, held %0d cycles", early_al, early_lane,
+             early_hold_cycles);
+    if (early_takes != 1 || !early_fired || early_hold_cycles < 100)
+      fail($sformatf("%0d early hand-outs, assigned %0d, held %0d cycles", early_takes,
+                     early_fired, early_hold_cycles));
+    if (int'(cnt_lost) == lost_before)
+      fail("no block counted lost at the long transmit flush");
 
     wait_cycles(2000);
     $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",

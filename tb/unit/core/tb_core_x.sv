@@ -11,6 +11,7 @@ module tb_core_x;
   logic [6:0]  bf_rd_pair;
   logic        st_start_0, st_valid_0, st_start_1, st_valid_1;
   logic        rd_desc_valid_0, rd_state_valid_0, rd_desc_valid_1, rd_state_valid_1;
+  logic        rd_hold_0, rd_hold_1;
   logic [1:0]  cal_in_use;
   logic        ing_valid, ro_valid, deadline_miss;
   logic [31:0] cnt_opened, cnt_committed, cnt_old, cnt_duplicate, cnt_stale;
@@ -31,11 +32,11 @@ module tb_core_x;
     .rd_desc_valid_0, .rd_desc_ready_0 (1'b1), .rd_desc_al_0 (), .rd_desc_num_0 (),
     .rd_desc_stale_0 (), .rd_desc_noest_0 (), .rd_desc_set_0 (), .rd_desc_calset_0 (),
     .rd_desc_slot_0 (), .rd_state_valid_0, .rd_state_ready_0 (1'b1), .rd_state_0 (),
-    .rd_block_done_0 (1'b0),
+    .rd_block_done_0 (1'b0), .rd_hold_0,
     .rd_desc_valid_1, .rd_desc_ready_1 (1'b1), .rd_desc_al_1 (), .rd_desc_num_1 (),
     .rd_desc_stale_1 (), .rd_desc_noest_1 (), .rd_desc_set_1 (), .rd_desc_calset_1 (),
     .rd_desc_slot_1 (), .rd_state_valid_1, .rd_state_ready_1 (1'b1), .rd_state_1 (),
-    .rd_block_done_1 (1'b0),
+    .rd_block_done_1 (1'b0), .rd_hold_1,
     .cal_in_use, .cal_active (1'b0),
     .cfg_doppler_class (16'h5555), .cfg_rho (72'd0), .cfg_g (234'd0), .cfg_t_snr (11'd0),
     .cfg_t_ds (33'd0), .cfg_window_us (16'd600), .cfg_valid (1'b1),
@@ -48,7 +49,7 @@ module tb_core_x;
   assign control = {bf_hdr_slot, bf_rd_en, bf_rd_slot, bf_rd_pair, bf_release, bf_core_idle,
                     ob_commit, st_start_0, st_valid_0, st_start_1, st_valid_1,
                     rd_desc_valid_0, rd_state_valid_0, rd_desc_valid_1, rd_state_valid_1,
-                    cal_in_use, ing_valid, ro_valid, deadline_miss};
+                    rd_hold_0, rd_hold_1, cal_in_use, ing_valid, ro_valid, deadline_miss};
 
   // Reset rises after time 0, so the asynchronous reset takes effect at once.
   initial begin

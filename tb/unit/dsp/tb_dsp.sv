@@ -376,6 +376,7 @@ module tb_dsp;
     logic        state_ready;
     logic [35:0] state = '0;
     logic        block_done;
+    logic        hold = 1'b0;
     logic        ob_we;
     logic [2:0]  ob_slot;
     logic [9:0]  ob_word;
@@ -387,7 +388,7 @@ module tb_dsp;
       .rd_desc_num(desc_num), .rd_desc_stale(desc_stale), .rd_desc_noest(desc_noest),
       .rd_desc_set(desc_set), .rd_desc_calset(desc_calset), .rd_desc_slot(desc_slot),
       .rd_state_valid(state_valid), .rd_state_ready(state_ready), .rd_state(state),
-      .rd_block_done(block_done),
+      .rd_block_done(block_done), .hold(hold),
       .cal_rd_en(cal_rd_en[p]), .cal_rd_set(cal_rd_set[p]), .cal_rd_addr(cal_rd_addr[10*p +: 10]),
       .cal_rd_data(cal_rd_data[36*p +: 36]),
       .ob_we(ob_we), .ob_slot(ob_slot), .ob_word(ob_word), .ob_wdata(ob_wdata)
@@ -428,6 +429,12 @@ module tb_dsp;
       loaded = 1'b1;
     end
 
+    // Blocks 12 and 21 are held at their header, which the sequencer does
+    // only with every earlier block of the lane written.
+    function automatic bit held_block(input int i);
+      return i == 12 || i == 21;
+    endfunction
+
     // descriptors
     initial begin : descriptors
       wait (loaded && cal_ready);
@@ -436,6 +443,11 @@ module tb_dsp;
           wait (reset_done);
         else
           repeat (v_delay[i]) @(negedge clk);
+        if (held_block(i)) begin
+          wait (expect_index == i);
+          @(negedge clk);
+          hold = 1'b1;
+        end
         desc_valid = 1'b1;
         desc_al = 8'(v_al[i]);
         desc_num = 16'(v_num[i]);
@@ -510,7 +522,9 @@ module tb_dsp;
         prev_first <= -1;
         words_now <= 0;
       end else begin
-        if (ob_we) begin
+        if (ob_we && hold && ob_word != 10'd0)
+          fail($sformatf("lane %0d writes word %0d while held", p, ob_word));
+        if (ob_we && !hold) begin
           if (expect_index >= count
               || (ob_slot != 3'(v_slot[expect_index])
                   && (expect_index + 1 >= count || ob_slot != 3'(v_slot[expect_index + 1]))))
@@ -562,6 +576,26 @@ module tb_dsp;
       end
     end
 
+    // The header must stay at the port with ob_we high for the whole hold,
+    // and the port takes it in the cycle in which hold falls.
+    int held_blocks = 0;
+
+    initial begin : release_hold
+      wait (loaded);
+      forever begin
+        wait (hold && ob_we);
+        @(negedge clk);
+        for (int n = 0; n < 40; n++) begin
+          if (!ob_we || ob_word != 10'd0)
+            fail($sformatf("lane %0d: held header left the port (we %0d, word %0d)", p, ob_we,
+                           ob_word));
+          @(negedge clk);
+        end
+        hold = 1'b0;
+        held_blocks++;
+      end
+    end
+
     // core reset in the middle of the aborted AL
     initial begin : lane_reset
       wait (loaded);
@@ -578,8 +612,10 @@ module tb_dsp;
 
     initial begin : lane_end
       wait (finished);
-      $display("lane %0d: %0d blocks, %0d to %0d cycles per AL in steady state", p, count,
-               pace_min, pace_max);
+      $display("lane %0d: %0d blocks, %0d to %0d cycles per AL in steady state, %0d held", p,
+               count, pace_min, pace_max, held_blocks);
+      if (held_blocks != 2)
+        fail($sformatf("lane %0d: %0d blocks held at their header, expected 2", p, held_blocks));
       // 521 is the limit; the design issues exactly 514 tokens per AL
       if (pace_max > 514 || pace_max == 0)
         fail($sformatf("lane %0d: steady-state pace %0d cycles per AL", p, pace_max));
