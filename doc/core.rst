@@ -170,11 +170,25 @@ about 60 cycles before the end of the current AL, the tap load ran past it
 and ``readout_dsp`` idled for about 76 cycles per AL. The engine testbench
 did not show this because its stand-in accepts descriptors at once.
 
-Reads go into an eight-entry FIFO toward ``readout_dsp``, and a read is issued
-only while the FIFO has room for it counting the reads in flight. After an
+Reads go into a state FIFO toward ``readout_dsp``, and a read is issued only
+while the FIFO has room for it counting the reads in flight (``room``, a
+register). The FIFO holds 512 states in one block RAM (``ebr_512x36`` with
+its output register), followed by four registers that present the head state
+to ``readout_dsp``. The block RAM answers two cycles after a fetch, and each
+fetch reserves one of the four registers, so the FIFO can pass one state per
+cycle. A state written in one cycle can be fetched from the next. After an
 AL starts, the reader waits one cycle (``settle``) before its first read, so
-the arbiter compare has seen the new bank. Reads are issued only on the
-cycles that the arbiter gives the reader, described below.
+the arbiter compare has seen the new bank. Reads are issued in every cycle
+that the arbiter gives the reader, described below.
+
+The reader reads one state per cycle and ``readout_dsp`` takes one every
+second cycle, so a reader that is not held runs ahead of the interpolator by
+up to 512 states, two whole ALs. When the arbiter holds it for an update
+block of 258 cycles, ``readout_dsp`` takes 129 states from that lead and
+does not wait. The earlier reader issued on every second cycle into an
+eight-entry FIFO, the same rate at which ``readout_dsp`` takes states, so it
+was only about 24 states ahead and every hold delayed the AL by about 200
+cycles.
 
 A marker follows the 256th read through the read latency and raises
 ``read_finished`` for the interlock when the read data has arrived. For a
@@ -186,15 +200,14 @@ Read-port arbiter
 -----------------
 
 Each half has one read port per bank and two requesters, update lane ``p``
-and reader ``p``. The lane has priority and is never refused. The reader
-issues only on cycles with ``phase`` at 0 and waits while the lane reads the
-bank of the reader's AL. Both requesters carry their bank down the fan-out
+and reader ``p``. The lane has priority and is never refused. The reader may
+issue in any cycle and waits while the lane reads the bank of the reader's
+AL. Both requesters carry their bank down the fan-out
 with the request, so the per-bank multiplexer in cycle 2 of the read path
 sees at most one hit. A flag (``read_collision``) reports two hits on one bank
 and the testbenches check that it never rises.
 
-The rule is stated here per cycle ``t``. ``phase`` toggles every cycle and is
-0 in the first cycle after a core reset.
+The rule is stated here per cycle ``t``.
 
 =====================  ==========================================================
 Term                   Value in cycle ``t``
@@ -204,14 +217,14 @@ Term                   Value in cycle ``t``
                        every tone it takes is read
 ``hold(t)``            ``reading(t-1)`` and ``L(t)`` and
                        ``reading_al(t-1)[6:1] == head_al(t-1)[6:1]``
-``reader_phase(t)``    ``!phase(t) && !hold(t)``, one register
+``reader_phase(t)``    ``!hold(t)``, one register
 reader issue           ``reading(t) && !settle(t) && reader_phase(t)`` and room
                        in the state FIFO
 lane issue             RUN and a pilot waiting, read only with ``L(t)``
 =====================  ==========================================================
 
-``reader_phase`` is loaded in cycle ``t-1`` from ``phase(t-1)``, the bank
-compare of cycle ``t-1`` and the lane's next-cycle read state
+``reader_phase`` is loaded in cycle ``t-1`` from the bank compare of cycle
+``t-1`` and the lane's next-cycle read state
 (``reads_next``), so the reader's issue enable starts from one flop and no
 compare logic. The lane computes ``reads_next`` from its own registers: it is
 high in CHECK when ``head_go`` and the valid bit are both high, and in RUN
@@ -229,7 +242,7 @@ s+2    CHECK    ``lane_go`` and the valid bit of the new AL are registers; with
                 ``head_go``, ``reads_next`` is the valid bit
 s+3    RUN      first tone taken; ``hold`` is set if the reader reads the bank
 e      RUN      tone 255 taken, ``reads_next`` low
-e+1    IDLE     ``hold`` clear, the reader issues if ``phase`` is 0
+e+1    IDLE     ``hold`` clear, the reader may issue
 =====  =======  ================================================================
 
 CHECK repeats while the interlock keeps ``head_go`` low, and RUN stretches
@@ -257,7 +270,8 @@ the same cycles for every block with a valid state.
 
 The lane has priority because it must keep pace with the pilot link, while
 the reader runs up to 8 blocks ahead of the output link. The reader loses at
-most one block of the lane, about 260 cycles, each time the two meet. In an
+most one block of the lane, about 260 cycles, each time the two meet, and
+the states that it has read ahead cover that time. In an
 earlier version the reader had priority and the lane dropped to half rate on
 a shared bank. At half rate the lane moved through the banks as fast as the
 reader, so the two stayed together for about five blocks per lane. In a full
@@ -643,8 +657,8 @@ The cycle checks of ``tb_core_engine`` are:
   the dispatcher took is neither committed nor discarded;
 * no pilot pair is read from a slot after its release or a flush;
 * the update lane never waits for a read, a reader is refused for fewer than
-  160 readout cycles in a row and never while its lane block reads no state,
-  and no bank port sees two reads in one cycle;
+  320 cycles in a row and never while its lane block reads no state, and no
+  bank port sees two reads in one cycle;
 * ``reader_phase`` equals the arbitration rule of the read-port arbiter in
   every cycle after a reset;
 * descriptors come in AL order per lane, slots are free when used and commits
@@ -675,8 +689,8 @@ Scenario                        What is checked
 ==============================  ================================================================
 sounding 100                    7 ALs with exact states, the rest stale by the window
 sounding 101                    AL 1 skipped keeps its old state with the stale flag
-sounding 102, interlock         update of AL 0 waits while the readout of 101 is held at AL 0,
-                                AL 1 goes ahead
+sounding 102, interlock         update of AL 0 waits while the readout of 101 is held at AL 0
+                                with its state FIFO forced full, AL 1 goes ahead
 sounding 102, conflict          update of AL 2 while the readout reads AL 130 of 101
 soundings 103, 104              next-sounding stale, an old and a duplicate block
 sounding 105                    link-down stale with nothing in flight, 254 declarations,
@@ -696,10 +710,11 @@ soundings 115, 116              core reset during an update, no-estimate restart
 sounding 119                    second core reset with every generation bit at 1
 soundings 120, 121              a reader takes AL 130 while lane 0 updates AL 2
 soundings 122, 123              block FIFO flush while AL 200 waits in the dispatcher behind
-                                the readout, AL 200 committed before the acknowledge,
-                                the queued blocks dropped
+                                the readout (state FIFO forced full), AL 200 committed
+                                before the acknowledge, the queued blocks dropped
 soundings 118, 126              both readers meet their lanes near AL 128 in a paced
-                                readout, readout time per AL at a meeting
+                                readout, each held for at least 200 cycles, readout time
+                                per AL at a meeting
 soundings 124, 125              a no-estimate block of AL 6 while reader 0 reads AL 134
                                 in the same bank, no wait for the reader
 soundings 140 to 144            a transmit flush while the report of 140 waits for a slot
@@ -715,12 +730,17 @@ sounding 133                    output buffer flush of 5,000 cycles: the AL afte
                                 returns, and it is assigned in that first cycle
 ==============================  ================================================================
 
-The longest wait of a reader behind its update lane is 129 readout cycles
-(258 cycles), and the testbench fails if no reader ever waits. Sounding 117
-measures 253 cycles per block and lane for the update, against the 277 that
-the pilot link allows at its raw rate. It fails when a paced AL takes more
-than 521 cycles, and soundings 118 and 126 fail when an AL at a meeting
-takes more than 770.
+The longest wait of a reader behind its update lane is 257 cycles, and the
+testbench fails if no reader ever waits. Sounding 117 measures 253 cycles
+per block and lane for the update, against the 277 that the pilot link
+allows at its raw rate. It fails when a paced AL takes more than 521
+cycles, and soundings 118 and 126 fail when an AL at a meeting does.
+
+A stalled stand-in takes no descriptor, so each reader holds one AL, and
+the 512-state FIFO takes that AL whole. The two interlock scenarios force
+the reader's ``room`` register low instead, which is what 512 states waiting
+for a stalled interpolator would do, so that the reader stops before it has
+read its AL.
 
 Readout pace
 ~~~~~~~~~~~~
@@ -737,29 +757,31 @@ takes about 4 minutes.
 
 The figures below are cycles per AL, the largest over both lanes. The
 earlier reader is the RTL before the second descriptor register and the
-valid-bit term, measured with the same testbenches.
+valid-bit term, and the eight-entry FIFO is the reader that issued on every
+second cycle, both measured with the same testbenches.
 
-==========================================  ==============  ===========
-Measurement                                 Earlier reader  As built
-==========================================  ==============  ===========
-``tb_core_engine``, sounding 117, paced     592             514
-``tb_core_engine``, meeting, paced          808             745
-``pace``, ``full_sounding``, plain AL       593             514
-``pace``, ``full_sounding``, met AL         889             none met
-``pace``, AL limited by the link            none            550
-==========================================  ==============  ===========
+==========================================  ==============  ================  ===========
+Measurement                                 Earlier reader  Eight-entry FIFO  As built
+==========================================  ==============  ================  ===========
+``tb_core_engine``, sounding 117, paced     592             514               514
+``tb_core_engine``, meeting, paced          808             745               514
+``pace``, ``full_sounding``, plain AL       593             514               514
+``pace``, ``full_sounding``, met AL         889             none met          none met
+``pace``, AL limited by the link            none            550               550
+==========================================  ==============  ================  ===========
 
 The met ALs of the earlier reader in ``full_sounding`` were held by
 no-estimate blocks, which no longer hold a reader. A readout that follows its
 own ingest never meets a lane block with state reads (Readout bound in the
-specification), so ``pace`` has no met AL. In the engine testbench the AL at
-a meeting takes 745 cycles, over the 521 of the specification. The reader is
-24 to 32 states ahead of ``readout_dsp`` when it is held, which covers about
-60 of the 258 cycles that it waits, and the output buffer absorbs the rest.
-At the top level a readout that is held back into the next sounding's
-ingest meets its lane in ``full_paced`` and ``full_paced_locked``, and an AL
-with a full hold that did not wait for an output slot takes 770 to 772
-cycles there, 514 plus the hold.
+specification), so ``pace`` has no met AL. In the engine testbench each
+reader is held for about 370 cycles at the meeting and every AL still takes
+514 cycles, because the reader is far enough ahead of ``readout_dsp``. With
+the eight-entry FIFO the reader was 24 to 32 states ahead, which covered
+about 60 of the 258 cycles of a hold, and the AL took 745 cycles. At the top
+level a readout that is held back into the next sounding's ingest meets its
+lane in ``full_paced`` and ``full_paced_locked``. It waits for output slots
+there, and every AL stays inside its bound of 521 cycles plus its hold and
+its wait for a slot.
 
 With the readout at 514 cycles per AL the output link sets the pace, and the
 worst latency from the last pilot to the last output fell from 416.8 us to
@@ -842,6 +864,29 @@ Runs        LUT4    CCU2C  TRELLIS_COMB  TRELLIS_FF
 
 LUT4 and CCU2C are the counts of Yosys, and ``TRELLIS_COMB`` and
 ``TRELLIS_FF`` those of nextpnr after packing.
+
+The read-ahead reader was timed with ``tb/unit/timing``, which uses the heap
+placer, against the RTL with the eight-entry FIFO, so these figures cannot
+be compared with the runs above. The counts are those of nextpnr after
+packing, and the frequencies are in MHz.
+
+====================================  ======  ======  ====  ===  =========  =========
+Unit and RTL                          COMB    FF      RAMW  EBR  Seed 1     Seed 2
+====================================  ======  ======  ====  ===  =========  =========
+``core_readout_reader``, eight-entry  122     101     9     0    245.6      288.4
+``core_readout_reader``, read-ahead   204     139     9     1    177.1      197.4
+``core_engine``, eight-entry          16,787  12,742  98    128  75.4 (p)   78.0 (p)
+``core_engine``, read-ahead           16,950  12,818  98    130  122.5 (p)  120.5 (p)
+====================================  ======  ======  ====  ===  =========  =========
+
+The reader meets 133 MHz on both seeds. Its worst path runs from the
+consumer's take (``state_pop``) through the reservation count to the issue
+enable. The engine figures are placement estimates, marked (p). Routing was
+tried once (read-ahead, seed 1) and stopped, because router2 needed about six
+minutes per iteration on the engine alone and still had 20,236 overused wires
+after four iterations, as the engine does not route without the bank
+floorplan. The read-ahead version places about 45 MHz
+better than the earlier one on both seeds, and the cause was not traced.
 
 Earlier runs, made with ``PDPW16KD`` in the netlist, showed that the figure
 moves by about 20 MHz with the placement alone, and runs 8 and 9 agree. Run 9
@@ -976,12 +1021,10 @@ Open points
   cycle in AL order, each behind its own interlock. With the spread bin,
   run 14 misses by 0.78 ns on a read-tree select whose routing detours, a
   path that the change did not touch.
-* An AL at a meeting with a lane block that reads state takes 745 cycles in
-  the engine testbench and up to 772 at the top level, over the 521 of the
-  specification. A deeper read-ahead alone would not cover the 258-cycle
-  wait, because the reader issues on every second cycle only, the rate at
-  which ``readout_dsp`` takes states, and cannot make up a hold. A reader
-  that issues on both phases while its FIFO has room, with a FIFO of about
-  140 states, would finish a held AL within the 514 cycles of the
-  interpolator.
+* A front end paced to a held-back readout at the pace of the output link
+  meets it with every lane block, up to 57 times per lane. The holds then
+  add up to close to the specification's bound of 14,706 cycles per lane
+  (13,947 in ``full_paced_locked`` before the report was added). The deep
+  reader covers each hold, so the link does not idle; the margin to the
+  bound is small because the pacing is the worst that the bound allows.
 * The whole design has not been routed with these changes.

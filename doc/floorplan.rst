@@ -25,8 +25,8 @@ DP16KD      22, 46, 70, 82  52     4 to 120  4 x 52 = 208
 MULT18X18D  10, 34, 58      52     4 to 119  3 x 52 = 156
 ==========  ==============  =====  ========  ==============
 
-The totals are the device's 208 EBR and 156 multipliers. The design uses 150
-and 92 of them, so 58 EBR and 64 multiplier sites stay free.
+The totals are the device's 208 EBR and 156 multipliers. The design uses 152
+and 92 of them, so 56 EBR and 64 multiplier sites stay free.
 
 Units and regions
 -----------------
@@ -45,6 +45,7 @@ Output buffer of the output link     8 EBR   rows 22 and 46, columns 100, 107,  
                                              111 and 118
 Calibration store, tap ROMs,         10 EBR  free sites (rows 22, 46 and 70 in    placer
 statistics records                           release 1.0)
+State FIFOs of the readout readers   2 EBR   free sites                           placer
 Update lanes, statistics units       20      free sites (19 in DSP row 34 and     placer
                                      MULT18  one in row 58 in release 1.0)
 Logic and flip-flops                 all     anywhere                             placer

@@ -765,7 +765,7 @@ Hold of one meeting                                 260 cycles      see below
 AL with a meeting                                   521 + its hold  at most 781
 Meetings per lane, readout behind its own ingest    0               see below
 Meetings per lane at one burst boundary             2               see below
-Hold cycles per lane from one sounding's updates    8,320           32 x 260
+Hold cycles per lane from one sounding's updates    14,706          57 x 258
 Meetings per lane from one sounding's updates       66              see below
 Blocks ahead of a held AL in the output buffer      at least 4      see below
 Transmit time of a sounding, first to last block    70,040 cycles   255 x 274.67
@@ -775,10 +775,13 @@ Transmit time of a sounding with its report         70,453 cycles   256 x 274.67
 
 The interpolator needs 514 cycles per AL, one for each of words 0 to 513, so
 the 521 can only be met if the next AL's window and coefficient set are
-fetched while the current AL drains. The measured figures below come from
-the readout bound monitor in the full-length cases of ``tb/top/run --ci``,
-each named with its case. They were taken before the report was added, which
-changes only the hand-over between soundings.
+fetched while the current AL drains. The reader issues one state read per
+cycle into a FIFO of 512 states (one block RAM) in front of the interpolator,
+which takes one state every second cycle. A hold therefore stops the
+interpolator only when fewer than 130 states wait for it when the hold
+begins. The measured figures below come from the readout bound monitor in
+the full-length cases of ``tb/top/run --ci``, each named with its case. Figures taken before the report was added are
+said so; the report changes only the hand-over between soundings.
 
 Meetings
 ^^^^^^^^
@@ -791,28 +794,30 @@ reads only resolved ALs and the interlock keeps an update behind the readout
 of its AL, so ``d`` lies between 0 and 255.
 
 A meeting is an update block with state reads that runs on the bank while
-the readout lane still has reads of its AL to issue there. The readout lane
-waits until the block ends. A block takes 256 tone cycles on the bank, and
-258 as measured, because the lane's pilot FIFO can run empty for a cycle at
-the start of a block. The 260 allow one more readout request for a hold
-register that releases a cycle after the block ends.
+the reader still has reads of its AL to issue there. The reader waits until
+the block ends. A block takes 256 tone cycles on the bank, and 258 as
+measured, because the lane's pilot FIFO can run empty for a cycle at the
+start of a block. The 260 leave two more cycles for the hold register, which
+releases a cycle after the block ends.
 
-Let ``o`` be the time from the readout lane's first read of AL ``x`` to the
-start of the update block on the same bank. The AL meets that block when
-``-258 < o < D``, with ``D = 514`` the readout time of an AL. The hold is
-258 cycles for ``o >= 0`` and ``258 + o`` below that. From one update block
-of the lane to the next, ``o`` changes by ``U - (D + h + w)``, where ``U`` is
-the time between the two blocks (277.3 cycles at the raw pilot rate, two
-pilot blocks of 138.67), ``h`` the hold of the AL and ``w`` any wait of the
-readout lane for an output slot.
+Let ``o`` be the time from the reader's first read of AL ``x`` to the start
+of the update block on the same bank, and ``R = 256`` the time that the
+reader takes for the 256 reads of an AL. The AL meets that block when
+``-258 < o < R``. The hold is 258 cycles for ``o >= 0`` and ``258 + o``
+below that. From one update block of the lane to the next, ``o`` changes by
+``U - P``, where ``U`` is the time between the two blocks (277.3 cycles at
+the raw pilot rate, two pilot blocks of 138.67) and ``P`` the time between
+the reader's first reads of two consecutive ALs of its lane. At every
+meeting the readout waits for output slots (Held-back readout below), so
+``P`` is the 549.3 cycles that the link takes for two blocks.
 
 At a burst boundary the update lane resumes at the raw rate and ``d`` rises
-towards 128. The block before the first meeting did not meet, so
-``o >= D`` there and the first meeting has ``o >= U`` and a full hold. The
-second has ``o`` between -218 and 20 and holds for at most 258 cycles, and
-the third has ``o <= -475`` and does not meet. A burst boundary therefore
-gives at most 2 meetings and 516 hold cycles per lane. A readout lane that
-waits for output slots has a longer ``D`` and meets less.
+towards 128, so ``o`` falls by 272 cycles per block. The block before the
+first meeting did not meet, so ``o >= 256`` there and the first meeting has
+``o >= -16`` and a hold of at least 242 cycles. The second has ``o`` between
+-288 and -16 and holds for at most 242 cycles, and the third has
+``o <= -288`` and does not meet. A burst boundary therefore gives at most 2
+meetings and 500 hold cycles per lane.
 
 Readout behind its own ingest
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -850,29 +855,59 @@ pace into the ingest of the next sounding, and ``d = 256 + a - x`` starts at
 ``256 - x`` and rises with every burst of the new sounding. In
 ``full_paced`` the held-back sounding stops after 8 blocks, its readout is at
 about AL 155 when the next sounding starts 1 ms later, and the first meeting
-is AL 185 of the old sounding with AL 57 of the new one.
+is AL 188 of the old sounding with AL 60 of the new one.
+
+The held-back readout waits for output slots at every meeting, with 7 blocks
+ahead of each AL that it hands out.
+
+* It resumes at most 600 us after the first block of its sounding, and the
+  next sounding starts at least 1 ms after that block, so it runs for at
+  least 400 us before its first meeting without waiting for a resolution.
+  Two lanes at 514 cycles per AL gain one block on the link every 3,995
+  cycles, so all 8 output slots are taken within 320 us. From then on each
+  hand-out waits for the slot that the last block sent has freed, which
+  leaves the 7 blocks assigned before it ahead of it.
+* The reader keeps that pace through its holds. It needs at most
+  ``1 + 1 + 256 + 260 = 518`` cycles for an AL from its hand-out, settle
+  cycle and hold included, against the 549.3 between two hand-outs of its
+  lane, so it is free when the next AL arrives.
+* The interpolator keeps it as well. It starts an AL at most about 290
+  cycles after the hand-out (a hold of 260 at the first read, then the read
+  latency of the first 8 states) and writes its last word about 530 cycles
+  later, about 820 cycles after the hand-out. The link reaches that block no
+  earlier than six block times (1,648 cycles) after the hand-out, so the
+  blocks ahead never run out and the next hand-out again waits for a slot.
+  The AL before on the lane was done 549.3 cycles earlier by the same
+  argument, so it never delays the start.
+* The sounding after it continues the readout without a wait, because its
+  first ALs were resolved long before. A later wait for a resolution sets
+  ``d`` back to 0, after which the readout follows its own ingest and meets
+  nothing.
 
 The pacing of the new sounding then decides how often ``d`` passes 128.
-Bursts and pauses give up to 2 meetings per lane at every burst boundary,
-and a pacing that matches the held readout gives a meeting in every block.
-The bound comes from the time that the front end has. Take the lane blocks
-from the first meeting to the last, ``M`` block steps apart with hold cycles
-``H'`` before the last meeting. ``o`` lies between -258 and 514 at both ends,
-so the ``M`` steps take at least ``514*M + H' - 772`` cycles. The other
-``127 - M`` steps of the lane take at least 277.3 cycles each, and all 128
-blocks arrive within 0.5 ms (50,000 cycles). Hence
+Bursts and pauses give up to 2 meetings per lane at every burst boundary.
+A pacing that matches the held readout, one block per 274.67 cycles, keeps
+``o`` where it is and gives a meeting with every block of the lane. The
+bound comes from the time that the front end has. Take the lane blocks from
+the first meeting to the last, ``M`` block steps apart. ``o`` lies between
+-258 and 256 at both ends, so the ``M`` steps take more than
+``549.3*M - 514`` cycles. The other ``127 - M`` steps of the lane take at
+least 277.3 cycles each, and all 128 blocks arrive within 0.5 ms (50,000
+cycles). Hence
 
 .. code-block:: text
 
-   236.7*M + H' <= 50,000 - 127*277.3 + 772 = 15,555
+   272.0*M <= 50,000 - 127*277.3 + 514 = 15,297
 
-With ``N`` meetings, ``M >= N - 1``. At full holds of up to 260 cycles
-``(N - 1) * 496.7 <= 15,555`` gives ``N <= 32`` and at most 8,320 hold cycles
-per lane, and with short partial holds ``N <= 1 + 15,555/236.7 = 66``. A front
-end that sends one block every 386 cycles after the first meetings gives each
-lane one block per 772 cycles, which is ``D`` plus a full hold, and keeps
-``o`` where it is. ``full_paced_locked`` does that for 58 blocks and
-measures 31 and 32 meetings and 7,820 and 7,794 hold cycles per lane.
+so ``M <= 56`` and a lane meets at most 57 update blocks of one sounding,
+inside the 66 of the table. Each can hold for 258 cycles, which gives up to
+14,706 hold cycles per lane, the figure of the table. With a reader that
+each hold delayed by a whole block, at most 32 full holds (8,320 cycles)
+fitted into the 0.5 ms, but the deep reader covers every hold, so a
+front end can now lock onto the readout for longer, at no cost to the link.
+``full_paced_locked`` paces 106 blocks at one per 274.67 cycles, the most
+that the 0.5 ms leaves room for, and measures 55 meetings and 13,947 and
+13,912 hold cycles on the two lanes (before the report was added).
 
 Output link and latency
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -880,20 +915,17 @@ Output link and latency
 A meeting must not starve the link, so at the first cycle of a hold at least
 4 blocks must be assigned ahead of the held AL. Up to 781 cycles can then
 pass before the held AL is complete, and 3 blocks on the link (the fourth
-may be almost sent) take 824. With the held AL and the other lane's AL a
-meeting needs 6 of the 8 output slots. At the 521 bound the readout gains
-about one block on the link every 5,000 cycles, and a lane waiting for
-output slots recovers 35 cycles per AL. The 2 meetings of a burst boundary
-cost a lane at most 516 cycles, which the 8 slots cover. In ``full_paced``
-every meeting has 5 or 6 blocks ahead.
+may be almost sent) take 824.
 
-A pacing that matches a held readout does not leave that time. Each AL of
-the lane then takes 772 cycles against the 549.3 of the link, the output
-buffer loses about 223 cycles per AL and lane, and after about 7 meetings
-per lane fewer than 4 blocks are ahead. In ``full_paced_locked`` the
-seventh meeting finds 3 blocks ahead and every later one 2, and the link
-needs 5,477 cycles (54.8 us) more for the held-back sounding than its
-blocks take. This breaks the rule above. The design review lists it.
+The held AL is the last one handed out, with 7 blocks ahead of it (Held-back
+readout above). Its first hold cycle comes while the reader still has reads
+of it to issue, at most 258 cycles after the hand-out, and the link sends at
+most one block in that time. Every hold therefore finds at least 6 blocks
+ahead. The next block to leave started only when the held AL's slot was
+freed, so in practice it finds 7. ``full_paced`` and
+``full_paced_locked`` measure 7 at every one of their 11 and 110 meetings.
+The holds cost the link nothing, and every sounding leaves in 70,040 cycles
+from the first block after its last wait for a resolution.
 
 With any window of the range below the 1 ms holds at every pacing.
 
@@ -902,20 +934,16 @@ With any window of the range below the 1 ms holds at every pacing.
   ``256 * (274.67 - 138.67)`` cycles (348 us) plus fill after its last
   pilot, 359.5 us in ``full_two_soundings``.
 * A held-back sounding counts its 1 ms from the end of its window. Its
-  readout takes at most 703 us at the link pace, plus fill, plus the link
-  idle time that the holds leave, which is at most the hold cycles of both
-  lanes (16,640 cycles, 166 us). That is at most 880 us, and
-  ``full_paced_locked`` measures 744.1 us.
+  readout takes at most 703 us at the link pace plus fill, because its holds
+  leave the link no idle time. ``full_paced_locked`` measures 689.3 us
+  (before the report was added).
 * The sounding after it starts its readout when the held-back readout ends
   and its report has been written. Its last pilot comes at least 1,355 us
   after the first block of the held-back sounding, and its readout ends at
-  most ``W + 704.5 + 703`` us plus fill and idle after that block, with ``W``
-  the window. That leaves ``W + 63`` us plus the idle time, 829 us at the
-  reset window of 600 us
-  and 879 us at the largest window of 650 us. ``full_paced`` measures 493.4 us and
-  ``full_paced_locked`` 549.8 us, because a pacing that holds the readout also
-  delays the last pilot. Both figures were measured before the report was
-  added.
+  most ``W + 704.5 + 703`` us plus fill after that block, with ``W`` the
+  window. That leaves ``W + 63`` us, 663 us at the reset window of 600 us
+  and 713 us at the largest window of 650 us. ``full_paced`` measures
+  493.4 us and ``full_paced_locked`` 493.1 us (before the report was added).
 
 Window range
 ^^^^^^^^^^^^
@@ -996,8 +1024,9 @@ Host port, registers, alarms           1       3,000    2      0
 The LFE5U-85F has 83,640 LUTs, 208 EBR and 156 multipliers. The time update
 uses 4 multipliers per lane and the statistics 6, where the product table of
 the requirements has 8 and 4, so the total stays at 92 of the 96 budgeted.
-The LUT and EBR counts are estimates, and we neither pad nor trim logic to
-meet them.
+The two readout readers take one EBR each for their state FIFOs, which
+brings the EBR total to 152 of the 154 estimated. The LUT and EBR counts are
+estimates, and we neither pad nor trim logic to meet them.
 
 The quality report needs no new block RAM and no new multiplier. Its entries
 fill the 384 rows of each statistics block RAM that the per-AL records leave

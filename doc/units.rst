@@ -433,8 +433,9 @@ Case                                Content
                                     arrives in 4 bursts of 64 blocks with 48 us
                                     pauses, and a last sounding with the same bursts
 ``full_paced_locked``               as ``full_paced`` with the second sounding paced
-                                    at one block per 3.86 us from AL 60 to 117, so
-                                    every block meets the held-back readout
+                                    at one block per 2.75 us from AL 60 to 165, the
+                                    pace of the output link, so every block meets the
+                                    held-back readout
 ``full_window_max``                 full-length: a whole sounding, then one of a single
                                     block under a 650 us window, then a whole sounding
                                     at the raw rate 1 ms after it

@@ -388,8 +388,8 @@ finding that it covers.
      - Readout bound
      - C3
    * - ``full_paced_locked``
-     - a pacing matched to a held-back readout, which gives the most meetings
-       and fails on the blocks ahead and the transmit time
+     - a pacing matched to a held-back readout, which gives the most meetings,
+       each with 7 blocks ahead, and fails on the hold cycles per lane
      - Readout bound
      - C3
    * - ``full_window_max``
@@ -561,8 +561,9 @@ Figure                             Measured as
 ``updateP_cycles_per_block``       the same per block
 ``readoutP_mean_cycles``           cycles per AL as the Readout bound section counts them, from
                                    the lane's previous completion, and the worst of them
-                                   (``readoutP_worst_cycles``). ALs that waited for a resolved
-                                   AL or an output slot are left out, and their count is
+                                   (``readoutP_worst_cycles``). ALs whose hand-out waited for a
+                                   resolved AL or an output slot while the interpolator held no
+                                   next AL are left out, and the count of the others is
                                    ``readoutP_als_bounded``
 ``readoutP_meetings``              ALs in which the update lane held the reader
 ``link_busy_us``                   start of AL 0 to the end of AL 255 at the pins

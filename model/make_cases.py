@@ -931,16 +931,18 @@ def case_full_paced(case):
 
 
 def case_full_paced_locked(case):
-    # After the first meetings at the raw rate, 93 IDLE groups after each of
-    # 58 blocks give each lane one block per 772 cycles, the readout's time
-    # for an AL with a full hold, so every block meets the held-back readout.
+    # After the first meetings at the raw rate, 51 IDLE groups after each of
+    # 106 blocks give each lane one block per 549.3 cycles, the held-back
+    # readout's time for an AL at the pace of the output link, so every block
+    # meets that readout. 106 blocks is the most that the 0.5 ms of a
+    # sounding leaves room for.
     case.expect_meetings(2)
     number = 0x1400
     held_back_readout(case, number)
     for al in range(256):
         case.block(number + 2, al, first=(al == 0))
-        if 60 <= al < 118:
-            case.idle(93)
+        if 60 <= al < 166:
+            case.idle(51)
 
 
 def case_full_window_max(case):
@@ -1303,8 +1305,11 @@ def case_report_rx_reg_reset(case):
     case.reset("rx", 2000)
     case.block(number + 1, 16, fate="lost")
     case.wait_us(SETTLE_US)
+
+    # The readout waits at AL 16 while the receiver realigns, so the link-down
+    # rule may declare the next ALs stale before their blocks arrive.
     for al in range(17, 24):
-        case.block(number + 1, al)
+        case.block(number + 1, al, fate="uncertain" if al <= 21 else "good")
     case.wait_us(200)
 
 

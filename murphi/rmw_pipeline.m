@@ -10,7 +10,7 @@ const
   -- 0 holds the reader on the registered bank compare and the live RUN
   -- state, 1 on one hold register that includes the valid bit
   HOLD_MODE  : 0;
-  REFUSE_MAX : 2;   -- refused readout requests per AL, NT / 2 + HOLD_MODE
+  REFUSE_MAX : 4;   -- refused readout requests per AL, NT + HOLD_MODE
 
   -- 1 makes a hold behind an update block without reads an error
   IDLE_HOLD_ERROR : 0;
@@ -75,7 +75,6 @@ var
   committed  : array [al_t] of snd_t;   -- per-AL table, last resolved sounding
   read_done  : array [al_t] of snd_t;   -- readout has read its last state
 
-  phase      : 0..1;        -- the reader asks only when it is 0
   upd        : update_t;
   rd         : reader_t;
   conflict_q : boolean;     -- registered bank compare
@@ -171,7 +170,6 @@ begin
     committed[a] := 0;
     read_done[a] := 0;
   endfor;
-  phase := 0;
   idle_update(upd);
   upd.queued := false;
   upd.job := 0;
@@ -212,10 +210,10 @@ begin
 
   -- ARBITER
   -- The update lane takes a tone in every RUN cycle and is never refused.
-  -- The reader asks in cycles of phase 0 and waits while the hold is set.
+  -- The reader asks in any cycle and waits while the hold is set.
   upd_take := upd.state = ISSUE_RUN & upd.tone < NT;
   upd_read := upd_take & upd.reads;
-  rd_wants := rd.reading & !rd.settle & rd.tone < NT & phase = 0 & rd_ready;
+  rd_wants := rd.reading & !rd.settle & rd.tone < NT & rd_ready;
 
   if HOLD_MODE = 1 | VARIANT = V_HOLD_LATE_RUN then
     hold := hold_q;
@@ -424,8 +422,6 @@ begin
       endif;
     endif;
   endif;
-
-  phase := 1 - phase;
 
 end;
 end;

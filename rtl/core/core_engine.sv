@@ -128,7 +128,7 @@ module core_engine
   logic [6:0]  us_div;
   logic        us_tick;
   logic [31:0] now_us;
-  logic        phase;      // lane p fetches pilots when phase == p, readout reads when 0
+  logic        phase;      // lane p fetches pilots when phase == p
 
   assign us_tick = us_div == 7'd99;
 
@@ -748,11 +748,12 @@ module core_engine
   end
 
   // READ-PORT ARBITERS
-  // Readout reads only when phase is 0. While the update lane of a half reads
-  // its reader's bank, the reader waits, because a lane at half rate keeps
-  // pace with the reader for several blocks and the block FIFO overflows. The
-  // output buffer covers the reader's wait. The turn of each reader is one
-  // register, loaded from the bank compare of the cycle before and the lane's
+  // While the update lane of a half reads its reader's bank, the reader
+  // waits, because a lane at half rate keeps pace with the reader for several
+  // blocks and the block FIFO overflows. The reader may read in every cycle,
+  // twice the rate at which readout_dsp takes states, so the states that it
+  // has read ahead cover the wait. The turn of each reader is one register,
+  // loaded from the bank compare of the cycle before and the lane's
   // next-cycle read state, so the issue enable starts from a flop. Neither
   // requester reads in the cycle after its AL changes, so the one-cycle-old
   // compare is never acted on.
@@ -764,8 +765,8 @@ module core_engine
       reader_phase[1] <= 1'b1;
     end else begin
       for (int p = 0; p < 2; p++)
-        reader_phase[p] <= phase && !(reader_reading[p] && lane_reads_next[p] &&
-                                      reader_al[p][6:1] == lane_head_al[p][6:1]);
+        reader_phase[p] <= !(reader_reading[p] && lane_reads_next[p] &&
+                             reader_al[p][6:1] == lane_head_al[p][6:1]);
     end
   end
 

@@ -10,7 +10,7 @@ package core_pkg;
   localparam int PILOT_FIFO_PAIRS = 8;
 
   // READOUT
-  localparam int STATE_FIFO_DEPTH = 8;
+  localparam int STATE_FIFO_DEPTH = 512;  // one block RAM
 
   // SOUNDING NUMBERS
   function automatic logic is_newer(input logic [15:0] a, input logic [15:0] b);

@@ -110,6 +110,8 @@ module core_readout_reader
   logic          settle;
   logic [7:0]    tone;
   logic [FW:0]   reserved;     // FIFO entries held or on their way
+  logic [FW:0]   reserved_next;
+  logic          room;         // reserved != STATE_FIFO_DEPTH, registered
   logic          issue;
   logic          state_pop;
   logic [READ_LATENCY:0] finish_pipe;
@@ -118,8 +120,8 @@ module core_readout_reader
   assign start_noest = next_start ? next_noest : hand_noest;
   assign start_al    = next_start ? next_al : hand_al;
 
-  assign issue = reading && !settle && issue_phase &&
-                 reserved != (FW+1)'(STATE_FIFO_DEPTH);
+  assign issue         = reading && !settle && issue_phase && room;
+  assign reserved_next = reserved + (FW+1)'(issue) - (FW+1)'(state_pop);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -127,6 +129,7 @@ module core_readout_reader
       settle      <= 1'b0;
       tone        <= '0;
       reserved    <= '0;
+      room        <= 1'b1;
       rd_en       <= 1'b0;
       finish_pipe <= '0;
     end else begin
@@ -141,7 +144,8 @@ module core_readout_reader
           reading <= 1'b0;
       end
       rd_en    <= issue;
-      reserved <= reserved + (FW+1)'(issue) - (FW+1)'(state_pop);
+      reserved <= reserved_next;
+      room     <= reserved_next != (FW+1)'(STATE_FIFO_DEPTH);
 
       // A marker follows the last read, or the start of an AL without
       // states, so finishes are reported in AL order.
@@ -162,31 +166,87 @@ module core_readout_reader
   end
 
   // STATE FIFO
-  logic [35:0]   state_mem [STATE_FIFO_DEPTH];
+  // One block RAM holds up to two ALs of states, so the reader can run far
+  // enough ahead of readout_dsp to cover a hold of a whole lane block.
+  if (STATE_FIFO_DEPTH != 512) begin : g_depth
+    $error("the state FIFO is one 512 x 36 block RAM");
+  end
+
   logic [FW-1:0] state_wr;
   logic [FW-1:0] state_rd;
-  logic [FW:0]   state_count;
+  logic [FW:0]   stored;        // written and not yet fetched
+  logic          stored_any;
+  logic          fetch;
+  logic [35:0]   fetch_data;
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state_wr   <= '0;
+      state_rd   <= '0;
+      stored     <= '0;
+      stored_any <= 1'b0;
+    end else begin
+      if (rd_valid)
+        state_wr <= state_wr + 1'b1;
+      if (fetch)
+        state_rd <= state_rd + 1'b1;
+      stored     <= stored + (FW+1)'(rd_valid) - (FW+1)'(fetch);
+      stored_any <= stored + (FW+1)'(rd_valid) - (FW+1)'(fetch) != '0;
+    end
+  end
+
+  ebr_512x36 #(
+    .OUTPUT_REGISTER (1'b1)
+  ) u_state_ram (
+    .write_clk     (clk),
+    .write_en      (rd_valid),
+    .write_cs      (3'd0),
+    .write_address (state_wr),
+    .write_enable  (4'hF),
+    .write_data    (rd_data),
+    .read_clk      (clk),
+    .read_en       (fetch),
+    .read_cs       (3'd0),
+    .read_address  (state_rd),
+    .read_data     (fetch_data)
+  );
+
+  // OUTPUT QUEUE
+  // The block RAM answers two cycles after a fetch. Four registers in front
+  // of readout_dsp, each reserved by a credit at the fetch, keep one state
+  // per cycle flowing.
+  logic [35:0] out_mem [4];
+  logic [1:0]  out_wr;
+  logic [1:0]  out_rd;
+  logic [2:0]  out_count;
+  logic [2:0]  credit;
+  logic [1:0]  fetch_pipe;
+
+  assign fetch          = stored_any && credit != '0;
   assign state_pop      = rd_state_valid && rd_state_ready;
-  assign rd_state_valid = state_count != '0;
-  assign rd_state       = state_mem[state_rd];
+  assign rd_state_valid = out_count != '0;
+  assign rd_state       = out_mem[out_rd];
 
   always_ff @(posedge clk) begin
-    if (rd_valid)
-      state_mem[state_wr] <= rd_data;
+    if (fetch_pipe[1])
+      out_mem[out_wr] <= fetch_data;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state_wr    <= '0;
-      state_rd    <= '0;
-      state_count <= '0;
+      out_wr     <= '0;
+      out_rd     <= '0;
+      out_count  <= '0;
+      credit     <= 3'd4;
+      fetch_pipe <= '0;
     end else begin
-      if (rd_valid)
-        state_wr <= state_wr + 1'b1;
+      fetch_pipe <= {fetch_pipe[0], fetch};
+      if (fetch_pipe[1])
+        out_wr <= out_wr + 1'b1;
       if (state_pop)
-        state_rd <= state_rd + 1'b1;
-      state_count <= state_count + (FW+1)'(rd_valid) - (FW+1)'(state_pop);
+        out_rd <= out_rd + 1'b1;
+      out_count <= out_count + 3'(fetch_pipe[1]) - 3'(state_pop);
+      credit    <= credit - 3'(fetch) + 3'(state_pop);
     end
   end
 

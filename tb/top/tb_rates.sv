@@ -13,7 +13,6 @@ module tb_rates;
   wire [1:0]  st_start   = tb_top.dut.st_start;
   wire [1:0]  st_valid   = tb_top.dut.st_valid;
   wire [15:0] st_tone    = tb_top.dut.st_tone;
-  wire        phase      = tb_top.dut.u_core_engine.phase;
   wire        fire       = tb_top.dut.u_core_engine.ro_fire;
   wire [8:0]  ro_al      = tb_top.dut.u_core_engine.ro_al;
   wire [15:0] ro_num     = tb_top.dut.u_core_engine.num_r_now;
@@ -27,22 +26,25 @@ module tb_rates;
   wire [7:0]  ob_free    = tb_top.dut.ob_free;
   wire        flush_hold = tb_top.dut.u_core_engine.u_out.flush_hold;
   wire [1:0]  hand_ready = {tb_top.dut.u_core_engine.hand_ready[1], tb_top.dut.u_core_engine.hand_ready[0]};
+  wire [1:0]  dsp_next   = {tb_top.dut.g_lane[1].u_readout_dsp.nx_valid, tb_top.dut.g_lane[0].u_readout_dsp.nx_valid};
   wire [1:0]  done       = {tb_top.dut.u_core_engine.rd_block_done_1, tb_top.dut.u_core_engine.rd_block_done_0};
   wire [1:0]  refused;
 
-  // A refusal is a readout cycle in which the reader has an AL, room in its
+  // A refusal is a cycle in which the reader has an AL, room in its
   // state FIFO and no settle cycle, and still does not issue.
-  assign refused[0] = !phase && tb_top.dut.u_core_engine.u_reader_0.reading &&
+  assign refused[0] = tb_top.dut.u_core_engine.u_reader_0.reading &&
                       !tb_top.dut.u_core_engine.u_reader_0.settle &&
-                      tb_top.dut.u_core_engine.u_reader_0.reserved != 4'(core_pkg::STATE_FIFO_DEPTH) &&
+                      tb_top.dut.u_core_engine.u_reader_0.room &&
                       !tb_top.dut.u_core_engine.u_reader_0.issue;
-  assign refused[1] = !phase && tb_top.dut.u_core_engine.u_reader_1.reading &&
+  assign refused[1] = tb_top.dut.u_core_engine.u_reader_1.reading &&
                       !tb_top.dut.u_core_engine.u_reader_1.settle &&
-                      tb_top.dut.u_core_engine.u_reader_1.reserved != 4'(core_pkg::STATE_FIFO_DEPTH) &&
+                      tb_top.dut.u_core_engine.u_reader_1.room &&
                       !tb_top.dut.u_core_engine.u_reader_1.issue;
 
   // The reader waits for the environment when the sequencer has no resolved
-  // AL or no output slot to give it.
+  // AL or no output slot to give it. The reader asks for its next AL long
+  // before the interpolator needs it, so a wait counts only while the
+  // interpolator holds no next AL, when it can delay a completion.
   logic no_al;
   logic no_slot;
 
@@ -154,7 +156,7 @@ module tb_rates;
 
       // Readout hand-out, holds and completion
       for (int p = 0; p < 2; p++)
-        if (hand_ready[p] && (no_al || no_slot))
+        if (hand_ready[p] && !dsp_next[p] && (no_al || no_slot))
           env_seen[p] = 1'b1;
       if (fire) begin
         readout_t entry;
@@ -171,7 +173,7 @@ module tb_rates;
       end
       for (int p = 0; p < 2; p++)
         if (refused[p] && lane_queue[p].size() != 0)
-          lane_queue[p][0].hold += 2;
+          lane_queue[p][0].hold++;
       for (int p = 0; p < 2; p++)
         if (done[p]) begin
           if (lane_queue[p].size() != 0) begin

@@ -7,7 +7,7 @@ module tb_readout_bound;
   int al_bound         = 521;     // cycles per AL, plus the AL's own hold
   int hold_bound       = 260;     // cycles of one hold
   int meeting_bound    = 66;      // meetings per lane that one sounding's update blocks cause
-  int hold_sum_bound   = 8320;    // hold cycles per lane that one sounding's update blocks cause
+  int hold_sum_bound   = 14706;   // hold cycles per lane that one sounding's update blocks cause
   int depth_bound      = 8;       // output buffer slots
   int ahead_bound      = 4;       // blocks ahead of a held AL at its first hold cycle
   int span_bound       = 70048;   // first to last block of a sounding on the output link
@@ -25,7 +25,6 @@ module tb_readout_bound;
   // PROBES
   wire        clk         = tb_top.dut.core_clk;
   wire        rst         = tb_top.dut.rst_core;
-  wire        phase       = tb_top.dut.u_core_engine.phase;
   wire        fire        = tb_top.dut.u_core_engine.ro_fire;
   wire [8:0]  ro_al       = tb_top.dut.u_core_engine.ro_al;
   wire [15:0] ro_num      = tb_top.dut.u_core_engine.num_r_now;
@@ -55,15 +54,15 @@ module tb_readout_bound;
   assign reading_al[0] = tb_top.dut.u_core_engine.u_reader_0.reading_al;
   assign reading_al[1] = tb_top.dut.u_core_engine.u_reader_1.reading_al;
 
-  // A refusal is a readout cycle in which the reader has an AL, FIFO room
+  // A refusal is a cycle in which the reader has an AL, FIFO room
   // and no settle cycle, and still does not issue.
-  assign refused[0] = !phase && tb_top.dut.u_core_engine.u_reader_0.reading &&
+  assign refused[0] = tb_top.dut.u_core_engine.u_reader_0.reading &&
                       !tb_top.dut.u_core_engine.u_reader_0.settle &&
-                      tb_top.dut.u_core_engine.u_reader_0.reserved != 4'(core_pkg::STATE_FIFO_DEPTH) &&
+                      tb_top.dut.u_core_engine.u_reader_0.room &&
                       !tb_top.dut.u_core_engine.u_reader_0.issue;
-  assign refused[1] = !phase && tb_top.dut.u_core_engine.u_reader_1.reading &&
+  assign refused[1] = tb_top.dut.u_core_engine.u_reader_1.reading &&
                       !tb_top.dut.u_core_engine.u_reader_1.settle &&
-                      tb_top.dut.u_core_engine.u_reader_1.reserved != 4'(core_pkg::STATE_FIFO_DEPTH) &&
+                      tb_top.dut.u_core_engine.u_reader_1.room &&
                       !tb_top.dut.u_core_engine.u_reader_1.issue;
   assign lane_reads[0]   = tb_top.dut.u_core_engine.u_lane_0.state_valid_latched;
   assign lane_reads[1]   = tb_top.dut.u_core_engine.u_lane_1.state_valid_latched;
@@ -107,7 +106,7 @@ module tb_readout_bound;
     int    seq;
     bit    held;             // the reader waited for a resolution before this AL
     int    slot_wait;        // cycles the reader waited for an output slot before it
-    int    hold;             // refused readout cycles, times two
+    int    hold;             // refused readout cycles
     int    hold_noread;      // of them, with no update read behind them
     int    ahead;            // blocks ahead of it at its first refusal
     int    peak;             // assigned blocks in the output buffer during its hold
@@ -335,11 +334,11 @@ module tb_readout_bound;
               lane_queue[p][index].ahead = lane_queue[p][index].seq - link_sent;
               lane_queue[p][index].cause = int'(ing_num);
             end
-            lane_queue[p][index].hold += 2;
+            lane_queue[p][index].hold++;
             if (int'(outstanding) > lane_queue[p][index].peak)
               lane_queue[p][index].peak = int'(outstanding);
             if (!lane_reads[p])
-              lane_queue[p][index].hold_noread += 2;
+              lane_queue[p][index].hold_noread++;
           end
         end
 

@@ -32,8 +32,8 @@ module readout_pace_core (
   longint cycle;
   logic   slot_wait_q;
 
-  // The reader is held when it has a read to issue on its turn and the
-  // arbiter refuses it. The sequencer waits for a slot when the output link
+  // The reader is held when it has a read to issue and the arbiter refuses
+  // it. The sequencer waits for a slot when the output link
   // is the limit.
   always @(posedge clk) begin
     if (rst)
@@ -58,9 +58,7 @@ bind readout_dsp readout_pace_dsp #(.LANE(LANE)) u_pace (
 bind core_engine readout_pace_core u_pace (
   .clk,
   .rst,
-  .held ({u_reader_1.reading && !u_reader_1.settle && u_reader_1.reserved != 4'd8 &&
-          !phase && !reader_phase[1],
-          u_reader_0.reading && !u_reader_0.settle && u_reader_0.reserved != 4'd8 &&
-          !phase && !reader_phase[0]}),
+  .held ({u_reader_1.reading && !u_reader_1.settle && u_reader_1.room && !reader_phase[1],
+          u_reader_0.reading && !u_reader_0.settle && u_reader_0.room && !reader_phase[0]}),
   .slot_wait (ro_offer && !out_can_assign)
 );

@@ -666,6 +666,20 @@ module tb_core_engine;
     end
   end
 
+  // The reader's state FIFO is made to look full, as 512 states waiting for
+  // a stalled interpolator would leave it, so the reader stops before it has
+  // read its AL. A stalled stand-in alone holds only one AL per reader, which
+  // the FIFO takes whole.
+  task automatic reader_full(input int p, input bit full);
+    if (p == 0) begin
+      if (full) force u_dut.u_reader_0.room = 1'b0;
+      else release u_dut.u_reader_0.room;
+    end else begin
+      if (full) force u_dut.u_reader_1.room = 1'b0;
+      else release u_dut.u_reader_1.room;
+    end
+  endtask
+
   // Called with the readout idle, since the model runs free otherwise.
   task automatic pace_restart(input int lo, input int hi);
     pace_lo = lo;
@@ -767,6 +781,17 @@ module tb_core_engine;
   bit early_fired;
   bit early_ready_q;
 
+  // The last AL handed out before the flush is followed at every cycle,
+  // because the deep reader hands out its ALs long before the watch starts.
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      automatic bit take = (p == 0) ? u_dut.u_reader_0.hand_take : u_dut.u_reader_1.hand_take;
+      automatic int al = (p == 0) ? int'(u_dut.u_reader_0.hand_al) : int'(u_dut.u_reader_1.hand_al);
+      if (take && ob_ready)
+        early_last_al = al;
+    end
+  end
+
   always @(posedge clk) begin
     if (early_watch) begin
       if (!ob_ready && early_takes > 0 && !early_fired) begin
@@ -779,8 +804,6 @@ module tb_core_engine;
         automatic bit take = (p == 0) ? u_dut.u_reader_0.hand_take : u_dut.u_reader_1.hand_take;
         automatic int al = (p == 0) ? int'(u_dut.u_reader_0.hand_al) : int'(u_dut.u_reader_1.hand_al);
         automatic int slot = (p == 0) ? int'(u_dut.u_reader_0.hand_slot) : int'(u_dut.u_reader_1.hand_slot);
-        if (take && ob_ready)
-          early_last_al = al;
         if (take && !ob_ready) begin
           early_takes++;
           early_al = al;
@@ -861,9 +884,9 @@ module tb_core_engine;
   end
 
   // ARBITRATION RULE
-  // The reader's turn in cycle t must be !phase(t) && !hold(t), where hold(t)
-  // needs the reader reading in t-1 on the bank of the lane head of t-1 and
-  // the lane reading states in t.
+  // The reader's turn in cycle t must be !hold(t), where hold(t) needs the
+  // reader reading in t-1 on the bank of the lane head of t-1 and the lane
+  // reading states in t.
   bit   rule_armed;
   bit   rule_reading [2];
   bit   rule_same_bank [2];
@@ -874,7 +897,7 @@ module tb_core_engine;
       automatic bit lane_reads = (p == 0)
           ? (u_dut.u_lane_0.running && u_dut.u_lane_0.state_valid_latched)
           : (u_dut.u_lane_1.running && u_dut.u_lane_1.state_valid_latched);
-      automatic bit turn = !u_dut.phase && !(rule_reading[p] && lane_reads && rule_same_bank[p]);
+      automatic bit turn = !(rule_reading[p] && lane_reads && rule_same_bank[p]);
       if (!rst && rule_armed && u_dut.reader_phase[p] != turn)
         fail($sformatf("reader %0d turn %0d, the arbitration rule gives %0d", p,
                        u_dut.reader_phase[p], turn));
@@ -916,29 +939,29 @@ module tb_core_engine;
   // most one block of its lane, and no bank port ever sees two reads in one
   // cycle.
   int deadline_pulses;
-  int reader_wait [2];        // readout cycles refused in a row
+  int reader_wait [2];        // cycles refused in a row
   int reader_wait_max;
+  int reader_held [2];        // cycles refused in all
 
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       logic ready_to_read;
       logic refused;
       ready_to_read = (p == 0)
-          ? (u_dut.u_reader_0.reading && !u_dut.u_reader_0.settle &&
-             u_dut.u_reader_0.reserved != 4'(core_pkg::STATE_FIFO_DEPTH))
-          : (u_dut.u_reader_1.reading && !u_dut.u_reader_1.settle &&
-             u_dut.u_reader_1.reserved != 4'(core_pkg::STATE_FIFO_DEPTH));
-      refused = ready_to_read && !u_dut.phase && !u_dut.reader_phase[p];
+          ? (u_dut.u_reader_0.reading && !u_dut.u_reader_0.settle && u_dut.u_reader_0.room)
+          : (u_dut.u_reader_1.reading && !u_dut.u_reader_1.settle && u_dut.u_reader_1.room);
+      refused = ready_to_read && !u_dut.reader_phase[p];
       if (refused && !((p == 0) ? u_dut.u_lane_0.state_valid_latched
                                 : u_dut.u_lane_1.state_valid_latched))
         fail($sformatf("reader %0d refused while its lane reads no state", p));
       if (refused) begin
+        reader_held[p]++;
         reader_wait[p]++;
         if (reader_wait[p] > reader_wait_max)
           reader_wait_max = reader_wait[p];
-        if (reader_wait[p] == 160)
-          fail($sformatf("reader %0d refused for 160 readout cycles in a row", p));
-      end else if (ready_to_read && !u_dut.phase) begin
+        if (reader_wait[p] == 320)
+          fail($sformatf("reader %0d refused for 320 cycles in a row", p));
+      end else if (ready_to_read) begin
         reader_wait[p] = 0;
       end
     end
@@ -963,8 +986,8 @@ module tb_core_engine;
 
   // PIPELINE MODEL ROWS
   // A meeting is a cycle in which reader p could issue a read to the bank of
-  // its lane's head AL (phase 0, the reader reading that bank with room in
-  // its FIFO) at the moment named by a row. A row passes when its meeting
+  // its lane's head AL (the reader reading that bank with room in its FIFO)
+  // at the moment named by a row. A row passes when its meeting
   // was reached and no bank port saw two reads meanwhile.
   int  collisions;
   int  settle_meetings [2];   // first cycle of a reader AL, the lane reading that bank
@@ -978,9 +1001,7 @@ module tb_core_engine;
     for (int p = 0; p < 2; p++) begin
       automatic bit reading = (p == 0) ? u_dut.u_reader_0.reading : u_dut.u_reader_1.reading;
       automatic bit settle = (p == 0) ? u_dut.u_reader_0.settle : u_dut.u_reader_1.settle;
-      automatic bit room = (p == 0)
-          ? u_dut.u_reader_0.reserved != 4'(core_pkg::STATE_FIFO_DEPTH)
-          : u_dut.u_reader_1.reserved != 4'(core_pkg::STATE_FIFO_DEPTH);
+      automatic bit room = (p == 0) ? u_dut.u_reader_0.room : u_dut.u_reader_1.room;
       automatic bit running = (p == 0) ? u_dut.u_lane_0.running : u_dut.u_lane_1.running;
       automatic bit lane_read = (p == 0)
           ? u_dut.u_lane_0.tone_take && u_dut.u_lane_0.state_valid_latched
@@ -990,7 +1011,7 @@ module tb_core_engine;
                                       : u_dut.u_lane_1.pilot_count != 0;
       automatic bit queued = (p == 0) ? u_dut.u_lane_0.current_valid
                                       : u_dut.u_lane_1.current_valid;
-      automatic bit meeting = !rst && !u_dut.phase && reading && room &&
+      automatic bit meeting = !rst && reading && room &&
                               u_dut.reader_al[p][6:1] == u_dut.lane_head_al[p][6:1];
 
       if (meeting && !reader_before[p] && lane_read)
@@ -1080,6 +1101,7 @@ module tb_core_engine;
   int reports_before;
   int row_collisions;
   int row_meetings;
+  int held_before [2];
 
   initial begin
     errors = 0;
@@ -1171,6 +1193,7 @@ module tb_core_engine;
     $display("sounding 101: AL 1 skipped, old state kept");
     stale_before = int'(cnt_stale);
     dsp_stall[0] = 1'b1;
+    reader_full(0, 1'b1);
     push_block(101, 0, 0);
     push_block(101, 2, 0);
     push_block(101, 3, 0);
@@ -1193,6 +1216,7 @@ module tb_core_engine;
       fail("update of AL 0 runs while the readout of 101 still reads it");
     cfg_window_us = 16'd60;
     dsp_stall[0] = 1'b0;
+    reader_full(0, 1'b0);
     wait_cycles(2000);
     expect_committed(102, 0, 1);
 
@@ -1375,8 +1399,10 @@ module tb_core_engine;
       fail("readout lane slower than 521 cycles per AL");
 
     // Both readers meet their update lanes near AL 128 of sounding 118 while
-    // the lanes update ALs 0 to 39 of 126 with state reads.
+    // the lanes update ALs 0 to 39 of 126 with state reads. The states that
+    // each reader has read ahead cover its hold, so no AL takes longer.
     $display("soundings 118 and 126: readout pace at a meeting");
+    held_before = reader_held;
     pace_restart(100, 167);
     foreach (ref_valid[k])
       if (k < 40 || (k >= 100 && k < 168))
@@ -1390,12 +1416,12 @@ module tb_core_engine;
     dsp_paced = 1'b0;
     wait_readout(126);
     expect_commits(126, 40);
-    $display("readout: longest AL at a meeting %0d and %0d cycles on lanes 0 and 1",
-             pace_max[0], pace_max[1]);
-    if (pace_max[0] <= 521 && pace_max[1] <= 521)
-      fail("no AL of sounding 118 was slowed by a meeting");
-    if (pace_max[0] > 770 || pace_max[1] > 770)
-      fail("readout AL at a meeting over 770 cycles");
+    $display("readout: longest AL at a meeting %0d and %0d cycles on lanes 0 and 1, readers held %0d and %0d cycles",
+             pace_max[0], pace_max[1], reader_held[0] - held_before[0], reader_held[1] - held_before[1]);
+    if (reader_held[0] - held_before[0] < 200 || reader_held[1] - held_before[1] < 200)
+      fail("a reader of sounding 118 was not held by a meeting");
+    if (pace_max[0] > 521 || pace_max[1] > 521)
+      fail("readout AL at a meeting over 521 cycles");
 
     // core_reset_generation: core reset in the middle of an update
     $display("sounding 115 and 116: core reset during an update");
@@ -1423,7 +1449,7 @@ module tb_core_engine;
 
     // reader_settle: a reader takes AL 130 while lane 0 updates AL 2 in the
     // same bank. The descriptor of AL 128 (no estimate) is held, then released
-    // so that the reader's first read would fall on a readout cycle.
+    // while the lane runs.
     $display("soundings 120 and 121: reader joins a bank that the update lane uses");
     row_collisions = collisions;
     row_meetings = settle_meetings[0];
@@ -1437,10 +1463,6 @@ module tb_core_engine;
     push_block(121, 2, 1);
     while (!u_dut.u_lane_0.running) @(posedge clk);
     wait_cycles(40);
-    do begin
-      @(posedge clk);
-      #1;
-    end while (u_dut.phase != 1'b0);
     dsp_stall[0] = 1'b0;
     wait_reader(0, 130);
     wait_readout(120);
@@ -1456,6 +1478,7 @@ module tb_core_engine;
     $display("soundings 122 and 123: block FIFO flush during an interlock stall");
     cfg_window_us = 16'd20;
     dsp_stall[0] = 1'b1;
+    reader_full(0, 1'b1);
     push_block(122, 0, 1);
     push_block(122, 1, 0);
     while (!u_dut.in_al[8] || ro_num != 16'd122) @(posedge clk);
@@ -1472,6 +1495,7 @@ module tb_core_engine;
     if (!bf_flush_pending)
       fail("block FIFO flush acknowledged while AL 200 waits for the interlock");
     dsp_stall[0] = 1'b0;
+    reader_full(0, 1'b0);
     wait_cycles(1);
     while (bf_flush_pending) @(posedge clk);
     expect_committed(123, 200, 1);
@@ -1502,8 +1526,8 @@ module tb_core_engine;
                      noread_share_cycles));
 
     // lane_block_gap: lane 0 ends its block of AL 0 while reader 0 reads
-    // AL 130, and its next block, AL 2, is in that bank. The cycle after the
-    // last tone has phase 0, so the reader may read there.
+    // AL 130, and its next block, AL 2, is in that bank. The reader may read
+    // in the cycle after the last tone.
     $display("soundings 130 and 131: lane_block_gap, lane 0 ends a block beside reader 0");
     core_reset();
     cfg_window_us = 16'd100;
@@ -1517,7 +1541,7 @@ module tb_core_engine;
     row_result("lane_block_gap", gap_meetings[0] - row_meetings, row_collisions);
 
     // hold_register_entry: lane 1 goes from CHECK to RUN on its block of AL 3
-    // while reader 1 reads AL 131 in the same bank, in a cycle of phase 0.
+    // while reader 1 reads AL 131 in the same bank.
     $display("soundings 131 and 132: hold_register_entry, lane 1 starts a block beside reader 1");
     row_collisions = collisions;
     row_meetings = entry_meetings[1];
@@ -1598,7 +1622,7 @@ module tb_core_engine;
     $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",
              states_checked, conflict_cycles, noread_share_cycles, cnt_stale, cnt_lost,
              cnt_deadline);
-    $display("longest reader wait behind its update lane: %0d readout cycles", reader_wait_max);
+    $display("longest reader wait behind its update lane: %0d cycles", reader_wait_max);
     if (reader_wait_max == 0)
       fail("no reader ever gave way to its update lane");
     if (states_checked < 20 * 256)
