@@ -319,7 +319,11 @@ class Design:
         ready = collections.deque()
         for cell in self.cells:
             if self.combinational(cell):
-                pending[cell] = sum(1 for arc in self.fanin[cell] if self.combinational(arc[0]))
+                # A write port of a LUT RAM is sampled by its write clock, so
+                # the arc into it is no combinational dependence: a counter
+                # that writes back its own read value is no loop.
+                pending[cell] = sum(1 for arc in self.fanin[cell]
+                                    if self.combinational(arc[0]) and self.through(arc))
                 if pending[cell] == 0:
                     ready.append(cell)
         while ready:
@@ -332,7 +336,7 @@ class Design:
                     found |= self.arc_domains(arc, domains)
             domains[cell] = found
             for arc in self.fanout[cell]:
-                if arc[2] in pending:
+                if arc[2] in pending and self.through(arc):
                     pending[arc[2]] -= 1
                     if pending[arc[2]] == 0:
                         ready.append(arc[2])

@@ -620,6 +620,33 @@ def test_crossing_check_fails_a_gray_bit_over_its_bound(tmp_path):
     assert "crossing 'block FIFO commit pointer' misses its bound of 6.67 ns" in output
 
 
+def lut_ram_counter(cells, nets, loop_port):
+    # A LUT RAM counter reads its word, adds one and writes it back. The
+    # write passes the RAMW slice into the write port of the RAM's LUT.
+    ram = "g_lane[0].u_stats_select.count_mem.0.0"
+    cells[ram + "$DPRAM_COMB0"] = cells[ram + "_inc"] = "TRELLIS_COMB"
+    cells[ram + "$RAMW_SLICE"] = "TRELLIS_RAMW"
+    nets += [("$glbnet$core_clk", "$gbuf$core_clk", "CLKO", ram + "$DPRAM_COMB0", "WCK", 0),
+             ("count_now[0]", ram + "$DPRAM_COMB0", "F", ram + "_inc", "A", 300),
+             ("count_di[0]", ram + "_inc", "F", ram + "$RAMW_SLICE", "D0", 300),
+             ("count_wdo[0]", ram + "$RAMW_SLICE", "WDO0", ram + "$DPRAM_COMB0", loop_port, 0)]
+
+
+def test_crossing_check_passes_a_lut_ram_that_writes_back_its_read(tmp_path):
+    cells, nets = crossing_design()
+    lut_ram_counter(cells, nets, "WD0")
+    status, output = check_crossings(tmp_path, cells, nets)
+    assert status == 0, output
+
+
+def test_crossing_check_fails_a_combinational_loop(tmp_path):
+    cells, nets = crossing_design()
+    lut_ram_counter(cells, nets, "A")
+    status, output = check_crossings(tmp_path, cells, nets)
+    assert status == 1
+    assert "combinational cells never became ready" in output
+
+
 def test_crossing_check_fails_an_unparsed_line(tmp_path):
     status, output = check_crossings(tmp_path, *crossing_design(), extra="N\tnet\tonly\tfour\n")
     assert status == 1
