@@ -121,12 +121,37 @@ unless it names another.
 | Bitstream packs | 1,303,989 bytes compressed | met |
 | CI near twenty minutes | `.ci/run` 15 min 2 s at `fd475f0` | met |
 
+## Second release (quality report): state at commit `054717e`
+
+The quality report is specified, modelled and built, and the deep readout
+reader, the early hand-out after a transmit flush, the ingest window range
+and the pilot delay check are in. This state is not released.
+
+- `tb/top/run --ci` at `73d8db9` (same RTL as `054717e`): every case matches
+  word for word with its reports; `full_paced_locked`,
+  `tx_reset_block_waiting` and `report_rx_reg_reset` pass;
+  `report_three_sets`, `report_tx_reset_waiting` and
+  `report_tx_reset_writing` are listed misses on the 1 ms latency alone,
+  because their stimulus opens soundings 60 to 100 us apart, faster than the
+  one per ms that the specification allows.
+- `.ci/run` on a fresh clone of `054717e` with an empty `HOME`: 10 of 12
+  stages passed in 17 min 32 s. `faults` failed: F012 timed out after 658 s
+  (its check runs three top-level cases). `sim-x` printed `PASS tb_top_x`
+  but its make rule failed after it; the cause was not read.
+- Place and route of the whole design, four seeds (run record "Quality
+  report closure, first try"): `core_clk` missed on seeds 1, 2 and 4 (93.7,
+  91.9 and 94.8 MHz against 100), and seed 3 did not route within its
+  5,400 s limit. Closure on the same pins and clocks is open.
+- Not done: the after-change growth table on the final RTL, the
+  planted-fault rows over the new lines, the review table rows for the
+  quality report findings and for the release 1.0 misses, the release run.
+
 ## Known issues
 
 | Item | State | Reason |
 |---|---|---|
-| Starved link behind a held-back readout | fails, listed miss of `full_paced_locked` | a sounding that stops early is read out after its window, during the next ingest. A next sounding paced to that readout (one block every 3.86 us) makes each readout lane meet its update lane 31 and 32 times, and from the seventh meeting only 2 blocks are ahead at a hold, against the 4 that the specification's no-starvation rule needs. The link idles 54.8 us longer than its blocks need, and the 1 ms still holds (744.1 us). The fix is a reader that runs further ahead during a hold (a deeper state FIFO, about one more block RAM per lane), which is not built. |
-| First write after a transmit reset | fails, listed miss of `tx_reset_block_waiting` | with a block waiting when `ob_ready` returns, the core hands the AL out in the third cycle and writes its first word 151 cycles later, because the readout restarts that AL after the flush. Every other check of the reset passes. The transmit unit testbench writes in the first core cycle after the reset ends and checks that the buffer refuses it while the flush runs. |
+| Starved link behind a held-back readout | fixed at `73d8db9` | a 512-state block RAM FIFO per lane lets the reader run ahead during a hold; `full_paced_locked` passes with its assertions unchanged, and the specification re-derives the hold bound (14,706 cycles per lane). |
+| First write after a transmit reset | fixed at `1887e88` | the first AL after a flush is handed out early and its header held at the output buffer port; `tx_reset_block_waiting` passes with its assertions unchanged. The early hand-out needs the flush to last at least 148 cycles; a shorter transmit reset is not simulated. |
 | Output link timing budget | negative under assumed figures | the bank 3 lanes leave -47 ps per side and the bank 2 lanes 103 ps, with the bridge skew, the PLL jitter and the centred transmit figures assumed, because the data sheet tables were not available to us. The device terms alone exceed the +-250 ps of the interface document. |
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
 | Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (8.04 of 9.71 ns for the core reset on seed 1), and no published figure of the network was compared with it. |
@@ -139,12 +164,12 @@ unless it names another.
 | Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
 | Spread metric at low pilot SNR | accepted | `wide_metric` has no noise correction, so below about 14 dB pilot SNR 300 ns blocks read as 1,000 ns, up to 3.5 dB worse at 10 dB. No target is set below 20 dB. |
 | `wide_metric` | not readable | the `AL_STATS` register has no free field for it. |
-| Ingest window above 670 us | not simulated | a held-back readout then overlaps the next ingest at the raw rate far enough to fill the block FIFO, and above about 770 us the next sounding can miss its 1 ms. The register does not limit the window (specification, Readout bound). |
+| Ingest window range | bounded | `INGEST_WINDOW` takes 504 to 650 us, and a write outside is refused and counted; `window_range` writes each end and one step outside. The lower end is not simulated at its edge in traffic. |
 | `CORE_DEADLINE` | measured from the core | the deadline clock starts when the core takes the last block from the block FIFO, so a sounding late at the pins by less than the FIFO wait is not counted. |
 | Calibration preload | waits for a sounding | after a swap the ingest sounding keeps its set until the next sounding opens, so the next set cannot be loaded while soundings pause. |
 | Command time-out alarm | unit testbench only | raising it needs a stopped core clock, which the top-level testbench does not model. |
 | Pin check | one blind spot | the same wrong ball in both the constraint file and the Ports table of the pin and bank plan is not caught. |
-| Pilot input delay setting | not guarded | the DELAYG needs `DEL_VALUE` `DELAY0` besides `ECLK_CENTERED`, or nextpnr packs a zero delay. No check reads the packed delay. |
+| Pilot input delay setting | checked on every seed | `flow/delay_check.py` reads the packed delay of every pilot lane and fails on any other (run record "Input delay check"); it depends on how nextpnr 0.11 writes the setting. |
 | Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none. |
 | Late duplicate of a first block | accepted | a repeated first block of an older sounding reopens that sounding, the price of following a front end that restarts its numbering. |
-| Quality report | not started | the per-layer, per-subband quality report on the output link is the next stage of the product and has not been designed. |
+| Quality report | built, not closed | `core_clk` misses 100 MHz on every routed seed of the first try (91.9 to 94.8 MHz), on long routes from the statistics unit, the report writer path, the readout reader and the report set logic of the core engine; seed 3 did not route. The CI fault stage times out on F012, and `sim-x` fails after its pass line. |
