@@ -163,7 +163,7 @@ $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	if [ -f $(@D)/placement.csv ]; then $(PYTHON) flow/placement_png.py $(@D)/placement.csv $(@D)/placement.png; fi; \
 	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --log $(@D)/nextpnr.log $(@D)/report.json > $(@D)/check.txt || status=1; \
 	cat $(@D)/check.txt; \
-	$(PYTHON) flow/path_census.py $(@D)/timing_dump.tsv.gz --top 40 --paths 5 > $(@D)/census.txt || status=1; \
+	$(PYTHON) flow/path_census.py $(@D)/timing_dump.tsv.gz --netlist $(PNR_JSON) --top 40 --paths 5 > $(@D)/census.txt || status=1; \
 	head -n 12 $(@D)/census.txt; \
 	$(PYTHON) flow/crossing_check.py $(@D)/timing_dump.tsv.gz > $(@D)/crossings.txt 2>&1 || status=1; \
 	cat $(@D)/crossings.txt; \

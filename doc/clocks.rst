@@ -282,7 +282,12 @@ block RAM, multiplier, I/O register, distributed RAM write port, ECLKSYNCB
 ``STOP``, CLKDIVF ``RST`` and clock DCCA back through the LUTs to the
 registers, distributed RAMs, pins and PLL ``LOCK`` output that launch it. A
 flip-flop is named by its output net, because the cell names that synthesis
-gives flip-flops come from any net of their slice. In the 36-bit form of a
+gives flip-flops come from any net of their slice. nextpnr keeps only one
+name of a net, and after logic mapping that can be a name that the LUT mapper
+made up, so a source also matches by its cell name when the cell is named
+``<register>_TRELLIS_FF_Q`` (with an optional count), which synthesis gives a
+flop after the net on its output. A cell named after its input net
+(``_TRELLIS_FF_DI``) names another signal and is not used. In the 36-bit form of a
 block RAM, port A writes all data bits and port B reads them, so the data
 pins follow the width that the dump gives. A dump without widths is read as
 the 36-bit form, which the output notes.

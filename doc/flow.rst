@@ -132,7 +132,11 @@ block RAM and multiplier register outputs. Its worst arrival was within 0.01
 ns of nextpnr's figure on seeds 3 and 4 of run 6 and seed 2 of run 8 (run
 record "Timing closure of the whole design"). In run 7 it did not yet model a
 multiplier without registers and missed the worst path, which ran through one.
-A census that finds a loop, no cell or no flop of the clock fails the seed.
+With ``--netlist`` the census also prints the source line of the start and
+end register of each group and path, read from the synthesized netlist,
+because the register names that survive logic mapping are often names the
+LUT mapper made up. A census that finds a loop, no cell or no flop of the
+clock, or a netlist without cells, fails the seed.
 
 ``flow/crossing_check.py`` then reads the same dump into ``crossings.txt``. It
 traces every endpoint back to the clocks that launch it and fails the seed

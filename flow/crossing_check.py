@@ -424,7 +424,21 @@ def number(value):
     return int(value)
 
 
-Crossing = collections.namedtuple("Crossing", "source port launch endpoint pin capture late early path")
+Crossing = collections.namedtuple("Crossing", "source port launch endpoint pin capture late early path register",
+                                  defaults=("",))
+
+# Yosys names a mapped flip-flop after the net on its Q pin at mapping time,
+# "<register>_TRELLIS_FF_Q" with an optional count. nextpnr keeps one of the
+# net's names, which after logic mapping can be a name that the LUT mapper
+# made up. The register's own name is then only in the cell name. A cell
+# named after its D net ("_TRELLIS_FF_DI") names another signal and is not
+# taken.
+FLOP_CELL = re.compile(r"^(.+)_TRELLIS_FF_Q(_\d+)?$")
+
+
+def register_of(cell):
+    found = FLOP_CELL.match(cell)
+    return found.group(1) + "[" if found else ""
 
 
 def period(clock, crossing):
@@ -444,7 +458,8 @@ def match(row, crossing, kinds):
     return ((not row.types or kinds[crossing.endpoint] in row.types)
             and crossing.launch in row.launch and crossing.capture in row.capture
             and re.search(row.pin, crossing.pin) and re.search(row.endpoint, crossing.endpoint)
-            and re.search(row.source, crossing.source))
+            and (re.search(row.source, crossing.source)
+                 or (crossing.register and re.search(row.source, crossing.register))))
 
 
 # RESET GLOBALS
@@ -485,7 +500,9 @@ def check(path, rows, list_all=False):
     found = []
     kinds = {}
     for crossing in design.crossings():
-        renamed = crossing._replace(source=design.name(crossing.source), endpoint=design.name(crossing.endpoint))
+        register = register_of(crossing.source) if design.kind(crossing.source) == "TRELLIS_FF" else ""
+        renamed = crossing._replace(source=design.name(crossing.source), endpoint=design.name(crossing.endpoint),
+                                    register=register)
         kinds[renamed.endpoint] = design.kind(crossing.endpoint)
         found.append(renamed)
     problems.extend(design.problems[:20])

@@ -1,6 +1,7 @@
 import argparse
 import collections
 import gzip
+import json
 import re
 import sys
 
@@ -44,6 +45,28 @@ def load(path):
     return cells, multipliers, fanin, fanout, drivers
 
 
+def load_sources(path):
+    """Source line of each cell of the netlist, without the cell library's."""
+    with open(path) as handle:
+        netlist = json.load(handle)
+    sources = {}
+    for module in netlist["modules"].values():
+        for name, cell in module.get("cells", {}).items():
+            text = cell.get("attributes", {}).get("src", "")
+            lines = []
+            for part in text.split("|"):
+                if not part or "/share/" in part:
+                    continue
+                if ":" in part:
+                    file, position = part.rsplit(":", 1)
+                    part = file + ":" + position.split(".")[0]
+                lines.append(part)
+            sources[name] = ",".join(lines)
+    if not sources:
+        sys.exit("no cells in netlist " + path)
+    return sources
+
+
 def clock_of(cell, fanin):
     for arc in fanin[cell]:
         if arc[3] in CLOCK_PORTS:
@@ -60,7 +83,9 @@ def main():
     parser.add_argument("--margin", type=float, default=1.0, help="ns of slack listed as near")
     parser.add_argument("--paths", type=int, default=10, help="full paths to print")
     parser.add_argument("--match", help="print the worst path to each endpoint matching this")
+    parser.add_argument("--netlist", help="synthesized JSON netlist, to name the source line of each start and end")
     args = parser.parse_args()
+    sources = load_sources(args.netlist) if args.netlist else {}
 
     cells, multipliers, fanin, fanout, drivers = load(args.dump)
     if not cells:
@@ -216,6 +241,8 @@ def main():
         print("%8.2f %5d %5d %6.2f  %s (%d,%d) -> %s.%s (%d,%d)" % (
             time / 1000, luts, count, route, start, cells[path[0][0]][1], cells[path[0][0]][2],
             end, port, cells[path[-1][2]][1], cells[path[-1][2]][2]))
+        if sources:
+            print("%27s from %s to %s" % ("", sources.get(path[0][0], "?"), sources.get(path[-1][2], "?")))
 
     shown = endpoints[: args.paths]
     if args.match:
@@ -223,6 +250,8 @@ def main():
     for time, name, port, arc in shown:
         print()
         print("path to %s.%s, %.2f ns" % (name, port, time / 1000))
+        if sources:
+            print("  from %s to %s" % (sources.get(trace(arc)[0][0], "?"), sources.get(name, "?")))
         for step in trace(arc):
             print("  %6.2f  %s.%s (%d,%d) -> %s.%s (%d,%d)  %s" % (
                 step[4] / 1000, short(step[0]), step[1], cells[step[0]][1], cells[step[0]][2],

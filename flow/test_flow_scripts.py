@@ -283,6 +283,30 @@ def test_census_ranks_endpoints(tmp_path):
     assert "path to end.DI, 9.76 ns" in output
 
 
+def test_census_names_source_lines_from_the_netlist(tmp_path):
+    import json
+    path = tmp_path / "dump.tsv.gz"
+    write_dump(path, CENSUS_CELLS, CENSUS_NETS)
+    netlist = tmp_path / "netlist.json"
+    cells = {"start": {"attributes": {"src": "rtl/a.sv:12.3-14.7|/usr/share/yosys/cells_map.v:5.1"}},
+             "end": {"attributes": {"src": "rtl/b.sv:40.5"}}}
+    netlist.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+    status, output = run("path_census.py", str(path), "--netlist", str(netlist), "--paths", "1")
+    assert status == 0, output
+    assert "from rtl/a.sv:12 to rtl/b.sv:40" in output
+
+
+def test_census_fails_on_a_netlist_without_cells(tmp_path):
+    import json
+    path = tmp_path / "dump.tsv.gz"
+    write_dump(path, CENSUS_CELLS, CENSUS_NETS)
+    netlist = tmp_path / "netlist.json"
+    netlist.write_text(json.dumps({"modules": {"top": {"cells": {}}}}))
+    status, output = run("path_census.py", str(path), "--netlist", str(netlist))
+    assert status == 1
+    assert "no cells in netlist" in output
+
+
 def test_census_times_a_multiplier_without_registers(tmp_path):
     import gzip
     path = tmp_path / "dump.tsv.gz"
@@ -610,6 +634,31 @@ def test_crossing_check_fails_an_unlisted_endpoint(tmp_path):
     assert status == 1
     assert "rx_clk -> core_clk  u_core_engine.word_count_ff.DI <- u_rx_link.word_count.Q" in output, output
     assert "1 cross-clock endpoints match no crossing" in output
+
+
+def renamed_command_flop(cells, nets, cell):
+    """The command word flop drives a net that the LUT mapper named."""
+    for index, net in enumerate(nets):
+        if net[1] == "u_host_port.cmd_far[0]_ff":
+            nets[index] = ("u_cal_store.swap_LUT4_Z_C[0]", cell) + net[2:]
+        elif net[3] == "u_host_port.cmd_far[0]_ff":
+            nets[index] = net[:3] + (cell,) + net[4:]
+    cells[cell] = cells.pop("u_host_port.cmd_far[0]_ff")
+
+
+def test_crossing_check_names_a_flop_by_its_cell_when_its_net_was_renamed(tmp_path):
+    cells, nets = crossing_design()
+    renamed_command_flop(cells, nets, "u_host_port.cmd_far_TRELLIS_FF_Q_28")
+    status, output = check_crossings(tmp_path, cells, nets)
+    assert status == 0, output
+
+
+def test_crossing_check_does_not_name_a_flop_by_its_d_net(tmp_path):
+    cells, nets = crossing_design()
+    renamed_command_flop(cells, nets, "u_host_port.cmd_far_TRELLIS_FF_DI")
+    status, output = check_crossings(tmp_path, cells, nets)
+    assert status == 1
+    assert "cal_wr_addr[0].M <- u_cal_store.swap_LUT4_Z_C[0].Q" in output, output
 
 
 def test_crossing_check_fails_a_gray_bit_over_its_bound(tmp_path):
