@@ -112,7 +112,7 @@ Signal                      Dir  Meaning
 ``t_snr``, ``t_ds0..2``     in   signed 11-bit thresholds of the ingest sounding
 ``sel_valid``               out  pulse, at most 40 cycles after tone 255
 ``sel_set[2:0]``            out  selected set
-``sel_p[39:0]``             out  ``P``
+``sel_p[39:0]``             out  ``P``; the three sums are valid only in the cycle of ``sel_valid``
 ``sel_e1[43:0]``            out  ``E1``
 ``sel_e2[43:0]``            out  ``E2``
 ==========================  ===  =============================================

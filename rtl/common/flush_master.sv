@@ -12,7 +12,9 @@ module flush_master #(
     output logic clear,         // one-cycle pulse, restart the local pointers at zero
     output logic ready,         // transfers allowed
     output logic pending,       // a flush is requested or running
-    output logic running        // no flush requested or running, a flop
+    output logic running,       // no flush requested or running, a flop
+    output logic start_copy,    // copies of start and running, kept apart in synthesis
+    output logic running_copy   // for loads far from this side
 );
 
     typedef enum logic [2:0] {RUN, WAIT_LOCAL, WAIT_ACK, GUARD, WAIT_RELEASE} state_t;
@@ -83,6 +85,25 @@ module flush_master #(
             endcase
         end
     end
+
+    // COPIES
+    // running is high only in RUN, so its next value is the RUN state held
+    // or the release seen; start is the first cycle out of RUN.
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            start_copy <= 1'b0;
+            running_copy <= 1'b0;
+        end else begin
+            start_copy <= state == RUN && want_sync;
+            running_copy <= (state == RUN && !want_sync) || (state == WAIT_RELEASE && !ack_sync);
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (start_copy != start || running_copy != running)
+            $error("flush_master: copies of start and running differ from them");
+`endif
 
     assign ready = (state == RUN) || (state == WAIT_LOCAL);
     assign pending = (state != RUN);

@@ -173,6 +173,7 @@ module core_engine
   logic [31:0] pilot_us_r;
   logic [8:0]  in_al;
   logic [8:0]  ro_al;
+  logic        ro_last;        // ro_al[7:0] is 255
   logic [7:0]  finished [2];   // ALs of R whose reads have finished, per reader
   logic        handover;       // R is read out, I becomes the readout sounding
 
@@ -326,6 +327,25 @@ module core_engine
   logic link_stale_q;
   logic link_go;
 
+  // The opened, old and duplicate counters add a pulse registered by the
+  // dispatcher, a cycle after its decision, so their 32 enables do not hang
+  // on the decision logic. The host reads them through a snapshot.
+  logic count_open;
+  logic count_old;
+  logic count_dup;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cnt_opened    <= '0;
+      cnt_old       <= '0;
+      cnt_duplicate <= '0;
+    end else begin
+      cnt_opened    <= cnt_opened + 32'(count_open);
+      cnt_old       <= cnt_old + 32'(count_old);
+      cnt_duplicate <= cnt_duplicate + 32'(count_dup);
+    end
+  end
+
   assign link_stale = ro_waiting && !link_up && !split && bf_count == 4'd0 &&
                       taken == 4'd0 && !lane_busy[0] && !lane_busy[1] &&
                       in_al == ro_al;
@@ -364,13 +384,16 @@ module core_engine
       window_count  <= '0;
       lane_push[0]  <= 1'b0;
       lane_push[1]  <= 1'b0;
-      cnt_opened    <= '0;
-      cnt_old       <= '0;
-      cnt_duplicate <= '0;
+      count_open    <= 1'b0;
+      count_old     <= 1'b0;
+      count_dup     <= 1'b0;
       cnt_stale     <= '0;
     end else begin
       lane_push[0] <= 1'b0;
       lane_push[1] <= 1'b0;
+      count_open   <= 1'b0;
+      count_old    <= 1'b0;
+      count_dup    <= 1'b0;
 
       if (stale_we) begin
         cnt_stale <= cnt_stale + 1'b1;
@@ -411,11 +434,11 @@ module core_engine
           end else if (hdr_num != ing_num && (hdr_first || is_newer(hdr_num, ing_num)))
             dispatch <= D_CLOSE;
           else if (hdr_num != ing_num) begin
-            cnt_old  <= cnt_old + 1'b1;
-            dispatch <= D_IDLE;
+            count_old <= 1'b1;
+            dispatch  <= D_IDLE;
           end else if ({1'b0, hdr_al} < in_al) begin
-            cnt_duplicate <= cnt_duplicate + 1'b1;
-            dispatch      <= D_IDLE;
+            count_dup <= 1'b1;
+            dispatch  <= D_IDLE;
           end else
             dispatch <= D_SKIP;
         end
@@ -474,7 +497,7 @@ module core_engine
         window_armed <= 1'b1;
         window_req   <= 1'b0;
         window_count <= '0;
-        cnt_opened   <= cnt_opened + 1'b1;
+        count_open   <= 1'b1;
       end
 
       // Hand-over: R has read every AL, so I becomes the readout sounding.
@@ -654,6 +677,45 @@ module core_engine
     commit_gen_q <= gen_i;
   end
 
+  // Each group of 32 ALs of the table takes the commit from copies of its
+  // own, kept apart in synthesis, so the set and generation bits do not fan
+  // out over the whole table from one flop. The copies are loaded in the
+  // same cycle as the registers above and hold the same values.
+  logic       group_hit [8][2];             // commit of lane p lands in group g
+  logic [4:0] group_low [8][2];             // AL bits 4:0 of that commit
+  logic [2:0] group_set [8][2];
+  logic       group_gen [8];
+
+  for (genvar g = 0; g < 8; g++) begin : g_commit_copy
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        group_hit[g][0] <= 1'b0;
+        group_hit[g][1] <= 1'b0;
+      end else begin
+        group_hit[g][0] <= lane_commit[0] && lane_commit_al[0][7:5] == 3'(g);
+        group_hit[g][1] <= lane_commit[1] && lane_commit_al[1][7:5] == 3'(g);
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      group_low[g][0] <= lane_commit_al[0][4:0];
+      group_low[g][1] <= lane_commit_al[1][4:0];
+      group_set[g][0] <= lane_commit_set[0];
+      group_set[g][1] <= lane_commit_set[1];
+      group_gen[g]    <= gen_i;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int g = 0; g < 8; g++)
+      for (int p = 0; p < 2; p++)
+        if (group_hit[g][p] != (commit_q[p] && commit_al_q[p][7:5] == 3'(g)) ||
+            (group_hit[g][p] && (group_low[g][p] != commit_al_q[p][4:0] ||
+                                 group_set[g][p] != commit_set_q[p] || group_gen[g] != commit_gen_q)))
+          $error("commit copy of group %0d lane %0d differs from the commit registers", g, p);
+`endif
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       table_valid <= '0;
@@ -664,11 +726,11 @@ module core_engine
       cnt_committed <= '0;
     end else begin
       for (int k = 0; k < 256; k++) begin
-        if (commit_q[k % 2] && commit_al_q[k % 2] == 8'(k)) begin
+        if (group_hit[k / 32][k % 2] && group_low[k / 32][k % 2] == 5'(k)) begin
           table_valid[k] <= 1'b1;
           table_stale[k] <= 1'b0;
-          table_gen[k]   <= commit_gen_q;
-          table_set[k]   <= commit_set_q[k % 2];
+          table_gen[k]   <= group_gen[k / 32];
+          table_set[k]   <= group_set[k / 32][k % 2];
         end else if (stale_we_q && stale_al_q == 8'(k)) begin
           table_stale[k] <= 1'b1;
           table_gen[k]   <= stale_gen_q;
@@ -734,10 +796,43 @@ module core_engine
     end
   end
 
+  // The valid bit is selected with a one-hot copy of the head AL, registered
+  // in the first step, so the second is an AND-OR of four levels instead of
+  // a 128-way multiplexer of seven.
+  logic [127:0] valid_select [2];
+
+  always_ff @(posedge clk)
+    for (int p = 0; p < 2; p++)
+      valid_select[p] <= 128'd1 << lane_head_al[p][7:1];
+
+`ifndef SYNTHESIS
+  // Both registers load in every cycle, so they agree from the second edge.
+  logic select_live;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      select_live <= 1'b0;
+    else
+      select_live <= 1'b1;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      if (select_live && valid_select[p] != 128'd1 << valid_index[p])
+        $error("valid select of lane %0d is not its head AL %0d", p, valid_index[p]);
+  end
+`endif
+
+  function automatic logic lane_valid(input logic [255:0] valid, input logic [127:0] select, input int p);
+    logic found = 1'b0;
+    for (int k = 0; k < 128; k++)
+      found |= select[k] & valid[2*k + p];
+    return found;
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       lane_rho[p]         <= latched_rho[18 * int'(head_class[p]) +: 18];
-      lane_state_valid[p] <= table_valid[{valid_index[p], 1'(p)}];
+      lane_state_valid[p] <= lane_valid(table_valid, valid_select[p], p);
       case (head_class[p])
         2'd0:    lane_g[p] <= bin_gain[p][0];
         2'd1:    lane_g[p] <= bin_gain[p][1];
@@ -867,8 +962,8 @@ module core_engine
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (ro_lane != ro_al[0] || look_select != 16'd1 << ro_al[3:0])
-      $error("hand-out copies %0d, %h are not ro_al %0d", ro_lane, look_select, ro_al);
+    if (ro_lane != ro_al[0] || look_select != 16'd1 << ro_al[3:0] || ro_last != (ro_al[7:0] == 8'd255))
+      $error("hand-out copies %0d, %h, %0d are not ro_al %0d", ro_lane, look_select, ro_last, ro_al);
 `endif
 
   assign hand_valid[0] = ro_offer && !ro_early && (out_can_assign || out_can_start) && !ro_lane;
@@ -894,19 +989,44 @@ module core_engine
 
   assign handover = split && ro_al[8] && finished[0][7] && finished[1][7];
 
+  // The readers take the AL of a hand-out from a kept copy of ro_al[7:0],
+  // so ro_al itself is not pulled towards the readers at the die's edges.
+  logic [7:0] hand_al_copy;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      hand_al_copy <= '0;
+    else if (handover)
+      hand_al_copy <= '0;
+    else if (ro_fire)
+      hand_al_copy <= hand_al_copy + 8'd1;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (hand_al_copy != ro_al[7:0])
+      $error("hand-out copy %0d is not ro_al %0d", hand_al_copy, ro_al);
+`endif
+
+  // ro_last is a registered copy of ro_al[7:0] == 255, so the report's
+  // registers in the output sequencer are enabled by flops, not by a compare.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ro_al       <= '0;
+      ro_last     <= 1'b0;
       finished[0] <= '0;
       finished[1] <= '0;
     end else begin
       if (handover) begin
         ro_al       <= '0;
+        ro_last     <= 1'b0;
         finished[0] <= '0;
         finished[1] <= '0;
       end else begin
-        if (ro_fire)
-          ro_al <= ro_al + 1'b1;
+        if (ro_fire) begin
+          ro_al   <= ro_al + 1'b1;
+          ro_last <= ro_al[7:0] == 8'd254;
+        end
         for (int p = 0; p < 2; p++)
           if (reader_finished[p])
             finished[p] <= finished[p] + 1'b1;
@@ -926,7 +1046,7 @@ module core_engine
     .assign_fire     (ro_fire),
     .assign_lane     (ro_lane),
     .assign_calset   (calset_r_now),
-    .assign_last     (ro_al[7:0] == 8'd255),
+    .assign_last     (ro_last),
     .assign_watch    (split ? pilot_seen_r : pilot_seen_i),
     .assign_pilot_us (split ? pilot_us_r : pilot_us_i),
     .assign_num      (num_r_now),
@@ -1063,7 +1183,7 @@ module core_engine
     .rst,
     .hand_valid      (hand_valid[0]),
     .hand_ready      (hand_ready[0]),
-    .hand_al         (ro_al[7:0]),
+    .hand_al         (hand_al_copy),
     .hand_num        (num_r_now),
     .hand_stale      (look_stale),
     .hand_noest      (!look_valid),
@@ -1098,7 +1218,7 @@ module core_engine
     .rst,
     .hand_valid      (hand_valid[1]),
     .hand_ready      (hand_ready[1]),
-    .hand_al         (ro_al[7:0]),
+    .hand_al         (hand_al_copy),
     .hand_num        (num_r_now),
     .hand_stale      (look_stale),
     .hand_noest      (!look_valid),

@@ -85,8 +85,14 @@ module core_readout_reader
     end
   end
 
+  // The descriptor registers load in every cycle that holds no descriptor.
+  // A hand-out is only taken in such a cycle, because hand_ready falls in
+  // the cycle after a take and rises only once the descriptor is gone, so
+  // they hold the AL that was handed out from the take until the readout
+  // lane takes it. Their enable is then the local rd_desc_valid and not
+  // hand_take, which the output sequencer and the flush decide far away.
   always_ff @(posedge clk) begin
-    if (hand_take) begin
+    if (!rd_desc_valid) begin
       rd_desc_al     <= hand_al;
       rd_desc_num    <= hand_num;
       rd_desc_stale  <= hand_stale;
@@ -100,6 +106,12 @@ module core_readout_reader
       next_noest <= hand_noest;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (hand_take && rd_desc_valid)
+      $error("reader: hand-out taken while a descriptor waits for the readout lane");
+`endif
 
   // READ ISSUE
   // The first read waits one cycle after the AL changes, so the arbiter's

@@ -34,10 +34,36 @@ module cal_store (
   logic        swap;
   logic        swap_wait;
 
+  // The host port sits far from here and the refusal comes from the core
+  // engine, so both are registered before they meet: the request with its
+  // address and data, and in every cycle the refusal and the inactive set.
+  // A write is thus decided on the state of the cycle in which it arrived,
+  // as before, one cycle later. An accepted write holds a swap from that
+  // cycle on, so it still lands in the set that was inactive when it came.
+  logic        req_q;
+  logic [10:0] req_addr;
+  logic [17:0] req_data;
+  logic        refuse_q;
+  logic        req_set;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      req_q <= 1'b0;
+    else
+      req_q <= cal_wr_valid && !wr_busy;
+  end
+
+  always_ff @(posedge clk) begin
+    req_addr <= cal_wr_addr;
+    req_data <= cal_wr_data;
+    refuse_q <= refuse;
+    req_set  <= !cal_active;
+  end
+
   // A write waits while lane 0 reads because it takes port A.
   assign wr_go  = wr_busy && !cal_rd_en[0];
   assign refuse = cal_commit_pending || cal_in_use[!cal_active];
-  assign swap   = (frame_pulse || swap_wait) && cal_commit_pending && !wr_busy;
+  assign swap   = (frame_pulse || swap_wait) && cal_commit_pending && !wr_busy && !(req_q && !refuse_q);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -52,18 +78,18 @@ module cal_store (
     end else begin
       cal_wr_done    <= 1'b0;
       cal_wr_refused <= 1'b0;
-      if (cal_wr_valid && !wr_busy) begin
-        if (refuse) begin
+      if (req_q) begin
+        if (refuse_q) begin
           cal_wr_done    <= 1'b1;
           cal_wr_refused <= 1'b1;
           if (cal_refused_count != 16'hFFFF)
             cal_refused_count <= cal_refused_count + 16'd1;
         end else begin
           wr_busy <= 1'b1;
-          wr_set  <= !cal_active;
-          wr_q    <= cal_wr_addr[10];
-          wr_addr <= cal_wr_addr[9:0];
-          wr_data <= cal_wr_data;
+          wr_set  <= req_set;
+          wr_q    <= req_addr[10];
+          wr_addr <= req_addr[9:0];
+          wr_data <= req_data;
         end
       end
       if (wr_go) begin

@@ -70,8 +70,12 @@ module readout_dsp #(
     end
   end
 
+  // The descriptor registers load in every cycle without a descriptor, so
+  // their enable is the local nx_valid and not rd_desc_valid, which comes
+  // from the reader across the die. They hold from the take until the
+  // promote, and nothing reads them while nx_valid is low.
   always_ff @(posedge clk) begin
-    if (desc_take) begin
+    if (!nx_valid) begin
       nx_al     <= rd_desc_al;
       nx_num    <= rd_desc_num;
       nx_stale  <= rd_desc_stale;
@@ -376,7 +380,9 @@ module readout_dsp #(
   logic        nx_calset_q;
   logic [2:0]  nx_slot_q;
 
-  always_ff @(posedge clk or posedge rst) begin
+  // Kept apart from the window's copies of the same pulse, so that it sits
+  // at the entries that it enables.
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst)
       promote_q <= 1'b0;
     else
@@ -757,12 +763,38 @@ module readout_dsp #(
     assign crc_next[i] = ^((crc_base ^ word) & ROW);
   end
 
+  // The two CRC registers take their step from kept copies of
+  // word_valid && !word_last, so the pipeline's word flags do not drive 64
+  // enables at the output buffer port.
+  logic crc_step;
+  logic crc_base_step;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      crc_step <= 1'b0;
+    else
+      crc_step <= tok_valid[12] && tok_pos[12] != POS_LAST;
+  end
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      crc_base_step <= 1'b0;
+    else
+      crc_base_step <= tok_valid[12] && tok_pos[12] != POS_LAST;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (crc_step != (word_valid && !word_last) || crc_base_step != crc_step)
+      $error("readout lane %0d: CRC step copies differ from the word flags", LANE);
+`endif
+
   always_ff @(posedge clk) begin
-    if (word_valid && !word_last)
+    if (crc_step)
       crc <= crc_next;
     if (seed_next)
       crc_base <= 32'hFFFFFFFF;
-    else if (word_valid && !word_last)
+    else if (crc_base_step)
       crc_base <= crc_next;
   end
 

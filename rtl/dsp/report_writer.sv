@@ -162,6 +162,8 @@ module report_writer (
   logic        code_crc;
   logic [7:0]  code_entry;
   logic [5:0]  code_count;
+  logic [35:0] code_x;                   // selected entry
+  logic [2:0]  code_exponent;
   logic [15:0] code;
   logic [7:0]  emitted;                  // payload words formed
   logic        crc_due;
@@ -209,8 +211,14 @@ module report_writer (
   always_ff @(posedge clk) begin
     code_entry <= emitted;
     code_count <= valid_q[1] ? count_q[1] : count_q[0];
-    code       <= {exponent, 13'(x >> {exponent, 2'b00})};
+    code_x        <= x;
+    code_exponent <= exponent;
   end
+
+  // The exponent is registered with its entry and the shift is made in the
+  // word stage, so neither stage holds the lane select, the exponent search
+  // and the shift together.
+  assign code = {code_exponent, 13'(code_x >> {code_exponent, 2'b00})};
 
   // WORD
   always_ff @(posedge clk or posedge rst) begin

@@ -441,13 +441,16 @@ module stats_select (
       sel_valid <= mt_valid;
   end
 
+  // sel_p, sel_e1 and sel_e2 load in every cycle and are valid in the cycle
+  // of sel_valid only, when they hold the sums of the cycle of mt_valid. An
+  // enable would fan mt_valid out to 128 flops that sit towards the host
+  // port. sel_set is read again when the record is written, so it holds.
   always_ff @(posedge clk) begin
-    if (mt_valid) begin
+    if (mt_valid)
       sel_set <= set_sum;
-      sel_p   <= blk_p;
-      sel_e1  <= blk_e1;
-      sel_e2  <= blk_e2;
-    end
+    sel_p  <= blk_p;
+    sel_e1 <= blk_e1;
+    sel_e2 <= blk_e2;
   end
 
   // BLOCK NAMES

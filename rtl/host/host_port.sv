@@ -662,20 +662,49 @@ module host_port
       end
     end
 
+    // Three kept copies of valid_q enable the 137 record flops, one per
+    // group, so no single flop drives them all across the port.
+    logic [2:0] take_q;
+
+    for (genvar c = 0; c < 3; c++) begin : g_take
+      (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
+        if (rst_core)
+          take_q[c] <= 1'b0;
+        else
+          take_q[c] <= sel_valid[lane];
+      end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk)
+      if (take_q != {3{valid_q}})
+        $error("host port: record enables of lane %0d differ from valid_q", lane);
+`endif
+
     always_ff @(posedge core_clk or posedge rst_core) begin
       if (rst_core) begin
         measured <= 1'b0;
         block_al <= '0;
         block_p  <= '0;
-        block_e1 <= '0;
-        block_e2 <= '0;
-      end else if (valid_q) begin
+      end else if (take_q[0]) begin
         measured <= 1'b1;
         block_al <= queue_first;
         block_p  <= p_q;
-        block_e1 <= e1_q;
-        block_e2 <= e2_q;
       end
+    end
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+      if (rst_core)
+        block_e1 <= '0;
+      else if (take_q[1])
+        block_e1 <= e1_q;
+    end
+
+    always_ff @(posedge core_clk or posedge rst_core) begin
+      if (rst_core)
+        block_e2 <= '0;
+      else if (take_q[2])
+        block_e2 <= e2_q;
     end
 
     assign lane_core[LANE_WIDTH*lane +: LANE_WIDTH] = {measured, block_al, block_p, block_e1, block_e2};

@@ -687,7 +687,8 @@ module rx_link
     flush_master core_side (
         .clk(core_clk), .rst(rst_core), .want_async(rx_want), .ack_async(rx_ack),
         .can_flush(bf_core_idle), .flush(core_flush), .start(), .clear(core_clear),
-        .ready(bf_ready), .pending(bf_flush_pending), .running()
+        .ready(bf_ready), .pending(bf_flush_pending), .running(),
+        .start_copy(), .running_copy()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -165,6 +165,7 @@ module tx_link
     logic core_flush;
     logic core_clear;
     logic core_pending;
+    logic ob_running;          // ob_ready for the loads in this unit
     logic tx_want;
     logic tx_ack;
     logic tx_clear;
@@ -174,8 +175,8 @@ module tx_link
     /* verilator lint_off PINCONNECTEMPTY */
     flush_master core_side (
         .clk(core_clk), .rst(rst_core), .want_async(tx_want), .ack_async(tx_ack), .can_flush(1'b1),
-        .flush(core_flush), .start(ob_flush), .clear(core_clear), .ready(), .pending(core_pending),
-        .running(ob_ready)
+        .flush(core_flush), .start(), .clear(core_clear), .ready(), .pending(core_pending),
+        .running(ob_running), .start_copy(ob_flush), .running_copy(ob_ready)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -195,7 +196,7 @@ module tx_link
     logic [31:0] crc_word [8];
 
     logic [1:0] accept;
-    assign accept = ob_ready ? ob_we : 2'b00;
+    assign accept = ob_running ? ob_we : 2'b00;
 
     // ---------------------------------------------------------------------------------------
     // CORE SIDE, WRITE QUEUES
@@ -525,7 +526,7 @@ module tx_link
             commits_waiting <= 4'd0;
         else
             commits_waiting <= commits_waiting
-                               + ((ob_commit && ob_ready) ? 4'd1 : 4'd0)
+                               + ((ob_commit && ob_running) ? 4'd1 : 4'd0)
                                - (commit_go ? 4'd1 : 4'd0);
     end
 
@@ -539,8 +540,8 @@ module tx_link
         sent_view = 4'(gray_to_bin(32'(sent_gray_sync)));
         occupied = commit_count + commits_waiting - sent_view;
         for (int s = 0; s < 8; s++)
-            ob_free[s] = ob_ready && ({1'b0, 3'(3'(s) - sent_view[2:0])} >= occupied);
-        ob_sent = ob_ready ? sent_view : 4'd0;
+            ob_free[s] = ob_running && ({1'b0, 3'(3'(s) - sent_view[2:0])} >= occupied);
+        ob_sent = ob_running ? sent_view : 4'd0;
     end
 
     // ---------------------------------------------------------------------------------------
