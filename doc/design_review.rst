@@ -391,8 +391,13 @@ test or run named in its row.
      - DELAYG with ``DEL_MODE`` ``ECLK_CENTERED`` (and ``DEL_VALUE``
        ``DELAY0``, without which nextpnr packs a zero delay) on every pilot
        data and frame lane.
-     - Interface timing budget (pilot link receive), routed image
-     - closed, the budget rests on figures marked assumed
+     - Interface timing budget (pilot link receive), routed image;
+       ``flow/delay_check.py`` reads the packed delay of every pilot lane
+       from each routed seed and fails on any other setting (flow tests, and
+       the run record "Input delay check", where it fails on a lane packed
+       with a zero delay)
+     - closed, the budget rests on figures marked assumed; the delay check
+       reads the setting as nextpnr 0.11 writes it
    * - C3
      - The readout bound assumed an evenly paced front end. Bursts inside a
        complete sounding make no meeting, because the readout of a sounding
@@ -404,14 +409,29 @@ test or run named in its row.
        longer than its blocks need, which the specification's no-starvation
        rule does not allow. The 1 ms still holds (744.1 us).
      - Serious
-     - The specification derives the bound over every pacing (at most 2
-       meetings per burst boundary, at most 32 full-hold meetings and 8,320
-       hold cycles per lane behind a held-back readout, last output within
-       827 us at the reset ingest window). The starvation needs a reader that
-       runs further ahead during a hold, which is not built.
-     - ``full_paced`` (5 meetings per lane, passes), ``full_paced_locked``
-       (listed miss)
-     - open, ``full_paced_locked`` fails on the starved link
+     - Each readout lane reads ahead into a 512-state block RAM FIFO, so
+       the reader keeps 7 blocks ahead of a held AL and every hold finds at
+       least 6. The specification derives the bound over every pacing: at
+       most 2 meetings per lane at a burst boundary, at most 57 meetings and
+       14,706 hold cycles per lane behind a held-back readout (section
+       "Held-back readout"), and 7 blocks ahead at every hold (section
+       "Output link and latency").
+     - ``full_paced`` and ``full_paced_locked``, with their assertions as
+       they were when the case failed (no idle link beyond the blocks' own
+       time, blocks ahead at each meeting, latency)
+     - closed, both cases pass in ``tb/top/run --ci``
+   * - C5
+     - With the deep reader a front end can lock onto the readout for the
+       whole 0.5 ms, so the old figure of 32 full holds and 8,320 hold cycles
+       per lane no longer bounded the update lanes' wait.
+     - Medium
+     - The bound is derived again from the time the front end has: at most
+       57 meetings per lane, 14,706 hold cycles (57 x 258), inside the 66
+       meetings of the readout bound table.
+     - ``full_paced_locked`` (55 meetings, 13,947 and 13,912 hold cycles on
+       the two lanes, measured before the report was added); the core
+       engine testbench's readout pace runs
+     - closed
    * - C4
      - The transmit reset case made no access in the first cycle after the
        reset, because the transmit domain has no input pin. The output
@@ -424,8 +444,14 @@ test or run named in its row.
        every word against the model.
      - ``tb/top/run --ci``, planted faults ``tx_*`` of
        ``tb/top/run --self-check``
-     - open, the core offers its first write 151 cycles after ``ob_ready``
-       returns, not in the first cycle (listed miss)
+     - closed in part: the case showed that the core wrote its first word
+       151 cycles after ``ob_ready`` returned. The readout now hands out the
+       first AL of the restarted sequence while the flush runs and holds its
+       header at the output buffer port (early hand-out), so the write is
+       taken in the first cycle of ``ob_ready``, and the specification's reset
+       table says the readout restarts with that AL.
+       ``tx_reset_block_waiting`` passes with its assertions unchanged. A
+       transmit reset shorter than the 148-cycle flush is not simulated.
    * - K1
      - The report check bounded only the longest path of each clock pair, so
        a crossing without a synchronizer, or a gray bit with a long route
@@ -461,4 +487,104 @@ test or run named in its row.
      - Minor
      - Lines removed, and the pin check rejects them.
      - Flow test of the pin check
+     - closed
+   * - K5
+     - ``INGEST_WINDOW`` took any value. Above about 670 us the block FIFO
+       fills at the raw rate behind a held-back readout, and above about
+       770 us the next whole sounding misses its 1 ms, so one host write
+       broke the latency target.
+     - Serious
+     - The specification derives the range 504 to 650 us (section "Window
+       range": the lower end from the front end's 0.5 ms, an update lane's
+       wait and the whole-microsecond count; the upper end from the readout
+       that must have passed AL 129 when the next sounding starts). A write
+       outside the range is refused, leaves the register and the core copy
+       as they were, counts in ``CFG_REFUSED`` and raises the fault alarm.
+     - ``window_range`` (writes of 503, 504, 650 and 651 at the top level,
+       with the count and the alarm), ``full_window_max`` (the worst case
+       at 650 us: largest distance 250, last output 705.5 us after its last
+       pilot)
+     - closed; the lower end is not run in traffic at its edge
+
+Quality report change
+---------------------
+
+The plan of the quality report was reviewed before its RTL by a reviewer who
+had only the requirements and the plan. The reviewer's arithmetic held: 384
+report rows and 128 record rows fill the 512 rows of each statistics block
+RAM, ``P`` over 32 antennas needs at most 41 bits and ``R`` at most 48, so
+the fixed shifts fit 36-bit entries, and the report adds 1.39 us to the link
+time of a sounding. The detailed design keeps the plan's subband of 16 pilot
+tones and its three sets in the free rows of the statistics block RAM, so it
+needed no further review. The three findings below each came with a failing
+case worked by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - Q-R1
+     - Sounding ``n`` is read out to AL 100 and taken in to AL 180 when the
+       core is reset, with the report of ``n - 1`` committed and unsent. The
+       next good block, AL 183 of ``n``, reopens ``n``, so ALs 0 to 182 go out
+       without an estimate and a report of ``n`` follows with about 9
+       antennas per layer, while the plan said that no report follows a
+       sounding whose readout the reset stopped. The model and the RTL had
+       no single rule.
+     - Serious
+     - A core reset drops every report not yet committed, clears all three
+       sets and restarts the rotation at set 0. A sounding that opens after
+       it, a reopened one too, binds a cleared set and reports only the
+       blocks committed after the reset, which its counts show
+       (specification, Resets, report state table).
+     - ``report_core_reset``: the core reset falls about 7 us before the
+       first sounding's report would start on the link, while the second
+       sounding is read out; the third sounding reopens with AL 24 and its
+       report counts ALs 24 to 39 only. ``report_reset_sweep`` and
+       ``core_reset_mid_update`` carry their reports word for word.
+     - closed; the reset is aimed from an estimate of the link, so the case
+       does not assert in which report state it landed, and its expected
+       output allows each outcome
+   * - Q-R2
+     - A transmit reset while the report writer is 100 words into the
+       report of ``n``, in set A, drops the block. Sets were freed only at
+       commit, so set A stayed bound, sounding ``n + 3`` waited for it
+       forever, the block FIFO filled within 11 us and every later block was
+       dropped.
+     - Serious
+     - A set is freed when its report is committed or dropped by a flush,
+       both when the report had a slot and was not committed and when it
+       was due without a slot. The RTL asserts in simulation that no opening
+       finds its set bound.
+     - ``report_tx_reset_writing`` (the reset aimed 15.2 us before the
+       report's start on the link, while it is written) and
+       ``report_tx_reset_waiting`` (20.6 us, while it waits for a slot), each
+       followed by three soundings, the last of which binds the set of the
+       dropped report; both match word for word with their reports
+     - closed for the set; both cases are listed misses on the 1 ms latency
+       alone, because their soundings open 60 to 100 us apart, faster than
+       the one per ms that the specification allows
+   * - Q-R3
+     - AL 0 of ``n + 1`` fails its CRC, so AL 2 opens ``n + 1`` and lane 0
+       starts the 128 clearing writes of its set at the opening. The layer 2
+       rows are cleared from about cycle 34, after the adds of subbands 0
+       and 1 at cycles 17 and 33, so those adds are lost or an old sum
+       survives, and the report differs from the model.
+     - Serious
+     - A set is cleared as it is freed, which leaves at least an AL readout
+       and a block update before it is bound again. After a core reset the
+       statistics units clear all three sets (384 rows per lane, 3.84 us)
+       and the update lanes take no block until they are done.
+     - ``report_tx_reset_waiting`` (the fourth sounding's first block fails
+       its CRC, so AL 1 opens it in a set freed by the flush),
+       ``report_reset_sweep`` (blocks reach the core while the sets are
+       cleared after a core reset), the statistics unit testbench (a block
+       that starts in a set being cleared, and a report read just after
+       ``sel_valid``, each seen to fail with a planted fault)
      - closed
