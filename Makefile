@@ -224,7 +224,7 @@ cases-check:
 	$(PYTHON) model/make_cases.py --check
 
 faults:
-	$(PYTHON) flow/faults.py run --jobs 5
+	$(PYTHON) flow/faults.py run --jobs 5 --timeout 1200
 
 # SUITES
 # The stages are independent, so they run side by side, each into its own log.

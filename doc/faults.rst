@@ -96,7 +96,9 @@ Judging
 lists, tracked and untracked but not ignored, under ``build/mutation/``.
 Each row gets its own copy of the snapshot in ``build/mutation/<row>/``, where
 the fault is applied and the row's check runs with a time limit
-(``--timeout``, 600 s by default). Every distinct check also runs once on an
+(``--timeout``, 600 s by default, 1,200 s in ``make faults``, because the
+three top-level cases of F011 and F012 took 658 s on a loaded machine while
+the others ran beside them). Every distinct check also runs once on an
 unmodified copy. Copies are taken from the snapshot because other work may
 change the tree during a run, and a file edited between two copies would
 otherwise pass for a caught fault.
@@ -184,6 +186,11 @@ F011  rtl          ``rtl/core/core_engine.sv``    duplicate slot never released 
 F012  rtl          ``rtl/core/core_engine.sv``    reader hold on lane OR bank      ``tb/top``        caught
 F013  constraints  ``constraints/chbuf.lpf``      ``ol_data[0]`` and ``ol_clk``    ``make pins``     caught
                                                   swapped (C18 and K16)
+F014  rtl          ``rtl/dsp/stats_select.sv``    ``clear_held`` resets to 2       ``tb/unit/stats`` equivalent
+F015  rtl          ``rtl/dsp/stats_select.sv``    reset of ``clear_ptr`` dropped   ``tb/unit/stats`` caught
+F016  rtl          ``rtl/dsp/report_writer.sv``   CRC due after 255 entries        ``tb/unit/report`` caught
+F017  rtl          ``rtl/core/core_out_seq.sv``   ``report_hold`` kept after the   ``tb/unit/core``  caught
+                                                  report is written
 ====  ===========  =============================  ===============================  ================  ==========
 
 The reasons for the marked rows are kept in the table:
@@ -210,6 +217,26 @@ its first sounding and a second sounding of 8 blocks, so a slot that is never
 released stops the block FIFO, and F011 is caught (482 s, two jobs).
 
 F006 was caught by the lint step inside the host testbench script.
+
+F014 to F017 were drawn over the lines of the quality report: seed 8 from
+the subband sum, antenna count, report read and clearing sections of the
+statistics unit, seed 9 from the report writer and seed 10 from the report
+sequence of the output sequencer. The statistics and report writer
+testbenches were added to the checks ahead of the others, so they check the
+files that they use. ``flow/faults.py run F014 F015 F016 F017 --jobs 2``
+reported F016 and F017 caught and F014 and F015 missed (1,510 s).
+
+* F014 changes the reset value of ``clear_held``, which is read only while
+  ``clear_ptr`` is not 0. ``clear_ptr`` resets to 0 and the first clearing
+  write loads ``clear_held``, so we marked it equivalent, by reading the code.
+* F015 leaves ``clear_ptr`` where a reset found it. The reset sweep then
+  starts part way through set 0 and never clears its first rows. The
+  statistics testbench read set 0 only through the report of the sounding
+  that binds it, and its reset in a clearing hit set 0 or found it clean. It
+  now cuts the clearing of set 1 or 2 while set 0 holds sums, and after that
+  reset and the one in a report it reads all three sets before the first
+  block of the epoch. ``flow/faults.py run F015`` then reported it caught
+  (83 s), and the testbench passes on the unchanged unit.
 
 F013 was drawn with seed 7 and ``--operator swap_locate`` after the pin check
 began to compare every ball with the Ports table of the pin and bank plan.

@@ -21,6 +21,8 @@ STATUSES = ("active", "equivalent", "dropped")
 # A unit testbench is chosen when it compiles the file and uses what the file
 # defines, because it runs in a fraction of the top-level build time.
 UNIT_CHECKS = [
+    ("tb/unit/stats/run", ["rtl/dsp"], "tb/unit/stats"),
+    ("tb/unit/report/run", ["rtl/dsp", "rtl/tx"], "tb/unit/report"),
     ("tb/unit/dsp/run", ["rtl/dsp"], "tb/unit/dsp"),
     ("tb/unit/host/run", ["rtl/gen", "rtl/host"], "tb/unit/host"),
     ("tb/unit/core/run", ["rtl/gen", "rtl/core"], "tb/unit/core"),

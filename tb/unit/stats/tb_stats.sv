@@ -707,6 +707,7 @@ module tb_stats;
   // sees its moment.
   string reset_plan[$] = '{"mid_block", "mid_report", "mid_clear", "mid_sweep", "mid_block"};
   int    soundings_since_reset = 0;
+  string last_reset = "";               // kind of the last reset
 
   int    reports_done = 0;
 
@@ -719,6 +720,7 @@ module tb_stats;
 
   task automatic core_reset(input string kind);
     void'(reset_plan.pop_front());
+    last_reset = kind;
     #2.0;
     rst = 1'b1;
     epoch++;
@@ -1027,7 +1029,8 @@ module tb_stats;
       if (cut)
         continue;
       reports_done++;
-      if (reset_due("mid_clear")) begin
+      // The clearing of set 1 or 2 is cut while set 0 holds sums.
+      if (reset_due("mid_clear") && sounding.set != 0 && set_state[0] != SET_CLEAN) begin
         wait_cycles(pick(1, 60), my_epoch, cut);
         if (!cut && clearing_set >= 0)
           core_reset("mid_clear");
@@ -1036,6 +1039,17 @@ module tb_stats;
   endtask
 
   // Sets that are free and cleared read zero, also after a reset sweep.
+  // After a reset in a report or in the clearing of a set other than set 0,
+  // set 0 is read too, before the first block of the epoch, so that a sweep
+  // which a reset cut short and which does not start again at row 0 is seen.
+  // After the other resets the first block follows the sweep at once, and
+  // set 0 is not read.
+  int    clean_epoch = -1;
+
+  function automatic bit read_all_sets();
+    return last_reset == "mid_clear" || last_reset == "mid_report";
+  endfunction
+
   task automatic clean_reads();
     forever begin
       int my_epoch;
@@ -1044,9 +1058,13 @@ module tb_stats;
       my_epoch = epoch;
       owner = owner_serial++;
       owner_outstanding[owner] = 0;
-      for (int set = 1; set < 3; set++)
+      for (int set = read_all_sets() ? 0 : 1; set < 3; set++)
         if (set_state[set] == SET_CLEAN)
           push_reads(set, owner, 0, 127);
+      while (owner_outstanding[owner] != 0 && epoch == my_epoch)
+        step();
+      if (epoch == my_epoch)
+        clean_epoch = my_epoch;
       wait (epoch != my_epoch);
     end
   endtask
@@ -1080,6 +1098,12 @@ module tb_stats;
       wait (!rst && !in_reset && !sweeping && sweeps != 0);
       if (epoch != my_epoch)
         continue;
+      if (read_all_sets()) begin
+        wait (clean_epoch == epoch || epoch != my_epoch);
+        if (epoch != my_epoch)
+          continue;
+        sweep_end = -1;                 // the first block waited on purpose
+      end
       next_set = 0;
 
       // Directed soundings after power-up
