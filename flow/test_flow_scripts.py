@@ -377,13 +377,14 @@ def make_release(tmp_path, target, missed):
         (stubs / name).write_text(text)
         (stubs / name).chmod(0o755)
     netlist = tmp_path / "netlist.json"
-    netlist.write_text("{}")
+    netlist.write_text(json.dumps({"modules": {"chbuf_top": {"cells": {
+        "u_host_port.cmd_far[0]_ff": {"attributes": {"src": "rtl/host/host_port.sv:1.1"}}}}}}))
     dump = tmp_path / "dump.tsv.gz"
     write_crossing_dump(dump, *crossing_design(), extra=delay_lines(delay_design()))
     env = dict(os.environ, PATH=f"{stubs}:{os.environ['PATH']}", STUB_REPORT=json.dumps(report), STUB_DUMP=str(dump),
                STUB_LOG=log, STUB_MISSED_SEEDS=" ".join(missed))
     result = subprocess.run(["make", "--no-print-directory", "-C", ROOT, target, f"OUT={tmp_path / 'out'}",
-                             f"PNR_JSON={netlist}", "RELEASE_SIMS="],
+                             f"PNR_JSON={netlist}", "RELEASE_SIMS=", "SEED=1", "RELEASE_SEEDS=2 3 4"],
                             capture_output=True, text=True, env=env)
     return result.returncode, result.stdout + result.stderr
 
