@@ -608,6 +608,15 @@ follow their previous AL without waiting for an output slot, and the
 readout figures rest on those ALs. No full-length case makes a readout lane
 meet its update lane.
 
+With the quality report, the release run of the second release (run record
+"Second release") ran ``tb/top/run --full`` on the RTL of commit ``9952ad3``:
+105 figures, each within its limit. The output blocks of every sounding
+still take 703.147 us of link, and the report follows the last of them
+1.387 us later, so a sounding takes 704.53 us. The report leaves at most
+360.88 us after the last pilot (``full_sounding``, ``full_two_soundings``)
+and 218.15 us in ``full_spread``, and the last output block at most
+359.50 us and 216.76 us.
+
 Quality report
 --------------
 

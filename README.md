@@ -54,7 +54,9 @@ pack check, four at a time, and ends with a line `test: N passed, N failed`.
 
 ## Status
 
-The figures below come from the release run of commit `8914ff3`, recorded in
+The current state is the second release, in its own section below, with the
+known issues at the end. This section keeps the figures of release 1.0.
+They come from the release run of commit `8914ff3`, recorded in
 `runs/release_1_0`, unless a row names another run or commit. The RTL of that
 commit is the RTL of run 10 of the run record "Timing closure of the whole
 design" (`runs/timing_closure`, commit `3127100`). `.ci/run` on a fresh
@@ -121,30 +123,46 @@ unless it names another.
 | Bitstream packs | 1,303,989 bytes compressed | met |
 | CI near twenty minutes | `.ci/run` 15 min 2 s at `fd475f0` | met |
 
-## Second release (quality report): state at commit `054717e`
+## Second release (quality report)
 
-The quality report is specified, modelled and built, and the deep readout
-reader, the early hand-out after a transmit flush, the ingest window range
-and the pilot delay check are in. This state is not released.
+The second release adds, after the 256 output blocks of each sounding, a
+per-layer, per-subband quality report with pilot power `P` and
+interpolation residual `R` (specification, Quality report). It also carries
+the fixes of release 1.0's misses: the deep readout reader, the early
+hand-out after a transmit flush, the ingest window range and the pilot
+input delay check. Its RTL is that of commit `9952ad3`; the release commit
+is `4b5cd3c`, and later commits change only documents and run records.
+Figures come from the release run of `4b5cd3c` from a clean clone, `make
+release PNR_THREADS=2 PNR_TIMEOUT=2700` in 86 min 9 s (run record "Second
+release", `runs/release_2`), unless a row names another run. The bitstream
+of seed 5 packs to 1,337,304 bytes (not committed).
 
-- `tb/top/run --ci` at `73d8db9` (same RTL as `054717e`): every case matches
-  word for word with its reports; `full_paced_locked`,
-  `tx_reset_block_waiting` and `report_rx_reg_reset` pass;
-  `report_three_sets`, `report_tx_reset_waiting` and
-  `report_tx_reset_writing` are listed misses on the 1 ms latency alone,
-  because their stimulus opens soundings 60 to 100 us apart, faster than the
-  one per ms that the specification allows.
-- `.ci/run` on a fresh clone of `054717e` with an empty `HOME`: 10 of 12
-  stages passed in 17 min 32 s. `faults` failed: F012 timed out after 658 s
-  (its check runs three top-level cases). `sim-x` printed `PASS tb_top_x`
-  but its make rule failed after it; the cause was not read.
-- Place and route of the whole design, four seeds (run record "Quality
-  report closure, first try"): `core_clk` missed on seeds 1, 2 and 4 (93.7,
-  91.9 and 94.8 MHz against 100), and seed 3 did not route within its
-  5,400 s limit. Closure on the same pins and clocks is open.
-- Not done: the after-change growth table on the final RTL, the
-  planted-fault rows over the new lines, the review table rows for the
-  quality report findings and for the release 1.0 misses, the release run.
+| Target of the specification | Figure | State |
+|---|---|---|
+| Report specified bit for bit, modelled and built | specification Quality report, interface document, model, `stats_select`, `report_writer`, `tx_link` framing of 260-word blocks | done |
+| Every top-level case word for word with its reports | `tb/top/run --ci` at `9952ad3`: 36 runs pass (`registers` and 35 cases), 3 listed misses (below) | met except the listed misses |
+| Q-R1 to Q-R3 cases | `report_core_reset`, `report_tx_reset_writing`, `report_tx_reset_waiting`, `report_reset_sweep`, each word for word; review rows in the design review | met; the two transmit reset cases are listed misses on latency |
+| Statistics unit testbench from the specification | `tb/unit/stats/run`, both lanes, with planted faults | passes |
+| Growth of the statistics unit and the framer under a tenth, no new EBR or multiplier | `stats_select` +4.4 % COMB, -1.2 % FF; framer +8.9 % COMB, +7.9 % FF (run record "Quality report closure, second try") | met |
+| Same pins and clocks | constraint file identical to release 1.0 (`git diff 8914ff3 -- constraints/` is empty), pin check passes | met |
+| Committed seed and one of three others meet every clock and hold, all four reported | seed 5: core 106.0, reg 94.8, rx 163.3, tx 182.1 MHz; seed 6: 104.8, 88.9, 165.5, 205.2 MHz; seeds 1 and 2 do not route | met, 1 of 3 others |
+| Crossing and delay checks on every routed seed | passed on seeds 5 and 6, least crossing margin 4.41 ns | met |
+| Link busy per sounding with the report | 703.147 us for the 256 output blocks (limit 703.157 us) and the report 1.387 us after them, 704.53 us in all, the 704.5 us of the specification's Rates and margins | met |
+| Report latency after the last pilot | 360.88 us worst at the raw rate (limit 1 ms) | met |
+| Last output latency | 359.50 us worst at the raw rate (limit 1 ms) | met |
+| Utilization | 33,897 LUT (43,500), 152 EBR (154), 92 MULT18 (96) after synthesis | under every estimate |
+| 90 % line coverage | 98.1 %, 3,089 of 3,149 lines of `rtl/`, `tb/top/run --ci --coverage` at `9952ad3` over 39 runs (36 pass, the 3 listed misses) | met |
+| CI near twenty minutes | `.ci/run` on a fresh clone of `4b5cd3c` with an empty `HOME`: 12 of 12 stages of `make test` passed in 27 min 37 s, while the release run shared the machine | passes; slower than the twenty minutes aimed at |
+
+The quality report adds no new crossing: its path from the statistics block
+RAMs to the output buffer is in `core_clk` and is registered at each region
+boundary.
+
+Listed misses: `report_three_sets`, `report_tx_reset_waiting` and
+`report_tx_reset_writing` fail only on the 1 ms latency, because their
+stimulus opens soundings 60 to 100 us apart, faster than the one per ms that
+the specification allows. Every word matches. Variants paced as the
+specification allows were not written.
 
 ## Known issues
 
@@ -156,10 +174,10 @@ and the pilot delay check are in. This state is not released.
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
 | Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (8.04 of 9.71 ns for the core reset on seed 1), and no published figure of the network was compared with it. |
 | Held words of the handshakes | capture not checked | the crossing check accepts any register of the capture clock as the capture of a held word. That the capture waits for the request is left to the testbenches. |
-| Congestion in the middle of the die | tight | the last overused wires of every seed sit in tiles x 36 to 57, y 29 to 42, on the host port's register logic, the configuration transfer and the alarm outputs. Seed 4 of run 9 diverged there. A registered host decode and read select cleared it in a trial (run 11 of the timing run record), which met on three of four seeds and is not in release 1.0. The quality report will add logic near it. |
+| Congestion in the middle of the die | open | on the second release's RTL router2 converged on seeds 5 and 6 only; seeds 1 to 4 were stopped with overuse rising (4,600 to 6,200 wires) in tiles x 39 to 54, y 31 to 55, on the readout and statistics lanes, the state memory's read trees, the table of committed ALs with its lookups and the host port's control word (run record "Quality report closure, second try"). The registered host decode that cleared release 1.0's congestion in a trial (run 11 of the timing run record) was not tried. |
 | Path census | estimates | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. |
 | Link-down decision | one race argued | the registered decision checks the block FIFO count again when it acts. No testbench lands a block in the one cycle between the two, and a variant without the second check was not caught. |
-| Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses its out-of-context targets by 1 to 9 MHz while it meets both clocks in the whole design (run record "Timing closure of the whole design"). |
+| Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses its out-of-context targets while it meets both clocks in the whole design: by 1 to 9 MHz at release 1.0 (run record "Timing closure of the whole design"), and after the report on seeds 1 and 2 (128.4 and 142.7 MHz on the core clock against 133.3, 168.1 and 183.3 MHz on `tx_clk` against 200; run record "Quality report closure, second try"). |
 | Core engine LUT count | over its estimate | about 15,200 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
 | Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
 | Spread metric at low pilot SNR | accepted | `wide_metric` has no noise correction, so below about 14 dB pilot SNR 300 ns blocks read as 1,000 ns, up to 3.5 dB worse at 10 dB. No target is set below 20 dB. |
@@ -172,4 +190,10 @@ and the pilot delay check are in. This state is not released.
 | Pilot input delay setting | checked on every seed | `flow/delay_check.py` reads the packed delay of every pilot lane and fails on any other (run record "Input delay check"); it depends on how nextpnr 0.11 writes the setting. |
 | Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none. |
 | Late duplicate of a first block | accepted | a repeated first block of an older sounding reopens that sounding, the price of following a front end that restarts its numbering. |
-| Quality report | built, not closed | `core_clk` misses 100 MHz on every routed seed of the first try (91.9 to 94.8 MHz), on long routes from the statistics unit, the report writer path, the readout reader and the report set logic of the core engine; seed 3 did not route. The CI fault stage times out on F012, and `sim-x` fails after its pass line. |
+| Quality report | closed on two seeds | the final RTL meets every clock on the committed seed 5 and on seed 6 with the crossing and delay checks passing; seeds 1 to 4 do not route (congestion, above). |
+| Listed misses of the report cases | open | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. Variants paced at one sounding per ms were not written. |
+| Report state at a reset | not asserted | `report_core_reset`, `report_rx_reg_reset` and the transmit reset cases aim their reset at a report state from an estimate of the link, and their expected output allows each outcome, so which state a reset found is not checked. |
+| Statistics set read while cleared | not tested | no unit test reads a set while it is cleared, which happens only after a transmit flush has dropped its report. The count LUT RAM has no reset and reads unknown in four-state simulation until the first reset sweep; the unit has not been run in Icarus. |
+| `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
+| Framer growth | close to its limit | the framer grew by 357 of the 400 COMB and 314 of the 396 flip-flops that a tenth allows. |
+| Planted top-level fault `tx_refuse` | missed | `tb/top/run --self-check` catches 39 of its 40 faults; `tx_reset_wrapped` passes with `tx_refuse` planted at seed 3. |
