@@ -566,10 +566,13 @@ case worked by hand.
        report's start on the link, while it is written) and
        ``report_tx_reset_waiting`` (20.6 us, while it waits for a slot), each
        followed by three soundings, the last of which binds the set of the
-       dropped report; both match word for word with their reports
-     - closed for the set; both cases are listed misses on the 1 ms latency
-       alone, because their soundings open 60 to 100 us apart, faster than
-       the one per ms that the specification allows
+       dropped report; both match word for word with their reports. Their
+       variants ``report_tx_reset_writing_paced`` and
+       ``report_tx_reset_waiting_paced`` open the four soundings 1 ms apart.
+     - closed; the paced variants pass, and the first two cases stay listed
+       misses on the 1 ms latency alone, because their soundings open 60 to
+       100 us apart, faster than the one per ms that the specification
+       allows
    * - Q-R3
      - AL 0 of ``n + 1`` fails its CRC, so AL 2 opens ``n + 1`` and lane 0
        starts the 128 clearing writes of its set at the opening. The layer 2

@@ -460,6 +460,10 @@ Case                                Content
 ``report_tx_reset_waiting``         as ``report_tx_reset_writing`` with the reset aimed at the
                                     report's wait for a slot, and the last sounding opened by
                                     AL 1 after its AL 0 fails the CRC
+``report_tx_reset_writing_paced``   as ``report_tx_reset_writing`` with the four soundings 1 ms
+                                    apart, as the specification paces them
+``report_tx_reset_waiting_paced``   as ``report_tx_reset_waiting`` with the four soundings 1 ms
+                                    apart
 ``report_reset_sweep``              core reset after a sounding's ingest and blocks right after
                                     it, while the report sets are cleared
 ``report_link_loss``                a layer without blocks, a clock stop that cuts AL 64 and a
@@ -477,7 +481,7 @@ Case                                Content
 ==================================  ===========================================================
 
 The reset in ``report_core_reset``, ``report_tx_reset_writing``,
-``report_tx_reset_waiting`` and ``report_rx_reg_reset`` is aimed from the
+``report_tx_reset_waiting``, their paced variants and ``report_rx_reg_reset`` is aimed from the
 writer's link estimate, with the SPI frame at its shortest (11.5 us). The
 stimulus has no handle on the report state, so each expected file allows
 every state that the timing bounds leave open, and the testbench should

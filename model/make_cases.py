@@ -1244,6 +1244,37 @@ def case_report_tx_reset_waiting(case):
     tx_reset_and_three_soundings(case, 0x1800, REPORT_WAITS_US, first_lost=True)
 
 
+def tx_reset_and_three_paced_soundings(case, number, before_start, first_lost=False):
+    """The transmit reset of tx_reset_and_three_soundings, with the four
+    soundings 1 ms apart as the specification paces them, so the latency of
+    every sounding is judged against its 1 ms. The fourth binds the set that
+    the dropped report held."""
+    start(case, window=50)
+    first = case.now
+    case.sounding(number, range(8))
+    case.wait_us(60)
+    reset_at(case, "tx", report_start(case, number) - before_start)
+    for step in range(1, 4):
+        case.wait_us(math.ceil(first + 1000 * step - case.now))
+        if step == 3 and first_lost:
+            # The first block fails its CRC, so AL 1 opens the sounding.
+            case.block(number + step, 0, first=True, corrupt=40)
+            case.wait_us(SETTLE_US)
+            for al in range(1, 8):
+                case.block(number + step, al)
+        else:
+            case.sounding(number + step, range(8))
+    case.wait_us(60)
+
+
+def case_report_tx_reset_writing_paced(case):
+    tx_reset_and_three_paced_soundings(case, 0x1D00, REPORT_WRITTEN_US)
+
+
+def case_report_tx_reset_waiting_paced(case):
+    tx_reset_and_three_paced_soundings(case, 0x1E00, REPORT_WAITS_US, first_lost=True)
+
+
 def case_report_reset_sweep(case):
     # The first sounding leaves sums in set 0. The blocks after the core
     # reset reach the core while the sets are cleared, and the first two may
@@ -1351,6 +1382,8 @@ CASES = {
     "report_full_scale": (case_report_full_scale, 33),
     "report_rx_reg_reset": (case_report_rx_reg_reset, 34),
     "full_window_max": (case_full_window_max, 28),
+    "report_tx_reset_writing_paced": (case_report_tx_reset_writing_paced, 35),
+    "report_tx_reset_waiting_paced": (case_report_tx_reset_waiting_paced, 36),
 }
 FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread", "full_paced", "full_paced_locked",
               "full_window_max")

@@ -140,8 +140,8 @@ of seed 5 packs to 1,337,304 bytes (not committed).
 | Target of the specification | Figure | State |
 |---|---|---|
 | Report specified bit for bit, modelled and built | specification Quality report, interface document, model, `stats_select`, `report_writer`, `tx_link` framing of 260-word blocks | done |
-| Every top-level case word for word with its reports | `tb/top/run --ci` at `9952ad3`: 36 runs pass (`registers` and 35 cases), 3 listed misses (below) | met except the listed misses |
-| Q-R1 to Q-R3 cases | `report_core_reset`, `report_tx_reset_writing`, `report_tx_reset_waiting`, `report_reset_sweep`, each word for word; review rows in the design review | met; the two transmit reset cases are listed misses on latency |
+| Every top-level case word for word with its reports | `tb/top/run --ci` at `9952ad3`: 36 runs pass (`registers` and 35 cases), 3 listed misses (below); the paced variants `report_tx_reset_writing_paced` and `report_tx_reset_waiting_paced`, added after the release commit with the same RTL, pass | met except the listed misses |
+| Q-R1 to Q-R3 cases | `report_core_reset`, `report_tx_reset_writing`, `report_tx_reset_waiting` and their paced variants, `report_reset_sweep`, each word for word; review rows in the design review | met; the two unpaced transmit reset cases are listed misses on latency |
 | Statistics unit testbench from the specification | `tb/unit/stats/run`, both lanes, with planted faults | passes |
 | Growth of the statistics unit and the framer under a tenth, no new EBR or multiplier | `stats_select` +4.4 % COMB, -1.2 % FF; framer +8.9 % COMB, +7.9 % FF (run record "Quality report closure, second try") | met |
 | Same pins and clocks | constraint file identical to release 1.0 (`git diff 8914ff3 -- constraints/` is empty), pin check passes | met |
@@ -161,8 +161,10 @@ boundary.
 Listed misses: `report_three_sets`, `report_tx_reset_waiting` and
 `report_tx_reset_writing` fail only on the 1 ms latency, because their
 stimulus opens soundings 60 to 100 us apart, faster than the one per ms that
-the specification allows. Every word matches. Variants paced as the
-specification allows were not written.
+the specification allows. Every word matches. The two transmit reset cases
+have variants with their soundings 1 ms apart, which pass; a paced variant of
+`report_three_sets` was not written, because with a 50 us window no
+sounding one ms after another finds three sets bound.
 
 ## Known issues
 
@@ -191,7 +193,7 @@ specification allows were not written.
 | Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none. |
 | Late duplicate of a first block | accepted | a repeated first block of an older sounding reopens that sounding, the price of following a front end that restarts its numbering. |
 | Quality report | closed on two seeds | the final RTL meets every clock on the committed seed 5 and on seed 6 with the crossing and delay checks passing; seeds 1 to 4 do not route (congestion, above). |
-| Listed misses of the report cases | open | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. Variants paced at one sounding per ms were not written. |
+| Listed misses of the report cases | open | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. The transmit reset cases have variants paced at one sounding per ms, which pass (`report_tx_reset_writing_paced`, `report_tx_reset_waiting_paced`); `report_three_sets` has none. |
 | Report state at a reset | not asserted | `report_core_reset`, `report_rx_reg_reset` and the transmit reset cases aim their reset at a report state from an estimate of the link, and their expected output allows each outcome, so which state a reset found is not checked. |
 | Statistics set read while cleared | not tested | no unit test reads a set while it is cleared, which happens only after a transmit flush has dropped its report. The count LUT RAM has no reset and reads unknown in four-state simulation until the first reset sweep; the unit has not been run in Icarus. |
 | `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
