@@ -131,7 +131,8 @@ interpolation residual `R` (specification, Quality report). It also carries
 the fixes of release 1.0's misses: the deep readout reader, the early
 hand-out after a transmit flush, the ingest window range and the pilot
 input delay check. Its RTL is that of commit `9952ad3`; the release commit
-is `4b5cd3c`, and later commits change only documents and run records.
+is `4b5cd3c`; later commits change only documents and run records and add
+two paced top-level cases, with the RTL unchanged.
 Figures come from the release run of `4b5cd3c` from a clean clone, `make
 release PNR_THREADS=2 PNR_TIMEOUT=2700` in 86 min 9 s (run record "Second
 release", `runs/release_2`), unless a row names another run. The bitstream
