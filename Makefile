@@ -6,8 +6,8 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 TRELLIS_DB ?= /usr/local/share/trellis/database
-SEED ?= 5
-RELEASE_SEEDS ?= 6 1 2
+SEED ?= 1
+RELEASE_SEEDS ?= 2 3 4
 PNR_THREADS ?= 1
 PNR_TIMEOUT ?= 10800
 EXTRA_RTL ?=

@@ -84,7 +84,7 @@ Place and route
 ---------------
 
 nextpnr runs with ``--85k --package CABGA381 --speed 8``, the constraint file,
-``--placer heap``, ``--router router2`` and the seed (``SEED``, default 5; release 1.0 used 1).
+``--placer heap``, ``--router router2`` and the seed (``SEED``, default 1).
 The default router did not converge on the whole design. The static placer
 legalized the current design but left router2 with about 1,900 overused
 wires after 34 passes and a placement estimate of 71 MHz for ``core_clk``,
@@ -189,8 +189,8 @@ Variables
 =================  ======================================  ===========================================
 Variable           Default                                 Meaning
 =================  ======================================  ===========================================
-``SEED``           5                                       committed place and route seed
-``RELEASE_SEEDS``  6 1 2                                   the other seeds of a release
+``SEED``           1                                       committed place and route seed
+``RELEASE_SEEDS``  2 3 4                                   the other seeds of a release
 ``PNR_THREADS``    1                                       nextpnr threads per run
 ``PNR_TIMEOUT``    10800                                   seconds before a place and route run fails
 ``UNIT_JOBS``      3                                       unit testbenches run side by side
