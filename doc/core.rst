@@ -84,7 +84,8 @@ the lane. Three pointers walk the queue: fetch, issue and commit.
   the new head and its bin in the same cycle as its issue pointer, and the
   core registers the interlock, the gains and the valid bit of that head
   before the lane looks at them. The valid bit takes both cycles: the core
-  copies the head AL first and then selects its bit of ``table_valid``. The lane
+  copies the head AL first and then reads its bit from the lane's own copy
+  of the valid bits in the per-AL table. The lane
   then waits for the interlock and issues one tone per cycle as long as
   pilots are available. The arbiter never refuses it. An AL without a valid
   state is not read at all.
@@ -283,7 +284,8 @@ Soundings and the per-AL table
 ------------------------------
 
 The core follows the sounding lifecycle of the specification and the rules
-recorded with the protocol models. It keeps one record per AL in registers.
+recorded with the protocol models. It keeps one record per AL in
+distributed RAM.
 
 ===========  ====  ============================================================
 Field        Bits  Meaning
@@ -299,15 +301,38 @@ A commit writes all four fields, and a stale declaration writes ``stale`` and
 ``gen`` and keeps ``valid`` and ``set``. A commit reaches the table one cycle
 after the lane makes it and a stale declaration two cycles after the
 dispatcher makes it, each with the generation of the cycle in which it was
-made. The registers in between are placed beside the 256 write enables, so
-neither the interlock compare nor the route from the lanes shares a cycle
-with the write decode, and the two writers keep the order they had before
-these stages. The readout sees a resolution a cycle after the write. The two
-lanes commit ALs of different parity, and a stale declaration never meets a
-commit of the same AL, so the three writers need no arbitration. A lane
-never looks up the valid bit of an AL whose last commit is still in these
+made. The readout sees a resolution a cycle after the write. A lane never
+looks up the valid bit of an AL whose last commit is still in these
 registers, because its interlock holds it until the readout has read that
 AL, which needs the resolution first.
+
+The table is split into 16 blocks of 16 entries, one per lane and group of
+32 ALs (block ``(p, g)`` holds the ALs with ``al[0] = p`` and
+``al[7:5] = g``). Lane ``p`` commits only ALs of parity ``p``, so each block
+has one commit writer, taken from the commit copies of its group. Each block
+has three RAMs of 16 entries:
+
+==============  =====  ==========================  ==============================
+RAM             Bits   Written by                  Read by
+==============  =====  ==========================  ==============================
+``valid_set``   4      commits                     the readout lookup
+``gen_stale``   2      commits, stale declarations  the readout lookup
+``valid_copy``  1      commits                     lane ``p``'s valid lookup
+==============  =====  ==========================  ==============================
+
+Keeping ``valid`` and ``set`` apart from ``gen`` and ``stale`` means that no
+write has to read the entry first. A stale declaration and a commit of the
+same parity can meet in one cycle. On the same AL the commit wins, as the
+order of the writers requires, and on another AL the declaration waits one
+cycle in ``stale_wait``. Declarations come at most every second cycle and a
+lane commits once per block, so the waiting write always lands in the next
+cycle, and a simulation check fails if a second declaration or a second
+commit ever meets it. The wait only delays the readout's resolution of that
+AL by a cycle.
+
+The RAMs cannot be reset. For 16 cycles after a core reset the blocks write
+zeros to every entry, and ``take`` waits for that sweep as it waits for the
+statistics units' clearing, which lasts longer.
 
 The ingest sounding ``I`` has its number, generation bit, calibration set,
 the latched configuration (Doppler classes, time gains, thresholds and
@@ -438,7 +463,7 @@ Readout sequencer
 ~~~~~~~~~~~~~~~~~
 
 The sequencer holds the readout pointer ``ro_al``. It looks up the record of
-``ro_al`` in two registered steps of 16 entries and hands the AL to reader
+``ro_al`` in two registered steps (16 RAM blocks, then one of them) and hands the AL to reader
 ``ro_al % 2`` when the generation matches ``R``, the reader shows
 ``hand_ready`` and the output sequencer has a slot. ``ro_al`` moves only on a hand-out or the
 hand-over, so the lookup is valid after two cycles without either and no
@@ -452,10 +477,9 @@ cycles, far below the 514 cycles that an AL spends in the interpolator.
 Two parts of ``ro_al`` have kept copies of their own, each a register that
 moves with ``ro_al`` at every hand-out and returns to AL 0 at the hand-over.
 
-* ``look_select`` is ``ro_al[3:0]`` one-hot and selects the 16 entries of
-  the first lookup step. With the binary index, the 96 multiplexers of that
-  step were loads of ``ro_al[0]`` and shared one decode placed far from most
-  of them.
+* ``table_read_al`` is ``ro_al[4:1]`` and addresses the 16 table blocks in
+  the first lookup step, so the 96 read multiplexers of the blocks are not
+  loads of ``ro_al``.
 * ``ro_lane`` is ``ro_al[0]`` and selects the reader at the hand-out, so the
   hand-out starts from a flop that can be placed beside the readers. The
   dispatcher keeps using ``ro_al`` itself.
@@ -921,10 +945,13 @@ The timing-critical structures are these.
   registers, and the trees start from them.
 * The read-data trees. They are registered after every 4:1 stage, and each
   select is carried with its request, so the trees never decode a select.
-* The per-AL table. It is 256 entries of registers, read by the sequencer in
-  two registered steps and by each lane for the valid bit of its head only,
-  and written by three writers whose decode starts from registers. The
-  dispatcher reads the bin from its own distributed RAM, not from the table.
+* The per-AL table. It is 16 blocks of distributed RAM, read by the
+  sequencer in two registered steps (entry ``ro_al[4:1]`` of every block,
+  then the block) and by each lane for the valid bit of its head only, from
+  a copy of its own. As 256 entries of registers with 16-way lookups its
+  nets were, after the lanes, the most overused of the unrouted seeds of the
+  second release. The dispatcher reads the bin from its own distributed RAM,
+  not from the table.
 * The hand-out from the sequencer to a reader. It loads the descriptor and
   read registers of the reader and the slot queue and deadline watch of the
   output sequencer, so every term of its condition comes from a register,

@@ -193,11 +193,13 @@ module core_engine
   logic [233:0] latched_g;
   logic [15:0] latched_window;
 
-  // Per-AL table
-  logic [255:0] table_valid;
-  logic [255:0] table_stale;
-  logic [255:0] table_gen;
-  logic [2:0]   table_set [256];
+  // Per-AL table, read ports
+  logic [3:0]  table_read_al;    // ro_al[4:1], a copy of its own
+  logic [5:0]  part_rec [16];    // {gen, valid, stale, set} of the entry of each block
+  logic        block_valid [2][8];
+  logic [6:0]  valid_index [2];  // head AL of each lane, bits 7:1
+  logic        table_clear;      // reset sweep of the table
+  logic [3:0]  table_clear_entry;
 
   // Lanes and readers
   logic        lane_push [2];
@@ -580,7 +582,7 @@ module core_engine
       clear_seen <= 1'b1;
       sweep_hold <= 1'b1;
     end else begin
-      clear_seen <= clear_busy_0 || clear_busy_1;
+      clear_seen <= clear_busy_0 || clear_busy_1 || table_clear;
       if (!clear_seen)
         sweep_hold <= 1'b0;
     end
@@ -717,26 +719,118 @@ module core_engine
 `endif
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      table_valid <= '0;
-      table_stale <= '0;
-      table_gen   <= '0;
-      for (int k = 0; k < 256; k++)
-        table_set[k] <= '0;
+    if (rst)
       cnt_committed <= '0;
-    end else begin
-      for (int k = 0; k < 256; k++) begin
-        if (group_hit[k / 32][k % 2] && group_low[k / 32][k % 2] == 5'(k)) begin
-          table_valid[k] <= 1'b1;
-          table_stale[k] <= 1'b0;
-          table_gen[k]   <= group_gen[k / 32];
-          table_set[k]   <= group_set[k / 32][k % 2];
-        end else if (stale_we_q && stale_al_q == 8'(k)) begin
-          table_stale[k] <= 1'b1;
-          table_gen[k]   <= stale_gen_q;
-        end
-      end
+    else
       cnt_committed <= cnt_committed + 32'(commit_q[0]) + 32'(commit_q[1]);
+  end
+
+  // The table is kept in distributed RAM, one block of 16 entries for each
+  // lane and group of 32 ALs, because read one entry at a time its flip-flops
+  // and their lookup trees filled the middle of the die. Lane p commits only
+  // ALs of parity p, so each block has one commit writer. The record splits
+  // in two RAMs so that no write has to read first. {valid, set} is written
+  // by commits alone and {gen, stale} by commits and stale declarations. A
+  // third RAM holds a copy of the valid bits for the lane's own lookup.
+
+  // Reset sweep
+  // The RAMs cannot be reset, so 16 cycles after a core reset write zeros to
+  // every entry. No block is taken before the sweep is done.
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      table_clear       <= 1'b1;
+      table_clear_entry <= '0;
+    end else if (table_clear) begin
+      table_clear_entry <= table_clear_entry + 4'd1;
+      if (table_clear_entry == 4'd15)
+        table_clear <= 1'b0;
+    end
+  end
+
+  // Stale write port
+  // A stale declaration that meets a commit of the same lane's parity on
+  // another AL waits one cycle in stale_wait. On the same AL the commit wins,
+  // as it always has. Stale declarations come at most every second cycle and
+  // a lane commits at most once per block, so a waiting write always lands
+  // in the next cycle. It becomes visible to the lookups a cycle later, which
+  // only delays the readout's resolution of that AL by a cycle.
+  logic       stale_wait;
+  logic [7:0] stale_wait_al;
+  logic       stale_wait_gen;
+  logic       stale_want;
+  logic [7:0] stale_want_al;
+  logic       stale_want_gen;
+  logic       stale_meets;
+  logic       stale_write;
+
+  assign stale_want     = stale_wait || stale_we_q;
+  assign stale_want_al  = stale_wait ? stale_wait_al : stale_al_q;
+  assign stale_want_gen = stale_wait ? stale_wait_gen : stale_gen_q;
+  assign stale_meets    = commit_q[stale_want_al[0]];
+  assign stale_write    = stale_want && !stale_meets;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stale_wait     <= 1'b0;
+      stale_wait_al  <= '0;
+      stale_wait_gen <= 1'b0;
+    end else begin
+      stale_wait     <= stale_want && stale_meets && commit_al_q[stale_want_al[0]] != stale_want_al;
+      stale_wait_al  <= stale_want_al;
+      stale_wait_gen <= stale_want_gen;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (stale_wait && stale_we_q)
+      $error("stale declaration of AL %0d arrives while AL %0d still waits", stale_al_q, stale_wait_al);
+    if (stale_wait && stale_meets)
+      $error("waiting stale declaration of AL %0d meets a second commit", stale_wait_al);
+    for (int p = 0; p < 2; p++)
+      if (commit_q[p] && commit_al_q[p][0] != 1'(p))
+        $error("lane %0d commits AL %0d of the other parity", p, commit_al_q[p]);
+  end
+`endif
+
+  // Blocks
+  for (genvar p = 0; p < 2; p++) begin : g_table_lane
+    for (genvar g = 0; g < 8; g++) begin : g_block
+      logic [3:0] valid_set [16];   // {valid, set}
+      logic [1:0] gen_stale [16];   // {gen, stale}
+      logic       valid_copy [16];
+      logic       commit_here;
+      logic       stale_here;
+      logic [3:0] gen_entry;
+
+      assign commit_here = group_hit[g][p];
+      assign stale_here  = stale_write && stale_want_al[0] == 1'(p) && stale_want_al[7:5] == 3'(g);
+      assign gen_entry   = table_clear ? table_clear_entry :
+                           commit_here ? group_low[g][p][4:1] : stale_want_al[4:1];
+
+      always_ff @(posedge clk) begin
+        if (table_clear) begin
+          valid_set[table_clear_entry]  <= '0;
+          valid_copy[table_clear_entry] <= 1'b0;
+        end else if (commit_here) begin
+          valid_set[group_low[g][p][4:1]]  <= {1'b1, group_set[g][p]};
+          valid_copy[group_low[g][p][4:1]] <= 1'b1;
+        end
+
+        if (table_clear)
+          gen_stale[gen_entry] <= '0;
+        else if (commit_here)
+          gen_stale[gen_entry] <= {group_gen[g], 1'b0};
+        else if (stale_here)
+          gen_stale[gen_entry] <= {stale_want_gen, 1'b1};
+      end
+
+      always_ff @(posedge clk)
+        part_rec[8*p + g] <= {gen_stale[table_read_al][1], valid_set[table_read_al][3],
+                              gen_stale[table_read_al][0], valid_set[table_read_al][2:0]};
+
+      assign block_valid[p][g] = valid_copy[valid_index[p][3:0]];
     end
   end
 
@@ -764,11 +858,10 @@ module core_engine
   // from the second cycle after its head changes, and loads its head in the
   // IDLE cycle, so each lookup has two cycles. The first registers a copy of
   // the head AL, the Doppler class of the head and the gain of every class
-  // in the head's bin, the second the valid bit from the 128-way select of
-  // table_valid and the gains of the class. The latched configuration does
+  // in the head's bin, the second the valid bit read from the lane's own
+  // copy of the table and the gains of the class. The latched configuration does
   // not change while a lane has a block at its head.
   logic [17:0] bin_gain [2][3];   // G_d or G_d_k of the head's bin, class d
-  logic [6:0]  valid_index [2];
   logic [1:0]  head_class [2];
 
   // Gain per class in the head's bin
@@ -796,43 +889,10 @@ module core_engine
     end
   end
 
-  // The valid bit is selected with a one-hot copy of the head AL, registered
-  // in the first step, so the second is an AND-OR of four levels instead of
-  // a 128-way multiplexer of seven.
-  logic [127:0] valid_select [2];
-
-  always_ff @(posedge clk)
-    for (int p = 0; p < 2; p++)
-      valid_select[p] <= 128'd1 << lane_head_al[p][7:1];
-
-`ifndef SYNTHESIS
-  // Both registers load in every cycle, so they agree from the second edge.
-  logic select_live;
-
-  always @(posedge clk or posedge rst)
-    if (rst)
-      select_live <= 1'b0;
-    else
-      select_live <= 1'b1;
-
-  always @(posedge clk) begin
-    for (int p = 0; p < 2; p++)
-      if (select_live && valid_select[p] != 128'd1 << valid_index[p])
-        $error("valid select of lane %0d is not its head AL %0d", p, valid_index[p]);
-  end
-`endif
-
-  function automatic logic lane_valid(input logic [255:0] valid, input logic [127:0] select, input int p);
-    logic found = 1'b0;
-    for (int k = 0; k < 128; k++)
-      found |= select[k] & valid[2*k + p];
-    return found;
-  endfunction
-
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       lane_rho[p]         <= latched_rho[18 * int'(head_class[p]) +: 18];
-      lane_state_valid[p] <= lane_valid(table_valid, valid_select[p], p);
+      lane_state_valid[p] <= block_valid[p][valid_index[p][6:4]];
       case (head_class[p])
         2'd0:    lane_g[p] <= bin_gain[p][0];
         2'd1:    lane_g[p] <= bin_gain[p][1];
@@ -882,41 +942,30 @@ module core_engine
   logic [2:0] out_slot;
   logic       ro_early;       // ro_al is with its reader and waits for its slot
 
-  // The record of ro_al is looked up in two registered steps, 16 entries
-  // each, because one 256:1 multiplexer did not fit the cycle.
-  logic [5:0] part_rec [16];   // {gen, valid, stale, set} of ALs 16g + ro_al[3:0]
+  // The record of ro_al is looked up in two registered steps. The first reads
+  // entry ro_al[4:1] of all 16 blocks, the second selects the block.
   logic [3:0] part_sel;
   logic       part_ok;
 
-  // The first step selects with a one-hot copy of ro_al[3:0] of its own, so
-  // its 96 multiplexers are not loads of ro_al[0] and share no decode.
-  logic [15:0] look_select;
-  logic [5:0]  part_next [16];
-
+  // The read address is a kept copy of ro_al[4:1], so the 96 read
+  // multiplexers of the blocks are not loads of ro_al itself.
   (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst)
-      look_select <= 16'd1;
+      table_read_al <= '0;
     else if (handover)
-      look_select <= 16'd1;
-    else if (ro_fire)
-      look_select <= {look_select[14:0], look_select[15]};
+      table_read_al <= '0;
+    else if (ro_fire && ro_al[0])
+      table_read_al <= table_read_al + 4'd1;
   end
 
-  always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      part_next[g] = '0;
-      for (int i = 0; i < 16; i++)
-        part_next[g] |= {6{look_select[i]}} &
-                        {table_gen[16*g + i], table_valid[16*g + i], table_stale[16*g + i],
-                         table_set[16*g + i]};
-    end
-  end
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (table_read_al != ro_al[4:1])
+      $error("table read copy %0d is not ro_al %0d", table_read_al, ro_al);
+`endif
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 16; g++)
-      part_rec[g] <= part_next[g];
-    part_sel <= ro_al[7:4];
-  end
+  always_ff @(posedge clk)
+    part_sel <= {ro_al[0], ro_al[7:5]};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -962,8 +1011,8 @@ module core_engine
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (ro_lane != ro_al[0] || look_select != 16'd1 << ro_al[3:0] || ro_last != (ro_al[7:0] == 8'd255))
-      $error("hand-out copies %0d, %h, %0d are not ro_al %0d", ro_lane, look_select, ro_last, ro_al);
+    if (ro_lane != ro_al[0] || ro_last != (ro_al[7:0] == 8'd255))
+      $error("hand-out copies %0d, %0d are not ro_al %0d", ro_lane, ro_last, ro_al);
 `endif
 
   assign hand_valid[0] = ro_offer && !ro_early && (out_can_assign || out_can_start) && !ro_lane;
