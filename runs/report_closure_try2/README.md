@@ -113,9 +113,11 @@ Worst `core_clk` groups on seed 5 (census):
 
 The committed seed is 5, and the release runs seeds 6, 1 and 2 beside it.
 The two that do not route are reported as such and the release needs only
-one of the three others. The congestion is open: the registered host decode
-of release 1.0's run 11 was not tried here, and the table lookups of the
-core engine now carry the most overuse after the lanes.
+one of the three others. The congestion is open. The host port's registered address decode, read
+select and enables of release 1.0's run 11 were already in the RTL of all
+three rounds (commit `3953909`, before the quality report), so the host
+port's nets in the overuse list are what is left after that change. The
+table lookups of the core engine carry the most overuse after the lanes.
 
 ![seed 5 placement](placement_seed5.png)
 
