@@ -165,7 +165,7 @@ $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	cat $(@D)/check.txt; \
 	$(PYTHON) flow/path_census.py $(@D)/timing_dump.tsv.gz --netlist $(PNR_JSON) --top 40 --paths 5 > $(@D)/census.txt || status=1; \
 	head -n 12 $(@D)/census.txt; \
-	$(PYTHON) flow/crossing_check.py $(@D)/timing_dump.tsv.gz > $(@D)/crossings.txt 2>&1 || status=1; \
+	$(PYTHON) flow/crossing_check.py $(@D)/timing_dump.tsv.gz --netlist $(PNR_JSON) > $(@D)/crossings.txt 2>&1 || status=1; \
 	cat $(@D)/crossings.txt; \
 	$(PYTHON) flow/delay_check.py $(@D)/timing_dump.tsv.gz > $(@D)/delays.txt 2>&1 || status=1; \
 	cat $(@D)/delays.txt; \

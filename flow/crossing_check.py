@@ -2,8 +2,11 @@
 import argparse
 import collections
 import gzip
+import json
 import re
 import sys
+
+import numpy
 
 from path_census import CARRY_DELAY, FF_CLOCK_TO_Q, HARD_CLOCK_TO_Q, LUT_DELAY
 
@@ -45,10 +48,13 @@ GLOBAL_RESETS = [("rst_core", "core_clk"), ("rst_reg", "reg_clk")]
 # Each row is a line of the crossings table in the clock and reset plan:
 # name, kind, launching clocks, capturing clocks, endpoint, pin and source
 # patterns, bounds as (clock, cycles) of which the smallest holds, whether
-# paths are expected and the endpoint cell types. "source", "capture" and
-# "faster" stand for the clocks of each path. Flip-flops are matched by their
-# output net, which carries the RTL register name.
-Row = collections.namedtuple("Row", "name kind launch capture endpoint pin source bound expected types")
+# paths are expected, the endpoint cell types and, for a word held by a
+# handshake, the synchronizer of the level that its capture must wait for.
+# "source", "capture" and "faster" stand for the clocks of each path.
+# Flip-flops are matched by their output net, which carries the RTL register
+# name.
+Row = collections.namedtuple("Row", "name kind launch capture endpoint pin source bound expected types enable",
+                             defaults=(None,))
 
 LOGIC = ("core_clk", "reg_clk", "rx_clk", "tx_clk")
 DATA = r"^(DI|M|CE)$"
@@ -98,22 +104,28 @@ ROWS = [
         synchronizer(r"u_host_port\.u_cfg_xfer\.u_(req|ack)_sync", r"u_host_port\.u_cfg_loaded"), DATA, ANY,
         (FASTER,), True, ()),
     Row("configuration word", "held", ("reg_clk",), ("core_clk",),
-        ANY, DATA, r"^u_host_port\.(u_cfg_xfer\.req_hold|cfg_far)\[", (("capture", 2), FASTER), True, ()),
+        ANY, DATA, r"^u_host_port\.(u_cfg_xfer\.req_hold|cfg_far)\[", (("capture", 2), FASTER), True, (),
+        synchronizer(r"u_host_port\.u_cfg_xfer\.u_req_sync")),
     Row("command request and acknowledge", "level", ("reg_clk", "core_clk"), ("reg_clk", "core_clk"),
         synchronizer(r"u_host_port\.u_cmd_xfer\.u_(req|ack)_sync"), DATA, ANY, (FASTER,), True, ()),
     Row("command word", "held", ("reg_clk",), ("core_clk",),
-        ANY, DATA, r"^u_host_port\.(u_cmd_xfer\.req_hold|cmd_far)\[", (("capture", 2), FASTER), True, ()),
+        ANY, DATA, r"^u_host_port\.(u_cmd_xfer\.req_hold|cmd_far)\[", (("capture", 2), FASTER), True, (),
+        synchronizer(r"u_host_port\.u_cmd_xfer\.u_req_sync")),
     Row("command response", "held", ("core_clk",), ("reg_clk",),
-        ANY, DATA, r"^u_host_port\.u_cmd_xfer\.rsp_hold\[", (("capture", 2), FASTER), True, ()),
+        ANY, DATA, r"^u_host_port\.u_cmd_xfer\.rsp_hold\[", (("capture", 2), FASTER), True, (),
+        synchronizer(r"u_host_port\.u_cmd_xfer\.u_ack_sync")),
     Row("snapshot request and acknowledge", "level", LOGIC, LOGIC,
         synchronizer(r"u_host_port\.u_(core|rx|tx)_snap\.u_handshake\.u_(req|ack)_sync"), DATA, ANY,
         (FASTER,), True, ()),
     Row("core snapshot", "held", ("core_clk",), ("reg_clk",),
-        ANY, DATA, r"^u_host_port\.u_core_snap\.u_handshake\.rsp_hold\[", (("capture", 2), FASTER), True, ()),
+        ANY, DATA, r"^u_host_port\.u_core_snap\.u_handshake\.rsp_hold\[", (("capture", 2), FASTER), True, (),
+        synchronizer(r"u_host_port\.u_core_snap\.u_handshake\.u_ack_sync")),
     Row("receive snapshot", "held", ("rx_clk",), ("reg_clk",),
-        ANY, DATA, r"^u_host_port\.u_rx_snap\.u_handshake\.rsp_hold\[", (("capture", 2), FASTER), True, ()),
+        ANY, DATA, r"^u_host_port\.u_rx_snap\.u_handshake\.rsp_hold\[", (("capture", 2), FASTER), True, (),
+        synchronizer(r"u_host_port\.u_rx_snap\.u_handshake\.u_ack_sync")),
     Row("transmit snapshot", "held", ("tx_clk",), ("reg_clk",),
-        ANY, DATA, r"^u_host_port\.u_tx_snap\.u_handshake\.rsp_hold\[", (("capture", 2), FASTER), True, ()),
+        ANY, DATA, r"^u_host_port\.u_tx_snap\.u_handshake\.rsp_hold\[", (("capture", 2), FASTER), True, (),
+        synchronizer(r"u_host_port\.u_tx_snap\.u_handshake\.u_ack_sync")),
     Row("domain reset status to reg_clk", "level", ("core_clk", ASYNC), ("reg_clk",),
         synchronizer(r"u_host_port\.u_reset_status"), DATA, ANY, (FASTER,), True, ()),
     Row("SPI pins to reg_clk", "level", (ASYNC,), ("reg_clk",),
@@ -485,6 +497,352 @@ def global_resets(design):
     return rows, problems
 
 
+# CAPTURE ENABLES
+# A word held by a handshake may be taken only while the synchronized level
+# that holds it is high. The synthesized netlist gives every flip-flop that
+# the word reaches through logic in another clock, and the truth table of
+# its next value over the flops, RAM outputs and pins that feed it. In every
+# state in which a bit of the word can change that next value, the second
+# stage of the row's synchronizer, or a flop of the capture clock that can
+# be set only while that stage is high, must be high. Synthesis keeps the
+# name of the first stage alone, so the second stage is found as the flop
+# whose data input is the first stage.
+CONE_INPUTS = 20
+CONE_NETS = 4000
+LOGIC_CELLS = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
+CLOCK_PINS = {"TRELLIS_FF": ("CLK",), "TRELLIS_DPR16X4": ("WCK",), "DP16KD": ("CLKA", "CLKB"),
+              "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"), "ALU54B": ("CLK0", "CLK1", "CLK2", "CLK3"),
+              "IDDRX2F": ("SCLK",), "ODDRX2F": ("SCLK",)}
+MAPPED_NAME = re.compile(r"_(TRELLIS_FF|LUT4|CCU2C|PFUMX|L6MUX21)_")
+
+
+class Untraceable(Exception):
+    pass
+
+
+class Netlist:
+    def __init__(self, path):
+        try:
+            with open(path) as handle:
+                modules = json.load(handle).get("modules", {})
+        except (OSError, ValueError, AttributeError) as error:
+            raise Untraceable("cannot read netlist %s: %s" % (path, error))
+        tops = [module for module in modules.values()
+                if str(module.get("attributes", {}).get("top", "0")).lstrip("0") == "1"]
+        if len(tops) != 1:
+            raise Untraceable("netlist %s has %d top modules" % (path, len(tops)))
+        self.cells = tops[0].get("cells", {})
+        if not self.cells:
+            raise Untraceable("netlist %s has no cells" % path)
+
+        # Names, driver and loads of each bit
+        self.names = collections.defaultdict(list)
+        for name, net in tops[0].get("netnames", {}).items():
+            if net.get("hide_name"):
+                continue
+            bits = net["bits"]
+            for index, bit in enumerate(bits):
+                if len(bits) == 1:
+                    self.names[bit].append(name)
+                else:
+                    position = net.get("offset", 0) + (len(bits) - 1 - index if net.get("upto") else index)
+                    self.names[bit].append("%s[%d]" % (name, position))
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for cell, body in self.cells.items():
+            directions = body.get("port_directions", {})
+            for port, bits in body.get("connections", {}).items():
+                for bit in bits:
+                    if directions.get(port) == "output":
+                        self.driver[bit] = (cell, port)
+                    else:
+                        self.loads[bit].append((cell, port))
+        self.flops = {self.pin(cell, "Q"): cell for cell in self.cells if self.kind(cell) == "TRELLIS_FF"}
+        self.leaf_memo = {}
+
+    def kind(self, cell):
+        return self.cells[cell]["type"]
+
+    def pin(self, cell, port):
+        bits = self.cells[cell]["connections"].get(port)
+        return bits[0] if bits else None
+
+    def outputs(self, cell):
+        body = self.cells[cell]
+        return [bit for port, bits in body["connections"].items()
+                if body.get("port_directions", {}).get(port) == "output" for bit in bits]
+
+    def parameter(self, cell, name, default):
+        return str(self.cells[cell].get("parameters", {}).get(name, default)).strip()
+
+    def matches(self, bit, pattern):
+        return any(re.search(pattern, name) for name in self.names[bit])
+
+    # A flop by the RTL name of its output, else by its cell and source line
+    def label(self, bit):
+        if isinstance(bit, str):
+            return "constant " + bit
+        kept = [name for name in self.names[bit] if not MAPPED_NAME.search(name)]
+        if kept:
+            return min(kept, key=lambda name: (name.count("."), len(name), name))
+        if bit in self.flops:
+            cell = self.flops[bit]
+            lines = [re.sub(r":(\d+)\.[-.\d]*$", r":\1", part)
+                     for part in self.cells[cell].get("attributes", {}).get("src", "").split("|")
+                     if part and "/share/" not in part]
+            return "%s (%s)" % (cell, ", ".join(lines)) if lines else cell
+        return self.names[bit][0] if self.names[bit] else "net %d" % bit
+
+    # Clock of a sequential cell, by the names of its clock nets
+    def clock(self, cell):
+        clocks = set()
+        for port in CLOCK_PINS.get(self.kind(cell), ()):
+            bit = self.pin(cell, port)
+            if bit is None or isinstance(bit, str):
+                continue
+            named = [name for name in self.names[bit] if name in LOGIC]
+            clocks.add(named[0] if named else None)
+        return clocks.pop() if len(clocks) == 1 else None
+
+    def logic(self, bit):
+        return not isinstance(bit, str) and bit in self.driver and self.kind(self.driver[bit][0]) in LOGIC_CELLS
+
+    def inputs(self, cell, port):
+        kind = self.kind(cell)
+        if kind == "LUT4":
+            return [self.pin(cell, name) for name in "ABCD"]
+        if kind == "PFUMX":
+            return [self.pin(cell, name) for name in ("ALUT", "BLUT", "C0")]
+        if kind == "L6MUX21":
+            return [self.pin(cell, name) for name in ("D0", "D1", "SD")]
+        halves = "0" if port == "S0" else "01"
+        return [self.pin(cell, name + half) for half in halves for name in "ABCD"] + [self.pin(cell, "CIN")]
+
+    # Flops, RAM outputs, pins and other cells that feed a bit through logic.
+    # A distributed RAM read is logic, but its contents are state, so its
+    # output is a leaf.
+    def leaves(self, bit):
+        if bit not in self.leaf_memo:
+            found = set()
+            seen = set()
+            stack = [bit]
+            while stack:
+                current = stack.pop()
+                if current in ("0", "1") or current in seen:
+                    continue
+                if current is None or isinstance(current, str):
+                    raise Untraceable("logic before %s has an open or undefined input" % self.label(bit))
+                seen.add(current)
+                if len(seen) > CONE_NETS:
+                    raise Untraceable("logic before %s spans more than %d nets" % (self.label(bit), CONE_NETS))
+                if self.logic(current):
+                    stack.extend(self.inputs(*self.driver[current]))
+                else:
+                    found.add(current)
+            self.leaf_memo[bit] = found
+        return self.leaf_memo[bit]
+
+    # Value of a bit over every assignment of the leaves
+    def evaluate(self, bit, values, memo):
+        if isinstance(bit, str):
+            return numpy.full(len(next(iter(values.values()))), bit == "1")
+        if bit in values:
+            return values[bit]
+        if bit not in memo:
+            cell, port = self.driver[bit]
+            kind = self.kind(cell)
+            value = lambda name: self.evaluate(self.pin(cell, name), values, memo)
+            if kind == "LUT4":
+                memo[bit] = lut(self.parameter(cell, "INIT", "0"), [value(name) for name in "ABCD"])
+            elif kind == "PFUMX":
+                memo[bit] = numpy.where(value("C0"), value("ALUT"), value("BLUT"))
+            elif kind == "L6MUX21":
+                memo[bit] = numpy.where(value("SD"), value("D1"), value("D0"))
+            else:
+                memo[bit] = self.carry(cell, port, value)
+        return memo[bit]
+
+    # Each half of a CCU2C is a LUT4 that propagates, with the low LUT2 of
+    # the same table as generate unless INJECT1 is set
+    def carry(self, cell, port, value):
+        carry = value("CIN")
+        for half in "01":
+            table = self.parameter(cell, "INIT" + half, "0")
+            propagate = lut(table, [value(name + half) for name in "ABCD"])
+            injected = self.parameter(cell, "INJECT1_" + half, "YES") == "YES"
+            if port == "S" + half:
+                return propagate ^ (False if injected else carry)
+            generate = False if injected else lut(table[-4:], [value("A" + half), value("B" + half)])
+            carry = (~propagate & generate) | (propagate & carry)
+        return carry
+
+    # Leaves of the next value of a flip-flop
+    def next_leaves(self, flop):
+        if self.parameter(flop, "LSRMODE", "LSR") == "PRLD":
+            raise Untraceable("%s loads its M input on reset" % self.label(self.pin(flop, "Q")))
+        pins = [self.pin(flop, "DI")]
+        if self.pin(flop, "LSR") is not None:
+            pins.append(self.pin(flop, "LSR"))
+        if self.parameter(flop, "CEMUX", "1") not in ("0", "1"):
+            pins.append(self.pin(flop, "CE"))
+        found = {self.pin(flop, "Q")}
+        for bit in pins:
+            found |= self.leaves(bit)
+        return sorted(found, key=str)
+
+    def next_value(self, flop, values):
+        memo = {}
+        data = self.evaluate(self.pin(flop, "DI"), values, memo)
+        mode = self.parameter(flop, "CEMUX", "1")
+        if mode in ("0", "1"):
+            enable = numpy.full(len(data), mode == "1")
+        else:
+            enable = self.evaluate(self.pin(flop, "CE"), values, memo) ^ (mode == "INV")
+        reset = self.evaluate(self.pin(flop, "LSR") or "0", values, memo) ^ (
+            self.parameter(flop, "LSRMUX", "LSR") == "INV")
+        kept = numpy.where(enable, data, values[self.pin(flop, "Q")])
+        return numpy.where(reset, self.parameter(flop, "REGSET", "RESET") == "SET", kept)
+
+
+def lut(table, inputs):
+    index = sum(inputs[position].astype(int) << position for position in range(len(inputs)))
+    bits = numpy.array([table[-1 - position] == "1" for position in range(2 ** len(inputs))])
+    return bits[index]
+
+
+def assignments(leaves):
+    if len(leaves) > CONE_INPUTS:
+        raise Untraceable("%d inputs, more than the %d that the check evaluates" % (len(leaves), CONE_INPUTS))
+    index = numpy.arange(2 ** len(leaves))
+    return {leaf: ((index >> position) & 1).astype(bool) for position, leaf in enumerate(leaves)}, index
+
+
+# A flop of the capture clock guards a capture when its next value is one
+# only where a second stage is high, so a flop set by its reset never does.
+def derived(netlist, flop, stages, memo):
+    if flop not in memo:
+        memo[flop] = False
+        try:
+            leaves = netlist.next_leaves(flop)
+            inputs = [leaf for leaf in leaves if leaf in stages]
+            if inputs:
+                values, _ = assignments(leaves)
+                level = numpy.logical_or.reduce([values[leaf] for leaf in inputs])
+                memo[flop] = not (netlist.next_value(flop, values) & ~level).any()
+        except Untraceable:
+            pass
+    return memo[flop]
+
+
+def capture_enables(path, rows):
+    lines = []
+    problems = []
+    try:
+        netlist = Netlist(path)
+    except Untraceable as error:
+        return lines, [str(error)]
+    flops = netlist.flops
+
+    lines.append("%-40s %7s %8s  %-64s %s" % ("held word", "sources", "captures", "enable from", "result"))
+    for row in rows:
+        if row.kind != "held":
+            continue
+        if row.enable is None:
+            lines.append("%-40s %7s %8s  %-64s %s" % (row.name, "-", "-", "held by a pointer", "not traced"))
+            continue
+        row_problems = []
+        sources = {bit: cell for bit, cell in flops.items()
+                   if netlist.matches(bit, row.source) and netlist.clock(cell) in row.launch}
+        source_clocks = {netlist.clock(cell) for cell in sources.values()}
+
+        # Second synchronizer stage
+        stages = {}
+        for bit, cell in flops.items():
+            if not netlist.matches(bit, row.enable):
+                continue
+            for load, port in netlist.loads[bit]:
+                if port == "DI" and netlist.kind(load) == "TRELLIS_FF" and netlist.clock(load) == netlist.clock(cell):
+                    stages[netlist.pin(load, "Q")] = "%s, second stage" % re.sub(
+                        r"\.meta(\[\d+\])?$", "", netlist.label(bit))
+        if not stages:
+            row_problems.append("'%s' has no synchronizer %s in the netlist" % (row.name, row.enable))
+
+        # Flops that the word reaches through logic
+        captures = set()
+        seen = set(sources)
+        stack = list(sources)
+        while stack:
+            bit = stack.pop()
+            for cell, port in netlist.loads[bit]:
+                kind = netlist.kind(cell)
+                following = []
+                if kind in LOGIC_CELLS:
+                    following = netlist.outputs(cell)
+                elif kind == "TRELLIS_DPR16X4" and port == "RAD":
+                    following = netlist.cells[cell]["connections"]["DO"]
+                elif kind == "TRELLIS_FF":
+                    if netlist.clock(cell) not in source_clocks:
+                        captures.add(cell)
+                elif kind not in CLOCK_PINS or {netlist.clock(cell)} != source_clocks:
+                    row_problems.append("'%s' reaches %s (%s), whose enable the check cannot trace"
+                                        % (row.name, cell, kind))
+                following = [out for out in following if out not in seen]
+                seen.update(following)
+                stack.extend(following)
+
+        # Truth table of every capture
+        guards = collections.Counter()
+        memo = {}
+        for cell in sorted(captures):
+            output = netlist.pin(cell, "Q")
+            clock = netlist.clock(cell)
+            if clock not in row.capture:
+                row_problems.append("'%s' reaches %s in %s, which the row does not capture"
+                                    % (row.name, netlist.label(output), clock))
+                continue
+            try:
+                leaves = netlist.next_leaves(cell)
+                values, index = assignments(leaves)
+                following = netlist.next_value(cell, values)
+                depends = numpy.zeros(len(index), bool)
+                for position, leaf in enumerate(leaves):
+                    if leaf in sources:
+                        depends |= following != following[index ^ (1 << position)]
+                guarding = [leaf for leaf in leaves if leaf in stages
+                            or (leaf in flops and leaf not in sources and leaf != output
+                                and netlist.clock(flops[leaf]) == clock
+                                and derived(netlist, flops[leaf], stages, memo))]
+            except Untraceable as error:
+                row_problems.append("the enable of %s for '%s' cannot be traced: %s"
+                                    % (netlist.label(output), row.name, error))
+                continue
+            level = numpy.logical_or.reduce([values[leaf] for leaf in guarding] + [numpy.zeros(len(index), bool)])
+            if (depends & ~level).any():
+                others = [netlist.label(leaf) for leaf in leaves if leaf not in sources and leaf != output]
+                row_problems.append("%s takes '%s' while the synchronized level can be low, its enable comes from %s"
+                                    % (netlist.label(output), row.name, ", ".join(others[:6]) or "nothing"))
+                continue
+            for leaf in guarding:
+                guards[stages.get(leaf) or netlist.label(leaf)] += 1
+
+        if not sources:
+            row_problems.append("'%s' has no source register in the netlist" % row.name)
+        elif not captures:
+            row_problems.append("'%s' has no capture register in the netlist" % row.name)
+        # Copies of one guard print as one line
+        copies = collections.defaultdict(set)
+        for guard in guards:
+            copies[re.sub(r"\[\d+\]", "[*]", guard)].add(guard)
+        names = [min(copies[name]) if len(copies[name]) == 1 else "%s, %d flops" % (name, len(copies[name]))
+                 for name in sorted(copies)] or ["-"]
+        lines.append("%-40s %7d %8d  %-64s %s" % (
+            row.name, len(sources), len(captures), names[0], "FAILED" if row_problems else "met"))
+        for name in names[1:]:
+            lines.append("%-40s %7s %8s  %s" % ("", "", "", name))
+        problems.extend(row_problems)
+    return lines, problems
+
+
 def check(path, rows, list_all=False):
     lines = []
     problems = []
@@ -583,13 +941,20 @@ def check(path, rows, list_all=False):
 
 def main():
     parser = argparse.ArgumentParser(description="List and bound every clock crossing of a routed design.")
-    parser.add_argument("dump")
+    parser.add_argument("dump", nargs="?")
+    parser.add_argument("--netlist", help="synthesized JSON netlist, to trace the capture enable of each held word")
     parser.add_argument("--list", action="store_true", help="print every cross-clock endpoint")
     args = parser.parse_args()
+    if not args.dump and not args.netlist:
+        parser.error("give a timing dump, a netlist or both")
 
     # The source trace recurses once per LUT, and carry chains are long.
     sys.setrecursionlimit(20000)
-    lines, problems = check(args.dump, ROWS, args.list)
+    lines, problems = check(args.dump, ROWS, args.list) if args.dump else ([], [])
+    if args.netlist:
+        enable_lines, enable_problems = capture_enables(args.netlist, ROWS)
+        lines += [""] * bool(lines) + enable_lines
+        problems += enable_problems
     for line in lines:
         print(line)
     sys.stdout.flush()

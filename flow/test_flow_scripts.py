@@ -377,8 +377,8 @@ def make_release(tmp_path, target, missed):
         (stubs / name).write_text(text)
         (stubs / name).chmod(0o755)
     netlist = tmp_path / "netlist.json"
-    netlist.write_text(json.dumps({"modules": {"chbuf_top": {"cells": {
-        "u_host_port.cmd_far[0]_ff": {"attributes": {"src": "rtl/host/host_port.sv:1.1"}}}}}}))
+    with open(os.path.join(CAPTURE_CASES, "handshakes.json")) as handle:
+        netlist.write_text(handle.read())
     dump = tmp_path / "dump.tsv.gz"
     write_crossing_dump(dump, *crossing_design(), extra=delay_lines(delay_design()))
     env = dict(os.environ, PATH=f"{stubs}:{os.environ['PATH']}", STUB_REPORT=json.dumps(report), STUB_DUMP=str(dump),
@@ -819,3 +819,183 @@ def test_crossing_check_takes_block_ram_sides_from_the_width(tmp_path, width, un
         assert f"{unlisted} cross-clock endpoints match no crossing" in output
     else:
         assert status == 0, output
+
+
+# CAPTURE ENABLES
+# The handshake case holds every held word of the host port as synthesis
+# maps it. Each bad case changes one cell of it.
+CAPTURE_CASES = os.path.join(ROOT, "tests", "cases", "crossing_check")
+
+
+def capture_case(name="handshakes.json"):
+    with open(os.path.join(CAPTURE_CASES, name)) as handle:
+        return json.load(handle)
+
+
+def check_enables(tmp_path, netlist, *dump):
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps(netlist))
+    return run("crossing_check.py", *dump, "--netlist", str(path))
+
+
+def flop_of(netlist, name, bit=0):
+    module = netlist["modules"]["chbuf_top"]
+    output = module["netnames"][name]["bits"][bit]
+    return next(cell for cell in module["cells"].values()
+                if cell["type"] == "TRELLIS_FF" and cell["connections"]["Q"] == [output])
+
+
+def bit_of(netlist, name, bit=0):
+    return netlist["modules"]["chbuf_top"]["netnames"][name]["bits"][bit]
+
+
+def test_capture_enables_pass_the_handshake_case(tmp_path):
+    status, output = check_enables(tmp_path, capture_case())
+    assert status == 0, output
+    for name in ["configuration word", "command word", "command response", "core snapshot", "receive snapshot",
+                 "transmit snapshot"]:
+        assert re.search(r"^%s +\d+ +\d+ .* met$" % name, output, re.M), name
+    assert re.search(r"^block FIFO header words .* not traced$", output, re.M)
+    assert "u_host_port.u_cmd_xfer.u_req_sync, second stage" in output
+    assert "u_host_port.u_tx_snap.u_handshake.g_hold[0].taking" in output
+    assert output.splitlines()[-1] == "crossing_check: passed"
+
+
+def test_capture_enables_fail_an_enable_from_the_wrong_request(tmp_path):
+    status, output = check_enables(tmp_path, capture_case("wrong_enable.json"))
+    assert status == 1
+    assert ("u_host_port.cal_wr_addr[0] takes 'command word' while the synchronized level can be low, its enable"
+            " comes from rst_core, u_host_port.u_cfg_xfer.req_far, u_host_port.u_cmd_xfer.req_last") in output
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+def test_capture_cases_match_their_generator():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("generate", os.path.join(CAPTURE_CASES, "generate.py"))
+    generate = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generate)
+    for name, wrong in [("handshakes.json", False), ("wrong_enable.json", True)]:
+        with open(os.path.join(CAPTURE_CASES, name)) as handle:
+            assert handle.read() == generate.design(wrong).text(), name
+
+
+def test_capture_enable_from_the_first_stage_fails(tmp_path):
+    netlist = capture_case()
+    flop_of(netlist, "u_host_port.cfg_core", 2)["connections"]["CE"] = [
+        bit_of(netlist, "u_host_port.u_cfg_xfer.u_req_sync.meta")]
+    status, output = check_enables(tmp_path, netlist)
+    assert status == 1
+    assert "u_host_port.cfg_core[2] takes 'configuration word' while the synchronized level can be low" in output
+
+
+def test_capture_without_an_enable_fails(tmp_path):
+    netlist = capture_case()
+    flop = flop_of(netlist, "u_host_port.u_rx_snap.u_handshake.response", 1)
+    flop["parameters"]["CEMUX"] = "1 "
+    del flop["connections"]["CE"]
+    status, output = check_enables(tmp_path, netlist)
+    assert status == 1
+    assert "u_host_port.u_rx_snap.u_handshake.response[1] takes 'receive snapshot'" in output
+
+
+def test_capture_guard_set_on_reset_fails(tmp_path):
+    netlist = capture_case()
+    flop_of(netlist, "u_host_port.u_cmd_xfer.g_hold[0].taking")["parameters"]["REGSET"] = "SET"
+    status, output = check_enables(tmp_path, netlist)
+    assert status == 1
+    assert "crossing_check: FAILED with 3 problems" in output
+    assert "u_host_port.u_cmd_xfer.response[0] takes 'command response'" in output
+
+
+def test_capture_enable_with_an_undefined_input_fails(tmp_path):
+    netlist = capture_case()
+    lut = next(cell for cell in netlist["modules"]["chbuf_top"]["cells"].values() if cell["type"] == "LUT4"
+               and cell["connections"]["Z"] == flop_of(netlist, "u_host_port.cal_wr_addr", 1)["connections"]["CE"])
+    lut["connections"]["D"] = ["x"]
+    status, output = check_enables(tmp_path, netlist)
+    assert status == 1
+    assert ("the enable of u_host_port.cal_wr_addr[1] for 'command word' cannot be traced: logic before"
+            in output)
+
+
+# The copy flop has its data, reset and own output besides the enable, so 16
+# spare inputs make 20 in all
+@pytest.mark.parametrize("spares, inputs", [(16, 20), (17, 21)])
+def test_capture_enable_over_the_input_limit_fails(tmp_path, spares, inputs):
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("generate", os.path.join(CAPTURE_CASES, "generate.py"))
+    generate = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generate)
+    design = generate.design()
+    enable = design.netnames["u_host_port.g_cfg_slice[0].load"]["bits"][0]
+    for index in range(spares):
+        spare = design.register("u_host_port.spare[%d]" % index, "core_clk")
+        enable = design.lut(lambda first, second: first and second, enable, spare)
+    netlist = json.loads(design.text())
+    flop_of(netlist, "u_host_port.cfg_core", 3)["connections"]["CE"] = [enable]
+    status, output = check_enables(tmp_path, netlist)
+    if inputs <= 20:
+        assert status == 0, output
+    else:
+        assert status == 1
+        assert "cfg_core[3] for 'configuration word' cannot be traced: 21 inputs, more than the 20" in output
+
+
+def test_held_word_into_a_block_ram_fails(tmp_path):
+    netlist = capture_case()
+    netlist["modules"]["chbuf_top"]["cells"]["u_core_engine.bank"] = {
+        "type": "DP16KD", "parameters": {}, "attributes": {},
+        "port_directions": {"CLKA": "input", "DIA0": "input"},
+        "connections": {"CLKA": [bit_of(netlist, "core_clk")],
+                        "DIA0": [bit_of(netlist, "u_host_port.u_cmd_xfer.req_hold", 0)]}}
+    status, output = check_enables(tmp_path, netlist)
+    assert status == 1
+    assert "'command word' reaches u_core_engine.bank (DP16KD), whose enable the check cannot trace" in output
+
+
+def test_capture_enables_fail_without_the_synchronizer(tmp_path):
+    netlist = capture_case()
+    names = netlist["modules"]["chbuf_top"]["netnames"]
+    names["u_host_port.u_cmd_xfer.u_req_sync.stage"] = names.pop("u_host_port.u_cmd_xfer.u_req_sync.meta")
+    status, output = check_enables(tmp_path, netlist)
+    assert status == 1
+    assert "'command word' has no synchronizer" in output
+
+
+def test_capture_enables_fail_without_a_netlist(tmp_path):
+    status, output = run("crossing_check.py", "--netlist", str(tmp_path / "none.json"))
+    assert status == 1
+    assert "cannot read netlist" in output
+
+
+def test_crossing_check_reads_the_dump_and_the_netlist_together(tmp_path):
+    dump = tmp_path / "crossing_dump.tsv.gz"
+    write_crossing_dump(dump, *crossing_design())
+    status, output = check_enables(tmp_path, capture_case(), str(dump))
+    assert status == 0, output
+    assert "rst_core global network" in output and "held word" in output
+    status, output = check_enables(tmp_path, capture_case("wrong_enable.json"), str(dump))
+    assert status == 1
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+# A CCU2C as Yosys maps an adder, against the sum
+def test_capture_trace_evaluates_a_carry_cell_as_an_adder(tmp_path):
+    sys.path.insert(0, FLOW)
+    import crossing_check
+    ports = ["A0", "B0", "A1", "B1", "CIN"]
+    connections = dict({port: [2 + index] for index, port in enumerate(ports)}, C0=["0"], C1=["0"], D0=["1"],
+                       D1=["1"], S0=[10], S1=[11], COUT=[12])
+    directions = {port: "output" if port in ("S0", "S1", "COUT") else "input" for port in connections}
+    adder = {"type": "CCU2C", "connections": connections, "port_directions": directions,
+             "parameters": {"INIT0": "1001011010101010", "INIT1": "1001011010101010", "INJECT1_0": "NO",
+                            "INJECT1_1": "NO"}}
+    path = tmp_path / "adder.json"
+    path.write_text(json.dumps({"modules": {"top": {"attributes": {"top": "00000000000000000000000000000001"},
+                                                    "cells": {"adder": adder}, "netnames": {}}}}))
+    netlist = crossing_check.Netlist(str(path))
+    values, index = crossing_check.assignments(list(range(2, 7)))
+    bit = lambda position: (index >> position) & 1
+    total = bit(0) + bit(1) + 2 * (bit(2) + bit(3)) + bit(4)
+    for output, weight in [(10, 1), (11, 2), (12, 4)]:
+        assert (netlist.evaluate(output, values, {}) == ((total & weight) != 0)).all(), output
