@@ -793,6 +793,7 @@ def capture_enables(path, rows):
         # Truth table of every capture
         guards = collections.Counter()
         memo = {}
+        taken = 0
         for cell in sorted(captures):
             output = netlist.pin(cell, "Q")
             clock = netlist.clock(cell)
@@ -816,6 +817,9 @@ def capture_enables(path, rows):
                 row_problems.append("the enable of %s for '%s' cannot be traced: %s"
                                     % (netlist.label(output), row.name, error))
                 continue
+            if not depends.any():
+                continue
+            taken += 1
             level = numpy.logical_or.reduce([values[leaf] for leaf in guarding] + [numpy.zeros(len(index), bool)])
             if (depends & ~level).any():
                 others = [netlist.label(leaf) for leaf in leaves if leaf not in sources and leaf != output]
@@ -827,7 +831,7 @@ def capture_enables(path, rows):
 
         if not sources:
             row_problems.append("'%s' has no source register in the netlist" % row.name)
-        elif not captures:
+        elif not taken:
             row_problems.append("'%s' has no capture register in the netlist" % row.name)
         # Copies of one guard print as one line
         copies = collections.defaultdict(set)
@@ -836,7 +840,7 @@ def capture_enables(path, rows):
         names = [min(copies[name]) if len(copies[name]) == 1 else "%s, %d flops" % (name, len(copies[name]))
                  for name in sorted(copies)] or ["-"]
         lines.append("%-40s %7d %8d  %-64s %s" % (
-            row.name, len(sources), len(captures), names[0], "FAILED" if row_problems else "met"))
+            row.name, len(sources), taken, names[0], "FAILED" if row_problems else "met"))
         for name in names[1:]:
             lines.append("%-40s %7s %8s  %s" % ("", "", "", name))
         problems.extend(row_problems)

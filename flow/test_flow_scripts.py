@@ -852,9 +852,9 @@ def bit_of(netlist, name, bit=0):
 def test_capture_enables_pass_the_handshake_case(tmp_path):
     status, output = check_enables(tmp_path, capture_case())
     assert status == 0, output
-    for name in ["configuration word", "command word", "command response", "core snapshot", "receive snapshot",
-                 "transmit snapshot"]:
-        assert re.search(r"^%s +\d+ +\d+ .* met$" % name, output, re.M), name
+    for name, sources, captures in [("configuration word", 4, 4), ("command word", 4, 4), ("command response", 3, 3),
+                                    ("core snapshot", 4, 4), ("receive snapshot", 4, 4), ("transmit snapshot", 4, 4)]:
+        assert re.search(r"^%s +%d +%d .* met$" % (name, sources, captures), output, re.M), name
     assert re.search(r"^block FIFO header words .* not traced$", output, re.M)
     assert "u_host_port.u_cmd_xfer.u_req_sync, second stage" in output
     assert "u_host_port.u_tx_snap.u_handshake.g_hold[0].taking" in output
