@@ -303,8 +303,8 @@ summary, the seed fails with it, and the seed comparison counts a seed as met
 only with a passed crossing check.
 
 The held-word rows take any endpoint in the capture clock, because the
-registers that take a word can carry synthesized names. Whether such a
-register waits for the request or pointer is left to the unit testbenches.
+registers that take a word can carry synthesized names. What those
+registers wait for is checked in the netlist (Capture enables, below).
 
 The report check still bounds the longest path nextpnr reports between
 every pair of clocks by the period of the faster clock of the pair.
@@ -318,3 +318,56 @@ Clock pair                   Bound
 ``tx_clk``, ``reg_clk``      6.67 ns
 ``core_clk``, ``reg_clk``    10 ns
 ===========================  =======
+
+Capture enables
+~~~~~~~~~~~~~~~
+
+A word held by a handshake may be taken only while the synchronized request
+or acknowledge that holds it is high. The routed delays cannot show this, so
+``flow/crossing_check.py --netlist`` reads the synthesized netlist, and the
+place and route target passes it the netlist that it routes. For each of the
+six handshake words the check:
+
+* takes the registers of the holding word as sources and follows them
+  through LUTs, carry cells and distributed RAM reads to every flip-flop of
+  another clock;
+* finds the second stage of the row's synchronizer as the flip-flop whose
+  data input is the first stage, because synthesis can drop the RTL name of
+  the second stage while it keeps that of the first (``meta``);
+* builds the truth table of each such flip-flop's next value, from its data,
+  clock enable, reset and own output, over the flip-flops, RAM outputs and
+  pins that feed it;
+* requires that wherever a bit of the word can change that next value, the
+  second stage is high, or a flip-flop of the capture clock whose next value
+  is one only where the second stage is high (``load`` of the configuration
+  copy, ``taking`` of a response copy).
+
+A flip-flop that the word reaches but can never change is not a capture.
+The check fails when a capture can take the word while the level is low,
+when a row has no source, synchronizer or capture, when the word reaches a
+block RAM, multiplier or I/O register of another clock, and when an enable
+cannot be evaluated (an open or undefined input, more than 20 inputs, more
+than 4,000 nets of logic).
+
+On the netlist of the current RTL every capture passes. The largest truth
+table has 15 inputs.
+
+==================  =======  ========  ==================================================
+Held word           Sources  Captures  Enable from
+==================  =======  ========  ==================================================
+configuration word  365      365       ``g_cfg_slice[*].load``, 12 copies
+command word        31       75        second stage of ``u_cmd_xfer.u_req_sync``
+command response    29       29        ``g_hold[*].taking``, 2 copies
+core snapshot       551      551       ``g_hold[*].taking``, 18 copies
+receive snapshot    161      161       ``g_hold[*].taking``, 6 copies
+transmit snapshot   32       32        ``g_hold[0].taking``
+==================  =======  ========  ==================================================
+
+Synthesis merges the first ``taking`` copy of each handshake with ``take``
+and the first ``load`` with ``cfg_landing``, which have the same next value,
+so the check prints those under the other name.
+
+The block FIFO header words and the output buffer header and CRC words have
+no enable. Their capture registers load on every edge, and the read address
+keeps them on slots that the commit pointer has already published. The check
+lists these two rows as not traced, and their unit testbenches cover them.

@@ -138,11 +138,18 @@ because the register names that survive logic mapping are often names the
 LUT mapper made up. A census that finds a loop, no cell or no flop of the
 clock, or a netlist without cells, fails the seed.
 
-``flow/crossing_check.py`` then reads the same dump into ``crossings.txt``. It
-traces every endpoint back to the clocks that launch it and fails the seed
-when a cross-clock endpoint matches no row of the crossings table, a row
-misses its bound, a row that expects paths has none, or a clock, cell type or
-dump line is unknown (clock and reset plan, Routed bound).
+``flow/crossing_check.py`` then reads the same dump into ``crossings.txt``,
+together with the synthesized netlist. It traces every endpoint back to the
+clocks that launch it and fails the seed when a cross-clock endpoint matches
+no row of the crossings table, a row misses its bound, a row that expects
+paths has none, or a clock, cell type or dump line is unknown (clock and
+reset plan, Routed bound). In the netlist it fails the seed when a handshake
+word can be taken while its synchronized request or acknowledge is low, or
+when such a capture cannot be traced (clock and reset plan, Capture enables).
+With ``--netlist`` alone it checks the netlist without a dump. The flow tests
+run it on ``tests/cases/crossing_check``, a small netlist of the host
+handshakes and a copy of it with one command capture enabled from the
+configuration request, both written by ``generate.py`` in that folder.
 
 ``flow/delay_check.py`` reads the dump once more into ``delays.txt``. For
 each of the 11 pilot lanes (``pl_data[0]`` to ``pl_data[9]`` and

@@ -504,9 +504,9 @@ def global_resets(design):
 # its next value over the flops, RAM outputs and pins that feed it. In every
 # state in which a bit of the word can change that next value, the second
 # stage of the row's synchronizer, or a flop of the capture clock that can
-# be set only while that stage is high, must be high. Synthesis keeps the
-# name of the first stage alone, so the second stage is found as the flop
-# whose data input is the first stage.
+# be set only while that stage is high, must be high. Synthesis can drop the
+# name of the second stage but keeps that of the first, so the second stage
+# is found as the flop whose data input is the first stage.
 CONE_INPUTS = 20
 CONE_NETS = 4000
 LOGIC_CELLS = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}

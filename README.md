@@ -176,7 +176,7 @@ sounding one ms after another finds three sets bound.
 | Output link timing budget | negative under assumed figures | the bank 3 lanes leave -47 ps per side and the bank 2 lanes 103 ps, with the bridge skew, the PLL jitter and the centred transmit figures assumed, because the data sheet tables were not available to us. The device terms alone exceed the +-250 ps of the interface document. |
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
 | Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (8.04 of 9.71 ns for the core reset on seed 1), and no published figure of the network was compared with it. |
-| Held words of the handshakes | capture not checked | the crossing check accepts any register of the capture clock as the capture of a held word. That the capture waits for the request is left to the testbenches. |
+| Held words of the handshakes | checked in the netlist, pointer words not traced | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes the netlist, but no place and route run has used it yet. |
 | Congestion in the middle of the die | open | on the second release's RTL router2 converged on seeds 5 and 6 only; seeds 1 to 4 were stopped with overuse rising (4,600 to 6,200 wires) in tiles x 39 to 54, y 31 to 55, on the readout and statistics lanes, the state memory's read trees, the table of committed ALs with its lookups and the host port's control word (run record "Quality report closure, second try"). The registered host decode that cleared release 1.0's congestion in a trial (run 11 of the timing run record) was not tried. |
 | Path census | estimates | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. |
 | Link-down decision | one race argued | the registered decision checks the block FIFO count again when it acts. No testbench lands a block in the one cycle between the two, and a variant without the second check was not caught. |
