@@ -43,7 +43,7 @@ class Netlist:
                       "GSR": "DISABLED", "LSRMUX": "LSR", "REGSET": "SET" if set_on_reset else "RESET"}
         if reset is not None:
             parameters["SRMODE"] = "ASYNC"
-        inputs = {"CLK": self.clock(clock), "DI": data, "LSR": "0" if reset is None else self.reset(reset)}
+        inputs = {"CLK": self.named(clock), "DI": data, "LSR": "0" if reset is None else self.named(reset)}
         if enable is not None:
             inputs["CE"] = enable
         self.cell(name, "TRELLIS_FF", parameters, inputs, {"Q": output})
@@ -61,12 +61,6 @@ class Netlist:
         pins = dict(zip("ABCD", list(inputs) + ["0"] * (4 - len(inputs))))
         self.cell("$abc$lut$%d" % output, "LUT4", {"INIT": table}, pins, {"Z": output})
         return output
-
-    def clock(self, name):
-        return self.named(name)
-
-    def reset(self, name):
-        return self.named(name)
 
     def named(self, name):
         if name not in self.netnames:
