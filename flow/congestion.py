@@ -38,8 +38,11 @@ def read_nets(path):
 
 
 def unit(name):
-    # Group a net by the first two levels of its hierarchy
-    parts = re.split(r"\.", re.sub(r"_TRELLIS_.*|_LUT4_.*|\[.*", "", name))
+    # Group a net by the first two levels of its hierarchy. The index of a
+    # generate block such as g_lane[1] is kept, because the lanes sit apart.
+    parts = []
+    for part in re.sub(r"_TRELLIS_.*|_LUT4_.*", "", name).split("."):
+        parts.append(part if re.fullmatch(r"g_\w+\[\d+\]", part) else re.sub(r"\[.*", "", part))
     return ".".join(parts[:2]) if len(parts) > 1 else parts[0]
 
 

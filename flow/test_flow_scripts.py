@@ -423,6 +423,16 @@ def test_congestion_names_the_hottest_tile_and_unit(tmp_path):
     assert "u_host_port.cfg_vector" in output
 
 
+def test_congestion_keeps_the_lane_index(tmp_path):
+    prefix = str(tmp_path / "router2")
+    write_heatmap(prefix, 1, [[0, 3]], [("g_lane[0].u_stats_select.sum[2]", 2),
+                                       ("g_lane[1].u_stats_select.sum[2]_LUT4_Z", 1)])
+    status, output = run("congestion.py", prefix)
+    assert status == 0, output
+    assert "g_lane[0].u_stats_select                   1    2" in output
+    assert "g_lane[1].u_stats_select                   1    1" in output
+
+
 def test_congestion_fails_an_unparsed_line(tmp_path):
     prefix = str(tmp_path / "router2")
     write_heatmap(prefix, 1, [[0, 1]], [("a", 1)])
