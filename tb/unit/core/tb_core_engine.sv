@@ -1057,6 +1057,28 @@ module tb_core_engine;
     end
   endtask
 
+  // LINK-DOWN RACE
+  // A block whose count reaches the dispatcher in the cycle after the
+  // link-down condition was registered, before the dispatcher acts on it.
+  int land_meetings;
+
+  always @(posedge clk)
+    if (!rst && u_dut.link_stale_q && bf_count != 4'd0)
+      land_meetings++;
+
+  // Stored at the falling edge of the first cycle of link_stale_q, so the
+  // count rises at the edge where the dispatcher decides.
+  task automatic land_at_link_decision(input int num, input int al);
+    int slot;
+    while (!u_dut.link_stale_q) @(negedge clk);
+    slot = (fifo_head + fifo_count) % 8;
+    slot_hdr[slot] = {16'(num), 8'(al), 7'd0, 1'b0};
+    slot_num[slot] = num;
+    slot_al[slot]  = al;
+    slot_live[slot] = 1'b1;
+    fifo_count = fifo_count + 1;
+  endtask
+
   task automatic core_reset();
     @(negedge clk);
     rst = 1'b1;
@@ -1617,6 +1639,40 @@ module tb_core_engine;
     if (reports_started != reports_before + 4 || sets_bound.size() != 0)
       fail($sformatf("after the flushes %0d reports written, expected 4, %0d sets bound",
                      reports_started - reports_before, sets_bound.size()));
+
+    // linkdown_land_between: the readout waits at AL 2 when the link drops,
+    // and the block of AL 2 reaches the count in the cycle between the
+    // registered link-down condition and the decision. It must be taken and
+    // committed, and only ALs 3 to 255 declared stale.
+    $display("sounding 145: linkdown_land_between, a block lands under the link-down decision");
+    cfg_window_us = 16'd2000;
+    push_block(145, 0, 1);
+    push_block(145, 1, 0);
+    wait_cycles(3000);
+    stale_before = int'(cnt_stale);
+    dup_before = int'(cnt_duplicate);
+    row_meetings = land_meetings;
+    @(negedge clk);
+    link_up = 1'b0;
+    land_at_link_decision(145, 2);
+    wait_readout(145);
+    link_up = 1'b1;
+    expect_commits(145, 3);
+    if (land_meetings == row_meetings) begin
+      fail("linkdown_land_between: the block did not land in the cycle of the registered condition");
+      $display("FAIL linkdown_land_between: no meeting");
+    end else if (!committed.exists(145 * 256 + 2) || int'(cnt_stale) - stale_before != 253 ||
+                 int'(cnt_duplicate) != dup_before || fifo_count != 0) begin
+      fail($sformatf("linkdown_land_between: AL 2 committed %0d, %0d declared stale, %0d discarded, %0d blocks left",
+                     committed.exists(145 * 256 + 2), int'(cnt_stale) - stale_before,
+                     int'(cnt_duplicate) - dup_before, fifo_count));
+      $display("FAIL linkdown_land_between: AL 2 committed %0d, %0d declared stale (expected 253), %0d discarded, %0d blocks left in the FIFO",
+               committed.exists(145 * 256 + 2), int'(cnt_stale) - stale_before,
+               int'(cnt_duplicate) - dup_before, fifo_count);
+    end else begin
+      $display("PASS linkdown_land_between: meeting cycles %0d, AL 2 committed, 253 declared stale",
+               land_meetings - row_meetings);
+    end
 
     wait_cycles(2000);
     $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",
