@@ -267,6 +267,10 @@ module tb_stats;
     int              generation;
     longint          acked;
     bit              probe;
+    int              clearing;         // taken while its set is cleared: 0 after a free, 1 in a sweep, else -1
+    bit              before_known;
+    longint unsigned value_before;
+    int              count_before;
   endclass
 
   class strobe_t;
@@ -319,8 +323,35 @@ module tb_stats;
   // Last write of each block RAM row, from tb_stats_watch
   int       watched_rams = 0;
   longint   row_written[512];
+  int       last_write_row = -1;
+  longint   last_write_cycle = -1;
+
+  // Entries and counts of each set before its clear, for reads during it
+  longint unsigned entry_before[3][4][16][2];
+  int              count_before[3][4];
+  bit              before_known[3];
+  int              cleared_reads[2];
+  int              cleared_old[2];
+  int              cleared_zero[2];
+  int              cleared_edge[2];
+  bit              hold_reports = 1'b0;
+
+  function automatic void keep_before(input int set, input bit known);
+    before_known[set] = known;
+    for (int j = 0; j < 4; j++) begin
+      count_before[set][j] = count[set][j];
+      for (int b = 0; b < 16; b++)
+        for (int k = 0; k < 2; k++)
+          entry_before[set][j][b][k] = entry[set][j][b][k];
+    end
+  endfunction
 
   function automatic void reset_reference();
+    // A set that is being cleared keeps what it held before its clear, and
+    // the rows of a set with a block cut short are not known.
+    for (int set = 0; set < 3; set++)
+      if (set_state[set] != SET_CLEARING && set_state[set] != SET_SWEEP)
+        keep_before(set, set_state[set] != SET_OPEN);
     pending.delete();
     reads.delete();
     requests.delete();
@@ -413,6 +444,10 @@ module tb_stats;
     else if (latency != read_latency)
       miss($sformatf("%s: rp_valid %0d cycles after rp_ack, earlier reads took %0d", name, latency,
                      read_latency));
+    if (read.clearing >= 0) begin
+      check_cleared(read, name);
+      return;
+    end
     if (!read.checked || read.generation != set_generation[read.set])
       return;
     if (rp_data !== 36'(read.value) || rp_count !== 6'(read.count))
@@ -427,6 +462,30 @@ module tb_stats;
       largest_r = read.value;
     if (read.count > largest_count && rp_count === 6'(read.count))
       largest_count = read.count;
+  endfunction
+
+  // A read taken while its set is cleared returns, row by row, the entry
+  // and count from before the clear or zero. An entry read on the edge on
+  // which the clear writes its row is not compared, because the block RAM
+  // leaves that collision undefined.
+  function automatic void check_cleared(input read_t read, input string name);
+    int row = 128 + 128 * read.set + read.index;
+    cleared_reads[read.clearing]++;
+    if (!read.before_known)
+      return;
+    if (rp_count !== 6'(read.count_before) && rp_count !== 6'd0)
+      miss($sformatf("%s while the set is cleared: count %0d, expected %0d or 0", name, rp_count,
+                     read.count_before));
+    if (row_written[row] == read.acked + 1) begin
+      cleared_edge[read.clearing]++;
+      return;
+    end
+    if (rp_data !== 36'(read.value_before) && rp_data !== 36'd0)
+      miss($sformatf("%s while the set is cleared: entry %0d, expected %0d or 0", name, rp_data, read.value_before));
+    else if (read.value_before != 0 && rp_data === 36'(read.value_before))
+      cleared_old[read.clearing]++;
+    else if (read.value_before != 0)
+      cleared_zero[read.clearing]++;
   endfunction
 
   function automatic void check_host(input strobe_t strobe);
@@ -550,6 +609,10 @@ module tb_stats;
         read.generation = set_generation[request.set];
         read.acked = cycle;
         read.probe = request.probe;
+        read.clearing = set_state[request.set] == SET_CLEARING ? 0 : set_state[request.set] == SET_SWEEP ? 1 : -1;
+        read.before_known = before_known[request.set];
+        read.value_before = entry_before[request.set][j][(request.index >> 1) & 15][request.index & 1];
+        read.count_before = count_before[request.set][j];
         reads.push_back(read);
         if (owner_outstanding.exists(request.owner))
           owner_outstanding[request.owner]--;
@@ -578,6 +641,7 @@ module tb_stats;
         automatic int set = int'(free_set);
         if (set_state[set] != SET_CLOSED || clearing_set >= 0)
           miss($sformatf("stimulus error, free of set %0d in state %s", set, set_state[set].name()));
+        keep_before(set, 1'b1);
         set_state[set] = SET_CLEARING;
         set_generation[set]++;
         set_freed[set] = cycle;
@@ -719,7 +783,8 @@ module tb_stats;
   endfunction
 
   task automatic core_reset(input string kind);
-    void'(reset_plan.pop_front());
+    if (reset_plan.size() != 0)
+      void'(reset_plan.pop_front());
     last_reset = kind;
     #2.0;
     rst = 1'b1;
@@ -911,7 +976,8 @@ module tb_stats;
       first_random = sounding.id;
       hold_next = 1'b0;
     end
-    closed.push_back(sounding);
+    if (!hold_reports)
+      closed.push_back(sounding);
     soundings_since_reset++;
     done = 1'b1;
   endtask
@@ -1085,6 +1151,112 @@ module tb_stats;
   endtask
 
   // ---------------------------------------------------------------------------
+  // READS WHILE A SET IS CLEARED
+  // ---------------------------------------------------------------------------
+
+  localparam string CLEAR_KIND[2] = '{"after a free", "in a reset sweep"};
+
+  // A request queued in the cycle of a clearing write is taken two cycles
+  // later and samples its row on the third edge after that write. It is aimed
+  // at the row three on, which the clear writes on that edge when it runs
+  // without a gap.
+  task automatic aim_at_clear(input int owner);
+    request_t request;
+    int       row = last_write_row + 3;
+    if (last_write_cycle != cycle || last_write_row < 128 || last_write_row % 128 >= 125 ||
+        requests.size() != 0)
+      return;
+    request = new();
+    request.set = row / 128 - 1;
+    request.index = row % 128;
+    request.not_before = 0;
+    request.probe = 1'b0;
+    request.owner = owner;
+    requests.push_back(request);
+    owner_outstanding[owner]++;
+  endtask
+
+  task automatic bind_and_close(output int set);
+    int als[$];
+    bit done;
+    set = next_set;
+    lane_als(100, 16, als);
+    run_sounding(als, PATTERN_RANDOM, 1'b0, 1'b0, 1'b1, done);
+    if (!done)
+      miss("stimulus error, a directed sounding was cut");
+  endtask
+
+  // A transmit flush frees the set of a report that the writer is reading,
+  // and the writer reads on to the end of the report while the set is
+  // cleared. A second set is freed and read with reads aimed at its clear. A
+  // core reset then cuts the next report, and reads go on through the sweep:
+  // first aimed at the sweep's rows, then the set of the cut report from its
+  // last row down, from when the sweep reaches it, so that the two cross.
+  task automatic read_while_cleared();
+    int owner = owner_serial++;
+    int set;
+    bit cut;
+
+    hold_reports = 1'b1;
+    owner_outstanding[owner] = 0;
+    while (set_state[0] != SET_CLEAN || set_state[1] != SET_CLEAN || set_state[2] != SET_CLEAN ||
+           clearing_set >= 0 || requests.size() != 0 || reads.size() != 0)
+      step();
+
+    note("reads while a set is cleared after a free");
+    bind_and_close(set);
+    push_reads(set, owner, 0, 127);
+    while (owner_outstanding[owner] > 104)
+      step();
+    free(set, epoch, cut);
+    while (owner_outstanding[owner] != 0 || reads.size() != 0 || clearing_set >= 0)
+      step();
+
+    bind_and_close(set);
+    free(set, epoch, cut);
+    while (clearing_set >= 0) begin
+      aim_at_clear(owner);
+      step();
+    end
+    while (owner_outstanding[owner] != 0 || reads.size() != 0)
+      step();
+
+    note("reads while the sets are cleared after a core reset");
+    bind_and_close(set);
+    push_reads(set, owner, 0, 127);
+    while (owner_outstanding[owner] > 64)
+      step();
+    core_reset("reads_cleared");
+    owner = owner_serial++;
+    owner_outstanding[owner] = 0;
+    while (rst || in_reset)
+      step();
+    repeat (40) begin
+      aim_at_clear(owner);
+      step();
+    end
+    while (last_write_row < 128 * (set + 1))
+      step();
+    for (int index = 127; index >= 0; index--) begin
+      request_t request = new();
+      request.set = set;
+      request.index = index;
+      request.not_before = cycle + 127 - index;
+      request.probe = 1'b0;
+      request.owner = owner;
+      requests.push_back(request);
+      owner_outstanding[owner]++;
+    end
+    while (owner_outstanding[owner] != 0 || reads.size() != 0 || sweeping)
+      step();
+    push_reads(set, owner, 0, 127);
+    repeat (10) step();
+    while (requests.size() != 0 || reads.size() != 0)
+      step();
+    hold_reports = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
 
@@ -1170,6 +1342,8 @@ module tb_stats;
     while (closed.size() != 0 || requests.size() != 0 || reads.size() != 0 || clearing_set >= 0)
       step();
     repeat (100) step();
+    read_while_cleared();
+    repeat (100) step();
     end_run();
   end
 
@@ -1197,6 +1371,10 @@ module tb_stats;
       note($sformatf("%0d core resets %s", reset_kinds[kind], kind));
     if (reset_plan.size() != 0)
       miss($sformatf("%0d planned resets not made", reset_plan.size()));
+    for (int kind = 0; kind < 2; kind++)
+      if (cleared_old[kind] == 0 || cleared_zero[kind] == 0 || cleared_edge[kind] == 0)
+        miss($sformatf("reads while a set is cleared %s: %0d returned the entry before the clear, %0d zero, %0d met the clearing write",
+                       CLEAR_KIND[kind], cleared_old[kind], cleared_zero[kind], cleared_edge[kind]));
 
     $display("RESULT tb_stats: %0d blocks, %0d soundings, %0d resets, %0d sweeps (worst %0d cycles), %0d frees (%0d under adds, worst clear %0d cycles)",
              blocks_checked, sounding_serial, resets, sweeps, worst_sweep, frees, frees_under_adds, worst_clear);
@@ -1208,6 +1386,9 @@ module tb_stats;
     $display("RESULT tb_stats: worst sel_valid %0d cycles after tone 255 and at least %0d after the block's last subband write",
              worst_select, write_margin);
     $display("RESULT tb_stats: %0d saturated second differences, up to %0d sets bound", saturated_d2, most_bound);
+    for (int kind = 0; kind < 2; kind++)
+      $display("RESULT tb_stats: %0d reads while a set is cleared %s, %0d returned the entry before the clear, %0d zero, %0d met the clearing write",
+               cleared_reads[kind], CLEAR_KIND[kind], cleared_old[kind], cleared_zero[kind], cleared_edge[kind]);
     $display("RESULT tb_stats: largest P entry %0d, largest R entry %0d, largest count %0d", largest_p, largest_r,
              largest_count);
     $display("RESULT tb_stats: selected sets %0d %0d %0d %0d %0d %0d %0d %0d", selected_seen[0], selected_seen[1],

@@ -12,8 +12,11 @@ module tb_stats_watch (
     tb_stats.watched_rams++;
 
   always @(negedge clk)
-    if (write === 1'b1)
+    if (write === 1'b1) begin
       tb_stats.row_written[address] = tb_stats.cycle + 1;
+      tb_stats.last_write_row = int'(address);
+      tb_stats.last_write_cycle = tb_stats.cycle + 1;
+    end
 
 endmodule
 
