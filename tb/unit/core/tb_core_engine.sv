@@ -1058,12 +1058,12 @@ module tb_core_engine;
   endtask
 
   // LINK-DOWN RACE
-  // A block whose count reaches the dispatcher in the cycle after the
-  // link-down condition was registered, before the dispatcher acts on it.
+  // A block whose count reaches the idle dispatcher in the cycle after the
+  // link-down condition was registered, when the dispatcher acts on it.
   int land_meetings;
 
   always @(posedge clk)
-    if (!rst && u_dut.link_stale_q && bf_count != 4'd0)
+    if (!rst && u_dut.link_stale_q && bf_count != 4'd0 && u_dut.dispatch == u_dut.D_IDLE)
       land_meetings++;
 
   // Stored at the falling edge of the first cycle of link_stale_q, so the
