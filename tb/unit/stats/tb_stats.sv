@@ -1202,6 +1202,7 @@ module tb_stats;
     while (set_state[0] != SET_CLEAN || set_state[1] != SET_CLEAN || set_state[2] != SET_CLEAN ||
            clearing_set >= 0 || requests.size() != 0 || reads.size() != 0)
       step();
+    sweep_end = -1;                     // the first block waits on purpose
 
     note("reads while a set is cleared after a free");
     bind_and_close(set);
