@@ -728,6 +728,11 @@ sounding 133                    output buffer flush of 5,000 cycles: the AL afte
                                 one handed out goes to its reader with slot 0 while
                                 ``ob_ready`` is low, its lane is held until ``ob_ready``
                                 returns, and it is assigned in that first cycle
+sounding 145                    row ``linkdown_land_between``: the link drops while the
+                                readout waits at AL 2, and the block of AL 2 reaches
+                                ``bf_count`` in the cycle between the registered link-down
+                                condition and the decision. AL 2 is committed, 253 ALs are
+                                declared stale and the block FIFO ends empty
 ==============================  ================================================================
 
 The longest wait of a reader behind its update lane is 257 cycles, and the
@@ -947,11 +952,11 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Each check was seen to fail on a copy of the RTL with one planted fault. The
-runs were made by hand, except the three arbiter variants that
+runs were made by hand, except the four variants that
 ``tb/unit/core/mutate`` plants at the end of every ``tb/unit/core/run``
 (no settle cycle, no gap between blocks, ``reads_next`` without its CHECK
-term). The first four rows were run on the reader and
-arbiter as described above. The row for ``bf_core_idle`` was run after the
+term, link-down without the second ``bf_count`` check). The first four rows
+were run on the reader and arbiter as described above. The row for ``bf_core_idle`` was run after the
 update lane took priority in the arbiter, and the others before that change,
 and they were not repeated.
 
@@ -979,7 +984,9 @@ bin RAM of lane 0 written with set bits 2:1   engine            fails, wrong ``h
 ``head_bin`` from the fetch pointer           engine, datapath  passes, see below
 link-down condition registered in any state   engine            fails, every AL declared twice in
                                                                 soundings 105 and 110 (508 and 510)
-link-down without the second ``bf_count``     engine            passes, see below
+link-down without the second ``bf_count``     engine            fails in row ``linkdown_land_between``, AL 2
+                                                                declared stale and its block left in the
+                                                                block FIFO
 copies of ``ro_al`` moved on the offer        engine            fails, the copy check stops the
                                                                 simulation
 link-down stale without the in-flight terms   engine            passes, see below
@@ -996,8 +1003,11 @@ Both terms stay in the RTL because the protocol models require them.
 
 The second ``bf_count`` check matters only when a block finished before the
 loss reaches the count in the one cycle between the registered condition and
-the decision. No testbench times a block that closely, so the check is
-argued above and not tested.
+the decision. Sounding 145 times a block into exactly that cycle. Without the
+check the dispatcher declares AL 2 stale, and the block that ``take``
+counted in the same cycle is never read or released, so the block FIFO holds
+it until a flush. A block that lands one cycle later meets a dispatcher that
+has already acted, and the row then reports no meeting.
 
 The fetch pointer fault is equivalent. The pilot FIFO holds 8 pairs, so the
 fetch reaches the next block only in the last tones of the current one, and

@@ -154,8 +154,12 @@ Findings
      - Link-down stale is declared only with nothing in the FIFO, the
        dispatcher or an update lane. A block for an AL already resolved in
        its sounding is discarded.
-     - Per-AL protocol model, top-level test ``link_down_in_flight``
-     - closed, ``link_down_in_flight`` passes
+     - Per-AL protocol model, top-level test ``link_down_in_flight``, engine
+       unit row ``linkdown_land_between`` (a block reaches the count in the
+       cycle between the registered link-down condition and the decision)
+     - closed, ``link_down_in_flight`` and ``linkdown_land_between`` pass,
+       and ``tb/unit/core/mutate`` catches the decision without its second
+       ``bf_count`` check
 
 Changes since the review
 ------------------------
@@ -569,6 +573,9 @@ case worked by hand.
        dropped report; both match word for word with their reports. Their
        variants ``report_tx_reset_writing_paced`` and
        ``report_tx_reset_waiting_paced`` open the four soundings 1 ms apart.
+       The statistics unit testbench frees a set after 24 reads of its
+       report and reads on through the clear, each read returning the entry
+       from before the clear or zero.
      - closed; the paced variants pass, and the first two cases stay listed
        misses on the 1 ms latency alone, because their soundings open 60 to
        100 us apart, faster than the one per ms that the specification
@@ -589,5 +596,7 @@ case worked by hand.
        ``report_reset_sweep`` (blocks reach the core while the sets are
        cleared after a core reset), the statistics unit testbench (a block
        that starts in a set being cleared, and a report read just after
-       ``sel_valid``, each seen to fail with a planted fault)
+       ``sel_valid``, each seen to fail with a planted fault, and reads
+       through the sweep after a core reset), and the four-state run of the
+       unit from power-up in Icarus
      - closed

@@ -699,8 +699,9 @@ Open points
 * The report port's input paths (``rp_req`` to ``rp_ack``, ``rp_set`` and
   ``rp_index`` to the row register) and the host strobe are not timed out of
   context either.
-* No unit test reads a set while it is being cleared, which happens only
-  after a transmit flush has dropped its report.
 * The count LUT RAM has no reset. It reads unknown in a four-state
-  simulation until the sweep after the first reset has cleared it, and the
-  unit has not been run in Icarus.
+  simulation until the sweep after power-up has cleared it, so a report read
+  in that sweep can return an unknown count. None is made, because no
+  sounding opens before the sweep ends. The unit testbench reads sets while
+  they are cleared, after a free and in the sweep after a core reset, and
+  the unit runs from power-up in Icarus (``tb/unit/stats/tb_stats_x.sv``).

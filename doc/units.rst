@@ -198,6 +198,26 @@ The writer keeps the order of up to 16 takes and asks for no more while 15
 may be in flight, which any latency up to 12 cycles keeps at one entry per
 cycle.
 
+A set can be read while it is cleared. This happens when a transmit flush
+frees the set of a report that the writer is still reading, because the
+writer reads on to the end of the report. The unit must then behave as
+follows.
+
+* The read is taken and answered like any other, in request order and with
+  the same latency, and the clear keeps its pace.
+* Row by row, the entry and the count are those from before the clear or
+  zero, order free. An entry read on the edge on which the clear writes its
+  row is undefined, because the block RAM leaves that collision undefined.
+* Reads of the other sets and host reads are served as usual.
+
+None of these words reaches the link, because the flush has dropped the
+report. The same rule holds for a read during the sweep after a core reset,
+which the writer never makes, since it is held in the same reset and starts
+only after a sounding has been read out. The count words have no reset and
+are unknown in a four-state simulation until the sweep after power-up has
+cleared them. No report is read before that sweep ends, because the engine
+takes no block while ``clear_busy`` is high after a reset.
+
 ==========================  ===  ==============================================
 Writer ports                Dir  Meaning (direction seen from the writer)
 ==========================  ===  ==============================================

@@ -672,7 +672,13 @@ lane, a report writer, the output sequencer and the host port:
   block is about to write;
 * core resets inside a block, during report reads, during a clear and during
   the sweep of an earlier reset, each followed by a block as soon as the
-  sweep ends.
+  sweep ends;
+* after the random soundings, reads of a set while it is cleared: a report
+  freed after 24 of its reads while the rest go on, as after a transmit
+  flush, reads aimed at the row that the clear writes on the edge on which
+  they sample it, and a core reset in the next report followed by reads
+  through the sweep, aimed first and then from the last row of the cut
+  report's set down, so that they cross the sweep.
 
 ==========================  ==============================================================
 Check                       Rule
@@ -691,6 +697,10 @@ Host read                   ``st_rd_data`` in the 7th cycle after ``st_rd_req`` 
                             version of the record that held at some time from 8 cycles
                             before the strobe. Without a measured block only bit 31 and
                             the zero fields are compared.
+Read while cleared          ``rp_data`` and ``rp_count`` of a read taken while its set is
+                            cleared, after a free or in a reset sweep, equal to the entry
+                            and count from before the clear or zero. An entry read on the
+                            edge on which its row is written is not compared.
 Clear after a free          ``clear_busy`` high within 4 cycles of ``free_valid`` and low
                             again within 770 cycles
 Reset sweep                 ``clear_busy`` high in the first cycle after the reset and low
@@ -702,11 +712,21 @@ Reset sweep                 ``clear_busy`` high in the first cycle after the res
 The run also fails unless it has bound three sets at once, freed a set while
 a block added into another, read back a full-scale ``P`` entry of 2**35 and a
 count of 32, saturated a second difference, read a report entry after a
-``sel_valid``, and met a subband end and a record write with host reads. The
-script then shows two checks failing. With ``+plant=stale_write`` every
-write is seen 300 cycles early, and the last subband check must fire. A copy
-of ``stats_select.sv`` that takes the ``R`` entry from bits 38:11 of the
-subband sum instead of 39:12 must fail on the report entries.
+``sel_valid``, and met a subband end and a record write with host reads.
+Reads while a set is cleared must, after a free and in a reset sweep each,
+have returned an entry from before the clear, a zero where the entry was not
+zero, and met the clearing write of their row. The script then shows three
+checks failing. With ``+plant=stale_write`` every write is seen 300 cycles
+early, and the last subband check must fire. A copy of ``stats_select.sv``
+that takes the ``R`` entry from bits 38:11 of the subband sum instead of
+39:12 must fail on the report entries. A copy whose clearing writes keep the
+last word written instead of zero must fail the read while cleared check.
+The random part of that run fails first, so it prints every error.
+
+The read while cleared check was also seen to fail by hand on a copy that
+writes the count plus one into each count word at the clear (a count of 8
+where 4 or 0 was expected), and the coverage check failed on the first
+version of the stimulus, whose reads in the sweep found only zero sets.
 
 On the ``stats_select`` that adds the report rows, both lanes pass and both
 planted faults are caught (the first errors: ``sel_valid before the write of
@@ -714,13 +734,21 @@ row 222`` and an ``R`` entry of 251,656,320 against 125,828,160). Thirty
 further seeds of each lane also pass. A read 6 cycles after the strobe
 instead of 7 fails where the host read waits behind two subband reads.
 
+With the reads while cleared, both lanes pass again, seeds 11 to 42 of each
+lane pass, and the third planted fault is caught (first error: an ``R``
+entry of 406,510,910 read while its set is cleared, against 312,839,840 or
+0). The figures below come from that run. The reads taken while their set
+was cleared are counted with what they returned where the entry was not
+zero: the entry from before the clear (old) or zero, and apart from those
+the reads that met the clearing write of their row (edge).
+
 ======================================  ==================  ==================
 Figure                                  Lane 0 (seed 11)    Lane 1 (seed 12)
 ======================================  ==================  ==================
-Blocks, soundings, core resets          951, 14, 5          901, 14, 5
-Report reads checked, after sel_valid   2,490, 344          2,451, 310
-Host reads checked, at a record write   18,737, 336         17,613, 310
-Frees, during a block of another set    7, 4                6, 4
+Blocks, soundings, core resets          1,222, 17, 6        993, 17, 6
+Report reads checked, after sel_valid   3,503, 442          3,231, 334
+Host reads checked, at a record write   23,957, 430         22,620, 345
+Frees, during a block of another set    11, 5               9, 4
 Longest clear after a free              147 cycles          144 cycles
 Longest reset sweep                     384 cycles          384 cycles
 sel_valid after tone 255, worst         13 cycles           13 cycles
@@ -728,7 +756,60 @@ sel_valid after the last subband write  at least 5 cycles   at least 5 cycles
 Report read latency                     3 cycles            3 cycles
 Largest ``P`` entry                     2**35               2**35
 Largest ``R`` entry                     4,294,934,528       4,294,934,528
+Reads after a free (old, zero, edge)    100 (7, 36, 57)     101 (7, 34, 60)
+Reads in a sweep (old, zero, edge)      147 (62, 66, 17)    148 (41, 86, 21)
 ======================================  ==================  ==================
+
+Four-state run of the statistics unit
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``tb/unit/stats/run`` also builds ``tb/unit/stats/tb_stats_x.sv`` with the
+same unit and primitive models in Icarus (``-g2012``) and runs it once per
+lane. The reset rises after time 0, so the unit starts from unknown state.
+The testbench reads records during the sweep after power-up, fills set 0
+with two blocks per local layer, reads all three sets, frees set 0 after 20
+of the reads of its report while the rest go on, cuts the report of set 1
+with a core reset and reads all three sets through the sweep, and ends with
+one block after the sweep. No report is read during the sweep after
+power-up, as in the design, where the engine takes no block before that
+sweep ends.
+
+=========================  =================================================================
+Check                      Rule
+=========================  =================================================================
+Control outputs            ``sel_valid``, ``clear_busy``, ``rp_ack`` and ``rp_valid`` never
+                           unknown, from the first falling edge of the power-up reset on
+Block result               ``sel_set``, ``sel_p``, ``sel_e1`` and ``sel_e2`` known with
+                           ``sel_valid``, and one result per block
+Report answer              ``rp_data`` and ``rp_count`` known with ``rp_valid``, exactly 3
+                           cycles after the take, in order
+Counts and cleared sets    the counts of the blocks sent, and zero entries and counts in a
+                           set read after its clear or a sweep
+Host record                ``st_rd_data`` known in the 7th cycle after ``st_rd_req``
+Clears                     the sweeps end within 388 cycles and a clear after a free within
+                           200, and reads were taken while a set was cleared after a free
+                           and in a reset sweep
+=========================  =================================================================
+
+The script then builds a copy of ``stats_select.sv`` whose clearing leaves
+the count words alone, and the run must show an unknown count. It does at
+the first report read after the sweep (``count xxxxxx``), because the count
+words hold their power-up state and each block adds one to it. Every other
+check was seen to fail once by hand: a reset that rises after the first
+falling edge (control outputs unknown), thresholds connected straight from
+the package constants, which Icarus connected one bit wide (``sel_set``
+unknown), the host record checked two cycles early, counts and entries
+expected wrong, a run without the free (no read taken during a clear after a
+free), a result count one too high, and copies whose ``rp_ack`` is stuck low
+(reads not answered) or ignores ``rp_req``.
+
+A report read during the sweep after power-up does return an unknown count
+for the count words that the sweep has not yet reached, as a variant of the
+testbench showed. That no such read is made rests on the engine, which is
+checked in its own testbench to take no block during a sweep, and on the
+report writer and output sequencer, which share the core reset and start a
+report only after AL 255 of a sounding. No four-state run covers the whole
+chain.
 
 Model specification tests
 -------------------------
@@ -999,7 +1080,13 @@ the script marks as expected for that mutant.
 pipeline model variants ``rmw_no_settle``, ``rmw_quick_lane`` and
 ``rmw_hold_late_run`` in copies of the core RTL. Each was caught by its own
 row of the engine testbench with two reads on one bank port, and the script
-took 159 s of the 323 s of that run.
+took 159 s of the 323 s of that run. The script also plants
+``linkdown_no_recheck``, the registered link-down decision without its
+second ``bf_count`` check. The row ``linkdown_land_between`` lands a block
+in the one cycle between that condition and the decision and catches it (AL
+2 not committed, 254 ALs declared stale instead of 253, one block left in
+the block FIFO). With the four variants the script took 112 s of a 206 s
+run.
 
 ``tb/unit/tx/run`` decodes every output lane against the frame lane on
 every block and requires the same bit phase on all of them. It also checks

@@ -179,7 +179,7 @@ sounding one ms after another finds three sets bound.
 | Held words of the handshakes | capture not checked | the crossing check accepts any register of the capture clock as the capture of a held word. That the capture waits for the request is left to the testbenches. |
 | Congestion in the middle of the die | open | on the second release's RTL router2 converged on seeds 5 and 6 only; seeds 1 to 4 were stopped with overuse rising (4,600 to 6,200 wires) in tiles x 39 to 54, y 31 to 55, on the readout and statistics lanes, the state memory's read trees, the table of committed ALs with its lookups and the host port's control word (run record "Quality report closure, second try"). The registered host decode that cleared release 1.0's congestion in a trial (run 11 of the timing run record) was not tried. |
 | Path census | estimates | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. |
-| Link-down decision | one race argued | the registered decision checks the block FIFO count again when it acts. No testbench lands a block in the one cycle between the two, and a variant without the second check was not caught. |
+| Link-down decision | tested | the registered decision checks the block FIFO count again when it acts. The engine row `linkdown_land_between` lands the block of the waiting AL in the one cycle between the two: it is committed and only the ALs after it are declared stale. `tb/unit/core/mutate` plants the decision without the second check, which the row catches (the AL declared stale and its block left in the block FIFO). The race is tested in the unit testbench only. |
 | Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses its out-of-context targets while it meets both clocks in the whole design: by 1 to 9 MHz at release 1.0 (run record "Timing closure of the whole design"), and after the report on seeds 1 and 2 (128.4 and 142.7 MHz on the core clock against 133.3, 168.1 and 183.3 MHz on `tx_clk` against 200; run record "Quality report closure, second try"). |
 | Core engine LUT count | over its estimate | about 15,200 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
 | Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
@@ -196,7 +196,7 @@ sounding one ms after another finds three sets bound.
 | Quality report | closed on two seeds | the final RTL meets every clock on the committed seed 5 and on seed 6 with the crossing and delay checks passing; seeds 1 to 4 do not route (congestion, above). |
 | Listed misses of the report cases | open | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. The transmit reset cases have variants paced at one sounding per ms, which pass (`report_tx_reset_writing_paced`, `report_tx_reset_waiting_paced`); `report_three_sets` has none. |
 | Report state at a reset | not asserted | `report_core_reset`, `report_rx_reg_reset` and the transmit reset cases aim their reset at a report state from an estimate of the link, and their expected output allows each outcome, so which state a reset found is not checked. |
-| Statistics set read while cleared | not tested | no unit test reads a set while it is cleared, which happens only after a transmit flush has dropped its report. The count LUT RAM has no reset and reads unknown in four-state simulation until the first reset sweep; the unit has not been run in Icarus. |
+| Statistics set read while cleared | tested | the unit interfaces document gives the rule: each read returns the entry and count from before the clear or zero, and an entry read on the edge of its row's clearing write is undefined. `tb/unit/stats/run` reads a set through its clear after a free and all sets through the sweep after a core reset, and runs the unit from power-up in Icarus (`tb_stats_x`), where no control output is unknown and no answer, result or record is unknown when valid. The count LUT RAM has no reset, so a report read in the sweep after power-up returns an unknown count; none is made because no sounding opens before that sweep ends, which the four-state run does not cover for the whole design. |
 | `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
 | Framer growth | close to its limit | the framer grew by 357 of the 400 COMB and 314 of the 396 flip-flops that a tenth allows. |
 | Planted top-level fault `tx_refuse` | missed | `tb/top/run --self-check` catches 39 of its 40 faults; `tx_reset_wrapped` passes with `tx_refuse` planted at seed 3. |
