@@ -1085,7 +1085,7 @@ took 159 s of the 323 s of that run. The script also plants
 second ``bf_count`` check. The row ``linkdown_land_between`` lands a block
 in the one cycle between that condition and the decision and catches it (AL
 2 not committed, 254 ALs declared stale instead of 253, one block left in
-the block FIFO). With the four variants the script took 112 s of a 206 s
+the block FIFO). With the four variants the script took 120 s of a 211 s
 run.
 
 ``tb/unit/tx/run`` decodes every output lane against the frame lane on
