@@ -942,8 +942,9 @@ module tx_link
     logic         current_last;
 
     // The drain decision is taken on beat 2 from the next state of the full flags and
-    // registered. The outgoing group is loaded on every beat 3 and zeroed at the output
-    // stage when no group is sent, so the decision drives only the framing flags.
+    // registered. The outgoing group is loaded on every beat 3 and replaced by the training
+    // pattern at the output stage when no group is sent, so the decision drives only the
+    // framing flags.
     assign drain = drain_ready;
 
     always_ff @(posedge tx_clk or posedge rst_frame) begin
@@ -958,8 +959,8 @@ module tx_link
         end
     end
 
-    // The outgoing group is data and has no reset. Its lanes are forced to zero at the
-    // output stage while current_block is low. Each 20 bits of it take their load and
+    // The outgoing group is data and has no reset. The output stage sends the training
+    // pattern in its place while current_block is low. Each 20 bits of it take their load and
     // buffer select from kept copies of last_beat and drain_index, so no control flop
     // drives more than 20 of its multiplexers.
     for (genvar c = 0; c < 8; c++) begin : g_load
@@ -1033,6 +1034,27 @@ module tx_link
     end
 
     // ---------------------------------------------------------------------------------------
+    // TRAINING PATTERN
+    // ---------------------------------------------------------------------------------------
+
+    // Every data lane sends TRAINING_WORD in each IDLE group, bit 0 first, so the receiver
+    // can centre and align each lane on its own. The nibble is registered a beat ahead and
+    // reset to nibble 0, which the first beat after a tx reset sends.
+    localparam logic [15:0] TRAINING_WORD = 16'hF2A4;
+
+    logic [1:0] training_beat;          // beat + 1
+    logic [3:0] training_nibble;
+
+    assign training_beat = beat + 2'd1;
+
+    always_ff @(posedge tx_clk or posedge rst_lanes) begin
+        if (rst_lanes)
+            training_nibble <= TRAINING_WORD[3:0];
+        else
+            training_nibble <= TRAINING_WORD[4 * training_beat +: 4];
+    end
+
+    // ---------------------------------------------------------------------------------------
     // OUTPUT STAGE
     // ---------------------------------------------------------------------------------------
 
@@ -1046,7 +1068,7 @@ module tx_link
                 lane_bits[lane] <= 4'b0000;
         end else begin
             for (int lane = 0; lane < 10; lane++)
-                lane_bits[lane] <= current_block ? current_group[4 * lane +: 4] : 4'b0000;
+                lane_bits[lane] <= current_block ? current_group[4 * lane +: 4] : training_nibble;
             lane_bits[10] <= current_symbol[3:0];
             lane_bits[11] <= 4'b0101;
         end

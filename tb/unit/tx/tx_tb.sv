@@ -6,6 +6,7 @@ module tx_tb;
     localparam logic [15:0] IDLE = 16'h00FF;
     localparam logic [15:0] SOB  = 16'h0FFF;
     localparam logic [15:0] DATA = 16'h000F;
+    localparam logic [15:0] TRAINING = 16'hF2A4;
     localparam int WORDS = 515;
     localparam int GROUPS = 103;
 
@@ -172,6 +173,7 @@ module tx_tb;
         end
         if (symbol == IDLE) begin
             idle_groups++;
+            check_training(history_count - 1);
             return;
         end
         if (symbol == DATA && in_block_groups == 0)
@@ -199,6 +201,7 @@ module tx_tb;
     localparam int HISTORY = 2048;
 
     bit lane_history [10][HISTORY];
+    bit frame_history [HISTORY];
     int history_count = 0;
     int block_first_ui = 0;
     int phase_checks = 0;
@@ -237,6 +240,44 @@ module tx_tb;
         end
     endtask
 
+    // Every data lane of an IDLE group carries the training pattern. A group that spans a
+    // clock stop was cut by the reset. The groups before a lock are checked from the history
+    // once the boundary is known, so the first group after each start is checked too.
+    int      restart_ui = 0;            // first UI after the last clock stop
+    int      training_checked = -1;     // last UI of the last group checked
+    int      training_groups = 0;
+    int      first_groups = 0;          // groups checked that start in the first 16 UI after a start
+    realtime last_ui_time = -1.0;
+
+    task automatic check_training(input int last_ui);
+        logic [15:0] symbol;
+        if (last_ui - 15 < restart_ui || last_ui <= training_checked || last_ui - 15 < history_count - HISTORY)
+            return;
+        training_checked = last_ui;
+        for (int k = 0; k < 16; k++)
+            symbol[k] = frame_history[(last_ui - 15 + k) % HISTORY];
+        if (symbol != IDLE)
+            return;
+        training_groups++;
+        if (last_ui - 15 - restart_ui < 16)
+            first_groups++;
+        for (int lane = 0; lane < 10; lane++) begin
+            logic [15:0] word;
+            for (int k = 0; k < 16; k++)
+                word[k] = lane_history[lane][(last_ui - 15 + k) % HISTORY];
+            if (word != TRAINING)
+                fail($sformatf("training pattern: lane %0d sends %h in an IDLE group", lane, word));
+        end
+    endtask
+
+    task automatic check_training_back();
+        int first_ui;
+        first_ui = restart_ui > history_count - HISTORY ? restart_ui : history_count - HISTORY;
+        for (int last_ui = history_count - 1 - 16 * ((history_count - 1 - first_ui) / 16);
+             last_ui < history_count; last_ui += 16)
+            check_training(last_ui);
+    endtask
+
     function automatic logic [159:0] group_bits();
         logic [159:0] bits;
         for (int lane = 0; lane < 10; lane++)
@@ -248,11 +289,15 @@ module tx_tb;
     // A candidate boundary is confirmed by 8 valid symbols 16 UIs apart, and dropped after
     // 4 invalid ones.
     always @(posedge ol_clk or negedge ol_clk) begin
+        if (last_ui_time >= 0 && $realtime - last_ui_time > 10.0)
+            restart_ui = history_count;
+        last_ui_time = $realtime;
         frame_bits = {ol_frame, frame_bits[15:1]};
         for (int lane = 0; lane < 10; lane++) begin
             lane_bits[lane] = {ol_data[lane], lane_bits[lane][15:1]};
             lane_history[lane][history_count % HISTORY] = ol_data[lane];
         end
+        frame_history[history_count % HISTORY] = ol_frame;
         history_count++;
         if (!monitor_locked) begin
             if (good_run == 0) begin
@@ -269,6 +314,7 @@ module tx_tb;
                     else if (++good_run == 8) begin
                         monitor_locked = 1'b1;
                         bad_run = 0;
+                        check_training_back();
                     end
                 end
             end
@@ -581,9 +627,14 @@ module tx_tb;
         check(clears_seen >= 2, "fewer than two flush clears on the transmit side");
         check(starts == 2, $sformatf("%0d start sequences, expected a restart after power-up and one after the tx reset", starts));
         check(phase_checks >= 50, $sformatf("lane phase checked on %0d blocks only", phase_checks));
+        check(training_groups >= 100, $sformatf("training pattern checked in %0d IDLE groups only", training_groups));
+        check(first_groups == starts, $sformatf("training pattern checked in the first group after %0d of %0d starts",
+                                                first_groups, starts));
 
         $display("blocks on the pins %0d, cut %0d, bad symbols %0d, tx_cnt_blocks %0d, lane phase checks %0d",
                  seen_blocks.size(), cut_blocks, bad_symbols, tx_cnt_blocks, phase_checks);
+        $display("IDLE groups with the training pattern checked %0d, of them first after a start %0d",
+                 training_groups, first_groups);
         if (errors == 0)
             $display("PASS tx_tb");
         else
