@@ -721,6 +721,74 @@ module tb_top;
   int           realigns = 0;
   realtime      aligned_time = -1.0;
 
+  // Training pattern
+  // Every data lane of an IDLE group carries TRAINING_WORD, bit 0 first
+  // (specification, Link format). A group that spans a clock stop was cut
+  // by a reset and is not checked. The groups before an alignment are
+  // checked from the bit history once the group phase is known.
+  localparam logic [15:0] TRAINING_WORD = 16'hF2A4;
+  localparam int          HISTORY_BITS = 4096;
+
+  logic [10:0]  bit_history[HISTORY_BITS];  // frame lane in bit 10
+  longint       restart_bit = 1;         // first bit after the last clock stop
+  longint       pattern_checked = 0;     // last bit of the last group checked
+  realtime      last_edge_time = -1.0;
+  int           training_groups = 0;
+  int           training_misses = 0;
+  int           restart_groups = -1;     // IDLE groups since the restart, -1 after its first block
+
+  function automatic logic [159:0] training_group();
+    logic [159:0] group;
+    for (int bit_time = 0; bit_time < 16; bit_time++)
+      for (int lane = 0; lane < 10; lane++)
+        group[40 * (bit_time / 4) + 4 * lane + bit_time % 4] = TRAINING_WORD[bit_time];
+    return group;
+  endfunction
+
+  // The group of the 16 bits that end with bit last_bit
+  function automatic void check_training(input longint last_bit);
+    logic [15:0] symbol;
+    if (last_bit - 15 < restart_bit || last_bit <= pattern_checked ||
+        last_bit - 15 <= out_bits - HISTORY_BITS)
+      return;
+    pattern_checked = last_bit;
+    for (int bit_time = 0; bit_time < 16; bit_time++)
+      symbol[bit_time] = bit_history[(last_bit - 15 + bit_time) % HISTORY_BITS][10];
+    if (symbol != SYMBOL_IDLE)
+      return;
+    training_groups++;
+    if (restart_groups >= 0)
+      restart_groups++;
+    for (int lane = 0; lane < 10; lane++) begin
+      logic [15:0] lane_word;
+      for (int bit_time = 0; bit_time < 16; bit_time++)
+        lane_word[bit_time] = bit_history[(last_bit - 15 + bit_time) % HISTORY_BITS][lane];
+      if (lane_word != TRAINING_WORD) begin
+        training_misses++;
+        miss($sformatf("output link: lane %0d sends %04x in an IDLE group, not the training pattern %04x",
+                       lane, lane_word, TRAINING_WORD));
+      end
+    end
+  endfunction
+
+  // Every group at the new phase since the last clock stop, as far as the
+  // history reaches
+  function automatic void check_training_back();
+    longint first_bit = restart_bit;
+    if (first_bit <= out_bits - HISTORY_BITS)
+      first_bit = out_bits - HISTORY_BITS + 1;
+    for (longint last_bit = out_bits - 16 * ((out_bits - first_bit) / 16); last_bit <= out_bits;
+         last_bit += 16)
+      check_training(last_bit);
+  endfunction
+
+  function automatic void check_training_count();
+    note($sformatf("%0d IDLE groups checked for the training pattern, %0d lanes differed", training_groups,
+                   training_misses));
+    if (training_groups == 0)
+      miss("output link: no whole IDLE group was checked for the training pattern");
+  endfunction
+
   function automatic bit in_tx_window();
     return tx_window_open && $realtime >= tx_window_start &&
            (tx_window_end < 0 || $realtime <= tx_window_end);
@@ -749,12 +817,16 @@ module tb_top;
       for (int lane = 0; lane < 10; lane++)
         group[40 * (bit_time / 4) + 4 * lane + bit_time % 4] = lane_shift[lane][bit_time];
 
+    check_training(out_bits);
     if (symbol == SYMBOL_IDLE) begin
       invalid_run = 0;
       end_block_early("an IDLE symbol");
     end else if (symbol == SYMBOL_SOB) begin
       invalid_run = 0;
       end_block_early("a SOB symbol");
+      if (restart_groups >= 0)
+        note($sformatf("first block after the link restarted, behind %0d IDLE groups", restart_groups));
+      restart_groups = -1;
       current = new();
       current.start_time = $realtime;
       for (int slot = 0; slot < 5; slot++)
@@ -790,13 +862,20 @@ module tb_top;
   endfunction
 
   // Both edges of the forwarded clock sample the lanes. The frame lane alone
-  // gives the group phase, after 8 valid symbols 16 bits apart.
+  // gives the group phase, after 8 valid symbols 16 bits apart. An edge more
+  // than 10 ns after the one before ends a clock stop.
   always @(posedge link_clk or negedge link_clk) begin
     if (started && reset_n) begin
+      if (last_edge_time >= 0 && $realtime - last_edge_time > 10.0) begin
+        restart_bit = out_bits + 1;
+        restart_groups = 0;
+      end
+      last_edge_time = $realtime;
       frame_shift = {link_frame ^ (plant == "symbol" && out_bits == 200000), frame_shift[15:1]};
       for (int lane = 0; lane < 10; lane++)
         lane_shift[lane] = {link_data[lane], lane_shift[lane][15:1]};
       out_bits++;
+      bit_history[out_bits % HISTORY_BITS] = {frame_shift[15], link_data};
 
       if (!out_aligned) begin
         if (is_symbol(frame_shift)) begin
@@ -810,6 +889,7 @@ module tb_top;
             if (aligned_time >= 0)
               realigns++;
             aligned_time = $realtime;
+            check_training_back();
           end
         end
       end else if (out_bits % 16 == out_phase) begin
@@ -1520,7 +1600,7 @@ module tb_top;
 
   task automatic loop_group(input logic [159:0] group, input logic [15:0] symbol);
     for (int bit_time = 0; bit_time < 16; bit_time++) begin
-      logic [10:0] pins = group_bits(group, symbol, bit_time);
+      logic [10:0] pins = group_bits(symbol == SYMBOL_IDLE ? training_group() : group, symbol, bit_time);
       loop_data = pins[9:0];
       loop_frame = pins[10];
       #(LOOP_BIT_NS / 2.0);
@@ -1897,6 +1977,7 @@ module tb_top;
   endfunction
 
   task automatic finish_run(input int commands);
+    check_training_count();
     $display("RESULT %s: %0d commands, %0d pilot blocks, %0d SPI frames", case_name, commands,
              pilot_blocks, spi_frames);
     $display("RESULT %s: %0d output blocks, %0d of them reports, %0d matched, %0d after the last entry, %0d cut, %0d realigns",
