@@ -11,6 +11,9 @@ SOB = 0x0FFF
 DATA = 0x000F
 SYMBOLS = (IDLE, SOB, DATA)
 
+# Word of every data lane in an IDLE group, bit 0 first
+TRAINING = 0xF2A4
+
 # BLOCK SIZES
 WORDS_PER_GROUP = 5
 BEATS_PER_GROUP = 4
@@ -196,7 +199,12 @@ def group_beats(words, symbol):
 
 
 def idle_group():
-    return group_beats([0] * WORDS_PER_GROUP, IDLE)
+    """IDLE on the frame lane and the training word on every data lane."""
+    beats = []
+    for b in range(BEATS_PER_GROUP):
+        nibble = (TRAINING >> (4 * b)) & 15
+        beats.append((sum(nibble << (4 * lane) for lane in range(LANES)), (IDLE >> (4 * b)) & 15))
+    return beats
 
 
 def groups_from_words(words):

@@ -132,6 +132,42 @@ def test_frame_lane_bits_per_beat():
     assert [frame for _, frame in beats] == [15, 0, 0, 0]
 
 
+def lane_words(group):
+    """16-bit word of each data lane of a group, bit 0 first on the wire."""
+    words = [0] * 10
+    for b, (data, _) in enumerate(group):
+        for lane, nibble in enumerate(link.beat_lanes(data)):
+            words[lane] |= nibble << (4 * b)
+    return words
+
+
+def test_idle_group_carries_the_training_word():
+    group = link.idle_group()
+    assert link.TRAINING == 0xF2A4
+    assert link.group_symbol(group) == link.IDLE
+    assert lane_words(group) == [0xF2A4] * 10
+    assert [link.beat_lanes(data)[0] for data, _ in group] == [0x4, 0xA, 0x2, 0xF]
+
+
+def test_training_word_transitions():
+    word = link.TRAINING
+    bits = [(word >> k) & 1 for k in range(16)]
+    assert sum(bits) == 8
+    assert sum(bits[k] != bits[k - 1] for k in range(16)) == 10
+
+
+def test_training_word_differs_from_every_shift():
+    # Between IDLE groups a lane k bits off shows a rotation. Next to a block it shows
+    # 16 - k bits of the word and k bits of the block, whatever they are.
+    word = link.TRAINING
+    for amount in range(1, 16):
+        assert bin(word ^ rotate(word, amount)).count("1") >= 8
+    for amount in (1, 15):
+        shifted = rotate(word, amount)
+        kept = [k for k in range(16) if 0 <= k - (1 if amount == 1 else -1) < 16]
+        assert sum(((word ^ shifted) >> k) & 1 for k in kept) >= 9
+
+
 def test_block_groups_carry_sob_then_data():
     words = link.pilot_block(1, 2, False, list(range(256)))
     groups = link.groups_from_words(words)
