@@ -63,23 +63,29 @@ specification. At the pins each lane is a double data rate stream at
 600 Mb/s, and the forwarded clock toggles at 300 MHz with its edges at the
 centre of the data eyes.
 
-=================================  ==========  ============================================
-Parameter                          Value       Notes
-=================================  ==========  ============================================
-Clock frequency                    300 MHz     ``pl_clk`` from the front end, ``ol_clk`` from our PLL
-Unit interval                      1,667 ps    one bit per clock edge
-Clock edge to data transition      833 ps      nominal, quarter clock period
-Data and frame skew to clock       +-250 ps    assumed, at the receiver pins, both links
-Frequency offset, ``pl_clk``       +-100 ppm   assumed, against ``ref_clk``
-=================================  ==========  ============================================
+======================================  ==========  ============================================
+Parameter                               Value       Notes
+======================================  ==========  ============================================
+Clock frequency                         300 MHz     ``pl_clk`` from the front end, ``ol_clk`` from our PLL
+Unit interval                           1,667 ps    one bit per clock edge
+Clock edge to data transition           833 ps      nominal, quarter clock period
+Data and frame skew to clock, pilot     +-250 ps    assumed, at our pins
+link
+Static skew of a lane to the clock,     +-600 ps    assumed, at the precoder's pins, taken out
+output link                                         by training
+Skew to the clock left after training,  +-190 ps    assumed, at the precoder's pins, jitter,
+output link                                         duty cycle and drift since the training
+Frequency offset, ``pl_clk``            +-100 ppm   assumed, against ``ref_clk``
+======================================  ==========  ============================================
 
-The assumed figures are the budget that the front end and the precoder must
-meet at our pins and that the pilot link receiver must accept. A beat may
-start on either clock edge, because the receiver finds bit and beat alignment
-from the frame lane. The pilot clock may stop at any time, but a block is
-stored only if at least 4 IDLE groups follow it before the stop. The receiver
-relocks within 100 us of the clock's return without host action, as the
-specification requires.
+The pilot link figures are the budget that the front end must meet at our
+pins and that the pilot link receiver must accept. The output link figures
+are what the precoder must accept at its pins once it has trained each lane
+on the training pattern. A beat may start on either clock edge, because the
+receiver finds bit and beat alignment from the frame lane. The pilot clock
+may stop at any time, but a block is stored only if at least 4 IDLE groups
+follow it before the stop. The receiver relocks within 100 us of the clock's
+return without host action, as the specification requires.
 
 The interface timing budget splits these figures into their terms and gives
 the margin left on each link.
@@ -88,9 +94,12 @@ Each pilot data and frame input passes an input delay in its edge-clock
 centred mode before it is sampled, so the front end centres its clock in the
 data eye at our pins and needs to allow for none of our clock insertion.
 During a transmit reset the output link's edge clocks are stopped and every
-output pair, ``ol_clk`` included, rests low. When the reset ends, the clock
-and the data lanes restart on the same edge and the link sends IDLE until
-the next block.
+output pair, ``ol_clk`` included, rests low. When the reset ends, the data
+and frame lanes restart on the same edge and the link sends IDLE until the
+next block. ``ol_clk`` has an edge clock synchronizer of its own and may
+start one clock period ahead of them, with the lanes still low, which the
+transmit unit testbench shows after a transmit reset. Its constant pattern
+hides this while it runs.
 
 The output link carries two kinds of block. For every sounding it sends the
 256 output blocks in AL order and then the sounding's quality report. Bit 0
@@ -99,6 +108,39 @@ for a report of 260 words, whose layout, sums and floating code the
 specification's Link format and Quality report sections give. A report is
 framed like any block, with SOB on its first group, and takes 208 beats.
 Its last group leaves within 3 us of the last group of the sounding's AL 255.
+
+Output link training
+~~~~~~~~~~~~~~~~~~~~
+
+Every data lane of the output link carries the training word in each IDLE
+group, and the precoder trains on it by the steps of the specification (Link
+format, Training pattern). The precoder must:
+
+* train the frame lane and every data lane before it accepts a block after
+  power-up, and discard blocks until then;
+* use an input delay that spans at least one unit interval in steps of at
+  most 50 ps, and a bit shift of up to 15 bits per lane;
+* keep its delays and bit shifts fixed while a block can arrive, because a
+  sweep would corrupt a block that starts during it;
+* after every stop of ``ol_clk`` find the group phase again and check the
+  word on 4 IDLE groups before it accepts a block, and train again from the
+  start if any lane fails.
+
+The link guarantees IDLE time for this. Every start of the link, at power-up
+and after a board or transmit reset, is followed by at least 192 IDLE groups
+(5.1 us), because the first block's 512 outputs are written to the output
+buffer only after the restarted transmit side has ended the flush. The reset
+cases of the top-level testbench measure 206 groups at the least. A full
+training with one group per setting needs about 34 groups per sweep in 50 ps
+steps, 8 groups for the group phase and 4 for the check, about 80 in all.
+
+IDLE groups also come between soundings, because a sounding keeps the link
+busy for 704.5 us and soundings come at most once per ms, but blocks may
+follow each other without IDLE for longer than a sounding, so this time has
+no guaranteed length. A precoder that can measure a lane without moving its
+sampling point, for example with a second sampler per lane, may track the
+drift on these groups. The budget does not count on it and allows for the
+drift since the last training.
 
 Host port
 ---------

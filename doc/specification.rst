@@ -281,6 +281,50 @@ alone, whether the link is idle or carrying blocks. The receiver declares
 alignment after 8 consecutive groups that decode as valid symbols at the same
 rotation, and loses it after 4 consecutive invalid symbols.
 
+Training pattern
+~~~~~~~~~~~~~~~~
+
+On the output link every data lane carries the training word ``0xF2A4`` in
+each IDLE group, in the bit order above. Beat ``b`` therefore sends nibble
+``b`` of the word (``0x4``, ``0xA``, ``0x2``, ``0xF``) on all ten lanes, and
+the frame lane sends IDLE as usual. The word lets the receiver centre each
+lane in its own eye and find its bit offset, so the static skew between the
+lanes and the forwarded clock never enters the receiver's timing budget.
+
+The word was chosen for two properties:
+
+* It has 10 transitions per group, including the one into the next group,
+  with runs of 1, 2 and 4 bits and 8 ones, so an eye search sees both short
+  and long runs.
+* Every rotation of it differs from it in at least 8 of the 16 bits, so a
+  lane that is off by whole bits never matches. Next to a block, where one bit
+  of the window comes from the block, a lane one bit off still differs in at
+  least 9 of the other 15 bits.
+
+The receiver trains the lanes in IDLE groups as follows:
+
+#. It sweeps the input delay of the frame lane over at least one unit
+   interval. A setting passes when the lane repeats a rotation of IDLE every
+   16 bits. It sets the delay to the centre of the widest run of passing
+   settings and then finds the group phase as for the symbols above.
+#. For each data lane it sweeps the input delay over at least one unit
+   interval. At each setting it takes the lane's 16 bits of at least one IDLE
+   group at the group phase. The setting passes when they equal the word
+   rotated by some ``r``, the same ``r`` in every group compared.
+#. It sets the delay to the centre of the widest run of consecutive passing
+   settings that share one ``r``, and shifts the lane by ``r`` bits so that
+   the word starts at bit 0 of the group.
+#. A lane counts as trained once 4 consecutive IDLE groups then carry the
+   word exactly.
+
+The interface document gives the precoder's duties around these steps and
+the IDLE time that the link guarantees for them.
+
+On the pilot link the front end may send the training word or zero data in
+IDLE groups. Our receiver ignores the data of IDLE groups, because each of
+its lanes takes a fixed input delay centred on the edge clock and is never
+trained, so we do not require the word of a front end that already exists.
+
 Blocks
 ~~~~~~
 
