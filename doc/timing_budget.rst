@@ -86,37 +86,73 @@ sends 1, 0, 1, 0, so its edges fall 833 ps (90 degrees at 300 MHz, four
 ``FPHASE`` steps) after the data transitions. The gearboxes start in a fixed
 order: the edge clocks stop, the divider is reset, both are released while
 the clocks are stopped, and the clocks then run. Every ODDRX2F therefore
-starts on the same edge clock cycle, and no lane is shifted by a whole bit
-against another, which the precoder could not repair because it aligns on
-the frame lane alone.
+starts on the same edge clock cycle, and no lane leaves our pins shifted by
+a whole bit against another.
 
 Bank 3 carries ``ol_data[7]`` to ``ol_data[9]`` and takes the bridge term.
 The other lanes and the clock are in bank 2.
 
+The precoder trains every lane on the training pattern of the IDLE groups
+(specification, Link format, Training pattern) and samples each lane at the
+centre of its own eye. Training removes every term that is static between
+two trainings:
+
 =====================================  ========  ========  ==========================================
-Term, per side of the eye              Bank 2    Bank 3    Source
+Static term, removed by training       Bank 2    Bank 3    Source
 =====================================  ========  ========  ==========================================
-half unit interval                     833 ps    833 ps    600 Mb/s
 ODDRX2F output skew                    160 ps    160 ps    ``tDIA``, ``tDIB`` above
-PLL jitter between data and clock      50 ps     50 ps     ASSUMED, both edges come from one VCO a
-edges                                                      quarter period apart
-``CLKOS`` phase error against          50 ps     50 ps     ASSUMED
-``CLKOP``
 skew of the two bank 2 edge clocks     50 ps     50 ps     ASSUMED
 bank 2 to bank 3 edge clock skew       0         150 ps    ASSUMED, not found in the technical note
 across the bridge
 board skew                             100 ps    100 ps    ASSUMED
-precoder setup or hold                 320 ps    320 ps    ASSUMED, the figure of our own receiver
-margin                                 103 ps    -47 ps    sum of the terms from 833 ps
+static part of the ``CLKOS`` phase     50 ps     50 ps     ASSUMED
+error against ``CLKOP``
+sum                                    360 ps    510 ps    within the +-600 ps of the interface
+                                                           document
 =====================================  ========  ========  ==========================================
 
-The bank 3 lanes have no margin with these assumptions, and the device terms
-alone (310 ps in bank 2, 460 ps in bank 3) exceed the +-250 ps of data skew
-to clock that the interface document allows at the precoder's pins together
-with the board. The budget closes only when the data sheet's
-GDDRX2_TX.ECLK.Centered figures, which cover the 90 degree clock path as a
-whole, and a published figure for the bridge replace the assumed terms, or
-when the precoder accepts the larger skew.
+What training cannot remove is counted per side of the eye. The sampling
+point is the centre of the eye that the precoder measured, so the terms are
+the same for both banks:
+
+=====================================  ========  ==========================================
+Term, per side of the eye              Figure    Source
+=====================================  ========  ==========================================
+half unit interval                     833 ps    600 Mb/s
+PLL jitter between data and clock      50 ps     ASSUMED, both edges come from one VCO a
+edges                                            quarter period apart
+offset between the bits of the two     50 ps     ASSUMED, 1.5 % of the 3,333 ps clock
+clock edges                                      period of duty cycle error, which one delay
+                                                 per lane cannot centre for both edges
+drift of the static terms since the    90 ps     ASSUMED, 20 % of the 410 ps of on-die
+last training                                    terms of bank 3 over the temperature and
+                                                 supply range, and 5 % of the board skew
+alignment step of the precoder's       50 ps     ASSUMED, the largest step that the
+delay line                                       interface document allows
+precoder setup or hold                 320 ps    ASSUMED, the figure of our own receiver
+margin                                 273 ps    833 - 50 - 50 - 90 - 50 - 320
+=====================================  ========  ==========================================
+
+Every lane, the frame lane included, keeps 273 ps on each side. Jitter, the
+duty cycle offset and the drift add up to the +-190 ps that the interface
+document gives as left after training. The alignment step counts once per
+side. The centre found from the first and last passing settings is within
+half a step of the true centre, and the setting chosen is within another
+half step of it.
+
+The drift term is large because the budget assumes that the precoder trains
+only when the link starts and after a clock stop, since the link guarantees
+no IDLE time between blocks in traffic. A precoder that tracks the drift on
+the IDLE groups between soundings without moving its sampling point can
+drop most of it. The eye search sees the runs of 1, 2 and 4 bits of the
+training word, while a block can hold longer runs (a no-estimate block is
+all zeros). On a short board trace at 600 Mb/s we take their extra
+intersymbol interference to be inside the jitter term, which is not
+measured.
+
+Without training the precoder sampled every lane at the phase found on the
+frame lane, so the static terms stayed in the budget. With the same assumed
+figures it left 103 ps in bank 2 and -47 ps in bank 3.
 
 SPI host port
 -------------
