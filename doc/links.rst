@@ -275,16 +275,21 @@ word is registered on landing. A word thus reaches the ring six cycles after
 its step.
 
 At every group boundary the framer takes a full group buffer if there is one,
-with SOB for group 0 and DATA after it, and sends IDLE with zero data
-otherwise. The decision is made on beat 2 from the next state of the full
-flags and registered. The outgoing group register is loaded in every beat 3
-and shifts down by one beat of 40 bits a cycle. The lane nibbles are taken
-from its bottom and forced to zero when no group is sent. Fetching takes 3 cycles per group against 4 for sending, so once
-the first group of a block is full the rest arrive in time and a block's
-groups are always back to back. The next block's fetch starts right after the
-previous block's last step, so blocks may follow each other with no IDLE
-between. ``ob_sent`` and ``tx_cnt_blocks`` advance when the last group of a
-block has been sent.
+with SOB for group 0 and DATA after it, and sends IDLE with the training word
+otherwise (specification, Link format). The decision is made on beat 2 from
+the next state of the full flags and registered. The outgoing group register
+is loaded in every beat 3 and shifts down by one beat of 40 bits a cycle. The
+lane nibbles are taken from its bottom, or from ``training_nibble`` when no
+group is sent. ``training_nibble`` holds nibble ``b`` of the word in beat
+``b``. It is loaded a beat ahead from a 4:1 choice on the beat count and is
+reset with the lane nibbles to nibble 0, so the first group after a reset
+carries the whole word. It costs 4 flip-flops, and synthesis of ``tx_link``
+gives the same 3,374 LUT4 with and without it. Fetching takes 3 cycles per
+group against 4 for sending, so once the first group of a block is full the
+rest arrive in time and a block's groups are always back to back. The next
+block's fetch starts right after the previous block's last step, so blocks
+may follow each other with no IDLE between. ``ob_sent`` and ``tx_cnt_blocks``
+advance when the last group of a block has been sent.
 
 Output stage
 ~~~~~~~~~~~~
@@ -359,7 +364,8 @@ Copy              Loads
 ``rst_land``      landing targets, group buffer flags, group allocation count
 ``rst_frame``     beat counter, drain decision, outgoing symbol and block flags,
                   ``tx_cnt_blocks``
-``rst_lanes``     the 12 lane nibbles of the output stage
+``rst_lanes``     the 12 lane nibbles and the training nibble of the output
+                  stage
 ================  ==============================================================
 
 The relay and the copies are set asynchronously, because ``tx_clk`` stops
@@ -486,7 +492,8 @@ core-side reader checks every pilot of every block it reads. The run covers:
   cycle after it;
 * a loopback from ``tx_link`` (256 outputs per block, so the blocks have the
   pilot layout) through the pins, with the transmit edge clock 250 ppm fast
-  and jittered, checking 12 blocks end to end and their CRC.
+  and jittered, checking 12 blocks end to end and their CRC. The IDLE groups
+  between them carry the training word, which the receiver ignores.
 
 ``tb/unit/tx/run`` writes blocks from two writers at once in three word
 orders (in order, pairs reversed, header last), decodes the pins with a
@@ -498,10 +505,17 @@ reset ends. For every block it measures the bit phase of each data lane
 against the frame lane and requires zero on every lane. It checks that the
 divider and every gearbox leave reset with both edge clocks stopped, that
 the pins stay low through the ``tx`` reset, that ``tx_clk`` stops during it,
-and that only power-up and the ``tx`` reset run the start sequence. The run
-then builds a planted variant in which the bank 3 lanes (7 to 9) take a second
-ECLKSYNCB whose ``STOP`` is released one edge later, and fails unless the
-lane phase check reports lane 7 two UI late.
+and that only power-up and the ``tx`` reset run the start sequence. Every
+data lane of every IDLE group must carry the training word. Groups before
+the monitor locks are checked from its history once the group boundary is
+known, a group that spans a clock stop is skipped, and the run fails unless
+the first group after each start was among those checked (10,457 groups in
+all). The run then builds two planted variants and fails unless each is
+caught with its own message. In the first the bank 3 lanes (7 to 9) take a
+second ECLKSYNCB whose ``STOP`` is released one edge later, and the lane
+phase check must report lane 7 two UI late. In the second bit 9 of the
+training word is inverted on lane 4, and the pattern check must report lane
+4 sending ``f0a4``.
 
 ``tb/unit/report/run`` checks the report path from the statistics ports to
 the pins: ``report_writer`` with two stand-ins of the statistics report port,

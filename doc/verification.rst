@@ -116,6 +116,11 @@ Relock                                     ``link_up`` within 100 us of the pilo
                                            returning after a ``clock_stop``
 Output link framing                        No invalid symbol, no DATA outside a block and
                                            no cut block, except during a transmit reset
+Training pattern                           Every data lane of every IDLE group carries
+                                           ``0xF2A4``, from the first whole group after
+                                           each clock stop, the groups before an alignment
+                                           included; a group that spans a stop is skipped,
+                                           and a case with no group checked fails
 SPI reads                                  Value under the mask of the case
 Alarm pins                                 ``alarm_fault``, ``alarm_deadline`` and
                                            ``alarm_link`` equal to the value of an
