@@ -591,3 +591,40 @@ case worked by hand.
        that starts in a set being cleared, and a report read just after
        ``sel_valid``, each seen to fail with a planted fault)
      - closed
+
+Output link training change
+---------------------------
+
+The finding below came from the transmit timing budget, not from a review.
+The change to the link format that fixes it has not had a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - T1
+     - The precoder found the group phase on the frame lane and sampled every
+       lane with it, so the static skew of each lane to the clock stayed in
+       its budget. With the assumed figures the bank 3 lanes kept -47 ps per
+       side and the bank 2 lanes 103 ps, and the device terms alone (310 ps
+       in bank 2, 460 ps in bank 3) exceeded the +-250 ps that the interface
+       document allowed at the precoder's pins.
+     - Serious
+     - Every data lane carries the training word ``0xF2A4`` in each IDLE
+       group (specification, Link format, Training pattern). The precoder
+       centres and shifts each lane on its own, so only jitter, the duty
+       cycle offset, the drift since the training, its delay step and its
+       setup or hold remain, 273 ps per side on every lane under assumed
+       figures (interface timing budget, Output link transmit).
+     - The transmit unit testbench and the top-level output link decoder
+       check the word on every IDLE group from the first whole group after
+       each start, and each failed with one bit of lane 4 wrong. Planted
+       fault F019, the specification tests of the word.
+     - closed in simulation; the budget rests on assumed figures, and the
+       precoder's training is specified but not built or simulated

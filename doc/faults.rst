@@ -191,6 +191,10 @@ F015  rtl          ``rtl/dsp/stats_select.sv``    reset of ``clear_ptr`` dropped
 F016  rtl          ``rtl/dsp/report_writer.sv``   CRC due after 255 entries        ``tb/unit/report`` caught
 F017  rtl          ``rtl/core/core_out_seq.sv``   ``report_hold`` kept after the   ``tb/unit/core``  caught
                                                   report is written
+F018  rtl          ``rtl/tx/tx_link.sv``          reset condition of the training  ``tb/top`` smoke  dropped
+                                                  nibble inverted
+F019  rtl          ``rtl/tx/tx_link.sv``          reset of the training nibble     ``tb/top`` smoke  caught
+                                                  dropped
 ====  ===========  =============================  ===============================  ================  ==========
 
 The reasons for the marked rows are kept in the table:
@@ -245,6 +249,16 @@ so the side, bank and LVDS rules all pass the swapped file, and the pin check
 of the earlier flow passed it as well. The comparison with the table catches
 it (``ol_clk: ball C18, planned K16``). ``flow/faults.py run F013 F004 F005
 --jobs 2`` reported all three caught in 2 s.
+
+F018 and F019 were drawn with seeds 11 and 12 from the training pattern
+section of the transmitter alone, with the top-level case ``smoke`` as their
+check, because the unit testbench that the harness picks for ``tx_link``
+(``tb/unit/report``) ignores the data of IDLE groups. ``flow/faults.py run
+F018`` reported F018 unbuildable: slang rejects an asynchronously reset flop
+whose reset branch tests the inverted reset, although ``smoke`` failed on it
+with every lane sending ``444a``. It is dropped. ``flow/faults.py run F018
+F019 --jobs 2`` then reported F019 caught by the training pattern check (lane
+0 sends ``f2a0`` in the first IDLE groups after power-up) in 180 s.
 
 Known weaknesses:
 

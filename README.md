@@ -173,7 +173,7 @@ sounding one ms after another finds three sets bound.
 |---|---|---|
 | Starved link behind a held-back readout | fixed at `73d8db9` | a 512-state block RAM FIFO per lane lets the reader run ahead during a hold; `full_paced_locked` passes with its assertions unchanged, and the specification re-derives the hold bound (14,706 cycles per lane). |
 | First write after a transmit reset | fixed at `1887e88` | the first AL after a flush is handed out early and its header held at the output buffer port; `tx_reset_block_waiting` passes with its assertions unchanged. The early hand-out needs the flush to last at least 148 cycles; a shorter transmit reset is not simulated. |
-| Output link timing budget | negative under assumed figures | the bank 3 lanes leave -47 ps per side and the bank 2 lanes 103 ps, with the bridge skew, the PLL jitter and the centred transmit figures assumed, because the data sheet tables were not available to us. The device terms alone exceed the +-250 ps of the interface document. |
+| Output link timing budget | positive under assumed figures | every data lane sends the training word `0xF2A4` in each IDLE group, and the precoder centres and shifts each lane on its own (specification, Link format, Training pattern), so the static skew of the lanes, the bridge included, leaves the budget. Every lane keeps 273 ps per side with the jitter, duty cycle offset, drift since the training, the precoder's 50 ps delay step and its setup or hold assumed. The precoder's training is specified in the interface document but not built or simulated, and the figures still need the data sheet tables, which were not available to us. |
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
 | Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (8.04 of 9.71 ns for the core reset on seed 1), and no published figure of the network was compared with it. |
 | Held words of the handshakes | capture not checked | the crossing check accepts any register of the capture clock as the capture of a held word. That the capture waits for the request is left to the testbenches. |
