@@ -289,7 +289,8 @@ each IDLE group, in the bit order above. Beat ``b`` therefore sends nibble
 ``b`` of the word (``0x4``, ``0xA``, ``0x2``, ``0xF``) on all ten lanes, and
 the frame lane sends IDLE as usual. The word lets the receiver centre each
 lane in its own eye and find its bit offset, so the static skew between the
-lanes and the forwarded clock never enters the receiver's timing budget.
+lanes and the forwarded clock leaves the receiver's timing budget and only
+its drift since the training stays.
 
 The word was chosen for two properties:
 
