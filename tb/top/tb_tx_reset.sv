@@ -9,6 +9,7 @@ module tb_tx_reset;
   wire        rst_core   = tb_top.dut.rst_core;
   wire        rst_tx     = tb_top.dut.u_tx_link.rst_tx;
   wire        ob_ready   = tb_top.dut.ob_ready;
+  wire        ob_running = tb_top.dut.u_tx_link.ob_running;
   wire        ob_flush   = tb_top.dut.ob_flush;
   wire [1:0]  ob_we      = tb_top.dut.ob_we;
   wire        ob_commit  = tb_top.dut.ob_commit;
@@ -22,15 +23,13 @@ module tb_tx_reset;
   wire [15:0] ro_num     = tb_top.dut.u_core_engine.num_r_now;
 
   // OPTIONS
-  // The transmit side raises its flush request two tx_clk cycles after rst_tx,
-  // when the relay copies of the reset assert. The request then crosses two
+  // rst_tx sets the relay and its copies asynchronously, so the transmit side
+  // raises its flush request with rst_tx itself. The request then crosses two
   // core flops and the registered ob_ready, so the port may take transfers up
-  // to the third core edge after the request. The two tx_clk cycles are timed
-  // at 150 MHz, so a transmit clock that stops in the reset does not lengthen
-  // them. Each plant changes what the monitor sees, never the design, to show
-  // that a check fires.
-  localparam real REQUEST_NS = 2 * 1000.0 / 150.0;
-  localparam int  CROSSING_EDGES = 3;
+  // to the third core edge after rst_tx rises and must refuse them from the
+  // fourth on. Each plant changes what the monitor sees, never the design, to
+  // show that a check fires.
+  localparam int CROSSING_EDGES = 3;
 
   string plant = "";
   bit    strict = 1'b0;               // the case asks for the first-cycle access
@@ -51,7 +50,7 @@ module tb_tx_reset;
   endfunction
 
   // RESET AND FLUSH WINDOWS
-  int      core_edges = -1;           // core edges since the flush request can exist
+  int      core_edges = -1;           // core edges since rst_tx rose
   bit      flushing = 1'b0;           // ob_flush seen, ob_ready not yet back
   bit      cleared = 1'b0;            // the core side restarted its pointers in this flush
   bit      in_reset_seen = 1'b0;      // rst_tx was high during this flush
@@ -61,14 +60,13 @@ module tb_tx_reset;
   bit      waiting = 1'b0;            // a resolved AL waits for an output slot
   int      resets = 0;
   int      early_words = 0;           // words taken in the crossing time of a reset
+  int      closed_edge = -1;          // first core edge after rst_tx that saw the port closed
   realtime ready_time = -1.0;
   realtime reset_end_time = -1.0;
 
   always @(posedge rst_tx) begin
-    core_edges = -1;
-    #(REQUEST_NS);
-    if (rst_tx)
-      core_edges = 0;
+    core_edges = 0;
+    closed_edge = -1;
   end
 
   always @(negedge rst_tx) begin
@@ -126,15 +124,21 @@ module tb_tx_reset;
       clear = core_clear && plant != "tx_noclear";
 
       // Transfers while the transmit side is in reset
+      // The port is checked at every edge, also where the core offers no
+      // transfer, so that a port that closes an edge late is seen whatever
+      // the traffic at the reset.
       if (reset_now && !refusing)
         early_words += $countones(taken);
+      if (core_edges > 0 && closed_edge < 0 && !ob_ready && !ob_running)
+        closed_edge = core_edges;
       if (refusing && transfer)
-        tx_miss($sformatf("output buffer took a transfer (we %b, commit %b) %0d core cycles after the flush request, with rst_tx high",
+        tx_miss($sformatf("output buffer took a transfer (we %b, commit %b) %0d core cycles after rst_tx rose",
                           ob_we, ob_commit, core_edges));
+      else if (refusing && (ob_ready || ob_running))
+        tx_miss($sformatf("output buffer open for a transfer (ob_ready %b, accept enable %b) %0d core cycles after rst_tx rose",
+                          ob_ready, ob_running, core_edges));
       if ((refusing || (flushing && !ready)) && accept != 2'b00)
         tx_miss($sformatf("output buffer accepted a word (%b) while refusing transfers", accept));
-      if (rst_tx && ob_ready && core_edges > crossing_edges)
-        tx_miss("ob_ready high with rst_tx high after the flush request crossed");
 
       // Flush
       if (ob_flush) begin
@@ -172,8 +176,8 @@ module tb_tx_reset;
         fire_edge = -1;
         released = 1'b1;
         first_pending = 1'b1;
-        tb_top.note($sformatf("transmit reset: ob_ready back %0.0f ns after rst_tx fell, %0d block waiting, AL %0d last handed out",
-                              $realtime - reset_end_time, waiting, last_al));
+        tb_top.note($sformatf("transmit reset: port closed from core edge %0d after rst_tx rose, ob_ready back %0.0f ns after rst_tx fell, %0d block waiting, AL %0d last handed out",
+                              closed_edge, $realtime - reset_end_time, waiting, last_al));
 
         // First cycle
         // A block waits, so the core must use the first cycle of ob_ready.
