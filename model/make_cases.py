@@ -103,6 +103,7 @@ SPI_US = (11.5, 25.0)                   # one 56-bit frame at 5 MHz, and a slow 
 FRAME_PULSE_US = (0.1, 1.0)
 READOUT_LATENCY_US = 8.0                # last state write to first group on the output link
 OUTPUT_BUFFER_BLOCKS = 8
+STATE_LEAD_US = 40                      # a held reset write starts this long before its state
 WINDOW_MARGIN_US = 10.0
 WINDOW_EDGE_US = 40                     # counter reads this far from a window end
 SETTLE_US = 100                         # link lock after power-up, and relock
@@ -155,6 +156,7 @@ class Case:
         self.readout_resume = 0.0       # readout waits for the report writer until then
         self.epoch = 0                  # first output after the last core reset
         self.stalls = []                # (output, interlock wait) of the last event
+        self.check_sets = False         # the testbench checks the set of every opening
         self.wait_us(SETTLE_US)
 
     # MODEL AND TIMING
@@ -305,6 +307,7 @@ class Case:
         if pilots is None:
             pilots = self.pilots.get(number, al)
         words = link.pilot_block(number, al, first, pilots)
+        mark = len(self.lines)
         if corrupt is not None:
             self._command("corrupt %d" % corrupt)
             fate = "lost"
@@ -330,6 +333,9 @@ class Case:
                                          uncertain=(fate == "uncertain")))
         if self.model.counters["opened"] != opened:
             self.since_open = (-self._open_delay(number, readout), 0.0)
+            if self.check_sets and fate == "good":
+                self.lines.insert(mark, "expect_open %04x %d" % (number & buffer.NUMBER_MASK,
+                                                                 self.model.ingest.report_set))
         if waits > -WINDOW_MARGIN_US and not stall:
             raise Ambiguous("%s: block %04x/%d may wait for the readout" % (self.name, number, al))
 
@@ -394,11 +400,51 @@ class Case:
         if lost is not None:
             self._reschedule(lost[0], lost[1], self.now)
 
-    def _core_reset(self, first, asserted):
+    def reset_at(self, state, domain, entry, ns=2000):
+        """Reset whose asserting write holds its last SCK edge until the
+        report enters the state given, which is estimated for the time entry.
+        The testbench fails the case when the reset finds another state, so
+        the outcome follows the specification's table of report states and
+        does not depend on the estimate."""
+        self.wait_us(max(0, math.floor(entry - STATE_LEAD_US - self.now)))
+        self._command("reset_at %s %s %d" % (state, domain, ns))
+        held = max(SPI_US[0], entry - self.now)
+        self._elapse(held + ns / 1000.0 + SPI_US[0], held + ns / 1000.0 + SPI_US[1])
+        report = None
+        if state != "filling":
+            report = max(i for i, block in enumerate(self.model.outputs) if block.report)
+            if report < self.model.drained:
+                raise buffer.ModelError("%s: no report in flight for a reset" % self.name)
+
+        # A core reset finishes the block on the link and loses the rest.
+        if domain == "core":
+            if report is None:
+                self._core_reset(self._sent_before(entry), entry)
+            elif state == "sending":
+                self._core_reset(report + 1, entry, last=report + 1)
+            else:
+                self._core_reset(self._sent_before(entry), entry, last=report)
+            return
+
+        # A transmit reset loses the blocks in the output buffer and, in
+        # every state but filling, the report.
+        if report is None:
+            lost = (self._sent_before(entry), self._started_after(entry))
+        elif state == "sending":
+            lost = (report, report)
+        else:
+            lost = (self._sent_before(entry), report)
+        self._event(buffer.Reset("tx", lost, report))
+        if report is not None:
+            del self.link_end[report]
+        self._reschedule(lost[0], lost[1], self.now)
+
+    def _core_reset(self, first, asserted, last=None):
         """The reset flushes the output buffer and stops the readout, so a
         block that had not started on the link when the reset was asserted
         at the latest is never sent."""
-        last = self._link_start_after(asserted)
+        if last is None:
+            last = self._link_start_after(asserted)
         self.since_open = None
         self._event(buffer.Reset("core", (first, last)))
         del self.link_end[len(self.model.outputs):]
@@ -1322,6 +1368,99 @@ def case_report_full_scale(case):
     case.wait_us(150)
 
 
+# REPORT STATE CASES
+# Each reset is held until the report enters its state, so these estimates
+# only set when the held write starts. With the output buffer full, AL 255
+# is handed out 8 blocks before the report starts on the link, the writer
+# starts about 16.5 us before it and the report is committed about 14 us
+# before it, when its set is freed and cleared.
+REPORT_ENTRY_US = {"due": -22.0, "writing": -16.5, "clearing": -14.0, "committed": -12.5,
+                   "sending": 0.0}
+
+
+def report_state_reset(case, number, state, domain, following):
+    """One short sounding, a reset held until its report is in the state
+    given, and soundings 1 ms apart after it."""
+    case.check_sets = True
+    start(case, window=50)
+    first = case.now
+    case.sounding(number, range(8))
+    case.wait_us(60)
+    case.reset_at(state, domain, report_start(case, number) + REPORT_ENTRY_US[state])
+    for step in range(1, following + 1):
+        case.wait_us(math.ceil(first + 1000 * step - case.now))
+        case.sounding(number + step, range(8))
+    case.wait_us(60)
+
+
+def report_state_filling(case, number, domain):
+    """A reset while a sounding is in ingest with its set bound. After a core
+    reset AL 8 reopens the sounding with a fresh set, after a transmit reset
+    its report still covers all 16 blocks. Before a core reset the first 8
+    output blocks leave the link, so that none of them is optional beside the
+    blocks of the reopened sounding with the same header."""
+    case.check_sets = True
+    start(case, window=300)
+    case.sounding(number, range(8))
+    if domain == "core":
+        case.drain()
+    case.reset_at("filling", domain, case.now)
+    case.wait_us(20)
+    for al in range(8, 16):
+        case.block(number, al)
+    case.wait_us(math.ceil(300 + WINDOW_MARGIN_US - case.since_open[0]))
+
+
+def case_report_state_core_filling(case):
+    report_state_filling(case, 0x2000, "core")
+
+
+def case_report_state_core_due(case):
+    report_state_reset(case, 0x2100, "due", "core", 1)
+
+
+def case_report_state_core_writing(case):
+    report_state_reset(case, 0x2200, "writing", "core", 1)
+
+
+def case_report_state_core_committed(case):
+    report_state_reset(case, 0x2300, "committed", "core", 1)
+
+
+def case_report_state_core_clearing(case):
+    report_state_reset(case, 0x2400, "clearing", "core", 1)
+
+
+def case_report_state_core_sending(case):
+    report_state_reset(case, 0x2500, "sending", "core", 1)
+
+
+def case_report_state_tx_filling(case):
+    report_state_filling(case, 0x2600, "tx")
+
+
+# The report dropped at a due or writing state frees its set, which the third
+# sounding after it binds again.
+def case_report_state_tx_due(case):
+    report_state_reset(case, 0x2700, "due", "tx", 3)
+
+
+def case_report_state_tx_writing(case):
+    report_state_reset(case, 0x2800, "writing", "tx", 3)
+
+
+def case_report_state_tx_committed(case):
+    report_state_reset(case, 0x2900, "committed", "tx", 1)
+
+
+def case_report_state_tx_clearing(case):
+    report_state_reset(case, 0x2A00, "clearing", "tx", 1)
+
+
+def case_report_state_tx_sending(case):
+    report_state_reset(case, 0x2B00, "sending", "tx", 1)
+
+
 def case_report_rx_reg_reset(case):
     # A register reset while the first report waits in the output buffer,
     # then a receive reset in the middle of the second sounding with a block
@@ -1384,6 +1523,18 @@ CASES = {
     "full_window_max": (case_full_window_max, 28),
     "report_tx_reset_writing_paced": (case_report_tx_reset_writing_paced, 35),
     "report_tx_reset_waiting_paced": (case_report_tx_reset_waiting_paced, 36),
+    "report_state_core_filling": (case_report_state_core_filling, 37),
+    "report_state_core_due": (case_report_state_core_due, 38),
+    "report_state_core_writing": (case_report_state_core_writing, 39),
+    "report_state_core_committed": (case_report_state_core_committed, 40),
+    "report_state_core_clearing": (case_report_state_core_clearing, 41),
+    "report_state_core_sending": (case_report_state_core_sending, 42),
+    "report_state_tx_filling": (case_report_state_tx_filling, 43),
+    "report_state_tx_due": (case_report_state_tx_due, 44),
+    "report_state_tx_writing": (case_report_state_tx_writing, 45),
+    "report_state_tx_committed": (case_report_state_tx_committed, 46),
+    "report_state_tx_clearing": (case_report_state_tx_clearing, 47),
+    "report_state_tx_sending": (case_report_state_tx_sending, 48),
 }
 FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread", "full_paced", "full_paced_locked",
               "full_window_max")

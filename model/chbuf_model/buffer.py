@@ -108,9 +108,12 @@ class Reset:
     """Domain reset. lost is the range [first, last) of output indices whose
     blocks may be lost, by default every undrained one. For a core reset the
     blocks from last on are certainly lost and leave the output list, and
-    last = None keeps them as blocks that may be lost."""
+    last = None keeps them as blocks that may be lost. dropped is the index of
+    a report that a transmit reset certainly loses, because it was due, being
+    written, committed or being sent when the flush came."""
     domain: str
     lost: tuple = None
+    dropped: int = None
 
 
 @dataclasses.dataclass(frozen=True)
@@ -501,6 +504,14 @@ class ChannelBuffer:
             first, last = event.lost if event.lost is not None else (self.drained,
                                                                      len(self.outputs))
             self._mark_optional(max(first, self.drained), min(last, len(self.outputs)))
+            if event.dropped is not None:
+                if event.dropped < self.drained or not self.outputs[event.dropped].report:
+                    raise ModelError("output %d is no report in flight" % event.dropped)
+                del self.outputs[event.dropped]
+                soundings = [self.readout] + ([self.ingest] if self.ingest is not self.readout else [])
+                for sounding in soundings:
+                    if sounding is not None and sounding.last_output > event.dropped:
+                        sounding.last_output -= 1
         elif event.domain == "reg":
             self.config = reset_config()
             self.counters["cfg_refused"] = 0

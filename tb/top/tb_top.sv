@@ -326,6 +326,7 @@ module tb_top;
   int      sck_rises = 0;
   int      spi_frames = 0;
   bit      last_edge_on_update = 1'b0;  // hold the 56th SCK edge until an update lane starts
+  string   last_edge_state = "";        // hold it until the report enters this state
   bit      last_edge_hold_off = 1'b0;   // planted fault, the hold is skipped
 
   task automatic spi_frame(input bit write, input logic [14:0] address, input logic [31:0] data,
@@ -339,6 +340,8 @@ module tb_top;
     for (int bit_index = 0; bit_index < 56; bit_index++) begin
       if (bit_index == 55 && last_edge_on_update && !last_edge_hold_off)
         wait_for_update_start();
+      else if (bit_index == 55 && last_edge_state != "")
+        wait_for_report_state(last_edge_state);
 
       // The master samples MISO at the rising edge.
       if (!write && bit_index >= 24)
@@ -379,6 +382,42 @@ module tb_top;
                      ($realtime - began) / 1000.0));
     #300.0;
   endtask
+
+  // Report state at a reset
+  // The bound monitor tb_report_state sets state_entered in the core cycle
+  // in which the report enters state_wanted, and checks at the reset that
+  // it is still in state_expected.
+  localparam real STATE_WAIT_NS = 1.0e6;
+
+  string state_wanted = "";
+  bit    state_entered = 1'b0;
+  string state_expected = "";
+  string state_domain = "";
+  int    open_expected[$];               // number * 4 + set of the next openings
+
+  task automatic wait_for_report_state(input string state);
+`ifndef TB_NETLIST
+    realtime began = $realtime;
+    state_entered = 1'b0;
+    state_wanted = state;
+    while (!state_entered && $realtime - began < STATE_WAIT_NS)
+      @(posedge probe_core_clk);
+    state_wanted = "";
+    if (!state_entered)
+      miss($sformatf("the report did not enter state %s within %0.0f us of the reset write", state,
+                     STATE_WAIT_NS / 1000.0));
+    else
+      note($sformatf("reset write held %0.2f us for the report state %s", ($realtime - began) / 1000.0, state));
+`else
+    miss("reset_at needs the report state inside the design, which the netlist does not keep");
+`endif
+  endtask
+
+  function automatic void check_openings();
+    foreach (open_expected[index])
+      miss($sformatf("sounding %04x never opened with report set %0d", open_expected[index] >> 2,
+                     open_expected[index] & 3));
+  endfunction
 
   task automatic spi_write(input logic [14:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -442,7 +481,8 @@ module tb_top;
   bit expect_mid_block = 1'b0;           // the next core reset must meet a lane inside a block
 
   task automatic domain_reset(input string domain, input int ns, input bit with_block,
-                              input logic [31:0] words[PILOT_WORDS], input bit in_update);
+                              input logic [31:0] words[PILOT_WORDS], input bit in_update,
+                              input string at_state = "");
     logic [31:0] hold_bit;
     realtime     clear_time;
 
@@ -484,9 +524,13 @@ module tb_top;
       readout_break_time = $realtime;
 
     last_edge_on_update = in_update;
+    last_edge_state = at_state;
+    state_expected = at_state;
+    state_domain = domain == "tx" ? "transmit" : domain;
     expect_mid_block = in_update;
     spi_write(ADDRESS_CTRL, hold_bit);
     last_edge_on_update = 1'b0;
+    last_edge_state = "";
 `ifndef TB_NETLIST
     case (domain)
       "rx":   if (!probe_rst_rx)   miss("receive reset not asserted after the CTRL write");
@@ -496,6 +540,10 @@ module tb_top;
     endcase
 `endif
     #(ns);
+    if (state_expected != "") begin
+      miss($sformatf("the report state was never checked at the %s reset held for %s", domain, state_expected));
+      state_expected = "";
+    end
 
     // A pilot block on the line after a receive reset is queued now and
     // released onto the wire in the first cycle after the reset ends.
@@ -1468,6 +1516,10 @@ module tb_top;
         end
       end
       domain_reset(tokens[1], decimal_argument(tokens, 2), with_block, words, arguments == 3);
+    end else if (command == "reset_at" && arguments == 3 && (tokens[2] == "core" || tokens[2] == "tx")) begin
+      domain_reset(tokens[2], decimal_argument(tokens, 3), 1'b0, words, 1'b0, tokens[1]);
+    end else if (command == "expect_open" && arguments == 2) begin
+      open_expected.push_back(int'(hex_argument(tokens, 1)) * 4 + decimal_argument(tokens, 2));
     end else if (command == "cut_idle" && arguments == 1) begin
       cut_idle_bits = decimal_argument(tokens, 1);
       if (cut_idle_bits < 1 || cut_idle_bits > 15)
@@ -1887,6 +1939,7 @@ module tb_top;
     $fclose(stimulus_file);
 
     check_arrivals();
+    check_openings();
     finish_run(commands);
   end
 
