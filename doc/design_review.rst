@@ -543,11 +543,16 @@ case worked by hand.
        it, a reopened one too, binds a cleared set and reports only the
        blocks committed after the reset, which its counts show
        (specification, Resets, report state table).
-     - ``report_core_reset``: the core reset falls about 7 us before the
-       first sounding's report would start on the link, while the second
-       sounding is read out; the third sounding reopens with AL 24 and its
-       report counts ALs 24 to 39 only. ``report_reset_sweep`` and
-       ``core_reset_mid_update`` carry their reports word for word.
+     - ``report_state_core_filling``, ``_due``, ``_writing``,
+       ``_committed``, ``_clearing`` and ``_sending``: the core reset is held
+       until the report is in that state, and the case fails unless the
+       reset finds it; the reopened or next sounding must bind set 0 and
+       report only its own blocks. ``report_core_reset``: the core reset
+       falls about 7 us before the first sounding's report would start on
+       the link, while the second sounding is read out; the third sounding
+       reopens with AL 24 and its report counts ALs 24 to 39 only.
+       ``report_reset_sweep`` and ``core_reset_mid_update`` carry their
+       reports word for word.
      - closed; the reset is aimed from an estimate of the link, so the case
        does not assert in which report state it landed, and its expected
        output allows each outcome
@@ -562,13 +567,16 @@ case worked by hand.
        both when the report had a slot and was not committed and when it
        was due without a slot. The RTL asserts in simulation that no opening
        finds its set bound.
-     - ``report_tx_reset_writing`` (the reset aimed 15.2 us before the
-       report's start on the link, while it is written) and
-       ``report_tx_reset_waiting`` (20.6 us, while it waits for a slot), each
-       followed by three soundings, the last of which binds the set of the
-       dropped report; both match word for word with their reports. Their
-       variants ``report_tx_reset_writing_paced`` and
-       ``report_tx_reset_waiting_paced`` open the four soundings 1 ms apart.
+     - ``report_state_tx_due`` and ``report_state_tx_writing``: the
+       transmit reset is held until the report is due without a slot or
+       being written, the case fails unless the flush finds that state, and
+       three soundings 1 ms apart follow, which must bind sets 1, 2 and then
+       the freed set 0, each with its report word for word. With the flush
+       not freeing the set in a copy of the RTL, both cases fail when the
+       third sounding cannot open. ``report_tx_reset_writing``,
+       ``report_tx_reset_waiting`` and their paced variants aim the reset
+       from an estimate and were found to land with the report already
+       committed, so they do not show this fix.
      - closed; the paced variants pass, and the first two cases stay listed
        misses on the 1 ms latency alone, because their soundings open 60 to
        100 us apart, faster than the one per ms that the specification

@@ -123,6 +123,12 @@ Alarm pins                                 ``alarm_fault``, ``alarm_deadline`` a
 Core reset inside a block                  With ``reset core NS update``, an update lane
                                            is between its first and last tone when
                                            ``rst_core`` rises
+Report state at a reset                    With ``reset_at``, the core or transmit reset
+                                           finds the report in the state named
+                                           (Report state at a reset below)
+Set binding                                With ``expect_open``, the next sounding that
+                                           opens is the one named and binds the report
+                                           set given
 Time-out                                   20 ms of simulated time, and 3 ms without
                                            progress in an ``expect_drain``
 =========================================  ==================================================
@@ -183,13 +189,14 @@ notes. A transfer is a write (``ob_we`` with ``ob_ready``) or a commit.
 
 * No transfer is taken, and the output buffer accepts no word on its own
   side of the port, while ``rst_tx`` is high once the flush request can have
-  reached the core. The request is raised by the relay copies of the
-  reset two ``tx_clk`` edges after ``rst_tx`` and crosses two core flops and
-  the registered ``ob_ready``, so the port may still take transfers up to the
-  third core edge after it. The words taken in that time belong to blocks
-  that the reset loses, and the monitor counts them. ``ob_ready`` must be low
-  from the fourth edge on. The two ``tx_clk`` cycles are timed at 150 MHz, so
-  a transmit clock that stops in the reset does not lengthen the allowance.
+  reached the core. ``rst_tx`` sets the relay and its copies asynchronously,
+  so the request rises with ``rst_tx`` and crosses two core flops and the
+  registered ``ob_ready``. The port may therefore take transfers up to the
+  third core edge after ``rst_tx`` rises. The words taken in that time
+  belong to blocks that the reset loses, and the monitor counts them. From
+  the fourth edge on, ``ob_ready`` and the buffer's own accept enable
+  (``ob_running``) must both be low at every core edge, whether or not the
+  core offers a transfer.
 * While the flush is pending (``ob_flush`` until ``ob_ready`` returns), the
   output buffer accepts no word, ``ob_free`` shows no free slot, the core
   gives no commit, and the output buffer RAM is not written once the flush
@@ -208,6 +215,90 @@ waits for an output slot when ``ob_ready`` returns, and that the output
 buffer takes a write in the first core cycle of ``ob_ready``. It prints the
 core cycles from the return to the first hand-out and to the first write
 taken.
+
+Report state at a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A second bound monitor (``tb/top/tb_report_state.sv``) follows the report
+through the states of the report state table in the Resets section of the
+specification. It judges them in every core cycle from the output
+sequencer, the dispatcher, the statistics units and the testbench's own
+receiver. The clear of a set after its free is added as a state of its own,
+because it is the one time at which a reset meets a set being cleared while
+the link still carries traffic.
+
+=============  ===================================================================
+State          Held in a core cycle when
+=============  ===================================================================
+``filling``    the ingest sounding has ALs left to resolve and its set is bound
+``due``        AL 255 is handed out and the report has no slot (``report_due``)
+``writing``    the report writer forms the report (``report_writing``)
+``committed``  the report is committed, the clear of its set has ended, and its
+               first group has not reached the receiver
+``clearing``   a statistics unit clears a set (``clear_busy``)
+``sending``    the receiver is inside the report block
+=============  ===================================================================
+
+The command ``reset_at STATE DOMAIN NS`` runs a core or transmit reset like
+``reset``, but the SPI master holds the last SCK edge of the asserting write
+until the report enters the state, for at most 1 ms. The hold ends in the
+first core cycle in which the state holds after it has not held since the
+hold began. For ``filling`` it ends at once, because a sounding fills for
+hundreds of microseconds. The reset then asserts 60 to 110 ns later. The
+monitor checks the state of the last core cycle before ``rst_core`` rises,
+and for a transmit reset the state of the cycle of ``ob_flush``, in which
+the output sequencer acts on the report. The case fails when the reset finds
+another state, when the state does not come within 1 ms, and when the reset
+reaches neither check. Every core and transmit reset of every case prints
+the states that it found.
+
+The case writer puts ``expect_open NUMBER SET`` before each block that opens
+a sounding in these cases, with the set that the model's rotation gives. The
+next opening must be that sounding and bind that set, and an expectation
+left at the end fails the case.
+
+Each case starts with one sounding of 8 blocks and a 50 us window, so the
+readout runs ahead of the link and the output buffer is full when AL 255 is
+handed out. The filling cases use a 300 us window instead, so the sounding
+is still in ingest when the reset comes. The expected words follow from the
+state and the table, and only the blocks that the output buffer may hold at
+the reset are optional.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 28 32
+
+   * - Case
+     - Reset
+     - After the reset
+     - Outcome checked
+   * - ``report_state_core_filling``
+     - core
+     - ALs 8 to 15 reopen the sounding
+     - set 0 again, report counts ALs 8 to 15 only
+   * - ``report_state_core_due``, ``report_state_core_writing``,
+       ``report_state_core_committed``, ``report_state_core_clearing``
+     - core
+     - one sounding 1 ms after the first
+     - report lost, the next sounding binds set 0 and reports its own 8 blocks
+   * - ``report_state_core_sending``
+     - core
+     - one sounding 1 ms after the first
+     - report sent whole, the next sounding binds set 0
+   * - ``report_state_tx_filling``
+     - transmit
+     - ALs 8 to 15 of the same sounding
+     - report covers all 16 blocks in set 0
+   * - ``report_state_tx_due``, ``report_state_tx_writing``
+     - transmit
+     - three soundings 1 ms apart
+     - report dropped, the soundings bind sets 1, 2 and 0, the set that the
+       flush freed
+   * - ``report_state_tx_committed``, ``report_state_tx_clearing``,
+       ``report_state_tx_sending``
+     - transmit
+     - one sounding 1 ms after the first
+     - report lost, the next sounding binds set 1
 
 Running
 ~~~~~~~
@@ -441,7 +532,8 @@ passes only when the case then fails with the expected kind of miss. Every
 fault runs on ``smoke`` except ``relock`` (``clock_stop``), ``alarm``
 (``registers``), ``alarm_pin`` (``deadline_alarm``), ``mid_block``
 (``core_reset_mid_update``), ``overrun`` (``fault_alarms``), ``mix`` and
-``own_ingest`` (``full_paced``), and the ``report_`` faults, which run on
+``own_ingest`` (``full_paced``), ``reset_state`` and ``open_set``
+(``report_state_core_due``), and the ``report_`` faults, which run on
 ``loopback`` (Quality report below). ``rtl_error`` forces one input of the
 design instead, so that a ``$error`` of the RTL itself must fail the case.
 
@@ -464,7 +556,8 @@ Fault                 What is changed                                  Check tha
 ``alarm_pin``         ``alarm_deadline`` forced low in ``alarm_pins``  alarm pins
 ``mid_block``         core reset write not held for an update lane     core reset inside a block
 ``overrun``           2 forced write cycles instead of 16              overrun flagged
-``tx_refuse``         port may take transfers one core edge less       transfer with ``rst_tx`` high
+``tx_refuse``         port may take transfers one core edge less       port open or transfer with
+                                                                       ``rst_tx`` high
 ``tx_late``           ``ob_ready`` seen 1,000 core cycles late         ``ob_free``, commit and RAM
                                                                        write during the flush
 ``tx_stretch``        ``rst_tx`` seen 300 core cycles longer           ``ob_ready`` back in reset
@@ -474,6 +567,9 @@ Fault                 What is changed                                  Check tha
 ``tx_nowrite``        first write after the flush not seen             RAM write before a write
 ``tx_order``          first AL after the flush plus 1                  first AL and first block
 ``tx_nowait``         no AL seen waiting at the return                 block waiting
+``reset_state``       the hold waits for the state after the one       report state at a reset
+                      named
+``open_set``          the set seen at each opening plus 1              set binding
 ``mix``               the row half of the snapshot compare inverted    snapshot, writes under readout
 ``own_ingest``        no update block seen behind an older readout     meeting behind its own ingest
 ``rtl_error``         ``ob_flush`` of the output sequencer forced      design assertion
@@ -490,7 +586,8 @@ Fault                 What is changed                                  Check tha
 ``report_latency``    1 ms limit lowered to 1 us                       report latency
 ====================  ===============================================  =============================
 
-The transmit reset plants run on ``tx_reset_wrapped``, except ``tx_nowait``
+Every plant runs at seed 3, or at the seed that ``--seed`` gives. The
+transmit reset plants run on ``tx_reset_wrapped``, except ``tx_nowait``
 (``tx_reset_block_waiting``). The check that the output buffer accepts no
 word while it refuses transfers was also seen to fail on a copy of
 ``tx_link.sv`` whose buffer accepted writes whatever ``ob_ready``, which is
@@ -795,6 +892,53 @@ each of its five soundings.
 With the early hand-out after a transmit flush, 27 runs pass and
 ``full_paced_locked`` fails only with its listed miss. The coverage was not
 measured again.
+
+At seeds 1 to 5 ``tx_refuse`` was missed as well, not only at seed 3. The
+monitor began its allowance 13.3 ns after ``rst_tx``, for a relay that took
+two ``tx_clk`` edges when the monitor was written and is now set
+asynchronously. The port closes from the fourth core edge after ``rst_tx``,
+so the third edge, at which the design may still take a transfer, was the
+monitor's first or second and fell inside the planted allowance as well. The
+monitor now counts from ``rst_tx`` and checks ``ob_ready`` and
+``ob_running`` at every edge. Every transmit reset of ``--ci`` (21 resets in
+12 cases) closes the port at the fourth edge, ``tx_refuse`` is caught at
+seeds 1 to 6 (``output buffer took a transfer (we 11, commit 0) 3 core
+cycles after rst_tx rose``), and ``tb/top/run --self-check`` catches all of
+its faults at seeds 1, 3 and 5. Before the two plants of the report state
+cases were added the list held 38 faults, not the 40 that this note gave,
+and it now holds 40.
+
+The twelve ``report_state`` cases pass. Each held reset found its state
+after a hold of 16.2 to 16.6 us, and at once for ``filling``. The older
+aimed cases now print what their resets found. ``report_core_reset`` found
+the first report committed and the third sounding filling, and
+``report_tx_reset_writing``, ``report_tx_reset_waiting`` and their paced
+variants all found the report committed, with its set already freed at the
+commit. None of them dropped a report, so none showed the free by a flush.
+Each new check was seen to fail:
+
+* ``reset_state`` on ``report_state_core_due`` gives ``core reset found
+  writing, expected the report due``. The same plant on
+  ``report_state_core_sending`` waits for a due report that does not come
+  and gives ``the report did not enter state sending within 1000 us``.
+* ``open_set`` gives ``sounding 2100 opened with report set 1, expected
+  sounding 2100 with set 0``.
+* In a copy of ``core_out_seq.sv`` whose flush clears ``report_live`` but
+  raises no ``free_valid``, ``report_state_tx_due`` and
+  ``report_state_tx_writing`` stop on the design assertion ``sounding 9987
+  opens while report set 0 is still bound`` at 3.12 ms. With that assertion
+  turned into a message as well, ``report_state_tx_due`` fails with
+  ``expect_drain 1027: no progress for 3 ms``, 257 entries that never arrive
+  and ``sounding 2703 never opened with report set 0``.
+* A copy of the monitor without its check at ``ob_flush`` fails
+  ``report_state_tx_committed`` with ``the report state was never checked
+  at the tx reset held for committed``.
+* The model refuses a dropped block that is not a report in flight
+  (``output 5 is no report in flight``), tried by hand.
+
+These copies are not kept. No case reaches the clearing sweep after a core
+reset, because a reset write takes 11.75 us and the sweep 3.84 us, so the
+clear of a freed set stands in for it.
 
 The figures below are from one run of every script on the RTL of commit
 ``3fcfa19``, with the default clock offset, jitter and skew of each case.

@@ -195,8 +195,8 @@ sounding one ms after another finds three sets bound.
 | Late duplicate of a first block | accepted | a repeated first block of an older sounding reopens that sounding, the price of following a front end that restarts its numbering. |
 | Quality report | closed on two seeds | the final RTL meets every clock on the committed seed 5 and on seed 6 with the crossing and delay checks passing; seeds 1 to 4 do not route (congestion, above). |
 | Listed misses of the report cases | open | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. The transmit reset cases have variants paced at one sounding per ms, which pass (`report_tx_reset_writing_paced`, `report_tx_reset_waiting_paced`); `report_three_sets` has none. |
-| Report state at a reset | not asserted | `report_core_reset`, `report_rx_reg_reset` and the transmit reset cases aim their reset at a report state from an estimate of the link, and their expected output allows each outcome, so which state a reset found is not checked. |
+| Report state at a reset | asserted in the `report_state` cases | the twelve `report_state` cases hold a core or a transmit reset until the report is filling, due, being written, committed, its set being cleared or being sent, fail unless the reset finds that state, and check the set that each opening binds and every word after the reset. The older cases still aim from an estimate of the link, and their resets were found to land with the report committed (`report_tx_reset_writing`, `report_tx_reset_waiting` and their paced variants) or committed while the next sounding fills (`report_core_reset`), so they never dropped a report. The clearing sweep after a core reset is not reached by a reset, because a reset write takes 11.75 us and the sweep 3.84 us; the clear of a freed set stands for it. |
 | Statistics set read while cleared | not tested | no unit test reads a set while it is cleared, which happens only after a transmit flush has dropped its report. The count LUT RAM has no reset and reads unknown in four-state simulation until the first reset sweep; the unit has not been run in Icarus. |
 | `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
 | Framer growth | close to its limit | the framer grew by 357 of the 400 COMB and 314 of the 396 flip-flops that a tenth allows. |
-| Planted top-level fault `tx_refuse` | missed | `tb/top/run --self-check` catches 39 of its 40 faults; `tx_reset_wrapped` passes with `tx_refuse` planted at seed 3. |
+| Planted top-level fault `tx_refuse` | caught on every seed tried | the transmit reset monitor began its allowance 13.3 ns after `rst_tx`, two `tx_clk` cycles for a relay that is now set asynchronously, so the transfer on the third core edge after `rst_tx` always fell inside the planted allowance. The monitor now counts from `rst_tx` and checks the port at every core edge. `tb/top/run --self-check` catches 40 of its 40 faults at seeds 1, 3 and 5, and `tx_refuse` is caught at seeds 1 to 6. |
