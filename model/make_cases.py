@@ -406,7 +406,9 @@ class Case:
         The testbench fails the case when the reset finds another state, so
         the outcome follows the specification's table of report states and
         does not depend on the estimate."""
-        self.wait_us(max(0, math.floor(entry - STATE_LEAD_US - self.now)))
+        lead = math.floor(entry - STATE_LEAD_US - self.now)
+        if lead > 0:
+            self.wait_us(lead)
         self._command("reset_at %s %s %d" % (state, domain, ns))
         held = max(SPI_US[0], entry - self.now)
         self._elapse(held + ns / 1000.0 + SPI_US[0], held + ns / 1000.0 + SPI_US[1])

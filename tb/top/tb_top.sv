@@ -1517,6 +1517,8 @@ module tb_top;
       end
       domain_reset(tokens[1], decimal_argument(tokens, 2), with_block, words, arguments == 3);
     end else if (command == "reset_at" && arguments == 3 && (tokens[2] == "core" || tokens[2] == "tx")) begin
+      if (!(tokens[1] inside {"filling", "due", "writing", "committed", "clearing", "sending"}))
+        $fatal(1, "stimulus line %0d: unknown report state '%s'", stimulus_line, tokens[1]);
       domain_reset(tokens[2], decimal_argument(tokens, 3), 1'b0, words, 1'b0, tokens[1]);
     end else if (command == "expect_open" && arguments == 2) begin
       open_expected.push_back(int'(hex_argument(tokens, 1)) * 4 + decimal_argument(tokens, 2));
