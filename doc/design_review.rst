@@ -543,11 +543,12 @@ case worked by hand.
        it, a reopened one too, binds a cleared set and reports only the
        blocks committed after the reset, which its counts show
        (specification, Resets, report state table).
-     - ``report_state_core_filling``, ``_due``, ``_writing``,
-       ``_committed``, ``_clearing`` and ``_sending``: the core reset is held
-       until the report is in that state, and the case fails unless the
-       reset finds it; the reopened or next sounding must bind set 0 and
-       report only its own blocks. ``report_core_reset``: the core reset
+     - ``report_state_core_filling``, ``report_state_core_due``,
+       ``report_state_core_writing``, ``report_state_core_committed``,
+       ``report_state_core_clearing`` and ``report_state_core_sending``: the
+       core reset is held until the report is in that state, and the case
+       fails unless the reset finds it; the reopened or next sounding must
+       bind set 0 and report only its own blocks. ``report_core_reset``: the core reset
        falls about 7 us before the first sounding's report would start on
        the link, while the second sounding is read out; the third sounding
        reopens with AL 24 and its report counts ALs 24 to 39 only.

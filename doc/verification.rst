@@ -520,6 +520,11 @@ finding that it covers.
        window, each after a refused write
      - Window range, Stale reasons (window)
      -
+   * - ``report_state_core_*`` and ``report_state_tx_*``, twelve cases
+     - the report state that each held reset finds and the set that every
+       opening binds (Report state at a reset above)
+     - Resets (report states), Report sets
+     - Q-R1, Q-R2
 
 Every case also runs every check of the Checks table.
 
@@ -939,6 +944,13 @@ Each new check was seen to fail:
 These copies are not kept. No case reaches the clearing sweep after a core
 reset, because a reset write takes 11.75 us and the sweep 3.84 us, so the
 clear of a freed set stands in for it.
+
+With these cases, ``TB_JOBS=3 tb/top/run --ci`` runs ``registers``,
+``loopback`` and 51 cases in 367 s of wall time. 50 runs pass, and
+``report_three_sets``, ``report_tx_reset_waiting`` and
+``report_tx_reset_writing`` fail only with their listed misses. The twelve
+new cases take 262 s of case time, the longest ``report_state_tx_due`` with
+43 s for 3.86 ms of simulated time. Coverage was not measured again.
 
 The figures below are from one run of every script on the RTL of commit
 ``3fcfa19``, with the default clock offset, jitter and skew of each case.
