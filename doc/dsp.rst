@@ -168,8 +168,10 @@ Calibration read
 
 The coefficient changes every 16 outputs, so the issue stage requests one
 read with the first output of each group (``cal_rd_en``, address
-``{al[7:3], j[8:4]}``, set from the descriptor). The data returns two cycles
-after the request and is held as the next coefficient. It becomes the current
+``{al[7:3], j[8:4]}``, set from the descriptor). The data returns three
+cycles after the request and is held as the next coefficient. The store
+registers the request once more before its memories, because it serves both
+lanes from one place and one of them is always on the far side of the die. It becomes the current
 coefficient when the group's first output enters stage 9. The next read comes
 at least 16 cycles later, so the held value is never overwritten too early. A
 lane reads 32 times per AL, and a no-estimate AL reads nothing.
@@ -437,7 +439,8 @@ Calibration store
 is one 2K x 18 true dual-port memory addressed by ``{set, antenna, group}``,
 which Yosys splits into two 2K x 9 EBR, and every entry starts at 1.0 + 0j.
 Port A serves lane 0 and the host write, port B serves lane 1. A lane's read
-returns the set that it names, two cycles after the address.
+returns the set that it names, three cycles after the address, because
+each lane's request is registered once more on its way in.
 
 We first built one 1K x 18 EBR per set and component, with a set multiplexer
 behind them. The two EBR of a component then had identical connections, and

@@ -810,9 +810,9 @@ run 11).
 * A statistics read leaves for the core one cycle after the command, and the
   register side takes every answer and snapshot one ``reg_clk`` cycle after
   it sees the acknowledge. The core copy of the configuration lands one
-  ``core_clk`` cycle after the request is seen. Each 32 bits of these words
-  load from a kept copy of their enable beside them, so no enable net spans
-  the die. Both steps happen while the request is still up, so the far side
+  ``core_clk`` cycle after the request is seen. Each 8 bits of the answers
+  and snapshots and each 32 bits of the configuration load from a kept copy
+  of their enable beside them, so no enable net spans the die. Both steps happen while the request is still up, so the far side
   still holds the word that they take.
 
 We placed and routed the host port alone, out of context, on the

@@ -246,7 +246,7 @@ Signal                         Dir  Meaning
 ``cal_rd_set[p]``              in   set read by lane ``p``
 ``cal_rd_en[p]``               in   read strobe of lane ``p``
 ``cal_rd_addr[p][9:0]``        in   ``{antenna[4:0], group[4:0]}``
-``cal_rd_data[p][35:0]``       out  coefficient ``{Q, I}``, two cycles later
+``cal_rd_data[p][35:0]``       out  coefficient ``{Q, I}``, three cycles later
 ``cal_in_use[1:0]``            in   sets used by the ingest or readout sounding
 ``frame_pulse``                in   one-cycle pulse, synchronized
 ``cal_active``                 out  set that a sounding latches when it opens

@@ -60,8 +60,28 @@ module cal_store (
     req_set  <= !cal_active;
   end
 
+  // LANE READS
+  // Each lane's read is registered once more before it reaches the memories.
+  // Both lanes read the store from opposite sides of the die, so wherever it
+  // is placed one lane's address had a whole cycle to cross it.
+  logic [1:0]  rd_en_q;
+  logic [1:0]  rd_set_q;
+  logic [19:0] rd_addr_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      rd_en_q <= '0;
+    else
+      rd_en_q <= cal_rd_en;
+  end
+
+  always_ff @(posedge clk) begin
+    rd_set_q  <= cal_rd_set;
+    rd_addr_q <= cal_rd_addr;
+  end
+
   // A write waits while lane 0 reads because it takes port A.
-  assign wr_go  = wr_busy && !cal_rd_en[0];
+  assign wr_go  = wr_busy && !rd_en_q[0];
   assign refuse = cal_commit_pending || cal_in_use[!cal_active];
   assign swap   = (frame_pulse || swap_wait) && cal_commit_pending && !wr_busy && !(req_q && !refuse_q);
 
@@ -135,8 +155,8 @@ module cal_store (
   (* no_rw_check *) logic [17:0] mem_i [0:2047];
   (* no_rw_check *) logic [17:0] mem_q [0:2047];
 
-  assign addr_a = wr_go ? {wr_set, wr_addr} : {cal_rd_set[0], cal_rd_addr[9:0]};
-  assign addr_b = {cal_rd_set[1], cal_rd_addr[19:10]};
+  assign addr_a = wr_go ? {wr_set, wr_addr} : {rd_set_q[0], rd_addr_q[9:0]};
+  assign addr_b = {rd_set_q[1], rd_addr_q[19:10]};
 
   initial
     for (int a = 0; a < 2048; a++) begin
@@ -147,19 +167,19 @@ module cal_store (
   always_ff @(posedge clk) begin
     if (wr_go && !wr_q)
       mem_i[addr_a] <= wr_data;
-    else if (cal_rd_en[0])
+    else if (rd_en_q[0])
       rd_i_a <= mem_i[addr_a];
   end
 
   always_ff @(posedge clk) begin
     if (wr_go && wr_q)
       mem_q[addr_a] <= wr_data;
-    else if (cal_rd_en[0])
+    else if (rd_en_q[0])
       rd_q_a <= mem_q[addr_a];
   end
 
   always_ff @(posedge clk) begin
-    if (cal_rd_en[1]) begin
+    if (rd_en_q[1]) begin
       rd_i_b <= mem_i[addr_b];
       rd_q_b <= mem_q[addr_b];
     end

@@ -71,11 +71,39 @@ module readout_dsp #(
   end
 
   // The descriptor registers load in every cycle without a descriptor, so
-  // their enable is the local nx_valid and not rd_desc_valid, which comes
+  // their enable is the local nx_empty and not rd_desc_valid, which comes
   // from the reader across the die. They hold from the take until the
-  // promote, and nothing reads them while nx_valid is low.
+  // promote, and nothing reads them while nx_valid is low. nx_empty is a
+  // kept copy of !nx_valid beside them, because nx_valid itself sits with
+  // the issue logic.
+  logic nx_empty;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      nx_empty <= 1'b1;
+    else if (desc_take)
+      nx_empty <= 1'b0;
+    else if (promote)
+      nx_empty <= 1'b1;
+  end
+
+`ifndef SYNTHESIS
+  // Both flops take their values from the first reset on.
+  logic empty_live;
+
+  always @(posedge clk or posedge rst)
+    if (rst)
+      empty_live <= 1'b0;
+    else
+      empty_live <= 1'b1;
+
+  always @(posedge clk)
+    if (empty_live && nx_empty != !nx_valid)
+      $error("nx_empty of readout lane %0d is not the inverse of nx_valid", LANE);
+`endif
+
   always_ff @(posedge clk) begin
-    if (!nx_valid) begin
+    if (nx_empty) begin
       nx_al     <= rd_desc_al;
       nx_num    <= rd_desc_num;
       nx_stale  <= rd_desc_stale;
@@ -381,13 +409,25 @@ module readout_dsp #(
   logic [2:0]  nx_slot_q;
 
   // Kept apart from the window's copies of the same pulse, so that it sits
-  // at the entries that it enables.
+  // at the entries that it enables. Each entry has its own copy, already
+  // decoded with the tap bank, so its enables start from one flop.
+  logic [1:0] promote_entry;
+
   (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      promote_q <= 1'b0;
-    else
-      promote_q <= promote;
+    if (rst) begin
+      promote_q     <= 1'b0;
+      promote_entry <= '0;
+    end else begin
+      promote_q     <= promote;
+      promote_entry <= {promote && tag_next, promote && !tag_next};
+    end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (promote_entry != (promote_q ? 2'b01 << tag_q : 2'b00))
+      $error("promote copies of readout lane %0d do not match promote_q and tag_q", LANE);
+`endif
 
   always_ff @(posedge clk) begin
     tag_q       <= tag_next;
@@ -401,16 +441,17 @@ module readout_dsp #(
   end
 
   always_ff @(posedge clk) begin
-    if (promote_q) begin
-      act_num[tag_q]     <= nx_num_q;
-      act_al[tag_q]      <= nx_al_q;
-      act_antenna[tag_q] <= nx_al_q[7:3];
-      act_stale[tag_q]   <= nx_stale_q;
-      act_noest[tag_q]   <= nx_noest_q;
-      act_set[tag_q]     <= nx_set_q;
-      act_calset[tag_q]  <= nx_calset_q;
-      act_slot[tag_q]    <= nx_slot_q;
-    end
+    for (int t = 0; t < 2; t++)
+      if (promote_entry[t]) begin
+        act_num[t]     <= nx_num_q;
+        act_al[t]      <= nx_al_q;
+        act_antenna[t] <= nx_al_q[7:3];
+        act_stale[t]   <= nx_stale_q;
+        act_noest[t]   <= nx_noest_q;
+        act_set[t]     <= nx_set_q;
+        act_calset[t]  <= nx_calset_q;
+        act_slot[t]    <= nx_slot_q;
+      end
   end
 
   // The window follows the issue decision a cycle later, from a kept copy of the decision
@@ -516,22 +557,42 @@ module readout_dsp #(
 
   // CALIBRATION READ
   // One read per group of 16 outputs, issued with the group's first output.
-  // The coefficient arrives in time for that output to reach stage 9.
+  // The store registers the read once more on its way in, and the coefficient
+  // still arrives in time for that output to reach stage 9.
   logic              cal_wait;
+  logic              cal_travel;
   logic              cal_arrive;
   logic [35:0]       coef_next;
   logic [35:0]       coef_cur;
+  logic              coef_take;              // stage 8 holds a group's first output
+
+  // Decided from stage 7 and registered, so the 36 enables of coef_cur come
+  // from one flop that can sit beside them.
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      coef_take <= 1'b0;
+    else
+      coef_take <= tok_valid[7] && tok_pos[7] >= 10'd1 && tok_pos[7] <= 10'd512 && tok_pos[7][3:0] == 4'd1;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (coef_take != (tok_valid[8] && tok_pos[8] >= 10'd1 && tok_pos[8] <= 10'd512 && tok_pos[8][3:0] == 4'd1))
+      $error("coefficient take of readout lane %0d is not the stage 8 decision", LANE);
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       cal_rd_en  <= 1'b0;
       cal_wait   <= 1'b0;
+      cal_travel <= 1'b0;
       cal_arrive <= 1'b0;
     end else begin
       cal_rd_en  <= can_issue && cur_pos >= 10'd1 && cur_pos <= 10'd512
                     && cur_j[3:0] == 4'd0 && !cur_noest;
       cal_wait   <= cal_rd_en;
-      cal_arrive <= cal_wait;
+      cal_travel <= cal_wait;
+      cal_arrive <= cal_travel;
     end
   end
 
@@ -540,7 +601,7 @@ module readout_dsp #(
     cal_rd_addr <= {act_antenna[cur_tag], cur_j[8:4]};
     if (cal_arrive)
       coef_next <= cal_rd_data;
-    if (tok_valid[8] && tok_pos[8] >= 10'd1 && tok_pos[8] <= 10'd512 && tok_pos[8][3:0] == 4'd1)
+    if (coef_take)
       coef_cur <= coef_next;
   end
 

@@ -125,15 +125,17 @@ module host_handshake #(
   // The response word has no reset for the same reason as the request word.
   // It follows far_response while no acknowledge is out, so it holds the
   // answered word from the cycle ack rises until the register side has
-  // taken it. A wide word is spread over the die, so each 32 bits take their
+  // taken it. A wide word is spread over the die, so each 8 bits take their
   // enable from a kept copy of ack beside them, and on the register side from
-  // a kept copy of the take pulse. The ack copies hold through a far reset,
-  // because the register side may still take the word after it.
-  localparam int COPIES = (RSP_WIDTH + 31) / 32;
+  // a kept copy of the take pulse. With copies for 32 bits, one copy of the
+  // core snapshot drove bits on both sides of the die. The ack copies hold
+  // through a far reset, because the register side may still take the word
+  // after it.
+  localparam int COPIES = (RSP_WIDTH + 7) / 8;
 
   for (genvar c = 0; c < COPIES; c++) begin : g_hold
-    localparam int LOW  = 32 * c;
-    localparam int HIGH = (32 * c + 31 < RSP_WIDTH) ? 32 * c + 31 : RSP_WIDTH - 1;
+    localparam int LOW  = 8 * c;
+    localparam int HIGH = (8 * c + 7 < RSP_WIDTH) ? 8 * c + 7 : RSP_WIDTH - 1;
 
     logic acked;
     logic taking;
