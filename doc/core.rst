@@ -312,13 +312,13 @@ The table is split into 16 blocks of 16 entries, one per lane and group of
 has one commit writer, taken from the commit copies of its group. Each block
 has three RAMs of 16 entries:
 
-==============  =====  ==========================  ==============================
-RAM             Bits   Written by                  Read by
-==============  =====  ==========================  ==============================
-``valid_set``   4      commits                     the readout lookup
-``gen_stale``   2      commits, stale declarations  the readout lookup
-``valid_copy``  1      commits                     lane ``p``'s valid lookup
-==============  =====  ==========================  ==============================
+================  =====  ============================  ============================
+RAM               Bits   Written by                    Read by
+================  =====  ============================  ============================
+``valid_set``     4      commits                       the readout lookup
+``gen_stale``     2      commits, stale declarations   the readout lookup
+``valid_copy``    1      commits                       lane ``p``'s valid lookup
+================  =====  ============================  ============================
 
 Keeping ``valid`` and ``set`` apart from ``gen`` and ``stale`` means that no
 write has to read the entry first. A stale declaration and a commit of the
@@ -475,11 +475,11 @@ calibration set of ``R`` and the slot. A hand-out takes at least four
 cycles, far below the 514 cycles that an AL spends in the interpolator.
 
 Two parts of ``ro_al`` have kept copies of their own, each a register that
-moves with ``ro_al`` at every hand-out and returns to AL 0 at the hand-over.
+follows ``ro_al`` at the hand-outs and returns to AL 0 at the hand-over.
 
-* ``table_read_al`` is ``ro_al[4:1]`` and addresses the 16 table blocks in
-  the first lookup step, so the 96 read multiplexers of the blocks are not
-  loads of ``ro_al``.
+* ``table_read_al`` is ``ro_al[4:1]``, so it steps at the hand-outs of odd
+  ALs. It addresses the 32 readout RAMs of the 16 table blocks in the first lookup
+  step, so their read addresses are not loads of ``ro_al``.
 * ``ro_lane`` is ``ro_al[0]`` and selects the reader at the hand-out, so the
   hand-out starts from a flop that can be placed beside the readers. The
   dispatcher keeps using ``ro_al`` itself.

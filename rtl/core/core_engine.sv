@@ -636,7 +636,7 @@ module core_engine
   // PER-AL TABLE
   // Stale declarations reach the table two cycles after the dispatcher makes
   // them and commits one cycle after the lane makes them, so both arrive
-  // from registers placed beside the 256-entry write decode and keep their
+  // from registers placed beside the table's write ports and keep their
   // order and their priority. A commit takes the generation of its own
   // cycle. The readout and the lane lookups only see the resolution later,
   // and the interlock keeps a lane from looking up an AL whose last commit
@@ -837,8 +837,8 @@ module core_engine
   // SPREAD BIN AT DISPATCH
   // Bits 1:0 of each committed set are also written to a distributed RAM
   // per lane, which is read with held_al, and the bin goes into the lane
-  // queue with the block. A two-step lookup in table_set took about 400 more
-  // LUTs. The RAM is not cleared at a core reset, which is harmless because
+  // queue with the block. A two-step lookup of the set in the per-AL table
+  // took about 400 more LUTs. The RAM is not cleared at a core reset, which is harmless because
   // an AL without a valid bit ignores its gain. The set of a held AL cannot
   // change before the push, because the block of the sounding before
   // committed before this sounding opened.
