@@ -124,18 +124,16 @@ therefore fails the run instead of leaving the cells to the placer.
 Released placement
 ------------------
 
-.. figure:: ../runs/timing_closure/placement_run10_seed1.png
+.. figure:: ../runs/release_3_closure/placement_seed1.png
 
-   Placement of seed 1 of release 1.0 (run 10 of the run record "Timing
-   closure of the whole design", commit ``3127100``, reproduced bit for bit
-   by the release run). State memory red, rest of the core engine orange,
-   lane 0 (interpolator and statistics) blue, lane 1 cyan, pilot link
-   receiver green, output link transmitter purple, host port yellow,
-   calibration store and other cells grey. One pixel block per tile, in the
-   colour of the unit with most cells in it.
+   Placement of seed 1 of the third release (run record "Third release
+   closure", RTL of commit ``87de778``). State memory red, rest of the core
+   engine orange, lane 0 (interpolator and statistics) blue, lane 1 cyan,
+   pilot link receiver green, output link transmitter purple, host port
+   yellow, calibration store and other cells grey. One pixel block per
+   tile, in the colour of the unit with most cells in it.
 
-Read from it and from the placement dump of the run, the placer put the
-rest of the design as follows:
+Read from it and from the placement dumps of the release run:
 
 * The receiver sits along the left edge and the transmitter in the upper
   right, both beside their pins.
@@ -144,18 +142,29 @@ rest of the design as follows:
   The dispatcher, update lanes, readout readers and per-AL table lie between
   the bank rows.
 * The host port lies mostly in the middle, not at the top edge near its
-  pins. The last overused wires of every seed of run 10 sat there, on the
-  host port's register logic, the configuration transfer and the alarm
-  outputs (run record, run 10).
-* The 10 free block RAMs went to free sites of rows 22, 46 and 70, and 19
-  of the 20 free multipliers to DSP row 34, one to row 58.
+  pins.
+* The 10 free block RAMs go to free sites chosen by the placer. On seed 1
+  three of the calibration store's four sit at the left end of row 22 and
+  the fourth at the left end of row 70, and each lane's tap ROMs and
+  statistics record sit in the bank rows of its own half.
 * The rows below 84 hold no logic.
+
+In the second release the per-AL table sat in the middle of the die as 1,536
+flip-flops with 16-way lookups, and router2 did not converge on seeds 1 to
+4. With the table in distributed RAM every seed routes in about two minutes
+of router2 (run record "Third release closure").
 
 Not done
 --------
 
 * The update lanes and readout lanes are not bound to regions. The placer's
-  own choice closed timing on all four seeds of release 1.0.
+  own choice closed timing on all four seeds of release 1.0 and of the third
+  release. Regions for each lane's units, rows 2 to 45 for lane 0 and 58 to
+  93 for lane 1, stopped the heap placer in legalization on every seed and
+  were dropped (run record "Third release closure").
+* The calibration store is not fixed. Fixed to the middle of row 46 it met
+  every clock on three seeds and lost the fourth on lane 1's coefficient
+  enables, so the store registers each lane's read once more instead.
 * The host port is not pulled towards its pins. A hard region for it near
   the pins left the heap placer without progress for 20 minutes and was
   dropped (run record, run 10).
