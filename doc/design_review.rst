@@ -646,3 +646,68 @@ The change to the link format that fixes it has not had a review of its own.
        fault F019, the specification tests of the word.
      - closed in simulation; the budget rests on assumed figures, and the
        precoder's training is specified but not built or simulated
+
+Congestion and timing changes of the third release
+--------------------------------------------------
+
+The per-AL table moved into distributed RAM, and three core clock paths were
+re-timed, to route and close the design on seeds 1 to 4 (run record "Third
+release closure"). Each change was read against the specification by a
+reviewer who had no part in it, who worked the cases below through it and
+ran the unit and top-level testbenches with probes of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C6
+     - The second release's per-AL table was 1,536 flip-flops read one
+       entry at a time through 16-way lookups. Its nets carried the largest
+       overuse of the unrouted seeds (1,009 of 3,230 overused wires on seed
+       1 at pass 20), and router2 did not converge on seeds 1 to 4.
+     - Serious
+     - The table is 16 blocks of 16 entries in distributed RAM, one per lane
+       and group of 32 ALs, with a 16-cycle zeroing sweep after a core reset
+       and a one-cycle wait for a stale declaration that meets a commit of
+       the same parity on another AL (core engine note, Soundings and the
+       per-AL table). The reviewer compared a copy of the old register
+       table with the RAMs in every cycle: no difference in 835,000
+       lookups and 1.74 million lane reads of the unit testbench and 5.4
+       million lookups of 38 top-level cases.
+     - ``tb/unit/core/run`` (the waiting write seen in soundings 108 and
+       109), ``tb_core_x_traffic`` (four-state, blocks taken as early as the
+       core allows after power-up and after a core reset, fails with 38,643
+       errors without the sweep), the simulation checks of the read address
+       copy and of the waiting write, each seen to fail on a planted copy,
+       and the four seeds of the run record
+     - closed
+   * - C6a
+     - After the change the README's second release section still gave the
+       RTL of ``9952ad3`` and its synthesis figures.
+     - Minor
+     - The README gives the third release's RTL and figures.
+     - Reading
+     - closed
+   * - C6b
+     - The RAM table of the core engine note did not parse (text in the
+       column margin), and four places still spoke of the 256-entry write
+       decode, ``table_set`` and 96 read multiplexers, and said that
+       ``table_read_al`` moves at every hand-out.
+     - Minor
+     - Table widened and the four places reworded.
+     - docutils parse of the note
+     - closed
+   * - C6c
+     - No top-level case reaches the waiting stale write. None of 13,377
+       stale writes of the top-level cases met a commit of the same parity.
+     - Minor
+     - None. The unit testbench reaches it, and its checks fail with the
+       wait removed.
+     - ``tb/unit/core/run``
+     - open

@@ -157,3 +157,29 @@ to regions, and nothing shows that the placer will keep them apart on a
 later netlist. The path from the transmit flush synchronizer to the output
 sequencer's report registers (9.45 to 9.60 ns) is now the worst of the two
 slowest seeds.
+
+## Growth of the statistics unit and the framer
+
+`tb/unit/timing UNIT SEED` on the final RTL, the same script, targets and
+tools as the frozen baseline of release 1.0 (run record "Quality report
+baseline"). Cell counts are the same on every seed. fmax in MHz on the
+unit's core clock unless named.
+
+| Unit | COMB release 1.0 | COMB now | FF release 1.0 | FF now | EBR | MULT18 | fmax now |
+|---|---|---|---|---|---|---|---|
+| `stats_select` | 1,885 | 1,968 (+4.4 %) | 1,530 | 1,511 (-1.2 %) | 1 / 1 | 6 / 6 | 158.3 (seed 1) |
+| `core_out_seq` | 512 | 557 | 300 | 341 | 0 / 0 | 0 / 0 | 139.5 (seed 1) |
+| `tx_link` | 3,495 | 3,518 | 3,666 | 3,672 | 8 / 8 | 0 / 0 | core 135.5 / 138.3 / 146.7, tx 210.0 / 191.0 / 190.9 (seeds 1/2/3) |
+| `report_writer` | | 289 | | 271 | 0 | 0 | 177.2 (seed 1) |
+| Framer (`core_out_seq`, `tx_link`, writer) | 4,007 | 4,364 (+8.9 %) | 3,966 | 4,284 (+8.0 %) | 8 / 8 | 0 / 0 | |
+| `readout_dsp` (holds the block writer) | 3,670 | 3,720 (+1.4 %) | 2,926 | 2,983 (+1.9 %) | 2 / 2 | 36 / 36 | 156.1 / 161.4 / 154.3 |
+
+Against the second release, the training pattern adds 4 flip-flops to
+`tx_link`, and the re-timed enables take 2 COMB fewer and 3 flip-flops more
+in `readout_dsp`. No logic moved between these units. The per-AL table is
+in the core engine, the added register stage of the calibration read in the
+calibration store and the handshake enable copies in the host port, none of
+which is counted here. The framer has 43 COMB and 112 flip-flops left of
+the tenth that it may grow. `tx_link` alone misses 200 MHz on `tx_clk` on
+seeds 2 and 3 out of context, as at both earlier releases, and meets both
+clocks on all four seeds in the whole design.
