@@ -179,7 +179,7 @@ Against the second release, the training pattern adds 4 flip-flops to
 in `readout_dsp`. No logic moved between these units. The per-AL table is
 in the core engine, the added register stage of the calibration read in the
 calibration store and the handshake enable copies in the host port, none of
-which is counted here. The framer has 43 COMB and 112 flip-flops left of
+which is counted here. The framer has 43 COMB and 78 flip-flops left of
 the tenth that it may grow. `tx_link` alone misses 200 MHz on `tx_clk` on
 seeds 2 and 3 out of context, as at both earlier releases, and meets both
 clocks on all four seeds in the whole design.
