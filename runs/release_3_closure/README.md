@@ -110,8 +110,11 @@ path to lane 0, which is 36 rows from row 46.
   their own, instead of each 32 bits. On seed 3 of the dropped attempt one
   copy of the core snapshot drove bits on both sides of the die (10.58 ns).
 
-Synthesis of the final RTL: 31,877 LUT (24,393 LUT4 and 2,814 carry
-pairs), 29,965 flip-flops, 464 distributed RAMs, 152 EBR and 92 MULT18.
+Synthesis of the final RTL, which also carries the output link's training
+pattern: 31,912 LUT (24,428 LUT4 and 2,814 carry pairs), 30,137 flip-flops,
+464 distributed RAMs, 152 EBR and 92 MULT18. The enable copies of the
+handshakes account for most of the 172 flip-flops added to the 29,965 of
+change 1 and the training pattern.
 
 | Seed | Pass 10 | Pass 20 | Pass 30 | Converged | `core_clk` | `reg_clk` | `rx_clk` | `tx_clk` | Hold | Crossings | Delays |
 |---|---|---|---|---|---|---|---|---|---|---|---|
