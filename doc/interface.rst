@@ -118,8 +118,13 @@ format, Training pattern). The precoder must:
 
 * train the frame lane and every data lane before it accepts a block after
   power-up, and discard blocks until then;
-* use an input delay that spans at least one unit interval in steps of at
-  most 50 ps, and a bit shift of up to 15 bits per lane;
+* give every lane an input delay that covers one unit interval in equal
+  steps of 40 to 50 ps, and a bit shift that advances a lane by up to 7 bits
+  or delays it by up to 8 bits against the frame lane (for example a base
+  delay of 8 bits on every lane);
+* hold each delay within 25 ps of its trained value until the next training,
+  over temperature and supply. A tap line whose delay drifts by more than
+  1.5 % does not meet this at the longest settings;
 * keep its delays and bit shifts fixed while a block can arrive, because a
   sweep would corrupt a block that starts during it;
 * after every stop of ``ol_clk`` find the group phase again and check the
@@ -128,11 +133,14 @@ format, Training pattern). The precoder must:
 
 The link guarantees IDLE time for this. Every start of the link, at power-up
 and after a board or transmit reset, is followed by at least 192 IDLE groups
-(5.1 us), because the first block's 512 outputs are written to the output
-buffer only after the restarted transmit side has ended the flush. The reset
-cases of the top-level testbench measure 206 groups at the least. A full
-training with one group per setting needs about 34 groups per sweep in 50 ps
-steps, 8 groups for the group phase and 4 for the check, about 80 in all.
+(5.12 us). The link sends IDLE from the end of the transmit reset, and
+``ob_ready`` returns only after that. The first block after a start is an
+output block, never a report, and its writer writes its 514 words (header,
+512 outputs and CRC) at most one per core cycle, so it commits at least 513
+cycles (5.13 us) after ``ob_ready`` returns. A group lasts 16 unit intervals
+(26.7 ns), and 5.13 us holds 192 whole groups. The reset cases of the
+top-level testbench measure 206 groups at the least. The training of the
+specification takes at most 183 of them, at the finest step it allows.
 
 IDLE groups also come between soundings, because a sounding keeps the link
 busy for 704.5 us and soundings come at most once per ms, but blocks may

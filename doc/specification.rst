@@ -297,26 +297,62 @@ The word was chosen for two properties:
 * It has 10 transitions per group, including the one into the next group,
   with runs of 1, 2 and 4 bits and 8 ones, so an eye search sees both short
   and long runs.
-* Every rotation of it differs from it in at least 8 of the 16 bits, so a
-  lane that is off by whole bits never matches. Next to a block, where one bit
-  of the window comes from the block, a lane one bit off still differs in at
-  least 9 of the other 15 bits.
+* Every rotation of it by 1 to 15 bits differs from it in at least 8 of the
+  16 bits, so a lane that is off by 1 to 15 bits never matches. Next to a
+  block, where one bit of the window comes from the block, a lane one bit
+  off still differs in at least 9 of the other 15 bits. A lane off by a whole
+  group matches, because every IDLE group carries the same word, so the
+  offset of a lane is always taken against the frame lane.
 
-The receiver trains the lanes in IDLE groups as follows:
+The receiver counts its sample positions modulo 16 and trains the lanes in
+IDLE groups as follows:
 
-#. It sweeps the input delay of the frame lane over at least one unit
-   interval. A setting passes when the lane repeats a rotation of IDLE every
-   16 bits. It sets the delay to the centre of the widest run of passing
-   settings and then finds the group phase as for the symbols above.
-#. For each data lane it sweeps the input delay over at least one unit
-   interval. At each setting it takes the lane's 16 bits of at least one IDLE
-   group at the group phase. The setting passes when they equal the word
-   rotated by some ``r``, the same ``r`` in every group compared.
-#. It sets the delay to the centre of the widest run of consecutive passing
-   settings that share one ``r``, and shifts the lane by ``r`` bits so that
-   the word starts at bit 0 of the group.
+#. It lets one group pass after the clock starts, because a lane that is
+   late by whole bits has not started yet.
+#. It sweeps the input delays of all 11 lanes together over one unit
+   interval, from 0 in equal steps of 40 to 50 ps up to the last setting
+   below one unit interval, and stays 4 groups at each setting. A setting
+   passes on the frame lane when its 4 groups read IDLE with bit 0 at one
+   position, and on a data lane when they read the word with bit 0 at one
+   position.
+#. For each lane it takes the runs of consecutive passing settings that
+   share one position. The sweep is circular. A run that ends on the last
+   setting continues the run that starts at delay 0 when its position is one
+   higher, because a delay one unit interval longer shows the same eye one
+   bit later.
+#. It sets each lane's delay to the setting nearest the centre of its widest
+   run, counted modulo one unit interval. A centre at or beyond one unit
+   interval, or nearer to one unit interval than to the last setting, gives
+   delay 0 and the position one lower.
+#. At the frame lane's delay it finds the group phase as for the symbols
+   above.
+#. For each data lane it takes the offset ``r``, its position less the group
+   phase modulo 16, as a signed number from -8 to +7. The lane is advanced by
+   ``r`` bits when ``r`` is positive and delayed by ``-r`` bits when it is
+   negative, so that the word starts at bit 0 of the group. A receiver that
+   can only delay gives every lane, the frame lane included, a base delay of
+   8 bits and each data lane ``8 - r`` bits.
 #. A lane counts as trained once 4 consecutive IDLE groups then carry the
    word exactly.
+
+Four details of the rule are needed for it to work:
+
+* On the frame lane a sample on either side of a transition still reads a
+  rotation of IDLE, so without the one position per run the eyes on both
+  sides of a transition merge and the centre can fall next to it.
+* A linear sweep of one unit interval cuts the eye that contains its two
+  ends, and the centre of a cut run can be off by up to half the eye.
+* A lane one bit late that is delayed by 15 bits instead of advanced by one
+  sits a whole group late. It passes the 4-group check and then fails the
+  CRC of every block.
+* IDLE has only two transitions per group, so a setting next to an edge of
+  the frame lane's eye can pass at random. Four groups per setting make
+  this rare enough for the centring term of the budget.
+
+With 50 ps steps the sweep has 34 settings and training takes 149 groups
+(4.0 us): 1 group of lead-in, 136 for the sweep, 8 for the group phase and 4
+for the check, and at most 2 more for the partial groups before the sweep
+and before the check. With 40 ps steps it takes 181 groups, 183 at most.
 
 The interface document gives the precoder's duties around these steps and
 the IDLE time that the link guarantees for them.
