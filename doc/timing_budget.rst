@@ -127,18 +127,56 @@ clock edges                                      period of duty cycle error, whi
 drift of the static terms since the    90 ps     ASSUMED, 20 % of the 410 ps of on-die
 last training                                    terms of bank 3 over the temperature and
                                                  supply range, and 5 % of the board skew
-alignment step of the precoder's       50 ps     ASSUMED, the largest step that the
-delay line                                       interface document allows
+centring error of the precoder's       75 ps     one and a half of the largest step that
+training                                         the interface document allows, checked with
+                                                 the term above by a model of the rule
+drift of the precoder's delay line     25 ps     ASSUMED, the limit that the interface
+since the last training                          document sets for the precoder
 precoder setup or hold                 320 ps    ASSUMED, the figure of our own receiver
-margin                                 273 ps    833 - 50 - 50 - 90 - 50 - 320
+margin                                 223 ps    833 - 50 - 50 - 90 - 75 - 25 - 320
 =====================================  ========  ==========================================
 
-Every lane, the frame lane included, keeps 273 ps on each side. Jitter, the
+Every lane, the frame lane included, keeps 223 ps on each side. Jitter, the
 duty cycle offset and the drift add up to the +-190 ps that the interface
-document gives as left after training. The alignment step counts once per
-side. The centre found from the first and last passing settings is within
-half a step of the true centre, and the setting chosen is within another
-half step of it.
+document gives as left after training.
+
+The centring error counts one and a half steps. Each edge of the measured
+eye is uncertain by about a step, because jitter and the precoder's sampling
+aperture make the settings next to an edge pass or fail at random, and the
+setting nearest the centre adds up to half a step.
+
+The model test of the alignment rule (``tests/spec/test_precoder_alignment.py``)
+trains the frame lane and 10 data lanes by the steps of the specification on
+lane models. Its lanes have static skew over the +-600 ps, data lanes up to
+3 bits early or late, uniform jitter of +-50 ps on every sample and the
+50 ps offset between the bits of the two clock edges. Its sampler reads
+either neighbouring bit at random within 0, 100 or 420 ps of a bit boundary,
+which stands for the aperture of the precoder's own flip-flops. For each
+lane it takes the distance from the sampling points of both clock edges to
+the nearest transition that the lane can carry, without jitter, and
+subtracts the jitter, drift, delay line and setup or hold terms. The result
+must be at least the 223 ps of the table, and every lane must carry a block
+word for word after the 4-group check.
+
+The test checks the duty cycle and centring terms together, 125 ps, because
+on the frame lane they interact. IDLE, SOB and DATA change only from an odd
+to an even bit, and the two ends of a circular run are seen one bit apart,
+so the duty cycle offset moves them by different amounts. The model has a
+50 ps step only. Its least margins over 360 cases are:
+
+===========  ========================  ========================
+Aperture     Least margin, frame lane  Least margin, data lane
+===========  ========================  ========================
+0 ps         248 ps                    282 ps
+100 ps       241 ps                    269 ps
+420 ps       234 ps                    267 ps
+===========  ========================  ========================
+
+The frame lane comes closest, because IDLE has two transitions per group
+against the ten of the word. Longer runs of the same model outside the
+test, 3,000 random skews per aperture, kept at least 229 ps with 4 groups
+per setting. With 3 groups the frame lane fell to 221 ps at 100 ps of
+aperture, which is why the rule stays 4 groups at each setting.
 
 The drift term is large because the budget assumes that the precoder trains
 only when the link starts and after a clock stop, since the link guarantees
