@@ -613,8 +613,17 @@ case worked by hand.
 Output link training change
 ---------------------------
 
-The finding below came from the transmit timing budget, not from a review.
-The change to the link format that fixes it has not had a review of its own.
+T1 came from the transmit timing budget, not from a review. The change to
+the link format that fixes it was then reviewed by a reviewer who had no
+part in it, working the alignment rule through concrete lane cases with a
+sampled model of its own. The reviewer's checks of the training word, the
+training nibble of the framer, the clock lane's start, the IDLE time after
+every start, the budget arithmetic and the resources held. Rows T2 to T7 are
+the findings, each with its failing case. The precoder is not ours to
+build, so its rows are closed in a model of the written rule
+(``tests/spec/test_precoder_alignment.py``), which trains 11 lanes by the
+steps of the specification on lane models and also runs each earlier fault
+as a variant of the rule.
 
 .. list-table::
    :header-rows: 1
@@ -637,12 +646,99 @@ The change to the link format that fixes it has not had a review of its own.
      - Every data lane carries the training word ``0xF2A4`` in each IDLE
        group (specification, Link format, Training pattern). The precoder
        centres and shifts each lane on its own, so only jitter, the duty
-       cycle offset, the drift since the training, its delay step and its
-       setup or hold remain, 273 ps per side on every lane under assumed
-       figures (interface timing budget, Output link transmit).
+       cycle offset, the drift since the training, its centring error, the
+       drift of its delay line and its setup or hold remain, 223 ps per side
+       on every lane under assumed figures (interface timing budget, Output
+       link transmit).
      - The transmit unit testbench and the top-level output link decoder
        check the word on every IDLE group from the first whole group after
        each start, and each failed with one bit of lane 4 wrong. Planted
-       fault F019, the specification tests of the word.
-     - closed in simulation; the budget rests on assumed figures, and the
-       precoder's training is specified but not built or simulated
+       fault F019, the specification tests of the word. The model test of
+       the rule: least margin 234 ps against the 223 ps of the budget over
+       360 cases.
+     - closed in the model test; the precoder itself is not built, and the
+       budget rests on assumed figures
+   * - T2
+     - A frame lane with no skew and a sampler that errs within 0 or 20 ps
+       of a transition. Samples on either side of a transition read as IDLE
+       at one rotation or the next, so every setting passed, the widest run
+       was the whole sweep and the delay was set 17 ps from the transition,
+       -493 ps of margin (-43 ps with 100 ps of aperture).
+     - Serious
+     - A frame lane setting passes only when its groups read IDLE with bit 0
+       at one position, and a run shares that position, as on the data
+       lanes.
+     - Model test, variant without the condition: the frame lane keeps
+       -76 ps at 0 ps aperture and -15 ps at 100 ps, and the margin check
+       fails.
+     - closed in the model test
+   * - T3
+     - A sweep of exactly one unit interval cuts the eye that contains its
+       ends, and the centre of a run that touches either end is off by up
+       to half the measured eye. A lane with no skew and 420 ps of aperture
+       had runs of 0 to 400 ps and 1,300 to 1,700 ps, was set at 200 ps and
+       kept 123 ps. Trained with a small aperture, lanes over +-600 ps of
+       skew kept down to -103 ps.
+     - Serious
+     - The sweep is circular. A run that ends on the last setting continues
+       the run from delay 0 when its position is one higher, and the centre
+       is taken modulo one unit interval. A two unit interval sweep would
+       also work but does not fit the 192 IDLE groups.
+     - Model test, variant with a linear sweep of 0 to 1,700 ps: data lanes
+       keep -45 ps and the frame lane -76 ps at 0 ps aperture, and the
+       margin check fails.
+     - closed in the model test
+   * - T4
+     - The rule allowed a bit shift of up to 15 bits, which a delay-only
+       shifter meets. A lane one bit late then got 15 bits of delay and sat
+       a whole group late. Every IDLE group carries the word, so the 4-group
+       check passed and every block then failed its CRC, in 12 of 25 lane
+       skews with 420 ps of aperture.
+     - Serious
+     - The offset ``r`` is signed, -8 to +7 against the frame lane's group
+       phase, and the precoder advances a lane as well as delaying it (for
+       example with a base delay of 8 bits on every lane). The
+       specification now says that a lane off by a whole group matches the
+       word. Inverting the word in alternate IDLE groups would make a group
+       slip fail the check, but changes the RTL and was not done.
+     - Model test, variant with a delay-only shift: 93 of the 120 cases at
+       0 ps aperture pass the 4-group check and then lose the block, and
+       ``test_group_slip_passes_the_word_check`` requires this.
+     - closed in the model test
+   * - T5
+     - The documents overstated the result. Even with the fixes of T2 to T4
+       a model gave 240 to 260 ps, not 273 ps, because each eye edge is
+       uncertain by about a step and the centring error is nearer 75 ps than
+       50 ps. T1 was marked closed in simulation while nothing ran the
+       precoder's rule.
+     - Medium
+     - The budget counts 75 ps for the centring error, and the model test
+       runs the written rule against lane models and checks the budget's
+       margin on every lane. Four groups per setting keep the frame lane
+       inside it.
+     - Model test: least margin 248, 241 and 234 ps on the frame lane and
+       282, 269 and 267 ps on the data lanes at 0, 100 and 420 ps of
+       aperture.
+     - closed in the model test; the precoder is not built
+   * - T6
+     - The budget had no term for drift of the precoder's own delay line. At
+       the 1,450 ps delays that the rule picks, a drift of 6 % in the taps
+       alone used the whole 90 ps drift term.
+     - Minor
+     - The interface document requires the precoder to hold each delay
+       within 25 ps of its trained value until the next training, and the
+       budget counts the 25 ps.
+     - None, it is a requirement on the precoder.
+     - open, requirement only
+   * - T7
+     - The training time was undercounted. The frame lane needs two groups
+       per setting to see a repeat, so training took about 114 groups, not
+       about 80.
+     - Minor
+     - The rule sweeps all lanes together with 4 groups per setting and
+       takes 149 groups with 50 ps steps and at most 183 with 40 ps steps.
+       The interface document derives the 192 IDLE groups after every start
+       from the 514 writes of the first block.
+     - Model test: every case ends training within 151 groups and then
+       receives the block that starts at group 192 word for word.
+     - closed in the model test

@@ -941,6 +941,10 @@ Interpolation              tap picking, set choice, halves, complex product, sat
 Calibration                rounding to pilot units, saturation, complex product, group
 Link format                CRC check value and residue, header layouts, block layouts,
                            group bit order, frame lane bits, symbol rotations
+Precoder alignment         the written training rule on 11 lane models over +-600 ps
+                           of skew, whole-bit slips, jitter and three apertures: margin
+                           of every lane, the block after the check, training time, and
+                           each fault of the earlier rule caught as a variant
 Sounding rules             serial numbers, every acceptance rule, every stale reason,
                            stale AL keeps its state and set, latched configuration,
                            stored register values

@@ -173,7 +173,7 @@ sounding one ms after another finds three sets bound.
 |---|---|---|
 | Starved link behind a held-back readout | fixed at `73d8db9` | a 512-state block RAM FIFO per lane lets the reader run ahead during a hold; `full_paced_locked` passes with its assertions unchanged, and the specification re-derives the hold bound (14,706 cycles per lane). |
 | First write after a transmit reset | fixed at `1887e88` | the first AL after a flush is handed out early and its header held at the output buffer port; `tx_reset_block_waiting` passes with its assertions unchanged. The early hand-out needs the flush to last at least 148 cycles; a shorter transmit reset is not simulated. |
-| Output link timing budget | positive under assumed figures | every data lane sends the training word `0xF2A4` in each IDLE group, and the precoder centres and shifts each lane on its own (specification, Link format, Training pattern), so the static skew of the lanes, the bridge included, leaves the budget. Every lane keeps 273 ps per side with the jitter, duty cycle offset, drift since the training, the precoder's 50 ps delay step and its setup or hold assumed. The precoder's training is specified in the interface document but not built or simulated, and the figures still need the data sheet tables, which were not available to us. |
+| Output link timing budget | positive under assumed figures | every data lane sends the training word `0xF2A4` in each IDLE group, and the precoder centres and shifts each lane on its own by the alignment rule of the specification (Link format, Training pattern), so the static skew of the lanes, the bridge included, leaves the budget. Every lane keeps 223 ps per side with the jitter, duty cycle offset, drift since the training, the precoder's centring error (75 ps), the drift of its delay line (25 ps, a requirement in the interface document) and its setup or hold assumed. `tests/spec/test_precoder_alignment.py` runs the written rule against lane models and finds at least 234 ps on every lane over 360 cases, and it catches each of the three faults of the earlier rule. The precoder itself is not built, the model's jitter, aperture and duty cycle offset are assumed, and the figures still need the data sheet tables, which were not available to us. |
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
 | Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (8.04 of 9.71 ns for the core reset on seed 1), and no published figure of the network was compared with it. |
 | Held words of the handshakes | checked in the netlist, pointer words not traced | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes the netlist, but no place and route run has used it yet. |
