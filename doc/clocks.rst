@@ -357,7 +357,7 @@ Held word           Sources  Captures  Enable from
 ==================  =======  ========  ==================================================
 configuration word  365      365       ``g_cfg_slice[*].load``, 12 copies
 command word        31       75        second stage of ``u_cmd_xfer.u_req_sync``
-command response    29       29        ``g_hold[*].taking``, 4 copies
+command response    29       29        ``g_hold[*].taking``, 5 copies
 core snapshot       551      551       ``g_hold[*].taking``, 69 copies
 receive snapshot    161      161       ``g_hold[*].taking``, 21 copies
 transmit snapshot   32       32        ``g_hold[*].taking``, 4 copies

@@ -451,7 +451,7 @@ places at once.
 =============================  ===  ===========================================
 Signal                         Dir  Meaning
 =============================  ===  ===========================================
-``cal_rd_en[1:0]``             in   lane ``p`` reads in this cycle
+``cal_rd_en[1:0]``             in   lane ``p`` requests a read in this cycle
 ``cal_rd_set[1:0]``            in   set read by lane ``p``
 ``cal_rd_addr[19:0]``          in   lane ``p`` in bits ``10p+9:10p``
 ``cal_rd_data[71:0]``          out  lane ``p`` in bits ``36p+35:36p``

@@ -661,7 +661,7 @@ module tb_dsp;
     @(negedge clk);
   endtask
 
-  // Both lanes read the same set and address, compared two cycles later.
+  // Both lanes read the same set and address, compared once the read has had time to return.
   task automatic c2_read(input logic set, input logic [9:0] addr, input logic [35:0] expected,
                          input string what);
     c2_rd_en = 2'b11;
@@ -697,6 +697,27 @@ module tb_dsp;
     c2_write({1'b1, 10'd77}, 18'h1F00F, refused);
     c2_read(1'b1, 10'd77, {18'h1F00F, 18'h2ABCD}, "pending write");
     c2_read(1'b0, 10'd77, {18'h00000, 18'h10000}, "active untouched");
+
+    // read latency, exactly three cycles, with two reads back to back
+    c2_write({1'b0, 10'd600}, 18'h00123, refused);
+    c2_write({1'b1, 10'd600}, 18'h00456, refused);
+    c2_rd_en = 2'b11;
+    c2_rd_set = 2'b11;
+    c2_rd_addr = {10'd77, 10'd77};
+    @(negedge clk);
+    c2_rd_addr = {10'd600, 10'd600};
+    @(negedge clk);
+    c2_rd_en = 2'b00;
+    if (c2_rd_data[35:0] == {18'h1F00F, 18'h2ABCD} || c2_rd_data[71:36] == {18'h1F00F, 18'h2ABCD})
+      fail("calibration read returned after two cycles");
+    @(negedge clk);
+    if (c2_rd_data[35:0] != {18'h1F00F, 18'h2ABCD} || c2_rd_data[71:36] != {18'h1F00F, 18'h2ABCD})
+      fail($sformatf("calibration read of address 77 not returned after three cycles: %h %h",
+                     c2_rd_data[35:0], c2_rd_data[71:36]));
+    @(negedge clk);
+    if (c2_rd_data[35:0] != {18'h00456, 18'h00123} || c2_rd_data[71:36] != {18'h00456, 18'h00123})
+      fail($sformatf("calibration read of address 600 not returned after three cycles: %h %h",
+                     c2_rd_data[35:0], c2_rd_data[71:36]));
 
     // refusal while the pending set is in use
     c2_in_use = 2'b10;
