@@ -807,3 +807,67 @@ ran the unit and top-level testbenches with probes of their own.
        wait removed.
      - ``tb/unit/core/run``
      - open
+   * - C7
+     - With the table in RAM every seed routed, but seed 4 missed
+       ``core_clk`` at 93.2 MHz on lane 1's calibration read address (10.40
+       ns, 9.82 ns of routing), because the store serves both lanes from one
+       place. With the store fixed in the middle of row 46, seed 3 missed at
+       84.2 MHz on lane 1's coefficient, descriptor and entry enables (10.0
+       to 11.35 ns) and on one enable copy of the core snapshot (10.58 ns).
+     - Serious
+     - The store registers each lane's read once more, the readout lane
+       takes the coefficient a cycle later, its descriptor, entry and
+       coefficient registers load from kept flops beside them, and each 8
+       bits of a held handshake word have their own enable copy (``87de778``).
+       The reviewer swept a host write against lane reads at offsets -4 to
+       +5, frame pulses around reads of both sets and a store reset between
+       request and read, and found every read and write exact.
+     - The release run, all four seeds met. The simulation checks of the
+       three re-timed enables, each seen to fail on a planted copy. The DSP
+       testbench check of the three-cycle read latency, which fails on the
+       two-cycle store. ``crossing_check --netlist`` on all 1,213 captures.
+     - closed
+   * - C7a
+     - The check of ``nx_empty`` against ``!nx_valid`` fired at the first
+       clock edge, before the first reset, because Verilator starts every
+       flop at 0 and ``nx_empty`` resets to 1. The DSP and report unit
+       testbenches stopped at 5 ns, and every DSP mutant was counted as
+       caught there.
+     - Medium
+     - The check waits for the first reset.
+     - ``tb/unit/dsp/run`` and ``tb/unit/report/run`` pass, and
+       ``tb/unit/dsp/mutate`` catches 16 of 16, each by its own failure
+     - closed
+   * - C7b
+     - The coefficient-take mutant of ``tb/unit/dsp/mutate`` matched only
+       the new stage-8 check, so it planted its fault in the check and not
+       in the design. The CRC seed mutant had matched no text since an
+       earlier change.
+     - Medium
+     - The mutants now name the stage-7 decision and the renamed CRC seed
+       line.
+     - ``tb/unit/dsp/mutate``: the first caught by the stage-8 check, the
+       second by the CRC of word 513
+     - closed
+   * - C7c
+     - The unit interfaces document and the DSP note still gave a two-cycle
+       calibration read, the store's port table said that ``cal_rd_en``
+       reads in its own cycle, and the clock plan and interface document
+       still gave one enable copy per 32 bits of a handshake word. The DSP
+       testbench never pinned the read latency, so a two-cycle and a
+       three-cycle store both passed it.
+     - Medium
+     - Documents corrected. The testbench reads two addresses back to back
+       and requires each word in exactly the third cycle.
+     - ``tb/unit/dsp/run``, which fails on the two-cycle store
+     - closed
+   * - C7d
+     - The calibration store fixed in the middle of row 46 moved the long
+       path to lane 0 (36 rows from its multipliers) and into the congested
+       box of the second release, and took gaps between banks that the
+       floorplan note credits for routing.
+     - Medium
+     - Dropped. The store stays where the placer puts it and registers the
+       reads instead.
+     - Run record "Third release closure"
+     - closed
