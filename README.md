@@ -175,13 +175,13 @@ sounding one ms after another finds three sets bound.
 | First write after a transmit reset | fixed at `1887e88` | the first AL after a flush is handed out early and its header held at the output buffer port; `tx_reset_block_waiting` passes with its assertions unchanged. The early hand-out needs the flush to last at least 148 cycles; a shorter transmit reset is not simulated. |
 | Output link timing budget | positive under assumed figures | every data lane sends the training word `0xF2A4` in each IDLE group, and the precoder centres and shifts each lane on its own by the alignment rule of the specification (Link format, Training pattern), so the static skew of the lanes, the bridge included, leaves the budget. Every lane keeps 223 ps per side with the jitter, duty cycle offset, drift since the training, the precoder's centring error (75 ps), the drift of its delay line (25 ps, a requirement in the interface document) and its setup or hold assumed. `tests/spec/test_precoder_alignment.py` runs the written rule against lane models and finds at least 234 ps on every lane over 360 cases, and it catches each of the three faults of the earlier rule. The precoder itself is not built, the model's jitter, aperture and duty cycle offset are assumed, and the figures still need the data sheet tables, which were not available to us. |
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
-| Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (8.04 of 9.71 ns for the core reset on seed 1), and no published figure of the network was compared with it. |
+| Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (7.64 of 9.71 ns for the core reset on seed 1 of the third release), and no published figure of the network was compared with it. |
 | Held words of the handshakes | checked in the netlist, pointer words not traced | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes the netlist, but no place and route run has used it yet. |
-| Congestion in the middle of the die | open | on the second release's RTL router2 converged on seeds 5 and 6 only; seeds 1 to 4 were stopped with overuse rising (4,600 to 6,200 wires) in tiles x 39 to 54, y 31 to 55, on the readout and statistics lanes, the state memory's read trees, the table of committed ALs with its lookups and the host port's control word (run record "Quality report closure, second try"). The registered host decode that cleared release 1.0's congestion in a trial (run 11 of the timing run record) was not tried. |
+| Congestion in the middle of the die | fixed at `5c20db5` | the per-AL table, 1,536 flip-flops with 16-way lookups in the middle of the die, is now distributed RAM. Router2 overuse at pass 20 fell from 1,618, 668, 2,668 and 849 wires on seeds 1 to 4 to between 6 and 137, and every seed routes in about two minutes of router2 (run record "Third release closure"). The second release's RTL already carried the registered host decode of release 1.0's run 11; the run record of its second closure try said otherwise and was corrected. No unit is bound to a region: lane regions stopped the heap placer in legalization on every seed and were dropped. |
 | Path census | estimates | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. |
 | Link-down decision | tested | the registered decision checks the block FIFO count again when it acts. The engine row `linkdown_land_between` lands the block of the waiting AL in the one cycle between the two: it is committed and only the ALs after it are declared stale. `tb/unit/core/mutate` plants the decision without the second check, which the row catches (the AL declared stale and its block left in the block FIFO). The race is tested in the unit testbench only. |
-| Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses its out-of-context targets while it meets both clocks in the whole design: by 1 to 9 MHz at release 1.0 (run record "Timing closure of the whole design"), and after the report on seeds 1 and 2 (128.4 and 142.7 MHz on the core clock against 133.3, 168.1 and 183.3 MHz on `tx_clk` against 200; run record "Quality report closure, second try"). |
-| Core engine LUT count | over its estimate | about 15,200 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
+| Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses 200 MHz on `tx_clk` out of context on seeds 2 and 3 of the third release (191.0 and 190.9 MHz, core clock met at 138.3 and 146.7 MHz), as at both earlier releases, while it meets both clocks on all four seeds in the whole design. |
+| Core engine LUT count | about its estimate | with the per-AL table in distributed RAM the whole design fell from 33,897 to 31,912 LUT after synthesis. The core engine's share was not measured on its own again; at the second release it was about 15,200 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
 | Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
 | Spread metric at low pilot SNR | accepted | `wide_metric` has no noise correction, so below about 14 dB pilot SNR 300 ns blocks read as 1,000 ns, up to 3.5 dB worse at 10 dB. No target is set below 20 dB. |
 | `wide_metric` | not readable | the `AL_STATS` register has no free field for it. |
@@ -193,10 +193,14 @@ sounding one ms after another finds three sets bound.
 | Pilot input delay setting | checked on every seed | `flow/delay_check.py` reads the packed delay of every pilot lane and fails on any other (run record "Input delay check"); it depends on how nextpnr 0.11 writes the setting. |
 | Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none. |
 | Late duplicate of a first block | accepted | a repeated first block of an older sounding reopens that sounding, the price of following a front end that restarts its numbering. |
-| Quality report | closed on two seeds | the final RTL meets every clock on the committed seed 5 and on seed 6 with the crossing and delay checks passing; seeds 1 to 4 do not route (congestion, above). |
+| Quality report | closed on four seeds | the third release meets every clock and hold on seeds 1 to 4 with the crossing and delay checks passing (run record "Third release"). |
 | Listed misses of the report cases | open | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. The transmit reset cases have variants paced at one sounding per ms, which pass (`report_tx_reset_writing_paced`, `report_tx_reset_waiting_paced`); `report_three_sets` has none. |
 | Report state at a reset | asserted in the `report_state` cases | the twelve `report_state` cases hold a core or a transmit reset until the report is filling, due, being written, committed, its set being cleared or being sent, fail unless the reset finds that state, and check the set that each opening binds and every word after the reset. The older cases still aim from an estimate of the link, and their resets were found to land with the report committed (`report_tx_reset_writing`, `report_tx_reset_waiting` and their paced variants) or committed while the next sounding fills (`report_core_reset`), so they never dropped a report. The clearing sweep after a core reset is not reached by a reset, because a reset write takes 11.75 us and the sweep 3.84 us; the clear of a freed set stands for it. |
 | Statistics set read while cleared | tested | the unit interfaces document gives the rule: each read returns the entry and count from before the clear or zero, and an entry read on the edge of its row's clearing write is undefined. `tb/unit/stats/run` reads a set through its clear after a free and all sets through the sweep after a core reset, and runs the unit from power-up in Icarus (`tb_stats_x`), where no control output is unknown and no answer, result or record is unknown when valid. The count LUT RAM has no reset, so a report read in the sweep after power-up returns an unknown count; none is made because no sounding opens before that sweep ends, which the four-state run does not cover for the whole design. |
 | `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
-| Framer growth | close to its limit | the framer grew by 357 of the 400 COMB and 314 of the 396 flip-flops that a tenth allows. |
+| Framer growth | close to its limit | the framer grew by 357 of the 400 COMB and 318 of the 396 flip-flops that a tenth allows; the training pattern took 4 of them (run record "Third release closure"). |
 | Planted top-level fault `tx_refuse` | caught on every seed tried | the transmit reset monitor began its allowance 13.3 ns after `rst_tx`, two `tx_clk` cycles for a relay that is now set asynchronously, so the transfer on the third core edge after `rst_tx` always fell inside the planted allowance. The monitor now counts from `rst_tx` and checks the port at every core edge. `tb/top/run --self-check` catches 40 of its 40 faults at seeds 1, 3 and 5, and `tx_refuse` is caught at seeds 1 to 6. |
+| Placement from one netlist | seed-bound | the four seeds met on one netlist. A change of the logic gives every seed a new placement, and in the two rounds before the last one seed in four fell below 100 MHz on `core_clk` each time (run record "Third release closure"). The worst paths of the release seeds run from the transmit flush synchronizer to the output sequencer's report registers (9.45 to 9.60 ns on seeds 3 and 4). |
+| Waiting stale write | unit testbench only | a stale declaration that meets a commit of the same parity waits one cycle. None of 13,377 stale writes of the top-level cases met a commit; the core unit testbench and `tb_core_x_traffic` reach it. |
+| Kept copies merged | accepted | synthesis merges the first `taking` copy of each handshake with `take` and the first configuration `load` with `cfg_landing`, in spite of `keep`, because they have the same next value. The crossing check names them under the other name. |
+| Clearing sweep after a core reset | not reached by a case | a reset write takes 11.75 us and the sweep 3.84 us, so no top-level case resets the core during the sweep; the clear of a set freed by a flush stands in for it. |
