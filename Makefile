@@ -82,11 +82,11 @@ unit:
 	runs=$$(ls tb/unit/*/run 2>/dev/null); \
 	if [ -z "$$runs" ]; then echo "no unit testbench found"; exit 1; fi; \
 	printf '%s\n' $$runs | xargs -P $(UNIT_JOBS) -I{} sh -c \
-	  'name=$$(basename $$(dirname {})); if {} > $(OUT)/unit_logs/$$name.log 2>&1; then echo passed; else echo failed; fi > $(OUT)/unit_logs/$$name.status'; \
+	  'name=$$(basename $$(dirname {})); if /usr/bin/time -f "%e %U %S" -o $(OUT)/unit_logs/$$name.time {} > $(OUT)/unit_logs/$$name.log 2>&1; then echo passed; else echo failed; fi > $(OUT)/unit_logs/$$name.status'; \
 	status=0; \
 	for run in $$runs; do \
 	  name=$$(basename $$(dirname $$run)); \
-	  echo "== $$run"; \
+	  echo "== $$run ($$(tail -n 1 $(OUT)/unit_logs/$$name.time | awk '{ printf "%.0f s, cpu %.0f s", $$1, $$2 + $$3 }'))"; \
 	  cat $(OUT)/unit_logs/$$name.log; \
 	  if [ "$$(cat $(OUT)/unit_logs/$$name.status 2>/dev/null)" != passed ]; then echo "FAILED: $$run"; status=1; fi; \
 	done; \
@@ -232,12 +232,16 @@ faults:
 TEST_STAGES := lint model-test flow-test pins cases-check nmse-quick unit sim sim-x faults synth pack-check
 TEST_JOBS ?= 4
 
+# The status line gives the wall and the CPU time of the stage, so that a
+# stage slowed by a shared machine can be told from one that does more work.
 $(OUT)/test/%.status: FORCE
 	@mkdir -p $(@D)
-	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; then result=passed; else result=failed; fi; \
-	echo "$$result $$(( $$(date +%s) - start )) s" > $@; \
-	echo "== $*: $$result in $$(( $$(date +%s) - start )) s"
+	@if /usr/bin/time -f "%e %U %S" -o $(@D)/$*.time $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; \
+	then result=passed; else result=failed; fi; \
+	read wall user system < <(tail -n 1 $(@D)/$*.time); \
+	cpu=$$(echo "$$user + $$system" | bc); \
+	printf '%s %.0f s, cpu %.0f s\n' $$result $$wall $$cpu > $@; \
+	echo "== $*: $$result in $$(printf '%.0f' $$wall) s, cpu $$(printf '%.0f' $$cpu) s"
 
 test:
 	@rm -f $(OUT)/test/*.status
