@@ -39,23 +39,25 @@ all: test
 # The simulation list carries the primitive models, and the synthesis list
 # carries black boxes with the parameters of the Yosys ECP5 cells.
 # A file named by two lists is compiled once, where it first appears.
+# Lint and synthesis write these lists at the same time in make test, so each
+# writer uses a scratch file of its own and renames it.
 $(OUT)/rtl.f: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(FILE_LISTS); for file in $(EXTRA_RTL); do echo $$file; done; } | awk 'NF && !seen[$$0]++' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { cat $(FILE_LISTS); for file in $(EXTRA_RTL); do echo $$file; done; } | awk 'NF && !seen[$$0]++' > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(OUT)/sim.f: $(OUT)/rtl.f FORCE
-	@cat $(MODEL_LIST) $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; cat $(MODEL_LIST) $< > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(OUT)/ecp5_cells.sv: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/ecp5_cells.py $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; $(PYTHON) flow/ecp5_cells.py $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(OUT)/synth.f: $(OUT)/rtl.f $(OUT)/ecp5_cells.sv FORCE
-	@{ echo $(OUT)/ecp5_cells.sv; cat $<; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { echo $(OUT)/ecp5_cells.sv; cat $<; } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # LINT
 $(OUT)/lint/hash: FORCE $(OUT)/sim.f $(OUT)/synth.f
@@ -72,16 +74,27 @@ $(OUT)/lint/done: $(OUT)/lint/hash
 lint: $(OUT)/lint/done
 
 # TESTBENCHES
+# Job counts follow the cores of the machine that runs the suite. The unit
+# testbenches, the top-level cases and the planted faults run at the same
+# time in make test, so each of them gets a third of the cores, at least two.
+CORES := $(shell cores=$$(nproc 2>/dev/null || echo 2); echo $$(( cores < 2 ? 2 : cores > 48 ? 48 : cores )))
+STAGE_JOBS := $(shell echo $$(( $(CORES) / 3 < 2 ? 2 : $(CORES) / 3 )))
+UNIT_JOBS ?= $(STAGE_JOBS)
+TB_JOBS ?= $(STAGE_JOBS)
+FAULT_JOBS ?= $(STAGE_JOBS)
+
 # The unit testbenches build into folders of their own, so UNIT_JOBS of
-# them run side by side. Each log is printed whole, in name order.
-UNIT_JOBS ?= 3
-TB_JOBS ?= 4
+# them run side by side, the longest first. Each log is printed whole, in
+# name order.
+UNIT_FIRST := core report stats host rx
 
 unit:
 	@rm -rf $(OUT)/unit_logs; mkdir -p $(OUT)/unit_logs; \
 	runs=$$(ls tb/unit/*/run 2>/dev/null); \
 	if [ -z "$$runs" ]; then echo "no unit testbench found"; exit 1; fi; \
-	printf '%s\n' $$runs | xargs -P $(UNIT_JOBS) -I{} sh -c \
+	order=$$(for name in $(UNIT_FIRST); do printf '%s\n' $$runs | grep -x "tb/unit/$$name/run"; done; \
+	  printf '%s\n' $$runs | grep -v -x -F "$$(printf 'tb/unit/%s/run\n' $(UNIT_FIRST))"); \
+	printf '%s\n' $$order | xargs -P $(UNIT_JOBS) -I{} sh -c \
 	  'name=$$(basename $$(dirname {})); if /usr/bin/time -f "%e %U %S" -o $(OUT)/unit_logs/$$name.time {} > $(OUT)/unit_logs/$$name.log 2>&1; then echo passed; else echo failed; fi > $(OUT)/unit_logs/$$name.status'; \
 	status=0; \
 	for run in $$runs; do \
@@ -223,29 +236,45 @@ nmse-quick:
 cases-check:
 	$(PYTHON) model/make_cases.py --check
 
+FAULT_FLAGS ?=
+
 faults:
-	$(PYTHON) flow/faults.py run --jobs 5 --timeout 1200
+	TB_JOBS=$(TB_JOBS) $(PYTHON) flow/faults.py run --jobs $(FAULT_JOBS) --timeout 1200 $(FAULT_FLAGS)
 
 # SUITES
-# The stages are independent, so they run side by side, each into its own log.
-# Every stage runs even after another one fails, and the last line counts them.
-TEST_STAGES := lint model-test flow-test pins cases-check nmse-quick unit sim sim-x faults synth pack-check
-TEST_JOBS ?= 4
+# The stages run side by side, each into its own log, and every stage runs
+# even after another one fails. All of them start at once, the longest first,
+# so synthesis, the slowest single process, is never queued.
+# pack-check waits for synth, because it would otherwise synthesize the
+# design a second time into the same folder.
+TEST_STAGES := synth sim unit lint faults model-test sim-x nmse-quick cases-check flow-test pins pack-check
+TEST_JOBS ?= $(words $(TEST_STAGES))
+
+$(OUT)/test/pack-check.status: $(OUT)/test/synth.status
+
+# The planted faults take the clean run of a lint, unit or top-level check
+# from its stage, when that stage passed on the same tree.
+TEST_FLAGS = FAULT_FLAGS="--stage-dir $(OUT)/test $(patsubst %,--reuse %,$(filter lint unit sim,$(TEST_STAGES)))"
 
 # The status line gives the wall and the CPU time of the stage, so that a
 # stage slowed by a shared machine can be told from one that does more work.
+# The key names the content of the tree, and it is kept only when the tree
+# was the same at the end of the stage as at its start.
 $(OUT)/test/%.status: FORCE
 	@mkdir -p $(@D)
-	@if /usr/bin/time -f "%e %U %S" -o $(@D)/$*.time $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; \
+	@key=$$($(PYTHON) flow/faults.py key); \
+	if /usr/bin/time -f "%e %U %S" -o $(@D)/$*.time $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; \
 	then result=passed; else result=failed; fi; \
+	if [ -n "$$key" ] && [ "$$($(PYTHON) flow/faults.py key)" = "$$key" ]; then echo "$$key" > $(@D)/$*.key; fi; \
 	read wall user system < <(tail -n 1 $(@D)/$*.time); \
 	cpu=$$(echo "$$user + $$system" | bc); \
-	printf '%s %.0f s, cpu %.0f s\n' $$result $$wall $$cpu > $@; \
+	printf '%s %.0f s, cpu %.0f s\n' $$result $$wall $$cpu > $@.new; \
+	mv $@.new $@; \
 	echo "== $*: $$result in $$(printf '%.0f' $$wall) s, cpu $$(printf '%.0f' $$cpu) s"
 
 test:
-	@rm -f $(OUT)/test/*.status
-	@$(MAKE) --no-print-directory -k -j$(TEST_JOBS) $(TEST_STAGES:%=$(OUT)/test/%.status) || true
+	@rm -f $(OUT)/test/*.status $(OUT)/test/*.key
+	@$(MAKE) --no-print-directory -k -j$(TEST_JOBS) $(TEST_FLAGS) $(TEST_STAGES:%=$(OUT)/test/%.status) || true
 	@passed=0; failed=0; \
 	for stage in $(TEST_STAGES); do \
 	  if grep -q '^passed' $(OUT)/test/$$stage.status 2>/dev/null; then passed=$$((passed + 1)); \

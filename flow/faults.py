@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import difflib
+import hashlib
 import json
 import os
 import random
@@ -32,6 +33,16 @@ TOP_CHECK = "tb/top/run smoke"
 LINT_CHECK = "make --no-print-directory lint"
 PIN_CHECK = "make --no-print-directory pins"
 SETTINGS_CHECK = "python3 tests/faults/flow_settings.py"
+
+# SCHEDULE
+# Checks start longest first, in the order of their unit stage run times.
+# The top-level checks build the whole design.
+LONGEST_FIRST = ["tb/top/run", "tb/unit/core/run", "tb/unit/report/run", "tb/unit/stats/run",
+                 "tb/unit/host/run", "tb/unit/rx/run", LINT_CHECK]
+
+# A stage of make test stands for the clean copy of a check when it ran that
+# check on the same tree and passed.
+STAGE_WAIT = 5.0
 
 SIM_LISTS = ["sim/models/files.f", "rtl/gen/files.f", "rtl/common/files.f", "rtl/rx/files.f",
              "rtl/tx/files.f", "rtl/core/files.f", "rtl/dsp/files.f", "rtl/host/files.f",
@@ -895,9 +906,72 @@ def row_task(root, files, work, row, timeout):
     code, seconds = run_command(row["check"], copy, copy + ".log", timeout)
     result.update(code=code, log=copy + ".log")
     result["seconds"] += seconds
+    # Lint runs the Verilator and Yosys front ends of the build probe with
+    # more warnings, so a fault that passes lint builds.
     if row["kind"] == "rtl":
-        result["builds"] = build_probe(copy, timeout)
+        result["builds"] = True if result["lint_code"] == 0 else build_probe(copy, timeout)
     return result
+
+
+# SHARED CLEAN RUNS
+def tree_key(root, files):
+    digest = hashlib.sha256()
+    for name in sorted(files):
+        with open(os.path.join(root, name), "rb") as handle:
+            digest.update(name.encode() + b"\0" + hashlib.sha256(handle.read()).digest())
+    return digest.hexdigest()
+
+
+def stage_of(root, check):
+    words = check.split()
+    if check == LINT_CHECK:
+        return "lint"
+    if len(words) == 1 and re.fullmatch(r"tb/unit/\w+/run", words[0]) and os.path.isfile(os.path.join(root, words[0])):
+        return "unit"
+    # The sim stage runs every case of tests/cases with its own defaults, as a
+    # top-level check without options does.
+    if words and words[0] == "tb/top/run" and all(
+            word in ("registers", "loopback") or os.path.isfile(os.path.join(root, "tests", "cases", word, "stimulus.txt"))
+            for word in words[1:]):
+        return "sim"
+    return None
+
+
+def stage_task(stage_dir, stage, key, limit):
+    status = os.path.join(stage_dir, stage + ".status")
+    deadline = time.time() + limit
+    while not os.path.exists(status):
+        if time.time() > deadline:
+            return None, f"no result of the {stage} stage after {limit:.0f} s"
+        time.sleep(STAGE_WAIT)
+    with open(status) as handle:
+        verdict = handle.read().split()
+    try:
+        with open(os.path.join(stage_dir, stage + ".key")) as handle:
+            stage_key = handle.read().strip()
+    except OSError:
+        stage_key = None
+    if not verdict or verdict[0] != "passed":
+        return None, f"the {stage} stage failed"
+    if stage_key != key:
+        return None, f"the tree changed while the {stage} stage ran"
+    return dict(code=0, seconds=0.0, log=os.path.join(stage_dir, stage + ".log"), stage=stage), ""
+
+
+def shared_baseline(pool, root, files, work, check, timeout, stage_dir, stage, key):
+    result, reason = stage_task(stage_dir, stage, key, 3 * timeout)
+    if result:
+        return result
+    result = pool.submit(baseline_task, root, files, work, check, timeout).result()
+    result["note"] = reason
+    return result
+
+
+def rank(check):
+    for index, prefix in enumerate(LONGEST_FIRST):
+        if check == prefix or check.startswith(prefix + " "):
+            return index
+    return len(LONGEST_FIRST)
 
 
 def judge(row, result, baseline, lint_baseline, clean_builds):
@@ -920,7 +994,7 @@ def judge(row, result, baseline, lint_baseline, clean_builds):
     return "caught", first_failure(result["log"])
 
 
-def run(root, table, work, jobs, timeout, selected):
+def run(root, table, work, jobs, timeout, selected, stage_dir=None, stages=()):
     rows = read_table(table)
     if not rows:
         raise FaultError(f"{table} has no rows")
@@ -940,10 +1014,23 @@ def run(root, table, work, jobs, timeout, selected):
     checks = sorted(set(row["check"] for row in active))
     if any(row["kind"] == "rtl" for row in active):
         checks.append(LINT_CHECK)
+    shared = {check: stage_of(root, check) for check in checks} if stage_dir else {}
+    shared = {check: stage for check, stage in shared.items() if stage in stages}
+    key = tree_key(root, files) if shared else None
     start = time.time()
-    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        baseline_jobs = {check: pool.submit(baseline_task, root, files, work, check, timeout) for check in checks}
-        row_jobs = {row["id"]: pool.submit(row_task, root, files, work, row, timeout) for row in active}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool, \
+            concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(shared))) as waiters:
+        baseline_jobs = {check: waiters.submit(shared_baseline, pool, root, files, work, check, timeout, stage_dir,
+                                               stage, key) for check, stage in shared.items()}
+        tasks = [(rank(check), 0, check) for check in checks if check not in shared]
+        tasks += [(rank(row["check"]), 1, row) for row in active]
+        row_jobs = {}
+        for _, is_row, task in sorted(tasks, key=lambda item: item[:2]):
+            if is_row:
+                row_jobs[task["id"]] = pool.submit(row_task, root, files, work, task, timeout)
+            else:
+                baseline_jobs[task] = pool.submit(baseline_task, root, files, work, task, timeout)
+        row_jobs = {row["id"]: row_jobs[row["id"]] for row in active}
         baselines = {}
         for check, job in baseline_jobs.items():
             try:
@@ -978,7 +1065,11 @@ def run(root, table, work, jobs, timeout, selected):
     for check in checks:
         baseline = baselines[check]
         state = "passed" if baseline["code"] == 0 else "FAILED"
-        print(f"clean copy: {check}: {state} in {baseline['seconds']:.0f} s")
+        if "stage" in baseline:
+            print(f"clean copy: {check}: passed in the {baseline['stage']} stage on the same tree")
+            continue
+        note = f" ({baseline['note']})" if baseline.get("note") else ""
+        print(f"clean copy: {check}: {state} in {baseline['seconds']:.0f} s{note}")
     with open(os.path.join(work, "results.tsv"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     summary = ", ".join(f"{count} {verdict}" for verdict, count in sorted(counts.items()))
@@ -1042,7 +1133,11 @@ def main():
     run_parser.add_argument("--jobs", type=int, default=3)
     run_parser.add_argument("--timeout", type=float, default=600.0)
     run_parser.add_argument("--work")
+    run_parser.add_argument("--stage-dir", help="status and key files of the make test stages")
+    run_parser.add_argument("--reuse", action="append", default=[], choices=["lint", "unit", "sim"],
+                            help="take the clean run of a check from this stage of make test")
     run_parser.add_argument("rows", nargs="*")
+    commands.add_parser("key")
     mark_parser = commands.add_parser("mark")
     mark_parser.add_argument("row")
     mark_parser.add_argument("status", choices=["equivalent", "dropped"])
@@ -1060,7 +1155,11 @@ def main():
             return 0
         if args.command == "run":
             work = os.path.abspath(args.work or os.path.join(root, "build", "mutation"))
-            return run(root, table, work, args.jobs, args.timeout, args.rows)
+            stage_dir = os.path.abspath(args.stage_dir) if args.stage_dir else None
+            return run(root, table, work, args.jobs, args.timeout, args.rows, stage_dir, args.reuse)
+        if args.command == "key":
+            print(tree_key(root, repo_files(root)))
+            return 0
         if args.command == "mark":
             mark(table, args.row, args.status, args.reason)
             return 0

@@ -346,3 +346,79 @@ def test_draw_fails_on_a_missing_section(tmp_path):
     root = tree(tmp_path, SECTIONED.replace("output logic       wrapped", "output logic       wrapped,\n  output logic spare"))
     with pytest.raises(faults.FaultError):
         faults.draw(root, os.path.join(root, "table.tsv"), 5, 1, "rtl", "rtl/core/counter.sv", ["ARBITER"])
+
+
+# SHARED CLEAN RUNS
+def unit_tree(tmp_path, script):
+    root = tree(tmp_path)
+    run = tmp_path / "repo" / "tb" / "unit" / "demo" / "run"
+    run.parent.mkdir(parents=True)
+    run.write_text("#!/bin/sh\n" + script + "\n")
+    run.chmod(0o755)
+    return root
+
+
+def stage_dir(tmp_path, root, stage, verdict, key=None):
+    folder = tmp_path / "stages"
+    folder.mkdir(exist_ok=True)
+    (folder / f"{stage}.status").write_text(f"{verdict} 10 s, cpu 10 s\n")
+    if key is None:
+        key = faults.tree_key(root, faults.repo_files(root))
+    (folder / f"{stage}.key").write_text(key + "\n")
+    (folder / f"{stage}.log").write_text("")
+    return str(folder)
+
+
+def run_shared(tmp_path, root, folder, check, stages=("unit",), timeout=60.0):
+    row = row_for(root, "swap_plus_minus", "+", "-", PLUS_LINE, check=check)
+    table = str(tmp_path / "table.tsv")
+    faults.write_table(table, [row])
+    return faults.run(root, table, str(tmp_path / "work"), 2, timeout, [], folder, stages)
+
+
+def test_a_passed_stage_on_the_same_tree_stands_for_the_clean_copy(tmp_path, capsys):
+    root = unit_tree(tmp_path, "grep -q 'value + 8' rtl/core/counter.sv")
+    folder = stage_dir(tmp_path, root, "unit", "passed")
+    assert run_shared(tmp_path, root, folder, "tb/unit/demo/run") == 0
+    output = capsys.readouterr().out
+    assert "passed in the unit stage on the same tree" in output and "1 caught" in output
+    assert not (tmp_path / "work" / "clean-tb_unit_demo_run").exists()
+
+
+def test_a_stage_on_another_tree_is_not_taken(tmp_path, capsys):
+    root = unit_tree(tmp_path, "false")
+    folder = stage_dir(tmp_path, root, "unit", "passed", key="0" * 64)
+    assert run_shared(tmp_path, root, folder, "tb/unit/demo/run") == 1
+    output = capsys.readouterr().out
+    assert "fails on the clean copy" in output and "tree changed" in output
+
+
+def test_a_failed_stage_is_not_taken(tmp_path, capsys):
+    root = unit_tree(tmp_path, "grep -q 'value + 8' rtl/core/counter.sv")
+    folder = stage_dir(tmp_path, root, "unit", "failed")
+    assert run_shared(tmp_path, root, folder, "tb/unit/demo/run") == 0
+    output = capsys.readouterr().out
+    assert "passed in" in output and "the unit stage failed" in output
+    assert (tmp_path / "work" / "clean-tb_unit_demo_run").exists()
+
+
+def test_a_missing_stage_is_waited_for_until_its_limit(tmp_path, capsys, monkeypatch):
+    monkeypatch.setattr(faults, "STAGE_WAIT", 0.1)
+    root = unit_tree(tmp_path, "false")
+    folder = tmp_path / "stages"
+    folder.mkdir()
+    assert run_shared(tmp_path, root, str(folder), "tb/unit/demo/run", timeout=1.0) == 1
+    output = capsys.readouterr().out
+    assert "fails on the clean copy" in output and "no result of the unit stage" in output
+
+
+def test_a_check_is_taken_only_from_the_stage_that_runs_it(tmp_path):
+    root = unit_tree(tmp_path, "true")
+    (tmp_path / "repo" / "tests" / "cases" / "smoke").mkdir(parents=True)
+    (tmp_path / "repo" / "tests" / "cases" / "smoke" / "stimulus.txt").write_text("")
+    assert faults.stage_of(root, faults.LINT_CHECK) == "lint"
+    assert faults.stage_of(root, "tb/unit/demo/run") == "unit"
+    assert faults.stage_of(root, "tb/top/run smoke registers") == "sim"
+    for check in ["tb/unit/demo/run --seed 2", "tb/unit/other/run", "tb/top/run smoke --seed 3",
+                  "tb/top/run full_sounding", "tb/top/run --full", faults.PIN_CHECK]:
+        assert faults.stage_of(root, check) is None, check
