@@ -244,13 +244,12 @@ faults:
 # SUITES
 # The stages run side by side, each into its own log, and every stage runs
 # even after another one fails. All of them start at once, the longest first.
-# Synthesis is one process of about six minutes and the longest chain of the
-# suite, so the other stages run at a lower priority to leave it a core.
+# lint, unit and sim come before faults, which waits for them, so a smaller
+# TEST_JOBS never leaves faults waiting for a stage that has not started.
 # pack-check waits for synth, because it would otherwise synthesize the
 # design a second time into the same folder.
-TEST_STAGES := synth sim unit lint faults model-test sim-x nmse-quick cases-check flow-test pins pack-check
+TEST_STAGES := sim unit lint faults synth model-test sim-x nmse-quick cases-check flow-test pins pack-check
 TEST_JOBS ?= $(words $(TEST_STAGES))
-CHAIN_STAGES := synth pack-check
 
 $(OUT)/test/pack-check.status: $(OUT)/test/synth.status
 
@@ -265,8 +264,7 @@ TEST_FLAGS = FAULT_FLAGS="--stage-dir $(OUT)/test $(patsubst %,--reuse %,$(filte
 $(OUT)/test/%.status: FORCE
 	@mkdir -p $(@D)
 	@key=$$($(PYTHON) flow/faults.py key); \
-	if /usr/bin/time -f "%e %U %S" -o $(@D)/$*.time nice -n $(if $(filter $*,$(CHAIN_STAGES)),0,5) \
-	  $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; \
+	if /usr/bin/time -f "%e %U %S" -o $(@D)/$*.time $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; \
 	then result=passed; else result=failed; fi; \
 	if [ -n "$$key" ] && [ "$$($(PYTHON) flow/faults.py key)" = "$$key" ]; then echo "$$key" > $(@D)/$*.key; fi; \
 	read wall user system < <(tail -n 1 $(@D)/$*.time); \

@@ -99,9 +99,11 @@ the fault is applied and the row's check runs with a time limit
 (``--timeout``, 600 s by default, 1,200 s in ``make faults``, because the
 three top-level cases of F011 and F012 took 658 s on a loaded machine while
 the others ran beside them). Every distinct check also runs once on an
-unmodified copy. Copies are taken from the snapshot because other work may
+unmodified copy, unless ``make test`` has run it on the same tree (build
+flow, Test suite). Copies are taken from the snapshot because other work may
 change the tree during a run, and a file edited between two copies would
-otherwise pass for a caught fault.
+otherwise pass for a caught fault. Rows and clean runs start longest first,
+the top-level checks ahead of the unit checks.
 
 An RTL row gets two more steps, because CI would stop such a fault before the
 testbench:
@@ -111,6 +113,8 @@ testbench:
 * A build probe elaborates ``chbuf_top`` in Verilator with warnings off and
   reads it with Yosys ``read_slang``. Slang rejects some faults that Verilator
   only warns about, such as a constant index past the end of a packed array.
+  The probe runs only when lint fails on the faulty copy, because lint runs
+  the same two front ends with more warnings.
 
 ==============  ==============================================================
 Verdict         Condition
@@ -138,7 +142,10 @@ another row of the same kind is drawn with a new seed.
 The harness tests (``pytest tests/faults``) plant faults in a small scratch
 tree. They show a check that always passes reported as missed, a check that
 fails on the clean copy, a time-out and a lost line each reported as errors,
-and the settings check failing on each bad Makefile.
+and the settings check failing on each bad Makefile. They also show a clean
+run taken from a stage only when that stage ran the same check, passed and
+saw the same tree, and a stage that never reports waited for only until its
+limit.
 
 Settings check
 --------------

@@ -47,9 +47,9 @@ Target             What it does
 ``cases-check``    regenerates every case in memory and compares it with the committed one
 ``nmse-quick``     the short NMSE check, failing when a class misses by more than 0.3 dB
 ``faults``         the planted-fault check of the fault table
-``test``           ``lint``, ``model-test``, ``flow-test``, ``pins``, ``cases-check``,
-                   ``nmse-quick``, ``unit``, ``sim``, ``sim-x``, ``faults``, ``synth`` and
-                   ``pack-check``, four at a time, each run even when another one fails
+``test``           ``sim``, ``unit``, ``lint``, ``faults``, ``synth``, ``model-test``,
+                   ``sim-x``, ``nmse-quick``, ``cases-check``, ``flow-test``, ``pins`` and
+                   ``pack-check``, side by side, each run even when another one fails
 ``release``        ``sim-full``, ``sim-x``, ``sim-netlist``, ``pnr-release`` and ``pack``
 =================  ===========================================================================
 
@@ -69,6 +69,48 @@ that gives the same netlist does not trigger it. The testbenches run every
 time.
 
 A failed stage leaves no target behind, so the next ``make`` retries it.
+
+Test suite
+----------
+
+``make test`` starts all twelve stages at once, each as a ``make`` run of
+its own, and writes ``build/top/test/<stage>.status`` with the verdict, the
+wall time and the CPU time of the stage (``passed 312 s, cpu 540 s``). On a
+shared machine the wall time mostly shows the load, so we compare stages by
+their CPU time.
+
+``pack-check`` starts when ``synth`` has ended and reuses its netlist,
+because the two would otherwise synthesize the design into the same folder
+at the same time. ``lint``, ``unit`` and ``sim`` are listed before
+``faults``, which waits for them (below), so a smaller ``TEST_JOBS`` still
+starts them first.
+
+The unit testbenches, the top-level cases and the planted faults hold most
+of the work. Each of them gets a third of the cores that ``nproc`` reports,
+at least two (``UNIT_JOBS``, ``TB_JOBS``, ``FAULT_JOBS``), and starts its
+longest jobs first:
+
+* the unit stage starts ``core``, ``report``, ``stats``, ``host`` and ``rx``
+  ahead of the others;
+* ``tb/top/run`` starts the full-length cases and ``registers``, then the
+  other cases by the size of their expected output;
+* ``flow/faults.py`` starts the top-level checks, then the unit checks in
+  the same order as the unit stage.
+
+The top-level model is built with up to eight jobs. The job count is not
+part of its hash, so a machine of another size does not rebuild it.
+
+Every planted fault needs its check to pass on the clean tree. In ``make
+test`` the ``lint``, ``unit`` and ``sim`` stages run those checks already,
+so ``faults`` waits for them and takes the clean result from the stage
+instead of running it again. It does so only when the stage passed and its
+key matches the snapshot of the fault run. The key is a hash of every file
+that git lists, and the status rule keeps it only when the tree was the same
+at the end of the stage as at its start. In any other case, and always in
+``make faults``, the clean copy runs as before. The fault log names the
+stage that stood for each clean run, or the reason why none did. An edit to
+the tree during ``make test`` therefore costs the clean runs again, about a
+quarter of the CPU time of the suite, but never changes a verdict.
 
 Synthesis
 ---------
@@ -200,8 +242,10 @@ Variable           Default                                 Meaning
 ``RELEASE_SEEDS``  2 3 4                                   the other seeds of a release
 ``PNR_THREADS``    1                                       nextpnr threads per run
 ``PNR_TIMEOUT``    10800                                   seconds before a place and route run fails
-``UNIT_JOBS``      3                                       unit testbenches run side by side
-``TB_JOBS``        4                                       top-level cases run side by side by ``make sim``
+``UNIT_JOBS``      a third of the cores, at least 2        unit testbenches run side by side
+``TB_JOBS``        a third of the cores, at least 2        top-level cases run side by side by ``make sim``
+``FAULT_JOBS``     a third of the cores, at least 2        planted-fault checks run side by side
+``TEST_JOBS``      12                                      stages of ``make test`` run side by side
 ``TRELLIS_DB``     ``/usr/local/share/trellis/database``   Trellis database for the pin check
 ``PYTHON``         ``python3``                             interpreter for the flow scripts
 =================  ======================================  ===========================================

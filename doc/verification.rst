@@ -1021,9 +1021,11 @@ of jitter and 250 ps of skew, pass as well.
 Every planted fault of ``tb/top/run --self-check`` is caught, the three new
 ones (``alarm_pin``, ``mid_block`` and ``overrun``) included.
 
-``TB_JOBS`` (1 unless set, 4 in ``make sim``) lets the runner start that
-many cases side by side. Each case writes its own log and verdict, and the
-runner prints them in case order once all have ended.
+``TB_JOBS`` (1 unless set, a third of the cores in ``make sim``) lets the
+runner start that many cases side by side. It starts the full-length cases
+and ``registers`` first, then the others by the size of their expected
+output, so a long case does not start last. Each case writes its own log and
+verdict, and the runner prints them in case order once all have ended.
 
 A case that fails only with a miss listed in ``tb/top/listed_misses`` is
 reported as ``MISS`` with the miss itself, and the run does not fail on it.

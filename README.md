@@ -49,7 +49,7 @@ make release    # full-length, four-state and netlist simulations, four seeds, b
 `make test` runs lint, the model and flow tests, the pin check, the
 committed-case check, the quick NMSE check, every unit testbench, the
 top-level cases, the four-state run, the planted faults, synthesis and the
-pack check, four at a time, and ends with a line `test: N passed, N failed`.
+pack check, all at once, and ends with a line `test: N passed, N failed`.
 `.ci/run` installs what it uses and calls `make test`.
 
 ## Status
