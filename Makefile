@@ -262,7 +262,7 @@ TEST_FLAGS = FAULT_FLAGS="--stage-dir $(OUT)/test $(patsubst %,--reuse %,$(filte
 # The key names the content of the tree, and it is kept only when the tree
 # was the same at the end of the stage as at its start.
 $(OUT)/test/%.status: FORCE
-	@mkdir -p $(@D)
+	@mkdir -p $(@D); rm -f $(@D)/$*.key
 	@key=$$($(PYTHON) flow/faults.py key); \
 	if /usr/bin/time -f "%e %U %S" -o $(@D)/$*.time $(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; \
 	then result=passed; else result=failed; fi; \
