@@ -52,10 +52,49 @@ top-level cases, the four-state run, the planted faults, synthesis and the
 pack check, all at once, and ends with a line `test: N passed, N failed`.
 `.ci/run` installs what it uses and calls `make test`.
 
+## Third release
+
+The third release removes the routing congestion of the second at its
+cause, closes every clock on seeds 1 to 4 again, closes the output link's
+timing budget with a per-lane training pattern and adds the tests that the
+second release lacked. Its RTL is that of the release commit `02351f8`.
+Later commits change only tests, test scripts, the suite's job handling,
+documents and run records. Figures come from the release run of `02351f8`
+from a clean clone, `make release PNR_THREADS=2 PNR_TIMEOUT=3600` in 22 min
+21 s (run record "Third release", `runs/release_3`), unless a row names
+another run. The closure work is in the run record "Third release closure"
+(`runs/release_3_closure`).
+
+| Target | Figure | State |
+|---|---|---|
+| Committed seed 1 and release seeds 2, 3 and 4, fixed before the first run | set at `5e65840`, before any routing of this work, and not changed since | met |
+| Every seed of 1 to 4 routes and meets `core_clk` 100, `rx_clk` and `tx_clk` 150, `reg_clk` 50 MHz and hold | core 117.7 / 112.0 / 105.9 / 104.3, reg 96.2 / 94.7 / 92.0 / 100.3, rx 175.7 / 162.7 / 162.2 / 169.1, tx 186.1 / 188.1 / 167.5 / 204.8 MHz; no hold violation | met on all four |
+| Crossing check, capture enables traced in the netlist, and pilot delay check on every seed | 27 crossings and reset networks, least margin 3.87 ns (command word, seed 4); 1,213 captures; 11 pilot lanes at delay 11 | met on all four |
+| Congestion removed at its cause | per-AL table in distributed RAM; router2 overuse at pass 20 from 1,618 / 668 / 2,668 / 849 to 6 / 55 / 137 / 70 wires on seeds 1 to 4; convergence at pass 45 to 92 | met |
+| Same pins and clocks | `git diff 8914ff3 -- constraints/` is empty; pin check passes | met |
+| Output link budget positive on every lane, assumed figures marked | 223 ps per side on every lane with the training word `0xF2A4` and the per-lane alignment rule; the model test of the written rule finds at least 234 ps over 360 cases (`tests/spec/test_precoder_alignment.py`) | met under assumed figures; the precoder is not built |
+| Statistics unit and framer grow under a tenth against release 1.0, no new EBR or multiplier | `stats_select` +4.4 % COMB, -1.2 % FF; framer +8.9 % COMB, +8.0 % FF; EBR and MULT18 unchanged | met |
+| Rates, full length | `rates: 105 figures, 0 failures`; link 703.147 us (limit 703.157 us) and the report 1.387 us later; last output 359.50 us and report 360.88 us after the last pilot (limit 1 ms) | met |
+| Utilization | 31,912 LUT (43,500), 152 EBR (154), 92 MULT18 (96) after synthesis; 33,855 LUT and 30,137 FF placed on seed 1 | under every estimate |
+| Top-level cases word for word | `tb/top/run --ci --coverage` at `acb38d0`: 53 runs, 50 pass and 3 listed misses on the 1 ms latency alone | met except the listed misses |
+| Report state at each reset asserted | twelve `report_state` cases, each failing unless the reset finds its state | met |
+| Planted top-level faults | `tb/top/run --self-check` catches 40 of 40 | met |
+| 90 % line coverage | 98.2 %, 3,137 of 3,196 lines of `rtl/`, least `flush_master.sv` 93.6 % | met |
+| Four-state run after reset | `make sim-x` passes, 15,354 alarm checks | met |
+| Smoke test on the synthesized netlist | 265 of 265 blocks, 1 of them a report | met |
+| Bitstream | seed 1 packs to 1,295,701 bytes (not committed) | met |
+| CI near twenty minutes | CI_FIGURE | CI_STATE |
+
+Listed misses: `report_three_sets`, `report_tx_reset_waiting` and
+`report_tx_reset_writing` fail only on the 1 ms latency, because their
+soundings open 60 to 100 us apart, faster than the one per ms that the
+specification allows. Every word matches.
+
 ## Status
 
-The current state is the second release, in its own section below, with the
-known issues at the end. This section keeps the figures of release 1.0.
+The current state is the third release, in the section above, with the
+known issues at the end. The second release has its own section below, and
+this section keeps the figures of release 1.0.
 They come from the release run of commit `8914ff3`, recorded in
 `runs/release_1_0`, unless a row names another run or commit. The RTL of that
 commit is the RTL of run 10 of the run record "Timing closure of the whole
@@ -124,6 +163,11 @@ unless it names another.
 | CI near twenty minutes | `.ci/run` 15 min 2 s at `fd475f0` | met |
 
 ## Second release (quality report)
+
+This section gives the second release as it was released. The third release
+changed its RTL: the per-AL table is in distributed RAM, the calibration
+read, three readout enables and the handshake enable copies are re-timed,
+and the output link sends a training pattern.
 
 The second release adds, after the 256 output blocks of each sounding, a
 per-layer, per-subband quality report with pilot power `P` and
