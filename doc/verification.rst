@@ -981,7 +981,7 @@ The table gives the results of the third release. The top-level figures
 are from commit ``acb38d0``, whose RTL is that of the release commit
 ``02351f8``. The release runs are from the release run (run record "Third
 release") and the suite figures from ``.ci/run`` on a fresh clone of
-``CI_COMMIT``. Results of earlier commits are in the run record
+``cfb1d9a``. Results of earlier commits are in the run record
 "Verification results before the third release".
 
 .. list-table::
@@ -1015,16 +1015,16 @@ release") and the suite figures from ``.ci/run`` on a fresh clone of
      - 265 of 265 output blocks match, 1 of them a report
      - release run
    * - Unit testbenches, ``make unit``
-     - UNIT_RESULT
+     - 9 of 9 unit testbench runs pass, ``tb/unit/core/mutate`` 4 of 4
      - ``.ci/run``
    * - Planted faults, ``make faults``
-     - FAULT_RESULT
+     - 12 caught, 4 dropped, 3 equivalent, none missed
      - ``.ci/run``
    * - Model and specification tests, ``make model-test``
-     - MODEL_RESULT
+     - 363 passed
      - ``.ci/run``
    * - Flow tests, ``make flow-test``
-     - FLOW_RESULT
+     - 137 passed
      - ``.ci/run``
    * - Precoder alignment model, ``tests/spec/test_precoder_alignment.py``
      - 11 tests pass; least margin 234 ps against the 223 ps of the budget

@@ -83,7 +83,7 @@ another run. The closure work is in the run record "Third release closure"
 | Four-state run after reset | `make sim-x` passes, 15,354 alarm checks | met |
 | Smoke test on the synthesized netlist | 265 of 265 blocks, 1 of them a report | met |
 | Bitstream | seed 1 packs to 1,295,701 bytes (not committed) | met |
-| CI near twenty minutes | CI_FIGURE | CI_STATE |
+| CI near twenty minutes | `.ci/run` alone on a fresh clone of `cfb1d9a` with an empty `HOME`, on the 15-core machine: 12 of 12 stages of `make test` passed in 8 min 14 s (faults 491 s, sim 486 s, unit 450 s); on three cores of a shared machine the suite took 21 min 24 s (run record "CI time of make test") | met on this machine |
 
 Listed misses: `report_three_sets`, `report_tx_reset_waiting` and
 `report_tx_reset_writing` fail only on the 1 ms latency, because their
@@ -248,3 +248,4 @@ sounding one ms after another finds three sets bound.
 | Waiting stale write | unit testbench only | a stale declaration that meets a commit of the same parity waits one cycle. None of 13,377 stale writes of the top-level cases met a commit; the core unit testbench and `tb_core_x_traffic` reach it. |
 | Kept copies merged | accepted | synthesis merges the first `taking` copy of each handshake with `take` and the first configuration `load` with `cfg_landing`, in spite of `keep`, because they have the same next value. The crossing check names them under the other name. |
 | Clearing sweep after a core reset | not reached by a case | a reset write takes 11.75 us and the sweep 3.84 us, so no top-level case resets the core during the sweep; the clear of a set freed by a flush stands in for it. |
+| CI time on a small machine | over twenty minutes on three cores | `.ci/run` took 8 min 14 s alone on the 15-core machine, but `make test` took 21 min 24 s on three cores of a shared one, and the CI service's machine size is not known. Its last landing before this work took 1,253 s there. |

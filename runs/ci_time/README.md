@@ -100,3 +100,22 @@ of CPU time with the same verdicts, as intended.
   45 s each with three running on three cores, because they simulate 1.8 to
   4.0 ms of traffic (`full_paced` 3,818 us in 44.5 s, the paced transmit
   reset report cases 3,868 and 3,969 us in 37 and 40 s).
+
+## Alone on the whole machine
+
+`.ci/run` on a fresh clone of `cfb1d9a` with an empty `HOME`, nothing else
+running on the 15-core machine, passed 12 of 12 stages in 8 min 14 s of
+wall time, the apt and pip steps included:
+
+```
+== unit: passed in 450 s, cpu 1114 s
+== sim: passed in 486 s, cpu 1385 s
+== faults: passed in 491 s, cpu 1616 s
+test: 12 passed, 0 failed
+```
+
+The faults reused the clean lint, unit and top-level runs of their stages
+and gave 12 caught, 4 dropped and 3 equivalent. The longest unit testbench,
+`tb/unit/core/run` with its variants, took 450 s and is now the tail of the
+unit stage.
+
