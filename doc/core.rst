@@ -622,8 +622,11 @@ decisions.
   ``bf_ready`` high and no flush pending.
 * ``rd_block_done`` must follow every accepted descriptor, also after
   ``ob_flush``, and ``ob_free`` must not depend on writes.
-* ``ob_ready`` is a flop of the transmitter and is low whenever ``ob_flush``
-  is high, so the assignment looks at ``ob_ready`` alone.
+* ``ob_ready`` and ``ob_flush`` are flops of the transmitter, registered
+  copies of its flush handshake state that the placer can put beside their
+  loads. ``ob_ready`` is low whenever ``ob_flush`` is high, so the assignment
+  looks at ``ob_ready`` alone. The output buffer's own write gate changes in
+  the same cycle as ``ob_ready``.
 * ``rd_hold_0`` and ``rd_hold_1`` are combinational from ``ro_early``,
   ``ro_lane`` and ``ob_ready``. ``readout_dsp`` uses them only in the next
   state of its issue enable and of ``ob_we``.

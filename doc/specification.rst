@@ -773,7 +773,10 @@ and reports only the blocks committed after the reset, which its counts show.
 
 A crossing FIFO flush is a request and acknowledge in both directions. While
 it is pending both sides refuse transfers. Both pointers then restart at zero,
-and no gray pointer changes while the other side may sample a clear.
+and no gray pointer changes while the other side may sample a clear. On the
+output buffer the core and the buffer's own write gate see the start and the
+end of a flush one core cycle after the handshake state changes, in the same
+cycle, because all three take registered copies of that state.
 
 The first block after a transmit flush is prepared while the flush runs.
 Once both readout lanes have finished the blocks that the flush lost, the

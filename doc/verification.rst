@@ -195,11 +195,12 @@ notes. A transfer is a write (``ob_we`` with ``ob_ready``) or a commit.
 * No transfer is taken, and the output buffer accepts no word on its own
   side of the port, while ``rst_tx`` is high once the flush request can have
   reached the core. ``rst_tx`` sets the relay and its copies asynchronously,
-  so the request rises with ``rst_tx`` and crosses two core flops and the
-  registered ``ob_ready``. The port may therefore take transfers up to the
-  third core edge after ``rst_tx`` rises. The words taken in that time
-  belong to blocks that the reset loses, and the monitor counts them. From
-  the fourth edge on, ``ob_ready`` and the buffer's own accept enable
+  so the request rises with ``rst_tx`` and crosses two core flops, the
+  handshake state and its registered copies ``ob_ready`` and ``ob_running``.
+  The port may therefore take transfers up to the fourth core edge after
+  ``rst_tx`` rises. The words taken in that time belong to blocks that the
+  reset loses, and the monitor counts them. From the fifth edge on,
+  ``ob_ready`` and the buffer's own accept enable
   (``ob_running``) must both be low at every core edge, whether or not the
   core offers a transfer.
 * While the flush is pending (``ob_flush`` until ``ob_ready`` returns), the

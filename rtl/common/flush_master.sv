@@ -1,6 +1,7 @@
 // Side of a crossing FIFO that runs the flush handshake and restarts both pointers.
 module flush_master #(
-    parameter int GUARD_CYCLES = 4
+    parameter int GUARD_CYCLES = 4,
+    parameter bit LATE_COPIES = 1'b0
 ) (
     input  logic clk,
     input  logic rst,
@@ -13,8 +14,9 @@ module flush_master #(
     output logic ready,         // transfers allowed
     output logic pending,       // a flush is requested or running
     output logic running,       // no flush requested or running, a flop
-    output logic start_copy,    // copies of start and running, kept apart in synthesis
-    output logic running_copy   // for loads far from this side
+    output logic running_near,  // running one cycle later, for the loads of this unit
+    output logic running_far,   // the same, for the loads across the die
+    output logic start_far      // start one cycle later, beside running_far
 );
 
     typedef enum logic [2:0] {RUN, WAIT_LOCAL, WAIT_ACK, GUARD, WAIT_RELEASE} state_t;
@@ -86,24 +88,28 @@ module flush_master #(
         end
     end
 
-    // COPIES
-    // running is high only in RUN, so its next value is the RUN state held
-    // or the release seen; start is the first cycle out of RUN.
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            start_copy <= 1'b0;
-            running_copy <= 1'b0;
-        end else begin
-            start_copy <= state == RUN && want_sync;
-            running_copy <= (state == RUN && !want_sync) || (state == WAIT_RELEASE && !ack_sync);
+    // LATE COPIES
+    // Every load of running and start outside this module takes one of these
+    // copies, so the transfers on both sides of the die stop and resume in the
+    // same cycle. The far copies have only a wire in front of them, so the
+    // placer can put them beside their loads and the die crossing has no logic.
+    if (LATE_COPIES) begin : g_late
+        (* keep *) always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                running_near <= 1'b0;
+                running_far <= 1'b0;
+                start_far <= 1'b0;
+            end else begin
+                running_near <= running;
+                running_far <= running;
+                start_far <= start;
+            end
         end
+    end else begin : g_no_late
+        assign running_near = 1'b0;
+        assign running_far = 1'b0;
+        assign start_far = 1'b0;
     end
-
-`ifndef SYNTHESIS
-    always @(posedge clk)
-        if (start_copy != start || running_copy != running)
-            $error("flush_master: copies of start and running differ from them");
-`endif
 
     assign ready = (state == RUN) || (state == WAIT_LOCAL);
     assign pending = (state != RUN);

@@ -688,7 +688,7 @@ module rx_link
         .clk(core_clk), .rst(rst_core), .want_async(rx_want), .ack_async(rx_ack),
         .can_flush(bf_core_idle), .flush(core_flush), .start(), .clear(core_clear),
         .ready(bf_ready), .pending(bf_flush_pending), .running(),
-        .start_copy(), .running_copy()
+        .running_near(), .running_far(), .start_far()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

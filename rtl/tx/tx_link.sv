@@ -173,10 +173,10 @@ module tx_link
     logic tx_idle;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    flush_master core_side (
+    flush_master #(.LATE_COPIES(1'b1)) core_side (
         .clk(core_clk), .rst(rst_core), .want_async(tx_want), .ack_async(tx_ack), .can_flush(1'b1),
         .flush(core_flush), .start(), .clear(core_clear), .ready(), .pending(core_pending),
-        .running(ob_running), .start_copy(ob_flush), .running_copy(ob_ready)
+        .running(), .running_near(ob_running), .running_far(ob_ready), .start_far(ob_flush)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -25,11 +25,12 @@ module tb_tx_reset;
   // OPTIONS
   // rst_tx sets the relay and its copies asynchronously, so the transmit side
   // raises its flush request with rst_tx itself. The request then crosses two
-  // core flops and the registered ob_ready, so the port may take transfers up
-  // to the third core edge after rst_tx rises and must refuse them from the
-  // fourth on. Each plant changes what the monitor sees, never the design, to
-  // show that a check fires.
-  localparam int CROSSING_EDGES = 3;
+  // core flops, the handshake state and its registered copies (ob_ready and
+  // the accept enable), so the port may take transfers up to the fourth core
+  // edge after rst_tx rises and must refuse them from the fifth on. Each plant
+  // changes what the monitor sees, never the design, to show that a check
+  // fires.
+  localparam int CROSSING_EDGES = 4;
 
   string plant = "";
   bit    strict = 1'b0;               // the case asks for the first-cycle access
