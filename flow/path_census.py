@@ -18,6 +18,8 @@ CLOCK_PORTS = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "CLKI", "E
 # have no path to its outputs.
 WRITE_PORTS = {"WRE", "WCK", "WD", "WAD0", "WAD1", "WAD2", "WAD3"}
 REGISTERED = {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "PDPW16KD", "IOLOGIC", "SIOLOGIC"}
+MAPPED_NAME = re.compile(r"_(TRELLIS_FF|TRELLIS_COMB|LUT4|CCU2C|PFUMX|L6MUX21|DPR16X4)_|\$")
+FLOP_CELL = re.compile(r"^(.+)_TRELLIS_FF_Q(_\d+)?$")
 
 
 def load(path):
@@ -82,7 +84,7 @@ def main():
     parser.add_argument("--top", type=int, default=40)
     parser.add_argument("--margin", type=float, default=1.0, help="ns of slack listed as near")
     parser.add_argument("--paths", type=int, default=10, help="full paths to print")
-    parser.add_argument("--match", help="print the worst path to each endpoint matching this")
+    parser.add_argument("--match", help="print the worst path to each endpoint whose cell or name matches this")
     parser.add_argument("--netlist", help="synthesized JSON netlist, to name the source line of each start and end")
     args = parser.parse_args()
     sources = load_sources(args.netlist) if args.netlist else {}
@@ -216,7 +218,30 @@ def main():
             arc = previous[key]
 
     def short(name):
-        return re.sub(r"(_TRELLIS_FF|_LUT4|_CCU2C|_TRELLIS_COMB|\$).*", "", name)
+        return re.sub(r"(_LUT4|_CCU2C|_TRELLIS_COMB|\$).*", "", name)
+
+    # A flip-flop is named by its output net. Where logic mapping left that
+    # net a made-up name, a cell named after its output ("_TRELLIS_FF_Q")
+    # still carries the register. A cell named after its data input
+    # ("_TRELLIS_FF_DI") names the flop before it, so its made-up output
+    # name is printed as it is.
+    def flop_name(cell):
+        outputs = sorted(arc[5] for arc in fanout[cell] if arc[1] == "Q")
+        if outputs and not MAPPED_NAME.search(outputs[0]):
+            return outputs[0]
+        found = FLOP_CELL.match(cell)
+        if found and not MAPPED_NAME.search(found.group(1)):
+            return found.group(1)
+        return outputs[0] if outputs else cell
+
+    def label(cell):
+        kind = cells[cell][0]
+        if kind == "TRELLIS_FF":
+            return flop_name(cell)
+        return cell if kind == "TRELLIS_COMB" else short(cell)
+
+    def register(cell):
+        return re.sub(r"\[\d+\]$", "", flop_name(cell)) if cells[cell][0] == "TRELLIS_FF" else short(cell)
 
     near = [e for e in endpoints if period - e[0] < args.margin * 1000]
     print("clock %s, period %.2f ns: %d endpoints, %d within %.2f ns of the period, worst estimate %.2f ns"
@@ -228,8 +253,8 @@ def main():
     groups = collections.OrderedDict()
     for time, name, port, arc in endpoints[: max(args.top * 20, len(near))]:
         path = trace(arc)
-        start = short(path[0][0])
-        key = (start, short(name))
+        start = register(path[0][0])
+        key = (start, register(name))
         if key not in groups:
             groups[key] = (time, path, port, 0)
         groups[key] = groups[key][:3] + (groups[key][3] + 1,)
@@ -246,16 +271,17 @@ def main():
 
     shown = endpoints[: args.paths]
     if args.match:
-        shown = [e for e in endpoints if re.search(args.match, e[1])][: args.paths]
+        shown = [e for e in endpoints if re.search(args.match, e[1]) or re.search(args.match, label(e[1]))]
+        shown = shown[: args.paths]
     for time, name, port, arc in shown:
         print()
-        print("path to %s.%s, %.2f ns" % (name, port, time / 1000))
+        print("path to %s.%s, %.2f ns" % (label(name), port, time / 1000))
         if sources:
             print("  from %s to %s" % (sources.get(trace(arc)[0][0], "?"), sources.get(name, "?")))
         for step in trace(arc):
             print("  %6.2f  %s.%s (%d,%d) -> %s.%s (%d,%d)  %s" % (
-                step[4] / 1000, short(step[0]), step[1], cells[step[0]][1], cells[step[0]][2],
-                short(step[2]), step[3], cells[step[2]][1], cells[step[2]][2], step[5]))
+                step[4] / 1000, label(step[0]), step[1], cells[step[0]][1], cells[step[0]][2],
+                label(step[2]), step[3], cells[step[2]][1], cells[step[2]][2], step[5]))
 
 
 if __name__ == "__main__":

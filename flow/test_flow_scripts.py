@@ -348,6 +348,48 @@ def test_census_fails_without_the_clock(tmp_path):
     assert "no sequential cell" in output
 
 
+# The second stage of a synchronizer, named by synthesis after its data
+# input, starts the worst path through two LUTs. The first stage drives only
+# the second.
+def synchronizer_dump(path, second, output, end_cell="u_core_engine.u_out.report_num_TRELLIS_FF_Q_9", end_used=True):
+    first = "u_tx_link.core_side.sync.meta_TRELLIS_FF_Q"
+    cells = [("clock", "DCCA"), (first, "TRELLIS_FF"), (second, "TRELLIS_FF"), ("lut_a", "TRELLIS_COMB"),
+             ("lut_b", "TRELLIS_COMB"), (end_cell, "TRELLIS_FF")]
+    nets = [("$glbnet$core_clk", "clock", "CLKO", cell, "CLK", 0) for cell in (first, second, end_cell)] + [
+        ("u_tx_link.core_side.sync.meta[1]", first, "Q", second, "M", 300),
+        (output, second, "Q", "lut_a", "A", 2000), ("a", "lut_a", "F", "lut_b", "B", 3000),
+        ("b", "lut_b", "F", end_cell, "CE", 4000)] + [("report_num[10]", end_cell, "Q", "lut_a", "C", 500)] * end_used
+    write_dump(path, cells, nets)
+
+
+@pytest.mark.parametrize("second, output, name", [
+    ("u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1", "u_tx_link.core_side.want_sync",
+     "u_tx_link.core_side.want_sync"),
+    ("u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1", "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1_Q[0]",
+     "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1_Q"),
+    ("u_tx_link.core_side.want_sync_TRELLIS_FF_Q_1", "u_core_engine.hand_take_LUT4_Z_D[1]",
+     "u_tx_link.core_side.want_sync")])
+def test_census_names_a_flop_by_its_output(tmp_path, second, output, name):
+    path = tmp_path / "dump.tsv.gz"
+    synchronizer_dump(path, second, output)
+    status, output = run("path_census.py", str(path), "--paths", "1")
+    assert status == 0, output
+    assert "worst estimate 9.76 ns" in output
+    assert re.search(r"^ +9\.76 +2 +1 +9\.00  %s \(1,1\) -> report_num\.CE \(1,1\)$" % re.escape(name),
+                     output, re.M), output
+    assert "path to report_num[10].CE, 9.76 ns" in output
+    assert "sync.meta (1,1) -> report_num" not in output and "sync.meta.Q" not in output
+
+
+def test_census_names_an_unused_flop_by_its_cell(tmp_path):
+    path = tmp_path / "dump.tsv.gz"
+    synchronizer_dump(path, "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1", "u_tx_link.core_side.want_sync",
+                      "u_core_engine.u_out.report_num_TRELLIS_FF_DI", end_used=False)
+    status, output = run("path_census.py", str(path), "--paths", "1")
+    assert status == 0, output
+    assert "path to u_core_engine.u_out.report_num_TRELLIS_FF_DI.CE, 9.76 ns" in output
+
+
 # RELEASE TARGETS
 STUB_NEXTPNR = r'''#!/usr/bin/env python3
 import gzip, json, os, sys
