@@ -149,6 +149,8 @@ def load(path):
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as dump:
         for number, line in enumerate(dump, 1):
+            if line.startswith("#"):
+                continue
             fields = line.rstrip("\n").split("\t")
             try:
                 if fields[0] == "C" and len(fields) == 5:
@@ -537,7 +539,10 @@ class Netlist:
 
         # Names, driver and loads of each bit
         self.names = collections.defaultdict(list)
+        self.marked = set()
         for name, net in tops[0].get("netnames", {}).items():
+            if flag(net.get("attributes", {}).get("async_reg")):
+                self.marked.update(bit for bit in net["bits"] if not isinstance(bit, str))
             if net.get("hide_name"):
                 continue
             bits = net["bits"]
@@ -704,6 +709,12 @@ class Netlist:
         return numpy.where(reset, self.parameter(flop, "REGSET", "RESET") == "SET", kept)
 
 
+# Yosys writes an attribute as a string, or as 32 bits where it was a number
+def flag(value):
+    text = str(value or "").strip().lower()
+    return text in ("true", "yes") or (text != "" and set(text) <= {"0", "1"} and int(text, 2) != 0)
+
+
 def lut(table, inputs):
     index = sum(inputs[position].astype(int) << position for position in range(len(inputs)))
     bits = numpy.array([table[-1 - position] == "1" for position in range(2 ** len(inputs))])
@@ -734,11 +745,11 @@ def derived(netlist, flop, stages, memo):
     return memo[flop]
 
 
-def capture_enables(path, rows):
+def capture_enables(path, rows, netlist=None):
     lines = []
     problems = []
     try:
-        netlist = Netlist(path)
+        netlist = netlist or Netlist(path)
     except Untraceable as error:
         return lines, [str(error)]
     flops = netlist.flops
@@ -847,7 +858,145 @@ def capture_enables(path, rows):
     return lines, problems
 
 
-def check(path, rows, list_all=False):
+# FIRST STAGES
+# The first flop of a synchronizer can go metastable, so nothing but its
+# second stage may sample it. The endpoints of the gray and level rows are
+# first stages. The flops of the reset rows form chains, and the first stage
+# of a chain is the flop whose data input comes from no other flop of the
+# reset rows. With the netlist, every flop marked async_reg whose data input
+# comes from no other marked flop is one as well. Logic whose every output
+# goes to the data input of the second stage belongs to that stage, because
+# synthesis maps a synchronous set of the second stage that way (reg_sync).
+SYNCHRONIZER_KINDS = ("gray", "level", "reset")
+DATA_PINS = ("DI", "M")
+
+
+def data_sources(design, cell):
+    found = set()
+    seen = set()
+    stack = [arc for arc in design.fanin[cell] if arc[3] in DATA_PINS]
+    while stack:
+        source = stack.pop()[0]
+        if source in seen:
+            continue
+        seen.add(source)
+        if design.combinational(source):
+            stack.extend(arc for arc in design.fanin[source] if design.through(arc))
+        else:
+            found.add(source)
+    return found
+
+
+def second_stage(design, arc, clock):
+    return (design.kind(arc[2]) == "TRELLIS_FF" and arc[3] in DATA_PINS
+            and design.port_clock(arc[2], arc[3], False) == clock)
+
+
+# Flops that a LUT after a first stage feeds, where it feeds nothing else
+def second_stage_logic(design, arc, clock):
+    outputs = design.fanout[arc[2]]
+    if design.kind(arc[2]) != "TRELLIS_COMB" or not design.through(arc) or not outputs:
+        return set()
+    if all(second_stage(design, out, clock) for out in outputs):
+        return {out[2] for out in outputs}
+    return set()
+
+
+def first_stages(design, rows, per_row, cells_of, marked=None):
+    lines = []
+    problems = []
+    chained = set()
+    for row in rows:
+        if row.kind == "reset":
+            chained |= {cells_of[c.endpoint] for c in per_row[row.name]}
+
+    # First stages of each row
+    owner = collections.OrderedDict()
+    counts = collections.OrderedDict()
+    failed = set()
+    for row in rows:
+        if row.kind not in SYNCHRONIZER_KINDS:
+            continue
+        stages = set()
+        for crossing in per_row[row.name]:
+            cell = cells_of[crossing.endpoint]
+            if design.kind(cell) != "TRELLIS_FF":
+                problems.append("endpoint %s of '%s' is a %s, not a synchronizer flop"
+                                % (crossing.endpoint, row.name, design.kind(cell)))
+                failed.add(row.name)
+            elif row.kind != "reset" or not data_sources(design, cell) & chained:
+                stages.add(cell)
+        if per_row[row.name] and not stages:
+            problems.append("'%s' has no first stage, every flop of it takes its data from another" % row.name)
+            failed.add(row.name)
+        for cell in sorted(stages):
+            owner.setdefault(cell, row.name)
+        counts[row.name] = stages
+    if marked is not None:
+        found = set()
+        for cell in sorted(marked):
+            if cell not in design.cells:
+                problems.append("flop %s, marked async_reg in the netlist, is not in the dump" % cell)
+                failed.add("marked async_reg")
+                continue
+            found.add(cell)
+            owner.setdefault(cell, "marked async_reg")
+        counts["marked async_reg"] = found
+
+    # Loads of each first stage
+    logic = {}
+    for cell, name in owner.items():
+        clock = design.port_clock(cell, "Q", True)
+        direct = {arc[2] for arc in design.fanout[cell] if second_stage(design, arc, clock)}
+        seconds = set(direct)
+        extra = []
+        for arc in design.fanout[cell]:
+            if arc[2] in direct:
+                continue
+            through = second_stage_logic(design, arc, clock)
+            if len(through) == 1 and (not direct or through == direct):
+                seconds |= through
+                logic.setdefault(cell, []).append(arc[2])
+            else:
+                extra.append("%s.%s" % (design.name(arc[2]), arc[3]))
+        stage = design.name(cell)
+        if len(seconds) > 1 or extra:
+            failed.add(name)
+        if len(seconds) > 1:
+            problems.append("first stage %s of '%s' drives %d flops (%s), where only its second stage may be"
+                            % (stage, name, len(seconds), ", ".join(sorted(design.name(s) for s in seconds))))
+        elif extra:
+            problems.append("first stage %s of '%s' drives %s besides %s" % (
+                stage, name, ", ".join(sorted(extra)),
+                "its second stage " + design.name(seconds.pop()) if seconds else "no second stage"))
+
+    lines.append("%-40s %6s %8s  %s" % ("first synchronizer stages", "stages", "logic", "result"))
+    for name, stages in counts.items():
+        lines.append("%-40s %6d %8d  %s" % (name, len(stages), sum(1 for cell in stages if cell in logic),
+                                            "FAILED" if name in failed else "met"))
+    for cell in logic:
+        lines.append("  %s reaches its second stage through %s" % (design.name(cell), ", ".join(logic[cell])))
+    return lines, problems
+
+
+# Flops marked async_reg whose data input comes from no other marked flop
+def marked_first_stages(netlist):
+    heads = set()
+    problems = []
+    for bit, cell in netlist.flops.items():
+        if bit not in netlist.marked:
+            continue
+        try:
+            leaves = netlist.leaves(netlist.pin(cell, "DI"))
+        except Untraceable as error:
+            problems.append("the data input of %s, marked async_reg, cannot be traced: %s" % (cell, error))
+            continue
+        if not any(leaf in netlist.marked and leaf in netlist.flops for leaf in leaves):
+            heads.add(cell)
+    return heads, problems
+
+
+def check(path, rows, list_all=False, marked=None):
     lines = []
     problems = []
     cells, settings, arcs, unparsed = load(path)
@@ -861,11 +1010,13 @@ def check(path, rows, list_all=False):
     design = Design(cells, settings, arcs)
     found = []
     kinds = {}
+    cells_of = {}
     for crossing in design.crossings():
         register = register_of(crossing.source) if design.kind(crossing.source) == "TRELLIS_FF" else ""
         renamed = crossing._replace(source=design.name(crossing.source), endpoint=design.name(crossing.endpoint),
                                     register=register)
         kinds[renamed.endpoint] = design.kind(crossing.endpoint)
+        cells_of[renamed.endpoint] = crossing.endpoint
         found.append(renamed)
     problems.extend(design.problems[:20])
 
@@ -940,6 +1091,10 @@ def check(path, rows, list_all=False):
         for c in sorted(found, key=lambda c: (c.capture, c.endpoint, c.pin)):
             lines.append("  %s -> %s  %s.%s <- %s.%s  %.2f ns" % (
                 c.launch, c.capture, c.endpoint, c.pin, c.source, c.port, c.late / 1000))
+
+    stage_lines, stage_problems = first_stages(design, rows, per_row, cells_of, marked)
+    lines += [""] + stage_lines
+    problems.extend(stage_problems)
     return lines, problems
 
 
@@ -954,9 +1109,19 @@ def main():
 
     # The source trace recurses once per LUT, and carry chains are long.
     sys.setrecursionlimit(20000)
-    lines, problems = check(args.dump, ROWS, args.list) if args.dump else ([], [])
+    # A netlist that cannot be read fails in the capture enables below.
+    netlist = marked = None
+    marked_problems = []
+    if args.netlist and args.dump:
+        try:
+            netlist = Netlist(args.netlist)
+            marked, marked_problems = marked_first_stages(netlist)
+        except Untraceable:
+            pass
+    lines, problems = check(args.dump, ROWS, args.list, marked) if args.dump else ([], [])
+    problems += marked_problems
     if args.netlist:
-        enable_lines, enable_problems = capture_enables(args.netlist, ROWS)
+        enable_lines, enable_problems = capture_enables(args.netlist, ROWS, netlist)
         lines += [""] * bool(lines) + enable_lines
         problems += enable_problems
     for line in lines:

@@ -1031,6 +1031,123 @@ def test_crossing_check_reads_the_dump_and_the_netlist_together(tmp_path):
     assert "crossing_check: FAILED with 1 problems" in output
 
 
+# FIRST STAGES
+# The synchronizer case gives every row a path and every synchronizer both
+# stages, named as nextpnr keeps them. Each bad case adds one load.
+def dump_case(name="synchronizers.tsv"):
+    with open(os.path.join(CAPTURE_CASES, name)) as handle:
+        return handle.read()
+
+
+def check_dump_text(tmp_path, text, *netlist):
+    path = tmp_path / "dump.tsv"
+    path.write_text(text)
+    return run("crossing_check.py", str(path), *netlist)
+
+
+def added_flop(name, clock):
+    return f"C\t{name}\tTRELLIS_FF\t1\t1\nN\t$glbnet${clock}\t$gbuf${clock}\tCLKO\t{name}\tCLK\t0\n"
+
+
+def test_dump_cases_match_their_generator():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("generate_dump", os.path.join(CAPTURE_CASES, "generate_dump.py"))
+    generate = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generate)
+    for name, extra_load in [("synchronizers.tsv", False), ("first_stage_load.tsv", True)]:
+        assert dump_case(name) == generate.design(extra_load).text(), name
+
+
+def test_first_stages_pass_the_synchronizer_case(tmp_path):
+    status, output = check_dump_text(tmp_path, dump_case())
+    assert status == 0, output
+    for name, stages, logic in [("FIFO flush handshakes", 6, 0), ("block FIFO commit pointer", 4, 0),
+                                ("reset_n and PLL lock release", 2, 1), ("domain reset request release", 1, 0),
+                                ("SPI pins to reg_clk", 1, 0)]:
+        assert re.search(r"^%s +%d +%d  met$" % (name, stages, logic), output, re.M), name
+    assert ("u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z_D[1] reaches its second stage through "
+            "u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z") in output
+
+
+def test_first_stage_with_a_second_load_fails(tmp_path):
+    status, output = check_dump_text(tmp_path, dump_case("first_stage_load.tsv"))
+    assert status == 1
+    assert ("first stage u_tx_link.core_side.sync.meta[1] of 'FIFO flush handshakes' drives "
+            "u_core_engine.u_out.report_fire_LUT4_Z_D_LUT4_C.B besides its second stage "
+            "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1_Q[0]") in output
+    assert re.search(r"^FIFO flush handshakes +6 +0  FAILED$", output, re.M)
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+def test_first_stage_with_two_second_stages_fails(tmp_path):
+    copy = "u_rx_link.commit_sync.meta_copy"
+    text = dump_case() + added_flop(copy, "core_clk") + (
+        f"N\tu_rx_link.commit_sync.meta[2]\tu_rx_link.commit_sync.meta_TRELLIS_FF_Q_2\tQ\t{copy}\tM\t300\n")
+    status, output = check_dump_text(tmp_path, text)
+    assert status == 1
+    assert ("first stage u_rx_link.commit_sync.meta[2] of 'block FIFO commit pointer' drives 2 flops "
+            f"(u_rx_link.commit_sync.meta_TRELLIS_FF_DI_2_Q[0], {copy}), where only its second stage may be") in output
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+def test_reset_chain_first_stage_with_a_load_fails(tmp_path):
+    text = dump_case() + "C\tu_core_engine.start_LUT4_Z\tTRELLIS_COMB\t1\t1\n" + (
+        "N\tu_clock_reset.core_sync[0]\tu_clock_reset.core_sync_TRELLIS_FF_Q_1\tQ\t"
+        "u_core_engine.start_LUT4_Z\tA\t500\n")
+    status, output = check_dump_text(tmp_path, text)
+    assert status == 1
+    assert ("first stage u_clock_reset.core_sync[0] of 'reset_n and PLL lock release' drives "
+            "u_core_engine.start_LUT4_Z.A besides its second stage u_clock_reset.core_sync[1]") in output
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+# The LUT between the two register reset stages may feed the second stage
+# alone
+def test_logic_between_the_stages_with_another_load_fails(tmp_path):
+    text = dump_case() + added_flop("u_host_port.ctrl_copy", "reg_clk") + (
+        "N\tu_clock_reset.reg_sync_TRELLIS_FF_Q_DI[1]\tu_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z\tF\t"
+        "u_host_port.ctrl_copy\tDI\t400\n")
+    status, output = check_dump_text(tmp_path, text)
+    assert status == 1
+    assert ("first stage u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z_D[1] of 'reset_n and PLL lock release' drives "
+            "u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z.D besides no second stage") in output
+
+
+def marked_netlist(tmp_path, name, value="true"):
+    netlist = capture_case()
+    netlist["modules"]["chbuf_top"]["netnames"][name]["attributes"]["async_reg"] = value
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps(netlist))
+    return str(path)
+
+
+@pytest.mark.parametrize("value", ["true", "00000000000000000000000000000001"])
+def test_first_stage_marked_async_reg_passes(tmp_path, value):
+    netlist = marked_netlist(tmp_path, "u_host_port.u_cmd_xfer.u_req_sync.meta", value)
+    status, output = check_dump_text(tmp_path, dump_case(), "--netlist", netlist)
+    assert status == 0, output
+    assert re.search(r"^marked async_reg +1 +0  met$", output, re.M), output
+
+
+# A flop marked async_reg that is no first stage of a row still may drive
+# only a second stage of its own clock
+def test_flop_marked_async_reg_with_a_foreign_load_fails(tmp_path):
+    netlist = marked_netlist(tmp_path, "u_host_port.u_cmd_xfer.req")
+    status, output = check_dump_text(tmp_path, dump_case(), "--netlist", netlist)
+    assert status == 1
+    assert ("first stage u_host_port.u_cmd_xfer.req of 'marked async_reg' drives "
+            "u_host_port.u_cmd_xfer.u_req_sync.meta.M besides no second stage") in output
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+def test_flop_marked_async_reg_missing_from_the_dump_fails(tmp_path):
+    netlist = marked_netlist(tmp_path, "u_host_port.u_cmd_xfer.req_last")
+    status, output = check_dump_text(tmp_path, dump_case(), "--netlist", netlist)
+    assert status == 1
+    assert ("flop u_host_port.u_cmd_xfer.req_last_TRELLIS_FF_Q, marked async_reg in the netlist, is not in the dump"
+            in output)
+
+
 # A CCU2C as Yosys maps an adder, against the sum
 def test_capture_trace_evaluates_a_carry_cell_as_an_adder(tmp_path):
     sys.path.insert(0, FLOW)
