@@ -319,6 +319,34 @@ Clock pair                   Bound
 ``core_clk``, ``reg_clk``    10 ns
 ===========================  =======
 
+First stages
+~~~~~~~~~~~~
+
+The first flop of a synchronizer can go metastable, so only its second stage
+may sample it. Logic on its output would see a value that is still settling,
+and two flops after it could resolve it differently. The crossing check
+applies this rule to the routed dump, which lists every net arc. It takes as
+first stages:
+
+* the endpoints of the gray and level rows;
+* in the chains of the two reset rows, the flop whose data input comes from
+  no other flop of the chains (``chain[0]``, ``core_sync[0]``,
+  ``reg_sync[0]``);
+* with the netlist, every flop marked ``async_reg`` whose data input comes
+  from no other marked flop, matched in the dump by its cell name.
+
+Every load of a first stage must be the data input (``DI`` or ``M``) of one
+flip-flop of the same clock. A LUT may lie between the two stages when that
+data input is its only load, because synthesis maps the synchronous set of
+``reg_sync[1]`` in ``clock_reset`` that way, and the check lists each such
+LUT. The check fails, naming the stage and the extra load, when a first stage
+drives any other pin or more than one flip-flop, and when a marked flop is
+missing from the dump. A first stage without loads passes.
+
+On seeds 1 to 8 of the netlist of the third release, the 50 first stages of
+the rows and the 44 flops marked ``async_reg`` drive their second stage
+alone, and only ``reg_sync[0]`` reaches it through a LUT.
+
 Capture enables
 ~~~~~~~~~~~~~~~
 

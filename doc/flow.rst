@@ -180,18 +180,35 @@ because the register names that survive logic mapping are often names the
 LUT mapper made up. A census that finds a loop, no cell or no flop of the
 clock, or a netlist without cells, fails the seed.
 
+The census names each flip-flop by its output net, which the dump carries
+on every arc that the flop drives, and a group joins the bits of one
+register. Synthesis names a flip-flop cell after its output
+(``<register>_TRELLIS_FF_Q``) or after its data input
+(``<net>_TRELLIS_FF_DI``), so a cell name can point at the flop before it.
+The second stage of the transmit flush synchronizer is the cell
+``u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1``, which by its cell name
+would read as the first stage ``meta``. Where the output net also has a name
+that the LUT mapper made up, the census takes the register from a
+``_TRELLIS_FF_Q`` cell name and otherwise prints the output net as it is.
+
 ``flow/crossing_check.py`` then reads the same dump into ``crossings.txt``,
 together with the synthesized netlist. It traces every endpoint back to the
 clocks that launch it and fails the seed when a cross-clock endpoint matches
 no row of the crossings table, a row misses its bound, a row that expects
 paths has none, or a clock, cell type or dump line is unknown (clock and
-reset plan, Routed bound). In the netlist it fails the seed when a handshake
+reset plan, Routed bound). It also fails the seed when the first stage of a
+synchronizer drives anything but its second stage (clock and reset plan,
+First stages). In the netlist it fails the seed when a handshake
 word can be taken while its synchronized request or acknowledge is low, or
 when such a capture cannot be traced (clock and reset plan, Capture enables).
 With ``--netlist`` alone it checks the netlist without a dump. The flow tests
 run it on ``tests/cases/crossing_check``, a small netlist of the host
 handshakes and a copy of it with one command capture enabled from the
-configuration request, both written by ``generate.py`` in that folder.
+configuration request, both written by ``generate.py`` in that folder. The
+same folder holds ``synchronizers.tsv``, a dump with a path for every row and
+both stages of every synchronizer, and ``first_stage_load.tsv``, a copy in
+which one first stage also drives report logic, both written by
+``generate_dump.py``.
 
 ``flow/delay_check.py`` reads the dump once more into ``delays.txt``. For
 each of the 11 pilot lanes (``pl_data[0]`` to ``pl_data[9]`` and
