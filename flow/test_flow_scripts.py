@@ -348,6 +348,48 @@ def test_census_fails_without_the_clock(tmp_path):
     assert "no sequential cell" in output
 
 
+# The second stage of a synchronizer, named by synthesis after its data
+# input, starts the worst path through two LUTs. The first stage drives only
+# the second.
+def synchronizer_dump(path, second, output, end_cell="u_core_engine.u_out.report_num_TRELLIS_FF_Q_9", end_used=True):
+    first = "u_tx_link.core_side.sync.meta_TRELLIS_FF_Q"
+    cells = [("clock", "DCCA"), (first, "TRELLIS_FF"), (second, "TRELLIS_FF"), ("lut_a", "TRELLIS_COMB"),
+             ("lut_b", "TRELLIS_COMB"), (end_cell, "TRELLIS_FF")]
+    nets = [("$glbnet$core_clk", "clock", "CLKO", cell, "CLK", 0) for cell in (first, second, end_cell)] + [
+        ("u_tx_link.core_side.sync.meta[1]", first, "Q", second, "M", 300),
+        (output, second, "Q", "lut_a", "A", 2000), ("a", "lut_a", "F", "lut_b", "B", 3000),
+        ("b", "lut_b", "F", end_cell, "CE", 4000)] + [("report_num[10]", end_cell, "Q", "lut_a", "C", 500)] * end_used
+    write_dump(path, cells, nets)
+
+
+@pytest.mark.parametrize("second, output, name", [
+    ("u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1", "u_tx_link.core_side.want_sync",
+     "u_tx_link.core_side.want_sync"),
+    ("u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1", "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1_Q[0]",
+     "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1_Q"),
+    ("u_tx_link.core_side.want_sync_TRELLIS_FF_Q_1", "u_core_engine.hand_take_LUT4_Z_D[1]",
+     "u_tx_link.core_side.want_sync")])
+def test_census_names_a_flop_by_its_output(tmp_path, second, output, name):
+    path = tmp_path / "dump.tsv.gz"
+    synchronizer_dump(path, second, output)
+    status, output = run("path_census.py", str(path), "--paths", "1")
+    assert status == 0, output
+    assert "worst estimate 9.76 ns" in output
+    assert re.search(r"^ +9\.76 +2 +1 +9\.00  %s \(1,1\) -> report_num\.CE \(1,1\)$" % re.escape(name),
+                     output, re.M), output
+    assert "path to report_num[10].CE, 9.76 ns" in output
+    assert "sync.meta (1,1) -> report_num" not in output and "sync.meta.Q" not in output
+
+
+def test_census_names_an_unused_flop_by_its_cell(tmp_path):
+    path = tmp_path / "dump.tsv.gz"
+    synchronizer_dump(path, "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1", "u_tx_link.core_side.want_sync",
+                      "u_core_engine.u_out.report_num_TRELLIS_FF_DI", end_used=False)
+    status, output = run("path_census.py", str(path), "--paths", "1")
+    assert status == 0, output
+    assert "path to u_core_engine.u_out.report_num_TRELLIS_FF_DI.CE, 9.76 ns" in output
+
+
 # RELEASE TARGETS
 STUB_NEXTPNR = r'''#!/usr/bin/env python3
 import gzip, json, os, sys
@@ -987,6 +1029,123 @@ def test_crossing_check_reads_the_dump_and_the_netlist_together(tmp_path):
     status, output = check_enables(tmp_path, capture_case("wrong_enable.json"), str(dump))
     assert status == 1
     assert "crossing_check: FAILED with 1 problems" in output
+
+
+# FIRST STAGES
+# The synchronizer case gives every row a path and every synchronizer both
+# stages, named as nextpnr keeps them. Each bad case adds one load.
+def dump_case(name="synchronizers.tsv"):
+    with open(os.path.join(CAPTURE_CASES, name)) as handle:
+        return handle.read()
+
+
+def check_dump_text(tmp_path, text, *netlist):
+    path = tmp_path / "dump.tsv"
+    path.write_text(text)
+    return run("crossing_check.py", str(path), *netlist)
+
+
+def added_flop(name, clock):
+    return f"C\t{name}\tTRELLIS_FF\t1\t1\nN\t$glbnet${clock}\t$gbuf${clock}\tCLKO\t{name}\tCLK\t0\n"
+
+
+def test_dump_cases_match_their_generator():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("generate_dump", os.path.join(CAPTURE_CASES, "generate_dump.py"))
+    generate = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(generate)
+    for name, extra_load in [("synchronizers.tsv", False), ("first_stage_load.tsv", True)]:
+        assert dump_case(name) == generate.design(extra_load).text(), name
+
+
+def test_first_stages_pass_the_synchronizer_case(tmp_path):
+    status, output = check_dump_text(tmp_path, dump_case())
+    assert status == 0, output
+    for name, stages, logic in [("FIFO flush handshakes", 6, 0), ("block FIFO commit pointer", 4, 0),
+                                ("reset_n and PLL lock release", 2, 1), ("domain reset request release", 1, 0),
+                                ("SPI pins to reg_clk", 1, 0)]:
+        assert re.search(r"^%s +%d +%d  met$" % (name, stages, logic), output, re.M), name
+    assert ("u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z_D[1] reaches its second stage through "
+            "u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z") in output
+
+
+def test_first_stage_with_a_second_load_fails(tmp_path):
+    status, output = check_dump_text(tmp_path, dump_case("first_stage_load.tsv"))
+    assert status == 1
+    assert ("first stage u_tx_link.core_side.sync.meta[1] of 'FIFO flush handshakes' drives "
+            "u_core_engine.u_out.report_fire_LUT4_Z_D_LUT4_C.B besides its second stage "
+            "u_tx_link.core_side.sync.meta_TRELLIS_FF_DI_1_Q[0]") in output
+    assert re.search(r"^FIFO flush handshakes +6 +0  FAILED$", output, re.M)
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+def test_first_stage_with_two_second_stages_fails(tmp_path):
+    copy = "u_rx_link.commit_sync.meta_copy"
+    text = dump_case() + added_flop(copy, "core_clk") + (
+        f"N\tu_rx_link.commit_sync.meta[2]\tu_rx_link.commit_sync.meta_TRELLIS_FF_Q_2\tQ\t{copy}\tM\t300\n")
+    status, output = check_dump_text(tmp_path, text)
+    assert status == 1
+    assert ("first stage u_rx_link.commit_sync.meta[2] of 'block FIFO commit pointer' drives 2 flops "
+            f"(u_rx_link.commit_sync.meta_TRELLIS_FF_DI_2_Q[0], {copy}), where only its second stage may be") in output
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+def test_reset_chain_first_stage_with_a_load_fails(tmp_path):
+    text = dump_case() + "C\tu_core_engine.start_LUT4_Z\tTRELLIS_COMB\t1\t1\n" + (
+        "N\tu_clock_reset.core_sync[0]\tu_clock_reset.core_sync_TRELLIS_FF_Q_1\tQ\t"
+        "u_core_engine.start_LUT4_Z\tA\t500\n")
+    status, output = check_dump_text(tmp_path, text)
+    assert status == 1
+    assert ("first stage u_clock_reset.core_sync[0] of 'reset_n and PLL lock release' drives "
+            "u_core_engine.start_LUT4_Z.A besides its second stage u_clock_reset.core_sync[1]") in output
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+# The LUT between the two register reset stages may feed the second stage
+# alone
+def test_logic_between_the_stages_with_another_load_fails(tmp_path):
+    text = dump_case() + added_flop("u_host_port.ctrl_copy", "reg_clk") + (
+        "N\tu_clock_reset.reg_sync_TRELLIS_FF_Q_DI[1]\tu_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z\tF\t"
+        "u_host_port.ctrl_copy\tDI\t400\n")
+    status, output = check_dump_text(tmp_path, text)
+    assert status == 1
+    assert ("first stage u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z_D[1] of 'reset_n and PLL lock release' drives "
+            "u_clock_reset.reg_sync_TRELLIS_FF_Q_DI_LUT4_Z.D besides no second stage") in output
+
+
+def marked_netlist(tmp_path, name, value="true"):
+    netlist = capture_case()
+    netlist["modules"]["chbuf_top"]["netnames"][name]["attributes"]["async_reg"] = value
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps(netlist))
+    return str(path)
+
+
+@pytest.mark.parametrize("value", ["true", "00000000000000000000000000000001"])
+def test_first_stage_marked_async_reg_passes(tmp_path, value):
+    netlist = marked_netlist(tmp_path, "u_host_port.u_cmd_xfer.u_req_sync.meta", value)
+    status, output = check_dump_text(tmp_path, dump_case(), "--netlist", netlist)
+    assert status == 0, output
+    assert re.search(r"^marked async_reg +1 +0  met$", output, re.M), output
+
+
+# A flop marked async_reg that is no first stage of a row still may drive
+# only a second stage of its own clock
+def test_flop_marked_async_reg_with_a_foreign_load_fails(tmp_path):
+    netlist = marked_netlist(tmp_path, "u_host_port.u_cmd_xfer.req")
+    status, output = check_dump_text(tmp_path, dump_case(), "--netlist", netlist)
+    assert status == 1
+    assert ("first stage u_host_port.u_cmd_xfer.req of 'marked async_reg' drives "
+            "u_host_port.u_cmd_xfer.u_req_sync.meta.M besides no second stage") in output
+    assert "crossing_check: FAILED with 1 problems" in output
+
+
+def test_flop_marked_async_reg_missing_from_the_dump_fails(tmp_path):
+    netlist = marked_netlist(tmp_path, "u_host_port.u_cmd_xfer.req_last")
+    status, output = check_dump_text(tmp_path, dump_case(), "--netlist", netlist)
+    assert status == 1
+    assert ("flop u_host_port.u_cmd_xfer.req_last_TRELLIS_FF_Q, marked async_reg in the netlist, is not in the dump"
+            in output)
 
 
 # A CCU2C as Yosys maps an adder, against the sum
