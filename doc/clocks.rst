@@ -343,7 +343,7 @@ LUT. The check fails, naming the stage and the extra load, when a first stage
 drives any other pin or more than one flip-flop, and when a marked flop is
 missing from the dump. A first stage without loads passes.
 
-On seeds 1 to 8 of the netlist of the third release, the 50 first stages of
+On seeds 5 to 8 of the netlist of the third release, the 50 first stages of
 the rows and the 44 flops marked ``async_reg`` drive their second stage
 alone, and only ``reg_sync[0]`` reaches it through a LUT.
 
