@@ -189,10 +189,20 @@ pnr: $(OUT)/pnr/seed$(SEED)/summary.txt
 
 # A seed that misses fails its own target but not the loop, because a release
 # needs the committed seed and only one of the others. The comparison decides.
+# The spread seeds run on the same netlist to show how far closure depends on
+# the seed, and SPREAD_NEEDED of them must meet. CORE_BAR is the core clock
+# figure that a release aims at on its four seeds, reported beside them.
+SPREAD_SEEDS ?= 5 6 7 8
+SPREAD_NEEDED ?= 3
+CORE_BAR ?= 105
+PNR_JOBS ?= 4
+RELEASE_PNR_SEEDS := $(SEED) $(RELEASE_SEEDS) $(SPREAD_SEEDS)
+
 pnr-release:
-	-$(MAKE) -j4 -k $(foreach seed,$(SEED) $(RELEASE_SEEDS),$(OUT)/pnr/seed$(seed)/summary.txt)
+	-$(MAKE) -j$(PNR_JOBS) -k $(foreach seed,$(RELEASE_PNR_SEEDS),$(OUT)/pnr/seed$(seed)/summary.txt)
 	$(PYTHON) flow/pnr_report.py --lpf constraints/chbuf.lpf --compare $(foreach seed,$(SEED) $(RELEASE_SEEDS),$(OUT)/pnr/seed$(seed)) \
-	  | tee $(OUT)/pnr/seeds.txt
+	  $(if $(strip $(SPREAD_SEEDS)),--spread $(foreach seed,$(SPREAD_SEEDS),$(OUT)/pnr/seed$(seed)) --spread-needed $(SPREAD_NEEDED)) \
+	  --bar core_clk=$(CORE_BAR) | tee $(OUT)/pnr/seeds.txt
 
 # Packing alone shows that the netlist fits the device and its pins.
 $(OUT)/pack_check/hash: FORCE | $(SYNTH_JSON)

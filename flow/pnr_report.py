@@ -171,7 +171,7 @@ def check_result(path, name):
 
 
 # SEEDS SIDE BY SIDE
-def compare(folders, lpf):
+def seed_rows(folders, lpf):
     rows = []
     clocks = set()
     for folder in folders:
@@ -183,8 +183,10 @@ def compare(folders, lpf):
         problems.extend(check_result(os.path.join(folder, "delays.txt"), "delay_check"))
         clocks.update(results)
         rows.append((seed, problems, results))
-    clocks = sorted(clocks)
-    print("seed  " + "  ".join(f"{clock:>12}" for clock in clocks) + "  result")
+    return rows, clocks
+
+
+def print_rows(rows, clocks):
     for seed, problems, results in rows:
         cells = []
         for clock in clocks:
@@ -195,10 +197,44 @@ def compare(folders, lpf):
         print(f"{seed:5} " + "  ".join(cells) + ("  met" if not problems else "  FAILED"))
         for problem in problems:
             print(f"      {problem}")
+
+
+# The release seeds decide the result. The spread seeds run on the same
+# netlist to show how far closure depends on the seed, and a given number of
+# them must meet. A bar is a figure that the release aims at on the committed
+# and release seeds, reported and not part of the result.
+def compare(folders, lpf, spread=(), spread_needed=0, bars=()):
+    rows, clocks = seed_rows(folders, lpf)
+    spread_rows, spread_clocks = seed_rows(spread, lpf)
+    clocks = sorted(clocks | spread_clocks)
+    print("seed  " + "  ".join(f"{clock:>12}" for clock in clocks) + "  result")
+    print_rows(rows, clocks)
+    if spread_rows:
+        print("spread seeds")
+        print_rows(spread_rows, clocks)
     committed = not rows[0][1]
     others = sum(1 for row in rows[1:] if not row[1])
     print(f"committed seed {'met' if committed else 'FAILED'}, {others} of {len(rows) - 1} other seeds met")
-    return 0 if committed and others >= 1 else 1
+    status = 0 if committed and others >= 1 else 1
+    for clock, target in bars:
+        reached = [row[0] for row in rows if clock in row[2] and row[2][clock][1] >= target]
+        print(f"bar {clock} {target:.1f} MHz: reached on {len(reached)} of {len(rows)} seeds"
+              + (f" ({', '.join(reached)})" if reached else ""))
+    if spread_rows:
+        met = sum(1 for row in spread_rows if not row[1])
+        enough = met >= spread_needed
+        print(f"spread seeds {'met' if enough else 'FAILED'}: {met} of {len(spread_rows)} met, {spread_needed} needed")
+        if not enough:
+            status = 1
+    return status
+
+
+def parse_bar(text):
+    clock, _, target = text.partition("=")
+    try:
+        return clock, float(target)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"a bar is CLOCK=MHZ, not {text}")
 
 
 def main():
@@ -208,10 +244,17 @@ def main():
     parser.add_argument("--log")
     parser.add_argument("--pack-only", action="store_true")
     parser.add_argument("--compare", nargs="+", metavar="FOLDER")
+    parser.add_argument("--spread", nargs="+", default=[], metavar="FOLDER")
+    parser.add_argument("--spread-needed", type=int, default=0)
+    parser.add_argument("--bar", type=parse_bar, action="append", default=[], metavar="CLOCK=MHZ")
     args = parser.parse_args()
 
+    if args.spread and not args.compare:
+        parser.error("--spread needs --compare")
+    if args.spread_needed > len(args.spread):
+        parser.error("--spread-needed is larger than the number of spread seeds")
     if args.compare:
-        return compare(args.compare, args.lpf)
+        return compare(args.compare, args.lpf, args.spread, args.spread_needed, args.bar)
     if not args.report:
         parser.error("a report is needed")
     problems, lines, _ = summarize(args.report, args.lpf, args.log, args.pack_only)

@@ -148,6 +148,46 @@ def test_seed_comparison_needs_the_committed_seed(tmp_path):
     assert "committed seed FAILED, 1 of 1 other seeds met" in output
 
 
+def write_seeds(tmp_path, achieved):
+    report, log = good_run()
+    for seed, value in achieved:
+        folder = tmp_path / f"seed{seed}"
+        folder.mkdir()
+        report["fmax"]["$glbnet$core_clk"]["achieved"] = value
+        (folder / "report.json").write_text(json.dumps(report))
+        (folder / "nextpnr.log").write_text(log)
+        (folder / "crossings.txt").write_text("crossing_check: passed\n")
+        (folder / "delays.txt").write_text("delay_check: passed\n")
+    return [str(tmp_path / f"seed{seed}") for seed, _ in achieved]
+
+
+def test_seed_comparison_reports_a_bar_without_failing(tmp_path):
+    folders = write_seeds(tmp_path, [("1", 110.0), ("2", 104.0), ("3", 120.0), ("4", 101.0)])
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", *folders, "--bar", "core_clk=105")
+    assert status == 0
+    assert "bar core_clk 105.0 MHz: reached on 2 of 4 seeds (1, 3)" in output
+
+
+def test_seed_comparison_needs_enough_spread_seeds(tmp_path):
+    folders = write_seeds(tmp_path, [("1", 110.0), ("2", 110.0), ("5", 99.0), ("6", 98.0), ("7", 110.0)])
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", *folders[:2],
+                         "--spread", *folders[2:], "--spread-needed", "2")
+    assert status == 1
+    assert "spread seeds FAILED: 1 of 3 met, 2 needed" in output
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", *folders[:2],
+                         "--spread", *folders[2:], "--spread-needed", "1")
+    assert status == 0
+    assert "spread seeds met: 1 of 3 met, 1 needed" in output
+
+
+def test_seed_comparison_fails_a_missing_spread_seed(tmp_path):
+    folders = write_seeds(tmp_path, [("1", 110.0), ("2", 110.0), ("5", 110.0)])
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", *folders[:2],
+                         "--spread", folders[2], str(tmp_path / "seed6"), "--spread-needed", "2")
+    assert status == 1
+    assert "spread seeds FAILED: 1 of 2 met, 2 needed" in output
+
+
 # SYNTHESIS REPORT
 def test_synth_report_fails_an_empty_netlist(tmp_path):
     path = tmp_path / "utilization.json"
