@@ -511,26 +511,40 @@ module core_engine
   // The wide configuration is latched one cycle after the open, to keep the
   // open decision off the enables of about 370 registers. The first lane
   // head is loaded at least four cycles after the open, and the gain select
-  // samples the gains from that cycle on.
-  logic open_q;
+  // samples the gains from that cycle on. Each group of about 60 registers
+  // takes its own copy of the delayed open, because one enable net to all of
+  // them routed in up to 9.9 ns.
+  localparam int OPEN_COPIES = 6;
+
+  (* keep *) logic [OPEN_COPIES-1:0] open_q;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      open_q <= '0;
+    else
+      open_q <= {OPEN_COPIES{open_now}};
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      open_q        <= 1'b0;
       latched_class <= '0;
       latched_rho   <= '0;
       latched_g     <= '0;
       st_t_snr      <= '0;
       st_t_ds       <= '0;
     end else begin
-      open_q <= open_now;
-      if (open_q) begin
+      if (open_q[0]) begin
         latched_class <= cfg_doppler_class;
-        latched_rho   <= cfg_rho;
-        latched_g     <= cfg_g;
         st_t_snr      <= cfg_t_snr;
         st_t_ds       <= cfg_t_ds;
       end
+      if (open_q[1])
+        latched_rho <= cfg_rho;
+      for (int group = 0; group < 3; group++)
+        if (open_q[2 + group])
+          latched_g[60*group +: 60] <= cfg_g[60*group +: 60];
+      if (open_q[5])
+        latched_g[233:180] <= cfg_g[233:180];
     end
   end
 

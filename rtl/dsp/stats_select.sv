@@ -230,13 +230,16 @@ module stats_select (
   logic [39:0] acc_p;
   logic [43:0] acc_e1;
   logic [43:0] acc_e2;
-  logic        acc_done;
+
+  // One copy of the block end per block register, because a single enable
+  // to all 172 of them routed in up to 11 ns.
+  (* keep *) logic [3:0] acc_done;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
-      acc_done <= 1'b0;
+      acc_done <= '0;
     else
-      acc_done <= ts_valid && ts_last;
+      acc_done <= {4{ts_valid && ts_last}};
   end
 
   always_ff @(posedge clk) begin
@@ -272,16 +275,18 @@ module stats_select (
     if (rst)
       n3_valid <= 1'b0;
     else
-      n3_valid <= acc_done;
+      n3_valid <= acc_done[0];
   end
 
   always_ff @(posedge clk) begin
-    if (acc_done) begin
-      blk_p  <= acc_p;
+    if (acc_done[0])
+      blk_p <= acc_p;
+    if (acc_done[1])
       blk_e1 <= acc_e1;
+    if (acc_done[2])
       blk_e2 <= acc_e2;
+    if (acc_done[3])
       blk_n3 <= (acc_e2 >> 2) + (acc_e2 >> 4) + (acc_e2 >> 6);
-    end
   end
 
   // DELAY-SPREAD MEASURE

@@ -314,7 +314,7 @@ module tb_core_engine;
       end
     end
     // The thresholds are latched in the cycle after the open.
-    if (ing_valid && !u_dut.open_q && (st_t_snr != cfg_t_snr || st_t_ds != cfg_t_ds))
+    if (ing_valid && !u_dut.open_q[0] && (st_t_snr != cfg_t_snr || st_t_ds != cfg_t_ds))
       fail("thresholds differ from the configuration");
   end
 
