@@ -631,8 +631,13 @@ decisions.
   while ``ob_ready`` is high and no transmit flush is being handled. In the
   first cycle after a core reset and while ``ob_ready`` is low, ``ob_sent`` is
   followed without counting, because its count restarts at zero then.
-* ``cal_in_use`` marks the set of ``I``, the set of ``R`` and the set of every
-  assigned block that has not completed in ``readout_dsp``. The report has no
+* ``cal_in_use`` marks the set of ``I`` and the set of ``R`` while each is
+  held, and the set of every assigned block that has not completed in
+  ``readout_dsp``. A sounding's hold is a register (``hold_i``, ``hold_r``)
+  set at its open and cleared two cycles after the hand-out of its AL 255,
+  so the outputs stay as shallow as before. ``R`` takes ``I``'s hold at the
+  open as it stands, because a sounding released while soundings paused
+  would otherwise be held again until the hand-over. The report has no
   calibration set.
 * ``report_start``, ``report_slot``, ``report_num`` and ``report_set`` go to
   ``report_writer``. ``report_num`` and ``report_set`` are registers loaded at
@@ -698,7 +703,14 @@ The cycle checks of ``tb_core_engine`` are:
   slot, no AL is handed out until its ``rd_block_done``, and every set is
   freed once, in report order (the hold is not checked after a transmit
   flush);
-* no block is taken while ``clear_busy`` is high after a core reset.
+* no block is taken while ``clear_busy`` is high after a core reset;
+* ``cal_in_use`` equals, in every cycle, the sets that the soundings and the
+  AL blocks hold. A sounding holds the set that ``cal_active`` shows in its
+  open cycle from the next cycle to the cycle after the hand-out of its AL
+  255. An AL block holds its sounding's set from the cycle after its
+  hand-out until the output sequence retires it, in hand-out order and one a
+  cycle, from the cycle after its ``rd_block_done``. Every descriptor carries
+  the set of its sounding.
 
 The report writer stand-in writes the report's slot and pulses lane 1's
 ``rd_block_done`` 270 cycles after ``report_start``. The run writes 33
@@ -757,6 +769,20 @@ sounding 145                    row ``linkdown_land_between``: the link drops wh
                                 ``bf_count`` in the cycle between the registered link-down
                                 condition and the decision. AL 2 is committed, 253 ALs are
                                 declared stale and the block FIFO ends empty
+soundings 150, 151              row ``calset_pause``: ``cal_active`` changes while 150
+                                holds set 0, and no sounding follows 150. Set 0 is free
+                                once its readout has ended, with 150 still the ingest
+                                sounding. Two late blocks of 150, one with the first-block
+                                flag, are discarded and take no set, then 151 opens with
+                                set 1
+sounding 152                    row ``calset_gap``: the output link slows once the ingest of
+                                152 has ended, and the set stays in use for at least 1,000
+                                cycles with no block out
+soundings 160 to 169            row ``calset_open_release``: AL 255 of each sounding is kept
+                                at its reader and the next sounding's block is stored 6
+                                cycles before to 2 cycles after the reader is let go, with
+                                ``cal_active`` toggled in each open cycle. The opens fall 0,
+                                1, 2 and 3 cycles after the hand-out of AL 255
 ==============================  ================================================================
 
 The longest wait of a reader behind its update lane is 257 cycles, and the
@@ -979,10 +1005,11 @@ Planted faults
 ~~~~~~~~~~~~~~
 
 Each check was seen to fail on a copy of the RTL with one planted fault. The
-runs were made by hand, except the four variants that
+runs were made by hand, except the six variants that
 ``tb/unit/core/mutate`` plants at the end of every ``tb/unit/core/run``
 (no settle cycle, no gap between blocks, ``reads_next`` without its CHECK
-term, link-down without the second ``bf_count`` check). The first four rows
+term, link-down without the second ``bf_count`` check, the set of ``I``
+held until the next open and released at the end of the ingest). The first four rows
 were run on the reader and arbiter as described above. The row for ``bf_core_idle`` was run after the
 update lane took priority in the arbiter, and the others before that change,
 and they were not repeated.
@@ -1018,6 +1045,17 @@ copies of ``ro_al`` moved on the offer        engine            fails, the copy 
                                                                 simulation
 link-down stale without the in-flight terms   engine            passes, see below
 commit before the last write has retired      engine            passes, see below
+set of ``I`` held until the next open         engine            fails in rows ``calset_pause``, ``calset_gap``
+                                                                and ``calset_open_release``, 14,319 cycles
+                                                                of ``cal_in_use`` wrong
+set of ``I`` released at the end of ingest    engine            fails in rows ``calset_gap`` and
+                                                                ``calset_open_release``, 17,438 cycles wrong
+``hold_r`` set at every open                  engine            fails in row ``calset_pause``, set 0 held
+                                                                for one cycle after 151 opens
+hold of a new sounding set a cycle late       engine            fails in all three ``calset`` rows, 39 cycles
+                                                                wrong
+``calset_i`` latched as 0 at every open       engine            fails, 1,792 descriptors with the wrong set
+                                                                and 55,758 cycles of ``cal_in_use`` wrong
 ============================================  ================  =============================================
 
 The last two faults are not visible at full size. The link-down declaration

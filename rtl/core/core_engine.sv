@@ -1120,13 +1120,42 @@ module core_engine
     .deadline_miss
   );
 
+  // CALIBRATION SETS IN USE
+  // A sounding holds its set from the open until the readout has handed out
+  // its AL 255, and set_busy covers its blocks from there until readout_dsp
+  // has finished them. The release is registered and lands two cycles after
+  // the hand-out, long before the block of AL 255 is finished. At an open,
+  // R takes I's hold as it stands, so a sounding that was released while
+  // soundings paused is not held again for the cycles until the hand-over.
+  logic hold_i;
+  logic hold_r;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      hold_i <= 1'b0;
+      hold_r <= 1'b0;
+    end else if (open_now) begin
+      hold_i <= 1'b1;
+      hold_r <= hold_i && !ro_al[8];
+    end else begin
+      hold_i <= hold_i && (split || !ro_al[8]);
+      hold_r <= hold_r && split && !ro_al[8];
+    end
+  end
+
   always_comb begin
     cal_in_use = set_busy;
-    if (ing_valid)
+    if (hold_i)
       cal_in_use[calset_i] = 1'b1;
-    if (split)
+    if (hold_r)
       cal_in_use[calset_r] = 1'b1;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (ing_valid && !split && ro_al[8] && !in_al[8])
+      $error("readout passed AL 255 of sounding %0d before its ingest ended", ing_num);
+`endif
 
   // BLOCK FIFO PORT
   assign bf_rd_en   = lane_bf_en[0] || lane_bf_en[1];

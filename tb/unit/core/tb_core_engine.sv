@@ -481,6 +481,7 @@ module tb_core_engine;
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       rd_block_done[p] <= 1'b0;
+      al_done[p]       <= 1'b0;
 
       if (rd_desc_valid[p] && rd_desc_ready[p]) begin
         automatic int e = snap_rd[p] % 4;
@@ -498,8 +499,9 @@ module tb_core_engine;
         if (!rd_desc_noest[p] && int'(rd_desc_set[p]) != snap_set[p][e])
           fail($sformatf("lane %0d AL %0d: set %0d, expected %0d", p, al, rd_desc_set[p],
                          snap_set[p][e]));
-        if (rd_desc_calset[p] != 1'b0)
-          fail("calibration set differs from the active set");
+        if (!cal_set_of.exists(num) || int'(rd_desc_calset[p]) != cal_set_of[num])
+          fail($sformatf("lane %0d AL %0d of %0d: calibration set %0d differs from the set active at its open",
+                         p, al, num, rd_desc_calset[p]));
         if (al % 2 != p)
           fail($sformatf("lane %0d: descriptor of AL %0d", p, al));
         if (last_al[p] >= 0 && !(al == last_al[p] + 2 && num == last_num[p]) &&
@@ -550,6 +552,7 @@ module tb_core_engine;
         dsp_done_timer[p]--;
         if (dsp_done_timer[p] == 0) begin
           rd_block_done[p] <= 1'b1;
+          al_done[p]       <= 1'b1;
           void'(dsp_al[p].pop_front());
           void'(dsp_entry[p].pop_front());
           void'(dsp_states[p].pop_front());
@@ -827,6 +830,122 @@ module tb_core_engine;
     early_ready_q = ob_ready;
   end
 
+  // CALIBRATION SET MONITOR
+  // A sounding holds the set that was active in its open cycle until the
+  // cycle after the hand-out of its AL 255. An AL block holds its sounding's
+  // set from the cycle after its hand-out until the output sequence retires
+  // it, in hand-out order and at most one block a cycle, from the cycle after
+  // its rd_block_done. cal_in_use must equal what these hold in every cycle.
+  // The report has a queue entry too, but it is left out, because every AL
+  // behind it is handed out after the report has finished.
+  logic   al_done [2];            // rd_block_done of an AL block, not of the report
+  bit     swap_at_open;           // cal_active toggles in each open cycle, as a swap would
+  int     cal_set_of [int];       // set latched by each sounding, by number
+  int     hold_num [$];           // soundings that hold their set
+  int     hold_set [$];
+  longint hold_end [$];           // last cycle of the hold, -1 until AL 255 is handed out
+  int     block_set [$];          // AL blocks not retired, in hand-out order
+  int     block_lane [$];
+  longint block_done_at [$];      // cycle of rd_block_done, -1 before it
+  longint cal_cycle;
+  int     cal_mismatches;
+  int     hold_alone_cycles;      // a sounding holds its set and no block is out
+  int     open_meet [4];          // opens 0 to 3 cycles after the hand-out of AL 255
+  longint fire_255_at;
+
+  always @(posedge clk) begin
+    cal_cycle++;
+    if (rst) begin
+      hold_num.delete();
+      hold_set.delete();
+      hold_end.delete();
+      block_set.delete();
+      block_lane.delete();
+      block_done_at.delete();
+      fire_255_at = -100;
+    end else begin
+      automatic logic [1:0] expected = 2'b00;
+      automatic bit waiting_hold = 1'b0;
+
+      // Holds of this cycle
+      foreach (hold_set[i])
+        expected[hold_set[i]] = 1'b1;
+      foreach (block_set[i])
+        expected[block_set[i]] = 1'b1;
+      if (cal_in_use != expected) begin
+        cal_mismatches++;
+        fail($sformatf("cal_in_use %b, expected %b from %0d soundings and %0d blocks",
+                       cal_in_use, expected, hold_set.size(), block_set.size()));
+      end
+      foreach (hold_end[i])
+        if (hold_end[i] < 0)
+          waiting_hold = 1'b1;
+      if (waiting_hold && block_set.size() == 0)
+        hold_alone_cycles++;
+
+      // Ends of holds
+      for (int i = hold_end.size() - 1; i >= 0; i--)
+        if (hold_end[i] >= 0 && hold_end[i] <= cal_cycle) begin
+          hold_num.delete(i);
+          hold_set.delete(i);
+          hold_end.delete(i);
+        end
+      if (block_set.size() > 0 && block_done_at[0] >= 0 && block_done_at[0] < cal_cycle) begin
+        block_set.pop_front();
+        block_lane.pop_front();
+        block_done_at.pop_front();
+      end
+
+      // Events of this cycle
+      for (int p = 0; p < 2; p++)
+        if (al_done[p]) begin
+          automatic int k = -1;
+          foreach (block_lane[i])
+            if (k < 0 && block_lane[i] == p && block_done_at[i] < 0)
+              k = i;
+          if (k < 0)
+            fail($sformatf("lane %0d finished a block that the monitor does not hold", p));
+          else
+            block_done_at[k] = cal_cycle;
+        end
+      for (int p = 0; p < 2; p++) begin
+        automatic bit take = (p == 0) ? u_dut.u_reader_0.hand_take : u_dut.u_reader_1.hand_take;
+        automatic int al = (p == 0) ? int'(u_dut.u_reader_0.hand_al) : int'(u_dut.u_reader_1.hand_al);
+        if (take) begin
+          automatic int num = int'(ro_num);
+          block_set.push_back(cal_set_of.exists(num) ? cal_set_of[num] : 0);
+          block_lane.push_back(p);
+          block_done_at.push_back(-1);
+          if (al == 255) begin
+            automatic int k = -1;
+            foreach (hold_num[i])
+              if (k < 0 && hold_num[i] == num && hold_end[i] < 0)
+                k = i;
+            if (k < 0)
+              fail($sformatf("AL 255 of %0d handed out, no sounding of that number holds a set", num));
+            else
+              hold_end[k] = cal_cycle + 1;
+          end
+        end
+      end
+      if (u_dut.ro_fire && u_dut.ro_last)
+        fire_255_at = cal_cycle;
+      if (u_dut.open_now) begin
+        automatic int num = int'(u_dut.open_num);
+        cal_set_of[num] = int'(cal_active);
+        hold_num.push_back(num);
+        hold_set.push_back(int'(cal_active));
+        hold_end.push_back(-1);
+        if (cal_cycle - fire_255_at <= 3)
+          open_meet[cal_cycle - fire_255_at]++;
+      end
+    end
+  end
+
+  always @(posedge clk)
+    if (swap_at_open && !rst && u_dut.open_now)
+      cal_active <= !cal_active;
+
   // SCENARIO HELPERS
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
@@ -1079,6 +1198,19 @@ module tb_core_engine;
     fifo_count = fifo_count + 1;
   endtask
 
+  // Stored at the current falling edge, without waiting for one.
+  task automatic store_block(input int num, input int al, input bit first);
+    int slot;
+    if (fifo_count == 8)
+      fail("store_block: block FIFO full");
+    slot = (fifo_head + fifo_count) % 8;
+    slot_hdr[slot] = {16'(num), 8'(al), 7'd0, first};
+    slot_num[slot] = num;
+    slot_al[slot]  = al;
+    slot_live[slot] = 1'b1;
+    fifo_count = fifo_count + 1;
+  endtask
+
   task automatic core_reset();
     @(negedge clk);
     rst = 1'b1;
@@ -1124,6 +1256,12 @@ module tb_core_engine;
   int row_collisions;
   int row_meetings;
   int held_before [2];
+  int row_mismatches;
+  int opened_before;
+  bit pause_free;
+  bit late_ok;
+  int alone_before;
+  int meet_before [4];
 
   initial begin
     errors = 0;
@@ -1674,11 +1812,118 @@ module tb_core_engine;
                land_meetings - row_meetings);
     end
 
+    // calset_pause: sounding 150 is read out to its end and no sounding
+    // follows. Its set must be free once its last block has left the lanes,
+    // while 150 is still the ingest sounding, and two late blocks of 150,
+    // one with the first-block flag, are discarded and take no set.
+    $display("soundings 150 and 151: calset_pause, the last sounding releases its set");
+    cfg_window_us = 16'd100;
+    row_mismatches = cal_mismatches;
+    foreach (ref_valid[k])
+      if (k < 4)
+        push_block(150, k, k == 0);
+    while (ing_num != 16'd150) @(posedge clk);
+    @(negedge clk);
+    cal_active = 1'b1;
+    wait_readout(150);
+    wait_cycles(20);
+    dup_before = int'(cnt_duplicate);
+    opened_before = int'(cnt_opened);
+    pause_free = ing_valid && ing_num == 16'd150 && !u_dut.split && cal_in_use == 2'b00;
+    push_block(150, 2, 0);
+    push_block(150, 255, 1);
+    wait_cycles(200);
+    late_ok = int'(cnt_duplicate) == dup_before + 2 && int'(cnt_opened) == opened_before &&
+              desc_count[150] == 256 && cal_in_use == 2'b00;
+    foreach (ref_valid[k])
+      if (k < 4)
+        push_block(151, k, k == 0);
+    wait_readout(151);
+    if (!pause_free || !late_ok || cal_mismatches != row_mismatches) begin
+      fail("calset_pause: the set of 150 was not released or late blocks took it again");
+      $display("FAIL calset_pause: free in the pause %0d, late blocks discarded without a set %0d, %0d cycles of cal_in_use wrong",
+               pause_free, late_ok, cal_mismatches - row_mismatches);
+    end else begin
+      $display("PASS calset_pause: set 0 free while 150 is the ingest sounding, 2 late blocks discarded");
+    end
+
+    // calset_gap: the output link is slowed after the ingest of 152 has
+    // ended, so the readout waits for slots with no block out. The sounding
+    // alone holds its set then.
+    $display("sounding 152: calset_gap, the readout waits for output slots");
+    row_mismatches = cal_mismatches;
+    foreach (ref_valid[k])
+      if (k < 4)
+        push_block(152, k, k == 0);
+    while (ing_num != 16'd152 || !u_dut.in_al[8]) @(posedge clk);
+    alone_before = hold_alone_cycles;
+    tx_send_cycles = 2000;
+    for (int n = 0; n < 40000 && hold_alone_cycles - alone_before < 1000; n++)
+      @(posedge clk);
+    tx_send_cycles = 8;
+    wait_readout(152);
+    if (hold_alone_cycles - alone_before < 1000 || cal_mismatches != row_mismatches) begin
+      fail("calset_gap: the set was not held through the wait for slots");
+      $display("FAIL calset_gap: %0d cycles with the sounding alone holding its set, %0d cycles of cal_in_use wrong",
+               hold_alone_cycles - alone_before, cal_mismatches - row_mismatches);
+    end else begin
+      $display("PASS calset_gap: %0d cycles with the sounding alone holding its set",
+               hold_alone_cycles - alone_before);
+    end
+
+    // calset_open_release: AL 255 of each sounding is kept at its reader,
+    // the block that opens the next sounding is stored 6 cycles before to 2
+    // cycles after the reader is let go, and cal_active toggles in each open
+    // cycle. Between them the opens come 0 to 3 cycles after the hand-out of
+    // AL 255, one cycle later being the cycle of the release decision.
+    $display("soundings 160 to 169: calset_open_release, an open beside the release");
+    row_mismatches = cal_mismatches;
+    meet_before = open_meet;
+    cfg_window_us = 16'd20;
+    dsp_fast = 1'b1;
+    swap_at_open = 1'b1;
+    push_block(160, 0, 1);
+    for (int trial = 0; trial < 9; trial++) begin
+      automatic int num = 160 + trial;
+      automatic int offset = trial - 6;
+      while (!(u_dut.ro_al == 9'd255 && ro_num == 16'(num) && u_dut.in_al[8])) @(negedge clk);
+      force u_dut.u_reader_1.hand_ready = 1'b0;
+      wait_cycles(40);
+      @(negedge clk);
+      if (offset < 0) begin
+        store_block(num + 1, 0, 1'b1);
+        repeat (-offset) @(negedge clk);
+        release u_dut.u_reader_1.hand_ready;
+      end else begin
+        release u_dut.u_reader_1.hand_ready;
+        repeat (offset) @(negedge clk);
+        store_block(num + 1, 0, 1'b1);
+      end
+      wait_cycles(100);
+    end
+    wait_readout(169);
+    swap_at_open = 1'b0;
+    dsp_fast = 1'b0;
+    if (open_meet[0] == meet_before[0] || open_meet[1] == meet_before[1] ||
+        open_meet[2] == meet_before[2] || open_meet[3] == meet_before[3] ||
+        cal_mismatches != row_mismatches) begin
+      fail("calset_open_release: an open beside the release was missed or cal_in_use was wrong");
+      $display("FAIL calset_open_release: opens 0, 1, 2 and 3 cycles after AL 255 %0d %0d %0d %0d, %0d cycles of cal_in_use wrong",
+               open_meet[0] - meet_before[0], open_meet[1] - meet_before[1],
+               open_meet[2] - meet_before[2], open_meet[3] - meet_before[3],
+               cal_mismatches - row_mismatches);
+    end else begin
+      $display("PASS calset_open_release: opens 0, 1, 2 and 3 cycles after AL 255 %0d %0d %0d %0d",
+               open_meet[0] - meet_before[0], open_meet[1] - meet_before[1],
+               open_meet[2] - meet_before[2], open_meet[3] - meet_before[3]);
+    end
+
     wait_cycles(2000);
     $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",
              states_checked, conflict_cycles, noread_share_cycles, cnt_stale, cnt_lost,
              cnt_deadline);
     $display("longest reader wait behind its update lane: %0d cycles", reader_wait_max);
+    $display("cal_in_use compared in %0d cycles, %0d of them wrong", cal_cycle, cal_mismatches);
     if (reader_wait_max == 0)
       fail("no reader ever gave way to its update lane");
     if (states_checked < 20 * 256)
