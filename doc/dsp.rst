@@ -637,7 +637,12 @@ either limit or a block whose wide step the gate holds back.
   only, refusal for a set in use and during a pending commit, the swap at the
   pulse, a request in the pulse's own cycle, a write delayed by lane 0, a
   pulse held by a write in flight, the core reset, a request in the first
-  cycle after it, no request taken in reset, and the count saturating.
+  cycle after it, no request taken in reset, a write in the first cycle
+  after its set is released (taken) and in the last cycle before (refused),
+  a swap in the cycle of a release, and the count saturating. Deciding the
+  write on ``cal_in_use`` a cycle late, and a swap that waits for the
+  pending set to be free, were each planted by hand and fail the release
+  checks.
 
 The same script proves the logarithm steps and checks the tap ROM.
 ``tb/unit/dsp/prove_log.py`` takes the three step functions from

@@ -844,6 +844,47 @@ module tb_dsp;
     @(negedge clk);
     c2_read(1'b1, 10'd83, {18'h00000, 18'h10000}, "write during reset");
 
+    // A write is decided on cal_in_use of the cycle in which it arrives, so
+    // one in the first free cycle lands and one in the last busy cycle is refused.
+    c2_in_use = 2'b10;
+    @(negedge clk);
+    c2_in_use = 2'b00;
+    c2_write({1'b0, 10'd84}, 18'h00077, refused);
+    if (refused)
+      fail("write in the first cycle after the release refused");
+    c2_in_use = 2'b10;
+    @(negedge clk);
+    fork
+      begin
+        @(negedge clk);
+        c2_in_use = 2'b00;
+      end
+    join_none
+    c2_write({1'b0, 10'd85}, 18'h00088, refused);
+    if (!refused || c2_refused != 16'd1)
+      fail("write in the last cycle before the release accepted");
+    c2_read(1'b1, 10'd84, {18'h00000, 18'h00077}, "write at the release");
+    c2_read(1'b1, 10'd85, {18'h00000, 18'h10000}, "write before the release");
+
+    // a swap in the cycle of a release takes place, and the next write goes
+    // to the set that is pending after it
+    c2_commit_req = 1'b1;
+    @(negedge clk);
+    c2_commit_req = 1'b0;
+    c2_in_use = 2'b10;
+    @(negedge clk);
+    c2_frame = 1'b1;
+    c2_in_use = 2'b00;
+    @(negedge clk);
+    c2_frame = 1'b0;
+    if (c2_active !== 1'b1 || c2_pending)
+      fail("swap in the cycle of a release not taken");
+    c2_write({1'b0, 10'd86}, 18'h00099, refused);
+    if (refused)
+      fail("write after a swap in the cycle of a release refused");
+    c2_read(1'b0, 10'd86, {18'h00000, 18'h00099}, "write after the swap at the release");
+    c2_read(1'b1, 10'd86, {18'h00000, 18'h10000}, "active set after the swap at the release");
+
     // refused count saturates
     c2_in_use = 2'b11;
     for (int n = 0; n < 65540; n++) begin
