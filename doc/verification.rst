@@ -950,15 +950,18 @@ Sounding rules             serial numbers, every acceptance rule, every stale re
                            stale AL keeps its state and set, latched configuration,
                            stored register values
 Calibration sets           swap at the pulse, latch at opening, refusal while pending
-                           and while in use, one swap per commit, core reset
+                           and while in use, release at the end of the readout of the
+                           ingest and of the readout sounding, late block after the
+                           release, one swap per commit, core reset
 Quality report             floating code at its edges, report header and word layout,
                            CRC, entries of a sounding from its pilots, report after
                            AL 255, a closed sounding, a sounding reopened after a
                            core reset
 =========================  ============================================================
 
-``tests/spec/mutate.py`` plants eighteen faults in a copy of the model, one at
-a time, and fails unless the tests catch each of them. Seven of them are in
+``tests/spec/mutate.py`` plants nineteen faults in a copy of the model, one at
+a time, and fails unless the tests catch each of them. One keeps the set of
+the ingest sounding until the next sounding opens. Seven of them are in
 the quality report: the power shift, the tone of the residual, the header
 marker, the code mantissa, the count field, the place of the report and a
 skipped AL that is counted.

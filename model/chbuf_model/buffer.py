@@ -455,7 +455,10 @@ class ChannelBuffer:
 
     def set_in_use(self, calset, busy=None):
         """True while a sounding that latched the set has ALs to resolve or
-        to read out."""
+        to read out. The ingest sounding gives its set up at the end of its
+        readout like any other, also when no sounding follows it. The events
+        only mark that end once every output has left the link (Drained), so
+        before that busy must say whether the readout is still running."""
         for sounding in (self.readout, self.ingest):
             if sounding is None or sounding.calset != calset:
                 continue

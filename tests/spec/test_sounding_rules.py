@@ -193,6 +193,45 @@ def test_write_to_a_set_in_use_is_refused():
     assert model.counters["cal_refused"] == 1
 
 
+def test_last_sounding_releases_its_set_after_its_readout():
+    # Sounding 1 latched set 0, which the swap makes pending, and no sounding
+    # follows. Its set is held until its readout has ended.
+    model = run([block(1, 0, True), CalCommit(), FramePulse(), WindowExpired()])
+    model.apply(CalWrite(q_not_i=False, antenna=0, group=1, value=0, busy=True))
+    assert model.counters["cal_refused"] == 1
+    model.run([buffer.Drained(), group_one_zero()])
+    assert model.counters["cal_refused"] == 1
+    assert model.ingest.number == 1
+    assert model.cal_i[0, 0, 1] == 0
+
+
+def test_late_block_after_the_release_is_discarded():
+    model = run([block(1, 0, True), CalCommit(), FramePulse(), WindowExpired(), buffer.Drained()])
+    produced = len(model.outputs)
+    model.run([group_one_zero(), block(1, 5), block(1, 0, True)])
+    assert model.counters["duplicate"] == 2
+    assert model.counters["opened"] == 1
+    assert len(model.outputs) == produced
+    assert model.counters["cal_refused"] == 0
+
+    # The loaded set serves the soundings after the next swap.
+    model.run([CalCommit(), FramePulse(), block(2, 0, True)])
+    out = model.outputs[-1]
+    assert out.calset == 0
+    assert out.words[1 + 16:1 + 32] == [0] * 16
+
+
+def test_readout_sounding_releases_its_set_while_the_next_ingests():
+    # Sounding 1 keeps set 0 in readout while sounding 2 ingests with set 1.
+    model = run([block(1, 0, True), CalCommit(), FramePulse(), block(2, 0, True)])
+    with pytest.raises(buffer.Ambiguous):
+        model.apply(group_one_zero())
+    model.run([buffer.Drained(), group_one_zero()])
+    assert model.counters["cal_refused"] == 0
+    assert model.ingest.number == 2 and model.ingest.calset == 1
+    assert model.cal_i[0, 0, 1] == 0
+
+
 def test_each_commit_swaps_once():
     model = run([CalCommit(), FramePulse(), FramePulse(), block(1, 0, True)])
     assert model.outputs[0].calset == 1
