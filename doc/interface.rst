@@ -488,16 +488,17 @@ active set is whatever set 0 last held, which may be the older of the two.
 A host that reset the core loads and commits its set again.
 
 A write is refused by the calibration store while a commit is pending, and
-while the pending set is in use. A set is in use while it is the set of the
-ingest sounding, the set of the readout sounding, or the set of an output
-block that has been handed to a readout lane and not yet finished. The
-ingest sounding keeps its set until the next sounding opens, also when all
-of its ALs have been read out. After a swap, the new pending set is
-therefore in use until a sounding has opened after the swap, every sounding
-before it has been read out, and the last of their output blocks have left
-the readout lanes. ``SOUNDING`` shows the first two steps (a new ingest
-number, with the readout number equal to it). A write refused in the last
-step only sets the fault alarm and can be repeated.
+while the pending set is in use. A set is in use while a sounding that
+latched it has not yet been read out, that is, until the readout has handed
+out its AL 255, and while an output block of that sounding is in a readout
+lane (specification, Calibration sets). The ingest sounding gives up its set
+in the same way as the readout sounding, so after a swap the new pending
+set becomes free once the soundings that latched it have been read out and
+their last output blocks have left the readout lanes, whether or not a
+newer sounding has opened. It is free at the latest when the output block of
+AL 255 of the last of them has left the output link, which the report of
+that sounding follows. A write refused before then changes nothing, sets
+the fault alarm and counts in ``CAL_REFUSED``, and it can be repeated.
 
 The host port also refuses a write while the core domain is in reset or
 while ``CTRL.CORE_RESET`` is set, and while the previous calibration write,
@@ -685,7 +686,12 @@ Calibration write and a readout lane reading the same           No interaction. 
 coefficient                                                     the active set. A write waits at most one core cycle for lane 0,
                                                                 which shares its memory port.
 Calibration write while a commit is pending                     Refused, counted, fault alarm.
-Calibration write to a set that a sounding in the core uses     Refused, counted, fault alarm.
+Calibration write to a set in use                               Refused, counted, fault alarm.
+Calibration write in the core cycle in which its set is         The write is decided on the state of the core cycle in which it
+released                                                        reaches the calibration store. It is accepted from the first
+                                                                cycle in which the set is free and refused in the cycle before.
+                                                                Seen from the pins the order is free, and a refused write can be
+                                                                repeated.
 Calibration write and the frame pulse swap                      Cannot meet. While a write is in flight no commit is pending,
                                                                 because writes are refused while one is and commit requests
                                                                 share the write's channel. The store would hold a swap until a
@@ -698,6 +704,27 @@ Commit request and the frame pulse                              A request that r
                                                                 the next pulse, and one in between at either, order free.
 Frame pulse swap and a sounding opening in the same core        The sounding takes the old active set.
 cycle
+Frame pulse swap in the core cycle in which a set is released   The swap takes place, because it does not depend on either set
+                                                                being in use. Later writes go to the set that is then pending
+                                                                and are refused while that set is in use.
+Sounding opening 0 to 3 core cycles after the hand-out of AL    The new sounding holds the set that is active in its opening
+255 of the sounding before, which ends that sounding's hold     cycle from the next cycle on. The sounding before ends its hold
+two cycles after the hand-out                                   two cycles after the hand-out, as it would without the opening,
+                                                                and is not held again as the readout sounding.
+Block of a sounding after the sounding has released its set     Never uses the released set. While the sounding is still the
+                                                                ingest sounding the block is discarded and counted in
+                                                                ``CORE_DUPLICATE``, also with the first-block flag. After a
+                                                                newer sounding has opened it is discarded as old, or with the
+                                                                first-block flag opens the sounding again, which then latches
+                                                                the active set.
+Readout that has read every AL received so far before the       The readout waits at the first unresolved AL and the sounding
+ingest window expires                                           keeps its set. The expiry resolves the rest, which are read out
+                                                                stale, and the set is released at the end of that readout.
+Readout that ends before the ingest window would expire         The set is released at the end of the readout. Every AL has been
+                                                                resolved by then, so the window no longer acts.
+Core reset while a set is in use or in the cycle of its         The reset ends every hold. No set is in use after it, set 0 is
+release                                                         active and a pending commit is dropped. A write during the reset
+                                                                is refused by the host port and not counted.
 Core reset while a commit is pending                            The commit is dropped, set 0 becomes active.
 ``CTRL`` write that sets ``CAL_COMMIT`` and ``CORE_RESET``      The commit is refused and sets the fault alarm.
 ``CTRL`` write that sets ``CAL_COMMIT`` and ``REG_RESET``       The commit request may or may not reach the core, order free.

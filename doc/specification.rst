@@ -593,9 +593,37 @@ There are two calibration sets. One is active: every sounding latches the
 active set when it opens. The host writes the other, pending set and then
 requests a commit. At the next frame pulse the pending set becomes active, and
 soundings that open after the pulse use it. While a commit is pending, and
-while any sounding in the core still uses a set, host writes to that set are
-refused, counted and flagged. A core reset makes set 0 active and clears a
-pending commit.
+while the pending set is in use, host writes to it are refused, counted and
+flagged. A core reset makes set 0 active and clears a pending commit.
+
+A set is in use while a sounding or an output block holds it.
+
+* A sounding holds the set that it latched from its opening until the
+  readout has handed out its AL 255. This is the same for the ingest and the
+  readout sounding.
+* An output block holds the set of its sounding from its hand-out to a
+  readout lane until the lane has written its last word.
+
+The readout hands out AL 255 only when every AL of the sounding is resolved,
+so by then its ingest has ended, by its own blocks, skips, the window expiry
+or the link-down rule, and ``in_al`` has passed AL 255. A sounding therefore
+gives up its set at the end of its own readout, also when no newer sounding
+has opened, and the host can load the next set while soundings pause. The
+core acts on the end of a sounding's hold two core cycles after the hand-out
+of AL 255, and the block of AL 255 still holds the set then, so the set is
+free from the core cycle after the last of the sounding's blocks has been
+finished and retired by the output sequence.
+
+A block that arrives for a sounding after its hold has ended never uses the
+released set.
+
+* While the sounding is still the ingest sounding, the block has its number
+  and an AL below ``in_al``, so it is discarded and counted as duplicate or
+  late (Block acceptance, rule 4), also when it carries the first-block flag.
+* Once a newer sounding has opened, the block is discarded as old (rule 3),
+  or, with the first-block flag, opens the sounding again (rule 2). A
+  sounding opened again is a new sounding and latches the set that is
+  active at its opening, never the pending one.
 
 Quality report
 --------------

@@ -247,7 +247,7 @@ Signal                         Dir  Meaning
 ``cal_rd_en[p]``               in   read strobe of lane ``p``
 ``cal_rd_addr[p][9:0]``        in   ``{antenna[4:0], group[4:0]}``
 ``cal_rd_data[p][35:0]``       out  coefficient ``{Q, I}``, three cycles later
-``cal_in_use[1:0]``            in   sets used by the ingest or readout sounding
+``cal_in_use[1:0]``            in   sets held by a sounding or an output block
 ``frame_pulse``                in   one-cycle pulse, synchronized
 ``cal_active``                 out  set that a sounding latches when it opens
 ``cal_wr_valid``               in   host write request

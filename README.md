@@ -231,7 +231,7 @@ sounding one ms after another finds three sets bound.
 | `wide_metric` | not readable | the `AL_STATS` register has no free field for it. |
 | Ingest window range | bounded | `INGEST_WINDOW` takes 504 to 650 us, and a write outside is refused and counted; `window_range` writes each end and one step outside. The lower end is not simulated at its edge in traffic. |
 | `CORE_DEADLINE` | measured from the core | the deadline clock starts when the core takes the last block from the block FIFO, so a sounding late at the pins by less than the FIFO wait is not counted. |
-| Calibration preload | waits for a sounding | after a swap the ingest sounding keeps its set until the next sounding opens, so the next set cannot be loaded while soundings pause. |
+| Calibration preload | fixed | a sounding gives up its calibration set once the readout has handed out its AL 255 and its blocks have left the readout lanes, also when no sounding follows, so the next set can be loaded while soundings pause (specification, Calibration sets). The core unit testbench compares `cal_in_use` in every cycle and has the rows `calset_pause`, `calset_gap` and `calset_open_release`. No top-level case loads a set in a pause yet. |
 | Command time-out alarm | unit testbench only | raising it needs a stopped core clock, which the top-level testbench does not model. |
 | Pin check | one blind spot | the same wrong ball in both the constraint file and the Ports table of the pin and bank plan is not caught. |
 | Pilot input delay setting | checked on every seed | `flow/delay_check.py` reads the packed delay of every pilot lane and fails on any other (run record "Input delay check"); it depends on how nextpnr 0.11 writes the setting. |
