@@ -609,10 +609,11 @@ so by then its ingest has ended, by its own blocks, skips, the window expiry
 or the link-down rule, and ``in_al`` has passed AL 255. A sounding therefore
 gives up its set at the end of its own readout, also when no newer sounding
 has opened, and the host can load the next set while soundings pause. The
-core acts on the end of a sounding's hold two core cycles after the hand-out
-of AL 255, and the block of AL 255 still holds the set then, so the set is
-free from the core cycle after the last of the sounding's blocks has been
-finished and retired by the output sequence.
+core ends a sounding's hold two core cycles after the hand-out of AL 255.
+The block of AL 255 still holds the set then, so the sounding's claim on the
+set ends in the core cycle after the output sequence has retired the last of
+its blocks, which it does in hand-out order, one block per cycle, from the
+cycle after the lane has finished a block.
 
 A block that arrives for a sounding after its hold has ended never uses the
 released set.
