@@ -755,6 +755,134 @@ def case_calibration_commit(case):
     case.sounding(0x0301, range(16))
 
 
+# CALIBRATION LOADS BETWEEN SOUNDINGS
+# Each load covers groups of antennas 0 and 1, which the soundings below
+# carry, so a refused write shows in their words as well as in CAL_REFUSED.
+RELOAD_FIRST = [(False, 0, 0, 0x0C000), (True, 0, 0, 0x04000), (False, 0, 31, -0x20000),
+                (True, 0, 31, 0x1FFFF), (False, 1, 7, 0x08000), (True, 1, 7, -0x08000)]
+RELOAD_SECOND = [(False, 0, 0, -0x0C000), (True, 0, 0, 0x10000), (False, 0, 16, 0x18000),
+                 (True, 1, 7, 0x1FFFF), (False, 1, 7, 0x00000), (False, 1, 20, -0x06000)]
+
+
+def load_pending(case, loaded):
+    """Writes to the pending set that the model must accept, with
+    CAL_REFUSED and ALARM.FAULT read after them. The fault alarm is cleared
+    first, because the window override is a refused register write."""
+    case.alarm_clear(ALARM_FAULT)
+    case.spi_read("ALARM", 0, ALARM_FAULT)
+    refused = case.model.counters["cal_refused"]
+    for q_not_i, antenna, group, value in loaded:
+        case.cal_write(q_not_i, antenna, group, value)
+    if case.model.counters["cal_refused"] != refused:
+        raise buffer.ModelError("%s: the model refused a write to a released set" % case.name)
+    case.counter("CAL_REFUSED", "cal_refused")
+    case.spi_read("ALARM", 0, ALARM_FAULT)
+
+
+def swap(case, active):
+    case.cal_commit()
+    case.frame_pulse()
+    case.spi_read("STATUS", STATUS_CAL_ACTIVE if active else 0,
+                  STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE)
+
+
+def closed_and_read_out(case, number, window, als):
+    """A sounding of the ALs given whose window closes and whose outputs and
+    report all leave the link before the case goes on."""
+    start(case, window=window)
+    case.sounding(number, als)
+    case.wait_us(math.ceil(window + WINDOW_MARGIN_US - case.since_open[0]))
+    case.drain()
+
+
+def case_calibration_reload_idle(case):
+    # Both sets are loaded and swapped in with no sounding open. The second
+    # load goes to set 0, which the last sounding latched, after its window
+    # has closed and its readout has ended. The sounding after the second
+    # swap carries that load, and one after a third swap carries the first.
+    settle_alarms(case)
+    number = 0x3000
+    closed_and_read_out(case, number, 50, range(16))
+    load_pending(case, RELOAD_FIRST)
+    swap(case, 1)
+    load_pending(case, RELOAD_SECOND)
+    swap(case, 0)
+    case.sounding(number + 1, range(16))
+    case.wait_us(60)
+    swap(case, 1)
+    case.sounding(number + 2, range(16))
+
+
+def refused_while_in_use(case, q_not_i, antenna, group, value):
+    refused = case.model.counters["cal_refused"]
+    case.cal_write(q_not_i, antenna, group, value, busy=True)
+    if case.model.counters["cal_refused"] != refused + 1:
+        raise buffer.ModelError("%s: the model took a write to a set in use" % case.name)
+    case.counter("CAL_REFUSED", "cal_refused")
+    case.alarm_raised(ALARM_FAULT)
+
+
+def case_calibration_late_block(case):
+    # After the swap set 0 is pending and still latched by the open sounding.
+    # A write is refused while its window is open and again after the window
+    # has closed while its readout still runs.
+    start(case, window=100)
+    settle_alarms(case)
+    number = 0x3100
+    case.sounding(number, range(8))
+    swap(case, 1)
+    if case.since_open[1] + SPI_US[1] > 100 - WINDOW_MARGIN_US:
+        raise Ambiguous("%s: the first refused write may miss the window" % case.name)
+    refused_while_in_use(case, False, 0, 2, 0x02000)
+    case.wait_us(math.ceil(100 + WINDOW_MARGIN_US - case.since_open[0]))
+    readout_end = (case.link_end[case.report_index(number) - 1]
+                   - OUTPUT_BUFFER_BLOCKS * OUTPUT_BLOCK_US)
+    if readout_end < case.now + SPI_US[1] + WINDOW_MARGIN_US:
+        raise Ambiguous("%s: the readout may have ended before the second write" % case.name)
+    refused_while_in_use(case, True, 0, 2, 0x02000)
+    case.drain()
+
+    # Late blocks of the closed sounding, with other pilots, come between
+    # the writes to its released set. Rule 4 discards both, also the one with
+    # the first-block flag, so nothing reopens the sounding or holds the set.
+    duplicate = case.model.counters["duplicate"]
+    load_pending(case, RELOAD_SECOND[:2])
+    case.block(number, 0, first=True, pilots=case.pilots.get(number + 7, 0))
+    load_pending(case, RELOAD_SECOND[2:4])
+    case.block(number, 100, pilots=case.pilots.get(number + 7, 100))
+    load_pending(case, RELOAD_SECOND[4:])
+    if case.model.counters["duplicate"] != duplicate + 2:
+        raise buffer.ModelError("%s: the late blocks were not discarded" % case.name)
+    case.counter("CORE_DUPLICATE", "duplicate")
+    case.counter("CORE_OPENED", "opened")
+    swap(case, 0)
+
+    # The next sounding closes by its window, so AL 100 is read out as well.
+    case.sounding(number + 1, range(8))
+    case.wait_us(math.ceil(100 + WINDOW_MARGIN_US - case.since_open[0]))
+
+
+def case_calibration_reload_opening(case):
+    # Set 0 is released by the last sounding and loaded in two halves, the
+    # first before the next sounding opens and the second while that sounding
+    # is in ingest with set 1. Neither the opening nor the hand-over of the
+    # readout holds set 0 again. A third sounding after the swap carries both
+    # halves.
+    settle_alarms(case)
+    number = 0x3200
+    closed_and_read_out(case, number, 50, range(16))
+    swap(case, 1)
+    load_pending(case, RELOAD_SECOND[:3])
+    start(case, window=300)
+    case.sounding(number + 1, range(16))
+    load_pending(case, RELOAD_SECOND[3:])
+    if case.since_open[1] > 300 - WINDOW_MARGIN_US:
+        raise Ambiguous("%s: the second half may miss the ingest" % case.name)
+    case.wait_us(math.ceil(300 + WINDOW_MARGIN_US - case.since_open[0]))
+    swap(case, 0)
+    case.sounding(number + 2, range(16))
+
+
 def case_rx_reset_mid_update(case):
     start(case, window=50)
     case.sounding(0x0400, range(8))
@@ -1494,6 +1622,9 @@ CASES = {
     "first_after_reset_equal_number": (case_first_after_reset_equal_number, 6),
     "front_end_restart": (case_front_end_restart, 7),
     "calibration_commit": (case_calibration_commit, 8),
+    "calibration_reload_idle": (case_calibration_reload_idle, 49),
+    "calibration_late_block": (case_calibration_late_block, 50),
+    "calibration_reload_opening": (case_calibration_reload_opening, 51),
     "rx_reset_mid_update": (case_rx_reset_mid_update, 9),
     "core_reset_mid_update": (case_core_reset_mid_update, 10),
     "tx_reset_wrapped": (case_tx_reset_wrapped, 11),
