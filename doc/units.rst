@@ -426,6 +426,15 @@ Case                                Content
                                     first-block flag
 ``calibration_commit``              load, commit and swap at a frame pulse, refused writes
                                     while the commit is pending and while the old set is read
+``calibration_reload_idle``         16 ALs read out, then both sets loaded, committed and
+                                    swapped with no sounding open, and 16 ALs after the second
+                                    swap and after a third swap
+``calibration_late_block``          writes to the set of an open sounding of 8 ALs during its
+                                    window and its readout, then a load with late blocks of
+                                    AL 0, with the first-block flag, and AL 100 between the
+                                    writes
+``calibration_reload_opening``      16 ALs read out, then a load split across the opening of
+                                    the next sounding, and 16 ALs after the swap
 ``rx_reset_mid_update``             receive reset with the block FIFO full behind an
                                     interlock stall, and a block in the first cycle after it
 ``core_reset_mid_update``           core reset while the stalled updates of ALs 200 to 207

@@ -432,6 +432,25 @@ finding that it covers.
      - ``CAL_REFUSED``, ``STATUS.CAL_ACTIVE``
      - Calibration sets
      - R10
+   * - ``calibration_reload_idle``
+     - ``CAL_REFUSED`` and ``ALARM.FAULT`` after each of two loads made with no
+       sounding open, the second into the set of the last sounding after its
+       window and readout, ``STATUS.CAL_ACTIVE`` after each swap
+     - Calibration sets
+     -
+   * - ``calibration_late_block``
+     - writes to the set of the last sounding refused while its window is open
+       and while its readout runs, with ``CAL_REFUSED`` and the fault alarm;
+       late blocks of that sounding, one with the first-block flag, between the
+       writes of its released set, ``CORE_DUPLICATE`` and ``CORE_OPENED``
+     - Calibration sets, Block acceptance, rule 4
+     -
+   * - ``calibration_reload_opening``
+     - ``CAL_REFUSED`` and ``ALARM.FAULT`` after each half of a load of the
+       released set, one half written before the next sounding opens and one
+       while it is in ingest
+     - Calibration sets
+     -
    * - ``rx_reset_mid_update``
      - block in the first cycle after the reset, ``STATUS.LINK_UP``
      - Resets (rx)
@@ -1067,3 +1086,13 @@ Not covered
 * The statistics unit testbench never frees a set while another set is
   still being cleared, because a set is freed at most once per sounding and
   its clear takes about 150 cycles.
+* No calibration write lands in the core cycle in which the last sounding
+  releases its set. The release follows the readout lanes, which the case
+  writer knows only from its link estimate, so the calibration cases write
+  well before the readout ends, where the write is refused, and after the
+  link has drained, where it is taken.
+* The two conditions of that release, a closed window and an ended readout,
+  are not told apart. Without a transmit reset the readout hands out AL 255
+  only once 248 output blocks have left the link, at least 681 us after the
+  opening block, and the longest window closes at 650 us. Only a window forced beyond its
+  range would show when a sounding delivered whole counts as closed.

@@ -231,7 +231,7 @@ sounding one ms after another finds three sets bound.
 | `wide_metric` | not readable | the `AL_STATS` register has no free field for it. |
 | Ingest window range | bounded | `INGEST_WINDOW` takes 504 to 650 us, and a write outside is refused and counted; `window_range` writes each end and one step outside. The lower end is not simulated at its edge in traffic. |
 | `CORE_DEADLINE` | measured from the core | the deadline clock starts when the core takes the last block from the block FIFO, so a sounding late at the pins by less than the FIFO wait is not counted. |
-| Calibration preload | waits for a sounding | after a swap the ingest sounding keeps its set until the next sounding opens, so the next set cannot be loaded while soundings pause. |
+| Calibration preload | waits for a sounding | after a swap the ingest sounding keeps its set until the next sounding opens, so the next set cannot be loaded while soundings pause. `calibration_reload_idle`, `calibration_late_block` and `calibration_reload_opening` expect the set to be released once the window has closed and the readout has ended, and are listed misses until the store does so. |
 | Command time-out alarm | unit testbench only | raising it needs a stopped core clock, which the top-level testbench does not model. |
 | Pin check | one blind spot | the same wrong ball in both the constraint file and the Ports table of the pin and bank plan is not caught. |
 | Pilot input delay setting | checked on every seed | `flow/delay_check.py` reads the packed delay of every pilot lane and fails on any other (run record "Input delay check"); it depends on how nextpnr 0.11 writes the setting. |
