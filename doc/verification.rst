@@ -1094,5 +1094,6 @@ Not covered
 * The two conditions of that release, a closed window and an ended readout,
   are not told apart. Without a transmit reset the readout hands out AL 255
   only once 248 output blocks have left the link, at least 681 us after the
-  opening block, and the longest window closes at 650 us. Only a window forced beyond its
-  range would show when a sounding delivered whole counts as closed.
+  opening block, and the longest window closes at 650 us. Only a window
+  forced beyond its range would show when a sounding delivered whole counts
+  as closed.
