@@ -1097,3 +1097,10 @@ Not covered
   opening block, and the longest window closes at 650 us. Only a window
   forced beyond its range would show when a sounding delivered whole counts
   as closed.
+* A store that drops the hold of the sounding when its window closes, and
+  keeps only the hold of the blocks in the readout lanes, passes the three
+  calibration load cases. While the readout keeps pace with the link, each
+  lane is busy for 514 of every 549 cycles and the two lanes are about half
+  of that apart, so a write during the readout always finds a block of the
+  set in a lane. In a transmit reset the next AL is handed out during the
+  flush, which holds the set as well.
