@@ -124,6 +124,15 @@ module core_engine
   output logic        deadline_miss
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   // TIME BASE
   logic [6:0]  us_div;
   logic        us_tick;
@@ -132,8 +141,8 @@ module core_engine
 
   assign us_tick = us_div == 7'd99;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       us_div <= '0;
       now_us <= '0;
       phase  <= 1'b0;
@@ -307,8 +316,8 @@ module core_engine
                        interlock_free(in_al[7:0]);
   assign stale_step = sweep_armed && (dispatch == D_SKIP || dispatch == D_CLOSE || dispatch == D_WINDOW);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sweep_armed <= 1'b0;
     else
       sweep_armed <= stale_ready && !stale_step;
@@ -336,8 +345,8 @@ module core_engine
   logic count_old;
   logic count_dup;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       cnt_opened    <= '0;
       cnt_old       <= '0;
       cnt_duplicate <= '0;
@@ -353,15 +362,15 @@ module core_engine
                       in_al == ro_al;
   assign link_go    = link_stale_q && bf_count == 4'd0;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       link_stale_q <= 1'b0;
     else
       link_stale_q <= link_stale && dispatch == D_IDLE;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       dispatch      <= D_IDLE;
       bf_hdr_slot   <= '0;
       held_slot     <= '0;
@@ -514,8 +523,8 @@ module core_engine
   // samples the gains from that cycle on.
   logic open_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       open_q        <= 1'b0;
       latched_class <= '0;
       latched_rho   <= '0;
@@ -542,8 +551,8 @@ module core_engine
   assign st_set_0 = report_set_i;
   assign st_set_1 = report_set_i;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       report_set_i    <= '0;
       report_set_r    <= '0;
       next_report_set <= '0;
@@ -577,8 +586,8 @@ module core_engine
   // cycle after the reset.
   logic clear_seen;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       clear_seen <= 1'b1;
       sweep_hold <= 1'b1;
     end else begin
@@ -609,8 +618,8 @@ module core_engine
       done_set[held_slot] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       taken      <= '0;
       done_mask  <= '0;
       bf_release <= 1'b0;
@@ -649,8 +658,8 @@ module core_engine
   logic [2:0] commit_set_q [2];
   logic       commit_gen_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stale_we_d  <= 1'b0;
       stale_al_d  <= '0;
       stale_gen_d <= 1'b0;
@@ -689,8 +698,8 @@ module core_engine
   logic       group_gen [8];
 
   for (genvar g = 0; g < 8; g++) begin : g_commit_copy
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+    (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) begin
         group_hit[g][0] <= 1'b0;
         group_hit[g][1] <= 1'b0;
       end else begin
@@ -718,8 +727,8 @@ module core_engine
           $error("commit copy of group %0d lane %0d differs from the commit registers", g, p);
 `endif
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       cnt_committed <= '0;
     else
       cnt_committed <= cnt_committed + 32'(commit_q[0]) + 32'(commit_q[1]);
@@ -737,8 +746,8 @@ module core_engine
   // The RAMs cannot be reset, so 16 cycles after a core reset write zeros to
   // every entry. No block is taken before the sweep is done.
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       table_clear       <= 1'b1;
       table_clear_entry <= '0;
     end else if (table_clear) begin
@@ -770,8 +779,8 @@ module core_engine
   assign stale_meets    = commit_q[stale_want_al[0]];
   assign stale_write    = stale_want && !stale_meets;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       stale_wait     <= 1'b0;
       stale_wait_al  <= '0;
       stale_wait_gen <= 1'b0;
@@ -879,8 +888,8 @@ module core_engine
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       lane_go[0] <= 1'b0;
       lane_go[1] <= 1'b0;
     end else begin
@@ -914,8 +923,8 @@ module core_engine
   // compare is never acted on.
   logic lane_reads_next [2];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reader_phase[0] <= 1'b1;
       reader_phase[1] <= 1'b1;
     end else begin
@@ -949,8 +958,8 @@ module core_engine
 
   // The read address is a kept copy of ro_al[4:1], so the 96 read
   // multiplexers of the blocks are not loads of ro_al itself.
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       table_read_al <= '0;
     else if (handover)
       table_read_al <= '0;
@@ -967,8 +976,8 @@ module core_engine
   always_ff @(posedge clk)
     part_sel <= {ro_al[0], ro_al[7:5]};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       part_ok    <= 1'b0;
       look_ok    <= 1'b0;
       look_gen   <= 1'b0;
@@ -989,8 +998,8 @@ module core_engine
 
   // The offer is registered, so the hand-out itself only combines registers
   // of the sequencer, the output sequencer and the reader.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ro_offer <= 1'b0;
     else
       ro_offer <= ing_valid && ro_resolved && !ro_fire && !handover;
@@ -1000,8 +1009,8 @@ module core_engine
   // from a flop beside the readers.
   logic ro_lane;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ro_lane <= 1'b0;
     else if (handover)
       ro_lane <= 1'b0;
@@ -1024,8 +1033,8 @@ module core_engine
   // its reader as soon as the lanes have drained. Its lane holds the block's
   // header at the port, and the AL is assigned slot 0 in the first cycle of
   // ob_ready, when the port takes that header.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ro_early <= 1'b0;
     else if (ro_fire)
       ro_early <= 1'b0;
@@ -1042,8 +1051,8 @@ module core_engine
   // so ro_al itself is not pulled towards the readers at the die's edges.
   logic [7:0] hand_al_copy;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       hand_al_copy <= '0;
     else if (handover)
       hand_al_copy <= '0;
@@ -1059,8 +1068,8 @@ module core_engine
 
   // ro_last is a registered copy of ro_al[7:0] == 255, so the report's
   // registers in the output sequencer are enabled by flops, not by a compare.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       ro_al       <= '0;
       ro_last     <= 1'b0;
       finished[0] <= '0;

@@ -35,6 +35,15 @@ module core_mem_half
   output logic                  read_collision  // both requesters on one bank in one cycle
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   // REQUESTERS
   // Index 0 is the update lane, index 1 the readout reader.
   logic       request_en   [2];
@@ -55,8 +64,8 @@ module core_mem_half
   logic [3:0] quad_bank [2][4];
   logic [8:0] quad_row  [2][4];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int r = 0; r < 2; r++)
         for (int q = 0; q < 4; q++)
           quad_en[r][q] <= 1'b0;
@@ -85,8 +94,8 @@ module core_mem_half
         hit[r][b] = quad_en[r][b / 16] && quad_bank[r][b / 16] == 4'(b % 16);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       bank_cer <= '0;
       read_collision <= 1'b0;
     end else begin
@@ -139,8 +148,8 @@ module core_mem_half
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ro_valid_pipe <= '0;
     else
       ro_valid_pipe <= {ro_valid_pipe[5:0], ro_en};
@@ -173,8 +182,8 @@ module core_mem_half
   logic [8:0]  write_group_row  [16];
   logic [35:0] write_group_data [16];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int q = 0; q < 4; q++)
         write_quad_en[q] <= 1'b0;
       bank_cew <= '0;

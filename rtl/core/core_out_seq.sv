@@ -42,6 +42,15 @@ module core_out_seq (
   output logic        deadline_miss
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   localparam int QD = 16;
 
   // SEQUENCE
@@ -110,8 +119,8 @@ module core_out_seq (
 
   assign can_start = restart_q && !ob_ready;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       restart_q <= 1'b0;
     else
       restart_q <= flush_hold && queue_empty && !ob_ready;
@@ -126,8 +135,8 @@ module core_out_seq (
   end
 `endif
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       room_q <= 1'b0;
     else
       room_q <= ob_free[seq[2:0]] && outstanding < 16'd8 && (queue_wr - queue_rd) != 5'(QD) &&
@@ -141,8 +150,8 @@ module core_out_seq (
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       queue_wr        <= '0;
       queue_rd        <= '0;
       done_pending[0] <= '0;
@@ -170,8 +179,8 @@ module core_out_seq (
   // Blocks that were assigned before the flush still finish in the readout
   // lanes, so the sequence restarts at zero only after they have all
   // drained. The hold itself ends with ob_ready.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       flush_hold <= 1'b0;
       seq        <= '0;
       sent_total <= '0;
@@ -212,8 +221,8 @@ module core_out_seq (
 
   assign report_commit = pop && head_report && !flush_hold && !ob_flush;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       report_due      <= 1'b0;
       report_in_queue <= 1'b0;
       report_entry    <= '0;
@@ -297,8 +306,8 @@ module core_out_seq (
   assign watch_gap = sent_total - watch_seq - 16'd1;
   assign watch_age = now_us - watch_us;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       arm           <= 1'b0;
       watch_valid   <= 1'b0;
       watch_due     <= 1'b0;

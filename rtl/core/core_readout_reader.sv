@@ -45,6 +45,15 @@ module core_readout_reader
   output logic        read_finished
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   localparam int FW = $clog2(STATE_FIFO_DEPTH);
 
   // DESCRIPTOR
@@ -65,8 +74,8 @@ module core_readout_reader
 
   // hand_ready is a register, so the hand-out in the sequencer does not wait
   // on reader logic. It clears for a cycle after each hand-out.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       hand_ready    <= 1'b0;
       rd_desc_valid <= 1'b0;
       next_valid    <= 1'b0;
@@ -135,8 +144,8 @@ module core_readout_reader
   assign issue         = reading && !settle && issue_phase && room;
   assign reserved_next = reserved + (FW+1)'(issue) - (FW+1)'(state_pop);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       reading     <= 1'b0;
       settle      <= 1'b0;
       tone        <= '0;
@@ -191,8 +200,8 @@ module core_readout_reader
   logic          fetch;
   logic [35:0]   fetch_data;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       state_wr   <= '0;
       state_rd   <= '0;
       stored     <= '0;
@@ -244,8 +253,8 @@ module core_readout_reader
       out_mem[out_wr] <= fetch_data;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       out_wr     <= '0;
       out_rd     <= '0;
       out_count  <= '0;

@@ -59,6 +59,15 @@ module core_update_lane
   output logic [2:0]  commit_set
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   localparam int QW = $clog2(BLOCK_QUEUE_DEPTH);
 
   // BLOCK QUEUE
@@ -86,8 +95,8 @@ module core_update_lane
   assign wr_ptr_next     = wr_ptr + (QW+1)'(block_push);
   assign commit_ptr_next = commit_ptr + (QW+1)'(commit_go);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       block_room <= 1'b1;
       busy       <= 1'b0;
     end else begin
@@ -119,8 +128,8 @@ module core_update_lane
   assign stay_bin       = queue_bin[issue_index];
   assign step_bin       = queue_bin[step_index];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       head_valid <= 1'b0;
       head_al    <= '0;
       head_bin   <= '0;
@@ -142,8 +151,8 @@ module core_update_lane
       $error("update lane head %0d is not the queue head %0d", head_al, queue_al[issue_ptr[QW-1:0]]);
 `endif
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       wr_ptr <= '0;
     else if (block_push)
       wr_ptr <= wr_ptr + 1'b1;
@@ -170,8 +179,8 @@ module core_update_lane
   assign fetch_go = fetch_turn && fetch_ptr != wr_ptr &&
                     pair_credit < 4'(PILOT_FIFO_PAIRS);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       fetch_ptr       <= '0;
       fetch_pair      <= '0;
       bf_rd_en        <= 1'b0;
@@ -222,8 +231,8 @@ module core_update_lane
       pilot_mem[pilot_wr] <= bf_rd_data;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       pilot_wr    <= '0;
       pilot_rd    <= '0;
       pilot_count <= '0;
@@ -267,8 +276,8 @@ module core_update_lane
   assign reads_next = (issue_state == ISSUE_CHECK && head_go && head_state_valid) ||
                       (running && state_valid_latched && !(tone_take && tone_last));
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       issue_state   <= ISSUE_IDLE;
       issue_ptr     <= '0;
       tone          <= '0;
@@ -327,8 +336,8 @@ module core_update_lane
   logic        token_tag   [TD];
   logic [7:0]  token_al    [TD];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int s = 0; s < TD; s++)
         token_valid[s] <= 1'b0;
     end else begin
@@ -365,8 +374,8 @@ module core_update_lane
   logic [7:0]  x_al    [1:XD-1];
   logic        x_tag   [1:XD-1];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int s = 1; s < XD; s++)
         x_valid[s] <= 1'b0;
     end else begin
@@ -444,8 +453,8 @@ module core_update_lane
   // can each be placed beside their loads.
   (* keep *) logic write_valid;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       write_valid <= 1'b0;
     else
       write_valid <= x_valid[6];
@@ -461,8 +470,8 @@ module core_update_lane
   assign st_y     = x_y[7];
   assign st_h     = {h_new[1], h_new[0]};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       st_start <= 1'b0;
     else
       st_start <= x_valid[5] && x_tone[5] == 8'd0;
@@ -490,8 +499,8 @@ module core_update_lane
   logic       result_valid;
   logic [2:0] result_set;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       result_valid <= 1'b0;
     else
       result_valid <= sel_valid;
@@ -500,8 +509,8 @@ module core_update_lane
   always_ff @(posedge clk)
     result_set <= sel_set;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       retire_pipe     <= '0;
       retired_pending <= '0;
       sel_pending     <= '0;

@@ -23,6 +23,15 @@ module cal_store (
   output logic [15:0] cal_refused_count
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   // HOST WRITES
   logic        wr_busy;
   logic        wr_set;
@@ -46,8 +55,8 @@ module cal_store (
   logic        refuse_q;
   logic        req_set;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       req_q <= 1'b0;
     else
       req_q <= cal_wr_valid && !wr_busy;
@@ -68,8 +77,8 @@ module cal_store (
   logic [1:0]  rd_set_q;
   logic [19:0] rd_addr_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       rd_en_q <= '0;
     else
       rd_en_q <= cal_rd_en;
@@ -85,8 +94,8 @@ module cal_store (
   assign refuse = cal_commit_pending || cal_in_use[!cal_active];
   assign swap   = (frame_pulse || swap_wait) && cal_commit_pending && !wr_busy && !(req_q && !refuse_q);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       wr_busy           <= 1'b0;
       wr_set            <= 1'b0;
       wr_q              <= 1'b0;
@@ -122,8 +131,8 @@ module cal_store (
   // COMMIT AT THE FRAME PULSE
   // A pulse that finds a write still in flight is held until the write has
   // landed, so the write never reaches a set that is already active.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       cal_active         <= 1'b0;
       cal_commit_pending <= 1'b0;
       swap_wait          <= 1'b0;

@@ -37,6 +37,15 @@ module readout_dsp #(
   output logic [31:0] ob_wdata
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   localparam logic [9:0] POS_LAST = 10'd513;  // CRC word
 
   // NEXT DESCRIPTOR
@@ -54,11 +63,11 @@ module readout_dsp #(
   logic        desc_take;
   logic        promote;
 
-  assign rd_desc_ready = !rst && !nx_valid;
+  assign rd_desc_ready = !rst_local && !nx_valid;
   assign desc_take     = rd_desc_valid && rd_desc_ready;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       nx_valid <= 1'b0;
       nx_ready <= 1'b0;
     end else begin
@@ -78,8 +87,8 @@ module readout_dsp #(
   // the issue logic.
   logic nx_empty;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       nx_empty <= 1'b1;
     else if (desc_take)
       nx_empty <= 1'b0;
@@ -91,8 +100,8 @@ module readout_dsp #(
   // Both flops take their values from the first reset on.
   logic empty_live;
 
-  always @(posedge clk or posedge rst)
-    if (rst)
+  always @(posedge clk or posedge rst_local)
+    if (rst_local)
       empty_live <= 1'b0;
     else
       empty_live <= 1'b1;
@@ -133,8 +142,8 @@ module readout_dsp #(
   logic [35:0] rom_word;
   logic        tag_next;                      // tap bank of the next AL
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       load_run      <= 1'b0;
       load_index    <= '0;
       load_read       <= 1'b0;
@@ -228,8 +237,8 @@ module readout_dsp #(
 
   assign rd_state_ready = !skid_valid;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       in_valid   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!in_valid || state_take) begin
@@ -273,9 +282,9 @@ module readout_dsp #(
   for (genvar k = 0; k < 8; k++) begin : g_prefetch
     logic prefetch_load;
 
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
-      if (rst) prefetch_load <= 1'b0;
-      else     prefetch_load <= state_take && to_prefetch && nx_count[2:0] == 3'(k);
+    (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) prefetch_load <= 1'b0;
+      else           prefetch_load <= state_take && to_prefetch && nx_count[2:0] == 3'(k);
     end
 
     always_ff @(posedge clk) begin
@@ -283,8 +292,8 @@ module readout_dsp #(
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       fifo_wr    <= '0;
       fifo_rd    <= '0;
       fifo_count <= '0;
@@ -340,8 +349,8 @@ module readout_dsp #(
 
   assign cur_pos_next = cur_pos + 10'd1;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       cur_go <= 1'b0;
     else if (promote)
       cur_go <= 1'b1;
@@ -353,8 +362,8 @@ module readout_dsp #(
       cur_go <= cur_active;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       cur_active <= 1'b0;
       cur_pos    <= '0;
       cur_row    <= row_of(10'd0);
@@ -413,8 +422,8 @@ module readout_dsp #(
   // decoded with the tap bank, so its enables start from one flop.
   logic [1:0] promote_entry;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       promote_q     <= 1'b0;
       promote_entry <= '0;
     end else begin
@@ -471,8 +480,8 @@ module readout_dsp #(
       assign shift_in = window[k + 1];
     end
 
-    (* keep *) always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+    (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local) begin
         window_load  <= 1'b0;
         window_shift <= 1'b0;
       end else begin
@@ -524,8 +533,8 @@ module readout_dsp #(
   logic [31:0] report_word;
   logic [2:0]  report_slot;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       report_valid <= 1'b0;
     else
       report_valid <= rw_valid;
@@ -543,8 +552,8 @@ module readout_dsp #(
       $error("report word meets an output word in readout lane %0d", LANE);
 `endif
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       tok_valid <= '0;
     else
       tok_valid <= {tok_valid[11:1] | {report_valid, 10'd0}, can_issue};
@@ -568,8 +577,8 @@ module readout_dsp #(
 
   // Decided from stage 7 and registered, so the 36 enables of coef_cur come
   // from one flop that can sit beside them.
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       coef_take <= 1'b0;
     else
       coef_take <= tok_valid[7] && tok_pos[7] >= 10'd1 && tok_pos[7] <= 10'd512 && tok_pos[7][3:0] == 4'd1;
@@ -581,8 +590,8 @@ module readout_dsp #(
       $error("coefficient take of readout lane %0d is not the stage 8 decision", LANE);
 `endif
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       cal_rd_en  <= 1'b0;
       cal_wait   <= 1'b0;
       cal_travel <= 1'b0;
@@ -777,8 +786,8 @@ module readout_dsp #(
     slot_q      <= report_valid ? report_slot : act_slot[tok_tag[11]];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       word_valid <= 1'b0;
     else
       word_valid <= tok_valid[12];
@@ -830,15 +839,15 @@ module readout_dsp #(
   logic crc_step;
   logic crc_base_step;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       crc_step <= 1'b0;
     else
       crc_step <= tok_valid[12] && tok_pos[12] != POS_LAST;
   end
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       crc_base_step <= 1'b0;
     else
       crc_base_step <= tok_valid[12] && tok_pos[12] != POS_LAST;
@@ -861,8 +870,8 @@ module readout_dsp #(
 
   // A held header stays at the port with ob_we high until hold falls, which
   // is the cycle in which the output buffer takes it.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       ob_we         <= 1'b0;
       ob_word       <= '0;
       ob_slot       <= '0;

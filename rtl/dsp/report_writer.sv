@@ -25,6 +25,15 @@ module report_writer (
   output logic [2:0]  rw_slot
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   localparam int KEEP_DEPTH = 16;
   localparam logic [9:0] POS_CRC = 10'd513;
 
@@ -34,8 +43,8 @@ module report_writer (
   logic [15:0] number;
   logic [1:0]  set;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       start_q <= 1'b0;
     else
       start_q <= start;
@@ -55,8 +64,8 @@ module report_writer (
   logic [1:0][35:0] data_q;
   logic [1:0][5:0]  count_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       ack_q   <= '0;
       valid_q <= '0;
     end else begin
@@ -107,8 +116,8 @@ module report_writer (
   // Two reads can be taken before their acks are seen.
   assign ask_more   = active && !ask_next[8] && keep_count_next <= 5'(KEEP_DEPTH - 2);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       ask         <= '0;
       ask_valid   <= 1'b0;
       asked_lane  <= '0;
@@ -183,8 +192,8 @@ module report_writer (
         exponent = 3'(i + 1);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       active      <= 1'b0;
       code_valid  <= 1'b0;
       code_header <= 1'b0;
@@ -221,8 +230,8 @@ module report_writer (
   assign code = {code_exponent, 13'(code_x >> {code_exponent, 2'b00})};
 
   // WORD
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       rw_valid <= 1'b0;
     else
       rw_valid <= code_valid;

@@ -42,6 +42,15 @@ module stats_select (
   output logic [5:0]         rp_count
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   // INPUT REGISTERS
   // A block is named by its report set plus one, which is also the top two
   // bits of its report rows, and by al >> 1, its record row. Bit 0 of the AL
@@ -54,8 +63,8 @@ module stats_select (
   logic signed [17:0] in_h_i;
   logic signed [17:0] in_h_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       block_id <= '0;
       in_valid <= 1'b0;
     end else begin
@@ -93,8 +102,8 @@ module stats_select (
   logic signed [19:0] d1_full_i, d1_full_q;
   logic signed [19:0] d2_full_i, d2_full_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       df_valid <= 1'b0;
     else
       df_valid <= in_valid;
@@ -140,8 +149,8 @@ module stats_select (
   logic signed [17:0] d1_i, d1_q;
   logic signed [17:0] d2_i, d2_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sd_valid <= 1'b0;
     else
       sd_valid <= df_valid;
@@ -176,8 +185,8 @@ module stats_select (
   logic signed [35:0] sq_d1_i, sq_d1_q;
   logic signed [35:0] sq_d2_i, sq_d2_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sq_valid <= 1'b0;
     else
       sq_valid <= sd_valid;
@@ -209,8 +218,8 @@ module stats_select (
   logic [35:0] ts_e1;
   logic [35:0] ts_e2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ts_valid <= 1'b0;
     else
       ts_valid <= sq_valid;
@@ -232,8 +241,8 @@ module stats_select (
   logic [43:0] acc_e2;
   logic        acc_done;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       acc_done <= 1'b0;
     else
       acc_done <= ts_valid && ts_last;
@@ -268,8 +277,8 @@ module stats_select (
   logic [43:0] blk_e2;
   logic [43:0] blk_n3;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       n3_valid <= 1'b0;
     else
       n3_valid <= acc_done;
@@ -291,8 +300,8 @@ module stats_select (
 
   assign e1_minus_n3 = {1'b0, blk_e1} - {1'b0, blk_n3};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ds_valid <= 1'b0;
     else
       ds_valid <= n3_valid;
@@ -363,8 +372,8 @@ module stats_select (
   logic        lg_valid;
   logic [9:0]  log_q, log_e1, log_e2, log_d;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       by_valid <= 1'b0;
       wn_valid <= 1'b0;
       lg_valid <= 1'b0;
@@ -408,8 +417,8 @@ module stats_select (
   logic signed [10:0] ds_metric;
   logic signed [10:0] wide_metric;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       mt_valid <= 1'b0;
     else
       mt_valid <= lg_valid;
@@ -434,8 +443,8 @@ module stats_select (
   assign set_sum = {snr_metric >= t_snr, 2'b00}
                  + 3'(ds_metric >= t_ds0) + 3'(above_ds1) + 3'(above_ds1 && wide_metric >= t_ds2);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sel_valid <= 1'b0;
     else
       sel_valid <= mt_valid;
@@ -461,8 +470,8 @@ module stats_select (
   logic [6:0] record_row;
   logic       band_last;                    // R entry of subband 15 is read
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       band_last <= 1'b0;
     else
       band_last <= sd_valid && sd_last;
@@ -502,8 +511,8 @@ module stats_select (
   // one cycle.
   assign rp_ack = rp_req && report_free;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       report_free <= 1'b0;
       host_wait   <= 1'b0;
       read_entry  <= '0;
@@ -580,8 +589,8 @@ module stats_select (
   assign clear_go  = clear_busy && !read_entry[2] && !record_wait
                      && !(count_up && clear_ptr[4:0] == 5'd0);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       write_on       <= 1'b0;
       record_written <= 1'b0;
       record_wait    <= 1'b0;
@@ -611,8 +620,8 @@ module stats_select (
   logic [127:0] measured;
   logic         host_flag;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       measured <= '0;
     else if (record_written)
       measured[write_row[6:0]] <= 1'b1;
@@ -666,8 +675,8 @@ module stats_select (
   assign clear_done = (clear_go && clear_ptr == 7'd127) ? 3'b001 << (clear_seth - 2'd1) : 3'b000;
   assign free_mask  = free_valid ? 3'(4'b0001 << free_set) : 3'b000;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       clear_wait <= 3'b111;
       clear_held <= 2'd1;
       clear_ptr  <= '0;
@@ -687,8 +696,8 @@ module stats_select (
   logic reset_sweep;
   logic port_open;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       entry_written  <= 1'b0;
       last_write_due <= 1'b0;
       reset_sweep    <= 1'b1;

@@ -109,6 +109,30 @@ module host_port
   reset_sync #(.STAGES(2)) u_rx_reset (.clk(rx_clk), .rst_async(rst_rx_async), .rst(rst_rx));
   reset_sync #(.STAGES(2)) u_tx_reset (.clk(tx_clk), .rst_async(rst_tx_async), .rst(rst_tx));
 
+  // LOCAL RESETS
+  // The register domain has two copies, one for the registers and the SPI
+  // slave and one for the handshakes and snapshots, so that neither drives
+  // much more than a thousand flops. keep stops synthesis from merging the
+  // copies, which all have the same next value.
+  logic rst_reg_local;
+  logic rst_reg_handshake;
+  logic rst_core_local;
+
+  (* keep *) always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) rst_reg_local <= 1'b1;
+    else         rst_reg_local <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge reg_clk or posedge rst_reg) begin
+    if (rst_reg) rst_reg_handshake <= 1'b1;
+    else         rst_reg_handshake <= 1'b0;
+  end
+
+  (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
+    if (rst_core) rst_core_local <= 1'b1;
+    else          rst_core_local <= 1'b0;
+  end
+
   // DOMAIN RESET STATUS
   logic rx_in_reset;
   logic core_in_reset;
@@ -119,7 +143,7 @@ module host_port
     .RESET_VALUE (3'b111)
   ) u_reset_status (
     .clk (reg_clk),
-    .rst (rst_reg),
+    .rst (rst_reg_handshake),
     .d   ({rst_tx_async, rst_core, rst_rx_async}),
     .q   ({tx_in_reset, core_in_reset, rx_in_reset})
   );
@@ -134,7 +158,7 @@ module host_port
 
   host_spi u_spi (
     .reg_clk     (reg_clk),
-    .rst_reg     (rst_reg),
+    .rst_reg     (rst_reg_local),
     .spi_sck     (spi_sck),
     .spi_cs_n    (spi_cs_n),
     .spi_mosi    (spi_mosi),
@@ -176,8 +200,8 @@ module host_port
   logic                 cal_select;
   logic                 stats_select;
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg) begin
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local) begin
       write_select <= '0;
       group_select <= '0;
       cal_select   <= 1'b0;
@@ -247,8 +271,8 @@ module host_port
   assign window_in_range = wr_data[15:0] >= INGEST_WINDOW_US_MIN && wr_data[15:0] <= INGEST_WINDOW_US_MAX;
   assign window_refused  = wr_valid && write_select[REG_INGEST_WINDOW] && !window_in_range;
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg) begin
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local) begin
       ctrl_hold     <= '0;
       alarm_mask    <= '0;
       doppler_class <= DOPPLER_CLASS_RESET;
@@ -310,8 +334,8 @@ module host_port
   end
 
   // REFUSED CONFIGURATION WRITES
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg)                                   cfg_refused <= '0;
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local)                             cfg_refused <= '0;
     else if (window_refused && cfg_refused != '1)  cfg_refused <= cfg_refused + 1'b1;
   end
 
@@ -319,9 +343,9 @@ module host_port
   assign rst_core_req = ctrl_hold[CTRL_CORE_RESET];
   assign rst_tx_req   = ctrl_hold[CTRL_TX_RESET];
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg) rst_reg_req <= 1'b0;
-    else         rst_reg_req <= wr_valid && write_select[REG_CTRL] && wr_data[CTRL_REG_RESET];
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local) rst_reg_req <= 1'b0;
+    else               rst_reg_req <= wr_valid && write_select[REG_CTRL] && wr_data[CTRL_REG_RESET];
   end
 
   // CONFIGURATION CROSSING
@@ -343,10 +367,10 @@ module host_port
                        t_snr, ingest_window, doppler_class};
   assign cfg_start  = cfg_idle & (cfg_dirty | ~cfg_loaded);
 
-  sync_bits u_cfg_loaded (.clk(reg_clk), .rst(rst_reg), .d(cfg_valid), .q(cfg_loaded));
+  sync_bits u_cfg_loaded (.clk(reg_clk), .rst(rst_reg_handshake), .d(cfg_valid), .q(cfg_loaded));
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg)                         cfg_dirty <= 1'b1;
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local)                   cfg_dirty <= 1'b1;
     else if (cfg_changed || cfg_timeout) cfg_dirty <= 1'b1;
     else if (cfg_start)                  cfg_dirty <= 1'b0;
   end
@@ -358,7 +382,7 @@ module host_port
     .RSP_WIDTH (1)
   ) u_cfg_xfer (
     .reg_clk      (reg_clk),
-    .rst_reg      (rst_reg),
+    .rst_reg      (rst_reg_handshake),
     .start        (cfg_start),
     .start_data   (cfg_vector),
     .idle         (cfg_idle),
@@ -366,7 +390,7 @@ module host_port
     .timeout      (cfg_timeout),
     .response     (),
     .far_clk      (core_clk),
-    .rst_far      (rst_core),
+    .rst_far      (rst_core_local),
     .far_valid    (cfg_far_valid),
     .far_request  (cfg_far),
     .far_done     (cfg_far_valid),
@@ -391,8 +415,8 @@ module host_port
   logic [CFG_WIDTH-1:0] cfg_core;
   logic                 cfg_landing;
 
-  always_ff @(posedge core_clk or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge core_clk or posedge rst_core_local) begin
+    if (rst_core_local) begin
       cfg_landing       <= 1'b0;
       cfg_valid         <= 1'b0;
     end else begin
@@ -407,14 +431,14 @@ module host_port
 
     logic load;
 
-    (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
-      if (rst_core) load <= 1'b0;
-      else          load <= cfg_far_valid;
+    (* keep *) always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) load <= 1'b0;
+      else                load <= cfg_far_valid;
     end
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-      if (rst_core)  cfg_core[HIGH:LOW] <= CFG_RESET[HIGH:LOW];
-      else if (load) cfg_core[HIGH:LOW] <= cfg_far[HIGH:LOW];
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) cfg_core[HIGH:LOW] <= CFG_RESET[HIGH:LOW];
+      else if (load)      cfg_core[HIGH:LOW] <= cfg_far[HIGH:LOW];
     end
   end
 
@@ -440,9 +464,9 @@ module host_port
     frame_sync <= {frame_sync[1:0], frame_pulse};
   end
 
-  always_ff @(posedge core_clk or posedge rst_core) begin
-    if (rst_core) frame_pulse_core <= 1'b0;
-    else          frame_pulse_core <= frame_sync[1] & ~frame_sync[2];
+  always_ff @(posedge core_clk or posedge rst_core_local) begin
+    if (rst_core_local) frame_pulse_core <= 1'b0;
+    else                frame_pulse_core <= frame_sync[1] & ~frame_sync[2];
   end
 
   // COMMAND CROSSING
@@ -463,9 +487,9 @@ module host_port
   logic        commit_write;
 
   // A read acts one cycle after the command, once its selects are registered.
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg) read_go <= 1'b0;
-    else         read_go <= cmd_valid & ~cmd_write;
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local) read_go <= 1'b0;
+    else               read_go <= cmd_valid & ~cmd_write;
   end
 
   assign core_blocked = ctrl_hold[CTRL_CORE_RESET] | core_in_reset;
@@ -503,8 +527,8 @@ module host_port
     end
   end
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg)        cmd_op <= OP_READ;
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local)  cmd_op <= OP_READ;
     else if (cmd_start) cmd_op <= cmd_start_word[30:29];
   end
 
@@ -518,7 +542,7 @@ module host_port
     .RSP_WIDTH (33)
   ) u_cmd_xfer (
     .reg_clk      (reg_clk),
-    .rst_reg      (rst_reg),
+    .rst_reg      (rst_reg_handshake),
     .start        (cmd_start),
     .start_data   (cmd_start_word),
     .idle         (cmd_idle),
@@ -526,7 +550,7 @@ module host_port
     .timeout      (cmd_timeout),
     .response     (cmd_response),
     .far_clk      (core_clk),
-    .rst_far      (rst_core),
+    .rst_far      (rst_core_local),
     .far_valid    (cmd_far_valid),
     .far_request  (cmd_far),
     .far_done     (cmd_far_done),
@@ -539,8 +563,8 @@ module host_port
   far_state_t far_state;
   logic [2:0] read_delay;
 
-  always_ff @(posedge core_clk or posedge rst_core) begin
-    if (rst_core) begin
+  always_ff @(posedge core_clk or posedge rst_core_local) begin
+    if (rst_core_local) begin
       far_state        <= FAR_IDLE;
       read_delay       <= '0;
       cal_wr_valid     <= 1'b0;
@@ -629,8 +653,8 @@ module host_port
 
     // The statistics units sit beside their lanes, far from the port, so
     // their outputs are registered here before any logic or enable.
-    always_ff @(posedge core_clk or posedge rst_core) begin
-      if (rst_core) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) begin
         start_q <= 1'b0;
         valid_q <= 1'b0;
       end else begin
@@ -646,8 +670,8 @@ module host_port
       e2_q   <= sel_e2[44*lane +: 44];
     end
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-      if (rst_core) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) begin
         queue_first  <= '0;
         queue_second <= '0;
         queued       <= '0;
@@ -667,8 +691,8 @@ module host_port
     logic [2:0] take_q;
 
     for (genvar c = 0; c < 3; c++) begin : g_take
-      (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core)
+      (* keep *) always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local)
           take_q[c] <= 1'b0;
         else
           take_q[c] <= sel_valid[lane];
@@ -681,8 +705,8 @@ module host_port
         $error("host port: record enables of lane %0d differ from valid_q", lane);
 `endif
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-      if (rst_core) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) begin
         measured <= 1'b0;
         block_al <= '0;
         block_p  <= '0;
@@ -693,15 +717,15 @@ module host_port
       end
     end
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-      if (rst_core)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local)
         block_e1 <= '0;
       else if (take_q[1])
         block_e1 <= e1_q;
     end
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-      if (rst_core)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local)
         block_e2 <= '0;
       else if (take_q[2])
         block_e2 <= e2_q;
@@ -725,9 +749,9 @@ module host_port
     .OLD_LIMIT (OLD_LIMIT)
   ) u_core_snap (
     .reg_clk  (reg_clk),
-    .rst_reg  (rst_reg),
+    .rst_reg  (rst_reg_handshake),
     .far_clk  (core_clk),
-    .rst_far  (rst_core),
+    .rst_far  (rst_core_local),
     .far_data ({lane_core, ob_overrun,
                 link_up, cal_commit_pending, cal_active, ingest_valid,
                 readout_num, ingest_num, cal_refused_count,
@@ -743,7 +767,7 @@ module host_port
     .OLD_LIMIT (OLD_LIMIT)
   ) u_rx_snap (
     .reg_clk  (reg_clk),
-    .rst_reg  (rst_reg),
+    .rst_reg  (rst_reg_handshake),
     .far_clk  (rx_clk),
     .rst_far  (rst_rx),
     .far_data ({rx_locked, rx_cnt_relock, rx_cnt_drop, rx_cnt_frame_err,
@@ -760,7 +784,7 @@ module host_port
     .OLD_LIMIT (OLD_LIMIT)
   ) u_tx_snap (
     .reg_clk  (reg_clk),
-    .rst_reg  (rst_reg),
+    .rst_reg  (rst_reg_handshake),
     .far_clk  (tx_clk),
     .rst_far  (rst_tx),
     .far_data (tx_cnt_sent),
@@ -818,8 +842,8 @@ module host_port
   assign lane_select  = cmd_addr[3];
   assign lane_word    = cmd_addr[2:0];
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg) begin
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local) begin
       lane_copy[0] <= '0;
       lane_copy[1] <= '0;
     end else if (cmd_valid && !cmd_write && lane_hit && lane_word == 3'(LANE_BLOCK)) begin
@@ -944,8 +968,8 @@ module host_port
 
   // The windows belong to no group and read 0. A statistics read is filled in
   // when the core answers, which happens during the turnaround bits.
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg)
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local)
       read_word <= '0;
     else if (read_go)
       read_word <= ({32{group_select[GROUP_CONTROL]}}  & control_word) |
@@ -971,8 +995,8 @@ module host_port
     return (current != last) && (current != 32'd0);
   endfunction
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg) begin
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local) begin
       core_primed    <= 1'b0;
       rx_primed      <= 1'b0;
       last_deadline  <= '0;
@@ -1013,8 +1037,8 @@ module host_port
 
   assign alarm_clear = (wr_valid && write_select[REG_ALARM]) ? wr_data[2:0] : 3'b000;
 
-  always_ff @(posedge reg_clk or posedge rst_reg) begin
-    if (rst_reg) begin
+  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
+    if (rst_reg_local) begin
       alarm          <= '0;
       alarm_link     <= 1'b0;
       alarm_deadline <= 1'b0;

@@ -674,6 +674,18 @@ module rx_link
     end
 
     // ---------------------------------------------------------------------------------------
+    // CORE-SIDE RESET
+    // ---------------------------------------------------------------------------------------
+
+    // keep stops synthesis from merging this copy with those of other units.
+    logic rst_core_local;
+
+    (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) rst_core_local <= 1'b1;
+        else          rst_core_local <= 1'b0;
+    end
+
+    // ---------------------------------------------------------------------------------------
     // FLUSH HANDSHAKE
     // ---------------------------------------------------------------------------------------
 
@@ -685,7 +697,7 @@ module rx_link
     // The block FIFO interface has no flush pulse.
     /* verilator lint_off PINCONNECTEMPTY */
     flush_master core_side (
-        .clk(core_clk), .rst(rst_core), .want_async(rx_want), .ack_async(rx_ack),
+        .clk(core_clk), .rst(rst_core_local), .want_async(rx_want), .ack_async(rx_ack),
         .can_flush(bf_core_idle), .flush(core_flush), .start(), .clear(core_clear),
         .ready(bf_ready), .pending(bf_flush_pending), .running(),
         .start_copy(), .running_copy()
@@ -709,7 +721,7 @@ module rx_link
     logic [3:0] release_gray_sync;
     logic [3:0] stored;
 
-    sync_bits #(.WIDTH(4)) commit_sync (.clk(core_clk), .rst(rst_core), .d(commit_gray), .q(commit_gray_sync));
+    sync_bits #(.WIDTH(4)) commit_sync (.clk(core_clk), .rst(rst_core_local), .d(commit_gray), .q(commit_gray_sync));
     sync_bits #(.WIDTH(4)) release_sync (.clk(rx_clk), .rst(rst_rx), .d(release_gray), .q(release_gray_sync));
 
     assign commit_view = 4'(gray_to_bin(32'(commit_gray_sync)));
@@ -737,8 +749,8 @@ module rx_link
     assign read_slot = bf_rd_slot;
     assign read_pair = bf_rd_pair;
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local)
             read_high <= 1'b0;
         else if (read_en)
             read_high <= read_slot[2];
@@ -793,7 +805,7 @@ module rx_link
     logic        clock_edge;
 
     sync_bits #(.WIDTH(3)) status_sync (
-        .clk(core_clk), .rst(rst_core), .d({activity, aligned, crc_good}),
+        .clk(core_clk), .rst(rst_core_local), .d({activity, aligned, crc_good}),
         .q({activity_sync, aligned_sync, crc_good_sync})
     );
 
@@ -803,8 +815,8 @@ module rx_link
     // whenever alignment fails for RETRY_CYCLES with the clock present. The receive side
     // is held unaligned from the loss until the restart, so link_up cannot rise on a stale
     // alignment.
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local) begin
             relock_state <= WAIT_CLOCK;
             activity_last <= 1'b0;
             silence <= 7'd0;

@@ -99,10 +99,10 @@ module clock_reset (
     else                core_sync <= {core_sync[0], 1'b0};
   end
 
-  // The core and register resets reach their flops on global networks, so
-  // their thousands of loads take no fabric routing. nextpnr counts no delay
-  // on a global network, which the margin in the clock and reset plan covers.
-  DCCA core_reset_buffer (.CLKI(core_sync[1]), .CE(1'b1), .CLKO(rst_core));
+  // The reset goes out on fabric routing to one registered copy in each
+  // unit, which then drives that unit's flops. The router times both steps.
+  // A global network here would carry the release with no delay counted.
+  assign rst_core = core_sync[1];
 
   // REGISTER RESET
   // The host's request is a reg_clk pulse from a register that this reset
@@ -116,6 +116,6 @@ module clock_reset (
     else                  reg_sync <= {reg_sync[0], 1'b0};
   end
 
-  DCCA reg_reset_buffer (.CLKI(reg_sync[1]), .CE(1'b1), .CLKO(rst_reg));
+  assign rst_reg = reg_sync[1];
 
 endmodule

@@ -159,6 +159,18 @@ module tx_link
     end
 
     // ---------------------------------------------------------------------------------------
+    // CORE-SIDE RESET
+    // ---------------------------------------------------------------------------------------
+
+    // keep stops synthesis from merging this copy with those of other units.
+    logic rst_core_local;
+
+    (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
+        if (rst_core) rst_core_local <= 1'b1;
+        else          rst_core_local <= 1'b0;
+    end
+
+    // ---------------------------------------------------------------------------------------
     // FLUSH HANDSHAKE
     // ---------------------------------------------------------------------------------------
 
@@ -174,7 +186,7 @@ module tx_link
 
     /* verilator lint_off PINCONNECTEMPTY */
     flush_master core_side (
-        .clk(core_clk), .rst(rst_core), .want_async(tx_want), .ack_async(tx_ack), .can_flush(1'b1),
+        .clk(core_clk), .rst(rst_core_local), .want_async(tx_want), .ack_async(tx_ack), .can_flush(1'b1),
         .flush(core_flush), .start(), .clear(core_clear), .ready(), .pending(core_pending),
         .running(ob_running), .start_copy(ob_flush), .running_copy(ob_ready)
     );
@@ -254,8 +266,8 @@ module tx_link
             port_valid[p] = accept[p] && port_word[p] >= 10'd1 && port_word[p] <= 10'(OUTPUTS) && !core_clear;
     end
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local) begin
             in_write <= 2'b00;
             in_header <= 2'b00;
             in_crc <= 2'b00;
@@ -344,8 +356,8 @@ module tx_link
         end
     end
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local) begin
             for (int p = 0; p < 2; p++) begin
                 queue_head[p] <= '0;
                 queue_tail[p] <= '0;
@@ -410,8 +422,8 @@ module tx_link
     logic [31:0] head_even [2];
     logic [31:0] head_odd [2];
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local)
             granted <= 2'b00;
         else
             granted <= core_clear ? 2'b00 : grant;
@@ -435,8 +447,8 @@ module tx_link
     logic [31:0] write_even;
     logic [31:0] write_odd;
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local) begin
             write_valid <= 1'b0;
             write_mask <= 2'b00;
         end else begin
@@ -502,8 +514,8 @@ module tx_link
     assign commit_next = commit_count + 4'd1;
     assign commit_go = commits_waiting != 4'd0 && !slot_busy && !core_pending;
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local)
             slot_busy <= 1'b0;
         else
             slot_busy <= commit_go ? busy_after : busy_now;
@@ -519,8 +531,8 @@ module tx_link
         end
     end
 
-    always_ff @(posedge core_clk or posedge rst_core) begin
-        if (rst_core)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local)
             commits_waiting <= 4'd0;
         else if (core_clear)
             commits_waiting <= 4'd0;
@@ -534,7 +546,7 @@ module tx_link
     logic [3:0] sent_next;
     logic [3:0] sent_gray;
 
-    sync_bits #(.WIDTH(4)) sent_sync (.clk(core_clk), .rst(rst_core), .d(sent_gray), .q(sent_gray_sync));
+    sync_bits #(.WIDTH(4)) sent_sync (.clk(core_clk), .rst(rst_core_local), .d(sent_gray), .q(sent_gray_sync));
 
     always_comb begin
         sent_view = 4'(gray_to_bin(32'(sent_gray_sync)));
