@@ -44,12 +44,14 @@ module tb_top;
   // PROBES
   // Only the domain resets and the update lane handshake of the unit
   // interfaces are watched inside the design. The netlist keeps none of
-  // them, so there the resets are timed from the pins instead.
+  // them, so there the resets are timed from the pins instead. The core and
+  // register resets are watched at the host port's own copies, which fall
+  // one edge after rst_core and rst_reg, when the port's logic leaves reset.
 `ifndef TB_NETLIST
   wire        probe_core_clk = dut.core_clk;
   wire        probe_reg_clk  = dut.reg_clk;
-  wire        probe_rst_core = dut.rst_core;
-  wire        probe_rst_reg  = dut.rst_reg;
+  wire        probe_rst_core = dut.u_host_port.rst_core_local;
+  wire        probe_rst_reg  = dut.u_host_port.rst_reg_local;
   wire        probe_rst_rx   = dut.u_rx_link.rst_rx;
   wire        probe_rst_tx   = dut.u_tx_link.rst_tx;
   wire [1:0]  probe_st_start = dut.st_start;

@@ -178,7 +178,8 @@ module tb_dsp;
       end
 
       // reset in the middle of a block, then block 0 of AL 0 again from the
-      // first cycle after the reset; the reset clears the measured flags
+      // first cycle after the unit's reset copy falls; the reset clears the
+      // measured flags
       {t_snr, t_ds0, t_ds1, t_ds2} = first_thresholds;
       for (t = 0; t < 120; t++) begin
         st_valid = 1'b1;
@@ -194,6 +195,8 @@ module tb_dsp;
       st_rst = 1'b1;
       repeat (2) @(negedge clk);
       st_rst = 1'b0;
+      wait (!u_stats.rst_local);
+      @(negedge clk);
       st_extra = 1;
       st_exp_set.push_back(first_set);
       st_exp_p.push_back(first_p);
@@ -823,7 +826,10 @@ module tb_dsp;
     c2_rst = 1'b1;
     repeat (2) @(negedge clk);
     c2_rst = 1'b0;
-    // a request in the first cycle after reset is served
+    // a request in the first cycle after reset is served, which is the cycle
+    // after the unit's own copy of the reset falls
+    wait (!u_cal_check.rst_local);
+    @(negedge clk);
     c2_write({1'b0, 10'd82}, 18'h00055, refused);
     if (c2_active !== 1'b0 || c2_pending || refused)
       fail("state after core reset");

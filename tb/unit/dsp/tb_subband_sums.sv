@@ -387,12 +387,13 @@ module tb_subband_sums;
   endtask
 
   // CLEARING
-  // clear_busy is timed from the first clock edge after a reset or a free.
+  // clear_busy is timed from the first clock edge after the unit's own copy
+  // of the reset falls, or after a free.
   int clear_from = 0;
   int clear_cycles = 0;
 
   always @(posedge clk) begin
-    if (rst || free_valid)
+    if (u_stats.rst_local || free_valid)
       clear_from <= cycle + 1;
     else if (clear_busy)
       clear_cycles <= cycle + 1 - clear_from;
@@ -500,6 +501,8 @@ module tb_subband_sums;
     rst = 1'b0;
     for (int s = 0; s < 3; s++)
       reference_clear(s);
+    wait (!u_stats.rst_local);
+    @(negedge clk);
     host_strobe(4);
     read_set(0);
     @(negedge clk);

@@ -967,14 +967,15 @@ module tb_host_port;
     #100;
     check(frame_pulses_seen == seen + 5, $sformatf("frame pulses: %0d", frame_pulses_seen - seen));
 
-    // Rising edge in the first core cycle after a core reset
+    // Rising edge in the first core cycle after a core reset, which ends when
+    // the port's own copy of the reset falls
     spi_write(ADDR_CTRL, 32'h2);
     #500;
     seen = frame_pulses_seen;
     fork
       spi_write(ADDR_CTRL, 32'h0);
       begin
-        @(negedge rst_core);
+        @(negedge dut.rst_core_local);
         #1;
         frame_pulse = 1'b1;
         #20;
@@ -1034,18 +1035,19 @@ module tb_host_port;
     join
     check(data === 32'h0, $sformatf("read frame cut by a reset returned 0x%08h", data));
 
-    // An access in the first cycle after the reset ends
+    // An access in the first cycle after the reset ends, at the fall of the
+    // port's own copy of the reset
     force_reg = 1'b1;
     #300;
     force_reg = 1'b0;
-    @(negedge rst_reg);
+    @(negedge dut.rst_reg_local);
     #1;
     spi_read(ADDR_ID, data);
     check(data === ID_VALUE, $sformatf("read right after a reset: 0x%08h", data));
     force_reg = 1'b1;
     #300;
     force_reg = 1'b0;
-    @(negedge rst_reg);
+    @(negedge dut.rst_reg_local);
     #1;
     write_config(ADDR_T_SNR, 32'h0000_0123);
     expect_read(ADDR_T_SNR, 32'h0000_0123);
