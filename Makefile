@@ -159,12 +159,12 @@ sim-netlist: $(SYNTH_JSON)
 PNR_JSON ?= $(SYNTH_JSON)
 
 $(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
-	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py flow/crossing_check.py flow/delay_check.py)
+	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py flow/crossing_check.py flow/reset_check.py flow/delay_check.py)
 
 # The old report is removed first, so a run that dies is never judged by it.
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	rm -rf $@ $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv $(@D)/placement.png $(@D)/timing_dump.tsv.gz $(@D)/census.txt \
-	  $(@D)/crossings.txt $(@D)/delays.txt $(@D)/heatmap $(@D)/congestion.txt
+	  $(@D)/crossings.txt $(@D)/resets.txt $(@D)/delays.txt $(@D)/heatmap $(@D)/congestion.txt
 	mkdir -p $(@D)/heatmap
 	status=0; \
 	PLACEMENT_CSV=$(@D)/placement.csv TIMING_DUMP=$(@D)/timing_dump.tsv.gz timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(PNR_JSON) \
@@ -180,6 +180,8 @@ $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	head -n 12 $(@D)/census.txt; \
 	$(PYTHON) flow/crossing_check.py $(@D)/timing_dump.tsv.gz --netlist $(PNR_JSON) > $(@D)/crossings.txt 2>&1 || status=1; \
 	cat $(@D)/crossings.txt; \
+	$(PYTHON) flow/reset_check.py $(@D)/timing_dump.tsv.gz --netlist $(PNR_JSON) > $(@D)/resets.txt 2>&1 || status=1; \
+	cat $(@D)/resets.txt; \
 	$(PYTHON) flow/delay_check.py $(@D)/timing_dump.tsv.gz > $(@D)/delays.txt 2>&1 || status=1; \
 	cat $(@D)/delays.txt; \
 	if [ $$status -ne 0 ]; then echo "place and route of seed $* FAILED"; exit 1; fi; \

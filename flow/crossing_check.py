@@ -34,16 +34,6 @@ CLOCK_OUTPUTS = {"CLKO", "ECLKO", "CDIVX", "ECLKSYNC", "ECSOUT", "CLKOP", "CLKOS
 COMBINATIONAL = {"TRELLIS_COMB", "TRELLIS_RAMW", "DELAYG", "DELAYF"}
 WRITE_PORTS = re.compile(r"^(WD\d*|WAD\d+|WRE)$")
 
-# GLOBAL RESETS
-# A reset that leaves its synchronizer through a DCCA reaches its loads on a
-# primary clock network, where nextpnr counts no delay. The row gives what
-# is left of the period for that network after the flop, the route to the
-# DCCA and the recovery time, which the Trellis database gives as the
-# slice's LSR setup (SLOGICB, speed 8, largest corner).
-RECOVERY = 287
-GLOBAL_RESETS = [("rst_core", "core_clk"), ("rst_reg", "reg_clk")]
-
-
 # ROWS
 # Each row is a line of the crossings table in the clock and reset plan:
 # name, kind, launching clocks, capturing clocks, endpoint, pin and source
@@ -205,8 +195,8 @@ class Design:
                 if (cell, port) in self.pin:
                     ports.add((cell, port))
 
-        # A DCCA is a clock buffer when it drives a clock port, else a buffer
-        # on the global network (the reset DCCAs).
+        # A DCCA is a clock buffer when it drives a clock port. Any other DCCA
+        # is traced as logic here, and the reset check fails it.
         changed = True
         while changed:
             changed = False
@@ -472,29 +462,6 @@ def match(row, crossing, kinds):
             and re.search(row.pin, crossing.pin) and re.search(row.endpoint, crossing.endpoint)
             and (re.search(row.source, crossing.source)
                  or (crossing.register and re.search(row.source, crossing.register))))
-
-
-# RESET GLOBALS
-def global_resets(design):
-    rows = []
-    problems = []
-    buffers = {arc[5]: arc[0] for cell in design.cells if design.combinational(cell) and design.kind(cell) == "DCCA"
-               for arc in design.fanout[cell]}
-    for net in sorted(set(buffers) - {net for net, _ in GLOBAL_RESETS}):
-        problems.append("DCCA %s drives %s, which is not a listed reset global" % (buffers[net], net))
-    for net, clock in GLOBAL_RESETS:
-        if net not in buffers:
-            problems.append("reset %s leaves no DCCA" % net)
-            continue
-        feed = design.pin.get((buffers[net], "CLKI"))
-        if feed is None or design.kind(feed[0]) != "TRELLIS_FF" or design.port_clock(feed[0], "Q", True) != clock:
-            problems.append("DCCA %s of reset %s is not fed by a %s flip-flop" % (buffers[net], net, clock))
-            continue
-        loads = sum(1 for arc in design.fanout[buffers[net]])
-        period = PERIODS[clock] * 1000
-        used = FF_CLOCK_TO_Q + feed[4]
-        rows.append(("%s global network" % net, loads, used, period - RECOVERY, period - RECOVERY - used))
-    return rows, problems
 
 
 # CAPTURE ENABLES
@@ -912,17 +879,6 @@ def check(path, rows, list_all=False):
             figure(bound if paths else bound_ns(row, Crossing("", "", row.launch[0], "", "", row.capture[0],
                                                               0, 0, []))),
             figure(margin), verdict))
-
-    # Reset globals, delays in ps
-    global_rows, global_problems = global_resets(design)
-    problems.extend(global_problems)
-    for name, loads, used, budget, left in global_rows:
-        verdict = "met" if left > 0 else "MISSED"
-        if left <= 0:
-            problems.append("%s: flop and route to the DCCA take %.2f ns of %.2f ns"
-                            % (name, used / 1000, budget / 1000))
-        lines.append("%-40s %-8s %5d %8.2f %8s %8.2f %8.2f  %s" % (
-            name, "global", loads, used / 1000, "-", budget / 1000, left / 1000, verdict))
 
     if design.assumed_wide:
         lines.append("")

@@ -381,6 +381,8 @@ def make_release(tmp_path, target, missed):
         netlist.write_text(handle.read())
     dump = tmp_path / "dump.tsv.gz"
     write_crossing_dump(dump, *crossing_design(), extra=delay_lines(delay_design()))
+    from test_reset_check import add_reset_design
+    add_reset_design(netlist, dump)
     env = dict(os.environ, PATH=f"{stubs}:{os.environ['PATH']}", STUB_REPORT=json.dumps(report), STUB_DUMP=str(dump),
                STUB_LOG=log, STUB_MISSED_SEEDS=" ".join(missed))
     result = subprocess.run(["make", "--no-print-directory", "-C", ROOT, target, f"OUT={tmp_path / 'out'}",
@@ -602,12 +604,6 @@ def crossing_design():
     path("u_core_engine.count", "core_clk", "u_core_engine.count_next", "core_clk", "DI", 900)
     path("u_host_port.ctrl_rst_rx", "reg_clk", "u_host_port.u_rx_reset.chain[0]", "rx_clk", "LSR", 2000)
 
-    # Reset globals
-    for reset, clock in [("rst_core", "core_clk"), ("rst_reg", "reg_clk")]:
-        sync = flop(f"u_clock_reset.{reset}_sync", clock)
-        cells[f"u_clock_reset.{reset}_buffer"] = "DCCA"
-        nets += [(f"u_clock_reset.{reset}_sync", sync, "Q", f"u_clock_reset.{reset}_buffer", "CLKI", 1200),
-                 (reset, f"u_clock_reset.{reset}_buffer", "CLKO", flop(f"{reset}_load", clock), "LSR", 0)]
     path("u_clock_reset.rst_core_sync", "core_clk", "u_host_port.u_reset_status.meta[1]", "reg_clk")
     return cells, nets
 
@@ -632,7 +628,6 @@ def test_crossing_check_passes_a_listed_design(tmp_path):
     status, output = check_crossings(tmp_path, *crossing_design())
     assert status == 0, output
     assert output.splitlines()[-1] == "crossing_check: passed"
-    assert "rst_core global network" in output
 
 
 def test_crossing_check_fails_an_unlisted_endpoint(tmp_path):
@@ -741,14 +736,6 @@ def test_crossing_rows_match_the_clock_plan():
     width = len(lines[rules[0]].split()[0])
     names = [line[:width].strip() for line in lines[rules[1] + 1:rules[2]] if line[:width].strip()]
     assert names == [row.name for row in crossing_check.ROWS]
-
-
-def test_crossing_check_fails_a_reset_global_without_recovery_margin(tmp_path):
-    cells, nets = crossing_design()
-    nets = [net[:5] + (9500,) if net[3] == "u_clock_reset.rst_core_buffer" else net for net in nets]
-    status, output = check_crossings(tmp_path, cells, nets)
-    assert status == 1
-    assert "rst_core global network: flop and route to the DCCA take 9.90 ns of 9.71 ns" in output
 
 
 def test_crossing_check_fails_an_unsynchronized_reset_release(tmp_path):
@@ -983,7 +970,7 @@ def test_crossing_check_reads_the_dump_and_the_netlist_together(tmp_path):
     write_crossing_dump(dump, *crossing_design())
     status, output = check_enables(tmp_path, capture_case(), str(dump))
     assert status == 0, output
-    assert "rst_core global network" in output and "held word" in output
+    assert "held word" in output
     status, output = check_enables(tmp_path, capture_case("wrong_enable.json"), str(dump))
     assert status == 1
     assert "crossing_check: FAILED with 1 problems" in output
