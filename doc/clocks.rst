@@ -90,7 +90,10 @@ Resets
 Each of the four logic domains has its own active-high reset, asserted
 asynchronously and released through flip-flops on its own clock: two for
 the core and register domains, three for the receive and transmit domains,
-whose clocks come from an edge clock divider.
+whose clocks come from an edge clock divider. In the core and register
+domains every unit then takes a registered copy of its own (Reset copies,
+below), so their logic leaves reset one edge after ``rst_core`` or
+``rst_reg`` falls.
 
 ==========  ==================  ===========================================  ============  ================
 Domain      Reset               Asserted by                                  Released on   Synchronizer in
@@ -103,12 +106,15 @@ transmit    ``rst_tx_async``    ``reset_n`` low, PLL unlocked, host request  ``t
 
 * The host requests are levels from ``CTRL`` flip-flops in ``reg_clk``. They
   join the asynchronous reset of their domain, so a domain enters reset at
-  once and leaves it two (core) or three (receive, transmit) edges of its
-  own clock after the request clears.
+  once. After the request clears, ``rst_core`` falls on the second
+  ``core_clk`` edge and the core logic leaves reset on the third, when the
+  unit copies fall. The receive and transmit synchronizers release on the
+  third edge of their own clocks.
 * The register reset request is a one-cycle ``reg_clk`` pulse from a
   register that the register reset clears. It is taken synchronously, so
-  ``rst_reg`` lasts two ``reg_clk`` cycles. Taken asynchronously it would
-  clear its own source and end after a few nanoseconds.
+  ``rst_reg`` lasts two ``reg_clk`` cycles and its copies in the host port
+  three. Taken asynchronously it would clear its own source and end after a
+  few nanoseconds.
 * A register reset clears ``CTRL``, so it also ends any domain reset that
   the host was holding.
 * Inside the link units the synchronized reset feeds a few registered copies
@@ -123,13 +129,14 @@ transmit    ``rst_tx_async``    ``reset_n`` low, PLL unlocked, host request  ``t
   sequence, so the transmit domain leaves reset only after its clocks have
   restarted. The interface document's 0.2 us from the host write to the
   exit includes the sequence (80.8 ns in the transmit unit testbench).
-* ``rst_core`` and ``rst_reg`` leave their synchronizers through a DCCA
-  onto a global network, which reaches the reset input of every slice
-  without fabric routing. The core reset alone has about 4,900 slice loads,
-  which took the largest share of the fabric routing before. nextpnr times
-  the route from the synchronizer to the DCCA and counts no delay on the
-  global network itself, the same as for the clocks. The crossing check
-  gives each of the two networks a row of its own (Reset globals, below).
+* ``rst_core`` and ``rst_reg`` reach their flip-flops on fabric routing,
+  through one registered copy in each unit. nextpnr times the route from
+  the synchronizer to each copy, and from each copy to the ``LSR`` of its
+  flip-flops, as register inputs against the capture clock, and the reset
+  check bounds both again. No reset uses a global network, because nextpnr
+  counts no delay there. nextpnr 0.11 promotes only nets that drive clock
+  pins, and its pack log of the current netlist promotes the four logic
+  clocks alone.
 * The receive domain leaves reset only while the pilot clock runs. A domain
   reset requested while the pilot clock is stopped takes effect at once and
   ends once the clock returns.
@@ -239,36 +246,78 @@ asynchronous. The global clock networks add nothing on either side.
   ``core_clk`` cycles, so its stop, divider reset, gearbox reset and
   ``start_hold`` paths are bounded by 20 ns.
 
-Reset globals
-~~~~~~~~~~~~~
+Reset copies
+~~~~~~~~~~~~
 
-The release of ``rst_core`` or ``rst_reg`` at a slice must meet the slice's
-recovery time against the next clock edge there:
+Each copy is a flip-flop in its unit, set asynchronously by the domain
+reset and cleared on the next edge of the domain clock. Every flip-flop of
+the unit that has a reset takes it from the copy. The state memory halves,
+update lanes and readout readers have one each, because the halves sit in
+the upper and the lower part of the die with their lane and reader, and no
+copy drives more than 1,500 flip-flops. The copies carry ``keep``, because
+synthesis would otherwise merge them into one flop, as they all have the
+same next value.
 
-    margin = period - (clock to output + route to the DCCA + global insertion
-    + skew against the clock network) - recovery
+==================================================  ============  =========  =================================
+Copy                                                Clock         LSR loads  Flip-flops of
+==================================================  ============  =========  =================================
+``u_core_engine.rst_local``                         ``core_clk``  871        dispatcher, per-AL table, arbiter
+``u_core_engine.u_out.rst_local``                   ``core_clk``  178        output sequencer
+``u_core_engine.u_lane_0.rst_local``                ``core_clk``  110        update lane 0
+``u_core_engine.u_lane_1.rst_local``                ``core_clk``  110        update lane 1
+``u_core_engine.u_reader_0.rst_local``              ``core_clk``  74         readout reader 0
+``u_core_engine.u_reader_1.rst_local``              ``core_clk``  74         readout reader 1
+``u_core_engine.u_mem.g_half[0].u_half.rst_local``  ``core_clk``  147        state memory, half 0
+``u_core_engine.u_mem.g_half[1].u_half.rst_local``  ``core_clk``  147        state memory, half 1
+``g_lane[0].u_stats_select.rst_local``              ``core_clk``  180        statistics, lane 0
+``g_lane[1].u_stats_select.rst_local``              ``core_clk``  180        statistics, lane 1
+``g_lane[0].u_readout_dsp.rst_local``               ``core_clk``  148        interpolator, lane 0
+``g_lane[1].u_readout_dsp.rst_local``               ``core_clk``  149        interpolator, lane 1
+``u_report_writer.rst_local``                       ``core_clk``  55         report writer
+``u_cal_store.rst_local``                           ``core_clk``  55         calibration store
+``u_rx_link.rst_core_local``                        ``core_clk``  63         block FIFO, relock controller
+``u_tx_link.rst_core_local``                        ``core_clk``  93         output buffer, core side
+``u_host_port.rst_core_local``                      ``core_clk``  859        host port, core side
+``u_host_port.rst_reg_local``                       ``reg_clk``   974        registers, SPI slave
+``u_host_port.rst_reg_handshake``                   ``reg_clk``   984        handshakes, snapshots
+==================================================  ============  =========  =================================
 
-The Project Trellis timing database for speed 8 gives the slice's ``LSR``
-setup as 287 ps (``SLOGICB``, slowest corner), which we take as the
-recovery time. The database has no entry for the DCCA or for the primary
-clock network (its interconnect classes cover the fabric wires alone), and
-we had no data sheet figure for the primary clock skew at hand, so the
-check cannot close the sum. It prints the budget that the network insertion
-and skew must fit into, and fails when the flop and the route to the DCCA
-leave nothing.
+The load counts are those of the synthesized netlist of the current RTL,
+3,493 for the core reset and 1,958 for the register reset.
 
-=============  ============  ===================  ========  =======================
-Reset          Period        Flop and route, ns   Recovery  Left for the network, ns
-=============  ============  ===================  ========  =======================
-``rst_core``   10 ns         1.65, 1.28           0.29 ns   8.06, 8.43
-``rst_reg``    20 ns         1.92, 1.72           0.29 ns   17.79, 17.99
-=============  ============  ===================  ========  =======================
+The release of a copy must meet the recovery time of every flip-flop that
+it drives before the next edge of its clock, and so must the release of the
+synchronizer at every copy:
 
-The figures are seeds 1 and 3 of run 9 of the run record "Timing closure of
-the whole design". The network would need more than 8 ns of insertion and
-skew to break the core reset, but no published figure has been checked
-against that budget. A DCCA that drives any other net than a clock or one of
-the two resets fails the check.
+    margin = period - (clock to output + route to the LSR + recovery)
+
+The route includes 180 ps for each LUT between a copy and an ``LSR``. The
+clock to output is 400 ps, the figure of the other checks, against the
+395 ps that nextpnr uses. The recovery time is 287 ps, the ``LSR`` setup of
+``SLOGICB`` at speed 8, slowest corner, in the Project Trellis timing
+database. nextpnr uses the same setup and reports such a path as clock to
+output, routing and an ``LSR`` setup of 0.29 ns, so the check repeats a
+bound that nextpnr already times, on the routed delays of the dump. The
+global clock networks add nothing on either side, as in the crossing check.
+
+``flow/reset_check.py`` reads the routed timing dump and the synthesized
+netlist. The place and route target runs it on every seed after the
+crossing check and writes ``resets.txt`` beside the summary, and the seed
+fails with it. It prints, for each domain's synchronizer and for each copy,
+the number of loads, the longest route, the release, the margin, the tiles
+that the loads cover and the latest load. It fails when:
+
+* a release is longer than the period;
+* a listed copy is missing from the netlist, two listed copies are one
+  flop, or a copy is not listed;
+* a copy drives more than 1,500 ``LSR`` inputs;
+* a flip-flop takes ``rst_core`` or ``rst_reg`` at its ``LSR``, directly or
+  through logic, instead of through a copy;
+* a load that the netlist gives a copy has no routed path from that copy in
+  the dump;
+* a DCCA carries anything other than a PLL clock, in the netlist or in the
+  dump;
+* a dump line cannot be read.
 
 Routed bound
 ~~~~~~~~~~~~

@@ -629,7 +629,8 @@ section. At the host port and the links:
 
 * The board reset (``reset_n`` low, or the PLL out of lock) resets all four
   domains at once. The SPI port serves a frame that starts in the first
-  ``reg_clk`` cycle after ``rst_reg`` falls, and the pilot link receiver
+  ``reg_clk`` cycle after its logic leaves reset, one edge after ``rst_reg``
+  falls, and the pilot link receiver
   must align again before it accepts a block.
 * A reset of the register domain, by ``reset_n`` or ``CTRL.REG_RESET``,
   returns every register to its reset value and ends any frame in progress.

@@ -44,6 +44,10 @@ from one EHXPLLL on the 100 MHz reference. It produces ``rst_core`` and
 ``rst_rx_async`` and ``rst_tx_async``, which ``rx_link`` and ``tx_link``
 release on their own ``rx_clk`` and ``tx_clk``. Each domain reset is the OR of
 ``reset_n`` low, PLL lock low and, except for ``reg``, the host's request.
+Every unit that takes ``rst_core`` or ``rst_reg`` makes a registered copy of
+it, set with it and released one clock edge later, and resets its logic from
+the copy (clock and reset plan, Reset copies). In this document a unit's
+core or register reset ends when its copy falls.
 
 Block FIFO, core side (``rx_link``)
 -----------------------------------

@@ -153,7 +153,10 @@ Resets
 
 A ``reset`` command sets the hold bit in ``CTRL``, waits and clears it. The
 testbench adds an access in the first cycle after each reset ends, watching
-the domain resets of the unit interfaces inside the design:
+the domain resets of the unit interfaces inside the design. The core and
+register resets are watched at the host port's own copies of ``rst_core``
+and ``rst_reg``, which fall one edge after them, when the port's logic
+leaves reset:
 
 * After a receive reset, the next pilot block starts on the wire in the
   first ``rx_clk`` cycle after ``rst_rx`` falls. The IDLE group in flight
@@ -162,9 +165,10 @@ the domain resets of the unit interfaces inside the design:
   No commit can be pending then, so it must change nothing.
 * After a register reset, and after the board reset at power-up, an SPI
   read of ``ID`` starts in the first ``reg_clk`` cycle that the port can
-  legally see. At power-up that is the cycle in which ``rst_reg`` falls.
+  legally see. At power-up that is the cycle in which the host port's copy
+  of ``rst_reg`` falls.
 * After a board reset in mid-traffic (``reset board NS``) all three of the
-  above happen at once: an ``ID`` read as ``rst_reg`` falls, a frame pulse in
+  above happen at once: an ``ID`` read as that copy falls, a frame pulse in
   the first ``core_clk`` cycle and, when the case gives one, a pilot block in
   the first ``rx_clk`` cycle.
 * The transmit domain has no input pin. Its port is the output buffer of the
