@@ -54,7 +54,11 @@ FASTER = ("faster", 1)
 SEQUENCE_CELLS = ("ECLKSYNCB", "CLKDIVF", "IOLOGIC", "ECLKBRIDGECS")
 
 
-RESET_SYNCHRONIZERS = (r"^(u_clock_reset\.(core|reg)_sync.*|u_host_port\.(rst_(rx|tx)|u_(rx|tx)_reset\.chain.*)"
+# The last stage of the core and register synchronizers can carry the port
+# name of clock_reset, and synthesis names the register reset's first stage
+# after it.
+RESET_SYNCHRONIZERS = (r"^(u_clock_reset\.(core|reg)_sync.*|rst_(core|reg)(_TRELLIS_FF_Q_DI_\w+)?(\[\d+\])?"
+                       r"|u_host_port\.(rst_(rx|tx)|u_(rx|tx)_reset\.chain.*)"
                        r"|u_(rx|tx)_link\.(rst_(rx|tx)|(rx|tx)_reset\.chain.*)"
                        r"|u_tx_link\.(start_request|start_reset\.chain.*))$")
 

@@ -264,3 +264,31 @@ def test_reset_copies_match_the_clock_plan():
     width = len(lines[rules[0]].split()[0])
     names = [line[:width].strip().strip("`") for line in lines[rules[1] + 1:rules[2]] if line[:width].strip()]
     assert names == [copy for _, _, _, copies in reset_check.DOMAINS for copy in copies]
+
+
+# nextpnr can name the last synchronizer stage after the clock_reset port,
+# and synthesis names the first stage of the register reset after that.
+def synchronizer_names(names):
+    from test_flow_scripts import crossing_design
+    cells, nets = crossing_design()
+    for name, clock in names:
+        cells[name] = "TRELLIS_FF"
+        nets += [("$glbnet$" + clock, "$gbuf$" + clock, "CLKO", name, "CLK", 0),
+                 ("reset_n$tr_io", "reset_n$tr_io", "O", name, "LSR", 3000)]
+    return cells, nets
+
+
+def test_crossing_check_takes_the_synchronizers_by_their_port_names(tmp_path):
+    from test_flow_scripts import check_crossings
+    cells, nets = synchronizer_names([("rst_core", "core_clk"), ("rst_reg", "reg_clk"),
+                                      ("rst_reg_TRELLIS_FF_Q_DI_LUT4_Z_C[0]", "reg_clk")])
+    status, output = check_crossings(tmp_path, cells, nets)
+    assert status == 0, output
+
+
+def test_crossing_check_fails_a_release_into_another_flop(tmp_path):
+    from test_flow_scripts import check_crossings
+    cells, nets = synchronizer_names([("rst_core_local", "core_clk")])
+    status, output = check_crossings(tmp_path, cells, nets)
+    assert status == 1
+    assert "async -> core_clk  rst_core_local.LSR <- reset_n$tr_io.O" in output
