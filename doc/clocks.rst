@@ -258,6 +258,12 @@ copy drives more than 1,500 flip-flops. The copies carry ``keep``, because
 synthesis would otherwise merge them into one flop, as they all have the
 same next value.
 
+Note that a copy's loads sit wherever the placer puts its unit. The bank
+enables of a state memory half sit beside their banks along the whole width
+of the half's two EBR rows, so the copy of a half reaches across the die.
+On seed 1 of the run record "Reset copies" that release is the longest
+``core_clk`` path of the design (9.91 ns, table below).
+
 ==================================================  ============  =========  =================================
 Copy                                                Clock         LSR loads  Flip-flops of
 ==================================================  ============  =========  =================================
@@ -318,6 +324,20 @@ that the loads cover and the latest load. It fails when:
 * a DCCA carries anything other than a PLL clock, in the netlist or in the
   dump;
 * a dump line cannot be read.
+
+Seed 1 of the run record "Reset copies" passes the check. Its longest
+releases are:
+
+==================================================  =====  =========  ===========  ==========
+Release from                                        Loads  Route, ns  Release, ns  Margin, ns
+==================================================  =====  =========  ===========  ==========
+``rst_core`` to its copies                          17     5.10       5.79         4.21
+``u_core_engine.u_mem.g_half[0].u_half.rst_local``  147    9.22       9.91         0.09
+``u_core_engine.rst_local``                         871    8.47       9.16         0.84
+``u_host_port.rst_core_local``                      859    7.08       7.77         2.23
+``rst_reg`` to its copies                           2      0.69       1.38         18.62
+``u_host_port.rst_reg_local``                       974    5.74       6.42         13.57
+==================================================  =====  =========  ===========  ==========
 
 Routed bound
 ~~~~~~~~~~~~

@@ -193,6 +193,14 @@ run it on ``tests/cases/crossing_check``, a small netlist of the host
 handshakes and a copy of it with one command capture enabled from the
 configuration request, both written by ``generate.py`` in that folder.
 
+``flow/reset_check.py`` reads the dump and the netlist into ``resets.txt``.
+It bounds the release of every copy of ``rst_core`` and ``rst_reg`` at each
+``LSR`` that the copy reaches, and fails the seed on a release longer than
+the period, a copy that is missing, merged or not listed, a load without a
+routed path, a reset through a DCCA or a dump line that does not parse
+(clock and reset plan, Reset copies). Its flow tests write their own
+netlists and dumps.
+
 ``flow/delay_check.py`` reads the dump once more into ``delays.txt``. For
 each of the 11 pilot lanes (``pl_data[0]`` to ``pl_data[9]`` and
 ``pl_frame``) it finds the I/O register whose ``PADDI`` comes from that

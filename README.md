@@ -219,7 +219,7 @@ sounding one ms after another finds three sets bound.
 | First write after a transmit reset | fixed at `1887e88` | the first AL after a flush is handed out early and its header held at the output buffer port; `tx_reset_block_waiting` passes with its assertions unchanged. The early hand-out needs the flush to last at least 148 cycles; a shorter transmit reset is not simulated. |
 | Output link timing budget | positive under assumed figures | every data lane sends the training word `0xF2A4` in each IDLE group, and the precoder centres and shifts each lane on its own by the alignment rule of the specification (Link format, Training pattern), so the static skew of the lanes, the bridge included, leaves the budget. Every lane keeps 223 ps per side with the jitter, duty cycle offset, drift since the training, the precoder's centring error (75 ps), the drift of its delay line (25 ps, a requirement in the interface document) and its setup or hold assumed. `tests/spec/test_precoder_alignment.py` runs the written rule against lane models and finds at least 234 ps on every lane over 360 cases, and it catches each of the three faults of the earlier rule. The precoder itself is not built, the model's jitter, aperture and duty cycle offset are assumed, and the figures still need the data sheet tables, which were not available to us. |
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
-| Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (7.64 of 9.71 ns for the core reset on seed 1 of the third release), and no published figure of the network was compared with it. |
+| Reset release | timed, little margin on seed 1 | `rst_core` and `rst_reg` no longer use a global network. They reach their flops on fabric routing through 19 registered copies, one per unit and per large part of the core engine, which nextpnr times and `flow/reset_check.py` bounds on every seed. Every copy adds one edge to the release of its domain. On seed 1 (run record "Reset copies") every release meets the period, but the copy of state memory half 0 reaches bank enables across the die in 9.91 ns, now the longest `core_clk` path, and `core_clk` fell from 117.7 to 101.0 MHz on that seed. A copy per bank quadrant was not built, and seeds 2 to 4 were not routed with the copies. |
 | Held words of the handshakes | checked in the netlist, pointer words not traced | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes it the netlist, and all four seeds of the third release passed it. |
 | Congestion in the middle of the die | fixed at `5c20db5` | the per-AL table, 1,536 flip-flops with 16-way lookups in the middle of the die, is now distributed RAM. Router2 overuse at pass 20 fell from 1,618, 668, 2,668 and 849 wires on seeds 1 to 4 to between 6 and 137, and every seed routes in about two minutes of router2 (run record "Third release closure"). The second release's RTL already carried the registered host decode of release 1.0's run 11; the run record of its second closure try said otherwise and was corrected. No unit is bound to a region: lane regions stopped the heap placer in legalization on every seed and were dropped. |
 | Path census | estimates | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. |
