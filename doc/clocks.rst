@@ -134,9 +134,8 @@ transmit    ``rst_tx_async``    ``reset_n`` low, PLL unlocked, host request  ``t
   the synchronizer to each copy, and from each copy to the ``LSR`` of its
   flip-flops, as register inputs against the capture clock, and the reset
   check bounds both again. No reset uses a global network, because nextpnr
-  counts no delay there. nextpnr 0.11 promotes only nets that drive clock
-  pins, and its pack log of the current netlist promotes the four logic
-  clocks alone.
+  counts no delay there. In the pack log of the current netlist nextpnr 0.11
+  promotes the four logic clocks and no other net.
 * The receive domain leaves reset only while the pilot clock runs. A domain
   reset requested while the pilot clock is stopped takes effect at once and
   ends once the clock returns.
