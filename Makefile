@@ -156,19 +156,23 @@ sim-netlist: $(SYNTH_JSON)
 # timing check leaves no target behind and reruns next time. router2 is used
 # because the default router did not converge on the whole design, and the
 # heap placer because the static placer never legalized the block RAMs.
+# Timing-driven ripup lets router2 reroute the arcs of failing paths once the
+# congestion is gone. Without it a one-tile hop of the receive CRC took
+# 2.57 ns on one seed and rx_clk missed.
 PNR_JSON ?= $(SYNTH_JSON)
+PNR_FLAGS := --placer heap --router router2 --tmg-ripup
 
 $(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
-	$(call update_hash,nextpnr-ecp5 --version; echo seed $*,$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py flow/crossing_check.py flow/delay_check.py)
+	$(call update_hash,nextpnr-ecp5 --version; echo seed $* $(PNR_FLAGS),$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py flow/crossing_check.py flow/reset_check.py flow/delay_check.py)
 
 # The old report is removed first, so a run that dies is never judged by it.
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	rm -rf $@ $(@D)/report.json $(@D)/nextpnr.log $(@D)/chbuf.config $(@D)/placement.csv $(@D)/placement.png $(@D)/timing_dump.tsv.gz $(@D)/census.txt \
-	  $(@D)/crossings.txt $(@D)/delays.txt $(@D)/heatmap $(@D)/congestion.txt
+	  $(@D)/crossings.txt $(@D)/resets.txt $(@D)/delays.txt $(@D)/heatmap $(@D)/congestion.txt
 	mkdir -p $(@D)/heatmap
 	status=0; \
 	PLACEMENT_CSV=$(@D)/placement.csv TIMING_DUMP=$(@D)/timing_dump.tsv.gz timeout $(PNR_TIMEOUT) nextpnr-ecp5 --threads $(PNR_THREADS) --85k --package CABGA381 --speed 8 --lpf constraints/chbuf.lpf --json $(PNR_JSON) \
-	  --placer heap --pre-place flow/floorplan.py --router router2 --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
+	  $(PNR_FLAGS) --pre-place flow/floorplan.py --seed $* --report $(@D)/report.json --textcfg $(@D)/chbuf.config \
 	  --pre-route flow/placement_dump.py --post-route flow/timing_dump.py --router2-heatmap $(@D)/heatmap/router2 \
 	  --log $(@D)/nextpnr.log -q || status=$$?; \
 	if ls $(@D)/heatmap/router2_congestion_by_coordinate_*.csv > /dev/null 2>&1; then \
@@ -180,6 +184,8 @@ $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
 	head -n 12 $(@D)/census.txt; \
 	$(PYTHON) flow/crossing_check.py $(@D)/timing_dump.tsv.gz --netlist $(PNR_JSON) > $(@D)/crossings.txt 2>&1 || status=1; \
 	cat $(@D)/crossings.txt; \
+	$(PYTHON) flow/reset_check.py $(@D)/timing_dump.tsv.gz --netlist $(PNR_JSON) > $(@D)/resets.txt 2>&1 || status=1; \
+	cat $(@D)/resets.txt; \
 	$(PYTHON) flow/delay_check.py $(@D)/timing_dump.tsv.gz > $(@D)/delays.txt 2>&1 || status=1; \
 	cat $(@D)/delays.txt; \
 	if [ $$status -ne 0 ]; then echo "place and route of seed $* FAILED"; exit 1; fi; \

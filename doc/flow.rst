@@ -210,6 +210,14 @@ both stages of every synchronizer, and ``first_stage_load.tsv``, a copy in
 which one first stage also drives report logic, both written by
 ``generate_dump.py``.
 
+``flow/reset_check.py`` reads the dump and the netlist into ``resets.txt``.
+It bounds the release of every copy of ``rst_core`` and ``rst_reg`` at each
+``LSR`` that the copy reaches, and fails the seed on a release longer than
+the period, a copy that is missing, merged or not listed, a load without a
+routed path, a reset through a DCCA or a dump line that does not parse
+(clock and reset plan, Reset copies). Its flow tests write their own
+netlists and dumps.
+
 ``flow/delay_check.py`` reads the dump once more into ``delays.txt``. For
 each of the 11 pilot lanes (``pl_data[0]`` to ``pl_data[9]`` and
 ``pl_frame``) it finds the I/O register whose ``PADDI`` comes from that

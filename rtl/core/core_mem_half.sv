@@ -35,6 +35,24 @@ module core_mem_half
   output logic                  read_collision  // both requesters on one bank in one cycle
 );
 
+  // LOCAL RESETS
+  // keep stops synthesis from merging these copies with each other and with
+  // those of other units. The bank enables sit beside their banks along the
+  // whole width of the half's rows, so each quadrant's enables take a copy of
+  // their own, placed in that quadrant's part of the rows.
+  logic       rst_local;
+  logic [3:0] rst_quad;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rst_local <= 1'b1;
+      rst_quad  <= '1;
+    end else begin
+      rst_local <= 1'b0;
+      rst_quad  <= '0;
+    end
+  end
+
   // REQUESTERS
   // Index 0 is the update lane, index 1 the readout reader.
   logic       request_en   [2];
@@ -55,8 +73,8 @@ module core_mem_half
   logic [3:0] quad_bank [2][4];
   logic [8:0] quad_row  [2][4];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int r = 0; r < 2; r++)
         for (int q = 0; q < 4; q++)
           quad_en[r][q] <= 1'b0;
@@ -85,17 +103,28 @@ module core_mem_half
         hit[r][b] = quad_en[r][b / 16] && quad_bank[r][b / 16] == 4'(b % 16);
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      bank_cer <= '0;
+  for (genvar q = 0; q < 4; q++) begin : g_read_enable
+    logic [15:0] enable;
+
+    always_ff @(posedge clk or posedge rst_quad[q]) begin
+      if (rst_quad[q])
+        enable <= '0;
+      else
+        for (int b = 0; b < 16; b++)
+          enable[b] <= hit[0][16*q + b] || hit[1][16*q + b];
+    end
+
+    assign bank_cer[16*q +: 16] = enable;
+  end
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       read_collision <= 1'b0;
     end else begin
       read_collision <= 1'b0;
-      for (int b = 0; b < 64; b++) begin
-        bank_cer[b] <= hit[0][b] || hit[1][b];
+      for (int b = 0; b < 64; b++)
         if (hit[0][b] && hit[1][b])
           read_collision <= 1'b1;
-      end
     end
   end
 
@@ -139,8 +168,8 @@ module core_mem_half
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ro_valid_pipe <= '0;
     else
       ro_valid_pipe <= {ro_valid_pipe[5:0], ro_en};
@@ -173,17 +202,28 @@ module core_mem_half
   logic [8:0]  write_group_row  [16];
   logic [35:0] write_group_data [16];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       for (int q = 0; q < 4; q++)
         write_quad_en[q] <= 1'b0;
-      bank_cew <= '0;
     end else begin
       for (int q = 0; q < 4; q++)
         write_quad_en[q] <= wr_en && wr_bank[5:4] == 2'(q);
-      for (int b = 0; b < 64; b++)
-        bank_cew[b] <= write_quad_en[b / 16] && write_quad_bank[b / 16] == 4'(b % 16);
     end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_write_enable
+    logic [15:0] enable;
+
+    always_ff @(posedge clk or posedge rst_quad[q]) begin
+      if (rst_quad[q])
+        enable <= '0;
+      else
+        for (int b = 0; b < 16; b++)
+          enable[b] <= write_quad_en[q] && write_quad_bank[q] == 4'(b);
+    end
+
+    assign bank_cew[16*q +: 16] = enable;
   end
 
   always_ff @(posedge clk) begin

@@ -42,6 +42,15 @@ module stats_select (
   output logic [5:0]         rp_count
 );
 
+  // LOCAL RESET
+  // keep stops synthesis from merging this copy with those of other units.
+  logic rst_local;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_local <= 1'b1;
+    else     rst_local <= 1'b0;
+  end
+
   // INPUT REGISTERS
   // A block is named by its report set plus one, which is also the top two
   // bits of its report rows, and by al >> 1, its record row. Bit 0 of the AL
@@ -54,8 +63,8 @@ module stats_select (
   logic signed [17:0] in_h_i;
   logic signed [17:0] in_h_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       block_id <= '0;
       in_valid <= 1'b0;
     end else begin
@@ -93,8 +102,8 @@ module stats_select (
   logic signed [19:0] d1_full_i, d1_full_q;
   logic signed [19:0] d2_full_i, d2_full_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       df_valid <= 1'b0;
     else
       df_valid <= in_valid;
@@ -140,8 +149,8 @@ module stats_select (
   logic signed [17:0] d1_i, d1_q;
   logic signed [17:0] d2_i, d2_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sd_valid <= 1'b0;
     else
       sd_valid <= df_valid;
@@ -176,8 +185,8 @@ module stats_select (
   logic signed [35:0] sq_d1_i, sq_d1_q;
   logic signed [35:0] sq_d2_i, sq_d2_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sq_valid <= 1'b0;
     else
       sq_valid <= sd_valid;
@@ -209,8 +218,8 @@ module stats_select (
   logic [35:0] ts_e1;
   logic [35:0] ts_e2;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ts_valid <= 1'b0;
     else
       ts_valid <= sq_valid;
@@ -235,8 +244,8 @@ module stats_select (
   // to all 172 of them routed in up to 11 ns.
   (* keep *) logic [3:0] acc_done;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       acc_done <= '0;
     else
       acc_done <= {4{ts_valid && ts_last}};
@@ -271,8 +280,8 @@ module stats_select (
   logic [43:0] blk_e2;
   logic [43:0] blk_n3;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       n3_valid <= 1'b0;
     else
       n3_valid <= acc_done[0];
@@ -296,8 +305,8 @@ module stats_select (
 
   assign e1_minus_n3 = {1'b0, blk_e1} - {1'b0, blk_n3};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       ds_valid <= 1'b0;
     else
       ds_valid <= n3_valid;
@@ -368,8 +377,8 @@ module stats_select (
   logic        lg_valid;
   logic [9:0]  log_q, log_e1, log_e2, log_d;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       by_valid <= 1'b0;
       wn_valid <= 1'b0;
       lg_valid <= 1'b0;
@@ -413,8 +422,8 @@ module stats_select (
   logic signed [10:0] ds_metric;
   logic signed [10:0] wide_metric;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       mt_valid <= 1'b0;
     else
       mt_valid <= lg_valid;
@@ -439,8 +448,8 @@ module stats_select (
   assign set_sum = {snr_metric >= t_snr, 2'b00}
                  + 3'(ds_metric >= t_ds0) + 3'(above_ds1) + 3'(above_ds1 && wide_metric >= t_ds2);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sel_valid <= 1'b0;
     else
       sel_valid <= mt_valid;
@@ -466,8 +475,8 @@ module stats_select (
   logic [6:0] record_row;
   logic       band_last;                    // R entry of subband 15 is read
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       band_last <= 1'b0;
     else
       band_last <= sd_valid && sd_last;
@@ -507,8 +516,8 @@ module stats_select (
   // one cycle.
   assign rp_ack = rp_req && report_free;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       report_free <= 1'b0;
       host_wait   <= 1'b0;
       read_entry  <= '0;
@@ -585,8 +594,8 @@ module stats_select (
   assign clear_go  = clear_busy && !read_entry[2] && !record_wait
                      && !(count_up && clear_ptr[4:0] == 5'd0);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       write_on       <= 1'b0;
       record_written <= 1'b0;
       record_wait    <= 1'b0;
@@ -616,8 +625,8 @@ module stats_select (
   logic [127:0] measured;
   logic         host_flag;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       measured <= '0;
     else if (record_written)
       measured[write_row[6:0]] <= 1'b1;
@@ -671,8 +680,8 @@ module stats_select (
   assign clear_done = (clear_go && clear_ptr == 7'd127) ? 3'b001 << (clear_seth - 2'd1) : 3'b000;
   assign free_mask  = free_valid ? 3'(4'b0001 << free_set) : 3'b000;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       clear_wait <= 3'b111;
       clear_held <= 2'd1;
       clear_ptr  <= '0;
@@ -692,8 +701,8 @@ module stats_select (
   logic reset_sweep;
   logic port_open;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       entry_written  <= 1'b0;
       last_write_due <= 1'b0;
       reset_sweep    <= 1'b1;
