@@ -259,36 +259,49 @@ same next value.
 
 Note that a copy's loads sit wherever the placer puts its unit. The bank
 enables of a state memory half sit beside their banks along the whole width
-of the half's two EBR rows, so the copy of a half reaches across the die.
-On seed 1 of the run record "Reset copies" that release is the longest
-``core_clk`` path of the design (9.91 ns, table below).
+of the half's two EBR rows. With one copy per half that release was the
+longest ``core_clk`` path of seed 1 in the run record "Reset copies"
+(9.91 ns, second table below), so the enables of each quadrant, which sit
+in one half of one row, now take a copy of their own. The core engine's
+single copy reached 9.16 ns on the same seed and is split in three by
+function.
 
-==================================================  ============  =========  =================================
-Copy                                                Clock         LSR loads  Flip-flops of
-==================================================  ============  =========  =================================
-``u_core_engine.rst_local``                         ``core_clk``  871        dispatcher, per-AL table, arbiter
-``u_core_engine.u_out.rst_local``                   ``core_clk``  178        output sequencer
-``u_core_engine.u_lane_0.rst_local``                ``core_clk``  110        update lane 0
-``u_core_engine.u_lane_1.rst_local``                ``core_clk``  110        update lane 1
-``u_core_engine.u_reader_0.rst_local``              ``core_clk``  74         readout reader 0
-``u_core_engine.u_reader_1.rst_local``              ``core_clk``  74         readout reader 1
-``u_core_engine.u_mem.g_half[0].u_half.rst_local``  ``core_clk``  147        state memory, half 0
-``u_core_engine.u_mem.g_half[1].u_half.rst_local``  ``core_clk``  147        state memory, half 1
-``g_lane[0].u_stats_select.rst_local``              ``core_clk``  180        statistics, lane 0
-``g_lane[1].u_stats_select.rst_local``              ``core_clk``  180        statistics, lane 1
-``g_lane[0].u_readout_dsp.rst_local``               ``core_clk``  148        interpolator, lane 0
-``g_lane[1].u_readout_dsp.rst_local``               ``core_clk``  149        interpolator, lane 1
-``u_report_writer.rst_local``                       ``core_clk``  55         report writer
-``u_cal_store.rst_local``                           ``core_clk``  55         calibration store
-``u_rx_link.rst_core_local``                        ``core_clk``  63         block FIFO, relock controller
-``u_tx_link.rst_core_local``                        ``core_clk``  93         output buffer, core side
-``u_host_port.rst_core_local``                      ``core_clk``  859        host port, core side
-``u_host_port.rst_reg_local``                       ``reg_clk``   974        registers, SPI slave
-``u_host_port.rst_reg_handshake``                   ``reg_clk``   984        handshakes, snapshots
-==================================================  ============  =========  =================================
+====================================================  ============  =========  =======================================
+Copy                                                  Clock         LSR loads  Flip-flops of
+====================================================  ============  =========  =======================================
+``u_core_engine.rst_local``                           ``core_clk``  733        dispatcher, report sets, block release
+``u_core_engine.rst_table``                           ``core_clk``  89         per-AL table, lane parameters, arbiters
+``u_core_engine.rst_readout``                         ``core_clk``  51         readout sequence, calibration holds
+``u_core_engine.u_out.rst_local``                     ``core_clk``  178        output sequencer
+``u_core_engine.u_lane_0.rst_local``                  ``core_clk``  110        update lane 0
+``u_core_engine.u_lane_1.rst_local``                  ``core_clk``  110        update lane 1
+``u_core_engine.u_reader_0.rst_local``                ``core_clk``  74         readout reader 0
+``u_core_engine.u_reader_1.rst_local``                ``core_clk``  74         readout reader 1
+``u_core_engine.u_mem.g_half[0].u_half.rst_local``    ``core_clk``  19         state memory, half 0, addresses
+``u_core_engine.u_mem.g_half[0].u_half.rst_quad[0]``  ``core_clk``  32         bank enables of quadrant 0
+``u_core_engine.u_mem.g_half[0].u_half.rst_quad[1]``  ``core_clk``  32         bank enables of quadrant 1
+``u_core_engine.u_mem.g_half[0].u_half.rst_quad[2]``  ``core_clk``  32         bank enables of quadrant 2
+``u_core_engine.u_mem.g_half[0].u_half.rst_quad[3]``  ``core_clk``  32         bank enables of quadrant 3
+``u_core_engine.u_mem.g_half[1].u_half.rst_local``    ``core_clk``  19         state memory, half 1, addresses
+``u_core_engine.u_mem.g_half[1].u_half.rst_quad[0]``  ``core_clk``  32         bank enables of quadrant 0
+``u_core_engine.u_mem.g_half[1].u_half.rst_quad[1]``  ``core_clk``  32         bank enables of quadrant 1
+``u_core_engine.u_mem.g_half[1].u_half.rst_quad[2]``  ``core_clk``  32         bank enables of quadrant 2
+``u_core_engine.u_mem.g_half[1].u_half.rst_quad[3]``  ``core_clk``  32         bank enables of quadrant 3
+``g_lane[0].u_stats_select.rst_local``                ``core_clk``  180        statistics, lane 0
+``g_lane[1].u_stats_select.rst_local``                ``core_clk``  180        statistics, lane 1
+``g_lane[0].u_readout_dsp.rst_local``                 ``core_clk``  148        interpolator, lane 0
+``g_lane[1].u_readout_dsp.rst_local``                 ``core_clk``  149        interpolator, lane 1
+``u_report_writer.rst_local``                         ``core_clk``  55         report writer
+``u_cal_store.rst_local``                             ``core_clk``  55         calibration store
+``u_rx_link.rst_core_local``                          ``core_clk``  63         block FIFO, relock controller
+``u_tx_link.rst_core_local``                          ``core_clk``  93         output buffer, core side
+``u_host_port.rst_core_local``                        ``core_clk``  859        host port, core side
+``u_host_port.rst_reg_local``                         ``reg_clk``   974        registers, SPI slave
+``u_host_port.rst_reg_handshake``                     ``reg_clk``   984        handshakes, snapshots
+====================================================  ============  =========  =======================================
 
 The load counts are those of the synthesized netlist of the current RTL,
-3,493 for the core reset and 1,958 for the register reset.
+3,495 for the core reset and 1,958 for the register reset.
 
 The release of a copy must meet the recovery time of every flip-flop that
 it drives before the next edge of its clock, and so must the release of the
