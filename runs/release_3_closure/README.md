@@ -133,6 +133,20 @@ least crossing margin is 3.87 ns (command word, seed 4). The worst
     9.60     6     2   8.12  u_tx_link.core_side.sync.meta (103,41) -> u_core_engine.u_out.report_fire.DI (93,40)   (seed 4)
 ```
 
+The census of this release named each flop by its cell name cut at
+`_TRELLIS_FF`, so a cell named after its data input read as that input.
+Neither path starts at the first synchronizer stage `meta`. Traced in the
+netlist, both start at `running_copy` of `flush_master`, which leaves the
+transmitter as `ob_ready`. Its next-state LUT reads the second stage
+(`want_sync`, `ack_sync`) and the state, and synthesis gave the flop a name
+built from those nets. It sat in the same slice as the synchronizer at
+(102,44). The four LUTs to `report_num.CE` are the assignment decision of
+the output sequencer (`can_assign`, the hand-out `ro_fire` and
+`assign_last`), and the `report_fire.DI` endpoint of seed 4 is the next
+value of `report_hold`. Each synchronizer's first stage drove its second
+stage alone on seeds 5 to 8 of this netlist, which the crossing check now
+requires.
+
 ```
 iteration 20: 12 overused wires on 5 tiles, 10 nets     (seed 1)
 units of the overused nets (nets, overuse)
@@ -157,9 +171,9 @@ The picture before the change, seed 1 of the second release's RTL, is
 
 Not checked here: the update lanes and statistics units are still not bound
 to regions, and nothing shows that the placer will keep them apart on a
-later netlist. The path from the transmit flush synchronizer to the output
-sequencer's report registers (9.45 to 9.60 ns) is now the worst of the two
-slowest seeds.
+later netlist. The path from the transmitter's flush state (`ob_ready`) to
+the output sequencer's report registers (9.45 to 9.60 ns) is now the worst
+of the two slowest seeds.
 
 ## Growth of the statistics unit and the framer
 
