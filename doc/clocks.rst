@@ -294,14 +294,14 @@ Copy                                                  Clock         LSR loads  F
 ``u_report_writer.rst_local``                         ``core_clk``  55         report writer
 ``u_cal_store.rst_local``                             ``core_clk``  55         calibration store
 ``u_rx_link.rst_core_local``                          ``core_clk``  63         block FIFO, relock controller
-``u_tx_link.rst_core_local``                          ``core_clk``  93         output buffer, core side
+``u_tx_link.rst_core_local``                          ``core_clk``  95         output buffer, core side
 ``u_host_port.rst_core_local``                        ``core_clk``  859        host port, core side
 ``u_host_port.rst_reg_local``                         ``reg_clk``   974        registers, SPI slave
 ``u_host_port.rst_reg_handshake``                     ``reg_clk``   984        handshakes, snapshots
 ====================================================  ============  =========  =======================================
 
 The load counts are those of the synthesized netlist of the current RTL,
-3,495 for the core reset and 1,958 for the register reset.
+3,497 for the core reset and 1,958 for the register reset.
 
 The release of a copy must meet the recovery time of every flip-flop that
 it drives before the next edge of its clock, and so must the release of the
@@ -329,6 +329,12 @@ that the loads cover and the latest load. It fails when:
 * a listed copy is missing from the netlist, two listed copies are one
   flop, or a copy is not listed;
 * a copy drives more than 1,500 ``LSR`` inputs;
+* a copy is set synchronously (``SRMODE`` other than ``ASYNC``), so that it
+  would not assert while its clock is stopped;
+* a load of a copy resets other flip-flops of its clock asynchronously,
+  which would make it a copy of a copy, released a cycle later and not
+  bounded by the check (synchronous sets and clears also use the ``LSR``
+  pin and are ordinary timed paths);
 * a flip-flop takes ``rst_core`` or ``rst_reg`` at its ``LSR``, directly or
   through logic, instead of through a copy;
 * a load that the netlist gives a copy has no routed path from that copy in

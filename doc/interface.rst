@@ -490,8 +490,10 @@ A host that reset the core loads and commits its set again.
 A write is refused by the calibration store while a commit is pending, and
 while the pending set is in use. A set is in use while a sounding that
 latched it has not yet been read out, that is, until the readout has handed
-out its AL 255, and while an output block of that sounding is in a readout
-lane (specification, Calibration sets). The ingest sounding gives up its set
+out its AL 255, and while an output block of that sounding has been handed
+to a readout lane and not yet been retired by the output sequence, which
+retires blocks in hand-out order from the cycle after the lane has finished
+one (specification, Calibration sets). The ingest sounding gives up its set
 in the same way as the readout sounding, so after a swap the new pending
 set becomes free once the soundings that latched it have been read out and
 their last output blocks have left the readout lanes, whether or not a

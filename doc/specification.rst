@@ -805,7 +805,10 @@ it is pending both sides refuse transfers. Both pointers then restart at zero,
 and no gray pointer changes while the other side may sample a clear. On the
 output buffer the core and the buffer's own write gate see the start and the
 end of a flush one core cycle after the handshake state changes, in the same
-cycle, because all three take registered copies of that state.
+cycle, because all three take registered copies of that state. In the first
+cycle of a flush the buffer therefore still takes a word or a commit, which
+the clear of its pointers drops with the other unsent blocks, and the core
+counts that block as lost.
 
 The first block after a transmit flush is prepared while the flush runs.
 Once both readout lanes have finished the blocks that the flush lost, the

@@ -87,6 +87,10 @@ def netlist_resets(path):
                 if (netlist.pin(cell, "DI") == "0" and netlist.parameter(cell, "REGSET", "RESET") == "SET"
                         and netlist.clock(cell) == clock):
                     copies[cell] = netlist.label(output)
+                    # A copy set on the clock would not assert while the clock is stopped
+                    if netlist.parameter(cell, "SRMODE", "LSR_OVER_CE") != "ASYNC":
+                        problems.append("copy %s of %s is set synchronously, not asynchronously"
+                                        % (netlist.label(output), reset))
                 else:
                     problems.append("%s takes %s at its LSR directly, not through a copy"
                                     % (netlist.label(output), reset))
@@ -120,6 +124,20 @@ def netlist_resets(path):
             if len(loads[cell]) > COPY_LOADS:
                 problems.append("copy %s drives %d LSR inputs, more than %d"
                                 % (copies[cell], len(loads[cell]), COPY_LOADS))
+
+        # A load of a copy that resets other flops of its clock asynchronously
+        # would be a copy of a copy, released a cycle later and not bounded
+        # here. Synchronous sets and clears also use the LSR pin, and a
+        # request into another domain's reset is that domain's source.
+        for cell in copies:
+            for load in sorted(loads[cell]):
+                nested = [flop for flop in lsr_loads(netlist, netlist.pin(load, "Q"))
+                          if netlist.parameter(flop, "SRMODE", "LSR_OVER_CE") == "ASYNC"
+                          and netlist.clock(flop) == clock]
+                if nested:
+                    problems.append("%s, a load of copy %s, drives the LSR of %d flops such as %s"
+                                    % (netlist.label(netlist.pin(load, "Q")), copies[cell], len(nested),
+                                       netlist.label(netlist.pin(min(nested), "Q"))))
         domains.append((reset, clock, synchronizer, copies, loads))
     return netlist, domains, problems
 

@@ -51,9 +51,9 @@ class ResetDesign:
             "port_directions": {port: "output" if port in outputs else "input" for port in ports},
             "parameters": parameters or {}}
 
-    def flop(self, name, clock, lsr, data, regset="RESET"):
+    def flop(self, name, clock, lsr, data, regset="RESET", mode="ASYNC"):
         self.cell(name + "_TRELLIS_FF_Q", "TRELLIS_FF", {"CLK": clock, "LSR": lsr, "DI": data}, {"Q": name},
-                  {"REGSET": regset})
+                  {"REGSET": regset, "SRMODE": mode})
 
     def netlist(self, path):
         names = {net: {"bits": [bit]} for net, bit in self.bits.items()}
@@ -245,6 +245,25 @@ def test_reset_check_fails_a_copy_with_too_many_loads(tmp_path):
     status, output = run_check(tmp_path, design)
     assert status == 1
     assert "copy u_cal_store.rst_local drives 1504 LSR inputs, more than 1500" in output
+
+
+def test_reset_check_fails_a_copy_of_a_copy(tmp_path):
+    design = ResetDesign()
+    design.flop("u_cal_store.rst_nested", "core_clk", "u_cal_store.rst_local", "0", "SET")
+    design.flop("u_cal_store.far", "core_clk", "u_cal_store.rst_nested", "u_cal_store.far_next")
+    design.delays[("u_cal_store.far_TRELLIS_FF_Q", "LSR")] = 15000
+    status, output = run_check(tmp_path, design)
+    assert status == 1
+    assert "u_cal_store.rst_nested, a load of copy u_cal_store.rst_local, drives the LSR of 1 flops" in output
+
+
+def test_reset_check_fails_a_synchronous_copy(tmp_path):
+    design = ResetDesign()
+    cell = design.cells["u_report_writer.rst_local_TRELLIS_FF_Q"]
+    cell["parameters"]["SRMODE"] = "LSR_OVER_CE"
+    status, output = run_check(tmp_path, design)
+    assert status == 1
+    assert "copy u_report_writer.rst_local of rst_core is set synchronously" in output
 
 
 def test_reset_check_fails_without_a_netlist(tmp_path):
