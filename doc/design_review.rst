@@ -871,3 +871,80 @@ ran the unit and top-level testbenches with probes of their own.
        reads instead.
      - Run record "Third release closure"
      - closed
+   * - S3-1
+     - The third release met 105.9 and 104.3 MHz on seeds 3 and 4 with
+       8.1 to 8.3 ns of routing from the transmitter's flush state to the
+       output sequencer's report registers. The flop that leaves as
+       ``ob_ready`` was packed with its next-state LUT beside the
+       synchronizer at x 102, and its loads sat at x 14. In the next run
+       one enable net to about 370 configuration registers routed in
+       9.9 ns over 16 tiles (seed 1), and the statistics unit's block end
+       reached 172 registers in 11 ns (seed 3).
+     - Serious
+     - ``flush_master`` gives registered copies of its state with only a
+       wire in front, one for the buffer's own gate and one each for
+       ``ob_ready`` and ``ob_flush``, all a cycle later and in the same
+       cycle, and the transmit reset monitor allows one more core edge.
+       The wide enables have kept copies of at most 72 loads. router2 runs
+       with timing-driven ripup.
+     - Run record "Fourth release closure", ``tb/top/tb_tx_reset.sv``
+     - closed
+   * - S3-2
+     - The path census cut every cell name at ``_TRELLIS_FF``, so a flop
+       that synthesis named after its data input (``meta_TRELLIS_FF_DI``)
+       read as that input. The worst path of seeds 3 and 4 read as the
+       first synchronizer stage driving four LUTs. Nothing checked that a
+       first stage drives its second stage alone.
+     - Medium
+     - The census names every flop by its output net. The crossing check
+       fails where a first stage drives anything but one flop of its
+       clock.
+     - Flow tests of both scripts, ``tests/cases/crossing_check/first_stage_load.tsv``
+     - closed
+   * - S3-3
+     - ``rst_core`` and ``rst_reg`` reached their flops on global networks
+       whose delay nextpnr does not count, and no published figure was
+       compared with the 7.64 ns that the period leaves.
+     - Medium
+     - No reset uses a global network. Every unit takes a registered copy,
+       the state memory halves one per quadrant, and ``flow/reset_check.py``
+       bounds every routed release on every seed.
+     - ``flow/reset_check.py`` on seeds 1 to 8, its flow tests
+     - closed
+   * - S3-4
+     - After a swap the ingest sounding kept the old set until the next
+       sounding opened, so a second load waited while soundings paused.
+     - Medium
+     - A sounding gives up its set once its readout has handed out AL 255
+       and its blocks have been retired, which needs its ingest to have
+       ended. A late block of it is discarded as duplicate, or as old
+       once a newer sounding is open.
+     - ``calibration_reload_idle``, ``calibration_late_block``,
+       ``calibration_reload_opening``, core unit rows ``calset_*``
+     - closed
+   * - S3-5
+     - An engineer who had no part in the reset copies added a copy set by
+       another copy, driving one flop through a 15 ns route, and the reset
+       check passed, because it followed each copy only to its own loads.
+       It also never read a copy's set mode, so a synchronous copy, which
+       does not assert while the clock is stopped, would have passed.
+     - Medium
+     - The check fails on an asynchronous reset of a copy's clock driven by
+       one of its loads, and on a copy that is not set asynchronously.
+     - Flow tests ``test_reset_check_fails_a_copy_of_a_copy`` and
+       ``test_reset_check_fails_a_synchronous_copy``
+     - closed
+   * - S3-6
+     - The same reading worked the first cycle of a transmit flush: the
+       buffer's gate is still open then and takes a word or a commit, so
+       the specification's "while it is pending both sides refuse
+       transfers" was false for that cycle. The interface document said
+       that a block holds its calibration set while it is in a readout
+       lane, where the RTL holds it until the output sequence retires it.
+       No fault was found in the logic of the flush copies, the reset
+       copies or the calibration release.
+     - Low
+     - Both documents corrected. The clear drops the word, and the core
+       counts the block as lost.
+     - ``tx_reset_wrapped``, ``tx_reset_block_waiting``
+     - closed
