@@ -535,15 +535,23 @@ module core_engine
   // samples the gains from that cycle on. Each group of about 60 registers
   // takes its own copy of the delayed open, because one enable net to all of
   // them routed in up to 9.9 ns.
+  // Each copy is a flop of its own, because synthesis folds the equal bits
+  // of one register into a single flop, keep or not.
   localparam int OPEN_COPIES = 6;
 
-  (* keep *) logic [OPEN_COPIES-1:0] open_q;
+  logic [OPEN_COPIES-1:0] open_q;
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local)
-      open_q <= '0;
-    else
-      open_q <= {OPEN_COPIES{open_now}};
+  for (genvar copy = 0; copy < OPEN_COPIES; copy++) begin : g_open
+    (* keep *) logic delayed;
+
+    (* keep *) always_ff @(posedge clk or posedge rst_local) begin
+      if (rst_local)
+        delayed <= 1'b0;
+      else
+        delayed <= open_now;
+    end
+
+    assign open_q[copy] = delayed;
   end
 
   always_ff @(posedge clk or posedge rst_local) begin
