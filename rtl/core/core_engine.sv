@@ -126,22 +126,32 @@ module core_engine
 
   // LOCAL RESETS
   // keep stops synthesis from merging these copies with each other and with
-  // those of other units. The dispatcher, the per-AL table with the lane
+  // those of other units. The time base, the dispatcher, the event counters,
+  // the report sets with the block release, the per-AL table with the lane
   // parameters, and the readout sequence each take their own, because one
   // copy for all of them reached across most of the die.
   logic rst_local;
+  logic rst_dispatch;
+  logic rst_count;
+  logic rst_sets;
   logic rst_table;
   logic rst_readout;
 
   (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      rst_local   <= 1'b1;
-      rst_table   <= 1'b1;
-      rst_readout <= 1'b1;
+      rst_local    <= 1'b1;
+      rst_dispatch <= 1'b1;
+      rst_count    <= 1'b1;
+      rst_sets     <= 1'b1;
+      rst_table    <= 1'b1;
+      rst_readout  <= 1'b1;
     end else begin
-      rst_local   <= 1'b0;
-      rst_table   <= 1'b0;
-      rst_readout <= 1'b0;
+      rst_local    <= 1'b0;
+      rst_dispatch <= 1'b0;
+      rst_count    <= 1'b0;
+      rst_sets     <= 1'b0;
+      rst_table    <= 1'b0;
+      rst_readout  <= 1'b0;
     end
   end
 
@@ -328,8 +338,8 @@ module core_engine
                        interlock_free(in_al[7:0]);
   assign stale_step = sweep_armed && (dispatch == D_SKIP || dispatch == D_CLOSE || dispatch == D_WINDOW);
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local)
+  always_ff @(posedge clk or posedge rst_dispatch) begin
+    if (rst_dispatch)
       sweep_armed <= 1'b0;
     else
       sweep_armed <= stale_ready && !stale_step;
@@ -357,8 +367,8 @@ module core_engine
   logic count_old;
   logic count_dup;
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_count) begin
+    if (rst_count) begin
       cnt_opened    <= '0;
       cnt_old       <= '0;
       cnt_duplicate <= '0;
@@ -374,15 +384,15 @@ module core_engine
                       in_al == ro_al;
   assign link_go    = link_stale_q && bf_count == 4'd0;
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local)
+  always_ff @(posedge clk or posedge rst_dispatch) begin
+    if (rst_dispatch)
       link_stale_q <= 1'b0;
     else
       link_stale_q <= link_stale && dispatch == D_IDLE;
   end
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_dispatch) begin
+    if (rst_dispatch) begin
       dispatch      <= D_IDLE;
       bf_hdr_slot   <= '0;
       held_slot     <= '0;
@@ -544,8 +554,8 @@ module core_engine
   for (genvar copy = 0; copy < OPEN_COPIES; copy++) begin : g_open
     (* keep *) logic delayed;
 
-    (* keep *) always_ff @(posedge clk or posedge rst_local) begin
-      if (rst_local)
+    (* keep *) always_ff @(posedge clk or posedge rst_dispatch) begin
+      if (rst_dispatch)
         delayed <= 1'b0;
       else
         delayed <= open_now;
@@ -554,8 +564,8 @@ module core_engine
     assign open_q[copy] = delayed;
   end
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_dispatch) begin
+    if (rst_dispatch) begin
       latched_class <= '0;
       latched_rho   <= '0;
       latched_g     <= '0;
@@ -585,8 +595,8 @@ module core_engine
   assign st_set_0 = report_set_i;
   assign st_set_1 = report_set_i;
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_sets) begin
+    if (rst_sets) begin
       report_set_i    <= '0;
       report_set_r    <= '0;
       next_report_set <= '0;
@@ -620,8 +630,8 @@ module core_engine
   // cycle after the reset.
   logic clear_seen;
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_sets) begin
+    if (rst_sets) begin
       clear_seen <= 1'b1;
       sweep_hold <= 1'b1;
     end else begin
@@ -652,8 +662,8 @@ module core_engine
       done_set[held_slot] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
+  always_ff @(posedge clk or posedge rst_sets) begin
+    if (rst_sets) begin
       taken      <= '0;
       done_mask  <= '0;
       bf_release <= 1'b0;
@@ -761,8 +771,8 @@ module core_engine
           $error("commit copy of group %0d lane %0d differs from the commit registers", g, p);
 `endif
 
-  always_ff @(posedge clk or posedge rst_table) begin
-    if (rst_table)
+  always_ff @(posedge clk or posedge rst_count) begin
+    if (rst_count)
       cnt_committed <= '0;
     else
       cnt_committed <= cnt_committed + 32'(commit_q[0]) + 32'(commit_q[1]);

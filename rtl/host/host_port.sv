@@ -116,7 +116,10 @@ module host_port
   // copies, which all have the same next value.
   logic rst_reg_local;
   logic rst_reg_handshake;
-  logic rst_core_local;
+  logic rst_core_local;        // configuration crossing and core copy
+  logic rst_core_command;      // frame pulse and command crossing
+  logic rst_core_lanes;        // lane statistics
+  logic rst_core_snap;         // snapshots and lane copies
 
   (* keep *) always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) rst_reg_local <= 1'b1;
@@ -128,9 +131,20 @@ module host_port
     else         rst_reg_handshake <= 1'b0;
   end
 
+  // The core side has four copies, one per group of its registers, because
+  // a single copy to all 859 of them spanned most of the die.
   (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
-    if (rst_core) rst_core_local <= 1'b1;
-    else          rst_core_local <= 1'b0;
+    if (rst_core) begin
+      rst_core_local   <= 1'b1;
+      rst_core_command <= 1'b1;
+      rst_core_lanes   <= 1'b1;
+      rst_core_snap    <= 1'b1;
+    end else begin
+      rst_core_local   <= 1'b0;
+      rst_core_command <= 1'b0;
+      rst_core_lanes   <= 1'b0;
+      rst_core_snap    <= 1'b0;
+    end
   end
 
   // DOMAIN RESET STATUS
@@ -464,8 +478,8 @@ module host_port
     frame_sync <= {frame_sync[1:0], frame_pulse};
   end
 
-  always_ff @(posedge core_clk or posedge rst_core_local) begin
-    if (rst_core_local) frame_pulse_core <= 1'b0;
+  always_ff @(posedge core_clk or posedge rst_core_command) begin
+    if (rst_core_command) frame_pulse_core <= 1'b0;
     else                frame_pulse_core <= frame_sync[1] & ~frame_sync[2];
   end
 
@@ -550,7 +564,7 @@ module host_port
     .timeout      (cmd_timeout),
     .response     (cmd_response),
     .far_clk      (core_clk),
-    .rst_far      (rst_core_local),
+    .rst_far      (rst_core_command),
     .far_valid    (cmd_far_valid),
     .far_request  (cmd_far),
     .far_done     (cmd_far_done),
@@ -563,8 +577,8 @@ module host_port
   far_state_t far_state;
   logic [2:0] read_delay;
 
-  always_ff @(posedge core_clk or posedge rst_core_local) begin
-    if (rst_core_local) begin
+  always_ff @(posedge core_clk or posedge rst_core_command) begin
+    if (rst_core_command) begin
       far_state        <= FAR_IDLE;
       read_delay       <= '0;
       cal_wr_valid     <= 1'b0;
@@ -653,8 +667,8 @@ module host_port
 
     // The statistics units sit beside their lanes, far from the port, so
     // their outputs are registered here before any logic or enable.
-    always_ff @(posedge core_clk or posedge rst_core_local) begin
-      if (rst_core_local) begin
+    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
+      if (rst_core_lanes) begin
         start_q <= 1'b0;
         valid_q <= 1'b0;
       end else begin
@@ -670,8 +684,8 @@ module host_port
       e2_q   <= sel_e2[44*lane +: 44];
     end
 
-    always_ff @(posedge core_clk or posedge rst_core_local) begin
-      if (rst_core_local) begin
+    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
+      if (rst_core_lanes) begin
         queue_first  <= '0;
         queue_second <= '0;
         queued       <= '0;
@@ -691,8 +705,8 @@ module host_port
     logic [2:0] take_q;
 
     for (genvar c = 0; c < 3; c++) begin : g_take
-      (* keep *) always_ff @(posedge core_clk or posedge rst_core_local) begin
-        if (rst_core_local)
+      (* keep *) always_ff @(posedge core_clk or posedge rst_core_lanes) begin
+        if (rst_core_lanes)
           take_q[c] <= 1'b0;
         else
           take_q[c] <= sel_valid[lane];
@@ -705,8 +719,8 @@ module host_port
         $error("host port: record enables of lane %0d differ from valid_q", lane);
 `endif
 
-    always_ff @(posedge core_clk or posedge rst_core_local) begin
-      if (rst_core_local) begin
+    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
+      if (rst_core_lanes) begin
         measured <= 1'b0;
         block_al <= '0;
         block_p  <= '0;
@@ -717,15 +731,15 @@ module host_port
       end
     end
 
-    always_ff @(posedge core_clk or posedge rst_core_local) begin
-      if (rst_core_local)
+    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
+      if (rst_core_lanes)
         block_e1 <= '0;
       else if (take_q[1])
         block_e1 <= e1_q;
     end
 
-    always_ff @(posedge core_clk or posedge rst_core_local) begin
-      if (rst_core_local)
+    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
+      if (rst_core_lanes)
         block_e2 <= '0;
       else if (take_q[2])
         block_e2 <= e2_q;
@@ -751,7 +765,7 @@ module host_port
     .reg_clk  (reg_clk),
     .rst_reg  (rst_reg_handshake),
     .far_clk  (core_clk),
-    .rst_far  (rst_core_local),
+    .rst_far  (rst_core_snap),
     .far_data ({lane_core, ob_overrun,
                 link_up, cal_commit_pending, cal_active, ingest_valid,
                 readout_num, ingest_num, cal_refused_count,
