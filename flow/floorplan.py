@@ -1,5 +1,6 @@
 # Runs inside nextpnr-ecp5 as its --pre-place script.
 
+import os
 import re
 
 BANK_CELL = re.compile(r"u_core_engine\.u_mem\.g_bank\[(\d+)\]\.u_ebr(\..+)?$")
@@ -83,3 +84,83 @@ for prefix, from_right in (("u_tx_link.", True), ("u_rx_link.", False)):
 
 print("floorplan: 128 state banks in EBR rows 22, 46, 70 and 82, "
       "interpolator multipliers in DSP rows 10 and 58, link buffers at the ends of rows 22 and 46")
+
+# LANE REGIONS
+# Off unless FLOORPLAN_REGIONS=lanes. Each lane's units are bound to the rows
+# of its own memory half.
+LANE_UNITS = {
+    0: ("g_lane[0].u_readout_dsp.", "g_lane[0].u_stats_select.",
+        "u_core_engine.u_lane_0.", "u_core_engine.u_reader_0."),
+    1: ("g_lane[1].u_readout_dsp.", "g_lane[1].u_stats_select.",
+        "u_core_engine.u_lane_1.", "u_core_engine.u_reader_1."),
+}
+LANE_ROWS = {0: (2, 45), 1: (58, 93)}
+
+regions = os.environ.get("FLOORPLAN_REGIONS", "")
+if regions not in ("", "lanes"):
+    raise RuntimeError("floorplan: unknown FLOORPLAN_REGIONS '%s'" % regions)
+
+if regions == "lanes":
+    columns = 0
+    for bel in ctx.getBels():
+        columns = max(columns, ctx.getBelLocation(bel).x)
+    wanted = {}
+    for lane, (top, bottom) in LANE_ROWS.items():
+        ctx.createRectangularRegion("lane%d" % lane, 0, top, columns, bottom)
+        for name, cell in ctx.cells:
+            if name.startswith(LANE_UNITS[lane]):
+                wanted[name] = "lane%d" % lane
+
+    # Cluster members
+    # The Python API does not expose the packer's clusters, so they are
+    # rebuilt from the dedicated slice connections that the packer joins:
+    # a flip-flop on its LUT's F output, a carry chain, a LUT5 to LUT7 mux
+    # and a distributed RAM with its write port slice.
+    parent = {}
+
+    def find(name):
+        root = name
+        while parent[root] != root:
+            root = parent[root]
+        while parent[name] != root:
+            parent[name], name = root, parent[name]
+        return root
+
+    def join(first, second):
+        parent.setdefault(first, first)
+        parent.setdefault(second, second)
+        parent[find(second)] = find(first)
+
+    DEDICATED = {"TRELLIS_FF": ("DI",), "TRELLIS_COMB": ("FCI", "F1", "FXA", "FXB", "WD", "WAD0", "WAD1", "WAD2", "WAD3")}
+    RAM_PART = re.compile(r"^(.*)\$(DPRAM_COMB\d|RAMW_BLOCK\d|RAMW_SLICE)$")
+    for name, cell in ctx.cells:
+        for port in DEDICATED.get(cell.type, ()):
+            if port in cell.ports and cell.ports[port].net is not None:
+                driver = cell.ports[port].net.driver.cell
+                if driver is not None and driver.type in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                    join(driver.name, name)
+        match = RAM_PART.match(name)
+        if match:
+            join(match.group(1) + "$DPRAM_COMB0", name)
+
+    clusters = {}
+    for name in list(parent):
+        clusters.setdefault(find(name), []).append(name)
+
+    mixed = []
+    for members in clusters.values():
+        kinds = set(wanted.get(name) for name in members)
+        if len(kinds) > 1:
+            mixed.append(sorted(members))
+
+    bound = 0
+    for name, region in wanted.items():
+        ctx.constrainCellToRegion(name, region)
+        bound += 1
+
+    print("floorplan: %d cells bound to lane regions, %d clusters, %d of them with members of different regions"
+          % (bound, len(clusters), len(mixed)))
+    for members in sorted(mixed):
+        print("floorplan: mixed cluster of %d cells" % len(members))
+        for name in members:
+            print("floorplan:   %-8s %-13s %s" % (wanted.get(name, "free"), ctx.cells[name].type, name))
