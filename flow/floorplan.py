@@ -147,20 +147,36 @@ if regions == "lanes":
     for name in list(parent):
         clusters.setdefault(find(name), []).append(name)
 
-    mixed = []
+    # Whole clusters
+    # The heap placer legalizes a cluster at its root's position but tests
+    # every member against its own region, so a cluster whose members want
+    # different regions has no legal site. A cluster takes the one region
+    # that its members want, or stays free when they want two.
+    region_of = dict(wanted)
+    pulled = 0
+    split = []
     for members in clusters.values():
-        kinds = set(wanted.get(name) for name in members)
-        if len(kinds) > 1:
-            mixed.append(sorted(members))
+        kinds = set(wanted[name] for name in members if name in wanted)
+        if len(kinds) == 1:
+            kind = kinds.pop()
+            for name in members:
+                if name not in wanted:
+                    pulled += 1
+                region_of[name] = kind
+        elif len(kinds) > 1:
+            split.append(sorted(members))
+            for name in members:
+                region_of.pop(name, None)
 
-    bound = 0
-    for name, region in wanted.items():
+    for members in clusters.values():
+        if len(set(region_of.get(name) for name in members)) > 1:
+            raise RuntimeError("floorplan: cluster of %s has members in different regions" % sorted(members)[0])
+
+    for name, region in region_of.items():
         ctx.constrainCellToRegion(name, region)
-        bound += 1
 
-    print("floorplan: %d cells bound to lane regions, %d clusters, %d of them with members of different regions"
-          % (bound, len(clusters), len(mixed)))
-    for members in sorted(mixed):
-        print("floorplan: mixed cluster of %d cells" % len(members))
-        for name in members:
-            print("floorplan:   %-8s %-13s %s" % (wanted.get(name, "free"), ctx.cells[name].type, name))
+    print("floorplan: %d cells bound to lane regions, %d of them pulled in with their clusters, "
+          "%d clusters of %d cells left free because their members belong to both lanes"
+          % (len(region_of), pulled, len(split), sum(len(members) for members in split)))
+    for members in sorted(split):
+        print("floorplan:   free cluster " + ", ".join(members))
