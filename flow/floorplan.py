@@ -85,31 +85,36 @@ for prefix, from_right in (("u_tx_link.", True), ("u_rx_link.", False)):
 print("floorplan: 128 state banks in EBR rows 22, 46, 70 and 82, "
       "interpolator multipliers in DSP rows 10 and 58, link buffers at the ends of rows 22 and 46")
 
-# LANE REGIONS
-# Off unless FLOORPLAN_REGIONS=lanes. Each lane's units are bound to the rows
-# of its own memory half.
-LANE_UNITS = {
-    0: ("g_lane[0].u_readout_dsp.", "g_lane[0].u_stats_select.",
-        "u_core_engine.u_lane_0.", "u_core_engine.u_reader_0."),
-    1: ("g_lane[1].u_readout_dsp.", "g_lane[1].u_stats_select.",
-        "u_core_engine.u_lane_1.", "u_core_engine.u_reader_1."),
+# REGIONS
+# Off unless FLOORPLAN_REGIONS names one or more groups, such as
+# FLOORPLAN_REGIONS=lanes,output. Each lane's units are bound to the rows of
+# its own memory half. The output sequencer and the core side of the
+# transmit flush handshake are bound to one box beside the transmitter.
+REGION_GROUPS = {
+    "lanes": (
+        ("lane0", (2, 45), (0, 126), ("g_lane[0].u_readout_dsp.", "g_lane[0].u_stats_select.",
+                                      "u_core_engine.u_lane_0.", "u_core_engine.u_reader_0.")),
+        ("lane1", (58, 93), (0, 126), ("g_lane[1].u_readout_dsp.", "g_lane[1].u_stats_select.",
+                                       "u_core_engine.u_lane_1.", "u_core_engine.u_reader_1.")),
+    ),
+    "output": (
+        ("output", (28, 52), (76, 104), ("u_core_engine.u_out.", "u_tx_link.core_side.")),
+    ),
 }
-LANE_ROWS = {0: (2, 45), 1: (58, 93)}
 
-regions = os.environ.get("FLOORPLAN_REGIONS", "")
-if regions not in ("", "lanes"):
-    raise RuntimeError("floorplan: unknown FLOORPLAN_REGIONS '%s'" % regions)
+groups = [group for group in os.environ.get("FLOORPLAN_REGIONS", "").split(",") if group]
+for group in groups:
+    if group not in REGION_GROUPS:
+        raise RuntimeError("floorplan: unknown region group '%s' in FLOORPLAN_REGIONS" % group)
 
-if regions == "lanes":
-    columns = 0
-    for bel in ctx.getBels():
-        columns = max(columns, ctx.getBelLocation(bel).x)
+if groups:
     wanted = {}
-    for lane, (top, bottom) in LANE_ROWS.items():
-        ctx.createRectangularRegion("lane%d" % lane, 0, top, columns, bottom)
-        for name, cell in ctx.cells:
-            if name.startswith(LANE_UNITS[lane]):
-                wanted[name] = "lane%d" % lane
+    for group in groups:
+        for region, (top, bottom), (left, right), prefixes in REGION_GROUPS[group]:
+            ctx.createRectangularRegion(region, left, top, right, bottom)
+            for name, cell in ctx.cells:
+                if name.startswith(prefixes):
+                    wanted[name] = region
 
     # Cluster members
     # The Python API does not expose the packer's clusters, so they are
@@ -175,8 +180,8 @@ if regions == "lanes":
     for name, region in region_of.items():
         ctx.constrainCellToRegion(name, region)
 
-    print("floorplan: %d cells bound to lane regions, %d of them pulled in with their clusters, "
-          "%d clusters of %d cells left free because their members belong to both lanes"
-          % (len(region_of), pulled, len(split), sum(len(members) for members in split)))
+    print("floorplan: %d cells bound to regions %s, %d of them pulled in with their clusters, "
+          "%d clusters of %d cells left free because their members want two regions"
+          % (len(region_of), ", ".join(groups), pulled, len(split), sum(len(members) for members in split)))
     for members in sorted(split):
         print("floorplan:   free cluster " + ", ".join(members))
