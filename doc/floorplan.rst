@@ -5,8 +5,8 @@ The placer decides almost everything. Before placement, ``flow/floorplan.py``
 (the ``--pre-place`` script of nextpnr) fixes the site of three groups of
 cells: the 128 state banks, the 72 interpolator multipliers and the 12 block
 RAMs of the two links. Every other cell, including the remaining 10 block
-RAMs and 20 multipliers, is placed by the heap placer. We write no region
-constraints.
+RAMs and 20 multipliers, is placed by the heap placer. The script can also
+bind units to regions, but the released flow binds none (Regions below).
 
 Device rows
 -----------
@@ -113,13 +113,89 @@ raised ``rx_clk`` from 102.5 to 108.7 MHz and ``tx_clk`` from 95.7 to
 110.3 MHz (runs 0 and 1 of the run record "Timing closure of the whole
 design").
 
+Regions
+~~~~~~~
+
+Two groups of units can be bound to regions. A group is bound only when the
+environment variable ``FLOORPLAN_REGIONS`` names it. Neither group is named
+in the released flow. The hash of a place and route stage does not cover
+the variable, so a run with regions must write to a build folder of its own
+to avoid being taken for a run without them::
+
+   FLOORPLAN_REGIONS=lanes make OUT=build/lanes build/lanes/pnr/seed1/summary.txt
+
+======  ==================================================  ==========  ==========
+Group   Units                                               Rows        Columns
+======  ==================================================  ==========  ==========
+lanes   lane 0's readout lane, statistics unit, update      2 to 45     all
+        lane and readout reader
+\       the same units of lane 1                            58 to 93    all
+output  output sequencer (``u_core_engine.u_out``) and the   28 to 52    76 to 104
+        core side of the transmit flush handshake
+        (``u_tx_link.core_side``)
+======  ==================================================  ==========  ==========
+
+A unit's cells are found by the prefix of their names. Yosys names a
+flattened cell after one of its nets, so some cells carry the name of a
+neighbouring unit and are bound with it. For example, nine LUTs of lane 1's
+statistics unit are named in lane 0's scope after the report set net that
+both lanes share.
+
+The packer of nextpnr-ecp5 joins a flip-flop with the LUT on its D input,
+the cells of a carry chain and a LUT RAM with its write-port slice into one
+cluster. The heap placer legalizes a cluster at the site of its root and
+tests every member against its own region, so a cluster whose members want
+two regions has no legal site. Such clusters stopped the first lane regions
+in legalization. The Python API does not expose clusters, so the script
+rebuilds them from those slice connections and then binds whole clusters:
+
+* A cluster takes the one region that its members want. Members outside the
+  bound units, such as the packer's carry feed-in cells, are pulled in with
+  it (802 cells for the lanes, 86 for the output group).
+* A cluster whose members want two regions stays free. With the lanes these
+  are 11 clusters of 22 cells, each a LUT named in lane 0's statistics unit
+  and a flip-flop of lane 1's.
+
+With whole clusters both groups legalize on all four seeds. We measured
+them against the release placement (run record "Floorplan regions"):
+
+====  =============  ============  ============
+Seed  No regions     lanes         output
+====  =============  ============  ============
+1     117.7          not routed    106.6
+2     112.0          108.2         109.0
+3     105.9          100.0         110.1
+4     104.3          110.0         115.2
+====  =============  ============  ============
+
+The figures are ``core_clk`` in MHz. Every routed run meets every clock and
+hold.
+
+* The lane regions hold lane 1 against row 58 and into the rows of the
+  read-data trees of half 1. On seed 1 router2 did not converge, with the
+  overuse on lane 1's readout lane and statistics unit. Seeds 2 and 3 lose
+  3.8 and 5.9 MHz and seed 4 gains 5.7 MHz. The heap placer also takes about
+  1,000 s instead of about 70 s.
+* The output group keeps the output sequencer beside the transmitter, and
+  the flush path to its registers falls from 9.45 and 9.60 ns on seeds 3
+  and 4 to no more than 8.69 ns on any seed. The least seed rises from
+  104.3 to 106.6 MHz, but the committed seed falls from 117.7 to 106.6 MHz
+  on the core engine's lane gain lookup, which the group does not bind.
+
+Both groups stay off, because the lanes are worse and the output group
+trades the committed seed's margin for that of the two slowest seeds while
+every seed meets ``core_clk`` without it. The output group is the first
+step to take if a later netlist pushes the flush path below 100 MHz.
+
 Checks in the script
 ~~~~~~~~~~~~~~~~~~~~
 
 The script finds its cells by name and stops the run with an error when it
 places other than 128 state banks, when a lane has no multipliers or more
 than its row holds, or when a link has no block RAM. A renamed instance
-therefore fails the run instead of leaving the cells to the placer.
+therefore fails the run instead of leaving the cells to the placer. It also
+stops on a group name that it does not know and on a cluster whose members
+are still bound to two regions.
 
 Released placement
 ------------------
@@ -157,11 +233,9 @@ of router2 (run record "Third release closure").
 Not done
 --------
 
-* The update lanes and readout lanes are not bound to regions. The placer's
-  own choice closed timing on all four seeds of release 1.0 and of the third
-  release. Regions for each lane's units, rows 2 to 45 for lane 0 and 58 to
-  93 for lane 1, stopped the heap placer in legalization on every seed and
-  were dropped (run record "Third release closure").
+* No unit is bound to a region in the released flow. The lane regions and
+  the output group legalize but were not better on all four seeds (Regions
+  above). Other boxes and the two groups together were not tried.
 * The calibration store is not fixed. Fixed to the middle of row 46 it met
   every clock on three seeds and lost the fourth on lane 1's coefficient
   enables, so the store registers each lane's read once more instead.

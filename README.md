@@ -221,7 +221,7 @@ sounding one ms after another finds three sets bound.
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
 | Reset globals | budget only | nextpnr counts no delay on the global networks of `rst_core` and `rst_reg`. The crossing check prints what the period leaves for their insertion and skew (7.64 of 9.71 ns for the core reset on seed 1 of the third release), and no published figure of the network was compared with it. |
 | Held words of the handshakes | checked in the netlist, pointer words not traced | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes it the netlist, and all four seeds of the third release passed it. |
-| Congestion in the middle of the die | fixed at `5c20db5` | the per-AL table, 1,536 flip-flops with 16-way lookups in the middle of the die, is now distributed RAM. Router2 overuse at pass 20 fell from 1,618, 668, 2,668 and 849 wires on seeds 1 to 4 to between 6 and 137, and every seed routes in about two minutes of router2 (run record "Third release closure"). The second release's RTL already carried the registered host decode of release 1.0's run 11; the run record of its second closure try said otherwise and was corrected. No unit is bound to a region: lane regions stopped the heap placer in legalization on every seed and were dropped. |
+| Congestion in the middle of the die | fixed at `5c20db5` | the per-AL table, 1,536 flip-flops with 16-way lookups in the middle of the die, is now distributed RAM. Router2 overuse at pass 20 fell from 1,618, 668, 2,668 and 849 wires on seeds 1 to 4 to between 6 and 137, and every seed routes in about two minutes of router2 (run record "Third release closure"). The second release's RTL already carried the registered host decode of release 1.0's run 11; the run record of its second closure try said otherwise and was corrected. No unit is bound to a region. The lane regions stopped the heap placer because 11 packer clusters joined a LUT bound to lane 0 with a flip-flop of lane 1. Bound by whole clusters they legalize, but seed 1 no longer routes and seeds 2 and 3 lose 3.8 and 5.9 MHz, so they stay off (run record "Floorplan regions"). |
 | Path census | estimates | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. |
 | Link-down decision | tested | the registered decision checks the block FIFO count again when it acts. The engine row `linkdown_land_between` lands the block of the waiting AL in the one cycle between the two: it is committed and only the ALs after it are declared stale. `tb/unit/core/mutate` plants the decision without the second check, which the row catches (the AL declared stale and its block left in the block FIFO). The race is tested in the unit testbench only. |
 | Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses 200 MHz on `tx_clk` out of context on seeds 2 and 3 of the third release (191.0 and 190.9 MHz, core clock met at 138.3 and 146.7 MHz), as at both earlier releases, while it meets both clocks on all four seeds in the whole design. |
@@ -244,7 +244,7 @@ sounding one ms after another finds three sets bound.
 | `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
 | Framer growth | close to its limit | the framer grew by 357 of the 400 COMB and 318 of the 396 flip-flops that a tenth allows; the training pattern took 4 of them (run record "Third release closure"). |
 | Planted top-level fault `tx_refuse` | caught on every seed tried | the transmit reset monitor began its allowance 13.3 ns after `rst_tx`, two `tx_clk` cycles for a relay that is now set asynchronously, so the transfer on the third core edge after `rst_tx` always fell inside the planted allowance. The monitor now counts from `rst_tx` and checks the port at every core edge. `tb/top/run --self-check` catches 40 of its 40 faults at seeds 1, 3 and 5, and `tx_refuse` is caught at seeds 1 to 6. |
-| Placement from one netlist | seed-bound | the four seeds met on one netlist. A change of the logic gives every seed a new placement, and in the two rounds before the last one seed in four fell below 100 MHz on `core_clk` each time (run record "Third release closure"). The worst paths of the release seeds run from the transmit flush synchronizer to the output sequencer's report registers (9.45 to 9.60 ns on seeds 3 and 4). |
+| Placement from one netlist | seed-bound | the four seeds met on one netlist. A change of the logic gives every seed a new placement, and in the two rounds before the last one seed in four fell below 100 MHz on `core_clk` each time (run record "Third release closure"). The worst paths of the release seeds run from the transmit flush synchronizer to the output sequencer's report registers (9.45 to 9.60 ns on seeds 3 and 4). Binding the output sequencer beside the transmitter (`FLOORPLAN_REGIONS=output`) raises seeds 3 and 4 to 110.1 and 115.2 MHz but lowers seeds 1 and 2 to 106.6 and 109.0 MHz, so it is not part of the released flow (run record "Floorplan regions"). |
 | Waiting stale write | unit testbench only | a stale declaration that meets a commit of the same parity waits one cycle. None of 13,377 stale writes of the top-level cases met a commit; the core unit testbench and `tb_core_x_traffic` reach it. |
 | Kept copies merged | accepted | synthesis merges the first `taking` copy of each handshake with `take` and the first configuration `load` with `cfg_landing`, in spite of `keep`, because they have the same next value. The crossing check names them under the other name. |
 | Clearing sweep after a core reset | not reached by a case | a reset write takes 11.75 us and the sweep 3.84 us, so no top-level case resets the core during the sweep; the clear of a set freed by a flush stands in for it. |
