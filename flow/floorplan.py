@@ -120,7 +120,9 @@ if groups:
     # The Python API does not expose the packer's clusters, so they are
     # rebuilt from the dedicated slice connections that the packer joins:
     # a flip-flop on its LUT's F output, a carry chain, a LUT5 to LUT7 mux
-    # and a distributed RAM with its write port slice.
+    # and a distributed RAM with its write port slice. The two blocking cells
+    # that the packer adds to a distributed RAM have no connections, so the
+    # RAM's parts are also joined by name.
     parent = {}
 
     def find(name):
@@ -161,14 +163,14 @@ if groups:
     pulled = 0
     split = []
     for members in clusters.values():
-        kinds = set(wanted[name] for name in members if name in wanted)
-        if len(kinds) == 1:
-            kind = kinds.pop()
+        choices = set(wanted[name] for name in members if name in wanted)
+        if len(choices) == 1:
+            region = choices.pop()
             for name in members:
                 if name not in wanted:
                     pulled += 1
-                region_of[name] = kind
-        elif len(kinds) > 1:
+                region_of[name] = region
+        elif len(choices) > 1:
             split.append(sorted(members))
             for name in members:
                 region_of.pop(name, None)

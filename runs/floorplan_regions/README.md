@@ -2,10 +2,10 @@
 
 Place and route of the third release's netlist with region constraints
 written by `flow/floorplan.py`. The netlist is the synthesis of the release
-RTL. Run here without regions on seed 3, it gives exactly the release figures
-(105.85 MHz on `core_clk`, router2 overuse 1,298, 137 and 45 at passes 10,
-20 and 30, converged at pass 54, the same worst path), so the release
-figures stand for the runs without regions. Yosys 0.69, nextpnr-ecp5
+RTL. Run here without regions on seeds 1 to 3, it gives exactly the release
+figures (every clock, router2's overuse at passes 10, 20 and 30 and the
+pass of convergence), so the release run of seed 4 stands for the fourth
+seed without regions. Yosys 0.69, nextpnr-ecp5
 0.11.1, heap placer, router2, constraint file unchanged. Two seeds ran side
 by side, each group into a build folder of its own:
 
@@ -15,7 +15,21 @@ FLOORPLAN_REGIONS=output make -k PNR_THREADS=2 PNR_JSON=build/netlist.json OUT=b
 ```
 
 Overuse is router2's `overuse=` figure of the named pass. Worst paths are
-nextpnr's critical path report of `core_clk` after routing.
+nextpnr's critical path report of `core_clk` after routing, with the cell
+coordinates (x, y) of start and end.
+
+## Without regions
+
+| Seed | Pass 10 | Pass 20 | Pass 30 | Converged | `core_clk` | `reg_clk` | `rx_clk` | `tx_clk` | Worst `core_clk` path |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 432 | 6 | 2 | pass 45 | 117.7 | 96.2 | 175.7 | 186.1 | lane 1's `queue_bin[0]` (44,32) to `bin_gain[1]` (2,77), 8.50 ns, 7.56 ns of it routing |
+| 2 | 892 | 55 | 9 | pass 47 | 112.0 | 94.7 | 162.7 | 188.1 | flush synchronizer (107,42) to lane 1's reader `tone` enable (64,66), 8.93 ns, 7.27 ns of it routing |
+| 3 | 1,298 | 137 | 45 | pass 54 | 105.9 | 92.0 | 162.2 | 167.5 | flush synchronizer (102,44) to `u_out.report_num` enable (14,61), 9.45 ns, 8.33 ns of it routing |
+| 4 | 881 | 70 | 10 | pass 92 | 104.3 | 100.3 | 169.1 | 204.8 | flush synchronizer (103,41) to `u_out.report_fire` (93,40), 9.60 ns, 8.12 ns of it routing (release census) |
+
+On three seeds the worst path starts at the core side of the transmit flush
+handshake, and it ends in the output sequencer or in lane 1's readout
+reader.
 
 ## Cause of the legalization failure
 
@@ -135,10 +149,10 @@ in columns 78 to 101 on every seed.
 The flush path to the output sequencer is no longer the worst on seed 3,
 where it is not among the census's 40 worst endpoints, and is 0.9 ns
 shorter on seed 4. The same synchronizer still reaches lane 1's readout
-reader in 9.15 ns on seed 2 (`u_core_engine.u_reader_1.tone` enable at
-(63,66)), because the readers are not in the group. Seeds 1 and 2 lose 11.1
-and 3.0 MHz on the core engine's lane gain lookup (`head_class` to
-`lane_g`), which the group does not bind either.
+reader in 9.15 ns on seed 2 (census, 8.93 ns without regions), because the
+readers are not in the group. Seeds 1 and 2 lose 11.1 and 3.0 MHz on the
+core engine's lane gain lookup (`head_class` to `lane_g`), which the group
+does not bind either.
 
 ## Summary
 
@@ -149,8 +163,8 @@ crossing and pilot delay checks pass.
 |---|---|---|---|
 | 1 (committed) | 117.7 | not routed | 106.6 |
 | 2 | 112.0 | 108.2 | 109.0 |
-| 3 | 105.9, flush to `report_num`, 9.45 ns | 100.0 | 110.1 |
-| 4 | 104.3, flush to `report_fire`, 9.60 ns | 110.0 | 115.2 |
+| 3 | 105.9 | 100.0 | 110.1 |
+| 4 | 104.3 | 110.0 | 115.2 |
 | Least of the four | 104.3 | not routed | 106.6 |
 
 The lane regions leave seed 1 unrouted and are worse on seeds 2 and 3,
@@ -158,8 +172,11 @@ better only on seed 4, so they stay off. The output group raises the least seed 
 106.6 MHz but costs the committed seed 11.1 MHz, and no seed misses without
 it, so it stays off too.
 
-Not checked: the combination of both groups, and any region on a netlist
-other than this one. The worst paths of seeds 1 and 2 without regions are
-not in the release record. Unit membership by name prefix is approximate, as
-the `rp_set` case shows, and no other way to find a unit's cells in the
-flattened netlist was tried.
+Not checked: the combination of both groups, a group with the readout
+readers beside the flush logic, other boxes, and any region on a netlist
+other than this one. Seed 4 without regions was not run again here. Unit
+membership by name prefix is approximate, as the `rp_set` case shows, and
+no other way to find a unit's cells in the flattened netlist was tried. The
+cluster rebuild covers the connections that this netlist uses (no LUT5 to
+LUT7 muxes occur in it), and it is checked only by the placer legalizing
+every seed.
