@@ -185,7 +185,10 @@ hold.
 Both groups stay off, because the lanes are worse and the output group
 trades the committed seed's margin for that of the two slowest seeds while
 every seed meets ``core_clk`` without it. The output group is the first
-step to take if a later netlist pushes the flush path below 100 MHz.
+step to take if a later netlist pushes the flush path below 100 MHz. Note
+that the flush logic also enables registers in both readout readers, which
+the group leaves with their lanes (8.93 ns to lane 1's reader on seed 2
+without regions).
 
 Checks in the script
 ~~~~~~~~~~~~~~~~~~~~
