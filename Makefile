@@ -164,7 +164,7 @@ PNR_JSON ?= $(SYNTH_JSON)
 PNR_FLAGS := --placer heap --router router2
 
 $(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
-	$(call update_hash,nextpnr-ecp5 --version; echo seed $* $(PNR_FLAGS),$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py flow/crossing_check.py flow/reset_check.py flow/delay_check.py)
+	$(call update_hash,nextpnr-ecp5 --version; echo seed $* $(PNR_FLAGS) regions $(FLOORPLAN_REGIONS),$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py flow/crossing_check.py flow/reset_check.py flow/delay_check.py)
 
 # The old report is removed first, so a run that dies is never judged by it.
 $(OUT)/pnr/seed%/summary.txt: $(OUT)/pnr/seed%/hash
