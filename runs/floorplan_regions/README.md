@@ -23,9 +23,9 @@ coordinates (x, y) of start and end.
 | Seed | Pass 10 | Pass 20 | Pass 30 | Converged | `core_clk` | `reg_clk` | `rx_clk` | `tx_clk` | Worst `core_clk` path |
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | 432 | 6 | 2 | pass 45 | 117.7 | 96.2 | 175.7 | 186.1 | lane 1's `queue_bin[0]` (44,32) to `bin_gain[1]` (2,77), 8.50 ns, 7.56 ns of it routing |
-| 2 | 892 | 55 | 9 | pass 47 | 112.0 | 94.7 | 162.7 | 188.1 | flush synchronizer (107,42) to lane 1's reader `tone` enable (64,66), 8.93 ns, 7.27 ns of it routing |
-| 3 | 1,298 | 137 | 45 | pass 54 | 105.9 | 92.0 | 162.2 | 167.5 | flush synchronizer (102,44) to `u_out.report_num` enable (14,61), 9.45 ns, 8.33 ns of it routing |
-| 4 | 881 | 70 | 10 | pass 92 | 104.3 | 100.3 | 169.1 | 204.8 | flush synchronizer (103,41) to `u_out.report_fire` (93,40), 9.60 ns, 8.12 ns of it routing (release census) |
+| 2 | 892 | 55 | 9 | pass 47 | 112.0 | 94.7 | 162.7 | 188.1 | flush state copy `running_copy` (107,42) to lane 1's reader `tone` enable (64,66), 8.93 ns, 7.27 ns of it routing |
+| 3 | 1,298 | 137 | 45 | pass 54 | 105.9 | 92.0 | 162.2 | 167.5 | flush state copy `running_copy` (102,44) to `u_out.report_num` enable (14,61), 9.45 ns, 8.33 ns of it routing |
+| 4 | 881 | 70 | 10 | pass 92 | 104.3 | 100.3 | 169.1 | 204.8 | flush state copy `running_copy` (103,41) to `u_out.report_fire` (93,40), 9.60 ns, 8.12 ns of it routing (release census) |
 
 On three seeds the worst path starts at the core side of the transmit flush
 handshake, and it ends in the output sequencer or in lane 1's readout
@@ -125,7 +125,8 @@ net on seeds 2 and 3.
 ## Output sequencer beside the transmitter
 
 The worst paths of the release seeds 3 and 4 run from the transmit flush
-synchronizer to the output sequencer's report registers. Without regions the
+state (the copy `running_copy`, which leaves as `ob_ready`) to the output
+sequencer's report registers. Without regions the
 placer spreads the output sequencer over columns 31 to 97 (80 % of its cells,
 seed 3), and the report register enabled by the flush path sits in column
 14. The output group binds the output sequencer (`u_core_engine.u_out`) and
@@ -139,7 +140,10 @@ in columns 78 to 101 on every seed.
 | 1 | 1,012 | 62 | 18 | pass 58 | 106.6 | 102.9 | 170.2 | 194.3 | `head_class[0]` (48,39) to `lane_g[1]` (14,43), 9.37 ns, 8.62 ns of it routing |
 | 2 | 1,454 | 170 | 34 | pass 48 | 109.0 | 91.3 | 167.3 | 187.1 | `head_class[0]` (42,39) to `lane_g[0]` (22,33), 9.17 ns, 8.42 ns of it routing |
 | 3 | 1,851 | 231 | 56 | pass 121 | 110.1 | 104.1 | 155.5 | 200.8 | state memory `quad_bank[1]` (60,43) to `bank_adr` enable (30,44), 9.08 ns, 8.33 ns of it routing |
-| 4 | 874 | 46 | 5 | pass 40 | 115.2 | 97.3 | 195.1 | 201.6 | flush synchronizer (80,43) to `u_out.queue_calset` enable (93,49), 8.68 ns, 7.20 ns of it routing |
+| 4 | 874 | 46 | 5 | pass 40 | 115.2 | 97.3 | 195.1 | 201.6 | flush state copy `running_copy` (80,43) to `u_out.queue_calset` enable (93,49), 8.68 ns, 7.20 ns of it routing |
+
+The census of these runs still cut cell names at `_TRELLIS_FF`, so it
+prints the copy under the synchronizer's name:
 
 ```
     9.45     4    16   8.33  u_tx_link.core_side.sync.meta (102,44) -> u_core_engine.u_out.report_num.CE (14,61)       (no regions, seed 3)
@@ -148,7 +152,7 @@ in columns 78 to 101 on every seed.
 
 The flush path to the output sequencer is no longer the worst on seed 3,
 where it is not among the census's 40 worst endpoints, and is 0.9 ns
-shorter on seed 4. The same synchronizer still reaches lane 1's readout
+shorter on seed 4. The same flush state copy still reaches lane 1's readout
 reader in 9.15 ns on seed 2 (census, 8.93 ns without regions), because the
 readers are not in the group. Seeds 1 and 2 lose 11.1 and 3.0 MHz on the
 core engine's lane gain lookup (`head_class` to `lane_g`), which the group
