@@ -156,12 +156,12 @@ sim-netlist: $(SYNTH_JSON)
 # timing check leaves no target behind and reruns next time. router2 is used
 # because the default router did not converge on the whole design, and the
 # heap placer because the static placer never legalized the block RAMs.
-# router2's timing-driven ripup is not used: it met every clock on a seed
-# whose default route had missed rx_clk, but on two of eight seeds of the
-# next netlist it ripped up more failing arcs each pass and the overuse rose
-# from about 420 wires to over 5,500 (run record "Fourth release closure").
+# Timing-driven ripup lets router2 reroute the arcs of failing paths once the
+# congestion is gone. Without it a one-tile hop of the receive CRC took
+# 2.57 ns on one seed and rx_clk missed. On some seeds the overuse rises
+# again late in routing, with or without it (known issues).
 PNR_JSON ?= $(SYNTH_JSON)
-PNR_FLAGS := --placer heap --router router2
+PNR_FLAGS := --placer heap --router router2 --tmg-ripup
 
 $(OUT)/pnr/seed%/hash: FORCE | $(PNR_JSON)
 	$(call update_hash,nextpnr-ecp5 --version; echo seed $* $(PNR_FLAGS) regions $(FLOORPLAN_REGIONS),$(PNR_JSON) constraints/chbuf.lpf flow/floorplan.py flow/pnr_report.py flow/timing_dump.py flow/path_census.py flow/crossing_check.py flow/reset_check.py flow/delay_check.py)

@@ -263,17 +263,14 @@ of the half's two EBR rows. With one copy per half that release was the
 longest ``core_clk`` path of seed 1 in the run record "Reset copies"
 (9.91 ns, second table below), so the enables of each quadrant, which sit
 in one half of one row, now take a copy of their own. The core engine's
-single copy reached 9.16 ns on the same seed and is split by function into
-six, and the host port's core side (859 loads) into four.
+single copy reached 9.16 ns on the same seed and is split in three by
+function.
 
-====================================================  ============  =========  ===============================================
+====================================================  ============  =========  =======================================
 Copy                                                  Clock         LSR loads  Flip-flops of
-====================================================  ============  =========  ===============================================
-``u_core_engine.rst_local``                           ``core_clk``  40         time base
-``u_core_engine.rst_dispatch``                        ``core_clk``  576        dispatcher
-``u_core_engine.rst_count``                           ``core_clk``  128        event counters
-``u_core_engine.rst_sets``                            ``core_clk``  26         report sets, block release
-``u_core_engine.rst_table``                           ``core_clk``  57         per-AL table, lane parameters, arbiters
+====================================================  ============  =========  =======================================
+``u_core_engine.rst_local``                           ``core_clk``  733        dispatcher, report sets, block release
+``u_core_engine.rst_table``                           ``core_clk``  89         per-AL table, lane parameters, arbiters
 ``u_core_engine.rst_readout``                         ``core_clk``  51         readout sequence, calibration holds
 ``u_core_engine.u_out.rst_local``                     ``core_clk``  178        output sequencer
 ``u_core_engine.u_lane_0.rst_local``                  ``core_clk``  110        update lane 0
@@ -290,24 +287,21 @@ Copy                                                  Clock         LSR loads  F
 ``u_core_engine.u_mem.g_half[1].u_half.rst_quad[1]``  ``core_clk``  32         bank enables of quadrant 1
 ``u_core_engine.u_mem.g_half[1].u_half.rst_quad[2]``  ``core_clk``  32         bank enables of quadrant 2
 ``u_core_engine.u_mem.g_half[1].u_half.rst_quad[3]``  ``core_clk``  32         bank enables of quadrant 3
-``g_lane[0].u_stats_select.rst_local``                ``core_clk``  183        statistics, lane 0
-``g_lane[1].u_stats_select.rst_local``                ``core_clk``  183        statistics, lane 1
+``g_lane[0].u_stats_select.rst_local``                ``core_clk``  180        statistics, lane 0
+``g_lane[1].u_stats_select.rst_local``                ``core_clk``  180        statistics, lane 1
 ``g_lane[0].u_readout_dsp.rst_local``                 ``core_clk``  148        interpolator, lane 0
 ``g_lane[1].u_readout_dsp.rst_local``                 ``core_clk``  149        interpolator, lane 1
 ``u_report_writer.rst_local``                         ``core_clk``  55         report writer
 ``u_cal_store.rst_local``                             ``core_clk``  55         calibration store
 ``u_rx_link.rst_core_local``                          ``core_clk``  63         block FIFO, relock controller
 ``u_tx_link.rst_core_local``                          ``core_clk``  95         output buffer, core side
-``u_host_port.rst_core_local``                        ``core_clk``  382        host port, configuration crossing and core copy
-``u_host_port.rst_core_command``                      ``core_clk``  86         host port, frame pulse and command crossing
-``u_host_port.rst_core_lanes``                        ``core_clk``  318        host port, lane statistics
-``u_host_port.rst_core_snap``                         ``core_clk``  73         host port, snapshots and lane copies
+``u_host_port.rst_core_local``                        ``core_clk``  859        host port, core side
 ``u_host_port.rst_reg_local``                         ``reg_clk``   974        registers, SPI slave
 ``u_host_port.rst_reg_handshake``                     ``reg_clk``   984        handshakes, snapshots
-====================================================  ============  =========  ===============================================
+====================================================  ============  =========  =======================================
 
 The load counts are those of the synthesized netlist of the current RTL,
-3,508 for the core reset and 1,958 for the register reset.
+3,497 for the core reset and 1,958 for the register reset.
 
 The release of a copy must meet the recovery time of every flip-flop that
 it drives before the next edge of its clock, and so must the release of the

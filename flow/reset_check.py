@@ -16,9 +16,6 @@ COPY_LOADS = 1500
 DOMAINS = [
     ("rst_core", "core_clk", "u_clock_reset.rst_core", [
         "u_core_engine.rst_local",
-        "u_core_engine.rst_dispatch",
-        "u_core_engine.rst_count",
-        "u_core_engine.rst_sets",
         "u_core_engine.rst_table",
         "u_core_engine.rst_readout",
         "u_core_engine.u_out.rst_local",
@@ -45,9 +42,6 @@ DOMAINS = [
         "u_rx_link.rst_core_local",
         "u_tx_link.rst_core_local",
         "u_host_port.rst_core_local",
-        "u_host_port.rst_core_command",
-        "u_host_port.rst_core_lanes",
-        "u_host_port.rst_core_snap",
     ]),
     ("rst_reg", "reg_clk", "u_clock_reset.rst_reg", [
         "u_host_port.rst_reg_local",

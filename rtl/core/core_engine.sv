@@ -126,32 +126,22 @@ module core_engine
 
   // LOCAL RESETS
   // keep stops synthesis from merging these copies with each other and with
-  // those of other units. The time base, the dispatcher, the event counters,
-  // the report sets with the block release, the per-AL table with the lane
+  // those of other units. The dispatcher, the per-AL table with the lane
   // parameters, and the readout sequence each take their own, because one
   // copy for all of them reached across most of the die.
   logic rst_local;
-  logic rst_dispatch;
-  logic rst_count;
-  logic rst_sets;
   logic rst_table;
   logic rst_readout;
 
   (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      rst_local    <= 1'b1;
-      rst_dispatch <= 1'b1;
-      rst_count    <= 1'b1;
-      rst_sets     <= 1'b1;
-      rst_table    <= 1'b1;
-      rst_readout  <= 1'b1;
+      rst_local   <= 1'b1;
+      rst_table   <= 1'b1;
+      rst_readout <= 1'b1;
     end else begin
-      rst_local    <= 1'b0;
-      rst_dispatch <= 1'b0;
-      rst_count    <= 1'b0;
-      rst_sets     <= 1'b0;
-      rst_table    <= 1'b0;
-      rst_readout  <= 1'b0;
+      rst_local   <= 1'b0;
+      rst_table   <= 1'b0;
+      rst_readout <= 1'b0;
     end
   end
 
@@ -338,8 +328,8 @@ module core_engine
                        interlock_free(in_al[7:0]);
   assign stale_step = sweep_armed && (dispatch == D_SKIP || dispatch == D_CLOSE || dispatch == D_WINDOW);
 
-  always_ff @(posedge clk or posedge rst_dispatch) begin
-    if (rst_dispatch)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       sweep_armed <= 1'b0;
     else
       sweep_armed <= stale_ready && !stale_step;
@@ -367,8 +357,8 @@ module core_engine
   logic count_old;
   logic count_dup;
 
-  always_ff @(posedge clk or posedge rst_count) begin
-    if (rst_count) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       cnt_opened    <= '0;
       cnt_old       <= '0;
       cnt_duplicate <= '0;
@@ -384,15 +374,15 @@ module core_engine
                       in_al == ro_al;
   assign link_go    = link_stale_q && bf_count == 4'd0;
 
-  always_ff @(posedge clk or posedge rst_dispatch) begin
-    if (rst_dispatch)
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
       link_stale_q <= 1'b0;
     else
       link_stale_q <= link_stale && dispatch == D_IDLE;
   end
 
-  always_ff @(posedge clk or posedge rst_dispatch) begin
-    if (rst_dispatch) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       dispatch      <= D_IDLE;
       bf_hdr_slot   <= '0;
       held_slot     <= '0;
@@ -542,30 +532,22 @@ module core_engine
   // The wide configuration is latched one cycle after the open, to keep the
   // open decision off the enables of about 370 registers. The first lane
   // head is loaded at least four cycles after the open, and the gain select
-  // samples the gains from that cycle on. Each group of about 60 registers
-  // takes its own copy of the delayed open, because one enable net to all of
-  // them routed in up to 9.9 ns.
-  // Each copy is a flop of its own, because synthesis folds the equal bits
-  // of one register into a single flop, keep or not.
+  // samples the gains from that cycle on. The groups are meant to take a
+  // copy each, but synthesis folds the equal bits into one flop, keep or not,
+  // so one net still enables all of them (known issues).
   localparam int OPEN_COPIES = 6;
 
-  logic [OPEN_COPIES-1:0] open_q;
+  (* keep *) logic [OPEN_COPIES-1:0] open_q;
 
-  for (genvar copy = 0; copy < OPEN_COPIES; copy++) begin : g_open
-    (* keep *) logic delayed;
-
-    (* keep *) always_ff @(posedge clk or posedge rst_dispatch) begin
-      if (rst_dispatch)
-        delayed <= 1'b0;
-      else
-        delayed <= open_now;
-    end
-
-    assign open_q[copy] = delayed;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
+      open_q <= '0;
+    else
+      open_q <= {OPEN_COPIES{open_now}};
   end
 
-  always_ff @(posedge clk or posedge rst_dispatch) begin
-    if (rst_dispatch) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       latched_class <= '0;
       latched_rho   <= '0;
       latched_g     <= '0;
@@ -595,8 +577,8 @@ module core_engine
   assign st_set_0 = report_set_i;
   assign st_set_1 = report_set_i;
 
-  always_ff @(posedge clk or posedge rst_sets) begin
-    if (rst_sets) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       report_set_i    <= '0;
       report_set_r    <= '0;
       next_report_set <= '0;
@@ -630,8 +612,8 @@ module core_engine
   // cycle after the reset.
   logic clear_seen;
 
-  always_ff @(posedge clk or posedge rst_sets) begin
-    if (rst_sets) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       clear_seen <= 1'b1;
       sweep_hold <= 1'b1;
     end else begin
@@ -662,8 +644,8 @@ module core_engine
       done_set[held_slot] = 1'b1;
   end
 
-  always_ff @(posedge clk or posedge rst_sets) begin
-    if (rst_sets) begin
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
       taken      <= '0;
       done_mask  <= '0;
       bf_release <= 1'b0;
@@ -771,8 +753,8 @@ module core_engine
           $error("commit copy of group %0d lane %0d differs from the commit registers", g, p);
 `endif
 
-  always_ff @(posedge clk or posedge rst_count) begin
-    if (rst_count)
+  always_ff @(posedge clk or posedge rst_table) begin
+    if (rst_table)
       cnt_committed <= '0;
     else
       cnt_committed <= cnt_committed + 32'(commit_q[0]) + 32'(commit_q[1]);

@@ -240,22 +240,15 @@ module stats_select (
   logic [43:0] acc_e1;
   logic [43:0] acc_e2;
 
-  // One copy of the block end per block register, because a single enable
-  // to all 172 of them routed in up to 11 ns. Each copy is a flop of its
-  // own, because synthesis folds the equal bits of one register, keep or not.
-  logic [3:0] acc_done;
+  // One bit per block register, which synthesis folds into one flop, keep or
+  // not, so a single net enables all 172 of them (known issues).
+  (* keep *) logic [3:0] acc_done;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_done
-    (* keep *) logic done;
-
-    (* keep *) always_ff @(posedge clk or posedge rst_local) begin
-      if (rst_local)
-        done <= 1'b0;
-      else
-        done <= ts_valid && ts_last;
-    end
-
-    assign acc_done[copy] = done;
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local)
+      acc_done <= '0;
+    else
+      acc_done <= {4{ts_valid && ts_last}};
   end
 
   always_ff @(posedge clk) begin

@@ -116,10 +116,7 @@ module host_port
   // copies, which all have the same next value.
   logic rst_reg_local;
   logic rst_reg_handshake;
-  logic rst_core_local;        // configuration crossing and core copy
-  logic rst_core_command;      // frame pulse and command crossing
-  logic rst_core_lanes;        // lane statistics
-  logic rst_core_snap;         // snapshots and lane copies
+  logic rst_core_local;
 
   (* keep *) always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) rst_reg_local <= 1'b1;
@@ -131,20 +128,9 @@ module host_port
     else         rst_reg_handshake <= 1'b0;
   end
 
-  // The core side has four copies, one per group of its registers, because
-  // a single copy to all 859 of them spanned most of the die.
   (* keep *) always_ff @(posedge core_clk or posedge rst_core) begin
-    if (rst_core) begin
-      rst_core_local   <= 1'b1;
-      rst_core_command <= 1'b1;
-      rst_core_lanes   <= 1'b1;
-      rst_core_snap    <= 1'b1;
-    end else begin
-      rst_core_local   <= 1'b0;
-      rst_core_command <= 1'b0;
-      rst_core_lanes   <= 1'b0;
-      rst_core_snap    <= 1'b0;
-    end
+    if (rst_core) rst_core_local <= 1'b1;
+    else          rst_core_local <= 1'b0;
   end
 
   // DOMAIN RESET STATUS
@@ -478,8 +464,8 @@ module host_port
     frame_sync <= {frame_sync[1:0], frame_pulse};
   end
 
-  always_ff @(posedge core_clk or posedge rst_core_command) begin
-    if (rst_core_command) frame_pulse_core <= 1'b0;
+  always_ff @(posedge core_clk or posedge rst_core_local) begin
+    if (rst_core_local) frame_pulse_core <= 1'b0;
     else                frame_pulse_core <= frame_sync[1] & ~frame_sync[2];
   end
 
@@ -564,7 +550,7 @@ module host_port
     .timeout      (cmd_timeout),
     .response     (cmd_response),
     .far_clk      (core_clk),
-    .rst_far      (rst_core_command),
+    .rst_far      (rst_core_local),
     .far_valid    (cmd_far_valid),
     .far_request  (cmd_far),
     .far_done     (cmd_far_done),
@@ -577,8 +563,8 @@ module host_port
   far_state_t far_state;
   logic [2:0] read_delay;
 
-  always_ff @(posedge core_clk or posedge rst_core_command) begin
-    if (rst_core_command) begin
+  always_ff @(posedge core_clk or posedge rst_core_local) begin
+    if (rst_core_local) begin
       far_state        <= FAR_IDLE;
       read_delay       <= '0;
       cal_wr_valid     <= 1'b0;
@@ -667,8 +653,8 @@ module host_port
 
     // The statistics units sit beside their lanes, far from the port, so
     // their outputs are registered here before any logic or enable.
-    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
-      if (rst_core_lanes) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) begin
         start_q <= 1'b0;
         valid_q <= 1'b0;
       end else begin
@@ -684,8 +670,8 @@ module host_port
       e2_q   <= sel_e2[44*lane +: 44];
     end
 
-    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
-      if (rst_core_lanes) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) begin
         queue_first  <= '0;
         queue_second <= '0;
         queued       <= '0;
@@ -705,8 +691,8 @@ module host_port
     logic [2:0] take_q;
 
     for (genvar c = 0; c < 3; c++) begin : g_take
-      (* keep *) always_ff @(posedge core_clk or posedge rst_core_lanes) begin
-        if (rst_core_lanes)
+      (* keep *) always_ff @(posedge core_clk or posedge rst_core_local) begin
+        if (rst_core_local)
           take_q[c] <= 1'b0;
         else
           take_q[c] <= sel_valid[lane];
@@ -719,8 +705,8 @@ module host_port
         $error("host port: record enables of lane %0d differ from valid_q", lane);
 `endif
 
-    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
-      if (rst_core_lanes) begin
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local) begin
         measured <= 1'b0;
         block_al <= '0;
         block_p  <= '0;
@@ -731,15 +717,15 @@ module host_port
       end
     end
 
-    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
-      if (rst_core_lanes)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local)
         block_e1 <= '0;
       else if (take_q[1])
         block_e1 <= e1_q;
     end
 
-    always_ff @(posedge core_clk or posedge rst_core_lanes) begin
-      if (rst_core_lanes)
+    always_ff @(posedge core_clk or posedge rst_core_local) begin
+      if (rst_core_local)
         block_e2 <= '0;
       else if (take_q[2])
         block_e2 <= e2_q;
@@ -765,7 +751,7 @@ module host_port
     .reg_clk  (reg_clk),
     .rst_reg  (rst_reg_handshake),
     .far_clk  (core_clk),
-    .rst_far  (rst_core_snap),
+    .rst_far  (rst_core_local),
     .far_data ({lane_core, ob_overrun,
                 link_up, cal_commit_pending, cal_active, ingest_valid,
                 readout_num, ingest_num, cal_refused_count,
