@@ -1004,12 +1004,12 @@ reported as ``MISS`` with the miss itself, and the run does not fail on it.
 Any other miss of that case fails the run, and so does a listed case that
 passes, so the list always matches what the README reports as open.
 
-The table gives the results of the third release. The top-level figures
-are from commit ``acb38d0``, whose RTL is that of the release commit
-``02351f8``. The release runs are from the release run (run record "Third
+The table gives the results of the fourth release, whose RTL is that of
+the release commit ``0088e25``. The top-level figures are from runs at that
+commit, the release runs from the release run (run record "Fourth
 release") and the suite figures from ``.ci/run`` on a fresh clone of
-``cfb1d9a``. Results of earlier commits are in the run record
-"Verification results before the third release".
+``d3b30e7``, the same RTL. Results of earlier releases are in the run record
+"Verification results of earlier releases".
 
 .. list-table::
    :header-rows: 1
@@ -1019,18 +1019,18 @@ release") and the suite figures from ``.ci/run`` on a fresh clone of
      - Result
      - Source
    * - Top-level cases, ``tb/top/run --ci``
-     - 53 runs (``registers``, ``loopback`` and 51 cases): 50 pass, and
+     - 56 runs (``registers``, ``loopback`` and 54 cases): 53 pass, and
        ``report_three_sets``, ``report_tx_reset_waiting`` and
        ``report_tx_reset_writing`` fail only with their listed misses
-     - ``--ci --coverage`` at ``acb38d0``
+     - ``--ci --coverage`` at ``0088e25``
    * - Line coverage
-     - 98.2 %, 3,137 of 3,196 lines of ``rtl/``; least
+     - 98.2 %, 3,218 of 3,277 lines of ``rtl/``; least
        ``flush_master.sv`` 93.6 %, ``readout_dsp.sv`` 95.7 %,
-       ``rx_link.sv`` 95.8 %
+       ``rx_link.sv`` 95.9 %
      - same run
    * - Planted top-level faults, ``tb/top/run --self-check``
      - 40 of 40 caught, ``tx_refuse`` among them
-     - ``acb38d0``, default seed
+     - ``0088e25``, default seed
    * - Full-length cases, ``tb/top/run --full``
      - 6 of 6 pass, ``rates: 105 figures, 0 failures``, last output 359.50
        us and report 360.88 us after the last pilot
@@ -1042,27 +1042,24 @@ release") and the suite figures from ``.ci/run`` on a fresh clone of
      - 265 of 265 output blocks match, 1 of them a report
      - release run
    * - Unit testbenches, ``make unit``
-     - 9 of 9 unit testbench runs pass, ``tb/unit/core/mutate`` 4 of 4
+     - 9 of 9 unit testbench runs pass, ``tb/unit/core/mutate`` 6 of 6
      - ``.ci/run``
    * - Planted faults, ``make faults``
      - 12 caught, 4 dropped, 3 equivalent, none missed
      - ``.ci/run``
    * - Model and specification tests, ``make model-test``
-     - 363 passed
-     - ``.ci/run``
+     - 366 passed; ``tests/spec/mutate.py`` 19 of 19 faults caught
+     - ``.ci/run``; the mutants at ``0088e25``
    * - Flow tests, ``make flow-test``
-     - 137 passed
+     - 169 passed
      - ``.ci/run``
-   * - Precoder alignment model, ``tests/spec/test_precoder_alignment.py``
-     - 11 tests pass; least margin 234 ps against the 223 ps of the budget
-       over 360 cases; each of the three faults of the earlier rule caught
-     - ``acb38d0``
-   * - Core engine variants, ``tb/unit/core/mutate``
-     - 4 of 4 caught, each by its own row
-     - ``acb38d0``
+   * - Reset check, ``flow/reset_check.py``
+     - passes on seeds 1 to 4, 6 and 8, least release margin 1.71 ns
+       (seed 8); fails on each planted case of its flow tests
+     - release run
    * - DSP mutants, ``tb/unit/dsp/mutate``
      - 16 of 16 caught
-     - ``acb38d0``
+     - ``0088e25``
 
 Not covered
 -----------

@@ -43,7 +43,7 @@ make test       # what CI runs (the test command)
 make model      # Murphi protocol models, about 7 minutes, outside CI
 make nmse       # full NMSE measurement, about 25 minutes, outside CI
 make pnr        # place and route on the committed seed
-make release    # full-length, four-state and netlist simulations, four seeds, bitstream
+make release    # full-length, four-state and netlist simulations, eight seeds, bitstream
 ```
 
 `make test` runs lint, the model and flow tests, the pin check, the
@@ -51,6 +51,47 @@ committed-case check, the quick NMSE check, every unit testbench, the
 top-level cases, the four-state run, the planted faults, synthesis and the
 pack check, all at once, and ends with a line `test: N passed, N failed`.
 `.ci/run` installs what it uses and calls `make test`.
+
+## Fourth release
+
+The fourth release gives the flush state and every unit's reset registered
+copies of their own, takes both domain resets off the global networks so
+that every release is timed, names each flip-flop of the
+path census by its output and requires every first synchronizer stage to
+drive its second stage alone, and frees a sounding's calibration set at the
+end of its readout. Figures come from the release run of `0088e25` from a
+clean clone, `make release PNR_THREADS=2 PNR_JOBS=8 PNR_TIMEOUT=2400`
+(run record "Fourth release", `runs/release_4`), unless a row names another
+run. The closure rounds are in the run record "Fourth release closure"
+(`runs/release_4_closure`).
+
+| Target | Figure | State |
+|---|---|---|
+| Committed seed 1 and release seeds 2, 3 and 4 | unchanged since `5e65840` | met |
+| Seeds 1 to 4 route within the time-out, `core_clk` at 105 MHz or better with the constraint at 100 MHz, `rx_clk` and `tx_clk` 150, `reg_clk` 50 MHz, hold, crossing and pilot delay checks | core 115.5 / 114.7 / 118.8 / 106.0, reg 92.6 / 89.5 / 87.9 / 81.0, rx 177.2 / 192.1 / 183.6 / 185.2, tx 171.2 / 170.8 / 181.4 / 163.1 MHz; no hold violation; every check passes | met on all four |
+| Seeds 5 to 8 on the same netlist, at least three meeting every clock and hold | seeds 6 and 8 meet (core 102.5 and 102.2 MHz); seeds 5 and 7 do not route, router2's overuse rising after pass 30 | not met, 2 of 4 (known issues) |
+| Same pins and clocks | `git diff 8914ff3 -- constraints/` is empty; pin check passes; no region constraint is used | met |
+| Statistics unit and framer under a tenth of growth against release 1.0, no new EBR or multiplier | `stats_select` +4.5 % COMB, -1.2 % FF; framer +8.6 % COMB, +8.1 % FF (56 COMB and 73 FF left); EBR and MULT18 unchanged (run record "Growth of the statistics unit and the framer after the reset copies", at `18db57b`, whose RTL differs from the release only in two comments) | met |
+| Margin at its cause | flush state copies with a wire in front; enable copies, which synthesis folds; reset copies per unit and per bank quadrant; every round with its fmax and worst path per seed in the closure record | done; the flush copy stays beside the transmitter and the enable copies fold into one flop (known issues) |
+| Units bound to regions, or shown why not | the lane regions failed on 11 packer clusters that join a LUT of one lane with a flip-flop of the other; bound by whole clusters they legalize but route worse, and the output group helps two seeds and costs two (run record "Floorplan regions") | shown by runs, regions off |
+| Census names each flop by its output | the worst path of seeds 3 and 4 of the third release starts at the flush state copy that leaves as `ob_ready`, not at the first synchronizer stage (run record "Third release closure") | met |
+| Crossing check fails where a first stage drives more than its second stage | fails on `tests/cases/crossing_check/first_stage_load.tsv` and on real dumps with one arc added; 55 first stages of the crossing rows and 44 `async_reg` flops pass on every routed seed of the release | met |
+| Reset release bounded | no reset on a global network; 29 registered copies on fabric routing, each release bounded by `flow/reset_check.py` on every seed, least margin 2.10 ns on seeds 1 to 4 | met |
+| Calibration load without traffic | a sounding frees its set at the end of its readout; `calibration_reload_idle`, `calibration_late_block` and `calibration_reload_opening` pass, with the outcome of each meeting in the interface document | met |
+| Top-level cases word for word | `tb/top/run --ci --coverage` at `0088e25`: 56 runs, 53 pass and 3 listed misses on the 1 ms latency alone | met except the listed misses |
+| Planted top-level faults | `tb/top/run --self-check` at `0088e25` catches 40 of 40, `tx_refuse` among them | met |
+| 90 % line coverage | 98.2 %, 3,218 of 3,277 lines of `rtl/`, least `flush_master.sv` 93.6 % | met |
+| Rates, full length | `rates: 105 figures, 0 failures`; link 703.147 us (limit 703.157 us); last output 359.50 us and report 360.88 us after the last pilot | met |
+| Four-state run and netlist smoke test | `sim-x` passes, 15,354 alarm checks; 265 of 265 blocks on the synthesized netlist | met |
+| Bitstream | seed 1 packs to 1,303,273 bytes with `make pack` after the release run (not committed) | met |
+| Release from a clean checkout | `make release PNR_THREADS=2 PNR_JOBS=8 PNR_TIMEOUT=2400` from a clean clone of `0088e25`: every simulation and seeds 1 to 4 pass, and it exits with status 2 after 57 min 43 s because the spread seeds fail; every seed figure equals change 3 of the closure record | fails on the spread seeds alone |
+| CI near twenty minutes | `.ci/run` on a fresh clone of `d3b30e7` (RTL of `0088e25`) with an empty `HOME`, beside the release run's last two seeds: 12 of 12 stages of `make test` in 12 min 29 s (unit 738 s, faults 742 s, sim 574 s) | met on this machine |
+| Design review | rows S3-1 to S3-6, the last two from an engineer who had no part in the changes and read the specification first | written |
+
+Listed misses: `report_three_sets`, `report_tx_reset_waiting` and
+`report_tx_reset_writing` fail only on the 1 ms latency, because their
+soundings open 60 to 100 us apart, faster than the one per ms that the
+specification allows. Every word matches.
 
 ## Third release
 
@@ -92,8 +133,8 @@ specification allows. Every word matches.
 
 ## Status
 
-The current state is the third release, in the section above, with the
-known issues at the end. The second release has its own section below, and
+The current state is the fourth release, in its section above, with the
+known issues at the end. The third release keeps its section. The second release has its own section below, and
 this section keeps the figures of release 1.0.
 They come from the release run of commit `8914ff3`, recorded in
 `runs/release_1_0`, unless a row names another run or commit. The RTL of that
@@ -219,12 +260,13 @@ sounding one ms after another finds three sets bound.
 | First write after a transmit reset | fixed at `1887e88` | the first AL after a flush is handed out early and its header held at the output buffer port; `tx_reset_block_waiting` passes with its assertions unchanged. The early hand-out needs the flush to last at least 148 cycles; a shorter transmit reset is not simulated. |
 | Output link timing budget | positive under assumed figures | every data lane sends the training word `0xF2A4` in each IDLE group, and the precoder centres and shifts each lane on its own by the alignment rule of the specification (Link format, Training pattern), so the static skew of the lanes, the bridge included, leaves the budget. Every lane keeps 223 ps per side with the jitter, duty cycle offset, drift since the training, the precoder's centring error (75 ps), the drift of its delay line (25 ps, a requirement in the interface document) and its setup or hold assumed. `tests/spec/test_precoder_alignment.py` runs the written rule against lane models and finds at least 234 ps on every lane over 360 cases, and it catches each of the three faults of the earlier rule. The precoder itself is not built, the model's jitter, aperture and duty cycle offset are assumed, and the figures still need the data sheet tables, which were not available to us. |
 | Device figures of the budgets | assumed where marked | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. |
-| Reset release | timed, little margin on seed 1 | `rst_core` and `rst_reg` no longer use a global network. They reach their flops on fabric routing through 19 registered copies, one per unit and per large part of the core engine, which nextpnr times and `flow/reset_check.py` bounds on every seed. Every copy adds one edge to the release of its domain. On seed 1 (run record "Reset copies") every release meets the period, but the copy of state memory half 0 reaches bank enables across the die in 9.91 ns, now the longest `core_clk` path, and `core_clk` fell from 117.7 to 101.0 MHz on that seed. A copy per bank quadrant was not built, and seeds 2 to 4 were not routed with the copies. |
-| Held words of the handshakes | checked in the netlist, pointer words not traced | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes it the netlist, and all four seeds of the third release passed it. |
+| Reset release | timed on every seed | `rst_core` and `rst_reg` use no global network. They reach their flops on fabric routing through 29 registered copies, one per unit and per large part of a unit (each state memory half one per bank quadrant), which nextpnr times and `flow/reset_check.py` bounds on every seed; it also fails on a copy of a copy and on a copy that is not set asynchronously. Every copy adds one edge to the release of its domain. The least release margin of the release seeds is 2.10 ns (seed 1). The copies cost routing: see the rising overuse below. |
+| Rising router overuse with the reset copies | open | with the copies on fabric routing, router2's overuse falls to a few hundred wires by pass 25 to 30 on some seeds and then rises with every pass, in the box of columns 22 to 53 and rows 39 to 51 where the state memory, both statistics units, readout lane 1 and the host port's snapshots meet. It showed on 8 of the 24 runs of the closure rounds after the copies and on none of the 12 before them, with and without timing-driven ripup, with more copies, and with a lower placement density, which did not change the placement. In the release run seeds 5 and 7 do not route for it, so only 2 of the spread seeds 5 to 8 meet, against the 3 that the release needs. We take the cause to be the 27 to 35 reset nets, which fabric routing must reach and which limit which flip-flops share a slice, but did not show it. Fewer resets in the data path were not tried. |
+| Held words of the handshakes | checked in the netlist, pointer words not traced | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes it the netlist, and every routed seed of the fourth release passed it. |
 | Congestion in the middle of the die | fixed at `5c20db5` | the per-AL table, 1,536 flip-flops with 16-way lookups in the middle of the die, is now distributed RAM. Router2 overuse at pass 20 fell from 1,618, 668, 2,668 and 849 wires on seeds 1 to 4 to between 6 and 137, and every seed routes in about two minutes of router2 (run record "Third release closure"). The second release's RTL already carried the registered host decode of release 1.0's run 11; the run record of its second closure try said otherwise and was corrected. No unit is bound to a region. The lane regions stopped the heap placer because 11 packer clusters joined a LUT bound to lane 0 with a flip-flop of lane 1. Bound by whole clusters they legalize, but seed 1 no longer routes and seeds 2 and 3 lose 3.8 and 5.9 MHz, so they stay off (run record "Floorplan regions"). |
 | Path census | estimates | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. |
 | Link-down decision | tested | the registered decision checks the block FIFO count again when it acts. The engine row `linkdown_land_between` lands the block of the waiting AL in the one cycle between the two: it is committed and only the ALs after it are declared stale. `tb/unit/core/mutate` plants the decision without the second check, which the row catches (the AL declared stale and its block left in the block FIFO). The race is tested in the unit testbench only. |
-| Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses 200 MHz on `tx_clk` out of context on seeds 2 and 3 of the third release (191.0 and 190.9 MHz, core clock met at 138.3 and 146.7 MHz), as at both earlier releases, while it meets both clocks on all four seeds in the whole design. |
+| Units out of context | partly | `core_engine` alone does not route without the bank floorplan, and `tx_link` alone misses its out-of-context core target of 133.3 MHz on seeds 1 and 3 (132.4 and 132.0 MHz) since the reset copies, and 200 MHz on `tx_clk` on seeds 2 and 3 (184.0 and 195.8 MHz), while it meets both clocks on every routed seed of the whole design (run record "Growth of the statistics unit and the framer after the reset copies"). |
 | Core engine LUT count | about its estimate | with the per-AL table in distributed RAM the whole design fell from 33,897 to 31,912 LUT after synthesis. The core engine's share was not measured on its own again; at the second release it was about 15,200 LUT4 against the 15,000 estimated for the two update lanes and the memory, mostly the four read-data trees. Nothing was trimmed. |
 | Multiplier split | differs from the estimate | the time update uses 4 multipliers per lane and the statistics 6, against 8 and 4 in the estimate. The total of 92 is inside the 96 budgeted. |
 | Spread metric at low pilot SNR | accepted | `wide_metric` has no noise correction, so below about 14 dB pilot SNR 300 ns blocks read as 1,000 ns, up to 3.5 dB worse at 10 dB. No target is set below 20 dB. |
@@ -237,15 +279,15 @@ sounding one ms after another finds three sets bound.
 | Pilot input delay setting | checked on every seed | `flow/delay_check.py` reads the packed delay of every pilot lane and fails on any other (run record "Input delay check"); it depends on how nextpnr 0.11 writes the setting. |
 | Pilot link termination | assumed | the LVDS inputs use the on-chip 100 ohm termination, which assumes that the board has none. |
 | Late duplicate of a first block | accepted | a repeated first block of an older sounding reopens that sounding, the price of following a front end that restarts its numbering. |
-| Quality report | closed on four seeds | the third release meets every clock and hold on seeds 1 to 4 with the crossing and delay checks passing (run record "Third release"). |
+| Quality report | closed on four seeds | the fourth release meets every clock and hold on seeds 1 to 4 with the crossing, reset and delay checks passing (run record "Fourth release"). |
 | Listed misses of the report cases | open | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. The transmit reset cases have variants paced at one sounding per ms, which pass (`report_tx_reset_writing_paced`, `report_tx_reset_waiting_paced`); `report_three_sets` has none. |
 | Report state at a reset | asserted in the `report_state` cases | the twelve `report_state` cases hold a core or a transmit reset until the report is filling, due, being written, committed, its set being cleared or being sent, fail unless the reset finds that state, and check the set that each opening binds and every word after the reset. The older cases still aim from an estimate of the link, and their resets were found to land with the report committed (`report_tx_reset_writing`, `report_tx_reset_waiting` and their paced variants) or committed while the next sounding fills (`report_core_reset`), so they never dropped a report. The clearing sweep after a core reset is not reached by a reset, because a reset write takes 11.75 us and the sweep 3.84 us; the clear of a freed set stands for it. |
 | Statistics set read while cleared | tested | the unit interfaces document gives the rule: each read returns the entry and count from before the clear or zero, and an entry read on the edge of its row's clearing write is undefined. `tb/unit/stats/run` reads a set through its clear after a free and all sets through the sweep after a core reset, and runs the unit from power-up in Icarus (`tb_stats_x`), where no control output is unknown and no answer, result or record is unknown when valid. The count LUT RAM has no reset, so a report read in the sweep after power-up returns an unknown count; none is made because no sounding opens before that sweep ends, which the four-state run does not cover for the whole design. |
 | `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
-| Framer growth | close to its limit | the framer grew by 357 of the 400 COMB and 318 of the 396 flip-flops that a tenth allows; the training pattern took 4 of them (run record "Third release closure"). |
+| Framer growth | close to its limit | the framer grew by 344 of the 400 COMB and 323 of the 396 flip-flops that a tenth allows, and the statistics unit by 85 of 188 COMB with 18 fewer flip-flops; the reset copies added one flop to each unit and the flush state copies two to `tx_link`. Counted as LUTs, the distributed RAM write cells would leave 54 and 99 COMB. |
 | Planted top-level fault `tx_refuse` | caught on every seed tried | the transmit reset monitor began its allowance 13.3 ns after `rst_tx`, two `tx_clk` cycles for a relay that is now set asynchronously, so the transfer on the third core edge after `rst_tx` always fell inside the planted allowance. The monitor now counts from `rst_tx` and checks the port at every core edge. `tb/top/run --self-check` catches 40 of its 40 faults at seeds 1, 3 and 5, and `tx_refuse` is caught at seeds 1 to 6. |
-| Placement from one netlist | seed-bound | the four seeds met on one netlist. A change of the logic gives every seed a new placement, and in the two rounds before the last one seed in four fell below 100 MHz on `core_clk` each time (run record "Third release closure"). The worst paths of the release seeds run from the transmit flush synchronizer to the output sequencer's report registers (9.45 to 9.60 ns on seeds 3 and 4). Binding the output sequencer beside the transmitter (`FLOORPLAN_REGIONS=output`) raises seeds 3 and 4 to 110.1 and 115.2 MHz but lowers seeds 1 and 2 to 106.6 and 109.0 MHz, so it is not part of the released flow (run record "Floorplan regions"). |
+| Placement from one netlist | seed-bound | the release seeds 1 to 4 reach 106.0 to 118.8 MHz on `core_clk`, but each change of the logic in the closure rounds gave every seed a new placement, and seeds fell to 75.6 to 104.2 MHz on later netlists (run record "Fourth release closure"). The flush state copy that leaves as `ob_ready` now has only a wire in front, but the placer keeps it beside the transmitter, so its path into the output sequencer (8.72 ns on seed 2) is shortened only by the logic it lost. Readout lane 1 spreads over most of the die width, and its own enables (`promote_entry`, `nx_empty`, the tap store write address) are the worst paths of seeds 3, 4 and 6. Binding the output sequencer beside the transmitter helps two seeds and costs two (run record "Floorplan regions"), so it is off. |
 | Waiting stale write | unit testbench only | a stale declaration that meets a commit of the same parity waits one cycle. None of 13,377 stale writes of the top-level cases met a commit; the core unit testbench and `tb_core_x_traffic` reach it. |
-| Kept copies merged | accepted | synthesis merges the first `taking` copy of each handshake with `take` and the first configuration `load` with `cfg_landing`, in spite of `keep`, because they have the same next value. The crossing check names them under the other name. |
+| Kept copies merged | accepted | synthesis merges the first `taking` copy of each handshake with `take` and the first configuration `load` with `cfg_landing`, in spite of `keep`, because they have the same next value, and it folds the equal bits of one register into a single flop, keep or not. The six bits of the delayed open in the core engine and the four of the statistics block end are therefore one flop each, and one net still enables about 370 and 172 registers. Copies that are flops of their own survive, but the netlist with them routed worse (run record "Fourth release closure", change 4), so the release keeps the folded form. The crossing check names merged copies under the other name. |
 | Clearing sweep after a core reset | not reached by a case | a reset write takes 11.75 us and the sweep 3.84 us, so no top-level case resets the core during the sweep; the clear of a set freed by a flush stands in for it. |
-| CI time on a small machine | over twenty minutes on three cores | `.ci/run` took 8 min 14 s alone on the 15-core machine, but `make test` took 21 min 24 s on three cores of a shared one, and the CI service's machine size is not known. Its last landing before this work took 1,253 s there. |
+| CI time on a small machine | over twenty minutes on three cores | `.ci/run` took 12 min 29 s on the 15-core machine beside two place and route runs (fourth release), but `make test` took 21 min 24 s on three cores of a shared one at the third release, and the CI service's machine size is not known. |

@@ -1,4 +1,4 @@
-# Verification results before the third release
+# Verification results of earlier releases
 
 These are the results that the verification plan gave up to the quality
 report and the test gap work that followed it, as the plan carried them, one
@@ -228,3 +228,70 @@ The 287 model and specification tests pass. `tests/spec/mutate.py` was not
 rerun. The smoke case last passed on the netlist of `make synth` before the
 lane statistics registers were added (synthesis 318 s, netlist build 1,105 s
 on three cores, run 215 s), and the netlist test runs outside CI.
+
+## Third release
+
+The verification plan gave these results for the third release, whose RTL
+is that of commit `02351f8`.
+
+```
+The table gives the results of the third release. The top-level figures
+are from commit ``acb38d0``, whose RTL is that of the release commit
+``02351f8``. The release runs are from the release run (run record "Third
+release") and the suite figures from ``.ci/run`` on a fresh clone of
+``cfb1d9a``. Results of earlier commits are in the run record
+"Verification results before the third release".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - Result
+     - Source
+   * - Top-level cases, ``tb/top/run --ci``
+     - 53 runs (``registers``, ``loopback`` and 51 cases): 50 pass, and
+       ``report_three_sets``, ``report_tx_reset_waiting`` and
+       ``report_tx_reset_writing`` fail only with their listed misses
+     - ``--ci --coverage`` at ``acb38d0``
+   * - Line coverage
+     - 98.2 %, 3,137 of 3,196 lines of ``rtl/``; least
+       ``flush_master.sv`` 93.6 %, ``readout_dsp.sv`` 95.7 %,
+       ``rx_link.sv`` 95.8 %
+     - same run
+   * - Planted top-level faults, ``tb/top/run --self-check``
+     - 40 of 40 caught, ``tx_refuse`` among them
+     - ``acb38d0``, default seed
+   * - Full-length cases, ``tb/top/run --full``
+     - 6 of 6 pass, ``rates: 105 figures, 0 failures``, last output 359.50
+       us and report 360.88 us after the last pilot
+     - release run
+   * - Four-state run, ``tb/top/run_icarus``
+     - passes, 15,354 alarm checks, no unknown control output
+     - release run
+   * - Netlist smoke test, ``tb/top/run_netlist``
+     - 265 of 265 output blocks match, 1 of them a report
+     - release run
+   * - Unit testbenches, ``make unit``
+     - 9 of 9 unit testbench runs pass, ``tb/unit/core/mutate`` 4 of 4
+     - ``.ci/run``
+   * - Planted faults, ``make faults``
+     - 12 caught, 4 dropped, 3 equivalent, none missed
+     - ``.ci/run``
+   * - Model and specification tests, ``make model-test``
+     - 363 passed
+     - ``.ci/run``
+   * - Flow tests, ``make flow-test``
+     - 137 passed
+     - ``.ci/run``
+   * - Precoder alignment model, ``tests/spec/test_precoder_alignment.py``
+     - 11 tests pass; least margin 234 ps against the 223 ps of the budget
+       over 360 cases; each of the three faults of the earlier rule caught
+     - ``acb38d0``
+   * - Core engine variants, ``tb/unit/core/mutate``
+     - 4 of 4 caught, each by its own row
+     - ``acb38d0``
+   * - DSP mutants, ``tb/unit/dsp/mutate``
+     - 16 of 16 caught
+     - ``acb38d0``
+```
