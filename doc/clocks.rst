@@ -343,19 +343,22 @@ that the loads cover and the latest load. It fails when:
   dump;
 * a dump line cannot be read.
 
-Seed 1 of the run record "Reset copies" passes the check. Its longest
-releases are:
+Seed 1 of the release run (run record "Fourth release") passes the check.
+Its longest releases are:
+====================================  =====  =========  ===========  ==========
+Release from                          Loads  Route, ns  Release, ns  Margin, ns
+====================================  =====  =========  ===========  ==========
+``rst_core`` to its copies            27     5.54       6.22         3.78
+``u_core_engine.u_lane_0.rst_local``  110    7.22       7.90         2.10
+``u_core_engine.u_lane_1.rst_local``  110    7.00       7.69         2.31
+``u_core_engine.rst_local``           733    6.86       7.55         2.45
+``u_host_port.rst_core_local``        859    6.33       7.01         2.99
+``rst_reg`` to its copies             2      0.72       1.41         18.59
+====================================  =====  =========  ===========  ==========
 
-==================================================  =====  =========  ===========  ==========
-Release from                                        Loads  Route, ns  Release, ns  Margin, ns
-==================================================  =====  =========  ===========  ==========
-``rst_core`` to its copies                          17     5.10       5.79         4.21
-``u_core_engine.u_mem.g_half[0].u_half.rst_local``  147    9.22       9.91         0.09
-``u_core_engine.rst_local``                         871    8.47       9.16         0.84
-``u_host_port.rst_core_local``                      859    7.08       7.77         2.23
-``rst_reg`` to its copies                           2      0.69       1.38         18.62
-``u_host_port.rst_reg_local``                       974    5.74       6.42         13.57
-==================================================  =====  =========  ===========  ==========
+With one copy per state memory half, seed 1 of the run record "Reset
+copies" released half 0's bank enables in 9.91 ns, which the quadrant
+copies removed.
 
 Routed bound
 ~~~~~~~~~~~~

@@ -885,8 +885,9 @@ ran the unit and top-level testbenches with probes of their own.
        wire in front, one for the buffer's own gate and one each for
        ``ob_ready`` and ``ob_flush``, all a cycle later and in the same
        cycle, and the transmit reset monitor allows one more core edge.
-       The wide enables have kept copies of at most 72 loads. router2 runs
-       with timing-driven ripup.
+       The wide enables were split into kept bits, which synthesis folds
+       into one flop, so they still have one net each (known issues).
+       router2 runs with timing-driven ripup.
      - Run record "Fourth release closure", ``tb/top/tb_tx_reset.sv``
      - closed
    * - S3-2

@@ -176,33 +176,33 @@ The first table was drawn with seed 1 (three RTL rows, one constraint row
 and one flow row) and written before any run. Later draws added rows with
 seeds 2 to 5 as rows were marked.
 
-====  ===========  =============================  ===============================  ================  ==========
-Row   Kind         File                           Fault                            Check             Outcome
-====  ===========  =============================  ===============================  ================  ==========
-F001  rtl          ``rtl/core/core_engine.sv``    ``pilot_seen_r`` resets to 1     ``tb/unit/core``  equivalent
-F002  rtl          ``rtl/common/pulse_sync.sv``   reset condition inverted         ``tb/top`` smoke  dropped   
-F003  rtl          ``rtl/host/host_port.sv``      ``cfg_loaded_sync`` resets to 1  ``tb/unit/host``  dropped
-F004  constraints  ``constraints/chbuf.lpf``      ``alarm_fault`` at LVCMOS25      ``make pins``     caught
-F005  flow         ``Makefile``                   pack check on CABGA756           settings check    caught
-F006  rtl          ``rtl/host/host_regs_pkg.sv``  ``ADDR_STATUS`` is 4, not 3      ``tb/unit/host``  caught
-F007  rtl          ``rtl/dsp/readout_dsp.sv``     reset of ``cur_pos`` dropped     ``tb/unit/dsp``   equivalent
-F008  rtl          ``rtl/rx/rx_link.sv``          frame error count steps by 2     ``tb/unit/rx``    caught
-F009  rtl          ``rtl/dsp/readout_dsp.sv``     tap store loop bound 9           ``tb/unit/dsp``   dropped
-F010  rtl          ``rtl/tx/tx_link.sv``          ``fetch_active`` set to 0        ``tb/unit/rx``    caught
-F011  rtl          ``rtl/core/core_engine.sv``    duplicate slot never released    ``tb/top``        caught
-F012  rtl          ``rtl/core/core_engine.sv``    reader hold on lane OR bank      ``tb/top``        caught
-F013  constraints  ``constraints/chbuf.lpf``      ``ol_data[0]`` and ``ol_clk``    ``make pins``     caught
+====  ===========  =============================  ===============================  ==================  ==========
+Row   Kind         File                           Fault                            Check               Outcome
+====  ===========  =============================  ===============================  ==================  ==========
+F001  rtl          ``rtl/core/core_engine.sv``    ``pilot_seen_r`` resets to 1     ``tb/unit/core``    equivalent
+F002  rtl          ``rtl/common/pulse_sync.sv``   reset condition inverted         ``tb/top`` smoke    dropped   
+F003  rtl          ``rtl/host/host_port.sv``      ``cfg_loaded_sync`` resets to 1  ``tb/unit/host``    dropped
+F004  constraints  ``constraints/chbuf.lpf``      ``alarm_fault`` at LVCMOS25      ``make pins``       caught
+F005  flow         ``Makefile``                   pack check on CABGA756           settings check      caught
+F006  rtl          ``rtl/host/host_regs_pkg.sv``  ``ADDR_STATUS`` is 4, not 3      ``tb/unit/host``    caught
+F007  rtl          ``rtl/dsp/readout_dsp.sv``     reset of ``cur_pos`` dropped     ``tb/unit/dsp``     equivalent
+F008  rtl          ``rtl/rx/rx_link.sv``          frame error count steps by 2     ``tb/unit/rx``      caught
+F009  rtl          ``rtl/dsp/readout_dsp.sv``     tap store loop bound 9           ``tb/unit/dsp``     dropped
+F010  rtl          ``rtl/tx/tx_link.sv``          ``fetch_active`` set to 0        ``tb/unit/rx``      caught
+F011  rtl          ``rtl/core/core_engine.sv``    duplicate slot never released    ``tb/top``          caught
+F012  rtl          ``rtl/core/core_engine.sv``    reader hold on lane OR bank      ``tb/top``          caught
+F013  constraints  ``constraints/chbuf.lpf``      ``ol_data[0]`` and ``ol_clk``    ``make pins``       caught
                                                   swapped (C18 and K16)
-F014  rtl          ``rtl/dsp/stats_select.sv``    ``clear_held`` resets to 2       ``tb/unit/stats`` equivalent
-F015  rtl          ``rtl/dsp/stats_select.sv``    reset of ``clear_ptr`` dropped   ``tb/unit/stats`` caught
-F016  rtl          ``rtl/dsp/report_writer.sv``   CRC due after 255 entries        ``tb/unit/report`` caught
-F017  rtl          ``rtl/core/core_out_seq.sv``   ``report_hold`` kept after the   ``tb/unit/core``  caught
+F014  rtl          ``rtl/dsp/stats_select.sv``    ``clear_held`` resets to 2       ``tb/unit/stats``   equivalent
+F015  rtl          ``rtl/dsp/stats_select.sv``    reset of ``clear_ptr`` dropped   ``tb/unit/stats``   caught
+F016  rtl          ``rtl/dsp/report_writer.sv``   CRC due after 255 entries        ``tb/unit/report``   caught
+F017  rtl          ``rtl/core/core_out_seq.sv``   ``report_hold`` kept after the   ``tb/unit/core``    caught
                                                   report is written
-F018  rtl          ``rtl/tx/tx_link.sv``          reset condition of the training  ``tb/top`` smoke  dropped
+F018  rtl          ``rtl/tx/tx_link.sv``          reset condition of the training  ``tb/top`` smoke    dropped
                                                   nibble inverted
-F019  rtl          ``rtl/tx/tx_link.sv``          reset of the training nibble     ``tb/top`` smoke  caught
+F019  rtl          ``rtl/tx/tx_link.sv``          reset of the training nibble     ``tb/top`` smoke    caught
                                                   dropped
-====  ===========  =============================  ===============================  ================  ==========
+====  ===========  =============================  ===============================  ==================  ==========
 
 The reasons for the marked rows are kept in the table:
 

@@ -84,7 +84,7 @@ Signal                   Dir  Meaning
 ``ob_we[1:0]``           in   write strobe of writer 0 and 1
 ``ob_slot0/1[2:0]``      in   slot of the write
 ``ob_word0/1[9:0]``      in   word index: 0 header, 1 to 512 outputs (1 to 256 in a
-                             report), 513 CRC
+                              report), 513 CRC
 ``ob_wdata0/1[31:0]``    in   word
 ``ob_commit``            in   the next block in sequence is complete
 ``ob_sent[3:0]``         out  blocks fully sent, modulo 16
