@@ -39,7 +39,7 @@ Target             What it does
 ``synth``          ``synth_ecp5`` of ``chbuf_top``, netlist and utilization report
 ``pack-check``     nextpnr ``--pack-only`` with the constraint file, checked against the device
 ``pnr``            place and route on the committed seed, with the report check
-``pnr-release``    place and route on the committed seed and three others, side by side
+``pnr-release``    place and route on the committed seed, three others and four spread seeds
 ``pack``           ecppack of the committed seed to ``build/top/pack/chbuf.bit``
 ``model``          the Murphi protocol models, passing runs and the variants that must fail
 ``cases``          regenerates the test cases from the model
@@ -126,8 +126,10 @@ Place and route
 ---------------
 
 nextpnr runs with ``--85k --package CABGA381 --speed 8``, the constraint file,
-``--placer heap``, ``--router router2`` and the seed (``SEED``, default 1).
-The default router did not converge on the whole design. The static placer
+``--placer heap``, ``--router router2 --tmg-ripup`` and the seed (``SEED``,
+default 1). The default router did not converge on the whole design, and
+timing-driven ripup reroutes the arcs of failing paths, without which one
+seed missed ``rx_clk`` on detours (run record "Fourth release closure"). The static placer
 legalized the current design but left router2 with about 1,900 overused
 wires after 34 passes and a placement estimate of 71 MHz for ``core_clk``,
 so the heap placer stays. ``flow/floorplan.py`` runs before
@@ -248,12 +250,15 @@ pass to ``congestion.txt``: the hottest tiles and the units whose nets are
 overused there. A seed that stops routing is diagnosed from that file
 without a second run.
 
-``make pnr-release`` runs the four seeds side by side and prints one line per
-seed. A seed that misses fails its own target but not the loop, and the
-comparison of the four fresh reports decides: it passes when the committed
-seed and at least one other meet every check, the crossing and input delay
-checks included. ``make release`` stops there
-when it fails. A flow test runs both targets with a stand-in for nextpnr and
+``make pnr-release`` runs the committed seed, the release seeds and the
+spread seeds (``SPREAD_SEEDS``), ``PNR_JOBS`` at a time, and prints one line
+per seed. A seed that misses fails its own target but not the loop, and the
+comparison of the fresh reports decides: it passes when the committed seed
+and at least one release seed meet every check, the crossing, reset and
+input delay checks included, and when ``SPREAD_NEEDED`` of the spread seeds
+do. It also prints on how many of the committed and release seeds
+``core_clk`` reaches ``CORE_BAR``, which does not decide. ``make release``
+stops there when it fails. A flow test runs both targets with a stand-in for nextpnr and
 shows that they fail when the committed seed misses or when every other seed
 misses.
 
@@ -266,6 +271,10 @@ Variable           Default                                 Meaning
 ``SEED``           1                                       committed place and route seed
 ``RELEASE_SEEDS``  2 3 4                                   the other seeds of a release
 ``PNR_THREADS``    1                                       nextpnr threads per run
+``PNR_JOBS``       4                                       place and route runs side by side in a release
+``SPREAD_SEEDS``   5 6 7 8                                 seeds that show how far closure depends on the seed
+``SPREAD_NEEDED``  3                                       spread seeds that must meet every check
+``CORE_BAR``       105                                     ``core_clk`` figure reported for the release seeds
 ``PNR_TIMEOUT``    10800                                   seconds before a place and route run fails
 ``UNIT_JOBS``      a third of the cores, at least 2        unit testbenches run side by side
 ``TB_JOBS``        a third of the cores, at least 2        top-level cases run side by side by ``make sim``
