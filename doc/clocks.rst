@@ -245,6 +245,33 @@ asynchronous. The global clock networks add nothing on either side.
   ``core_clk`` cycles, so its stop, divider reset, gearbox reset and
   ``start_hold`` paths are bounded by 20 ns.
 
+Reset policy
+~~~~~~~~~~~~
+
+Only control state takes a reset. In every unit of every domain:
+
+* State machines, valid and busy bits, counters, pointers, flags, alarms,
+  handshake levels and toggles, and the host registers that have a reset
+  value take the domain reset, through the unit's copy where the unit has
+  one.
+* Data and pipeline registers, tap stores, products, sums, CRC and framing
+  words, and any word that a reset control bit qualifies or that a control
+  step clears before use take no reset.
+* A word without a reset must never reach a port, an alarm, a host
+  register or a control decision before it has been written after the
+  reset. Either a bit that the reset clears qualifies it (a valid, a
+  state), or the control step that starts its use loads or clears it (an
+  accumulator cleared at a block start). Its old value may sit in the flop
+  through a reset, because nothing reads it.
+* Where one ``always_ff`` block holds both kinds, it is split in two, the
+  control part with the reset and the data part without.
+
+A data flop after configuration holds its initial value, and in a four-state
+simulation it is unknown until written. The four-state run checks that no
+unknown reaches a control output, an alarm, MISO or an output link pin after
+reset, and the top-level cases reset each domain alone in mid-traffic and
+then match the model word for word, which holds only if no old word leaks.
+
 Reset copies
 ~~~~~~~~~~~~
 
