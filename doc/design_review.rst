@@ -787,7 +787,7 @@ ran the unit and top-level testbenches with probes of their own.
      - After the change the README's second release section still gave the
        RTL of ``9952ad3`` and its synthesis figures.
      - Minor
-     - The README gives the third release's RTL and figures.
+     - The release history gives the third release's RTL and figures.
      - Reading
      - closed
    * - C6b

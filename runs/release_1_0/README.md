@@ -132,4 +132,4 @@ stimulus queues the first block, which can be up to one pilot group early.
   figures, and the data sheet tables behind the budgets were not available
   (interface timing budget).
 * `full_paced_locked` and `tx_reset_block_waiting` fail with their listed
-  misses (README, known issues).
+  misses (release history, Closed known issues).

@@ -47,5 +47,5 @@ The bitstream of seed 1 packs to 1,295,701 bytes (not committed).
 ## Not run here
 
 The release run does not run `make test`. `.ci/run` was run on its own on
-another clone (README, Third release). The placement of seed 1 is the one in
+another clone (release history, Third release). The placement of seed 1 is the one in
 the closure record (`../release_3_closure/placement_seed1.png`).

@@ -75,6 +75,6 @@ The bitstream of seed 1 packs to 1,303,273 bytes (not committed).
 ## Not run here
 
 The release run does not run `make test`, the coverage run or the planted
-top-level faults, which ran on their own (README, Fourth release). The
+top-level faults, which ran on their own (README, Current release). The
 placement of seed 1 is the one in the closure record
 (`../release_4_closure/placement_seed1.png`), the same file.
