@@ -97,12 +97,12 @@ of the earlier ones.
 | Bitstream | seed 1 packs to 1,303,273 bytes with `make pack` after the release run (not committed) | `0088e25` | run record "Fourth release" | met |
 | Release from a clean checkout | every simulation and seeds 1 to 4 pass, and `make release` exits with status 2 after 57 min 43 s because the spread seeds fail; every seed figure equals change 3 of the closure record | `0088e25` | run record "Fourth release" | not met, on the spread seeds alone |
 | CI near twenty minutes | `.ci/run` on a fresh clone with an empty `HOME`, beside the release run's last two seeds: 12 of 12 stages of `make test` in 12 min 29 s (unit 738 s, faults 742 s, sim 574 s) | `d3b30e7`, RTL of `0088e25` | `.ci/run` | met on this machine, open on three cores (known issues) |
-| Design review | rows S3-1 to S3-6, the last two from an engineer who had no part in the changes and read the specification first | | design review | written |
+| Design review | rows S3-1 to S3-6, the last two from an engineer who had no part in the changes and read the specification first | `f3f9fbb` | design review | written |
 
 ## Known issues
 
-The table lists the issues that are still open. Issues closed at an
-earlier commit are kept in the release history with their commits.
+The table lists the issues that are still open. Closed issues are kept in
+the release history, worded as they were when they left this list.
 
 | Issue | Cause | State or best figure |
 |---|---|---|
