@@ -79,9 +79,14 @@ Interpolator multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each readout lane has 36 multipliers: 32 tap products and 4 calibration
-products. The script sorts them by name and places them on the middle 36 of
-the 52 sites of the lane's DSP row, from column 22 to 101, so neighbouring
-taps sit side by side and the four calibration products come first. Lane 0
+products. The script places them on the middle 36 of the 52 sites of the
+lane's DSP row, from column 22 to 101, taps 0 to 7 from the left so that
+neighbouring taps sit side by side, and the four calibration products last,
+at the right end. That end is where the window enters and where the reader,
+the issue logic and the transmitter sit. With the calibration products
+first, at the left end, they pulled the lane's output writer and header
+registers 80 columns away from the enables that load them, and those
+enables were the longest paths of three seeds of the fourth release. Lane 0
 takes row 10 and lane 1 row 58, each 12 rows above the first EBR row of its
 half. The interpolator's adder tree is
 registered at every level because the row spans these 80 columns (DSP units

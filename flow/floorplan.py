@@ -46,15 +46,19 @@ if placed != 128:
 
 # INTERPOLATOR MULTIPLIERS
 # Each lane's 36 multipliers take the middle of the DSP row beside its own
-# memory half, in name order so that neighbouring taps sit side by side.
-# Left to the placer, both lanes crowded DSP row 34, which became the most
-# congested part of the die.
+# memory half, taps 0 to 7 from the left so that neighbouring taps sit side
+# by side. Left to the placer, both lanes crowded DSP row 34, which became
+# the most congested part of the die.
+# The four calibration products come last, at the right end, where the
+# window enters and the reader, the issue logic and the transmitter sit. In
+# name order they took the left end and pulled the lane's output writer and
+# header registers 80 columns away from the enables that load them.
 for prefix, row in INTERPOLATOR_ROWS.items():
     names = []
     for name, cell in ctx.cells:
         if name.startswith(prefix) and cell.type == "MULT18X18D":
             names.append(name)
-    names.sort()
+    names.sort(key=lambda name: (".g_cal[" in name, name))
     if not 0 < len(names) <= len(multiplier_sites[row]):
         raise RuntimeError("floorplan found %d multipliers under %s" % (len(names), prefix))
     first = (len(multiplier_sites[row]) - len(names)) // 2
