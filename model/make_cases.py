@@ -78,6 +78,7 @@ REGISTERS.update({
     "CORE_DEADLINE": 0x002E,
     "TX_SENT": 0x0030,
     "LANE": 0x0040,
+    "ALARM_MASK": 0x0005,
 })
 ALARM_LINK = 1 << 0
 ALARM_DEADLINE = 1 << 1
@@ -256,7 +257,7 @@ class Case:
         self.spi_write(register, value)
         name = CONFIG_REGISTERS.get(register)
         if name is None and register.startswith(("RHO_", "G_")):
-            name = register.lower().replace("_", "")
+            name = register.lower().replace("_", "", 1)
         self._event(buffer.ConfigWrite(name, value))
 
     def window_override(self, us):
@@ -1613,6 +1614,173 @@ def case_report_rx_reg_reset(case):
     case.wait_us(200)
 
 
+# OLD WORDS AFTER A RESET
+# Each reset meets data words in flight, and the words, records, sums and
+# registers after it must show nothing of them. A core reset restarts the
+# relock of the pilot link, so the blocks after it wait until the link is up.
+STATS_MEASURED = 1 << 31
+
+
+def case_core_reset_mid_readout(case):
+    # The reset falls about 45 blocks into the readout of 64 ALs with states,
+    # so both readout lanes are inside a block and the output buffer is full.
+    # The next sounding opens with AL 1, so after the reset lane 0 first
+    # sends AL 0 without an estimate and then AL 2, and lane 1 sends AL 1.
+    start(case, window=100)
+    number = 0x3300
+    case.sounding(number, range(64))
+    case.wait_us(30)
+    case.reset("core", 2000)
+    case.wait_us(SETTLE_US)
+    case.spi_read("STATUS", STATUS_LINK_UP, STATUS_LINK_UP | STATUS_INGEST_VALID)
+    case.spi_read("SOUNDING", 0)
+    case.spi_read("AL_STATS", 0, STATS_MEASURED, offset=20)
+
+    case.sounding(number + 1, range(1, 16))
+    case.al_stats(1)
+    case.al_stats(2)
+    case.spi_read("AL_STATS", 0, STATS_MEASURED, offset=20)
+    case.counter("CORE_OPENED", "opened")
+    case.counter("CORE_COMMITTED", "committed")
+    case.counter("CORE_STALE", "stale")
+    case.sounding_read(number + 1, number + 1)
+
+
+def case_core_reset_mid_statistics(case):
+    # The stalled updates of core_reset_mid_update put the reset inside a
+    # block, with the statistics unit of that lane half way through its sums.
+    # AL 0 and AL 1 after the reset are the first block of each lane, and
+    # their lane sums, records and report entries come from their own tones.
+    # AL 5 was measured before the reset only.
+    start(case, window=50)
+    number = 0x3400
+    case.sounding(number, range(8))
+    case.wait_us(60)
+    start(case, window=600)
+    case.block(number + 1, 200, first=True, fate="uncertain", stall=True)
+    for al in range(201, 208):
+        case.block(number + 1, al, fate="uncertain", stall=True)
+    case.window_override(100)
+    case.wait_us(445)
+    case.core_reset_in_update(2000)
+    case.wait_us(SETTLE_US)
+
+    start(case, window=500)
+    case.block(number + 2, 0, first=True)
+    case.block(number + 2, 1)
+    case.lane_read(0, number + 2, 0)
+    case.lane_read(1, number + 2, 1)
+    case.al_stats(0)
+    case.al_stats(1)
+    case.spi_read("AL_STATS", 0, STATS_MEASURED, offset=5)
+    for al in range(2, 16):
+        if al != 5:
+            case.block(number + 2, al)
+    case.counter("CORE_COMMITTED", "committed")
+    case.lane_read(0, number + 2, 14)
+    case.lane_read(1, number + 2, 15)
+    case.wait_us(math.ceil(500 + WINDOW_MARGIN_US - case.since_open[0]))
+
+
+def case_calibration_reset_pending(case):
+    # Set 1 is loaded and swapped in, then set 0 is loaded and its commit
+    # requested before a sounding opens with set 1. The core reset in the
+    # readout of that sounding drops the commit and makes set 0 active, so
+    # the frame pulse in the first core cycle after it swaps nothing. The
+    # next sounding uses the loaded set 0, and one after a later swap set 1.
+    start(case, window=100)
+    settle_alarms(case)
+    number = 0x3500
+    load_pending(case, RELOAD_FIRST)
+    swap(case, 1)
+    load_pending(case, RELOAD_SECOND)
+    case.cal_commit()
+    case.spi_read("STATUS", STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE,
+                  STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE)
+    case.sounding(number, range(64))
+    case.wait_us(30)
+    case.reset("core", 2000)
+    case.spi_read("STATUS", 0, STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE)
+    case.wait_us(SETTLE_US)
+
+    case.sounding(number + 1, range(16))
+    case.frame_pulse()
+    case.spi_read("STATUS", 0, STATUS_COMMIT_PENDING | STATUS_CAL_ACTIVE)
+    case.counter("CAL_REFUSED", "cal_refused")
+    case.wait_us(math.ceil(100 + WINDOW_MARGIN_US - case.since_open[0]))
+    swap(case, 1)
+    case.wait_us(math.ceil(1000 - case.since_open[0]))
+    case.sounding(number + 2, range(16))
+
+
+# Written values differ from the reset values in every field, and the
+# thresholds put every block of the sounding that latches them in set 4.
+CONFIG_WRITTEN = [("DOPPLER_CLASS", 0xAAAA), ("T_SNR", 0x400), ("T_DS0", 0x3FF),
+                  ("T_DS1", 0x3FF), ("T_WIDE", 0x3FF),
+                  ("RHO_0", 0x1F000), ("RHO_1", 0x1E000), ("RHO_2", 0x1C000), ("RHO_3", 0x00100),
+                  ("G_0", 0x08000), ("G_1", 0x0C000), ("G_2", 0x10000), ("G_3", 0x1F000),
+                  ("G_0_1", 0x09000), ("G_0_2", 0x0A000), ("G_0_3", 0x0B000),
+                  ("G_1_1", 0x0D000), ("G_1_2", 0x0E000), ("G_1_3", 0x0F000),
+                  ("G_2_1", 0x11000), ("G_2_2", 0x12000), ("G_2_3", 0x13000)]
+CONFIG_FIELD = {"DOPPLER_CLASS": "doppler_class", "INGEST_WINDOW": "ingest_window",
+                "T_SNR": "t_snr", "T_DS0": "t_ds0", "T_DS1": "t_ds1", "T_WIDE": "t_ds2"}
+
+
+def config_readback(case, values):
+    """Read every configuration register against the field values given."""
+    for register, _ in CONFIG_WRITTEN + [("INGEST_WINDOW", None)]:
+        field = CONFIG_FIELD.get(register, register.lower().replace("_", "", 1))
+        case.spi_read(register, values[field] & (0x7FF if field.startswith("t_") else 0x3FFFF))
+
+
+def case_reg_reset_readback(case):
+    # A register reset while a sounding that latched a written configuration
+    # is open, with the lane sum copies taken, the fault alarm set and one
+    # alarm masked. After it every configuration register reads its reset
+    # value, the alarms, the mask and CFG_REFUSED read 0 and the sum
+    # registers read 0 without a new LANEp_BLOCK read. The open sounding
+    # keeps what it latched, and the next one updates the same ALs with the
+    # reset configuration, which the port has sent to the core again.
+    settle_alarms(case)
+    start(case, window=50)
+    number = 0x3600
+    case.sounding(number, range(16))
+    for register, value in CONFIG_WRITTEN:
+        case.config(register, value)
+    case.config("INGEST_WINDOW", 520)
+    written = dict(case.model.config, ingest_window=520)
+    config_readback(case, written)
+    case.spi_write("ALARM_MASK", ALARM_DEADLINE)
+
+    start(case, window=620)
+    case.wait_us(math.ceil(1000 - case.since_open[0]))
+    case.sounding(number + 1, range(8))
+    case.lane_read(0, number + 1, 6)
+    case.lane_read(1, number + 1, 7)
+    case.spi_read("INGEST_WINDOW", 620)
+    case.spi_read("CFG_REFUSED", case.model.counters["cfg_refused"])
+    case.alarm_read(ALARM_FAULT)
+    case.alarm_pins(ALARM_FAULT)
+    case.reset("reg", 2000)
+    for al in range(8, 16):
+        case.block(number + 1, al)
+
+    config_readback(case, dict(buffer.reset_config()))
+    case.spi_read("ALARM_MASK", 0)
+    case.alarm_read(0)
+    case.alarm_pins(0)
+    case.spi_read("CFG_REFUSED", 0)
+    for lane in range(2):
+        for offset in range(1, 7):
+            case.spi_read("LANE", 0, offset=8 * lane + offset)
+
+    start(case, window=50)
+    case.wait_us(math.ceil(1000 - case.since_open[0]))
+    case.sounding(number + 2, range(16))
+    case.lane_read(0, number + 2, 14)
+    case.lane_read(1, number + 2, 15)
+
+
 CASES = {
     "smoke": (case_smoke, 1),
     "crc_error": (case_crc_error, 2),
@@ -1668,6 +1836,10 @@ CASES = {
     "report_state_tx_committed": (case_report_state_tx_committed, 46),
     "report_state_tx_clearing": (case_report_state_tx_clearing, 47),
     "report_state_tx_sending": (case_report_state_tx_sending, 48),
+    "core_reset_mid_readout": (case_core_reset_mid_readout, 52),
+    "core_reset_mid_statistics": (case_core_reset_mid_statistics, 53),
+    "calibration_reset_pending": (case_calibration_reset_pending, 54),
+    "reg_reset_readback": (case_reg_reset_readback, 55),
 }
 FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread", "full_paced", "full_paced_locked",
               "full_window_max")
