@@ -483,6 +483,19 @@ Case                                Content
                                     front end cuts an IDLE group and the rest commit
 ``board_reset_mid_traffic``         board reset while 64 ALs are read out, a block in the first
                                     receive cycle after it, then a new sounding
+``core_reset_mid_readout``          core reset 30 us after ALs 0 to 63 at the raw rate, while
+                                    their readout runs, then a sounding opened by AL 1 with
+                                    ALs 1 to 15
+``core_reset_mid_statistics``       core reset inside the update that the readout releases, as
+                                    in ``core_reset_mid_update``, then ALs 0 and 1 with lane
+                                    reads after them and ALs 2 to 15 without AL 5
+``calibration_reset_pending``       set 1 loaded and swapped in, set 0 loaded and its commit
+                                    requested, a core reset in the readout of 64 ALs on set 1,
+                                    then 16 ALs on set 0 and, after a swap, 16 ALs on set 1
+``reg_reset_readback``              16 ALs, then every configuration register, the alarm mask
+                                    and both lane copies loaded, a sounding whose ALs 0 to 7
+                                    come before a register reset and ALs 8 to 15 after it, and
+                                    16 ALs 1 ms later
 ``report_three_sets``               two short soundings and a third that opens while the first's
                                     report waits or is written, so three report sets are bound
 ``report_core_reset``               as ``report_three_sets`` with a core reset while the first

@@ -543,6 +543,34 @@ finding that it covers.
        in the first cycle after it, ``CORE_OPENED``, lane statistics
      - Resets
      -
+   * - ``core_reset_mid_readout``
+     - core reset with both readout lanes inside blocks of ALs with states and
+       the output buffer full, then AL 0 without an estimate and ALs 1 and 2
+       as the first blocks of the lanes, ``MEASURED`` clear for an AL read out
+       before the reset, ``SOUNDING``, ``CORE_OPENED``, ``CORE_COMMITTED`` and
+       ``CORE_STALE``
+     - Resets (core), Stale reasons
+     -
+   * - ``core_reset_mid_statistics``
+     - core reset inside a statistics block, then the lane sums and
+       ``AL_STATS`` of the first block of each lane, ``MEASURED`` clear for an
+       AL measured only before the reset
+     - Resets (core), Statistics and set selection
+     -
+   * - ``calibration_reset_pending``
+     - core reset with a commit pending, ``STATUS.COMMIT_PENDING`` and
+       ``STATUS.CAL_ACTIVE`` after it and after a later frame pulse, the loaded
+       set 0 in the next sounding and set 1 after a new commit
+     - Calibration sets, Resets (core)
+     -
+   * - ``reg_reset_readback``
+     - every configuration register read back before and after a register
+       reset in mid-sounding, ``ALARM``, ``ALARM_MASK``, the alarm pins,
+       ``CFG_REFUSED``, the twelve lane sum registers at 0 without a new
+       ``LANEp_BLOCK`` read, the open sounding on its latched configuration
+       and the next one on the same ALs with the reset configuration
+     - Resets (reg)
+     -
    * - ``window_range``
      - ``INGEST_WINDOW`` read back, ``CFG_REFUSED``, fault alarm and pin, and
        ``CORE_STALE`` 40 us before and after the end of a 504 us and a 650 us
@@ -556,6 +584,39 @@ finding that it covers.
      - Q-R1, Q-R2
 
 Every case also runs every check of the Checks table.
+
+The last four reset cases were each seen to fail on a copy of the RTL in
+which one data word survives a reset. None of the copies is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Copy of the RTL
+     - Cases that fail
+     - First miss
+   * - ``stats_select.sv`` clears the block sums after the record write, not
+       at tone 0
+     - ``core_reset_mid_statistics``
+     - ``LANE0_P_LOW`` read ``0x1EC3DCB7``, expected ``0x047ACA09``
+   * - ``readout_dsp.sv`` seeds the CRC after a block's last word, not before
+       its first
+     - ``core_reset_mid_readout``, ``calibration_reset_pending``
+     - AL 0 after the reset fails its CRC
+   * - ``cal_store.sv`` keeps a pending commit through a core reset
+     - ``calibration_reset_pending``
+     - ``STATUS`` read ``0x0000000B``, so the frame pulse after the reset
+       swapped the sets
+   * - ``host_port.sv`` keeps the lane copies through a register reset
+     - ``reg_reset_readback``
+     - ``LANE0_P_LOW`` read ``0xAADC5D12``, expected 0
+
+On the same copies ``core_reset_mid_update`` passes with the block sums
+planted, ``calibration_commit``, ``calibration_reload_idle`` and
+``fault_alarms`` pass with the commit kept, and ``reg_reset_config`` and
+``report_rx_reg_reset`` pass with the lane copies kept. The CRC seed also
+fails ``core_reset_mid_update``, ``board_reset_mid_traffic`` and
+``report_core_reset``, and ``smoke`` passes on it.
 
 Planted faults
 --------------
@@ -1102,6 +1163,14 @@ Not covered
   opening block, and the longest window closes at 650 us. Only a window
   forced beyond its range would show when a sounding delivered whole counts
   as closed.
+* The register resets come from ``CTRL`` writes between frames, so no
+  register reset cuts a frame in progress, and the first read after one
+  comes 11.75 us later, when the snapshots have arrived again. The zero that
+  the snapshot registers return before that is not seen.
+* ``core_reset_mid_readout`` and ``calibration_reset_pending`` aim their
+  core reset from the link estimate. The testbench does not check that both
+  readout lanes are inside a block when it lands. A trace at the default
+  seed shows ALs 49 and 50 in the lanes in both cases.
 * A store that drops the hold of the sounding when its window closes, and
   keeps only the hold of the blocks in the readout lanes, passes the three
   calibration load cases. While the readout keeps pace with the link, each

@@ -1622,8 +1622,9 @@ STATS_MEASURED = 1 << 31
 
 
 def case_core_reset_mid_readout(case):
-    # The reset falls about 45 blocks into the readout of 64 ALs with states,
-    # so both readout lanes are inside a block and the output buffer is full.
+    # The reset falls when the readout has handed out about AL 50 of 64 ALs
+    # with states, so both readout lanes are inside a block and the output
+    # buffer is full.
     # The next sounding opens with AL 1, so after the reset lane 0 first
     # sends AL 0 without an estimate and then AL 2, and lane 1 sends AL 1.
     start(case, window=100)
@@ -1722,15 +1723,16 @@ CONFIG_WRITTEN = [("DOPPLER_CLASS", 0xAAAA), ("T_SNR", 0x400), ("T_DS0", 0x3FF),
                   ("G_0_1", 0x09000), ("G_0_2", 0x0A000), ("G_0_3", 0x0B000),
                   ("G_1_1", 0x0D000), ("G_1_2", 0x0E000), ("G_1_3", 0x0F000),
                   ("G_2_1", 0x11000), ("G_2_2", 0x12000), ("G_2_3", 0x13000)]
-CONFIG_FIELD = {"DOPPLER_CLASS": "doppler_class", "INGEST_WINDOW": "ingest_window",
-                "T_SNR": "t_snr", "T_DS0": "t_ds0", "T_DS1": "t_ds1", "T_WIDE": "t_ds2"}
 
 
 def config_readback(case, values):
     """Read every configuration register against the field values given."""
-    for register, _ in CONFIG_WRITTEN + [("INGEST_WINDOW", None)]:
-        field = CONFIG_FIELD.get(register, register.lower().replace("_", "", 1))
-        case.spi_read(register, values[field] & (0x7FF if field.startswith("t_") else 0x3FFFF))
+    for register in [name for name, _ in CONFIG_WRITTEN] + ["INGEST_WINDOW"]:
+        field = CONFIG_REGISTERS.get(register, register.lower().replace("_", "", 1))
+        value = values[field]
+        if field.startswith("t_"):
+            value &= 0x7FF
+        case.spi_read(register, value)
 
 
 def case_reg_reset_readback(case):
