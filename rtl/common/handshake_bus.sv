@@ -23,13 +23,15 @@ module handshake_bus #(
     // The word is held from the request until the acknowledge returns, so the destination
     // samples it only while it is stable.
     always_ff @(posedge src_clk or posedge src_rst) begin
-        if (src_rst) begin
-            hold <= '0;
+        if (src_rst)
             request <= 1'b0;
-        end else if (src_valid && src_ready) begin
-            hold <= src_data;
+        else if (src_valid && src_ready)
             request <= ~request;
-        end
+    end
+
+    always_ff @(posedge src_clk) begin
+        if (src_valid && src_ready)
+            hold <= src_data;
     end
 
     sync_bits #(.WIDTH(1)) ack_sync (.clk(src_clk), .rst(src_rst), .d(acknowledge), .q(acknowledge_sync));
@@ -43,14 +45,17 @@ module handshake_bus #(
         if (dst_rst) begin
             acknowledge <= 1'b0;
             dst_valid <= 1'b0;
-            dst_data <= '0;
         end else begin
             dst_valid <= (request_sync != acknowledge);
-            if (request_sync != acknowledge) begin
+            if (request_sync != acknowledge)
                 acknowledge <= request_sync;
-                dst_data <= hold;
-            end
         end
+    end
+
+    // The word is read only with dst_valid.
+    always_ff @(posedge dst_clk) begin
+        if (request_sync != acknowledge)
+            dst_data <= hold;
     end
 
 endmodule

@@ -3,7 +3,8 @@ module host_handshake #(
   parameter int REQ_WIDTH = 1,
   parameter int RSP_WIDTH = 1,
   parameter int TIMEOUT   = 64,    // reg_clk cycles before a request is dropped
-  parameter int GAP       = 8      // reg_clk cycles of idle acknowledge before the next request
+  parameter int GAP       = 8,     // reg_clk cycles of idle acknowledge before the next request
+  parameter bit RESPONSE_RESET = 1'b1  // 0 where the response is read only with done
 ) (
   // REGISTER SIDE
   input  logic                 reg_clk,
@@ -145,9 +146,18 @@ module host_handshake #(
       else         taking <= req & ack_seen & ~take;
     end
 
-    always_ff @(posedge reg_clk or posedge rst_reg) begin
-      if (rst_reg)     response[HIGH:LOW] <= '0;
-      else if (taking) response[HIGH:LOW] <= rsp_hold[HIGH:LOW];
+    // A snapshot is read by the host at any time and must read 0 after a
+    // register reset. An answer is read only with done, which rises on the
+    // edge that loads it.
+    if (RESPONSE_RESET) begin : g_cleared
+      always_ff @(posedge reg_clk or posedge rst_reg) begin
+        if (rst_reg)     response[HIGH:LOW] <= '0;
+        else if (taking) response[HIGH:LOW] <= rsp_hold[HIGH:LOW];
+      end
+    end else begin : g_plain
+      always_ff @(posedge reg_clk) begin
+        if (taking) response[HIGH:LOW] <= rsp_hold[HIGH:LOW];
+      end
     end
 
     (* keep *) always_ff @(posedge far_clk or posedge rst_far) begin

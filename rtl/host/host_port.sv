@@ -175,7 +175,8 @@ module host_port
   // ADDRESS DECODE
   // The address is decoded into registered one-hot selects. A write comes
   // 40 SCK edges after its address and a read acts one cycle after the
-  // command, so nothing waits on the decode.
+  // command, so nothing waits on the decode. The selects are read only with
+  // wr_valid, read_go or cmd_valid and need no reset.
   localparam int REG_CTRL          = 0;
   localparam int REG_ALARM         = 1;
   localparam int REG_ALARM_MASK    = 2;
@@ -200,52 +201,45 @@ module host_port
   logic                 cal_select;
   logic                 stats_select;
 
-  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
-    if (rst_reg_local) begin
-      write_select <= '0;
-      group_select <= '0;
-      cal_select   <= 1'b0;
-      stats_select <= 1'b0;
-    end else begin
-      write_select <= '0;
-      case (cmd_addr)
-        ADDR_CTRL:          write_select[REG_CTRL]          <= 1'b1;
-        ADDR_ALARM:         write_select[REG_ALARM]         <= 1'b1;
-        ADDR_ALARM_MASK:    write_select[REG_ALARM_MASK]    <= 1'b1;
-        ADDR_DOPPLER_CLASS: write_select[REG_DOPPLER_CLASS] <= 1'b1;
-        ADDR_INGEST_WINDOW: write_select[REG_INGEST_WINDOW] <= 1'b1;
-        ADDR_T_SNR:         write_select[REG_T_SNR]         <= 1'b1;
-        ADDR_T_DS0:         write_select[REG_T_DS0]         <= 1'b1;
-        ADDR_T_DS0 + 15'd1: write_select[REG_T_DS1]         <= 1'b1;
-        ADDR_T_WIDE:        write_select[REG_T_WIDE]        <= 1'b1;
-        ADDR_RHO_0:         write_select[REG_RHO_0]         <= 1'b1;
-        ADDR_RHO_0 + 15'd1: write_select[REG_RHO_0 + 1]     <= 1'b1;
-        ADDR_RHO_0 + 15'd2: write_select[REG_RHO_0 + 2]     <= 1'b1;
-        ADDR_RHO_0 + 15'd3: write_select[REG_RHO_0 + 3]     <= 1'b1;
-        ADDR_G_0:           write_select[REG_G_0]           <= 1'b1;
-        ADDR_G_0 + 15'd1:   write_select[REG_G_0 + 1]       <= 1'b1;
-        ADDR_G_0 + 15'd2:   write_select[REG_G_0 + 2]       <= 1'b1;
-        ADDR_G_0 + 15'd3:   write_select[REG_G_0 + 3]       <= 1'b1;
-        ADDR_G_BIN + 15'h1: write_select[REG_G_BIN]         <= 1'b1;
-        ADDR_G_BIN + 15'h2: write_select[REG_G_BIN + 1]     <= 1'b1;
-        ADDR_G_BIN + 15'h3: write_select[REG_G_BIN + 2]     <= 1'b1;
-        ADDR_G_BIN + 15'h5: write_select[REG_G_BIN + 3]     <= 1'b1;
-        ADDR_G_BIN + 15'h6: write_select[REG_G_BIN + 4]     <= 1'b1;
-        ADDR_G_BIN + 15'h7: write_select[REG_G_BIN + 5]     <= 1'b1;
-        ADDR_G_BIN + 15'h9: write_select[REG_G_BIN + 6]     <= 1'b1;
-        ADDR_G_BIN + 15'hA: write_select[REG_G_BIN + 7]     <= 1'b1;
-        ADDR_G_BIN + 15'hB: write_select[REG_G_BIN + 8]     <= 1'b1;
-        default: ;
-      endcase
+  always_ff @(posedge reg_clk) begin
+    write_select <= '0;
+    case (cmd_addr)
+      ADDR_CTRL:          write_select[REG_CTRL]          <= 1'b1;
+      ADDR_ALARM:         write_select[REG_ALARM]         <= 1'b1;
+      ADDR_ALARM_MASK:    write_select[REG_ALARM_MASK]    <= 1'b1;
+      ADDR_DOPPLER_CLASS: write_select[REG_DOPPLER_CLASS] <= 1'b1;
+      ADDR_INGEST_WINDOW: write_select[REG_INGEST_WINDOW] <= 1'b1;
+      ADDR_T_SNR:         write_select[REG_T_SNR]         <= 1'b1;
+      ADDR_T_DS0:         write_select[REG_T_DS0]         <= 1'b1;
+      ADDR_T_DS0 + 15'd1: write_select[REG_T_DS1]         <= 1'b1;
+      ADDR_T_WIDE:        write_select[REG_T_WIDE]        <= 1'b1;
+      ADDR_RHO_0:         write_select[REG_RHO_0]         <= 1'b1;
+      ADDR_RHO_0 + 15'd1: write_select[REG_RHO_0 + 1]     <= 1'b1;
+      ADDR_RHO_0 + 15'd2: write_select[REG_RHO_0 + 2]     <= 1'b1;
+      ADDR_RHO_0 + 15'd3: write_select[REG_RHO_0 + 3]     <= 1'b1;
+      ADDR_G_0:           write_select[REG_G_0]           <= 1'b1;
+      ADDR_G_0 + 15'd1:   write_select[REG_G_0 + 1]       <= 1'b1;
+      ADDR_G_0 + 15'd2:   write_select[REG_G_0 + 2]       <= 1'b1;
+      ADDR_G_0 + 15'd3:   write_select[REG_G_0 + 3]       <= 1'b1;
+      ADDR_G_BIN + 15'h1: write_select[REG_G_BIN]         <= 1'b1;
+      ADDR_G_BIN + 15'h2: write_select[REG_G_BIN + 1]     <= 1'b1;
+      ADDR_G_BIN + 15'h3: write_select[REG_G_BIN + 2]     <= 1'b1;
+      ADDR_G_BIN + 15'h5: write_select[REG_G_BIN + 3]     <= 1'b1;
+      ADDR_G_BIN + 15'h6: write_select[REG_G_BIN + 4]     <= 1'b1;
+      ADDR_G_BIN + 15'h7: write_select[REG_G_BIN + 5]     <= 1'b1;
+      ADDR_G_BIN + 15'h9: write_select[REG_G_BIN + 6]     <= 1'b1;
+      ADDR_G_BIN + 15'hA: write_select[REG_G_BIN + 7]     <= 1'b1;
+      ADDR_G_BIN + 15'hB: write_select[REG_G_BIN + 8]     <= 1'b1;
+      default: ;
+    endcase
 
-      group_select[GROUP_CONTROL]  <= cmd_addr[14:3] == ADDR_ID[14:3];
-      group_select[GROUP_CONFIG]   <= cmd_addr[14:7] == ADDR_DOPPLER_CLASS[14:7] &&
-                                      cmd_addr[5:4] == ADDR_DOPPLER_CLASS[5:4];
-      group_select[GROUP_COUNTERS] <= cmd_addr[14:5] == ADDR_RX_GOOD[14:5];
-      group_select[GROUP_LANES]    <= cmd_addr[14:4] == ADDR_LANE[14:4];
-      cal_select                   <= (cmd_addr >= ADDR_CAL_I) && (cmd_addr < ADDR_CAL_Q + 15'h0400);
-      stats_select                 <= cmd_addr[14:8] == ADDR_AL_STATS[14:8];
-    end
+    group_select[GROUP_CONTROL]  <= cmd_addr[14:3] == ADDR_ID[14:3];
+    group_select[GROUP_CONFIG]   <= cmd_addr[14:7] == ADDR_DOPPLER_CLASS[14:7] &&
+                                    cmd_addr[5:4] == ADDR_DOPPLER_CLASS[5:4];
+    group_select[GROUP_COUNTERS] <= cmd_addr[14:5] == ADDR_RX_GOOD[14:5];
+    group_select[GROUP_LANES]    <= cmd_addr[14:4] == ADDR_LANE[14:4];
+    cal_select                   <= (cmd_addr >= ADDR_CAL_I) && (cmd_addr < ADDR_CAL_Q + 15'h0400);
+    stats_select                 <= cmd_addr[14:8] == ADDR_AL_STATS[14:8];
   end
 
   // REGISTER FILE
@@ -527,9 +521,9 @@ module host_port
     end
   end
 
-  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
-    if (rst_reg_local)  cmd_op <= OP_READ;
-    else if (cmd_start) cmd_op <= cmd_start_word[30:29];
+  // The operation is read only with the done or timeout of its own request.
+  always_ff @(posedge reg_clk) begin
+    if (cmd_start) cmd_op <= cmd_start_word[30:29];
   end
 
   logic        cmd_far_valid;
@@ -538,8 +532,9 @@ module host_port
   logic [32:0] cmd_far_response;
 
   host_handshake #(
-    .REQ_WIDTH (31),
-    .RSP_WIDTH (33)
+    .REQ_WIDTH      (31),
+    .RSP_WIDTH      (33),
+    .RESPONSE_RESET (1'b0)
   ) u_cmd_xfer (
     .reg_clk      (reg_clk),
     .rst_reg      (rst_reg_handshake),
@@ -574,7 +569,6 @@ module host_port
       st_rd_req        <= 1'b0;
       st_rd_al         <= '0;
       cmd_far_done     <= 1'b0;
-      cmd_far_response <= '0;
     end else begin
       cal_wr_valid   <= 1'b0;
       cal_commit_req <= 1'b0;
@@ -590,10 +584,9 @@ module host_port
             far_state    <= FAR_WRITE;
           end
           OP_COMMIT: begin
-            cal_commit_req   <= 1'b1;
-            cmd_far_done     <= 1'b1;
-            cmd_far_response <= '0;
-            far_state        <= FAR_IDLE;
+            cal_commit_req <= 1'b1;
+            cmd_far_done   <= 1'b1;
+            far_state      <= FAR_IDLE;
           end
           default: begin
             st_rd_req  <= 1'b1;
@@ -606,9 +599,8 @@ module host_port
         case (far_state)
           FAR_WRITE: begin
             if (cal_wr_done) begin
-              cmd_far_done     <= 1'b1;
-              cmd_far_response <= {cal_wr_refused, 32'd0};
-              far_state        <= FAR_IDLE;
+              cmd_far_done <= 1'b1;
+              far_state    <= FAR_IDLE;
             end
           end
           // The statistics unit holds the record from the seventh cycle
@@ -618,14 +610,26 @@ module host_port
           FAR_READ: begin
             read_delay <= read_delay + 1'b1;
             if (read_delay == 3'd7) begin
-              cmd_far_done     <= 1'b1;
-              cmd_far_response <= {1'b0, st_rd_data};
-              far_state        <= FAR_IDLE;
+              cmd_far_done <= 1'b1;
+              far_state    <= FAR_IDLE;
             end
           end
           default: ;
         endcase
       end
+    end
+  end
+
+  // The answer is loaded with cmd_far_done, and the handshake takes it only
+  // then, so it needs no reset.
+  always_ff @(posedge core_clk) begin
+    if (cmd_far_valid) begin
+      if (cmd_far[30:29] == OP_COMMIT)
+        cmd_far_response <= '0;
+    end else if (far_state == FAR_WRITE && cal_wr_done) begin
+      cmd_far_response <= {cal_wr_refused, 32'd0};
+    end else if (far_state == FAR_READ && read_delay == 3'd7) begin
+      cmd_far_response <= {1'b0, st_rd_data};
     end
   end
 
@@ -968,10 +972,10 @@ module host_port
 
   // The windows belong to no group and read 0. A statistics read is filled in
   // when the core answers, which happens during the turnaround bits.
-  always_ff @(posedge reg_clk or posedge rst_reg_local) begin
-    if (rst_reg_local)
-      read_word <= '0;
-    else if (read_go)
+  // Every read frame loads the word before the SPI slave samples it, so it
+  // has no reset.
+  always_ff @(posedge reg_clk) begin
+    if (read_go)
       read_word <= ({32{group_select[GROUP_CONTROL]}}  & control_word) |
                    ({32{group_select[GROUP_CONFIG]}}   & config_word)  |
                    ({32{group_select[GROUP_COUNTERS]}} & counter_word) |
@@ -997,25 +1001,24 @@ module host_port
 
   always_ff @(posedge reg_clk or posedge rst_reg_local) begin
     if (rst_reg_local) begin
-      core_primed    <= 1'b0;
-      rx_primed      <= 1'b0;
-      last_deadline  <= '0;
-      last_crc_err   <= '0;
-      last_frame_err <= '0;
-      last_relock    <= '0;
-      last_drop      <= '0;
+      core_primed <= 1'b0;
+      rx_primed   <= 1'b0;
     end else begin
-      if (core_fresh) begin
-        core_primed   <= 1'b1;
-        last_deadline <= snap_deadline;
-      end
-      if (rx_fresh) begin
-        rx_primed      <= 1'b1;
-        last_crc_err   <= snap_crc_err;
-        last_frame_err <= snap_frame_err;
-        last_relock    <= snap_relock;
-        last_drop      <= snap_drop;
-      end
+      if (core_fresh) core_primed <= 1'b1;
+      if (rx_fresh)   rx_primed   <= 1'b1;
+    end
+  end
+
+  // The previous counts are compared only once primed, and the snapshot that
+  // primes them also loads them.
+  always_ff @(posedge reg_clk) begin
+    if (core_fresh)
+      last_deadline <= snap_deadline;
+    if (rx_fresh) begin
+      last_crc_err   <= snap_crc_err;
+      last_frame_err <= snap_frame_err;
+      last_relock    <= snap_relock;
+      last_drop      <= snap_drop;
     end
   end
 

@@ -55,7 +55,6 @@ module host_spi (
     if (rst_reg) begin
       in_frame  <= 1'b0;
       bit_count <= '0;
-      shift_in  <= '0;
     end else if (cs_high) begin
       in_frame  <= 1'b0;
     end else if (cs_fall) begin
@@ -63,8 +62,12 @@ module host_spi (
       bit_count <= '0;
     end else if (bit_edge) begin
       bit_count <= bit_count + 1'b1;
-      shift_in  <= {shift_in[29:0], mosi};
     end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (bit_edge && !cs_high && !cs_fall)
+      shift_in <= {shift_in[29:0], mosi};
   end
 
   // COMMAND AND WRITE
@@ -72,22 +75,26 @@ module host_spi (
     if (rst_reg) begin
       cmd_valid <= 1'b0;
       cmd_write <= 1'b0;
-      cmd_addr  <= '0;
       wr_valid  <= 1'b0;
-      wr_data   <= '0;
     end else begin
       cmd_valid <= 1'b0;
       wr_valid  <= 1'b0;
       if (bit_edge && !cs_high && bit_count == 6'd15) begin
         cmd_valid <= 1'b1;
         cmd_write <= shift_in[14];
-        cmd_addr  <= {shift_in[13:0], mosi};
       end
-      if (bit_edge && !cs_high && bit_count == 6'd55 && cmd_write) begin
+      if (bit_edge && !cs_high && bit_count == 6'd55 && cmd_write)
         wr_valid <= 1'b1;
-        wr_data  <= {shift_in, mosi};
-      end
     end
+  end
+
+  // The address and the write word are read only with cmd_valid and wr_valid,
+  // which a frame reaches after it has loaded them.
+  always_ff @(posedge reg_clk) begin
+    if (bit_edge && !cs_high && bit_count == 6'd15)
+      cmd_addr <= {shift_in[13:0], mosi};
+    if (bit_edge && !cs_high && bit_count == 6'd55 && cmd_write)
+      wr_data <= {shift_in, mosi};
   end
 
   // READ DATA
@@ -97,7 +104,6 @@ module host_spi (
 
   always_ff @(posedge reg_clk or posedge rst_reg) begin
     if (rst_reg) begin
-      shift_out   <= '0;
       spi_miso    <= 1'b0;
       spi_miso_oe <= 1'b0;
     end else begin
@@ -105,16 +111,22 @@ module host_spi (
       if (cs_high || !in_frame) begin
         spi_miso <= 1'b0;
       end else if (bit_edge) begin
-        if (bit_count == 6'd23 && !cmd_write) begin
-          spi_miso  <= read_data[31];
-          shift_out <= {read_data[30:0], 1'b0};
-        end else if (bit_count >= 6'd24 && bit_count <= 6'd54 && !cmd_write) begin
-          spi_miso  <= shift_out[31];
-          shift_out <= {shift_out[30:0], 1'b0};
-        end else begin
-          spi_miso  <= 1'b0;
-        end
+        if (bit_count == 6'd23 && !cmd_write)
+          spi_miso <= read_data[31];
+        else if (bit_count >= 6'd24 && bit_count <= 6'd54 && !cmd_write)
+          spi_miso <= shift_out[31];
+        else
+          spi_miso <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!cs_high && in_frame && bit_edge && !cmd_write) begin
+      if (bit_count == 6'd23)
+        shift_out <= {read_data[30:0], 1'b0};
+      else if (bit_count >= 6'd24 && bit_count <= 6'd54)
+        shift_out <= {shift_out[30:0], 1'b0};
     end
   end
 

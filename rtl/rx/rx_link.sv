@@ -749,10 +749,9 @@ module rx_link
     assign read_slot = bf_rd_slot;
     assign read_pair = bf_rd_pair;
 
-    always_ff @(posedge core_clk or posedge rst_core_local) begin
-        if (rst_core_local)
-            read_high <= 1'b0;
-        else if (read_en)
+    // The EBR select reaches only the read data, which has no reset either.
+    always_ff @(posedge core_clk) begin
+        if (read_en)
             read_high <= read_slot[2];
     end
 
