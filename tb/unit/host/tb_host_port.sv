@@ -1053,6 +1053,22 @@ module tb_host_port;
     expect_read(ADDR_T_SNR, 32'h0000_0123);
     #2000;
     check_core_copy("after a write right after a reset");
+
+    // With the pilot clock stopped no receive snapshot follows the reset, so
+    // the receive counters and RX_LOCKED read 0 until the clock returns
+    rx_run = 1'b0;
+    #500;
+    force_reg = 1'b1;
+    #300;
+    force_reg = 1'b0;
+    #1000;
+    spi_read(ADDR_RX_GOOD, data);
+    check(data === 32'h0, $sformatf("receive counter after a reset with rx_clk stopped: 0x%08h", data));
+    expect_read(ADDR_STATUS, 32'h0, 32'h0000_0002);
+    rx_run = 1'b1;
+    #3000;
+    expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002);
+    check_counter(ADDR_RX_GOOD, 0, 1);
   endtask
 
   task automatic test_short_frame();
