@@ -55,6 +55,12 @@ it equals IDLE, SOB or DATA.
 Each window is decoded from its next value and the result is registered
 with it, so the offset choice and the alignment counters start from flops.
 
+The lane beats have no reset, but the four frame windows are cleared by
+``rst_rx``. The aligner acts on the decode two cycles after the release,
+before a window has taken four new nibbles, and a cleared window is never
+valid because every symbol has a one at bit 0. No window is therefore
+decoded from nibbles that arrived before the reset.
+
 All three symbols are a single run of ones starting at bit 0 followed by
 zeros. A window that starts inside a symbol other than at its bit 0 either
 starts with a zero or contains the start of the next symbol's run, so it is
