@@ -386,8 +386,6 @@ module core_engine
       dispatch      <= D_IDLE;
       bf_hdr_slot   <= '0;
       held_slot     <= '0;
-      held_num      <= '0;
-      held_al       <= '0;
       ing_valid     <= 1'b0;
       ing_num       <= '0;
       in_al         <= '0;
@@ -396,12 +394,8 @@ module core_engine
       gen_r         <= 1'b0;
       calset_i      <= 1'b0;
       calset_r      <= 1'b0;
-      num_r         <= '0;
       pilot_seen_i  <= 1'b0;
       pilot_seen_r  <= 1'b0;
-      pilot_us_i    <= '0;
-      pilot_us_r    <= '0;
-      latched_window    <= '0;
       window_armed  <= 1'b0;
       window_req    <= 1'b0;
       window_count  <= '0;
@@ -449,8 +443,6 @@ module core_engine
           dispatch <= D_DECIDE;
 
         D_DECIDE: begin
-          held_num   <= hdr_num;
-          held_al    <= hdr_al;
           if (!ing_valid) begin
             if (next_set_ready)
               dispatch <= D_SKIP;
@@ -483,7 +475,6 @@ module core_engine
             lane_push[held_al[0]] <= 1'b1;
             in_al        <= {1'b0, held_al} + 1'b1;
             pilot_seen_i <= 1'b1;
-            pilot_us_i   <= now_us;
             dispatch     <= D_IDLE;
           end
 
@@ -502,11 +493,9 @@ module core_engine
       if (open_now) begin
         if (ing_valid) begin
           split        <= 1'b1;
-          num_r        <= ing_num;
           gen_r        <= gen_i;
           calset_r     <= calset_i;
           pilot_seen_r <= pilot_seen_i;
-          pilot_us_r   <= pilot_us_i;
           gen_i        <= !gen_i;
         end else begin
           gen_i <= 1'b1;
@@ -516,7 +505,6 @@ module core_engine
         in_al        <= '0;
         calset_i     <= cal_active;
         pilot_seen_i <= 1'b0;
-        latched_window   <= cfg_window_us;
         window_armed <= 1'b1;
         window_req   <= 1'b0;
         window_count <= '0;
@@ -529,12 +517,34 @@ module core_engine
     end
   end
 
+  // Held block and sounding words
+  // These take no reset. Each is loaded by the step that starts its use and
+  // is read only behind a dispatcher state or a flag that the reset clears
+  // (split, pilot_seen_i, pilot_seen_r, window_armed).
+  always_ff @(posedge clk) begin
+    if (dispatch == D_DECIDE) begin
+      held_num <= hdr_num;
+      held_al  <= hdr_al;
+    end
+    if (dispatch == D_HAND && lane_room[held_al[0]])
+      pilot_us_i <= now_us;
+    if (open_now) begin
+      if (ing_valid) begin
+        num_r      <= ing_num;
+        pilot_us_r <= pilot_us_i;
+      end
+      latched_window <= cfg_window_us;
+    end
+  end
+
   // The wide configuration is latched one cycle after the open, to keep the
   // open decision off the enables of about 370 registers. The first lane
   // head is loaded at least four cycles after the open, and the gain select
   // samples the gains from that cycle on. The groups are meant to take a
   // copy each, but synthesis folds the equal bits into one flop, keep or not,
-  // so one net still enables all of them (known issues).
+  // so one net still enables all of them (known issues). The latched words
+  // take no reset, because nothing reads them before the first open after a
+  // reset has loaded them.
   localparam int OPEN_COPIES = 6;
 
   (* keep *) logic [OPEN_COPIES-1:0] open_q;
@@ -546,27 +556,19 @@ module core_engine
       open_q <= {OPEN_COPIES{open_now}};
   end
 
-  always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
-      latched_class <= '0;
-      latched_rho   <= '0;
-      latched_g     <= '0;
-      st_t_snr      <= '0;
-      st_t_ds       <= '0;
-    end else begin
-      if (open_q[0]) begin
-        latched_class <= cfg_doppler_class;
-        st_t_snr      <= cfg_t_snr;
-        st_t_ds       <= cfg_t_ds;
-      end
-      if (open_q[1])
-        latched_rho <= cfg_rho;
-      for (int group = 0; group < 3; group++)
-        if (open_q[2 + group])
-          latched_g[60*group +: 60] <= cfg_g[60*group +: 60];
-      if (open_q[5])
-        latched_g[233:180] <= cfg_g[233:180];
+  always_ff @(posedge clk) begin
+    if (open_q[0]) begin
+      latched_class <= cfg_doppler_class;
+      st_t_snr      <= cfg_t_snr;
+      st_t_ds       <= cfg_t_ds;
     end
+    if (open_q[1])
+      latched_rho <= cfg_rho;
+    for (int group = 0; group < 3; group++)
+      if (open_q[2 + group])
+        latched_g[60*group +: 60] <= cfg_g[60*group +: 60];
+    if (open_q[5])
+      latched_g[233:180] <= cfg_g[233:180];
   end
 
   // REPORT SETS
@@ -687,26 +689,22 @@ module core_engine
   always_ff @(posedge clk or posedge rst_table) begin
     if (rst_table) begin
       stale_we_d  <= 1'b0;
-      stale_al_d  <= '0;
-      stale_gen_d <= 1'b0;
       stale_we_q  <= 1'b0;
-      stale_al_q  <= '0;
-      stale_gen_q <= 1'b0;
       commit_q[0] <= 1'b0;
       commit_q[1] <= 1'b0;
     end else begin
       stale_we_d  <= stale_we;
-      stale_al_d  <= stale_al;
-      stale_gen_d <= gen_i;
       stale_we_q  <= stale_we_d;
-      stale_al_q  <= stale_al_d;
-      stale_gen_q <= stale_gen_d;
       commit_q[0] <= lane_commit[0];
       commit_q[1] <= lane_commit[1];
     end
   end
 
   always_ff @(posedge clk) begin
+    stale_al_d  <= stale_al;
+    stale_gen_d <= gen_i;
+    stale_al_q  <= stale_al_d;
+    stale_gen_q <= stale_gen_d;
     for (int p = 0; p < 2; p++) begin
       commit_al_q[p]  <= lane_commit_al[p];
       commit_set_q[p] <= lane_commit_set[p];
@@ -806,15 +804,15 @@ module core_engine
   assign stale_write    = stale_want && !stale_meets;
 
   always_ff @(posedge clk or posedge rst_table) begin
-    if (rst_table) begin
-      stale_wait     <= 1'b0;
-      stale_wait_al  <= '0;
-      stale_wait_gen <= 1'b0;
-    end else begin
-      stale_wait     <= stale_want && stale_meets && commit_al_q[stale_want_al[0]] != stale_want_al;
-      stale_wait_al  <= stale_want_al;
-      stale_wait_gen <= stale_want_gen;
-    end
+    if (rst_table)
+      stale_wait <= 1'b0;
+    else
+      stale_wait <= stale_want && stale_meets && commit_al_q[stale_want_al[0]] != stale_want_al;
+  end
+
+  always_ff @(posedge clk) begin
+    stale_wait_al  <= stale_want_al;
+    stale_wait_gen <= stale_want_gen;
   end
 
 `ifndef SYNTHESIS
@@ -999,21 +997,18 @@ module core_engine
       $error("table read copy %0d is not ro_al %0d", table_read_al, ro_al);
 `endif
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     part_sel <= {ro_al[0], ro_al[7:5]};
+    {look_gen, look_valid, look_stale, look_set} <= part_rec[part_sel];
+  end
 
   always_ff @(posedge clk or posedge rst_readout) begin
     if (rst_readout) begin
-      part_ok    <= 1'b0;
-      look_ok    <= 1'b0;
-      look_gen   <= 1'b0;
-      look_valid <= 1'b0;
-      look_stale <= 1'b0;
-      look_set   <= '0;
+      part_ok <= 1'b0;
+      look_ok <= 1'b0;
     end else begin
       part_ok <= !ro_al[8] && !ro_fire && !handover;
       look_ok <= part_ok && !ro_fire && !handover;
-      {look_gen, look_valid, look_stale, look_set} <= part_rec[part_sel];
     end
   end
 

@@ -129,19 +129,19 @@ module core_update_lane
   assign step_bin       = queue_bin[step_index];
 
   always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
+    if (rst_local)
       head_valid <= 1'b0;
-      head_al    <= '0;
-      head_bin   <= '0;
-    end else begin
+    else
       head_valid <= current_valid;
-      if (head_bypass) begin
-        head_al  <= block_al;
-        head_bin <= block_bin;
-      end else begin
-        head_al  <= issue_step ? step_al : stay_al;
-        head_bin <= issue_step ? step_bin : stay_bin;
-      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_bypass) begin
+      head_al  <= block_al;
+      head_bin <= block_bin;
+    end else begin
+      head_al  <= issue_step ? step_al : stay_al;
+      head_bin <= issue_step ? step_bin : stay_bin;
     end
   end
 
