@@ -569,10 +569,20 @@ more before the new one replaces it.
 Resets and flushes
 ------------------
 
-A core reset clears every register of the engine: no sounding, the valid,
+A core reset clears the control state of the engine: no sounding, the valid,
 stale, set and generation fields of every AL, the lane queues, the readers,
 the output sequence and the counters. The state memory keeps its contents but
 no AL is read until it has committed again.
+
+The data words of the engine take no reset. Among them are the held block's
+number and AL, the number and pilot times of the soundings, the ingest
+window, the latched configuration, the AL and generation of a stale
+declaration, the looked-up record of ``ro_al`` and the lane heads. Each is
+loaded by the step that starts its use and is read only behind a state or
+flag that the reset clears, so an old value can sit in it through a reset.
+The block FIFO slot and pair addresses (``bf_hdr_slot``, ``held_slot``,
+``bf_rd_slot``, ``bf_rd_pair``) keep their reset, because the four-state
+testbenches require every engine port to be known from the reset on.
 
 A block FIFO flush (``bf_flush_pending``) stops the dispatcher from taking
 blocks. Lanes go on reading the pairs of the blocks they hold. ``bf_core_idle``
