@@ -580,9 +580,10 @@ window, the latched configuration, the AL and generation of a stale
 declaration, the looked-up record of ``ro_al`` and the lane heads. Each is
 loaded by the step that starts its use and is read only behind a state or
 flag that the reset clears, so an old value can sit in it through a reset.
-The block FIFO slot and pair addresses (``bf_hdr_slot``, ``held_slot``,
-``bf_rd_slot``, ``bf_rd_pair``) keep their reset, because the four-state
-testbenches require every engine port to be known from the reset on.
+The block FIFO slot and pair addresses (``bf_hdr_slot``, ``bf_rd_slot``,
+``bf_rd_pair``) keep their reset, because the four-state testbenches require
+every engine port to be known from the reset on. ``held_slot`` keeps it as
+well, because synthesis shares its flops with ``bf_hdr_slot``.
 
 A block FIFO flush (``bf_flush_pending``) stops the dispatcher from taking
 blocks. Lanes go on reading the pairs of the blocks they hold. ``bf_core_idle``
