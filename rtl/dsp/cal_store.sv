@@ -97,10 +97,6 @@ module cal_store (
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
       wr_busy           <= 1'b0;
-      wr_set            <= 1'b0;
-      wr_q              <= 1'b0;
-      wr_addr           <= '0;
-      wr_data           <= '0;
       cal_wr_done       <= 1'b0;
       cal_wr_refused    <= 1'b0;
       cal_refused_count <= '0;
@@ -115,16 +111,22 @@ module cal_store (
             cal_refused_count <= cal_refused_count + 16'd1;
         end else begin
           wr_busy <= 1'b1;
-          wr_set  <= req_set;
-          wr_q    <= req_addr[10];
-          wr_addr <= req_addr[9:0];
-          wr_data <= req_data;
         end
       end
       if (wr_go) begin
         wr_busy     <= 1'b0;
         cal_wr_done <= 1'b1;
       end
+    end
+  end
+
+  // The held write is read only through wr_go, which needs wr_busy.
+  always_ff @(posedge clk) begin
+    if (req_q && !refuse_q) begin
+      wr_set  <= req_set;
+      wr_q    <= req_addr[10];
+      wr_addr <= req_addr[9:0];
+      wr_data <= req_data;
     end
   end
 

@@ -146,11 +146,9 @@ module readout_dsp #(
     if (rst_local) begin
       load_run      <= 1'b0;
       load_index    <= '0;
-      load_read       <= 1'b0;
-      load_read_index <= '0;
-      load_wr         <= 1'b0;
-      load_wr_index   <= '0;
-      nx_loaded       <= 1'b0;
+      load_read     <= 1'b0;
+      load_wr       <= 1'b0;
+      nx_loaded     <= 1'b0;
     end else begin
       if (desc_take) begin
         load_run   <= !rd_desc_noest;
@@ -160,15 +158,18 @@ module readout_dsp #(
         if (load_index == 7'd127)
           load_run <= 1'b0;
       end
-      load_read       <= load_run;
-      load_read_index <= load_index;
-      load_wr         <= load_read;
-      load_wr_index   <= load_read_index;
+      load_read <= load_run;
+      load_wr   <= load_read;
       if (desc_take)
         nx_loaded <= 1'b0;
       else if (load_wr && load_wr_index == 7'd127)
         nx_loaded <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    load_read_index <= load_index;
+    load_wr_index   <= load_read_index;
   end
 
   interp_coeff_rom #(
@@ -873,22 +874,19 @@ module readout_dsp #(
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
       ob_we         <= 1'b0;
-      ob_word       <= '0;
-      ob_slot       <= '0;
       rd_block_done <= 1'b0;
     end else begin
       ob_we         <= word_valid || (ob_we && hold);
       rd_block_done <= ob_we && ob_word == POS_LAST;
-      if (word_valid) begin
-        ob_word <= word_pos;
-        ob_slot <= word_slot;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid)
+    if (word_valid) begin
+      ob_word  <= word_pos;
+      ob_slot  <= word_slot;
       ob_wdata <= word_last ? ~crc : word;
+    end
   end
 
 endmodule

@@ -64,17 +64,17 @@ module stats_select (
   logic signed [17:0] in_h_q;
 
   always_ff @(posedge clk or posedge rst_local) begin
-    if (rst_local) begin
-      block_id <= '0;
+    if (rst_local)
       in_valid <= 1'b0;
-    end else begin
-      if (st_start)
-        block_id <= {st_set + 2'd1, st_al[7:1]};
+    else
       in_valid <= st_valid;
-    end
   end
 
+  // Every block opens with st_start a cycle ahead of its tone 0, so block_id
+  // is written before band_id takes it.
   always_ff @(posedge clk) begin
+    if (st_start)
+      block_id <= {st_set + 2'd1, st_al[7:1]};
     if (st_valid) begin
       in_tone <= st_tone;
       in_y_i  <= st_y[15:0];
