@@ -14,9 +14,7 @@ module flush_master #(
     output logic ready,         // transfers allowed
     output logic pending,       // a flush is requested or running
     output logic running,       // no flush requested or running, a flop
-    output logic running_near,  // running one cycle later, for the loads of this unit
-    output logic running_far,   // the same, for the loads across the die
-    output logic start_far      // start one cycle later, beside running_far
+    output logic running_near   // running one cycle later, for the loads of this unit
 );
 
     typedef enum logic [2:0] {RUN, WAIT_LOCAL, WAIT_ACK, GUARD, WAIT_RELEASE} state_t;
@@ -88,27 +86,17 @@ module flush_master #(
         end
     end
 
-    // LATE COPIES
-    // Every load of running and start outside this module takes one of these
-    // copies, so the transfers on both sides of the die stop and resume in the
-    // same cycle. The far copies have only a wire in front of them, so the
-    // placer can put them beside their loads and the die crossing has no logic.
+    // LATE COPY
+    // The loads of running in this unit take this copy. A unit across the die
+    // registers running and start at its own input instead, so that every load
+    // acts in the same cycle and the wire across the die runs from flop to flop.
     if (LATE_COPIES) begin : g_late
         (* keep *) always_ff @(posedge clk or posedge rst) begin
-            if (rst) begin
-                running_near <= 1'b0;
-                running_far <= 1'b0;
-                start_far <= 1'b0;
-            end else begin
-                running_near <= running;
-                running_far <= running;
-                start_far <= start;
-            end
+            if (rst) running_near <= 1'b0;
+            else     running_near <= running;
         end
     end else begin : g_no_late
         assign running_near = 1'b0;
-        assign running_far = 1'b0;
-        assign start_far = 1'b0;
     end
 
     assign ready = (state == RUN) || (state == WAIT_LOCAL);

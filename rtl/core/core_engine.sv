@@ -974,6 +974,7 @@ module core_engine
   logic       ro_fire;
   logic       out_can_assign;
   logic       out_can_start;
+  logic       out_ready;      // ob_ready as the output sequencer registered it
   logic [2:0] out_slot;
   logic       ro_early;       // ro_al is with its reader and waits for its slot
 
@@ -1052,7 +1053,7 @@ module core_engine
 
   assign hand_valid[0] = ro_offer && !ro_early && (out_can_assign || out_can_start) && !ro_lane;
   assign hand_valid[1] = ro_offer && !ro_early && (out_can_assign || out_can_start) && ro_lane;
-  assign ro_fire       = (ro_offer && out_can_assign && hand_ready[ro_lane]) || (ro_early && ob_ready);
+  assign ro_fire       = (ro_offer && out_can_assign && hand_ready[ro_lane]) || (ro_early && out_ready);
 
   // EARLY HAND-OUT
   // During a transmit flush the first AL of the restarted sequence goes to
@@ -1068,8 +1069,8 @@ module core_engine
       ro_early <= 1'b1;
   end
 
-  assign rd_hold_0 = ro_early && !ro_lane && !ob_ready;
-  assign rd_hold_1 = ro_early && ro_lane && !ob_ready;
+  assign rd_hold_0 = ro_early && !ro_lane && !out_ready;
+  assign rd_hold_1 = ro_early && ro_lane && !out_ready;
 
   assign handover = split && ro_al[8] && finished[0][7] && finished[1][7];
 
@@ -1147,6 +1148,7 @@ module core_engine
     .ob_sent,
     .ob_ready,
     .ob_flush,
+    .ob_ready_q      (out_ready),
     .now_us,
     .set_busy,
     .cnt_sent,

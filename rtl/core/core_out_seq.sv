@@ -33,6 +33,7 @@ module core_out_seq (
   input  logic [3:0]  ob_sent,
   input  logic        ob_ready,
   input  logic        ob_flush,
+  (* keep *) output logic ob_ready_q,  // ob_ready a cycle later, for the readout hand-out
 
   input  logic [31:0] now_us,
   output logic [1:0]  set_busy,
@@ -49,6 +50,23 @@ module core_out_seq (
   (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) rst_local <= 1'b1;
     else     rst_local <= 1'b0;
+  end
+
+  // FLUSH STATUS
+  // ob_ready and ob_flush come from the transmitter's handshake state at the
+  // far edge of the die. Both are registered here so that the wire has a whole
+  // cycle, and every load below takes the copy. The output buffer's write gate
+  // takes its own copy on the same edge.
+  logic ob_flush_q;
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
+      ob_ready_q <= 1'b0;
+      ob_flush_q <= 1'b0;
+    end else begin
+      ob_ready_q <= ob_ready;
+      ob_flush_q <= ob_flush;
+    end
   end
 
   localparam int QD = 16;
@@ -105,32 +123,32 @@ module core_out_seq (
   // never assigns in two consecutive cycles, so it never acts on a stale one.
   logic room_q;
 
-  // ob_flush is high only in a cycle where ob_ready is low, so ob_ready
+  // ob_flush is high only in a cycle where ob_ready is low, so ob_ready_q
   // alone covers both.
-  assign can_assign  = room_q && ob_ready && !flush_hold && !report_hold;
-  assign report_fire = room_q && ob_ready && !flush_hold && report_due;
+  assign can_assign  = room_q && ob_ready_q && !flush_hold && !report_hold;
+  assign report_fire = room_q && ob_ready_q && !flush_hold && report_due;
 
   // RESTART
   // Once the blocks assigned before a flush have drained, the first AL of the
-  // new sequence may go to its reader while ob_ready is still low. Its
-  // assignment then comes in the first cycle of ob_ready, when the hold ends,
+  // new sequence may go to its reader while ob_ready_q is still low. Its
+  // assignment then comes in the first cycle of ob_ready_q, when the hold ends,
   // so its first word can be taken in that cycle.
   logic restart_q;
 
-  assign can_start = restart_q && !ob_ready;
+  assign can_start = restart_q && !ob_ready_q;
 
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local)
       restart_q <= 1'b0;
     else
-      restart_q <= flush_hold && queue_empty && !ob_ready;
+      restart_q <= flush_hold && queue_empty && !ob_ready_q;
   end
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (ob_flush && ob_ready)
+    if (ob_flush_q && ob_ready_q)
       $error("ob_flush while ob_ready");
-    if (assign_fire && !can_assign && !(flush_hold && ob_ready && queue_empty))
+    if (assign_fire && !can_assign && !(flush_hold && ob_ready_q && queue_empty))
       $error("assignment outside a free slot and the restart cycle");
   end
 `endif
@@ -169,7 +187,7 @@ module core_out_seq (
         set_count[p]    <= set_count[p] + 5'(assign_fire && assign_calset == 1'(p)) -
                            5'(pop && !head_report && queue_calset[queue_rd[3:0]] == 1'(p));
       end
-      ob_commit <= pop && !flush_hold && !ob_flush;
+      ob_commit <= pop && !flush_hold && !ob_flush_q;
     end
   end
 
@@ -178,22 +196,21 @@ module core_out_seq (
   // TRANSMIT FLUSH
   // Blocks that were assigned before the flush still finish in the readout
   // lanes, so the sequence restarts at zero only after they have all
-  // drained. The hold itself ends with ob_ready.
+  // drained. The hold itself ends with ob_ready_q.
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
       flush_hold <= 1'b0;
       seq        <= '0;
       sent_total <= '0;
-      sent_prev  <= '0;
       sent_synced <= 1'b0;
       cnt_sent   <= '0;
       cnt_lost   <= '0;
     end else begin
-      if (ob_flush) begin
+      if (ob_flush_q) begin
         flush_hold <= 1'b1;
         cnt_lost   <= cnt_lost + 32'(outstanding) + 32'(report_due);
       end else if (flush_hold && queue_empty) begin
-        flush_hold <= !ob_ready;
+        flush_hold <= !ob_ready_q;
         seq        <= 16'(assign_fire);
         sent_total <= '0;
       end else if (fire) begin
@@ -203,14 +220,16 @@ module core_out_seq (
       // ob_sent is only followed, not counted, in the first cycle after reset
       // and while the output buffer refuses transfers, since its count may
       // restart at zero then.
-      sent_prev   <= ob_sent;
       sent_synced <= 1'b1;
-      if (sent_synced && ob_ready && !flush_hold && !ob_flush) begin
+      if (sent_synced && ob_ready_q && !flush_hold && !ob_flush_q) begin
         sent_total <= sent_total + 16'(sent_delta);
         cnt_sent   <= cnt_sent + 32'(sent_delta);
       end
     end
   end
+
+  always_ff @(posedge clk)
+    sent_prev <= ob_sent;
 
   // REPORT SEQUENCE
   // A transmit flush drops a report that is due or not yet committed and
@@ -219,13 +238,12 @@ module core_out_seq (
   // its queue entry drains on its block_done.
   logic report_commit;
 
-  assign report_commit = pop && head_report && !flush_hold && !ob_flush;
+  assign report_commit = pop && head_report && !flush_hold && !ob_flush_q;
 
   always_ff @(posedge clk or posedge rst_local) begin
     if (rst_local) begin
       report_due      <= 1'b0;
       report_in_queue <= 1'b0;
-      report_entry    <= '0;
       report_waiting  <= 1'b0;
       report_writing  <= 1'b0;
       report_hold     <= 1'b0;
@@ -233,10 +251,6 @@ module core_out_seq (
       report_start    <= 1'b0;
       lane1_open      <= '0;
       free_valid      <= 1'b0;
-      free_set        <= '0;
-      report_slot     <= '0;
-      report_num      <= '0;
-      report_set      <= '0;
     end else begin
       lane1_open <= lane1_open + 5'(assign_fire && assign_lane) -
                     5'(block_done[1] && !report_writing);
@@ -245,23 +259,18 @@ module core_out_seq (
         report_due  <= 1'b1;
         report_hold <= 1'b1;
         report_live <= 1'b1;
-        report_num  <= assign_num;
-        report_set  <= assign_report_set;
-      end else if (ob_flush && report_due) begin
+      end else if (ob_flush_q && report_due) begin
         report_due  <= 1'b0;
         report_hold <= 1'b0;
       end else if (report_fire) begin
         report_due     <= 1'b0;
         report_waiting <= 1'b1;
-        report_slot    <= seq[2:0];
       end
 
-      if (report_fire) begin
+      if (report_fire)
         report_in_queue <= 1'b1;
-        report_entry    <= queue_wr[3:0];
-      end else if (pop && head_report) begin
+      else if (pop && head_report)
         report_in_queue <= 1'b0;
-      end
 
       report_start <= report_waiting && lane1_open == '0;
       if (report_waiting && lane1_open == '0) begin
@@ -272,12 +281,27 @@ module core_out_seq (
         report_hold    <= 1'b0;
       end
 
-      free_valid <= report_live && (ob_flush || report_commit);
-      if (report_live && (ob_flush || report_commit)) begin
+      free_valid <= report_live && (ob_flush_q || report_commit);
+      if (report_live && (ob_flush_q || report_commit))
         report_live <= 1'b0;
-        free_set    <= report_set;
-      end
     end
+  end
+
+  // The report's words are read only with report_start, head_report and
+  // free_valid, which the reset clears, so they take no reset.
+  always_ff @(posedge clk) begin
+    if (assign_fire && assign_last) begin
+      report_num <= assign_num;
+      report_set <= assign_report_set;
+    end else if (report_fire && !ob_flush_q) begin
+      report_slot <= seq[2:0];
+    end
+
+    if (report_fire)
+      report_entry <= queue_wr[3:0];
+
+    if (report_live && (ob_flush_q || report_commit))
+      free_set <= report_set;
   end
 
 `ifndef SYNTHESIS
@@ -316,13 +340,13 @@ module core_out_seq (
     end else begin
       arm <= assign_fire && assign_last;
       watch_due <= watch_valid && watch_gap < 16'h8000 && !watch_due && !arm &&
-                   !ob_flush && !flush_hold;
+                   !ob_flush_q && !flush_hold;
 
       deadline_miss <= watch_due && watch_late;
       if (watch_due && watch_late)
         cnt_deadline <= cnt_deadline + 1'b1;
 
-      if (ob_flush || flush_hold)
+      if (ob_flush_q || flush_hold)
         watch_valid <= 1'b0;
       else if (arm)
         watch_valid <= arm_watch;

@@ -699,8 +699,7 @@ module rx_link
     flush_master core_side (
         .clk(core_clk), .rst(rst_core_local), .want_async(rx_want), .ack_async(rx_ack),
         .can_flush(bf_core_idle), .flush(core_flush), .start(), .clear(core_clear),
-        .ready(bf_ready), .pending(bf_flush_pending), .running(),
-        .running_near(), .running_far(), .start_far()
+        .ready(bf_ready), .pending(bf_flush_pending), .running(), .running_near()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

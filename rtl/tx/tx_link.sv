@@ -177,7 +177,7 @@ module tx_link
     logic core_flush;
     logic core_clear;
     logic core_pending;
-    logic ob_running;          // ob_ready for the loads in this unit
+    logic ob_running;          // ob_ready a cycle later, for the loads in this unit
     logic tx_want;
     logic tx_ack;
     logic tx_clear;
@@ -187,8 +187,8 @@ module tx_link
     /* verilator lint_off PINCONNECTEMPTY */
     flush_master #(.LATE_COPIES(1'b1)) core_side (
         .clk(core_clk), .rst(rst_core_local), .want_async(tx_want), .ack_async(tx_ack), .can_flush(1'b1),
-        .flush(core_flush), .start(), .clear(core_clear), .ready(), .pending(core_pending),
-        .running(), .running_near(ob_running), .running_far(ob_ready), .start_far(ob_flush)
+        .flush(core_flush), .start(ob_flush), .clear(core_clear), .ready(), .pending(core_pending),
+        .running(ob_ready), .running_near(ob_running)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

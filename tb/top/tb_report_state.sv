@@ -8,7 +8,7 @@ module tb_report_state;
   // output link receiver.
   wire        clk            = tb_top.dut.core_clk;
   wire        rst_core       = tb_top.dut.rst_core;
-  wire        ob_flush       = tb_top.dut.ob_flush;
+  wire        ob_flush       = tb_top.dut.u_core_engine.u_out.ob_flush_q;
   wire        report_due     = tb_top.dut.u_core_engine.u_out.report_due;
   wire        report_writing = tb_top.dut.u_core_engine.u_out.report_writing;
   wire        report_commit  = tb_top.dut.u_core_engine.u_out.report_commit;

@@ -4,13 +4,15 @@ module tb_tx_reset;
 
   // PROBES
   // The output buffer port of the unit interfaces, the transmit reset and the
-  // readout hand-out of the core.
+  // readout hand-out of the core. ob_ready and ob_flush are taken where the
+  // output sequencer has registered them, in the cycles in which the core and
+  // the buffer's accept enable act on them.
   wire        clk        = tb_top.dut.core_clk;
   wire        rst_core   = tb_top.dut.rst_core;
   wire        rst_tx     = tb_top.dut.u_tx_link.rst_tx;
-  wire        ob_ready   = tb_top.dut.ob_ready;
+  wire        ob_ready   = tb_top.dut.u_core_engine.u_out.ob_ready_q;
   wire        ob_running = tb_top.dut.u_tx_link.ob_running;
-  wire        ob_flush   = tb_top.dut.ob_flush;
+  wire        ob_flush   = tb_top.dut.u_core_engine.u_out.ob_flush_q;
   wire [1:0]  ob_we      = tb_top.dut.ob_we;
   wire        ob_commit  = tb_top.dut.ob_commit;
   wire [7:0]  ob_free    = tb_top.dut.ob_free;

@@ -36,6 +36,8 @@ module tb_core_engine;
   logic [3:0]  ob_sent;
   logic        ob_ready;
   logic        ob_flush;
+  logic        tx_running;
+  logic        tx_start;
 
   logic        st_start [2];
   logic [7:0]  st_al [2];
@@ -92,7 +94,7 @@ module tb_core_engine;
     .clk, .rst,
     .bf_count, .bf_head, .bf_hdr_slot, .bf_hdr_word, .bf_rd_en, .bf_rd_slot, .bf_rd_pair,
     .bf_rd_data, .bf_release, .bf_ready, .bf_flush_pending, .bf_core_idle, .link_up,
-    .ob_free, .ob_commit, .ob_sent, .ob_ready, .ob_flush,
+    .ob_free, .ob_commit, .ob_sent, .ob_ready (tx_running), .ob_flush (tx_start),
     .st_start_0 (st_start[0]), .st_al_0 (st_al[0]), .st_valid_0 (st_valid[0]),
     .st_tone_0 (st_tone[0]), .st_y_0 (st_y[0]), .st_h_0 (st_h[0]),
     .st_start_1 (st_start[1]), .st_al_1 (st_al[1]), .st_valid_1 (st_valid[1]),
@@ -730,6 +732,14 @@ module tb_core_engine;
     tx_written[slot] = 1'b1;
   endtask
 
+  // The port carries the stand-in's handshake state, which the core registers
+  // before it acts. ob_ready and ob_flush are that registered view, so the
+  // checks see the cycles in which the core sees them.
+  always @(posedge clk) begin
+    ob_ready <= tx_running;
+    ob_flush <= tx_start;
+  end
+
   always @(posedge clk) begin
     if (ob_commit) begin
       automatic int slot = tx_commits % 8;
@@ -754,10 +764,10 @@ module tb_core_engine;
 
   task automatic tx_flush(input int cycles = 20);
     @(negedge clk);
-    ob_flush = 1'b1;
-    ob_ready = 1'b0;
+    tx_start = 1'b1;
+    tx_running = 1'b0;
     @(negedge clk);
-    ob_flush = 1'b0;
+    tx_start = 1'b0;
     repeat (20) @(negedge clk);
     tx_queue.delete();
     tx_timer = 0;
@@ -768,7 +778,7 @@ module tb_core_engine;
     end
     ob_sent = '0;
     repeat (cycles) @(negedge clk);
-    ob_ready = 1'b1;
+    tx_running = 1'b1;
   endtask
 
   // EARLY HAND-OUT WATCH
@@ -1288,8 +1298,8 @@ module tb_core_engine;
     link_up = 1'b1;
     ob_free = 8'hFF;
     ob_sent = '0;
-    ob_ready = 1'b1;
-    ob_flush = 1'b0;
+    tx_running = 1'b1;
+    tx_start = 1'b0;
     tx_commits = 0;
     tx_timer = 0;
     report_timer = 0;

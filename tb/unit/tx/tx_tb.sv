@@ -86,6 +86,13 @@ module tx_tb;
         .tx_cnt_blocks(tx_cnt_blocks)
     );
 
+    // The core acts on ob_ready a cycle after the port, as the buffer's own
+    // write gate does, so the writers and the committer below follow this copy.
+    logic ob_ready_q = 1'b0;
+
+    always @(posedge core_clk)
+        ob_ready_q <= ob_ready;
+
     // The fetch bank rows have no reset and rely on a flush clear never meeting an active
     // fetch.
     int clears_seen = 0;
@@ -374,7 +381,7 @@ module tx_tb;
         else
             index.push_front(0);
         index.push_back(513);
-        wait (ob_free[sequence_number % 8] && ob_ready);
+        wait (ob_free[sequence_number % 8] && ob_ready_q);
         foreach (index[i]) begin
             @(negedge core_clk);
             while (gaps && $urandom_range(7) == 0) begin
@@ -408,7 +415,7 @@ module tx_tb;
         forever begin
             @(negedge core_clk);
             ob_commit = 1'b0;
-            if (complete.exists(commit_next) && ob_ready && !writers_stop) begin
+            if (complete.exists(commit_next) && ob_ready_q && !writers_stop) begin
                 ob_commit = 1'b1;
                 committed.push_back(block_id[commit_next]);
                 complete.delete(commit_next);
@@ -569,7 +576,7 @@ module tx_tb;
                 end
             end
         join
-        wait (ob_ready);
+        wait (ob_ready_q);
         check(ob_sent == 4'd0 && ob_free == 8'hFF, "pointers did not restart at zero");
         #5000.0;
         if (core_side) begin
