@@ -622,13 +622,17 @@ decisions.
   ``bf_ready`` high and no flush pending.
 * ``rd_block_done`` must follow every accepted descriptor, also after
   ``ob_flush``, and ``ob_free`` must not depend on writes.
-* ``ob_ready`` and ``ob_flush`` are flops of the transmitter, registered
-  copies of its flush handshake state that the placer can put beside their
-  loads. ``ob_ready`` is low whenever ``ob_flush`` is high, so the assignment
-  looks at ``ob_ready`` alone. The output buffer's own write gate changes in
-  the same cycle as ``ob_ready``.
+* ``ob_ready`` and ``ob_flush`` are the transmitter's flush handshake state,
+  and the output sequencer registers both at its input (``ob_ready_q``,
+  ``ob_flush_q``), so the wire from the transmitter has a whole cycle. Every
+  load in the core takes these copies, the readout hand-out through
+  ``out_ready``. The output buffer's own write gate takes its copy on the
+  same edge. ``ob_ready`` is low whenever ``ob_flush`` is high, so the
+  assignment looks at ``ob_ready_q`` alone. ``ob_ready_q`` carries ``keep``,
+  because synthesis otherwise names its flop after the data input, the
+  transmitter's ``running``.
 * ``rd_hold_0`` and ``rd_hold_1`` are combinational from ``ro_early``,
-  ``ro_lane`` and ``ob_ready``. ``readout_dsp`` uses them only in the next
+  ``ro_lane`` and ``out_ready``. ``readout_dsp`` uses them only in the next
   state of its issue enable and of ``ob_we``.
 * The counters are 32 bits and wrap. ``cnt_sent`` counts ``ob_sent`` steps
   while ``ob_ready`` is high and no transmit flush is being handled. In the

@@ -887,7 +887,9 @@ ran the unit and top-level testbenches with probes of their own.
        cycle, and the transmit reset monitor allows one more core edge.
        The wide enables were split into kept bits, which synthesis folds
        into one flop, so they still have one net each (known issues).
-       router2 runs with timing-driven ripup.
+       router2 runs with timing-driven ripup. The copies for ``ob_ready``
+       and ``ob_flush`` were later replaced by registers in the output
+       sequencer (S3-7).
      - Run record "Fourth release closure", ``tb/top/tb_tx_reset.sv``
      - closed
    * - S3-2
@@ -949,3 +951,23 @@ ran the unit and top-level testbenches with probes of their own.
        counts the block as lost.
      - ``tx_reset_wrapped``, ``tx_reset_block_waiting``
      - closed
+   * - S3-7
+     - ``ob_ready`` copy at the transmitter, 8.72 ns to the output
+       sequencer on seed 2 of the fourth release. The copy had only a wire
+       in front of it, but the placer kept it beside its source at the right
+       edge, and its net crossed the die to the ``report_slot`` enable with
+       7.24 ns of routing.
+     - Medium
+     - ``flush_master`` sends ``running`` and ``start`` themselves as
+       ``ob_ready`` and ``ob_flush``, and the output sequencer registers
+       both at its input. The readout hand-out takes the output sequencer's
+       copy, and the buffer's own gate keeps its copy, so every load still
+       acts one core edge after the handshake state and nothing changes at
+       a pin or a host register. At the unit port the two signals now lead
+       the transfers by a cycle (unit interfaces, output buffer). The die
+       crossing is a flop-to-flop net with a whole cycle. The netlist holds the register as a flop of its own,
+       named ``u_core_engine.u_out.ob_ready_q`` and reset by the output
+       sequencer's copy.
+     - Top-level cases word for word, ``tb/top/tb_tx_reset.sv`` with four
+       crossing edges, ``tb/unit/core/run``
+     - open, simulations pass and no seed has been routed

@@ -397,14 +397,14 @@ Both FIFOs flush with the same two cells. The core side runs
 #. The slave drops ``ack`` and resumes. The master resumes when it sees
    ``ack`` low.
 
-On the output buffer, ``running`` and ``start`` of the master are registered
-once more before any load sees them: ``running_near`` gates the buffer's own
-writes and commits, and ``running_far`` and ``start_far`` leave as
-``ob_ready`` and ``ob_flush``. The far copies have only a wire in front of
-them, so the placer can put them beside their loads in the core, and the die
-crossing carries no logic. All three copies change in the same cycle, one
-cycle after the state, so every word or commit that the core issues while it
-sees ``ob_ready`` is taken by the buffer.
+On the output buffer, ``running`` and ``start`` of the master leave as
+``ob_ready`` and ``ob_flush``, and every load sees them through one more
+register. ``running_near`` gates the buffer's own writes and commits, and the
+output sequencer in the core registers both at its input. The wire across the
+die therefore runs from flop to flop with a whole cycle, and the loads sit
+beside their register. Both copies change in the same cycle, one cycle after
+the state, so every word or commit that the core issues while it sees
+``ob_ready`` is taken by the buffer.
 
 The gray pointers have no reset. Each one changes only at a commit or release,
 or while the other side is frozen in the handshake and ignores it, so a reset

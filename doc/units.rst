@@ -88,13 +88,17 @@ Signal                   Dir  Meaning
 ``ob_wdata0/1[31:0]``    in   word
 ``ob_commit``            in   the next block in sequence is complete
 ``ob_sent[3:0]``         out  blocks fully sent, modulo 16
-``ob_ready``             out  transfers allowed
-``ob_flush``             out  one-cycle pulse when a flush starts
+``ob_ready``             out  transfers allowed, from the next cycle on
+``ob_flush``             out  one-cycle pulse, a flush starts in the next cycle
 =======================  ===  ==========================================================
 
 Block ``s`` of the core's sequence uses slot ``s % 8`` and blocks commit in
-sequence order. A word is written in a cycle in which ``ob_we`` and
-``ob_ready`` are both high. Each writer writes each word of its block once,
+sequence order. ``ob_ready`` and ``ob_flush`` come straight from the flush
+handshake state, and the core registers both once before it uses them, as
+the buffer does for its own write gate, so both sides act one cycle after
+the port. A word or a commit is taken in a cycle in which ``ob_we`` or
+``ob_commit`` is high and ``ob_ready`` was high in the cycle before. Where
+these notes give a cycle of ``ob_ready``, they mean that later cycle. Each writer writes each word of its block once,
 at most one word per cycle. After ``ob_flush`` the core drops every block that
 is not committed and restarts its sequence at zero when ``ob_ready`` returns.
 During the flush a writer may keep the header of the first block of the new

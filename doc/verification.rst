@@ -195,12 +195,16 @@ Transmit reset
 The monitor runs in every case and checks each transmit reset against the
 Resets section of the specification and the flush handshake of the link
 notes. A transfer is a write (``ob_we`` with ``ob_ready``) or a commit.
+The monitor takes ``ob_ready`` and ``ob_flush`` from the output sequencer's
+registers (``ob_ready_q``, ``ob_flush_q``), in the cycles in which the core
+and the buffer act on them.
 
 * No transfer is taken, and the output buffer accepts no word on its own
   side of the port, while ``rst_tx`` is high once the flush request can have
   reached the core. ``rst_tx`` sets the relay and its copies asynchronously,
   so the request rises with ``rst_tx`` and crosses two core flops, the
-  handshake state and its registered copies ``ob_ready`` and ``ob_running``.
+  handshake state and its registered copies in the output sequencer and in
+  the buffer (``ob_running``).
   The port may therefore take transfers up to the fourth core edge after
   ``rst_tx`` rises. The words taken in that time belong to blocks that the
   reset loses, and the monitor counts them. From the fifth edge on,
