@@ -286,7 +286,7 @@ sounding one ms after another finds three sets bound.
 | `R/P` at 10 dB | weak | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). |
 | Framer growth | close to its limit | the framer grew by 344 of the 400 COMB and 323 of the 396 flip-flops that a tenth allows, and the statistics unit by 85 of 188 COMB with 18 fewer flip-flops; the reset copies added one flop to each unit and the flush state copies two to `tx_link`. Counted as LUTs, the distributed RAM write cells would leave 54 and 99 COMB. |
 | Planted top-level fault `tx_refuse` | caught on every seed tried | the transmit reset monitor began its allowance 13.3 ns after `rst_tx`, two `tx_clk` cycles for a relay that is now set asynchronously, so the transfer on the third core edge after `rst_tx` always fell inside the planted allowance. The monitor now counts from `rst_tx` and checks the port at every core edge. `tb/top/run --self-check` catches 40 of its 40 faults at seeds 1, 3 and 5, and `tx_refuse` is caught at seeds 1 to 6. |
-| Placement from one netlist | seed-bound | the release seeds 1 to 4 reach 106.0 to 118.8 MHz on `core_clk`, but each change of the logic in the closure rounds gave every seed a new placement, and seeds fell to 75.6 to 104.2 MHz on later netlists (run record "Fourth release closure"). The flush state copy that leaves as `ob_ready` now has only a wire in front, but the placer keeps it beside the transmitter, so its path into the output sequencer (8.72 ns on seed 2) is shortened only by the logic it lost. Readout lane 1 spreads over most of the die width, and its own enables (`promote_entry`, `nx_empty`, the tap store write address) are the worst paths of seeds 3, 4 and 6. Binding the output sequencer beside the transmitter helps two seeds and costs two (run record "Floorplan regions"), so it is off. |
+| Placement from one netlist | seed-bound | the release seeds 1 to 4 reach 106.0 to 118.8 MHz on `core_clk`, but each change of the logic in the closure rounds gave every seed a new placement, and seeds fell to 75.6 to 104.2 MHz on later netlists (run record "Fourth release closure"). The flush state copy that left as `ob_ready` had only a wire in front, but the placer kept it beside the transmitter, 8.72 ns from the output sequencer on seed 2. The output sequencer now registers `ob_ready` and `ob_flush` at its input instead (design review S3-7), and no seed has been routed with it yet. Readout lane 1 spreads over most of the die width, and its own enables (`promote_entry`, `nx_empty`, the tap store write address) are the worst paths of seeds 3, 4 and 6. Binding the output sequencer beside the transmitter helps two seeds and costs two (run record "Floorplan regions"), so it is off. |
 | Waiting stale write | unit testbench only | a stale declaration that meets a commit of the same parity waits one cycle. None of 13,377 stale writes of the top-level cases met a commit; the core unit testbench and `tb_core_x_traffic` reach it. |
 | Kept copies merged | accepted | synthesis merges the first `taking` copy of each handshake with `take` and the first configuration `load` with `cfg_landing`, in spite of `keep`, because they have the same next value, and it folds the equal bits of one register into a single flop, keep or not. The six bits of the delayed open in the core engine and the four of the statistics block end are therefore one flop each, and one net still enables about 370 and 172 registers. Copies that are flops of their own survive, but the netlist with them routed worse (run record "Fourth release closure", change 4), so the release keeps the folded form. The crossing check names merged copies under the other name. |
 | Clearing sweep after a core reset | not reached by a case | a reset write takes 11.75 us and the sweep 3.84 us, so no top-level case resets the core during the sweep; the clear of a set freed by a flush stands in for it. |
