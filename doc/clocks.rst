@@ -296,12 +296,12 @@ function.
 ====================================================  ============  =========  =======================================
 Copy                                                  Clock         LSR loads  Flip-flops of
 ====================================================  ============  =========  =======================================
-``u_core_engine.rst_local``                           ``core_clk``  733        dispatcher, report sets, block release
-``u_core_engine.rst_table``                           ``core_clk``  89         per-AL table, lane parameters, arbiters
-``u_core_engine.rst_readout``                         ``core_clk``  51         readout sequence, calibration holds
-``u_core_engine.u_out.rst_local``                     ``core_clk``  178        output sequencer
-``u_core_engine.u_lane_0.rst_local``                  ``core_clk``  110        update lane 0
-``u_core_engine.u_lane_1.rst_local``                  ``core_clk``  110        update lane 1
+``u_core_engine.rst_local``                           ``core_clk``  264        dispatcher, report sets, block release
+``u_core_engine.rst_table``                           ``core_clk``  62         per-AL table, lane parameters, arbiters
+``u_core_engine.rst_readout``                         ``core_clk``  45         readout sequence, calibration holds
+``u_core_engine.u_out.rst_local``                     ``core_clk``  149        output sequencer
+``u_core_engine.u_lane_0.rst_local``                  ``core_clk``  100        update lane 0
+``u_core_engine.u_lane_1.rst_local``                  ``core_clk``  100        update lane 1
 ``u_core_engine.u_reader_0.rst_local``                ``core_clk``  74         readout reader 0
 ``u_core_engine.u_reader_1.rst_local``                ``core_clk``  74         readout reader 1
 ``u_core_engine.u_mem.g_half[0].u_half.rst_local``    ``core_clk``  19         state memory, half 0, addresses
@@ -314,21 +314,22 @@ Copy                                                  Clock         LSR loads  F
 ``u_core_engine.u_mem.g_half[1].u_half.rst_quad[1]``  ``core_clk``  32         bank enables of quadrant 1
 ``u_core_engine.u_mem.g_half[1].u_half.rst_quad[2]``  ``core_clk``  32         bank enables of quadrant 2
 ``u_core_engine.u_mem.g_half[1].u_half.rst_quad[3]``  ``core_clk``  32         bank enables of quadrant 3
-``g_lane[0].u_stats_select.rst_local``                ``core_clk``  180        statistics, lane 0
-``g_lane[1].u_stats_select.rst_local``                ``core_clk``  180        statistics, lane 1
-``g_lane[0].u_readout_dsp.rst_local``                 ``core_clk``  148        interpolator, lane 0
-``g_lane[1].u_readout_dsp.rst_local``                 ``core_clk``  149        interpolator, lane 1
+``g_lane[0].u_stats_select.rst_local``                ``core_clk``  171        statistics, lane 0
+``g_lane[1].u_stats_select.rst_local``                ``core_clk``  171        statistics, lane 1
+``g_lane[0].u_readout_dsp.rst_local``                 ``core_clk``  121        interpolator, lane 0
+``g_lane[1].u_readout_dsp.rst_local``                 ``core_clk``  122        interpolator, lane 1
 ``u_report_writer.rst_local``                         ``core_clk``  55         report writer
-``u_cal_store.rst_local``                             ``core_clk``  55         calibration store
-``u_rx_link.rst_core_local``                          ``core_clk``  63         block FIFO, relock controller
-``u_tx_link.rst_core_local``                          ``core_clk``  95         output buffer, core side
-``u_host_port.rst_core_local``                        ``core_clk``  859        host port, core side
-``u_host_port.rst_reg_local``                         ``reg_clk``   974        registers, SPI slave
-``u_host_port.rst_reg_handshake``                     ``reg_clk``   984        handshakes, snapshots
+``u_cal_store.rst_local``                             ``core_clk``  25         calibration store
+``u_rx_link.rst_core_local``                          ``core_clk``  62         block FIFO, relock controller
+``u_tx_link.rst_core_local``                          ``core_clk``  93         output buffer, core side
+``u_host_port.rst_core_local``                        ``core_clk``  830        host port, core side
+``u_host_port.rst_reg_local``                         ``reg_clk``   667        registers, SPI slave
+``u_host_port.rst_reg_handshake``                     ``reg_clk``   955        handshakes, snapshots
 ====================================================  ============  =========  =======================================
 
 The load counts are those of the synthesized netlist of the current RTL,
-3,497 for the core reset and 1,958 for the register reset.
+2,812 for the core reset and 1,622 for the register reset, down from 3,497
+and 1,958 before the reset policy (``flow/reset_census.py``).
 
 The release of a copy must meet the recovery time of every flip-flop that
 it drives before the next edge of its clock, and so must the release of the
