@@ -50,6 +50,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("prefix", help="the --router2-heatmap prefix of a run")
 parser.add_argument("--iteration", type=int, help="default: the last one written")
 parser.add_argument("--top", type=int, default=12)
+parser.add_argument("--netlist", help="synthesized JSON netlist, to split the overuse by the pins that each net drives")
 args = parser.parse_args()
 
 pattern = re.compile(re.escape(os.path.basename(args.prefix)) + r"_congestion_by_coordinate_(\d+)\.csv$")
@@ -86,3 +87,37 @@ for count, name in nets:
     units[unit(name)][1] += count
 for name, (count, overuse) in sorted(units.items(), key=lambda item: -item[1][1])[:args.top]:
     print("  %-40s %3d %4d" % (name, count, overuse))
+
+# BY LOAD PIN
+# A net that reaches a flip-flop's LSR counts as a reset or clear net, one
+# that reaches a CE as an enable, any other as data.
+if args.netlist:
+    import json
+
+    with open(args.netlist) as handle:
+        module = json.load(handle)["modules"]["chbuf_top"]
+    pins = collections.defaultdict(set)
+    for cell in module["cells"].values():
+        for pin, bits in cell["connections"].items():
+            if cell["port_directions"].get(pin) != "input":
+                continue
+            kind = pin if cell["type"] == "TRELLIS_FF" and pin in ("LSR", "CE") else "data"
+            for bit in bits:
+                if isinstance(bit, int):
+                    pins[bit].add(kind)
+    bits = {}
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                bits["%s[%d]" % (name, index + net.get("offset", 0))] = bit
+                if len(net["bits"]) == 1:
+                    bits[name] = bit
+    classes = collections.defaultdict(lambda: [0, 0])
+    for count, name in nets:
+        found = pins.get(bits.get(name), set())
+        kind = "LSR" if "LSR" in found else "CE" if "CE" in found else "data" if name in bits else "not in netlist"
+        classes[kind][0] += 1
+        classes[kind][1] += count
+    print("overused nets by load pin (nets, overuse)")
+    for kind in ("LSR", "CE", "data", "not in netlist"):
+        print("  %-40s %3d %4d" % (kind, classes[kind][0], classes[kind][1]))

@@ -1195,3 +1195,20 @@ def test_capture_trace_evaluates_a_carry_cell_as_an_adder(tmp_path):
     total = bit(0) + bit(1) + 2 * (bit(2) + bit(3)) + bit(4)
     for output, weight in [(10, 1), (11, 2), (12, 4)]:
         assert (netlist.evaluate(output, values, {}) == ((total & weight) != 0)).all(), output
+
+
+def test_congestion_splits_the_overuse_by_load_pin(tmp_path):
+    prefix = str(tmp_path / "router2")
+    write_heatmap(prefix, 1, [[0, 4]], [("rst_local", 3), ("enable", 2), ("word[1]", 1), ("gone", 1)])
+    flop = {"type": "TRELLIS_FF", "port_directions": {"LSR": "input", "CE": "input", "DI": "input"},
+            "connections": {"LSR": [2], "CE": [3], "DI": [5]}}
+    netlist = {"modules": {"chbuf_top": {"cells": {"u_flop": flop}, "netnames": {
+        "rst_local": {"bits": [2]}, "enable": {"bits": [3]}, "word": {"bits": [4, 5]}}}}}
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps(netlist))
+    status, output = run("congestion.py", prefix, "--netlist", str(path))
+    assert status == 0, output
+    assert "  LSR                                        1    3" in output
+    assert "  CE                                         1    2" in output
+    assert "  data                                       1    1" in output
+    assert "  not in netlist                             1    1" in output
