@@ -304,7 +304,8 @@ test:
 
 RELEASE_SIMS ?= sim-full sim-x sim-netlist
 
-release: $(RELEASE_SIMS) pnr-release pack
+# pack reads the committed seed that pnr-release routes, so it waits for it.
+release: $(RELEASE_SIMS) pnr-release .WAIT pack
 
 clean:
 	rm -rf $(OUT)
