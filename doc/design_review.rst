@@ -889,7 +889,7 @@ ran the unit and top-level testbenches with probes of their own.
        into one flop, so they still have one net each (known issues).
        router2 runs with timing-driven ripup. The copies for ``ob_ready``
        and ``ob_flush`` were later replaced by registers in the output
-       sequencer (S3-7).
+       sequencer (S4-2).
      - Run record "Fourth release closure", ``tb/top/tb_tx_reset.sv``
      - closed
    * - S3-2
@@ -951,7 +951,27 @@ ran the unit and top-level testbenches with probes of their own.
        counts the block as lost.
      - ``tx_reset_wrapped``, ``tx_reset_block_waiting``
      - closed
-   * - S3-7
+   * - S4-1
+     - On the fourth release's netlist router2's overuse fell to about 420
+       wires by pass 30 on seed 5 and to about 1,950 by pass 17 on seed 7,
+       then rose with every pass to 8,898 and 10,477, so two of the four
+       spread seeds did not route and the release failed. The 27 reset
+       copies on fabric routing were blamed but not shown.
+     - Serious
+     - At the turning passes the reset nets carry 1 to 2 % of the overuse,
+       and with the copies merged onto one DCCA two other seeds (2 and 3)
+       fail the same way, so the copies are not the cause. The overuse sits
+       in the crowded left half of rows 36 to 59, where the state memory's
+       half 0, both statistics units, readout lane 1's output end and the
+       host port meet. Only control state takes reset now (clock and reset
+       plan, Reset policy), which takes 685 core and 336 register LSR loads
+       off the fabric, and each interpolator's calibration multipliers moved
+       to the right end of its DSP row, which draws lane 1's output end out
+       of that area.
+     - Run record "Fifth release closure", ``flow/congestion.py --netlist``,
+       ``flow/merge_reset_copies.py``
+     - open
+   * - S4-2
      - ``ob_ready`` copy at the transmitter, 8.72 ns to the output
        sequencer on seed 2 of the fourth release. The copy had only a wire
        in front of it, but the placer kept it beside its source at the right
@@ -965,9 +985,21 @@ ran the unit and top-level testbenches with probes of their own.
        acts one core edge after the handshake state and nothing changes at
        a pin or a host register. At the unit port the two signals now lead
        the transfers by a cycle (unit interfaces, output buffer). The die
-       crossing is a flop-to-flop net with a whole cycle. The netlist holds the register as a flop of its own,
-       named ``u_core_engine.u_out.ob_ready_q`` and reset by the output
+       crossing is a flop-to-flop net with a whole cycle. The netlist holds
+       the register as a flop of its own, named ``u_core_engine.u_out.ob_ready_q`` and reset by the output
        sequencer's copy.
      - Top-level cases word for word, ``tb/top/tb_tx_reset.sv`` with four
        crossing edges, ``tb/unit/core/run``
      - open, simulations pass and no seed has been routed
+   * - S4-3
+     - The README carried four release sections, the release 1.0 status
+       table and about thirty known-issue rows, several fixed at an older
+       commit, so the current figures and the open issues were hard to
+       find.
+     - Low
+     - The README puts the current release first as one table of every
+       target with its figure, commit, source and state, then the open
+       known issues. The earlier sections and the closed rows are in the
+       release history note with their commits and figures unchanged.
+     - README, release history
+     - closed
