@@ -620,10 +620,14 @@ module host_port
     end
   end
 
-  // The answer is loaded with cmd_far_done, and the handshake takes it only
-  // then, so it needs no reset.
-  always_ff @(posedge core_clk) begin
-    if (cmd_far_valid) begin
+  // The answer keeps its reset although the handshake takes it only with
+  // cmd_far_done. Without one, synthesis makes the clear of a commit a
+  // synchronous reset, and the held command word then reaches the LSR of
+  // every answer flop, a crossing path that the crossing check has no row for.
+  always_ff @(posedge core_clk or posedge rst_core_local) begin
+    if (rst_core_local) begin
+      cmd_far_response <= '0;
+    end else if (cmd_far_valid) begin
       if (cmd_far[30:29] == OP_COMMIT)
         cmd_far_response <= '0;
     end else if (far_state == FAR_WRITE && cal_wr_done) begin
