@@ -122,3 +122,54 @@ span columns 2 to 86. Two of the remaining worst paths start at the
 transmitter's `ob_ready` copy, which change 2 removes.
 
 ![seed 1 with the calibration multipliers at the right end](placement_floorplan_seed1.png)
+
+## Change 2: reset policy and flush status at the output sequencer
+
+Only control state takes reset (clock and reset plan, Reset policy): the
+core copies drive 2,812 LSR inputs instead of 3,497 and the register copies
+1,622 instead of 1,958. The output sequencer registers `ob_ready` and
+`ob_flush` at its input, and the transmitter's copies are gone. Together
+with change 1 this is the netlist of `865705e`, routed by its release run
+(run record "Fifth release"):
+
+| Seed | `core_clk` | `reg_clk` | `rx_clk` | `tx_clk` | overuse 20 | overuse 30 | last pass | worst `core_clk` path |
+|---|---|---|---|---|---|---|---|---|
+| 1 | **104.5** | 105.2 | 157.0 | 156.3 | 51 | 16 | 50 (0) | per-AL table lookup to `calset_i` enable, 9.57 ns |
+| 2 | 112.9 | 95.0 | 162.8 | 199.8 | 122 | 31 | 56 (0) | statistics block end to `blk_d` LSR, 9.04 ns |
+| 3 | not routed | | | | 689 | 827 | stopped at 78 (17866) | |
+| 4 | **104.2** | 90.3 | 151.7 | 205.0 | 63 | 20 | 95 (0) | update lane 1 `queue_bin` to `bin_gain[1]`, 9.60 ns |
+| 5 | not routed | | | | 403 | 220 | stopped at 110 (16688) | |
+| 6 | 103.4 | 89.7 | 167.0 | 188.4 | 39 | 7 | 67 (0) | update lane 1 queue RAM to `bin_gain[1]`, 9.67 ns |
+| 7 | 109.8 | 62.2 | 168.8 | 199.9 | 220 | 94 | 56 (0) | state memory `quad_row` to `half_adr`, 9.12 ns |
+| 8 | 109.9 | 81.2 | 157.7 | 201.2 | 112 | 35 | 56 (0) | update lane 0 queue RAM to `bin_gain[0]`, 9.11 ns |
+
+No worst path starts at the flush status or in readout lane 1 any more.
+Six of eight seeds route again, and seeds 3 and 5 show the rising overuse.
+Every routed seed failed the crossing check on 58 endpoints, the LSR pins of
+the command answer `cmd_far_response`, which the reset policy had left
+without a reset. Synthesis then made the clear of a commit answer a
+synchronous reset driven by the held command word `cmd_far`, a path into
+the core domain that no crossing row describes:
+
+```
+reg_clk -> core_clk  u_host_port.cmd_far_response[0].LSR <- u_host_port.cmd_far[29].Q  3.91 ns
+crossing_check: 58 cross-clock endpoints match no crossing
+```
+
+The fix (`8967b3d`): the answer takes its reset again (`rtl/host/host_port.sv`),
+so the clear goes back into the data input. The host unit testbench passes
+on it, and it has not been routed.
+
+![seed 1 of the release netlist](placement_release_seed1.png)
+
+## Where this leaves routability
+
+Three netlists, each with six of eight seeds routed and a different pair
+failing, show that the rising overuse follows the crowding of the left half
+of rows 36 to 59, not one net or one unit. The reset copies and readout lane
+1's spread were each taken out, and the reset loads cut by a fifth, and the
+rate stayed at one seed in four. The run without ripup was cut short and
+decided nothing about ripup. Not tried: taking the host port's 744 snapshot answer bits off
+`rst_reg_handshake` (done on a branch, 955 to 211 loads, +238 LUT, not
+routed), a floorplan region that keeps the host port out of that area, and
+moving the state memory's half 0 read-data tree.
