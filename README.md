@@ -52,6 +52,31 @@ top-level cases, the four-state run, the planted faults, synthesis and the
 pack check, all at once, and ends with a line `test: N passed, N failed`.
 `.ci/run` installs what it uses and calls `make test`.
 
+## Fifth release attempt (not met)
+
+The fifth release's RTL is `865705e` plus the command answer fix of
+`8967b3d`. Its release run from a clean clone of `865705e` (run record
+"Fifth release") did not meet the release, so the fourth release below
+stays the current one. Closure rounds and the routability diagnosis are in
+the run record "Fifth release closure".
+
+| Target | Figure | Commit | Source | State |
+|---|---|---|---|---|
+| All eight seeds route on the release netlist | seeds 1, 2, 4, 6, 7 and 8 route; 3 and 5 rise in overuse and were stopped | `865705e` | run record "Fifth release" | not met |
+| `core_clk` 105 MHz or better on seeds 1 to 4 | 104.5 / 112.9 / not routed / 104.2 MHz | `865705e` | run record "Fifth release" | not met |
+| `reg_clk`, `rx_clk`, `tx_clk` and hold on the routed seeds | every routed seed meets them | `865705e` | run record "Fifth release" | met |
+| Crossing, reset and pilot delay checks | reset and delay checks pass on every routed seed; the crossing check fails on 58 LSR endpoints of the command answer, fixed in `8967b3d`, not routed | `865705e`, `8967b3d` | run records "Fifth release", "Fifth release closure" | crossing not met |
+| At least three of seeds 5 to 8 meet, `make release` exits 0 | seeds 6, 7 and 8 route and meet every clock, but fail the crossing check; the run was stopped | `865705e` | run record "Fifth release" | not met |
+| Cause of the rising overuse found | not the reset copies: merged onto one DCCA, seeds 5 and 7 route and seeds 2 and 3 fail; the overuse sits where the state memory's half 0, both statistics units, readout lane 1 and the host port meet | netlist of `0088e25` | run record "Fifth release closure" | found in part, not removed |
+| Only control state takes reset | 183 of 313 `always_ff` blocks reset, against 188 of 300; LSR loads 2,812 core and 1,622 register, against 3,497 and 1,958 | `865705e` | `flow/reset_census.py`, clock and reset plan | met |
+| Flush status registered at its consumer | `ob_ready`, `ob_flush` registered in the output sequencer, no latency change, top-level cases word for word; no flush path among the worst paths | `865705e` | run record "Fifth release closure" | met |
+| Readout lane 1 spread | calibration multipliers moved to the right end of each DSP row; no lane 1 enable among the worst paths | `2f62f5d` | run record "Fifth release closure" | met |
+| Rates, latency, four-state run, netlist smoke | `rates: 105 figures, 0 failures`, 359.50 us, 15,354 alarm checks, 265 of 265 blocks | `865705e` | run record "Fifth release" | met |
+| Statistics unit and framer under a tenth of growth | +4.3 % / -1.2 % and +8.6 % / +8.1 %, no new EBR or multiplier | `865705e` | run record "Fifth release" | met |
+| Pins and clocks as release 1.0 | constraint file unchanged | `865705e` | `make pins` | met |
+| CI | 12 of 12 stages in 11 min 1 s on a fresh clone with an empty `HOME` | `be5043b` | `.ci/run` | met on this machine |
+| Design review | rows S4-1 to S4-3 | `8967b3d` | design review | written |
+
 ## Current release: fourth
 
 The fourth release is the current one. Its RTL is that of the release
@@ -108,7 +133,7 @@ the release history, worded as they were when they left this list.
 |---|---|---|
 | Output link timing budget | every data lane sends the training word `0xF2A4` in each IDLE group, and the precoder centres and shifts each lane on its own by the alignment rule of the specification (Link format, Training pattern), so the static skew of the lanes, the bridge included, leaves the budget. Every lane keeps 223 ps per side with the jitter, duty cycle offset, drift since the training, the precoder's centring error (75 ps), the drift of its delay line (25 ps, a requirement in the interface document) and its setup or hold assumed. `tests/spec/test_precoder_alignment.py` runs the written rule against lane models and finds at least 234 ps on every lane over 360 cases, and it catches each of the three faults of the earlier rule. The precoder itself is not built, the model's jitter, aperture and duty cycle offset are assumed, and the figures still need the data sheet tables, which were not available to us. | positive under assumed figures |
 | Device figures of the budgets | the receive setup and hold (0.320 ns) and the transmit output skew (0.160 ns) come from worked examples of the ECP5 and ECP5-5G High-Speed I/O Interface technical note, with no speed grade named. The skew between the bridge edge clock and the clock lane's edge clock is not reported by nextpnr and not in the budget. | assumed where marked |
-| Rising router overuse with the reset copies | with the copies on fabric routing, router2's overuse falls to a few hundred wires by pass 25 to 30 on some seeds and then rises with every pass, in the box of columns 22 to 53 and rows 39 to 51 where the state memory, both statistics units, readout lane 1 and the host port's snapshots meet. It showed on 8 of the 24 runs of the closure rounds after the copies and on none of the 12 before them, with and without timing-driven ripup, with more copies, and with a lower placement density, which did not change the placement. In the release run seeds 5 and 7 do not route for it, so only 2 of the spread seeds 5 to 8 meet, against the 3 that the release needs. We take the cause to be the 27 to 35 reset nets, which fabric routing must reach and which limit which flip-flops share a slice, but did not show it. Fewer resets in the data path were not tried. | open |
+| Rising router overuse | router2's overuse falls to a few hundred wires and then rises with every pass on about one seed in four. It is not the reset copies: with them merged onto one DCCA seeds 5 and 7 route and seeds 2 and 3 fail the same way, and the reset nets carry 1 to 2 % of the overuse at the turning passes. It sits in the left half of rows 36 to 59, where the state memory's half 0, both statistics units, readout lane 1's output end and the host port meet. The reset policy, the flush register and the multiplier order each left it at six of eight seeds (run record "Fifth release closure"). The host port's snapshot answers without reset (955 to 211 loads on `rst_reg_handshake`) are on a branch, not merged or routed. | open |
 | Held words of the handshakes | `flow/crossing_check.py --netlist` finds every register that takes one of the six handshake words and requires, by truth table, that the synchronized request or acknowledge is high wherever the word can load it. All 1,213 captures of the current netlist pass. The header and CRC words held by the commit pointers load on every edge from a read address, which the check does not trace, so they are left to the unit testbenches. The place and route target passes it the netlist, and every routed seed of the fourth release passed it. | checked in the netlist, pointer words not traced |
 | Path census | `flow/path_census.py` uses an estimate of 1.0 ns for block RAM and multiplier register outputs, which was not compared with nextpnr, and ranks `core_clk` only. | estimates |
 | Link-down decision | the registered decision checks the block FIFO count again when it acts. The engine row `linkdown_land_between` lands the block of the waiting AL in the one cycle between the two: it is committed and only the ALs after it are declared stale. `tb/unit/core/mutate` plants the decision without the second check, which the row catches (the AL declared stale and its block left in the block FIFO). The race is tested in the unit testbench only. | tested |
