@@ -153,7 +153,7 @@ the release history, worded as they were when they left this list.
 | Statistics set read while cleared | the unit interfaces document gives the rule: each read returns the entry and count from before the clear or zero, and an entry read on the edge of its row's clearing write is undefined. `tb/unit/stats/run` reads a set through its clear after a free and all sets through the sweep after a core reset, and runs the unit from power-up in Icarus (`tb_stats_x`), where no control output is unknown and no answer, result or record is unknown when valid. The count LUT RAM has no reset, so a report read in the sweep after power-up returns an unknown count; none is made because no sounding opens before that sweep ends, which the four-state run does not cover for the whole design. | tested |
 | `R/P` at 10 dB | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). | weak |
 | Framer growth | the framer grew by 344 of the 400 COMB and 323 of the 396 flip-flops that a tenth allows, and the statistics unit by 85 of 188 COMB with 18 fewer flip-flops; the reset copies added one flop to each unit and the flush state copies two to `tx_link`. Counted as LUTs, the distributed RAM write cells would leave 54 and 99 COMB. | close to its limit |
-| Placement from one netlist | the release seeds 1 to 4 reach 106.0 to 118.8 MHz on `core_clk`, but each change of the logic in the closure rounds gave every seed a new placement, and seeds fell to 75.6 to 104.2 MHz on later netlists (run record "Fourth release closure"). The flush state copy that leaves as `ob_ready` now has only a wire in front, but the placer keeps it beside the transmitter, so its path into the output sequencer (8.72 ns on seed 2) is shortened only by the logic it lost. Readout lane 1 spreads over most of the die width, and its own enables (`promote_entry`, `nx_empty`, the tap store write address) are the worst paths of seeds 3, 4 and 6. Binding the output sequencer beside the transmitter helps two seeds and costs two (run record "Floorplan regions"), so it is off. | seed-bound |
+| Placement from one netlist | the release seeds 1 to 4 reach 106.0 to 118.8 MHz on `core_clk`, but each change of the logic in the closure rounds gave every seed a new placement, and seeds fell to 75.6 to 104.2 MHz on later netlists (run record "Fourth release closure"). In the fifth release run the flush status is registered in the output sequencer and readout lane 1's calibration multipliers sit at the right end of its row, and neither appears among the worst paths; those are now the update lanes' `bin_gain` loads and the per-AL table lookup (run record "Fifth release closure"). Binding the output sequencer beside the transmitter helps two seeds and costs two (run record "Floorplan regions"), so it is off. | seed-bound |
 | Waiting stale write | a stale declaration that meets a commit of the same parity waits one cycle. None of 13,377 stale writes of the top-level cases met a commit; the core unit testbench and `tb_core_x_traffic` reach it. | unit testbench only |
 | Kept copies merged | synthesis merges the first `taking` copy of each handshake with `take` and the first configuration `load` with `cfg_landing`, in spite of `keep`, because they have the same next value, and it folds the equal bits of one register into a single flop, keep or not. The six bits of the delayed open in the core engine and the four of the statistics block end are therefore one flop each, and one net still enables about 370 and 172 registers. Copies that are flops of their own survive, but the netlist with them routed worse (run record "Fourth release closure", change 4), so the release keeps the folded form. The crossing check names merged copies under the other name. | accepted |
 | Clearing sweep after a core reset | a reset write takes 11.75 us and the sweep 3.84 us, so no top-level case resets the core during the sweep; the clear of a set freed by a flush stands in for it. | not reached by a case |
