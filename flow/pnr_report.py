@@ -158,8 +158,8 @@ def crossings(report, fmax):
     return lines, problems
 
 
-# The crossing and input delay checks of each seed write their tables and
-# verdicts beside the report.
+# The crossing, reset and input delay checks of each seed write their tables
+# and verdicts beside the report.
 def check_result(path, name):
     if not os.path.exists(path):
         return [f"{name.replace('_', ' ')} {path} is missing"]
@@ -180,6 +180,7 @@ def seed_rows(folders, lpf):
         log = os.path.join(folder, "nextpnr.log")
         problems, _, results = summarize(report_path, lpf, log if os.path.exists(log) else None, False)
         problems.extend(check_result(os.path.join(folder, "crossings.txt"), "crossing_check"))
+        problems.extend(check_result(os.path.join(folder, "resets.txt"), "reset_check"))
         problems.extend(check_result(os.path.join(folder, "delays.txt"), "delay_check"))
         clocks.update(results)
         rows.append((seed, problems, results))

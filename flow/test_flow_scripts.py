@@ -141,6 +141,7 @@ def test_seed_comparison_needs_the_committed_seed(tmp_path):
         (folder / "report.json").write_text(json.dumps(report))
         (folder / "nextpnr.log").write_text(log)
         (folder / "crossings.txt").write_text("crossing_check: passed\n")
+        (folder / "resets.txt").write_text("reset_check: passed\n")
         (folder / "delays.txt").write_text("delay_check: passed\n")
     status, output = run("pnr_report.py", "--lpf", LPF, "--compare", str(tmp_path / "seed1"),
                          str(tmp_path / "seed2"))
@@ -157,6 +158,7 @@ def write_seeds(tmp_path, achieved):
         (folder / "report.json").write_text(json.dumps(report))
         (folder / "nextpnr.log").write_text(log)
         (folder / "crossings.txt").write_text("crossing_check: passed\n")
+        (folder / "resets.txt").write_text("reset_check: passed\n")
         (folder / "delays.txt").write_text("delay_check: passed\n")
     return [str(tmp_path / f"seed{seed}") for seed, _ in achieved]
 
@@ -540,12 +542,37 @@ def test_seed_comparison_fails_a_seed_without_its_delay_check(tmp_path):
         (folder / "report.json").write_text(json.dumps(report))
         (folder / "nextpnr.log").write_text(log)
         (folder / "crossings.txt").write_text("crossing_check: passed\n")
+        (folder / "resets.txt").write_text("reset_check: passed\n")
     (tmp_path / "seed1" / "delays.txt").write_text("delay_check: passed\n")
     (tmp_path / "seed2" / "delays.txt").write_text("delay_check: FAILED with 1 problems\n")
     status, output = run("pnr_report.py", "--lpf", LPF, "--compare", str(tmp_path / "seed1"),
                          str(tmp_path / "seed2"))
     assert status == 1
     assert "delay check failed" in output
+    assert "committed seed met, 0 of 1 other seeds met" in output
+
+
+def test_seed_comparison_fails_every_seed_on_its_reset_check(tmp_path):
+    folders = write_seeds(tmp_path, [(str(seed), 110.0) for seed in range(1, 9)])
+    for folder in folders:
+        with open(os.path.join(folder, "resets.txt"), "w") as handle:
+            handle.write("copy of rst_core_local released in 10.40 ns, bound 10.00 ns\n"
+                         "reset_check: FAILED with 1 problems\n")
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", *folders[:4],
+                         "--spread", *folders[4:], "--spread-needed", "3", "--bar", "core_clk=105")
+    assert status != 0
+    assert "reset check failed" in output
+    assert output.count("reset check failed") == 8
+    assert "committed seed FAILED, 0 of 3 other seeds met" in output
+    assert "spread seeds FAILED: 0 of 4 met, 3 needed" in output
+
+
+def test_seed_comparison_fails_a_seed_without_its_reset_check(tmp_path):
+    folders = write_seeds(tmp_path, [("1", 110.0), ("2", 110.0)])
+    os.remove(os.path.join(folders[1], "resets.txt"))
+    status, output = run("pnr_report.py", "--lpf", LPF, "--compare", *folders)
+    assert status == 1
+    assert "reset check" in output and "is missing" in output
     assert "committed seed met, 0 of 1 other seeds met" in output
 
 
@@ -849,6 +876,7 @@ def test_seed_comparison_needs_the_crossing_check(tmp_path):
         (folder / "report.json").write_text(json.dumps(report))
         (folder / "nextpnr.log").write_text(log)
         (folder / "crossings.txt").write_text(verdict + "\n")
+        (folder / "resets.txt").write_text("reset_check: passed\n")
         (folder / "delays.txt").write_text("delay_check: passed\n")
     status, output = run("pnr_report.py", "--lpf", LPF, "--compare", str(tmp_path / "seed1"),
                          str(tmp_path / "seed2"))
