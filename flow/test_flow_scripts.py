@@ -1240,3 +1240,47 @@ def test_congestion_splits_the_overuse_by_load_pin(tmp_path):
     assert "  CE                                         1    2" in output
     assert "  data                                       1    1" in output
     assert "  not in netlist                             1    1" in output
+
+
+# FILE LISTS
+# Every module of the RTL file lists is instantiated by another listed file,
+# except the top, so no idle logic is compiled into the build.
+def listed_sources():
+    sources = []
+    for unit in sorted(os.listdir(os.path.join(ROOT, "rtl"))):
+        listing = os.path.join(ROOT, "rtl", unit, "files.f")
+        if os.path.exists(listing):
+            with open(listing) as handle:
+                sources.extend(line.strip() for line in handle if line.strip())
+    return sources
+
+
+def without_comments(text):
+    return re.sub(r"//[^\n]*", "", re.sub(r"/\*.*?\*/", "", text, flags=re.S))
+
+
+def unused_modules(sources):
+    texts = {}
+    for source in sources:
+        with open(os.path.join(ROOT, source)) as handle:
+            texts[source] = without_comments(handle.read())
+    declared = {name: source for source, text in texts.items()
+                for name in re.findall(r"^\s*module\s+(\w+)", text, flags=re.M)}
+    unused = []
+    for name, home in declared.items():
+        pattern = re.compile(rf"^\s*{name}\s*(#|\w+\s*\()", flags=re.M)
+        if name != "chbuf_top" and not any(pattern.search(text) for source, text in texts.items() if source != home):
+            unused.append(name)
+    return sorted(unused)
+
+
+def test_every_listed_module_is_instantiated():
+    sources = listed_sources()
+    assert "rtl/top/chbuf_top.sv" in sources
+    assert unused_modules(sources) == []
+
+
+def test_an_unused_module_is_found(tmp_path):
+    idle = tmp_path / "idle_unit.sv"
+    idle.write_text("// Unused unit.\nmodule idle_unit (input logic clk);\nendmodule\n")
+    assert unused_modules(listed_sources() + [str(idle)]) == ["idle_unit"]
