@@ -430,7 +430,8 @@ Register              Domain   Counts
 ``RX_FRAME_ERR``      rx       invalid frame symbols while aligned, and cut blocks, once per group
 ``RX_DROP``           rx       blocks that started while the block FIFO had no free slot or was
                                being flushed, counted at the block start before any CRC check
-``RX_RELOCK``         rx       frame alignments after the first one since the receive reset
+``RX_RELOCK``         rx       frame alignments after the first one since the receive reset.
+                               How many a stop of the pilot clock adds is free.
 ``CORE_OPENED``       core     soundings opened
 ``CORE_COMMITTED``    core     blocks committed by an update lane
 ``CORE_OLD``          core     blocks discarded as old
@@ -634,7 +635,8 @@ section. At the host port and the links:
   domains at once. The SPI port serves a frame that starts in the first
   ``reg_clk`` cycle after its logic leaves reset, one edge after ``rst_reg``
   falls, and the pilot link receiver
-  must align again before it accepts a block.
+  must align again before it accepts a block. With the PLL locked, a frame
+  whose ``spi_cs_n`` falls 200 ns or more after ``reset_n`` rises is served.
 * A reset of the register domain, by ``reset_n`` or ``CTRL.REG_RESET``,
   returns every register to its reset value and ends any frame in progress.
   The port then waits until it sees ``spi_cs_n`` high, so a frame that was cut
@@ -658,7 +660,8 @@ section. At the host port and the links:
   the ``MEASURED`` bits of ``AL_STATS`` at once.
 * A core reset also restarts the relock sequence of the pilot link, so
   ``LINK_UP`` is 0 for a few microseconds after the reset ends,
-  ``RX_RELOCK`` advances and the link alarm is set. A block on the wire when
+  ``RX_RELOCK`` advances unless a receive reset ended during the core reset,
+  and the link alarm is set. A block on the wire when
   the receiver realigns is cut and counted in ``RX_FRAME_ERR``.
 * A receive reset loses the block on the wire. The core finishes the blocks
   that its update lanes have started and then drops the unread blocks of the

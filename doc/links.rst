@@ -206,7 +206,7 @@ Port                    Counts
 ``rx_cnt_good``         blocks whose CRC passed and that were committed
 ``rx_cnt_crc``          stored blocks whose CRC failed
 ``rx_cnt_frame``        invalid symbols while aligned, and blocks cut short,
-                        one count per beat
+                        once per group
 ``rx_cnt_drop``         blocks that found no free slot or a pending flush at SOB
 ``rx_cnt_relock``       alignments after the first one since the ``rx`` reset
 ``rx_cnt_locked``       level, aligned and CRC status good

@@ -382,7 +382,8 @@ Bits     Pilot header          Output header                          Report hea
 15:8     AL index              AL index                               0
 7        0                     stale                                  0
 6        0                     no-estimate                            0
-5:3      0                     coefficient set                        0
+5:3      0                     coefficient set, 0 in a no-estimate    0
+                               block
 2        0                     calibration set                        0
 1        0                     0                                      0
 0        first-block flag      0 (block type, output block)           1 (block type, report)
@@ -435,7 +436,9 @@ every AL below it has been resolved or scheduled.
 Block acceptance
 ~~~~~~~~~~~~~~~~
 
-The dispatcher takes good blocks from the head of the block FIFO in order.
+The front end sends the blocks of a sounding in AL order and leaves the link
+time of a block that it does not send free. The dispatcher takes good blocks
+from the head of the block FIFO in order.
 For a block with number ``n``, AL ``a`` and first-block flag ``f``:
 
 1. With no current sounding (after any core reset), the block opens sounding
