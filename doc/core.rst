@@ -385,8 +385,12 @@ Every sweep declares one AL per cycle in AL order, and each declaration waits
 for its own interlock. The window timer counts microseconds of ``core_clk``
 from the open and raises a request that the dispatcher serves between
 blocks. The link-down declaration is served the same way, and only with
-``bf_count``, the taken count and both lanes at zero, when the AL at which the
-readout waits is exactly ``in_al``.
+``link_aligned`` low, ``bf_count``, the taken count and both lanes at zero,
+when the AL at which the readout waits is exactly ``in_al``. The rule does
+not use ``link_up``, which also falls on a CRC error while the receiver
+stays aligned and stays low until the next block has passed its CRC. That
+block can already be on the wire, and a declaration then would cost it and
+the blocks behind it.
 
 That condition is registered in ``D_IDLE`` and acted on in the next cycle,
 in which ``bf_count`` is checked again, and the declaration is made a cycle
@@ -407,8 +411,9 @@ term but the link itself holds in between.
   commit or a declaration of ``ro_al`` can change that record, and with
   ``in_al`` at ``ro_al`` and ``split`` clear neither is pending.
 * A lane that is not busy stays so without a push.
-* ``link_up`` can rise again, but a block takes microseconds to arrive, and
-  the earlier rule also declared a cycle after it sampled the link.
+* ``link_aligned`` can rise again, but a block takes microseconds to
+  arrive, and the earlier rule also declared a cycle after it sampled the
+  link.
 * ``bf_count`` can rise when a block that was finished before the loss
   passes the pointer synchronizer. The second check covers it, and that
   block is then taken instead.
@@ -668,7 +673,7 @@ Verification
 ------------
 
 ``tb/unit/core/run`` lints the unit with Verilator ``-Wall``, compiles it
-with Icarus, and runs three testbenches. It exits non-zero when a build fails,
+with Icarus, and runs the testbenches below. It exits non-zero when a build fails,
 a testbench prints an error or the pass line is missing. The block RAM model
 is ``sim/models/DP16KD.v`` behind ``ebr_512x36``.
 
@@ -695,6 +700,19 @@ is ``sim/models/DP16KD.v`` behind ``ebr_512x36``.
   ``readout_dsp`` stand-in has a paced mode that takes descriptors and states as
   ``readout_dsp`` does: one descriptor behind the current AL, 130 cycles of
   tap load, eight states before an AL starts and 514 words per AL.
+* ``tb_core_link`` puts ``rx_link`` and its primitive models in front of the
+  engine, wired as in ``chbuf_top``, with plain stand-ins for the other
+  neighbours. A front end model sends pilot blocks at the raw rate. In row
+  ``crc_error_next_block`` ALs 0 to 2 are each followed by 300 IDLE groups,
+  so that the readout waits for the next AL, AL 3 fails its CRC, and ALs 4
+  to 10 follow back to back from the next group on. ``link_up`` must fall
+  and ``link_aligned`` stay high, ALs 4 to 10 must commit, AL 3 must be the
+  only stale AL, and no block may be discarded or declared stale by the
+  link-down rule. In row ``clock_stop_waiting`` the pilot clock then stops
+  for 1,200 UI while the readout waits at AL 11. The link-down rule must
+  declare AL 11 stale, and its block, sent after the relock, is discarded.
+  With ``link_up`` in place of ``link_aligned`` the first row fails with 9
+  link-down declarations, 3 commits and 7 discarded blocks.
 
 The cycle checks of ``tb_core_engine`` are:
 

@@ -160,7 +160,10 @@ Activity, watchdog and link status
 together with the alignment and CRC status bits. A CRC error clears the CRC
 status until the next good block, and a new alignment sets it again.
 ``link_up`` is high while the relock controller runs, the receiver is aligned
-and the CRC status is good.
+and the CRC status is good. ``link_aligned`` is the same without the CRC
+status and goes to the core's link-down rule, so a CRC error with the
+alignment held never makes the core give up the blocks behind it.
+``link_up`` goes to the host port for ``STATUS.LINK_UP`` and the link alarm.
 
 Relock sequence
 ~~~~~~~~~~~~~~~

@@ -68,11 +68,19 @@ Signal                 Dir  Meaning
 ``bf_flush_pending``   out  a flush is waiting, start no new block
 ``bf_core_idle``       in   no block taken by the dispatcher is still unwritten
 ``link_up``            out  aligned, CRC state good and pilot clock present
+``link_aligned``       out  aligned and pilot clock present, without the CRC state
 =====================  ===  ==========================================================
 
 Slots are read in any order among the committed ones. One read per cycle is
 allowed, so the two update lanes share the port on alternate cycles. A flush
 completes only while ``bf_core_idle`` is high, and after it ``bf_count`` is 0.
+
+``link_up`` feeds ``STATUS.LINK_UP`` through the host port. The core's
+link-down rule takes ``link_aligned`` instead, because after a CRC error
+``link_up`` stays low until the next block has passed its CRC, while that
+block may already be on the wire. ``link_aligned`` is low while the clock is
+lost, while the relock sequence runs and while the receiver is not aligned.
+A block on the wire at such a time is cut, so none can be in flight.
 
 Output buffer, core side (``tx_link``)
 --------------------------------------

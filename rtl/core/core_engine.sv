@@ -18,7 +18,7 @@ module core_engine
   input  logic        bf_ready,
   input  logic        bf_flush_pending,
   output logic        bf_core_idle,
-  input  logic        link_up,
+  input  logic        link_aligned,
 
   // OUTPUT BUFFER
   input  logic [7:0]  ob_free,
@@ -343,10 +343,12 @@ module core_engine
   assign open_num = dispatch == D_DECIDE ? hdr_num : held_num;
 
   // Link-down stale needs nothing in flight, so the waiting AL is in_al.
+  // The rule takes the alignment without the CRC state, because after a CRC
+  // error the next good block can already be on the wire.
   // The condition is registered in D_IDLE and acted on a cycle later. Only
-  // link_up and bf_count can change in between from outside the dispatcher,
-  // and bf_count is checked again because a block finished before the loss
-  // can still pass the pointer synchronizer.
+  // link_aligned and bf_count can change in between from outside the
+  // dispatcher, and bf_count is checked again because a block finished
+  // before the loss can still pass the pointer synchronizer.
   logic link_stale_q;
   logic link_go;
 
@@ -369,7 +371,7 @@ module core_engine
     end
   end
 
-  assign link_stale = ro_waiting && !link_up && !split && bf_count == 4'd0 &&
+  assign link_stale = ro_waiting && !link_aligned && !split && bf_count == 4'd0 &&
                       taken == 4'd0 && !lane_busy[0] && !lane_busy[1] &&
                       in_al == ro_al;
   assign link_go    = link_stale_q && bf_count == 4'd0;

@@ -29,6 +29,7 @@ module rx_link
     output logic        bf_flush_pending,
     input  logic        bf_core_idle,
     output logic        link_up,
+    output logic        link_aligned,       // link_up without the CRC state
 
     // COUNTERS, RX_CLK
     output logic [31:0] rx_cnt_good,
@@ -895,7 +896,8 @@ module rx_link
         end
     end
 
-    assign link_up = relock_state == RUNNING && aligned_sync && crc_good_sync;
+    assign link_aligned = relock_state == RUNNING && aligned_sync;
+    assign link_up = link_aligned && crc_good_sync;
 
     // Hold the aligner in the receive domain until the sequence has finished. The hold
     // lasts the whole STARTING step with the clock running, so the receive side always sees it.

@@ -59,6 +59,7 @@ module chbuf_top (
   logic        bf_flush_pending;
   logic        bf_core_idle;
   logic        link_up;
+  logic        link_aligned;
   logic        rx_locked;
   logic [31:0] rx_cnt_good, rx_cnt_crc, rx_cnt_frame, rx_cnt_drop, rx_cnt_relock;
 
@@ -84,6 +85,7 @@ module chbuf_top (
     .bf_flush_pending (bf_flush_pending),
     .bf_core_idle     (bf_core_idle),
     .link_up          (link_up),
+    .link_aligned     (link_aligned),
     .rx_cnt_good      (rx_cnt_good),
     .rx_cnt_crc       (rx_cnt_crc),
     .rx_cnt_frame     (rx_cnt_frame),
@@ -191,7 +193,7 @@ module chbuf_top (
     .bf_ready          (bf_ready),
     .bf_flush_pending  (bf_flush_pending),
     .bf_core_idle      (bf_core_idle),
-    .link_up           (link_up),
+    .link_aligned      (link_aligned),
     .ob_free           (ob_free),
     .ob_commit         (ob_commit),
     .ob_sent           (ob_sent),

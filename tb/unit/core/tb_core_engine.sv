@@ -29,7 +29,7 @@ module tb_core_engine;
   logic        bf_ready;
   logic        bf_flush_pending;
   logic        bf_core_idle;
-  logic        link_up;
+  logic        link_aligned;
 
   logic [7:0]  ob_free;
   logic        ob_commit;
@@ -93,7 +93,7 @@ module tb_core_engine;
   core_engine u_dut (
     .clk, .rst,
     .bf_count, .bf_head, .bf_hdr_slot, .bf_hdr_word, .bf_rd_en, .bf_rd_slot, .bf_rd_pair,
-    .bf_rd_data, .bf_release, .bf_ready, .bf_flush_pending, .bf_core_idle, .link_up,
+    .bf_rd_data, .bf_release, .bf_ready, .bf_flush_pending, .bf_core_idle, .link_aligned,
     .ob_free, .ob_commit, .ob_sent, .ob_ready (tx_running), .ob_flush (tx_start),
     .st_start_0 (st_start[0]), .st_al_0 (st_al[0]), .st_valid_0 (st_valid[0]),
     .st_tone_0 (st_tone[0]), .st_y_0 (st_y[0]), .st_h_0 (st_h[0]),
@@ -1295,7 +1295,7 @@ module tb_core_engine;
     fifo_count = 0;
     bf_ready = 1'b1;
     bf_flush_pending = 1'b0;
-    link_up = 1'b1;
+    link_aligned = 1'b1;
     ob_free = 8'hFF;
     ob_sent = '0;
     tx_running = 1'b1;
@@ -1424,9 +1424,9 @@ module tb_core_engine;
     push_block(105, 1, 0);
     wait_cycles(3000);
     stale_before = int'(cnt_stale);
-    link_up = 1'b0;
+    link_aligned = 1'b0;
     wait_readout(105);
-    link_up = 1'b1;
+    link_aligned = 1'b1;
     if (int'(cnt_stale) != stale_before + 254)
       fail($sformatf("sounding 105: %0d link-down declarations, expected 254",
                      int'(cnt_stale) - stale_before));
@@ -1486,9 +1486,9 @@ module tb_core_engine;
     push_block(110, 0, 1);
     while (!u_dut.u_lane_0.running) @(posedge clk);
     stale_before = int'(cnt_stale);
-    link_up = 1'b0;
+    link_aligned = 1'b0;
     wait_readout(110);
-    link_up = 1'b1;
+    link_aligned = 1'b1;
     expect_commits(110, 1);
     if (int'(cnt_stale) != stale_before + 255)
       fail($sformatf("sounding 110: %0d link-down declarations, expected 255",
@@ -1498,9 +1498,9 @@ module tb_core_engine;
     $display("sounding 111: link down with a block queued");
     push_block(111, 0, 1);
     push_block(111, 2, 0);
-    link_up = 1'b0;
+    link_aligned = 1'b0;
     wait_readout(111);
-    link_up = 1'b1;
+    link_aligned = 1'b1;
     expect_commits(111, 2);
     expect_committed(111, 2, 1);
 
@@ -1801,10 +1801,10 @@ module tb_core_engine;
     dup_before = int'(cnt_duplicate);
     row_meetings = land_meetings;
     @(negedge clk);
-    link_up = 1'b0;
+    link_aligned = 1'b0;
     land_at_link_decision(145, 2);
     wait_readout(145);
-    link_up = 1'b1;
+    link_aligned = 1'b1;
     expect_commits(145, 3);
     if (land_meetings == row_meetings) begin
       fail("linkdown_land_between: the block did not land in the cycle of the registered condition");

@@ -23,7 +23,7 @@ module tb_core_x;
     .clk, .rst,
     .bf_count (4'd0), .bf_head (3'd0), .bf_hdr_slot, .bf_hdr_word (32'd0), .bf_rd_en,
     .bf_rd_slot, .bf_rd_pair, .bf_rd_data (64'd0), .bf_release, .bf_ready (1'b1),
-    .bf_flush_pending (1'b0), .bf_core_idle, .link_up (1'b1),
+    .bf_flush_pending (1'b0), .bf_core_idle, .link_aligned (1'b1),
     .ob_free (8'hFF), .ob_commit, .ob_sent (4'd0), .ob_ready (1'b1), .ob_flush (1'b0),
     .st_start_0, .st_al_0 (), .st_valid_0, .st_tone_0 (), .st_y_0 (), .st_h_0 (),
     .sel_valid_0 (1'b0), .sel_set_0 (3'd0), .st_set_0 (), .clear_busy_0 (1'b0),

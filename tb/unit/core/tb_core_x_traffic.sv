@@ -49,7 +49,7 @@ module tb_core_x_traffic;
     .clk, .rst,
     .bf_count, .bf_head, .bf_hdr_slot, .bf_hdr_word, .bf_rd_en, .bf_rd_slot, .bf_rd_pair,
     .bf_rd_data, .bf_release, .bf_ready (1'b1), .bf_flush_pending (1'b0), .bf_core_idle,
-    .link_up (1'b1),
+    .link_aligned (1'b1),
     .ob_free, .ob_commit, .ob_sent, .ob_ready (1'b1), .ob_flush (1'b0),
     .st_start_0 (st_start[0]), .st_al_0 (st_al[0]), .st_valid_0 (st_valid[0]),
     .st_tone_0 (st_tone[0]), .st_y_0 (), .st_h_0 (),

@@ -66,6 +66,7 @@ module rx_tb;
     logic        bf_flush_pending;
     logic        bf_core_idle = 1'b1;
     logic        link_up;
+    logic        link_aligned;
     logic [31:0] rx_cnt_good, rx_cnt_crc, rx_cnt_frame, rx_cnt_drop, rx_cnt_relock;
     logic        rx_cnt_locked;
 
@@ -83,7 +84,7 @@ module rx_tb;
         .bf_count(bf_count), .bf_head(bf_head), .bf_hdr_slot(bf_hdr_slot), .bf_hdr_word(bf_hdr_word),
         .bf_rd_en(bf_rd_en), .bf_rd_slot(bf_rd_slot), .bf_rd_pair(bf_rd_pair), .bf_rd_data(bf_rd_data),
         .bf_release(bf_release), .bf_ready(bf_ready), .bf_flush_pending(bf_flush_pending),
-        .bf_core_idle(bf_core_idle), .link_up(link_up),
+        .bf_core_idle(bf_core_idle), .link_up(link_up), .link_aligned(link_aligned),
         .rx_cnt_good(rx_cnt_good), .rx_cnt_crc(rx_cnt_crc), .rx_cnt_frame(rx_cnt_frame),
         .rx_cnt_drop(rx_cnt_drop), .rx_cnt_relock(rx_cnt_relock), .rx_cnt_locked(rx_cnt_locked)
     );
@@ -472,6 +473,7 @@ module rx_tb;
         logic [31:0] bad, after;
         logic [31:0] crc_before;
         bit          dropped_lock;
+        bit          dropped_alignment;
         test_name = "crc error";
         crc_before = rx_cnt_crc;
         send_block(bad, 130);
@@ -480,11 +482,17 @@ module rx_tb;
                 wait (!link_up);
                 dropped_lock = 1'b1;
             end
+            begin
+                wait (!link_aligned);
+                dropped_alignment = 1'b1;
+            end
             wait_sent();
         join_any
         wait_sent();
         #500.0;
+        disable fork;
         check(dropped_lock, "link_up stayed high across a CRC error");
+        check(!dropped_alignment, "link_aligned fell on a CRC error");
         send_block(after);
         wait_sent();
         #2000.0;
@@ -532,6 +540,7 @@ module rx_tb;
         clock_on = 1'b0;
         #(1201 * ui);
         check(!link_up, "link_up high without a clock");
+        check(!link_aligned, "link_aligned high without a clock");
         clock_on = 1'b1;
         wait_link(100000.0, took);
         check(link_up, "no relock within 100 us");
