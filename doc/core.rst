@@ -336,10 +336,11 @@ statistics units' clearing, which lasts longer.
 
 The ingest sounding ``I`` has its number, generation bit, calibration set,
 the latched configuration (Doppler classes, time gains, thresholds and
-window) and the time of its last accepted pilot block. The readout sounding
-``R`` is ``I`` itself until a newer sounding opens. At the open, ``I``'s
-number, generation, calibration set and pilot time are copied to the ``R``
-registers and ``split`` is set. The window is latched at the open and the
+window), the take time of its last accepted pilot block and its deadline
+watch flag. The readout sounding ``R`` is ``I`` itself until a newer
+sounding opens. At the open, ``I``'s number, generation, calibration set,
+pilot time and watch flag are copied to the ``R`` registers and ``split``
+is set. The window is latched at the open and the
 rest of the configuration one cycle later. ``split`` clears when ``R`` has handed out
 AL 255 and both readers have finished their last read, and the readout then
 starts at AL 0 of ``I``. The first sounding after a core reset takes
@@ -563,13 +564,27 @@ cycles stretch the report to 520 to 555 cycles (unit testbench of the report
 path, latencies 2 and 5).
 
 The deadline watch records the sequence number of AL 255 of each sounding
-that accepted at least one pilot block, with the time of its last accepted
-block. When ``ob_sent`` shows that block sent more than 1,000 us later,
-``deadline_miss`` pulses and the counter advances. A transmit flush cancels
-the watch. The watch is armed a cycle after the assignment and its decision
-is registered, so the pulse comes two cycles after the send is seen. A watch
-still pending when the next sounding's AL 255 is assigned is checked once
-more before the new one replaces it.
+that accepted at least one pilot block, with the time at which the
+dispatcher took its last accepted block from the block FIFO. The dispatcher
+notes the time of every take in ``held_us`` and copies it to the sounding
+when it hands the block to its lane, so a wait in the dispatcher (behind a
+skip sweep and its interlocks, for example) counts against the sounding.
+When ``ob_sent`` shows AL 255 sent more than 1,000 us after the take,
+``deadline_miss`` pulses and the counter advances. The watch is armed a
+cycle after the assignment and its decision is registered, so the pulse
+comes two cycles after the send is seen. A watch still pending when the
+next sounding's AL 255 is assigned is checked once more before the new one
+replaces it.
+
+A transmit flush cancels the watch of every sounding whose clock runs at
+the flush, including one whose AL 255 is still to be handed out. The armed
+watch clears while ``flush_hold`` is high, and so do the watch flags of
+``I`` and ``R`` (``watch_i``, ``watch_r``), which the assignment of AL 255
+passes on. A block taken before the flush and handed to its lane after it
+carries ``held_cancel`` and leaves its sounding's flag clear. A block taken
+after ``flush_hold`` has fallen starts a new watch, so a sounding that
+accepts blocks after the flush is watched from its last one as usual. The
+counter still advances at most once per sounding.
 
 Resets and flushes
 ------------------
@@ -580,8 +595,8 @@ the output sequence and the counters. The state memory keeps its contents but
 no AL is read until it has committed again.
 
 The data words of the engine take no reset. Among them are the held block's
-number and AL, the number and pilot times of the soundings, the ingest
-window, the latched configuration, the AL and generation of a stale
+number, AL and take time, the number and pilot times of the soundings, the
+ingest window, the latched configuration, the AL and generation of a stale
 declaration, the looked-up record of ``ro_al`` and the lane heads. Each is
 loaded by the step that starts its use and is read only behind a state or
 flag that the reset clears, so an old value can sit in it through a reset.
@@ -819,7 +834,29 @@ soundings 160 to 169            row ``calset_open_release``: AL 255 of each soun
                                 cycles before to 2 cycles after the reader is let go, with
                                 ``cal_active`` toggled in each open cycle. The opens fall 0,
                                 1, 2 and 3 cycles after the hand-out of AL 255
+soundings 170, 171              row ``deadline_take``: 170 has only AL 0. AL 255 of 171 is
+                                taken at once and waits in the dispatcher for 1,141 us behind
+                                the skip sweep while the readout of 170 is held. It leaves
+                                1,189 us after the take and 48 us after the hand-out to its
+                                lane, and both soundings are counted late
+sounding 172                    row ``deadline_flush``: a transmit flush of 1.1 ms while 172 is
+                                read out, before AL 255 is assigned. AL 255 leaves 1,145 us
+                                after its take and the counter does not move
+soundings 173, 174              row ``deadline_flush_held``: as 170 and 171, with a transmit
+                                flush while AL 255 of 174 waits in the dispatcher. The block
+                                reaches its lane after the flush, and neither sounding is
+                                counted
+sounding 175                    row ``deadline_after_flush``: a flush after AL 0, then AL 1
+                                and AL 255 with the readout held for 1.1 ms. The watch starts
+                                after the flush and counts the sounding once
 ==============================  ================================================================
+
+Each deadline row checks that its case arose (the take, flush, hand-out and
+readout times it needs) and fails otherwise. The rows were seen to fail on
+variants: the watch started at the hand-out fails ``deadline_take``, a
+watch flag set at the hand-out whatever the flush fails
+``deadline_flush_held``, and a cancel that never clears fails
+``deadline_take`` and ``deadline_after_flush``.
 
 The longest wait of a reader behind its update lane is 257 cycles, and the
 testbench fails if no reader ever waits. Sounding 117 measures 253 cycles

@@ -188,9 +188,9 @@ module core_engine
   logic        calset_i;
   logic        calset_r;
   logic [15:0] num_r;
-  logic        pilot_seen_i;
-  logic        pilot_seen_r;
-  logic [31:0] pilot_us_i;
+  logic        watch_i;        // deadline watch of the sounding runs
+  logic        watch_r;
+  logic [31:0] pilot_us_i;     // take of its last accepted block
   logic [31:0] pilot_us_r;
   logic [8:0]  in_al;
   logic [8:0]  ro_al;
@@ -282,6 +282,9 @@ module core_engine
   logic [15:0] held_num;
   logic [7:0]  held_al;
   logic [1:0]  held_bin;     // spread bin of held_al, a cycle behind it
+  logic [31:0] held_us;      // time of the take
+  logic        held_cancel;  // a transmit flush ran since the take
+  logic        out_flush_hold;
   logic [15:0] hdr_num;
   logic [7:0]  hdr_al;
   logic        hdr_first;
@@ -396,8 +399,9 @@ module core_engine
       gen_r         <= 1'b0;
       calset_i      <= 1'b0;
       calset_r      <= 1'b0;
-      pilot_seen_i  <= 1'b0;
-      pilot_seen_r  <= 1'b0;
+      watch_i       <= 1'b0;
+      watch_r       <= 1'b0;
+      held_cancel   <= 1'b0;
       window_armed  <= 1'b0;
       window_req    <= 1'b0;
       window_count  <= '0;
@@ -476,7 +480,7 @@ module core_engine
           if (lane_room[held_al[0]]) begin
             lane_push[held_al[0]] <= 1'b1;
             in_al        <= {1'b0, held_al} + 1'b1;
-            pilot_seen_i <= 1'b1;
+            watch_i      <= !held_cancel;
             dispatch     <= D_IDLE;
           end
 
@@ -497,7 +501,7 @@ module core_engine
           split        <= 1'b1;
           gen_r        <= gen_i;
           calset_r     <= calset_i;
-          pilot_seen_r <= pilot_seen_i;
+          watch_r      <= watch_i;
           gen_i        <= !gen_i;
         end else begin
           gen_i <= 1'b1;
@@ -506,7 +510,7 @@ module core_engine
         ing_num      <= open_num;
         in_al        <= '0;
         calset_i     <= cal_active;
-        pilot_seen_i <= 1'b0;
+        watch_i      <= 1'b0;
         window_armed <= 1'b1;
         window_req   <= 1'b0;
         window_count <= '0;
@@ -516,20 +520,31 @@ module core_engine
       // Hand-over: R has read every AL, so I becomes the readout sounding.
       if (handover)
         split <= 1'b0;
+
+      // A transmit flush cancels the watch of both soundings, and also the
+      // one that a block held since before it would start. Only a block
+      // taken after the flush starts a new watch.
+      held_cancel <= out_flush_hold || (held_cancel && dispatch != D_IDLE);
+      if (out_flush_hold) begin
+        watch_i <= 1'b0;
+        watch_r <= 1'b0;
+      end
     end
   end
 
   // Held block and sounding words
   // These take no reset. Each is loaded by the step that starts its use and
   // is read only behind a dispatcher state or a flag that the reset clears
-  // (split, pilot_seen_i, pilot_seen_r, window_armed).
+  // (split, watch_i, watch_r, window_armed).
   always_ff @(posedge clk) begin
     if (dispatch == D_DECIDE) begin
       held_num <= hdr_num;
       held_al  <= hdr_al;
     end
+    if (dispatch == D_IDLE)
+      held_us <= now_us;
     if (dispatch == D_HAND && lane_room[held_al[0]])
-      pilot_us_i <= now_us;
+      pilot_us_i <= held_us;
     if (open_now) begin
       if (ing_valid) begin
         num_r      <= ing_num;
@@ -1129,7 +1144,7 @@ module core_engine
     .assign_lane     (ro_lane),
     .assign_calset   (calset_r_now),
     .assign_last     (ro_last),
-    .assign_watch    (split ? pilot_seen_r : pilot_seen_i),
+    .assign_watch    (split ? watch_r : watch_i),
     .assign_pilot_us (split ? pilot_us_r : pilot_us_i),
     .assign_num      (num_r_now),
     .assign_report_set (split ? report_set_r : report_set_i),
@@ -1146,6 +1161,7 @@ module core_engine
     .ob_ready,
     .ob_flush,
     .ob_ready_q      (out_ready),
+    .flush_hold      (out_flush_hold),
     .now_us,
     .set_busy,
     .cnt_sent,

@@ -11,8 +11,8 @@ module core_out_seq (
   input  logic        assign_lane,
   input  logic        assign_calset,
   input  logic        assign_last,       // AL 255 of its sounding
-  input  logic        assign_watch,      // the sounding accepted a pilot block
-  input  logic [31:0] assign_pilot_us,   // time of its last accepted pilot block
+  input  logic        assign_watch,      // the watch of its sounding runs
+  input  logic [31:0] assign_pilot_us,   // time of the take of its last accepted block
   input  logic [15:0] assign_num,        // with assign_last, sounding of the report
   input  logic [1:0]  assign_report_set,
 
@@ -34,6 +34,7 @@ module core_out_seq (
   input  logic        ob_ready,
   input  logic        ob_flush,
   (* keep *) output logic ob_ready_q,  // ob_ready a cycle later, for the readout hand-out
+  output logic        flush_hold,        // from a transmit flush until the sequence restarts
 
   input  logic [31:0] now_us,
   output logic [1:0]  set_busy,
@@ -78,7 +79,6 @@ module core_out_seq (
   logic        sent_synced;
   logic [3:0]  sent_delta;
   logic [15:0] outstanding;
-  logic        flush_hold;     // waiting for the blocks assigned before a flush
 
   assign slot        = seq[2:0];
   assign sent_delta  = ob_sent - sent_prev;

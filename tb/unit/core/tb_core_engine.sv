@@ -1186,6 +1186,47 @@ module tb_core_engine;
     end
   endtask
 
+  // DEADLINE WATCH TIMES
+  // Microseconds of the core time base at the take of the last block of
+  // AL 255, at its hand-out to the update lane, at the assignment of AL 255
+  // to an output slot and at the end of the last transmit flush.
+  int take_us;
+  int take255_us;
+  int hand255_us;
+  int assign255_us;
+  int flush_end_us;
+  bit flush_hold_q;
+
+  always @(posedge clk) begin
+    if (!rst && u_dut.take)
+      take_us = int'(u_dut.now_us);
+    if (!rst && u_dut.dispatch == u_dut.D_DECIDE && u_dut.hdr_al == 8'd255)
+      take255_us = take_us;
+    if (!rst && u_dut.dispatch == u_dut.D_HAND && u_dut.held_al == 8'd255 &&
+        u_dut.lane_room[1])
+      hand255_us = int'(u_dut.now_us);
+    if (!rst && u_dut.ro_fire && u_dut.ro_last)
+      assign255_us = int'(u_dut.now_us);
+    if (!rst && flush_hold_q && !u_dut.u_out.flush_hold)
+      flush_end_us = int'(u_dut.now_us);
+    flush_hold_q = u_dut.u_out.flush_hold;
+  end
+
+  task automatic deadline_result(input string row, input int expected, input int count_before,
+                                 input bit scenario_ok, input string scenario);
+    if (!scenario_ok) begin
+      fail($sformatf("%s: the timing of the case was missed, %s", row, scenario));
+      $display("FAIL %s: the timing of the case was missed, %s", row, scenario);
+    end else if (int'(cnt_deadline) != count_before + expected) begin
+      fail($sformatf("%s: CORE_DEADLINE advanced by %0d, expected %0d", row,
+                     int'(cnt_deadline) - count_before, expected));
+      $display("FAIL %s: CORE_DEADLINE advanced by %0d, expected %0d (%s)", row,
+               int'(cnt_deadline) - count_before, expected, scenario);
+    end else begin
+      $display("PASS %s: CORE_DEADLINE advanced by %0d (%s)", row, expected, scenario);
+    end
+  endtask
+
   // LINK-DOWN RACE
   // A block whose count reaches the idle dispatcher in the cycle after the
   // link-down condition was registered, when the dispatcher acts on it.
@@ -1272,6 +1313,9 @@ module tb_core_engine;
   bit late_ok;
   int alone_before;
   int meet_before [4];
+  int deadline_before;
+  int flush_start_us;
+  int readout_end_us;        // AL 255 leaves a few microseconds later
 
   initial begin
     errors = 0;
@@ -1927,6 +1971,124 @@ module tb_core_engine;
                open_meet[0] - meet_before[0], open_meet[1] - meet_before[1],
                open_meet[2] - meet_before[2], open_meet[3] - meet_before[3]);
     end
+
+    // deadline_take: sounding 170 has only AL 0, and its window resolves the
+    // rest. AL 255 of 171 is taken at once, then waits in the dispatcher
+    // behind the skip sweep while the readout of 170 is held for 1,100 us.
+    // It leaves more than 1,000 us after the take and less than that after
+    // the hand-out, so 170 and 171 are both late.
+    $display("soundings 170 and 171: deadline_take, the watch starts at the take");
+    cfg_window_us = 16'd60;
+    deadline_before = int'(cnt_deadline);
+    dsp_stall[0] = 1'b1;
+    dsp_stall[1] = 1'b1;
+    reader_full(0, 1'b1);
+    reader_full(1, 1'b1);
+    push_block(170, 0, 1);
+    wait_cycles(10000);
+    cfg_window_us = 16'd2000;
+    push_block(171, 0, 1);
+    push_block(171, 255, 0);
+    wait_cycles(110000);
+    dsp_stall[0] = 1'b0;
+    dsp_stall[1] = 1'b0;
+    reader_full(0, 1'b0);
+    reader_full(1, 1'b0);
+    wait_readout(170);
+    wait_readout(171);
+    readout_end_us = int'(u_dut.now_us);
+    wait_cycles(3000);
+    deadline_result("deadline_take", 2, deadline_before,
+                    readout_end_us - take255_us > 1000 && readout_end_us - hand255_us < 900,
+                    $sformatf("AL 255 of 171 taken at %0d us, handed out at %0d us, readout ended at %0d us",
+                              take255_us, hand255_us, readout_end_us));
+
+    // deadline_flush: a transmit flush of 1,100 us comes while sounding 172
+    // is read out, before its AL 255 is handed out. Its watch ran at the
+    // flush, so the late AL 255 is not counted.
+    $display("sounding 172: deadline_flush, a flush before the hand-out of AL 255");
+    cfg_window_us = 16'd100;
+    deadline_before = int'(cnt_deadline);
+    tx_send_cycles = 200;
+    foreach (ref_valid[k])
+      if (k < 8 || k == 255)
+        push_block(172, k, k == 0);
+    wait_reader(0, 4);
+    wait_cycles(1000);
+    flush_start_us = int'(u_dut.now_us);
+    tx_flush(110000);
+    tx_send_cycles = 8;
+    wait_readout(172);
+    readout_end_us = int'(u_dut.now_us);
+    wait_cycles(3000);
+    deadline_result("deadline_flush", 0, deadline_before,
+                    take255_us < flush_start_us && assign255_us > flush_start_us &&
+                    readout_end_us - take255_us > 1000,
+                    $sformatf("AL 255 taken at %0d us, flush at %0d us, assigned at %0d us, readout ended at %0d us",
+                              take255_us, flush_start_us, assign255_us, readout_end_us));
+
+    // deadline_flush_held: as deadline_take, with a transmit flush while
+    // AL 255 of 174 waits in the dispatcher. The flush ends once the held
+    // readout has drained, before that block goes to its lane. Both watches
+    // ran at the flush, that of 174 from a block taken before it, so neither
+    // counts.
+    $display("soundings 173 and 174: deadline_flush_held, a flush while AL 255 waits in the dispatcher");
+    cfg_window_us = 16'd60;
+    deadline_before = int'(cnt_deadline);
+    dsp_stall[0] = 1'b1;
+    dsp_stall[1] = 1'b1;
+    reader_full(0, 1'b1);
+    reader_full(1, 1'b1);
+    push_block(173, 0, 1);
+    wait_cycles(10000);
+    cfg_window_us = 16'd2000;
+    push_block(174, 0, 1);
+    push_block(174, 255, 0);
+    wait_cycles(20000);
+    flush_start_us = int'(u_dut.now_us);
+    tx_flush();
+    wait_cycles(90000);
+    dsp_stall[0] = 1'b0;
+    dsp_stall[1] = 1'b0;
+    reader_full(0, 1'b0);
+    reader_full(1, 1'b0);
+    wait_readout(173);
+    wait_readout(174);
+    readout_end_us = int'(u_dut.now_us);
+    wait_cycles(3000);
+    deadline_result("deadline_flush_held", 0, deadline_before,
+                    take255_us < flush_start_us && hand255_us > flush_end_us &&
+                    readout_end_us - take255_us > 1000,
+                    $sformatf("AL 255 of 174 taken at %0d us, flush from %0d to %0d us, handed out at %0d us, readout ended at %0d us",
+                              take255_us, flush_start_us, flush_end_us, hand255_us, readout_end_us));
+
+    // deadline_after_flush: a short flush after AL 0 of sounding 175, then
+    // ALs 1 and 255 with the readout held for 1,100 us. The watch starts
+    // after the flush and counts the late sounding.
+    $display("sounding 175: deadline_after_flush, a watch that starts after a flush");
+    deadline_before = int'(cnt_deadline);
+    push_block(175, 0, 1);
+    wait_cycles(3000);
+    tx_flush();
+    while (u_dut.u_out.flush_hold) @(posedge clk);
+    dsp_stall[0] = 1'b1;
+    dsp_stall[1] = 1'b1;
+    reader_full(0, 1'b1);
+    reader_full(1, 1'b1);
+    push_block(175, 1, 0);
+    push_block(175, 255, 0);
+    wait_cycles(110000);
+    dsp_stall[0] = 1'b0;
+    dsp_stall[1] = 1'b0;
+    reader_full(0, 1'b0);
+    reader_full(1, 1'b0);
+    wait_readout(175);
+    readout_end_us = int'(u_dut.now_us);
+    wait_cycles(3000);
+    deadline_result("deadline_after_flush", 1, deadline_before,
+                    take255_us >= flush_end_us && readout_end_us - take255_us > 1000,
+                    $sformatf("flush ended at %0d us, AL 255 taken at %0d us, readout ended at %0d us",
+                              flush_end_us, take255_us, readout_end_us));
 
     wait_cycles(2000);
     $display("states checked %0d, conflict cycles %0d (%0d without lane reads), stale %0d, lost %0d, deadline %0d",
