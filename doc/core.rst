@@ -577,14 +577,16 @@ next sounding's AL 255 is assigned is checked once more before the new one
 replaces it.
 
 A transmit flush cancels the watch of every sounding whose clock runs at
-the flush, including one whose AL 255 is still to be handed out. The armed
-watch clears while ``flush_hold`` is high, and so do the watch flags of
-``I`` and ``R`` (``watch_i``, ``watch_r``), which the assignment of AL 255
-passes on. A block taken before the flush and handed to its lane after it
+the flush, including one whose AL 255 is still to be handed out. The output
+sequencer holds ``flush_hold`` from the flush until the blocks assigned
+before it have drained and ``ob_ready`` has returned. While it is high the
+armed watch clears, and so do the watch flags of ``I`` and ``R``
+(``watch_i``, ``watch_r``), which the assignment of AL 255 passes on. A
+block taken before ``flush_hold`` falls and handed to its lane after that
 carries ``held_cancel`` and leaves its sounding's flag clear. A block taken
-after ``flush_hold`` has fallen starts a new watch, so a sounding that
-accepts blocks after the flush is watched from its last one as usual. The
-counter still advances at most once per sounding.
+later starts a new watch, so a sounding that accepts blocks after the flush
+is watched from its last one as usual. The counter still advances at most
+once per sounding.
 
 Resets and flushes
 ------------------
