@@ -35,6 +35,8 @@ module host_handshake #(
 
   // REGISTER SIDE
   logic                  ack_seen;
+  logic                  ready;          // far side out of reset
+  logic                  ready_seen;
   logic                  take;           // answer seen, word taken in this cycle
   logic [TIMER_BITS-1:0] timer;
   logic [GAP_BITS-1:0]   gap_count;
@@ -42,8 +44,9 @@ module host_handshake #(
   // The synchronizer resets to "acknowledged", so a register reset never
   // launches a request before the far side is seen idle.
   sync_bits #(.RESET_VALUE(1'b1)) u_ack_sync (.clk(reg_clk), .rst(rst_reg), .d(ack), .q(ack_seen));
+  sync_bits u_ready_sync (.clk(reg_clk), .rst(rst_reg), .d(ready), .q(ready_seen));
 
-  assign idle = ~req & ~ack_seen & (gap_count == GAP_BITS'(GAP));
+  assign idle = ~req & ~ack_seen & ready_seen & (gap_count == GAP_BITS'(GAP));
 
   // The answer is taken in the cycle after the acknowledge is seen, while the
   // request is still up, so the far side keeps the response word held.
@@ -68,7 +71,7 @@ module host_handshake #(
         if (take) begin
           req  <= 1'b0;
           done <= 1'b1;
-        end else if (!ack_seen && timer == TIMER_BITS'(TIMEOUT)) begin
+        end else if (!ack_seen && (timer == TIMER_BITS'(TIMEOUT) || !ready_seen)) begin
           req     <= 1'b0;
           timeout <= 1'b1;
         end
@@ -94,10 +97,20 @@ module host_handshake #(
 
   // FAR SIDE
   // The synchronizer and the edge flop reset to "requested", so the far side
-  // answers only a request that it has seen rise after its own reset.
+  // answers only a request that it has seen rise after its own reset. The
+  // register side withdraws its request while ready is low and raises the
+  // next one only once ready is back, so the far side sees it low after the
+  // reset and then rise, and the first answer follows the reset at once
+  // rather than after the time-out. A far reset too short for the register
+  // side to see is still covered by the time-out.
   logic req_far;
   logic req_last;
   logic pending;
+
+  always_ff @(posedge far_clk or posedge rst_far) begin
+    if (rst_far) ready <= 1'b0;
+    else         ready <= 1'b1;
+  end
 
   sync_bits #(.RESET_VALUE(1'b1)) u_req_sync (.clk(far_clk), .rst(rst_far), .d(req), .q(req_far));
 

@@ -343,6 +343,73 @@ module tb_host_port;
     end
   end
 
+  // FIRST SNAPSHOT AFTER A RESET
+  // Once a domain and the register side are both out of reset, with the
+  // domain clock running, the domain's next snapshot and, for the core, the
+  // configuration copy must follow within FIRST_BOUND.
+  localparam real FIRST_BOUND = 500.0;
+  localparam int  CORE = 0;
+  localparam int  RX = 1;
+  localparam int  TX = 2;
+  localparam int  COPY = 3;
+
+  logic [3:0] far_reset;
+  logic [3:0] first_seen;
+  realtime    released[4];
+  realtime    worst_first[4];
+  int         firsts[4];
+  bit         waiting[4];
+  bit         stopped_meanwhile = 1'b0;
+
+  assign far_reset  = {dut.rst_core_local, dut.rst_tx, dut.rst_rx, dut.rst_core_local};
+  assign first_seen = {cfg_valid, dut.u_tx_snap.fresh, dut.rx_fresh, dut.core_fresh};
+
+  initial begin
+    for (int d = 0; d < 4; d++) begin
+      worst_first[d] = 0.0;
+      firsts[d]      = 0;
+      waiting[d]     = 1'b0;
+    end
+  end
+
+  always @(negedge rx_run) stopped_meanwhile = 1'b1;
+
+  always @(posedge reg_clk) begin
+    for (int d = 0; d < 4; d++) begin
+      if (far_reset[d] || dut.rst_reg_handshake) begin
+        waiting[d]  = 1'b1;
+        released[d] = -1.0;
+        if (d == RX) stopped_meanwhile = !rx_run;
+      end else if (waiting[d] && released[d] < 0.0) begin
+        released[d] = $realtime;
+      end else if (waiting[d] && first_seen[d]) begin
+        waiting[d] = 1'b0;
+        if (!(d == RX && stopped_meanwhile)) begin
+          firsts[d]++;
+          if ($realtime - released[d] > worst_first[d]) worst_first[d] = $realtime - released[d];
+          check($realtime - released[d] <= FIRST_BOUND,
+                $sformatf("first %s %0.1f ns after the reset", d == CORE ? "core snapshot" :
+                          d == RX ? "receive snapshot" : d == TX ? "transmit snapshot" : "core copy",
+                          $realtime - released[d]));
+        end
+      end
+    end
+  end
+
+  // HANDSHAKE ANSWERS
+  // Every answer of a far side belongs to a request of its own, so a word is
+  // never delivered twice and never without a request.
+  handshake_watch watch_cfg (.reg_clk(reg_clk), .far_clk(core_clk), .req(dut.u_cfg_xfer.req),
+                             .far_valid(dut.u_cfg_xfer.far_valid), .done(dut.u_cfg_xfer.done));
+  handshake_watch watch_cmd (.reg_clk(reg_clk), .far_clk(core_clk), .req(dut.u_cmd_xfer.req),
+                             .far_valid(dut.u_cmd_xfer.far_valid), .done(dut.u_cmd_xfer.done));
+  handshake_watch watch_core (.reg_clk(reg_clk), .far_clk(core_clk), .req(dut.u_core_snap.u_handshake.req),
+                              .far_valid(dut.u_core_snap.u_handshake.far_valid), .done(dut.u_core_snap.u_handshake.done));
+  handshake_watch watch_rx (.reg_clk(reg_clk), .far_clk(rx_clk), .req(dut.u_rx_snap.u_handshake.req),
+                            .far_valid(dut.u_rx_snap.u_handshake.far_valid), .done(dut.u_rx_snap.u_handshake.done));
+  handshake_watch watch_tx (.reg_clk(reg_clk), .far_clk(tx_clk), .req(dut.u_tx_snap.u_handshake.req),
+                            .far_valid(dut.u_tx_snap.u_handshake.far_valid), .done(dut.u_tx_snap.u_handshake.done));
+
   // SPI MASTER
   real sck_high  = 100.0;
   real sck_low   = 100.0;
@@ -1071,6 +1138,56 @@ module tb_host_port;
     check_counter(ADDR_RX_GOOD, 0, 1);
   endtask
 
+  // RESETS AND THE FIRST SNAPSHOT
+  // While relock_model is set, LINK_UP is 0 during a core reset and for
+  // 0.64 us after it, the shortest relock sequence of the receiver.
+  bit relock_model = 1'b0;
+
+  initial forever begin
+    @(posedge rst_core);
+    if (relock_model) link_up = 1'b0;
+  end
+
+  initial forever begin
+    @(negedge rst_core);
+    if (relock_model) begin
+      #640;
+      if (!rst_core) link_up = 1'b1;
+    end
+  end
+
+  task automatic test_reset_snapshots();
+    // A receive reset that ends while the core is held
+    relock_model = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      spi_write(ADDR_ALARM, 32'h7);
+      expect_read(ADDR_ALARM, 32'h0);
+      spi_write(ADDR_CTRL, 32'h2);
+      #($urandom_range(3000));
+      spi_write(ADDR_CTRL, 32'h3);
+      #($urandom_range(3000));
+      spi_write(ADDR_CTRL, 32'h2);
+      #($urandom_range(3000));
+      spi_write(ADDR_CTRL, 32'h0);
+      #3000;
+      expect_read(ADDR_ALARM, 32'h1, 32'h1);
+      check(alarm_link === 1'b1, $sformatf("alarm_link pin after core reset %0d", i));
+    end
+    relock_model = 1'b0;
+    spi_write(ADDR_ALARM, 32'h7);
+
+    // Each domain alone
+    for (int i = 0; i < 12; i++) begin
+      spi_write(ADDR_CTRL, 32'(1 << (i % 3)));
+      #($urandom_range(2000));
+      spi_write(ADDR_CTRL, 32'h0);
+      #($urandom_range(1000));
+    end
+    #3000;
+    expect_read(ADDR_ALARM, 32'h0);
+    expect_read(ADDR_STATUS, 32'h0000_0013, 32'hFFFF_FFFF);
+  endtask
+
   task automatic test_short_frame();
     logic [31:0] unused;
     spi_frame(1'b1, ADDR_DOPPLER_CLASS, 32'h0000_1111, unused, 55);
@@ -1131,6 +1248,20 @@ module tb_host_port;
     test_frame_pulse();
     $display("reg reset");
     test_reg_reset();
+    $display("reset snapshots");
+    test_reset_snapshots();
+
+    $display("first core, receive and transmit snapshot and core copy after a reset: worst %0.1f, %0.1f, %0.1f, %0.1f ns over %0d, %0d, %0d, %0d resets",
+             worst_first[CORE], worst_first[RX], worst_first[TX], worst_first[COPY],
+             firsts[CORE], firsts[RX], firsts[TX], firsts[COPY]);
+    check(firsts[CORE] >= 20 && firsts[RX] >= 8 && firsts[TX] >= 8 && firsts[COPY] >= 20,
+          "too few resets with a measured first snapshot");
+    $display("handshakes: requests, answers, taken: configuration %0d %0d %0d, commands %0d %0d %0d, core %0d %0d %0d, receive %0d %0d %0d, transmit %0d %0d %0d",
+             watch_cfg.rises, watch_cfg.answers, watch_cfg.dones, watch_cmd.rises, watch_cmd.answers, watch_cmd.dones,
+             watch_core.rises, watch_core.answers, watch_core.dones, watch_rx.rises, watch_rx.answers, watch_rx.dones,
+             watch_tx.rises, watch_tx.answers, watch_tx.dones);
+    check(watch_cfg.faults + watch_cmd.faults + watch_core.faults + watch_rx.faults + watch_tx.faults == 0,
+          "a handshake answered without a request of its own");
 
     check(miso_timing_ok, "MISO changed inside 35 ns or later than 80 ns after an SCK rise");
     check(torn_config == 0, $sformatf("core copy showed %0d configurations that were never written", torn_config));
@@ -1144,6 +1275,44 @@ module tb_host_port;
   initial begin
     #40ms;
     $fatal(1, "time-out");
+  end
+
+endmodule
+
+// Counts the requests, far-side answers and taken answers of one handshake.
+module handshake_watch (
+  input logic reg_clk,
+  input logic far_clk,
+  input logic req,
+  input logic far_valid,
+  input logic done
+);
+
+  int rises = 0;
+  int answers = 0;
+  int dones = 0;
+  int faults = 0;
+
+  always @(posedge req) rises++;
+
+  always @(posedge reg_clk) begin
+    if (done) begin
+      dones++;
+      if (dones > answers) begin
+        faults++;
+        $display("FAIL at %0.1f ns: %m took an answer that the far side never gave", $realtime);
+      end
+    end
+  end
+
+  always @(posedge far_clk) begin
+    if (far_valid) begin
+      answers++;
+      if (answers > rises) begin
+        faults++;
+        $display("FAIL at %0.1f ns: %m answered %0d times for %0d requests", $realtime, answers, rises);
+      end
+    end
   end
 
 endmodule
