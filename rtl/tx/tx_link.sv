@@ -952,6 +952,7 @@ module tx_link
     logic [15:0]  current_symbol;
     logic         current_block;
     logic         current_last;
+    logic [2:0]   sent_stage;           // last beat of a block in the lane nibbles and the gearboxes
 
     // The drain decision is taken on beat 2 from the next state of the full flags and
     // registered. The outgoing group is loaded on every beat 3 and replaced by the training
@@ -1013,9 +1014,9 @@ module tx_link
         end else begin
             beat <= beat + 2'd1;
             current_symbol <= current_symbol >> 4;
+            if (sent_stage[2])
+                tx_cnt_blocks <= tx_cnt_blocks + 32'd1;
             if (last_beat) begin
-                if (current_block && current_last)
-                    tx_cnt_blocks <= tx_cnt_blocks + 32'd1;
                 if (drain) begin
                     drain_index <= drain_index + 2'd1;
                     current_symbol <= group_first[drain_index] ? SYMBOL_SOB : SYMBOL_DATA;
@@ -1030,7 +1031,23 @@ module tx_link
         end
     end
 
-    assign tx_idle = !fetch_active && allocated == 3'd0 && !current_block;
+    // SENT EVENT
+    // A block counts as sent only once its last beat has left the pins. That beat spends a
+    // tx_clk cycle in the lane nibble and one in the gearbox load register, and the gearbox
+    // sends its last bit half a cycle into the next. The event follows it through three
+    // stages, so the count moves on the first edge after that bit. The stages take the
+    // reset of the lane nibbles, so a tx reset that cuts the last group also drops its
+    // event, and the flush counts the block lost.
+    always_ff @(posedge tx_clk or posedge rst_lanes) begin
+        if (rst_lanes)
+            sent_stage <= 3'b000;
+        else
+            sent_stage <= {sent_stage[1:0], last_beat && current_block && current_last};
+    end
+
+    // A flush clear waits until the event of the last block has reached the sent pointer,
+    // so it never restarts the pointer under a pending count.
+    assign tx_idle = !fetch_active && allocated == 3'd0 && !current_block && sent_stage == 3'b000;
 
     // Sent pointer, without reset for the same reason as the commit pointer
     assign sent_next = sent_bin + 4'd1;
@@ -1039,7 +1056,7 @@ module tx_link
         if (tx_clear) begin
             sent_bin <= 4'd0;
             sent_gray <= 4'd0;
-        end else if (beat == 2'd3 && current_block && current_last) begin
+        end else if (sent_stage[2]) begin
             sent_bin <= sent_next;
             sent_gray <= 4'(bin_to_gray({28'd0, sent_next}));
         end

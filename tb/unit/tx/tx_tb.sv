@@ -501,9 +501,15 @@ module tx_tb;
     endtask
 
     // A one-sided reset in the middle of traffic, with the pointers wrapped and blocks waiting.
-    task automatic test_reset(input bit core_side);
+    // With last_ui at 0 or more, a transmit reset comes once that many bits of the block's
+    // last group have left the pins.
+    int tx_resets = 0;
+
+    task automatic test_reset(input bit core_side, input int last_ui = -1);
         int seen_before, cut_before;
         logic [31:0] sending;
+        logic [3:0] flush_sent;
+        int sent_whole;
         bit flush_seen;
         realtime released;
         seen_before = seen_blocks.size();
@@ -514,13 +520,21 @@ module tx_tb;
         fork
             run_blocks(8, IN_ORDER);
             begin
-                // Wait until one block is half sent and another is committed behind it.
-                wait (committed.size() >= tx_cnt_blocks_seen() + 2 && in_block_groups > 20);
+                // Wait until one block is half sent, or in its last group, and another is
+                // committed behind it.
+                if (last_ui >= 0) begin
+                    wait (committed.size() >= tx_cnt_blocks_seen() + 2 && in_block_groups == GROUPS - 1);
+                    repeat (last_ui) @(ol_clk);
+                end else begin
+                    wait (committed.size() >= tx_cnt_blocks_seen() + 2 && in_block_groups > 20);
+                end
                 sending = block_words[0];
+                sent_whole = tx_cnt_blocks_seen();
                 if (core_side) begin
                     rst_core = 1'b1;
                 end else begin
                     rst_tx_async = 1'b1;
+                    tx_resets++;
                     tx_gap = 0.0;
                     fork
                         begin
@@ -532,6 +546,7 @@ module tx_tb;
                         begin
                             wait (ob_flush);
                             flush_seen = 1'b1;
+                            flush_sent = ob_sent;
                         end
                         #2000.0;
                     join_any
@@ -585,6 +600,10 @@ module tx_tb;
         end else begin
             check(flush_seen, "no ob_flush pulse after the tx reset");
             check(position(sending) < 0, "block being sent at the tx reset completed");
+            // The flush counts as lost every block that ob_sent does not show, so the cut
+            // block must not be in it.
+            check(flush_seen && flush_sent == 4'(sent_whole),
+                  $sformatf("ob_sent %0d at the flush, %0d blocks whole on the pins", flush_sent, sent_whole % 16));
         end
         check_seen_blocks(seen_before);
         // The core restarts its sequence at zero.
@@ -631,8 +650,13 @@ module tx_tb;
         test_stream(IN_ORDER, 18);
         test_name = "core reset";
         test_reset(1'b1);
-        check(clears_seen >= 2, "fewer than two flush clears on the transmit side");
-        check(starts == 2, $sformatf("%0d start sequences, expected a restart after power-up and one after the tx reset", starts));
+        test_name = "wrap before the last group";
+        test_stream(IN_ORDER, 12);
+        test_name = "tx reset in the last group";
+        test_reset(1'b0, 11);
+        check(clears_seen >= 3, "fewer than three flush clears on the transmit side");
+        check(starts == 1 + tx_resets, $sformatf("%0d start sequences, expected a restart after power-up and one after each of %0d tx resets",
+                                                 starts, tx_resets));
         check(phase_checks >= 50, $sformatf("lane phase checked on %0d blocks only", phase_checks));
         check(training_groups >= 100, $sformatf("training pattern checked in %0d IDLE groups only", training_groups));
         check(first_groups == starts, $sformatf("training pattern checked in the first group after %0d of %0d starts",
