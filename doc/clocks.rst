@@ -164,12 +164,12 @@ receive status to core_clk             ``rx_clk`` to ``core_clk``               
 realign hold to rx_clk                 ``core_clk`` to ``rx_clk``                   level, two flip-flops                                      faster period
 receive relock controls                ``core_clk`` to ECLKSYNCB, CLKDIVF, IDDRX2F  timed sequence                                             16 ``core_clk`` cycles
 transmit start sequence                ``core_clk`` to ECLKSYNCB, CLKDIVF, ODDRX2F  timed sequence                                             2 ``core_clk`` cycles  
-configuration request and acknowledge  ``reg_clk`` and ``core_clk``                 four-phase levels, two flip-flops                          faster period
+configuration request and acknowledge  ``reg_clk`` and ``core_clk``                 four-phase levels and far-side ready, two flip-flops       faster period
 configuration word                     ``reg_clk`` to ``core_clk``                  held by the request                                        faster period (2 capture periods derived)
-command request and acknowledge        ``reg_clk`` and ``core_clk``                 four-phase levels, two flip-flops                          faster period
+command request and acknowledge        ``reg_clk`` and ``core_clk``                 four-phase levels and far-side ready, two flip-flops       faster period
 command word                           ``reg_clk`` to ``core_clk``                  held by the request                                        faster period (2 capture periods derived)
 command response                       ``core_clk`` to ``reg_clk``                  held by the acknowledge                                    faster period (2 capture periods derived)
-snapshot request and acknowledge       ``reg_clk`` and each domain                  four-phase levels, two flip-flops                          faster period
+snapshot request and acknowledge       ``reg_clk`` and each domain                  four-phase levels and far-side ready, two flip-flops       faster period
 core snapshot                          ``core_clk`` to ``reg_clk``                  held by the acknowledge                                    faster period (2 capture periods derived)
 receive snapshot                       ``rx_clk`` to ``reg_clk``                    held by the acknowledge                                    faster period (2 capture periods derived)
 transmit snapshot                      ``tx_clk`` to ``reg_clk``                    held by the acknowledge                                    faster period (2 capture periods derived)

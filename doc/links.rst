@@ -294,8 +294,20 @@ gives the same 3,374 LUT4 with and without it. Fetching takes 3 cycles per
 group against 4 for sending, so once the first group of a block is full the
 rest arrive in time and a block's groups are always back to back. The next
 block's fetch starts right after the previous block's last step, so blocks
-may follow each other with no IDLE between. ``ob_sent`` and ``tx_cnt_blocks``
-advance when the last group of a block has been sent.
+may follow each other with no IDLE between.
+
+``ob_sent`` and ``tx_cnt_blocks`` advance once the last bit of a block has
+left the pins. The block's last beat spends a cycle in the lane nibbles and
+one in the gearbox load register, and its last bit leaves half a cycle into
+the next. Its sent event passes three flops beside them (``sent_stage``),
+reset with the lane nibbles, and the count moves on the first ``tx_clk``
+edge after that bit, three cycles after the beat has left the framing. A
+``tx`` reset that cuts the last group therefore drops the event, and the
+flush counts the block in ``CORE_LOST``. A reset that falls between the
+last bit and that edge, in the simulation models about 1.3 ns, also drops
+the event, so a block that has left whole is then counted lost. The flush
+clear waits until ``sent_stage`` is empty, so the clear never meets a
+pending count.
 
 Output stage
 ~~~~~~~~~~~~
@@ -516,7 +528,9 @@ receiver of its own and compares every word. It checks ``ob_sent``,
 ``ob_free`` and ``ob_overrun``, then a ``tx`` reset and a ``core`` reset, each
 in mid-traffic with the pointers wrapped, one block half sent and another
 committed behind it, and a write and commit in the first core cycle after the
-reset ends. For every block it measures the bit phase of each data lane
+reset ends. A second ``tx`` reset comes 11 bits into the last group of a
+block. At every ``tx`` reset ``ob_sent`` must show, in the cycle of
+``ob_flush``, exactly the blocks that left the pins whole. For every block it measures the bit phase of each data lane
 against the frame lane and requires zero on every lane. It checks that the
 divider and every gearbox leave reset with both edge clocks stopped, that
 the pins stay low through the ``tx`` reset, that ``tx_clk`` stops during it,

@@ -87,7 +87,7 @@ Signal                   Dir  Meaning
                               report), 513 CRC
 ``ob_wdata0/1[31:0]``    in   word
 ``ob_commit``            in   the next block in sequence is complete
-``ob_sent[3:0]``         out  blocks fully sent, modulo 16
+``ob_sent[3:0]``         out  blocks whose last bit has left the pins, modulo 16
 ``ob_ready``             out  transfers allowed, from the next cycle on
 ``ob_flush``             out  one-cycle pulse, a flush starts in the next cycle
 =======================  ===  ==========================================================
@@ -295,6 +295,19 @@ Core-domain configuration       Meaning
 Counters and status cross to ``reg_clk`` as snapshots. Each unit exports its
 counters in its own domain and the register map in the interface document
 lists them.
+
+Every crossing of the port is a ``host_handshake``. Its far side answers only
+a request that it has seen rise after its own reset, and it drives a
+``ready`` level that is low while it is in reset. The register side
+synchronizes ``ready``, withdraws a request while it is low and raises the
+next one as soon as it is high again. The first snapshot of a domain and the
+core copy of the configuration therefore follow the end of the domain's
+reset within about 0.35 us (331 ns at most in ``tb_host_port``), and do not
+wait for the 64-cycle time-out. A core reset restarts the receiver's relock
+sequence, which keeps ``link_up`` low for at least its four 16-cycle steps
+(0.64 us). The first core snapshot after a core reset thus always shows
+``LINK_UP`` at 0 and sets the link alarm, also when no ``RX_RELOCK`` count
+follows because a receive reset ended while the core was held.
 
 Test vectors
 ------------
