@@ -322,9 +322,9 @@ Copy                                                  Clock         LSR loads  F
 ``u_cal_store.rst_local``                             ``core_clk``  25         calibration store
 ``u_rx_link.rst_core_local``                          ``core_clk``  62         block FIFO, relock controller
 ``u_tx_link.rst_core_local``                          ``core_clk``  93         output buffer, core side
-``u_host_port.rst_core_local``                        ``core_clk``  830        host port, core side
+``u_host_port.rst_core_local``                        ``core_clk``  860        host port, core side
 ``u_host_port.rst_reg_local``                         ``reg_clk``   667        registers, SPI slave
-``u_host_port.rst_reg_handshake``                     ``reg_clk``   955        handshakes, snapshots
+``u_host_port.rst_reg_handshake``                     ``reg_clk``   961        handshakes, snapshots
 ====================================================  ============  =========  =======================================
 
 The load counts are those of the synthesized netlist of the current RTL,
