@@ -30,12 +30,12 @@ module host_handshake #(
 
   logic                 req;
   logic                 ack;
+  logic                 ready;           // far side out of reset
   logic [REQ_WIDTH-1:0] req_hold;
   logic [RSP_WIDTH-1:0] rsp_hold;
 
   // REGISTER SIDE
   logic                  ack_seen;
-  logic                  ready;          // far side out of reset
   logic                  ready_seen;
   logic                  take;           // answer seen, word taken in this cycle
   logic [TIMER_BITS-1:0] timer;

@@ -57,6 +57,7 @@ module tb_host_port;
   // assert asynchronously and release through two flops of each clock.
   logic reset_n      = 1'b0;
   logic force_reg    = 1'b0;
+  logic force_core   = 1'b0;
   logic rst_rx_req;
   logic rst_core_req;
   logic rst_tx_req;
@@ -73,7 +74,7 @@ module tb_host_port;
 
   assign rst_rx_async   = ~reset_n | rst_rx_req;
   assign rst_tx_async   = ~reset_n | rst_tx_req;
-  assign rst_core_async = ~reset_n | rst_core_req;
+  assign rst_core_async = ~reset_n | rst_core_req | force_core;
   assign rst_reg_async  = ~reset_n | force_reg | (reg_pulse_stretch != 0);
 
   always_ff @(posedge reg_clk or negedge reset_n) begin
@@ -398,16 +399,18 @@ module tb_host_port;
 
   // HANDSHAKE ANSWERS
   // Every answer of a far side belongs to a request of its own, so a word is
-  // never delivered twice and never without a request.
-  handshake_watch watch_cfg (.reg_clk(reg_clk), .far_clk(core_clk), .req(dut.u_cfg_xfer.req),
+  // never delivered twice and never without a request. No request is raised
+  // into a far side that the register side has had time to see in reset.
+  handshake_watch watch_cfg (.reg_clk(reg_clk), .far_clk(core_clk), .far_rst(dut.rst_core_local), .req(dut.u_cfg_xfer.req),
                              .far_valid(dut.u_cfg_xfer.far_valid), .done(dut.u_cfg_xfer.done));
-  handshake_watch watch_cmd (.reg_clk(reg_clk), .far_clk(core_clk), .req(dut.u_cmd_xfer.req),
+  handshake_watch watch_cmd (.reg_clk(reg_clk), .far_clk(core_clk), .far_rst(dut.rst_core_local), .req(dut.u_cmd_xfer.req),
                              .far_valid(dut.u_cmd_xfer.far_valid), .done(dut.u_cmd_xfer.done));
-  handshake_watch watch_core (.reg_clk(reg_clk), .far_clk(core_clk), .req(dut.u_core_snap.u_handshake.req),
+  handshake_watch watch_core (.reg_clk(reg_clk), .far_clk(core_clk), .far_rst(dut.rst_core_local),
+                              .req(dut.u_core_snap.u_handshake.req),
                               .far_valid(dut.u_core_snap.u_handshake.far_valid), .done(dut.u_core_snap.u_handshake.done));
-  handshake_watch watch_rx (.reg_clk(reg_clk), .far_clk(rx_clk), .req(dut.u_rx_snap.u_handshake.req),
+  handshake_watch watch_rx (.reg_clk(reg_clk), .far_clk(rx_clk), .far_rst(dut.rst_rx), .req(dut.u_rx_snap.u_handshake.req),
                             .far_valid(dut.u_rx_snap.u_handshake.far_valid), .done(dut.u_rx_snap.u_handshake.done));
-  handshake_watch watch_tx (.reg_clk(reg_clk), .far_clk(tx_clk), .req(dut.u_tx_snap.u_handshake.req),
+  handshake_watch watch_tx (.reg_clk(reg_clk), .far_clk(tx_clk), .far_rst(dut.rst_tx), .req(dut.u_tx_snap.u_handshake.req),
                             .far_valid(dut.u_tx_snap.u_handshake.far_valid), .done(dut.u_tx_snap.u_handshake.done));
 
   // SPI MASTER
@@ -1176,6 +1179,16 @@ module tb_host_port;
     relock_model = 1'b0;
     spi_write(ADDR_ALARM, 32'h7);
 
+    // Core resets shorter than the request time-out, which a request that is
+    // up when the reset comes would outlast
+    for (int i = 0; i < 16; i++) begin
+      #($urandom_range(400, 100));
+      force_core = 1'b1;
+      #($urandom_range(1000, 100));
+      force_core = 1'b0;
+      #1500;
+    end
+
     // Each domain alone
     for (int i = 0; i < 12; i++) begin
       spi_write(ADDR_CTRL, 32'(1 << (i % 3)));
@@ -1254,7 +1267,7 @@ module tb_host_port;
     $display("first core, receive and transmit snapshot and core copy after a reset: worst %0.1f, %0.1f, %0.1f, %0.1f ns over %0d, %0d, %0d, %0d resets",
              worst_first[CORE], worst_first[RX], worst_first[TX], worst_first[COPY],
              firsts[CORE], firsts[RX], firsts[TX], firsts[COPY]);
-    check(firsts[CORE] >= 20 && firsts[RX] >= 8 && firsts[TX] >= 8 && firsts[COPY] >= 20,
+    check(firsts[CORE] >= 36 && firsts[RX] >= 8 && firsts[TX] >= 8 && firsts[COPY] >= 36,
           "too few resets with a measured first snapshot");
     $display("handshakes: requests, answers, taken: configuration %0d %0d %0d, commands %0d %0d %0d, core %0d %0d %0d, receive %0d %0d %0d, transmit %0d %0d %0d",
              watch_cfg.rises, watch_cfg.answers, watch_cfg.dones, watch_cmd.rises, watch_cmd.answers, watch_cmd.dones,
@@ -1283,6 +1296,7 @@ endmodule
 module handshake_watch (
   input logic reg_clk,
   input logic far_clk,
+  input logic far_rst,
   input logic req,
   input logic far_valid,
   input logic done
@@ -1292,8 +1306,17 @@ module handshake_watch (
   int answers = 0;
   int dones = 0;
   int faults = 0;
+  int in_reset = 0;             // reg_clk cycles of the far reset so far
 
-  always @(posedge req) rises++;
+  always @(posedge reg_clk) in_reset <= far_rst ? in_reset + 1 : 0;
+
+  always @(posedge req) begin
+    rises++;
+    if (in_reset > 4) begin
+      faults++;
+      $display("FAIL at %0.1f ns: %m raised a request %0d cycles into a far reset", $realtime, in_reset);
+    end
+  end
 
   always @(posedge reg_clk) begin
     if (done) begin
