@@ -521,6 +521,7 @@ module tb_top;
     if (domain == "tx") begin
       tx_window_open = 1'b1;
       tx_window_start = $realtime;
+      tx_window_end = -1.0;
     end
     if (domain != "rx")
       readout_break_time = $realtime;
