@@ -134,6 +134,18 @@ Report state at a reset                    With ``reset_at``, the core or transm
 Set binding                                With ``expect_open``, the next sounding that
                                            opens is the one named and binds the report
                                            set given
+Cut in the last group                      With ``reset_in_block``, the transmit reset
+                                           stops the output link inside the last group
+                                           of the block named
+Lost and sent counts                       ``CORE_LOST`` equal to the blocks and reports
+                                           assigned since the core reset, which
+                                           ``lost_read`` gives, less those received whole
+                                           since then, and ``TX_SENT`` (``sent_read``)
+                                           equal to those received whole since the
+                                           transmit reset
+Alarm pins after a core reset              With ``alarm_pins_after_core_reset``, the pins
+                                           at the time given after the host port's copy
+                                           of ``rst_core`` falls
 Time-out                                   20 ms of simulated time, and 3 ms without
                                            progress in an ``expect_drain``
 =========================================  ==================================================
@@ -223,6 +235,20 @@ and the buffer act on them.
   the first block on the link after the reset. The blocks after it follow in
   order and are compared word for word with the model, which marks the
   blocks that the reset can lose as optional.
+
+The command ``reset_in_block tx NS NUMBER AL BITS`` runs a transmit reset
+like ``reset``, but the SPI master holds the last SCK edge of the asserting
+write until the receiver has taken ``BITS`` bits of the output block of
+sounding ``NUMBER`` and AL ``AL``, or of its report when ``AL`` is
+``report``, for at most 2 ms. Bits count from the first bit of the SOB
+group. The port sees the edge in the next ``reg_clk`` cycle, so the link
+stops 38 to 47 bits (63 to 78 ns) after the hold ends in the runs so far.
+The case writer ends the hold 49 bits before the end of the block, which
+puts the stop between bits 5 and 15 of the last group. The testbench notes
+where the link stopped and fails the case unless it stopped inside the last
+group of that block. The counts ``CORE_LOST`` and ``TX_SENT`` of such a case
+are judged at the pins, because a block cut in its last group has not been
+sent.
 
 In ``tx_reset_block_waiting`` the monitor also requires that a resolved AL
 waits for an output slot when ``ob_ready`` returns, and that the output
@@ -630,7 +656,8 @@ fault per run into what the testbench sees, never into the design, and
 passes only when the case then fails with the expected kind of miss. Every
 fault runs on ``smoke`` except ``relock`` (``clock_stop``), ``alarm``
 (``registers``), ``alarm_pin`` (``deadline_alarm``), ``mid_block``
-(``core_reset_mid_update``), ``overrun`` (``fault_alarms``), ``mix`` and
+(``core_reset_mid_update``), ``overrun`` (``fault_alarms``), ``lost``,
+``sent`` and ``cut`` (``tx_reset_last_group``), ``mix`` and
 ``own_ingest`` (``full_paced``), ``reset_state`` and ``open_set``
 (``report_state_core_due``), and the ``report_`` faults, which run on
 ``loopback`` (Quality report below). ``rtl_error`` forces one input of the
@@ -683,6 +710,9 @@ Fault                 What is changed                                  Check tha
 ``report_missing``    report not sent                                  order
 ``report_long``       report sent as 103 groups                        output link framing
 ``report_latency``    1 ms limit lowered to 1 us                       report latency
+``lost``              one more block seen whole at ``lost_read``       lost count
+``sent``              one more block seen whole at ``sent_read``       sent count
+``cut``               the stop seen one group earlier                  cut in the last group
 ====================  ===============================================  =============================
 
 Every plant runs at seed 3, or at the seed that ``--seed`` gives. The

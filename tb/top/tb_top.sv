@@ -329,6 +329,8 @@ module tb_top;
   int      spi_frames = 0;
   bit      last_edge_on_update = 1'b0;  // hold the 56th SCK edge until an update lane starts
   string   last_edge_state = "";        // hold it until the report enters this state
+  int      last_edge_block = -1;        // hold it until this output block key reaches last_edge_bits
+  int      last_edge_bits = 0;
   bit      last_edge_hold_off = 1'b0;   // planted fault, the hold is skipped
 
   task automatic spi_frame(input bit write, input logic [14:0] address, input logic [31:0] data,
@@ -344,6 +346,8 @@ module tb_top;
         wait_for_update_start();
       else if (bit_index == 55 && last_edge_state != "")
         wait_for_report_state(last_edge_state);
+      else if (bit_index == 55 && last_edge_block >= 0)
+        wait_for_block_bits(25'(last_edge_block), last_edge_bits);
 
       // The master samples MISO at the rising edge.
       if (!write && bit_index >= 24)
@@ -484,7 +488,8 @@ module tb_top;
 
   task automatic domain_reset(input string domain, input int ns, input bit with_block,
                               input logic [31:0] words[PILOT_WORDS], input bit in_update,
-                              input string at_state = "");
+                              input string at_state = "", input int at_block = -1,
+                              input int at_bits = 0);
     logic [31:0] hold_bit;
     realtime     clear_time;
 
@@ -531,9 +536,12 @@ module tb_top;
     state_expected = at_state;
     state_domain = domain == "tx" ? "transmit" : domain;
     expect_mid_block = in_update;
+    last_edge_block = at_block;
+    last_edge_bits = at_bits;
     spi_write(ADDRESS_CTRL, hold_bit);
     last_edge_on_update = 1'b0;
     last_edge_state = "";
+    last_edge_block = -1;
 `ifndef TB_NETLIST
     case (domain)
       "rx":   if (!probe_rst_rx)   miss("receive reset not asserted after the CTRL write");
@@ -771,6 +779,9 @@ module tb_top;
   int           cut_blocks = 0;
   int           realigns = 0;
   realtime      aligned_time = -1.0;
+  int           whole_blocks = 0;        // blocks and reports received whole
+  logic [31:0]  stop_header = '0;        // block in progress at the last clock stop
+  int           stop_bits = -1;          // its bits received before the stop, -1 if none
 
   // Training pattern
   // Every data lane of an IDLE group carries TRAINING_WORD, bit 0 first
@@ -897,6 +908,7 @@ module tb_top;
           current.end_time = $realtime;
           received_queue.push_back(current);
           received_pending++;
+          whole_blocks++;
           out_groups = -1;
         end
       end
@@ -920,6 +932,11 @@ module tb_top;
       if (last_edge_time >= 0 && $realtime - last_edge_time > 10.0) begin
         restart_bit = out_bits + 1;
         restart_groups = 0;
+        stop_bits = -1;
+        if (out_aligned && out_groups > 0) begin
+          stop_header = current.word[0];
+          stop_bits = 16 * out_groups + int'((out_bits - out_phase + 16) % 16);
+        end
       end
       last_edge_time = $realtime;
       frame_shift = {link_frame ^ (plant == "symbol" && out_bits == 200000), frame_shift[15:1]};
@@ -1454,6 +1471,89 @@ module tb_top;
       release alarm_deadline;
   endtask
 
+  // Pins at a set time after the host port's copy of the core reset falls,
+  // which a case gives in ns.
+  realtime core_release_time = -1.0;
+
+  always @(negedge probe_rst_core)
+    if (started)
+      core_release_time = $realtime;
+
+  task automatic alarm_pins_after_core_reset(input int ns, input logic [31:0] expected);
+    if (core_release_time < 0 || probe_rst_core) begin
+      miss("alarm pins to be checked after a core reset, but no core reset has ended");
+      return;
+    end
+    if ($realtime > core_release_time + ns) begin
+      miss($sformatf("alarm pins to be checked %0d ns after the core reset ended, already %0.0f ns", ns,
+                     $realtime - core_release_time));
+      return;
+    end
+    #(core_release_time + ns - $realtime);
+    check_alarm_pins(expected);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // OUTPUT BLOCK COUNTS
+  // ---------------------------------------------------------------------------
+
+  // Every block and report that the core assigns to the output buffer either
+  // leaves the pins whole or is lost and counted in CORE_LOST, and TX_SENT
+  // counts the whole ones since the transmit reset. The case writer gives the
+  // number assigned since the last core reset.
+  int whole_at_core_reset = 0;
+  int whole_at_tx_reset = 0;
+
+  always @(posedge probe_rst_core)
+    whole_at_core_reset = whole_blocks;
+
+  always @(negedge probe_rst_tx)
+    whole_at_tx_reset = whole_blocks;
+
+  task automatic lost_read(input int assigned);
+    int whole = whole_blocks - whole_at_core_reset + (plant == "lost" ? 1 : 0);
+    note($sformatf("%0d blocks and reports assigned, %0d received whole since the core reset", assigned, whole));
+    spi_check(15'h002D, 32'(assigned - whole), 32'hFFFFFFFF);
+  endtask
+
+  task automatic sent_read();
+    spi_check(15'h0030, 32'(whole_blocks - whole_at_tx_reset + (plant == "sent" ? 1 : 0)), 32'hFFFFFFFF);
+  endtask
+
+  // Hold on a block of the output link
+  // The 56th SCK rise of a reset write waits until the receiver has taken
+  // the given number of bits of the block with the given key, counted from
+  // the first bit of its SOB group.
+  localparam real BLOCK_WAIT_NS = 2.0e6;
+
+  task automatic wait_for_block_bits(input logic [24:0] key, input int bits);
+    realtime began = $realtime;
+    while (!(out_groups > 0 && header_key(current.word[0]) == key &&
+             16 * out_groups + int'((out_bits - out_phase + 16) % 16) >= bits) &&
+           $realtime - began < BLOCK_WAIT_NS)
+      @(link_clk);
+    if ($realtime - began >= BLOCK_WAIT_NS)
+      miss($sformatf("the %s did not reach bit %0d within %0.0f us of the reset write", block_name({key[24:1], 7'd0, key[0]}),
+                     bits, BLOCK_WAIT_NS / 1000.0));
+    else
+      note($sformatf("reset write held %0.2f us for bit %0d of the %s", ($realtime - began) / 1000.0, bits,
+                     block_name({key[24:1], 7'd0, key[0]})));
+  endtask
+
+  // The reset must cut the block in its last group.
+  function automatic void check_cut(input logic [24:0] key);
+    int groups = key[0] ? REPORT_GROUPS : OUTPUT_GROUPS;
+    int bits = stop_bits - (plant == "cut" ? 16 : 0);
+    string name = block_name({key[24:1], 7'd0, key[0]});
+    if (stop_bits < 0 || header_key(stop_header) != key)
+      miss($sformatf("the transmit reset did not stop the output link inside the %s", name));
+    else if (bits < 16 * (groups - 1))
+      miss($sformatf("the transmit reset cut the %s after %0d bits, before its last group", name, bits));
+    else
+      note($sformatf("the transmit reset cut the %s after %0d groups and %0d bits", name, bits / 16,
+                     bits % 16));
+  endfunction
+
   // A correct readout lane never overfills the write queues of the output
   // buffer, so the overrun is forced here. Both writers are driven with a
   // single word of a new pair in every core cycle, into the slot that the
@@ -1603,6 +1703,20 @@ module tb_top;
       if (!(tokens[1] inside {"filling", "due", "writing", "committed", "clearing", "sending"}))
         $fatal(1, "stimulus line %0d: unknown report state '%s'", stimulus_line, tokens[1]);
       domain_reset(tokens[2], decimal_argument(tokens, 3), 1'b0, words, 1'b0, tokens[1]);
+    end else if (command == "reset_in_block" && arguments == 5 && tokens[1] == "tx") begin
+      logic [31:0] number = hex_argument(tokens, 3);
+      logic [24:0] key = {number[15:0], 8'd0, 1'b1};
+      if (tokens[4] != "report")
+        key = {number[15:0], 8'(decimal_argument(tokens, 4)), 1'b0};
+      domain_reset("tx", decimal_argument(tokens, 2), 1'b0, words, 1'b0, "", int'(key),
+                   decimal_argument(tokens, 5));
+      check_cut(key);
+    end else if (command == "lost_read" && arguments == 1) begin
+      lost_read(decimal_argument(tokens, 1));
+    end else if (command == "sent_read" && arguments == 0) begin
+      sent_read();
+    end else if (command == "alarm_pins_after_core_reset" && arguments == 2) begin
+      alarm_pins_after_core_reset(decimal_argument(tokens, 1), hex_argument(tokens, 2));
     end else if (command == "expect_open" && arguments == 2) begin
       open_expected.push_back(int'(hex_argument(tokens, 1)) * 4 + decimal_argument(tokens, 2));
     end else if (command == "cut_idle" && arguments == 1) begin
