@@ -528,6 +528,21 @@ Case                                Content
                                     the fault alarm, and after each end a sounding of 8 ALs
                                     whose ``CORE_STALE`` is read 40 us before and after the
                                     window ends
+``crc_error_next_block``            ALs 0 to k-1 of a sounding, each followed by 300 to 400
+                                    IDLE groups, AL k with a bad CRC and ALs k+1 to k+7 from
+                                    the next group on, k from 2 to 12
+``deadline_late_take``              AL 0 of a sounding under a 650 us window and, 1,000 to
+                                    1,010 us later, ALs 0 to m-1 and AL 255 of the next, m
+                                    from 2 to 6
+``deadline_tx_reset``               8 to 30 ALs and AL 255 at the raw rate, and a transmit
+                                    reset from 500 to 650 us after the first block until
+                                    1,100 to 1,200 us after it
+``core_reset_rx_reset_link_alarm``  with the link up and the alarms clear, ``CTRL`` written
+                                    with ``CORE_RESET``, with ``CORE_RESET`` and ``RX_RESET``,
+                                    with ``CORE_RESET`` and with 0, each held 0 to 25 us
+``tx_reset_last_group``             a whole sounding at the raw rate, a transmit reset held
+                                    0.4 to 30 us in the last group of one of ALs 150 to 230
+                                    and one held 11.6 us in the last group of the report
 ==================================  ===========================================================
 
 The reset in ``report_core_reset``, ``report_tx_reset_writing``,

@@ -400,7 +400,9 @@ Condition                                           Alarm         Case
 ``RX_FRAME_ERR`` advanced (cut block)               ``LINK``      ``link_alarms``
 ``RX_RELOCK`` advanced, link down (clock stop)      ``LINK``      ``link_alarms``
 IDLE group cut by the front end                     ``LINK``      ``rx_reset_idle_cut``
-``CORE_DEADLINE`` advanced                          ``DEADLINE``  ``deadline_alarm``
+``LINK_UP`` at 0 after core and receive resets      ``LINK``      ``core_reset_rx_reset_link_alarm``
+``CORE_DEADLINE`` advanced                          ``DEADLINE``  ``deadline_alarm``,
+                                                                  ``deadline_late_take``
 calibration write refused by the port               ``FAULT``     ``fault_alarms``
 commit refused with ``CTRL.CORE_RESET``             ``FAULT``     ``fault_alarms``
 calibration write refused by the calibration store  ``FAULT``     ``fault_alarms``
@@ -606,6 +608,33 @@ finding that it covers.
        ``CORE_STALE`` 40 us before and after the end of a 504 us and a 650 us
        window, each after a refused write
      - Window range, Stale reasons (window)
+     -
+   * - ``crc_error_next_block``
+     - only the AL with the bad CRC stale and the seven after it committed,
+       ``RX_CRC_ERR``, ``CORE_DUPLICATE`` at 0 after the blocks and after the
+       window, ``CORE_STALE`` and ``CORE_COMMITTED``
+     - Stale reasons (link down), Link loss and relock
+     -
+   * - ``deadline_late_take``
+     - ``CORE_DEADLINE`` 1 once the first sounding has left and 2 after the
+       second, whose AL 255 waited in the dispatcher, and the deadline alarm
+       and pin after each
+     - Rates and margins, interface Counters
+     -
+   * - ``deadline_tx_reset``
+     - ``CORE_DEADLINE`` 0, no deadline alarm and a low pin after a transmit
+       reset that delays AL 255 beyond 1 ms
+     - Resets (tx), interface Counters
+     -
+   * - ``core_reset_rx_reset_link_alarm``
+     - ``alarm_link`` high 1.2 us after the core reset ends, then
+       ``ALARM.LINK`` set and cleared with its pin
+     - Resets (core), interface Resets seen from the host and Counters
+     -
+   * - ``tx_reset_last_group``
+     - each reset stops the link in the last group of its block,
+       ``CORE_LOST`` and ``TX_SENT`` against the blocks received whole
+     - Resets (tx), interface Concurrent requests
      -
    * - ``report_state_core_*`` and ``report_state_tx_*``, twelve cases
      - the report state that each held reset finds and the set that every

@@ -2,6 +2,7 @@
 import argparse
 import math
 import os
+import random
 import sys
 import tempfile
 
@@ -84,6 +85,7 @@ ALARM_LINK = 1 << 0
 ALARM_DEADLINE = 1 << 1
 ALARM_FAULT = 1 << 2
 ALARM_ALL = ALARM_LINK | ALARM_DEADLINE | ALARM_FAULT
+CTRL_RX_RESET = 1 << 0
 CTRL_CORE_RESET = 1 << 1
 STATUS_OB_OVERRUN = 1 << 5
 DEADLINE_US = 1000.0
@@ -98,9 +100,16 @@ STATUS_INGEST_VALID = 1 << 4
 PILOT_BLOCK_US = 208 / 150.0
 OUTPUT_BLOCK_US = 412 / 150.0
 REPORT_BLOCK_US = 208 / 150.0
+OUTPUT_GROUPS = 103
+REPORT_GROUPS = 52
+CUT_LEAD_BITS = 42                      # hold end to the link stop at the pins, in bits
+CUT_BEFORE_END_BITS = 7                 # where a reset stops the link in a block's last group
 REPORT_WRITE_US = 3.0                   # readout of AL 255 finished to the report's last word
 GROUP_US = 4 / 150.0
+BIT_US = GROUP_US / 16
 SPI_US = (11.5, 25.0)                   # one 56-bit frame at 5 MHz, and a slow testbench
+SPI_FRAME_US = 11.6                     # frame start to the 56th SCK rise in the testbench
+CORE_SNAPSHOT_NS = 1200                 # 1 us snapshot age, pin register and port reset copy
 FRAME_PULSE_US = (0.1, 1.0)
 READOUT_LATENCY_US = 8.0                # last state write to first group on the output link
 OUTPUT_BUFFER_BLOCKS = 8
@@ -158,6 +167,8 @@ class Case:
         self.epoch = 0                  # first output after the last core reset
         self.stalls = []                # (output, interlock wait) of the last event
         self.check_sets = False         # the testbench checks the set of every opening
+        self.random = random.Random(seed)
+        self.dropped_reports = 0        # reports that a transmit reset took off the output list
         self.wait_us(SETTLE_US)
 
     # MODEL AND TIMING
@@ -440,7 +451,67 @@ class Case:
         self._event(buffer.Reset("tx", lost, report))
         if report is not None:
             del self.link_end[report]
+            self.dropped_reports += 1
         self._reschedule(lost[0], lost[1], self.now)
+
+    def tx_reset_held(self, ns):
+        """Transmit reset held long enough for the readout to stop behind it.
+        Only the blocks handed out before the reset asserts may be lost, and
+        the rest follow once it ends."""
+        self._command("reset tx %d" % ns)
+        early = self.now + SPI_US[0]
+        asserted = self.now + SPI_US[1]
+        self._elapse(2 * SPI_US[0] + ns / 1000.0, 2 * SPI_US[1] + ns / 1000.0)
+        lost = (self._sent_before(early), self._started_after(asserted))
+        self._event(buffer.Reset("tx", lost))
+        self._reschedule(lost[0], lost[1], self.now)
+
+    def reset_in_block(self, ns, number, al, bits):
+        """Transmit reset whose asserting write holds its last SCK edge until
+        the receiver has taken the given bits of an output block, or with al
+        None of the sounding's report. The testbench fails the case unless the
+        reset stops the link in the last group of that block."""
+        if al is None:
+            index = self.report_index(number)
+        else:
+            index = max(i for i, block in enumerate(self.model.outputs)
+                        if (block.number, block.al) == (number, al))
+        block_bits = 16 * round(self.link_time(index) / GROUP_US)
+        entry = self.link_end[index] - (block_bits - bits) * BIT_US
+        lead = math.floor(entry - STATE_LEAD_US - self.now)
+        if lead > 0:
+            self.wait_us(lead)
+        self._command("reset_in_block tx %d %04x %s %d"
+                      % (ns, number, "report" if al is None else al, bits))
+        held = max(SPI_US[0], entry - self.now)
+        self._elapse(held + ns / 1000.0 + SPI_US[0], held + ns / 1000.0 + SPI_US[1])
+
+        # The cut report leaves the output list, and a cut block is lost with
+        # the blocks handed out behind it.
+        if al is None:
+            lost, dropped = (index, index), index
+            self.dropped_reports += 1
+        else:
+            lost, dropped = (self._sent_before(entry), self._started_after(entry)), None
+            if not lost[0] <= index < lost[1]:
+                raise buffer.ModelError("%s: the cut block is outside the lost range" % self.name)
+        self._event(buffer.Reset("tx", lost, dropped))
+        if dropped is not None:
+            del self.link_end[dropped]
+        self._reschedule(lost[0], lost[1], self.now)
+
+    def lost_read(self):
+        """CORE_LOST, which the testbench expects as the blocks and reports
+        assigned since the last core reset less those it received whole.
+        Every output of the list was assigned, also one that may be lost."""
+        self.wait_us(5)
+        self._command("lost_read %d" % (len(self.model.outputs) + self.dropped_reports))
+        self._elapse(*SPI_US)
+
+    def sent_read(self):
+        self.wait_us(5)
+        self._command("sent_read")
+        self._elapse(*SPI_US)
 
     def _core_reset(self, first, asserted, last=None):
         """The reset flushes the output buffer and stops the readout, so a
@@ -513,6 +584,9 @@ class Case:
 
     def alarm_pins(self, value):
         self._command("alarm_pins %x" % value)
+
+    def alarm_pins_after_core_reset(self, ns, value):
+        self._command("alarm_pins_after_core_reset %d %x" % (ns, value))
 
     def alarm_raised(self, bits):
         """Read ALARM and the pins with the bits given set, then clear them
@@ -1783,6 +1857,119 @@ def case_reg_reset_readback(case):
     case.lane_read(1, number + 2, 15)
 
 
+# CASES FROM THE PINS
+# A CRC error leaves the link reported down until the next block passes, so
+# the readout waits at the next AL while that block is on the wire. Each AL
+# before the error is followed by 8 to 11 us of IDLE groups, so the readout
+# has handed it out and waits at the next AL when the error comes.
+def case_crc_error_next_block(case):
+    start(case, window=200)
+    number = 0x3700
+    bad = case.random.randint(2, 12)
+    for al in range(bad):
+        case.block(number, al, first=(al == 0))
+        case.idle(case.random.randint(300, 400))
+    case.block(number, bad, corrupt=40)
+    for al in range(bad + 1, bad + 8):
+        case.block(number, al)
+    case.spi_read("RX_CRC_ERR", 1)
+    case.counter("CORE_DUPLICATE", "duplicate")
+    case.wait_us(math.ceil(200 + WINDOW_MARGIN_US - case.since_open[0]))
+    case.counter("CORE_STALE", "stale")
+    case.counter("CORE_COMMITTED", "committed")
+    case.counter("CORE_DUPLICATE", "duplicate")
+
+
+def deadline_margin(case, number, start):
+    """How far AL 255 of a sounding is estimated to leave beyond 1 ms after
+    the time given."""
+    index = max(i for i, block in enumerate(case.model.outputs)
+                if (block.number, block.al) == (number, buffer.NUM_ALS - 1))
+    return case.link_end[index] - start - DEADLINE_US
+
+
+# The first sounding has one block and its window of 650 us resolves the
+# rest, so its AL 255 leaves late. The second opens 1 ms after it, and its
+# AL 255 block skips the rest of its ALs, whose resolutions wait at the
+# interlock for the first readout. That block is held in the dispatcher for
+# about 300 us after the core took it, and its watch runs from the take.
+def case_deadline_late_take(case):
+    settle_alarms(case)
+    case.config("INGEST_WINDOW", 650)
+    number = 0x3800
+    first = case.now
+    case.block(number, 0, first=True)
+    case.wait_us(math.ceil(first + case.random.randint(1000, 1010) - case.now))
+    for al in range(case.random.randint(2, 6)):
+        case.block(number + 1, al, first=(al == 0))
+    case.block(number + 1, 255, stall=True)
+    taken = case.now
+    for sounding, start_time in ((number, first), (number + 1, taken)):
+        if deadline_margin(case, sounding, start_time) < 20.0:
+            raise Ambiguous("%s: the deadline miss of %04x is not certain" % (case.name, sounding))
+
+    case.wait_output(number, 255)
+    case.spi_read("CORE_DEADLINE", 1)
+    case.alarm_raised(ALARM_DEADLINE)
+    case.drain()
+    case.spi_read("CORE_DEADLINE", 2)
+    case.alarm_raised(ALARM_DEADLINE)
+
+
+# The transmit reset comes while the sounding's blocks are on the output
+# link and lasts until about 1.2 ms after its first block, so its AL 255
+# leaves late. The reset cancels the watch of the sounding, which started
+# when the core took AL 255 from the block FIFO.
+def case_deadline_tx_reset(case):
+    settle_alarms(case)
+    number = 0x3900
+    first = case.now
+    for al in range(case.random.randint(8, 30)):
+        case.block(number, al, first=(al == 0))
+    case.block(number, 255)
+    taken = case.now
+    asserted = first + case.random.randint(500, 650)
+    released = first + case.random.randint(1100, 1200)
+    case.wait_us(math.floor(asserted - SPI_FRAME_US - case.now))
+    case.tx_reset_held(int(1000 * (released - asserted - SPI_FRAME_US)))
+    if deadline_margin(case, number, taken) < 20.0:
+        raise Ambiguous("%s: AL 255 may leave within 1 ms" % case.name)
+    case.drain()
+    case.spi_read("CORE_DEADLINE", 0)
+    case.alarm_read(0)
+    case.alarm_pins(0)
+
+
+# The receive reset ends while the core is still held, so the relock after
+# the core reset is the first alignment since the receive reset and
+# RX_RELOCK stays. The link alarm must come from the core snapshot, which
+# is at most 1 us old.
+def case_core_reset_rx_reset_link_alarm(case):
+    settle_alarms(case)
+    case.hold_core_reset(CTRL_CORE_RESET)
+    case.wait_us(case.random.randint(0, 25))
+    case.spi_write("CTRL", CTRL_CORE_RESET | CTRL_RX_RESET)
+    case._event(buffer.Reset("rx"))
+    case.wait_us(case.random.randint(0, 25))
+    case.spi_write("CTRL", CTRL_CORE_RESET)
+    case.wait_us(case.random.randint(0, 25))
+    case.spi_write("CTRL", 0)
+    case.alarm_pins_after_core_reset(CORE_SNAPSHOT_NS, ALARM_LINK)
+    case.alarm_raised(ALARM_LINK)
+
+
+# Each reset stops the output link in the last group of its block, once in
+# an output block and once in the report, so neither leaves whole.
+def case_tx_reset_last_group(case):
+    number = 0x3A00
+    case.sounding(number, range(256))
+    case.reset_in_block(case.random.randint(400, 30000), number, case.random.randint(150, 230),
+                        16 * OUTPUT_GROUPS - CUT_BEFORE_END_BITS - CUT_LEAD_BITS)
+    case.reset_in_block(11600, number, None, 16 * REPORT_GROUPS - CUT_BEFORE_END_BITS - CUT_LEAD_BITS)
+    case.lost_read()
+    case.sent_read()
+
+
 CASES = {
     "smoke": (case_smoke, 1),
     "crc_error": (case_crc_error, 2),
@@ -1842,6 +2029,11 @@ CASES = {
     "core_reset_mid_statistics": (case_core_reset_mid_statistics, 53),
     "calibration_reset_pending": (case_calibration_reset_pending, 54),
     "reg_reset_readback": (case_reg_reset_readback, 55),
+    "crc_error_next_block": (case_crc_error_next_block, 56),
+    "deadline_late_take": (case_deadline_late_take, 57),
+    "deadline_tx_reset": (case_deadline_tx_reset, 58),
+    "core_reset_rx_reset_link_alarm": (case_core_reset_rx_reset_link_alarm, 59),
+    "tx_reset_last_group": (case_tx_reset_last_group, 60),
 }
 FULL_CASES = ("full_sounding", "full_two_soundings", "full_spread", "full_paced", "full_paced_locked",
               "full_window_max")
