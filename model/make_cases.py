@@ -656,6 +656,11 @@ class Case:
         self.spi_write("CTRL", ctrl)
         self._core_reset(self.model.drained, self.now)
 
+    def hold_rx_reset(self, ctrl):
+        """Raw CTRL write that sets RX_RESET."""
+        self.spi_write("CTRL", ctrl)
+        self._event(buffer.Reset("rx"))
+
     # OUTPUT
     def finish(self):
         if not self.lines or not self.lines[-1].startswith("expect_drain"):
@@ -1948,8 +1953,7 @@ def case_core_reset_rx_reset_link_alarm(case):
     settle_alarms(case)
     case.hold_core_reset(CTRL_CORE_RESET)
     case.wait_us(case.random.randint(0, 25))
-    case.spi_write("CTRL", CTRL_CORE_RESET | CTRL_RX_RESET)
-    case._event(buffer.Reset("rx"))
+    case.hold_rx_reset(CTRL_CORE_RESET | CTRL_RX_RESET)
     case.wait_us(case.random.randint(0, 25))
     case.spi_write("CTRL", CTRL_CORE_RESET)
     case.wait_us(case.random.randint(0, 25))
