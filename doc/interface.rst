@@ -349,6 +349,9 @@ when the receiver loses frame alignment, or when a stored block fails its
 CRC. After a CRC error it stays 0 until the next block passes its CRC or the
 receiver aligns again. After the clock returns it rises once the relock
 sequence has run and the receiver has seen 8 valid frame symbols in a row.
+A fall with the frame alignment held, as after a CRC error, declares no AL
+stale. The specification's link-down stale rule acts only while the clock is
+missing, the relock sequence runs or the alignment is lost.
 ``RX_LOCKED`` has the same meaning without the clock watch and the relock
 sequence.
 
@@ -442,7 +445,7 @@ Register              Domain   Counts
                                flush dropped before they had a slot
 ``CORE_DEADLINE``     core     soundings whose last output block was sent more than 1,000 us
                                after the core took their last pilot block, see below
-``TX_SENT``           tx       output blocks and reports whose last group has been sent
+``TX_SENT``           tx       output blocks and reports whose last group has left the pins
 ``CAL_REFUSED``       core     calibration writes refused by the calibration store
 ``CFG_REFUSED``       reg      configuration writes refused for a value outside the range,
                                counted as the write takes effect, with no snapshot
@@ -454,8 +457,9 @@ block from the block FIFO and stops when the transmitter reports AL 255 of
 the sounding sent, in whole microseconds of ``core_clk``. The start trails
 the block's last pilot at the pins by the receive latency and by any wait in
 the block FIFO, so the counter can miss a sounding that is late at the pins
-by less than that wait. A transmit reset cancels the watch of the sounding
-then in flight. A sounding without an accepted block (every AL stale) is not
+by less than that wait. A transmit reset cancels the watch of every sounding
+whose clock runs at the reset, whether or not its AL 255 has reached the
+output buffer. A sounding without an accepted block (every AL stale) is not
 watched.
 
 The counters and the core status reach the register domain as snapshots.
@@ -824,10 +828,14 @@ They share one channel because the SPI frames already serialize them.
 
 The request and answer words have no reset, so a reset of one side never
 changes them while the other side may sample them. The far side answers only
-a request that it has seen rise after its own reset. The configuration
+a request that it has seen rise after its own reset. Each far side also
+sends a ready level, low in its reset and set on its first cycle after it,
+through a two-flop synchronizer. The register side withdraws a request while
+the far side is not ready and sends the next one once it is, so the first
+snapshot after a domain reset arrives within about 0.4 us. The configuration
 channel and the snapshots withdraw a request that has no answer after 64
-``reg_clk`` cycles and send it again, which is how the port keeps running
-while a far clock is stopped or its domain is in reset. A command without an
+``reg_clk`` cycles and send it again, which covers a stopped far clock. A
+command without an
 answer is withdrawn and not repeated: a calibration write or commit then sets
 the fault alarm and a statistics read returns 0. The routed delay of every
 data bit of these crossings must stay below one period of the faster clock of

@@ -473,11 +473,15 @@ An AL of ``I`` is declared stale when:
 * the ingest window (register ``INGEST_WINDOW``, 504 to 650 us, reset value
   600 us, counted from the block that opened the sounding) expires, which
   resolves every AL from ``in_al`` to 255;
-* readout waits at it while the pilot link is reported down and no block is
-  in the FIFO, the dispatcher or an update lane.
+* readout waits at it while the pilot link is down and no block is in the
+  FIFO, the dispatcher or an update lane. The link is down for this rule
+  while the pilot clock is missing, the relock sequence runs or the receiver
+  has lost frame alignment.
 
 The last rule never declares an AL stale while a good block for it may still
-be in flight. A stale AL keeps its old state and its last selected set and is
+be in flight. A CRC error with the alignment held leaves the link up for it,
+because the next block may already be on the wire, so the failed AL goes
+stale by the first rule or at the window's end. A stale AL keeps its old state and its last selected set and is
 read out with the stale flag set. Without a valid state it is also
 no-estimate.
 
@@ -739,8 +743,9 @@ Link loss and relock
 
 The core watches a toggle that the receive domain flips every 8 ``rx_clk``
 cycles. With no change for 64 core cycles the pilot clock is declared lost and
-the link is reported down. Frame and CRC errors in the receive domain also
-drop lock. When the clock returns, the receiver stops its edge clock
+the link is reported down. A frame error in the receive domain drops the
+alignment. A CRC error drops the reported lock until the next good block and
+keeps the alignment. When the clock returns, the receiver stops its edge clock
 (ECLKSYNCB ``STOP``), resets the divider (CLKDIVF ``RST``), restarts them in a
 timed sequence driven from ``core_clk``, realigns on the frame lane and
 reports lock. Relock must complete within 100 us of the clock returning,
