@@ -458,8 +458,9 @@ the sounding sent, in whole microseconds of ``core_clk``. The start trails
 the block's last pilot at the pins by the receive latency and by any wait in
 the block FIFO, so the counter can miss a sounding that is late at the pins
 by less than that wait. A transmit reset cancels the watch of every sounding
-whose clock runs at the reset, whether or not its AL 255 has reached the
-output buffer. A sounding without an accepted block (every AL stale) is not
+whose clock runs at the reset or starts before the output buffer takes
+writes again after it, whether or not its AL 255 has reached the output
+buffer. A sounding without an accepted block (every AL stale) is not
 watched.
 
 The counters and the core status reach the register domain as snapshots.
