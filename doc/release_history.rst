@@ -5,6 +5,108 @@ We keep here the text and figures of every release that is no longer current,
 and the known issues that were closed at an earlier commit. The current
 release and the open issues are in the README.
 
+Fifth release, first run (not met)
+----------------------------------
+
+The fifth release's RTL was ``865705e`` plus the command answer fix of
+``8967b3d``. Its first release run from a clean clone of ``865705e`` (run
+record "Fifth release") did not meet the release: two seeds rose in overuse,
+every routed seed failed the crossing check on the command answer, and seeds
+1 and 4 missed the 105 MHz bar. The closure rounds and the routability
+diagnosis are in the run record "Fifth release closure". The fourth release
+stayed the current one until the second run of the fifth release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 14 10
+
+   * - Target
+     - Figure
+     - Commit
+     - Source
+     - State
+   * - All eight seeds route on the release netlist
+     - seeds 1, 2, 4, 6, 7 and 8 route; 3 and 5 rise in overuse and were
+       stopped
+     - ``865705e``
+     - run record "Fifth release"
+     - not met
+   * - ``core_clk`` 105 MHz or better on seeds 1 to 4
+     - 104.5 / 112.9 / not routed / 104.2 MHz
+     - ``865705e``
+     - run record "Fifth release"
+     - not met
+   * - ``reg_clk``, ``rx_clk``, ``tx_clk`` and hold on the routed seeds
+     - every routed seed meets them
+     - ``865705e``
+     - run record "Fifth release"
+     - met
+   * - Crossing, reset and pilot delay checks
+     - reset and delay checks pass on every routed seed; the crossing check
+       fails on 58 LSR endpoints of the command answer, fixed in ``8967b3d``,
+       not routed
+     - ``865705e``, ``8967b3d``
+     - run records "Fifth release", "Fifth release closure"
+     - crossing not met
+   * - At least three of seeds 5 to 8 meet, ``make release`` exits 0
+     - seeds 6, 7 and 8 route and meet every clock, but fail the crossing
+       check; the run was stopped
+     - ``865705e``
+     - run record "Fifth release"
+     - not met
+   * - Cause of the rising overuse found
+     - not the reset copies: merged onto one DCCA, seeds 5 and 7 route and
+       seeds 2 and 3 fail; the overuse sits where the state memory's half 0,
+       both statistics units, readout lane 1 and the host port meet
+     - netlist of ``0088e25``
+     - run record "Fifth release closure"
+     - found in part, not removed
+   * - Only control state takes reset
+     - 183 of 313 ``always_ff`` blocks reset, against 188 of 300; LSR loads
+       2,812 core and 1,622 register, against 3,497 and 1,958
+     - ``865705e``
+     - ``flow/reset_census.py``, clock and reset plan
+     - met
+   * - Flush status registered at its consumer
+     - ``ob_ready``, ``ob_flush`` registered in the output sequencer, no
+       latency change, top-level cases word for word; no flush path among the
+       worst paths
+     - ``865705e``
+     - run record "Fifth release closure"
+     - met
+   * - Readout lane 1 spread
+     - calibration multipliers moved to the right end of each DSP row; no lane
+       1 enable among the worst paths
+     - ``2f62f5d``
+     - run record "Fifth release closure"
+     - met
+   * - Rates, latency, four-state run, netlist smoke
+     - ``rates: 105 figures, 0 failures``, 359.50 us, 15,354 alarm checks, 265
+       of 265 blocks
+     - ``865705e``
+     - run record "Fifth release"
+     - met
+   * - Statistics unit and framer under a tenth of growth
+     - +4.3 % / -1.2 % and +8.6 % / +8.1 %, no new EBR or multiplier
+     - ``865705e``
+     - run record "Fifth release"
+     - met
+   * - Pins and clocks as release 1.0
+     - constraint file unchanged
+     - ``865705e``
+     - ``make pins``
+     - met
+   * - CI
+     - 12 of 12 stages in 11 min 1 s on a fresh clone with an empty ``HOME``
+     - ``be5043b``
+     - ``.ci/run``
+     - met on this machine
+   * - Design review
+     - rows S4-1 to S4-3
+     - ``8967b3d``
+     - design review
+     - written
+
 Fourth release
 --------------
 
@@ -15,9 +117,239 @@ and requires every first synchronizer stage to drive its second stage alone,
 and frees a sounding's calibration set at the end of its readout. Figures come
 from the release run of ``0088e25`` from a clean clone, ``make release
 PNR_THREADS=2 PNR_JOBS=8 PNR_TIMEOUT=2400`` (run record "Fourth release",
-``runs/release_4``), unless a row of the README's current release table names
+``runs/release_4``), unless a row of the table below names
 another run. The closure rounds are in the run record "Fourth release
 closure" (``runs/release_4_closure``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 12 14 10
+
+   * - Target
+     - Figure
+     - Commit
+     - Source
+     - State
+   * - ``core_clk`` 100 MHz on the committed seed 1 and the release seeds 2, 3
+       and 4
+     - 115.5 / 114.7 / 118.8 / 106.0 MHz
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - ``reg_clk`` 50 MHz on seeds 1 to 4
+     - 92.6 / 89.5 / 87.9 / 81.0 MHz
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - ``rx_clk`` 150 MHz on seeds 1 to 4
+     - 177.2 / 192.1 / 183.6 / 185.2 MHz
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - ``tx_clk`` 150 MHz on seeds 1 to 4
+     - 171.2 / 170.8 / 181.4 / 163.1 MHz
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Hold on seeds 1 to 4
+     - no hold violation
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Committed seed 1 and release seeds 2, 3 and 4 fixed before the first
+       run
+     - unchanged since ``5e65840``
+     - ``5e65840``
+     - run record "Fourth release closure"
+     - met
+   * - Committed seed and at least one of three others, all four reported
+     - ``committed seed met, 3 of 3 other seeds met``
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Core clock bar, ``core_clk`` at 105 MHz or better on seeds 1 to 4 with
+       the constraint at 100 MHz
+     - ``bar core_clk 105.0 MHz: reached on 4 of 4 seeds (1, 2, 3, 4)``
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Spread seeds 5 to 8 on the same netlist, at least three meeting every
+       clock and hold
+     - seeds 6 and 8 meet (core 102.5 and 102.2, reg 88.1 and 91.8, rx 180.0
+       and 193.6, tx 193.2 and 184.0 MHz); seeds 5 and 7 do not route,
+       router2's overuse rising after pass 30, and the 2,400 s time-out stops
+       them at pass 68 and 40
+     - ``0088e25``
+     - run record "Fourth release"
+     - not met, 2 of 4 (known issues)
+   * - Rates, full length
+     - ``rates: 105 figures, 0 failures``; link 703.147 us for the 256 output
+       blocks (limit 703.157 us), the report 1.387 us later
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Latency after the last pilot, limit 1 ms
+     - last output 359.50 us and report 360.88 us worst
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Fixed-point NMSE within 0.3 dB of a double-precision Wiener reference
+       at 20 dB pilot SNR
+     - worst loss 0.116 dB (1,000 ns, 10 Hz), arithmetic alone under 0.001 dB
+       in every class; ``make nmse`` not run again since, ``nmse-quick``
+       passes in ``make test``
+     - model of ``10d5a17``
+     - run record "NMSE against the Wiener reference"
+     - met at ``10d5a17``
+   * - Top-level cases word for word
+     - 56 runs, 53 pass and 3 listed misses on the 1 ms latency alone
+     - ``0088e25``
+     - ``tb/top/run --ci --coverage``
+     - met except the listed misses (known issues)
+   * - 90 % line coverage
+     - 98.2 %, 3,218 of 3,277 lines of ``rtl/``, least ``flush_master.sv``
+       93.6 %
+     - ``0088e25``
+     - ``tb/top/run --ci --coverage``
+     - met
+   * - Four-state run after reset
+     - ``sim-x`` passes, 15,354 alarm checks, no unknown control output
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Smoke test on the synthesized netlist
+     - 265 of 265 output blocks, 1 of them a report
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Every port with its pin and I/O standard, same pins and clocks as
+       release 1.0
+     - 34 ports on 58 balls, each ball, complement, bank and standard checked
+       against the pin and bank plan and the Trellis database; ``git diff
+       8914ff3 -- constraints/`` is empty; pin check passes; no region
+       constraint is used
+     - ``8914ff3``, ``0088e25``
+     - run record "Release 1.0", ``make pins``
+     - met
+   * - Every clock crossing listed, synchronized and bounded in the routed
+       delays
+     - ``flow/crossing_check.py`` passes on seeds 1 to 4, 6 and 8, least
+       margin 3.71 ns (command word, seeds 2 and 3); 55 first stages of the
+       crossing rows and 44 ``async_reg`` flops pass, each first stage driving
+       its second stage alone; the netlist check of the held handshake words
+       passes on every routed seed
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Crossing check fails where a first stage drives more than its second
+       stage
+     - fails on ``tests/cases/crossing_check/first_stage_load.tsv`` and on
+       real dumps with one arc added
+     - ``0088e25``
+     - ``make flow-test``
+     - met
+   * - Reset release bounded
+     - no reset on a global network; 29 registered copies on fabric routing,
+       each release bounded by ``flow/reset_check.py`` on every seed; least
+       margin 2.10, 2.67, 2.57 and 2.27 ns on seeds 1 to 4, 2.48 ns on seed 6
+       and 1.71 ns on seed 8
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Pilot input delay
+     - ``flow/delay_check.py`` passes on seeds 1 to 4, 6 and 8
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Timing budget of every external interface, assumed figures marked
+     - pilot link 263 ps per side; output link 223 ps per side on every lane
+       with the training word ``0xF2A4``, and the model test of the alignment
+       rule finds at least 234 ps over 360 cases; SPI MISO 43.99 to 71.49 ns
+       against 40 and 80 ns
+     - ``8914ff3``, ``02351f8``
+     - interface timing budget, ``tests/spec/test_precoder_alignment.py``
+     - open, positive under assumed figures (known issues)
+   * - Resources against the specification's estimates of 43,500 LUT, 154 EBR
+       and 96 multipliers
+     - after synthesis 31,860 LUT (24,376 LUT4 and 2,814 carry pairs), 30,176
+       flip-flops, 464 distributed RAM write cells, 152 EBR and 92 MULT18;
+       seed 1 places 33,803 LUT, 30,176 FF, 152 EBR, 92 MULT18, 34 I/O and 4
+       DCCA
+     - ``0088e25``
+     - run record "Fourth release"
+     - under every estimate
+   * - Statistics unit and framer under a tenth of growth against release 1.0,
+       no new EBR or multiplier
+     - ``stats_select`` +4.5 % COMB, -1.2 % FF; framer +8.6 % COMB, +8.1 % FF
+       (56 COMB and 73 FF left); EBR and MULT18 unchanged
+     - ``18db57b``, whose RTL differs from the release only in two comments
+     - run record "Growth of the statistics unit and the framer after the
+       reset copies"
+     - met
+   * - Margin at its cause
+     - flush state copies with a wire in front; enable copies, which synthesis
+       folds; reset copies per unit and per bank quadrant; every round with
+       its fmax and worst path per seed
+     - ``d5302f7`` to ``66affc0``
+     - run record "Fourth release closure"
+     - done; the flush copy stays beside the transmitter and the enable copies
+       fold into one flop (known issues)
+   * - Units bound to regions, or shown why not
+     - the lane regions failed on 11 packer clusters that join a LUT of one
+       lane with a flip-flop of the other; bound by whole clusters they
+       legalize but route worse, and the output group helps two seeds and
+       costs two
+     - netlist of ``02351f8``
+     - run record "Floorplan regions"
+     - shown by runs, regions off
+   * - Census names each flop by its output
+     - the worst path of seeds 3 and 4 of the third release starts at the
+       flush state copy that leaves as ``ob_ready``, not at the first
+       synchronizer stage
+     - ``02351f8``
+     - run record "Third release closure"
+     - met
+   * - Calibration load without traffic
+     - a sounding frees its set at the end of its readout;
+       ``calibration_reload_idle``, ``calibration_late_block`` and
+       ``calibration_reload_opening`` pass, with the outcome of each meeting
+       in the interface document
+     - ``0088e25``
+     - ``tb/top/run --ci --coverage``
+     - met
+   * - Planted faults
+     - ``tb/top/run --self-check`` catches 40 of 40, ``tx_refuse`` among them;
+       ``make faults`` catches 12, with 4 dropped, 3 equivalent and none
+       missed
+     - ``0088e25``, ``d3b30e7``
+     - ``tb/top/run --self-check``, ``.ci/run`` (verification plan, Results)
+     - met
+   * - Bitstream
+     - seed 1 packs to 1,303,273 bytes with ``make pack`` after the release
+       run (not committed)
+     - ``0088e25``
+     - run record "Fourth release"
+     - met
+   * - Release from a clean checkout
+     - every simulation and seeds 1 to 4 pass, and ``make release`` exits with
+       status 2 after 57 min 43 s because the spread seeds fail; every seed
+       figure equals change 3 of the closure record
+     - ``0088e25``
+     - run record "Fourth release"
+     - not met, on the spread seeds alone
+   * - CI near twenty minutes
+     - ``.ci/run`` on a fresh clone with an empty ``HOME``, beside the release
+       run's last two seeds: 12 of 12 stages of ``make test`` in 12 min 29 s
+       (unit 738 s, faults 742 s, sim 574 s)
+     - ``d3b30e7``, RTL of ``0088e25``
+     - ``.ci/run``
+     - met on this machine, open on three cores (known issues)
+   * - Design review
+     - rows S3-1 to S3-6, the last two from an engineer who had no part in the
+       changes and read the specification first
+     - ``f3f9fbb``
+     - design review
+     - written
 
 Listed misses: ``report_three_sets``, ``report_tx_reset_waiting`` and
 ``report_tx_reset_writing`` fail only on the 1 ms latency, because their
