@@ -970,7 +970,8 @@ ran the unit and top-level testbenches with probes of their own.
        of that area.
      - Run record "Fifth release closure", ``flow/congestion.py --netlist``,
        ``flow/merge_reset_copies.py``
-     - open
+     - open; all eight seeds route in the second run of the fifth release,
+       and seed 8 rose in the run of the command answer fix
    * - S4-2
      - ``ob_ready`` copy at the transmitter, 8.72 ns to the output
        sequencer on seed 2 of the fourth release. The copy had only a wire
@@ -990,7 +991,10 @@ ran the unit and top-level testbenches with probes of their own.
        sequencer's copy.
      - Top-level cases word for word, ``tb/top/tb_tx_reset.sv`` with four
        crossing edges, ``tb/unit/core/run``
-     - open, simulations pass and no seed has been routed
+     - open; the registered copy still drives readout lane 1's enables
+       across the die, the worst path of seed 4 in the second run of the
+       fifth release (9.33 ns, met) and of seeds 4 and 5 in the run of the
+       command answer fix (10.18 and 10.04 ns, missed)
    * - S4-3
      - The README carried four release sections, the release 1.0 status
        table and about thirty known-issue rows, several fixed at an older

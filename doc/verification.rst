@@ -1128,11 +1128,11 @@ reported as ``MISS`` with the miss itself, and the run does not fail on it.
 Any other miss of that case fails the run, and so does a listed case that
 passes, so the list always matches what the README reports as open.
 
-The table gives the results of the fourth release, whose RTL is that of
-the release commit ``0088e25``. The top-level figures are from runs at that
-commit, the release runs from the release run (run record "Fourth
-release") and the suite figures from ``.ci/run`` on a fresh clone of
-``d3b30e7``, the same RTL. Results of earlier releases are in the run record
+The table gives the results of the fifth release, whose RTL is that of
+``adf5721``. The top-level figures are from runs at ``9b997bb``, which
+changes only documents, the release runs from the second release run (run
+record "Fifth release, second run") and the suite figures from ``.ci/run``
+on a fresh clone of ``21f11ab``, the same RTL. Results of earlier releases are in the run record
 "Verification results of earlier releases".
 
 .. list-table::
@@ -1143,18 +1143,19 @@ release") and the suite figures from ``.ci/run`` on a fresh clone of
      - Result
      - Source
    * - Top-level cases, ``tb/top/run --ci``
-     - 56 runs (``registers``, ``loopback`` and 54 cases): 53 pass, and
+     - 65 runs (``registers``, ``loopback`` and 63 cases): 62 pass, and
        ``report_three_sets``, ``report_tx_reset_waiting`` and
        ``report_tx_reset_writing`` fail only with their listed misses
-     - ``--ci --coverage`` at ``0088e25``
+     - ``--ci --coverage`` at ``9b997bb``
    * - Line coverage
-     - 98.2 %, 3,218 of 3,277 lines of ``rtl/``; least
-       ``flush_master.sv`` 93.6 %, ``readout_dsp.sv`` 95.7 %,
+     - 98.5 %, 3,213 of 3,261 lines of ``rtl/``; least
+       ``flush_master.sv`` 92.7 %, ``readout_dsp.sv`` 95.7 %,
        ``rx_link.sv`` 95.9 %
      - same run
    * - Planted top-level faults, ``tb/top/run --self-check``
-     - 40 of 40 caught, ``tx_refuse`` among them
-     - ``0088e25``, default seed
+     - 43 of 43 caught, ``tx_refuse``, ``lost``, ``sent`` and ``cut`` among
+       them
+     - ``9b997bb``, default seed
    * - Full-length cases, ``tb/top/run --full``
      - 6 of 6 pass, ``rates: 105 figures, 0 failures``, last output 359.50
        us and report 360.88 us after the last pilot
@@ -1175,11 +1176,12 @@ release") and the suite figures from ``.ci/run`` on a fresh clone of
      - 366 passed; ``tests/spec/mutate.py`` 19 of 19 faults caught
      - ``.ci/run``; the mutants at ``0088e25``
    * - Flow tests, ``make flow-test``
-     - 169 passed
+     - 199 passed
      - ``.ci/run``
    * - Reset check, ``flow/reset_check.py``
-     - passes on seeds 1 to 4, 6 and 8, least release margin 1.71 ns
-       (seed 8); fails on each planted case of its flow tests
+     - passes on all eight seeds, least release margin 2.49 ns (seed 4);
+       fails on each planted case of its flow tests, and the seed comparison
+       fails a seed whose reset check failed or is missing
      - release run
    * - DSP mutants, ``tb/unit/dsp/mutate``
      - 16 of 16 caught

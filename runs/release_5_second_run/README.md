@@ -61,3 +61,37 @@ LUT (24,371 LUT4 and 2,814 carry pairs) and 30,206 flip-flops.
 Nothing in this run explains why all eight seeds routed where the first
 run of the fifth release lost two: the netlists differ by the mends alone,
 and the rising overuse stays in the known issues.
+
+## Growth against release 1.0
+
+`tb/unit/timing UNIT 1` at `9b997bb`, the RTL of `adf5721`:
+
+| Unit | COMB | FF | RAMW | EBR | MULT18 |
+|---|---|---|---|---|---|
+| `stats_select` | 1,966 | 1,512 | 2 | 1 | 6 |
+| `core_out_seq` | 554 | 344 | 0 | 0 | 0 |
+| `tx_link` | 3,494 | 3,676 | 0 | 8 | 0 |
+| `report_writer` | 285 | 272 | 1 | 0 | 0 |
+| Framer | 4,333 | 4,292 | 1 | 8 | 0 |
+
+The statistics unit is +81 COMB (+4.3 %) and -18 FF (-1.2 %), the framer
++326 COMB (+8.1 %) and +326 FF (+8.2 %) against release 1.0, with no new EBR
+or multiplier. Both are under a tenth, the framer with 74 COMB and 70 FF
+left.
+
+`tx_link` alone, against its out-of-context targets of 133.3 and 200 MHz:
+
+| Seed | `04fbdfe` core / tx | `9b997bb` core / tx |
+|---|---|---|
+| 1 | 148.5 / 202.8 | 145.7 / 175.1 (missed) |
+| 2 | 150.9 / 191.2 (missed) | 154.3 / 211.2 |
+| 3 | 146.4 / 200.2 | 136.1 / 189.8 (missed) |
+
+The worst `tx_clk` path of seed 1 runs from `fetch_active` through the idle
+test, which now also waits for the three sent stages. In the whole design
+`tx_clk` reaches 177.7 to 206.7 MHz on the eight seeds.
+
+## CI
+
+`.ci/run` on a fresh clone of `21f11ab` with an empty `HOME`: `test: 12
+passed, 0 failed` in 13 min 1 s (faults 776 s, unit 771 s, sim 640 s).

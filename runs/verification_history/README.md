@@ -295,3 +295,67 @@ release") and the suite figures from ``.ci/run`` on a fresh clone of
      - 16 of 16 caught
      - ``acb38d0``
 ```
+
+## Fourth release
+
+The verification plan gave these results for the fourth release, whose RTL
+is that of commit `0088e25`.
+
+```
+The table gives the results of the fourth release, whose RTL is that of
+the release commit ``0088e25``. The top-level figures are from runs at that
+commit, the release runs from the release run (run record "Fourth
+release") and the suite figures from ``.ci/run`` on a fresh clone of
+``d3b30e7``, the same RTL. Results of earlier releases are in the run record
+"Verification results of earlier releases".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - Result
+     - Source
+   * - Top-level cases, ``tb/top/run --ci``
+     - 56 runs (``registers``, ``loopback`` and 54 cases): 53 pass, and
+       ``report_three_sets``, ``report_tx_reset_waiting`` and
+       ``report_tx_reset_writing`` fail only with their listed misses
+     - ``--ci --coverage`` at ``0088e25``
+   * - Line coverage
+     - 98.2 %, 3,218 of 3,277 lines of ``rtl/``; least
+       ``flush_master.sv`` 93.6 %, ``readout_dsp.sv`` 95.7 %,
+       ``rx_link.sv`` 95.9 %
+     - same run
+   * - Planted top-level faults, ``tb/top/run --self-check``
+     - 40 of 40 caught, ``tx_refuse`` among them
+     - ``0088e25``, default seed
+   * - Full-length cases, ``tb/top/run --full``
+     - 6 of 6 pass, ``rates: 105 figures, 0 failures``, last output 359.50
+       us and report 360.88 us after the last pilot
+     - release run
+   * - Four-state run, ``tb/top/run_icarus``
+     - passes, 15,354 alarm checks, no unknown control output
+     - release run
+   * - Netlist smoke test, ``tb/top/run_netlist``
+     - 265 of 265 output blocks match, 1 of them a report
+     - release run
+   * - Unit testbenches, ``make unit``
+     - 9 of 9 unit testbench runs pass, ``tb/unit/core/mutate`` 6 of 6
+     - ``.ci/run``
+   * - Planted faults, ``make faults``
+     - 12 caught, 4 dropped, 3 equivalent, none missed
+     - ``.ci/run``
+   * - Model and specification tests, ``make model-test``
+     - 366 passed; ``tests/spec/mutate.py`` 19 of 19 faults caught
+     - ``.ci/run``; the mutants at ``0088e25``
+   * - Flow tests, ``make flow-test``
+     - 169 passed
+     - ``.ci/run``
+   * - Reset check, ``flow/reset_check.py``
+     - passes on seeds 1 to 4, 6 and 8, least release margin 1.71 ns
+       (seed 8); fails on each planted case of its flow tests
+     - release run
+   * - DSP mutants, ``tb/unit/dsp/mutate``
+     - 16 of 16 caught
+     - ``0088e25``
+```
