@@ -296,7 +296,7 @@ function.
 ====================================================  ============  =========  =======================================
 Copy                                                  Clock         LSR loads  Flip-flops of
 ====================================================  ============  =========  =======================================
-``u_core_engine.rst_local``                           ``core_clk``  264        dispatcher, report sets, block release
+``u_core_engine.rst_local``                           ``core_clk``  260        dispatcher, report sets, block release
 ``u_core_engine.rst_table``                           ``core_clk``  62         per-AL table, lane parameters, arbiters
 ``u_core_engine.rst_readout``                         ``core_clk``  45         readout sequence, calibration holds
 ``u_core_engine.u_out.rst_local``                     ``core_clk``  149        output sequencer
@@ -328,7 +328,7 @@ Copy                                                  Clock         LSR loads  F
 ====================================================  ============  =========  =======================================
 
 The load counts are those of the synthesized netlist of the current RTL,
-2,812 for the core reset and 1,622 for the register reset, down from 3,497
+2,838 for the core reset and 1,628 for the register reset, against 3,497
 and 1,958 before the reset policy (``flow/reset_census.py``).
 
 The release of a copy must meet the recovery time of every flip-flop that
