@@ -64,7 +64,7 @@ group, and the unused toggle handshake is gone. Its RTL is that of `adf5721`.
 Figures come from the second release run from a clean clone of `adf5721`,
 `make release PNR_THREADS=1 PNR_JOBS=8 PNR_TIMEOUT=4800` (run record "Fifth
 release, second run", `runs/release_5_second_run`), unless a row names
-another run. Later commits change only documents and run records. The first
+another run. Later commits change only documents, run records and test scripts. The first
 run of the fifth release, the fourth release and the earlier ones are in the
 release history (`doc/release_history.rst`).
 
@@ -135,6 +135,7 @@ the release history, worded as they were when they left this list.
 | Sent event at the pins | a block counts as sent three `tx_clk` cycles after its last beat leaves the framing stage, on the first edge after its last bit has left the pins. A transmit reset in the about 1.3 ns between that bit and the edge counts a whole block lost, and a cut block would still count as sent if `rst_lanes` were released more than about 1.3 ns after the gearbox reset, a skew that no check bounds. A sent event within about one core cycle before a flush can be counted lost. | known races |
 | Link alarm after a core reset | the far side of each host handshake reports ready on its first cycle after its reset, and the first core snapshot then arrives at most about 0.35 us after the reset (331 ns in `tb/unit/host/run`), before the relock sequence, at least 0.64 us, can raise `LINK_UP`; so the link alarm is set by construction. That bound rests on the unit testbench's model of the relock. At the top level `core_reset_rx_reset_link_alarm` checks one reset sequence, and the 1 us age of core fields after a core reset is checked in the unit testbench only, because no SPI read can follow a core reset that soon. | tested |
 | Cut position of `tx_reset_last_group` | the case times its transmit reset to cut the block in its last group. The reset takes effect on a `reg_clk` edge, so the cut lands between bits 5 and 15 of that group, and a change of the reset path by one cycle fails the case's own cut check until `CUT_LEAD_BITS` of the case writer is measured again. `lost_read` assumes no core reset and that every readout ends. | fragile by design |
+| Range probe of the mends at the pins | `tb/top/probe_ranges.py` (outside CI) ran the five new cases at 64 points of their input ranges: all pass except one cut aimed 2 bits before a block's end, because the link stops only 2, 6, 10 or 14 bits before it and the 37 to 48 bit lead of the held write overshoots; `tx_reset_last_group` has 3 bits of lead to spare. A block taken in the first cycle after the output buffer takes writes again has its deadline watch cancelled (10 ns), and `reset_in_block` waits out its time-out for a bit past a block's end instead of refusing it. | listed |
 | Listed misses of the report cases | `report_three_sets`, `report_tx_reset_waiting` and `report_tx_reset_writing` match word for word but miss the 1 ms latency, because their soundings open 60 to 100 us apart, faster than the specification allows. The transmit reset cases have variants paced at one sounding per ms, which pass (`report_tx_reset_writing_paced`, `report_tx_reset_waiting_paced`); `report_three_sets` has none. | open |
 | Statistics set read while cleared | the unit interfaces document gives the rule: each read returns the entry and count from before the clear or zero, and an entry read on the edge of its row's clearing write is undefined. `tb/unit/stats/run` reads a set through its clear after a free and all sets through the sweep after a core reset, and runs the unit from power-up in Icarus (`tb_stats_x`), where no control output is unknown and no answer, result or record is unknown when valid. The count LUT RAM has no reset, so a report read in the sweep after power-up returns an unknown count; none is made because no sounding opens before that sweep ends, which the four-state run does not cover for the whole design. | tested |
 | `R/P` at 10 dB | at 10 dB pilot SNR a 300 ns channel reads 0.2 dB below a 30 ns one, because the residual is mostly noise and the two spreads select different spread bins (model document, quality report measurement). | weak |
